@@ -25,7 +25,7 @@ for tool in verilator python3; do
   command -v "$tool" >/dev/null || { echo "missing tool: $tool"; echo "0 passed, 1 failed"; exit 1; }
 done
 
-out=$root/build/tb/$build
+out=${RRS_OUT:-$root/build/tb}/$build
 mkdir -p "$out"
 export PYTHONPATH=$root/model${PYTHONPATH:+:$PYTHONPATH}
 

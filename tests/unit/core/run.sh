@@ -6,7 +6,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
-out=$root/build/core/unit
+out=${RRS_OUT:-$root/build/core/unit}
 mkdir -p "$out"
 
 mode=${1:-all}

@@ -4,7 +4,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
-out=$root/build/proto/unit
+out=${RRS_OUT:-$root/build/proto/unit}
 mkdir -p "$out"
 mode=${1:-full}
 

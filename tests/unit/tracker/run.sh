@@ -5,7 +5,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
-out=$root/build/tracker/unit
+out=${RRS_OUT:-$root/build/tracker/unit}
 mkdir -p "$out"
 mode=${1:-full}
 
