@@ -2,7 +2,7 @@ PYTHON ?= python3
 export PYTHONPATH := $(CURDIR)/model
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci test lint model-test unit tb synth pack pnr model ooc release mutants clean
+.PHONY: ci test lint model-test unit tb synth pack pnr model ooc coverage release mutants clean
 
 # the README's test command, run by .ci/run
 ci:
@@ -46,10 +46,17 @@ model:
 ooc:
 	$(PYTHON) tools/run_checks.py ooc
 
+# line coverage of the RTL by every top-level case, behavioral build
+coverage:
+	rm -rf build/coverage
+	COVERAGE=1 RRS_OUT=build/coverage tests/tb/run.sh behav all -j 6; cases=$$?; \
+	  $(PYTHON) tools/line_coverage.py --info build/coverage/coverage.info build/coverage/behav/cases/*/coverage.dat; \
+	  lines=$$?; exit $$(( cases || lines ))
+
 mutants:
 	$(PYTHON) tools/mutate.py run
 
-release: ci pnr model ooc
+release: ci pnr model ooc coverage
 
 clean:
 	rm -rf build/*

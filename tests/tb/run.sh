@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # usage: tests/tb/run.sh behav|ecp5 [short|all|CASE...] [-j N] [--keep-going]
+# COVERAGE=1 builds with line coverage and writes coverage.dat beside each case
 # a CASE is a line of tests/tb/cases.txt or the name of a scenario in tests/cases
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -70,7 +71,7 @@ echo "building the $build image"
 start=$(date +%s)
 if ! verilator --binary --timing -O2 -j "$jobs" --top-module tb_top -Mdir "$out/obj" -o sim \
      -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-     -CFLAGS -O1 "${sources[@]}" > "$out/build.log" 2>&1; then
+     -CFLAGS -O1 ${COVERAGE:+--coverage-line} "${sources[@]}" > "$out/build.log" 2>&1; then
   grep -m 20 -E '%Error' "$out/build.log"
   echo "FAIL build, see $out/build.log"
   echo "0 passed, 1 failed"
@@ -107,6 +108,7 @@ run_case() {
        > "$dir/scenario2tb.log" 2>&1; then
     echo "FAIL  $name: scenario2tb failed, see $dir/scenario2tb.log"; return
   fi
+  [ -n "${COVERAGE:-}" ] && plusargs+=("+verilator+coverage+file+$dir/coverage.dat")
   timeout 1800 "$out/obj/sim" "+case=$dir" "${plusargs[@]}" > "$log" 2>&1
   code=$?
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
@@ -137,7 +139,7 @@ run_case() {
 results=$out/results.txt
 : > "$results"
 export -f run_case line_of
-export out list
+export out list COVERAGE
 printf '%s\n' "${cases[@]}" | xargs -P "$jobs" -I{} bash -c 'run_case "$1"' _ {} | tee -a "$results"
 
 passed=$(grep -c '^PASS' "$results")
