@@ -22,6 +22,8 @@ Both SDRAM models report one unknown command at 64 ns, before reset release
 and before the PLL locks. The check starts at reset release, so this is not
 counted, and its cause was not traced.
 
-Not covered: the ECP5-wrapper build (run_icarus.sh ecp5) was not run, and
-traffic was not driven, so the run says nothing about unknown values that
+The ECP5-wrapper build (tests/tb/run_icarus.sh ecp5, same commit) gave the
+same four result lines and 2 passed, 0 failed.
+
+Not covered: traffic was not driven, so the run says nothing about unknown values that
 only frames or register writes would reach.
