@@ -32,11 +32,15 @@ pack:
 	  --lpf constraints/rrs.lpf --pack-only -l build/top/pack.log > /dev/null
 	$(PYTHON) tools/check_fit.py build/top/pack.log
 
-# full-size place and route on every seed, side by side
+# full-size place and route on every seed, side by side; the reports run
+# even when a seed fails, and the target fails if any of them does
 pnr: synth
 	$(MAKE) pack
-	printf '%s\n' $(SEEDS) | xargs -P 4 -I{} flow/pnr.sh {}
-	$(PYTHON) tools/timing_report.py $(foreach s,$(SEEDS),build/top/seed$(s))
+	printf '%s\n' $(SEEDS) | xargs -P 4 -I{} flow/pnr.sh {} $(PNR_OPTIONS); \
+	  $(PYTHON) tools/timing_report.py $(foreach s,$(SEEDS),build/top/seed$(s)); timing=$$?; \
+	  $(PYTHON) tools/gray_skew.py constraints/rrs.lpf build/top/seed$(firstword $(SEEDS))/report.json; gray=$$?; \
+	  $(PYTHON) tools/placement_png.py build/top/seed$(firstword $(SEEDS))/routed.json build/top/placement.png; \
+	  exit $$(( timing || gray ))
 
 model:
 	command -v rumur >/dev/null || (apt-get update -q && apt-get install -y -q rumur)

@@ -1,19 +1,31 @@
 #!/usr/bin/env bash
-# usage: flow/pnr.sh [SEED]   (after yosys -s flow/synth.ys)
-set -euo pipefail
+# usage: flow/pnr.sh [SEED] [nextpnr option...]   (after yosys -s flow/synth.ys)
+set -uo pipefail
 cd "$(dirname "$0")/.."
 
 seed=${1:-1}
+[ $# -gt 0 ] && shift
 out=build/top/seed$seed
 mkdir -p "$out"
+rm -f "$out/routed.json" "$out/rrs_top.config" "$out/rrs_top.bit" "$out/report.json"
 
+# nextpnr exits 1 when a clock misses its target, but still writes the routed
+# design and its report, so the bitstream and the reports are made either way
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json build/top/rrs_top.json --lpf constraints/rrs.lpf \
-  --placer static --seed "$seed" \
+  --placer static --seed "$seed" "$@" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/rrs_top.config" \
-  -l "$out/pnr.log" > /dev/null 2>&1 || { echo "nextpnr failed, see $out/pnr.log"; exit 1; }
+  -l "$out/pnr.log" > /dev/null 2>&1
+status=$?
+echo "$status" > "$out/rc"
 
-ecppack --compress "$out/rrs_top.config" "$out/rrs_top.bit"
+if [ -s "$out/rrs_top.config" ]; then
+  ecppack --compress "$out/rrs_top.config" "$out/rrs_top.bit" || status=1
+else
+  echo "seed $seed: no routed configuration, see $out/pnr.log"
+  status=1
+fi
 
-grep -E "Max frequency for clock" "$out/pnr.log" | tail -n 12
+grep -E "Max frequency for clock" "$out/pnr.log" | tail -n 6 | sed "s/^/seed $seed: /"
+exit $status
