@@ -281,7 +281,7 @@ Trace
                                                 triggered, bit 2 stopped
    0x04          trigger        RW   0          bits 7:0 event code, bits 15:8 QP,
                                                 bit 16 match the QP as well
-   0x08          pretrigger     RW   512        bits 9:0, records kept before the
+   0x08          pretrigger     RW   256        bits 8:0, records kept before the
                                                 trigger
    0x0C          post_count     RW   0          records streamed after the trigger,
                                                 0 for no limit
@@ -289,7 +289,7 @@ Trace
                                                 memory
    0x14          trace_log2     RW   20         bits 4:0, ring of 2^t bytes, t from 12
                                                 to 26
-   0x18          window_count   RO   0          bits 10:0, records held in the window
+   0x18          window_count   RO   0          bits 9:0, records held in the window
    0x20          trace_written  CNT  0          records written to host memory since
                                                 the trace was armed
    0x24          trace_dropped  CNT  0          records dropped since the trace was
@@ -344,7 +344,7 @@ host memory or the trace window, which is sent in address order.
 
 A burst read of host memory reads count beats (0 meaning 65,536) from an
 8-byte-aligned address. A burst read of the trace window reads count records
-(1 to 1,024) starting at window index, each as 18 bytes with byte 0 holding
+(1 to 512) starting at window index, each as 18 bytes with byte 0 holding
 record bits 7:0. Data bytes follow only a status of 0x00.
 
 .. table:: Status codes
@@ -360,7 +360,7 @@ record bits 7:0. Data bytes follow only a status of 0x00.
    0x04 unknown command code. The next byte is read as a new command
    0x05 bad address or count: a host-memory address not 8-byte aligned,
         a burst past 128 MiB, a trace count of 0, or a trace index plus
-        count above 1,024
+        count above 512
    ==== =================================================================
 
 The core answers a register access within 16 core cycles. Accesses to the

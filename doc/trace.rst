@@ -79,7 +79,9 @@ Capture
 
 A write of the arm bit empties the window, clears ``trace_written`` and
 ``trace_dropped``, and starts capture. While armed, the window keeps the newest
-``pretrigger`` records. The trigger is the first event whose code equals the
+``pretrigger`` records. The window and the records waiting for the stream share
+one memory of 512 records, so a window of w records, the trigger record
+included, leaves 512 - w places for records on their way to host memory. The trigger is the first event whose code equals the
 trigger code and, when the QP match bit is set, whose data bits 7:0 equal the
 trigger QP. The mask does not apply to the trigger event. A write of the force
 bit makes the next event the trigger. The trigger record is the last record of

@@ -1,6 +1,7 @@
 module rrs_regbus #(
   parameter int TIMEOUT      = 65536,
-  parameter int BURST_DEPTH  = 16
+  parameter int BURST_DEPTH  = 16,
+  parameter int TRACE_WINDOW = 512
 ) (
   input  logic              clk_usb,
   input  logic              rst_usb_n,
@@ -283,7 +284,7 @@ module rrs_regbus #(
   assign host_bad    = host_addr[2:0] != 3'd0 || host_end > 34'h8000000;
   assign trace_index = args[31:16];
   assign trace_count = args[15:0];
-  assign trace_bad   = trace_count == 16'd0 || 17'(trace_index) + 17'(trace_count) > 17'd1024;
+  assign trace_bad   = trace_count == 16'd0 || 17'(trace_index) + 17'(trace_count) > 17'(TRACE_WINDOW);
 
   always_comb begin
     target = T_NONE;

@@ -1,7 +1,8 @@
 module rrs_trace #(
   parameter int RATE_CYCLES = 25,
   parameter int RATE_BURST  = 256,
-  parameter int CROSS_DEPTH = 16
+  parameter int CROSS_DEPTH = 16,
+  parameter int WINDOW      = 512
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -41,14 +42,14 @@ module rrs_trace #(
   input  logic          sd_wr_ack
 );
 
-  localparam int WINDOW = 1024;
+  localparam int AW = $clog2(WINDOW);
   localparam int SIDE   = 2;
 
   // registers
   logic        active, stopped, force_pending;
   logic [7:0]  trigger_code, trigger_qp;
   logic        trigger_qp_match;
-  logic [9:0]  pretrigger, pretrigger_armed;
+  logic [AW-1:0] pretrigger, pretrigger_armed;
   logic [31:0] post_count;
   logic [26:6] ring_base, ring_base_armed;
   logic [4:0]  ring_log2, ring_log2_armed;
@@ -91,7 +92,7 @@ module rrs_trace #(
 
   // window and stream memory
   logic         ram_we, ram_re;
-  logic [9:0]   ram_waddr, ram_raddr;
+  logic [AW-1:0] ram_waddr, ram_raddr;
   logic [143:0] ram_wdata, ram_rdata;
 
   rrs_sram_1r1w #(.WIDTH(144), .DEPTH(WINDOW)) window (
@@ -101,14 +102,14 @@ module rrs_trace #(
 
   // capture state: before the trigger the window is a ring of the newest
   // records; after it the rest of the memory holds the stream
-  logic [9:0]  write_pointer;
-  logic [10:0] held;
-  logic [9:0]  trigger_addr;
-  logic [10:0] window_total;
-  logic [9:0]  window_start;
-  logic [10:0] stream_room;
-  logic [9:0]  stream_write, stream_read;
-  logic [10:0] stream_count;
+  logic [AW-1:0] write_pointer;
+  logic [AW:0]   held;
+  logic [AW-1:0] trigger_addr;
+  logic [AW:0]   window_total;
+  logic [AW-1:0] window_start;
+  logic [AW:0]   stream_room;
+  logic [AW-1:0] stream_write, stream_read;
+  logic [AW:0]   stream_count;
   logic        trigger_queued;
   logic [31:0] next_n;
   logic [5:0]  skipped;
@@ -148,8 +149,8 @@ module rrs_trace #(
     end
   end
 
-  assign window_start = triggered ? trigger_addr - window_total[9:0] + 10'd1
-                                  : write_pointer - held[9:0];
+  assign window_start = triggered ? trigger_addr - window_total[AW-1:0] + 1'b1
+                                  : write_pointer - held[AW-1:0];
 
   always_comb begin
     ram_we    = 1'b0;
@@ -159,7 +160,7 @@ module rrs_trace #(
       ram_we = 1'b1;
     if (stream_take) begin
       ram_we    = 1'b1;
-      ram_waddr = trigger_addr + 10'd1 + stream_write;
+      ram_waddr = trigger_addr + 1'b1 + stream_write;
     end
   end
 
@@ -224,8 +225,8 @@ module rrs_trace #(
   // cycles, which is far faster than the bridge takes them. The read port
   // alternates between them and the mover when both want it.
   logic         window_busy, window_wants, window_read, read_turn;
-  logic [10:0]  window_left;
-  logic [9:0]   window_addr;
+  logic [AW:0]   window_left;
+  logic [AW-1:0] window_addr;
   logic         window_pending, out_pop;
   logic [143:0] cleaned;
 
@@ -237,7 +238,7 @@ module rrs_trace #(
 
   assign ram_re    = mover_read || window_read;
   assign ram_raddr = window_read ? window_addr
-                                 : (trigger_queued ? trigger_addr : trigger_addr + 10'd1 + stream_read);
+                                 : (trigger_queued ? trigger_addr : trigger_addr + 1'b1 + stream_read);
 
   always_comb begin
     cleaned = ram_rdata;
@@ -259,8 +260,8 @@ module rrs_trace #(
 
       if (wb_valid && wb_ready) begin
         window_busy <= 1'b1;
-        window_left <= wb_count;
-        window_addr <= window_start + wb_index;
+        window_left <= (AW+1)'(wb_count);
+        window_addr <= window_start + AW'(wb_index);
       end else if (window_read) begin
         window_addr <= window_addr + 1'b1;
         window_left <= window_left - 1'b1;
@@ -371,7 +372,7 @@ module rrs_trace #(
           triggered      <= 1'b1;
           trigger_addr   <= write_pointer;
           window_total   <= held + 1'b1;
-          stream_room    <= 11'(WINDOW) - held - 1'b1;
+          stream_room    <= (AW+1)'(WINDOW) - held - 1'b1;
           stream_write   <= '0;
           stream_read    <= '0;
           trigger_queued <= trigger_take;
@@ -379,7 +380,7 @@ module rrs_trace #(
           skipped        <= trigger_take ? 6'd0 : 6'd1;
         end else if (masked_in && pretrigger_armed != 0) begin
           write_pointer <= write_pointer + 1'b1;
-          if (held < 11'(pretrigger_armed))
+          if (held < (AW+1)'(pretrigger_armed))
             held <= held + 1'b1;
         end
       end
@@ -388,7 +389,7 @@ module rrs_trace #(
         next_n <= next_n + 1'b1;
       if (stream_take) begin
         skipped      <= '0;
-        stream_write <= (11'(stream_write) == stream_room - 1'b1) ? '0 : stream_write + 1'b1;
+        stream_write <= ((AW+1)'(stream_write) == stream_room - 1'b1) ? '0 : stream_write + 1'b1;
       end else if (stream_drop && skipped != 6'd63)
         skipped <= skipped + 1'b1;
 
@@ -407,7 +408,7 @@ module rrs_trace #(
             if (trigger_queued)
               trigger_queued <= 1'b0;
             else
-              stream_read <= (11'(stream_read) == stream_room - 1'b1) ? '0 : stream_read + 1'b1;
+              stream_read <= ((AW+1)'(stream_read) == stream_room - 1'b1) ? '0 : stream_read + 1'b1;
           end
         end
         M_READ: begin
@@ -430,7 +431,7 @@ module rrs_trace #(
         default: mstate <= M_IDLE;
       endcase
 
-      stream_count <= stream_count + 11'(stream_take) - 11'(mover_read && !trigger_queued);
+      stream_count <= stream_count + (AW+1)'(stream_take) - (AW+1)'(mover_read && !trigger_queued);
 
       acks_seen  <= acks_bin;
       flight     <= flight_next;
@@ -497,11 +498,11 @@ module rrs_trace #(
     case (rb_addr)
       8'h00: reg_rdata = {29'd0, stopped, triggered, active};
       8'h04: reg_rdata = {15'd0, trigger_qp_match, trigger_qp, trigger_code};
-      8'h08: reg_rdata = {22'd0, pretrigger};
+      8'h08: reg_rdata = 32'(pretrigger);
       8'h0C: reg_rdata = post_count;
       8'h10: reg_rdata = {5'd0, ring_base, 6'd0};
       8'h14: reg_rdata = {27'd0, ring_log2};
-      8'h18: reg_rdata = {21'd0, triggered ? window_total : held};
+      8'h18: reg_rdata = 32'(triggered ? window_total : held);
       8'h20: reg_rdata = written;
       8'h24: reg_rdata = dropped;
       default: begin
@@ -521,8 +522,8 @@ module rrs_trace #(
       trigger_code     <= '0;
       trigger_qp       <= '0;
       trigger_qp_match <= 1'b0;
-      pretrigger       <= 10'd512;
-      pretrigger_armed <= 10'd512;
+      pretrigger       <= AW'(WINDOW / 2);
+      pretrigger_armed <= AW'(WINDOW / 2);
       post_count       <= '0;
       ring_base        <= '0;
       ring_base_armed  <= '0;
@@ -556,7 +557,7 @@ module rrs_trace #(
             trigger_qp       <= rb_wdata[15:8];
             trigger_qp_match <= rb_wdata[16];
           end
-          8'h08: pretrigger <= rb_wdata[9:0];
+          8'h08: pretrigger <= rb_wdata[AW-1:0];
           8'h0C: post_count <= rb_wdata;
           8'h10: ring_base  <= rb_wdata[26:6];
           8'h14: ring_log2  <= (rb_wdata[4:0] < 5'd12) ? 5'd12 : (rb_wdata[4:0] > 5'd26) ? 5'd26 : rb_wdata[4:0];

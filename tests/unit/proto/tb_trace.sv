@@ -81,7 +81,7 @@ module tb_trace;
 
   // reference: the capture rules applied to the same events, cycle by cycle
   bit           m_active, m_triggered, m_stopped, m_force;
-  int           m_pretrigger = 512, m_pretrigger_armed = 512;
+  int           m_pretrigger = 256, m_pretrigger_armed = 256;
   longint       m_post = 0;
   logic [7:0]   m_code = '0, m_qp = '0;
   bit           m_match = 0;
@@ -138,7 +138,7 @@ module tb_trace;
           s.n = m_next_n;
           s.rec = rec;
           s.rec[9] = m_next_n - m_last_kept != 1;
-          s.kept = m_tokens != 0 && !tx_hold && m_window.size() < 1024;
+          s.kept = m_tokens != 0 && !tx_hold && m_window.size() < 512;
           use_token = s.kept;
           if (s.kept) begin m_last_kept = m_next_n; m_kept++; end
           else m_dropped++;
@@ -377,7 +377,7 @@ module tb_trace;
 
     // reset values
     reg_expect(8'h00, 0, "trace_control after reset");
-    reg_expect(8'h08, 512, "pretrigger after reset");
+    reg_expect(8'h08, 256, "pretrigger after reset");
     reg_expect(8'h14, 20, "trace_log2 after reset");
     reg_expect(8'h5C, 32'hFFFF_FFFF, "event_mask[7] after reset");
     reg_access(0, 8'h1C, 0, rdata, err);
@@ -388,7 +388,7 @@ module tb_trace;
     reg_expect(8'h14, 26, "trace_log2 above 26 held at 26");
 
     // default window, trigger late, slow stream
-    arm(512, 8'h0B, 0, 0, 0, 21'h010000, 16);
+    arm(256, 8'h0B, 0, 0, 0, 21'h010000, 16);
     reg_expect(8'h00, 32'h1, "armed");
     events(1500, 0, 8'h0B);
     check(!triggered, "no trigger before its code");
@@ -471,8 +471,8 @@ module tb_trace;
     check_counts("rate");
 
     // a full window leaves no room for the stream
-    arm(1023, 8'h07, 0, 0, 0, 21'h070000, 16);
-    events(1100, 0, 8'h07);
+    arm(511, 8'h07, 0, 0, 0, 21'h070000, 16);
+    events(600, 0, 8'h07);
     event_now(8'h07, some_data(0));
     events(50, 30, 8'h00);
     drain();
@@ -483,8 +483,8 @@ module tb_trace;
 
     // the sdram holds the stream back, so it fills and long gaps form
     sdram.blocked_client = 0;
-    arm(1000, 8'h08, 0, 0, 0, 21'h080000, 18);
-    events(1100, 0, 8'h08);
+    arm(500, 8'h08, 0, 0, 0, 21'h080000, 18);
+    events(600, 0, 8'h08);
     event_now(8'h08, some_data(0));
     events(200, 30, 8'h00);
     sdram.blocked_client = -1;

@@ -343,14 +343,14 @@ module tb_usb;
     host.read_block(32'h0800_0000, 1, bytes, status);
     check(status == 8'h05, "host burst at 128 MiB gives 0x05");
     trace_block(0, 1, "trace burst");
-    trace_block(1000, 24, "trace burst to the end");
+    trace_block(488, 24, "trace burst to the end");
     trace_block(17, 200, "trace burst");
     host.read_trace(0, 0, bytes, status);
     check(status == 8'h05, "trace count 0 gives 0x05");
-    host.read_trace(1000, 25, bytes, status);
+    host.read_trace(488, 25, bytes, status);
     check(status == 8'h05, "trace past the window gives 0x05");
-    host.read_trace(1024, 1, bytes, status);
-    check(status == 8'h05, "trace index 1024 gives 0x05");
+    host.read_trace(512, 1, bytes, status);
+    check(status == 8'h05, "trace index 512 gives 0x05");
 
     // every response flushed
     flushes_before = host.flushes;
@@ -367,7 +367,7 @@ module tb_usb;
     for (int i = 0; i < 20; i++)
       expect_read(32'h000100 + 32'(4 * i), 8'h00, 32'(i) * 32'h9E3779B9, "stalled bridge");
     host_block(32'h0040_0000, 200, "stalled host burst");
-    trace_block(500, 40, "stalled trace burst");
+    trace_block(400, 40, "stalled trace burst");
     host.rx_gap_percent = 0;
     host.tx_stall_percent = 0;
 
