@@ -118,7 +118,14 @@ module rrs_regs
   localparam int C_ECC         = C_WAIT + 1;
   localparam int ECC_LOCAL     = 10;
   localparam int C_EVENTS      = C_ECC + 2 * ECC_LOCAL;
-  localparam int COUNTERS      = C_EVENTS + 1;
+  localparam int C_ADDRESS     = C_EVENTS + 1;
+  localparam int COUNTERS      = C_ADDRESS + PORTS * 6;
+
+  // the port addresses are read back from a copy kept as counters that never
+  // step, and the start values of the qps sit in the upper half of the same
+  // ram, which saves the read multiplexer and a block ram
+  localparam int WORDS         = 512;
+  localparam int START_BASE    = 256;
 
   typedef enum logic [1:0] {
     UNIT_MU = 2'd0,
@@ -164,10 +171,14 @@ module rrs_regs
   assign qp        = req_addr[13:6];
   assign qp_offset = req_addr[5:0];
 
+  logic qp_on;
+
+  assign qp_on = qp_enable[qp];
+
   // counters
   logic [COUNTERS-1:0][7:0] step;
-  logic                     counter_access, counter_hold;
-  logic [6:0]               counter_access_index;
+  logic                     counter_access, counter_hold, counter_access_we;
+  logic [8:0]               counter_access_index;
   logic [31:0]              counter_access_wdata, counter_value;
 
   // the unit counters move by at most one a cycle, so their low bit tells
@@ -255,13 +266,13 @@ module rrs_regs
 
   localparam logic [COUNTERS-1:0] WIDE = wide_counters();
 
-  rrs_core_counters #(.COUNTERS(COUNTERS), .WIDE(WIDE)) counters (
+  rrs_core_counters #(.COUNTERS(COUNTERS), .SWEPT(C_ADDRESS), .WORDS(WORDS), .WIDE(WIDE)) counters (
     .clk          (clk),
     .rst_n        (rst_n),
     .step         (step),
     .hold         (counter_hold),
     .access       (counter_access),
-    .access_we    (req_we),
+    .access_we    (counter_access_we),
     .access_index (counter_access_index),
     .access_wdata (counter_access_wdata),
     .value        (counter_value)
@@ -278,6 +289,9 @@ module rrs_regs
       if (offset == 12'h028) begin
         counter_hit   = 1'b1;
         counter_index = 7'(C_EVENTS);
+      end else if (offset[11:10] == 2'b01 && offset[7:0] < 8'h18 && offset[1:0] == 2'b00) begin
+        counter_hit   = 1'b1;
+        counter_index = 7'(C_ADDRESS + int'(offset[9:8]) * 6 + int'(offset[4:2]));
       end else if (offset[11:10] == 2'b01 && offset[7:0] >= 8'h40 && offset[7:0] <= 8'h64 && offset[1:0] == 2'b00) begin
         counter_hit   = 1'b1;
         counter_index = 7'(C_PORT + int'(offset[9:8]) * PORT_COUNTERS + int'(offset[7:2]) - 16);
@@ -301,9 +315,31 @@ module rrs_regs
 
   assign wait_access          = in_global && offset == 12'h90C;
   assign counter_hold         = state == S_IDLE && rb_req;
-  assign counter_access       = state == S_DECODE && (counter_hit || wait_access);
-  assign counter_access_index = wait_access ? 7'(C_WAIT) : counter_index;
-  assign counter_access_wdata = wait_access ? '0 : req_wdata;
+
+  logic start_we, start_re;
+  logic address_high;
+
+  assign start_we = state == S_DECODE && req_we && in_qp && qp_offset == 6'h04 && !qp_on;
+  assign start_re = state == S_DECODE && req_we && in_qp && qp_offset == 6'h00 && req_wdata[0] && !qp_on;
+
+  assign address_high = offset[11:10] == 2'b01 && (offset[7:0] == 8'h00 || offset[7:0] == 8'h0C);
+
+  assign counter_access    = state == S_DECODE && (counter_hit || wait_access || start_we || start_re);
+  assign counter_access_we = req_we && !start_re;
+
+  always_comb begin
+    counter_access_index = 9'(counter_index);
+    counter_access_wdata = req_wdata;
+    if (start_we || start_re) begin
+      counter_access_index = 9'(START_BASE + int'(qp));
+      counter_access_wdata = {8'd0, req_wdata[23:0]};
+    end else if (wait_access) begin
+      counter_access_index = 9'(C_WAIT);
+      counter_access_wdata = '0;
+    end else if (address_high) begin
+      counter_access_wdata = {16'd0, req_wdata[15:0]};
+    end
+  end
 
   // forwarding: unit and local address
   logic        forward;
@@ -373,17 +409,7 @@ module rrs_regs
   always_comb begin
     local_hit   = in_global;
     local_value = '0;
-    if (in_global && offset[11:10] == 2'b01 && offset[7:0] < 8'h18) begin
-      case (offset[7:0])
-        8'h00:   local_value = {16'd0, local_mac_hi[offset[9:8]]};
-        8'h04:   local_value = local_mac_lo[offset[9:8]];
-        8'h08:   local_value = local_ip[offset[9:8]];
-        8'h0C:   local_value = {16'd0, peer_mac_hi[offset[9:8]]};
-        8'h10:   local_value = peer_mac_lo[offset[9:8]];
-        8'h14:   local_value = peer_ip[offset[9:8]];
-        default: local_hit = 1'b0;
-      endcase
-    end else if (in_global && offset[11:8] == 4'hA && offset[7:4] < 4'(ECC_LOCAL) && offset[3:0] == 4'h8) begin
+    if (in_global && offset[11:8] == 4'hA && offset[7:4] < 4'(ECC_LOCAL) && offset[3:0] == 4'h8) begin
       local_value = {30'd0, inject_double_armed[offset[7:4]], inject_single_armed[offset[7:4]]};
     end else begin
       case (offset)
@@ -401,22 +427,13 @@ module rrs_regs
       local_hit = 1'b1;
   end
 
-  // start values of the qps, kept here for the tracker's start
-  logic start_we, start_re;
+  // start value of the qp being started, read in the decode cycle
   psn_t start_psn;
 
-  assign start_we = state == S_DECODE && req_we && in_qp && qp_offset == 6'h04 && !qp_enable[qp];
-  assign start_re = state == S_DECODE && req_we && in_qp && qp_offset == 6'h00 && req_wdata[0] && !qp_enable[qp];
-
-  rrs_sram_1r1w #(.WIDTH(24), .DEPTH(QPS)) start_values (
-    .clk   (clk),
-    .we    (start_we),
-    .waddr (qp),
-    .wdata (req_wdata[23:0]),
-    .re    (start_re),
-    .raddr (qp),
-    .rdata (start_psn)
-  );
+  always_ff @(posedge clk) begin
+    if (state == S_START_READ)
+      start_psn <= counter_value[23:0];
+  end
 
   // access sequencer
   logic        counter_read;
@@ -497,7 +514,7 @@ module rrs_regs
           end else if (in_qp && qp_offset == 6'h24) begin
             trk_rd_valid[bank] <= 1'b1;
             state <= S_TRACKER;
-          end else if (in_qp && qp_offset == 6'h00 && req_we && req_wdata[0] && !qp_enable[qp]) begin
+          end else if (start_re) begin
             state <= S_START_READ;
           end else if (counter_hit && !req_we) begin
             state <= S_COUNTER;
@@ -594,7 +611,7 @@ module rrs_regs
     issue_wdata = req_wdata;
     if (in_global && offset == 12'hAA8)
       issue_wdata = {30'd0, req_wdata[1:0]};
-    if (state == S_DECODE && forward && !(in_qp && qp_offset == 6'h00 && req_we && req_wdata[0] && !qp_enable[qp])
+    if (state == S_DECODE && forward && !start_re
         && !(in_qp && (qp_offset == 6'h1C || qp_offset == 6'h24)))
       issue = 1'b1;
     if (state == S_TRACKER && trk_rd_ack[bank] && qp_offset == 6'h24) begin
@@ -626,10 +643,17 @@ module rrs_regs
   assign reg_write_addr = req_addr;
   assign reg_write_data = req_wdata;
 
-  // settings, written in the decode cycle
-  logic local_write;
+  // settings, written in the decode cycle; a qp takes frames once the
+  // tracker and message unit have started it, and none from the write that
+  // stops it
+  logic       local_write;
+  logic       enable_write, enable_value;
+  logic [8:0] qps_on;
 
-  assign local_write = state == S_DECODE && req_we && in_global;
+  assign local_write  = state == S_DECODE && req_we && in_global;
+  assign enable_value = state == S_ENABLE;
+  assign enable_write = (state == S_DECODE && req_we && in_qp && qp_offset == 6'h00 && !req_wdata[0])
+                     || (state == S_ENABLE && mu_ack && !mu_err);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -645,13 +669,14 @@ module rrs_regs
       pd_base      <= '0;
       cq_base      <= '0;
       qp_enable    <= '0;
+      qps_on       <= '0;
     end else begin
       if (local_write) begin
         case (offset)
           12'h008: hole_timeout <= (req_wdata < 32'd10) ? 14'd10 : (req_wdata > 32'd16383) ? 14'd16383 : req_wdata[13:0];
           12'h00C: wait_limit   <= (req_wdata == 32'd0) ? 7'd1 : (req_wdata > 32'd70) ? 7'd70 : req_wdata[6:0];
           12'h010: udp_port     <= req_wdata[15:0];
-          12'h014: if (qp_enable == '0) cq_base <= req_wdata[26:6];
+          12'h014: if (qps_on == 0) cq_base <= req_wdata[26:6];
           default: ;
         endcase
         if (offset[11:10] == 2'b01) begin
@@ -669,12 +694,11 @@ module rrs_regs
           pd_base[offset[5:2]] <= req_wdata[26:14];
       end
 
-      // a qp takes frames once the tracker and message unit have started it,
-      // and none from the write that stops it
-      if (state == S_DECODE && req_we && in_qp && qp_offset == 6'h00 && !req_wdata[0])
-        qp_enable[qp] <= 1'b0;
-      if (state == S_ENABLE && mu_ack && !mu_err)
-        qp_enable[qp] <= 1'b1;
+      if (enable_write) begin
+        qp_enable[qp] <= enable_value;
+        if (enable_value != qp_on)
+          qps_on <= enable_value ? qps_on + 9'd1 : qps_on - 9'd1;
+      end
     end
   end
 

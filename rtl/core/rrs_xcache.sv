@@ -2,8 +2,7 @@ module rrs_xcache
   import rrs_pkg::*;
   import rrs_xcache_pkg::*;
 #(
-  parameter int RESPONSE_DEPTH = 512,
-  parameter int SCAN_LIMIT     = 16
+  parameter int SCAN_LIMIT = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -72,11 +71,11 @@ module rrs_xcache
   output logic        ecc_uncorrectable
 );
 
-  localparam int XREQ_BITS  = 11 + 8 + 27 + 20;
-  localparam int XREQ_DEPTH = 16;
-  localparam int CMD_DEPTH  = 16;
-  localparam int RSP_BITS   = 11 + 1 + PPN_BITS;
-  localparam int OUT_BITS   = $clog2(RESPONSE_DEPTH + 1);
+  localparam int XREQ_BITS      = 11 + 8 + 27 + 20;
+  localparam int XREQ_DEPTH     = 16;
+  localparam int CMD_DEPTH      = 16;
+  localparam int RESPONSE_DEPTH = LINK_ROWS - CELLS;
+  localparam int OUT_BITS       = $clog2(RESPONSE_DEPTH + 1);
 
   typedef enum logic [2:0] {
     OP_LOOKUP,
@@ -211,26 +210,16 @@ module rrs_xcache
              vpn: page ? j.vpn1 : j.vpn0};
   endfunction
 
-  // responses are taken whenever they arrive; the request credit below
-  // keeps the queue from ever filling
+  // responses are taken whenever they arrive and queue in the node engine;
+  // the request credit below keeps the queue from ever filling. Large
+  // mappings are split into 4 KiB translations, so the size is not kept
 
   logic                rsp_valid, rsp_pop;
   logic [10:0]         rsp_tag;
   logic                rsp_fault;
   logic [PPN_BITS-1:0] rsp_ppn;
 
-  // large mappings are split into 4 KiB translations, so the size is not kept
-  rrs_fifo_sync #(.WIDTH(RSP_BITS), .DEPTH(RESPONSE_DEPTH)) responses (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (xrsp_valid),
-    .in_ready  (xrsp_ready),
-    .in_data   ({xrsp_tag, xrsp_fault, xrsp_ppn}),
-    .out_valid (rsp_valid),
-    .out_ready (rsp_pop),
-    .out_data  ({rsp_tag, rsp_fault, rsp_ppn}),
-    .count     ()
-  );
+  assign xrsp_ready = rst_n;
 
   // request queue
 
@@ -295,7 +284,12 @@ module rrs_xcache
     .oc_code         (oc_code),
     .free_valid      (free_valid),
     .free_ready      (free_ready),
-    .free_pkt        (free_pkt)
+    .free_pkt        (free_pkt),
+    .rsp_in_valid    (xrsp_valid && xrsp_ready),
+    .rsp_in_data     ({xrsp_tag, xrsp_fault, xrsp_ppn}),
+    .rsp_valid       (rsp_valid),
+    .rsp_pop         (rsp_pop),
+    .rsp_data        ({rsp_tag, rsp_fault, rsp_ppn})
   );
 
   // set memory

@@ -34,10 +34,20 @@ module rrs_xcache_nodes
 
   output logic                  free_valid,
   input  logic                  free_ready,
-  output logic [9:0]            free_pkt
+  output logic [9:0]            free_pkt,
+
+  // translation responses, always taken; the caller keeps no more
+  // outstanding than the queue rows hold
+  input  logic                  rsp_in_valid,
+  input  logic [RSP_BITS-1:0]   rsp_in_data,
+  output logic                  rsp_valid,
+  input  logic                  rsp_pop,
+  output logic [RSP_BITS-1:0]   rsp_data
 );
 
   localparam int PJ_BITS = 10 + 11 + 11 + 27 + 11 + 27;
+
+  localparam int QUEUE_BASE = CELLS;
 
   localparam logic [2:0] OC_FAULT     = 3'd2;
   localparam logic [2:0] OC_WAIT_LOSS = 3'd3;
@@ -66,13 +76,14 @@ module rrs_xcache_nodes
   logic          record_we, record_re;
   logic [9:0]    record_waddr, record_raddr;
   record_t       record_wdata, record_rdata, record_held;
-  logic [1:0]    link_we;
-  logic          link_re;
-  logic [9:0]    link_waddr [2];
-  logic [15:0]   link_wdata [2];
+  logic [1:0]    link_we, node_link_we;
+  logic          link_re, node_link_re;
+  logic [9:0]    link_waddr [2], node_link_waddr [2];
+  logic [15:0]   link_wdata [2], node_link_wdata [2];
   logic [9:0]    link_raddr;
   logic [15:0]   link_rdata [2];
   logic [15:0]   link_held [2];
+  logic          queue_write, queue_read, stall;
 
   rrs_sram_1r1w #(.WIDTH($bits(record_t)), .DEPTH(CELLS)) records (
     .clk   (clk),
@@ -85,7 +96,7 @@ module rrs_xcache_nodes
   );
 
   for (genvar page = 0; page < 2; page++) begin : g_link
-    rrs_sram_1r1w #(.WIDTH(16), .DEPTH(CELLS)) links (
+    rrs_sram_1r1w #(.WIDTH(16), .DEPTH(LINK_ROWS)) links (
       .clk   (clk),
       .we    (link_we[page]),
       .waddr (link_waddr[page]),
@@ -94,6 +105,71 @@ module rrs_xcache_nodes
       .raddr (link_raddr),
       .rdata (link_rdata[page])
     );
+  end
+
+  // response queue: words go through the link rows above the packets and a
+  // two-word output queue, or straight to the output queue when it has room
+  // and nothing is stored; the queue reads only when the node engine does not
+  localparam int QUEUE_ROWS = LINK_ROWS - QUEUE_BASE;
+  localparam int ROW_BITS   = $clog2(QUEUE_ROWS);
+
+  logic [9:0]          write_row, read_row;
+  logic [ROW_BITS:0]   stored;
+  logic                read_pending, bypass;
+  logic [1:0]          queued, queued_after_pop;
+  logic [RSP_BITS-1:0] queue [2];
+
+  assign rsp_valid        = queued != 0;
+  assign rsp_data         = queue[0];
+  assign queued_after_pop = queued - 2'(rsp_pop);
+  assign bypass           = rsp_in_valid && stored == 0 && !read_pending && queued_after_pop < 2;
+  assign queue_write      = rsp_in_valid && !bypass;
+  assign queue_read       = !node_link_re && stored != 0 && (queued_after_pop + 2'(read_pending)) < 2;
+  assign stall            = queue_write && node_link_we != '0;
+
+  always_comb begin
+    link_re    = node_link_re || queue_read;
+    link_raddr = node_link_re ? node[9:0] : read_row;
+    for (int page = 0; page < 2; page++) begin
+      link_we[page]    = queue_write || (node_link_we[page] && !stall);
+      link_waddr[page] = queue_write ? write_row : node_link_waddr[page];
+      link_wdata[page] = node_link_wdata[page];
+    end
+    if (queue_write) begin
+      link_wdata[0] = rsp_in_data[15:0];
+      link_wdata[1] = 16'(rsp_in_data[RSP_BITS-1:16]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_row    <= 10'(QUEUE_BASE);
+      read_row     <= 10'(QUEUE_BASE);
+      stored       <= '0;
+      read_pending <= 1'b0;
+      queued       <= '0;
+    end else begin
+      if (queue_write)
+        write_row <= (write_row == 10'(LINK_ROWS - 1)) ? 10'(QUEUE_BASE) : write_row + 1'b1;
+      if (queue_read)
+        read_row <= (read_row == 10'(LINK_ROWS - 1)) ? 10'(QUEUE_BASE) : read_row + 1'b1;
+      stored       <= stored + (ROW_BITS+1)'(queue_write) - (ROW_BITS+1)'(queue_read);
+      read_pending <= queue_read;
+      queued       <= queued_after_pop + 2'(read_pending) + 2'(bypass);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [RSP_BITS-1:0] arriving;
+    arriving = read_pending ? RSP_BITS'({link_rdata[1], link_rdata[0]}) : rsp_in_data;
+    if (rsp_pop) begin
+      queue[0] <= (queued == 2) ? queue[1] : arriving;
+      queue[1] <= arriving;
+    end else if (queued == 0) begin
+      queue[0] <= arriving;
+    end else if (queued == 1) begin
+      queue[1] <= arriving;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -221,11 +297,10 @@ module rrs_xcache_nodes
     record_waddr = cur.pkt;
     record_wdata = '0;
     record_raddr = node[9:0];
-    link_we      = '0;
-    link_re      = 1'b0;
-    link_raddr   = node[9:0];
-    link_waddr   = '{default: '0};
-    link_wdata   = '{default: '0};
+    node_link_we    = '0;
+    node_link_re    = 1'b0;
+    node_link_waddr = '{default: '0};
+    node_link_wdata = '{default: '0};
     pj_push      = 1'b0;
     oc_push      = 1'b0;
     free_push    = 1'b0;
@@ -255,17 +330,17 @@ module rrs_xcache_nodes
         end
         for (int page = 0; page < 2; page++) begin
           if (park_act[page] && (state == S_PARK ? (page == 0 || !park_clash) : page == 1)) begin
-            link_we[park_target[page]]    = 1'b1;
-            link_waddr[park_target[page]] = park_addr[page];
-            link_wdata[park_target[page]] = park_data[page];
+            node_link_we[park_target[page]]    = 1'b1;
+            node_link_waddr[park_target[page]] = park_addr[page];
+            node_link_wdata[park_target[page]] = park_data[page];
           end
         end
         finish = state == S_PARK_SECOND || !park_clash;
       end
 
       S_VISIT_READ: begin
-        record_re = out_room;
-        link_re   = out_room;
+        record_re    = out_room;
+        node_link_re = out_room;
       end
 
       S_VISIT_DATA: begin
@@ -274,9 +349,9 @@ module rrs_xcache_nodes
           record_waddr = node[9:0];
           record_wdata = visit_record;
           if (cur.kind != CMD_EXPIRED) begin
-            link_we[visit_page]    = 1'b1;
-            link_waddr[visit_page] = node[9:0];
-            link_wdata[visit_page] = visit_result;
+            node_link_we[visit_page]    = 1'b1;
+            node_link_waddr[visit_page] = node[9:0];
+            node_link_wdata[visit_page] = visit_result;
           end
         end else if (visit_record.expired || visit_record.fault) begin
           oc_push   = 1'b1;
@@ -293,12 +368,19 @@ module rrs_xcache_nodes
       end
 
       S_SCAN_READ: begin
-        record_re = 1'b1;
-        link_re   = 1'b1;
+        record_re    = 1'b1;
+        node_link_re = 1'b1;
       end
 
       default: ;
     endcase
+
+    // a response written to the queue takes the link write ports, so a node
+    // step that writes a link waits a cycle
+    if (stall) begin
+      record_we = 1'b0;
+      finish    = 1'b0;
+    end
   end
 
   // sequence
@@ -325,13 +407,13 @@ module rrs_xcache_nodes
         S_VISIT_HOLD:
           state <= S_VISIT_DATA;
         S_VISIT_DATA:
-          if (!finish) begin
+          if (!finish && !stall) begin
             node  <= visit_next;
             count <= count - 6'd1;
             state <= S_VISIT_READ;
           end
         S_PARK:
-          if (!finish)
+          if (!finish && !stall)
             state <= S_PARK_SECOND;
         S_SCAN_READ:
           state <= S_SCAN_HOLD;

@@ -9,6 +9,11 @@ package rrs_xcache_pkg;
   localparam int NODE_BITS         = 11;
   localparam int STAMP_BITS        = 8;
   localparam int RECORD_STAMP_BITS = 13;
+  localparam int RSP_BITS          = 11 + 1 + PPN_BITS;
+
+  // the link memories are deeper than the packets need, and the rows above
+  // the last packet hold the translation responses
+  localparam int LINK_ROWS         = 1024;
 
   // a node is one page of a packet waiting in a way list; packet numbers stop
   // at 575, so a node with all ones names no packet

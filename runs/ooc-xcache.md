@@ -50,3 +50,43 @@ Run 5 tried folding the overall parity into the even-weight data positions. It g
 ## Not checked
 
 Hold time is not reported by this flow, and the run is out of context, so no placement against the rest of the core was made. The 12 block RAMs exceed the six that the resource plan gives the unit, because the plan does not count the packet records, the link memories and the response queue.
+
+## Block RAM count
+
+The whole image needs more block RAMs than the device has, so the unit was examined for a count of 8 or fewer. It now takes 11, one less than before, against 6 in the resource plan. The translation responses no longer have a block of their own. They queue in rows 576 to 1,023 of the two link memories, which the 576 packets leave unused, with a two-word output queue like that of `rrs_fifo_sync`. A response written to those rows takes both link write ports, so a node-engine step that writes a link waits one cycle. The queue reads only in cycles where the node engine does not. The queue holds 448 responses, so the request credit now allows 448 requests in flight instead of 512, which is still above the 384 that the host emulator keeps.
+
+| Memory | Words x bits | Block mode | EBRs before | EBRs after |
+|---|---|---|---|---|
+| Set words | 256 x 205 (196 data, 9 check) | 512 x 36 | 6 | 6 |
+| Packet records | 576 x 54 | 1,024 x 18 | 3 | 3 |
+| Links, one per page | 1,024 x 16, twice | 1,024 x 18 | 2 | 2 |
+| Response queue | 512 x 27, now in the link rows | 512 x 36 | 1 | 0 |
+
+```
+flow/ooc.sh rrs_xcache build/h_misc/ooc 66.7 rtl/lib/*.sv rtl/core/rrs_xcache_pkg.sv \
+  rtl/core/rrs_xcache_ram.sv rtl/core/rrs_xcache_nodes.sv rtl/core/rrs_xcache.sv
+Info: Max frequency for clock 'clk': 80.66 MHz (PASS at 66.70 MHz)
+Info: 	              DP16KD:      11/    208     5%
+Info: 	          TRELLIS_FF:    2455/  83640     2%
+Info: 	        TRELLIS_COMB:    4289/  83640     5%
+```
+
+| Build | LUT4 | Carry | FF | LUT-RAM blocks | EBRs | Logic cells | Routed Fmax, seed 1 |
+|---|---|---|---|---|---|---|---|
+| before | 3,202 | 261 | 2,464 | 49 | 12 | 4,172 | 82.73 MHz |
+| after | 3,333 | 256 | 2,455 | 49 | 11 | 4,289 | 80.66 MHz |
+
+The LUT4, carry and flip-flop counts are from `synth_ecp5 -nowidelut` on the unit. The critical path is still the compare-to-update path of the set pipeline. Seed 2 routes at 86.31 MHz, and seeds 3 and 4 were not run. Hold time is not reported, as before. The unit tests with their six planted faults, the hazard tests (quick) and the core unit tests (all) pass with the change.
+
+A way holds a 16-bit tag, 2 state bits and a 31-bit body. The body is the page number of a valid way, or for a pending way the head and tail of its wait list (11 bits each), the head stamp (8 bits) and the prefetch bit. Four 49-bit ways and their code are 205 bits, more than the 180 bits of five blocks, so the set memory needs six. The sixth block leaves room for the page-size bit of the 2 MiB change, since 4 x 50 + 9 = 209 bits still fit in 216. Four blocks hold 135 data bits, and even a way without its list takes 33 bits (tag, page number and state), so with the page-size bit 4 x 34 + 9 = 145 bits do not fit. Taking the list fields out of the set word needs a memory of 1,024 ways of at least 22 bits, which is two more blocks, so sets and lists take six blocks either way.
+
+The node memories are indexed by packet number. With 576 packets every memory is deeper than 512 and is built from 1,024 x 18 blocks, so the 54-bit record takes three blocks and each link one. The two links cannot share a block, because together they need 1,152 words. Records and links cannot share lanes either, because a park writes the record at its own packet and a link at the tail packet of a list in the same cycle. The plan counts none of these memories, because it keeps the wait link and the job fields in the packet table.
+
+The changes below would lower the count further. Neither was made, and 8 is not reached without one of them.
+
+| Change | EBRs saved | Cost |
+|---|---|---|
+| Wait link and job fields kept in the packet table, as planned | 5 | a packet-table read per visit, in the payload unit |
+| 512 sets of two 48-bit ways (15-bit tag) in three blocks | 3 | half the associativity, an architecture change for review |
+
+The record also carries an 11-bit message number that the core fills with the packet number. It could be dropped, but the remaining 43 bits still need three 18-bit lanes.
