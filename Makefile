@@ -2,7 +2,7 @@ PYTHON ?= python3
 export PYTHONPATH := $(CURDIR)/model
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci test lint model-test unit tb synth pack pnr model ooc coverage release mutants clean
+.PHONY: ci test lint model-test unit tb synth pack pnr model ooc coverage netlist release mutants clean
 
 # the README's test command, run by .ci/run
 ci:
@@ -57,10 +57,14 @@ coverage:
 	  $(PYTHON) tools/line_coverage.py --info build/coverage/coverage.info build/coverage/behav/cases/*/coverage.dat; \
 	  lines=$$?; exit $$(( cases || lines ))
 
+# the top-level testbench on the synthesized netlist, about 70 minutes
+netlist:
+	tests/tb/run_netlist.sh message_lengths
+
 mutants:
 	$(PYTHON) tools/mutate.py run
 
-release: ci pnr model ooc coverage
+release: ci pnr model ooc coverage netlist
 
 clean:
 	rm -rf build/*
