@@ -97,6 +97,27 @@ module rrs_msgunit
     logic        owner_waiting;
   } block_entry_t;
 
+  // the block table keeps in flops what its searches need, and a copy of
+  // owner and group with the slot masks in distributed ram for its indexed
+  // reads. an idle block has no slot started and no descriptor on its way
+  typedef struct packed {
+    logic        alloc;
+    qp_t         owner;
+    logic [12:0] group;
+    logic        newest;
+    logic        owner_waiting;
+    logic        idle;
+  } block_tag_t;
+
+  typedef struct packed {
+    qp_t         owner;
+    logic [12:0] group;
+    logic [7:0]  kept;
+    logic [7:0]  wvalid;
+    logic [7:0]  started;
+    logic [7:0]  present;
+  } block_word_t;
+
   typedef struct packed {
     op_kind_t    kind;
     qp_t         qp;
@@ -105,6 +126,44 @@ module rrs_msgunit
     psn_t        psn;
     logic        single;
   } follow_t;
+
+  // what a fill checks of its request
+  typedef struct packed {
+    logic [12:0] group;
+    logic [7:0]  direct;
+    logic        gen;
+  } fill_check_t;
+
+  // flags of a qp that only the execute stage reads and writes
+  typedef struct packed {
+    logic        enabled;
+    logic        gen;
+    logic        error;
+    logic        enable_pending;
+    logic        st_written;
+    logic        cf_written;
+  } qflag_t;
+
+  // work of a qp for the scheduler
+  typedef struct packed {
+    logic        try_wanted;
+    logic        fetch_wanted;
+    logic        enable_wanted;
+    logic        starved;
+    logic        hold;
+    logic        queued;
+    logic        listed;
+  } work_t;
+
+  typedef struct packed {
+    qp_t         qp;
+    logic        try_wanted;
+    logic        fetch_wanted;
+    logic        enable_wanted;
+    logic        starved;
+    logic        hold;
+    logic        release_hold;
+  } work_event_t;
 
   typedef struct packed {
     cell_t       pkt;
@@ -149,18 +208,18 @@ module rrs_msgunit
 
   // state flags per qp
 
-  block_entry_t   blocks [BLOCKS];
-  logic [QPS-1:0] enabled, gen, try_needed, fetch_needed, starved, fetch_hold;
-  logic [QPS-1:0] enable_req, hq_busy, scan_busy, floor_wait, desc_error;
-  logic [QWORDS-1:0] qvalid;
+  block_tag_t     block_tags [BLOCKS];
+  block_word_t    block_words [BLOCKS];
   logic [TAGS-1:0]   tag_used;
+  qflag_t         qf, qf_n;
+  logic [1:0]     written_s;
   logic [12:0]    pd_base [16];
   logic [20:0]    cq_base;
   logic [4:0]     cq_log2;
   logic [31:0]    cq_count, cq_consumer;
   logic [8:0]     enabled_count;
 
-  logic [QPS-1:0] waiting, orphan_any;
+  logic           qp_waiting, qp_orphans;
   logic           orphan_pending, park_pending;
 
   logic [31:0] cnt_cq_waits, cnt_completions, cnt_length, cnt_wait, cnt_requests, cnt_reclaims;
@@ -186,6 +245,8 @@ module rrs_msgunit
 
   logic       s_valid, x_valid;
   op_t        i_op, s_op, x_op;
+  logic [52:0] s_data, x_data;
+  fill_check_t s_req, x_req;
   logic       s_excl, x_excl;
   logic [8:0] s_qaddr, x_qaddr;
   logic [10:0] s_daddr, x_daddr;
@@ -433,8 +494,9 @@ module rrs_msgunit
     .pt_pkt         (pt_pkt),
     .pt_rsp_valid   (pt_rsp_valid),
     .pt_rsp_pkt     (pt_rsp_pkt),
-    .waiting        (waiting),
-    .orphan_any     (orphan_any),
+    .probe_qp       (x_op.qp),
+    .probe_waiting  (qp_waiting),
+    .probe_orphans  (qp_orphans),
     .change_valid   (change_valid),
     .change_qp      (change_qp),
     .change_waiting (change_waiting),
@@ -501,75 +563,21 @@ module rrs_msgunit
   assign fill_skip = fill_loaded && bt_valid && !fill_req.kept[fill_beat];
   assign fill_done = bt_pop && fill_beat == 3'd7;
 
-  // scheduler for tries, fetches and enables
+  // scheduler state used by the issue stage
 
   logic       pre_valid, pick_pending;
   op_kind_t   pick_kind;
-  qp_t        pick_qp, pick_start;
+  qp_t        pick_qp;
   logic       pick_toggle;
   op_t        pre_op;
-  logic [QPS-1:0] pick_request;
-  logic       pick_found;
-  qp_t        pick_index;
-  logic       pick_now;
   logic       c_write_pending;
   qp_t        c_write_qp;
   logic [31:0] c_write_data;
+  logic       clearing;
+  logic [3:0] event_count;
+  logic       event_ok;
 
-  assign pick_request = try_needed | (fetch_needed & enabled & ~fetch_hold) | enable_req;
-
-  rrs_msgunit_pick #(.N(QPS)) scheduler_pick (
-    .request (pick_request), .start (pick_start), .found (pick_found), .index (pick_index)
-  );
-
-  logic pick_enable, pick_try, pick_fetch;
-
-  assign pick_now = pick_found && !pre_valid && !pick_pending
-                 && !(c_write_pending && c_write_qp == pick_index);
-
-  // a qp with both a try and a fetch pending alternates between them
-  always_comb begin
-    logic fetch_wanted;
-    fetch_wanted = fetch_needed[pick_index] && enabled[pick_index] && !fetch_hold[pick_index];
-    pick_enable  = enable_req[pick_index];
-    pick_try     = !pick_enable && try_needed[pick_index] && (pick_toggle || !fetch_wanted);
-    pick_fetch   = !pick_enable && !pick_try;
-  end
-  assign c_re    = pick_now;
-  assign c_raddr = pick_index;
-  assign c_we    = c_write_pending;
-  assign c_waddr = c_write_qp;
-  assign c_wdata = c_write_data;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pick_pending <= 1'b0;
-      pick_kind    <= OP_NONE;
-      pick_qp      <= '0;
-      pick_start   <= '0;
-      pick_toggle  <= 1'b0;
-      pre_valid    <= 1'b0;
-      pre_op       <= '0;
-    end else begin
-      if (pick_now) begin
-        pick_pending <= 1'b1;
-        pick_qp      <= pick_index;
-        pick_start   <= pick_index + 8'd1;
-        pick_toggle  <= !pick_toggle;
-        pick_kind <= pick_enable ? OP_ENABLE : pick_try ? OP_TRY : OP_FETCH;
-      end else if (pick_pending) begin
-        pick_pending <= 1'b0;
-        pre_valid    <= 1'b1;
-        pre_op       <= '0;
-        pre_op.kind  <= pick_kind;
-        pre_op.qp    <= pick_qp;
-        pre_op.msn   <= c_rdata[15:0];
-        pre_op.aux   <= c_rdata[31:16];
-      end
-      if (pre_valid && i_issue && i_source == SRC_PRE)
-        pre_valid <= 1'b0;
-    end
-  end
+  assign event_ok = !clearing && event_count <= 4'd5;
 
   // candidate sources
 
@@ -630,7 +638,6 @@ module rrs_msgunit
     cand_op[SRC_REG].kind = OP_REG;
     cand_op[SRC_REG].aux  = reg_addr;
     cand_op[SRC_REG].code = {2'b0, reg_we};
-    cand_op[SRC_REG].data = {32'd0, reg_wdata};
     cand_op[SRC_REG].qp   = (reg_addr[15:13] == 3'b100) ? reg_addr[12:5] : reg_addr[9:2];
     cand_ok[SRC_REG]      = reg_pending;
 
@@ -651,10 +658,8 @@ module rrs_msgunit
     // SRC_FILL
     cand_op[SRC_FILL].kind = OP_FILL;
     cand_op[SRC_FILL].qp   = fill_req.qp;
-    cand_op[SRC_FILL].req  = fill_req;
     cand_op[SRC_FILL].aux  = {13'd0, fill_beat};
     cand_op[SRC_FILL].msn  = {fill_req.group, fill_beat};
-    cand_op[SRC_FILL].data = bt_head.data;
     cand_op[SRC_FILL].tag  = bt_head.tag;
     cand_op[SRC_FILL].single = (fill_req.kept >> fill_beat) == 8'd1;
     cand_ok[SRC_FILL] = fill_loaded && bt_valid && fill_req.kept[fill_beat] && we_ok;
@@ -674,7 +679,7 @@ module rrs_msgunit
     cand_op[SRC_OUTCOME].kind = OP_OUTCOME;
     cand_op[SRC_OUTCOME].mid  = oc_mid;
     cand_op[SRC_OUTCOME].code = oc_code;
-    cand_op[SRC_OUTCOME].qp   = (oc_mid < mid_t'(DIRECT)) ? oc_mid[10:3] : blocks[outcome_block].owner;
+    cand_op[SRC_OUTCOME].qp   = (oc_mid < mid_t'(DIRECT)) ? oc_mid[10:3] : block_words[outcome_block].owner;
     cand_ok[SRC_OUTCOME] = oc_valid;
 
     // SRC_ACC
@@ -735,7 +740,7 @@ module rrs_msgunit
   always_comb begin
     i_source = SRC_NONE;
     for (int c = 10; c >= 1; c--)
-      if (cand_ok[c] && hazard_free[c] && !fetch_in_x
+      if (cand_ok[c] && hazard_free[c] && !fetch_in_x && event_ok
           && !(excl_waiting && !cand_excl[c] && cand_op[c].qp == excl_qp
                && source_t'(c) != SRC_FILL && source_t'(c) != SRC_REG))
         i_source = source_t'(c);
@@ -809,7 +814,7 @@ module rrs_msgunit
 
   always_comb begin
     for (int b = 0; b < BLOCKS; b++)
-      cam_match[b] = blocks[b].alloc && blocks[b].owner == i_op.qp && blocks[b].group == i_group;
+      cam_match[b] = block_tags[b].alloc && block_tags[b].owner == i_op.qp && block_tags[b].group == i_group;
     cam_hit   = |cam_match;
     cam_block = '0;
     for (int b = 0; b < BLOCKS; b++)
@@ -851,13 +856,13 @@ module rrs_msgunit
         end
       end
       OP_FILL: begin
-        if (i_op.req.direct[i_entry]) begin
+        if (fill_req.direct[i_entry]) begin
           i_dacc = 1'b1;
         end else begin
           i_pacc  = 1'b1;
           i_bhit  = 1'b1;
-          i_bref  = i_op.req.block;
-          i_paddr = {i_op.req.block, i_entry};
+          i_bref  = fill_req.block;
+          i_paddr = {fill_req.block, i_entry};
         end
       end
       OP_DADDR, OP_ENABLE: i_qsel = 1'b1;
@@ -894,7 +899,7 @@ module rrs_msgunit
   // base streams
 
   logic [1:0] base_last, base_pick;
-  logic       base_any, base_take;
+  logic       base_any, base_take, base_slot;
 
   always_comb begin
     base_pick = base_last;
@@ -912,7 +917,7 @@ module rrs_msgunit
   logic x_b_we;
   psn_t x_b_wdata;
 
-  assign base_take = rst_n && base_any && !x_b_we && !reg_pending;
+  assign base_take = rst_n && base_any && !x_b_we && !reg_pending && base_slot;
 
   always_comb begin
     base_ready = '0;
@@ -946,6 +951,10 @@ module rrs_msgunit
       x_valid <= 1'b0;
       s_op    <= '0;
       x_op    <= '0;
+      s_data  <= '0;
+      x_data  <= '0;
+      s_req   <= '0;
+      x_req   <= '0;
       s_excl  <= 1'b0;
       x_excl  <= 1'b0;
       s_qaddr <= '0;
@@ -978,6 +987,8 @@ module rrs_msgunit
     end else begin
       s_valid <= i_issue;
       s_op    <= i_op;
+      s_data  <= (i_source == SRC_FILL) ? bt_head.data[52:0] : 53'(reg_wdata);
+      s_req   <= '{group: fill_req.group, direct: fill_req.direct, gen: fill_req.gen};
       s_excl  <= i_issue && i_excl;
       s_qaddr <= i_qaddr;
       s_daddr <= i_daddr;
@@ -995,6 +1006,8 @@ module rrs_msgunit
 
       x_valid <= s_valid;
       x_op    <= s_op;
+      x_data  <= s_data;
+      x_req   <= s_req;
       x_excl  <= s_excl;
       x_qaddr <= s_qaddr;
       x_daddr <= s_daddr;
@@ -1064,7 +1077,7 @@ module rrs_msgunit
       x_d_sel2 <= h1_d_we && h1_d_addr == s_daddr;
       x_p_sel1 <= x_valid && x_pacc && x_paddr == s_paddr;
       x_p_sel2 <= h1_p_we && h1_p_addr == s_paddr;
-      x_qvalid <= qvalid[s_qaddr];
+      x_qvalid <= s_qaddr[0] ? written_s[0] : written_s[1];
     end
   end
 
@@ -1099,9 +1112,8 @@ module rrs_msgunit
   block_t   blk_index;
 
   logic     c_write;
-  logic [QPS-1:0] set_try, set_fetch, set_starved, set_hold, clr_hold;
-  logic [QPS-1:0] set_hq, clr_hq, set_scan, clr_scan, set_floor, clr_floor;
-  logic [QPS-1:0] set_enabled, clr_enabled, set_enable_req, toggle_gen, clr_error;
+  logic     mark_try, mark_fetch, mark_starved, clear_hold, mark_enabled, clear_enabled;
+  logic     mark_enable_req, flip_gen, clear_error, victim_taken;
   logic     room_freed;
   logic     tag_take;
   tag_t     tag_index;
@@ -1136,15 +1148,23 @@ module rrs_msgunit
   logic s_refers;
   assign s_refers = s_valid && s_bhit;
 
+  logic [BLOCKS-1:0] owned_by_x;
+  qp_t               victim_owner;
+  logic [12:0]       victim_group;
+  logic [7:0]        victim_kept;
+
   always_comb begin
     for (int b = 0; b < BLOCKS; b++) begin
-      free_blocks[b] = !blocks[b].alloc;
-      victims[b] = blocks[b].alloc && blocks[b].newest && !blocks[b].owner_waiting
-                && blocks[b].started == '0 && (blocks[b].kept & ~blocks[b].present) == '0
-                && blocks[b].owner != x_op.qp
-                && !(s_refers && s_bref == block_t'(b));
+      owned_by_x[b]  = block_tags[b].owner == x_op.qp;
+      free_blocks[b] = !block_tags[b].alloc;
+      victims[b] = block_tags[b].alloc && block_tags[b].newest && !block_tags[b].owner_waiting
+                && block_tags[b].idle && !owned_by_x[b] && !(s_refers && s_bref == block_t'(b));
     end
   end
+
+  assign victim_owner = block_words[victim_index].owner;
+  assign victim_group = block_words[victim_index].group;
+  assign victim_kept  = block_words[victim_index].kept;
 
   // completion attempt inputs, shared by outcome, try and hole answers
   logic        attempt;
@@ -1167,7 +1187,8 @@ module rrs_msgunit
   logic [2:0]  loc_e;
   logic        in_window, pool_match, pool_ok, block_exists;
   loc_t        loc;
-  slot_t       loc_word;
+  slot_t       slot_in;
+  logic        slot_pool, slot_valid, slot_write;
   logic        loc_valid, loc_kept;
 
   function automatic logic [15:0] sat16(input psn_t v);
@@ -1209,7 +1230,7 @@ module rrs_msgunit
   endfunction
 
   // per-operation working values
-  slot_t       pk_word, out_word, fl_word;
+  slot_t       slot_word;
   psn_t        pk_first, ls_gap;
   msn_t        pk_u_old, pk_u_new, sc_following, fl_msn, fl_u;
   logic        pk_advance, pk_expire, out_pool, out_live, ls_pending, fe_stopped, fe_waiting;
@@ -1237,7 +1258,11 @@ module rrs_msgunit
     pw   = slot_t'(p_word);
     dw_n = dw;
     pw_n = pw;
-    blk  = blocks[x_bref];
+    blk  = '{alloc: block_tags[x_bref].alloc, owner: block_words[x_bref].owner,
+             group: block_words[x_bref].group, newest: block_tags[x_bref].newest,
+             owner_waiting: block_tags[x_bref].owner_waiting,
+             kept: block_words[x_bref].kept, wvalid: block_words[x_bref].wvalid,
+             started: block_words[x_bref].started, present: block_words[x_bref].present};
     blk_n = blk;
     blk_we = 1'b0;
     blk_index = x_bref;
@@ -1245,22 +1270,16 @@ module rrs_msgunit
     blk_free_qp = 1'b0;
 
     c_write = 1'b0;
-    set_try = '0;
-    set_fetch = '0;
-    set_starved = '0;
-    set_hold = '0;
-    clr_hold = '0;
-    set_hq = '0;
-    clr_hq = '0;
-    set_scan = '0;
-    clr_scan = '0;
-    set_floor = '0;
-    clr_floor = '0;
-    set_enabled = '0;
-    clr_enabled = '0;
-    set_enable_req = '0;
-    toggle_gen = '0;
-    clr_error = '0;
+    mark_try = 1'b0;
+    mark_fetch = 1'b0;
+    mark_starved = 1'b0;
+    clear_hold = 1'b0;
+    mark_enabled = 1'b0;
+    clear_enabled = 1'b0;
+    mark_enable_req = 1'b0;
+    flip_gen = 1'b0;
+    clear_error = 1'b0;
+    victim_taken = 1'b0;
     room_freed = 1'b0;
     tag_take = 1'b0;
 
@@ -1321,15 +1340,11 @@ module rrs_msgunit
     a_word = '0;
     a_pending = 1'b0;
 
-    orphan_here = orphan_any[x_op.qp] || orphan_pending;
+    orphan_here = qp_orphans || orphan_pending;
     floor_block = st.floor_valid && orphan_here && msn_ge(st.next, st.floor);
 
     // locate the slot of the message this operation names
-    case (x_op.kind)
-      OP_PACKET: loc_msn = x_op.pkt.msn;
-      OP_SCAN:   loc_msn = x_op.aux;
-      default:   loc_msn = x_op.msn;
-    endcase
+    loc_msn      = (x_op.kind == OP_SCAN) ? x_op.aux : x_op.msn;
     loc_e        = loc_msn[2:0];
     in_window    = (loc_msn - st.next) < 16'd8;
     block_exists = x_bhit && blk.alloc && blk.owner == x_op.qp && blk.group == loc_msn[15:3];
@@ -1343,13 +1358,25 @@ module rrs_msgunit
       loc = LOC_NONE;
     loc_valid = (loc == LOC_POOL) ? blk.wvalid[loc_e] : (loc == LOC_DIRECT) ? st.dvalid[loc_e] : 1'b0;
     loc_kept  = (loc == LOC_POOL) || ((loc == LOC_DIRECT) && st.dkept[loc_e]);
-    loc_word  = '0;
-    if (loc_valid)
-      loc_word = (loc == LOC_POOL) ? pw : dw;
 
-    pk_word = '0;
-    out_word = '0;
-    fl_word = '0;
+    // the slot word that the operation reads and may write back
+    case (x_op.kind)
+      OP_OUTCOME: begin
+        slot_pool  = x_op.mid >= mid_t'(DIRECT);
+        slot_valid = 1'b1;
+      end
+      OP_FILL: begin
+        slot_pool  = !x_req.direct[x_op.aux[2:0]];
+        slot_valid = slot_pool ? blk.wvalid[x_op.aux[2:0]] : st.dvalid[x_op.aux[2:0]];
+      end
+      default: begin
+        slot_pool  = loc == LOC_POOL;
+        slot_valid = loc_valid;
+      end
+    endcase
+    slot_in    = slot_valid ? (slot_pool ? pw : dw) : '0;
+    slot_word  = slot_in;
+    slot_write = 1'b0;
     pk_first = '0;
     ls_gap = '0;
     pk_u_old = '0;
@@ -1402,50 +1429,49 @@ module rrs_msgunit
           fr_in_valid = 1'b1;
           fr_in       = x_op.pkt.pkt;
         end else if (loc != LOC_NONE) begin
-          pk_word = loc_word;
-          if (!pk_word.started) begin
-            pk_word.started      = 1'b1;
-            pk_word.first        = pk_first;
-            pk_word.received     = '0;
-            pk_word.outcomes     = '0;
-            pk_word.discarded    = '0;
-            pk_word.fault        = 1'b0;
-            pk_word.data_error   = 1'b0;
-            pk_word.wait_loss    = 1'b0;
-            pk_word.length_error = pk_word.present && (x_op.pkt.length > pk_word.lencap);
-            pk_word.lencap       = x_op.pkt.length;
-            pk_word.packets      = packets_of(x_op.pkt.length);
+          if (!slot_word.started) begin
+            slot_word.started      = 1'b1;
+            slot_word.first        = pk_first;
+            slot_word.received     = '0;
+            slot_word.outcomes     = '0;
+            slot_word.discarded    = '0;
+            slot_word.fault        = 1'b0;
+            slot_word.data_error   = 1'b0;
+            slot_word.wait_loss    = 1'b0;
+            slot_word.length_error = slot_word.present && (x_op.pkt.length > slot_word.lencap);
+            slot_word.lencap       = x_op.pkt.length;
+            slot_word.packets      = packets_of(x_op.pkt.length);
           end
           if (!x_op.counted)
-            pk_word.received = sat_inc(pk_word.received);
+            slot_word.received = sat_inc(slot_word.received);
           if (pk_expire) begin
-            pk_word.outcomes  = sat_inc(pk_word.outcomes);
-            pk_word.discarded = sat_inc(pk_word.discarded);
-            pk_word.wait_loss = 1'b1;
+            slot_word.outcomes  = sat_inc(slot_word.outcomes);
+            slot_word.discarded = sat_inc(slot_word.discarded);
+            slot_word.wait_loss = 1'b1;
             fr_in_valid = 1'b1;
             fr_in       = x_op.pkt.pkt;
             inc_wait    = 32'd1;
-            set_try[x_op.qp] = 1'b1;
-          end else if (pk_word.present && pk_word.length_error) begin
-            pk_word.outcomes  = sat_inc(pk_word.outcomes);
-            pk_word.discarded = sat_inc(pk_word.discarded);
+            mark_try = 1'b1;
+          end else if (slot_word.present && slot_word.length_error) begin
+            slot_word.outcomes  = sat_inc(slot_word.outcomes);
+            slot_word.discarded = sat_inc(slot_word.discarded);
             fr_in_valid = 1'b1;
             fr_in       = x_op.pkt.pkt;
             inc_length  = 32'd1;
-            set_try[x_op.qp] = 1'b1;
-          end else if (pk_word.present && x_op.pkt.length == 21'd0) begin
-            pk_word.outcomes  = sat_inc(pk_word.outcomes);
+            mark_try = 1'b1;
+          end else if (slot_word.present && x_op.pkt.length == 21'd0) begin
+            slot_word.outcomes  = sat_inc(slot_word.outcomes);
             fr_in_valid = 1'b1;
             fr_in       = x_op.pkt.pkt;
-            set_try[x_op.qp] = 1'b1;
-          end else if (pk_word.present) begin
+            mark_try = 1'b1;
+          end else if (slot_word.present) begin
             xj_in_valid = 1'b1;
             xj_in.pkt = x_op.pkt.pkt;
             xj_in.mid = (loc == LOC_POOL) ? mid_t'(DIRECT) + mid_t'({x_bref, loc_e})
                                           : mid_t'({x_op.qp, loc_e});
             xj_in.qp  = x_op.qp;
             xj_in.dir = {pd_base[st.pd], 14'd0};
-            xj_in.va  = pk_word.va + {12'd0, x_op.pkt.index, 10'd0};
+            xj_in.va  = slot_word.va + {12'd0, x_op.pkt.index, 10'd0};
             xj_in.len = x_op.pkt.seglen;
             xj_in.t0  = x_op.t0;
           end else begin
@@ -1466,13 +1492,12 @@ module rrs_msgunit
               we_data.qp   = x_op.qp;
             end
           end
+          slot_write = 1'b1;
           if (loc == LOC_POOL) begin
-            pw_n = pk_word;
             blk_we = 1'b1;
             blk_n.wvalid[loc_e]  = 1'b1;
             blk_n.started[loc_e] = 1'b1;
           end else begin
-            dw_n = pk_word;
             st_n.dvalid[loc_e] = 1'b1;
           end
         end else if (pk_expire && x_op.counted) begin
@@ -1514,29 +1539,25 @@ module rrs_msgunit
         out_entry = x_op.mid[2:0];
         out_live = out_pool ? (blk.alloc && blk.wvalid[out_entry] && blk.started[out_entry])
                            : (st.dvalid[out_entry] && dw.started);
-        out_word  = out_pool ? pw : dw;
         if (out_live) begin
-          out_word.outcomes = sat_inc(out_word.outcomes);
+          slot_word.outcomes = sat_inc(slot_word.outcomes);
           case (x_op.code)
-            3'd1: out_word.data_error = 1'b1;
+            3'd1: slot_word.data_error = 1'b1;
             3'd2: begin
-              out_word.fault     = 1'b1;
-              out_word.discarded = sat_inc(out_word.discarded);
+              slot_word.fault     = 1'b1;
+              slot_word.discarded = sat_inc(slot_word.discarded);
             end
             3'd3: begin
-              out_word.wait_loss = 1'b1;
-              out_word.discarded = sat_inc(out_word.discarded);
+              slot_word.wait_loss = 1'b1;
+              slot_word.discarded = sat_inc(slot_word.discarded);
             end
             3'd4: begin
-              out_word.length_error = 1'b1;
-              out_word.discarded    = sat_inc(out_word.discarded);
+              slot_word.length_error = 1'b1;
+              slot_word.discarded    = sat_inc(slot_word.discarded);
             end
             default: ;
           endcase
-          if (out_pool)
-            pw_n = out_word;
-          else
-            dw_n = out_word;
+          slot_write = 1'b1;
           // the head is completed by a try that follows, which keeps the
           // update and the completion out of one cycle
           if (out_pool ? ({blk.group, out_entry} == st.next) : (out_entry == st.next[2:0])) begin
@@ -1546,7 +1567,7 @@ module rrs_msgunit
               fo_in.qp    = x_op.qp;
               fo_in.msn   = st.next;
             end else begin
-              set_try[x_op.qp] = 1'b1;
+              mark_try = 1'b1;
             end
           end
         end
@@ -1557,31 +1578,31 @@ module rrs_msgunit
           attempt = 1'b1;
           a_loc   = loc;
           a_entry = loc_e;
-          a_word  = loc_word;
+          a_word  = slot_in;
         end
         if (x_op.has_missing)
-          clr_hq[x_op.qp] = 1'b1;
+          st_n.hq_busy = 1'b0;
       end
 
       OP_SCAN: begin
         if (st.next != x_op.msn || orphan_here) begin
-          clr_scan[x_op.qp] = 1'b1;
-        end else if (loc_valid && loc_word.started) begin
-          if (x_b_ok && psn_lt(loc_word.first, x_b)) begin
+          st_n.scan_busy = 1'b0;
+        end else if (loc_valid && slot_in.started) begin
+          if (x_b_ok && psn_lt(slot_in.first, x_b)) begin
             fo_in_valid = 1'b1;
             fo_in.kind  = OP_LOST;
             fo_in.qp    = x_op.qp;
             fo_in.msn   = st.next;
             fo_in.aux   = loc_msn - st.next;
-            fo_in.psn   = loc_word.first;
+            fo_in.psn   = slot_in.first;
             fo_in.single = (loc_msn - st.next) == 16'd1;
           end else begin
-            clr_scan[x_op.qp] = 1'b1;
+            st_n.scan_busy = 1'b0;
           end
         end else begin
           sc_following = (in_window || block_exists) ? loc_msn + 16'd1 : ((loc_msn | 16'd7) + 16'd1);
           if ((sc_following - st.next) > 16'(SCAN_LIMIT)) begin
-            clr_scan[x_op.qp] = 1'b1;
+            st_n.scan_busy = 1'b0;
           end else begin
             fo_in_valid = 1'b1;
             fo_in.kind  = OP_SCAN;
@@ -1593,15 +1614,15 @@ module rrs_msgunit
       end
 
       OP_LOST: begin
-        ls_pending = loc_kept && !(loc_valid && loc_word.present);
-        if (st.next != x_op.msn || (loc_valid && loc_word.started)) begin
-          clr_scan[x_op.qp] = 1'b1;
-          set_try[x_op.qp]  = 1'b1;
+        ls_pending = loc_kept && !(loc_valid && slot_in.present);
+        if (st.next != x_op.msn || (loc_valid && slot_in.started)) begin
+          st_n.scan_busy = 1'b0;
+          mark_try  = 1'b1;
         end else if (ls_pending || !x_may_cr) begin
           // a descriptor still on its way, or no room for the record: retry later
-          clr_scan[x_op.qp] = 1'b1;
+          st_n.scan_busy = 1'b0;
           if (!ls_pending)
-            set_try[x_op.qp] = 1'b1;
+            mark_try = 1'b1;
         end else begin
           ls_gap = x_op.psn - st.due_psn;
           ls_holes = (x_op.single && !ls_gap[23]) ? sat16(ls_gap) : 16'd0;
@@ -1628,11 +1649,11 @@ module rrs_msgunit
           st_n.next  = st.next + 16'd1;
           st_n.ahead = (st.ahead != 0) ? st.ahead - 12'd1 : 12'd0;
           c_write = 1'b1;
-          set_fetch[x_op.qp] = 1'b1;
+          mark_fetch = 1'b1;
           if (x_op.aux == 16'd1) begin
             st_n.due_psn = x_op.psn;
-            clr_scan[x_op.qp] = 1'b1;
-            set_try[x_op.qp]  = 1'b1;
+            st_n.scan_busy = 1'b0;
+            mark_try  = 1'b1;
           end else begin
             fo_in_valid = 1'b1;
             fo_in.kind  = OP_LOST;
@@ -1646,11 +1667,11 @@ module rrs_msgunit
       end
 
       OP_XPF: begin
-        if (loc_valid && loc_word.present && x_may_xpf) begin
+        if (loc_valid && slot_in.present && x_may_xpf) begin
           pf_in_valid = 1'b1;
           pf_in.qp  = x_op.qp;
           pf_in.dir = {pd_base[st.pd], 14'd0};
-          pf_in.vpn = loc_word.va[31:12];
+          pf_in.vpn = slot_in.va[31:12];
         end
         if (x_op.single) begin
           xq_in_valid = 1'b1;
@@ -1659,7 +1680,7 @@ module rrs_msgunit
       end
 
       OP_FETCH: begin
-        fe_waiting = waiting[x_op.qp];
+        fe_waiting = qp_waiting;
         block_exists = x_bhit && blk.alloc && blk.owner == x_op.qp && blk.group == plan_group;
         use_free     = free_found;
         use_victim   = !free_found && fe_waiting && victim_found;
@@ -1702,15 +1723,15 @@ module rrs_msgunit
         end
         ring_group = 12'(plan_group) & ((12'd1 << (st.log2 - 4'd3)) - 12'd1);
 
-        if (!enabled[x_op.qp]) begin
+        if (!qf.enabled) begin
           // nothing to fetch for a disabled qp
         end else if (st.fetch != x_op.aux) begin
-          set_fetch[x_op.qp] = 1'b1;
+          mark_fetch = 1'b1;
         end else if (plan_kept == '0) begin
           if (plan_room_short)
-            set_starved[x_op.qp] = 1'b1;
+            mark_starved = 1'b1;
         end else if (!tag_found) begin
-          set_starved[x_op.qp] = 1'b1;
+          mark_starved = 1'b1;
         end else begin
           tag_take = 1'b1;
           t_we     = 1'b1;
@@ -1719,7 +1740,7 @@ module rrs_msgunit
           t_wdata.kept   = plan_kept;
           t_wdata.direct = plan_direct;
           t_wdata.block  = block_exists ? x_bref : (use_free ? free_index : victim_index);
-          t_wdata.gen    = gen[x_op.qp];
+          t_wdata.gen    = qf.gen;
           pl_in_valid = 1'b1;
           pl_in.qp    = x_op.qp;
           pl_in.group = ring_group;
@@ -1728,9 +1749,9 @@ module rrs_msgunit
           st_n.dkept  = st.dkept | plan_direct;
           c_write     = 1'b1;
           if (plan_end)
-            set_fetch[x_op.qp] = 1'b1;
+            mark_fetch = 1'b1;
           else if (plan_room_short)
-            set_starved[x_op.qp] = 1'b1;
+            mark_starved = 1'b1;
           if (plan_pool != '0) begin
             blk_we = 1'b1;
             if (block_exists) begin
@@ -1746,15 +1767,13 @@ module rrs_msgunit
               blk_n.owner_waiting = fe_waiting;
               blk_clear_newest = 1'b1;
               if (use_victim) begin
-                inc_reclaims = 32'(count8(blocks[victim_index].kept));
+                inc_reclaims = 32'(count8(victim_kept));
                 fo_in_valid = 1'b1;
                 fo_in.kind  = OP_REWIND;
-                fo_in.qp    = blocks[victim_index].owner;
-                fo_in.msn   = {blocks[victim_index].group, 3'd0};
-                fo_in.aux   = {blocks[victim_index].group, 3'd0}
-                            + 16'(first_set8(blocks[victim_index].kept));
-                set_hold[blocks[victim_index].owner]    = 1'b1;
-                set_starved[blocks[victim_index].owner] = 1'b1;
+                fo_in.qp    = victim_owner;
+                fo_in.msn   = {victim_group, 3'd0};
+                fo_in.aux   = {victim_group, 3'd0} + 16'(first_set8(victim_kept));
+                victim_taken = 1'b1;
               end
             end
           end
@@ -1772,38 +1791,34 @@ module rrs_msgunit
 
       OP_FILL: begin
         fl_entry  = x_op.aux[2:0];
-        fl_va = x_op.data[31:0];
-        fl_capacity = x_op.data[52:32];
+        fl_va = x_data[31:0];
+        fl_capacity = x_data[52:32];
         fl_msn  = x_op.msn;
         fl_u  = st.next + msn_t'(st.ahead);
-        fl_ok = enabled[x_op.qp] && gen[x_op.qp] == x_op.req.gen;
-        if (x_op.req.direct[fl_entry]) begin
+        fl_ok = qf.enabled && qf.gen == x_req.gen;
+        if (x_req.direct[fl_entry])
           fl_ok = fl_ok && st.dkept[fl_entry];
-          fl_word  = st.dvalid[fl_entry] ? dw : '0;
-        end else begin
-          fl_ok = fl_ok && blk.alloc && blk.owner == x_op.qp && blk.group == x_op.req.group && blk.kept[fl_entry];
-          fl_word  = blk.wvalid[fl_entry] ? pw : '0;
-        end
+        else
+          fl_ok = fl_ok && blk.alloc && blk.owner == x_op.qp && blk.group == x_req.group && blk.kept[fl_entry];
         if (fl_ok) begin
-          fl_word.present = 1'b1;
-          fl_word.va      = fl_va;
-          if (fl_word.started)
-            fl_word.length_error = fl_word.length_error || (fl_word.lencap > fl_capacity);
+          slot_word.present = 1'b1;
+          slot_word.va      = fl_va;
+          if (slot_word.started)
+            slot_word.length_error = slot_word.length_error || (slot_word.lencap > fl_capacity);
           else
-            fl_word.lencap = fl_capacity;
-          if (x_op.req.direct[fl_entry]) begin
-            dw_n = fl_word;
+            slot_word.lencap = fl_capacity;
+          slot_write = 1'b1;
+          if (x_req.direct[fl_entry]) begin
             st_n.dvalid[fl_entry] = 1'b1;
           end else begin
-            pw_n = fl_word;
             blk_we = 1'b1;
             blk_n.wvalid[fl_entry]  = 1'b1;
             blk_n.present[fl_entry] = 1'b1;
           end
-          set_try[x_op.qp] = 1'b1;
+          mark_try = 1'b1;
           // a park still on its way to the lists is woken too, because the
           // wake queues behind it
-          if ((waiting[x_op.qp] || park_pending) && x_op.single) begin
+          if ((qp_waiting || park_pending) && x_op.single) begin
             we_valid = 1'b1;
             we_data.kind = WE_WAKE;
             we_data.qp   = x_op.qp;
@@ -1820,7 +1835,7 @@ module rrs_msgunit
       OP_REWIND: begin
         st_n.fetch = x_op.aux;
         c_write    = 1'b1;
-        clr_hold[x_op.qp] = 1'b1;
+        clear_hold = 1'b1;
         if (x_bhit && blk.alloc && blk.owner == x_op.qp && blk.group == x_op.msn[15:3] - 13'd1) begin
           blk_we = 1'b1;
           blk_n.newest = 1'b1;
@@ -1847,37 +1862,37 @@ module rrs_msgunit
         x_b_we           = 1'b1;
         x_b_wdata        = x_op.psn;
         blk_free_qp      = 1'b1;
-        toggle_gen[x_op.qp]  = 1'b1;
-        set_enabled[x_op.qp] = 1'b1;
-        set_fetch[x_op.qp]   = 1'b1;
-        clr_error[x_op.qp]   = 1'b1;
-        clr_hq[x_op.qp]      = 1'b1;
-        clr_scan[x_op.qp]    = 1'b1;
-        clr_floor[x_op.qp]   = 1'b1;
-        clr_hold[x_op.qp]    = 1'b1;
+        flip_gen  = 1'b1;
+        mark_enabled = 1'b1;
+        mark_fetch   = 1'b1;
+        clear_error   = 1'b1;
+        st_n.hq_busy      = 1'b0;
+        st_n.scan_busy    = 1'b0;
+        st_n.floor_wait   = 1'b0;
+        clear_hold    = 1'b1;
         room_freed           = 1'b1;
       end
 
       OP_FLOOR: begin
         if (st.next == x_op.msn)
           st_n.floor = st.next + 16'd8;
-        clr_floor[x_op.qp] = 1'b1;
-        set_try[x_op.qp]   = 1'b1;
+        st_n.floor_wait = 1'b0;
+        mark_try   = 1'b1;
       end
 
       OP_REG: begin
         rg_we = x_op.code[0];
-        rg_wdata = x_op.data[31:0];
-        rg_locked = enabled[x_op.qp] || enable_req[x_op.qp];
+        rg_wdata = x_data[31:0];
+        rg_locked = qf.enabled || qf.enable_pending;
         rb_ack_n = 1'b1;
         if (x_op.aux[15:13] == 3'b100) begin
           case (x_op.aux[4:2])
             3'd0: begin
               rb_rdata_n = {31'd0, rg_locked};
               if (rg_we && rg_wdata[0] && !rg_locked)
-                set_enable_req[x_op.qp] = 1'b1;
-              if (rg_we && !rg_wdata[0] && enabled[x_op.qp])
-                clr_enabled[x_op.qp] = 1'b1;
+                mark_enable_req = 1'b1;
+              if (rg_we && !rg_wdata[0] && qf.enabled)
+                clear_enabled = 1'b1;
             end
             3'd1: begin
               rb_rdata_n = {8'd0, cf.start_psn};
@@ -1908,7 +1923,7 @@ module rrs_msgunit
               rb_rdata_n = {16'd0, st.producer};
               if (rg_we) begin
                 st_n.producer = rg_wdata[15:0];
-                set_fetch[x_op.qp] = 1'b1;
+                mark_fetch = 1'b1;
               end
             end
             default: rb_rdata_n = {8'd0, x_b};
@@ -1918,7 +1933,7 @@ module rrs_msgunit
           if (reg_offset[12:10] == 3'b001)
             rb_rdata_n = {16'd0, st.next};
           else if (reg_offset[12:10] == 3'b010)
-            rb_rdata_n = {30'd0, desc_error[reg_offset[9:2]], 1'b0};
+            rb_rdata_n = {30'd0, qf.error, 1'b0};
           else if (reg_offset[12:6] == 7'b0000100)
             rb_rdata_n = {5'd0, pd_base[reg_offset[5:2]], 14'd0};
           else begin
@@ -1981,25 +1996,25 @@ module rrs_msgunit
 
       if (a_word.started) begin
         if (ready && floor_block) begin
-          if (!floor_wait[x_op.qp]) begin
-            set_floor[x_op.qp] = 1'b1;
+          if (!st.floor_wait) begin
+            st_n.floor_wait = 1'b1;
             we_valid = 1'b1;
             we_data.kind = WE_FLOOR;
             we_data.qp   = x_op.qp;
             we_data.msn  = st.next;
           end
         end else if (ready && holes != 0 && !x_op.has_missing) begin
-          if (hq_busy[x_op.qp]) begin
+          if (st.hq_busy) begin
             // the answer in flight completes it
           end else if (x_may_hq) begin
             hq_in_valid = 1'b1;
             hq_in       = {st.next, x_op.qp, a_word.first, n_pkts};
-            set_hq[x_op.qp] = 1'b1;
+            st_n.hq_busy = 1'b1;
           end else begin
-            set_try[x_op.qp] = 1'b1;
+            mark_try = 1'b1;
           end
         end else if (ready && !x_may_cr) begin
-          set_try[x_op.qp] = 1'b1;
+          mark_try = 1'b1;
         end else if (ready) begin
           cr_in_valid = 1'b1;
           cr_in       = record;
@@ -2024,7 +2039,7 @@ module rrs_msgunit
           st_n.due_psn = a_word.first + psn_t'(n_pkts);
           st_n.ahead  = (st.ahead != 0) ? st.ahead - 12'd1 : 12'd0;
           c_write = 1'b1;
-          set_fetch[x_op.qp] = 1'b1;
+          mark_fetch = 1'b1;
           // the next message may be ready already: try it straight away
           if (x_may_fo && !fo_in_valid) begin
             fo_in_valid = 1'b1;
@@ -2032,29 +2047,36 @@ module rrs_msgunit
             fo_in.qp    = x_op.qp;
             fo_in.msn   = st.next + 16'd1;
           end else begin
-            set_try[x_op.qp] = 1'b1;
+            mark_try = 1'b1;
           end
         end else if (x_op.has_missing) begin
           // the answer came back but the head moved on or is not ready
-          set_try[x_op.qp] = 1'b1;
+          mark_try = 1'b1;
         end
       end else begin
         // nothing of the head arrived, so find the next message that did
-        if (x_b_ok && psn_lt(st.due_psn, x_b) && !orphan_here && !scan_busy[x_op.qp]) begin
-          set_scan[x_op.qp] = 1'b1;
+        if (x_b_ok && psn_lt(st.due_psn, x_b) && !orphan_here && !st.scan_busy) begin
+          st_n.scan_busy = 1'b1;
           fo_in_valid = 1'b1;
           fo_in.kind  = OP_SCAN;
           fo_in.qp    = x_op.qp;
           fo_in.msn   = st.next;
           fo_in.aux   = st.next + 16'd1;
-        end else if (orphan_here && floor_block && !floor_wait[x_op.qp]) begin
-          set_floor[x_op.qp] = 1'b1;
+        end else if (orphan_here && floor_block && !st.floor_wait) begin
+          st_n.floor_wait = 1'b1;
           we_valid = 1'b1;
           we_data.kind = WE_FLOOR;
           we_data.qp   = x_op.qp;
           we_data.msn  = st.next;
         end
       end
+    end
+
+    if (slot_write) begin
+      if (slot_pool)
+        pw_n = slot_word;
+      else
+        dw_n = slot_word;
     end
 
     // write back every word that was read
@@ -2093,12 +2115,262 @@ module rrs_msgunit
   assign q_used = x_valid && x_qacc && !q_fwd && x_qvalid;
   assign d_used = x_valid && x_dacc && !d_fwd && (x_op.kind == OP_OUTCOME || x_op.kind == OP_FILL
                                                    ? st.dvalid[x_daddr[2:0]] : st.dvalid[x_daddr[2:0]]);
-  assign p_used = x_valid && x_pacc && !p_fwd && blocks[x_bref].alloc && blocks[x_bref].wvalid[x_paddr[2:0]];
+  assign p_used = x_valid && x_pacc && !p_fwd && blk.alloc && blk.wvalid[x_paddr[2:0]];
 
   always_comb begin
     inc_corrected     = 32'(q_used && q_single) + 32'(d_used && d_single) + 32'(p_used && p_single);
     inc_uncorrectable = 32'(q_used && q_double) + 32'(d_used && d_double) + 32'(p_used && p_double);
   end
+
+  // execute flags
+
+  always_comb begin
+    qf_n = qf;
+    if (flip_gen)
+      qf_n.gen = !qf.gen;
+    if (mark_enable_req)
+      qf_n.enable_pending = 1'b1;
+    if (mark_enabled) begin
+      qf_n.enabled = 1'b1;
+      qf_n.enable_pending = 1'b0;
+    end
+    if (clear_enabled)
+      qf_n.enabled = 1'b0;
+    if (clear_error)
+      qf_n.error = 1'b0;
+    if ((q_used && q_double) || (d_used && d_double) || (p_used && p_double))
+      qf_n.error = 1'b1;
+    if (q_we && !x_qaddr[0])
+      qf_n.st_written = 1'b1;
+    if (q_we && x_qaddr[0])
+      qf_n.cf_written = 1'b1;
+  end
+
+  // scheduler
+
+  // a qp with work is in the work list once, and the head is taken in turn.
+  // the work table has one port, which takes a change, a victim, a pick, an
+  // execute event, a base update or a starved release, in that order
+
+  logic        ev_in_valid, ev_valid, ev_pop;
+  work_event_t ev_in, ev_head;
+
+  rrs_fifo_sync #(.WIDTH($bits(work_event_t)), .DEPTH(8)) work_event_fifo (
+    .clk (clk), .rst_n (rst_n),
+    .in_valid (ev_in_valid), .in_ready (), .in_data (ev_in),
+    .out_valid (ev_valid), .out_ready (ev_pop), .out_data (ev_head), .count (event_count)
+  );
+
+  always_comb begin
+    ev_in = '0;
+    ev_in.qp            = x_op.qp;
+    ev_in.try_wanted    = mark_try;
+    ev_in.fetch_wanted  = mark_fetch;
+    ev_in.enable_wanted = mark_enable_req;
+    ev_in.starved       = mark_starved;
+    ev_in.release_hold  = clear_hold;
+    ev_in_valid = x_valid && (mark_try || mark_fetch || mark_enable_req || mark_starved || clear_hold);
+  end
+
+  logic        change_go, victim_go, pick_go, event_go, release_go, work_we;
+  work_event_t proc_event;
+  qp_t         proc_qp;
+  work_t       work_now, work_new;
+  logic        pick_enable, pick_try, pick_fetch, pick_now, fetch_ready, wanted;
+
+  // the owner of a reclaimed block is held off fetching until its rewind
+  logic victim_pending;
+  qp_t  victim_qp;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      victim_pending <= 1'b0;
+      victim_qp      <= '0;
+    end else if (x_valid && victim_taken) begin
+      victim_pending <= 1'b1;
+      victim_qp      <= victim_owner;
+    end else if (victim_go) begin
+      victim_pending <= 1'b0;
+    end
+  end
+
+  logic  work_push, work_valid, work_pop, list_push, list_valid, list_pop;
+  qp_t   work_head, list_head;
+  logic [8:0] list_count, release_count;
+
+  rrs_fifo_sync #(.WIDTH(8), .DEPTH(QPS), .RAM_DEPTH(2 * QPS)) work_list (
+    .clk (clk), .rst_n (rst_n),
+    .in_valid (work_push), .in_ready (), .in_data (proc_qp),
+    .out_valid (work_valid), .out_ready (work_pop), .out_data (work_head), .count ()
+  );
+
+  rrs_fifo_sync #(.WIDTH(8), .DEPTH(QPS), .RAM_DEPTH(2 * QPS)) starved_list (
+    .clk (clk), .rst_n (rst_n),
+    .in_valid (list_push), .in_ready (), .in_data (proc_qp),
+    .out_valid (list_valid), .out_ready (list_pop), .out_data (list_head), .count (list_count)
+  );
+
+  always_comb begin
+    change_go  = !clearing && change_valid && change_waiting;
+    victim_go  = !clearing && !change_go && victim_pending;
+    pick_go    = !clearing && !change_go && !victim_go && work_valid && !pre_valid && !pick_pending
+              && !(c_write_pending && c_write_qp == work_head);
+    ev_pop     = !clearing && !change_go && !victim_go && !pick_go && ev_valid;
+    base_slot  = !clearing && !change_go && !victim_go && !pick_go && !ev_valid;
+    release_go = base_slot && !base_take && release_count != 0 && list_valid;
+
+    proc_event = '0;
+    if (change_go) begin
+      proc_event.qp           = change_qp;
+      proc_event.fetch_wanted = 1'b1;
+    end else if (victim_go) begin
+      proc_event.qp      = victim_qp;
+      proc_event.starved = 1'b1;
+      proc_event.hold    = 1'b1;
+    end else if (ev_pop) begin
+      proc_event = ev_head;
+    end else begin
+      proc_event.qp         = base_qp[base_pick];
+      proc_event.try_wanted = base_take;
+    end
+    event_go = change_go || victim_go || ev_pop || base_take;
+    proc_qp  = pick_go ? work_head : release_go ? list_head : proc_event.qp;
+  end
+
+  // a qp with both a try and a fetch pending alternates between them
+  always_comb begin
+    work_new    = work_now;
+    fetch_ready = work_now.fetch_wanted && !work_now.hold;
+    pick_enable = work_now.enable_wanted;
+    pick_try    = !pick_enable && work_now.try_wanted && (pick_toggle || !fetch_ready);
+    pick_fetch  = !pick_enable && !pick_try && fetch_ready;
+    pick_now    = pick_go && (pick_enable || pick_try || pick_fetch);
+    list_push   = 1'b0;
+    list_pop    = release_go;
+    work_pop    = pick_go;
+
+    if (pick_go) begin
+      if (pick_enable)
+        work_new.enable_wanted = 1'b0;
+      else if (pick_try)
+        work_new.try_wanted = 1'b0;
+      else
+        work_new.fetch_wanted = 1'b0;
+    end else if (release_go) begin
+      work_new.starved      = 1'b0;
+      work_new.listed       = 1'b0;
+      work_new.fetch_wanted = 1'b1;
+    end else begin
+      work_new.try_wanted    = work_now.try_wanted    || proc_event.try_wanted;
+      work_new.fetch_wanted  = work_now.fetch_wanted  || proc_event.fetch_wanted;
+      work_new.enable_wanted = work_now.enable_wanted || proc_event.enable_wanted;
+      work_new.starved       = work_now.starved       || proc_event.starved;
+      work_new.hold          = (work_now.hold || proc_event.hold) && !proc_event.release_hold;
+      if (work_new.starved && !work_now.listed) begin
+        list_push       = event_go;
+        work_new.listed = 1'b1;
+      end
+    end
+
+    // a picked qp with work left goes to the back of the list
+    wanted = work_new.try_wanted || work_new.enable_wanted || (work_new.fetch_wanted && !work_new.hold);
+    if (pick_go) begin
+      work_push       = wanted;
+      work_new.queued = wanted;
+    end else begin
+      work_push       = (event_go || release_go) && wanted && !work_now.queued;
+      work_new.queued = work_now.queued || wanted;
+    end
+    work_we = pick_go || release_go || event_go;
+  end
+
+  // a starved qp tries again whenever room, a tag or a victim may have
+  // appeared, so a room event releases every qp starved before it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      release_count <= '0;
+    else if (room_event)
+      release_count <= list_count - 9'(release_go);
+    else if (release_go)
+      release_count <= release_count - 9'd1;
+  end
+
+  assign c_re    = pick_now;
+  assign c_raddr = work_head;
+  assign c_we    = c_write_pending;
+  assign c_waddr = c_write_qp;
+  assign c_wdata = c_write_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_pending <= 1'b0;
+      pick_kind    <= OP_NONE;
+      pick_qp      <= '0;
+      pick_toggle  <= 1'b0;
+      pre_valid    <= 1'b0;
+      pre_op       <= '0;
+    end else begin
+      if (pick_now) begin
+        pick_pending <= 1'b1;
+        pick_qp      <= work_head;
+        pick_toggle  <= !pick_toggle;
+        pick_kind    <= pick_enable ? OP_ENABLE : pick_try ? OP_TRY : OP_FETCH;
+      end else if (pick_pending) begin
+        pick_pending <= 1'b0;
+        pre_valid    <= 1'b1;
+        pre_op       <= '0;
+        pre_op.kind  <= pick_kind;
+        pre_op.qp    <= pick_qp;
+        pre_op.msn   <= c_rdata[15:0];
+        pre_op.aux   <= c_rdata[31:16];
+      end
+      if (pre_valid && i_issue && i_source == SRC_PRE)
+        pre_valid <= 1'b0;
+    end
+  end
+
+  // per-qp tables in distributed ram, sixteen banks of sixteen words, so
+  // that a reset clears them a row of every bank per cycle
+  logic [3:0] clear_row;
+  work_t      work_banks [16];
+  qflag_t     flag_banks [16];
+  logic [1:0] stage_banks [16];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing  <= 1'b1;
+      clear_row <= '0;
+    end else if (clearing) begin
+      clear_row <= clear_row + 4'd1;
+      if (clear_row == 4'd15)
+        clearing <= 1'b0;
+    end
+  end
+
+  for (genvar b = 0; b < 16; b++) begin : g_tables
+    logic [$bits(work_t)-1:0]  work_words [16];
+    logic [$bits(qflag_t)-1:0] flag_words [16];
+
+    always_ff @(posedge clk) begin
+      if (clearing) begin
+        work_words[clear_row] <= '0;
+        flag_words[clear_row] <= '0;
+      end else begin
+        if (work_we && proc_qp[7:4] == 4'(b))
+          work_words[proc_qp[3:0]] <= work_new;
+        if (x_valid && x_op.qp[7:4] == 4'(b))
+          flag_words[x_op.qp[3:0]] <= qf_n;
+      end
+    end
+
+    assign work_banks[b] = work_t'(work_words[proc_qp[3:0]]);
+    assign flag_banks[b]  = qflag_t'(flag_words[x_op.qp[3:0]]);
+    assign stage_banks[b] = flag_words[s_op.qp[3:0]][1:0];
+  end
+
+  assign work_now = work_banks[proc_qp[7:4]];
+  assign qf       = flag_banks[x_op.qp[7:4]];
+  assign written_s = stage_banks[s_op.qp[7:4]];
 
   // counters and registers
 
@@ -2106,7 +2378,7 @@ module rrs_msgunit
   always_comb begin
     pool_free_entries = '0;
     for (int b = 0; b < BLOCKS; b++)
-      pool_free_entries = pool_free_entries + 10'(!blocks[b].alloc);
+      pool_free_entries = pool_free_entries + 10'(!block_tags[b].alloc);
     pool_free_entries = pool_free_entries << 3;
   end
 
@@ -2116,7 +2388,7 @@ module rrs_msgunit
   endfunction
 
   logic [31:0] reg_wd;
-  assign reg_wd = x_op.data[31:0];
+  assign reg_wd = x_data[31:0];
 
   function automatic logic block_write(input logic en, input logic [12:0] offset, input logic [12:0] at);
     return en && offset == at;
@@ -2132,32 +2404,11 @@ module rrs_msgunit
   assign cr_addr    = {cq_base, 2'b00} + 23'(ring_index);
   assign cr_inc_waits = 32'(cr_pop && cr_waited);
 
-  logic [QPS-1:0] base_try;
-  always_comb begin
-    base_try = '0;
-    if (base_take)
-      base_try[base_qp[base_pick]] = 1'b1;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < BLOCKS; b++)
-        blocks[b] <= '0;
-      enabled      <= '0;
-      gen          <= '0;
-      try_needed   <= '0;
-      fetch_needed <= '0;
-      starved      <= '0;
-      fetch_hold   <= '0;
-      enable_req   <= '0;
-      hq_busy      <= '0;
-      scan_busy    <= '0;
-      floor_wait   <= '0;
-      desc_error   <= '0;
-      qvalid       <= '0;
+        block_tags[b] <= '0;
       tag_used     <= '0;
-      for (int d = 0; d < 16; d++)
-        pd_base[d] <= '0;
       cq_base      <= '0;
       cq_log2      <= 5'd8;
       cq_count     <= '0;
@@ -2189,40 +2440,25 @@ module rrs_msgunit
       fill_beat    <= '0;
     end else begin
       // blocks
-      if (blk_we)
-        blocks[blk_index] <= blk_n;
+      if (blk_we) begin
+        block_tags[blk_index].alloc         <= blk_n.alloc;
+        block_tags[blk_index].owner         <= blk_n.owner;
+        block_tags[blk_index].group         <= blk_n.group;
+        block_tags[blk_index].newest        <= blk_n.newest;
+        block_tags[blk_index].owner_waiting <= blk_n.owner_waiting;
+        block_tags[blk_index].idle          <= blk_n.started == '0 && (blk_n.kept & ~blk_n.present) == '0;
+      end
       for (int b = 0; b < BLOCKS; b++) begin
-        if (blk_clear_newest && blocks[b].owner == x_op.qp && block_t'(b) != blk_index)
-          blocks[b].newest <= 1'b0;
-        if (blk_free_qp && blocks[b].owner == x_op.qp)
-          blocks[b].alloc <= 1'b0;
-        if (change_valid && blocks[b].owner == change_qp)
-          blocks[b].owner_waiting <= change_waiting;
+        if (blk_clear_newest && owned_by_x[b] && block_t'(b) != blk_index)
+          block_tags[b].newest <= 1'b0;
+        if (blk_free_qp && owned_by_x[b])
+          block_tags[b].alloc <= 1'b0;
+        if (change_valid && block_tags[b].owner == change_qp)
+          block_tags[b].owner_waiting <= change_waiting;
       end
 
-      // per-qp flags
-      try_needed   <= (try_needed & ~((pick_now && pick_try) ? (QPS'(1) << pick_index) : '0))
-                    | set_try | base_try;
-      // a qp whose packets start waiting fetches at once, and a starved qp
-      // tries again whenever room, a tag or a victim may have appeared
-      fetch_needed <= (fetch_needed & ~((pick_now && pick_fetch) ? (QPS'(1) << pick_index) : '0))
-                    | set_fetch
-                    | (room_event ? starved : '0)
-                    | ((change_valid && change_waiting) ? (QPS'(1) << change_qp) : '0);
-      starved      <= (room_event ? '0 : starved) | set_starved;
-      fetch_hold   <= (fetch_hold | set_hold) & ~clr_hold;
-      enable_req   <= (enable_req & ~((pick_now && pick_enable) ? (QPS'(1) << pick_index) : '0))
-                    | set_enable_req;
-      hq_busy      <= (hq_busy | set_hq) & ~clr_hq;
-      scan_busy    <= (scan_busy | set_scan) & ~clr_scan;
-      floor_wait   <= (floor_wait | set_floor) & ~clr_floor;
-      enabled      <= (enabled | set_enabled) & ~clr_enabled;
-      gen          <= gen ^ toggle_gen;
-      desc_error   <= desc_error & ~clr_error;
-      enabled_count <= enabled_count + 9'(set_enabled != '0) - 9'(clr_enabled != '0);
+      enabled_count <= enabled_count + 9'(mark_enabled) - 9'(clear_enabled);
 
-      if (q_we)
-        qvalid[x_qaddr] <= 1'b1;
 
       // tags
       if (tag_take)
@@ -2257,8 +2493,6 @@ module rrs_msgunit
         cq_log2 <= (reg_wd[4:0] < 5'd2) ? 5'd2 : (reg_wd[4:0] > 5'd23) ? 5'd23 : reg_wd[4:0];
       if (block_write(reg_write_block, reg_offset, 13'h00c))
         cq_consumer <= reg_wd;
-      if (reg_write_block && reg_offset[12:6] == 7'b0000100)
-        pd_base[reg_offset[5:2]] <= reg_wd[26:14];
 
       cnt_cq_waits      <= counter(cnt_cq_waits, cr_inc_waits, block_write(reg_write_block, reg_offset, 13'h010), reg_wd);
       cnt_completions   <= counter(cnt_completions, 32'(cr_pop), block_write(reg_write_block, reg_offset, 13'h014), reg_wd);
@@ -2279,13 +2513,6 @@ module rrs_msgunit
       inject_armed <= (inject_armed & ~{{2{q_we}}, {2{p_we}}, {2{d_we}}})
                     | {inject_q_n, inject_p_n, inject_d_n};
 
-      if (x_valid && x_qacc && q_used && q_double)
-        desc_error[x_op.qp] <= 1'b1;
-      if (d_used && d_double)
-        desc_error[x_op.qp] <= 1'b1;
-      if (p_used && p_double)
-        desc_error[x_op.qp] <= 1'b1;
-
       if (cr_pop)
         cr_waited <= 1'b0;
       else if (cr_out_valid && ring_full)
@@ -2293,14 +2520,64 @@ module rrs_msgunit
     end
   end
 
+  // page directory bases, cleared with the per-qp tables
+  always_ff @(posedge clk)
+    if (clearing)
+      pd_base[clear_row] <= '0;
+    else if (reg_write_block && reg_offset[12:6] == 7'b0000100)
+      pd_base[reg_offset[5:2]] <= reg_wd[26:14];
+
+  // block table words for indexed reads
+  always_ff @(posedge clk)
+    if (blk_we)
+      block_words[blk_index] <= '{owner: blk_n.owner, group: blk_n.group,
+                                  kept: blk_n.kept, wvalid: blk_n.wvalid,
+                                  started: blk_n.started, present: blk_n.present};
+
   assign tag_release       = fill_done;
   assign room_event        = room_freed || tag_release || victim_event;
   assign victim_event      = (x_valid && x_op.kind == OP_REWIND) || (change_valid && !change_waiting);
   assign tag_release_index = bt_head.tag;
 
 `ifndef SYNTHESIS
+  // per-qp views of the tables and state word flags for the testbench
+  logic [QPS-1:0] try_needed = '0, fetch_needed = '0, starved = '0, fetch_hold = '0;
+  logic [QPS-1:0] waiting = '0, orphan_any = '0;
+
+  always @(posedge clk)
+    if (wait_lists.flag_we) begin
+      waiting[wait_lists.flag_qp]    <= wait_lists.state_new.waiting;
+      orphan_any[wait_lists.flag_qp] <= wait_lists.state_new.orphans;
+    end
+  logic [QPS-1:0] hq_busy = '0, scan_busy = '0, floor_wait = '0;
+  block_entry_t   blocks [BLOCKS];
+
+  always_comb
+    for (int b = 0; b < BLOCKS; b++)
+      blocks[b] = '{alloc: block_tags[b].alloc, owner: block_tags[b].owner, group: block_tags[b].group,
+                    newest: block_tags[b].newest, owner_waiting: block_tags[b].owner_waiting,
+                    kept: block_words[b].kept, wvalid: block_words[b].wvalid,
+                    started: block_words[b].started, present: block_words[b].present};
+
+  always @(posedge clk)
+    if (work_we) begin
+      try_needed[proc_qp]   <= work_new.try_wanted;
+      fetch_needed[proc_qp] <= work_new.fetch_wanted;
+      starved[proc_qp]      <= work_new.starved;
+      fetch_hold[proc_qp]   <= work_new.hold;
+    end
+
+  always @(posedge clk)
+    if (q_we && !x_qaddr[0]) begin
+      hq_busy[x_op.qp]    <= st_n.hq_busy;
+      scan_busy[x_op.qp]  <= st_n.scan_busy;
+      floor_wait[x_op.qp] <= st_n.floor_wait;
+    end
+
   // the issue credits must keep every queue from overflowing
   always @(posedge clk) begin
+    if (x_valid && victim_taken && victim_pending && !victim_go)
+      $error("%m: victim event lost");
     if ((fo_in_valid && !fo_in_ready) || (xq_in_valid && !xq_in_ready)
         || (pl_in_valid && !pl_in_ready) || (xj_in_valid && !xj_in_ready)
         || (fr_in_valid && !fr_in_ready) || (pf_in_valid && !pf_in_ready)

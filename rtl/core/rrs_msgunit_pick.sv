@@ -10,43 +10,41 @@ module rrs_msgunit_pick #(
   localparam int GROUPS = (N + 15) / 16;
   localparam int WIDE   = GROUPS * 16;
   localparam int IBITS  = $clog2(N);
+  localparam int GBITS  = (GROUPS > 1) ? $clog2(GROUPS) : 1;
 
-  function automatic logic [4:0] first16(input logic [15:0] v);
-    logic [4:0] r;
-    r = 5'h10;
+  function automatic logic [3:0] first16(input logic [15:0] v);
+    logic [3:0] r;
+    r = 4'd0;
     for (int i = 15; i >= 0; i--)
       if (v[i])
-        r = 5'(i);
+        r = 4'(i);
     return r;
   endfunction
 
-  function automatic logic [8:0] first_wide(input logic [WIDE-1:0] v);
-    logic [15:0]     any;
-    logic [3:0]      low [16];
-    logic [4:0]      top, inner;
-    any = '0;
-    for (int g = 0; g < 16; g++) begin
-      low[g] = 4'd0;
-      if (g < GROUPS) begin
-        any[g] = |v[g*16 +: 16];
-        inner  = first16(v[g*16 +: 16]);
-        low[g] = inner[3:0];
-      end
-    end
-    top = first16(any);
-    return {top[4], top[3:0], low[top[3:0]]};
-  endfunction
+  logic [WIDE-1:0]   wide;
+  logic [15:0]       any, later;
+  logic [GBITS-1:0]  start_group, next_group;
+  logic [15:0]       own, other;
+  logic [8:0]        start_wide;
 
-  logic [WIDE-1:0] wide, masked;
-  logic [8:0]      from_start, from_zero;
-
+  // the group of start is searched from start onward, then the groups
+  // after it, then all groups from the first
   always_comb begin
-    wide   = WIDE'(request);
-    masked = wide & ~((WIDE'(1) << start) - WIDE'(1));
-    from_start = first_wide(masked);
-    from_zero  = first_wide(wide);
-    found = !from_zero[8];
-    index = from_start[8] ? IBITS'(from_zero[7:0]) : IBITS'(from_start[7:0]);
+    wide = WIDE'(request);
+    start_wide = 9'(start);
+    start_group = GBITS'(start_wide[8:4]);
+    any = '0;
+    for (int g = 0; g < GROUPS; g++)
+      any[g] = |wide[g*16 +: 16];
+    own   = wide[start_group*16 +: 16] & ~((16'd1 << start_wide[3:0]) - 16'd1);
+    later = any & ~((16'd2 << start_group) - 16'd1);
+    next_group = GBITS'((later != '0) ? first16(later) : first16(any));
+    other = wide[next_group*16 +: 16];
+    found = (any != '0);
+    if (own != '0)
+      index = IBITS'({start_group, first16(own)});
+    else
+      index = IBITS'({next_group, first16(other)});
   end
 
 endmodule

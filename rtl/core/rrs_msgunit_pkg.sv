@@ -37,7 +37,9 @@ package rrs_msgunit_pkg;
   // per-qp state word, where ahead is u - next with u one past the highest
   // msn seen, and floor bounds the msns of packets parked without a record
   typedef struct packed {
-    logic [2:0]  spare;
+    logic        hq_busy;
+    logic        scan_busy;
+    logic        floor_wait;
     logic        floor_valid;
     msn_t        floor;
     logic [11:0] ahead;
@@ -103,9 +105,7 @@ package rrs_msgunit_pkg;
     logic        known;
     mid_t        mid;
     logic [2:0]  code;
-    logic [63:0] data;
     tag_t        tag;
-    request_t    req;
   } op_t;
 
   // wait-list events from the engine

@@ -24,8 +24,9 @@ module rrs_msgunit_wait
   input  logic             pt_rsp_valid,
   input  pkt_t             pt_rsp_pkt,
 
-  output logic [QPS-1:0]   waiting,
-  output logic [QPS-1:0]   orphan_any,
+  input  qp_t              probe_qp,
+  output logic             probe_waiting,
+  output logic             probe_orphans,
   output logic             change_valid,
   output qp_t              change_qp,
   output logic             change_waiting,
@@ -104,8 +105,6 @@ module rrs_msgunit_wait
   logic           heads_we, heads_re;
   qp_t            heads_waddr, heads_raddr;
   heads_t         heads_wdata, heads_rdata, heads_word;
-  logic [QPS-1:0] heads_init;
-  qp_t            heads_read_qp;
 
   logic           links_we, links_re;
   cell_t          links_waddr, links_raddr, links_wdata, links_rdata;
@@ -129,8 +128,70 @@ module rrs_msgunit_wait
     .re (stamps_re), .raddr (stamps_raddr), .rdata (stamps_rdata)
   );
 
-  // a list word that was never written reads as an empty list
-  assign heads_word = heads_init[heads_read_qp] ? heads_rdata : '0;
+  // per-qp flags in distributed ram, read and written at one qp per cycle
+  // by the state machine, plus a copy that the engine reads. sixteen banks
+  // of sixteen words let a reset clear them in sixteen cycles
+  typedef struct packed {
+    logic waiting;
+    logic orphans;
+  } list_state_t;
+
+  typedef struct packed {
+    logic wake_pending;
+    logic wake_listed;
+    logic aging;
+    logic init;
+  } list_marks_t;
+
+  logic        clearing;
+  logic [3:0]  clear_row;
+  qp_t         flag_qp;
+  logic        flag_we;
+  list_state_t state_now, state_new, state_probe;
+  list_marks_t marks_now, marks_new;
+  list_state_t state_banks [16];
+  list_state_t probe_banks [16];
+  list_marks_t marks_banks [16];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing  <= 1'b1;
+      clear_row <= '0;
+    end else if (clearing) begin
+      clear_row <= clear_row + 4'd1;
+      if (clear_row == 4'd15)
+        clearing <= 1'b0;
+    end
+  end
+
+  for (genvar b = 0; b < 16; b++) begin : g_flags
+    logic [1:0] state_words [16];
+    logic [3:0] marks_words [16];
+
+    always_ff @(posedge clk) begin
+      if (clearing) begin
+        state_words[clear_row] <= '0;
+        marks_words[clear_row] <= '0;
+      end else if (flag_we && flag_qp[7:4] == 4'(b)) begin
+        state_words[flag_qp[3:0]] <= state_new;
+        marks_words[flag_qp[3:0]] <= marks_new;
+      end
+    end
+
+    assign state_banks[b] = list_state_t'(state_words[flag_qp[3:0]]);
+    assign probe_banks[b] = list_state_t'(state_words[probe_qp[3:0]]);
+    assign marks_banks[b] = list_marks_t'(marks_words[flag_qp[3:0]]);
+  end
+
+  assign state_now     = state_banks[flag_qp[7:4]];
+  assign marks_now     = marks_banks[flag_qp[7:4]];
+  assign state_probe   = probe_banks[probe_qp[7:4]];
+  assign probe_waiting = state_probe.waiting;
+  assign probe_orphans = state_probe.orphans;
+
+  // a list word that was never written reads as an empty list. every state
+  // that uses the word has its qp on the flag port
+  assign heads_word = marks_now.init ? heads_rdata : '0;
 
   // side queue pairs each packet-table read with its stamp
 
@@ -195,8 +256,6 @@ module rrs_msgunit_wait
 
   // walk and age bookkeeping
 
-  logic [QPS-1:0] wake_pending;
-
   logic           floor_in_valid, floor_in_ready, floor_out_valid, floor_pop;
   logic [23:0]    floor_in, floor_head;
   logic [2:0]     floor_count;
@@ -213,15 +272,21 @@ module rrs_msgunit_wait
     .count     (floor_count)
   );
 
-  logic       wake_found, age_found;
-  qp_t        wake_pick, age_pick, age_start;
+  // qps to wake, and waiting qps in the order that aging visits them. an
+  // entry whose flag was cleared after its push is dropped at the head
+  logic       wake_push, wake_valid, wake_pop, age_push, age_valid, age_pop;
+  qp_t        wake_head, age_head;
 
-  rrs_msgunit_pick #(.N(QPS)) wake_picker (
-    .request (wake_pending), .start (8'd0), .found (wake_found), .index (wake_pick)
+  rrs_fifo_sync #(.WIDTH(8), .DEPTH(QPS), .RAM_DEPTH(2 * QPS)) wake_list (
+    .clk (clk), .rst_n (rst_n),
+    .in_valid (wake_push), .in_ready (), .in_data (flag_qp),
+    .out_valid (wake_valid), .out_ready (wake_pop), .out_data (wake_head), .count ()
   );
 
-  rrs_msgunit_pick #(.N(QPS)) age_picker (
-    .request (waiting), .start (age_start), .found (age_found), .index (age_pick)
+  rrs_fifo_sync #(.WIDTH(8), .DEPTH(QPS), .RAM_DEPTH(2 * QPS)) age_list (
+    .clk (clk), .rst_n (rst_n),
+    .in_valid (age_push), .in_ready (), .in_data (flag_qp),
+    .out_valid (age_valid), .out_ready (age_pop), .out_data (age_head), .count ()
   );
 
   qp_t        walk_qp;
@@ -244,6 +309,104 @@ module rrs_msgunit_wait
     orphans_after = heads_word.orphans + 10'(ev_head.orphan_new);
     if (ev_head.orphan_done && orphans_after != 0)
       orphans_after = orphans_after - 10'd1;
+  end
+
+  // the qp whose flags the state machine reads and writes this cycle
+  logic idle_free, walk_floor, walk_wake, wake_stale, age_visit, age_stale;
+
+  always_comb begin
+    flag_qp = ev_head.qp;
+    case (state)
+      S_IDLE:
+        if (!marker_due && !ev_out_valid && !walk_active)
+          flag_qp = floor_out_valid ? floor_head[23:16] : wake_valid ? wake_head : age_head;
+      S_WALK_HEAD:
+        flag_qp = walk_qp;
+      S_AGE_HEAD, S_AGE_ISSUE:
+        flag_qp = age_qp;
+      default: ;
+    endcase
+    idle_free  = state == S_IDLE && !marker_due && !ev_out_valid && !walk_active;
+    walk_floor = idle_free && floor_out_valid;
+    walk_wake  = idle_free && !floor_out_valid && wake_valid && marks_now.wake_pending;
+    wake_stale = idle_free && !floor_out_valid && wake_valid && !marks_now.wake_pending;
+    age_visit  = idle_free && !floor_out_valid && !wake_valid && age_valid && read_room && state_now.waiting;
+    age_stale  = idle_free && !floor_out_valid && !wake_valid && age_valid && read_room && !state_now.waiting;
+  end
+
+  always_comb begin
+    state_new = state_now;
+    marks_new = marks_now;
+    flag_we   = 1'b0;
+    wake_push = 1'b0;
+    wake_pop  = 1'b0;
+    age_push  = 1'b0;
+    age_pop   = 1'b0;
+    case (state)
+      S_IDLE: begin
+        if (!marker_due && ev_out_valid && ev_head.kind == WE_WAKE) begin
+          flag_we = 1'b1;
+          marks_new.wake_pending = 1'b1;
+          marks_new.wake_listed  = 1'b1;
+          wake_push = !marks_now.wake_listed;
+        end else if (walk_floor) begin
+          flag_we = 1'b1;
+          marks_new.wake_pending = 1'b0;
+        end else if (walk_wake || wake_stale) begin
+          flag_we = 1'b1;
+          marks_new.wake_pending = 1'b0;
+          marks_new.wake_listed  = 1'b0;
+          wake_pop = 1'b1;
+        end else if (age_stale) begin
+          flag_we = 1'b1;
+          marks_new.aging = 1'b0;
+          age_pop = 1'b1;
+        end
+      end
+
+      S_PARK: begin
+        flag_we = 1'b1;
+        state_new.waiting = 1'b1;
+        state_new.orphans = orphans_after != 0;
+        marks_new.init    = 1'b1;
+        marks_new.aging   = 1'b1;
+        age_push = !marks_now.aging;
+      end
+
+      S_RESOLVE: begin
+        flag_we = 1'b1;
+        state_new.orphans = heads_word.orphans > 10'd1;
+        marks_new.init    = 1'b1;
+      end
+
+      S_WALK_HEAD: begin
+        flag_we = 1'b1;
+        state_new.waiting = 1'b0;
+      end
+
+      // a visit that ends sends its qp to the back of the list, or out of
+      // it once the list of packets is empty
+      S_AGE_ISSUE: begin
+        if (!aged) begin
+          age_pop  = 1'b1;
+          age_push = 1'b1;
+        end else if (read_room && pt_req_ready) begin
+          flag_we = 1'b1;
+          marks_new.init = 1'b1;
+          if (held.head == held.tail) begin
+            state_new.waiting = 1'b0;
+            marks_new.aging   = 1'b0;
+            age_pop = 1'b1;
+          end else if (age_pops == 4'd7) begin
+            // a few pops per visit, then the other lists get their turn
+            age_pop  = 1'b1;
+            age_push = 1'b1;
+          end
+        end
+      end
+
+      default: ;
+    endcase
   end
 
   assign age  = now_us - held_stamp[15:0];
@@ -303,13 +466,13 @@ module rrs_msgunit_wait
           endcase
         end else if (walk_active) begin
           // the walk resumes through S_WALK_READ
-        end else if (floor_out_valid || wake_found) begin
+        end else if (walk_floor || walk_wake) begin
           heads_re    = 1'b1;
-          heads_raddr = floor_out_valid ? floor_head[23:16] : wake_pick;
-          floor_pop   = floor_out_valid;
-        end else if (age_found && read_room) begin
+          heads_raddr = flag_qp;
+          floor_pop   = walk_floor;
+        end else if (age_visit) begin
           heads_re    = 1'b1;
-          heads_raddr = age_pick;
+          heads_raddr = flag_qp;
         end
       end
 
@@ -319,8 +482,8 @@ module rrs_msgunit_wait
         heads_waddr = ev_head.qp;
         heads_wdata.orphans = orphans_after;
         heads_wdata.tail    = ev_head.pkt;
-        heads_wdata.head    = waiting[ev_head.qp] ? heads_word.head : ev_head.pkt;
-        if (waiting[ev_head.qp]) begin
+        heads_wdata.head    = state_now.waiting ? heads_word.head : ev_head.pkt;
+        if (state_now.waiting) begin
           links_we    = 1'b1;
           links_waddr = heads_word.tail;
           links_wdata = ev_head.pkt;
@@ -387,18 +550,12 @@ module rrs_msgunit_wait
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= S_IDLE;
-      waiting       <= '0;
-      orphan_any    <= '0;
-      wake_pending  <= '0;
-      heads_init    <= '0;
-      heads_read_qp <= '0;
       walk_qp       <= '0;
       walk_marker   <= 1'b0;
       walk_msn      <= '0;
       walk_ptr      <= '0;
       walk_tail     <= '0;
       age_qp        <= '0;
-      age_start     <= '0;
       age_pops      <= '0;
       held          <= '0;
       held_next     <= '0;
@@ -411,11 +568,6 @@ module rrs_msgunit_wait
       parked_now    <= '0;
     end else begin
       change_valid <= 1'b0;
-      if (heads_re)
-        heads_read_qp <= heads_raddr;
-      if (heads_we)
-        heads_init[heads_waddr] <= 1'b1;
-
       case (state)
         S_IDLE: begin
           if (marker_due) begin
@@ -425,32 +577,27 @@ module rrs_msgunit_wait
             case (ev_head.kind)
               WE_PARK:     state <= S_PARK;
               WE_RESOLVED: state <= S_RESOLVE;
-              WE_WAKE:     wake_pending[ev_head.qp] <= 1'b1;
               default: ;
             endcase
           end else if (walk_active) begin
             if (read_room && pt_req_ready)
               state <= S_WALK_READ;
-          end else if (floor_out_valid || wake_found) begin
-            walk_qp     <= floor_out_valid ? floor_head[23:16] : wake_pick;
-            walk_marker <= floor_out_valid;
+          end else if (walk_floor || walk_wake) begin
+            walk_qp     <= flag_qp;
+            walk_marker <= walk_floor;
             walk_msn    <= floor_head[15:0];
-            wake_pending[floor_out_valid ? floor_head[23:16] : wake_pick] <= 1'b0;
             state       <= S_WALK_HEAD;
-          end else if (age_found && read_room) begin
-            age_qp    <= age_pick;
-            age_start <= age_pick;
-            if (age_pick != age_qp)
+          end else if (age_visit) begin
+            age_qp <= flag_qp;
+            if (flag_qp != age_qp)
               age_pops <= '0;
-            state     <= S_AGE_HEAD;
+            state  <= S_AGE_HEAD;
           end
         end
 
         S_PARK: begin
-          waiting[ev_head.qp]    <= 1'b1;
-          orphan_any[ev_head.qp] <= orphans_after != 0;
           parked_now <= parked_now + 32'd1;
-          if (!waiting[ev_head.qp]) begin
+          if (!state_now.waiting) begin
             change_valid   <= 1'b1;
             change_qp      <= ev_head.qp;
             change_waiting <= 1'b1;
@@ -458,16 +605,13 @@ module rrs_msgunit_wait
           state <= S_IDLE;
         end
 
-        S_RESOLVE: begin
-          orphan_any[ev_head.qp] <= heads_word.orphans > 10'd1;
+        S_RESOLVE:
           state <= S_IDLE;
-        end
 
         S_WALK_HEAD: begin
-          if (waiting[walk_qp]) begin
+          if (state_now.waiting) begin
             walk_ptr  <= heads_word.head;
             walk_tail <= heads_word.tail;
-            waiting[walk_qp] <= 1'b0;
             change_valid   <= 1'b1;
             change_qp      <= walk_qp;
             change_waiting <= 1'b0;
@@ -510,22 +654,17 @@ module rrs_msgunit_wait
 
         S_AGE_ISSUE: begin
           if (!aged) begin
-            age_start <= age_qp + 8'd1;
-            state     <= S_IDLE;
+            state <= S_IDLE;
           end else if (!(read_room && pt_req_ready)) begin
             state <= S_IDLE;
           end else begin
             parked_now <= parked_now - 32'd1;
             age_pops   <= age_pops + 4'd1;
             if (held.head == held.tail) begin
-              waiting[age_qp] <= 1'b0;
               change_valid    <= 1'b1;
               change_qp       <= age_qp;
               change_waiting  <= 1'b0;
             end
-            // a few pops per visit, then the other lists get their turn
-            if (held.head == held.tail || age_pops == 4'd7)
-              age_start <= age_qp + 8'd1;
             state <= S_IDLE;
           end
         end

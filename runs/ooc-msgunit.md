@@ -72,6 +72,52 @@ A synthesis stopped before LUT mapping counts about 60,700 two-input multiplexer
 
 Flags that only the execute stage reads (hole query, scan, floor walk, generation, error) can move into the QP-state word, and the queues of records and replays can narrow or move into block RAM. Together these would remove a few thousand LUTs, not the factor of eight.
 
+## Area reduction
+
+The unit was cut from 36,268 to 13,756 LUT4 after `synth_ecp5 -nowidelut`, with the block RAM count unchanged at 31. It is still above its limit of 12,000 LUT4, and the routed frequency rose only from 22.16 to 26.95 MHz. The steps below were each checked with the unit testbench in both memory builds before the next one.
+
+Most of the logic sat in per-QP flags kept as 256-bit flop vectors. Every case branch of the execute stage set or cleared bits of them at a computed index, so each flag bit became a multiplexer across operation kinds, and three 256-wide pickers searched them every cycle. The flags now live where their readers are. Hole query busy, scan busy and floor wait use the three spare bits of the QP-state word. Enabled, generation, error, enable pending and the two written marks of the QP RAM words sit in a per-QP table in distributed RAM that only the execute stage reads and writes. The scheduler keeps try, fetch and enable work with the hold and starved marks in a second table, and the QPs with work wait in a list of QP numbers, so no picker remains. One table access per cycle serves, in this order, a wait-list change, a victim, a pick, an execute event, a base update and the release of a starved QP. The wait lists do the same with their waiting, orphan, wake and list-valid flags, and visit the QPs to wake and the waiting QPs from two lists.
+
+The page directory bases moved to distributed RAM as well and are cleared with the tables. The block table keeps alloc, owner, group, newest, owner waiting and an idle mark in flops for its searches. A copy of owner and group, with the four slot masks, is kept in distributed RAM for the reads at one index, which removed about 2,100 LUT4 by itself. The fill data and the request checks travel beside the pipeline instead of inside every operation.
+
+The changes are seen at the ports in three ways. After a reset the tables take 16 cycles to clear, and no operation issues and no base update is taken in that time. QPs are served in the order in which their work arrived rather than by QP number, and starved QPs are released one per free table cycle after a room event.
+
+| Step | Change | LUT4 | CCU2C | DPR16X4 | FF | EBR |
+|---|---|---|---|---|---|---|
+| before | | 36,268 | 1,168 | 245 | 10,128 | 31 |
+| 1 | flag set and clear as scalars for the QP of the operation, one decoder | 33,063 | 1,168 | 245 | 10,128 | 31 |
+| 2 | three flags in the QP-state word, grouped pickers, fill data beside the pipeline | 30,393 | 943 | 245 | 9,360 | 31 |
+| 3 | scheduler work list and tables, block masks in distributed RAM | 20,927 | 962 | 391 | 5,899 | 31 |
+| 4 | wait-list flags in distributed RAM, wake and age lists | 17,273 | 969 | 503 | 4,914 | 31 |
+| 5 | RAM written marks in the execute table | 16,498 | 965 | 535 | 4,402 | 31 |
+| 6 | one slot-word path, one owner compare for the execute QP | 16,173 | 969 | 531 | 4,370 | 31 |
+| 7 | owner and group copy for indexed reads | 14,087 | 969 | 576 | 4,370 | 31 |
+| 8 | page directory bases in distributed RAM | 13,756 | 964 | 580 | 4,162 | 31 |
+
+| Run | Fmax after placement | Fmax after routing | Logic cells | FF | LUT-RAM | EBR |
+|---|---|---|---|---|---|---|
+| first complete run | 17.37 MHz | 22.16 MHz | 40,703 (48%) | 10,153 | 245 | 31 |
+| step 6 | 22.29 MHz | 25.16 MHz | 21,775 (26%) | 4,370 | 531 | 31 |
+| step 7 | 23.39 MHz | 27.26 MHz | 19,959 (23%) | 4,370 | 576 | 31 |
+| step 8 | 22.88 MHz | 26.95 MHz | 19,634 (23%) | 4,162 | 580 | 31 |
+
+```
+yosys -p "read_slang rtl/core/rrs_pkg.sv rtl/lib/rrs_secded_enc.sv rtl/lib/rrs_secded_dec.sv rtl/lib/rrs_ecc_ram.sv \
+    rtl/lib/rrs_fifo_sync.sv rtl/core/rrs_msgunit_pkg.sv rtl/core/rrs_msgunit_pick.sv rtl/core/rrs_msgunit_wait.sv \
+    rtl/core/rrs_msgunit.sv rtl/wrap/ecp5/*.sv --top rrs_msgunit; hierarchy -top rrs_msgunit;
+    synth_ecp5 -top rrs_msgunit -nowidelut; stat"
+flow/ooc.sh rrs_msgunit $OUT 66.7 rtl/lib/*.sv rtl/core/rrs_msgunit_pkg.sv rtl/core/rrs_msgunit_pick.sv \
+    rtl/core/rrs_msgunit_wait.sv rtl/core/rrs_msgunit.sv
+ERROR: Max frequency for clock 'clk': 26.95 MHz (FAIL at 66.70 MHz)
+Info: 7.85 ns logic, 29.26 ns routing
+```
+
+The critical path of steps 7 and 8 now starts in the issue stage. It runs from the read index of the follow-on queue through the candidate choice, the block lookup and the pool address to the read enable of the pool RAM, over 42 cells in step 8. In step 6 it ran from the registered block index through the block update to the write data of the QP RAM.
+
+Step 8 passes the unit testbench in both memory builds with the planted reference error caught, `tests/unit/hazards/run.sh quick`, `tests/unit/core/run.sh all` (19 passed) and `tools/lint.sh`. The short top-level cases in the behavioral build pass apart from minimum_frames_tx, which fails with 269 of 320 completions counted. The unchanged unit fails that case in the same way (23 failures against 22), so the cause lies outside this unit.
+
+The execute stage was not split, so the timing target is not met. Only seed 1 was placed, and hold was not checked. The ECP5 top-level build and the long top-level cases were not run. Of the remaining logic, the three SECDED decoders take about 920 LUT4, the block lookup at issue about 1,000, and the register read and the execute branches of the completion attempt about 1,200.
+
 ## Not covered
 
 - Only seed 1 was run, and ooc.sh reports setup only.
