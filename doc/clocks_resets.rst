@@ -208,7 +208,9 @@ clk_tx (rst_tx_n)
    core gets one ``sdram_replay`` pulse. The core sends again, in their
    original order, every host-write burst that was not acknowledged and every
    descriptor and translation request without a complete response, and the
-   emulator starts its delays for them afresh. A burst that was written but
+   emulator starts its delays for them afresh. A request that was still open
+   when the 512-entry request log filled was moved behind the newer requests,
+   and it is sent again in that place. A burst that was written but
    not acknowledged is written twice with the same data. A PC access to host
    memory in progress is sent again after initialization (Design review,
    row R5).

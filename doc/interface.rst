@@ -183,7 +183,9 @@ is correct, and the reference model either decides the case by keeping events
    A completion flush and a new record in     The new record goes in the same burst or the
    one cycle                                  next one. The order of records is kept.
    A replay after a clk_tx reset and a new    Replayed writes and requests go first, in their
-   host write                                 original order.
+   host write                                 original order. A request moved behind newer
+                                              ones by a full request log keeps its new
+                                              place.
    Trace ring and host buffers overlap        The final contents of the overlap are
                                               undecided.
    ========================================== ==============================================

@@ -382,6 +382,14 @@ order, reading the payload again. Completion records are formatted into the
 completion ring and written four to a burst, or fewer after 1 µs with nothing
 else to send.
 
+Descriptor and translation requests also pass through ``rrs_host_mux``, which
+keeps each one in a 512-entry log in issue order until its response is
+complete. A response finds its slot through a position table indexed by tag
+and flips an answer bit of the slot, and answered slots leave the log from the
+oldest end. An open request at the oldest end of a full log is moved to the
+newest end, and after ``sdram_replay`` the open requests are sent again in log
+order before any new request.
+
 .. table:: Burst from a placement engine (rrs_place to rrs_host_mux)
 
    ============ ====== ====================================================

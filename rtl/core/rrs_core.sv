@@ -427,7 +427,19 @@ module rrs_core
   logic                              mu_rb_req, mu_rb_we, mu_rb_ack, mu_rb_err;
   logic [15:0]                       mu_rb_addr;
   logic [31:0]                       mu_rb_wdata, mu_rb_rdata;
+  logic                              mu_dreq_valid, mu_dreq_ready;
+  qp_t                               mu_dreq_qp;
+  logic [11:0]                       mu_dreq_group;
+  logic [26:0]                       mu_dreq_addr;
+  rrs_msgunit_pkg::tag_t             mu_dreq_tag;
+  logic                              xc_xreq_valid, xc_xreq_ready;
+  logic [10:0]                       xc_xreq_tag;
+  qp_t                               xc_xreq_qp;
+  logic [26:0]                       xc_xreq_dir;
+  logic [19:0]                       xc_xreq_vpn;
 
+  // requests go out through the host-write channel, which keeps each one
+  // until its response is complete so that a clk_tx reset cannot lose it
   rrs_msgunit messages (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -466,12 +478,12 @@ module rrs_core
     .oc_ready     (mu_oc_ready),
     .oc_mid       (mu_oc_mid),
     .oc_code      (mu_oc_code),
-    .dreq_valid   (dreq_valid),
-    .dreq_ready   (dreq_ready),
-    .dreq_qp      (dreq_qp),
-    .dreq_group   (dreq_group),
-    .dreq_addr    (dreq_addr),
-    .dreq_tag     (dreq_tag),
+    .dreq_valid   (mu_dreq_valid),
+    .dreq_ready   (mu_dreq_ready),
+    .dreq_qp      (mu_dreq_qp),
+    .dreq_group   (mu_dreq_group),
+    .dreq_addr    (mu_dreq_addr),
+    .dreq_tag     (mu_dreq_tag),
     .drsp_valid   (drsp_valid),
     .drsp_ready   (drsp_ready),
     .drsp_data    (drsp_data),
@@ -550,12 +562,12 @@ module rrs_core
     .xpf_pd            (xpf_pd),
     .xpf_dir           (xpf_dir),
     .xpf_vpn           (xpf_vpn),
-    .xreq_valid        (xreq_valid),
-    .xreq_ready        (xreq_ready),
-    .xreq_tag          (xreq_tag),
-    .xreq_qp           (xreq_qp),
-    .xreq_dir          (xreq_dir),
-    .xreq_vpn          (xreq_vpn),
+    .xreq_valid        (xc_xreq_valid),
+    .xreq_ready        (xc_xreq_ready),
+    .xreq_tag          (xc_xreq_tag),
+    .xreq_qp           (xc_xreq_qp),
+    .xreq_dir          (xc_xreq_dir),
+    .xreq_vpn          (xc_xreq_vpn),
     .xrsp_valid        (xrsp_valid),
     .xrsp_ready        (xrsp_ready),
     .xrsp_tag          (xrsp_tag),
@@ -717,6 +729,34 @@ module rrs_core
     .hw_last      (hw_last),
     .hw_ack       (hw_ack),
     .sdram_replay (sdram_replay),
+    .dq_valid     (mu_dreq_valid),
+    .dq_ready     (mu_dreq_ready),
+    .dq_qp        (mu_dreq_qp),
+    .dq_group     (mu_dreq_group),
+    .dq_addr      (mu_dreq_addr),
+    .dq_tag       (mu_dreq_tag),
+    .xq_valid     (xc_xreq_valid),
+    .xq_ready     (xc_xreq_ready),
+    .xq_tag       (xc_xreq_tag),
+    .xq_qp        (xc_xreq_qp),
+    .xq_dir       (xc_xreq_dir),
+    .xq_vpn       (xc_xreq_vpn),
+    .dreq_valid   (dreq_valid),
+    .dreq_ready   (dreq_ready),
+    .dreq_qp      (dreq_qp),
+    .dreq_group   (dreq_group),
+    .dreq_addr    (dreq_addr),
+    .dreq_tag     (dreq_tag),
+    .xreq_valid   (xreq_valid),
+    .xreq_ready   (xreq_ready),
+    .xreq_tag     (xreq_tag),
+    .xreq_qp      (xreq_qp),
+    .xreq_dir     (xreq_dir),
+    .xreq_vpn     (xreq_vpn),
+    .drsp_done    (drsp_valid && drsp_ready && drsp_last),
+    .drsp_tag     (drsp_tag),
+    .xrsp_done    (xrsp_valid && xrsp_ready),
+    .xrsp_tag     (xrsp_tag),
     .rp_valid     (rp_valid),
     .rp_ready     (rp_ready),
     .rp_cell      (rp_cell),

@@ -36,6 +36,36 @@ module rrs_host_mux
   input  logic              hw_ack,
   input  logic              sdram_replay,
 
+  input  logic              dq_valid,
+  output logic              dq_ready,
+  input  logic [7:0]        dq_qp,
+  input  logic [11:0]       dq_group,
+  input  logic [26:0]       dq_addr,
+  input  logic [5:0]        dq_tag,
+  input  logic              xq_valid,
+  output logic              xq_ready,
+  input  logic [10:0]       xq_tag,
+  input  logic [7:0]        xq_qp,
+  input  logic [26:0]       xq_dir,
+  input  logic [19:0]       xq_vpn,
+
+  output logic              dreq_valid,
+  input  logic              dreq_ready,
+  output logic [7:0]        dreq_qp,
+  output logic [11:0]       dreq_group,
+  output logic [26:0]       dreq_addr,
+  output logic [5:0]        dreq_tag,
+  output logic              xreq_valid,
+  input  logic              xreq_ready,
+  output logic [10:0]       xreq_tag,
+  output logic [7:0]        xreq_qp,
+  output logic [26:0]       xreq_dir,
+  output logic [19:0]       xreq_vpn,
+  input  logic              drsp_done,
+  input  logic [5:0]        drsp_tag,
+  input  logic              xrsp_done,
+  input  logic [10:0]       xrsp_tag,
+
   output logic              rp_valid,
   input  logic              rp_ready,
   output cell_t             rp_cell,
@@ -758,8 +788,244 @@ module rrs_host_mux
     end
   end
 
+  // descriptor and translation requests, logged in issue order until their
+  // response is complete and sent again after a replay
+
+  localparam int LOG_ENTRIES = 512;
+  localparam int SLOT_BITS   = $clog2(LOG_ENTRIES);
+  localparam int ANSWER_ROWS = LOG_ENTRIES / 4;
+
+  typedef logic [SLOT_BITS:0]   position_t;
+  typedef logic [SLOT_BITS-1:0] slot_t;
+  typedef logic [SLOT_BITS-3:0] row_t;
+
+  typedef struct packed {
+    logic        translation;
+    logic [10:0] tag;
+    logic [7:0]  qp;
+    logic [26:0] addr;
+    logic [19:0] extra;
+  } request_t;
+
+  position_t   log_head, log_tail, head_next, tail_next, walk_ptr, walk_pos;
+  logic        log_full, log_we, log_re, rotate, turn, release_head;
+  request_t    log_rdata;
+  logic        pick_translation, prefer_translation, requests_open;
+  logic        request_replaying, walk_wait, walk_step, again_request_valid;
+  request_t    again_request, new_request, request_out;
+  logic        request_offer, request_taken;
+  logic        d_retire, x_retire;
+  slot_t       d_position, x_position;
+  slot_t       descriptor_positions [64];
+  logic        clearing;
+  row_t        clear_row;
+
+  rrs_sram_1r1w #(.WIDTH($bits(request_t)), .DEPTH(LOG_ENTRIES)) request_log (
+    .clk   (clk),
+    .we    (log_we),
+    .waddr (slot_t'(log_tail)),
+    .wdata (new_request),
+    .re    (log_re),
+    .raddr (slot_t'(walk_ptr)),
+    .rdata (log_rdata)
+  );
+
+  rrs_sram_1r1w #(.WIDTH(SLOT_BITS), .DEPTH(2048)) translation_positions (
+    .clk   (clk),
+    .we    (log_we && new_request.translation),
+    .waddr (new_request.tag),
+    .wdata (slot_t'(log_tail)),
+    .re    (xrsp_done),
+    .raddr (xrsp_tag),
+    .rdata (x_position)
+  );
+
+  always_ff @(posedge clk) begin
+    if (log_we && !new_request.translation)
+      descriptor_positions[new_request.tag[5:0]] <= slot_t'(log_tail);
+    if (drsp_done)
+      d_position <= descriptor_positions[drsp_tag];
+  end
+
+  // Each slot has one answer bit per response kind, packed four slots to a
+  // row. A slot is open while the two bits together equal the lap bit of its
+  // position, and a response or a turn flips one of them. A new request then
+  // needs no write, and a response and a turn on one slot in the same cycle
+  // still give the right state because flips commute. The rows hold no reset
+  // and are cleared after one.
+  logic [3:0] x_answers [ANSWER_ROWS];
+  logic [3:0] d_answers [ANSWER_ROWS];
+  position_t  check_ptr;
+  logic [3:0] check_x_row, check_d_row, x_row, d_row;
+  logic       check_open, turn_x, turn_d, x_answer_we, d_answer_we;
+  row_t       x_answer_row, d_answer_row;
+  logic [3:0] x_answer_data, d_answer_data;
+
+  function automatic logic [3:0] flip(input logic [3:0] row, input logic [1:0] slot);
+    return row ^ (4'd1 << slot);
+  endfunction
+
+  assign check_ptr   = !request_replaying ? log_head : walk_wait ? walk_pos : walk_ptr;
+  assign check_x_row = x_answers[check_ptr[SLOT_BITS-1:2]];
+  assign check_d_row = d_answers[check_ptr[SLOT_BITS-1:2]];
+  assign check_open  = (check_x_row[check_ptr[1:0]] ^ check_d_row[check_ptr[1:0]]) == check_ptr[SLOT_BITS];
+  assign x_row       = x_answers[x_position[SLOT_BITS-1:2]];
+  assign d_row       = d_answers[d_position[SLOT_BITS-1:2]];
+
+  // one request a cycle is offered, and both kinds take turns
+  assign log_full         = log_tail - log_head == position_t'(LOG_ENTRIES);
+  assign requests_open    = rst_n && !clearing && !request_replaying && !sdram_replay && !log_full;
+  assign pick_translation = xq_valid && (!dq_valid || prefer_translation);
+
+  always_comb begin
+    new_request = '0;
+    if (pick_translation) begin
+      new_request.translation = 1'b1;
+      new_request.tag         = xq_tag;
+      new_request.qp          = xq_qp;
+      new_request.addr        = xq_dir;
+      new_request.extra       = xq_vpn;
+    end else begin
+      new_request.tag         = 11'(dq_tag);
+      new_request.qp          = dq_qp;
+      new_request.addr        = dq_addr;
+      new_request.extra       = 20'(dq_group);
+    end
+  end
+
+  // nothing is offered in the replay cycle, because the walk starts again
+  // from the oldest entry and would send a request taken then a second time
+  assign request_out   = request_replaying ? again_request : new_request;
+  assign request_offer = !sdram_replay && (request_replaying ? again_request_valid :
+                                           requests_open && (dq_valid || xq_valid));
+  assign dreq_valid    = request_offer && !request_out.translation;
+  assign xreq_valid    = request_offer && request_out.translation;
+
+  assign dreq_qp    = request_out.qp;
+  assign dreq_group = request_out.extra[11:0];
+  assign dreq_addr  = request_out.addr;
+  assign dreq_tag   = request_out.tag[5:0];
+  assign xreq_tag   = request_out.tag;
+  assign xreq_qp    = request_out.qp;
+  assign xreq_dir   = request_out.addr;
+  assign xreq_vpn   = request_out.extra;
+
+  assign dq_ready      = requests_open && !pick_translation && dreq_ready;
+  assign xq_ready      = requests_open && pick_translation && xreq_ready;
+  assign request_taken = (dreq_valid && dreq_ready) || (xreq_valid && xreq_ready);
+  assign log_we        = request_taken && !request_replaying;
+
+  // the walk passes an answered entry in one cycle without reading it
+  assign walk_step = request_replaying && !walk_wait && (!again_request_valid || request_taken) &&
+                     walk_ptr != log_tail;
+  assign log_re    = walk_step && check_open;
+
+  // A full log whose oldest request is still open turns by one entry. The
+  // slot stays where it is and that request becomes the newest, so one late
+  // QP does not hold up the requests of the others. After a replay it then
+  // follows the requests issued in the meantime. The turn flips an answer
+  // bit of its own, so it waits for a cycle in which responses leave one free.
+  assign release_head = !request_replaying && log_head != log_tail && !check_open;
+  assign rotate       = !request_replaying && log_full && check_open;
+  assign turn_d       = rotate && !d_retire;
+  assign turn_x       = rotate && d_retire && !x_retire;
+  assign turn         = turn_d || turn_x;
+  assign head_next    = log_head + position_t'(release_head || turn);
+  assign tail_next    = log_tail + position_t'(log_we || turn);
+
+  // answer bit writes
+  always_comb begin
+    x_answer_we   = clearing || x_retire || turn_x;
+    x_answer_row  = clearing ? clear_row : x_retire ? x_position[SLOT_BITS-1:2] : log_head[SLOT_BITS-1:2];
+    x_answer_data = clearing ? 4'd0 : x_retire ? flip(x_row, x_position[1:0]) :
+                    flip(check_x_row, log_head[1:0]);
+    d_answer_we   = clearing || d_retire || turn_d;
+    d_answer_row  = clearing ? clear_row : d_retire ? d_position[SLOT_BITS-1:2] : log_head[SLOT_BITS-1:2];
+    d_answer_data = clearing ? 4'd0 : d_retire ? flip(d_row, d_position[1:0]) :
+                    flip(check_d_row, log_head[1:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (x_answer_we)
+      x_answers[x_answer_row] <= x_answer_data;
+    if (d_answer_we)
+      d_answers[d_answer_row] <= d_answer_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing            <= 1'b1;
+      clear_row           <= '0;
+      log_head            <= '0;
+      log_tail            <= '0;
+      prefer_translation  <= 1'b0;
+      request_replaying   <= 1'b0;
+      walk_ptr            <= '0;
+      walk_pos            <= '0;
+      walk_wait           <= 1'b0;
+      again_request_valid <= 1'b0;
+      d_retire            <= 1'b0;
+      x_retire            <= 1'b0;
+    end else begin
+      if (clearing) begin
+        clear_row <= clear_row + 1'b1;
+        if (clear_row == row_t'(ANSWER_ROWS - 1))
+          clearing <= 1'b0;
+      end
+
+      if (dq_valid && xq_valid && log_we)
+        prefer_translation <= !pick_translation;
+
+      // retire on the complete response
+      d_retire <= drsp_done;
+      x_retire <= xrsp_done;
+      log_head <= head_next;
+      log_tail <= tail_next;
+
+      // replay walk from the oldest entry, skipping answered ones
+      if (request_taken && request_replaying)
+        again_request_valid <= 1'b0;
+      if (walk_step)
+        walk_ptr <= walk_ptr + 1'b1;
+      if (log_re) begin
+        walk_wait <= 1'b1;
+        walk_pos  <= walk_ptr;
+      end
+      if (walk_wait) begin
+        walk_wait <= 1'b0;
+        if (check_open)
+          again_request_valid <= 1'b1;
+      end
+      if (request_replaying && !walk_wait && !again_request_valid && walk_ptr == log_tail)
+        request_replaying <= 1'b0;
+
+      if (sdram_replay) begin
+        request_replaying   <= head_next != tail_next;
+        walk_ptr            <= head_next;
+        walk_wait           <= 1'b0;
+        again_request_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (walk_wait)
+      again_request <= log_rdata;
+
 `ifndef SYNTHESIS
+  function automatic logic answered(input slot_t slot);
+    position_t position;
+    position = log_head + position_t'(slot_t'(slot - slot_t'(log_head)));
+    return (x_answers[slot[SLOT_BITS-1:2]][slot[1:0]] ^ d_answers[slot[SLOT_BITS-1:2]][slot[1:0]]) !=
+           position[SLOT_BITS];
+  endfunction
+
   always @(posedge clk) begin
+    if (rst_n && ((d_retire && position_t'(slot_t'(d_position - slot_t'(log_head))) >= log_tail - log_head) ||
+                  (x_retire && position_t'(slot_t'(x_position - slot_t'(log_head))) >= log_tail - log_head)))
+      $error("%m: response to a request that is not in the log");
+    if (rst_n && ((d_retire && answered(d_position)) || (x_retire && answered(x_position))))
+      $error("%m: second response to a logged request");
     if (rst_n && hw_ack && nothing_unacked)
       $error("%m: acknowledgment with no burst outstanding");
     if (rst_n && cr_valid && cr_ready && (cr_data[63:56] != 0 || cr_data[127:120] != 0))

@@ -571,6 +571,94 @@ module tb_top;
     g_port[3].phy.checking = 1'b1;
   endtask
 
+`ifndef NETLIST
+  // requests at the core boundary. The ones still open at sdram_replay must
+  // come out again unchanged, in their order, before any new one.
+  typedef struct {
+    bit          translation;
+    int          tag;
+    logic [66:0] fields;
+  } request_t;
+
+  request_t open_requests [$];
+  request_t replay_due [$];
+  int request_errors = 0;
+  int replayed_requests = 0;
+  int descriptor_beats = 0;
+
+  function automatic string request_text(input request_t request);
+    return $sformatf("%s request tag %0d (%h)", request.translation ? "translation" : "descriptor",
+                     request.tag, request.fields);
+  endfunction
+
+  function automatic void request_answered(input bit translation, input int tag);
+    foreach (open_requests[i])
+      if (open_requests[i].translation == translation && open_requests[i].tag == tag) begin
+        open_requests.delete(i);
+        return;
+      end
+    request_errors++;
+    $display("%0.3f us: %s response tag %0d with no request open", $realtime / 1000.0,
+             translation ? "translation" : "descriptor", tag);
+  endfunction
+
+  function automatic void request_sent(input request_t request);
+    if (replay_due.size() == 0) begin
+      open_requests.push_back(request);
+      return;
+    end
+    if (request.translation == replay_due[0].translation && request.tag == replay_due[0].tag &&
+        request.fields == replay_due[0].fields) begin
+      replayed_requests++;
+      void'(replay_due.pop_front());
+      return;
+    end
+    request_errors++;
+    $display("%0.3f us: %s sent with %0d requests still to replay, first %s", $realtime / 1000.0,
+             request_text(request), replay_due.size(), request_text(replay_due[0]));
+    replay_due = {};
+    open_requests.push_back(request);
+  endfunction
+
+  always @(posedge dut.clk_core) begin
+    if (!dut.rst_core_n) begin
+      open_requests = {};
+      replay_due = {};
+      descriptor_beats = 0;
+    end else begin
+      // the message unit cannot take a descriptor again after part of it
+      if (dut.sdram_replay && descriptor_beats != 0) begin
+        request_errors++;
+        $display("%0.3f us: descriptor response cut by the clk_tx reset after %0d beats", $realtime / 1000.0,
+                 descriptor_beats);
+      end
+      if (dut.sdram_replay)
+        replay_due = open_requests;
+      if (dut.drsp_valid && dut.drsp_ready)
+        descriptor_beats = dut.drsp_last ? 0 : descriptor_beats + 1;
+      if (dut.drsp_valid && dut.drsp_ready && dut.drsp_last)
+        request_answered(1'b0, int'(dut.drsp_tag));
+      if (dut.xrsp_valid && dut.xrsp_ready)
+        request_answered(1'b1, int'(dut.xrsp_tag));
+      if (dut.dreq_valid && dut.dreq_ready)
+        request_sent('{1'b0, int'(dut.dreq_tag), 67'({dut.dreq_qp, dut.dreq_group, dut.dreq_addr})});
+      if (dut.xreq_valid && dut.xreq_ready)
+        request_sent('{1'b1, int'(dut.xreq_tag), 67'({dut.xreq_qp, dut.xreq_dir, dut.xreq_vpn})});
+    end
+  end
+
+  task automatic check_requests();
+    $display("figures: %0d requests sent again after sdram_replay", replayed_requests);
+    check(request_errors == 0 && replay_due.size() == 0,
+          "requests open at sdram_replay sent again in order before new ones");
+    foreach (open_requests[i])
+      if (i < 4)
+        $display("open at the end: %s", request_text(open_requests[i]));
+    check(open_requests.size() == 0,
+          $sformatf("every descriptor and translation request answered (%0d open)", open_requests.size()));
+  endtask
+`endif
+
   // register writes and resets at their times
   int reset_errors = 0;
 
@@ -963,6 +1051,9 @@ module tb_top;
     check_blocks();
     check_ring();
     check(stray_writes() == 0, "no host write outside the predicted blocks");
+`ifndef NETLIST
+    check_requests();
+`endif
 
     check(device_a.errors == 0 && device_b.errors == 0,
           $sformatf("SDRAM device timing (%0d and %0d violations)", device_a.errors, device_b.errors));
