@@ -320,10 +320,16 @@ module rrs_msgunit
   tag_t     t_raddr, t_waddr;
   request_t t_wdata, t_rdata;
 
-  rrs_sram_1r1w #(.WIDTH($bits(request_t)), .DEPTH(TAGS)) request_ram (
-    .clk (clk), .we (t_we), .waddr (t_waddr), .wdata (t_wdata),
-    .re (t_re), .raddr (t_raddr), .rdata (t_rdata)
-  );
+  // 64 words of 44 bits would take two block rams, which the device does
+  // not have to spare, so the requests sit in distributed ram
+  (* ram_style = "distributed" *) request_t request_words [TAGS];
+
+  always_ff @(posedge clk) begin
+    if (t_we)
+      request_words[t_waddr] <= t_wdata;
+    if (t_re)
+      t_rdata <= request_words[t_raddr];
+  end
 
   // queues
 
