@@ -251,7 +251,7 @@ against the planned 70%.
 Block RAM
 ---------
 
-.. table:: EBRs per memory
+.. table:: EBRs per memory, as built
 
    ================================== ======= ========================================
    Memory                             EBRs    Organization
@@ -261,26 +261,39 @@ Block RAM
    Packet table                       8       576 x 137
    Tracker bitmaps                    32      per bank 1,024 x 137 (16 words per QP)
    Tracker state                      16      per bank 64 x 137
-   Descriptors                        8       1,024 x 137, two descriptors a word
-   Descriptor pool                    3       384 entries with (qp, msn) tags
-   Translation cache                  4       256 x 141, four 33-bit ways
-   Translation wait lists             2       list heads per way
-   Port FIFOs                         20      per port: receive bridge 2, transmit
-                                              bridge 1, ack queue 2
-   SDRAM, placement, host emulator    16      crossing FIFOs, 384-entry delay line
-   Trace window and USB FIFOs         10      1,024 x 144 and two byte FIFOs
-   Total                              192     of 208, 16 spare (7.7%)
+   Message unit                       29      direct slots 2,048 x 137 (16), pool
+                                              384 x 137 (4), QP state and settings
+                                              512 x 137 (4), wait lists (3), base
+                                              copy and scheduler shadow (2)
+   Translation cache                  11      set words 256 x 205 (6), packet
+                                              records 576 x 54 (3), two link
+                                              memories 1,024 x 16 (2)
+   Hole lists                         4       per-bank lists of lost runs
+   Host-write channel                 8       burst entries (4), retires (1), request
+                                              log 512 x 67 (2), translation positions
+                                              2,048 x 9 (1)
+   Outcome records                    1
+   Ack queues                         4       per port a QP slot table of 256 x 5
+   Register counters                  1       counters and start values
+   Speed bridges                      12      per port: receive 2, transmit 1
+   Host emulator                      4       request queues and delay line
+   Trace window                       4       512 x 144
+   Total                              207     of 208
    ================================== ======= ========================================
 
-The bitmaps doubled to 16 words per QP, which added 16 EBRs, and the ack queue
-grew to 256 entries of 57 bits, which added 4.
+The plan derived 192. The message unit keeps each message record in the slot
+of its descriptor, so its slots take 128-bit words and it also holds QP state
+and wait lists, 29 EBRs against 11. The translation cache keeps its own packet
+records and wait links, 11 against 6. The request log that replays descriptor
+and translation requests after a clk_tx reset takes 3. The trace window was
+halved to 512 records to make room, and the message unit's request table moved
+to distributed RAM.
 
-A translation-cache way needs a 16-bit tag (vpn bits 19:8 and the protection
-domain), a 15-bit page number and 2 state bits, 33 bits in all. Four ways and
-their SECDED code take 132 + 9 = 141 bits, which fits the 144 bits of four
-EBRs. The later 2 MiB entries need one more bit per way, and 4 x 34 + 9 = 145
-does not fit, so that change must encode the page size in the page-number field
-(a 2 MiB page has page-number bits 8:0 zero).
+A translation-cache way holds a 16-bit tag, 2 state bits and a 31-bit body
+(the page number of a valid way, or the wait-list head, tail, head stamp and
+prefetch bit of a pending one). Four 49-bit ways and their SECDED code take
+205 bits, which fit six EBRs with room for the page-size bit of the 2 MiB
+change (4 x 50 + 9 = 209 of 216).
 
 Logic
 -----
@@ -304,9 +317,7 @@ Logic
 
 The device has 83,640 LUTs and 208 EBRs. The 2 MiB-page change may grow the
 translation cache by 420 LUTs, to 4,620. The EBR column is the estimate of the
-requirements. The derived need is 192, 41 more. The tracker needs 48 against
-24, the packet table adds 8, the port FIFOs 4, the descriptor pool 3 and the
-SDRAM and emulator FIFOs 2.
+requirements. The design as built takes 207, as listed under Block RAM.
 
 Pins and banks
 --------------
@@ -350,8 +361,8 @@ figure of the requirements is kept and the difference is shown here.
   (10.8 MB/s). At minimum frames the emulator reads
   5.952 M x (8 + 16) = 142.9 MB/s, and the budget closes only because payload
   falls to 47.6 MB/s.
-* Block RAMs. The requirements estimate 151. The memories above need 192, which
-  is within the 208 of the device.
+* Block RAMs. The requirements estimate 151. The memories as built take 207
+  of the device's 208.
 * Buffer time. The requirements give about 300 µs at full size. The figure is
   576 / 1.808 M = 318.5 µs.
 * Host-write channel. The line rate needs 9.26 bytes per core cycle and the
