@@ -164,22 +164,25 @@ module rrs_ack_tx
 
   // frame builder
   logic [4:0]  build_word;
+  logic [4:0]  build_next;
   logic        building;
   logic        load;
   logic [3:0]  frame_entries;
   logic [3:0]  sent_entries;
   psn_t        current_ack;
   psn_t        current_cum;
+  logic        current_used;
   ack_entry_t  fetched;
   logic [15:0] ip_checksum;
   logic [31:0] word_data;
   logic        fetch;
   logic        snapshot;
 
-  assign load     = !ackf_valid || ackf_ready;
-  assign fetch    = load && building && build_word >= 5'd14 && !build_word[0] && build_word != 5'd30;
-  assign snapshot = load && building && build_word == 5'd11;
-  assign fetched  = (sent_entries < frame_entries) ? slot_entry[head[SLOT_BITS-1:0]] : '0;
+  assign load       = !ackf_valid || ackf_ready;
+  assign build_next = (build_word == 5'd30) ? 5'd0 : build_word + 5'd1;
+  assign fetch      = load && building && build_word >= 5'd14 && !build_word[0] && build_word != 5'd30;
+  assign snapshot   = load && building && build_word == 5'd11;
+  assign fetched    = slot_entry[head[SLOT_BITS-1:0]];
 
   // checksum of the fixed IPv4 header: total length 108, TTL 64, UDP
   logic [19:0] checksum_sum;
@@ -196,38 +199,57 @@ module rrs_ack_tx
   logic [3:0] snapshot_count;
   assign snapshot_count = (32'(waiting) > 32'd8) ? 4'd8 : 4'(waiting);
 
-  logic       fetched_used;
-  logic [7:0] fetched_flags;
-  logic [7:0] fetched_qp;
+  logic fetched_used;
+  assign fetched_used = sent_entries < frame_entries;
 
-  assign fetched_used  = sent_entries < frame_entries;
-  assign fetched_flags = fetched_used ? {6'd0, fetched.timeout, 1'b1} : 8'h00;
-  assign fetched_qp    = fetched_used ? fetched.qp : 8'h00;
+  // word selects, one-hot and decoded a word ahead; the word is then an
+  // and-or of its sources rather than a mux tree on build_word
+  logic [11:0] select_header;
+  logic        select_fetched, select_odd, select_cum;
 
-  // frame bytes 4w to 4w + 3, lowest byte first
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_header  <= 12'd1;
+      select_fetched <= 1'b0;
+      select_odd     <= 1'b0;
+      select_cum     <= 1'b0;
+    end else if (load && (building || waiting != '0)) begin
+      select_header  <= (build_next < 5'd12) ? 12'(1) << build_next : '0;
+      select_fetched <= build_next >= 5'd14 && !build_next[0] && build_next != 5'd30;
+      select_odd     <= build_next >= 5'd15 && build_next[0];
+      select_cum     <= build_next >= 5'd16 && !build_next[0];
+    end
+  end
+
+  // frame bytes 4w to 4w + 3, lowest byte first; unused entries are zero
+  logic [31:0] entry_head, entry_odd, entry_cum;
+
+  assign entry_head = {fetched.qp, 6'd0, fetched.timeout, 1'b1, 16'h0000}
+                    & {32{select_fetched && fetched_used}};
+  assign entry_odd  = {current_cum[23:16], current_ack[7:0], current_ack[15:8], current_ack[23:16]}
+                    & {32{select_odd && current_used}};
+  assign entry_cum  = {16'h0000, current_cum[7:0], current_cum[15:8]}
+                    & {32{select_cum && current_used}};
+
+  logic [31:0] header [12];
+
+  assign header[0]  = {peer_mac[23:16], peer_mac[31:24], peer_mac[39:32], peer_mac[47:40]};
+  assign header[1]  = {local_mac[39:32], local_mac[47:40], peer_mac[7:0], peer_mac[15:8]};
+  assign header[2]  = {local_mac[7:0], local_mac[15:8], local_mac[23:16], local_mac[31:24]};
+  assign header[3]  = {8'h00, 8'h45, 8'h00, 8'h08};
+  assign header[4]  = {8'h00, 8'h00, 8'd108, 8'h00};
+  assign header[5]  = {8'd17, 8'd64, 8'h00, 8'h00};
+  assign header[6]  = {local_ip[23:16], local_ip[31:24], ip_checksum[7:0], ip_checksum[15:8]};
+  assign header[7]  = {peer_ip[23:16], peer_ip[31:24], local_ip[7:0], local_ip[15:8]};
+  assign header[8]  = {udp_port[7:0], udp_port[15:8], peer_ip[7:0], peer_ip[15:8]};
+  assign header[9]  = {8'd88, 8'h00, udp_port[7:0], udp_port[15:8]};
+  assign header[10] = {6'd0, PORT, {OP_ACK, 4'd0}, 16'h0000};
+  assign header[11] = {28'd0, snapshot_count};
+
   always_comb begin
-    case (build_word)
-      5'd0:  word_data = {peer_mac[23:16], peer_mac[31:24], peer_mac[39:32], peer_mac[47:40]};
-      5'd1:  word_data = {local_mac[39:32], local_mac[47:40], peer_mac[7:0], peer_mac[15:8]};
-      5'd2:  word_data = {local_mac[7:0], local_mac[15:8], local_mac[23:16], local_mac[31:24]};
-      5'd3:  word_data = {8'h00, 8'h45, 8'h00, 8'h08};
-      5'd4:  word_data = {8'h00, 8'h00, 8'd108, 8'h00};
-      5'd5:  word_data = {8'd17, 8'd64, 8'h00, 8'h00};
-      5'd6:  word_data = {local_ip[23:16], local_ip[31:24], ip_checksum[7:0], ip_checksum[15:8]};
-      5'd7:  word_data = {peer_ip[23:16], peer_ip[31:24], local_ip[7:0], local_ip[15:8]};
-      5'd8:  word_data = {udp_port[7:0], udp_port[15:8], peer_ip[7:0], peer_ip[15:8]};
-      5'd9:  word_data = {8'd88, 8'h00, udp_port[7:0], udp_port[15:8]};
-      5'd10: word_data = {6'd0, PORT, {OP_ACK, 4'd0}, 16'h0000};
-      5'd11: word_data = {24'd0, 4'd0, snapshot_count};
-      5'd12, 5'd13: word_data = '0;
-      5'd14: word_data = {fetched_qp, fetched_flags, 16'h0000};
-      5'd30: word_data = {16'h0000, current_cum[7:0], current_cum[15:8]};
-      default:
-        if (build_word[0])
-          word_data = {current_cum[23:16], current_ack[7:0], current_ack[15:8], current_ack[23:16]};
-        else
-          word_data = {fetched_qp, fetched_flags, current_cum[7:0], current_cum[15:8]};
-    endcase
+    word_data = entry_head | entry_odd | entry_cum;
+    for (int w = 0; w < 12; w++)
+      word_data |= header[w] & {32{select_header[w]}};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -248,6 +270,7 @@ module rrs_ack_tx
       frame_count   <= '0;
       current_ack   <= '0;
       current_cum   <= '0;
+      current_used  <= 1'b0;
     end else begin
       if (load) begin
         ackf_valid <= 1'b0;
@@ -258,7 +281,7 @@ module rrs_ack_tx
           ackf_eof   <= build_word == 5'd30;
           ackf_bytes <= (build_word == 5'd30) ? 2'd2 : 2'd0;
           building   <= build_word != 5'd30;
-          build_word <= (build_word == 5'd30) ? 5'd0 : build_word + 5'd1;
+          build_word <= build_next;
           if (build_word == 5'd30)
             frame_count <= frame_count + 32'd1;
         end
@@ -271,8 +294,9 @@ module rrs_ack_tx
       end
 
       if (fetch) begin
-        current_ack <= fetched.ack_psn;
-        current_cum <= fetched.cum_psn;
+        current_ack  <= fetched.ack_psn;
+        current_cum  <= fetched.cum_psn;
+        current_used <= fetched_used;
         if (fetched_used) begin
           sent_entries <= sent_entries + 4'd1;
           head         <= head + 1'b1;

@@ -67,17 +67,17 @@ module rrs_port_rx
   // header fields
   logic [15:0]  total_length;
   logic [19:0]  checksum_sum;
-  logic [23:0]  segment_length;
+  logic [16:0]  segment_length;
   logic [3:0]   opcode;
   logic [3:0]   flags;
   qp_t          qp;
   psn_t         psn;
   msn_t         msn;
   logic [15:0]  index;
-  logic [23:0]  length;
-  logic [7:0]   rsvd_high;
-  logic [14:0]  packets;
-  logic [14:0]  last_index;
+  logic [20:0]  length;
+  logic         rsvd_high;
+  logic [9:0]   last_index;
+  logic [10:0]  final_bytes;
   logic         length_big;
   logic         qp_enabled;
   logic         qp_on;
@@ -95,7 +95,7 @@ module rrs_port_rx
   logic [2:0]   cells_needed;
 
   // payload assembly
-  logic [16:0]  remain;
+  logic [10:0]  remain;
   logic         segment_done;
   logic [127:0] assembly;
   logic [5:0]   assembly_word;
@@ -149,22 +149,19 @@ module rrs_port_rx
   // header capture
   always_ff @(posedge clk) begin
     if (take) begin
+      // the sum starts at 0xf7ff to cancel the ethertype 0x0800 of word 3 in
+      // one's complement, and any other ethertype fails the header anyway
+      if (word_index == 9'd2)
+        checksum_sum <= 20'h0f7ff;
+      else if (word_index >= 9'd3 && word_index <= 9'd8)
+        checksum_sum <= checksum_sum + {4'd0, b0, b1} + ((word_index == 9'd8) ? 20'd0 : {4'd0, b2, b3});
+
       case (word_index)
-        9'd3: begin
-          checksum_sum <= {4'd0, b2, b3};
-        end
         9'd4: begin
           total_length <= {b0, b1};
-          checksum_sum <= checksum_sum + {4'd0, b0, b1} + {4'd0, b2, b3};
-        end
-        9'd5, 9'd6, 9'd7: begin
-          checksum_sum <= checksum_sum + {4'd0, b0, b1} + {4'd0, b2, b3};
-        end
-        9'd8: begin
-          checksum_sum <= checksum_sum + {4'd0, b0, b1};
         end
         9'd9: begin
-          segment_length <= {8'd0, b2, b3} - 24'd24;
+          segment_length <= {1'b0, b2, b3} - 17'd24;
         end
         9'd10: begin
           opcode <= b2[7:4];
@@ -178,17 +175,17 @@ module rrs_port_rx
           msn   <= {b0, b1};
           index <= {b2, b3};
         end
+        // a length above 1 MiB fails the header, so the packet count of
+        // the message is only needed in 10 bits
         9'd13: begin
-          length     <= {b0, b1, b2};
-          rsvd_high  <= b3;
-          length_big <= {b0, b1, b2} > 24'd1048576;
-          if ({b0, b1, b2} == 24'd0) begin
-            packets    <= 15'd1;
-            last_index <= 15'd0;
-          end else begin
-            packets    <= 15'(({1'b0, b0, b1, b2} + 25'd1023) >> 10);
-            last_index <= 15'(({1'b0, b0, b1, b2} + 25'd1023) >> 10) - 15'd1;
-          end
+          length      <= {b0[4:0], b1, b2};
+          rsvd_high   <= b3 != '0;
+          length_big  <= {b0, b1, b2} > 24'd1048576;
+          final_bytes <= {b1[1:0] == '0 && b2 == '0 && {b0, b1, b2} != '0, b1[1:0], b2};
+          if ({b0, b1, b2} == 24'd0)
+            last_index <= '0;
+          else
+            last_index <= {b0[3:0], b1[7:2]} - 10'(b1[1:0] == '0 && b2 == '0);
         end
         default: ;
       endcase
@@ -197,28 +194,28 @@ module rrs_port_rx
 
   always_ff @(posedge clk) begin
     qp_enabled <= qp_enable[qp];
-    if (segment_length > 24'd1024)
+    if (segment_length > 17'd1024)
       cells_needed <= 3'd4;
     else if (segment_length == '0)
       cells_needed <= 3'd1;
     else
-      cells_needed <= 3'(({14'd0, segment_length[10:0]} + 25'd255) >> 8);
+      cells_needed <= segment_length[10:8] + 3'(segment_length[7:0] != '0);
   end
 
   // header checks
-  logic [16:0] folded;
-  logic [15:0] checksum_final;
-  logic [23:0] expected_segment;
+  logic        checksum_good;
+  logic [10:0] expected_segment;
+  logic        index_high;
 
-  assign folded         = {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
-  assign checksum_final = folded[15:0] + {15'd0, folded[16]};
+  // with eleven words and the start value the upper four bits stay below
+  // 12, so the folded sum is 0xffff only if bits 15:4 are ones and bits 3:0
+  // are the complement of bits 19:16
+  assign checksum_good = checksum_sum[15:4] == 12'hfff && (checksum_sum[3:0] ^ checksum_sum[19:16]) == 4'hf;
 
-  always_comb begin
-    if (index < {1'b0, last_index})
-      expected_segment = 24'd1024;
-    else
-      expected_segment = length - {index[13:0], 10'd0};
-  end
+  // an index beyond the last packet fails the fields check, so the segment
+  // check only has to be right up to the last index
+  assign index_high       = index[15:10] != '0;
+  assign expected_segment = (index[9:0] < last_index) ? 11'd1024 : final_bytes;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -244,15 +241,16 @@ module rrs_port_rx
           9'd3: fail_ether <= {b0, b1} != 16'h0800 || b2 != 8'h45;
           9'd5: fail_ip_fields <= b0[5] || {b0[4:0], b1} != '0 || b3 != 8'd17;
           9'd9: begin
-            fail_checksum <= checksum_final != 16'hffff;
-            fail_udp      <= {b0, b1} != udp_port || {1'b0, b2, b3} != {1'b0, total_length} - 17'd20;
+            fail_checksum <= !checksum_good;
+            fail_udp      <= {b0, b1} != udp_port || b3[1:0] != total_length[1:0]
+                          || {b2, b3[7:2]} != total_length[15:2] - 14'd5;
           end
           9'd14: begin
-            fail_fields <= flags[3:2] != '0 || rsvd_high != '0 || {b0, b1} != '0 || length_big
-                        || index >= {1'b0, packets}
+            fail_fields <= flags[3:2] != '0 || rsvd_high || {b0, b1} != '0 || length_big
+                        || index_high || index[9:0] > last_index
                         || flags[0] != (index == '0)
-                        || flags[1] != (index == {1'b0, last_index});
-            fail_segment <= segment_length != expected_segment;
+                        || flags[1] != (index[9:0] == last_index);
+            fail_segment <= segment_length != {6'd0, expected_segment};
           end
           default: ;
         endcase
@@ -274,7 +272,7 @@ module rrs_port_rx
       ending         <= 1'b1;
       end_bad        <= lane_bad;
       end_incomplete <= word_index < 9'd14 || frame_length < 12'd58;
-      end_short      <= {5'd0, frame_length} < {1'b0, total_length} + 17'd14;
+      end_short      <= total_length[15:12] != '0 || {1'b0, frame_length} < {1'b0, total_length[11:0]} + 13'd14;
     end else if (finish_now) begin
       ending <= 1'b0;
     end
@@ -333,8 +331,8 @@ module rrs_port_rx
 
   always_comb begin
     for (int b = 0; b < 4; b++)
-      byte_ok[b] = {15'd0, b[1:0]} < remain && !(first_payload_word && b < 2);
-    ends_here  = remain <= 17'd4;
+      byte_ok[b] = {9'd0, b[1:0]} < remain && !(first_payload_word && b < 2);
+    ends_here  = remain <= 11'd4;
     head_bytes = {byte_ok[1] ? b1 : 8'h00, byte_ok[0] ? b0 : 8'h00};
     body_bytes = {byte_ok[3] ? b3 : 8'h00, byte_ok[2] ? b2 : 8'h00, head_bytes};
   end
@@ -348,9 +346,9 @@ module rrs_port_rx
       hold_valid       <= 1'b0;
     end else begin
       if (take && word_index == 9'd9)
-        remain <= {1'b0, b2, b3} - 17'd22;
+        remain <= 11'({b2, b3} - 16'd22);
       else if (take && in_payload)
-        remain <= remain - 17'd4;
+        remain <= remain - 11'd4;
 
       if (pw_valid && pw_ready)
         hold_valid <= 1'b0;
@@ -369,7 +367,7 @@ module rrs_port_rx
           end
           if (ends_here) begin
             segment_done     <= 1'b1;
-            assembly_pending <= remain > 17'd2 && !payload_drop;
+            assembly_pending <= remain > 11'd2 && !payload_drop;
           end
         end else begin
           case (word_index[1:0])
@@ -470,7 +468,7 @@ module rrs_port_rx
       commit_pkt.psn    <= psn;
       commit_pkt.msn    <= msn;
       commit_pkt.index  <= index[9:0];
-      commit_pkt.length <= length[20:0];
+      commit_pkt.length <= length;
       commit_pkt.seglen <= segment_length[10:0];
       commit_pkt.port   <= PORT;
       commit_pkt.pkt    <= cells[0];

@@ -37,10 +37,10 @@ module rrs_mac_rx (
   logic [31:0] delay;
   logic [2:0]  delay_count;
 
-  // a full word waits until the next byte shows it is not the last one
+  // a full word waits in the output register, not yet valid, until the
+  // next byte shows it is not the last one
   logic [31:0] pack;
   logic [1:0]  pack_count;
-  logic [31:0] pending;
   logic        pending_valid;
   logic        first_word;
 
@@ -124,7 +124,6 @@ module rrs_mac_rx (
       if (data_byte) begin
         if (pending_valid) begin
           out_valid     <= 1'b1;
-          out_data      <= pending;
           out_sof       <= first_word;
           out_eof       <= 1'b0;
           out_bytes     <= 2'd0;
@@ -132,10 +131,15 @@ module rrs_mac_rx (
           first_word    <= 1'b0;
           pending_valid <= 1'b0;
         end
-        pack[8*pack_count +: 8] <= oldest;
+        case (pack_count)
+          2'd0:    pack[7:0]   <= oldest;
+          2'd1:    pack[15:8]  <= oldest;
+          2'd2:    pack[23:16] <= oldest;
+          default: pack[31:24] <= oldest;
+        endcase
         pack_count <= pack_count + 2'd1;
         if (pack_count == 2'd3) begin
-          pending       <= {oldest, pack[23:0]};
+          out_data      <= {oldest, pack[23:0]};
           pending_valid <= 1'b1;
         end
       end
@@ -148,7 +152,8 @@ module rrs_mac_rx (
           state <= IDLE;
         if (pack_count != 2'd0 || pending_valid) begin
           out_valid <= 1'b1;
-          out_data  <= (pack_count != 2'd0) ? pack : pending;
+          if (pack_count != 2'd0)
+            out_data <= pack;
           out_sof   <= first_word;
           out_eof   <= 1'b1;
           out_bytes <= pack_count;

@@ -32,7 +32,7 @@ module rrs_mac_tx (
   logic [1:0]  byte_index;
   logic [1:0]  last_index;
   logic        last_word;
-  logic [10:0] count;
+  logic [5:0]  count;
   logic [31:0] crc, crc_next;
   logic [7:0]  data_byte;
   logic        underrun;
@@ -100,9 +100,9 @@ module rrs_mac_tx (
           txd        <= data_byte;
           tx_er      <= underrun;
           crc        <= crc_next;
-          count      <= count + 11'd1;
+          count      <= count + 6'(count != 6'd63);
           byte_index <= byte_index + 2'd1;
-          if (word_done && last_word && count + 11'd1 < 11'(MIN_DATA))
+          if (word_done && last_word && count < 6'(MIN_DATA - 1))
             state <= PAD;
           else if (word_done && last_word)
             state <= FCS;
@@ -112,8 +112,8 @@ module rrs_mac_tx (
         PAD: begin
           txd   <= 8'h00;
           crc   <= crc_next;
-          count <= count + 11'd1;
-          if (count + 11'd1 == 11'(MIN_DATA))
+          count <= count + 6'd1;
+          if (count == 6'(MIN_DATA - 1))
             state <= FCS;
         end
 

@@ -110,8 +110,9 @@ module rrs_speed_bridge_rx #(
   logic     frame_done;
   logic     rewind;
   logic     count_full, count_reset;
-  logic [15:0] frames_held;
-  logic [15:0] flushed;
+  pointer_t    frames_held;
+  pointer_t    flushed;
+  logic [ABITS+1:0] reset_step;
 
   assign room = write_pointer - read_pointer != pointer_t'(DEPTH);
 
@@ -184,7 +185,7 @@ module rrs_speed_bridge_rx #(
         commit_pointer <= write_pointer + 1'b1;
 
       full_drops  <= full_drops + 32'(count_full);
-      reset_drops <= reset_drops + 32'(count_reset) + 32'(flushed);
+      reset_drops <= reset_drops + 32'(reset_step);
     end
   end
 
@@ -218,12 +219,13 @@ module rrs_speed_bridge_rx #(
       end else if (lane_ready) begin
         lane_loaded <= 1'b0;
       end
-      frames_held <= frames_held + 16'(frame_done) - 16'(lane_loaded && lane_ready && lane_eof);
+      frames_held <= frames_held + pointer_t'(frame_done) - pointer_t'(lane_loaded && lane_ready && lane_eof);
     end
   end
 
   // frames still held when the core enters reset are dropped and counted
-  assign flushed = core_rst_n ? '0 : frames_held;
+  assign flushed    = core_rst_n ? '0 : frames_held;
+  assign reset_step = {1'b0, flushed} + (ABITS+2)'(count_reset);
 
   assign lane_valid = lane_loaded && core_rst_n;
   assign lane_eof   = buffer_rdata[35];

@@ -532,6 +532,10 @@ module tb_port_rx;
     f = good_frame(5, 1, 1, 0, 3000, 1); f[42] &= 8'hfe; send(f);
     f = good_frame(5, 1, 1, 1, 3000, 1); f[42] |= 8'h02; send(f);
     f = good_frame(5, 1, 1, 2, 3000, 1); f[42] &= 8'hfd; send(f);
+    f = good_frame(5, 1, 1, 5, 1048576, 1); f[50] |= 8'h04; send(f);
+    f = good_frame(5, 1, 1, 1023, 1048576, 1); f[50] = 8'h04; f[51] = 8'h00; send(f);
+    send(good_frame(5, 1, 1, 1, 2048, 1));
+    send(good_frame(5, 1, 1, 1023, 1047553, 1));
     finish_case("check 5: reserved bits, length limit, index, first and last");
 
     // check 6
