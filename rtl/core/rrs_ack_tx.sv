@@ -162,6 +162,19 @@ module rrs_ack_tx
     end
   end
 
+  // flag bit 1 survives a merge, so it is kept beside the slot memory,
+  // whose only read port serves the frame builder
+  logic [ACK_DEPTH-1:0] slot_timeout;
+
+  always_ff @(posedge clk) begin
+    if (next_valid) begin
+      if (merge)
+        slot_timeout[found] <= slot_timeout[found] || next_entry.timeout;
+      else if (!full)
+        slot_timeout[tail[SLOT_BITS-1:0]] <= next_entry.timeout;
+    end
+  end
+
   // frame builder
   logic [4:0]  build_word;
   logic [4:0]  build_next;
@@ -182,7 +195,10 @@ module rrs_ack_tx
   assign build_next = (build_word == 5'd30) ? 5'd0 : build_word + 5'd1;
   assign fetch      = load && building && build_word >= 5'd14 && !build_word[0] && build_word != 5'd30;
   assign snapshot   = load && building && build_word == 5'd11;
-  assign fetched    = slot_entry[head[SLOT_BITS-1:0]];
+  always_comb begin
+    fetched         = slot_entry[head[SLOT_BITS-1:0]];
+    fetched.timeout = slot_timeout[head[SLOT_BITS-1:0]];
+  end
 
   // checksum of the fixed IPv4 header: total length 108, TTL 64, UDP
   logic [19:0] checksum_sum;

@@ -90,8 +90,11 @@ module tb_ack_tx #(
         foreach (ref_queue[i])
           if (ref_queue[i].qp == entry.qp)
             at = i;
-        if (at >= 0)
+        // a merged entry keeps flag bit 1 if either entry had it
+        if (at >= 0) begin
+          entry.timeout = entry.timeout || ref_queue[at].timeout;
           ref_queue[at] = entry;
+        end
         else if (ref_queue.size() + ref_in_frame >= ACK_DEPTH)
           ref_drops++;
         else
@@ -272,6 +275,7 @@ module tb_ack_tx #(
     to_send[1].push_back(entry(9, 30, 31));
     to_send[1].push_back(entry(5, 22, 23, 1));
     to_send[1].push_back(entry(1, 13, 14));
+    to_send[1].push_back(entry(5, 24, 25));
     repeat (40) @(posedge clk);
     if (dut.waiting != 3)
       fail($sformatf("%0d entries waiting after merge, expected 3", dut.waiting));
@@ -282,7 +286,7 @@ module tb_ack_tx #(
     // finds the first through the table bypass
     hold_output = 1;
     for (int i = 0; i < 4; i++)
-      to_send[i].push_back(entry(200 + i % 2, 60 + i, 50 + i));
+      to_send[i].push_back(entry(200 + i / 2, 60 + i, 50 + i));
     repeat (20) @(posedge clk);
     if (dut.waiting != 2)
       fail($sformatf("%0d entries waiting after back-to-back merges, expected 2", dut.waiting));
