@@ -397,8 +397,9 @@ order before any new request.
    ============ ====== ====================================================
    pb_valid     1      with pb_ready, one beat a cycle
    pb_addr      23     pa[26:4] of the beat
-   pb_data      128
-   pb_mask      16
+   pb_data      128    payload word k of the packet for beat k, as read;
+                       rrs_host_mux shifts it to the host address
+   pb_mask      16     bytes of the beat to write
    pb_last      1      last beat of the burst
    pb_pkt       10     owning packet
    pb_pkt_last  1      with pb_last: last burst of the packet

@@ -13,7 +13,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_core.sv" -match "*'replay_rsp_v
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_core.sv" -match "*'xc_oc_mid'*"  // outcome ports carry a packet number, which is 10 bits
 
 // rrs_host_mux.sv
-lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_host_mux.sv" -match "*'emit_joined'*"  // only some fields of this word are read
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_host_mux.sv" -match "*'emit_span'*"  // only some fields of this word are read
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_host_mux.sv" -match "*'record'*"  // the function reads only some fields of its argument
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_host_mux.sv" -match "*'span'*"  // the function reads only some fields of its argument
@@ -76,7 +75,6 @@ lint_off -rule WIDTHEXPAND -file "*rtl/core/rrs_pkg.sv" -match "*'length'*"  // 
 // rrs_place.sv
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_place.sv" -match "*'first_byte'*"  // only some fields of this word are read
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_place.sv" -match "*'job'*"  // only some fields of this word are read
-lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_place.sv" -match "*'joined'*"  // only some fields of this word are read
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_place.sv" -match "*'tag_valid'*"  // read only by a simulation check
 
 // rrs_port_rx.sv

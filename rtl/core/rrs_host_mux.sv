@@ -92,12 +92,10 @@ module rrs_host_mux
 );
 
   localparam int ENTRIES      = 512;
-  localparam int ENTRY_BITS   = 137;
   localparam int REPLAY_WORDS = 8;
 
   // a data burst is replayed from its payload source and lane span
   typedef struct packed {
-    logic [22:0] addr;
     cell_t       start_cell;
     logic [3:0]  word;
     logic [3:0]  offset;
@@ -107,12 +105,29 @@ module rrs_host_mux
     logic [1:0]  extra;
   } span_t;
 
-  // bytes 7 and 15 of a completion record are reserved zero and are not kept
+  // both kinds of entry keep the address of their last beat. a data entry
+  // puts its span in the low bits of the body and leaves the rest as it
+  // finds it, so only those bits need a multiplexer. bytes 7 and 15 of a
+  // completion record are reserved zero and are not kept
   typedef struct packed {
+    logic         record;
     logic [22:0]  addr;
     logic         last;
     logic [111:0] body;
-  } record_t;
+  } entry_t;
+
+  localparam int SPAN_BITS = $bits(span_t);
+
+  // a data burst waiting for its replayed beats
+  typedef struct packed {
+    logic [22:0] addr;
+    logic [3:0]  first;
+    logic [3:0]  final_lane;
+    logic [1:0]  extra;
+    logic [3:0]  shift;
+    logic [2:0]  words;
+    logic        lead;
+  } item_t;
 
   typedef struct packed {
     logic        records;
@@ -162,6 +177,14 @@ module rrs_host_mux
       lane_mask = lane_mask & (16'hffff >> (4'd15 - final_lane));
   endfunction
 
+  // the widest step goes first, so that each later one has fewer bytes to move
+  function automatic logic [127:0] align(input logic [255:0] joined, input logic [3:0] shift);
+    for (int k = 3; k >= 0; k--)
+      if (shift[k])
+        joined = joined << (8 << k);
+    return joined[255:128];
+  endfunction
+
   // payload words that hold the bytes of a data burst, at most five
   function automatic logic [2:0] words_spanned(input span_t span);
     logic [7:0] reach;
@@ -178,7 +201,7 @@ module rrs_host_mux
 
   logic                  entry_we, entry_re;
   logic [8:0]            entry_raddr;
-  logic [ENTRY_BITS-1:0] entry_wdata, entry_rdata;
+  entry_t                entry_wdata, entry_rdata;
   logic                  retire_we, retire_re;
   logic [8:0]            retire_raddr;
   retire_t               retire_wdata, retire_rdata;
@@ -186,7 +209,7 @@ module rrs_host_mux
   logic [9:0] entry_tail, entry_head;
   logic [9:0] burst_tail, burst_acked, burst_head;
 
-  rrs_sram_1r1w #(.WIDTH(ENTRY_BITS), .DEPTH(ENTRIES)) entries (
+  rrs_sram_1r1w #(.WIDTH($bits(entry_t)), .DEPTH(ENTRIES)) entries (
     .clk   (clk),
     .we    (entry_we),
     .waddr (entry_tail[8:0]),
@@ -212,7 +235,12 @@ module rrs_host_mux
   source_t       source;
   logic [1:0]    burst_count;
   logic          last_engine;
-  span_t         span_held;
+  logic [3:0]    first_held;
+  logic [3:0]    shift_held;
+
+  // arrays of two words stay in flip-flops, which here cost fewer cells
+  // than distributed RAM
+  (* ram_style = "logic" *) logic [127:0] engine_previous [2];
 
   logic [2:0]    record_count;
   logic [1:0]    record_index;
@@ -221,7 +249,7 @@ module rrs_host_mux
 
   logic [$clog2(IDLE_CYCLES+1)-1:0] idle_cycles;
 
-  logic [167:0]  out_slot [2];
+  (* ram_style = "logic" *) logic [167:0] out_slot [2];
   logic [1:0]    out_count;
   logic          out_head, out_tail;
 
@@ -230,7 +258,7 @@ module rrs_host_mux
   cell_t         action_pkt;
   logic [10:0]   action_mid;
 
-  logic [31:0]   count_placed, count_data_errors, count_replays, count_record_bursts, count_idle_flushes;
+  logic [31:0]   count_placed, count_data_errors, count_replays;
 
   // replay pipeline state
   typedef enum logic [1:0] {FETCH_IDLE, FETCH_WAIT, FETCH_READ} fetch_t;
@@ -243,7 +271,7 @@ module rrs_host_mux
   logic [2:0]            read_left;
   logic [3:0]            in_flight, discard;
 
-  logic [ENTRY_BITS-1:0] item_slot [2];
+  (* ram_style = "logic" *) item_t item_slot [2];
   logic [1:0]            item_count;
   logic                  item_head, item_tail;
 
@@ -252,18 +280,21 @@ module rrs_host_mux
   logic [3:0]            word_count;
 
   emit_t                 emit_state;
-  span_t                 emit_span;
-  logic [3:0]            emit_shift;
-  logic [2:0]            emit_words, emit_used;
+  item_t                 emit_span;
+  logic [2:0]            emit_used;
   logic [1:0]            emit_beat;
   logic [127:0]          emit_previous;
 
   logic                  again_valid, again_last;
   logic [22:0]           again_addr;
-  logic [127:0]          again_data;
+  logic [127:0]          again_data, again_previous;
+  logic [3:0]            again_shift;
   logic [15:0]           again_mask;
 
-  // beat of the selected source
+  // beat of the selected source. the engines and the replay hand over
+  // payload words as read, and one shifter lines them up with the host
+  // address from the word before. the shift of an engine burst is known from
+  // the lane and payload offset of its first byte
 
   logic         beat_valid, beat_last;
   logic [22:0]  beat_addr;
@@ -271,39 +302,47 @@ module rrs_host_mux
   logic [15:0]  beat_mask;
   logic         engine;
   logic         out_room, take, finish;
+  logic [3:0]   engine_shift;
+  logic [255:0] shift_pair;
 
   assign engine   = source[0];
   assign out_room = out_count != 2'd2;
 
+  assign engine_shift = (burst_count == 2'd0) ? lowest_lane(pb_mask[engine]) - pb_offset[engine] : shift_held;
+
   always_comb begin
     beat_valid = 1'b0;
     beat_addr  = '0;
-    beat_data  = '0;
     beat_mask  = '0;
     beat_last  = 1'b0;
     case (source)
       SRC_ENGINE0, SRC_ENGINE1: begin
         beat_valid = pb_valid[engine];
         beat_addr  = pb_addr[engine];
-        beat_data  = pb_data[engine];
         beat_mask  = pb_mask[engine];
         beat_last  = pb_last[engine];
       end
       SRC_RECORDS: begin
         beat_valid = 1'b1;
-        beat_addr  = record_base + 23'(record_index);
-        beat_data  = expand(record_body[record_index]);
+        beat_addr  = {record_base[22:2], record_base[1:0] + record_index};
         beat_mask  = 16'hffff;
         beat_last  = 3'(record_index) == record_count - 3'd1;
       end
       default: begin
         beat_valid = again_valid;
         beat_addr  = again_addr;
-        beat_data  = again_data;
         beat_mask  = again_mask;
         beat_last  = again_last;
       end
     endcase
+
+    if (source[1])
+      shift_pair = {again_data, again_previous};
+    else
+      shift_pair = {pb_data[engine], engine_previous[engine]};
+    beat_data = align(shift_pair, source[1] ? again_shift : engine_shift);
+    if (source == SRC_RECORDS)
+      beat_data = expand(record_body[record_index]);
   end
 
   assign take   = active && beat_valid && (muted || out_room);
@@ -320,7 +359,7 @@ module rrs_host_mux
 
   logic contiguous, record_room, block_full, idle_expired, record_flush;
 
-  assign contiguous   = cr_addr == record_base + 23'(record_count) && cr_addr[22:2] == record_base[22:2];
+  assign contiguous   = cr_addr[22:2] == record_base[22:2] && 3'(cr_addr[1:0]) == 3'(record_base[1:0]) + record_count;
   assign record_room  = record_count == 3'd0 || (record_count != 3'd4 && contiguous);
   assign block_full   = record_count != 3'd0 && 3'(record_base[1:0]) + record_count == 3'd4;
   assign idle_expired = idle_cycles == ($bits(idle_cycles))'(IDLE_CYCLES);
@@ -369,7 +408,8 @@ module rrs_host_mux
   assign cr_ready    = rst_n && !record_lock && record_room;
 
   // queue writes, one entry at the last beat of a data burst and one for
-  // each record
+  // each record. an engine holds the payload source of a burst until its
+  // last beat, so only the first lane is kept from the first beat
 
   span_t   span_now;
   logic    first_beat;
@@ -377,23 +417,20 @@ module rrs_host_mux
   assign first_beat = burst_count == 2'd0;
 
   always_comb begin
-    span_now            = span_held;
-    if (first_beat) begin
-      span_now.addr      = pb_addr[engine];
-      span_now.start_cell = pb_cell[engine];
-      span_now.word      = pb_word[engine];
-      span_now.offset    = pb_offset[engine];
-      span_now.next_cell = pb_next_cell[engine];
-      span_now.first     = lowest_lane(pb_mask[engine]);
-    end
+    span_now.start_cell = pb_cell[engine];
+    span_now.word       = pb_word[engine];
+    span_now.offset     = pb_offset[engine];
+    span_now.next_cell  = pb_next_cell[engine];
+    span_now.first      = first_beat ? lowest_lane(pb_mask[engine]) : first_held;
     span_now.final_lane = highest_lane(pb_mask[engine]);
     span_now.extra      = burst_count;
+
+    entry_wdata = '{source == SRC_RECORDS, beat_addr, beat_last, record_body[record_index]};
+    if (source != SRC_RECORDS)
+      entry_wdata.body[SPAN_BITS-1:0] = span_now;
   end
 
-  assign entry_we    = take && source != SRC_REPLAY && (source == SRC_RECORDS || beat_last);
-  assign entry_wdata = (source == SRC_RECORDS) ?
-                       {1'b1, record_t'({beat_addr, beat_last, record_body[record_index]})} :
-                       {1'b0, (ENTRY_BITS - 1)'(span_now)};
+  assign entry_we = take && source != SRC_REPLAY && (source == SRC_RECORDS || beat_last);
 
   assign retire_we = finish && source != SRC_REPLAY;
 
@@ -433,12 +470,31 @@ module rrs_host_mux
   // replay fetch from the first unacknowledged burst
 
   logic  fetch_issue, read_accept, response_kept, response_dropped;
+  logic  fetched_record, fetched_data, record_again, again_free;
   span_t fetched_span;
+  item_t fetched_item;
 
   assign fetch_issue  = replaying && fetch_state == FETCH_IDLE && replay_ptr != entry_tail && item_count != 2'd2;
   assign entry_re     = fetch_issue;
   assign entry_raddr  = replay_ptr[8:0];
-  assign fetched_span = span_t'(entry_rdata[$bits(span_t)-1:0]);
+  assign fetched_span = span_t'(entry_rdata.body[SPAN_BITS-1:0]);
+
+  // a record goes out straight from the memory output, which holds while no
+  // other entry is read, once the data bursts ahead of it have gone
+  assign fetched_record = fetch_state == FETCH_WAIT && entry_rdata.record;
+  assign fetched_data   = fetch_state == FETCH_WAIT && !entry_rdata.record;
+  assign again_free     = !again_valid || (take && source == SRC_REPLAY);
+  assign record_again   = fetched_record && emit_state == EMIT_IDLE && item_count == 0 && again_free;
+
+  always_comb begin
+    fetched_item.addr       = {entry_rdata.addr[22:2], entry_rdata.addr[1:0] - fetched_span.extra};
+    fetched_item.first      = fetched_span.first;
+    fetched_item.final_lane = fetched_span.final_lane;
+    fetched_item.extra      = fetched_span.extra;
+    fetched_item.shift      = fetched_span.first - fetched_span.offset;
+    fetched_item.words      = words_spanned(fetched_span);
+    fetched_item.lead       = fetched_span.offset > fetched_span.first;
+  end
 
   assign rp_valid         = rst_n && fetch_state == FETCH_READ && (32'(in_flight) + 32'(word_count) < REPLAY_WORDS);
   assign rp_cell          = read_cell;
@@ -449,23 +505,16 @@ module rrs_host_mux
 
   // replay emit
 
-  logic [ENTRY_BITS-1:0] item;
-  span_t                 item_span;
-  record_t               item_record;
-  logic                  item_pop, word_pop, again_free, emit_need, emit_go;
+  item_t                 item;
+  logic                  item_pop, word_pop, emit_need, emit_go;
   logic [127:0]          emit_current;
-  logic [255:0]          emit_joined;
 
   assign item        = item_slot[item_head];
-  assign item_span   = span_t'(item[$bits(span_t)-1:0]);
-  assign item_record = record_t'(item[ENTRY_BITS-2:0]);
-  assign again_free  = !again_valid || (take && source == SRC_REPLAY);
-  assign item_pop    = emit_state == EMIT_IDLE && item_count != 0 && (!item[ENTRY_BITS-1] || again_free);
+  assign item_pop    = emit_state == EMIT_IDLE && item_count != 0;
 
-  assign emit_need    = emit_used < emit_words;
+  assign emit_need    = emit_used < emit_span.words;
   assign emit_go      = emit_state == EMIT_BEATS && again_free && (!emit_need || word_count != 0);
-  assign emit_current = emit_need ? word_slot[word_read] : '0;
-  assign emit_joined  = {emit_current, emit_previous} << (8 * emit_shift);
+  assign emit_current = word_slot[word_read];
   assign word_pop     = (emit_state == EMIT_LEAD && word_count != 0) || (emit_go && emit_need);
 
   // sequential state
@@ -614,13 +663,13 @@ module rrs_host_mux
               fetch_state <= FETCH_WAIT;
             end
           FETCH_WAIT:
-            if (entry_rdata[ENTRY_BITS-1]) begin
+            if (record_again) begin
               fetch_state <= FETCH_IDLE;
-            end else begin
+            end else if (fetched_data) begin
               read_cell   <= fetched_span.start_cell;
               read_next   <= fetched_span.next_cell;
               read_word   <= fetched_span.word;
-              read_left   <= words_spanned(fetched_span);
+              read_left   <= fetched_item.words;
               fetch_state <= FETCH_READ;
             end
           default:
@@ -644,8 +693,8 @@ module rrs_host_mux
         word_read  <= '0;
         word_count <= '0;
       end else begin
-        item_count <= item_count + 2'(fetch_state == FETCH_WAIT) - 2'(item_pop);
-        if (fetch_state == FETCH_WAIT)
+        item_count <= item_count + 2'(fetched_data) - 2'(item_pop);
+        if (fetched_data)
           item_tail <= !item_tail;
         if (item_pop)
           item_head <= !item_head;
@@ -661,15 +710,12 @@ module rrs_host_mux
       end else begin
         if (take && source == SRC_REPLAY)
           again_valid <= 1'b0;
+        if (record_again)
+          again_valid <= 1'b1;
         case (emit_state)
           EMIT_IDLE:
-            if (item_pop) begin
-              if (item[ENTRY_BITS-1]) begin
-                again_valid <= 1'b1;
-              end else begin
-                emit_state <= (item_span.offset > item_span.first) ? EMIT_LEAD : EMIT_BEATS;
-              end
-            end
+            if (item_pop)
+              emit_state <= item.lead ? EMIT_LEAD : EMIT_BEATS;
           EMIT_LEAD:
             if (word_count != 0)
               emit_state <= EMIT_BEATS;
@@ -685,8 +731,13 @@ module rrs_host_mux
   end
 
   always_ff @(posedge clk) begin
-    if (take && first_beat && !source[1])
-      span_held <= span_now;
+    if (take && first_beat && !source[1]) begin
+      first_held <= span_now.first;
+      shift_held <= engine_shift;
+    end
+    for (int e = 0; e < 2; e++)
+      if (take && source == source_t'(e))
+        engine_previous[e] <= pb_data[e];
 
     if (take && !muted)
       out_slot[out_tail] <= {beat_addr, beat_data, beat_mask, beat_last};
@@ -700,32 +751,32 @@ module rrs_host_mux
       action_derr <= retire_rdata.derr;
     end
 
-    if (fetch_state == FETCH_WAIT)
-      item_slot[item_tail] <= entry_rdata;
+    if (fetched_data)
+      item_slot[item_tail] <= fetched_item;
 
     if (response_kept)
       word_slot[word_write] <= rp_rsp_data;
 
-    if (emit_state == EMIT_IDLE && item_pop) begin
-      if (item[ENTRY_BITS-1]) begin
-        again_addr <= item_record.addr;
-        again_data <= expand(item_record.body);
-        again_mask <= 16'hffff;
-        again_last <= item_record.last;
-      end else begin
-        emit_span     <= item_span;
-        emit_shift    <= item_span.first - item_span.offset;
-        emit_words    <= words_spanned(item_span);
-        emit_used     <= '0;
-        emit_beat     <= '0;
-        emit_previous <= '0;
-      end
+    if (record_again) begin
+      again_addr <= entry_rdata.addr;
+      again_data  <= expand(entry_rdata.body);
+      again_shift <= '0;
+      again_mask  <= 16'hffff;
+      again_last <= entry_rdata.last;
+    end
+
+    if (item_pop) begin
+      emit_span <= item;
+      emit_used <= '0;
+      emit_beat <= '0;
     end else if (emit_state == EMIT_LEAD && word_count != 0) begin
-      emit_previous <= word_slot[word_read];
+      emit_previous <= emit_current;
       emit_used     <= 3'd1;
     end else if (emit_go) begin
-      again_addr    <= emit_span.addr + 23'(emit_beat);
-      again_data    <= emit_joined[255:128];
+      again_addr    <= {emit_span.addr[22:2], emit_span.addr[1:0] + emit_beat};
+      again_data     <= emit_current;
+      again_previous <= emit_previous;
+      again_shift    <= emit_span.shift;
       again_mask    <= lane_mask(emit_span.first, emit_span.final_lane, emit_beat == 2'd0,
                                  emit_beat == emit_span.extra);
       again_last    <= emit_beat == emit_span.extra;
@@ -743,12 +794,10 @@ module rrs_host_mux
 
   // registers
 
-  logic placed_now, data_error_now, record_burst_now, idle_flush_now;
+  logic placed_now, data_error_now;
 
   assign placed_now       = oc_valid && oc_ready && !action_derr;
   assign data_error_now   = oc_valid && oc_ready && action_derr;
-  assign record_burst_now = start && start_source == SRC_RECORDS;
-  assign idle_flush_now   = record_burst_now && !block_full && !(cr_valid && !contiguous);
 
   function automatic logic written(input logic [15:0] offset);
     return rb_req && rb_we && rb_addr == offset;
@@ -759,8 +808,6 @@ module rrs_host_mux
       count_placed        <= '0;
       count_data_errors   <= '0;
       count_replays       <= '0;
-      count_record_bursts <= '0;
-      count_idle_flushes  <= '0;
       rb_ack              <= 1'b0;
       rb_err              <= 1'b0;
       rb_rdata            <= '0;
@@ -768,8 +815,6 @@ module rrs_host_mux
       count_placed        <= counter(count_placed, placed_now, written(16'h00), rb_wdata);
       count_data_errors   <= counter(count_data_errors, data_error_now, written(16'h10), rb_wdata);
       count_replays       <= counter(count_replays, sdram_replay, written(16'h28), rb_wdata);
-      count_record_bursts <= counter(count_record_bursts, record_burst_now, written(16'h44), rb_wdata);
-      count_idle_flushes  <= counter(count_idle_flushes, idle_flush_now, written(16'h48), rb_wdata);
 
       rb_ack   <= rb_req;
       rb_err   <= 1'b0;
@@ -780,8 +825,6 @@ module rrs_host_mux
           16'h10:  rb_rdata <= rb_we ? '0 : count_data_errors;
           16'h28:  rb_rdata <= rb_we ? '0 : count_replays;
           16'h40:  rb_rdata <= rb_we ? '0 : 32'(10'(burst_tail - burst_acked));
-          16'h44:  rb_rdata <= rb_we ? '0 : count_record_bursts;
-          16'h48:  rb_rdata <= rb_we ? '0 : count_idle_flushes;
           default: rb_err   <= 1'b1;
         endcase
       end

@@ -185,11 +185,14 @@ module rrs_place
     .count     (word_count)
   );
 
-  // beat builder: beat k takes segment bytes 16k - s to 16k - s + 15 from
-  // words k - 1 and k, s being the byte offset of pa0. a page split falls on
-  // a beat boundary, because the first piece ends a 4 KiB page, so one shift
-  // serves both pieces. the counters run down per beat to keep subtraction
-  // off the burst decision, which is the critical path
+  // beat builder: beat k holds segment bytes 16k - s to 16k - s + 15, s being
+  // the byte offset of pa0, and carries payload word k. the host-write mux
+  // keeps word k - 1 and shifts the pair, so both engines share its shifter.
+  // a last beat past the final word carries a stale word, but only in lanes
+  // that its mask leaves out. a page split falls on a beat boundary, because
+  // the first piece ends a 4 KiB page, so one shift serves both pieces. the
+  // counters run down per beat to keep subtraction off the burst decision,
+  // which is the critical path
 
   logic         active, in_burst, at_first;
   job_t         job;
@@ -199,14 +202,11 @@ module rrs_place
   logic [10:0]  position;
   logic [22:0]  address;
   logic [1:0]   remaining;
-  logic [127:0] previous;
   logic         derr;
 
   logic         take;
   logic [2:0]   block_left, burst_beats, need;
   logic         start_ok, emit, packet_last, burst_end;
-  logic [127:0] current;
-  logic [255:0] joined;
   logic [15:0]  mask;
   logic [10:0]  first_byte;
 
@@ -220,8 +220,6 @@ module rrs_place
 
     emit     = active && (!pb_valid || pb_ready) && (in_burst || start_ok);
     word_pop = emit && words_left != 0;
-    current  = (words_left != 0) ? word_data : '0;
-    joined   = {current, previous} << (8 * shift);
 
     packet_last = beats_left == 7'd1;
     burst_end   = in_burst ? (remaining == 2'd1) : (burst_beats == 3'd1);
@@ -279,12 +277,10 @@ module rrs_place
       position     <= 11'd0 - 11'(next.pa0[3:0]);
       address      <= next.pa0[26:4];
       at_first     <= 1'b1;
-      previous     <= '0;
     end else if (emit) begin
       logic derr_now;
       derr_now    = derr || (word_pop && word_double);
       derr        <= derr_now;
-      previous    <= current;
       beats_left  <= beats_left - 7'd1;
       words_left  <= words_left - 7'(words_left != 0);
       position    <= position + 11'd16;
@@ -299,7 +295,7 @@ module rrs_place
       end
 
       pb_addr     <= address;
-      pb_data     <= joined[255:128];
+      pb_data     <= word_data;
       pb_mask     <= mask;
       pb_last     <= burst_end;
       pb_pkt      <= job.pkt;

@@ -71,3 +71,71 @@ These runs time each module alone. The paths from the engines into the mux,
 from the payload read ports into the engines and across the device to the
 payload RAM groups are not covered, and no hold figures are reported out of
 context. The two queue memories are plain SRAM without SECDED.
+
+## Area cut
+
+The whole image did not fit the device, and the two engines and the mux
+packed into 8,269 logic cells (2 x 1,915 + 4,439), of which three byte
+shifters of 128 bits took about 2,700. The cut below brings them to 6,070
+cells, 26.6% fewer, with the same eight block RAMs.
+
+The engines now hand over payload word k with beat k on `pb_data`, and the
+mux keeps the word before for each engine and for the replay. One shifter
+after the source selection lines up every beat. The shift of an engine burst
+is the lane of its first byte less its payload offset, the rule the replay
+already used. The shifter is written as four steps, widest first, which maps
+to 600 gates where the single shift took 784. Lanes outside the mask are no
+longer zeroed, so `hw_data` carries stale bytes there. A first version called
+the shifter in both arms of the source selection, and yosys kept two copies
+(4,605 cells for the mux), so the pair is now selected before the one call.
+
+The replay path was narrowed as well. Both kinds of queue entry now keep the
+address of their last beat, and a data entry puts its 38-bit span in the low
+bits of the record body, so only those bits pass a multiplexer. A replay item
+keeps the 41 bits that the emitter needs instead of the whole 137-bit entry,
+and a replayed record goes out straight from the memory output. The output
+slots, replay items and previous words stay in flip-flops, because arrays of
+two words cost more as distributed RAM. The record counters at offsets 0x44
+and 0x48 were removed. The register block forwards only offsets 0x00, 0x10 and
+0x28 to the mux, and neither counter is in the Registers document.
+
+```
+yosys -q -p "read_slang rtl/core/rrs_pkg.sv rtl/lib/rrs_fifo_sync.sv rtl/core/<top>.sv rtl/wrap/ecp5/*.sv \
+  --top <top>; synth_ecp5 -top <top> -nowidelut -nodsp -json <top>.json; stat"
+nextpnr-ecp5 --85k --package CABGA381 --out-of-context --json <top>.json --pack-only
+flow/ooc.sh <top> build/place/ooc_<top> 66.7 rtl/lib/rrs_fifo_sync.sv rtl/core/<top>.sv
+```
+
+| Module       | Version | LUT4  | CCU2C | DPR16X4 | FF    | EBR | TRELLIS_COMB | Fmax seed 1 | seeds 2, 3, 4 (MHz)  |
+|--------------|---------|-------|-------|---------|-------|-----|--------------|-------------|----------------------|
+| rrs_place    | before  | 1,445 | 90    | 34      | 815   | 0   | 1,915        | 93.35 MHz   | 99.13, 95.52, 90.28  |
+| rrs_place    | after   | 535   | 90    | 34      | 695   | 0   | 1,005        | 107.08 MHz  | 103.59, 102.81, 99.69 |
+| rrs_host_mux | before  | 2,847 | 196   | 181     | 901   | 8   | 4,439        | not run     | not run              |
+| rrs_host_mux | after   | 3,076 | 135   | 104     | 1,587 | 8   | 4,060        | 83.02 MHz   | 86.69, 84.37, 79.07  |
+
+The two engines and the mux take 6,070 cells after the cut, against 8,269
+before.
+
+```
+rrs_place     Info: Max frequency for clock 'clk': 107.08 MHz (PASS at 66.70 MHz)
+rrs_host_mux  Info: Max frequency for clock 'clk': 83.02 MHz (PASS at 66.70 MHz)
+rrs_host_mux  Info: 2.91 ns logic, 9.13 ns routing
+```
+
+The critical path of the mux now runs from `source` through the engine's
+mask, the first-lane encoder and the shift subtraction into the shifter and
+`out_slot` (12.05 ns). Out of context the engine outputs are ports, so the
+same path from the `pb_mask` and `pb_offset` registers of an engine is not
+timed here.
+
+| Run | Result |
+|---|---|
+| tests/unit/place/run.sh | 150 passed, 0 failed, planted faults and mutants caught |
+| tests/unit/core/run.sh all | 19 passed, 0 failed |
+| tests/tb/run.sh behav short -j 2 | 5 passed, 0 failed, minimum_frames_tx 425 checks |
+| tests/tb/run.sh ecp5 short -j 2 | 5 passed, 0 failed |
+| tools/lint.sh | clean |
+
+Not run: the full top-level list, the four-state run and the netlist smoke
+test. The shared shifter adds a path from the engine registers into the mux
+that only a placement of the whole core will time.
