@@ -64,10 +64,20 @@ module rrs_tracker_bank
   localparam int BASE_BITS = 8 + 24 + 1 + 24 + 8;
   localparam int EV_BITS   = 1 + PKT_BITS;
   localparam int ACK_BITS  = 2 + 1 + $bits(ack_entry_t);
-  localparam int DROP_BITS = PKT_BITS + 3;
+  localparam int KEPT_BITS = PKT_BITS - 2;
+  localparam int DROP_BITS = KEPT_BITS + 3;
 
   function automatic qp_t global_qp(input logic [5:0] local_qp);
     return {local_qp, 2'(BANK)};
+  endfunction
+
+  // the low qp bits equal the bank number, so the rams leave them out
+  function automatic logic [KEPT_BITS-1:0] kept(input pkt_t packet);
+    return {packet.qp[7:2], packet[KEPT_BITS-7:0]};
+  endfunction
+
+  function automatic pkt_t restored(input logic [KEPT_BITS-1:0] bits);
+    return {global_qp(bits[KEPT_BITS-1 -: 6]), bits[KEPT_BITS-7:0]};
   endfunction
 
   // jobs issue in slot 0, scan and register reads use slot 1 and the rams
@@ -82,23 +92,85 @@ module rrs_tracker_bank
       slot <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
   end
 
-  // lane fifos
+  // lane store: the four lanes share one packet ram with four entries a
+  // lane, which is written from a holding register per lane
 
-  logic [PORTS-1:0] lane_valid, lane_pop;
-  pkt_t [PORTS-1:0] lane_head;
+  logic [PORTS-1:0]      lane_valid, lane_pop;
+  pkt_t [PORTS-1:0]      lane_head;
+  logic [PORTS-1:0]      hold_valid;
+  pkt_t [PORTS-1:0]      hold_pkt;
+  logic [PORTS-1:0][2:0] lane_count;
+  logic [PORTS-1:0][1:0] lane_write, lane_read;
+  logic [PORTS-1:0][5:0] lane_qp;
+  logic [1:0]            store_lane, store_last, pick_lane;
+  logic                  store_we;
+  logic [KEPT_BITS-1:0]  store [16];
+  logic [KEPT_BITS-1:0]  store_word;
+  logic [3:0]            store_index;
+  pkt_t                  store_head;
+
+  always_comb begin
+    store_we   = |hold_valid;
+    store_lane = store_last;
+    for (int step = 4; step >= 1; step--)
+      if (hold_valid[2'(store_last + 2'(step))])
+        store_lane = 2'(store_last + 2'(step));
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_we)
+      store[{store_lane, lane_write[store_lane]}] <= kept(hold_pkt[store_lane]);
+  end
+
+  // the read goes through plain nets, since Icarus does not follow a ram word
+  // that is read inside a function call
+  assign store_index = {pick_lane, lane_read[pick_lane]};
+  assign store_word  = store[store_index];
+  assign store_head  = restored(store_word);
 
   for (genvar lane = 0; lane < PORTS; lane++) begin : g_lane
-    rrs_fifo_sync #(.WIDTH(PKT_BITS), .DEPTH(4)) fifo (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .in_valid  (in_valid[lane]),
-      .in_ready  (in_ready[lane]),
-      .in_data   (in_pkt[lane]),
-      .out_valid (lane_valid[lane]),
-      .out_ready (lane_pop[lane]),
-      .out_data  (lane_head[lane]),
-      .count     ()
-    );
+    logic       push;
+    logic [5:0] qps [4];
+
+    // at most four packets a lane, counting the one held
+    assign in_ready[lane]   = rst_n && !hold_valid[lane] && lane_count[lane] != 3'd4;
+    assign push             = store_we && store_lane == 2'(lane);
+    assign lane_valid[lane] = lane_count[lane] != 3'd0;
+    assign lane_head[lane]  = store_head;
+    assign lane_qp[lane]    = qps[lane_read[lane]];
+
+    always_ff @(posedge clk) begin
+      if (in_valid[lane] && in_ready[lane])
+        hold_pkt[lane] <= in_pkt[lane];
+      if (push)
+        qps[lane_write[lane]] <= hold_pkt[lane].qp[7:2];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold_valid[lane] <= 1'b0;
+        lane_count[lane] <= 3'd0;
+        lane_write[lane] <= 2'd0;
+        lane_read[lane]  <= 2'd0;
+      end else begin
+        if (in_valid[lane] && in_ready[lane])
+          hold_valid[lane] <= 1'b1;
+        else if (push)
+          hold_valid[lane] <= 1'b0;
+        lane_count[lane] <= lane_count[lane] + 3'(push) - 3'(lane_pop[lane]);
+        if (push)
+          lane_write[lane] <= lane_write[lane] + 2'd1;
+        if (lane_pop[lane])
+          lane_read[lane] <= lane_read[lane] + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      store_last <= 2'd0;
+    else if (store_we)
+      store_last <= store_lane;
   end
 
   // walk bookkeeping, declared early for the lane pick
@@ -107,20 +179,21 @@ module rrs_tracker_bank
   logic        walk_active, walk_busy, walk_carry;
   logic [5:0]  walk_qp;
   logic [3:0]  walk_word;
+  logic [6:0]  walk_pos;
   logic [11:0] walk_skip;
   logic [7:0]  walk_run;
   logic        walk_turn;
 
-  // lane pick for the next slot, where a packet of a qp with a walk pending
-  // waits at its lane head so that each loss walk is atomic for its qp
+  // lane pick for the next slot, where a packet of the qp under a loss walk
+  // waits at its lane head so that the walk is atomic for its qp
 
   logic [PORTS-1:0] lane_ok;
-  logic [1:0]       rr_last, pick_lane;
+  logic [1:0]       rr_last;
   logic             pick_valid;
 
   always_comb begin
     for (int lane = 0; lane < PORTS; lane++)
-      lane_ok[lane] = lane_valid[lane] && !walk_pending[lane_head[lane].qp[7:2]];
+      lane_ok[lane] = lane_valid[lane] && !(walk_active && lane_qp[lane] == walk_qp);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -168,7 +241,8 @@ module rrs_tracker_bank
   logic [11:0] b_skip;
   logic       b_armed;
 
-  // issue
+  // issue, where only packet jobs load the packet fields of p1 and init jobs
+  // its psn, so that a continuation finds its packet still in place
 
   always_comb begin
     iss       = '0;
@@ -181,7 +255,6 @@ module rrs_tracker_bank
         iss.kind   = JOB_CONT;
         iss.qp     = b_job.qp;
         iss.word   = b_cont_word;
-        iss.pkt    = b_job.pkt;
         iss.armed  = b_armed;
         iss.skip   = b_skip;
       end else if (credit_ok) begin
@@ -193,31 +266,32 @@ module rrs_tracker_bank
           iss_valid    = 1'b1;
           iss.kind     = JOB_INIT;
           iss.qp       = init_qp;
-          iss.pkt.psn  = init_psn;
         end else if (walk_active && !walk_busy && (walk_turn || !pick_valid)) begin
           iss_valid = 1'b1;
           iss_walk  = 1'b1;
           iss.qp    = walk_qp;
           iss.walk  = 1'b1;
+          iss.word  = walk_word;
+          iss.pos   = walk_pos;
           if (walk_carry) begin
             iss.kind = JOB_CONT;
-            iss.word = walk_word;
             iss.skip = walk_skip;
             iss.run  = walk_run;
-          end else begin
+          end else
             iss.kind = JOB_WALK;
-            iss.word = walk_word;
-          end
         end else if (pick_valid) begin
           iss_valid           = 1'b1;
           iss.kind            = JOB_PKT;
-          iss.pkt             = lane_head[pick_lane];
           iss.qp              = lane_head[pick_lane].qp[7:2];
           iss.word            = lane_head[pick_lane].psn[10:7];
+          iss.pos             = lane_head[pick_lane].psn[6:0];
           lane_pop[pick_lane] = 1'b1;
         end
       end
     end
+    iss.pkt      = lane_head[pick_lane];
+    if (iss.kind == JOB_INIT)
+      iss.pkt.psn = sweep_active ? 24'd0 : init_psn;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -317,6 +391,11 @@ module rrs_tracker_bank
     end else begin
       p1_valid      <= iss_valid;
       p1_job        <= iss;
+      p1_job.pkt    <= p1_job.pkt;
+      if (iss_valid && iss.kind == JOB_PKT)
+        p1_job.pkt  <= iss.pkt;
+      else if (iss_valid && iss.kind == JOB_INIT)
+        p1_job.pkt.psn <= iss.pkt.psn;
       p2_valid      <= p1_valid;
       p2_job        <= p1_job;
       p2_fwd_state  <= c_valid && c_job.qp == p1_job.qp;
@@ -326,14 +405,12 @@ module rrs_tracker_bank
 
   // masks that depend on the job alone are made a cycle ahead of stage a
 
-  logic [127:0] p2_bit, p2_bit_upto, p2_zero_mask;
+  logic [127:0] p2_mask;
   logic [15:0]  p2_word;
   logic [31:0]  p2_ring_after;
 
   always_ff @(posedge clk) begin
-    p2_bit        <= 128'd1 << p1_job.pkt.psn[6:0];
-    p2_bit_upto   <= ~above(p1_job.pkt.psn[6:0]);
-    p2_zero_mask  <= (p1_job.kind == JOB_PKT) ? above(p1_job.pkt.psn[6:0]) : '1;
+    p2_mask       <= (p1_job.kind == JOB_CONT) ? '1 : above(p1_job.pos);
     p2_word       <= 16'd1 << p1_job.word;
     p2_ring_after <= 32'h0000_fffe << p1_job.word;
   end
@@ -341,7 +418,7 @@ module rrs_tracker_bank
   // stage a: classify, prepare searches
 
   trk_state_t   a_state;
-  logic [127:0] a_bits, a_word, a_gt, a_zero_src, a_one_src, a_fall;
+  logic [127:0] a_bits, a_word, a_zero_src, a_one_src, a_fall;
   logic         a_vbit, a_err_code, a_state_dbl, a_bitmap_dbl, a_qerr;
   logic [23:0]  a_d;
   logic         a_dup, a_accept, a_isb, a_rest_full;
@@ -350,10 +427,9 @@ module rrs_tracker_bank
   logic [7:0]   a_next_open;
   logic [3:0]   a_j, a_jword;
   logic         a_cont, a_guess_ok, a_due;
-  logic [15:0]  a_since_hole, a_since_arrival;
-  logic [10:0]  a_tb;
+  logic [15:0]  a_since;
+  logic [9:0]   a_tb;
   logic [11:0]  a_tpos, a_skip;
-  logic [6:0]   a_pos;
 
   always_comb begin
     a_state  = p2_fwd_state  ? w_state : trk_state_t'(state_rdata);
@@ -369,7 +445,7 @@ module rrs_tracker_bank
     // packet classification
     a_d   = p2_job.pkt.psn - a_state.base;
     a_isb = (p2_job.pkt.psn == a_state.base);
-    a_dup = a_vbit && |(a_bits & p2_bit);
+    a_dup = a_word[p2_job.pos];
     if (a_qerr)
       a_verdict = TRK_QP_ERROR;
     else if (a_d[23])
@@ -383,48 +459,48 @@ module rrs_tracker_bank
     // accept repeats the verdict as one flat and, which is shorter in the fabric
     a_accept = (p2_job.kind == JOB_PKT) && !a_qerr && !a_d[23] && a_d[22:10] == 13'd0 && !a_dup;
 
-    // a packet at the base whose word is full above it needs the next word,
-    // and this flag stays off the verdict logic because it decides the next issue
-    a_rest_full = a_vbit ? &(a_bits | p2_bit_upto) : p2_bit[127];
-    a_cont      = (p2_job.kind == JOB_PKT) && a_isb && a_rest_full && !a_qerr;
-
     // searches
-    a_pos = (p2_job.kind == JOB_WALK) ? a_state.base[6:0] : p2_job.pkt.psn[6:0];
-    a_gt  = above(a_state.base[6:0]);
     a_fall = '0;
     for (int i = 1; i < 128; i++)
       a_fall[i] = !a_word[i] && a_word[i-1];
-    a_one_src = a_word & a_gt;
+    a_one_src = a_word & p2_mask;
     if (p2_job.kind == JOB_WALK)
-      a_zero_src = a_fall & a_gt;
+      a_zero_src = a_fall & p2_mask;
     else
-      a_zero_src = ~a_word & p2_zero_mask;
+      a_zero_src = ~a_word & p2_mask;
+
+    // a packet at the base whose word is full above it needs the next word,
+    // and this flag stays off the verdict logic because it decides the next issue
+    a_rest_full = !(|a_zero_src);
+    a_cont      = (p2_job.kind == JOB_PKT) && a_isb && a_rest_full && !a_qerr;
 
     // first word after this one that is not valid and full
     a_open      = ~(a_state.valid & a_state.full);
     a_next_open = first_one({96'd0, {a_open, a_open} & p2_ring_after});
     a_jword     = a_next_open[3:0];
     a_j         = a_next_open[3:0] - p2_job.word;
-    a_skip      = {1'b0, a_j, 7'd0} - {5'd0, a_pos};
+    a_skip      = {1'b0, a_j, 7'd0} - {5'd0, p2_job.pos};
 
     // walk
-    a_guess_ok      = (a_state.base[10:7] == p2_job.word);
-    a_since_hole    = now_us - a_state.th;
-    a_since_arrival = now_us - a_state.ta;
+    a_guess_ok = (a_state.base[10:0] == {p2_job.word, p2_job.pos});
+    a_since    = now_us - ((a_state.hoff != 11'd0) ? a_state.th : a_state.ta);
     if (a_state.hoff != 11'd0)
-      a_due = !a_err_code && a_since_hole >= {2'b0, hole_timeout};
+      a_due = !a_err_code && a_since >= {2'b0, hole_timeout};
     else
-      a_due = a_state.loff != 10'd0 && a_since_arrival >= {2'b0, hole_timeout};
-    a_tb   = (a_state.hoff != 11'd0) ? {1'b0, a_state.moff} + 11'd1 : {1'b0, a_state.loff};
-    a_tpos = {5'd0, a_state.base[6:0]} + {1'b0, a_tb};
+      a_due = a_state.loff != 10'd0 && a_since >= {2'b0, hole_timeout};
+    // the target offset of an armed timer is moff + 1, and that one enters
+    // the position sum as its carry in
+    a_tb   = (a_state.hoff != 11'd0) ? a_state.moff : a_state.loff;
+    a_tpos = 12'(({5'd0, p2_job.pos, 1'b1} + {2'b0, a_tb, a_state.hoff != 11'd0}) >> 1);
   end
 
   trk_state_t   b_state;
-  logic [127:0] b_word, b_zero_src, b_one_src, b_onehot;
-  logic         b_qerr, b_newerr, b_isb, b_full_set;
+  logic [127:0] b_word, b_zero_src, b_one_src;
+  logic         b_qerr, b_newerr, b_isb;
   logic         b_guess_ok, b_due;
   trk_verdict_t b_verdict;
-  logic [10:0]  b_d, b_tb;
+  logic [10:0]  b_d;
+  logic [9:0]   b_tb;
   logic [11:0]  b_tpos;
   logic [3:0]   b_jword;
   logic [10:0]  b_npkts;
@@ -444,7 +520,6 @@ module rrs_tracker_bank
   always_ff @(posedge clk) begin
     b_state     <= a_state;
     b_word      <= a_word;
-    b_onehot    <= p2_bit;
     b_zero_src  <= a_zero_src;
     b_one_src   <= a_one_src;
     b_qerr      <= a_qerr;
@@ -452,7 +527,6 @@ module rrs_tracker_bank
     b_verdict   <= a_verdict;
     b_accept    <= a_accept;
     b_isb       <= a_isb;
-    b_full_set  <= &(a_word | p2_bit);
     b_jword     <= a_jword;
     b_cont_word <= a_jword;
     b_skip      <= a_skip;
@@ -462,7 +536,8 @@ module rrs_tracker_bank
     b_d         <= a_d[10:0];
     b_tb        <= a_tb;
     b_tpos      <= a_tpos;
-    b_npkts     <= 11'(npkts(p2_job.pkt.length));
+    // packets in the message, ceil(length / 1,024) and at least one
+    b_npkts     <= p2_job.pkt.length[20:10] + 11'(p2_job.pkt.length[9:0] != 10'd0 || p2_job.pkt.length == 21'd0);
   end
 
   // ecc counters
@@ -484,7 +559,7 @@ module rrs_tracker_bank
   end
 
   function automatic logic [15:0] bump(input logic [15:0] value, input logic enable);
-    return (enable && value != 16'hffff) ? value + 16'd1 : value;
+    return value + 16'(enable && value != 16'hffff);
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -504,7 +579,9 @@ module rrs_tracker_bank
   // stage b: first zero and first one searches, base offset
 
   logic [7:0]  bs_zero, bs_one;
-  logic [7:0]  bs_e, bs_limit;
+  logic [7:0]  bs_e, bs_gap, bs_limit;
+  logic        bs_cut;
+  logic [11:0] bs_next;
   logic [11:0] bs_db;
   logic [11:0] bs_hb, bs_lb, bs_fe;
   logic        bs_carry;
@@ -514,21 +591,27 @@ module rrs_tracker_bank
   always_comb begin
     bs_zero  = first_one(b_zero_src);
     bs_one   = first_one(b_one_src);
-    bs_x     = (b_job.kind == JOB_WALK) ? b_state.base[6:0] : b_job.pkt.psn[6:0];
+    bs_x     = b_job.pos;
     bs_db    = '0;
     bs_carry = 1'b0;
     bs_run   = b_job.run;
-    bs_e     = 8'd128;
     bs_hb    = {1'b0, b_state.hoff};
     bs_lb    = {1'b0, b_state.hoff} + {2'b0, b_state.loff};
     bs_fe    = {1'b0, b_d} + {1'b0, b_npkts} - {2'b0, b_job.pkt.index};
     bs_limit = b_tpos[11:7] == 5'd0 ? {1'b0, b_tpos[6:0]} : 8'd128;
 
+    bs_e     = bs_one;
+    bs_cut   = 1'b0;
+
+    // offset to the first zero, from the position or from the skip
+    bs_next  = {5'd0, bs_zero[6:0]} + ((b_job.kind == JOB_CONT) ? b_job.skip : ~{5'd0, bs_x}) +
+               12'(b_job.kind != JOB_CONT);
+
     case (b_job.kind)
       JOB_PKT: begin
         if (b_accept) begin
           if (b_isb && !b_cont)
-            bs_db = {5'd0, bs_zero[6:0]} - {5'd0, bs_x};
+            bs_db = bs_next;
           if ({1'b0, b_d} >= bs_hb)
             bs_hb = {1'b0, b_d} + 12'd1;
           if (bs_fe > bs_lb)
@@ -536,31 +619,42 @@ module rrs_tracker_bank
         end
       end
       JOB_CONT: begin
-        bs_db = b_job.skip + {5'd0, bs_zero[6:0]};
+        bs_db = bs_next;
       end
       JOB_WALK: begin
-        bs_e = bs_one;
         if (bs_limit < bs_e) begin
-          bs_e  = bs_limit;
-          bs_db = {4'd0, bs_limit} - {5'd0, bs_x};
+          bs_e   = bs_limit;
+          bs_cut = 1'b1;
         end else if (bs_zero[7]) begin
           bs_carry = |(b_state.valid & (16'd1 << b_jword));
           bs_db    = b_skip;
         end else begin
-          bs_db = {5'd0, bs_zero[6:0]} - {5'd0, bs_x};
+          bs_db = bs_next;
         end
-        bs_run = bs_e - {1'b0, bs_x};
       end
       default: ;
     endcase
+
+    // loss run, which is also the offset when the run stops at the mark
+    bs_gap = bs_e - {1'b0, bs_x};
+    if (b_job.kind == JOB_WALK)
+      bs_run = bs_gap;
+    if (bs_cut)
+      bs_db = {4'd0, bs_gap};
+
+    // a job that leaves the state as it is moves nothing, so that stage c
+    // writes back the state it read
+    if (b_qerr || (b_job.kind == JOB_WALK && !(b_guess_ok && b_due)))
+      bs_db = '0;
   end
 
   trk_state_t   c_state;
-  logic [127:0] c_word, c_onehot;
-  logic         c_qerr, c_newerr, c_accept, c_cont, c_carry, c_full_set, c_guess_ok, c_due;
+  logic [127:0] c_word, c_set;
+  logic         c_qerr, c_newerr, c_accept, c_cont, c_carry, c_guess_ok, c_due;
   trk_verdict_t c_verdict;
   logic [11:0]  c_db, c_hb, c_lb, c_skip;
-  logic [10:0]  c_tb;
+  logic [9:0]   c_tb;
+  logic         c_tarm;
   logic [7:0]   c_run;
   logic [3:0]   c_jword;
   logic         c_armed;
@@ -580,13 +674,11 @@ module rrs_tracker_bank
   always_ff @(posedge clk) begin
     c_state    <= b_state;
     c_word     <= b_word;
-    c_onehot   <= b_onehot;
     c_qerr     <= b_qerr;
     c_newerr   <= b_newerr;
     c_accept   <= b_accept;
     c_cont     <= b_cont && b_accept;
     c_carry    <= bs_carry;
-    c_full_set <= b_full_set;
     c_guess_ok <= b_guess_ok;
     c_due      <= b_due;
     c_verdict  <= b_verdict;
@@ -594,6 +686,7 @@ module rrs_tracker_bank
     c_hb       <= bs_hb;
     c_lb       <= bs_lb;
     c_tb       <= b_tb;
+    c_tarm     <= b_armed;
     c_run      <= bs_run;
     c_skip     <= b_skip;
     c_jword    <= b_jword;
@@ -602,57 +695,56 @@ module rrs_tracker_bank
 
   // stage c: new state, events
 
+  // word with the packet's bit set
+  logic [7:0]  c_group_at;
+  logic [15:0] c_bit_at;
+
+  always_comb begin
+    c_group_at = 8'd1 << c_job.pos[6:4];
+    c_bit_at   = 16'd1 << c_job.pos[3:0];
+    for (int i = 0; i < 128; i++)
+      c_set[i] = c_word[i] || (c_group_at[i / 16] && c_bit_at[i % 16]);
+  end
+
   trk_state_t  cs_state;
   logic [11:0] cs_hb, cs_db;
   psn_t        cs_base;
   logic [4:0]  cs_passed;
-  logic [15:0] cs_clear, cs_valid, cs_full;
+  logic [15:0] cs_clear, cs_run_words, cs_valid, cs_full;
   logic        cs_done, cs_rearm, cs_walk_end, cs_walk_step;
   logic        cs_state_we, cs_bitmap_we;
   logic        cs_ack, cs_ack_all, cs_drop, cs_acc, cs_ev_base, cs_lost;
-  logic        cs_set_walk_word, cs_carry;
+  logic        cs_set_walk_word, cs_carry, cs_full_set;
 
   always_comb begin
     cs_db      = c_db;
     cs_hb      = (c_db > c_hb) ? c_db : c_hb;
     cs_base    = c_state.base + 24'(c_db);
-    cs_passed  = 5'(({5'd0, c_state.base[6:0]} + c_db) >> 7);
-    cs_clear = 16'((32'h0000_ffff >> (5'd16 - cs_passed)) << c_state.base[10:7]);
-    cs_clear = cs_clear | 16'((32'h0000_ffff >> (5'd16 - cs_passed)) >> (5'd16 - {1'b0, c_state.base[10:7]}));
 
-    cs_valid = c_state.valid;
-    cs_full  = c_state.full;
+    // words passed by the base, at most 16, starting at its old word
+    cs_passed = 5'(cs_base[11:7] - c_state.base[11:7]);
+    for (int k = 0; k < 16; k++)
+      cs_run_words[k] = cs_passed[4] || (cs_passed[3:0] > 4'(k));
+    cs_clear = 16'(({cs_run_words, cs_run_words} << c_state.base[10:7]) >> 16);
+
+    cs_full_set = &c_set;
+    cs_valid    = c_state.valid;
+    cs_full     = c_state.full;
     if (c_accept) begin
       cs_valid[c_job.word] = 1'b1;
-      cs_full[c_job.word]  = c_full_set;
+      cs_full[c_job.word]  = cs_full_set;
     end
     cs_valid = cs_valid & ~cs_clear;
     cs_full  = cs_full & ~cs_clear;
 
-    cs_state       = c_state;
-    cs_state.spare = '0;
-    cs_state.base  = cs_base;
-    cs_state.valid = cs_valid;
-    cs_state.full  = cs_full;
-    cs_state.hoff  = 11'(cs_hb - cs_db);
-    cs_state.loff  = 10'(c_lb - cs_hb);
-    if (c_accept)
-      cs_state.ta = now_us;
-
     // timer, which a walk rearms only when it reaches its target
-    cs_done  = ({1'b0, c_tb} <= cs_db);
+    cs_done  = ({cs_db, 1'b0} >= {2'b0, c_tb, c_tarm});
     if (c_job.walk || c_job.kind == JOB_WALK)
       cs_rearm = cs_done;
     else
-      cs_rearm = !c_armed || (cs_db >= {2'b0, c_state.moff} + 12'd1);
-    if (cs_state.hoff == 11'd0)
-      cs_state.moff = '0;
-    else if (cs_rearm) begin
-      cs_state.th   = now_us;
-      cs_state.moff = 10'(cs_state.hoff - 11'd1);
-    end else
-      cs_state.moff = 10'(c_state.moff - 10'(cs_db));
+      cs_rearm = !c_armed || (cs_db > {2'b0, c_state.moff});
 
+    // flags by job kind
     cs_state_we      = 1'b1;
     cs_bitmap_we     = 1'b0;
     cs_ack           = 1'b0;
@@ -667,18 +759,10 @@ module rrs_tracker_bank
     cs_carry         = 1'b0;
 
     case (c_job.kind)
-      JOB_INIT: begin
-        cs_state      = '0;
-        cs_state.base = c_job.pkt.psn;
-      end
       JOB_PKT: begin
-        if (c_qerr) begin
-          cs_state = c_state;
-          cs_drop  = 1'b1;
-        end else if (!c_accept) begin
-          cs_state = c_state;
-          cs_drop  = 1'b1;
-          cs_ack   = 1'b1;
+        if (c_qerr || !c_accept) begin
+          cs_drop = 1'b1;
+          cs_ack  = !c_qerr;
         end else begin
           cs_bitmap_we = 1'b1;
           cs_acc       = 1'b1;
@@ -690,7 +774,6 @@ module rrs_tracker_bank
       JOB_CONT: begin
         cs_walk_step = c_job.walk;
         if (c_qerr) begin
-          cs_state    = c_state;
           cs_walk_end = 1'b1;
         end else begin
           cs_ev_base = 1'b1;
@@ -705,14 +788,8 @@ module rrs_tracker_bank
       end
       JOB_WALK: begin
         cs_walk_step = 1'b1;
-        if (c_qerr) begin
-          cs_state    = c_state;
-          cs_walk_end = 1'b1;
-        end else if (!c_guess_ok) begin
-          cs_state = c_state;
-        end else if (!c_due) begin
-          cs_state    = c_state;
-          cs_walk_end = 1'b1;
+        if (c_qerr || !c_guess_ok || !c_due) begin
+          cs_walk_end = c_qerr || c_guess_ok;
         end else if (c_carry) begin
           cs_state_we = 1'b0;
           cs_carry    = 1'b1;
@@ -727,15 +804,35 @@ module rrs_tracker_bank
       default: ;
     endcase
 
+    // new state
+    cs_state       = c_state;
+    cs_state.spare = '0;
+    cs_state.base  = cs_base;
+    cs_state.valid = cs_valid;
+    cs_state.full  = cs_full;
+    cs_state.hoff  = 11'(cs_hb - cs_db);
+    cs_state.loff  = 10'(c_lb - cs_hb);
+
     // a hole timeout restarts the idle time, so that a sender held at the
     // window edge keeps one full timeout to send the rest of its message
-    if (cs_lost && cs_walk_end)
+    if (c_accept || (cs_lost && cs_walk_end))
       cs_state.ta = now_us;
+
+    if (cs_state.hoff == 11'd0)
+      cs_state.moff = '0;
+    else if (cs_rearm) begin
+      cs_state.th   = now_us;
+      cs_state.moff = 10'(cs_state.hoff - 11'd1);
+    end else
+      cs_state.moff = 10'(c_state.moff - 10'(cs_db));
 
     if (c_newerr) begin
       cs_state      = '0;
       cs_state.base = c_state.base;
       cs_state.hoff = HOFF_ERROR;
+    end else if (c_job.kind == JOB_INIT) begin
+      cs_state      = '0;
+      cs_state.base = c_job.pkt.psn;
     end
   end
 
@@ -769,7 +866,7 @@ module rrs_tracker_bank
       w_valid     <= c_valid;
       w_job       <= c_job;
       w_state     <= cs_state;
-      w_bits      <= c_word | c_onehot;
+      w_bits      <= c_set;
       w_state_we  <= c_valid && cs_state_we;
       w_bitmap_we <= c_valid && cs_bitmap_we && !c_newerr;
       w_ack       <= c_valid && cs_ack && !c_newerr;
@@ -785,55 +882,53 @@ module rrs_tracker_bank
     end
   end
 
-  // walk control
+  // walk control, where a pointer steps through the pending qps while no walk
+  // runs and stays on the qp of the running walk
 
-  logic [63:0] walk_clear, walk_set;
-  logic [5:0]  walk_next_qp;
-  logic        walk_next_found;
-
-  always_comb begin
-    walk_next_qp    = 6'd0;
-    walk_next_found = 1'b0;
-    for (int i = 63; i >= 0; i--)
-      if (walk_pending[i]) begin
-        walk_next_qp    = 6'(i);
-        walk_next_found = 1'b1;
-      end
-  end
+  logic [63:0] walk_point;
+  logic [5:0]  walk_index;
+  logic        walk_found, walk_stop, walk_fire;
+  logic [7:0]  fire_high, fire_low;
 
   always_comb begin
-    walk_clear = '0;
-    if (c_valid && c_job.kind == JOB_INIT)
-      walk_clear[c_job.qp] = 1'b1;
-    if (c_valid && cs_walk_step && (cs_walk_end || c_newerr))
-      walk_clear[c_job.qp] = 1'b1;
-    walk_set = '0;
-    if (fire_req != fire_seen)
-      walk_set[fire_qp] = 1'b1;
+    walk_found = |(walk_pending & walk_point);
+    walk_stop  = (c_valid && cs_walk_step && (cs_walk_end || c_newerr)) ||
+                 (iss_valid && iss.kind == JOB_INIT && iss.qp == walk_qp && walk_active);
+    // a fire waits a cycle behind a stop, since the pending bits that change
+    // take the fire as their new value
+    walk_fire  = (fire_req != fire_seen) && !walk_stop;
+    fire_high  = walk_fire ? 8'd1 << fire_qp[5:3] : 8'd0;
+    fire_low   = 8'd1 << fire_qp[2:0];
   end
 
-  logic       walk_continue;
-  logic [3:0] walk_word_next;
+  logic        walk_continue;
+  logic [10:0] walk_base_next;
 
   always_comb begin
     walk_continue  = c_valid && cs_walk_step && !cs_walk_end && !c_newerr;
-    walk_word_next = cs_set_walk_word ? cs_base[10:7] : c_state.base[10:7];
+    walk_base_next = cs_set_walk_word ? cs_base[10:0] : c_state.base[10:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_pending <= '0;
+      walk_point   <= 64'd1;
+      walk_index   <= '0;
       fire_seen    <= 1'b0;
       walk_active  <= 1'b0;
       walk_busy    <= 1'b0;
       walk_carry   <= 1'b0;
       walk_qp      <= '0;
       walk_word    <= '0;
+      walk_pos     <= '0;
       walk_skip    <= '0;
       walk_run     <= '0;
     end else begin
-      fire_seen    <= fire_req;
-      walk_pending <= (walk_pending & ~walk_clear) | walk_set;
+      if (walk_fire)
+        fire_seen <= fire_req;
+      for (int i = 0; i < 64; i++)
+        if ((fire_high[i / 8] && fire_low[i % 8]) || (walk_stop && walk_point[i]))
+          walk_pending[i] <= walk_fire;
 
       if (iss_valid && iss_walk)
         walk_busy <= 1'b1;
@@ -842,7 +937,8 @@ module rrs_tracker_bank
         walk_busy   <= 1'b0;
         walk_carry  <= walk_continue && cs_carry;
         walk_active <= walk_active && walk_continue;
-        walk_word   <= cs_carry ? c_jword : walk_word_next;
+        walk_word   <= cs_carry ? c_jword : walk_base_next[10:7];
+        walk_pos    <= walk_base_next[6:0];
         walk_skip   <= c_skip;
         walk_run    <= c_run;
       end
@@ -854,11 +950,17 @@ module rrs_tracker_bank
         walk_carry  <= 1'b0;
       end
 
-      if (!walk_active && !walk_busy && walk_next_found) begin
-        walk_active <= 1'b1;
-        walk_qp     <= walk_next_qp;
-        walk_word   <= 4'd0;
-        walk_carry  <= 1'b0;
+      if (!walk_active && !walk_busy) begin
+        if (walk_found) begin
+          walk_active <= 1'b1;
+          walk_qp     <= walk_index;
+          walk_word   <= 4'd0;
+          walk_pos    <= 7'd0;
+          walk_carry  <= 1'b0;
+        end else begin
+          walk_point  <= {walk_point[62:0], walk_point[63]};
+          walk_index  <= walk_index + 6'd1;
+        end
       end
     end
   end
@@ -892,7 +994,7 @@ module rrs_tracker_bank
 
   logic [EV_BITS-1:0]   ev_push_data, ev_head;
   logic [ACK_BITS-1:0]  ack_push_data;
-  logic [DROP_BITS-1:0] drop_push_data;
+  logic [DROP_BITS-1:0] drop_push_data, drop_head;
   logic                 ev_push, ev_head_valid, ev_pop;
   logic                 ack_push, drop_push;
   ack_entry_t           ack_new;
@@ -904,14 +1006,18 @@ module rrs_tracker_bank
     ack_new.ack_psn = w_ack_all ? w_new_base - 24'd1 : w_job.pkt.psn;
     ack_new.cum_psn = (w_job.kind == JOB_PKT && !w_acc) ? w_old_base : w_new_base;
     ack_push        = (slot == 2'd2) && (w_ack || w_ack_all);
-    ack_push_data   = {w_job.pkt.port, w_ack_all, ack_new};
+    ack_push_data   = {w_ack_all ? 2'd0 : w_job.pkt.port, w_ack_all, ack_new};
 
     drop_push       = (slot == 2'd2) && w_drop;
-    drop_push_data  = {w_job.pkt, w_verdict};
+    drop_push_data  = {kept(w_job.pkt), w_verdict};
 
     base_new = {global_qp(w_job.qp), w_new_base, w_lost, w_old_base, w_run};
     ev_push  = ((slot == 2'd2) && w_acc) || ((slot == 2'd0) && w_base);
-    ev_push_data = (slot == 2'd2) ? {1'b0, w_job.pkt} : {1'b1, (PKT_BITS)'(base_new)};
+    // a base event leaves the packet fields above it in place, since acc_pkt
+    // is not looked at while base_valid is asserted
+    ev_push_data = {slot != 2'd2, w_job.pkt};
+    if (slot != 2'd2)
+      ev_push_data[BASE_BITS-1:0] = base_new;
   end
 
   rrs_fifo_sync #(.WIDTH(EV_BITS), .DEPTH(8)) ev_fifo (
@@ -946,9 +1052,12 @@ module rrs_tracker_bank
     .in_data   (drop_push_data),
     .out_valid (drop_valid),
     .out_ready (drop_ready),
-    .out_data  ({drop_pkt, drop_verdict}),
+    .out_data  (drop_head),
     .count     (drop_count)
   );
+
+  assign drop_pkt     = restored(drop_head[DROP_BITS-1:3]);
+  assign drop_verdict = trk_verdict_t'(drop_head[2:0]);
 
   assign acc_valid  = ev_head_valid && !ev_head[PKT_BITS];
   assign base_valid = ev_head_valid && ev_head[PKT_BITS];

@@ -29,6 +29,7 @@ package rrs_tracker_pkg;
     trk_job_kind_t kind;
     logic [5:0]    qp;
     logic [3:0]    word;
+    logic [6:0]    pos;
     pkt_t          pkt;
     logic          walk;
     logic          armed;
@@ -36,27 +37,33 @@ package rrs_tracker_pkg;
     logic [7:0]    run;
   } trk_job_t;
 
-  // index of the lowest set bit, with bit 7 set when there is none
+  // index of the lowest set bit of four, of which the top one need not be
+  // looked at
+  function automatic logic [1:0] first_of_four(input logic [2:0] v);
+    return v[0] ? 2'd0 : v[1] ? 2'd1 : v[2] ? 2'd2 : 2'd3;
+  endfunction
+
+  // index of the lowest set bit, with bit 7 set when there is none, searched
+  // by nibbles and then by groups of four nibbles
   function automatic logic [7:0] first_one(input logic [127:0] v);
-    logic [7:0]      any;
-    logic [7:0][3:0] low;
-    logic [2:0]      group;
-    logic            found;
-    for (int g = 0; g < 8; g++) begin
-      any[g] = |v[g*16 +: 16];
-      low[g] = 4'd0;
-      for (int i = 15; i >= 0; i--)
-        if (v[g*16 + i])
-          low[g] = 4'(i);
+    logic [31:0]      nibble_any;
+    logic [31:0][1:0] nibble_low;
+    logic [7:0]       any;
+    logic [7:0][3:0]  low;
+    logic [1:0]       nibble;
+    logic [2:0]       group;
+    for (int n = 0; n < 32; n++) begin
+      nibble_any[n] = |v[n*4 +: 4];
+      nibble_low[n] = first_of_four(v[n*4 +: 3]);
     end
-    group = 3'd0;
-    found = 1'b0;
-    for (int g = 7; g >= 0; g--)
-      if (any[g]) begin
-        group = 3'(g);
-        found = 1'b1;
-      end
-    return {!found, group, low[group]};
+    for (int g = 0; g < 8; g++) begin
+      any[g] = |nibble_any[g*4 +: 4];
+      nibble = first_of_four(nibble_any[g*4 +: 3]);
+      low[g] = {nibble, nibble_low[g*4 + int'(nibble)]};
+    end
+    group[2:1] = first_of_four({|any[5:4], |any[3:2], |any[1:0]});
+    group[0]   = !any[{group[2:1], 1'b0}];
+    return (|any) ? {1'b0, group, low[group]} : 8'h80;
   endfunction
 
   // bits strictly above position, built from one-hot groups so that it maps

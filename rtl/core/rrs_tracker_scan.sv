@@ -18,18 +18,17 @@ module rrs_tracker_scan
 );
 
   logic        started, done_seen, due;
-  logic [15:0] since_hole, since_arrival;
+  logic [15:0] since;
 
   always_comb begin
-    since_hole    = now_us - scan_state.th;
-    since_arrival = now_us - scan_state.ta;
+    since = now_us - ((scan_state.hoff == 11'd0) ? scan_state.ta : scan_state.th);
     due = 1'b0;
     if (scan_double)
       due = 1'b1;
     else if (scan_state.hoff == 11'd0)
-      due = (scan_state.loff != 10'd0) && (since_arrival >= {2'b0, hole_timeout});
+      due = (scan_state.loff != 10'd0) && (since >= {2'b0, hole_timeout});
     else if (scan_state.hoff <= 11'd1024)
-      due = (since_hole >= {2'b0, hole_timeout});
+      due = (since >= {2'b0, hole_timeout});
   end
 
   // requests and results are toggles, so each is taken once whatever the

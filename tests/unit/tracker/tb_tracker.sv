@@ -767,13 +767,17 @@ module tb_tracker;
     return r_b[q] == r_h[q] && r_b[q] == r_l[q] && queued_for[q] == 0;
   endfunction
 
+  // the reference takes a whole walk at its first step, and an init ends the
+  // walk of its qp at once, so settle also waits for the last step of the walk
   task automatic settle(input int q, input int limit_us);
     int start;
     start = us_real;
-    while (!settled(q) && us_real < start + limit_us)
+    while (!(settled(q) && !walk_applied[q]) && us_real < start + limit_us)
       @(posedge clk);
     if (!settled(q))
       fail($sformatf("qp %0d did not settle: b %0d h %0d l %0d", q, r_b[q], r_h[q], r_l[q]));
+    if (walk_applied[q])
+      fail($sformatf("qp %0d: walk still running after %0d us", q, limit_us));
   endtask
 
   // stimulus from tasks changes on the falling edge, away from the sampling edge

@@ -88,3 +88,193 @@ the other three banks and the rest of the core. The LUT count is well above
 the 2,400 LUTs per bank that the unit estimate of the requirements allows
 (9,600 for four banks). The SECDED logic of the two RAMs alone takes about 930
 LUT4 of it.
+
+## Area rework
+
+At 6,871 logic cells a bank, the four banks were the second largest block of
+the core, against 2,400 LUTs a bank in the unit estimate of the requirements.
+The bank was reworked for area with its ports and its job pipeline unchanged.
+Rerun with the library files as they now stand, run 7 gives the same cell
+counts at 76.92 MHz, and that run is the starting point below.
+
+The largest saving is in the lane FIFOs. Each of the four FIFOs took 26
+DPR16X4, of which it used four of sixteen words, and a 4:1 multiplexer chose
+the lane head at issue. The four lanes now share one 16-word packet RAM with
+four words a lane. A holding register per lane feeds its single write port
+round robin and counts as one of the four entries of its lane, so in_ready
+falls after four packets as before. A lane takes at most one packet every
+second cycle, which is still above the issue rate. The QP of each lane head is
+kept in a 6-bit queue per lane for the lane pick, and a packet now waits only
+while a loss walk of its own QP runs, rather than from the scanner's request
+on.
+
+The other changes are smaller:
+
+- Only packet jobs load the packet fields of p1, and init jobs load the PSN.
+  A continuation follows its packet by one slot, so it finds them in place.
+- A walk job carries the position of the base within its word as well as the
+  word. The mask above the base is then made a cycle ahead from the job, like
+  the mask of a packet, and one mask generator serves both. The first job of a
+  walk now misses its guess when the base is in word 0 but not at its start,
+  which costs one turn.
+- A pointer steps through the pending walks in place of a 64-bit priority
+  encoder, so a request can wait up to 64 cycles more before its walk
+  starts. An init no longer clears a pending request of its QP, and the walk
+  that follows checks the new state like any other.
+- The duplicate bit is again taken from the word already masked by its valid
+  bit, as before run 5. That drops a second 128-bit forward select, and the
+  verdict path now stays below the decode path. The test that the word is
+  full above the PSN uses the zero search source, and the full bit is
+  computed in stage c from the word being written.
+- A job that leaves the state as it is (a dropped packet, or a walk that is
+  not due or missed its guess) gets a zero base offset, so stage c writes back
+  the state it read without a separate multiplexer.
+- The hole and idle timers share one subtraction, in the bank and in the
+  scanner. The words that the base passes are found from the old and the new
+  base. The two low QP bits, which equal the bank number, are left out of the
+  packet RAM and the drop FIFO.
+- A base event leaves the packet bits above its own 65 bits as they are in
+  the event FIFO entry, so acc_pkt carries stale bits while base_valid is
+  asserted.
+
+The final run was made with
+
+    flow/ooc.sh rrs_tracker_bank build/ooc/tracker 66.7 rtl/lib/*.sv rtl/core/rrs_tracker_pkg.sv \
+      rtl/core/rrs_tracker_scan.sv rtl/core/rrs_tracker_bank.sv
+
+and reported
+
+    Info: Max frequency for clock    'clk': 75.25 MHz (PASS at 66.70 MHz)
+    Info:               DP16KD:      12/    208     5%
+    Info:           TRELLIS_FF:    3519/  83640     4%
+    Info:         TRELLIS_COMB:    5183/  83640     6%
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 | 5,117 | 3,967 |
+| CCU2C | 276 | 233 |
+| TRELLIS_DPR16X4 | 172 | 100 |
+| TRELLIS_FF | 3,210 | 3,519 |
+| TRELLIS_COMB | 6,871 | 5,183 |
+| DP16KD | 12 | 12 |
+| Fmax (MHz) | 76.92 | 75.25 |
+
+Of the 5,183 cells, nextpnr counts 3,967 logic LUTs, 466 carry LUTs, 400 RAM
+LUTs and 200 RAMW LUTs. The worst path is now the SECDED decode of the state
+RAM (13.29 ns), where the starting point was limited by the bank's own issue
+logic (13.00 ns, b_valid to b_skip):
+
+    Info:   clk-to-q  4.26  4.26 Source state_ram.memory.g_row[0].g_column[0].block.ebr.DOB7
+    Info: 6.62 ns logic, 6.67 ns routing
+
+An earlier placement of nearly the same netlist reached 80.16 MHz with the
+same decode on top, so the spread between the two is placement.
+
+The longest path from clk to hk_clk grew from 5.52 ns in the rerun of run 7
+to 9.05 ns, because the scanner now selects the timer before its one
+subtraction. It is a single-cycle path in the FPGA build and still well
+inside 15 ns.
+
+The bank remains more than twice its share of the estimate. About 860 of the
+LUT4 are the SECDED encoders and decoders of the two RAMs, 600 cells are
+distributed RAM for the packet RAM and the output FIFOs, whose entries carry
+whole packets, and 466 are carry cells. The two 128-bit priority encoders and
+the 128-bit logic of stage a take most of the rest. Sharing one encoder
+between the two searches by slot was tried and mapped to more LUT4, not fewer.
+
+Only seed 1 was run, hold was not examined, and the bank was not placed with
+the rest of the core.
+
+## QP start during a loss walk
+
+With the area rework the Icarus job of the full tracker run (behavioral
+wrappers, 60 episodes) ended 19 passed, 2 failed:
+
+    error at 5715 us (cycle 285750): random episodes with output backpressure: qp 17 still expects 2 events, 0 drops, 1 acks
+    error at 5715 us (cycle 285750): random episodes with output backpressure: bank did not drain
+
+The testbench reference applies a whole loss walk at the walk's first
+effective step, and settle() took a QP as settled once the reference had no
+hole, no tail and no packet in flight. The next test then started QP 17 again
+while the bank still had steps of that walk to run. A QP start sets B, H and L
+to start_psn and clears armed and every valid bit (Receive reorder subsystem:
+specification, Receive sequencing, Arrival), so the bank ends the walk of the
+QP at once rather than apply the remaining steps to the fresh state. The last
+two base events and the timeout ack of the walk were therefore never produced.
+The Interface document (Where requests meet, Registers and resets) also leaves
+the completions of a QP that is enabled again soon after it was disabled
+undecided. The RTL was left as it is. settle() now also waits until the bank
+has run the last step of the walk of its QP, which the testbench sees from
+cs_walk_end, and fails if the walk is still running at its time limit. The
+random episodes still start on the reference state alone, so packets still
+reach a QP in the middle of its walk. The race showed only after the rework
+because walks now start later, when the pointer reaches their QP.
+
+With the new settle() the same Icarus job reports 21 passed, 0 failed.
+
+## Further area cuts
+
+The starting point is the area rework above, measured again with the library
+files as they stood for the final run (5,077 logic cells after packing). The following
+changes keep the ports and the job pipeline as they are:
+
+- The four ECC counters add their enable as the carry in of the increment,
+  which removes the multiplexer behind each adder.
+- The rearm test compares the base offset with moff directly instead of with
+  moff + 1.
+- The packet count of a message is length[20:10] plus one when length[9:0] is
+  not zero or the length is zero. That is an 11-bit increment in place of the
+  21-bit rounding add, with the same result for every 21-bit length (proved
+  with the yosys SAT solver).
+- The walk target is moff or loff, and the one that an armed timer adds enters
+  the position sum as its carry in. The done test compares {db, 0} with
+  {target, armed}, so no separate adder is needed.
+- The first-one search works on nibbles and then on groups of four nibbles.
+  Alone it maps to 180 LUT4 instead of 199, and the SAT solver shows both
+  forms equal on every input.
+- The duplicate bit is read from the masked word at the packet's position, and
+  the packet's bit is decoded in stage c from the position. The 128-bit one-hot
+  no longer runs through stages b and c, which also saves 379 flip-flops.
+
+An init job that carried a zero state down from stage b, in place of the
+override in stage c, saved fewer than 10 cells and was not kept.
+
+Counts after packing come from synth_ecp5 -nowidelut -nodsp followed by
+nextpnr-ecp5 --pack-only. The final out-of-context run was made with
+
+    flow/ooc.sh rrs_tracker_bank <out> 66.7 rtl/lib/*.sv rtl/core/rrs_tracker_pkg.sv \
+      rtl/core/rrs_tracker_scan.sv rtl/core/rrs_tracker_bank.sv
+
+and reported
+
+    Info: Max frequency for clock    'clk': 71.89 MHz (PASS at 66.70 MHz)
+    Info:               DP16KD:      12/    208     5%
+    Info:           TRELLIS_FF:    3140/  83640     3%
+    Info:         TRELLIS_COMB:    4928/  83640     5%
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 | 3,877 | 3,770 |
+| CCU2C | 229 | 212 |
+| TRELLIS_DPR16X4 | 100 | 100 |
+| TRELLIS_FF | 3,519 | 3,140 |
+| TRELLIS_COMB | 5,077 | 4,928 |
+| DP16KD | 12 | 12 |
+
+The worst path is 13.91 ns, from the state forward select through a_state and
+the verdict to b_verdict, with 2.73 ns of logic and 11.18 ns of routing. The
+same bank logic with the previous SECDED library files reached 76.27 MHz, with
+the bitmap RAM decode on top. The longest path
+from clk to hk_clk is 8.35 ns.
+
+The bank is still above the 4,200 cells aimed at. The 100 DPR16X4 are the
+shared lane store (25), the event FIFO (26), the drop FIFO (26), the ack FIFO
+(15) and the lane QP queues (8). The event FIFO keeps its eight entries,
+which the credit check at issue relies on. The drop and event FIFOs carry whole
+packets to the ports, and a shared write port for the lanes needs a 4:1
+multiplexer of 100 bits in front of it. The SECDED logic of the two RAMs and
+the 128-bit logic of stages a and b with the two searches make up most of the
+LUT4 that remain.
+
+Only seed 1 was run, hold was not examined, and the bank was not placed with
+the rest of the core.
