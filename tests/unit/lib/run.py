@@ -19,6 +19,7 @@ TESTS = [
     ("tb_sram_collision", ["behav"], ["+verilator+error+limit+10"], "in the same cycle"),
     ("tb_clock", ["behav", "ecp5"], [], None),
     ("tb_secded", ["behav"], [], None),
+    ("tb_secded_equiv", ["behav"], [], None),
     ("tb_ecc_ram", ["behav", "ecp5"], [], None),
     ("tb_fifo_sync", ["behav", "ecp5"], [], None),
     ("tb_fifo_async", ["behav", "ecp5"], [], None),
