@@ -169,7 +169,7 @@ module rrs_msgunit
     cell_t       pkt;
     mid_t        mid;
     qp_t         qp;
-    logic [26:0] dir;
+    logic [12:0] dir;
     logic [31:0] va;
     logic [10:0] len;
     logic [15:0] t0;
@@ -177,7 +177,7 @@ module rrs_msgunit
 
   typedef struct packed {
     qp_t         qp;
-    logic [26:0] dir;
+    logic [12:0] dir;
     logic [19:0] vpn;
   } prefetch_t;
 
@@ -187,10 +187,21 @@ module rrs_msgunit
     tag_t        tag;
   } plan_t;
 
+  // the fields of a completion record that can be nonzero
+  typedef struct packed {
+    logic [10:0] discarded;
+    logic [15:0] holes;
+    psn_t        psn;
+    logic [20:0] lencap;
+    logic [7:0]  status;
+    qp_t         qp;
+    msn_t        msn;
+  } record_t;
+
   typedef struct packed {
     qp_t         qp;
     logic [11:0] group;
-    logic [26:0] addr;
+    logic [20:0] line;
     tag_t        tag;
   } dreq_t;
 
@@ -217,17 +228,25 @@ module rrs_msgunit
   logic [20:0]    cq_base;
   logic [4:0]     cq_log2;
   logic [31:0]    cq_count, cq_consumer;
+
+  // event counters at their register index
+  localparam logic [15:0] COUNTED = 16'b1101_1011_1111_0000;
+
+  logic [31:0]    count_words [16];
+  logic [7:0]     pending [16];
+  logic [7:0]     pending_inc [16];
+  logic [3:0]     fold_index, count_index;
+  logic           count_write;
+  logic [31:0]    count_value, fold_value;
   logic [8:0]     enabled_count;
 
   logic           qp_waiting, qp_orphans;
   logic           orphan_pending, park_pending;
 
-  logic [31:0] cnt_cq_waits, cnt_completions, cnt_length, cnt_wait, cnt_requests, cnt_reclaims;
-  logic [31:0] cnt_corrected, cnt_uncorrectable, cnt_unknown, cnt_orphans;
   logic [9:0]  pool_free_entries;
   logic [5:0]  inject_armed;
   logic        ring_full, cr_waited;
-  logic [31:0] cr_inc_waits;
+  logic [7:0]  cr_inc_waits;
   logic        tag_release, room_event, victim_event;
   tag_t        tag_release_index;
 
@@ -389,7 +408,9 @@ module rrs_msgunit
   );
 
   assign xj_valid = xj_out_valid;
-  assign {xj_pkt, xj_mid, xj_qp, xj_dir, xj_va, xj_len, xj_t0} = xj_out;
+  assign {xj_pkt, xj_mid, xj_qp, xj_va, xj_len, xj_t0} = {xj_out.pkt, xj_out.mid, xj_out.qp, xj_out.va,
+                                                          xj_out.len, xj_out.t0};
+  assign xj_dir = {xj_out.dir, 14'd0};
 
   logic  fr_in_valid, fr_in_ready;
   cell_t fr_in;
@@ -411,7 +432,9 @@ module rrs_msgunit
     .out_valid (xpf_valid), .out_ready (xpf_ready), .out_data (pf_out), .count (pf_count)
   );
 
-  assign {xpf_qp, xpf_dir, xpf_vpn} = pf_out;
+  assign xpf_qp  = pf_out.qp;
+  assign xpf_dir = {pf_out.dir, 14'd0};
+  assign xpf_vpn = pf_out.vpn;
 
   // hole queries carry the msn of their message to the answer
   logic       hq_in_valid, hq_in_ready;
@@ -449,14 +472,18 @@ module rrs_msgunit
   );
 
   logic         cr_in_valid, cr_in_ready, cr_out_valid, cr_pop;
-  logic [127:0] cr_in, cr_out;
+  record_t      cr_in, cr_head;
+  logic [127:0] cr_out;
   logic [3:0]   cr_fill;
 
-  rrs_fifo_sync #(.WIDTH(128), .DEPTH(8)) record_fifo (
+  rrs_fifo_sync #(.WIDTH($bits(record_t)), .DEPTH(8)) record_fifo (
     .clk (clk), .rst_n (rst_n),
     .in_valid (cr_in_valid), .in_ready (cr_in_ready), .in_data (cr_in),
-    .out_valid (cr_out_valid), .out_ready (cr_pop), .out_data (cr_out), .count (cr_fill)
+    .out_valid (cr_out_valid), .out_ready (cr_pop), .out_data (cr_head), .count (cr_fill)
   );
+
+  assign cr_out = {13'd0, cr_head.discarded, cr_head.holes, cr_head.psn, 11'd0, cr_head.lencap,
+                   cr_head.status, cr_head.qp, cr_head.msn};
 
   logic  dq_in_valid, dq_in_ready;
   dreq_t dq_in, dq_out;
@@ -468,7 +495,10 @@ module rrs_msgunit
     .out_valid (dreq_valid), .out_ready (dreq_ready), .out_data (dq_out), .count (dq_count)
   );
 
-  assign {dreq_qp, dreq_group, dreq_addr, dreq_tag} = dq_out;
+  assign dreq_qp    = dq_out.qp;
+  assign dreq_group = dq_out.group;
+  assign dreq_addr  = {dq_out.line, 6'd0};
+  assign dreq_tag   = dq_out.tag;
 
   // wait lists
 
@@ -783,7 +813,7 @@ module rrs_msgunit
   logic [12:0] i_group;
   logic [2:0]  i_entry;
   logic        i_cam;
-  logic [BLOCKS-1:0] cam_match;
+  logic [BLOCKS-1:0] cam_match, owner_match;
   logic        cam_hit;
   block_t      cam_block;
   logic        i_qacc, i_dacc, i_pacc, i_bread, i_qsel;
@@ -819,8 +849,10 @@ module rrs_msgunit
   end
 
   always_comb begin
-    for (int b = 0; b < BLOCKS; b++)
-      cam_match[b] = block_tags[b].alloc && block_tags[b].owner == i_op.qp && block_tags[b].group == i_group;
+    for (int b = 0; b < BLOCKS; b++) begin
+      owner_match[b] = block_tags[b].owner == i_op.qp;
+      cam_match[b]   = block_tags[b].alloc && owner_match[b] && block_tags[b].group == i_group;
+    end
     cam_hit   = |cam_match;
     cam_block = '0;
     for (int b = 0; b < BLOCKS; b++)
@@ -1125,7 +1157,7 @@ module rrs_msgunit
   tag_t     tag_index;
   logic     tag_found;
 
-  logic [31:0] inc_length, inc_wait, inc_requests, inc_reclaims, inc_corrected,
+  logic [7:0]  inc_length, inc_wait, inc_requests, inc_reclaims, inc_corrected,
                inc_uncorrectable, inc_unknown, inc_orphans;
 
   logic        rb_ack_n, rb_err_n;
@@ -1133,6 +1165,8 @@ module rrs_msgunit
   logic        reg_write_block;
   logic [12:0] reg_offset;
   logic [1:0]  inject_d_n, inject_p_n, inject_q_n;
+
+  assign reg_offset = x_op.aux[12:0];
 
   logic [BLOCKS-1:0] free_blocks, victims;
   logic        free_found, victim_found;
@@ -1154,17 +1188,35 @@ module rrs_msgunit
   logic s_refers;
   assign s_refers = s_valid && s_bhit;
 
-  logic [BLOCKS-1:0] owned_by_x;
+  logic [BLOCKS-1:0] owned_by_s, owned_by_x;
   qp_t               victim_owner;
   logic [12:0]       victim_group;
   logic [7:0]        victim_kept;
 
   always_comb begin
     for (int b = 0; b < BLOCKS; b++) begin
-      owned_by_x[b]  = block_tags[b].owner == x_op.qp;
       free_blocks[b] = !block_tags[b].alloc;
       victims[b] = block_tags[b].alloc && block_tags[b].newest && !block_tags[b].owner_waiting
                 && block_tags[b].idle && !owned_by_x[b] && !(s_refers && s_bref == block_t'(b));
+    end
+  end
+
+  // the owner compare of the lookup travels with the operation. a block
+  // that changes hands meanwhile is compared again with its new owner
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owned_by_s <= '1;
+      owned_by_x <= '1;
+    end else begin
+      for (int b = 0; b < BLOCKS; b++) begin
+        if (blk_we && blk_index == block_t'(b)) begin
+          owned_by_s[b] <= blk_n.owner == i_op.qp;
+          owned_by_x[b] <= blk_n.owner == s_op.qp;
+        end else begin
+          owned_by_s[b] <= owner_match[b];
+          owned_by_x[b] <= owned_by_s[b];
+        end
+      end
     end
   end
 
@@ -1181,12 +1233,12 @@ module rrs_msgunit
 
   // helpers
   logic [10:0] n_pkts;
-  psn_t        last_psn;
+  psn_t        end_psn, end_gap;
   logic        passed, ready, floor_block, orphan_here;
   logic [10:0] holes;
   logic [7:0]  status;
   psn_t        missing;
-  logic [127:0] record;
+  record_t     record;
 
   // located slot for the message named by loc_msn
   msn_t        loc_msn;
@@ -1219,19 +1271,34 @@ module rrs_msgunit
   endfunction
 
   // entries of a group that the producer has posted, and that lie in the
-  // direct window
+  // direct window. both masks share one subtraction across the eight
+  // entries: an entry only moves the low three bits or borrows from the rest
   function automatic logic [7:0] posted_mask(input msn_t producer, input logic [12:0] group,
                                              input logic [3:0] log2);
-    logic [7:0] r;
-    for (int e = 0; e < 8; e++)
-      r[e] = {1'b0, producer - {group, 3'(e)} - 16'd1} < (17'd1 << log2);
+    logic [7:0]  r;
+    msn_t        base, limit;
+    logic [12:0] high_same, high_borrow;
+    logic [2:0]  low;
+    logic        same_ok, borrow_ok;
+    base        = producer + ~{group, 3'd0};
+    limit       = 16'hffff << log2;
+    high_same   = base[15:3];
+    high_borrow = base[15:3] - 13'd1;
+    same_ok     = (high_same & limit[15:3]) == '0;
+    borrow_ok   = (high_borrow & limit[15:3]) == '0;
+    for (int e = 0; e < 8; e++) begin
+      low  = base[2:0] - 3'(e);
+      r[e] = ((base[2:0] >= 3'(e)) ? same_ok : borrow_ok) && (low & limit[2:0]) == '0;
+    end
     return r;
   endfunction
 
   function automatic logic [7:0] window_mask(input logic [12:0] group, input msn_t next);
     logic [7:0] r;
+    msn_t       base;
+    base = {group, 3'd0} - next;
     for (int e = 0; e < 8; e++)
-      r[e] = ({group, 3'(e)} - next) < 16'd8;
+      r[e] = ({1'b0, base[2:0]} + 4'(e) < 4'd8) ? (base[15:3] == '0) : (base[15:3] == '1);
     return r;
   endfunction
 
@@ -1327,13 +1394,13 @@ module rrs_msgunit
     rb_err_n = 1'b0;
     rb_rdata_n = '0;
     reg_write_block = 1'b0;
-    reg_offset = x_op.aux[12:0];
     inject_d_n = '0;
     inject_p_n = '0;
     inject_q_n = '0;
 
     n_pkts = '0;
-    last_psn = '0;
+    end_psn = '0;
+    end_gap = '0;
     passed = 1'b0;
     ready = 1'b0;
     holes = '0;
@@ -1456,14 +1523,14 @@ module rrs_msgunit
             slot_word.wait_loss = 1'b1;
             fr_in_valid = 1'b1;
             fr_in       = x_op.pkt.pkt;
-            inc_wait    = 32'd1;
+            inc_wait    = 8'd1;
             mark_try = 1'b1;
           end else if (slot_word.present && slot_word.length_error) begin
             slot_word.outcomes  = sat_inc(slot_word.outcomes);
             slot_word.discarded = sat_inc(slot_word.discarded);
             fr_in_valid = 1'b1;
             fr_in       = x_op.pkt.pkt;
-            inc_length  = 32'd1;
+            inc_length  = 8'd1;
             mark_try = 1'b1;
           end else if (slot_word.present && x_op.pkt.length == 21'd0) begin
             slot_word.outcomes  = sat_inc(slot_word.outcomes);
@@ -1476,7 +1543,7 @@ module rrs_msgunit
             xj_in.mid = (loc == LOC_POOL) ? mid_t'(DIRECT) + mid_t'({x_bref, loc_e})
                                           : mid_t'({x_op.qp, loc_e});
             xj_in.qp  = x_op.qp;
-            xj_in.dir = {pd_base[st.pd], 14'd0};
+            xj_in.dir = pd_base[st.pd];
             xj_in.va  = slot_word.va + {12'd0, x_op.pkt.index, 10'd0};
             xj_in.len = x_op.pkt.seglen;
             xj_in.t0  = x_op.t0;
@@ -1519,7 +1586,7 @@ module rrs_msgunit
           we_data.counted    = 1'b0;
           we_data.orphan_new = !(x_op.waited && !x_op.counted);
           if (we_data.orphan_new)
-            inc_orphans = 32'd1;
+            inc_orphans = 8'd1;
           if (!(st.floor_valid && orphan_here && msn_ge(loc_msn, st.floor))) begin
             st_n.floor = loc_msn;
             st_n.floor_valid = 1'b1;
@@ -1636,7 +1703,8 @@ module rrs_msgunit
           status = '0;
           status[CS_LOST]  = 1'b1;
           status[CS_HOLES] = ls_holes != 0;
-          cr_in = {8'd0, 16'd0, ls_holes, st.due_psn, 8'd0, 24'd0, status, x_op.qp, st.next};
+          cr_in = '{discarded: 11'd0, holes: ls_holes, psn: st.due_psn, lencap: 21'd0,
+                    status: status, qp: x_op.qp, msn: st.next};
           if (loc == LOC_POOL) begin
             blk_we = 1'b1;
             blk_n.kept[loc_e]    = 1'b0;
@@ -1676,7 +1744,7 @@ module rrs_msgunit
         if (loc_valid && slot_in.present && x_may_xpf) begin
           pf_in_valid = 1'b1;
           pf_in.qp  = x_op.qp;
-          pf_in.dir = {pd_base[st.pd], 14'd0};
+          pf_in.dir = pd_base[st.pd];
           pf_in.vpn = slot_in.va[31:12];
         end
         if (x_op.single) begin
@@ -1727,7 +1795,7 @@ module rrs_msgunit
           plan_direct = '0;
           plan_pool   = '0;
         end
-        ring_group = 12'(plan_group) & ((12'd1 << (st.log2 - 4'd3)) - 12'd1);
+        ring_group = 12'(plan_group) & ~(12'hfff << (st.log2 - 4'd3));
 
         if (!qf.enabled) begin
           // nothing to fetch for a disabled qp
@@ -1773,7 +1841,7 @@ module rrs_msgunit
               blk_n.owner_waiting = fe_waiting;
               blk_clear_newest = 1'b1;
               if (use_victim) begin
-                inc_reclaims = 32'(count8(victim_kept));
+                inc_reclaims = 8'(count8(victim_kept));
                 fo_in_valid = 1'b1;
                 fo_in.kind  = OP_REWIND;
                 fo_in.qp    = victim_owner;
@@ -1790,9 +1858,9 @@ module rrs_msgunit
         dq_in_valid = 1'b1;
         dq_in.qp    = x_op.qp;
         dq_in.group = x_op.aux[11:0];
-        dq_in.addr  = {cf.ring_base + 21'(x_op.aux[11:0]), 6'd0};
+        dq_in.line  = cf.ring_base + 21'(x_op.aux[11:0]);
         dq_in.tag   = x_op.tag;
-        inc_requests = 32'd1;
+        inc_requests = 8'd1;
       end
 
       OP_FILL: begin
@@ -1832,7 +1900,7 @@ module rrs_msgunit
           if ((fl_msn - fl_u) < 16'd2 && x_may_xpf) begin
             pf_in_valid = 1'b1;
             pf_in.qp  = x_op.qp;
-            pf_in.dir = {pd_base[st.pd], 14'd0};
+            pf_in.dir = pd_base[st.pd];
             pf_in.vpn = fl_va[31:12];
           end
         end
@@ -1948,18 +2016,10 @@ module rrs_msgunit
               13'h004: rb_rdata_n = {27'd0, cq_log2};
               13'h008: rb_rdata_n = cq_count;
               13'h00c: rb_rdata_n = cq_consumer;
-              13'h010: rb_rdata_n = cnt_cq_waits;
-              13'h014: rb_rdata_n = cnt_completions;
-              13'h018: rb_rdata_n = cnt_length;
-              13'h01c: rb_rdata_n = cnt_wait;
-              13'h020: rb_rdata_n = cnt_requests;
-              13'h024: rb_rdata_n = cnt_reclaims;
+              13'h010, 13'h014, 13'h018, 13'h01c, 13'h020, 13'h024, 13'h02c, 13'h030, 13'h038,
+              13'h03c: rb_rdata_n = count_value;
               13'h028: rb_rdata_n = {22'd0, pool_free_entries};
-              13'h02c: rb_rdata_n = cnt_corrected;
-              13'h030: rb_rdata_n = cnt_uncorrectable;
               13'h034: rb_rdata_n = {26'd0, inject_armed};
-              13'h038: rb_rdata_n = cnt_unknown;
-              13'h03c: rb_rdata_n = cnt_orphans;
               13'h040: rb_rdata_n = parked_now;
               default: rb_err_n = 1'b1;
             endcase
@@ -1980,8 +2040,11 @@ module rrs_msgunit
     // completion of the head message
     if (attempt) begin
       n_pkts   = a_word.packets;
-      last_psn = a_word.first + psn_t'(n_pkts) - 24'd1;
-      passed   = x_b_ok && psn_lt(last_psn, x_b);
+      // the last psn is below the base when the base lies 0 to 2^23 - 2
+      // past the end psn
+      end_psn  = a_word.first + psn_t'(n_pkts);
+      end_gap  = x_b - end_psn;
+      passed   = x_b_ok && !end_gap[23] && end_gap[22:0] != '1;
       holes    = n_pkts - a_word.received;
       if (a_loc == LOC_POOL)
         a_pending = !blk.present[a_entry];
@@ -1996,9 +2059,9 @@ module rrs_msgunit
       status[CS_LENGTH] = a_word.length_error;
       status[CS_WAIT]   = a_word.wait_loss;
       status[CS_PLACED] = (status == '0);
-      record = {8'd0, 5'd0, a_word.discarded, 5'd0, holes,
-                (holes != 0) ? missing : psn_t'(0), 8'd0, 3'd0, a_word.lencap,
-                status, x_op.qp, st.next};
+      record = '{discarded: a_word.discarded, holes: 16'(holes),
+                 psn: (holes != 0) ? missing : psn_t'(0), lencap: a_word.lencap,
+                 status: status, qp: x_op.qp, msn: st.next};
 
       if (a_word.started) begin
         if (ready && floor_block) begin
@@ -2025,7 +2088,7 @@ module rrs_msgunit
           cr_in_valid = 1'b1;
           cr_in       = record;
           if (x_op.has_missing && !x_op.known)
-            inc_unknown = 32'd1;
+            inc_unknown = 8'd1;
           if (a_loc == LOC_POOL) begin
             blk_we = 1'b1;
             blk_n.kept[a_entry]    = 1'b0;
@@ -2042,7 +2105,7 @@ module rrs_msgunit
             st_n.dvalid[a_entry] = 1'b0;
           end
           st_n.next   = st.next + 16'd1;
-          st_n.due_psn = a_word.first + psn_t'(n_pkts);
+          st_n.due_psn = end_psn;
           st_n.ahead  = (st.ahead != 0) ? st.ahead - 12'd1 : 12'd0;
           c_write = 1'b1;
           mark_fetch = 1'b1;
@@ -2124,8 +2187,8 @@ module rrs_msgunit
   assign p_used = x_valid && x_pacc && !p_fwd && blk.alloc && blk.wvalid[x_paddr[2:0]];
 
   always_comb begin
-    inc_corrected     = 32'(q_used && q_single) + 32'(d_used && d_single) + 32'(p_used && p_single);
-    inc_uncorrectable = 32'(q_used && q_double) + 32'(d_used && d_double) + 32'(p_used && p_double);
+    inc_corrected     = 8'(q_used && q_single) + 8'(d_used && d_single) + 8'(p_used && p_single);
+    inc_uncorrectable = 8'(q_used && q_double) + 8'(d_used && d_double) + 8'(p_used && p_double);
   end
 
   // execute flags
@@ -2339,8 +2402,10 @@ module rrs_msgunit
   // that a reset clears them a row of every bank per cycle
   logic [3:0] clear_row;
   work_t      work_banks [16];
-  qflag_t     flag_banks [16];
-  logic [1:0] stage_banks [16];
+  logic [3:0] flag_banks [16];
+  logic [3:0] written_banks [8];
+  logic [3:0] stage_banks [8];
+  logic [3:0] written_pair, stage_pair, written_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -2354,8 +2419,8 @@ module rrs_msgunit
   end
 
   for (genvar b = 0; b < 16; b++) begin : g_tables
-    logic [$bits(work_t)-1:0]  work_words [16];
-    logic [$bits(qflag_t)-1:0] flag_words [16];
+    logic [$bits(work_t)-1:0] work_words [16];
+    logic [3:0]               flag_words [16];
 
     always_ff @(posedge clk) begin
       if (clearing) begin
@@ -2365,18 +2430,37 @@ module rrs_msgunit
         if (work_we && proc_qp[7:4] == 4'(b))
           work_words[proc_qp[3:0]] <= work_new;
         if (x_valid && x_op.qp[7:4] == 4'(b))
-          flag_words[x_op.qp[3:0]] <= qf_n;
+          flag_words[x_op.qp[3:0]] <= qf_n[5:2];
       end
     end
 
     assign work_banks[b] = work_t'(work_words[proc_qp[3:0]]);
-    assign flag_banks[b]  = qflag_t'(flag_words[x_op.qp[3:0]]);
-    assign stage_banks[b] = flag_words[s_op.qp[3:0]][1:0];
+    assign flag_banks[b] = flag_words[x_op.qp[3:0]];
   end
 
-  assign work_now = work_banks[proc_qp[7:4]];
-  assign qf       = flag_banks[x_op.qp[7:4]];
-  assign written_s = stage_banks[s_op.qp[7:4]];
+  // the written marks are also read in S, so qp and qp ^ 16 share a word to
+  // halve that copy, and a write keeps the other half as read in execute
+  for (genvar b = 0; b < 8; b++) begin : g_written
+    logic [3:0] written_words [16];
+
+    always_ff @(posedge clk) begin
+      if (clearing)
+        written_words[clear_row] <= '0;
+      else if (x_valid && x_op.qp[7:5] == 3'(b))
+        written_words[x_op.qp[3:0]] <= written_write;
+    end
+
+    assign written_banks[b] = written_words[x_op.qp[3:0]];
+    assign stage_banks[b]   = written_words[s_op.qp[3:0]];
+  end
+
+  assign work_now      = work_banks[proc_qp[7:4]];
+  assign written_pair  = written_banks[x_op.qp[7:5]];
+  assign stage_pair    = stage_banks[s_op.qp[7:5]];
+  assign qf            = qflag_t'({flag_banks[x_op.qp[7:4]],
+                                   x_op.qp[4] ? written_pair[3:2] : written_pair[1:0]});
+  assign written_write = x_op.qp[4] ? {qf_n[1:0], written_pair[1:0]} : {written_pair[3:2], qf_n[1:0]};
+  assign written_s     = s_op.qp[4] ? stage_pair[3:2] : stage_pair[1:0];
 
   // counters and registers
 
@@ -2388,11 +2472,6 @@ module rrs_msgunit
     pool_free_entries = pool_free_entries << 3;
   end
 
-  function automatic logic [31:0] counter(input logic [31:0] value, input logic [31:0] inc,
-                                          input logic write, input logic [31:0] wdata);
-    return (write ? wdata : value) + inc;
-  endfunction
-
   logic [31:0] reg_wd;
   assign reg_wd = x_data[31:0];
 
@@ -2402,13 +2481,13 @@ module rrs_msgunit
 
   // completion ring
   logic [23:0] ring_index;
-  assign ring_full  = (cq_count - cq_consumer) >= (32'd1 << cq_log2);
+  assign ring_full  = ((cq_count - cq_consumer) & (32'hffffffff << cq_log2)) != '0;
   assign cr_valid   = rst_n && cr_out_valid && !ring_full;
   assign cr_pop     = cr_valid && cr_ready;
-  assign ring_index = cq_count[23:0] & ((24'd1 << cq_log2) - 24'd1);
+  assign ring_index = cq_count[23:0] & ~(24'hffffff << cq_log2);
   assign cr_data    = cr_out | (128'(!cq_count[cq_log2]) << 31);
   assign cr_addr    = {cq_base, 2'b00} + 23'(ring_index);
-  assign cr_inc_waits = 32'(cr_pop && cr_waited);
+  assign cr_inc_waits = 8'(cr_pop && cr_waited);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -2420,16 +2499,6 @@ module rrs_msgunit
       cq_count     <= '0;
       cq_consumer  <= '0;
       enabled_count <= '0;
-      cnt_cq_waits <= '0;
-      cnt_completions <= '0;
-      cnt_length   <= '0;
-      cnt_wait     <= '0;
-      cnt_requests <= '0;
-      cnt_reclaims <= '0;
-      cnt_corrected <= '0;
-      cnt_uncorrectable <= '0;
-      cnt_unknown  <= '0;
-      cnt_orphans  <= '0;
       inject_armed <= '0;
       inject_d     <= '0;
       inject_p     <= '0;
@@ -2500,16 +2569,6 @@ module rrs_msgunit
       if (block_write(reg_write_block, reg_offset, 13'h00c))
         cq_consumer <= reg_wd;
 
-      cnt_cq_waits      <= counter(cnt_cq_waits, cr_inc_waits, block_write(reg_write_block, reg_offset, 13'h010), reg_wd);
-      cnt_completions   <= counter(cnt_completions, 32'(cr_pop), block_write(reg_write_block, reg_offset, 13'h014), reg_wd);
-      cnt_length        <= counter(cnt_length, inc_length, block_write(reg_write_block, reg_offset, 13'h018), reg_wd);
-      cnt_wait          <= counter(cnt_wait, inc_wait, block_write(reg_write_block, reg_offset, 13'h01c), reg_wd);
-      cnt_requests      <= counter(cnt_requests, inc_requests, block_write(reg_write_block, reg_offset, 13'h020), reg_wd);
-      cnt_reclaims      <= counter(cnt_reclaims, inc_reclaims, block_write(reg_write_block, reg_offset, 13'h024), reg_wd);
-      cnt_corrected     <= counter(cnt_corrected, inc_corrected, block_write(reg_write_block, reg_offset, 13'h02c), reg_wd);
-      cnt_uncorrectable <= counter(cnt_uncorrectable, inc_uncorrectable, block_write(reg_write_block, reg_offset, 13'h030), reg_wd);
-      cnt_unknown       <= counter(cnt_unknown, inc_unknown, block_write(reg_write_block, reg_offset, 13'h038), reg_wd);
-      cnt_orphans       <= counter(cnt_orphans, inc_orphans, block_write(reg_write_block, reg_offset, 13'h03c), reg_wd);
 
       // error injection arms on the register write and fires on the next
       // write of its memory
@@ -2532,6 +2591,57 @@ module rrs_msgunit
       pd_base[clear_row] <= '0;
     else if (reg_write_block && reg_offset[12:6] == 7'b0000100)
       pd_base[reg_offset[5:2]] <= reg_wd[26:14];
+
+  // event counters. the settled counts sit in distributed ram at their
+  // register index, and each counter gathers its events in a narrow count
+  // that is added in when the fold index reaches it. a register write to a
+  // counter takes the ram port for that cycle, and the fold waits
+  assign count_index = reg_offset[5:2];
+  assign count_write = reg_write_block && reg_offset[12:6] == 7'd0 && reg_offset[1:0] == 2'd0
+                    && COUNTED[count_index];
+  assign count_value = count_words[count_index] + 32'(pending[count_index]);
+  assign fold_value  = count_words[fold_index] + 32'(pending[fold_index]);
+
+  always_comb begin
+    for (int c = 0; c < 16; c++)
+      pending_inc[c] = '0;
+    pending_inc[4]  = cr_inc_waits;
+    pending_inc[5]  = 8'(cr_pop);
+    pending_inc[6]  = inc_length;
+    pending_inc[7]  = inc_wait;
+    pending_inc[8]  = inc_requests;
+    pending_inc[9]  = inc_reclaims;
+    pending_inc[11] = inc_corrected;
+    pending_inc[12] = inc_uncorrectable;
+    pending_inc[14] = inc_unknown;
+    pending_inc[15] = inc_orphans;
+  end
+
+  always_ff @(posedge clk)
+    if (clearing)
+      count_words[clear_row] <= '0;
+    else if (count_write)
+      count_words[count_index] <= reg_wd;
+    else
+      count_words[fold_index] <= fold_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_index <= '0;
+      for (int c = 0; c < 16; c++)
+        pending[c] <= '0;
+    end else begin
+      if (!clearing && !count_write)
+        fold_index <= fold_index + 4'd1;
+      for (int c = 0; c < 16; c++)
+        if (!COUNTED[c])
+          pending[c] <= '0;
+        else if (count_write ? count_index == 4'(c) : !clearing && fold_index == 4'(c))
+          pending[c] <= pending_inc[c];
+        else
+          pending[c] <= pending[c] + pending_inc[c];
+    end
+  end
 
   // block table words for indexed reads
   always_ff @(posedge clk)
@@ -2582,6 +2692,9 @@ module rrs_msgunit
 
   // the issue credits must keep every queue from overflowing
   always @(posedge clk) begin
+    for (int c = 0; c < 16; c++)
+      if (rst_n && {1'b0, pending[c]} + 9'(pending_inc[c]) > 9'd255)
+        $error("%m: event count %0d overflows before its fold", c);
     if (x_valid && victim_taken && victim_pending && !victim_go)
       $error("%m: victim event lost");
     if ((fo_in_valid && !fo_in_ready) || (xq_in_valid && !xq_in_ready)

@@ -149,8 +149,9 @@ module rrs_msgunit_wait
   logic        flag_we;
   list_state_t state_now, state_new, state_probe;
   list_marks_t marks_now, marks_new;
-  list_state_t state_banks [16];
-  list_state_t probe_banks [16];
+  logic [3:0]  state_banks [8];
+  logic [3:0]  probe_banks [8];
+  logic [3:0]  state_pair, probe_pair, state_write;
   list_marks_t marks_banks [16];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -164,28 +165,41 @@ module rrs_msgunit_wait
     end
   end
 
+  // the two-bit states of qp and qp ^ 16 share a word, so a write keeps
+  // the other half as read on the flag port
+  for (genvar b = 0; b < 8; b++) begin : g_states
+    logic [3:0] state_words [16];
+
+    always_ff @(posedge clk) begin
+      if (clearing)
+        state_words[clear_row] <= '0;
+      else if (flag_we && flag_qp[7:5] == 3'(b))
+        state_words[flag_qp[3:0]] <= state_write;
+    end
+
+    assign state_banks[b] = state_words[flag_qp[3:0]];
+    assign probe_banks[b] = state_words[probe_qp[3:0]];
+  end
+
   for (genvar b = 0; b < 16; b++) begin : g_flags
-    logic [1:0] state_words [16];
     logic [3:0] marks_words [16];
 
     always_ff @(posedge clk) begin
-      if (clearing) begin
-        state_words[clear_row] <= '0;
+      if (clearing)
         marks_words[clear_row] <= '0;
-      end else if (flag_we && flag_qp[7:4] == 4'(b)) begin
-        state_words[flag_qp[3:0]] <= state_new;
+      else if (flag_we && flag_qp[7:4] == 4'(b))
         marks_words[flag_qp[3:0]] <= marks_new;
-      end
     end
 
-    assign state_banks[b] = list_state_t'(state_words[flag_qp[3:0]]);
-    assign probe_banks[b] = list_state_t'(state_words[probe_qp[3:0]]);
     assign marks_banks[b] = list_marks_t'(marks_words[flag_qp[3:0]]);
   end
 
-  assign state_now     = state_banks[flag_qp[7:4]];
   assign marks_now     = marks_banks[flag_qp[7:4]];
-  assign state_probe   = probe_banks[probe_qp[7:4]];
+  assign state_pair    = state_banks[flag_qp[7:5]];
+  assign probe_pair    = probe_banks[probe_qp[7:5]];
+  assign state_now     = list_state_t'(flag_qp[4] ? state_pair[3:2] : state_pair[1:0]);
+  assign state_probe   = list_state_t'(probe_qp[4] ? probe_pair[3:2] : probe_pair[1:0]);
+  assign state_write   = flag_qp[4] ? {state_new, state_pair[1:0]} : {state_pair[3:2], state_new};
   assign probe_waiting = state_probe.waiting;
   assign probe_orphans = state_probe.orphans;
 
@@ -211,11 +225,21 @@ module rrs_msgunit_wait
     .count     (side_count)
   );
 
+  // the queue keeps qp and msn only in the packet fields, where a marker
+  // puts its own. a floor marker never reads the rest of its packet
+  typedef struct packed {
+    logic        marker;
+    pkt_t        pkt;
+    logic [15:0] t0;
+    logic        counted;
+    logic        expire;
+  } queued_t;
+
   logic    rq_in_valid, rq_in_ready;
-  replay_t rq_in;
+  queued_t rq_in, rq_out;
   logic [3:0] rq_count;
 
-  rrs_fifo_sync #(.WIDTH($bits(replay_t)), .DEPTH(8)) replay_fifo (
+  rrs_fifo_sync #(.WIDTH($bits(queued_t)), .DEPTH(8)) replay_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (rq_in_valid),
@@ -223,9 +247,20 @@ module rrs_msgunit_wait
     .in_data   (rq_in),
     .out_valid (rp_valid),
     .out_ready (rp_ready),
-    .out_data  (rp),
+    .out_data  (rq_out),
     .count     (rq_count)
   );
+
+  always_comb begin
+    rp         = '0;
+    rp.marker  = rq_out.marker;
+    rp.qp      = rq_out.pkt.qp;
+    rp.msn     = rq_out.pkt.msn;
+    rp.pkt     = rq_out.pkt;
+    rp.t0      = rq_out.t0;
+    rp.counted = rq_out.counted;
+    rp.expire  = rq_out.expire;
+  end
 
   // a marker passes once every read before it has been answered
   always_comb begin
@@ -233,15 +268,13 @@ module rrs_msgunit_wait
     rq_in       = '0;
     side_pop    = 1'b0;
     if (side_out_valid && side_head.marker) begin
-      rq_in_valid = 1'b1;
-      rq_in.marker = 1'b1;
-      rq_in.qp     = side_head.qp;
-      rq_in.msn    = side_head.msn;
-      side_pop     = rq_in_ready;
+      rq_in_valid   = 1'b1;
+      rq_in.marker  = 1'b1;
+      rq_in.pkt.qp  = side_head.qp;
+      rq_in.pkt.msn = side_head.msn;
+      side_pop      = rq_in_ready;
     end else if (pt_rsp_valid) begin
       rq_in_valid   = 1'b1;
-      rq_in.qp      = pt_rsp_pkt.qp;
-      rq_in.msn     = pt_rsp_pkt.msn;
       rq_in.pkt     = pt_rsp_pkt;
       rq_in.t0      = side_head.t0;
       rq_in.counted = side_head.counted;
@@ -304,6 +337,11 @@ module rrs_msgunit_wait
   logic       walk_active;
 
   logic [9:0] orphans_after;
+
+  // every parked packet holds a cell of its own, so the count fits the cells
+  logic [$clog2(CELLS+1)-1:0] parked;
+
+  assign parked_now = 32'(parked);
 
   always_comb begin
     orphans_after = heads_word.orphans + 10'(ev_head.orphan_new);
@@ -565,7 +603,7 @@ module rrs_msgunit_wait
       change_valid  <= 1'b0;
       change_qp     <= '0;
       change_waiting <= 1'b0;
-      parked_now    <= '0;
+      parked        <= '0;
     end else begin
       change_valid <= 1'b0;
       case (state)
@@ -596,7 +634,7 @@ module rrs_msgunit_wait
         end
 
         S_PARK: begin
-          parked_now <= parked_now + 32'd1;
+          parked <= parked + 1'b1;
           if (!state_now.waiting) begin
             change_valid   <= 1'b1;
             change_qp      <= ev_head.qp;
@@ -630,7 +668,7 @@ module rrs_msgunit_wait
         S_WALK_ISSUE: begin
           // one packet per visit, so events are never held up behind a walk
           if (read_room && pt_req_ready) begin
-            parked_now <= parked_now - 32'd1;
+            parked <= parked - 1'b1;
             if (walk_ptr == walk_tail) begin
               marker_due  <= walk_marker;
               walk_active <= 1'b0;
@@ -658,7 +696,7 @@ module rrs_msgunit_wait
           end else if (!(read_room && pt_req_ready)) begin
             state <= S_IDLE;
           end else begin
-            parked_now <= parked_now - 32'd1;
+            parked <= parked - 1'b1;
             age_pops   <= age_pops + 4'd1;
             if (held.head == held.tail) begin
               change_valid    <= 1'b1;

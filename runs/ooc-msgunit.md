@@ -118,6 +118,51 @@ Step 8 passes the unit testbench in both memory builds with the planted referenc
 
 The execute stage was not split, so the timing target is not met. Only seed 1 was placed, and hold was not checked. The ECP5 top-level build and the long top-level cases were not run. Of the remaining logic, the three SECDED decoders take about 920 LUT4, the block lookup at issue about 1,000, and the register read and the execute branches of the completion attempt about 1,200.
 
+## Logic cells
+
+The unit was cut again, and counted this time in logic cells after packing (`TRELLIS_COMB` from `nextpnr-ecp5 --pack-only`), because a carry cell takes two of them and a 16 x 4 distributed RAM about seven. The before row is the source of step 8. Both rows were synthesized with the same library files, so the SECDED rework in progress at the time counts in both.
+
+The masks of posted and window entries that plan a fetch each took eight 16-bit subtractions and compares, one per entry of the group. One subtraction now serves all eight, because an entry changes only the low three bits of the difference or borrows one from the rest. The ring masks and the limit of the ring-full test are shifted constants instead of a power of two less one, which saves their carry chains.
+
+The ten event counters left their 32-bit registers for a 16-word table in distributed RAM at their register index. Each counter gathers its events in an 8-bit count, and a fold index adds one count into its word per cycle. A register read returns the word plus its count, so the value seen at the register bus is the one the registers held. A register write to a counter takes the RAM port for that cycle, and the fold waits. A count is folded every 16 cycles, plus one for each counter write in that time, and no counter gains more than 8 in a cycle (reclaims). Because a register access takes several cycles, a count stays well below 255, and the testbench flags one that would pass it. The table is cleared with the per-QP tables in the 16 cycles after a reset, when no operation issues. The parked count is 10 bits wide, since every parked packet holds a cell of its own.
+
+Queues carry only the bits that can be nonzero. A completion record takes 104 bits instead of 128, a translation job and a prefetch keep the 13-bit page directory base instead of the 27-bit address, and a descriptor request keeps the 21-bit line address. The replay queue keeps QP and MSN only in the packet fields, where a floor marker puts its own.
+
+The two-bit tables that are read on two ports hold two QPs (qp and qp ^ 16) in each 4-bit word. These are the waiting and orphan flags of the wait lists and the written marks of the QP RAM words. A write keeps the other half as read on its own port in the same cycle. The other execute flags use a table of their own.
+
+The owner compare of the block lookup at issue travels with the operation to the execute stage, and replaces a second 48-way compare against the QP in execute. A block that changes hands in the meantime is compared again with its new owner.
+
+| Build | LUT4 | CCU2C | DPR16X4 | FF | EBR | Logic cells |
+|---|---|---|---|---|---|---|
+| before | 13,741 | 965 | 624 | 4,206 | 29 | 19,885 (23.8%) |
+| after | 13,221 | 606 | 594 | 4,044 | 29 | 18,347 (21.9%) |
+| aim | | | | | 29 | 14,000 |
+
+```
+yosys -q -p "read_slang rtl/core/rrs_pkg.sv rtl/lib/rrs_secded_enc.sv rtl/lib/rrs_secded_dec.sv rtl/lib/rrs_ecc_ram.sv \
+    rtl/lib/rrs_fifo_sync.sv rtl/core/rrs_msgunit_pkg.sv rtl/core/rrs_msgunit_pick.sv rtl/core/rrs_msgunit_wait.sv \
+    rtl/core/rrs_msgunit.sv rtl/wrap/ecp5/*.sv --top rrs_msgunit; synth_ecp5 -top rrs_msgunit -nowidelut -nodsp \
+    -json $OUT/m.json; stat"
+nextpnr-ecp5 --85k --package CABGA381 --out-of-context --json $OUT/m.json --pack-only -l $OUT/m.pack.log
+Info: 	        TRELLIS_COMB:   19885/  83640    23%      (before)
+Info: 	        TRELLIS_COMB:   18347/  83640    21%      (after)
+```
+
+The unit was placed and routed with `flow/ooc.sh` (seed 1, against 66.7 MHz) as it stood before the ring-mask change, which was not placed and routed. It reached 25.43 MHz after placement and 28.43 MHz after routing, against 22.88 and 26.95 MHz before. The critical path is the one of step 8, from the read index of the follow-on queue through the candidate choice and the block lookup to the read enable of the pool RAM, now over 48 cells.
+
+```
+flow/ooc.sh rrs_msgunit $OUT 66.7 rtl/lib/*.sv rtl/core/rrs_msgunit_pkg.sv rtl/core/rrs_msgunit_pick.sv \
+    rtl/core/rrs_msgunit_wait.sv rtl/core/rrs_msgunit.sv
+Info: Max frequency for clock 'clk': 25.43 MHz (FAIL at 66.70 MHz)
+ERROR: Max frequency for clock 'clk': 28.43 MHz (FAIL at 66.70 MHz)
+Info: 8.49 ns logic, 26.69 ns routing
+Info: 	        TRELLIS_COMB:   18489/  83640    22%
+```
+
+The unit testbench in both memory builds with the planted reference error caught, `tests/unit/hazards/run.sh quick` (2 passed), `tests/unit/core/run.sh all` (19 passed) and `tools/lint.sh` pass on the final source. The top-level cases, the ECP5 top-level build and the full hazard run with its planted faults were not run.
+
+The aim of 14,000 logic cells is not met. Of what remains, the distributed RAM holds about 4,000 cells. The four 256-entry QP lists take 128 of its 594 RAMs, the block words 75, the request table 44 and the queues 231. The largest logic left is the 48-way compare of the block lookup at issue, the 48-way owner compare of the wait-list changes, the choice among the eleven issue candidates, the register read and the three SECDED decoders.
+
 ## Not covered
 
 - Only seed 1 was run, and ooc.sh reports setup only.
