@@ -59,6 +59,10 @@ def mutate_line(text, operator):
     match = re.search(pattern, code)
     if not match:
         return None
+    # a <= that follows the target of a statement is a non-blocking
+    # assignment, not a compare, and changing it would not build
+    if name == "less-equal" and re.match(r"\s*[A-Za-z_][\w.]*(\[[^\]]*\])*\s*$", code[:match.start()]):
+        return None
     if name == "constant":
         new = str(int(match.group(1)) + 1)
     else:
@@ -87,7 +91,9 @@ def draw(count, seed, files):
                 continue
             changed = mutate_line(text, operator)
             if changed is not None and changed != text:
-                rows.append({"id": str(len(rows) + 1), "file": path, "line": str(number + 1),
+                # a new row takes the next id after the highest in the table
+                next_id = max([int(row["id"]) for row in rows] + [0]) + 1
+                rows.append({"id": str(next_id), "file": path, "line": str(number + 1),
                              "operator": operator[0], "before": text, "after": changed,
                              "check": TARGETS[path], "state": "drawn"})
                 taken.add((path, str(number + 1)))

@@ -164,3 +164,12 @@ def test_placement_png_without_placement_fails(tmp_path):
     routed.write_text(json.dumps({"modules": {"top": {"cells": {}, "netnames": {}}}}))
     code, _ = run_tool("placement_png.py", routed, tmp_path / "p.png")
     assert code == 1
+
+
+def test_mutate_leaves_nonblocking_assignments_alone():
+    sys.path.insert(0, str(TOOLS))
+    import mutate
+    less_equal = next(op for op in mutate.OPERATORS if op[0] == "less-equal")
+    assert mutate.mutate_line("      slot <= 2'd0;", less_equal) is None
+    assert mutate.mutate_line("      words[3] <= data;", less_equal) is None
+    assert mutate.mutate_line("    if (count <= 4'd5)", less_equal) == "    if (count < 4'd5)"
