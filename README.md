@@ -46,6 +46,8 @@ Full-size runs are make targets outside CI:
 | `make model` | the two Murphi models (installs Debian's rumur) |
 | `make ooc` | out-of-context timing of each core unit |
 | `make mutants` | the planted-fault table in tests/mutants.csv |
+| `make coverage` | every top-level case with line coverage, against a 90% floor |
+| `make netlist` | the top-level smoke case on the synthesized netlist |
 | `make release` | all of the above from a clean checkout |
 
 ## Status
@@ -72,41 +74,45 @@ this text unless a run record names another.
 - The top-level testbench drives the pins of rrs_top (RGMII PHY models with
   clocks drifting within ±100 ppm, two SDRAM models that check their timing,
   the USB FIFO model), configures the image over USB, reads host memory and the
-  completion ring back and compares them with the model. Its short cases
-  (message lengths, header errors, port and core resets, and a flipped
-  expected byte that must be caught) pass in both builds. A four-state Icarus
-  run (tests/tb/run_icarus.sh) showed no unknown control output after reset
-  on the top level as it was before the prototype units were wired in; it
-  has not been repeated since.
+  completion ring back and compares them with the model. All 18 cases pass in
+  the behavioral build on 6c0060d, among them minimum_frames_tx with a clk_tx
+  reset in mid-traffic (runs/coverage-1.md, runs/tx-reset-replay.md). CI runs
+  the short cases in both builds.
+- The top-level cases reach 90.5% of the RTL's lines (runs/coverage-1.md).
+- The four-state Icarus run of the wired top level shows no unknown control
+  output after reset in either build (runs/four-state-1.md, on 86a7a0f).
+- The top-level smoke case passes on the synthesized netlist
+  (runs/netlist-smoke-1.md, on 86a7a0f).
+- The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
 - Out of context, every core unit but the message unit meets its target of
-  66.7 MHz (a third above clk_core) on seed 1. The clk_tx blocks of the
-  prototype were timed at 125 MHz only, and reach 133 to 136 MHz, short of
-  the 166 MHz that a third of margin asks for.
+  66.7 MHz (a third above clk_core) on seed 1, and the port's rx_clk and
+  clk_tx paths meet 166 MHz. The SDRAM controller, host emulator and trace were
+  timed at 125 MHz only and reach 133 to 137 MHz at clk_tx.
 
 | Unit | Fmax out of context | Target | Run |
 |---|---|---|---|
-| tracker bank | 75.7 MHz | 66.7 | runs/ooc-tracker.md |
+| tracker bank | 71.89 MHz | 66.7 | runs/ooc-tracker.md |
 | payload banks | 77.1 MHz | 66.7 | runs/ooc-payload.md |
-| port parser / ack builder | 142.9 / 85.1 MHz | 66.7 | runs/ooc-port.md |
-| translation cache | 82.7 to 88.1 MHz (seeds 1 to 4) | 66.7 | runs/ooc-xcache.md |
-| placement engine / host-write channel | 93.4 / 95.8 MHz | 66.7 | runs/ooc-place.md |
-| message unit | 22.2 MHz | 66.7 | runs/ooc-msgunit.md |
-| RGMII receive MAC and bridge | 194.3 MHz | 166 | runs/ooc-port.md |
+| port parser / ack builder | 133.85 / 84.19 MHz | 66.7 | runs/ooc-port.md |
+| translation cache | 80.66 MHz | 66.7 | runs/ooc-xcache.md |
+| placement engine / host-write channel | 107.08 / 83.02 MHz | 66.7 | runs/ooc-place.md |
+| SECDED memory (512 words) | 92.00 MHz | 66.7 | runs/secded.md |
+| message unit | 28.43 MHz | 66.7 (missed) | runs/ooc-msgunit.md |
+| RGMII receive MAC and bridge / transmit path | 176.74 / 180.05 MHz | 166 | runs/ooc-port.md |
 | SDRAM controller | 135.5 MHz | 166 (missed) | runs/sdram-controller.md |
 | host emulator (clk_core / clk_tx) | 82.1 / 133.4 MHz | 66.7 / 166 (clk_tx missed) | runs/ooc-proto.md |
 | trace (clk_core / clk_tx) | 70.7 / 137.1 MHz | 66.7 / 166 (clk_tx missed) | runs/ooc-proto.md |
 
 ### Open
 
-The image is not closed, and with every unit wired in it does not fit the
-device (see the first row below). The first full-size run (runs/full-size-1.md,
-on a netlist from before the prototype units were wired in) packed 98% of the
-device's logic cells and 194 of 208 block RAMs. After placement clk_core
-reached 18.3 to 18.5 MHz against 50 MHz and clk_tx 72.7 to 76.1 MHz against
-125 MHz on seeds 1 and 2, and routing did not converge in the time the run
-had. No routed timing, hold figure, crossing check or bitstream exists yet
-for the whole image. The message unit is the cause of the core clock figure
-and most of the excess logic.
+The image is not closed. With every unit wired in it now packs into 80,306
+of the device's 83,640 logic cells (96%) and 207 of its 208 block RAMs
+(runs/full-size-2.md, on 550fba9). Place and route of that netlist on four
+seeds had not finished when this text was written, so no routed timing, hold
+figure, crossing check or bitstream exists yet for the whole image. The
+earlier full-size run (runs/full-size-1.md, on a netlist without the
+prototype units) reached clk_core 18.3 to 18.5 MHz after placement, and the
+message unit, at 28.43 MHz alone, still limits clk_core.
 
 ### Known issues
 
@@ -114,18 +120,20 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 | Item | Kind | Reason or state |
 |---|---|---|
-| Message unit at 22.2 MHz out of context and 38.8k LUTs against 5,000 | missed target | its execute stage does the whole record and completion decision in one cycle, with a 48-entry pool block table and per-QP flag vectors in flops; it must be split over two cycles and its flop state moved to block RAM |
-| The whole image does not fit: 90,007 LUT4, 5,598 carry and 1,538 distributed-RAM cells pack into 113,879 logic cells of 83,640 (136%), and 212 block RAMs of 208, against the 47,600-LUT and 151-RAM estimate (synthesis of this commit's top level, nextpnr --pack-only; check pack is a known miss) | missed target | message unit (about 40.7k LUTs, 31 EBRs against 8), tracker banks (about 5.8k each against 2.4k), register block (5.95k), core trace events (3.5k) and the translation cache's 12 EBRs against 6 are over their shares; with the prototype's units wired in, logic that synthesis had pruned while nothing read it is kept |
+| Message unit at 28.43 MHz out of context against 66.7, and 18,347 logic cells (13,221 LUT4, 594 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs | missed target | its execute stage still makes the record and completion decision in one cycle behind an 11-way issue choice and a 48-way block compare; the stage must be split over two cycles (runs/ooc-msgunit.md) |
+| The whole image takes 58,952 LUT4, 4,417 carry and 1,570 distributed-RAM cells and 207 block RAMs, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 80,306 logic cells of 83,640 (96%) | missed target | the message unit, tracker banks, placement engines and host-write channel are over their shares; each cell of distributed RAM costs about seven logic cells (runs/full-size-2.md) |
+| Tracker banks at 4,928 logic cells each against 2,400 LUTs | missed target | SECDED on two memories, the 128-bit stage logic with two first-one searches, and queues that carry whole packets (runs/ooc-tracker.md) |
+| Port logic 11,232 logic cells for four ports against 11,200 LUTs; placement and host-write channel 6,070 against 4,000; SDRAM controller 2.8k against 2,400; host emulator 3.4k against 3,000 | missed target | recorded in the unit run records |
 | System and prototype-port register blocks | partly built | rrs_top carries a small block (reset control, reset_hold, the bridges' drop counts); the full block of the Registers document is not built |
-| Top-level case minimum_frames_tx (clk_tx reset in mid-traffic) | failing, known miss | 269 of 320 completions, 18 to 19 wait losses; QP 27 stops at msn 40, whose frame arrived about 0.5 µs after sdram_replay; the replay path of the host-write channel or the host emulator is suspected |
-| Netlist smoke run | failing | on the synthesized netlist, USB access, configuration and memory readback work, but no frame reaches the core; cause not found |
-| Top-level cases beyond the short list | unchecked in CI | run by make tb (tests/tb/run.sh behav all); 17 of 18 passed in both builds (all but minimum_frames_tx) on a top level wired by the same steps from an earlier version of rrs_top, not on this commit |
-| Full-size place and route does not close | missed target | see the run record named above |
-| Port logic 13.7k LUTs for four ports against 11,200; placement and host-write channel 7.3k against 4,000; SDRAM controller 2.8k against 2,400; host emulator 3.4k against 3,000 | missed target | recorded in the unit run records |
-| CI takes about 30 minutes, not 20 | missed target | whole-design synthesis alone takes about 24 minutes in yosys (abc9 700 s) |
+| CI takes 24 minutes, not 20 | missed target | whole-design synthesis alone takes 1,014 s in yosys and the planted-fault check waits for it (runs/ci-2.md) |
 | SDRAM controller, host emulator and trace reach 133 to 137 MHz out of context at clk_tx, short of 166 MHz | missed target | they were timed against 125 MHz |
 | Only seed 1 was run out of context for most units, and no out-of-context run reports hold | unchecked | hold is checked only in the full-size run |
-| Gray-pointer skew check on the routed image | unchecked | tools/gray_skew.py works on a test design; the full image has not routed |
+| Gray-pointer skew check on the routed image | unchecked | tools/gray_skew.py works on a test design; the full image has not routed yet |
+| Netlist smoke run and four-state run on the latest commit | unchecked | both passed on 86a7a0f; the units changed since were not run through them |
+| ECP5 build of the long top-level cases | unchecked | all 18 cases ran in the behavioral build on 6c0060d; the ECP5 build runs the short cases only |
+| Request log: a request moved behind newer ones by a full log is replayed in its new place | weakness | documented in doc/interface.rst; no top-level case fills the 512-entry log, and its unit testbench is not in the tree (runs/tx-reset-replay.md) |
+| A clk_tx reset during the eight beats of a descriptor response leaves the message unit's beat count out of step | weakness (seen by reading) | not seen in 16 runs with a mid-traffic reset; the testbench check for requests answered would report it |
+| Message unit tables take 16 cycles to clear after reset, and the request log 128 | weakness | no operation or request is taken in that time; register requests are held and answered after it |
 | Message unit wait lists wait for ready before raising valid on the packet-table port | weakness | the core's table-port glue holds each request so that ready never depends on valid; case tests/cases/descriptor_in_flight.json |
 | Message unit counts a completion record as written when the host-write channel takes it, not on acknowledgment | weakness | cq_count can run ahead of SDRAM by the records in flight |
 | Translation cache set memory is not cleared by a core reset | weakness (seen by reading) | translations can outlive the reset that the specification bounds them by |
@@ -136,10 +144,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | Host-write channel queues have no SECDED; a double error first seen on replay is not reported | weakness | |
 | Replay of 384 bursts after an SDRAM-domain reset stalls placement for about 3,000 cycles | weakness | |
 | Ack queue depth defaults to 32 entries; a timeout sweep can queue entries for up to 256 QPs on every port | weakness | a dropped timeout ack is recovered only by the sender probe |
-| Ack and trace events, resets and SDRAM replay are not checked by the core-level testbench | unchecked | unit tests cover them one unit at a time |
-| SDRAM controller uses two-beat bursts with auto-precharge and bank = pa[7:6]; rates.rst still describes open rows and eight-beat bursts | document behind | |
+| Ack and trace events, resets and SDRAM replay are not checked by the core-level testbench | unchecked | unit tests and the top-level cases cover them |
 | A clk_tx reset held longer than about 60 µs loses SDRAM refresh | weakness | |
 | Bank 8 carries D2 for an LED, so the board can boot only from single or dual SPI flash | weakness | |
 | IDDRX1F and ODDRX1F simulation models follow the documented behaviour without a hardware comparison | unchecked | |
-| 90% line coverage, four-state run of the wired top level, full-length rate runs in Verilator | not built | release steps, not yet run |
-| Later change: 2 MiB pages in the translation cache | not built | planned in runs/ooc-xcache.md, about 300 LUTs |
+| Full-length rate runs in Verilator | not built | release step, not yet run |
+| Later change: 2 MiB pages in the translation cache | not built | planned in runs/ooc-xcache.md; the set word has room for the page-size bit |
