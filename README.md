@@ -107,8 +107,9 @@ this text unless a run record names another.
 
 The image is not closed. With every unit wired in it now packs into 80,306
 of the device's 83,640 logic cells (96%) and 207 of its 208 block RAMs
-(runs/full-size-2.md, on 550fba9). Place and route of that netlist on four
-seeds had not finished when this text was written, so no routed timing, hold
+(runs/full-size-2.md, on 550fba9). It places on four seeds, with clk_core
+at 20.81 to 22.99 MHz and clk_tx at 57.83 to 83.60 MHz after placement, but
+neither router converged within the session at 96%, so no routed timing, hold
 figure, crossing check or bitstream exists yet for the whole image. The
 earlier full-size run (runs/full-size-1.md, on a netlist without the
 prototype units) reached clk_core 18.3 to 18.5 MHz after placement, and the

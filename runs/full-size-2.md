@@ -37,3 +37,52 @@ the message unit's request table into distributed RAM.
 96% of the logic cells leaves little room for the placer, and the message
 unit still reaches only 28.43 MHz alone, so the place and route below was
 expected to route slowly and to miss clk_core.
+
+## Place and route of 550fba9
+
+The netlist of 550fba9 was placed and routed on four seeds side by side with
+the static placer. Seeds 1 and 2 used nextpnr's default router (router1), and
+seeds 3 and 4 used router2 with two threads each, because router1 had not
+converged on the 98% netlist of the first full-size run.
+
+    flow/pnr.sh 1 ; flow/pnr.sh 2
+    flow/pnr.sh 3 --router router2 --threads 2 ; flow/pnr.sh 4 --router router2 --threads 2
+
+Placement took about 27 to 33 minutes on each seed. The estimates after
+placement:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 50 MHz | 21.60 | 22.99 | 22.53 | 20.81 |
+| clk_tx | 125 MHz | 83.60 | 57.83 | 70.77 | 70.46 |
+| eth_rxc[0] | 125 MHz | 174.22 | 180.25 | 153.75 | 99.62 |
+| eth_rxc[1] | 125 MHz | 165.45 | 167.00 | 121.02 | 107.33 |
+| eth_rxc[2] | 125 MHz | 178.06 | 171.06 | 151.19 | 172.89 |
+| eth_rxc[3] | 125 MHz | 167.00 | 167.34 | 176.12 | 174.22 |
+| usb_clk | 60 MHz | 79.85 | 113.58 | 88.62 | 70.13 |
+
+clk_core is set by the message unit, which reaches 28.43 MHz even alone
+(runs/ooc-msgunit.md), and on a device 96% full its paths spread further.
+
+Routing had not converged when this record was written, about an hour after
+it began. Router1 on seed 1 still had 245,682 of 358,070 arcs to route after
+2,259 s, at about 27 arcs a second, and seed 2 had 271,551 after 2,014 s.
+Router2 took five to ten minutes an iteration on seeds 3 and 4, and their
+overused wires went from 95,271 and 96,347 at the second iteration to 72,165
+and 77,322 at the fifth. At these rates neither router finishes within the
+session, so this run gives no routed timing, hold figure, Gray-skew check or
+bitstream.
+
+    Info:     295000 |    66109     228793 |  351   649 |    245682|      19.59    2259.49|   (seed 1)
+    Info:     iter=5 wires=1645940 overused=72165 overuse=76321 archfail=NA                   (seed 3)
+
+## Cause and next step
+
+The device is 96% full in logic cells, so the router must detour around
+nearly every full switch box. The previous record shows the same behaviour at
+98%. The next run needs the image near 85% of the logic cells, which means
+about 9,000 cells fewer. The largest excesses over the plan are the message
+unit (18,347 cells against a 5,000-LUT share), the four tracker banks
+(4 x 4,928 against 4 x 2,400) and distributed RAM in general, at about seven
+logic cells for every DPR16X4. The message unit must also split its execute
+stage over two cycles before clk_core can approach 50 MHz.
