@@ -123,6 +123,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 |---|---|---|
 | Message unit at 28.43 MHz out of context against 66.7, and 18,347 logic cells (13,221 LUT4, 594 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs | missed target | its execute stage still makes the record and completion decision in one cycle behind an 11-way issue choice and a 48-way block compare; the stage must be split over two cycles (runs/ooc-msgunit.md) |
 | The whole image takes 58,952 LUT4, 4,417 carry and 1,570 distributed-RAM cells and 207 block RAMs, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 80,306 logic cells of 83,640 (96%) | missed target | the message unit, tracker banks, placement engines and host-write channel are over their shares; each cell of distributed RAM costs about seven logic cells (runs/full-size-2.md) |
+| Full-size place and route: placed on four seeds, not routed, so no routed Fmax, hold figure or bitstream | missed target | at 96% of the logic cells neither router1 nor router2 converged within the session; clk_core 20.81 to 22.99 MHz after placement (runs/full-size-2.md) |
 | Tracker banks at 4,928 logic cells each against 2,400 LUTs | missed target | SECDED on two memories, the 128-bit stage logic with two first-one searches, and queues that carry whole packets (runs/ooc-tracker.md) |
 | Port logic 11,232 logic cells for four ports against 11,200 LUTs; placement and host-write channel 6,070 against 4,000; SDRAM controller 2.8k against 2,400; host emulator 3.4k against 3,000 | missed target | recorded in the unit run records |
 | System and prototype-port register blocks | partly built | rrs_top carries a small block (reset control, reset_hold, the bridges' drop counts); the full block of the Registers document is not built |
