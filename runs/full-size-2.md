@@ -76,6 +76,14 @@ bitstream.
     Info:     295000 |    66109     228793 |  351   649 |    245682|      19.59    2259.49|   (seed 1)
     Info:     iter=5 wires=1645940 overused=72165 overuse=76321 archfail=NA                   (seed 3)
 
+A fifth run, seed 1 with `--no-route`, repeated the placement of seed 1 in
+1,561 s with the same estimates and wrote the placement drawn in
+full-size-2-placement.png (tools/placement_png.py, 4 pixels a tile). The
+core (red, 101,926 placed cells) fills the device below a band along the top
+edge that holds the host emulator (green), the SDRAM controller (blue), the
+trace (purple) and the register bus (cyan), next to the SDRAM banks. The
+Ethernet ports sit on the left and right edges at their banks.
+
 ## Cause and next step
 
 The device is 96% full in logic cells, so the router must detour around
