@@ -115,13 +115,20 @@ def copy_tree(destination):
     (destination / "build").mkdir(exist_ok=True)
 
 
-def run(selected, timeout):
+def needs_netlist(row):
+    return "rrs_top.json" in row["check"]
+
+
+def run(selected, timeout, netlist="all", least=3):
     rows = load()
     if not rows:
         sys.exit("no mutant table")
     caught = missed = equivalent = gone = 0
     for row in rows:
         if selected and row["id"] not in selected:
+            continue
+        # rows checked against the synthesized netlist run after synthesis
+        if netlist == "none" and needs_netlist(row) or netlist == "only" and not needs_netlist(row):
             continue
         if row["state"] == "equivalent":
             equivalent += 1
@@ -158,7 +165,7 @@ def run(selected, timeout):
             print(f"MUTANT {row['id']:>3}  MISSED: {row['file']}:{row['line']} {row['operator']}")
             print(f"             {row['before'].strip()}  ->  {row['after'].strip()}")
     print(f"mutants: {caught} caught, {missed} missed, {equivalent} equivalent, {gone} gone")
-    return 0 if missed == 0 and gone == 0 and caught >= 3 else 1
+    return 0 if missed == 0 and gone == 0 and caught >= least else 1
 
 
 def main():
@@ -171,11 +178,14 @@ def main():
     r = sub.add_parser("run")
     r.add_argument("ids", nargs="*")
     r.add_argument("--timeout", type=int, default=900)
+    r.add_argument("--netlist", choices=("all", "none", "only"), default="all",
+                   help="run the rows whose check reads the synthesized netlist, none of them, or only them")
+    r.add_argument("--least", type=int, default=3, help="fewest rows that must be caught")
     args = parser.parse_args()
     if args.verb == "draw":
         draw(args.count, args.seed, args.file or sorted(TARGETS))
         return 0
-    return run(set(args.ids), args.timeout)
+    return run(set(args.ids), args.timeout, args.netlist, args.least)
 
 
 if __name__ == "__main__":

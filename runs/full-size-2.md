@@ -76,6 +76,10 @@ bitstream.
     Info:     295000 |    66109     228793 |  351   649 |    245682|      19.59    2259.49|   (seed 1)
     Info:     iter=5 wires=1645940 overused=72165 overuse=76321 archfail=NA                   (seed 3)
 
+Seeds 2, 3 and 4 were then stopped to free the machine: seed 2 with 265,559
+arcs left after 2,691 s, and seeds 3 and 4 at the sixth router2 iteration
+with 74,796 and 80,335 overused wires, the latter rising again.
+
 A fifth run, seed 1 with `--no-route`, repeated the placement of seed 1 in
 1,561 s with the same estimates and wrote the placement drawn in
 full-size-2-placement.png (tools/placement_png.py, 4 pixels a tile). The
