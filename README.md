@@ -84,9 +84,9 @@ this text unless a run record names another.
 - The top-level smoke case passes on the synthesized netlist
   (runs/netlist-smoke-1.md, on 86a7a0f).
 - The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
-- `make ci` passes 23 of 23 checks in 977 s on b47c061 in a clean checkout
-  (runs/ci-2.md); .ci/run itself, with its package installation, was not run
-  this time.
+- `make ci` passes 23 of 23 checks in 977 s on b47c061 in a clean checkout,
+  and `.ci/run` with an empty HOME passes them in 936 s on acee4c5
+  (runs/ci-2.md).
 - Out of context, every core unit but the message unit meets its target of
   66.7 MHz (a third above clk_core) on seed 1, and the port's rx_clk and
   clk_tx paths meet 166 MHz. The SDRAM controller, host emulator and trace were

@@ -72,3 +72,8 @@ PASS  pack                                22.8 s
 known misses: 0, unexpected failures: 0
 23 passed, 0 failed
 ```
+
+`.ci/run` was then run on acee4c5 in a clean checkout with an empty HOME
+(`env -i HOME=<empty folder> PATH=... bash .ci/run`). It updated and installed
+its apt and pip packages and ended with `23 passed, 0 failed` and no known
+misses after 936 s in all.
