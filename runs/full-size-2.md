@@ -78,7 +78,11 @@ bitstream.
 
 Seeds 2, 3 and 4 were then stopped to free the machine: seed 2 with 265,559
 arcs left after 2,691 s, and seeds 3 and 4 at the sixth router2 iteration
-with 74,796 and 80,335 overused wires, the latter rising again.
+with 74,796 and 80,335 overused wires, the latter rising again. Seed 1 ran on
+and still had 196,162 arcs left after 6,375 s, at about 12 arcs a second, when
+the session ended it.
+
+    Info:     538000 |   135141     402306 |  362   638 |    196162|      13.24    6374.96|
 
 A fifth run, seed 1 with `--no-route`, repeated the placement of seed 1 in
 1,561 s with the same estimates and wrote the placement drawn in
