@@ -21,50 +21,20 @@ module rrs_secded_dec (
 
   localparam logic [1023:0] POSITIONS = positions();
 
-  function automatic logic [1151:0] row_masks();
-    logic [1151:0] masks;
-    masks = '0;
-    for (int d = 0; d < 128; d++)
-      masks[POSITIONS[d*8+4 +: 4]*128 + d] = 1'b1;
-    return masks;
-  endfunction
+  // the check bits of the data as read come from the encoder itself; a
+  // single flip leaves its position as the syndrome and the parity odd
+  logic [136:0] again;
+  logic [7:0]   syndrome;
+  logic         parity;
+  logic [7:0]   low_match, middle_match;
+  logic [2:0]   high_match;
+  logic         in_code, zero;
 
-  function automatic logic [2047:0] column_masks();
-    logic [2047:0] masks;
-    masks = '0;
-    for (int d = 0; d < 128; d++)
-      masks[POSITIONS[d*8 +: 4]*128 + d] = 1'b1;
-    return masks;
-  endfunction
-
-  localparam logic [1151:0] ROWS    = row_masks();
-  localparam logic [2047:0] COLUMNS = column_masks();
-
-  logic [8:1]  row_parity;
-  logic [15:0] column_parity;
-  logic [7:0]  syndrome;
-  logic        parity;
-  logic [7:0]  low_match, middle_match;
-  logic [2:0]  high_match;
-  logic        in_code, zero;
+  rrs_secded_enc recode (.data (code[127:0]), .code (again));
 
   always_comb begin
-    for (int u = 1; u < 9; u++)
-      row_parity[u] = ^(code[127:0] & ROWS[u*128 +: 128]);
-    for (int l = 0; l < 16; l++)
-      column_parity[l] = ^(code[127:0] & COLUMNS[l*128 +: 128]);
-
-    // syndrome and overall parity
-    syndrome = code[135:128];
-    for (int l = 0; l < 16; l++)
-      for (int i = 0; i < 4; i++)
-        if (l[i])
-          syndrome[i] ^= column_parity[l];
-    for (int u = 1; u < 9; u++)
-      for (int i = 0; i < 4; i++)
-        if (u[i])
-          syndrome[4 + i] ^= row_parity[u];
-    parity = code[136] ^ ^code[135:128] ^ ^column_parity;
+    syndrome = code[135:128] ^ again[135:128];
+    parity   = code[136] ^ again[136] ^ ^syndrome;
 
     // the syndrome is decoded in three parts, the top one with the parity,
     // so that the correction of each data bit is one four-input function

@@ -58,3 +58,7 @@ tests/unit/flow). New rows take the id after the highest in the table.
     mutant   2  caught (exit 1): constraints/rrs.lpf:138 constant
     mutant   3  caught (exit 1): rtl/core/rrs_payload_alloc.sv:75 and
     mutant   9  caught (exit 1): rtl/core/rrs_port_rx.sv:422 equality
+
+Rows 5 and 6 left the table when the decoder started to take its syndrome from
+the encoder, since their lines (the syndrome loops) are gone. Both were
+equivalent, so rows 2, 3 and 9 remain the caught rows.

@@ -68,3 +68,16 @@ The same testbench was built once against the old `rrs_secded_enc` and `rrs_secd
 | `tools/lint.sh` | clean |
 
 Not run: the top-level testbench, the full-image synthesis and the mutation run. Row 4 of the mutant table names line 43 of rrs_secded_dec.sv, which is gone after the rewrite.
+
+## Decoder recomputes through the encoder
+
+The decoder had its own copy of the row and column masks and parity trees of
+the encoder. It now instantiates `rrs_secded_enc` on the data as read and takes
+the syndrome as the stored check bits XOR the recomputed ones, and the overall
+parity as `code[136] ^ again[136] ^ ^syndrome`, which equals the parity of all
+137 bits. The check matrix is then defined once. An `rrs_ecc_ram` of 512 words
+packs into 386 logic cells instead of 380 (384 LUT4 instead of 378), and its
+longest topological path (`ltp -noff`) is 15 levels instead of 16.
+`tb_secded_equiv` and `tb_secded` pass unchanged (4 passed each; the library
+run 50 passed, 0 failed). The decoder still carries its own copy of the
+`positions()` function, because the two modules share no package.
