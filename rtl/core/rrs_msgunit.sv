@@ -235,8 +235,8 @@ module rrs_msgunit
   logic [31:0]    count_words [16];
   logic [7:0]     pending [16];
   logic [7:0]     pending_inc [16];
-  logic [3:0]     fold_index, count_index;
-  logic           count_write;
+  logic [3:0]     fold_index, fold_at, count_index;
+  logic           count_access, count_write;
   logic [31:0]    count_value, fold_value;
   logic [8:0]     enabled_count;
 
@@ -839,10 +839,7 @@ module rrs_msgunit
         i_group = i_op.aux[15:3];
         i_entry = i_op.aux[2:0];
       end
-      OP_REWIND: begin
-        i_cam   = 1'b1;
-        i_group = i_op.msn[15:3] - 13'd1;
-      end
+      OP_REWIND: i_cam = 1'b1;
       OP_OUTCOME: i_entry = i_op.mid[2:0];
       default: ;
     endcase
@@ -885,7 +882,6 @@ module rrs_msgunit
         i_bread = 1'b1;
         if (i_op.mid < mid_t'(DIRECT)) begin
           i_dacc  = 1'b1;
-          i_daddr = i_op.mid[10:0];
         end else begin
           i_pacc  = 1'b1;
           i_bhit  = 1'b1;
@@ -1144,9 +1140,14 @@ module rrs_msgunit
 
   qstate_t  st, st_n;
   qconfig_t cf, cf_n;
+  logic [2:0] cf_we;
   slot_t    dw, pw, dw_n, pw_n;
   block_entry_t blk, blk_n;
   logic     blk_we, blk_clear_newest, blk_free_qp;
+
+  // newest and owner waiting are written only where they change, so the
+  // execute stage never reads them
+  logic     blk_newest_we, blk_fresh;
   block_t   blk_index;
 
   logic     c_write;
@@ -1304,6 +1305,7 @@ module rrs_msgunit
 
   // per-operation working values
   slot_t       slot_word;
+  logic [10:0] received_next, outcomes_next, discarded_next;
   psn_t        pk_first, ls_gap;
   msn_t        pk_u_old, pk_u_new, sc_following, fl_msn, fl_u;
   logic        pk_advance, pk_expire, out_pool, out_live, ls_pending, fe_stopped, fe_waiting;
@@ -1324,20 +1326,21 @@ module rrs_msgunit
 
   always_comb begin
     st   = qstate_t'(q_word);
-    cf   = qconfig_t'(q_word);
+    cf   = qconfig_t'(q_word[$bits(qconfig_t)-1:0]);
     st_n = st;
-    cf_n = cf;
+    cf_we = '0;
     dw   = slot_t'(d_word);
     pw   = slot_t'(p_word);
     dw_n = dw;
     pw_n = pw;
     blk  = '{alloc: block_tags[x_bref].alloc, owner: block_words[x_bref].owner,
-             group: block_words[x_bref].group, newest: block_tags[x_bref].newest,
-             owner_waiting: block_tags[x_bref].owner_waiting,
+             group: block_words[x_bref].group, newest: 1'b0, owner_waiting: 1'b0,
              kept: block_words[x_bref].kept, wvalid: block_words[x_bref].wvalid,
              started: block_words[x_bref].started, present: block_words[x_bref].present};
     blk_n = blk;
     blk_we = 1'b0;
+    blk_newest_we = 1'b0;
+    blk_fresh = 1'b0;
     blk_index = x_bref;
     blk_clear_newest = 1'b0;
     blk_free_qp = 1'b0;
@@ -1357,31 +1360,31 @@ module rrs_msgunit
     tag_take = 1'b0;
 
     x_b_we = 1'b0;
-    x_b_wdata = '0;
+    x_b_wdata = x_op.psn;
     t_we = 1'b0;
     t_waddr = tag_index;
-    t_wdata = '0;
 
     fo_in_valid = 1'b0;
     fo_in = '0;
+    fo_in.qp     = x_op.qp;
+    fo_in.msn    = st.next;
+    fo_in.psn    = x_op.psn;
+    fo_in.single = x_op.single;
     xq_in_valid = 1'b0;
-    xq_in = '0;
     pl_in_valid = 1'b0;
-    pl_in = '0;
     xj_in_valid = 1'b0;
-    xj_in = '0;
     fr_in_valid = 1'b0;
-    fr_in = '0;
+    fr_in = x_op.pkt.pkt;
     pf_in_valid = 1'b0;
-    pf_in = '0;
     hq_in_valid = 1'b0;
-    hq_in = '0;
     cr_in_valid = 1'b0;
-    cr_in = '0;
     dq_in_valid = 1'b0;
-    dq_in = '0;
     we_valid = 1'b0;
     we_data = '0;
+    we_data.qp  = x_op.qp;
+    we_data.pkt = x_op.pkt.pkt;
+    we_data.t0  = x_op.t0;
+    we_data.msn = st.next;
 
     inc_length = '0;
     inc_wait = '0;
@@ -1398,20 +1401,7 @@ module rrs_msgunit
     inject_p_n = '0;
     inject_q_n = '0;
 
-    n_pkts = '0;
-    end_psn = '0;
-    end_gap = '0;
-    passed = 1'b0;
-    ready = 1'b0;
-    holes = '0;
-    status = '0;
-    missing = '0;
-    record = '0;
     attempt = 1'b0;
-    a_loc = LOC_NONE;
-    a_entry = '0;
-    a_word = '0;
-    a_pending = 1'b0;
 
     orphan_here = qp_orphans || orphan_pending;
     floor_block = st.floor_valid && orphan_here && msn_ge(st.next, st.floor);
@@ -1450,10 +1440,15 @@ module rrs_msgunit
     slot_in    = slot_valid ? (slot_pool ? pw : dw) : '0;
     slot_word  = slot_in;
     slot_write = 1'b0;
+    received_next  = sat_inc(slot_in.received);
+    outcomes_next  = sat_inc(slot_in.outcomes);
+    discarded_next = sat_inc(slot_in.discarded);
     pk_first = '0;
-    ls_gap = '0;
+    ls_gap   = x_op.psn - st.due_psn;
+    ls_holes = (x_op.single && !ls_gap[23]) ? sat16(ls_gap) : 16'd0;
     pk_u_old = '0;
-    pk_u_new = '0;
+    pk_u_new = loc_msn + 16'd1;
+    xq_in    = {1'b0, x_op.qp, pk_u_new};
     sc_following = '0;
     fl_msn = '0;
     fl_u = '0;
@@ -1468,7 +1463,6 @@ module rrs_msgunit
     rg_we = 1'b0;
     rg_locked = 1'b0;
     pk_age = '0;
-    ls_holes = '0;
     out_entry = '0;
     fl_entry = '0;
     fe_posted = '0;
@@ -1489,6 +1483,22 @@ module rrs_msgunit
     plan_group = st.fetch[15:3];
     ring_group = '0;
 
+    // queue words, meaningful only where their queue is pushed
+    xj_in.pkt = x_op.pkt.pkt;
+    xj_in.mid = (loc == LOC_POOL) ? mid_t'(DIRECT) + mid_t'({x_bref, loc_e}) : mid_t'({x_op.qp, loc_e});
+    xj_in.qp  = x_op.qp;
+    xj_in.dir = pd_base[st.pd];
+    xj_in.va  = slot_in.va + {12'd0, x_op.pkt.index, 10'd0};
+    xj_in.len = x_op.pkt.seglen;
+    xj_in.t0  = x_op.t0;
+    pf_in.qp  = x_op.qp;
+    pf_in.dir = pd_base[st.pd];
+    pf_in.vpn = (x_op.kind == OP_FILL) ? x_data[31:12] : slot_in.va[31:12];
+    dq_in.qp    = x_op.qp;
+    dq_in.group = x_op.aux[11:0];
+    dq_in.line  = cf.ring_base + 21'(x_op.aux[11:0]);
+    dq_in.tag   = x_op.tag;
+
     case (x_op.kind)
 
       OP_PACKET: begin
@@ -1500,7 +1510,6 @@ module rrs_msgunit
         if (!msn_ge(loc_msn, st.next)) begin
           // a message that has completed already cannot take packets
           fr_in_valid = 1'b1;
-          fr_in       = x_op.pkt.pkt;
         end else if (loc != LOC_NONE) begin
           if (!slot_word.started) begin
             slot_word.started      = 1'b1;
@@ -1516,43 +1525,29 @@ module rrs_msgunit
             slot_word.packets      = packets_of(x_op.pkt.length);
           end
           if (!x_op.counted)
-            slot_word.received = sat_inc(slot_word.received);
+            slot_word.received = slot_in.started ? received_next : 11'd1;
           if (pk_expire) begin
-            slot_word.outcomes  = sat_inc(slot_word.outcomes);
-            slot_word.discarded = sat_inc(slot_word.discarded);
+            slot_word.outcomes  = slot_in.started ? outcomes_next : 11'd1;
+            slot_word.discarded = slot_in.started ? discarded_next : 11'd1;
             slot_word.wait_loss = 1'b1;
             fr_in_valid = 1'b1;
-            fr_in       = x_op.pkt.pkt;
             inc_wait    = 8'd1;
             mark_try = 1'b1;
           end else if (slot_word.present && slot_word.length_error) begin
-            slot_word.outcomes  = sat_inc(slot_word.outcomes);
-            slot_word.discarded = sat_inc(slot_word.discarded);
+            slot_word.outcomes  = slot_in.started ? outcomes_next : 11'd1;
+            slot_word.discarded = slot_in.started ? discarded_next : 11'd1;
             fr_in_valid = 1'b1;
-            fr_in       = x_op.pkt.pkt;
             inc_length  = 8'd1;
             mark_try = 1'b1;
           end else if (slot_word.present && x_op.pkt.length == 21'd0) begin
-            slot_word.outcomes  = sat_inc(slot_word.outcomes);
+            slot_word.outcomes  = slot_in.started ? outcomes_next : 11'd1;
             fr_in_valid = 1'b1;
-            fr_in       = x_op.pkt.pkt;
             mark_try = 1'b1;
           end else if (slot_word.present) begin
             xj_in_valid = 1'b1;
-            xj_in.pkt = x_op.pkt.pkt;
-            xj_in.mid = (loc == LOC_POOL) ? mid_t'(DIRECT) + mid_t'({x_bref, loc_e})
-                                          : mid_t'({x_op.qp, loc_e});
-            xj_in.qp  = x_op.qp;
-            xj_in.dir = pd_base[st.pd];
-            xj_in.va  = slot_word.va + {12'd0, x_op.pkt.index, 10'd0};
-            xj_in.len = x_op.pkt.seglen;
-            xj_in.t0  = x_op.t0;
           end else begin
             we_valid = 1'b1;
             we_data.kind    = WE_PARK;
-            we_data.qp      = x_op.qp;
-            we_data.pkt     = x_op.pkt.pkt;
-            we_data.t0      = x_op.t0;
             we_data.counted = 1'b1;
           end
           if (x_op.waited && !x_op.counted) begin
@@ -1562,7 +1557,6 @@ module rrs_msgunit
             end else begin
               we_valid = 1'b1;
               we_data.kind = WE_RESOLVED;
-              we_data.qp   = x_op.qp;
             end
           end
           slot_write = 1'b1;
@@ -1576,13 +1570,9 @@ module rrs_msgunit
         end else if (pk_expire && x_op.counted) begin
           // its record is gone, so only the cells are returned
           fr_in_valid = 1'b1;
-          fr_in       = x_op.pkt.pkt;
         end else begin
           we_valid = 1'b1;
           we_data.kind       = WE_PARK;
-          we_data.qp         = x_op.qp;
-          we_data.pkt        = x_op.pkt.pkt;
-          we_data.t0         = x_op.t0;
           we_data.counted    = 1'b0;
           we_data.orphan_new = !(x_op.waited && !x_op.counted);
           if (we_data.orphan_new)
@@ -1596,7 +1586,6 @@ module rrs_msgunit
         // prefetch the first page of the next two descriptors
         pk_u_old   = st.next + msn_t'(st.ahead);
         pk_advance = msn_ge(loc_msn, pk_u_old);
-        pk_u_new   = loc_msn + 16'd1;
         if (pk_advance) begin
           st_n.ahead = ((pk_u_new - st.next) > 16'd4095) ? 12'd4095 : 12'(pk_u_new - st.next);
           xq_in_valid = 1'b1;
@@ -1613,20 +1602,20 @@ module rrs_msgunit
         out_live = out_pool ? (blk.alloc && blk.wvalid[out_entry] && blk.started[out_entry])
                            : (st.dvalid[out_entry] && dw.started);
         if (out_live) begin
-          slot_word.outcomes = sat_inc(slot_word.outcomes);
+          slot_word.outcomes = outcomes_next;
           case (x_op.code)
             3'd1: slot_word.data_error = 1'b1;
             3'd2: begin
               slot_word.fault     = 1'b1;
-              slot_word.discarded = sat_inc(slot_word.discarded);
+              slot_word.discarded = discarded_next;
             end
             3'd3: begin
               slot_word.wait_loss = 1'b1;
-              slot_word.discarded = sat_inc(slot_word.discarded);
+              slot_word.discarded = discarded_next;
             end
             3'd4: begin
               slot_word.length_error = 1'b1;
-              slot_word.discarded    = sat_inc(slot_word.discarded);
+              slot_word.discarded    = discarded_next;
             end
             default: ;
           endcase
@@ -1637,8 +1626,6 @@ module rrs_msgunit
             if (x_may_fo) begin
               fo_in_valid = 1'b1;
               fo_in.kind  = OP_TRY;
-              fo_in.qp    = x_op.qp;
-              fo_in.msn   = st.next;
             end else begin
               mark_try = 1'b1;
             end
@@ -1649,9 +1636,6 @@ module rrs_msgunit
       OP_TRY: begin
         if (st.next == x_op.msn) begin
           attempt = 1'b1;
-          a_loc   = loc;
-          a_entry = loc_e;
-          a_word  = slot_in;
         end
         if (x_op.has_missing)
           st_n.hq_busy = 1'b0;
@@ -1664,8 +1648,6 @@ module rrs_msgunit
           if (x_b_ok && psn_lt(slot_in.first, x_b)) begin
             fo_in_valid = 1'b1;
             fo_in.kind  = OP_LOST;
-            fo_in.qp    = x_op.qp;
-            fo_in.msn   = st.next;
             fo_in.aux   = loc_msn - st.next;
             fo_in.psn   = slot_in.first;
             fo_in.single = (loc_msn - st.next) == 16'd1;
@@ -1679,8 +1661,6 @@ module rrs_msgunit
           end else begin
             fo_in_valid = 1'b1;
             fo_in.kind  = OP_SCAN;
-            fo_in.qp    = x_op.qp;
-            fo_in.msn   = st.next;
             fo_in.aux   = sc_following;
           end
         end
@@ -1697,14 +1677,7 @@ module rrs_msgunit
           if (!ls_pending)
             mark_try = 1'b1;
         end else begin
-          ls_gap = x_op.psn - st.due_psn;
-          ls_holes = (x_op.single && !ls_gap[23]) ? sat16(ls_gap) : 16'd0;
           cr_in_valid = 1'b1;
-          status = '0;
-          status[CS_LOST]  = 1'b1;
-          status[CS_HOLES] = ls_holes != 0;
-          cr_in = '{discarded: 11'd0, holes: ls_holes, psn: st.due_psn, lencap: 21'd0,
-                    status: status, qp: x_op.qp, msn: st.next};
           if (loc == LOC_POOL) begin
             blk_we = 1'b1;
             blk_n.kept[loc_e]    = 1'b0;
@@ -1714,6 +1687,7 @@ module rrs_msgunit
             if (blk_n.kept == '0) begin
               blk_n.alloc  = 1'b0;
               blk_n.newest = 1'b0;
+              blk_newest_we = 1'b1;
               room_freed   = 1'b1;
             end
           end else if (loc == LOC_DIRECT) begin
@@ -1731,11 +1705,8 @@ module rrs_msgunit
           end else begin
             fo_in_valid = 1'b1;
             fo_in.kind  = OP_LOST;
-            fo_in.qp    = x_op.qp;
             fo_in.msn   = st.next + 16'd1;
             fo_in.aux   = x_op.aux - 16'd1;
-            fo_in.psn   = x_op.psn;
-            fo_in.single = x_op.single;
           end
         end
       end
@@ -1743,13 +1714,9 @@ module rrs_msgunit
       OP_XPF: begin
         if (loc_valid && slot_in.present && x_may_xpf) begin
           pf_in_valid = 1'b1;
-          pf_in.qp  = x_op.qp;
-          pf_in.dir = pd_base[st.pd];
-          pf_in.vpn = slot_in.va[31:12];
         end
         if (x_op.single) begin
           xq_in_valid = 1'b1;
-          xq_in = {1'b0, x_op.qp, x_op.msn + 16'd1};
         end
       end
 
@@ -1809,16 +1776,7 @@ module rrs_msgunit
         end else begin
           tag_take = 1'b1;
           t_we     = 1'b1;
-          t_wdata.qp     = x_op.qp;
-          t_wdata.group  = plan_group;
-          t_wdata.kept   = plan_kept;
-          t_wdata.direct = plan_direct;
-          t_wdata.block  = block_exists ? x_bref : (use_free ? free_index : victim_index);
-          t_wdata.gen    = qf.gen;
           pl_in_valid = 1'b1;
-          pl_in.qp    = x_op.qp;
-          pl_in.group = ring_group;
-          pl_in.tag   = tag_index;
           st_n.fetch  = {plan_group, 3'd0} + msn_t'(plan_stop);
           st_n.dkept  = st.dkept | plan_direct;
           c_write     = 1'b1;
@@ -1839,13 +1797,16 @@ module rrs_msgunit
               blk_n.kept   = plan_pool;
               blk_n.newest = 1'b1;
               blk_n.owner_waiting = fe_waiting;
+              blk_newest_we = 1'b1;
+              blk_fresh = 1'b1;
               blk_clear_newest = 1'b1;
               if (use_victim) begin
                 inc_reclaims = 8'(count8(victim_kept));
                 fo_in_valid = 1'b1;
                 fo_in.kind  = OP_REWIND;
                 fo_in.qp    = victim_owner;
-                fo_in.msn   = {victim_group, 3'd0};
+                // a rewind looks up the group before the victim
+                fo_in.msn   = {victim_group - 13'd1, 3'd0};
                 fo_in.aux   = {victim_group, 3'd0} + 16'(first_set8(victim_kept));
                 victim_taken = 1'b1;
               end
@@ -1856,10 +1817,6 @@ module rrs_msgunit
 
       OP_DADDR: begin
         dq_in_valid = 1'b1;
-        dq_in.qp    = x_op.qp;
-        dq_in.group = x_op.aux[11:0];
-        dq_in.line  = cf.ring_base + 21'(x_op.aux[11:0]);
-        dq_in.tag   = x_op.tag;
         inc_requests = 8'd1;
       end
 
@@ -1895,13 +1852,9 @@ module rrs_msgunit
           if ((qp_waiting || park_pending) && x_op.single) begin
             we_valid = 1'b1;
             we_data.kind = WE_WAKE;
-            we_data.qp   = x_op.qp;
           end
           if ((fl_msn - fl_u) < 16'd2 && x_may_xpf) begin
             pf_in_valid = 1'b1;
-            pf_in.qp  = x_op.qp;
-            pf_in.dir = pd_base[st.pd];
-            pf_in.vpn = fl_va[31:12];
           end
         end
       end
@@ -1910,16 +1863,16 @@ module rrs_msgunit
         st_n.fetch = x_op.aux;
         c_write    = 1'b1;
         clear_hold = 1'b1;
-        if (x_bhit && blk.alloc && blk.owner == x_op.qp && blk.group == x_op.msn[15:3] - 13'd1) begin
+        if (x_bhit && blk.alloc && blk.owner == x_op.qp && blk.group == x_op.msn[15:3]) begin
           blk_we = 1'b1;
           blk_n.newest = 1'b1;
+          blk_newest_we = 1'b1;
         end
       end
 
       OP_ENABLE: begin
         fo_in_valid = 1'b1;
         fo_in.kind  = OP_START;
-        fo_in.qp    = x_op.qp;
         fo_in.msn   = cf.start_msn;
         fo_in.psn   = cf.start_psn;
       end
@@ -1934,7 +1887,6 @@ module rrs_msgunit
         st_n.floor_valid = 1'b0;
         c_write          = 1'b1;
         x_b_we           = 1'b1;
-        x_b_wdata        = x_op.psn;
         blk_free_qp      = 1'b1;
         flip_gen  = 1'b1;
         mark_enabled = 1'b1;
@@ -1970,18 +1922,15 @@ module rrs_msgunit
             end
             3'd1: begin
               rb_rdata_n = {8'd0, cf.start_psn};
-              if (rg_we && !rg_locked)
-                cf_n.start_psn = rg_wdata[23:0];
+              cf_we[0] = rg_we && !rg_locked;
             end
             3'd2: begin
               rb_rdata_n = {16'd0, cf.start_msn};
-              if (rg_we && !rg_locked)
-                cf_n.start_msn = rg_wdata[15:0];
+              cf_we[1] = rg_we && !rg_locked;
             end
             3'd3: begin
               rb_rdata_n = {5'd0, cf.ring_base, 6'd0};
-              if (rg_we && !rg_locked)
-                cf_n.ring_base = rg_wdata[26:6];
+              cf_we[2] = rg_we && !rg_locked;
             end
             3'd4: begin
               rb_rdata_n = {28'd0, st.log2};
@@ -2038,46 +1987,65 @@ module rrs_msgunit
     endcase
 
     // completion of the head message
-    if (attempt) begin
-      n_pkts   = a_word.packets;
-      // the last psn is below the base when the base lies 0 to 2^23 - 2
-      // past the end psn
-      end_psn  = a_word.first + psn_t'(n_pkts);
-      end_gap  = x_b - end_psn;
-      passed   = x_b_ok && !end_gap[23] && end_gap[22:0] != '1;
-      holes    = n_pkts - a_word.received;
-      if (a_loc == LOC_POOL)
-        a_pending = !blk.present[a_entry];
-      else if (a_loc == LOC_DIRECT)
-        a_pending = st.dkept[a_entry] && !(st.dvalid[a_entry] && a_word.present);
-      missing = x_op.known ? x_op.psn : a_word.first;
-      ready = a_word.started && passed && a_word.outcomes == a_word.received && !a_pending;
-      status = '0;
-      status[CS_HOLES]  = holes != 0;
-      status[CS_FAULT]  = a_word.fault;
-      status[CS_DATA]   = a_word.data_error;
-      status[CS_LENGTH] = a_word.length_error;
-      status[CS_WAIT]   = a_word.wait_loss;
-      status[CS_PLACED] = (status == '0);
-      record = '{discarded: a_word.discarded, holes: 16'(holes),
-                 psn: (holes != 0) ? missing : psn_t'(0), lencap: a_word.lencap,
-                 status: status, qp: x_op.qp, msn: st.next};
+    a_loc    = loc;
+    a_entry  = loc_e;
+    a_word   = slot_in;
+    n_pkts   = a_word.packets;
+    // the last psn is below the base when the base lies 0 to 2^23 - 2
+    // past the end psn
+    end_psn  = a_word.first + psn_t'(n_pkts);
+    end_gap  = x_b - end_psn;
+    passed   = x_b_ok && !end_gap[23] && end_gap[22:0] != '1;
+    holes    = n_pkts - a_word.received;
+    a_pending = 1'b0;
+    if (a_loc == LOC_POOL)
+      a_pending = !blk.present[a_entry];
+    else if (a_loc == LOC_DIRECT)
+      a_pending = st.dkept[a_entry] && !(st.dvalid[a_entry] && a_word.present);
+    missing = x_op.known ? x_op.psn : a_word.first;
+    ready = a_word.started && passed && a_word.outcomes == a_word.received && !a_pending;
+    status = '0;
+    status[CS_HOLES]  = holes != 0;
+    status[CS_FAULT]  = a_word.fault;
+    status[CS_DATA]   = a_word.data_error;
+    status[CS_LENGTH] = a_word.length_error;
+    status[CS_WAIT]   = a_word.wait_loss;
+    status[CS_PLACED] = (status == '0);
+    record = '{discarded: a_word.discarded, holes: 16'(holes),
+               psn: (holes != 0) ? missing : psn_t'(0), lencap: a_word.lencap,
+               status: status, qp: x_op.qp, msn: st.next};
+    hq_in = {st.next, x_op.qp, a_word.first, n_pkts};
 
+    // a lost message takes a record of its own
+    cr_in = record;
+    if (x_op.kind == OP_LOST) begin
+      cr_in = '0;
+      cr_in.holes = ls_holes;
+      cr_in.psn   = st.due_psn;
+      cr_in.qp    = x_op.qp;
+      cr_in.msn   = st.next;
+      cr_in.status[CS_LOST]  = 1'b1;
+      cr_in.status[CS_HOLES] = ls_holes != 0;
+    end
+
+    // queue words of a fetch
+    t_wdata = '{qp: x_op.qp, group: plan_group, kept: plan_kept, direct: plan_direct,
+                block: block_exists ? x_bref : (use_free ? free_index : victim_index), gen: qf.gen};
+    pl_in   = '{qp: x_op.qp, group: ring_group, tag: tag_index};
+
+    if (attempt) begin
       if (a_word.started) begin
         if (ready && floor_block) begin
           if (!st.floor_wait) begin
             st_n.floor_wait = 1'b1;
             we_valid = 1'b1;
             we_data.kind = WE_FLOOR;
-            we_data.qp   = x_op.qp;
-            we_data.msn  = st.next;
           end
         end else if (ready && holes != 0 && !x_op.has_missing) begin
           if (st.hq_busy) begin
             // the answer in flight completes it
           end else if (x_may_hq) begin
             hq_in_valid = 1'b1;
-            hq_in       = {st.next, x_op.qp, a_word.first, n_pkts};
             st_n.hq_busy = 1'b1;
           end else begin
             mark_try = 1'b1;
@@ -2086,7 +2054,6 @@ module rrs_msgunit
           mark_try = 1'b1;
         end else if (ready) begin
           cr_in_valid = 1'b1;
-          cr_in       = record;
           if (x_op.has_missing && !x_op.known)
             inc_unknown = 8'd1;
           if (a_loc == LOC_POOL) begin
@@ -2098,6 +2065,7 @@ module rrs_msgunit
             if (blk_n.kept == '0) begin
               blk_n.alloc  = 1'b0;
               blk_n.newest = 1'b0;
+              blk_newest_we = 1'b1;
               room_freed   = 1'b1;
             end
           end else begin
@@ -2113,7 +2081,6 @@ module rrs_msgunit
           if (x_may_fo && !fo_in_valid) begin
             fo_in_valid = 1'b1;
             fo_in.kind  = OP_TRY;
-            fo_in.qp    = x_op.qp;
             fo_in.msn   = st.next + 16'd1;
           end else begin
             mark_try = 1'b1;
@@ -2128,15 +2095,11 @@ module rrs_msgunit
           st_n.scan_busy = 1'b1;
           fo_in_valid = 1'b1;
           fo_in.kind  = OP_SCAN;
-          fo_in.qp    = x_op.qp;
-          fo_in.msn   = st.next;
           fo_in.aux   = st.next + 16'd1;
         end else if (orphan_here && floor_block && !st.floor_wait) begin
           st_n.floor_wait = 1'b1;
           we_valid = 1'b1;
           we_data.kind = WE_FLOOR;
-          we_data.qp   = x_op.qp;
-          we_data.msn  = st.next;
         end
       end
     end
@@ -2150,7 +2113,17 @@ module rrs_msgunit
 
     // write back every word that was read
     q_we    = x_valid && x_qacc;
-    q_wdata = x_qaddr[0] ? 128'(cf_n) : 128'(st_n);
+    // no state update touches an access of the config word, so st_n holds
+    // that word as read and only the written fields are replaced
+    q_wdata = 128'(st_n);
+    cf_n    = qconfig_t'(q_wdata[$bits(qconfig_t)-1:0]);
+    if (cf_we[0])
+      cf_n.start_psn = rg_wdata[23:0];
+    if (cf_we[1])
+      cf_n.start_msn = rg_wdata[15:0];
+    if (cf_we[2])
+      cf_n.ring_base = rg_wdata[26:6];
+    q_wdata[$bits(qconfig_t)-1:0] = cf_n;
     d_we    = x_valid && x_dacc;
     d_wdata = 128'(dw_n);
     p_we    = x_valid && x_pacc;
@@ -2519,8 +2492,10 @@ module rrs_msgunit
         block_tags[blk_index].alloc         <= blk_n.alloc;
         block_tags[blk_index].owner         <= blk_n.owner;
         block_tags[blk_index].group         <= blk_n.group;
-        block_tags[blk_index].newest        <= blk_n.newest;
-        block_tags[blk_index].owner_waiting <= blk_n.owner_waiting;
+        if (blk_newest_we)
+          block_tags[blk_index].newest <= blk_n.newest;
+        if (blk_fresh)
+          block_tags[blk_index].owner_waiting <= blk_n.owner_waiting;
         block_tags[blk_index].idle          <= blk_n.started == '0 && (blk_n.kept & ~blk_n.present) == '0;
       end
       for (int b = 0; b < BLOCKS; b++) begin
@@ -2594,13 +2569,16 @@ module rrs_msgunit
 
   // event counters. the settled counts sit in distributed ram at their
   // register index, and each counter gathers its events in a narrow count
-  // that is added in when the fold index reaches it. a register write to a
-  // counter takes the ram port for that cycle, and the fold waits
-  assign count_index = reg_offset[5:2];
-  assign count_write = reg_write_block && reg_offset[12:6] == 7'd0 && reg_offset[1:0] == 2'd0
-                    && COUNTED[count_index];
-  assign count_value = count_words[count_index] + 32'(pending[count_index]);
-  assign fold_value  = count_words[fold_index] + 32'(pending[fold_index]);
+  // that is added in when the fold index reaches it. a register access to
+  // a counter folds that counter instead, so its read and the fold share
+  // one ram port and one adder, and the fold index waits
+  assign count_index  = reg_offset[5:2];
+  assign count_access = x_valid && x_op.kind == OP_REG && x_op.aux[15:13] == 3'b101
+                     && reg_offset[12:6] == 7'd0 && reg_offset[1:0] == 2'd0 && COUNTED[count_index];
+  assign count_write  = count_access && x_op.code[0];
+  assign fold_at      = count_access ? count_index : fold_index;
+  assign fold_value   = count_words[fold_at] + 32'(pending[fold_at]);
+  assign count_value  = fold_value;
 
   always_comb begin
     for (int c = 0; c < 16; c++)
@@ -2623,7 +2601,7 @@ module rrs_msgunit
     else if (count_write)
       count_words[count_index] <= reg_wd;
     else
-      count_words[fold_index] <= fold_value;
+      count_words[fold_at] <= fold_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -2631,12 +2609,12 @@ module rrs_msgunit
       for (int c = 0; c < 16; c++)
         pending[c] <= '0;
     end else begin
-      if (!clearing && !count_write)
+      if (!clearing && !count_access)
         fold_index <= fold_index + 4'd1;
       for (int c = 0; c < 16; c++)
         if (!COUNTED[c])
           pending[c] <= '0;
-        else if (count_write ? count_index == 4'(c) : !clearing && fold_index == 4'(c))
+        else if (!clearing && fold_at == 4'(c))
           pending[c] <= pending_inc[c];
         else
           pending[c] <= pending[c] + pending_inc[c];

@@ -53,8 +53,8 @@ package rrs_msgunit_pkg;
     logic [3:0]  pd;
   } qstate_t;
 
+  // the low bits of the config word, whose other bits stay zero
   typedef struct packed {
-    logic [66:0] spare;
     logic [20:0] ring_base;
     msn_t        start_msn;
     psn_t        start_psn;
@@ -149,9 +149,9 @@ package rrs_msgunit_pkg;
   endfunction
 
   function automatic logic [10:0] packets_of(input logic [20:0] length);
-    logic [20:0] n;
-    n = (length + 21'd1023) >> 10;
-    return (length == 21'd0) ? 11'd1 : n[10:0];
+    logic [10:0] n;
+    n = length[20:10] + 11'(length[9:0] != '0);
+    return (length == 21'd0) ? 11'd1 : n;
   endfunction
 
 endpackage

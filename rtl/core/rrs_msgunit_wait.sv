@@ -264,21 +264,20 @@ module rrs_msgunit_wait
 
   // a marker passes once every read before it has been answered
   always_comb begin
-    rq_in_valid = 1'b0;
-    rq_in       = '0;
-    side_pop    = 1'b0;
-    if (side_out_valid && side_head.marker) begin
+    rq_in_valid   = 1'b0;
+    side_pop      = 1'b0;
+    rq_in.marker  = side_out_valid && side_head.marker;
+    rq_in.pkt     = pt_rsp_pkt;
+    rq_in.t0      = side_head.t0;
+    rq_in.counted = side_head.counted;
+    rq_in.expire  = side_head.expire;
+    if (rq_in.marker) begin
       rq_in_valid   = 1'b1;
-      rq_in.marker  = 1'b1;
       rq_in.pkt.qp  = side_head.qp;
       rq_in.pkt.msn = side_head.msn;
       side_pop      = rq_in_ready;
     end else if (pt_rsp_valid) begin
       rq_in_valid   = 1'b1;
-      rq_in.pkt     = pt_rsp_pkt;
-      rq_in.t0      = side_head.t0;
-      rq_in.counted = side_head.counted;
-      rq_in.expire  = side_head.expire;
       side_pop      = 1'b1;
     end
   end
@@ -453,24 +452,32 @@ module rrs_msgunit_wait
   always_comb begin
     ev_pop        = 1'b0;
     heads_re      = 1'b0;
-    heads_raddr   = '0;
     heads_we      = 1'b0;
-    heads_waddr   = '0;
     heads_wdata   = '0;
     links_re      = 1'b0;
-    links_raddr   = '0;
     links_we      = 1'b0;
-    links_waddr   = '0;
-    links_wdata   = '0;
     stamps_re     = 1'b0;
-    stamps_raddr  = '0;
     stamps_we     = 1'b0;
-    stamps_waddr  = '0;
-    stamps_wdata  = '0;
+
+    // every state that reads or writes a list word has its qp on the flag
+    // port, and a packet word is named by the walk or by the list head
+    heads_raddr   = flag_qp;
+    heads_waddr   = flag_qp;
+    links_raddr   = (state == S_AGE_HEAD) ? heads_word.head : walk_ptr;
+    links_waddr   = heads_word.tail;
+    links_wdata   = ev_head.pkt;
+    stamps_raddr  = links_raddr;
+    stamps_waddr  = ev_head.pkt;
+    stamps_wdata  = {ev_head.counted, ev_head.t0};
     pt_req_valid  = 1'b0;
     pt_pkt        = '0;
     side_in_valid = 1'b0;
-    side_in       = '0;
+    side_in.marker  = state == S_IDLE;
+    side_in.qp      = (state == S_AGE_ISSUE) ? age_qp : walk_qp;
+    side_in.msn     = walk_msn;
+    side_in.t0      = (state == S_AGE_ISSUE) ? held_stamp[15:0] : stamps_rdata[15:0];
+    side_in.counted = (state == S_AGE_ISSUE) ? held_stamp[16] : stamps_rdata[16];
+    side_in.expire  = state == S_AGE_ISSUE;
     floor_in_valid = 1'b0;
     floor_in      = {ev_head.qp, ev_head.msn};
     floor_pop     = 1'b0;
@@ -479,21 +486,14 @@ module rrs_msgunit_wait
       S_IDLE: begin
         if (marker_due) begin
           side_in_valid  = 1'b1;
-          side_in.marker = 1'b1;
-          side_in.qp     = walk_qp;
-          side_in.msn    = walk_msn;
         end else if (ev_out_valid) begin
           case (ev_head.kind)
             WE_PARK: begin
               stamps_we    = 1'b1;
-              stamps_waddr = ev_head.pkt;
-              stamps_wdata = {ev_head.counted, ev_head.t0};
               heads_re     = 1'b1;
-              heads_raddr  = ev_head.qp;
             end
             WE_RESOLVED: begin
               heads_re    = 1'b1;
-              heads_raddr = ev_head.qp;
             end
             WE_FLOOR: begin
               floor_in_valid = 1'b1;
@@ -506,32 +506,26 @@ module rrs_msgunit_wait
           // the walk resumes through S_WALK_READ
         end else if (walk_floor || walk_wake) begin
           heads_re    = 1'b1;
-          heads_raddr = flag_qp;
           floor_pop   = walk_floor;
         end else if (age_visit) begin
           heads_re    = 1'b1;
-          heads_raddr = flag_qp;
         end
       end
 
       S_PARK: begin
         ev_pop      = 1'b1;
         heads_we    = 1'b1;
-        heads_waddr = ev_head.qp;
         heads_wdata.orphans = orphans_after;
         heads_wdata.tail    = ev_head.pkt;
         heads_wdata.head    = state_now.waiting ? heads_word.head : ev_head.pkt;
         if (state_now.waiting) begin
           links_we    = 1'b1;
-          links_waddr = heads_word.tail;
-          links_wdata = ev_head.pkt;
         end
       end
 
       S_RESOLVE: begin
         ev_pop      = 1'b1;
         heads_we    = 1'b1;
-        heads_waddr = ev_head.qp;
         heads_wdata = heads_word;
         if (heads_word.orphans != 0)
           heads_wdata.orphans = heads_word.orphans - 10'd1;
@@ -539,9 +533,7 @@ module rrs_msgunit_wait
 
       S_WALK_READ: begin
         links_re     = 1'b1;
-        links_raddr  = walk_ptr;
         stamps_re    = 1'b1;
-        stamps_raddr = walk_ptr;
       end
 
       S_WALK_ISSUE: begin
@@ -549,17 +541,12 @@ module rrs_msgunit_wait
           pt_req_valid  = 1'b1;
           pt_pkt        = walk_ptr;
           side_in_valid = pt_req_ready;
-          side_in.qp      = walk_qp;
-          side_in.t0      = stamps_rdata[15:0];
-          side_in.counted = stamps_rdata[16];
         end
       end
 
       S_AGE_HEAD: begin
         links_re     = 1'b1;
-        links_raddr  = heads_word.head;
         stamps_re    = 1'b1;
-        stamps_raddr = heads_word.head;
       end
 
       S_AGE_ISSUE: begin
@@ -567,13 +554,8 @@ module rrs_msgunit_wait
           pt_req_valid  = 1'b1;
           pt_pkt        = held.head;
           side_in_valid = pt_req_ready;
-          side_in.qp      = age_qp;
-          side_in.t0      = held_stamp[15:0];
-          side_in.counted = held_stamp[16];
-          side_in.expire  = 1'b1;
           if (pt_req_ready) begin
             heads_we    = 1'b1;
-            heads_waddr = age_qp;
             heads_wdata = held;
             heads_wdata.head = held_next;
           end

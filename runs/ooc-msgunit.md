@@ -163,6 +163,53 @@ The unit testbench in both memory builds with the planted reference error caught
 
 The aim of 14,000 logic cells is not met. Of what remains, the distributed RAM holds about 4,000 cells. The four 256-entry QP lists take 128 of its 594 RAMs, the block words 75, the request table 44 and the queues 231. The largest logic left is the 48-way compare of the block lookup at issue, the 48-way owner compare of the wait-list changes, the choice among the eleven issue candidates, the register read and the three SECDED decoders.
 
+## Queue words and shared ports
+
+The execute stage gave most queue words a default of zero and filled them only in the branch that pushes them, so every bit of those words was a multiplexer across operation kinds. The words of the translation job, free, prefetch, hole query, record, descriptor request, plan and prefetch request queues, of the request table and of the base copy are now set for every operation, and only the push depends on the branch. The wait lists do the same for their side and replay queues and for the addresses and write data of their three memories, whose qp is always the one on the flag port. A queue slot that is not pushed and a memory address that is not read cannot be seen, so the ports behave as before.
+
+The same reasoning removed a few wide selects. An access of the config word changes no field of the QP state, so the write data of the QP RAM is the state word with the written config fields put in, instead of a choice between two 128-bit words. A rewind carries the group that it looks up, so neither issue nor execute subtracts one from it. Each saturating count of a slot has one incrementer, shared by packets and outcomes.
+
+Two reads at a computed index went. A register access to an event counter folds that counter in the same cycle, so the read and the fold share the adder and the read port of the counter RAM, and the fold index waits for that cycle as it did for a write. The newest and owner-waiting marks of a block are written only where they change, so execute no longer reads them at the block index.
+
+An and-or form of the issue operand select was tried first. It gave 18,393 cells against 18,370, so yosys already maps the case select as well, and it was dropped.
+
+| Step | Change | LUT4 | CCU2C | DPR16X4 | FF | EBR | Logic cells |
+|---|---|---|---|---|---|---|---|
+| before | source of the previous section, library as committed | 13,244 | 606 | 594 | 4,044 | 29 | 18,370 (22.0%) |
+| 1 | block marks written where they change, counter read through the fold | 13,215 | 604 | 594 | 4,044 | 29 | 18,333 |
+| 2 | execute queue words set for every operation | 12,732 | 590 | 590 | 4,044 | 29 | 17,798 |
+| 3 | rewind group, follow-on defaults, packet count from the upper length bits | 12,736 | 578 | 590 | 4,044 | 29 | 17,774 |
+| 4 | config fields written into the state word, wait-list words and addresses | 12,386 | 578 | 590 | 4,044 | 29 | 17,424 |
+| 5 | one incrementer per slot count, direct outcome address from the qp | 12,343 | 566 | 590 | 4,020 | 29 | 17,349 (20.7%) |
+| aim | | | | | | 29 | 13,000 |
+
+```
+yosys -q -p "read_slang rtl/core/rrs_pkg.sv rtl/lib/rrs_secded_enc.sv rtl/lib/rrs_secded_dec.sv rtl/lib/rrs_ecc_ram.sv \
+    rtl/lib/rrs_fifo_sync.sv rtl/core/rrs_msgunit_pkg.sv rtl/core/rrs_msgunit_pick.sv rtl/core/rrs_msgunit_wait.sv \
+    rtl/core/rrs_msgunit.sv rtl/wrap/ecp5/*.sv --top rrs_msgunit; synth_ecp5 -top rrs_msgunit -nowidelut -nodsp \
+    -json $OUT/m.json; stat"
+nextpnr-ecp5 --85k --package CABGA381 --out-of-context --json $OUT/m.json --pack-only -l $OUT/m.pack.log
+Info: 	        TRELLIS_COMB:   18370/  83640    21%      (before)
+Info: 	        TRELLIS_COMB:   17349/  83640    20%      (step 5)
+```
+
+Step 5 was placed and routed with `flow/ooc.sh` (seed 1, against 66.7 MHz) in 8 min 35 s. It reached 24.28 MHz after placement and 29.86 MHz after routing, against 25.43 and 28.43 MHz before these steps. The critical path now starts at the round-robin pick of the accepted-packet streams and runs through the candidate choice and the block lookup to the read enable of the pool RAM, over 40 cells, so it is the path of the earlier runs with another source.
+
+```
+flow/ooc.sh rrs_msgunit $OUT 66.7 rtl/lib/*.sv rtl/core/rrs_msgunit_pkg.sv rtl/core/rrs_msgunit_pick.sv \
+    rtl/core/rrs_msgunit_wait.sv rtl/core/rrs_msgunit.sv
+Info: Max frequency for clock 'clk': 24.28 MHz (FAIL at 66.70 MHz)
+ERROR: Max frequency for clock 'clk': 29.86 MHz (FAIL at 66.70 MHz)
+Info: 7.67 ns logic, 25.82 ns routing
+Info: 	        TRELLIS_COMB:   17349/  83640    20%
+```
+
+Step 5 passes the unit testbench in both memory builds with the planted reference error caught, `tests/unit/hazards/run.sh quick` (2 passed), `tests/unit/core/run.sh all` (19 passed), `tools/lint.sh` and the five short top-level cases in the behavioral build, `minimum_frames_tx` included. These ran on the committed tree with the files of this unit replaced. The ECP5 top-level build, the long top-level cases and the full hazard run with its planted faults were not run, and only seed 1 was placed.
+
+A shared search for a free block or a victim, and a pool fill checked against the group of its lookup, were tried after step 5. Together they saved 8 cells, so they were dropped.
+
+The aim of 13,000 cells is not met, and the cuts above do not change the structure of the unit. A gate profile before LUT mapping (step 4, 27,566 gates) puts the largest remaining logic in the block table: the 48-way tag compare at issue (about 2,300 gates), the owner compare of the wait-list changes (816) and the victim and owner-tracking vectors (about 800). The issue operand select takes 1,170 and the SECDED encoders and decoders about 2,300. The 590 distributed RAMs hold about 3,900 cells, mostly real storage: the four 256-entry QP lists, the block words with three read ports, the request table and the queues. Reaching 13,000 cells needs changes to the block table and the QP lists themselves, not only to how their values are selected.
+
 ## Not covered
 
 - Only seed 1 was run, and ooc.sh reports setup only.
