@@ -245,7 +245,8 @@ module rrs_host_mux
   logic [2:0]    record_count;
   logic [1:0]    record_index;
   logic [22:0]   record_base;
-  logic [111:0]  record_body [4];
+  logic [1:0]    record_feed;
+  logic          record_fed;
 
   logic [$clog2(IDLE_CYCLES+1)-1:0] idle_cycles;
 
@@ -275,7 +276,13 @@ module rrs_host_mux
   logic [1:0]            item_count;
   logic                  item_head, item_tail;
 
-  logic [127:0]          word_slot [REPLAY_WORDS];
+  // replayed payload words in rows 0 to 7 and waiting completion records
+  // from row 8. records are not accepted during a replay, so the memory
+  // needs one write port only
+  logic [127:0]          word_slot [16];
+  logic                  slot_we;
+  logic [3:0]            slot_waddr, slot_raddr;
+  logic [127:0]          slot_wdata, slot_rdata;
   logic [2:0]            word_write, word_read;
   logic [3:0]            word_count;
 
@@ -294,7 +301,8 @@ module rrs_host_mux
   // beat of the selected source. the engines and the replay hand over
   // payload words as read, and one shifter lines them up with the host
   // address from the word before. the shift of an engine burst is known from
-  // the lane and payload offset of its first byte
+  // the lane and payload offset of its first byte. record bursts pass the
+  // again registers like a replay, with no shift
 
   logic         beat_valid, beat_last;
   logic [22:0]  beat_addr;
@@ -322,12 +330,6 @@ module rrs_host_mux
         beat_mask  = pb_mask[engine];
         beat_last  = pb_last[engine];
       end
-      SRC_RECORDS: begin
-        beat_valid = 1'b1;
-        beat_addr  = {record_base[22:2], record_base[1:0] + record_index};
-        beat_mask  = 16'hffff;
-        beat_last  = 3'(record_index) == record_count - 3'd1;
-      end
       default: begin
         beat_valid = again_valid;
         beat_addr  = again_addr;
@@ -341,8 +343,6 @@ module rrs_host_mux
     else
       shift_pair = {pb_data[engine], engine_previous[engine]};
     beat_data = align(shift_pair, source[1] ? again_shift : engine_shift);
-    if (source == SRC_RECORDS)
-      beat_data = expand(record_body[record_index]);
   end
 
   assign take   = active && beat_valid && (muted || out_room);
@@ -405,7 +405,7 @@ module rrs_host_mux
   logic record_lock;
 
   assign record_lock = (active && source == SRC_RECORDS) || (start && start_source == SRC_RECORDS);
-  assign cr_ready    = rst_n && !record_lock && record_room;
+  assign cr_ready    = rst_n && !record_lock && record_room && !replaying;
 
   // queue writes, one entry at the last beat of a data burst and one for
   // each record. an engine holds the payload source of a burst until its
@@ -425,7 +425,7 @@ module rrs_host_mux
     span_now.final_lane = highest_lane(pb_mask[engine]);
     span_now.extra      = burst_count;
 
-    entry_wdata = '{source == SRC_RECORDS, beat_addr, beat_last, record_body[record_index]};
+    entry_wdata = '{source == SRC_RECORDS, beat_addr, beat_last, compress(again_data)};
     if (source != SRC_RECORDS)
       entry_wdata.body[SPAN_BITS-1:0] = span_now;
   end
@@ -483,7 +483,7 @@ module rrs_host_mux
   // other entry is read, once the data bursts ahead of it have gone
   assign fetched_record = fetch_state == FETCH_WAIT && entry_rdata.record;
   assign fetched_data   = fetch_state == FETCH_WAIT && !entry_rdata.record;
-  assign again_free     = !again_valid || (take && source == SRC_REPLAY);
+  assign again_free     = !again_valid || (take && source[1]);
   assign record_again   = fetched_record && emit_state == EMIT_IDLE && item_count == 0 && again_free;
 
   always_comb begin
@@ -514,8 +514,26 @@ module rrs_host_mux
 
   assign emit_need    = emit_used < emit_span.words;
   assign emit_go      = emit_state == EMIT_BEATS && again_free && (!emit_need || word_count != 0);
-  assign emit_current = word_slot[word_read];
+  assign emit_current = slot_rdata;
   assign word_pop     = (emit_state == EMIT_LEAD && word_count != 0) || (emit_go && emit_need);
+
+  // record bursts load the again registers one record at a time
+
+  logic record_load;
+
+  assign record_load = active && source == SRC_RECORDS && !record_fed && again_free;
+
+  // shared memory of replay words and records
+
+  assign slot_we    = response_kept || (cr_valid && cr_ready);
+  assign slot_waddr = response_kept ? {1'b0, word_write} : {2'b10, record_count[1:0]};
+  assign slot_wdata = response_kept ? rp_rsp_data : expand(compress(cr_data));
+  assign slot_raddr = replaying ? {1'b0, word_read} : {2'b10, record_feed};
+  assign slot_rdata = word_slot[slot_raddr];
+
+  always_ff @(posedge clk)
+    if (slot_we)
+      word_slot[slot_waddr] <= slot_wdata;
 
   // sequential state
 
@@ -528,6 +546,8 @@ module rrs_host_mux
       last_engine        <= 1'b0;
       record_count       <= '0;
       record_index       <= '0;
+      record_feed        <= '0;
+      record_fed         <= 1'b0;
       idle_cycles        <= '0;
       out_count          <= '0;
       out_head           <= 1'b0;
@@ -600,6 +620,13 @@ module rrs_host_mux
         record_index <= beat_last ? 2'd0 : record_index + 2'd1;
         if (beat_last)
           record_count <= '0;
+      end
+      if (start) begin
+        record_feed <= '0;
+        record_fed  <= 1'b0;
+      end else if (record_load) begin
+        record_feed <= record_feed + 2'd1;
+        record_fed  <= 3'(record_feed) == record_count - 3'd1;
       end
 
       if (active || out_count != 0 || pb_valid != 0 || replay_pending || replaying)
@@ -703,15 +730,18 @@ module rrs_host_mux
         word_count <= word_count + 4'(response_kept) - 4'(word_pop);
       end
 
+      // again registers; a record burst cut by a replay still runs to its end
+      if (sdram_replay && !(active && source == SRC_RECORDS))
+        again_valid <= 1'b0;
+      else if (emit_go || record_again || record_load)
+        again_valid <= 1'b1;
+      else if (take && source[1])
+        again_valid <= 1'b0;
+
       // replay emit
       if (sdram_replay) begin
-        emit_state  <= EMIT_IDLE;
-        again_valid <= 1'b0;
+        emit_state <= EMIT_IDLE;
       end else begin
-        if (take && source == SRC_REPLAY)
-          again_valid <= 1'b0;
-        if (record_again)
-          again_valid <= 1'b1;
         case (emit_state)
           EMIT_IDLE:
             if (item_pop)
@@ -720,11 +750,8 @@ module rrs_host_mux
             if (word_count != 0)
               emit_state <= EMIT_BEATS;
           default:
-            if (emit_go) begin
-              again_valid <= 1'b1;
-              if (emit_beat == emit_span.extra)
-                emit_state <= EMIT_IDLE;
-            end
+            if (emit_go && emit_beat == emit_span.extra)
+              emit_state <= EMIT_IDLE;
         endcase
       end
     end
@@ -742,9 +769,6 @@ module rrs_host_mux
     if (take && !muted)
       out_slot[out_tail] <= {beat_addr, beat_data, beat_mask, beat_last};
 
-    if (cr_valid && cr_ready)
-      record_body[record_count[1:0]] <= compress(cr_data);
-
     if (act_read_pending) begin
       action_pkt  <= retire_rdata.pkt;
       action_mid  <= retire_rdata.mid;
@@ -754,15 +778,24 @@ module rrs_host_mux
     if (fetched_data)
       item_slot[item_tail] <= fetched_item;
 
-    if (response_kept)
-      word_slot[word_write] <= rp_rsp_data;
-
-    if (record_again) begin
+    // the emitter, a replayed record and a record burst load the again
+    // registers in turn, never two in one cycle
+    if (emit_go || record_again || record_load) begin
+      again_data  <= record_again ? expand(entry_rdata.body) : slot_rdata;
+      again_shift <= emit_go ? emit_span.shift : 4'd0;
+      again_mask  <= emit_go ? lane_mask(emit_span.first, emit_span.final_lane, emit_beat == 2'd0,
+                                         emit_beat == emit_span.extra) : 16'hffff;
+    end
+    if (emit_go) begin
+      again_addr     <= {emit_span.addr[22:2], emit_span.addr[1:0] + emit_beat};
+      again_previous <= emit_previous;
+      again_last     <= emit_beat == emit_span.extra;
+    end else if (record_again) begin
       again_addr <= entry_rdata.addr;
-      again_data  <= expand(entry_rdata.body);
-      again_shift <= '0;
-      again_mask  <= 16'hffff;
       again_last <= entry_rdata.last;
+    end else if (record_load) begin
+      again_addr <= {record_base[22:2], record_base[1:0] + record_feed};
+      again_last <= 3'(record_feed) == record_count - 3'd1;
     end
 
     if (item_pop) begin
@@ -773,13 +806,6 @@ module rrs_host_mux
       emit_previous <= emit_current;
       emit_used     <= 3'd1;
     end else if (emit_go) begin
-      again_addr    <= {emit_span.addr[22:2], emit_span.addr[1:0] + emit_beat};
-      again_data     <= emit_current;
-      again_previous <= emit_previous;
-      again_shift    <= emit_span.shift;
-      again_mask    <= lane_mask(emit_span.first, emit_span.final_lane, emit_beat == 2'd0,
-                                 emit_beat == emit_span.extra);
-      again_last    <= emit_beat == emit_span.extra;
       emit_previous <= emit_current;
       emit_used     <= emit_used + 3'(emit_need);
       emit_beat     <= emit_beat + 2'd1;
@@ -851,14 +877,14 @@ module rrs_host_mux
   } request_t;
 
   position_t   log_head, log_tail, head_next, tail_next, walk_ptr, walk_pos;
-  logic        log_full, log_we, log_re, rotate, turn, release_head;
+  logic        log_full, log_we, log_re, turn, release_head;
   request_t    log_rdata;
   logic        pick_translation, prefer_translation, requests_open;
   logic        request_replaying, walk_wait, walk_step, again_request_valid;
   request_t    again_request, new_request, request_out;
   logic        request_offer, request_taken;
-  logic        d_retire, x_retire;
-  slot_t       d_position, x_position;
+  logic        d_retire, x_found, x_retire;
+  slot_t       d_position, x_found_position, x_position;
   slot_t       descriptor_positions [64];
   logic        clearing;
   row_t        clear_row;
@@ -880,28 +906,33 @@ module rrs_host_mux
     .wdata (slot_t'(log_tail)),
     .re    (xrsp_done),
     .raddr (xrsp_tag),
-    .rdata (x_position)
+    .rdata (x_found_position)
   );
 
+  // the translation position is registered once more, so that the block
+  // ram output does not reach the answer memories in the same cycle
   always_ff @(posedge clk) begin
     if (log_we && !new_request.translation)
       descriptor_positions[new_request.tag[5:0]] <= slot_t'(log_tail);
     if (drsp_done)
       d_position <= descriptor_positions[drsp_tag];
+    if (x_found)
+      x_position <= x_found_position;
   end
 
   // Each slot has one answer bit per response kind, packed four slots to a
   // row. A slot is open while the two bits together equal the lap bit of its
   // position, and a response or a turn flips one of them. A new request then
-  // needs no write, and a response and a turn on one slot in the same cycle
-  // still give the right state because flips commute. The rows hold no reset
-  // and are cleared after one.
+  // needs no write. The rows hold no reset and are cleared after one.
+  // Each memory has a single read port, which a response takes for its
+  // flip. The head and the walk are checked only while no response is on
+  // its way to a flip, which also keeps a turn apart from any response.
   logic [3:0] x_answers [ANSWER_ROWS];
   logic [3:0] d_answers [ANSWER_ROWS];
   position_t  check_ptr;
-  logic [3:0] check_x_row, check_d_row, x_row, d_row;
-  logic       check_open, turn_x, turn_d, x_answer_we, d_answer_we;
-  row_t       x_answer_row, d_answer_row;
+  logic [3:0] x_row, d_row;
+  logic       check_valid, check_open, x_answer_we, d_answer_we;
+  row_t       x_read_row, d_read_row, x_answer_row, d_answer_row;
   logic [3:0] x_answer_data, d_answer_data;
 
   function automatic logic [3:0] flip(input logic [3:0] row, input logic [1:0] slot);
@@ -909,11 +940,12 @@ module rrs_host_mux
   endfunction
 
   assign check_ptr   = !request_replaying ? log_head : walk_wait ? walk_pos : walk_ptr;
-  assign check_x_row = x_answers[check_ptr[SLOT_BITS-1:2]];
-  assign check_d_row = d_answers[check_ptr[SLOT_BITS-1:2]];
-  assign check_open  = (check_x_row[check_ptr[1:0]] ^ check_d_row[check_ptr[1:0]]) == check_ptr[SLOT_BITS];
-  assign x_row       = x_answers[x_position[SLOT_BITS-1:2]];
-  assign d_row       = d_answers[d_position[SLOT_BITS-1:2]];
+  assign check_valid = !x_found && !x_retire && !d_retire;
+  assign x_read_row  = x_retire ? x_position[SLOT_BITS-1:2] : check_ptr[SLOT_BITS-1:2];
+  assign d_read_row  = d_retire ? d_position[SLOT_BITS-1:2] : check_ptr[SLOT_BITS-1:2];
+  assign x_row       = x_answers[x_read_row];
+  assign d_row       = d_answers[d_read_row];
+  assign check_open  = (x_row[check_ptr[1:0]] ^ d_row[check_ptr[1:0]]) == check_ptr[SLOT_BITS];
 
   // one request a cycle is offered, and both kinds take turns
   assign log_full         = log_tail - log_head == position_t'(LOG_ENTRIES);
@@ -960,32 +992,27 @@ module rrs_host_mux
 
   // the walk passes an answered entry in one cycle without reading it
   assign walk_step = request_replaying && !walk_wait && (!again_request_valid || request_taken) &&
-                     walk_ptr != log_tail;
+                     walk_ptr != log_tail && check_valid;
   assign log_re    = walk_step && check_open;
 
   // A full log whose oldest request is still open turns by one entry. The
   // slot stays where it is and that request becomes the newest, so one late
   // QP does not hold up the requests of the others. After a replay it then
-  // follows the requests issued in the meantime. The turn flips an answer
-  // bit of its own, so it waits for a cycle in which responses leave one free.
-  assign release_head = !request_replaying && log_head != log_tail && !check_open;
-  assign rotate       = !request_replaying && log_full && check_open;
-  assign turn_d       = rotate && !d_retire;
-  assign turn_x       = rotate && d_retire && !x_retire;
-  assign turn         = turn_d || turn_x;
+  // follows the requests issued in the meantime. The turn flips the
+  // descriptor answer bit of the slot.
+  assign release_head = !request_replaying && check_valid && log_head != log_tail && !check_open;
+  assign turn         = !request_replaying && check_valid && log_full && check_open;
   assign head_next    = log_head + position_t'(release_head || turn);
   assign tail_next    = log_tail + position_t'(log_we || turn);
 
   // answer bit writes
   always_comb begin
-    x_answer_we   = clearing || x_retire || turn_x;
-    x_answer_row  = clearing ? clear_row : x_retire ? x_position[SLOT_BITS-1:2] : log_head[SLOT_BITS-1:2];
-    x_answer_data = clearing ? 4'd0 : x_retire ? flip(x_row, x_position[1:0]) :
-                    flip(check_x_row, log_head[1:0]);
-    d_answer_we   = clearing || d_retire || turn_d;
-    d_answer_row  = clearing ? clear_row : d_retire ? d_position[SLOT_BITS-1:2] : log_head[SLOT_BITS-1:2];
-    d_answer_data = clearing ? 4'd0 : d_retire ? flip(d_row, d_position[1:0]) :
-                    flip(check_d_row, log_head[1:0]);
+    x_answer_we   = clearing || x_retire;
+    x_answer_row  = clearing ? clear_row : x_position[SLOT_BITS-1:2];
+    x_answer_data = clearing ? 4'd0 : flip(x_row, x_position[1:0]);
+    d_answer_we   = clearing || d_retire || turn;
+    d_answer_row  = clearing ? clear_row : d_read_row;
+    d_answer_data = clearing ? 4'd0 : flip(d_row, d_retire ? d_position[1:0] : log_head[1:0]);
   end
 
   always_ff @(posedge clk) begin
@@ -1008,6 +1035,7 @@ module rrs_host_mux
       walk_wait           <= 1'b0;
       again_request_valid <= 1'b0;
       d_retire            <= 1'b0;
+      x_found             <= 1'b0;
       x_retire            <= 1'b0;
     end else begin
       if (clearing) begin
@@ -1021,7 +1049,8 @@ module rrs_host_mux
 
       // retire on the complete response
       d_retire <= drsp_done;
-      x_retire <= xrsp_done;
+      x_found  <= xrsp_done;
+      x_retire <= x_found;
       log_head <= head_next;
       log_tail <= tail_next;
 
@@ -1034,7 +1063,7 @@ module rrs_host_mux
         walk_wait <= 1'b1;
         walk_pos  <= walk_ptr;
       end
-      if (walk_wait) begin
+      if (walk_wait && check_valid) begin
         walk_wait <= 1'b0;
         if (check_open)
           again_request_valid <= 1'b1;

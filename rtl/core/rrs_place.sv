@@ -107,20 +107,19 @@ module rrs_place
   end
 
   // payload reads; credits keep a place in the word queue for every read in
-  // flight, because a response cannot be held back
+  // flight, because a response cannot be held back. words_held counts the
+  // reads in flight and the words queued together
 
   logic                  read_slot;
-  logic [6:0]            read_words;
   logic [5:0]            read_index;
   logic                  read_started, read_last;
   logic                  own_request, own_accept, replay_accept;
-  logic [COUNT_BITS-1:0] own_in_flight;
+  logic [COUNT_BITS-1:0] words_held;
   logic [COUNT_BITS-1:0] word_count;
 
   assign read_slot   = read_done[0];
-  assign read_words  = 7'((12'(slot_job[read_slot].len) + 12'd15) >> 4);
-  assign read_last   = 7'(read_index) == read_words - 7'd1;
-  assign own_request = read_done != answered && 32'(own_in_flight) + 32'(word_count) < WORD_DEPTH;
+  assign read_last   = read_index == 6'((slot_job[read_slot].len - 11'd1) >> 4);
+  assign own_request = read_done != answered && 32'(words_held) < WORD_DEPTH;
 
   assign rd_valid      = rp_valid || own_request;
   assign rd_cell       = rp_valid ? rp_cell : slot_cells[read_slot][read_index[5:4]];
@@ -163,14 +162,15 @@ module rrs_place
   assign rp_rsp_data   = rd_data;
   assign rp_rsp_double = rd_double;
 
+  logic         word_pop, word_double;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      own_in_flight <= '0;
+      words_held <= '0;
     else
-      own_in_flight <= own_in_flight + COUNT_BITS'(own_accept) - COUNT_BITS'(own_response);
+      words_held <= words_held + COUNT_BITS'(own_accept) - COUNT_BITS'(word_pop);
   end
 
-  logic         word_pop, word_double;
   logic [127:0] word_data;
 
   rrs_fifo_sync #(.WIDTH(129), .DEPTH(WORD_DEPTH)) words (
@@ -192,7 +192,8 @@ module rrs_place
   // that its mask leaves out. a page split falls on a beat boundary, because
   // the first piece ends a 4 KiB page, so one shift serves both pieces. the
   // counters run down per beat to keep subtraction off the burst decision,
-  // which is the critical path
+  // which is the critical path. no piece crosses a 4 KiB page, so only
+  // pa[11:4] of the address counts up
 
   logic         active, in_burst, at_first;
   job_t         job;
@@ -208,7 +209,7 @@ module rrs_place
   logic [2:0]   block_left, burst_beats, need;
   logic         start_ok, emit, packet_last, burst_end;
   logic [15:0]  mask;
-  logic [10:0]  first_byte;
+  logic [7:0]   first_byte;
 
   assign take = !active && (built != read_done || read_started);
 
@@ -230,7 +231,7 @@ module rrs_place
     if (packet_last)
       mask = mask & (16'hffff >> (4'd15 - final_lane));
 
-    first_byte = at_first ? 11'd0 : position;
+    first_byte = at_first ? 8'd0 : position[7:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -285,13 +286,18 @@ module rrs_place
       words_left  <= words_left - 7'(words_left != 0);
       position    <= position + 11'd16;
       at_first    <= 1'b0;
+
+      // cells[0] is the cell of the next beat
+      if (!at_first && position[7:4] == 4'hf)
+        cells <= {cells[3], cells[3:1]};
+
       remaining   <= in_burst ? remaining - 2'd1 : 2'(burst_beats - 3'd1);
       if (piece_left == 7'd1) begin
         piece_left <= second_piece;
         address    <= job.pa1[26:4];
       end else begin
         piece_left <= piece_left - 7'd1;
-        address    <= address + 23'd1;
+        address    <= {address[22:8], address[7:0] + 8'd1};
       end
 
       pb_addr     <= address;
@@ -303,8 +309,8 @@ module rrs_place
       pb_mid      <= job.mid;
       pb_derr     <= derr_now;
       if (!in_burst) begin
-        pb_cell      <= cells[first_byte[9:8]];
-        pb_next_cell <= cells[(first_byte[9:8] == 2'd3) ? 2'd3 : first_byte[9:8] + 2'd1];
+        pb_cell      <= cells[0];
+        pb_next_cell <= cells[1];
         pb_word      <= first_byte[7:4];
         pb_offset    <= first_byte[3:0];
       end

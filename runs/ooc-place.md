@@ -139,3 +139,91 @@ timed here.
 Not run: the full top-level list, the four-state run and the netlist smoke
 test. The shared shifter adds a path from the engine registers into the mux
 that only a placement of the whole core will time.
+
+## Second area cut
+
+The full image still packed into 80,381 logic cells, against about 71,000 at
+which the full-size place and route converges. The two engines and the mux
+took 6,070 of them, and more than 1,000 of those were LUT RAM (172
+DPR16X4 at about six cells each). This cut brings the three modules to 5,401
+cells, 11.0% fewer, with the same eight block RAMs and port lists.
+
+In the mux, the again registers were loaded in a chain of four branches,
+which left two or three levels of multiplexer in front of each of their 172
+bits. The emitter, a replayed record and a record burst never load them in
+the same cycle, so each bit now has a single 2:1 multiplexer.
+
+The answer memories had two read ports each, one for the flip of a response
+and one for the check of the log head or the replay walk, and yosys builds
+every read port as a copy of the memory. One port now serves both. The head
+and the walk are checked only while no response is on its way to a flip, so
+they wait two cycles after a translation response and one after a
+descriptor response. A first version passed the translation position from
+the block RAM output straight into the answer memories, and the path from
+there through the check into the log pointers limited the mux to 68.39 MHz.
+The position is now registered once more.
+
+Completion records waiting for their burst now share the replay word memory,
+in rows 8 to 11 of its 16 rows, and a record burst passes the again registers
+with no shift, as a replayed record does. This removes the 28 DPR16X4 of the
+record store and the multiplexer that put a record beat in front of the
+shifter. The shared memory has one write port, so `cr_ready` is held low
+while a replay runs, and a record burst starts one cycle later than before.
+
+In the engine, only pa[11:4] of the beat address counts up, because no piece
+crosses a 4 KiB page. The cells of the packet move along a queue as the beats
+cross 256-byte cell boundaries, so `pb_cell` and `pb_next_cell` come from
+fixed places instead of two 4:1 selects. One counter of reads in flight and
+words queued replaces the sum of two counters, and the last read of a packet
+is found from (len - 1) >> 4.
+
+| Step | Module | TRELLIS_COMB |
+|---|---|---|
+| start | rrs_host_mux | 4,060 |
+| again registers loaded in exclusive branches | rrs_host_mux | 3,889 |
+| one read port per answer memory | rrs_host_mux | 3,755 |
+| records in the replay word memory | rrs_host_mux | 3,578 |
+| translation position registered | rrs_host_mux | 3,557 |
+| start | rrs_place | 1,005 |
+| address, cell queue and read credits | rrs_place | 922 |
+
+Two further changes were measured and not kept. Lane masks of the engine
+made at job take gave 920 cells with 22 more flip-flops, and register reads
+written as an and-or of one-hot selects gave 3,585 cells for the mux.
+
+```
+yosys -q -p "read_slang rtl/core/rrs_pkg.sv rtl/lib/rrs_fifo_sync.sv rtl/core/<top>.sv rtl/wrap/ecp5/*.sv \
+  --top <top>; synth_ecp5 -top <top> -nowidelut -nodsp -json <top>.json; stat"
+nextpnr-ecp5 --85k --package CABGA381 --out-of-context --json <top>.json --pack-only
+flow/ooc.sh <top> build/place/ooc_<top> 66.7 rtl/lib/rrs_fifo_sync.sv rtl/core/<top>.sv
+```
+
+| Module       | Version | LUT4  | CCU2C | DPR16X4 | FF    | EBR | TRELLIS_COMB | Fmax seed 1 | seeds 2, 3, 4 (MHz)   |
+|--------------|---------|-------|-------|---------|-------|-----|--------------|-------------|-----------------------|
+| rrs_place    | before  | 535   | 90    | 34      | 695   | 0   | 1,005        | 107.08 MHz  | 103.59, 102.81, 99.69 |
+| rrs_place    | after   | 494   | 73    | 34      | 693   | 0   | 922          | 102.49 MHz  | 100.62, 94.29, 93.27  |
+| rrs_host_mux | before  | 3,076 | 135   | 104     | 1,587 | 8   | 4,060        | 83.02 MHz   | 86.69, 84.37, 79.07   |
+| rrs_host_mux | after   | 2,837 | 135   | 60      | 1,600 | 8   | 3,557        | 82.30 MHz   | 83.42, 82.67, 75.16   |
+
+```
+rrs_place     Info: Max frequency for clock 'clk': 102.49 MHz (PASS at 66.70 MHz)
+rrs_host_mux  Info: Max frequency for clock 'clk': 82.30 MHz (PASS at 66.70 MHz)
+rrs_host_mux  Info: 3.37 ns logic, 8.78 ns routing
+```
+
+The critical path of the mux now runs from the log head through the answer
+memories and the check into `head_next` and the replay flag (12.15 ns).
+
+| Run | Result |
+|---|---|
+| tests/unit/place/run.sh | 150 passed, 0 failed, planted faults and mutants caught |
+| tests/unit/core/run.sh all | 19 passed, 0 failed |
+| tests/tb/run.sh behav short -j 4 | 5 passed, 0 failed, 5 requests sent again in minimum_frames_tx |
+| tests/tb/run.sh ecp5 minimum_frames_tx | 1 passed, 0 failed, 425 checks |
+| tools/lint.sh | clean |
+
+The two engines and the mux are still above the 4,000 LUTs that the plan
+gives them. Not run: the full top-level list, the four-state run, the netlist
+smoke test and a placement of the whole core. It was not measured whether
+any case makes a record wait on `cr_ready` during a replay, or a response
+fall in the cycles in which the check of the log head waits.
