@@ -380,7 +380,9 @@ packet's cells and sends its outcome on the acknowledgment of its last burst,
 and after ``sdram_replay`` reissues every unacknowledged burst in its original
 order, reading the payload again. Completion records are formatted into the
 completion ring and written four to a burst, or fewer after 1 µs with nothing
-else to send.
+else to send. Records waiting for a burst are held in spare rows of the replay
+word memory, which has one write port, so ``cr_ready`` is held low while a
+replay runs.
 
 Descriptor and translation requests also pass through ``rrs_host_mux``, which
 keeps each one in a 512-entry log in issue order until its response is
