@@ -6,7 +6,7 @@ module rrs_secded_dec (
 );
 
   // the same layout as the encoder, with the position of each data bit
-  function automatic logic [1023:0] positions();
+  function automatic logic [1023:0] data_positions();
     logic [1023:0] result;
     int p;
     p = 1;
@@ -19,7 +19,7 @@ module rrs_secded_dec (
     return result;
   endfunction
 
-  localparam logic [1023:0] POSITIONS = positions();
+  localparam logic [1023:0] POSITIONS = data_positions();
 
   // the check bits of the data as read come from the encoder itself; a
   // single flip leaves its position as the syndrome and the parity odd
