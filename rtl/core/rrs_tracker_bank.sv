@@ -62,10 +62,9 @@ module rrs_tracker_bank
 
   localparam int PKT_BITS  = $bits(pkt_t);
   localparam int BASE_BITS = 8 + 24 + 1 + 24 + 8;
-  localparam int EV_BITS   = 1 + PKT_BITS;
   localparam int ACK_BITS  = 2 + 1 + $bits(ack_entry_t);
   localparam int KEPT_BITS = PKT_BITS - 2;
-  localparam int DROP_BITS = KEPT_BITS + 3;
+  localparam int EV_BITS   = 1 + 3 + KEPT_BITS;
 
   function automatic qp_t global_qp(input logic [5:0] local_qp);
     return {local_qp, 2'(BANK)};
@@ -117,9 +116,33 @@ module rrs_tracker_bank
         store_lane = 2'(store_last + 2'(step));
   end
 
+  // the chosen holding register is copied into its staging register and the
+  // others are cleared, so the ram takes the or of the four rather than a 4:1
+  // multiplexer. the write lands a cycle later, still before the pick can
+  // reach the entry.
+  logic [PORTS-1:0][KEPT_BITS-1:0] stage_pkt;
+  logic                            stage_we;
+  logic [3:0]                      stage_index;
+
   always_ff @(posedge clk) begin
-    if (store_we)
-      store[{store_lane, lane_write[store_lane]}] <= kept(hold_pkt[store_lane]);
+    for (int lane = 0; lane < PORTS; lane++)
+      if (store_we && store_lane == 2'(lane))
+        stage_pkt[lane] <= kept(hold_pkt[lane]);
+      else
+        stage_pkt[lane] <= '0;
+    stage_index <= {store_lane, lane_write[store_lane]};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      stage_we <= 1'b0;
+    else
+      stage_we <= store_we;
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_we)
+      store[stage_index] <= stage_pkt[0] | stage_pkt[1] | stage_pkt[2] | stage_pkt[3];
   end
 
   // the read goes through plain nets, since Icarus does not follow a ram word
@@ -175,8 +198,7 @@ module rrs_tracker_bank
 
   // walk bookkeeping, declared early for the lane pick
 
-  logic [63:0] walk_pending;
-  logic        walk_active, walk_busy, walk_carry;
+  logic        walk_active, walk_busy, walk_carry, walk_same;
   logic [5:0]  walk_qp;
   logic [3:0]  walk_word;
   logic [6:0]  walk_pos;
@@ -229,11 +251,11 @@ module rrs_tracker_bank
   logic       p2_fwd_state, p2_fwd_bitmap;
 
   // output fifo occupancy
-  logic [3:0] ev_count;
-  logic [2:0] ack_count, drop_count;
+  logic [4:0] ev_count;
+  logic [2:0] ack_count;
   logic       credit_ok;
 
-  assign credit_ok = (ev_count <= 4'd3) && (ack_count <= 3'd1) && (drop_count <= 3'd1);
+  assign credit_ok = (ev_count <= 5'd11) && (ack_count <= 3'd1);
 
   // stage a results needed at issue
   logic       b_cont, b_accept;
@@ -275,6 +297,7 @@ module rrs_tracker_bank
           iss.pos   = walk_pos;
           if (walk_carry) begin
             iss.kind = JOB_CONT;
+            iss.same = walk_same;
             iss.skip = walk_skip;
             iss.run  = walk_run;
           end else
@@ -313,7 +336,7 @@ module rrs_tracker_bank
   logic         state_re, state_we, bitmap_re, bitmap_we;
   logic [5:0]   state_raddr, state_waddr;
   logic [9:0]   bitmap_raddr, bitmap_waddr;
-  logic [127:0] state_rdata, state_wdata, bitmap_rdata, bitmap_wdata;
+  logic [127:0] state_rdata, state_wdata, bitmap_rdata;
   logic         state_single, state_double, bitmap_single, bitmap_double;
 
   // slot 1 reads for the scanner and the register port
@@ -336,13 +359,13 @@ module rrs_tracker_bank
   trk_state_t w_state;
   logic       w_state_we, w_bitmap_we;
   logic [127:0] w_bits;
+  logic [8:0]   w_check;
 
   assign state_we     = w_valid && w_state_we && (slot == 2'd2);
   assign state_waddr  = w_job.qp;
   assign state_wdata  = w_state;
   assign bitmap_we    = w_valid && w_bitmap_we && (slot == 2'd2);
   assign bitmap_waddr = {w_job.qp, w_job.word};
-  assign bitmap_wdata = w_bits;
 
   rrs_ecc_ram #(.DEPTH(64)) state_ram (
     .clk           (clk),
@@ -360,21 +383,66 @@ module rrs_tracker_bank
     .double_error  (state_double)
   );
 
-  rrs_ecc_ram #(.DEPTH(1024)) bitmap_ram (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .we            (bitmap_we),
-    .waddr         (bitmap_waddr),
-    .wdata         (bitmap_wdata),
-    .inject_single (inject_bitmap_single),
-    .inject_double (inject_bitmap_double),
-    .re            (bitmap_re),
-    .raddr         (bitmap_raddr),
-    .rvalid        (),
-    .rdata         (bitmap_rdata),
-    .single_error  (bitmap_single),
-    .double_error  (bitmap_double)
+  // bitmap ram, built like rrs_ecc_ram but without its encoder. a bitmap
+  // word is only ever written with one more bit set, so its check and
+  // overall bits are those read, or zero for a word that is not valid, with
+  // the column of the new bit added in stage c.
+  logic [136:0] bitmap_code, bitmap_read_code;
+  logic [127:0] bitmap_decoded;
+  logic [8:0]   bitmap_rcheck;
+  logic         bitmap_read_pending, bitmap_decoded_single, bitmap_decoded_double;
+  logic         bitmap_armed_single, bitmap_armed_double, bitmap_flip_single, bitmap_flip_double;
+
+  assign bitmap_flip_single = inject_bitmap_single || bitmap_armed_single;
+  assign bitmap_flip_double = inject_bitmap_double || bitmap_armed_double;
+
+  always_comb begin
+    bitmap_code = {w_check, w_bits};
+    if (bitmap_flip_single || bitmap_flip_double)
+      bitmap_code[0] = !w_bits[0];
+    if (bitmap_flip_double)
+      bitmap_code[1] = !w_bits[1];
+  end
+
+  rrs_sram_1r1w #(.WIDTH(137), .DEPTH(1024)) bitmap_memory (
+    .clk   (clk),
+    .we    (bitmap_we),
+    .waddr (bitmap_waddr),
+    .wdata (bitmap_code),
+    .re    (bitmap_re),
+    .raddr (bitmap_raddr),
+    .rdata (bitmap_read_code)
   );
+
+  rrs_secded_dec bitmap_decoder (
+    .code         (bitmap_read_code),
+    .data         (bitmap_decoded),
+    .single_error (bitmap_decoded_single),
+    .double_error (bitmap_decoded_double)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bitmap_armed_single <= 1'b0;
+      bitmap_armed_double <= 1'b0;
+      bitmap_read_pending <= 1'b0;
+      bitmap_single       <= 1'b0;
+      bitmap_double       <= 1'b0;
+    end else begin
+      bitmap_armed_single <= bitmap_flip_single && !bitmap_we;
+      bitmap_armed_double <= bitmap_flip_double && !bitmap_we;
+      bitmap_read_pending <= bitmap_re;
+      bitmap_single       <= bitmap_read_pending && bitmap_decoded_single;
+      bitmap_double       <= bitmap_read_pending && bitmap_decoded_double;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bitmap_read_pending) begin
+      bitmap_rdata  <= bitmap_decoded;
+      bitmap_rcheck <= bitmap_read_code[136:128];
+    end
+  end
 
   // p1 and p2, with the forward decision made a cycle ahead from stage b
 
@@ -408,19 +476,30 @@ module rrs_tracker_bank
   logic [127:0] p2_mask;
   logic [15:0]  p2_word;
   logic [31:0]  p2_ring_after;
+  logic [7:0]   p2_group_at;
+  logic [15:0]  p2_bit_at;
+
+  // a continuation in the walk's own word searches above the run of lost psns
+  logic [6:0] p1_mask_pos;
+
+  assign p1_mask_pos = p1_job.same ? p1_job.pos + p1_job.run[6:0] : p1_job.pos;
 
   always_ff @(posedge clk) begin
-    p2_mask       <= (p1_job.kind == JOB_CONT) ? '1 : above(p1_job.pos);
+    p2_mask       <= (p1_job.kind == JOB_CONT && !p1_job.same) ? '1 : above(p1_mask_pos);
     p2_word       <= 16'd1 << p1_job.word;
     p2_ring_after <= 32'h0000_fffe << p1_job.word;
+    p2_group_at   <= 8'd1 << p1_job.pos[6:4];
+    p2_bit_at     <= 16'd1 << p1_job.pos[3:0];
   end
 
   // stage a: classify, prepare searches
 
   trk_state_t   a_state;
-  logic [127:0] a_bits, a_word, a_zero_src, a_one_src, a_fall;
+  logic [127:0] a_bits, a_word, a_src;
+  logic [8:0]   a_check;
   logic         a_vbit, a_err_code, a_state_dbl, a_bitmap_dbl, a_qerr;
   logic [23:0]  a_d;
+  logic [7:0]   a_dup_group;
   logic         a_dup, a_accept, a_isb, a_rest_full;
   trk_verdict_t a_verdict;
   logic [15:0]  a_open;
@@ -434,8 +513,10 @@ module rrs_tracker_bank
   always_comb begin
     a_state  = p2_fwd_state  ? w_state : trk_state_t'(state_rdata);
     a_bits   = p2_fwd_bitmap ? w_bits  : bitmap_rdata;
+    a_check  = p2_fwd_bitmap ? w_check : bitmap_rcheck;
     a_vbit   = |(a_state.valid & p2_word);
     a_word   = a_bits & {128{a_vbit}};
+    a_check  = a_check & {9{a_vbit}};
 
     a_err_code   = a_state.hoff > 11'd1024;
     a_state_dbl  = !p2_fwd_state && state_double && p2_job.kind != JOB_INIT;
@@ -445,7 +526,9 @@ module rrs_tracker_bank
     // packet classification
     a_d   = p2_job.pkt.psn - a_state.base;
     a_isb = (p2_job.pkt.psn == a_state.base);
-    a_dup = a_word[p2_job.pos];
+    for (int g = 0; g < 8; g++)
+      a_dup_group[g] = |(a_word[g*16 +: 16] & p2_bit_at);
+    a_dup = |(a_dup_group & p2_group_at);
     if (a_qerr)
       a_verdict = TRK_QP_ERROR;
     else if (a_d[23])
@@ -459,19 +542,16 @@ module rrs_tracker_bank
     // accept repeats the verdict as one flat and, which is shorter in the fabric
     a_accept = (p2_job.kind == JOB_PKT) && !a_qerr && !a_d[23] && a_d[22:10] == 13'd0 && !a_dup;
 
-    // searches
-    a_fall = '0;
-    for (int i = 1; i < 128; i++)
-      a_fall[i] = !a_word[i] && a_word[i-1];
-    a_one_src = a_word & p2_mask;
+    // one search a job, for the first received psn of a loss walk and for
+    // the first missing psn otherwise
     if (p2_job.kind == JOB_WALK)
-      a_zero_src = a_fall & p2_mask;
+      a_src = a_word & p2_mask;
     else
-      a_zero_src = ~a_word & p2_mask;
+      a_src = ~a_word & p2_mask;
 
     // a packet at the base whose word is full above it needs the next word,
     // and this flag stays off the verdict logic because it decides the next issue
-    a_rest_full = !(|a_zero_src);
+    a_rest_full = !(|a_src);
     a_cont      = (p2_job.kind == JOB_PKT) && a_isb && a_rest_full && !a_qerr;
 
     // first word after this one that is not valid and full
@@ -495,7 +575,8 @@ module rrs_tracker_bank
   end
 
   trk_state_t   b_state;
-  logic [127:0] b_word, b_zero_src, b_one_src;
+  logic [127:0] b_word, b_src;
+  logic [8:0]   b_check;
   logic         b_qerr, b_newerr, b_isb;
   logic         b_guess_ok, b_due;
   trk_verdict_t b_verdict;
@@ -520,8 +601,8 @@ module rrs_tracker_bank
   always_ff @(posedge clk) begin
     b_state     <= a_state;
     b_word      <= a_word;
-    b_zero_src  <= a_zero_src;
-    b_one_src   <= a_one_src;
+    b_check     <= a_check;
+    b_src       <= a_src;
     b_qerr      <= a_qerr;
     b_newerr    <= !a_err_code && (a_state_dbl || a_bitmap_dbl);
     b_verdict   <= a_verdict;
@@ -576,36 +657,36 @@ module rrs_tracker_bank
     end
   end
 
-  // stage b: first zero and first one searches, base offset
+  // stage b: search, base offset
 
-  logic [7:0]  bs_zero, bs_one;
+  logic [7:0]  bs_first;
   logic [7:0]  bs_e, bs_gap, bs_limit;
   logic        bs_cut;
   logic [11:0] bs_next;
   logic [11:0] bs_db;
   logic [11:0] bs_hb, bs_lb, bs_fe;
-  logic        bs_carry;
+  logic        bs_carry, bs_split, bs_from_skip;
   logic [7:0]  bs_run;
   logic [6:0]  bs_x;
 
   always_comb begin
-    bs_zero  = first_one(b_zero_src);
-    bs_one   = first_one(b_one_src);
+    bs_first = first_one(b_src);
     bs_x     = b_job.pos;
     bs_db    = '0;
     bs_carry = 1'b0;
+    bs_split = 1'b0;
     bs_run   = b_job.run;
     bs_hb    = {1'b0, b_state.hoff};
     bs_lb    = {1'b0, b_state.hoff} + {2'b0, b_state.loff};
     bs_fe    = {1'b0, b_d} + {1'b0, b_npkts} - {2'b0, b_job.pkt.index};
     bs_limit = b_tpos[11:7] == 5'd0 ? {1'b0, b_tpos[6:0]} : 8'd128;
 
-    bs_e     = bs_one;
+    bs_e     = bs_first;
     bs_cut   = 1'b0;
 
     // offset to the first zero, from the position or from the skip
-    bs_next  = {5'd0, bs_zero[6:0]} + ((b_job.kind == JOB_CONT) ? b_job.skip : ~{5'd0, bs_x}) +
-               12'(b_job.kind != JOB_CONT);
+    bs_from_skip = b_job.kind == JOB_CONT && !b_job.same;
+    bs_next  = {5'd0, bs_first[6:0]} + (bs_from_skip ? b_job.skip : ~{5'd0, bs_x}) + 12'(!bs_from_skip);
 
     case (b_job.kind)
       JOB_PKT: begin
@@ -619,17 +700,24 @@ module rrs_tracker_bank
         end
       end
       JOB_CONT: begin
-        bs_db = bs_next;
+        if (b_job.same && bs_first[7]) begin
+          bs_carry = |(b_state.valid & (16'd1 << b_jword));
+          bs_db    = b_skip;
+        end else
+          bs_db = bs_next;
       end
       JOB_WALK: begin
         if (bs_limit < bs_e) begin
           bs_e   = bs_limit;
           bs_cut = 1'b1;
-        end else if (bs_zero[7]) begin
+        end else if (bs_e[7]) begin
           bs_carry = |(b_state.valid & (16'd1 << b_jword));
           bs_db    = b_skip;
         end else begin
-          bs_db = bs_next;
+          // received psns follow the run in this word, and a continuation in
+          // the same word finds where they end
+          bs_carry = 1'b1;
+          bs_split = 1'b1;
         end
       end
       default: ;
@@ -649,8 +737,10 @@ module rrs_tracker_bank
   end
 
   trk_state_t   c_state;
+  logic [8:0]   c_check;
+  logic [7:0]   c_position;
   logic [127:0] c_word, c_set;
-  logic         c_qerr, c_newerr, c_accept, c_cont, c_carry, c_guess_ok, c_due;
+  logic         c_qerr, c_newerr, c_accept, c_cont, c_carry, c_split, c_guess_ok, c_due;
   trk_verdict_t c_verdict;
   logic [11:0]  c_db, c_hb, c_lb, c_skip;
   logic [9:0]   c_tb;
@@ -674,11 +764,14 @@ module rrs_tracker_bank
   always_ff @(posedge clk) begin
     c_state    <= b_state;
     c_word     <= b_word;
+    c_check    <= b_check;
+    c_position <= hamming_position(b_job.pos);
     c_qerr     <= b_qerr;
     c_newerr   <= b_newerr;
     c_accept   <= b_accept;
     c_cont     <= b_cont && b_accept;
     c_carry    <= bs_carry;
+    c_split    <= bs_split;
     c_guess_ok <= b_guess_ok;
     c_due      <= b_due;
     c_verdict  <= b_verdict;
@@ -775,6 +868,9 @@ module rrs_tracker_bank
         cs_walk_step = c_job.walk;
         if (c_qerr) begin
           cs_walk_end = 1'b1;
+        end else if (c_carry) begin
+          cs_state_we = 1'b0;
+          cs_carry    = 1'b1;
         end else begin
           cs_ev_base = 1'b1;
           if (c_job.walk) begin
@@ -850,6 +946,7 @@ module rrs_tracker_bank
       w_job       <= '0;
       w_state     <= '0;
       w_bits      <= '0;
+      w_check     <= '0;
       w_state_we  <= 1'b0;
       w_bitmap_we <= 1'b0;
       w_ack       <= 1'b0;
@@ -867,6 +964,7 @@ module rrs_tracker_bank
       w_job       <= c_job;
       w_state     <= cs_state;
       w_bits      <= c_set;
+      w_check     <= c_check ^ {~^c_position, c_position};
       w_state_we  <= c_valid && cs_state_we;
       w_bitmap_we <= c_valid && cs_bitmap_we && !c_newerr;
       w_ack       <= c_valid && cs_ack && !c_newerr;
@@ -885,20 +983,28 @@ module rrs_tracker_bank
   // walk control, where a pointer steps through the pending qps while no walk
   // runs and stays on the qp of the running walk
 
-  logic [63:0] walk_point;
+  logic        walk_pending [64];
   logic [5:0]  walk_index;
   logic        walk_found, walk_stop, walk_fire;
-  logic [7:0]  fire_high, fire_low;
 
   always_comb begin
-    walk_found = |(walk_pending & walk_point);
+    walk_found = walk_pending[walk_index] && !sweep_active;
     walk_stop  = (c_valid && cs_walk_step && (cs_walk_end || c_newerr)) ||
                  (iss_valid && iss.kind == JOB_INIT && iss.qp == walk_qp && walk_active);
     // a fire waits a cycle behind a stop, since the pending bits that change
     // take the fire as their new value
     walk_fire  = (fire_req != fire_seen) && !walk_stop;
-    fire_high  = walk_fire ? 8'd1 << fire_qp[5:3] : 8'd0;
-    fire_low   = 8'd1 << fire_qp[2:0];
+  end
+
+  // the pending bits sit in distributed ram, which the reset sweep clears
+  // qp by qp before any walk can start
+  always_ff @(posedge clk) begin
+    if (sweep_active)
+      walk_pending[sweep_qp] <= 1'b0;
+    else if (walk_stop)
+      walk_pending[walk_index] <= 1'b0;
+    else if (walk_fire)
+      walk_pending[fire_qp] <= 1'b1;
   end
 
   logic        walk_continue;
@@ -911,13 +1017,12 @@ module rrs_tracker_bank
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      walk_pending <= '0;
-      walk_point   <= 64'd1;
       walk_index   <= '0;
       fire_seen    <= 1'b0;
       walk_active  <= 1'b0;
       walk_busy    <= 1'b0;
       walk_carry   <= 1'b0;
+      walk_same    <= 1'b0;
       walk_qp      <= '0;
       walk_word    <= '0;
       walk_pos     <= '0;
@@ -926,10 +1031,6 @@ module rrs_tracker_bank
     end else begin
       if (walk_fire)
         fire_seen <= fire_req;
-      for (int i = 0; i < 64; i++)
-        if ((fire_high[i / 8] && fire_low[i % 8]) || (walk_stop && walk_point[i]))
-          walk_pending[i] <= walk_fire;
-
       if (iss_valid && iss_walk)
         walk_busy <= 1'b1;
 
@@ -937,7 +1038,8 @@ module rrs_tracker_bank
         walk_busy   <= 1'b0;
         walk_carry  <= walk_continue && cs_carry;
         walk_active <= walk_active && walk_continue;
-        walk_word   <= cs_carry ? c_jword : walk_base_next[10:7];
+        walk_same   <= c_split;
+        walk_word   <= cs_carry ? (c_split ? c_job.word : c_jword) : walk_base_next[10:7];
         walk_pos    <= walk_base_next[6:0];
         walk_skip   <= c_skip;
         walk_run    <= c_run;
@@ -957,8 +1059,8 @@ module rrs_tracker_bank
           walk_word   <= 4'd0;
           walk_pos    <= 7'd0;
           walk_carry  <= 1'b0;
+          walk_same   <= 1'b0;
         end else begin
-          walk_point  <= {walk_point[62:0], walk_point[63]};
           walk_index  <= walk_index + 6'd1;
         end
       end
@@ -990,13 +1092,13 @@ module rrs_tracker_bank
     end
   end
 
-  // output fifos
+  // output fifos, where accepted and dropped packets share the event fifo
+  // with the base events and a zero verdict marks an accepted packet
 
   logic [EV_BITS-1:0]   ev_push_data, ev_head;
   logic [ACK_BITS-1:0]  ack_push_data;
-  logic [DROP_BITS-1:0] drop_push_data, drop_head;
-  logic                 ev_push, ev_head_valid, ev_pop;
-  logic                 ack_push, drop_push;
+  logic                 ev_push, ev_head_valid, ev_pop, ev_base;
+  logic                 ack_push;
   ack_entry_t           ack_new;
   logic [BASE_BITS-1:0] base_new;
 
@@ -1008,19 +1110,16 @@ module rrs_tracker_bank
     ack_push        = (slot == 2'd2) && (w_ack || w_ack_all);
     ack_push_data   = {w_ack_all ? 2'd0 : w_job.pkt.port, w_ack_all, ack_new};
 
-    drop_push       = (slot == 2'd2) && w_drop;
-    drop_push_data  = {kept(w_job.pkt), w_verdict};
-
     base_new = {global_qp(w_job.qp), w_new_base, w_lost, w_old_base, w_run};
-    ev_push  = ((slot == 2'd2) && w_acc) || ((slot == 2'd0) && w_base);
+    ev_push  = ((slot == 2'd2) && (w_acc || w_drop)) || ((slot == 2'd0) && w_base);
     // a base event leaves the packet fields above it in place, since acc_pkt
-    // is not looked at while base_valid is asserted
-    ev_push_data = {slot != 2'd2, w_job.pkt};
+    // and drop_pkt are not looked at while base_valid is asserted
+    ev_push_data = {slot != 2'd2, w_verdict, kept(w_job.pkt)};
     if (slot != 2'd2)
       ev_push_data[BASE_BITS-1:0] = base_new;
   end
 
-  rrs_fifo_sync #(.WIDTH(EV_BITS), .DEPTH(8)) ev_fifo (
+  rrs_fifo_sync #(.WIDTH(EV_BITS), .DEPTH(16)) ev_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (ev_push),
@@ -1044,26 +1143,15 @@ module rrs_tracker_bank
     .count     (ack_count)
   );
 
-  rrs_fifo_sync #(.WIDTH(DROP_BITS), .DEPTH(4)) drop_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (drop_push),
-    .in_ready  (),
-    .in_data   (drop_push_data),
-    .out_valid (drop_valid),
-    .out_ready (drop_ready),
-    .out_data  (drop_head),
-    .count     (drop_count)
-  );
-
-  assign drop_pkt     = restored(drop_head[DROP_BITS-1:3]);
-  assign drop_verdict = trk_verdict_t'(drop_head[2:0]);
-
-  assign acc_valid  = ev_head_valid && !ev_head[PKT_BITS];
-  assign base_valid = ev_head_valid && ev_head[PKT_BITS];
-  assign acc_pkt    = ev_head[PKT_BITS-1:0];
+  assign ev_base      = ev_head[EV_BITS-1];
+  assign drop_verdict = trk_verdict_t'(ev_head[KEPT_BITS +: 3]);
+  assign acc_valid    = ev_head_valid && !ev_base && drop_verdict == TRK_ACCEPT;
+  assign drop_valid   = ev_head_valid && !ev_base && drop_verdict != TRK_ACCEPT;
+  assign base_valid   = ev_head_valid && ev_base;
+  assign acc_pkt      = restored(ev_head[KEPT_BITS-1:0]);
+  assign drop_pkt     = acc_pkt;
   assign {base_qp, base_psn, lost_valid, lost_first, lost_count} = ev_head[BASE_BITS-1:0];
-  assign ev_pop = (acc_valid && acc_ready) || (base_valid && base_ready);
+  assign ev_pop = (acc_valid && acc_ready) || (drop_valid && drop_ready) || (base_valid && base_ready);
 
   // scanner on the housekeeping clock, and the slot 1 reads it needs
 

@@ -32,6 +32,7 @@ package rrs_tracker_pkg;
     logic [6:0]    pos;
     pkt_t          pkt;
     logic          walk;
+    logic          same;
     logic          armed;
     logic [11:0]   skip;
     logic [7:0]    run;
@@ -81,6 +82,25 @@ package rrs_tracker_pkg;
     for (int i = 0; i < 128; i++)
       mask[i] = group_above[i / 16] || (group_at[i / 16] && bit_above[i % 16]);
     return mask;
+  endfunction
+
+  // hamming position of a data bit in the secded code, which counts positions
+  // from 1 and leaves out the powers of two. the thresholds are written out
+  // as gates to keep them off carry chains.
+  function automatic logic [7:0] hamming_position(input logic [6:0] d);
+    logic [5:0] passed;
+    logic [2:0] count;
+    passed[0] = |d;
+    passed[1] = |d[6:2];
+    passed[2] = |d[6:4] || (d[3] && (d[2] || (d[1] && d[0])));
+    passed[3] = |d[6:5] || (d[4] && d[3] && (d[2] || d[1]));
+    passed[4] = d[6] || (d[5] && d[4] && d[3] && |d[2:0]);
+    passed[5] = &d[6:3];
+    // ones in the thermometer
+    count[2] = passed[3];
+    count[1] = (passed[1] && !passed[3]) || passed[5];
+    count[0] = (passed[0] && !passed[1]) || (passed[2] && !passed[3]) || (passed[4] && !passed[5]);
+    return {1'b0, d} + {4'd0, 4'd3 + {1'b0, count}};
   endfunction
 
 endpackage

@@ -278,3 +278,112 @@ LUT4 that remain.
 
 Only seed 1 was run, hold was not examined, and the bank was not placed with
 the rest of the core.
+
+## Lane staging, one event fifo, bitmap check bits and one search
+
+The starting point is the bank as described above, measured again with the
+library files as they now stand at 4,939 logic cells after packing. Six more
+changes keep the ports as they are.
+
+The holding register that wins the lane store write port is copied into a
+staging register of its own lane, and the other three staging registers are
+cleared through the synchronous reset of their flip-flops. The packet RAM then
+takes the OR of the four staging registers, one LUT a bit in place of a 4:1
+multiplexer of 100 bits. The write lands a cycle later than before, which is
+still ahead of the earliest pick of that entry, so issue order and in_ready are
+unchanged. This adds 400 flip-flops a bank.
+
+Accepted packets, dropped packets and base events now share one event FIFO of
+16 entries. An entry holds a base flag, the verdict and the packet without its
+two low QP bits, and a zero verdict marks an accepted packet. The drop FIFO and
+its 26 DPR16X4 are gone. The credit check at issue allows at most 11 entries,
+because at most five pushes can follow it: one from the job two slots ahead
+and two each from the job one slot ahead and the job being issued. A dropped
+packet now waits behind older accepted packets and base events, and the other
+way round, so drop_valid can be held back by acc_ready. The order within each
+stream is unchanged.
+
+The 64 pending walk bits sit in a 64 x 1 distributed RAM read at the walk
+pointer, which replaces the one-hot pointer and the 64 enable terms. The RAM has
+no reset, so the reset sweep clears the bit of each QP as it initializes that
+QP, and no walk is found while the sweep runs. The scanner cannot fire during
+the sweep because its reads wait for the sweep to end.
+
+The duplicate bit is read as an AND-OR of the word with the one-hot bit and
+group of the position, made a cycle ahead, in place of a 128 to 1 multiplexer.
+
+The bitmap RAM is no longer an rrs_ecc_ram. The bank builds it from
+rrs_sram_1r1w and the library rrs_secded_dec in the same way, with the same
+latency and error injection, but without the encoder. A bitmap word is only
+written by an accepted packet, whose bit was clear, so the new code equals the
+old code with the data bit and the column of its Hamming position added. The
+check and overall bits as read (or as forwarded, or zero when the word is not
+valid) travel with the word to stage c, where the position of the packet's bit
+is added. The position of data bit d is d plus 3 plus the number of the
+thresholds 1, 4, 11, 26, 57 and 120 that d reaches, which matches the encoder
+for all 128 bits. A corrected error in a data bit is removed by the next write
+as before. An error in a check bit of a valid word is now kept by later
+writes, so it is corrected and counted again at each read until the word is
+written with its valid bit clear. The error injection flips data bits only, so
+the tests do not see this case. A first version of the position function with
+comparators mapped the thresholds to carry chains and gave 4,511 cells rather
+than 4,439.
+
+Each job now makes one search over one 128-bit source. A loss walk job looks
+for the first received PSN above the base and no longer for the end of the
+received run that follows it. When the loss run is cut at the mark, or the
+word holds no received PSN above the base, the job ends as before. Otherwise it
+writes nothing and hands over to a continuation in the same word, flagged by a
+new job bit (same), whose mask starts at the first received PSN (the job's
+position plus its run) and whose search finds the first missing PSN after it.
+That continuation writes the base event, or carries into the next open word
+like the carry of a walk job. A walk step with received PSNs after its run
+therefore takes two slots instead of one. The base events, acks and lost runs
+are those of before. In the quick tracker run the walk continuations went from
+164 to 2,602 and the walk jobs from 8,136 to 10,093, with no change in the rate
+cases.
+
+Keeping w_state without a reset, so that the zero state of an init or a new
+error could use the synchronous reset of the flip-flops, saved 4 cells. Taking
+the continuation flag from the stage b search in place of its own OR tree saved
+3 cells and put the search on the issue path. Neither was kept.
+
+Counts come from synth_ecp5 -nowidelut -nodsp and nextpnr-ecp5 --pack-only:
+
+| Step | TRELLIS_COMB | LUT4 | CCU2C | DPR16X4 | FF |
+|---|---|---|---|---|---|
+| start | 4,939 | 3,781 | 212 | 100 | 3,140 |
+| lane staging, one event fifo, pending RAM | 4,496 | 3,460 | 215 | 78 | 3,413 |
+| duplicate bit by groups | 4,471 | 3,435 | 215 | 78 | 3,437 |
+| bitmap check bits carried | 4,439 | 3,393 | 218 | 78 | 3,481 |
+| one search a job | 4,161 | 3,103 | 222 | 78 | 3,358 |
+
+The 78 DPR16X4 are the lane store (25), the event FIFO (26), the ack FIFO (15),
+the lane QP queues (8) and the pending bits (4). The out-of-context run was made
+with
+
+    flow/ooc.sh rrs_tracker_bank <out> 66.7 rtl/lib/*.sv rtl/core/rrs_tracker_pkg.sv \
+      rtl/core/rrs_tracker_scan.sv rtl/core/rrs_tracker_bank.sv
+
+and reported
+
+    Info: Max frequency for clock    'clk': 70.55 MHz (PASS at 66.70 MHz)
+    Info:               DP16KD:      12/    208     5%
+    Info:           TRELLIS_FF:    3358/  83640     4%
+    Info:         TRELLIS_COMB:    4161/  83640     4%
+
+The worst path is the SECDED decode of the state RAM, 14.18 ns with 6.24 ns of
+logic and 7.93 ns of routing:
+
+    Info:   clk-to-q  4.26  4.26 Source state_ram.memory.g_row[0].g_column[2].block.ebr.DOB1
+
+The same run before the search change reached 72.97 MHz, with the decode of
+the bitmap RAM on top at 13.70 ns. The longest path from clk to hk_clk is
+9.43 ns.
+
+The bank is still above the 3,900 cells aimed at. The SECDED logic of the two
+RAMs, the 128-bit logic of stages a and c, the search of stage b and the state
+forward select make up most of what remains.
+
+Only seed 1 was run, hold was not examined, and the bank was not placed with
+the rest of the core.
