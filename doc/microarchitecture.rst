@@ -281,8 +281,18 @@ four-entry input FIFO per lane and takes the lanes round robin.
    lost_first, lost_count         128 per event, one word at most)
    ============================== ===============================================
 
-The acc and base streams of one bank are merged in the order the bank produced
-them, so the sequencer sees a packet before the base move that passes it.
+The acc, drop and base streams of one bank leave through one 16-entry queue in
+the order the bank produced them, so the sequencer sees a packet before the
+base move that passes it, and a dropped packet can wait behind older accepted
+packets and base events.
+
+The bank's state RAM is an ``rrs_ecc_ram``. Its bitmap RAM is an
+``rrs_sram_1r1w`` of width 137 with the library decoder and no encoder,
+because a packet sets one bit of a word and the new check bits are the old
+ones plus that bit's column. A word that is not valid is written with the new
+bit alone and its own check bits. A check-bit error in a valid bitmap word is
+therefore not cleaned by later writes and is corrected and counted at every
+read.
 
 Prototype
 ---------
