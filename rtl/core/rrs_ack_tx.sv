@@ -162,17 +162,19 @@ module rrs_ack_tx
     end
   end
 
-  // flag bit 1 survives a merge, so it is kept beside the slot memory,
-  // whose only read port serves the frame builder
-  logic [ACK_DEPTH-1:0] slot_timeout;
+  // flag bit 1 survives a merge, so it is kept in a memory of its own beside
+  // the slot memory. A merge only ever sets it, so it needs no read at found
+  // and is written only when the new entry carries it
+  logic  slot_timeout [ACK_DEPTH];
+  logic  timeout_write;
+  slot_t timeout_slot;
+
+  assign timeout_write = next_valid && (merge ? next_entry.timeout : !full);
+  assign timeout_slot  = merge ? found : tail[SLOT_BITS-1:0];
 
   always_ff @(posedge clk) begin
-    if (next_valid) begin
-      if (merge)
-        slot_timeout[found] <= slot_timeout[found] || next_entry.timeout;
-      else if (!full)
-        slot_timeout[tail[SLOT_BITS-1:0]] <= next_entry.timeout;
-    end
+    if (timeout_write)
+      slot_timeout[timeout_slot] <= next_entry.timeout;
   end
 
   // frame builder
@@ -186,7 +188,7 @@ module rrs_ack_tx
   psn_t        current_cum;
   logic        current_used;
   ack_entry_t  fetched;
-  logic [15:0] ip_checksum;
+  logic [15:0] ip_sum;
   logic [31:0] word_data;
   logic        fetch;
   logic        snapshot;
@@ -200,17 +202,39 @@ module rrs_ack_tx
     fetched.timeout = slot_timeout[head[SLOT_BITS-1:0]];
   end
 
-  // checksum of the fixed IPv4 header: total length 108, TTL 64, UDP
-  logic [19:0] checksum_sum;
-  logic [16:0] checksum_fold;
+  // checksum of the fixed IPv4 header: total length 108, TTL 64, UDP. The
+  // addresses are added one halfword a cycle with an end-around carry and
+  // two more cycles fold the last carries. A new address reaches ip_sum
+  // within 13 cycles of its write, long before a frame can carry it
+  localparam logic [15:0] HEADER_SUM = 16'h4500 + 16'd108 + 16'h4011;
 
-  assign checksum_sum = 20'h4500 + 20'd108 + 20'h4011
-                      + {4'd0, local_ip[31:16]} + {4'd0, local_ip[15:0]}
-                      + {4'd0, peer_ip[31:16]} + {4'd0, peer_ip[15:0]};
-  assign checksum_fold = {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
+  logic [2:0]  sum_phase;
+  logic [16:0] sum_acc;
+  logic [15:0] sum_base, sum_term;
 
-  always_ff @(posedge clk)
-    ip_checksum <= ~(checksum_fold[15:0] + {15'd0, checksum_fold[16]});
+  always_comb begin
+    sum_base = (sum_phase == 3'd0) ? HEADER_SUM : sum_acc[15:0];
+    case (sum_phase)
+      3'd0:    sum_term = local_ip[31:16];
+      3'd1:    sum_term = local_ip[15:0];
+      3'd2:    sum_term = peer_ip[31:16];
+      3'd3:    sum_term = peer_ip[15:0];
+      default: sum_term = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sum_phase <= '0;
+    else
+      sum_phase <= (sum_phase == 3'd5) ? 3'd0 : sum_phase + 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    sum_acc <= {1'b0, sum_base} + {1'b0, sum_term} + 17'(sum_phase != 3'd0 && sum_acc[16]);
+    if (sum_phase == 3'd0)
+      ip_sum <= sum_acc[15:0];
+  end
 
   logic [3:0] snapshot_count;
   assign snapshot_count = (32'(waiting) > 32'd8) ? 4'd8 : 4'(waiting);
@@ -230,7 +254,7 @@ module rrs_ack_tx
       select_odd     <= 1'b0;
       select_cum     <= 1'b0;
     end else if (load && (building || waiting != '0)) begin
-      select_header  <= (build_next < 5'd12) ? 12'(1) << build_next : '0;
+      select_header  <= {select_header[10:0], build_word == 5'd30};
       select_fetched <= build_next >= 5'd14 && !build_next[0] && build_next != 5'd30;
       select_odd     <= build_next >= 5'd15 && build_next[0];
       select_cum     <= build_next >= 5'd16 && !build_next[0];
@@ -255,7 +279,7 @@ module rrs_ack_tx
   assign header[3]  = {8'h00, 8'h45, 8'h00, 8'h08};
   assign header[4]  = {8'h00, 8'h00, 8'd108, 8'h00};
   assign header[5]  = {8'd17, 8'd64, 8'h00, 8'h00};
-  assign header[6]  = {local_ip[23:16], local_ip[31:24], ip_checksum[7:0], ip_checksum[15:8]};
+  assign header[6]  = {local_ip[23:16], local_ip[31:24], ~ip_sum[7:0], ~ip_sum[15:8]};
   assign header[7]  = {peer_ip[23:16], peer_ip[31:24], local_ip[7:0], local_ip[15:8]};
   assign header[8]  = {udp_port[7:0], udp_port[15:8], peer_ip[7:0], peer_ip[15:8]};
   assign header[9]  = {8'd88, 8'h00, udp_port[7:0], udp_port[15:8]};

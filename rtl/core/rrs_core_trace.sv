@@ -19,7 +19,6 @@ module rrs_core_trace #(
   // one waiting event per source; an event that finds its source's slot
   // taken is dropped, so trace never holds up the core
   logic [SOURCES-1:0]       held, grant;
-  logic [SOURCES-1:0][7:0]  held_code;
   logic [SOURCES-1:0][95:0] held_data;
   logic [ID_BITS-1:0]       pick;
 
@@ -43,23 +42,36 @@ module rrs_core_trace #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held      <= '0;
-      held_code <= '0;
       held_data <= '0;
-      tev_valid <= 1'b0;
-      tev_code  <= '0;
-      tev_data  <= '0;
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
         if (!held[s] || grant[s])
           held[s] <= event_valid[s];
-        if (event_valid[s] && (!held[s] || grant[s])) begin
-          held_code[s] <= event_code[s];
+        if (event_valid[s] && (!held[s] || grant[s]))
           held_data[s] <= event_data[s];
-        end
       end
+    end
+  end
+
+  // every source has a fixed code, so the code is read from the input as
+  // the event leaves instead of being held with it
+  logic [95:0] picked_data;
+
+  always_comb begin
+    picked_data = '0;
+    for (int s = 0; s < SOURCES; s++)
+      picked_data |= held_data[s] & {96{grant[s]}};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tev_valid <= 1'b0;
+      tev_code  <= '0;
+      tev_data  <= '0;
+    end else begin
       tev_valid <= held != '0;
-      tev_code  <= held_code[pick];
-      tev_data  <= held_data[pick];
+      tev_code  <= event_code[pick];
+      tev_data  <= picked_data;
     end
   end
 

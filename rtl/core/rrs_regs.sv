@@ -171,9 +171,40 @@ module rrs_regs
   assign qp        = req_addr[13:6];
   assign qp_offset = req_addr[5:0];
 
-  logic qp_on;
+  // the enable bit of the addressed qp comes from a copy of qp_enable in
+  // distributed ram, read as the request is taken, instead of a 256-way mux.
+  // The ram has no reset, so copy_written marks the words written since reset
+  logic [15:0] enable_copy [16];
+  logic [15:0] copy_written;
+  logic [15:0] copy_read, copy_word, copy_update;
+  logic        qp_on;
+  logic        enable_write, enable_value;
 
-  assign qp_on = qp_enable[qp];
+  assign copy_read = copy_written[rb_addr[9:6]] ? enable_copy[rb_addr[9:6]] : '0;
+
+  always_ff @(posedge clk) begin
+    if (rb_req && state == S_IDLE) begin
+      copy_word <= copy_read;
+      qp_on     <= copy_read[rb_addr[13:10]];
+    end
+  end
+
+  always_comb begin
+    copy_update           = copy_word;
+    copy_update[qp[7:4]]  = enable_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable_write)
+      enable_copy[qp[3:0]] <= copy_update;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      copy_written <= '0;
+    else if (enable_write)
+      copy_written[qp[3:0]] <= 1'b1;
+  end
 
   // counters
   logic [COUNTERS-1:0][7:0] step;
@@ -278,7 +309,9 @@ module rrs_regs
     .value        (counter_value)
   );
 
-  // counter behind an address, if any
+  // counter behind an address, if any. The products of the block number
+  // are written as shifts, because a multiplier here would sit in the
+  // decode path when synthesis may use DSP blocks
   logic        counter_hit;
   logic [6:0]  counter_index;
 
@@ -291,13 +324,13 @@ module rrs_regs
         counter_index = 7'(C_EVENTS);
       end else if (offset[11:10] == 2'b01 && offset[7:0] < 8'h18 && offset[1:0] == 2'b00) begin
         counter_hit   = 1'b1;
-        counter_index = 7'(C_ADDRESS + int'(offset[9:8]) * 6 + int'(offset[4:2]));
+        counter_index = 7'(C_ADDRESS + int'({offset[9:8], 2'b00}) + int'({offset[9:8], 1'b0}) + int'(offset[4:2]));
       end else if (offset[11:10] == 2'b01 && offset[7:0] >= 8'h40 && offset[7:0] <= 8'h64 && offset[1:0] == 2'b00) begin
         counter_hit   = 1'b1;
-        counter_index = 7'(C_PORT + int'(offset[9:8]) * PORT_COUNTERS + int'(offset[7:2]) - 16);
+        counter_index = 7'(C_PORT + int'({offset[9:8], 3'b000}) + int'({offset[9:8], 1'b0}) + int'(offset[7:2]) - 16);
       end else if (offset[11:8] == 4'h8 && offset[5:0] <= 6'h18 && offset[1:0] == 2'b00) begin
         counter_hit   = 1'b1;
-        counter_index = 7'(C_BANK + int'(offset[7:6]) * BANK_COUNTERS + int'(offset[5:2]));
+        counter_index = 7'(C_BANK + int'({offset[7:6], 3'b000}) - int'(offset[7:6]) + int'(offset[5:2]));
       end else if (offset == 12'h908) begin
         counter_hit   = 1'b1;
         counter_index = 7'(C_FAULTS);
@@ -647,7 +680,6 @@ module rrs_regs
   // tracker and message unit have started it, and none from the write that
   // stops it
   logic       local_write;
-  logic       enable_write, enable_value;
   logic [8:0] qps_on;
 
   assign local_write  = state == S_DECODE && req_we && in_global;
@@ -673,8 +705,8 @@ module rrs_regs
     end else begin
       if (local_write) begin
         case (offset)
-          12'h008: hole_timeout <= (req_wdata < 32'd10) ? 14'd10 : (req_wdata > 32'd16383) ? 14'd16383 : req_wdata[13:0];
-          12'h00C: wait_limit   <= (req_wdata == 32'd0) ? 7'd1 : (req_wdata > 32'd70) ? 7'd70 : req_wdata[6:0];
+          12'h008: hole_timeout <= (req_wdata[31:14] != '0) ? 14'd16383 : (req_wdata[13:0] < 14'd10) ? 14'd10 : req_wdata[13:0];
+          12'h00C: wait_limit   <= (req_wdata[31:7] != '0 || req_wdata[6:0] > 7'd70) ? 7'd70 : (req_wdata[6:0] == '0) ? 7'd1 : req_wdata[6:0];
           12'h010: udp_port     <= req_wdata[15:0];
           12'h014: if (qps_on == 0) cq_base <= req_wdata[26:6];
           default: ;
