@@ -102,10 +102,6 @@ module rrs_sdram #(
     logic [2:0]             pairs;
     logic [3:0][1:0]        pair_order;
     logic [3:0]             offset;
-    logic [3:0]             last_column;
-    logic [4:0]             bank_hold;
-    logic [15:0]            read_by;
-    logic [15:0]            write_by;
   } access_t;
 
   typedef struct packed {
@@ -193,6 +189,49 @@ module rrs_sdram #(
   localparam logic [16*16-1:0] READ_BY     = read_by_table();
   localparam logic [16*16-1:0] WRITE_BY    = write_by_table();
 
+  // schedule slots of the entries of an access, as masks over its kind
+  function automatic int plan_of(input int kind, input int pair);
+    return int'(OFFSET[kind*4 +: 4]) + BURST * pair;
+  endfunction
+
+  function automatic logic [COL_DEPTH*4*16-1:0] column_kinds_table();
+    column_kinds_table = '0;
+    for (int k = 0; k < 16; k++)
+      for (int i = 0; i < k % 8 && i < 4; i++)
+        if (plan_of(k, i) >= 1 && plan_of(k, i) - 1 < COL_DEPTH)
+          column_kinds_table[((plan_of(k, i) - 1) * 4 + i) * 16 + k] = 1'b1;
+  endfunction
+
+  function automatic logic [FETCH_DEPTH*8*16-1:0] fetch_kinds_table();
+    fetch_kinds_table = '0;
+    for (int k = 8; k < 16; k++)
+      for (int i = 0; i < k % 8 && i < 4; i++)
+        for (int h = 0; h < 2; h++)
+          if (plan_of(k, i) - 2 + h >= 0 && plan_of(k, i) - 2 + h < FETCH_DEPTH)
+            fetch_kinds_table[((plan_of(k, i) - 2 + h) * 8 + i * 2 + h) * 16 + k] = 1'b1;
+  endfunction
+
+  function automatic logic [TAG_DEPTH*8*16-1:0] tag_kinds_table();
+    tag_kinds_table = '0;
+    for (int k = 0; k < 8; k++)
+      for (int i = 0; i < k % 8 && i < 4; i++)
+        for (int h = 0; h < 2; h++)
+          if (plan_of(k, i) + READ_DELAY - 1 + h < TAG_DEPTH)
+            tag_kinds_table[((plan_of(k, i) + READ_DELAY - 1 + h) * 8 + i * 2 + h) * 16 + k] = 1'b1;
+  endfunction
+
+  function automatic logic [ACK_DEPTH*16-1:0] ack_kinds_table();
+    ack_kinds_table = '0;
+    for (int k = 8; k < 16; k++)
+      if (int'(LAST_COLUMN[k*4 +: 4]) + 2 < ACK_DEPTH)
+        ack_kinds_table[(int'(LAST_COLUMN[k*4 +: 4]) + 2) * 16 + k] = 1'b1;
+  endfunction
+
+  localparam logic [COL_DEPTH*4*16-1:0]   COLUMN_KINDS = column_kinds_table();
+  localparam logic [FETCH_DEPTH*8*16-1:0] FETCH_KINDS  = fetch_kinds_table();
+  localparam logic [TAG_DEPTH*8*16-1:0]   TAG_KINDS    = tag_kinds_table();
+  localparam logic [ACK_DEPTH*16-1:0]     ACK_KINDS    = ack_kinds_table();
+
   // request decode, done once on entry to the queue
   function automatic access_t decode(input logic write, input logic [CLIENT_BITS-1:0] client,
                                      input logic [1:0] slot, input logic [26:6] addr,
@@ -224,10 +263,6 @@ module rrs_sdram #(
     a.pairs       = count;
     kind          = {write, count};
     a.offset      = OFFSET[kind*4 +: 4];
-    a.last_column = LAST_COLUMN[kind*4 +: 4];
-    a.bank_hold   = BANK_HOLD[kind*5 +: 5];
-    a.read_by     = READ_BY[kind*16 +: 16];
-    a.write_by    = WRITE_BY[kind*16 +: 16];
     return a;
   endfunction
 
@@ -252,6 +287,7 @@ module rrs_sdram #(
   // load stage and queues, one queue per client
   logic                   loading;
   logic [CLIENT_BITS-1:0] load_client;
+  logic [CLIENTS-1:0]     load_owner;
   logic [2:0]             load_beat;
   logic [1:0]             load_slot;
   logic [26:6]            load_addr;
@@ -264,6 +300,12 @@ module rrs_sdram #(
   logic [CLIENT_BITS-1:0] write_client;
   logic [7:0]             write_beats;
   logic [CLIENTS-1:0]     read_accept;
+  logic [CLIENT_BITS-1:0] data_client;
+  logic [CLIENTS-1:0]     data_enabled;
+  logic [CLIENTS-1:0][7:0] data_mask;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]             first_beats;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [CLIENTS-1:0]     push;
   access_t                push_entry [CLIENTS];
   logic [20:0]            push_block [CLIENTS];
@@ -286,12 +328,13 @@ module rrs_sdram #(
   logic [5:0]             passed_over [CLIENTS];
   logic                   last_write;
   logic [CLIENT_BITS-1:0] chosen;
-  access_t                head, pending;
+  logic [CLIENTS-1:0]     picked;
+  logic                   take_allowed;
   logic                   take, pending_valid;
   logic                   column_soon_busy, chosen_write;
   logic [CLIENTS-1:0]     eligible_next, eligible_soon;
   /* verilator lint_off UNUSEDSIGNAL */
-  access_t                option, choice;
+  access_t                option, choice, head, pending;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // write buffer
@@ -299,6 +342,9 @@ module rrs_sdram #(
   logic                   buffer_we;
   logic [4:0]             buffer_waddr;
   logic [71:0]            buffer_wdata;
+  logic                   beat_we;
+  logic [4:0]             beat_waddr;
+  logic [71:0]            beat_wdata;
   logic [71:0]            buffer_q;
   logic                   buffer_q_valid;
 
@@ -323,9 +369,8 @@ module rrs_sdram #(
   fetch_t               fetch_now, fetch_entry;
   tag_t                 tag_now, tag_entry;
   ack_t                 ack_now, ack_entry;
-  int                   plan_at;
+  logic [3:0]           kind;
   logic [1:0]           plan_pair;
-  int                   head_last_column;
   logic                 activate;
   logic                 columns_pending;
   logic                 banks_idle;
@@ -368,7 +413,7 @@ module rrs_sdram #(
         end
       for (int c = 0; c < CLIENTS; c++)
         read_accept[c] = req_valid[c] && !req_write[c] && queue_count[c] < (QUEUE_BITS+1)'(QUEUE_DEPTH) &&
-                         !(loading && load_client == CLIENT_BITS'(c));
+                         !load_owner[c];
     end
     write_beats = beat_set(req_beats[write_client]);
 
@@ -383,31 +428,31 @@ module rrs_sdram #(
   always_comb begin
     buffer_we    = 1'b0;
     buffer_waddr = '0;
-    buffer_wdata = '0;
+    // masks are gated per client ahead of the choice of writing client
+    for (int c = 0; c < CLIENTS; c++) begin
+      first_beats     = beat_set(req_beats[c]);
+      data_enabled[c] = loading ? load_beats[load_beat] : first_beats[0];
+      data_mask[c]    = data_enabled[c] ? req_wmask[c] : 8'h00;
+    end
+    data_client  = loading ? load_client : write_client;
+    buffer_wdata = {data_mask[data_client], req_wdata[data_client]};
     if (loading) begin
       buffer_we    = req_valid[load_client];
       buffer_waddr = {load_slot, load_beat};
-      buffer_wdata = {load_beats[load_beat] ? req_wmask[load_client] : 8'h00, req_wdata[load_client]};
     end else if (write_start) begin
       buffer_we    = 1'b1;
       buffer_waddr = {free_slot, 3'd0};
-      buffer_wdata = {write_beats[0] ? req_wmask[write_client] : 8'h00, req_wdata[write_client]};
     end
   end
 
+  // the loading client never has a read accepted, so its push is the write
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
-      push[c] = 1'b0;
-      push_entry[c] = '0;
-      if (loading && load_client == CLIENT_BITS'(c) && req_valid[c] && load_beat == 3'd7) begin
-        push[c] = 1'b1;
-        push_entry[c] = decode(1'b1, CLIENT_BITS'(c), load_slot, load_addr, load_beats);
-      end else if (read_accept[c]) begin
-        push[c] = 1'b1;
-        push_entry[c] = decode(1'b0, CLIENT_BITS'(c), '0, req_addr[c], beat_set(req_beats[c]));
-      end
-      push_write[c] = loading && load_client == CLIENT_BITS'(c);
+      push[c]       = (load_owner[c] && req_valid[c] && load_beat == 3'd7) || read_accept[c];
+      push_write[c] = load_owner[c];
       push_block[c] = push_write[c] ? load_addr : req_addr[c];
+      push_entry[c] = decode(push_write[c], CLIENT_BITS'(c), push_write[c] ? load_slot : 2'd0, push_block[c],
+                             push_write[c] ? load_beats : beat_set(req_beats[c]));
     end
   end
 
@@ -437,6 +482,7 @@ module rrs_sdram #(
     if (!rst_n) begin
       loading     <= 1'b0;
       load_client <= '0;
+      load_owner  <= '0;
       load_beat   <= '0;
       load_slot   <= '0;
       load_addr   <= '0;
@@ -444,12 +490,15 @@ module rrs_sdram #(
     end else if (loading) begin
       if (req_valid[load_client]) begin
         load_beat <= load_beat + 3'd1;
-        if (load_beat == 3'd7)
-          loading <= 1'b0;
+        if (load_beat == 3'd7) begin
+          loading    <= 1'b0;
+          load_owner <= '0;
+        end
       end
     end else if (write_start) begin
       loading     <= 1'b1;
       load_client <= write_client;
+      load_owner  <= CLIENTS'(1) << write_client;
       load_beat   <= 3'd1;
       load_slot   <= free_slot;
       load_addr   <= req_addr[write_client];
@@ -457,9 +506,22 @@ module rrs_sdram #(
     end
   end
 
+  // a beat is written into the buffer a cycle after it is accepted, to keep
+  // the choice of writing client off the distributed RAM inputs. A beat is
+  // fetched five cycles after the last beat of its access at the earliest.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      beat_we <= 1'b0;
+    else
+      beat_we <= buffer_we;
+
   always_ff @(posedge clk) begin
-    if (buffer_we)
-      buffer[buffer_waddr] <= buffer_wdata;
+    if (buffer_we) begin
+      beat_waddr <= buffer_waddr;
+      beat_wdata <= buffer_wdata;
+    end
+    if (beat_we)
+      buffer[beat_waddr] <= beat_wdata;
     if (fetch_now.valid)
       buffer_q <= buffer[{fetch_now.slot, fetch_now.beat}];
   end
@@ -488,10 +550,10 @@ module rrs_sdram #(
       for (int c = 0; c < CLIENTS; c++) begin
         if (push[c])
           queue_tail[c] <= queue_tail[c] + 1'b1;
-        if (take && chosen == CLIENT_BITS'(c))
+        if (picked[c])
           queue_head[c] <= queue_head[c] + 1'b1;
         queue_count[c] <= queue_count[c] + (QUEUE_BITS+1)'(push[c])
-                                         - (QUEUE_BITS+1)'(take && chosen == CLIENT_BITS'(c));
+                                         - (QUEUE_BITS+1)'(picked[c]);
       end
     end
   end
@@ -562,10 +624,13 @@ module rrs_sdram #(
     else
       eligible_soon <= eligible_next;
 
+  // the gate common to all heads is applied after the choice, which keeps
+  // it off the path through the choice into the pending entry
   always_comb begin
+    take_allowed = ready && !pending_valid && !refresh_pending;
     for (int c = 0; c < CLIENTS; c++) begin
       choice = head_entry[c];
-      eligible[c] = eligible_soon[c] && head_valid[c] && ready && !pending_valid && !refresh_pending;
+      eligible[c] = eligible_soon[c] && head_valid[c];
       same_direction[c] = eligible[c] && choice.write == last_write;
       urgent[c] = eligible[c] && passed_over[c] >= 6'(STARVE_LIMIT);
     end
@@ -573,13 +638,16 @@ module rrs_sdram #(
     // a head passed over too long goes first, then one in the direction of
     // the last column to save bus turnarounds, then client order
     chosen = '0;
+    picked = '0;
     for (int c = CLIENTS - 1; c >= 0; c--)
-      if (urgent[c] || (!(|urgent) && (same_direction[c] || (!(|same_direction) && eligible[c]))))
+      if (urgent[c] || (!(|urgent) && (same_direction[c] || (!(|same_direction) && eligible[c])))) begin
         chosen = CLIENT_BITS'(c);
+        picked = take_allowed ? CLIENTS'(1) << c : '0;
+      end
 
     choice       = head_entry[chosen];
     chosen_write = choice.write;
-    take         = |eligible;
+    take         = take_allowed && |eligible;
     activate     = pending_valid;
     head         = pending;
   end
@@ -594,7 +662,7 @@ module rrs_sdram #(
       if (take)
         last_write <= chosen_write;
       for (int c = 0; c < CLIENTS; c++)
-        if (!head_valid[c] || (take && chosen == CLIENT_BITS'(c)))
+        if (!head_valid[c] || picked[c])
           passed_over[c] <= '0;
         else if (take && passed_over[c] != '1)
           passed_over[c] <= passed_over[c] + 6'd1;
@@ -606,57 +674,62 @@ module rrs_sdram #(
       pending <= head_entry[chosen];
 
   // entries of the access being activated, each written at the index of
-  // the cycle it is due in, less one for the shift
+  // the cycle it is due in, less one for the shift. The index of every entry
+  // is tabled by kind of access, so each slot only picks among the few
+  // entries that can land on it.
   always_comb begin
-    column_entry = '0;
-    for (int j = 0; j < COL_DEPTH; j++)   column_new[j] = '0;
-    for (int j = 0; j < FETCH_DEPTH; j++) fetch_new[j]  = '0;
-    for (int j = 0; j < TAG_DEPTH; j++)   tag_new[j]    = '0;
-    for (int j = 0; j < ACK_DEPTH; j++)   ack_new[j]    = '0;
-    plan_at   = 0;
+    kind = {head.write, head.pairs};
     plan_pair = '0;
-    fetch_entry = '0;
-    tag_entry   = '0;
-    ack_entry   = '0;
-    head_last_column = int'(head.last_column);
-    if (activate) begin
-      for (int i = 0; i < 4; i++) begin
-        if (i < int'(head.pairs)) begin
-          plan_at   = int'(head.offset) + BURST * i;
+    column_entry = '0;
+    fetch_entry  = '0;
+    tag_entry    = '0;
+
+    for (int j = 0; j < COL_DEPTH; j++) begin
+      column_new[j] = '0;
+      for (int i = 0; i < 4; i++)
+        if (activate && COLUMN_KINDS[(j * 4 + i) * 16 + int'(kind)]) begin
           plan_pair = head_order[2*i +: 2];
           column_entry.valid     = 1'b1;
           column_entry.write     = head.write;
           column_entry.precharge = (i == int'(head.pairs) - 1);
           column_entry.bank      = head.bank;
           column_entry.column    = {head.column, plan_pair, 1'b0};
-          column_new[plan_at-1]  = column_entry;
-          if (head.write) begin
+          column_new[j] = column_entry;
+        end
+    end
+
+    for (int j = 0; j < FETCH_DEPTH; j++) begin
+      fetch_new[j] = '0;
+      for (int i = 0; i < 4; i++)
+        for (int h = 0; h < 2; h++)
+          if (activate && FETCH_KINDS[(j * 8 + i * 2 + h) * 16 + int'(kind)]) begin
+            plan_pair = head_order[2*i +: 2];
             fetch_entry.valid = 1'b1;
             fetch_entry.slot  = head.slot;
-            fetch_entry.beat  = {plan_pair, 1'b0};
-            fetch_new[plan_at-2] = fetch_entry;
-            fetch_entry.beat  = {plan_pair, 1'b1};
-            fetch_new[plan_at-1] = fetch_entry;
-          end else begin
-            tag_entry.client = head.client;
-            tag_entry.valid  = head_beats[{plan_pair, 1'b0}];
-            tag_entry.beat   = {plan_pair, 1'b0};
-            tag_entry.last   = (head.last_beat == {plan_pair, 1'b0});
-            tag_new[plan_at+READ_DELAY-1] = tag_entry;
-            tag_entry.valid  = head_beats[{plan_pair, 1'b1}];
-            tag_entry.beat   = {plan_pair, 1'b1};
-            tag_entry.last   = (head.last_beat == {plan_pair, 1'b1});
-            tag_new[plan_at+READ_DELAY] = tag_entry;
+            fetch_entry.beat  = {plan_pair, h == 1};
+            fetch_new[j] = fetch_entry;
           end
-        end
-      end
-      if (head.write) begin
-        ack_entry.valid  = 1'b1;
-        ack_entry.client = head.client;
-        ack_entry.slot   = head.slot;
-        ack_new[head_last_column+2] = ack_entry;
-      end
     end
+
+    for (int j = 0; j < TAG_DEPTH; j++) begin
+      tag_new[j] = '0;
+      for (int i = 0; i < 4; i++)
+        for (int h = 0; h < 2; h++)
+          if (activate && TAG_KINDS[(j * 8 + i * 2 + h) * 16 + int'(kind)]) begin
+            plan_pair = head_order[2*i +: 2];
+            tag_entry.client = head.client;
+            tag_entry.valid  = head_beats[{plan_pair, h == 1}];
+            tag_entry.beat   = {plan_pair, h == 1};
+            tag_entry.last   = (head.last_beat == {plan_pair, h == 1});
+            tag_new[j] = tag_entry;
+          end
+    end
+
+    ack_entry.valid  = 1'b1;
+    ack_entry.client = head.client;
+    ack_entry.slot   = head.slot;
+    for (int j = 0; j < ACK_DEPTH; j++)
+      ack_new[j] = (activate && ACK_KINDS[j * 16 + int'(kind)]) ? ack_entry : '0;
   end
 
   // the slots shift towards index 0, and the scheduling rules keep a new
@@ -688,10 +761,10 @@ module rrs_sdram #(
     read_by_next  = {1'b1, read_by[15:1]};
     write_by_next = {1'b1, write_by[15:1]};
     if (activate) begin
-      bank_wait_next[head.bank] = head.bank_hold;
+      bank_wait_next[head.bank] = BANK_HOLD[kind*5 +: 5];
       rrd_wait_next = 2'(T_RRD - 1);
-      read_by_next  = head.read_by;
-      write_by_next = head.write_by;
+      read_by_next  = READ_BY[kind*16 +: 16];
+      write_by_next = WRITE_BY[kind*16 +: 16];
     end
   end
 

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # usage: tests/unit/sdram/run.sh [quick]
 set -uo pipefail
-cd "$(dirname "$0")/../../.."
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+cd "$root"
 
-out=build/top/unit_sdram
+out=${RRS_OUT:-$root/build/top/unit_sdram}
 mkdir -p "$out"
 cells=$(yosys-config --datdir)/ecp5
 quick=0

@@ -113,6 +113,30 @@ and clk_tx, and 9.69 ns from clk_usb to clk_core in the register bus,
 where the command fields are held until the acknowledgment toggle returns.
 Both are inside the bounds of 8 ns and 16.67 ns.
 
+## Area check for the full-size image
+
+When the full-size image did not route, the PC path modules were packed again
+alone from the current sources, with `synth_ecp5 -nowidelut -nodsp` and
+`nextpnr-ecp5 --pack-only` as in the image. They were not changed in this
+round, and their figures are the baseline for later cuts.
+
+| Module | Logic cells | FF | RAM blocks | DP16KD |
+|---|---|---|---|---|
+| rrs_host_emu | 3,414 | 1,311 | 75 | 4 |
+| rrs_trace | 2,321 | 1,270 | 24 | 4 |
+| rrs_regbus | 1,101 | 498 | 17 | 0 |
+
+The trace capture now has a window of 512 records in four block RAMs, and it
+packs 15 cells smaller than its routed run above. A gate
+profile before LUT mapping puts the largest single groups of the host emulator
+in the multiplexer that builds an SDRAM request and its context (398 gates)
+and the register read-back, and those of the trace capture in the multiplexer that splits a
+record into beats for the crossing (387 gates), the register read multiplexer
+(593 gates) and the event mask lookup (255 gates). Each of these is a plain
+multiplexer over fields that are all in use, so no cut without a change of
+behaviour was found in the time given. The unit testbenches of the four
+modules passed on the unchanged sources.
+
 ## Not met, not checked
 
 The host emulator is over its LUT budget after three rounds of reduction, with

@@ -6,6 +6,9 @@ and its unit testbench was run against two device models.
     flow/ooc.sh rrs_sdram build/top/ooc_sdram 125 rtl/fpga/rrs_sdram.sv
     tests/unit/sdram/run.sh
 
+`RRS_OUT` sets the output folder of the unit testbench (build/top/unit_sdram
+by default).
+
 ## Burst length
 
 A fixed burst of eight beats cannot carry the minimum-frame load of Rates and
@@ -71,6 +74,61 @@ From the last `pnr.log`:
 The controller takes about 2,840 LUTs (2,741 plus 47 carry pairs), over the
 2,400 estimated for it. The write buffer is distributed RAM (36 RAM blocks of
 16 x 4), not EBR.
+
+## Area
+
+The whole image packed into 96% of the logic cells and did not route, so the
+controller was cut without changing what it does at its ports. A gate profile
+of the image put most of its logic in the step that writes an activated
+access into the column, fetch, tag and acknowledgment schedules. Every entry
+was written at an index worked out from the access offset and its pair number,
+and each such write became a decoder and a multiplexer on every slot of the
+array. The offset and the positions of all entries depend only on the kind of
+access (write or read, and its number of column pairs), so the slot that each
+entry can land on is now tabled by kind when the design is elaborated. A slot
+then picks among the few entries that can reach it, and most slots have no
+entry at all.
+
+The column timers, the bank hold time and the last column are tabled by kind
+in the same way. They are looked up from the pending access at its activate
+instead of being decoded at the queue and carried through it, which took 41
+bits out of every queue entry and out of the head and choice multiplexers.
+Each client's entry is now decoded once from its multiplexed inputs, and the
+write mask is gated per client before the writing client is chosen.
+
+Two timing steps went with the cut. The write buffer takes each beat one cycle
+after it is accepted, so the choice of writing client no longer reaches the
+distributed RAM inputs. A beat is read at the earliest five cycles after the
+last beat of its access is accepted, so the delay is hidden. The queue
+updates use a one-hot copy of the choice, and the gate common to all heads
+(ready, no activate pending, no refresh pending) is applied after the choice.
+The netlists in between met from 121.6 to 132.5 MHz, the last of them limited
+by a path from the choice of writing client into the mask of the registered
+beat.
+
+| Run | Fmax (MHz) | Logic cells | LUT4 | CCU2C | FF | RAM blocks |
+|---|---|---|---|---|---|---|
+| before | 135.46 | 3,109 | 2,741 | 47 | 1,483 | 36 |
+| after | 142.63 | 2,057 | 1,723 | 38 | 1,233 | 36 |
+
+With `synth_ecp5 -nodsp` and `nextpnr-ecp5 --pack-only`, as in the image, the
+controller packs into 2,040 cells against 3,109 before. From the `pnr.log`:
+
+    Info: Max frequency for clock 'clk': 142.63 MHz (PASS at 125.00 MHz)
+    Info: 	          TRELLIS_FF:    1233/  83640     1%
+    Info: 	        TRELLIS_COMB:    2057/  83640     2%
+
+The quick unit testbench gave the same log, line for line, before and after
+the cut. The full-length run gave the same rates as before (8.50 and 8.22
+cycles a block, 27.0 and 24.3 M accesses a second), and the controller
+with tRCD one cycle short was still caught. Only seed 1 was routed.
+
+A further step tested the column timers once per kind of access and the bank
+timers once per bank, so that each head picks a ready bit instead of a timer.
+It packed into 1,971 cells, 69 fewer, but routed at 132.59 MHz, below the
+135.46 MHz of the controller before the cut, and it was left out. Its longest
+path ran through the choice of head, like most of the runs in between, which
+differ by placement more than by logic depth.
 
 ## Unit testbench
 
