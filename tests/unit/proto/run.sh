@@ -108,7 +108,7 @@ if [ "$mode" != quick ]; then
   run mutant-tokens fail tb_trace behav "$m" tests/unit/proto/tb_trace.sv
   m=$(plant mutant-gap "$trace" "      record[9]     = skipped != 0;" "      record[9]     = 1'b0;")
   run mutant-gap fail tb_trace behav "$m" tests/unit/proto/tb_trace.sv
-  m=$(plant mutant-start "$trace" "  assign window_start = triggered ? trigger_addr - window_total[9:0] + 10'd1" "  assign window_start = triggered ? trigger_addr - window_total[9:0]")
+  m=$(plant mutant-start "$trace" "  assign window_start = triggered ? trigger_addr - window_total[AW-1:0] + 1'b1" "  assign window_start = triggered ? trigger_addr - window_total[AW-1:0]")
   run mutant-start fail tb_trace behav "$m" tests/unit/proto/tb_trace.sv
 fi
 
