@@ -97,7 +97,9 @@ module rrs_core
   logic [13:0]             hole_timeout;
   logic [6:0]              wait_limit;
   logic [15:0]             udp_port;
-  logic [QPS-1:0]          qp_enable;
+  logic                    qp_enable_write;
+  logic [3:0]              qp_enable_row;
+  logic [15:0]             qp_enable_data;
   logic [PORTS-1:0][47:0]  local_mac, peer_mac;
   logic [PORTS-1:0][31:0]  local_ip, peer_ip;
   logic [15:0][12:0]       pd_base;
@@ -136,38 +138,40 @@ module rrs_core
     end
 
     rrs_port_rx #(.PORT(2'(p))) rx (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .lane_valid   (lane_valid[p]),
-      .lane_ready   (lane_ready[p]),
-      .lane_data    (lane_data[p]),
-      .lane_sof     (lane_sof[p]),
-      .lane_eof     (lane_eof[p]),
-      .lane_bytes   (lane_bytes[p]),
-      .lane_bad     (lane_bad[p]),
-      .udp_port     (udp_port),
-      .qp_enable    (qp_enable),
-      .alloc_valid  (alloc_valid[p]),
-      .alloc_ready  (alloc_ready[p]),
-      .alloc_count  (alloc_count[p]),
-      .alloc_done   (alloc_done[p]),
-      .alloc_ok     (alloc_ok[p]),
-      .alloc_cells  (granted),
-      .pw_valid     (pw_valid[p]),
-      .pw_ready     (pw_ready[p]),
-      .pw_cell      (pw_cell[p]),
-      .pw_word      (pw_word[p]),
-      .pw_data      (pw_data[p]),
-      .commit_valid (commit_valid[p]),
-      .commit_ready (commit_ready[p]),
-      .commit_pkt   (commit_pkt[p]),
-      .commit_cells (committed),
-      .abort_valid  (abort_valid[p]),
-      .abort_ready  (abort_ready[p]),
-      .abort_cells  (aborted),
-      .abort_count  (abort_count[p]),
-      .drop_count   (drops),
-      .packet_count (lane_packets[p])
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .lane_valid      (lane_valid[p]),
+      .lane_ready      (lane_ready[p]),
+      .lane_data       (lane_data[p]),
+      .lane_sof        (lane_sof[p]),
+      .lane_eof        (lane_eof[p]),
+      .lane_bytes      (lane_bytes[p]),
+      .lane_bad        (lane_bad[p]),
+      .udp_port        (udp_port),
+      .qp_enable_write (qp_enable_write),
+      .qp_enable_row   (qp_enable_row),
+      .qp_enable_data  (qp_enable_data),
+      .alloc_valid     (alloc_valid[p]),
+      .alloc_ready     (alloc_ready[p]),
+      .alloc_count     (alloc_count[p]),
+      .alloc_done      (alloc_done[p]),
+      .alloc_ok        (alloc_ok[p]),
+      .alloc_cells     (granted),
+      .pw_valid        (pw_valid[p]),
+      .pw_ready        (pw_ready[p]),
+      .pw_cell         (pw_cell[p]),
+      .pw_word         (pw_word[p]),
+      .pw_data         (pw_data[p]),
+      .commit_valid    (commit_valid[p]),
+      .commit_ready    (commit_ready[p]),
+      .commit_pkt      (commit_pkt[p]),
+      .commit_cells    (committed),
+      .abort_valid     (abort_valid[p]),
+      .abort_ready     (abort_ready[p]),
+      .abort_cells     (aborted),
+      .abort_count     (abort_count[p]),
+      .drop_count      (drops),
+      .packet_count    (lane_packets[p])
     );
   end
 
@@ -963,7 +967,9 @@ module rrs_core
     .hole_timeout          (hole_timeout),
     .wait_limit            (wait_limit),
     .udp_port              (udp_port),
-    .qp_enable             (qp_enable),
+    .qp_enable_write       (qp_enable_write),
+    .qp_enable_row         (qp_enable_row),
+    .qp_enable_data        (qp_enable_data),
     .local_mac             (local_mac),
     .peer_mac              (peer_mac),
     .local_ip              (local_ip),

@@ -15,7 +15,9 @@ module rrs_port_rx
   input  logic             lane_bad,
 
   input  logic [15:0]      udp_port,
-  input  logic [QPS-1:0]   qp_enable,
+  input  logic             qp_enable_write,
+  input  logic [3:0]       qp_enable_row,
+  input  logic [15:0]      qp_enable_data,
 
   output logic             alloc_valid,
   input  logic             alloc_ready,
@@ -192,8 +194,25 @@ module rrs_port_rx
     end
   end
 
+  // copy of the qp enables, row qp[3:0] and bit qp[7:4]. The ram has no
+  // reset, so copy_written holds a row at zero until it is written
+  logic [15:0] enable_copy [16];
+  logic [15:0] copy_written;
+
   always_ff @(posedge clk) begin
-    qp_enabled <= qp_enable[qp];
+    if (qp_enable_write)
+      enable_copy[qp_enable_row] <= qp_enable_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      copy_written <= '0;
+    else if (qp_enable_write)
+      copy_written[qp_enable_row] <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    qp_enabled <= copy_written[qp[3:0]] && enable_copy[qp[3:0]][qp[7:4]];
     if (segment_length > 17'd1024)
       cells_needed <= 3'd4;
     else if (segment_length == '0)

@@ -17,7 +17,9 @@ module rrs_regs
   output logic [13:0]                   hole_timeout,
   output logic [6:0]                    wait_limit,
   output logic [15:0]                   udp_port,
-  output logic [QPS-1:0]                qp_enable,
+  output logic                          qp_enable_write,
+  output logic [3:0]                    qp_enable_row,
+  output logic [15:0]                   qp_enable_data,
   output logic [PORTS-1:0][47:0]        local_mac,
   output logic [PORTS-1:0][47:0]        peer_mac,
   output logic [PORTS-1:0][31:0]        local_ip,
@@ -171,9 +173,10 @@ module rrs_regs
   assign qp        = req_addr[13:6];
   assign qp_offset = req_addr[5:0];
 
-  // the enable bit of the addressed qp comes from a copy of qp_enable in
-  // distributed ram, read as the request is taken, instead of a 256-way mux.
-  // The ram has no reset, so copy_written marks the words written since reset
+  // the qp enables live in distributed ram, row qp[3:0] and bit qp[7:4]. A
+  // request reads its row as it is taken, and an enable write stores the
+  // whole row back. The ram has no reset, so copy_written marks the rows
+  // written since reset
   logic [15:0] enable_copy [16];
   logic [15:0] copy_written;
   logic [15:0] copy_read, copy_word, copy_update;
@@ -205,6 +208,11 @@ module rrs_regs
     else if (enable_write)
       copy_written[qp[3:0]] <= 1'b1;
   end
+
+  // every parser keeps a copy and takes the same row writes
+  assign qp_enable_write = enable_write;
+  assign qp_enable_row   = qp[3:0];
+  assign qp_enable_data  = copy_update;
 
   // counters
   logic [COUNTERS-1:0][7:0] step;
@@ -700,7 +708,6 @@ module rrs_regs
       peer_ip      <= '0;
       pd_base      <= '0;
       cq_base      <= '0;
-      qp_enable    <= '0;
       qps_on       <= '0;
     end else begin
       if (local_write) begin
@@ -726,11 +733,8 @@ module rrs_regs
           pd_base[offset[5:2]] <= req_wdata[26:14];
       end
 
-      if (enable_write) begin
-        qp_enable[qp] <= enable_value;
-        if (enable_value != qp_on)
-          qps_on <= enable_value ? qps_on + 9'd1 : qps_on - 9'd1;
-      end
+      if (enable_write && enable_value != qp_on)
+        qps_on <= enable_value ? qps_on + 9'd1 : qps_on - 9'd1;
     end
   end
 

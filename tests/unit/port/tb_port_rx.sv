@@ -15,7 +15,9 @@ module tb_port_rx;
   logic             lane_valid, lane_ready, lane_sof, lane_eof, lane_bad;
   logic [31:0]      lane_data;
   logic [1:0]       lane_bytes;
-  logic [QPS-1:0]   qp_enable;
+  logic             qp_enable_write;
+  logic [3:0]       qp_enable_row;
+  logic [15:0]      qp_enable_data;
   logic             alloc_valid, alloc_ready, alloc_done, alloc_ok;
   logic [2:0]       alloc_count;
   cell_t            alloc_cells [4];
@@ -34,6 +36,47 @@ module tb_port_rx;
 
   rrs_port_rx #(.PORT(2'd2)) dut (.udp_port(UDP_PORT), .*);
 
+  // enables as the register block holds them
+  logic [QPS-1:0] qp_enable;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      qp_enable <= '0;
+    else if (qp_enable_write)
+      for (int b = 0; b < 16; b++)
+        qp_enable[16 * b + int'(qp_enable_row)] <= qp_enable_data[b];
+  end
+
+  // row write as the register block makes it, held for one cycle. Call it
+  // away from a rising edge
+  task automatic write_row(int row, logic [15:0] bits);
+    qp_enable_write = 1;
+    qp_enable_row = 4'(row);
+    qp_enable_data = bits;
+    @(posedge clk);
+    #1;
+    qp_enable_write = 0;
+  endtask
+
+  function automatic logic [15:0] row_of(logic [QPS-1:0] enables, int row);
+    logic [15:0] bits;
+    for (int b = 0; b < 16; b++)
+      bits[b] = enables[16 * b + row];
+    return bits;
+  endfunction
+
+  // one qp on or off, written as its row with one bit changed
+  task automatic enable_qp(int qp, bit value);
+    logic [15:0] bits = row_of(qp_enable, qp % 16);
+    bits[qp / 16] = value;
+    write_row(qp % 16, bits);
+  endtask
+
+  task automatic set_enables(logic [QPS-1:0] enables);
+    for (int r = 0; r < 16; r++)
+      write_row(r, row_of(enables, r));
+  endtask
+
   // knobs
   int gap_percent      = 0;
   bit abandon          = 0;
@@ -45,6 +88,8 @@ module tb_port_rx;
   typedef struct {
     int       reason;      // lane_drop_t, or -1 for commit
     bit       deny;
+    bit       header_ok;
+    bit       fixed;       // reason set by the case, not by the enable monitor
     pkt_t     pkt;
     bytes_t   payload;
   } outcome_t;
@@ -165,9 +210,11 @@ module tb_port_rx;
     outcome_t o;
     o.reason = classify(f, bad, qp_enable, deny);
     o.deny = deny;
+    o.header_ok = classify(f, bad, '1, deny) inside {-1, int'(DROP_NO_CELL)};
+    o.fixed = 0;
     o.pkt = '0;
     o.payload = {};
-    if (o.reason < 0) begin
+    if (o.header_ok) begin
       int seg = be16(f, 38) - 24;
       o.pkt.qp     = f[44];
       o.pkt.psn    = 24'(be24(f, 45));
@@ -184,6 +231,38 @@ module tb_port_rx;
     frame_bad.push_back(bad);
   endtask
 
+  // a frame sees the enable bit held in the cycle in which its lane word 14
+  // is taken, so an enable write made in that cycle or later misses it
+  int     driven;
+  longint word14_edge, write_edge;
+
+  always @(posedge clk) begin
+    if (rst_n && lane_valid && lane_ready && dut.word_index == 9'd14 && driven > 0) begin
+      automatic int k = driven - 1;
+      word14_edge = $time;
+      if (sent[k].header_ok && !sent[k].fixed)
+        sent[k].reason = !qp_enable[sent[k].pkt.qp] ? int'(DROP_QP_OFF)
+                       : sent[k].deny ? int'(DROP_NO_CELL) : -1;
+    end
+    if (rst_n && qp_enable_write)
+      write_edge = $time;
+  end
+
+  // background enable writes, mostly single qps turned on or off
+  bit random_writes = 0;
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (random_writes && rst_n && $urandom_range(24) == 0) begin
+        if ($urandom_range(3) == 0)
+          write_row($urandom_range(15), 16'($urandom | $urandom));
+        else
+          enable_qp($urandom_range(255), $urandom_range(3) != 0);
+      end
+    end
+  end
+
   // lane driver; ready is sampled at the falling edge because it depends
   // only on registers
   initial begin
@@ -193,6 +272,7 @@ module tb_port_rx;
     lane_bad = 0;
     lane_data = '0;
     lane_bytes = '0;
+    driven = 0;
     wait (rst_n);
     forever begin
       @(posedge clk);
@@ -201,6 +281,7 @@ module tb_port_rx;
         automatic bytes_t f = frames.pop_front();
         automatic bit bad = frame_bad.pop_front();
         automatic int words = (f.size() + 3) / 4;
+        driven++;
         for (int w = 0; w < words; w++) begin
           automatic bit ready;
           while ($urandom_range(99) < gap_percent) begin
@@ -462,6 +543,37 @@ module tb_port_rx;
     case_errors = 0;
   endtask
 
+  task automatic random_frames(int count);
+    for (int i = 0; i < count; i++) begin
+      automatic int length = ($urandom_range(3) == 0) ? $urandom_range(1048576) : $urandom_range(1100);
+      automatic int n = packets_of(length);
+      automatic int index = $urandom_range(n - 1);
+      automatic int qp = $urandom_range(255);
+      automatic int mutate = $urandom_range(30);
+      automatic bit bad = $urandom_range(40) == 0;
+      automatic bit deny = $urandom_range(30) == 0;
+      automatic bytes_t f = good_frame(qp, $urandom, $urandom_range(65535), index, length, i);
+      case (mutate)
+        0: f[12] ^= 8'h01;
+        1: begin f[14] ^= 8'h01; fix_checksum(f); end
+        2: f[26] ^= 8'h40;
+        3: begin f[20] ^= 8'h20; fix_checksum(f); end
+        4: begin f[23] ^= 8'h01; fix_checksum(f); end
+        5: f[36] ^= 8'h01;
+        6: f[38] ^= 8'h01;
+        7: begin f[17] += 8'(1 + $urandom_range(6)); fix_checksum(f); end
+        8: f[42] = 8'h20 | (f[42] & 8'h0f);
+        9: f[42] = 8'(($urandom_range(15) << 4) | (f[42] & 8'h0f));
+        10: f[55 + $urandom_range(2)] ^= 8'(1 << $urandom_range(7));
+        11: f[42] ^= 8'(1 << $urandom_range(3));
+        12: f[50 + $urandom_range(4)] ^= 8'(1 << $urandom_range(7));
+        13: if (f.size() > 61) f = f[0:f.size() - 2 - $urandom_range(3)];
+        default: ;
+      endcase
+      send(f, bad, deny);
+    end
+  endtask
+
   bytes_t f;
 
   initial begin
@@ -470,11 +582,26 @@ module tb_port_rx;
     passed = 0;
     failed = 0;
     finish_index = 0;
-    qp_enable = '1;
-    qp_enable[9] = 1'b0;
+    qp_enable_write = 0;
+    qp_enable_row = '0;
+    qp_enable_data = '0;
     repeat (5) @(posedge clk);
     rst_n = 1;
     @(posedge clk);
+
+    // no qp takes frames until its row is written
+    send(good_frame(5, 10, 1, 0, 10, 1));
+    send(good_frame(9, 11, 1, 0, 10, 2));
+    send(good_frame(255, 12, 1, 0, 10, 3));
+    for (int i = 0; i < 3; i++) begin
+      sent[i].fixed = 1;
+      sent[i].reason = int'(DROP_QP_OFF);
+    end
+    finish_case("every QP off after reset");
+
+    // every qp on but 9
+    @(negedge clk);
+    set_enables(~(QPS'(1) << 9));
 
     // good frames of every length class
     begin
@@ -584,38 +711,44 @@ module tb_port_rx;
     end
     finish_case("good and bad frames with lane gaps and payload stalls");
 
+    // enable writes from three cycles before to one cycle after the cycle in
+    // which lane word 14 is taken, turning qp 9 on and qp 5 off
+    gap_percent = 0;
+    ready_percent = 100;
+    for (int d = -3; d <= 1; d++) begin
+      for (int turn_on = 0; turn_on < 2; turn_on++) begin
+        automatic int qp = turn_on ? 9 : 5;
+        automatic bit seen = (d < 0) ? turn_on : !turn_on;
+        send(good_frame(qp, 600 + d, 1, 0, 40, 60 + d));
+        sent[$].fixed = 1;
+        sent[$].reason = seen ? -1 : int'(DROP_QP_OFF);
+        do @(negedge clk); while (!(lane_valid && lane_ready && dut.word_index == 9'd11));
+        repeat (d + 3) @(negedge clk);
+        enable_qp(qp, turn_on);
+        drain();
+        if ((write_edge - word14_edge) / 20 != d)
+          fail($sformatf("enable write %0d cycles from lane word 14, meant %0d",
+                         (write_edge - word14_edge) / 20, d));
+        @(negedge clk);
+        enable_qp(qp, !turn_on);
+      end
+    end
+    finish_case("QP enabled and disabled around the header check");
+
     // random frames
     gap_percent = 10;
     ready_percent = 80;
-    for (int i = 0; i < 1500; i++) begin
-      automatic int length = ($urandom_range(3) == 0) ? $urandom_range(1048576) : $urandom_range(1100);
-      automatic int n = packets_of(length);
-      automatic int index = $urandom_range(n - 1);
-      automatic int qp = $urandom_range(255);
-      automatic int mutate = $urandom_range(30);
-      automatic bit bad = $urandom_range(40) == 0;
-      automatic bit deny = $urandom_range(30) == 0;
-      f = good_frame(qp, $urandom, $urandom_range(65535), index, length, i);
-      case (mutate)
-        0: f[12] ^= 8'h01;
-        1: begin f[14] ^= 8'h01; fix_checksum(f); end
-        2: f[26] ^= 8'h40;
-        3: begin f[20] ^= 8'h20; fix_checksum(f); end
-        4: begin f[23] ^= 8'h01; fix_checksum(f); end
-        5: f[36] ^= 8'h01;
-        6: f[38] ^= 8'h01;
-        7: begin f[17] += 8'(1 + $urandom_range(6)); fix_checksum(f); end
-        8: f[42] = 8'h20 | (f[42] & 8'h0f);
-        9: f[42] = 8'(($urandom_range(15) << 4) | (f[42] & 8'h0f));
-        10: f[55 + $urandom_range(2)] ^= 8'(1 << $urandom_range(7));
-        11: f[42] ^= 8'(1 << $urandom_range(3));
-        12: f[50 + $urandom_range(4)] ^= 8'(1 << $urandom_range(7));
-        13: if (f.size() > 61) f = f[0:f.size() - 2 - $urandom_range(3)];
-        default: ;
-      endcase
-      send(f, bad, deny);
-    end
+    random_frames(1500);
     finish_case("random frames and mutations");
+
+    // random frames while qps are turned on and off
+    random_writes = 1;
+    random_frames(600);
+    drain();
+    random_writes = 0;
+    finish_case("random frames and mutations, enable writes alongside");
+    @(negedge clk);
+    set_enables(~(QPS'(1) << 9));
 
     // rate: back-to-back minimum frames with the slowest cell grant
     gap_percent = 0;
@@ -637,7 +770,8 @@ module tb_port_rx;
     end
 
     // reset in mid-frame; the next frame is presented during the reset and
-    // must be taken in the first cycle after it
+    // must be taken in the first cycle after it, while row 5 of the enables
+    // is written. The reset leaves every other qp off
     begin
       automatic bit zero = 1;
       send(good_frame(5, 7000, 1, 0, 1024, 70));
@@ -653,6 +787,8 @@ module tb_port_rx;
       for (int c = 0; c < CELLS; c++)
         cell_used[c] = 0;
       send(good_frame(5, 7001, 1, 0, 100, 71));
+      sent[$].fixed = 1;
+      sent[$].reason = -1;
       repeat (4) @(posedge clk);
       for (int r = 0; r < 6; r++)
         zero &= drop_count[r] == 0;
@@ -662,10 +798,20 @@ module tb_port_rx;
         fail("lane word not held off during the reset");
       #1;
       rst_n = 1;
+      fork
+        write_row(5, 16'h0001);
+      join_none
       @(posedge clk);
       #1;
       if (dut.word_index != 9'd1)
         fail("lane word not taken in the first cycle after the reset");
+      send(good_frame(6, 7002, 1, 0, 100, 72));
+      send(good_frame(21, 7003, 1, 0, 100, 73));
+      send(good_frame(5, 7004, 1, 0, 100, 74));
+      for (int i = 1; i <= 3; i++) begin
+        sent[sent.size() - i].fixed = 1;
+        sent[sent.size() - i].reason = (i == 1) ? -1 : int'(DROP_QP_OFF);
+      end
       finish_case("reset in mid-frame, frame taken in the first cycle after it");
     end
 

@@ -13,6 +13,9 @@ module tb_xcheck;
   logic             lane_valid, lane_ready, lane_sof, lane_eof, lane_bad;
   logic [31:0]      lane_data;
   logic [1:0]       lane_bytes;
+  logic             qp_enable_write;
+  logic [3:0]       qp_enable_row;
+  logic [15:0]      qp_enable_data;
   logic             alloc_valid, alloc_done, alloc_ok;
   logic [2:0]       alloc_count, abort_count;
   cell_t            alloc_cells [4];
@@ -29,7 +32,7 @@ module tb_xcheck;
 
   rrs_port_rx parser (
     .clk, .rst_n, .lane_valid, .lane_ready, .lane_data, .lane_sof, .lane_eof, .lane_bytes,
-    .lane_bad, .udp_port(16'd4800), .qp_enable('1),
+    .lane_bad, .udp_port(16'd4800), .qp_enable_write, .qp_enable_row, .qp_enable_data,
     .alloc_valid, .alloc_ready(1'b1), .alloc_count, .alloc_done, .alloc_ok, .alloc_cells,
     .pw_valid, .pw_ready(1'b1), .pw_cell, .pw_word, .pw_data,
     .commit_valid, .commit_ready(1'b1), .commit_pkt, .commit_cells,
@@ -170,11 +173,26 @@ module tb_xcheck;
     lane_bad = 0;
     lane_data = 0;
     lane_bytes = 0;
+    qp_enable_write = 0;
+    qp_enable_row = 0;
+    qp_enable_data = 0;
     ack_valid = '0;
     ack_entry = '0;
     repeat (4) @(posedge clk);
     #1;
     rst_n = 1;
+
+    // qp 3 on, written as the first frame word goes in
+    fork
+      begin
+        qp_enable_write = 1;
+        qp_enable_row = 4'd3;
+        qp_enable_data = 16'h0001;
+        @(posedge clk);
+        #1;
+        qp_enable_write = 0;
+      end
+    join_none
 
     // one frame through the parser
     for (int w = 0; w < 15; w++) begin

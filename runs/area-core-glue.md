@@ -53,3 +53,34 @@ Info: Max frequency for clock 'clk': 85.06 MHz (PASS at 66.70 MHz)
 ## Not covered
 
 The cut is short of the 1,500 cells asked of these blocks. The core figure comes from packing rrs_core alone, not the full image, and no place and route was run. The top-level testbench was run in the behavioral build only (short cases), not in the ECP5 build. Each of the four rrs_port_rx lanes also reads qp_enable through a 256-way mux, which the same distributed-RAM copy could replace.
+
+## Enable copies in the parsers
+
+Every rrs_port_rx lane read the enable bit of its packet's QP from the 256-bit qp_enable vector through a 256-way mux, and the register block kept that vector in 256 flip-flops for no other reader. The register block now sends out the row write that already updates its own enable RAM (qp_enable_write, qp_enable_row and qp_enable_data, the whole row after the change). Each parser keeps a 16 x 16 copy in four DPR16X4, with row qp[3:0] and bit qp[7:4], and a written flag per row that reset clears because the RAM has none. The parser reads its copy with the packet's qp in the cycle where it read qp_enable before, so a frame still sees the bit held in the cycle in which its lane word 14 is taken. The register block and the four copies take a write at the same clock edge, so the bit is unchanged for a write in any cycle around the header check and after a reset. No register read used qp_enable, so it was removed.
+
+The figures were taken with the commands above, `rrs_port_rx` and `area_port_rx` (the counters as the image connects them) with rtl/core/rrs_port_rx.sv, and `rrs_regs` with rtl/core/rrs_core_counters.sv.
+
+| Block | Before | After | LUT4 | CCU2C | DPR16X4 | Flip-flops |
+|---|---|---|---|---|---|---|
+| rrs_port_rx | 1,007 | 871 | 683 to 509 | 122 to 127 | 0 to 4 | 857 to 877 |
+| rrs_port_rx in area_port_rx | 846 | 698 | 594 to 412 | 90 to 93 | 0 to 4 | 640 to 660 |
+| rrs_regs with rrs_core_counters | 3,811 | 3,559 | 2,473 to 2,221 | 458 | 4 | 2,360 to 2,104 |
+| rrs_core (all units) | 60,858 | 60,076 | 44,650 to 43,754 | 3,163 to 3,168 | 1,270 to 1,286 | 36,177 to 36,001 |
+
+Four lanes as the image connects them and the register block give back 844 cells when measured alone, and 782 in the packed core, which was synthesized as in the earlier section with the other units at the same revision before and after. The core figure before is lower than the 65,132 of the earlier section because other units have been cut since.
+
+flow/ooc.sh at 66.7 MHz, seed 1:
+
+| Block | Before | After |
+|---|---|---|
+| rrs_port_rx | 133.85 MHz | 133.12 MHz |
+| rrs_regs with rrs_core_counters | 71.71 MHz | 77.13 MHz |
+
+```
+Info: Max frequency for clock 'clk': 133.12 MHz (PASS at 66.70 MHz)
+Info: Max frequency for clock 'clk': 77.13 MHz (PASS at 66.70 MHz)
+```
+
+The parser testbench now writes the enables through the row port as the register block does. It checks that no QP takes a frame after reset until its row is written, that a write made up to the cycle before lane word 14 is taken reaches the frame and a write in that cycle or the next does not, and it runs 600 random frames while QPs are turned on and off. The same testbench passed against the previous parser with the flip-flop vector rebuilt from the row writes, and a lockstep run of both parsers over its 421,972 cycles found no difference. Removing the written flags, or forwarding a write to the read in its own cycle, or delaying the write by a cycle each failed the testbench.
+
+The port and core unit tests, lint, the short top-level cases in the behavioral build and message_lengths in the ECP5 build passed with the change. The row write now runs from the register block to the RAM write enables of the four parsers, which sit near their ports. That path crosses blocks and is timed only in the image, which was neither packed nor routed with the change.
