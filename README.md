@@ -90,33 +90,36 @@ this text unless a run record names another.
 - Out of context, every core unit but the message unit meets its target of
   66.7 MHz (a third above clk_core) on seed 1, and the port's rx_clk and
   clk_tx paths meet 166 MHz. The SDRAM controller, host emulator and trace were
-  timed at 125 MHz only and reach 133 to 137 MHz at clk_tx.
+  timed at 125 MHz only and reach 133 to 143 MHz at clk_tx.
 
 | Unit | Fmax out of context | Target | Run |
 |---|---|---|---|
-| tracker bank | 71.89 MHz | 66.7 | runs/ooc-tracker.md |
+| tracker bank | 70.55 MHz | 66.7 | runs/ooc-tracker.md |
 | payload banks | 77.1 MHz | 66.7 | runs/ooc-payload.md |
-| port parser / ack builder | 133.85 / 84.19 MHz | 66.7 | runs/ooc-port.md |
+| port parser / ack builder | 133.85 / 85.06 MHz | 66.7 | runs/ooc-port.md, runs/area-core-glue.md |
+| register block | 71.71 MHz | 66.7 | runs/area-core-glue.md |
 | translation cache | 80.66 MHz | 66.7 | runs/ooc-xcache.md |
-| placement engine / host-write channel | 107.08 / 83.02 MHz | 66.7 | runs/ooc-place.md |
+| placement engine / host-write channel | 102.49 / 82.30 MHz | 66.7 | runs/ooc-place.md |
 | SECDED memory (512 words) | 92.00 MHz | 66.7 | runs/secded.md |
-| message unit | 28.43 MHz | 66.7 (missed) | runs/ooc-msgunit.md |
+| message unit | 29.86 MHz | 66.7 (missed) | runs/ooc-msgunit.md |
 | RGMII receive MAC and bridge / transmit path | 176.74 / 180.05 MHz | 166 | runs/ooc-port.md |
-| SDRAM controller | 135.5 MHz | 166 (missed) | runs/sdram-controller.md |
+| SDRAM controller | 142.63 MHz | 166 (missed) | runs/sdram-controller.md |
 | host emulator (clk_core / clk_tx) | 82.1 / 133.4 MHz | 66.7 / 166 (clk_tx missed) | runs/ooc-proto.md |
 | trace (clk_core / clk_tx) | 70.7 / 137.1 MHz | 66.7 / 166 (clk_tx missed) | runs/ooc-proto.md |
 
 ### Open
 
-The image is not closed. With every unit wired in it now packs into 80,306
-of the device's 83,640 logic cells (96%) and 207 of its 208 block RAMs
-(runs/full-size-2.md, on 550fba9). It places on four seeds, with clk_core
-at 20.81 to 22.99 MHz and clk_tx at 57.83 to 83.60 MHz after placement, but
-neither router converged within the session at 96%, so no routed timing, hold
-figure, crossing check or bitstream exists yet for the whole image. The
-earlier full-size run (runs/full-size-1.md, on a netlist without the
-prototype units) reached clk_core 18.3 to 18.5 MHz after placement, and the
-message unit, at 28.43 MHz alone, still limits clk_core.
+The image is not closed. On 718db5f it packs into 74,021 of the device's
+83,640 logic cells (88.5%) and 207 of its 208 block RAMs (runs/full-size-3.md).
+It places on four seeds, with clk_core at 18.54 to 21.41 MHz and clk_tx at
+52.73 to 66.68 MHz after placement, but neither router converges: router2
+brings the overuse down to about 65,000 wires by its fourth iteration and no
+further, as it did at 96% (runs/full-size-2.md). So no routed timing, hold
+figure, crossing check or bitstream exists yet for the whole image. The wire
+demand is spread over the device. The payload memory's buses take a fifth of
+the placed wire length, and with every block RAM in use each unit's memories
+are scattered over all four block-RAM rows. The message unit, at 29.86 MHz
+alone, still limits clk_core.
 
 ### Known issues
 
@@ -124,13 +127,13 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 | Item | Kind | Reason or state |
 |---|---|---|
-| Message unit at 28.43 MHz out of context against 66.7, and 18,347 logic cells (13,221 LUT4, 594 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs | missed target | its execute stage still makes the record and completion decision in one cycle behind an 11-way issue choice and a 48-way block compare; the stage must be split over two cycles (runs/ooc-msgunit.md) |
-| The whole image takes 58,952 LUT4, 4,417 carry and 1,570 distributed-RAM cells and 207 block RAMs, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 80,306 logic cells of 83,640 (96%) | missed target | the message unit, tracker banks, placement engines and host-write channel are over their shares; each cell of distributed RAM costs about seven logic cells (runs/full-size-2.md) |
-| Full-size place and route: placed on four seeds, not routed, so no routed Fmax, hold figure or bitstream | missed target | at 96% of the logic cells neither router1 nor router2 converged within the session; clk_core 20.81 to 22.99 MHz after placement (runs/full-size-2.md) |
-| Tracker banks at 4,928 logic cells each against 2,400 LUTs | missed target | SECDED on two memories, the 128-bit stage logic with two first-one searches, and queues that carry whole packets (runs/ooc-tracker.md) |
-| Port logic 11,232 logic cells for four ports against 11,200 LUTs; placement and host-write channel 6,070 against 4,000; SDRAM controller 2.8k against 2,400; host emulator 3.4k against 3,000 | missed target | recorded in the unit run records |
+| Message unit at 29.86 MHz out of context against 66.7, and 17,349 logic cells (12,343 LUT4, 590 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs | missed target | its execute stage still makes the record and completion decision in one cycle behind an 11-way issue choice and a 48-way block compare, and the block table and QP lists hold most of the remaining logic; the stage must be split over two cycles (runs/ooc-msgunit.md) |
+| The whole image takes 53,395 LUT4, 4,280 carry and 1,503 distributed-RAM cells and 207 block RAMs on 718db5f, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 74,021 logic cells of 83,640 (88.5%) | missed target | the message unit and tracker banks are over their shares; each cell of distributed RAM costs about six logic cells (runs/full-size-3.md) |
+| Full-size place and route: placed on four seeds, not routed, so no routed Fmax, hold figure or bitstream | missed target | at 96% (runs/full-size-2.md) and at 88.5% (runs/full-size-3.md) router2 stops near 65,000 overused wires and router1 stalls; the heap placer with a lower density and placement without timing did not help; clk_core 18.54 to 21.41 MHz after placement |
+| Tracker banks at 4,161 logic cells each against 2,400 LUTs | missed target | SECDED on two memories, the 128-bit stage logic and its first-one search, and queues that carry whole packets (runs/ooc-tracker.md) |
+| Port logic 11,232 logic cells for four ports against 11,200 LUTs before the enable copies and the ack-builder cut; placement and host-write channel 5,401 against 4,000; host emulator 3.4k against 3,000 | missed target | recorded in the unit run records (runs/area-core-glue.md, runs/ooc-place.md, runs/ooc-proto.md) |
 | System and prototype-port register blocks | partly built | rrs_top carries a small block (reset control, reset_hold, the bridges' drop counts); the full block of the Registers document is not built |
-| SDRAM controller, host emulator and trace reach 133 to 137 MHz out of context at clk_tx, short of 166 MHz | missed target | they were timed against 125 MHz |
+| SDRAM controller, host emulator and trace reach 133 to 143 MHz out of context at clk_tx, short of 166 MHz | missed target | they were timed against 125 MHz (runs/sdram-controller.md, runs/ooc-proto.md) |
 | Only seed 1 was run out of context for most units, and no out-of-context run reports hold | unchecked | hold is checked only in the full-size run |
 | Gray-pointer skew check on the routed image | unchecked | tools/gray_skew.py works on a test design; the full image has not routed yet |
 | Netlist smoke run and four-state run on the latest commit | unchecked | both passed on 86a7a0f; the units changed since were not run through them |
@@ -145,6 +148,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | The descriptor pool is allocated and reclaimed in groups of eight, so a group with any used entry cannot be reclaimed, and a reclaimed idle QP fetches again as soon as room appears | weakness | second-review case 4 holds in the unit test (640 entries reclaimed, no wait loss) |
 | Ages are checked at wait-list heads only | weakness | a packet queued behind a younger head can exceed the 12 µs bound |
 | A fragmented hole on a dead path walks one run per bank turn, about 30 µs for 256 runs | weakness | other QPs' walks wait behind it, beyond the 12 µs bound |
+| A check-bit error in a valid tracker bitmap word is corrected and counted at every read and never cleaned | weakness | the bitmap RAM updates its check bits from the packet's column instead of encoding the word again (doc/microarchitecture.rst); error injection flips data bits only, so no test covers it |
+| A tracker bank's drops wait behind its older accepted packets and base events in one output queue | weakness | the order within each stream is unchanged; no test objects |
+| Completion records wait at cr_ready while the host-write channel replays, and the request log's head waits one or two cycles after a response | weakness | the records share the replay word memory's write port (runs/ooc-place.md); no case was checked for a record waiting during a replay |
 | Host-write channel queues have no SECDED; a double error first seen on replay is not reported | weakness | |
 | Replay of 384 bursts after an SDRAM-domain reset stalls placement for about 3,000 cycles | weakness | |
 | Ack queue depth defaults to 32 entries; a timeout sweep can queue entries for up to 256 QPs on every port | weakness | a dropped timeout ack is recovered only by the sender probe |

@@ -62,3 +62,9 @@ tests/unit/flow). New rows take the id after the highest in the table.
 Rows 5 and 6 left the table when the decoder started to take its syndrome from
 the encoder, since their lines (the syndrome loops) are gone. Both were
 equivalent, so rows 2, 3 and 9 remain the caught rows.
+
+## Row 9 follows its line
+
+The QP enable copies in the port parser (63a044d) moved row 9's line from 422
+to 441 with its text unchanged, and the run reported the row as gone. The row
+now names line 441, plants the same fault and is caught (runs/ci-3.md).
