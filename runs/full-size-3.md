@@ -56,13 +56,15 @@ overused wires by iteration (each iteration took five to ten minutes):
 | 5 | 65,851 | 72,397 | 66,026 | |
 | 6 | 68,639 | 75,829 | 68,727 | |
 | 7 | | | 72,959 | |
+| 8 | | | 77,793 | |
 
 Every seed reached its lowest overuse at the fourth iteration and then rose
 again while the routed wire count grew from 1.44 to 1.61 million, which is
 what the 96% run did at its fifth. Router1 on seeds 1 and 4 had 266,815 and
 299,982 arcs left after 1,452 s and 982 s before they were restarted. Seed 4
 was stopped at its third iteration to free a core for the floorplan
-experiment below.
+experiment below, and seeds 1 and 2 were stopped after their sixth iteration
+to free the machine for the netlist and four-state runs.
 
     Info:     iter=4 wires=1556979 overused=65613 overuse=69210 archfail=NA   (seed 3)
     Info:     iter=7 wires=1609039 overused=72959 overuse=76873 archfail=NA   (seed 3)
@@ -111,8 +113,12 @@ taken by the clocks.
 | snapshot, seed 2 | the same | router2 | 77,624 overused wires at iteration 3 |
 | seed 5 | heap placer, `--placer-heap-beta 0.7` to spread the cells | router2 | 129,970, 100,913, 90,293 overused at iterations 1 to 3, worse than the static placer |
 | seed 6 | `--no-tmdriv`, placement by wire length only | router2 | 123,107, 86,495, 71,389, the same as timing-driven placement |
-| seed 7 | the payload's 72 block RAMs constrained to a region over the rows at Y 46 and 70 (a `--pre-place` script, not committed) | router2 | 121,787 and 88,607 overused at iterations 1 and 2, the same as without |
+| seed 7 | the payload's 72 block RAMs constrained to a region over the rows at Y 46 and 70 (a `--pre-place` script, not committed) | router2 | 121,787, 88,607, 73,894 and 69,191 overused at iterations 1 to 4, the same as without |
 | synthesis | without `-nowidelut` | | 55,264 LUT4, 6,450 PFUMX, 719 L6MUX21, 75,890 logic cells, more than with `-nowidelut` |
+
+The seed 7 run was stopped at its fourth iteration, before it wrote a
+placement, so whether the static placer kept the region constraint was not
+checked. Its script reported 72 block RAMs constrained.
 
 ## Cause and next step
 
