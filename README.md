@@ -20,6 +20,7 @@ The design is described in doc/:
 | interface.rst | what is seen at the ports and registers, and where requests meet |
 | timing_budget.rst | external interface budgets, assumed figures marked |
 | pins.rst | pin and bank plan |
+| floorplan.rst | placement of the units and block RAMs |
 | trace.rst | trace record format |
 | design_review.rst | review of the plan and the protocol-model findings |
 | reference_model.rst | the bit-exact Python model and its scenario format |
