@@ -82,8 +82,8 @@ this text unless a run record names another.
 - The top-level cases reach 90.5% of the RTL's lines (runs/coverage-1.md).
 - The four-state Icarus run of the wired top level shows no unknown control
   output after reset in either build (runs/four-state-1.md, on 86a7a0f).
-- The top-level smoke case passes on the synthesized netlist
-  (runs/netlist-smoke-1.md, on 86a7a0f).
+- The top-level smoke case passes on the synthesized netlist, 156 passed and
+  0 failed (runs/netlist-smoke-2.md, on 63a044d).
 - The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
 - `make ci` passes 23 of 23 checks in 977 s on b47c061 in a clean checkout,
   and `.ci/run` with an empty HOME passes them in 936 s on acee4c5
@@ -139,7 +139,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | SDRAM controller, host emulator and trace reach 133 to 143 MHz out of context at clk_tx, short of 166 MHz | missed target | they were timed against 125 MHz (runs/sdram-controller.md, runs/ooc-proto.md) |
 | Only seed 1 was run out of context for most units, and no out-of-context run reports hold | unchecked | hold is checked only in the full-size run |
 | Gray-pointer skew check on the routed image | unchecked | tools/gray_skew.py works on a test design; the full image has not routed yet |
-| Netlist smoke run and four-state run on the latest commit | unchecked | both passed on 86a7a0f; the units changed since were not run through them |
+| Four-state run on the latest commit | unchecked | it passed on 86a7a0f; the netlist smoke run passed again on 63a044d (runs/netlist-smoke-2.md) |
 | ECP5 build of the long top-level cases | unchecked | all 18 cases ran in the behavioral build on 6c0060d; the ECP5 build runs the short cases only |
 | Request log: a request moved behind newer ones by a full log is replayed in its new place | weakness | documented in doc/interface.rst; no top-level case fills the 512-entry log, and its unit testbench is not in the tree (runs/tx-reset-replay.md) |
 | A clk_tx reset during the eight beats of a descriptor response leaves the message unit's beat count out of step | weakness (seen by reading) | not seen in 16 runs with a mid-traffic reset; the testbench check for requests answered would report it |
