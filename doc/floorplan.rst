@@ -28,8 +28,8 @@ all four rows.
 
 The payload memory is 18 groups of four block RAMs. Its write bus reaches all
 18 groups and its read data returns from them through a registered
-multiplexer. With the groups in three rows these buses take about a fifth of
-the placed wire length (runs/full-size-3.md, Where the wires go).
+multiplexer. With the groups in three rows these buses take about a seventh
+of the placed wire length (runs/full-size-3.md, Where the wires go).
 
 Routing
 -------

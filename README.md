@@ -99,8 +99,8 @@ this text unless a run record names another.
 |---|---|---|---|
 | tracker bank | 70.55 MHz | 66.7 | runs/ooc-tracker.md |
 | payload banks | 77.1 MHz | 66.7 | runs/ooc-payload.md |
-| port parser / ack builder | 133.85 / 85.06 MHz | 66.7 | runs/ooc-port.md, runs/area-core-glue.md |
-| register block | 71.71 MHz | 66.7 | runs/area-core-glue.md |
+| port parser / ack builder | 133.12 / 85.06 MHz | 66.7 | runs/area-core-glue.md |
+| register block | 77.13 MHz | 66.7 | runs/area-core-glue.md |
 | translation cache | 80.66 MHz | 66.7 | runs/ooc-xcache.md |
 | placement engine / host-write channel | 102.49 / 82.30 MHz | 66.7 | runs/ooc-place.md |
 | SECDED memory (512 words) | 92.00 MHz | 66.7 | runs/secded.md |
@@ -119,9 +119,10 @@ It places on four seeds, with clk_core at 18.54 to 21.41 MHz and clk_tx at
 brings the overuse down to about 65,000 wires by its fourth iteration and no
 further, as it did at 96% (runs/full-size-2.md). So no routed timing, hold
 figure, crossing check or bitstream exists yet for the whole image. The wire
-demand is spread over the device. The payload memory's buses take a fifth of
-the placed wire length, and with every block RAM in use each unit's memories
-are scattered over all four block-RAM rows. The message unit, at 29.86 MHz
+demand is spread over the device. The payload memory with its allocator and
+packet table takes a fifth of the placed wire length, most of it in the
+memory's buses, and with every block RAM in use each unit's memories are
+scattered over all four block-RAM rows. The message unit, at 29.86 MHz
 alone, still limits clk_core.
 
 ### Known issues
