@@ -57,6 +57,7 @@ overused wires by iteration (each iteration took five to ten minutes):
 | 6 | 68,639 | 75,829 | 68,727 | |
 | 7 | | | 72,959 | |
 | 8 | | | 77,793 | |
+| 9 | | | 83,128 | |
 
 Every seed reached its lowest overuse at the fourth iteration and then rose
 again while the routed wire count grew from 1.44 to 1.61 million, which is
@@ -64,7 +65,8 @@ what the 96% run did at its fifth. Router1 on seeds 1 and 4 had 266,815 and
 299,982 arcs left after 1,452 s and 982 s before they were restarted. Seed 4
 was stopped at its third iteration to free a core for the floorplan
 experiment below, and seeds 1 and 2 were stopped after their sixth iteration
-to free the machine for the netlist and four-state runs.
+to free the machine for the netlist and four-state runs. Seed 3 was stopped
+after its ninth.
 
     Info:     iter=4 wires=1556979 overused=65613 overuse=69210 archfail=NA   (seed 3)
     Info:     iter=7 wires=1609039 overused=72959 overuse=76873 archfail=NA   (seed 3)
