@@ -210,6 +210,25 @@ A shared search for a free block or a victim, and a pool fill checked against th
 
 The aim of 13,000 cells is not met, and the cuts above do not change the structure of the unit. A gate profile before LUT mapping (step 4, 27,566 gates) puts the largest remaining logic in the block table: the 48-way tag compare at issue (about 2,300 gates), the owner compare of the wait-list changes (816) and the victim and owner-tracking vectors (about 800). The issue operand select takes 1,170 and the SECDED encoders and decoders about 2,300. The 590 distributed RAMs hold about 3,900 cells, mostly real storage: the four 256-entry QP lists, the block words with three read ports, the request table and the queues. Reaching 13,000 cells needs changes to the block table and the QP lists themselves, not only to how their values are selected.
 
+## Size of the block table
+
+Two builds of the unit, made only to size the block table and not
+functional, were synthesized and packed. With the tag compare at issue tied to
+a miss the unit packs into 16,509 cells (840 fewer than 17,349), and with the
+owner-waiting marks never changed, which removes the 48-way compare against
+the QP of a wait-list change, into 16,824 (525 fewer). The two compares of the
+block table therefore account for at most about 1,400 cells, and most of the
+excess over the estimate lies elsewhere in the unit.
+
+A narrower tag compare was built and passed the unit, hazard (quick and full),
+core and short top-level tests. It compares the owner and the low six group
+bits at issue, because a QP's blocks span at most 50 consecutive groups, and
+checks the seven high bits from a 48 x 7 distributed-RAM table in the next
+stage. It packed into 17,030 cells (319 fewer) and routed at 29.19 MHz out of
+context. It was not taken: the saving is within the 300 to 400 cells by which
+abc9 moves similar variants, and its correctness rests on the 50-group bound,
+which only a simulation check watched.
+
 ## Not covered
 
 - Only seed 1 was run, and ooc.sh reports setup only.
