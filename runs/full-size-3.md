@@ -135,9 +135,10 @@ touch all 72 of its block RAMs, run over most of the device.
 
 The next attempt should combine a floorplan that keeps the payload memory in
 two adjacent block-RAM rows and the units' own memories near their logic,
-fewer block RAMs in use (the message unit holds 29 against 11 planned), and
-the message unit's block table and QP lists rebuilt, which its run record
-names as the remaining large logic.
+fewer block RAMs in use (the message unit holds 29 against 11 planned), and a
+smaller message unit. Its block table's two compares account for at most
+about 1,400 of its 17,349 cells (runs/ooc-msgunit.md, Size of the block
+table), so the cut has to reach the rest of the unit as well.
 
 ## Not checked
 
