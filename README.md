@@ -87,9 +87,8 @@ this text unless a run record names another.
 - The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
 - `make ci` passes 23 of 23 checks in 977 s on b47c061 in a clean checkout,
   and `.ci/run` with an empty HOME passes them in 936 s on acee4c5
-  (runs/ci-2.md). In the working checkout it passed 23 of 23 on 718db5f, and
-  on 63a044d 22 of 23 before the planted-fault table followed a moved line,
-  after which that check passes (runs/ci-3.md).
+  (runs/ci-2.md). In the working checkout it passed 23 of 23 on 718db5f and
+  on 0d81134, the RTL of this text (runs/ci-3.md).
 - Out of context, every core unit but the message unit meets its target of
   66.7 MHz (a third above clk_core) on seed 1, and the port's rx_clk and
   clk_tx paths meet 166 MHz. The SDRAM controller, host emulator and trace were

@@ -1,12 +1,15 @@
 # CI runs of this round of area cuts
 
-`make ci` was run in the working checkout (build folder kept) on 718db5f and
-again on 63a044d, each taking about 17 minutes, most of it in synthesis.
+`make ci` was run in the working checkout (build folder kept) on 718db5f, on
+63a044d and on 0d81134, each taking about 17 to 20 minutes, most of it in
+synthesis. 0d81134 differs from 63a044d only in documents, run records and
+the moved line of mutant row 9.
 
 | Commit | Result | Failed check |
 |---|---|---|
 | 718db5f | 23 passed, 0 failed | |
 | 63a044d | 22 passed, 1 failed | mutants-rtl |
+| 0d81134 | 23 passed, 0 failed | |
 
 On 63a044d the planted-fault check found row 9 of tests/mutants.csv "gone".
 The port parser change moved its line (`else if (opcode == OP_ACK)`) from
