@@ -11,7 +11,8 @@ Verilog and checks that no control output or inout is unknown after reset.
     PASS an unknown value planted on eth_mdc is caught
     2 passed, 0 failed
 
-The Icarus build took about 98 minutes and wrote a 512 MB program, against
+Both SDRAM models report an unknown command at 64 ns, before reset release,
+as they did on 86a7a0f. The Icarus build took about 98 minutes and wrote a 512 MB program, against
 about 10 minutes and 34 MB on 86a7a0f (runs/four-state-1.md). The elaborated
 RTL it reads is 58 MB in both. Which change of this round makes the program
 fifteen times larger was not looked for. The ECP5-wrapper build was not run.
