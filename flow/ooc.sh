@@ -8,7 +8,7 @@ files=()
 for f in rtl/core/rrs_pkg.sv "$@"; do files+=("$f"); done
 for f in rtl/wrap/ecp5/*.sv; do [ -e "$f" ] && files+=("$f"); done
 
-yosys -q -l "$out/synth.log" -p "read_slang ${files[*]} --top $top; hierarchy -top $top; synth_ecp5 -top $top -nowidelut -json $out/$top.json; stat" >/dev/null
+yosys -q -l "$out/synth.log" -p "read_slang ${files[*]} --top $top; hierarchy -top $top; synth_ecp5 -top $top -nowidelut -nodsp -json $out/$top.json; stat" >/dev/null
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/$top.json" \
   --out-of-context --freq "$mhz" --placer static --seed 1 \
   --report "$out/report.json" -l "$out/pnr.log" >/dev/null 2>&1 || { echo "nextpnr failed, see $out/pnr.log"; exit 1; }

@@ -318,8 +318,8 @@ module rrs_regs
   );
 
   // counter behind an address, if any. The products of the block number
-  // are written as shifts, because a multiplier here would sit in the
-  // decode path when synthesis may use DSP blocks
+  // are written as shifts, which map to fewer cells and a shorter decode
+  // path than the constant multiplies
   logic        counter_hit;
   logic [6:0]  counter_index;
 

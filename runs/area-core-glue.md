@@ -84,3 +84,18 @@ Info: Max frequency for clock 'clk': 77.13 MHz (PASS at 66.70 MHz)
 The parser testbench now writes the enables through the row port as the register block does. It checks that no QP takes a frame after reset until its row is written, that a write made up to the cycle before lane word 14 is taken reaches the frame and a write in that cycle or the next does not, and it runs 600 random frames while QPs are turned on and off. The same testbench passed against the previous parser with the flip-flop vector rebuilt from the row writes, and a lockstep run of both parsers over its 421,972 cycles found no difference. Removing the written flags, or forwarding a write to the read in its own cycle, or delaying the write by a cycle each failed the testbench.
 
 The port and core unit tests, lint, the short top-level cases in the behavioral build and message_lengths in the ECP5 build passed with the change. The row write now runs from the register block to the RAM write enables of the four parsers, which sit near their ports. That path crosses blocks and is timed only in the image, which was neither packed nor routed with the change.
+
+## Out-of-context synthesis without DSP blocks
+
+flow/ooc.sh now synthesizes with `-nodsp`, as the image's own synthesis does,
+so that no unit is timed alone with a multiplier that the image never has.
+With it the register block as committed gives the same figures as before, and
+the constant multiplies that the shifts replaced cost cells and speed even
+without a DSP block:
+
+| Counter index | Logic cells | Fmax, seed 1 |
+|---|---|---|
+| shifts (as committed), `-nodsp` | 3,559 | 77.13 MHz |
+| constant multiplies, `-nodsp` | 3,663 | 62.84 MHz (fails 66.7) |
+
+    flow/ooc.sh rrs_regs <folder> 66.7 rtl/core/rrs_core_counters.sv rtl/core/rrs_regs.sv
