@@ -61,6 +61,9 @@ codes in one ``rrs_sram_1r1w`` of width 137. Its read data, single-error and
 double-error flags arrive two cycles after re: one for the SRAM and one for the
 decode register. Inputs ``inject_single`` and ``inject_double`` flip one or two
 code bits of the next write, for error injection.
+With ``EXTERNAL_CHECK`` set the memory has no encoder. The caller then
+supplies the nine check and overall bits with each word in ``wcheck`` and gets
+the stored ones back with the read data in ``rcheck``.
 
 .. table:: rrs_clock_gate
 
@@ -287,9 +290,8 @@ base move that passes it, and a dropped packet can wait behind older accepted
 packets and base events.
 
 The bank's state RAM is an ``rrs_ecc_ram``. Its bitmap RAM is an
-``rrs_sram_1r1w`` of width 137 with the library decoder and no encoder,
-because a packet sets one bit of a word and the new check bits are the old
-ones plus that bit's column. A word that is not valid is written with the new
+``rrs_ecc_ram`` with ``EXTERNAL_CHECK`` set, because a packet sets one bit of a
+word and the new check bits are the old ones plus that bit's column. A word that is not valid is written with the new
 bit alone and its own check bits. A check-bit error in a valid bitmap word is
 therefore not cleaned by later writes and is corrected and counted at every
 read.

@@ -5,6 +5,7 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/*"
 
 // rrs_core.sv
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lib/rrs_secded_dec.sv" -match "*'again'*"  // the recomputed word repeats the data; only its check bits are read
+lint_off -rule UNUSEDSIGNAL -file "*rtl/lib/rrs_ecc_ram.sv" -match "*'wcheck'*"  // read only with EXTERNAL_CHECK; the other memories tie it to zero
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_core.sv" -match "*'hm_oc_mid'*"  // outcome ports carry a packet number, which is 10 bits
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_core.sv" -match "*'rd_single'*"  // single errors in payload reads are counted inside rrs_payload
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_core.sv" -match "*'replay_ready'*"  // replays read through engine 0, so engine 1 leaves its replay port open

@@ -293,25 +293,25 @@ module rrs_msgunit
 
   rrs_ecc_ram #(.DEPTH(QWORDS)) qp_ram (
     .clk (clk), .rst_n (rst_n),
-    .we (q_we), .waddr (x_qaddr), .wdata (q_wdata),
+    .we (q_we), .waddr (x_qaddr), .wdata (q_wdata), .wcheck ('0),
     .inject_single (inject_q[0]), .inject_double (inject_q[1]),
-    .re (q_re), .raddr (q_raddr), .rvalid (q_rvalid), .rdata (q_rdata),
+    .re (q_re), .raddr (q_raddr), .rvalid (q_rvalid), .rdata (q_rdata), .rcheck (),
     .single_error (q_single), .double_error (q_double)
   );
 
   rrs_ecc_ram #(.DEPTH(DIRECT)) direct_ram (
     .clk (clk), .rst_n (rst_n),
-    .we (d_we), .waddr (x_daddr), .wdata (d_wdata),
+    .we (d_we), .waddr (x_daddr), .wdata (d_wdata), .wcheck ('0),
     .inject_single (inject_d[0]), .inject_double (inject_d[1]),
-    .re (d_re), .raddr (d_raddr), .rvalid (d_rvalid), .rdata (d_rdata),
+    .re (d_re), .raddr (d_raddr), .rvalid (d_rvalid), .rdata (d_rdata), .rcheck (),
     .single_error (d_single), .double_error (d_double)
   );
 
   rrs_ecc_ram #(.DEPTH(DESC_POOL)) pool_ram (
     .clk (clk), .rst_n (rst_n),
-    .we (p_we), .waddr (x_paddr), .wdata (p_wdata),
+    .we (p_we), .waddr (x_paddr), .wdata (p_wdata), .wcheck ('0),
     .inject_single (inject_p[0]), .inject_double (inject_p[1]),
-    .re (p_re), .raddr (p_raddr), .rvalid (p_rvalid), .rdata (p_rdata),
+    .re (p_re), .raddr (p_raddr), .rvalid (p_rvalid), .rdata (p_rdata), .rcheck (),
     .single_error (p_single), .double_error (p_double)
   );
 

@@ -233,12 +233,14 @@ module rrs_payload
     .we            (t1_valid),
     .waddr         (t1_pkt.pkt),
     .wdata         (pack_entry(t1_pkt, t1_cells)),
+    .wcheck        ('0),
     .inject_single (inject_table_single),
     .inject_double (inject_table_double),
     .re            (table_re),
     .raddr         (table_raddr),
     .rvalid        (table_rvalid),
     .rdata         (table_rdata),
+    .rcheck        (),
     .single_error  (table_single),
     .double_error  (table_double)
   );

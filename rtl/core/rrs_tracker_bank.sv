@@ -373,76 +373,40 @@ module rrs_tracker_bank
     .we            (state_we),
     .waddr         (state_waddr),
     .wdata         (state_wdata),
+    .wcheck        ('0),
     .inject_single (inject_state_single),
     .inject_double (inject_state_double),
     .re            (state_re),
     .raddr         (state_raddr),
     .rvalid        (),
     .rdata         (state_rdata),
+    .rcheck        (),
     .single_error  (state_single),
     .double_error  (state_double)
   );
 
-  // bitmap ram, built like rrs_ecc_ram but without its encoder. a bitmap
-  // word is only ever written with one more bit set, so its check and
-  // overall bits are those read, or zero for a word that is not valid, with
-  // the column of the new bit added in stage c.
-  logic [136:0] bitmap_code, bitmap_read_code;
-  logic [127:0] bitmap_decoded;
-  logic [8:0]   bitmap_rcheck;
-  logic         bitmap_read_pending, bitmap_decoded_single, bitmap_decoded_double;
-  logic         bitmap_armed_single, bitmap_armed_double, bitmap_flip_single, bitmap_flip_double;
+  // a bitmap word is only ever written with one more bit set, so its check
+  // and overall bits are those read, or zero for a word that is not valid,
+  // with the column of the new bit added in stage c
+  logic [8:0] bitmap_rcheck;
 
-  assign bitmap_flip_single = inject_bitmap_single || bitmap_armed_single;
-  assign bitmap_flip_double = inject_bitmap_double || bitmap_armed_double;
-
-  always_comb begin
-    bitmap_code = {w_check, w_bits};
-    if (bitmap_flip_single || bitmap_flip_double)
-      bitmap_code[0] = !w_bits[0];
-    if (bitmap_flip_double)
-      bitmap_code[1] = !w_bits[1];
-  end
-
-  rrs_sram_1r1w #(.WIDTH(137), .DEPTH(1024)) bitmap_memory (
-    .clk   (clk),
-    .we    (bitmap_we),
-    .waddr (bitmap_waddr),
-    .wdata (bitmap_code),
-    .re    (bitmap_re),
-    .raddr (bitmap_raddr),
-    .rdata (bitmap_read_code)
+  rrs_ecc_ram #(.DEPTH(1024), .EXTERNAL_CHECK(1'b1)) bitmap_ram (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .we            (bitmap_we),
+    .waddr         (bitmap_waddr),
+    .wdata         (w_bits),
+    .wcheck        (w_check),
+    .inject_single (inject_bitmap_single),
+    .inject_double (inject_bitmap_double),
+    .re            (bitmap_re),
+    .raddr         (bitmap_raddr),
+    .rvalid        (),
+    .rdata         (bitmap_rdata),
+    .rcheck        (bitmap_rcheck),
+    .single_error  (bitmap_single),
+    .double_error  (bitmap_double)
   );
-
-  rrs_secded_dec bitmap_decoder (
-    .code         (bitmap_read_code),
-    .data         (bitmap_decoded),
-    .single_error (bitmap_decoded_single),
-    .double_error (bitmap_decoded_double)
-  );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bitmap_armed_single <= 1'b0;
-      bitmap_armed_double <= 1'b0;
-      bitmap_read_pending <= 1'b0;
-      bitmap_single       <= 1'b0;
-      bitmap_double       <= 1'b0;
-    end else begin
-      bitmap_armed_single <= bitmap_flip_single && !bitmap_we;
-      bitmap_armed_double <= bitmap_flip_double && !bitmap_we;
-      bitmap_read_pending <= bitmap_re;
-      bitmap_single       <= bitmap_read_pending && bitmap_decoded_single;
-      bitmap_double       <= bitmap_read_pending && bitmap_decoded_double;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (bitmap_read_pending) begin
-      bitmap_rdata  <= bitmap_decoded;
-      bitmap_rcheck <= bitmap_read_code[136:128];
-    end
-  end
 
   // p1 and p2, with the forward decision made a cycle ahead from stage b
 

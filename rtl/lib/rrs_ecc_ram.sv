@@ -1,5 +1,6 @@
 module rrs_ecc_ram #(
-  parameter int DEPTH = 512
+  parameter int DEPTH          = 512,
+  parameter bit EXTERNAL_CHECK = 1'b0
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -7,6 +8,7 @@ module rrs_ecc_ram #(
   input  logic                     we,
   input  logic [$clog2(DEPTH)-1:0] waddr,
   input  logic [127:0]             wdata,
+  input  logic [8:0]               wcheck,
   input  logic                     inject_single,
   input  logic                     inject_double,
 
@@ -14,6 +16,7 @@ module rrs_ecc_ram #(
   input  logic [$clog2(DEPTH)-1:0] raddr,
   output logic                     rvalid,
   output logic [127:0]             rdata,
+  output logic [8:0]               rcheck,
   output logic                     single_error,
   output logic                     double_error
 );
@@ -25,7 +28,13 @@ module rrs_ecc_ram #(
   logic [127:0] decoded;
   logic         decoded_single, decoded_double;
 
-  rrs_secded_enc encoder (.data(wdata), .code(write_code));
+  // a caller that keeps the check bits of its words itself passes them in
+  // wcheck and gets the stored ones back in rcheck
+  if (EXTERNAL_CHECK) begin : g_external
+    assign write_code = {wcheck, wdata};
+  end else begin : g_encoder
+    rrs_secded_enc encoder (.data(wdata), .code(write_code));
+  end
 
   // injection arms on a pulse and fires on the next write, which may be in
   // the same cycle as the pulse
@@ -83,8 +92,10 @@ module rrs_ecc_ram #(
   end
 
   always_ff @(posedge clk) begin
-    if (read_pending)
-      rdata <= decoded;
+    if (read_pending) begin
+      rdata  <= decoded;
+      rcheck <= read_code[136:128];
+    end
   end
 
 endmodule

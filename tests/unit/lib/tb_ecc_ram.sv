@@ -12,8 +12,10 @@ module tb_ecc_ram;
   logic             we = 0, re = 0, inject_single = 0, inject_double = 0;
   logic [ABITS-1:0] waddr = '0, raddr = '0;
   logic [127:0]     wdata = '0;
+  logic [8:0]       wcheck = '0;
   logic             rvalid;
   logic [127:0]     rdata;
+  logic [8:0]       rcheck;
   logic             single_error, double_error;
 
   rrs_ecc_ram #(.DEPTH(DEPTH)) dut (.*);
