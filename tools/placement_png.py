@@ -9,12 +9,14 @@ import sys
 import zlib
 from collections import Counter, defaultdict
 
-# distinct colours for the top-level instances, in order of size
+# distinct colours for the units, in order of size
 PALETTE = [
     (230, 25, 75), (60, 180, 75), (0, 130, 200), (245, 130, 48), (145, 30, 180),
     (70, 240, 240), (240, 50, 230), (210, 245, 60), (250, 190, 212), (0, 128, 128),
     (220, 190, 255), (170, 110, 40), (128, 0, 0), (170, 255, 195), (128, 128, 0),
-    (0, 0, 128),
+    (0, 0, 128), (255, 225, 25), (255, 215, 180), (100, 100, 255), (200, 80, 0),
+    (0, 90, 40), (255, 120, 120), (120, 60, 160), (90, 200, 160), (180, 180, 60),
+    (40, 60, 100), (255, 160, 0), (150, 0, 80), (0, 200, 255), (120, 150, 90),
 ]
 BACKGROUND = (24, 24, 24)
 GRID = (48, 48, 48)
@@ -38,11 +40,14 @@ def write_png(path, width, height, pixels):
 
 
 def unit_of(name):
-    """Top-level instance of a cell; cells of the top module itself go to 'top'."""
-    name = name.lstrip("$")
-    if "." not in name:
+    """Unit of a cell: its top-level instance, or the unit within the core;
+    cells of the top module itself go to 'top'."""
+    parts = name.lstrip("$").split(".")
+    if len(parts) == 1:
         return "top"
-    return name.split(".")[0]
+    if parts[0] == "core" and len(parts) > 2:
+        return ".".join(parts[:2])
+    return parts[0]
 
 
 def main():
