@@ -2,7 +2,7 @@ PYTHON ?= python3
 export PYTHONPATH := $(CURDIR)/model
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci test lint model-test unit tb synth pack pnr model ooc coverage netlist release mutants clean
+.PHONY: ci test lint model-test unit tb synth pack pnr floorplan model ooc coverage netlist release mutants clean
 
 # the README's test command, run by .ci/run
 ci:
@@ -41,6 +41,11 @@ pnr: synth
 	  $(PYTHON) tools/gray_skew.py constraints/rrs.lpf build/top/seed$(firstword $(SEEDS))/report.json; gray=$$?; \
 	  $(PYTHON) tools/placement_png.py build/top/seed$(firstword $(SEEDS))/routed.json build/top/placement.png; \
 	  exit $$(( timing || gray ))
+
+# block-ram sites from the placement of the first seed of the last make pnr
+floorplan:
+	$(PYTHON) tools/ebr_floorplan.py build/top/seed$(firstword $(SEEDS))/place constraints/ebr_sites.txt \
+	  --source "$$(git rev-parse --short HEAD), seed $(firstword $(SEEDS))"
 
 model:
 	command -v rumur >/dev/null || (apt-get update -q && apt-get install -y -q rumur)

@@ -7,12 +7,15 @@ seed=${1:-1}
 [ $# -gt 0 ] && shift
 out=build/top/seed$seed
 mkdir -p "$out"
-rm -f "$out/routed.json" "$out/rrs_top.config" "$out/rrs_top.bit" "$out/report.json"
+rm -f "$out/routed.json" "$out/rrs_top.config" "$out/rrs_top.bit" "$out/report.json" "$out"/place.*
 
+# the block rams are fixed at the sites of constraints/ebr_sites.txt, and the
+# placement is written out before routing for tools/ebr_floorplan.py.
 # nextpnr exits 1 when a clock misses its target, but still writes the routed
 # design and its report, so the bitstream and the reports are made either way
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+RRS_PLACE_DUMP="$out/place" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json build/top/rrs_top.json --lpf constraints/rrs.lpf \
+  --pre-place flow/ebr_sites.py --pre-route flow/place_dump.py \
   --placer static --seed "$seed" "$@" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/rrs_top.config" \
