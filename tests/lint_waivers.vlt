@@ -94,9 +94,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_tracker_bank.sv" -match "*'bs_c
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_tracker_bank.sv" -match "*'lane_count'*"  // fill count of a queue that is not needed
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_tracker_bank.sv" -match "*'w_job'*"  // only some fields of this word are read
 
-// rrs_tracker_scan.sv
-lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_tracker_scan.sv" -match "*'scan_state'*"  // only some fields of this word are read
-
 // rrs_xcache.sv
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_xcache.sv" -match "*'held_unlink'*"  // only some fields of this word are read
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_xcache.sv" -match "*'l'*"  // only some fields of this word are read

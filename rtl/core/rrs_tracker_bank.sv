@@ -100,7 +100,6 @@ module rrs_tracker_bank
   pkt_t [PORTS-1:0]      hold_pkt;
   logic [PORTS-1:0][2:0] lane_count;
   logic [PORTS-1:0][1:0] lane_write, lane_read;
-  logic [PORTS-1:0][5:0] lane_qp;
   logic [1:0]            store_lane, store_last, pick_lane;
   logic                  store_we;
   logic [KEPT_BITS-1:0]  store [16];
@@ -153,20 +152,16 @@ module rrs_tracker_bank
 
   for (genvar lane = 0; lane < PORTS; lane++) begin : g_lane
     logic       push;
-    logic [5:0] qps [4];
 
     // at most four packets a lane, counting the one held
     assign in_ready[lane]   = rst_n && !hold_valid[lane] && lane_count[lane] != 3'd4;
     assign push             = store_we && store_lane == 2'(lane);
     assign lane_valid[lane] = lane_count[lane] != 3'd0;
     assign lane_head[lane]  = store_head;
-    assign lane_qp[lane]    = qps[lane_read[lane]];
 
     always_ff @(posedge clk) begin
       if (in_valid[lane] && in_ready[lane])
         hold_pkt[lane] <= in_pkt[lane];
-      if (push)
-        qps[lane_write[lane]] <= hold_pkt[lane].qp[7:2];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -207,15 +202,27 @@ module rrs_tracker_bank
   logic        walk_turn;
 
   // lane pick for the next slot, where a packet of the qp under a loss walk
-  // waits at its lane head so that the walk is atomic for its qp
+  // waits at its lane head so that the walk is atomic for its qp. the pick
+  // does not see the qps of the lane heads, so such a head is found at issue
+  // and its lane is then left out of the pick until the walk ends.
 
-  logic [PORTS-1:0] lane_ok;
+  logic [PORTS-1:0] lane_ok, lane_held;
   logic [1:0]       rr_last;
-  logic             pick_valid;
+  logic             pick_valid, pick_ready;
 
   always_comb begin
     for (int lane = 0; lane < PORTS; lane++)
-      lane_ok[lane] = lane_valid[lane] && !(walk_active && lane_qp[lane] == walk_qp);
+      lane_ok[lane] = lane_valid[lane] && !lane_held[lane];
+    pick_ready = pick_valid && !(walk_active && store_head.qp[7:2] == walk_qp);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      lane_held <= '0;
+    else if (!walk_active)
+      lane_held <= '0;
+    else if (slot == 2'd0 && pick_valid && !pick_ready)
+      lane_held[pick_lane] <= 1'b1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -258,7 +265,7 @@ module rrs_tracker_bank
   assign credit_ok = (ev_count <= 5'd11) && (ack_count <= 3'd1);
 
   // stage a results needed at issue
-  logic       b_cont, b_accept;
+  logic       b_cont, b_acceptable;
   logic [3:0] b_cont_word;
   logic [11:0] b_skip;
   logic       b_armed;
@@ -272,7 +279,7 @@ module rrs_tracker_bank
     iss_walk  = 1'b0;
     lane_pop  = '0;
     if (slot == 2'd0) begin
-      if (b_valid && b_cont && b_accept) begin
+      if (b_valid && b_cont && b_acceptable) begin
         iss_valid  = 1'b1;
         iss.kind   = JOB_CONT;
         iss.qp     = b_job.qp;
@@ -288,7 +295,7 @@ module rrs_tracker_bank
           iss_valid    = 1'b1;
           iss.kind     = JOB_INIT;
           iss.qp       = init_qp;
-        end else if (walk_active && !walk_busy && (walk_turn || !pick_valid)) begin
+        end else if (walk_active && !walk_busy && (walk_turn || !pick_ready)) begin
           iss_valid = 1'b1;
           iss_walk  = 1'b1;
           iss.qp    = walk_qp;
@@ -302,7 +309,7 @@ module rrs_tracker_bank
             iss.run  = walk_run;
           end else
             iss.kind = JOB_WALK;
-        end else if (pick_valid) begin
+        end else if (pick_ready) begin
           iss_valid           = 1'b1;
           iss.kind            = JOB_PKT;
           iss.qp              = lane_head[pick_lane].qp[7:2];
@@ -437,22 +444,35 @@ module rrs_tracker_bank
 
   // masks that depend on the job alone are made a cycle ahead of stage a
 
-  logic [127:0] p2_mask;
+  logic [7:0]   p2_groups_open, p2_groups_above;
+  logic [15:0]  p2_bits_above;
   logic [15:0]  p2_word;
   logic [31:0]  p2_ring_after;
-  logic [7:0]   p2_group_at;
   logic [15:0]  p2_bit_at;
 
   // a continuation in the walk's own word searches above the run of lost psns
-  logic [6:0] p1_mask_pos;
+  logic [6:0]  p1_mask_pos;
+  logic        p1_whole;
+  logic [7:0]  p1_group_at;
+  logic [15:0] p1_bit_at;
 
   assign p1_mask_pos = p1_job.same ? p1_job.pos + p1_job.run[6:0] : p1_job.pos;
+  assign p1_whole    = p1_job.kind == JOB_CONT && !p1_job.same;
+  assign p1_group_at = 8'd1 << p1_mask_pos[6:4];
+  assign p1_bit_at   = 16'd1 << p1_mask_pos[3:0];
 
+  // the search mask travels as groups and bits rather than 128 bits. a bit
+  // takes part when its group is open and either the group or the bit lies
+  // above the start.
   always_ff @(posedge clk) begin
-    p2_mask       <= (p1_job.kind == JOB_CONT && !p1_job.same) ? '1 : above(p1_mask_pos);
+    for (int g = 0; g < 8; g++) begin
+      p2_groups_above[g] <= p1_whole || |(p1_group_at & 8'((1 << g) - 1));
+      p2_groups_open[g]  <= p1_whole || |(p1_group_at & 8'((2 << g) - 1));
+    end
+    for (int b = 0; b < 16; b++)
+      p2_bits_above[b] <= |(p1_bit_at & 16'((1 << b) - 1));
     p2_word       <= 16'd1 << p1_job.word;
     p2_ring_after <= 32'h0000_fffe << p1_job.word;
-    p2_group_at   <= 8'd1 << p1_job.pos[6:4];
     p2_bit_at     <= 16'd1 << p1_job.pos[3:0];
   end
 
@@ -460,19 +480,23 @@ module rrs_tracker_bank
 
   trk_state_t   a_state;
   logic [127:0] a_bits, a_word, a_src;
+  logic [31:0]  a_open_nibbles;
+  logic [95:0]  a_nibbles;
   logic [8:0]   a_check;
   logic         a_vbit, a_err_code, a_state_dbl, a_bitmap_dbl, a_qerr;
   logic [23:0]  a_d;
-  logic [7:0]   a_dup_group;
-  logic         a_dup, a_accept, a_isb, a_rest_full;
+  logic         a_acceptable, a_isb, a_rest_full;
+  logic [15:0]  a_bits_from;
   trk_verdict_t a_verdict;
   logic [15:0]  a_open;
+  logic [31:0]  a_ring;
   logic [7:0]   a_next_open;
   logic [3:0]   a_j, a_jword;
   logic         a_cont, a_guess_ok, a_due;
   logic [15:0]  a_since;
   logic [9:0]   a_tb;
   logic [11:0]  a_tpos, a_skip;
+  logic         a_round;
 
   always_comb begin
     a_state  = p2_fwd_state  ? w_state : trk_state_t'(state_rdata);
@@ -490,37 +514,40 @@ module rrs_tracker_bank
     // packet classification
     a_d   = p2_job.pkt.psn - a_state.base;
     a_isb = (p2_job.pkt.psn == a_state.base);
-    for (int g = 0; g < 8; g++)
-      a_dup_group[g] = |(a_word[g*16 +: 16] & p2_bit_at);
-    a_dup = |(a_dup_group & p2_group_at);
     if (a_qerr)
       a_verdict = TRK_QP_ERROR;
     else if (a_d[23])
       a_verdict = TRK_STALE;
     else if (a_d[22:10] != 13'd0)
       a_verdict = TRK_WINDOW;
-    else if (a_dup)
-      a_verdict = TRK_DUP;
     else
       a_verdict = TRK_ACCEPT;
-    // accept repeats the verdict as one flat and, which is shorter in the fabric
-    a_accept = (p2_job.kind == JOB_PKT) && !a_qerr && !a_d[23] && a_d[22:10] == 13'd0 && !a_dup;
+    // acceptable repeats the verdict as one flat and, which is shorter in the
+    // fabric, and the duplicate test follows in stage b
+    a_acceptable = (p2_job.kind == JOB_PKT) && !a_qerr && !a_d[23] && a_d[22:10] == 13'd0;
 
     // one search a job, for the first received psn of a loss walk and for
-    // the first missing psn otherwise
-    if (p2_job.kind == JOB_WALK)
-      a_src = a_word & p2_mask;
-    else
-      a_src = ~a_word & p2_mask;
+    // the first missing psn otherwise. a packet away from the base starts
+    // the search at its own bit and is a duplicate when the search does not
+    // stop there. the base psn is never received, so a packet at the base
+    // searches above its bit.
+    for (int b = 0; b < 16; b++)
+      a_bits_from[b] = p2_bits_above[b] || (p2_bit_at[b] && p2_job.kind == JOB_PKT && !a_isb);
+    for (int i = 0; i < 128; i++)
+      a_src[i] = (a_word[i] ^ (p2_job.kind != JOB_WALK)) && (p2_groups_above[i / 16] || a_bits_from[i % 16]);
+    a_nibbles = nibbles(a_src);
+    for (int n = 0; n < 32; n++)
+      a_open_nibbles[n] = a_nibbles[64 + n] && p2_groups_open[n / 4];
 
     // a packet at the base whose word is full above it needs the next word,
     // and this flag stays off the verdict logic because it decides the next issue
-    a_rest_full = !(|a_src);
+    a_rest_full = !(|a_open_nibbles);
     a_cont      = (p2_job.kind == JOB_PKT) && a_isb && a_rest_full && !a_qerr;
 
     // first word after this one that is not valid and full
     a_open      = ~(a_state.valid & a_state.full);
-    a_next_open = first_one({96'd0, {a_open, a_open} & p2_ring_after});
+    a_ring      = {a_open, a_open} & p2_ring_after;
+    a_next_open = first_one({6'd0, |a_ring[31:16], |a_ring[15:0]}, nibbles({96'd0, a_ring}));
     a_jword     = a_next_open[3:0];
     a_j         = a_next_open[3:0] - p2_job.word;
     a_skip      = {1'b0, a_j, 7'd0} - {5'd0, p2_job.pos};
@@ -536,10 +563,14 @@ module rrs_tracker_bank
     // the position sum as its carry in
     a_tb   = (a_state.hoff != 11'd0) ? a_state.moff : a_state.loff;
     a_tpos = 12'(({5'd0, p2_job.pos, 1'b1} + {2'b0, a_tb, a_state.hoff != 11'd0}) >> 1);
+
+    a_round = p2_job.pkt.length[9:0] != 10'd0 || p2_job.pkt.length == 21'd0;
   end
 
   trk_state_t   b_state;
-  logic [127:0] b_word, b_src;
+  logic [127:0] b_word;
+  logic [95:0]  b_nibbles;
+  logic [7:0]   b_groups;
   logic [8:0]   b_check;
   logic         b_qerr, b_newerr, b_isb;
   logic         b_guess_ok, b_due;
@@ -548,7 +579,7 @@ module rrs_tracker_bank
   logic [9:0]   b_tb;
   logic [11:0]  b_tpos;
   logic [3:0]   b_jword;
-  logic [10:0]  b_npkts;
+  logic [11:0]  b_span;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -566,11 +597,12 @@ module rrs_tracker_bank
     b_state     <= a_state;
     b_word      <= a_word;
     b_check     <= a_check;
-    b_src       <= a_src;
+    b_nibbles   <= a_nibbles;
+    b_groups    <= p2_groups_open;
     b_qerr      <= a_qerr;
     b_newerr    <= !a_err_code && (a_state_dbl || a_bitmap_dbl);
     b_verdict   <= a_verdict;
-    b_accept    <= a_accept;
+    b_acceptable <= a_acceptable;
     b_isb       <= a_isb;
     b_jword     <= a_jword;
     b_cont_word <= a_jword;
@@ -581,8 +613,9 @@ module rrs_tracker_bank
     b_d         <= a_d[10:0];
     b_tb        <= a_tb;
     b_tpos      <= a_tpos;
-    // packets in the message, ceil(length / 1,024) and at least one
-    b_npkts     <= p2_job.pkt.length[20:10] + 11'(p2_job.pkt.length[9:0] != 10'd0 || p2_job.pkt.length == 21'd0);
+    // packets in the message, ceil(length / 1,024) and at least one, less
+    // the packet's index
+    b_span      <= {1'b0, p2_job.pkt.length[20:10]} + 12'(a_round) - {2'b0, p2_job.pkt.index};
   end
 
   // ecc counters
@@ -623,18 +656,22 @@ module rrs_tracker_bank
 
   // stage b: search, base offset
 
-  logic [7:0]  bs_first;
+  logic [7:0]  bs_first, bs_groups;
   logic [7:0]  bs_e, bs_gap, bs_limit;
   logic        bs_cut;
   logic [11:0] bs_next;
   logic [11:0] bs_db;
   logic [11:0] bs_hb, bs_lb, bs_fe;
-  logic        bs_carry, bs_split, bs_from_skip;
+  logic        bs_carry, bs_split, bs_from_skip, bs_dup, bs_accept;
   logic [7:0]  bs_run;
   logic [6:0]  bs_x;
 
   always_comb begin
-    bs_first = first_one(b_src);
+    for (int g = 0; g < 8; g++)
+      bs_groups[g] = b_groups[g] && |b_nibbles[64 + g*4 +: 4];
+    bs_first = first_one(bs_groups, b_nibbles);
+    bs_dup    = b_job.kind == JOB_PKT && !b_isb && bs_first != {1'b0, b_job.pos};
+    bs_accept = b_acceptable && !bs_dup;
     bs_x     = b_job.pos;
     bs_db    = '0;
     bs_carry = 1'b0;
@@ -642,7 +679,7 @@ module rrs_tracker_bank
     bs_run   = b_job.run;
     bs_hb    = {1'b0, b_state.hoff};
     bs_lb    = {1'b0, b_state.hoff} + {2'b0, b_state.loff};
-    bs_fe    = {1'b0, b_d} + {1'b0, b_npkts} - {2'b0, b_job.pkt.index};
+    bs_fe    = {1'b0, b_d} + b_span;
     bs_limit = b_tpos[11:7] == 5'd0 ? {1'b0, b_tpos[6:0]} : 8'd128;
 
     bs_e     = bs_first;
@@ -654,7 +691,7 @@ module rrs_tracker_bank
 
     case (b_job.kind)
       JOB_PKT: begin
-        if (b_accept) begin
+        if (bs_accept) begin
           if (b_isb && !b_cont)
             bs_db = bs_next;
           if ({1'b0, b_d} >= bs_hb)
@@ -721,7 +758,7 @@ module rrs_tracker_bank
     end else begin
       c_valid     <= b_valid;
       c_job       <= b_job;
-      c_bitmap_we <= b_valid && b_accept;
+      c_bitmap_we <= b_valid && bs_accept;
     end
   end
 
@@ -732,13 +769,13 @@ module rrs_tracker_bank
     c_position <= hamming_position(b_job.pos);
     c_qerr     <= b_qerr;
     c_newerr   <= b_newerr;
-    c_accept   <= b_accept;
-    c_cont     <= b_cont && b_accept;
+    c_accept   <= bs_accept;
+    c_cont     <= b_cont && b_acceptable;
     c_carry    <= bs_carry;
     c_split    <= bs_split;
     c_guess_ok <= b_guess_ok;
     c_due      <= b_due;
-    c_verdict  <= b_verdict;
+    c_verdict  <= trk_verdict_t'((b_verdict == TRK_ACCEPT && bs_dup) ? TRK_DUP : b_verdict);
     c_db       <= bs_db;
     c_hb       <= bs_hb;
     c_lb       <= bs_lb;
@@ -1070,7 +1107,7 @@ module rrs_tracker_bank
     ack_new.timeout = w_ack_all;
     ack_new.qp      = global_qp(w_job.qp);
     ack_new.ack_psn = w_ack_all ? w_new_base - 24'd1 : w_job.pkt.psn;
-    ack_new.cum_psn = (w_job.kind == JOB_PKT && !w_acc) ? w_old_base : w_new_base;
+    ack_new.cum_psn = w_new_base;
     ack_push        = (slot == 2'd2) && (w_ack || w_ack_all);
     ack_push_data   = {w_ack_all ? 2'd0 : w_job.pkt.port, w_ack_all, ack_new};
 
@@ -1119,32 +1156,25 @@ module rrs_tracker_bank
 
   // scanner on the housekeeping clock, and the slot 1 reads it needs
 
-  trk_state_t scan_state, side_state;
-  logic       scan_double;
-
-  assign side_state = trk_state_t'(state_rdata);
+  logic scan_due;
 
   rrs_tracker_scan scanner (
-    .hk_clk       (hk_clk),
-    .hk_phase     (hk_phase),
-    .rst_n        (rst_n),
-    .now_us       (now_us),
-    .hole_timeout (hole_timeout),
-    .scan_req     (scan_req),
-    .scan_qp      (scan_qp),
-    .scan_done    (scan_done),
-    .scan_state   (scan_state),
-    .scan_double  (scan_double),
-    .fire_req     (fire_req),
-    .fire_qp      (fire_qp)
+    .hk_clk    (hk_clk),
+    .hk_phase  (hk_phase),
+    .rst_n     (rst_n),
+    .scan_req  (scan_req),
+    .scan_qp   (scan_qp),
+    .scan_done (scan_done),
+    .scan_due  (scan_due),
+    .fire_req  (fire_req),
+    .fire_qp   (fire_qp)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_seen     <= 1'b0;
       scan_done     <= 1'b0;
-      scan_state    <= '0;
-      scan_double   <= 1'b0;
+      scan_due      <= 1'b0;
       side1         <= 2'd0;
       side2         <= 2'd0;
       rd_pending    <= 1'b0;
@@ -1161,15 +1191,16 @@ module rrs_tracker_bank
       if (side_rd)
         rd_pending <= 1'b0;
 
+      // stage a is idle in slot 0 and sees the state of a slot 1 read there,
+      // so its timer and error tests serve the scanner and the register port
       if (side2 == 2'd1) begin
-        scan_state  <= side_state;
-        scan_double <= state_double;
-        scan_done   <= !scan_done;
+        scan_due  <= state_double || a_due;
+        scan_done <= !scan_done;
       end
       if (side2 == 2'd2) begin
         rd_ack   <= 1'b1;
-        rd_base  <= side_state.base;
-        rd_error <= state_double || side_state.hoff > 11'd1024;
+        rd_base  <= a_state.base;
+        rd_error <= state_double || a_err_code;
       end
 
       // before the sweep every qp reads as initialized to zero

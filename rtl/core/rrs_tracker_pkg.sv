@@ -44,44 +44,35 @@ package rrs_tracker_pkg;
     return v[0] ? 2'd0 : v[1] ? 2'd1 : v[2] ? 2'd2 : 2'd3;
   endfunction
 
-  // index of the lowest set bit, with bit 7 set when there is none, searched
-  // by nibbles and then by groups of four nibbles
-  function automatic logic [7:0] first_one(input logic [127:0] v);
+  // for each nibble, whether any bit is set (bits 95:64) and the index of its
+  // lowest set bit (two bits a nibble)
+  function automatic logic [95:0] nibbles(input logic [127:0] v);
+    logic [95:0] result;
+    for (int n = 0; n < 32; n++) begin
+      result[64 + n]   = |v[n*4 +: 4];
+      result[n*2 +: 2] = first_of_four(v[n*4 +: 3]);
+    end
+    return result;
+  endfunction
+
+  // index of the lowest set bit from the nibble results, with bit 7 set when
+  // there is none. a group of four nibbles takes part only when its bit of any
+  // is set, so the caller masks whole groups through any.
+  function automatic logic [7:0] first_one(input logic [7:0] any, input logic [95:0] nibble);
     logic [31:0]      nibble_any;
     logic [31:0][1:0] nibble_low;
-    logic [7:0]       any;
     logic [7:0][3:0]  low;
-    logic [1:0]       nibble;
+    logic [1:0]       index;
     logic [2:0]       group;
-    for (int n = 0; n < 32; n++) begin
-      nibble_any[n] = |v[n*4 +: 4];
-      nibble_low[n] = first_of_four(v[n*4 +: 3]);
-    end
+    nibble_any = nibble[95:64];
+    nibble_low = nibble[63:0];
     for (int g = 0; g < 8; g++) begin
-      any[g] = |nibble_any[g*4 +: 4];
-      nibble = first_of_four(nibble_any[g*4 +: 3]);
-      low[g] = {nibble, nibble_low[g*4 + int'(nibble)]};
+      index  = first_of_four(nibble_any[g*4 +: 3]);
+      low[g] = {index, nibble_low[g*4 + int'(index)]};
     end
     group[2:1] = first_of_four({|any[5:4], |any[3:2], |any[1:0]});
     group[0]   = !any[{group[2:1], 1'b0}];
     return (|any) ? {1'b0, group, low[group]} : 8'h80;
-  endfunction
-
-  // bits strictly above position, built from one-hot groups so that it maps
-  // to lookup tables rather than 128 carry chains
-  function automatic logic [127:0] above(input logic [6:0] position);
-    logic [7:0]   group_at, group_above;
-    logic [15:0]  bit_at, bit_above;
-    logic [127:0] mask;
-    group_at = 8'd1 << position[6:4];
-    bit_at   = 16'd1 << position[3:0];
-    for (int g = 0; g < 8; g++)
-      group_above[g] = |(group_at & 8'((1 << g) - 1));
-    for (int b = 0; b < 16; b++)
-      bit_above[b] = |(bit_at & 16'((1 << b) - 1));
-    for (int i = 0; i < 128; i++)
-      mask[i] = group_above[i / 16] || (group_at[i / 16] && bit_above[i % 16]);
-    return mask;
   endfunction
 
   // hamming position of a data bit in the secded code, which counts positions

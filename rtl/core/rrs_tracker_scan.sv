@@ -1,35 +1,18 @@
-module rrs_tracker_scan
-  import rrs_tracker_pkg::*;
-(
-  input  logic        hk_clk,
-  input  logic        hk_phase,
-  input  logic        rst_n,
-  input  logic [15:0] now_us,
-  input  logic [13:0] hole_timeout,
+module rrs_tracker_scan (
+  input  logic       hk_clk,
+  input  logic       hk_phase,
+  input  logic       rst_n,
 
-  output logic        scan_req,
-  output logic [5:0]  scan_qp,
-  input  logic        scan_done,
-  input  trk_state_t  scan_state,
-  input  logic        scan_double,
+  output logic       scan_req,
+  output logic [5:0] scan_qp,
+  input  logic       scan_done,
+  input  logic       scan_due,
 
-  output logic        fire_req,
-  output logic [5:0]  fire_qp
+  output logic       fire_req,
+  output logic [5:0] fire_qp
 );
 
-  logic        started, done_seen, due;
-  logic [15:0] since;
-
-  always_comb begin
-    since = now_us - ((scan_state.hoff == 11'd0) ? scan_state.ta : scan_state.th);
-    due = 1'b0;
-    if (scan_double)
-      due = 1'b1;
-    else if (scan_state.hoff == 11'd0)
-      due = (scan_state.loff != 10'd0) && (since >= {2'b0, hole_timeout});
-    else if (scan_state.hoff <= 11'd1024)
-      due = (since >= {2'b0, hole_timeout});
-  end
+  logic started, done_seen;
 
   // requests and results are toggles, so each is taken once whatever the
   // phase of the core cycle in which the other side samples it
@@ -47,7 +30,7 @@ module rrs_tracker_scan
         scan_req <= !scan_req;
       end else if (scan_done != done_seen) begin
         done_seen <= scan_done;
-        if (due) begin
+        if (scan_due) begin
           fire_req <= !fire_req;
           fire_qp  <= scan_qp;
         end

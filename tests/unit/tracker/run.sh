@@ -100,6 +100,12 @@ if [ "$mode" != quick ]; then
   # a loss run is not cut at the hole timer mark
   m3=$(plant mutant-mark "        if (bs_limit < bs_e) begin" "        if (1'b0) begin")
   verilator_run mutant-mark fail "$m3" +episodes=300
+  # a search that passes the packet's own bit is not taken as a duplicate
+  m4=$(plant mutant-dup "    bs_dup    = b_job.kind == JOB_PKT && !b_isb && bs_first != {1'b0, b_job.pos};" "    bs_dup    = 1'b0;")
+  verilator_run mutant-dup fail "$m4" +episodes=300
+  # a packet of the qp under a loss walk is issued in the middle of the walk
+  m5=$(plant mutant-hold "    pick_ready = pick_valid && !(walk_active && store_head.qp[7:2] == walk_qp);" "    pick_ready = pick_valid;")
+  verilator_run mutant-hold fail "$m5" +episodes=300
 fi
 
 echo "$runs_passed passed, $runs_failed failed"

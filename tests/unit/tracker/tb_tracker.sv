@@ -547,6 +547,7 @@ module tb_tracker;
 
   int     cont_jobs = 0;
   int     carry_jobs = 0;
+  int     held_picks = 0;
   longint first_pop = -1, last_pop = 0, pops = 0;
   int     walk_jobs = 0;
   longint last_visit [64];
@@ -574,12 +575,25 @@ module tb_tracker;
         walk_applied[dut.c_job.qp] = 1'b0;
       if (dut.c_valid && dut.c_newerr)
         ref_error(int'(dut.c_job.qp));
+      // the scanner and the register port take the state of a slot 1 read
+      // from stage a, which must not forward then
+      if (dut.side2 != 2'd0 && dut.p2_fwd_state)
+        fail("stage a forwards the state while it serves a slot 1 read");
+      // the bank leaves the duplicate test out for a packet at the base,
+      // whose bit must therefore be clear
+      if (dut.b_valid && dut.b_job.kind == 2'd0 && dut.b_isb && !dut.b_qerr && dut.b_word[dut.b_job.pos])
+        fail($sformatf("packet at the base of qp %0d found its own bit set", dut.b_job.qp));
+      // a packet of the qp under a loss walk waits at its lane head
+      if (dut.iss_valid && dut.iss.kind == 2'd0 && dut.walk_active && dut.iss.qp == dut.walk_qp)
+        fail($sformatf("packet of qp %0d issued during its loss walk", dut.walk_qp));
       if (dut.iss_valid && dut.iss.kind == 2'd1 && !dut.iss.walk)
         cont_jobs++;
       if (dut.iss_valid && (dut.iss.kind == 2'd2 || dut.iss.walk))
         walk_jobs++;
       if (dut.iss_valid && dut.iss.kind == 2'd1 && dut.iss.walk)
         carry_jobs++;
+      if (dut.slot == 2'd0 && dut.pick_valid && !dut.pick_ready)
+        held_picks++;
       if (dut.side_scan) begin
         visits++;
         if (visit_track && cycle - last_visit[dut.scan_qp] > max_visit_gap)
@@ -1305,8 +1319,8 @@ module tb_tracker;
 
     $display("stat  reference: %0d accepted, %0d stale, %0d out of window, %0d duplicate, %0d qp error",
              n_verdict[0], n_verdict[1], n_verdict[2], n_verdict[3], n_verdict[4]);
-    $display("stat  reference: %0d hole timeouts, %0d idle tails, %0d lost runs; bank: %0d packet and %0d walk continuations",
-             n_hole_walks, n_tail_walks, n_runs, cont_jobs, carry_jobs);
+    $display("stat  reference: %0d hole timeouts, %0d idle tails, %0d lost runs; bank: %0d packet and %0d walk continuations, %0d lane heads held behind a walk",
+             n_hole_walks, n_tail_walks, n_runs, cont_jobs, carry_jobs, held_picks);
     drain("end of run", 3000);
     check("every output matched the reference", errors == 0);
     $display("%0d passed, %0d failed", passed, failed);

@@ -97,7 +97,7 @@ this text unless a run record names another.
 
 | Unit | Fmax out of context | Target | Run |
 |---|---|---|---|
-| tracker bank | 70.55 MHz | 66.7 | runs/ooc-tracker.md |
+| tracker bank | 70.95 MHz | 66.7 | runs/ooc-tracker.md |
 | payload banks | 77.1 MHz | 66.7 | runs/ooc-payload.md |
 | port parser / ack builder | 133.12 / 85.06 MHz | 66.7 | runs/area-core-glue.md |
 | register block | 77.13 MHz | 66.7 | runs/area-core-glue.md |
@@ -134,7 +134,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | Message unit at 29.86 MHz out of context against 66.7, and 17,349 logic cells (12,343 LUT4, 590 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs | missed target | its execute stage still makes the record and completion decision in one cycle behind an 11-way issue choice and a 48-way block compare, and the block table and QP lists hold most of the remaining logic; the stage must be split over two cycles (runs/ooc-msgunit.md) |
 | The whole image takes 53,395 LUT4, 4,280 carry and 1,503 distributed-RAM cells and 207 block RAMs on 718db5f, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 74,021 logic cells of 83,640 (88.5%) | missed target | the message unit and tracker banks are over their shares; each cell of distributed RAM costs about six logic cells (runs/full-size-3.md) |
 | Full-size place and route: placed on four seeds, not routed, so no routed Fmax, hold figure or bitstream | missed target | at 96% (runs/full-size-2.md) and at 88.5% (runs/full-size-3.md) router2 stops near 65,000 overused wires and router1 stalls; the heap placer with a lower density and placement without timing did not help; clk_core 18.54 to 21.41 MHz after placement |
-| Tracker banks at 4,161 logic cells each against 2,400 LUTs | missed target | SECDED on two memories, the 128-bit stage logic and its first-one search, and queues that carry whole packets (runs/ooc-tracker.md) |
+| Tracker banks at 3,832 logic cells each against 2,400 LUTs | missed target | SECDED on two memories, the 128-bit stage logic and its first-one search, and queues that carry whole packets (runs/ooc-tracker.md) |
 | Port logic 11,232 logic cells for four ports against 11,200 LUTs before the enable copies and the ack-builder cut; placement and host-write channel 5,401 against 4,000; host emulator 3.4k against 3,000 | missed target | recorded in the unit run records (runs/area-core-glue.md, runs/ooc-place.md, runs/ooc-proto.md) |
 | System and prototype-port register blocks | partly built | rrs_top carries a small block (reset control, reset_hold, the bridges' drop counts); the full block of the Registers document is not built |
 | SDRAM controller, host emulator and trace reach 133 to 143 MHz out of context at clk_tx, short of 166 MHz | missed target | they were timed against 125 MHz (runs/sdram-controller.md, runs/ooc-proto.md) |

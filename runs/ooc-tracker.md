@@ -387,3 +387,97 @@ forward select make up most of what remains.
 
 Only seed 1 was run, hold was not examined, and the bank was not placed with
 the rest of the core.
+
+## Duplicate test in the search, lane hold and scanner test in stage a
+
+The starting point is the bank as described above, measured again with the
+library files as they now stand at 4,156 logic cells after packing and
+71.48 MHz. Four changes keep the ports and the job pipeline as they are.
+
+The duplicate test no longer has an AND-OR of its own over the word. A packet
+away from the base starts the first-zero search of stage a at its own bit, so
+the search stops there unless the bit is set, and stage b takes any other
+result as a duplicate. A packet at the base searches above its bit as before,
+since B is never a received PSN (Receive reorder subsystem: specification,
+Receive sequencing). The testbench asserts that the bit of every packet at the
+base is clear, and the assertion fired on two faults planted by hand (the valid
+mask removed from the word, and the bit below the packet set with it). The
+search mask is made a cycle ahead as eight group flags and sixteen bit flags
+instead of 128 bits, the nibble results of the search are registered in place
+of b_src, and the group search runs in stage b.
+
+The per-lane QP queues are gone. At issue the head that the pick chose is
+compared with the QP of a running loss walk, and a head of that QP is held and
+left out of the pick until the walk ends. The testbench asserts that no packet
+of the walking QP issues during the walk. The quick run holds 11 heads and
+keeps one packet every four cycles in the rate cases. The full tracker run
+plants two more faults, a search that never reports a duplicate (mutant-dup)
+and a pick that does not hold the head (mutant-hold).
+
+The scanner no longer receives the QP state. Stage a holds no job in slot 0
+and sees the state of the slot 1 read there, so its timer and error tests give
+the scanner a due flag and the register port its base and error flag. The
+testbench asserts that stage a never forwards the state in that slot. The
+longest path from clk to hk_clk falls from 9.27 ns to 2.23 ns.
+
+An ack entry now takes the new base as cum_psn for every packet. A dropped
+packet moves the base by zero, so this is the base after the packet
+(Receive reorder subsystem: specification, Transport, Acknowledgment frame).
+
+Each change was also taken out alone from a copy and packed. Two further edits
+were measured the same way. ECC counters that saturate through the carry out
+of a 17-bit increment gave 23 cells more than the present compare with all
+ones and were not kept. The packet count less the index, formed in stage a,
+was kept. With both left out the bank took 3,866 cells, so the two are within
+the spread of synthesis, which is about 20 cells.
+
+| Left out of the full set | TRELLIS_COMB |
+|---|---|
+| nothing | 3,855 |
+| lane hold | 3,912 |
+| scanner test in stage a | 3,919 |
+| cum_psn from the new base | 3,877 |
+| counters through the carry | 3,832 |
+| packet count less index in stage a | 3,844 |
+| both of the last two | 3,866 |
+
+The duplicate test in the search was not taken out alone, because the mask and
+search rework depends on it. By difference it saves about 180 cells.
+
+The out-of-context run was made with
+
+    flow/ooc.sh rrs_tracker_bank <out> 66.7 rtl/lib/*.sv rtl/core/rrs_tracker_pkg.sv \
+      rtl/core/rrs_tracker_scan.sv rtl/core/rrs_tracker_bank.sv
+
+and reported
+
+    Info: Max frequency for clock    'clk': 70.95 MHz (PASS at 66.70 MHz)
+    Info:               DP16KD:      12/    208     5%
+    Info:           TRELLIS_FF:    3172/  83640     3%
+    Info:         TRELLIS_COMB:    3832/  83640     4%
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 | 3,098 | 2,862 |
+| CCU2C | 222 | 206 |
+| TRELLIS_DPR16X4 | 78 | 70 |
+| TRELLIS_FF | 3,358 | 3,172 |
+| TRELLIS_COMB | 4,156 | 3,832 |
+| DP16KD | 12 | 12 |
+| Fmax, seed 1 (MHz) | 71.48 | 70.95 |
+| Fmax, seed 2 (MHz) | 70.97 | 68.49 |
+
+The same netlists were also placed and routed with seed 2 by nextpnr-ecp5
+alone, with the options of the script. In all four runs the worst path is a
+SECDED decode inside rrs_ecc_ram. After the change it is the bitmap RAM's,
+14.09 ns with 6.60 ns of logic and 7.49 ns of routing on seed 1:
+
+    Info:   clk-to-q  4.26  4.26 Source bitmap_ram.memory.g_row[0].g_column[4].block.ebr.DOB7
+
+The 70 DPR16X4 are the lane store (25), the event FIFO (26), the ack FIFO (15)
+and the pending bits (4), 420 logic cells in all. The SECDED logic of the two
+RAMs maps to 658 LUT4 when synthesized alone (373 for the state RAM with its
+encoder, 285 for the bitmap decoder). With the 128-bit logic of stages a and c
+these make up most of the bank, which is still above its 2,400 LUTs.
+
+Hold was not examined, and the bank was not placed with the rest of the core.
