@@ -232,6 +232,14 @@ module rrs_sdram #(
   localparam logic [TAG_DEPTH*8*16-1:0]   TAG_KINDS    = tag_kinds_table();
   localparam logic [ACK_DEPTH*16-1:0]     ACK_KINDS    = ack_kinds_table();
 
+  // a slot tests only the 16-bit row at its index. A variable bit-select into
+  // the whole table becomes a $bmux over all of it for every slot, which
+  // write_verilog expands bit by bit and Icarus then takes over an hour to
+  // compile in rrs_top.
+  function automatic logic has_kind(input logic [15:0] kinds, input logic [3:0] kind);
+    return kinds[kind];
+  endfunction
+
   // request decode, done once on entry to the queue
   function automatic access_t decode(input logic write, input logic [CLIENT_BITS-1:0] client,
                                      input logic [1:0] slot, input logic [26:6] addr,
@@ -687,7 +695,7 @@ module rrs_sdram #(
     for (int j = 0; j < COL_DEPTH; j++) begin
       column_new[j] = '0;
       for (int i = 0; i < 4; i++)
-        if (activate && COLUMN_KINDS[(j * 4 + i) * 16 + int'(kind)]) begin
+        if (activate && has_kind(COLUMN_KINDS[(j * 4 + i) * 16 +: 16], kind)) begin
           plan_pair = head_order[2*i +: 2];
           column_entry.valid     = 1'b1;
           column_entry.write     = head.write;
@@ -702,7 +710,7 @@ module rrs_sdram #(
       fetch_new[j] = '0;
       for (int i = 0; i < 4; i++)
         for (int h = 0; h < 2; h++)
-          if (activate && FETCH_KINDS[(j * 8 + i * 2 + h) * 16 + int'(kind)]) begin
+          if (activate && has_kind(FETCH_KINDS[(j * 8 + i * 2 + h) * 16 +: 16], kind)) begin
             plan_pair = head_order[2*i +: 2];
             fetch_entry.valid = 1'b1;
             fetch_entry.slot  = head.slot;
@@ -715,7 +723,7 @@ module rrs_sdram #(
       tag_new[j] = '0;
       for (int i = 0; i < 4; i++)
         for (int h = 0; h < 2; h++)
-          if (activate && TAG_KINDS[(j * 8 + i * 2 + h) * 16 + int'(kind)]) begin
+          if (activate && has_kind(TAG_KINDS[(j * 8 + i * 2 + h) * 16 +: 16], kind)) begin
             plan_pair = head_order[2*i +: 2];
             tag_entry.client = head.client;
             tag_entry.valid  = head_beats[{plan_pair, h == 1}];
@@ -729,7 +737,7 @@ module rrs_sdram #(
     ack_entry.client = head.client;
     ack_entry.slot   = head.slot;
     for (int j = 0; j < ACK_DEPTH; j++)
-      ack_new[j] = (activate && ACK_KINDS[j * 16 + int'(kind)]) ? ack_entry : '0;
+      ack_new[j] = (activate && has_kind(ACK_KINDS[j * 16 +: 16], kind)) ? ack_entry : '0;
   end
 
   // the slots shift towards index 0, and the scheduling rules keep a new

@@ -81,8 +81,9 @@ this text unless a run record names another.
   the short cases in both builds.
 - The top-level cases reach 90.5% of the RTL's lines (runs/coverage-1.md).
 - The four-state Icarus run of the wired top level shows no unknown control
-  output after reset, in both builds on 86a7a0f (runs/four-state-1.md) and in
-  the behavioral build on 63a044d (runs/four-state-2.md).
+  output after reset, in both builds, on b7a4d89 with the SDRAM controller's
+  kind-table fix, whose Icarus build takes 4 minutes instead of 93
+  (runs/four-state-3.md).
 - The top-level smoke case passes on the synthesized netlist, 156 passed and
   0 failed (runs/netlist-smoke-2.md, on 63a044d).
 - The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
@@ -140,7 +141,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | SDRAM controller, host emulator and trace reach 133 to 143 MHz out of context at clk_tx, short of 166 MHz | missed target | they were timed against 125 MHz (runs/sdram-controller.md, runs/ooc-proto.md) |
 | Only seed 1 was run out of context for most units, and no out-of-context run reports hold | unchecked | hold is checked only in the full-size run |
 | Gray-pointer skew check on the routed image | unchecked | tools/gray_skew.py works on a test design; the full image has not routed yet |
-| Four-state run: ECP5 build on the latest RTL, and the Icarus build time | unchecked, weakness | the behavioral build passed on 63a044d but its Icarus build took about 98 minutes and a 512 MB program, against 10 minutes and 34 MB on 86a7a0f; the cause was not looked for (runs/four-state-2.md) |
+| Four-state run drives no traffic | unchecked | it covers reset and idle only; the SDRAM models' unknown command at 64 ns, before reset release, was not traced (runs/four-state-3.md) |
 | ECP5 build of the long top-level cases | unchecked | all 18 cases ran in the behavioral build on 6c0060d; the ECP5 build runs the short cases only |
 | Request log: a request moved behind newer ones by a full log is replayed in its new place | weakness | documented in doc/interface.rst; no top-level case fills the 512-entry log, and its unit testbench is not in the tree (runs/tx-reset-replay.md) |
 | A clk_tx reset during the eight beats of a descriptor response leaves the message unit's beat count out of step | weakness (seen by reading) | not seen in 16 runs with a mid-traffic reset; the testbench check for requests answered would report it |
