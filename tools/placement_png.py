@@ -52,27 +52,37 @@ def unit_of(name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("routed", help="nextpnr --write JSON")
+    parser.add_argument("routed", help="nextpnr --write JSON, or the .cells file of flow/place_dump.py")
     parser.add_argument("png")
     parser.add_argument("--scale", type=int, default=6, help="pixels per tile")
     args = parser.parse_args()
 
+    # the placement written before routing has one "name type site" line a cell
+    cells = []
     try:
         with open(args.routed) as f:
-            netlist = json.load(f)
+            if args.routed.endswith(".cells"):
+                for number, line in enumerate(f, 1):
+                    fields = line.split()
+                    if len(fields) != 3:
+                        print(f"error: {args.routed}:{number}: unparsed line")
+                        return 1
+                    cells.append((fields[0], fields[1], fields[2]))
+            else:
+                module = next(iter(json.load(f)["modules"].values()))
+                for name, cell in module["cells"].items():
+                    cells.append((name, cell["type"], cell.get("attributes", {}).get("NEXTPNR_BEL")))
     except (OSError, json.JSONDecodeError) as exc:
         print(f"error: {exc}")
         return 1
 
-    module = next(iter(netlist["modules"].values()))
     placed = []
-    for name, cell in module["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+    for name, kind, bel in cells:
         if not bel:
             continue
         m = re.match(r"X(\d+)/Y(\d+)/", bel)
         if m:
-            placed.append((int(m.group(1)), int(m.group(2)), unit_of(name), cell["type"]))
+            placed.append((int(m.group(1)), int(m.group(2)), unit_of(name), kind))
     if not placed:
         print("error: no placed cells in the netlist")
         return 1

@@ -248,3 +248,15 @@ def test_ebr_sites_unlisted_ram_fails(one_ebr, tmp_path):
     code, out, _ = place_one_ebr(one_ebr, table, tmp_path)
     assert code != 0
     assert "no site for 1 block rams" in out
+
+
+def test_placement_png_from_the_placement_dump(tmp_path):
+    cells = tmp_path / "place.cells"
+    cells.write_text("core.payload.a TRELLIS_COMB X10/Y20/SLICEA\ncore.messages.b DP16KD X40/Y46/EBR1\n")
+    code, out = run_tool("placement_png.py", cells, tmp_path / "p.png", "--scale", "2")
+    assert code == 0, out
+    assert "2 placed cells" in out
+    cells.write_text("core.payload.a X10/Y20/SLICEA\n")
+    code, out = run_tool("placement_png.py", cells, tmp_path / "p.png")
+    assert code == 1
+    assert "unparsed line" in out
