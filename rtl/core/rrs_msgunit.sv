@@ -151,8 +151,6 @@ module rrs_msgunit
     logic        enable_wanted;
     logic        starved;
     logic        hold;
-    logic        queued;
-    logic        listed;
   } work_t;
 
   typedef struct packed {
@@ -221,7 +219,6 @@ module rrs_msgunit
 
   block_tag_t     block_tags [BLOCKS];
   block_word_t    block_words [BLOCKS];
-  logic [TAGS-1:0]   tag_used;
   qflag_t         qf, qf_n;
   logic [1:0]     written_s;
   logic [12:0]    pd_base [16];
@@ -272,7 +269,8 @@ module rrs_msgunit
   logic [8:0] s_paddr, x_paddr;
   logic       s_qacc, x_qacc, s_dacc, x_dacc, s_pacc, x_pacc;
   logic       s_bhit, x_bhit;
-  block_t     s_bref, x_bref;
+  block_t     s_bref, x_bref, s_victim;
+  logic       victim_found, x_victim;
   logic       s_bread, x_b_ok;
   psn_t       x_b;
   logic       s_may_cr, x_may_cr, s_may_hq, x_may_hq, s_may_xpf, x_may_xpf, s_may_fo, x_may_fo;
@@ -810,7 +808,7 @@ module rrs_msgunit
 
   // issue: addresses, lookup and reads
 
-  logic [12:0] i_group;
+  logic [5:0]  i_group;
   logic [2:0]  i_entry;
   logic        i_cam;
   logic [BLOCKS-1:0] cam_match, owner_match;
@@ -824,19 +822,19 @@ module rrs_msgunit
   mid_t        i_pool_mid;
 
   always_comb begin
-    i_group = i_op.msn[15:3];
+    i_group = i_op.msn[8:3];
     i_entry = i_op.msn[2:0];
     i_cam   = 1'b0;
     case (i_op.kind)
       OP_PACKET, OP_TRY, OP_LOST, OP_XPF: i_cam = 1'b1;
       OP_SCAN: begin
         i_cam   = 1'b1;
-        i_group = i_op.aux[15:3];
+        i_group = i_op.aux[8:3];
         i_entry = i_op.aux[2:0];
       end
       OP_FETCH: begin
         i_cam   = 1'b1;
-        i_group = i_op.aux[15:3];
+        i_group = i_op.aux[8:3];
         i_entry = i_op.aux[2:0];
       end
       OP_REWIND: i_cam = 1'b1;
@@ -845,16 +843,22 @@ module rrs_msgunit
     endcase
   end
 
+  // the kept descriptors of a qp are the msns from next to fetch, at most
+  // 392 of them, so its blocks lie within 50 consecutive groups and the low
+  // six group bits name one of them. a hit on a group outside that span is
+  // rejected by the full compare in execute
   always_comb begin
     for (int b = 0; b < BLOCKS; b++) begin
       owner_match[b] = block_tags[b].owner == i_op.qp;
-      cam_match[b]   = block_tags[b].alloc && owner_match[b] && block_tags[b].group == i_group;
+      cam_match[b]   = block_tags[b].alloc && owner_match[b] && block_tags[b].group[5:0] == i_group;
     end
+    // at most one block matches, so the index is the or of the matching
+    // ones, which is shallower than a priority chain
     cam_hit   = |cam_match;
     cam_block = '0;
     for (int b = 0; b < BLOCKS; b++)
       if (cam_match[b])
-        cam_block = block_t'(b);
+        cam_block = cam_block | block_t'(b);
   end
 
   always_comb begin
@@ -1007,6 +1011,7 @@ module rrs_msgunit
       x_bhit  <= 1'b0;
       s_bref  <= '0;
       x_bref  <= '0;
+      x_victim <= 1'b0;
       s_bread <= 1'b0;
       x_b_ok  <= 1'b0;
       x_b     <= '0;
@@ -1050,7 +1055,8 @@ module rrs_msgunit
       x_dacc  <= s_dacc;
       x_pacc  <= s_pacc;
       x_bhit  <= s_bhit;
-      x_bref  <= s_bref;
+      x_bref  <= (s_op.kind == OP_FETCH && !s_bhit) ? s_victim : s_bref;
+      x_victim <= s_op.kind == OP_FETCH && !s_bhit && victim_found;
       x_b_ok  <= s_bread;
       x_b     <= b_rdata;
       x_may_cr  <= s_may_cr;
@@ -1169,8 +1175,8 @@ module rrs_msgunit
 
   assign reg_offset = x_op.aux[12:0];
 
-  logic [BLOCKS-1:0] free_blocks, victims;
-  logic        free_found, victim_found;
+  logic [BLOCKS-1:0] free_blocks, victims, victims_s;
+  logic        free_found, victim_ok;
   block_t      free_index, victim_index;
 
   rrs_msgunit_pick #(.N(BLOCKS)) free_pick (
@@ -1178,29 +1184,45 @@ module rrs_msgunit
   );
 
   rrs_msgunit_pick #(.N(BLOCKS)) victim_pick (
-    .request (victims), .start ('0), .found (victim_found), .index (victim_index)
+    .request (victims_s), .start ('0), .found (victim_found), .index (victim_index)
   );
 
-  rrs_msgunit_pick #(.N(TAGS)) tag_pick (
-    .request (~tag_used), .start ('0), .found (tag_found), .index (tag_index)
+  // tags go out in order after a reset and are then reused in the order of
+  // their release
+  logic [TAG_BITS:0] tag_fresh;
+  logic       tag_reuse, tag_free_valid;
+  tag_t       tag_free_head;
+
+  rrs_fifo_sync #(.WIDTH(TAG_BITS), .DEPTH(TAGS), .RAM_DEPTH(2 * TAGS)) tag_fifo (
+    .clk (clk), .rst_n (rst_n),
+    .in_valid (tag_release), .in_ready (), .in_data (tag_release_index),
+    .out_valid (tag_free_valid), .out_ready (tag_take && tag_reuse), .out_data (tag_free_head), .count ()
   );
 
-  // a block that the operation behind refers to cannot change hands
-  logic s_refers;
-  assign s_refers = s_valid && s_bhit;
+  assign tag_reuse = tag_fresh == (TAG_BITS+1)'(TAGS);
+  assign tag_found = !tag_reuse || tag_free_valid;
+  assign tag_index = tag_reuse ? tag_free_head : tag_t'(tag_fresh);
 
   logic [BLOCKS-1:0] owned_by_s, owned_by_x;
   qp_t               victim_owner;
   logic [12:0]       victim_group;
   logic [7:0]        victim_kept;
 
+  // a fetch picks its victim in S, away from blocks of its own qp, and
+  // reads it in execute through the block port of its missed lookup.
+  // execute takes it only if the pick found one, and checks again that it
+  // is not busy, because the operation ahead may have changed it
   always_comb begin
     for (int b = 0; b < BLOCKS; b++) begin
       free_blocks[b] = !block_tags[b].alloc;
-      victims[b] = block_tags[b].alloc && block_tags[b].newest && !block_tags[b].owner_waiting
-                && block_tags[b].idle && !owned_by_x[b] && !(s_refers && s_bref == block_t'(b));
+      victims[b]     = block_tags[b].alloc && block_tags[b].newest && !block_tags[b].owner_waiting
+                    && block_tags[b].idle;
+      victims_s[b]   = victims[b] && !owned_by_s[b];
     end
   end
+
+  assign s_victim  = victim_index;
+  assign victim_ok = x_victim && victims[x_bref] && !(s_valid && s_bhit && s_bref == x_bref);
 
   // the owner compare of the lookup travels with the operation. a block
   // that changes hands meanwhile is compared again with its new owner
@@ -1221,12 +1243,12 @@ module rrs_msgunit
     end
   end
 
-  assign victim_owner = block_words[victim_index].owner;
-  assign victim_group = block_words[victim_index].group;
-  assign victim_kept  = block_words[victim_index].kept;
+  assign victim_owner = block_words[x_bref].owner;
+  assign victim_group = block_words[x_bref].group;
+  assign victim_kept  = block_words[x_bref].kept;
 
   // completion attempt inputs, shared by outcome, try and hole answers
-  logic        attempt;
+  logic        attempt, retire;
   loc_t        a_loc;
   logic [2:0]  a_entry;
   slot_t       a_word;
@@ -1402,6 +1424,7 @@ module rrs_msgunit
     inject_q_n = '0;
 
     attempt = 1'b0;
+    retire  = 1'b0;
 
     orphan_here = qp_orphans || orphan_pending;
     floor_block = st.floor_valid && orphan_here && msn_ge(st.next, st.floor);
@@ -1677,27 +1700,7 @@ module rrs_msgunit
           if (!ls_pending)
             mark_try = 1'b1;
         end else begin
-          cr_in_valid = 1'b1;
-          if (loc == LOC_POOL) begin
-            blk_we = 1'b1;
-            blk_n.kept[loc_e]    = 1'b0;
-            blk_n.wvalid[loc_e]  = 1'b0;
-            blk_n.present[loc_e] = 1'b0;
-            blk_n.started[loc_e] = 1'b0;
-            if (blk_n.kept == '0) begin
-              blk_n.alloc  = 1'b0;
-              blk_n.newest = 1'b0;
-              blk_newest_we = 1'b1;
-              room_freed   = 1'b1;
-            end
-          end else if (loc == LOC_DIRECT) begin
-            st_n.dkept[loc_e]  = 1'b0;
-            st_n.dvalid[loc_e] = 1'b0;
-          end
-          st_n.next  = st.next + 16'd1;
-          st_n.ahead = (st.ahead != 0) ? st.ahead - 12'd1 : 12'd0;
-          c_write = 1'b1;
-          mark_fetch = 1'b1;
+          retire = 1'b1;
           if (x_op.aux == 16'd1) begin
             st_n.due_psn = x_op.psn;
             st_n.scan_busy = 1'b0;
@@ -1724,7 +1727,7 @@ module rrs_msgunit
         fe_waiting = qp_waiting;
         block_exists = x_bhit && blk.alloc && blk.owner == x_op.qp && blk.group == plan_group;
         use_free     = free_found;
-        use_victim   = !free_found && fe_waiting && victim_found;
+        use_victim   = !free_found && fe_waiting && victim_ok;
         block_room   = block_exists || use_free || use_victim;
         fe_stopped = 1'b0;
         fe_posted = posted_mask(st.producer, plan_group, st.log2);
@@ -1789,7 +1792,7 @@ module rrs_msgunit
             if (block_exists) begin
               blk_n.kept = blk.kept | plan_pool;
             end else begin
-              blk_index = use_free ? free_index : victim_index;
+              blk_index = use_free ? free_index : x_bref;
               blk_n = '0;
               blk_n.alloc  = 1'b1;
               blk_n.owner  = x_op.qp;
@@ -2030,7 +2033,7 @@ module rrs_msgunit
 
     // queue words of a fetch
     t_wdata = '{qp: x_op.qp, group: plan_group, kept: plan_kept, direct: plan_direct,
-                block: block_exists ? x_bref : (use_free ? free_index : victim_index), gen: qf.gen};
+                block: (use_free && !block_exists) ? free_index : x_bref, gen: qf.gen};
     pl_in   = '{qp: x_op.qp, group: ring_group, tag: tag_index};
 
     if (attempt) begin
@@ -2053,30 +2056,10 @@ module rrs_msgunit
         end else if (ready && !x_may_cr) begin
           mark_try = 1'b1;
         end else if (ready) begin
-          cr_in_valid = 1'b1;
+          retire = 1'b1;
           if (x_op.has_missing && !x_op.known)
             inc_unknown = 8'd1;
-          if (a_loc == LOC_POOL) begin
-            blk_we = 1'b1;
-            blk_n.kept[a_entry]    = 1'b0;
-            blk_n.wvalid[a_entry]  = 1'b0;
-            blk_n.present[a_entry] = 1'b0;
-            blk_n.started[a_entry] = 1'b0;
-            if (blk_n.kept == '0) begin
-              blk_n.alloc  = 1'b0;
-              blk_n.newest = 1'b0;
-              blk_newest_we = 1'b1;
-              room_freed   = 1'b1;
-            end
-          end else begin
-            st_n.dkept[a_entry]  = 1'b0;
-            st_n.dvalid[a_entry] = 1'b0;
-          end
-          st_n.next   = st.next + 16'd1;
           st_n.due_psn = end_psn;
-          st_n.ahead  = (st.ahead != 0) ? st.ahead - 12'd1 : 12'd0;
-          c_write = 1'b1;
-          mark_fetch = 1'b1;
           // the next message may be ready already: try it straight away
           if (x_may_fo && !fo_in_valid) begin
             fo_in_valid = 1'b1;
@@ -2102,6 +2085,32 @@ module rrs_msgunit
           we_data.kind = WE_FLOOR;
         end
       end
+    end
+
+    // the head message leaves with its record, a lost one included, and
+    // frees its slot
+    if (retire) begin
+      cr_in_valid = 1'b1;
+      if (loc == LOC_POOL) begin
+        blk_we = 1'b1;
+        blk_n.kept[loc_e]    = 1'b0;
+        blk_n.wvalid[loc_e]  = 1'b0;
+        blk_n.present[loc_e] = 1'b0;
+        blk_n.started[loc_e] = 1'b0;
+        if (blk_n.kept == '0) begin
+          blk_n.alloc  = 1'b0;
+          blk_n.newest = 1'b0;
+          blk_newest_we = 1'b1;
+          room_freed   = 1'b1;
+        end
+      end else if (loc == LOC_DIRECT) begin
+        st_n.dkept[loc_e]  = 1'b0;
+        st_n.dvalid[loc_e] = 1'b0;
+      end
+      st_n.next  = st.next + 16'd1;
+      st_n.ahead = (st.ahead != 0) ? st.ahead - 12'd1 : 12'd0;
+      c_write    = 1'b1;
+      mark_fetch = 1'b1;
     end
 
     if (slot_write) begin
@@ -2190,9 +2199,10 @@ module rrs_msgunit
 
   // scheduler
 
-  // a qp with work is in the work list once, and the head is taken in turn.
-  // the work table has one port, which takes a change, a victim, a pick, an
-  // execute event, a base update or a starved release, in that order
+  // a row of the work table with work in it is in the row list once, and
+  // the head row is taken in turn, one qp of it per pick. the work table has
+  // one port, which takes a change, a victim, a pick, an execute event, a
+  // base update or a starved release, in that order
 
   logic        ev_in_valid, ev_valid, ev_pop;
   work_event_t ev_in, ev_head;
@@ -2216,7 +2226,7 @@ module rrs_msgunit
 
   logic        change_go, victim_go, pick_go, event_go, release_go, work_we;
   work_event_t proc_event;
-  qp_t         proc_qp;
+  logic [3:0]  table_bank;
   work_t       work_now, work_new;
   logic        pick_enable, pick_try, pick_fetch, pick_now, fetch_ready, wanted;
 
@@ -2236,30 +2246,42 @@ module rrs_msgunit
     end
   end
 
-  logic  work_push, work_valid, work_pop, list_push, list_valid, list_pop;
-  qp_t   work_head, list_head;
-  logic [8:0] list_count, release_count;
+  logic        row_push, row_valid, row_pop, row_back, pick_found;
+  logic [3:0]  row_head, row_in, pick_bank, pick_start;
+  logic [15:0] row_queued, row_wanted;
+  qp_t         work_head;
 
-  rrs_fifo_sync #(.WIDTH(8), .DEPTH(QPS), .RAM_DEPTH(2 * QPS)) work_list (
+  rrs_fifo_sync #(.WIDTH(4), .DEPTH(16)) row_list (
     .clk (clk), .rst_n (rst_n),
-    .in_valid (work_push), .in_ready (), .in_data (proc_qp),
-    .out_valid (work_valid), .out_ready (work_pop), .out_data (work_head), .count ()
+    .in_valid (row_push), .in_ready (), .in_data (row_in),
+    .out_valid (row_valid), .out_ready (row_pop), .out_data (row_head), .count ()
   );
 
-  rrs_fifo_sync #(.WIDTH(8), .DEPTH(QPS), .RAM_DEPTH(2 * QPS)) starved_list (
-    .clk (clk), .rst_n (rst_n),
-    .in_valid (list_push), .in_ready (), .in_data (proc_qp),
-    .out_valid (list_valid), .out_ready (list_pop), .out_data (list_head), .count (list_count)
+  // the banks of the head row are served round robin
+  rrs_msgunit_pick #(.N(16)) bank_pick (
+    .request (row_wanted), .start (pick_start), .found (pick_found), .index (pick_bank)
   );
+
+  assign work_head = {pick_bank, row_head};
+
+  // starved qps are found by a scan of the work table, a row of all sixteen
+  // banks per free table cycle. a room event starts a full scan from the
+  // row where the last one stopped, and a row is left once none of its qps
+  // is starved
+  logic        release_slot;
+  logic [4:0]  release_rows;
+  logic [3:0]  release_row, release_bank;
+  logic [15:0] row_starved;
+  logic [3:0]  table_row;
 
   always_comb begin
     change_go  = !clearing && change_valid && change_waiting;
     victim_go  = !clearing && !change_go && victim_pending;
-    pick_go    = !clearing && !change_go && !victim_go && work_valid && !pre_valid && !pick_pending
-              && !(c_write_pending && c_write_qp == work_head);
+    pick_go    = !clearing && !change_go && !victim_go && row_valid && !pre_valid && !pick_pending
+              && !(c_write_pending && c_write_qp[3:0] == row_head);
     ev_pop     = !clearing && !change_go && !victim_go && !pick_go && ev_valid;
     base_slot  = !clearing && !change_go && !victim_go && !pick_go && !ev_valid;
-    release_go = base_slot && !base_take && release_count != 0 && list_valid;
+    release_slot = base_slot && !base_take && release_rows != 0;
 
     proc_event = '0;
     if (change_go) begin
@@ -2276,8 +2298,11 @@ module rrs_msgunit
       proc_event.try_wanted = base_take;
     end
     event_go = change_go || victim_go || ev_pop || base_take;
-    proc_qp  = pick_go ? work_head : release_go ? list_head : proc_event.qp;
   end
+
+  assign table_row  = pick_go ? row_head : release_slot ? release_row : proc_event.qp[3:0];
+  assign release_go = release_slot && row_starved != '0;
+  assign table_bank = pick_go ? pick_bank : release_slot ? release_bank : proc_event.qp[7:4];
 
   // a qp with both a try and a fetch pending alternates between them
   always_comb begin
@@ -2286,10 +2311,7 @@ module rrs_msgunit
     pick_enable = work_now.enable_wanted;
     pick_try    = !pick_enable && work_now.try_wanted && (pick_toggle || !fetch_ready);
     pick_fetch  = !pick_enable && !pick_try && fetch_ready;
-    pick_now    = pick_go && (pick_enable || pick_try || pick_fetch);
-    list_push   = 1'b0;
-    list_pop    = release_go;
-    work_pop    = pick_go;
+    pick_now    = pick_go && pick_found && (pick_enable || pick_try || pick_fetch);
 
     if (pick_go) begin
       if (pick_enable)
@@ -2300,7 +2322,6 @@ module rrs_msgunit
         work_new.fetch_wanted = 1'b0;
     end else if (release_go) begin
       work_new.starved      = 1'b0;
-      work_new.listed       = 1'b0;
       work_new.fetch_wanted = 1'b1;
     end else begin
       work_new.try_wanted    = work_now.try_wanted    || proc_event.try_wanted;
@@ -2308,33 +2329,56 @@ module rrs_msgunit
       work_new.enable_wanted = work_now.enable_wanted || proc_event.enable_wanted;
       work_new.starved       = work_now.starved       || proc_event.starved;
       work_new.hold          = (work_now.hold || proc_event.hold) && !proc_event.release_hold;
-      if (work_new.starved && !work_now.listed) begin
-        list_push       = event_go;
-        work_new.listed = 1'b1;
-      end
     end
 
-    // a picked qp with work left goes to the back of the list
-    wanted = work_new.try_wanted || work_new.enable_wanted || (work_new.fetch_wanted && !work_new.hold);
-    if (pick_go) begin
-      work_push       = wanted;
-      work_new.queued = wanted;
+    // a picked row with work left goes to the back of the list
+    wanted   = work_new.try_wanted || work_new.enable_wanted || (work_new.fetch_wanted && !work_new.hold);
+    row_back = pick_found && (wanted || (row_wanted & ~(16'd1 << pick_bank)) != '0);
+    row_pop  = pick_go;
+    row_in   = table_row;
+    if (pick_go)
+      row_push = row_back;
+    else
+      row_push = (event_go || release_go) && wanted && !row_queued[table_row];
+    work_we = (pick_go && pick_found) || release_go || event_go;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_queued <= '0;
+      pick_start <= '0;
     end else begin
-      work_push       = (event_go || release_go) && wanted && !work_now.queued;
-      work_new.queued = work_now.queued || wanted;
+      if (pick_go)
+        row_queued[row_head] <= row_back;
+      else if (row_push)
+        row_queued[table_row] <= 1'b1;
+      if (pick_now)
+        pick_start <= pick_bank + 4'd1;
     end
-    work_we = pick_go || release_go || event_go;
   end
 
   // a starved qp tries again whenever room, a tag or a victim may have
-  // appeared, so a room event releases every qp starved before it
+  // appeared
+  always_comb begin
+    release_bank = '0;
+    for (int b = 15; b >= 0; b--)
+      if (row_starved[b])
+        release_bank = 4'(b);
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      release_count <= '0;
-    else if (room_event)
-      release_count <= list_count - 9'(release_go);
-    else if (release_go)
-      release_count <= release_count - 9'd1;
+    if (!rst_n) begin
+      release_rows <= '0;
+      release_row  <= '0;
+    end else begin
+      if (release_slot && !release_go) begin
+        release_row <= release_row + 4'd1;
+        if (!room_event)
+          release_rows <= release_rows - 5'd1;
+      end
+      if (room_event)
+        release_rows <= 5'd16;
+    end
   end
 
   assign c_re    = pick_now;
@@ -2400,14 +2444,14 @@ module rrs_msgunit
         work_words[clear_row] <= '0;
         flag_words[clear_row] <= '0;
       end else begin
-        if (work_we && proc_qp[7:4] == 4'(b))
-          work_words[proc_qp[3:0]] <= work_new;
+        if (work_we && table_bank == 4'(b))
+          work_words[table_row] <= work_new;
         if (x_valid && x_op.qp[7:4] == 4'(b))
           flag_words[x_op.qp[3:0]] <= qf_n[5:2];
       end
     end
 
-    assign work_banks[b] = work_t'(work_words[proc_qp[3:0]]);
+    assign work_banks[b] = work_t'(work_words[table_row]);
     assign flag_banks[b] = flag_words[x_op.qp[3:0]];
   end
 
@@ -2427,7 +2471,14 @@ module rrs_msgunit
     assign stage_banks[b]   = written_words[s_op.qp[3:0]];
   end
 
-  assign work_now      = work_banks[proc_qp[7:4]];
+  assign work_now      = work_banks[table_bank];
+
+  always_comb
+    for (int b = 0; b < 16; b++) begin
+      row_starved[b] = work_banks[b].starved;
+      row_wanted[b]  = work_banks[b].try_wanted || work_banks[b].enable_wanted
+                    || (work_banks[b].fetch_wanted && !work_banks[b].hold);
+    end
   assign written_pair  = written_banks[x_op.qp[7:5]];
   assign stage_pair    = stage_banks[s_op.qp[7:5]];
   assign qf            = qflag_t'({flag_banks[x_op.qp[7:4]],
@@ -2466,7 +2517,7 @@ module rrs_msgunit
     if (!rst_n) begin
       for (int b = 0; b < BLOCKS; b++)
         block_tags[b] <= '0;
-      tag_used     <= '0;
+      tag_fresh    <= '0;
       cq_base      <= '0;
       cq_log2      <= 5'd8;
       cq_count     <= '0;
@@ -2510,11 +2561,8 @@ module rrs_msgunit
       enabled_count <= enabled_count + 9'(mark_enabled) - 9'(clear_enabled);
 
 
-      // tags
-      if (tag_take)
-        tag_used[tag_index] <= 1'b1;
-      if (tag_release)
-        tag_used[tag_release_index] <= 1'b0;
+      if (tag_take && !tag_reuse)
+        tag_fresh <= tag_fresh + 1'b1;
 
       // shadow writes go a cycle late, off the execute path
       c_write_pending <= c_write;
@@ -2644,7 +2692,17 @@ module rrs_msgunit
       orphan_any[wait_lists.flag_qp] <= wait_lists.state_new.orphans;
     end
   logic [QPS-1:0] hq_busy = '0, scan_busy = '0, floor_wait = '0;
+  logic [TAGS-1:0] tag_used = '0;
   block_entry_t   blocks [BLOCKS];
+
+  always @(posedge clk) begin
+    if (x_valid && tag_take && tag_used[tag_index])
+      $error("%m: tag %0d handed out while in use", tag_index);
+    if (x_valid && tag_take)
+      tag_used[tag_index] <= 1'b1;
+    if (tag_release)
+      tag_used[tag_release_index] <= 1'b0;
+  end
 
   always_comb
     for (int b = 0; b < BLOCKS; b++)
@@ -2655,10 +2713,10 @@ module rrs_msgunit
 
   always @(posedge clk)
     if (work_we) begin
-      try_needed[proc_qp]   <= work_new.try_wanted;
-      fetch_needed[proc_qp] <= work_new.fetch_wanted;
-      starved[proc_qp]      <= work_new.starved;
-      fetch_hold[proc_qp]   <= work_new.hold;
+      try_needed[{table_bank, table_row}]   <= work_new.try_wanted;
+      fetch_needed[{table_bank, table_row}] <= work_new.fetch_wanted;
+      starved[{table_bank, table_row}]      <= work_new.starved;
+      fetch_hold[{table_bank, table_row}]   <= work_new.hold;
     end
 
   always @(posedge clk)
@@ -2675,6 +2733,14 @@ module rrs_msgunit
         $error("%m: event count %0d overflows before its fold", c);
     if (x_valid && victim_taken && victim_pending && !victim_go)
       $error("%m: victim event lost");
+    if (i_issue && !$onehot0(cam_match))
+      $error("%m: qp %0d group %0d matches more than one block", i_op.qp, i_group);
+    if (blk_we && blk_fresh)
+      for (int b = 0; b < BLOCKS; b++)
+        if (block_t'(b) != blk_index && block_tags[b].alloc && block_tags[b].owner == blk_n.owner
+            && block_tags[b].group[5:0] == blk_n.group[5:0])
+          $error("%m: blocks %0d and %0d of qp %0d share the low group bits (groups %0d and %0d)",
+                 b, blk_index, blk_n.owner, block_tags[b].group, blk_n.group);
     if ((fo_in_valid && !fo_in_ready) || (xq_in_valid && !xq_in_ready)
         || (pl_in_valid && !pl_in_ready) || (xj_in_valid && !xj_in_ready)
         || (fr_in_valid && !fr_in_ready) || (pf_in_valid && !pf_in_ready)

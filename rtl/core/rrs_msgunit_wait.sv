@@ -118,14 +118,23 @@ module rrs_msgunit_wait
     .re (heads_re), .raddr (heads_raddr), .rdata (heads_rdata)
   );
 
-  rrs_sram_1r1w #(.WIDTH(10), .DEPTH(CELLS)) links_ram (
-    .clk (clk), .we (links_we), .waddr (links_waddr), .wdata (links_wdata),
-    .re (links_re), .raddr (links_raddr), .rdata (links_rdata)
+  // the rows above the cells hold the wake list in the link memory and the
+  // age list in the stamp memory
+  localparam logic [9:0] LIST_BASE = 10'(CELLS);
+
+  logic           link_port_we, link_port_re, stamp_port_we, stamp_port_re;
+  logic [9:0]     link_port_waddr, link_port_raddr, stamp_port_waddr, stamp_port_raddr;
+  logic [9:0]     link_port_wdata;
+  logic [16:0]    stamp_port_wdata;
+
+  rrs_sram_1r1w #(.WIDTH(10), .DEPTH(CELLS + QPS)) links_ram (
+    .clk (clk), .we (link_port_we), .waddr (link_port_waddr), .wdata (link_port_wdata),
+    .re (link_port_re), .raddr (link_port_raddr), .rdata (links_rdata)
   );
 
-  rrs_sram_1r1w #(.WIDTH(17), .DEPTH(CELLS)) stamps_ram (
-    .clk (clk), .we (stamps_we), .waddr (stamps_waddr), .wdata (stamps_wdata),
-    .re (stamps_re), .raddr (stamps_raddr), .rdata (stamps_rdata)
+  rrs_sram_1r1w #(.WIDTH(17), .DEPTH(CELLS + QPS)) stamps_ram (
+    .clk (clk), .we (stamp_port_we), .waddr (stamp_port_waddr), .wdata (stamp_port_wdata),
+    .re (stamp_port_re), .raddr (stamp_port_raddr), .rdata (stamps_rdata)
   );
 
   // per-qp flags in distributed ram, read and written at one qp per cycle
@@ -308,18 +317,76 @@ module rrs_msgunit_wait
   // entry whose flag was cleared after its push is dropped at the head
   logic       wake_push, wake_valid, wake_pop, age_push, age_valid, age_pop;
   qp_t        wake_head, age_head;
+  logic       wake_refill, age_refill, wake_from_ram, age_from_ram;
+  qp_t        wake_held, age_held;
+  logic [7:0] wake_write_index, wake_read_index, age_write_index, age_read_index;
+  logic [8:0] wake_count, age_count;
 
-  rrs_fifo_sync #(.WIDTH(8), .DEPTH(QPS), .RAM_DEPTH(2 * QPS)) wake_list (
-    .clk (clk), .rst_n (rst_n),
-    .in_valid (wake_push), .in_ready (), .in_data (flag_qp),
-    .out_valid (wake_valid), .out_ready (wake_pop), .out_data (wake_head), .count ()
-  );
+  // a pop reads the entry behind the head, which arrives in the next cycle
+  // and is then kept. a push into an empty list, or onto a last entry that
+  // leaves, goes to the head directly
+  assign wake_valid  = wake_count != 0;
+  assign age_valid   = age_count != 0;
+  assign wake_refill = wake_pop && wake_count > 9'd1;
+  assign age_refill  = age_pop && age_count > 9'd1;
+  assign wake_head   = wake_from_ram ? links_rdata[7:0] : wake_held;
+  assign age_head    = age_from_ram ? stamps_rdata[7:0] : age_held;
 
-  rrs_fifo_sync #(.WIDTH(8), .DEPTH(QPS), .RAM_DEPTH(2 * QPS)) age_list (
-    .clk (clk), .rst_n (rst_n),
-    .in_valid (age_push), .in_ready (), .in_data (flag_qp),
-    .out_valid (age_valid), .out_ready (age_pop), .out_data (age_head), .count ()
-  );
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wake_count       <= '0;
+      wake_write_index <= '0;
+      wake_read_index  <= '0;
+      wake_from_ram    <= 1'b0;
+      wake_held        <= '0;
+      age_count        <= '0;
+      age_write_index  <= '0;
+      age_read_index   <= '0;
+      age_from_ram     <= 1'b0;
+      age_held         <= '0;
+    end else begin
+      wake_count <= wake_count + 9'(wake_push) - 9'(wake_pop);
+      if (wake_push)
+        wake_write_index <= wake_write_index + 8'd1;
+      if (wake_pop)
+        wake_read_index <= wake_read_index + 8'd1;
+      wake_from_ram <= wake_refill;
+      if (wake_push && (wake_count == 9'd0 || (wake_count == 9'd1 && wake_pop)))
+        wake_held <= flag_qp;
+      else if (wake_from_ram)
+        wake_held <= links_rdata[7:0];
+
+      age_count <= age_count + 9'(age_push) - 9'(age_pop);
+      if (age_push)
+        age_write_index <= age_write_index + 8'd1;
+      if (age_pop)
+        age_read_index <= age_read_index + 8'd1;
+      age_from_ram <= age_refill;
+      if (age_push && (age_count == 9'd0 || (age_count == 9'd1 && age_pop)))
+        age_held <= flag_qp;
+      else if (age_from_ram)
+        age_held <= stamps_rdata[7:0];
+    end
+  end
+
+  // the states that use a list never use the packet words of its memory
+  assign link_port_we     = links_we || wake_push;
+  assign link_port_waddr  = wake_push ? LIST_BASE + 10'(wake_write_index) : links_waddr;
+  assign link_port_wdata  = wake_push ? 10'(flag_qp) : links_wdata;
+  assign link_port_re     = links_re || wake_refill;
+  assign link_port_raddr  = wake_refill ? LIST_BASE + 10'(wake_read_index + 8'd1) : links_raddr;
+  assign stamp_port_we    = stamps_we || age_push;
+  assign stamp_port_waddr = age_push ? LIST_BASE + 10'(age_write_index) : stamps_waddr;
+  assign stamp_port_wdata = age_push ? 17'(flag_qp) : stamps_wdata;
+  assign stamp_port_re    = stamps_re || age_refill;
+  assign stamp_port_raddr = age_refill ? LIST_BASE + 10'(age_read_index + 8'd1) : stamps_raddr;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst_n && ((links_we && wake_push) || (links_re && wake_refill)
+                  || (stamps_we && age_push) || (stamps_re && age_refill)))
+      $error("%m: a list access meets a packet access of its memory");
+`endif
 
   qp_t        walk_qp;
   logic       walk_marker;

@@ -105,7 +105,7 @@ this text unless a run record names another.
 | translation cache | 80.66 MHz | 66.7 | runs/ooc-xcache.md |
 | placement engine / host-write channel | 102.49 / 82.30 MHz | 66.7 | runs/ooc-place.md |
 | SECDED memory (512 words) | 92.00 MHz | 66.7 | runs/secded.md |
-| message unit | 29.86 MHz | 66.7 (missed) | runs/ooc-msgunit.md |
+| message unit | 33.95 MHz | 66.7 (missed) | runs/ooc-msgunit.md |
 | RGMII receive MAC and bridge / transmit path | 176.74 / 180.05 MHz | 166 | runs/ooc-port.md |
 | SDRAM controller | 142.63 MHz | 166 (missed) | runs/sdram-controller.md |
 | host emulator (clk_core / clk_tx) | 82.1 / 133.4 MHz | 66.7 / 166 (clk_tx missed) | runs/ooc-proto.md |
@@ -123,7 +123,7 @@ figure, crossing check or bitstream exists yet for the whole image. The wire
 demand is spread over the device. The payload memory with its allocator and
 packet table takes a fifth of the placed wire length, most of it in the
 memory's buses, and with every block RAM in use each unit's memories are
-scattered over all four block-RAM rows. The message unit, at 29.86 MHz
+scattered over all four block-RAM rows. The message unit, at 33.95 MHz
 alone, still limits clk_core.
 
 ### Known issues
@@ -132,7 +132,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 | Item | Kind | Reason or state |
 |---|---|---|
-| Message unit at 29.86 MHz out of context against 66.7, and 17,349 logic cells (12,343 LUT4, 590 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs | missed target | its execute stage still makes the record and completion decision in one cycle behind an 11-way issue choice and a 48-way block compare, and the block table and QP lists hold most of the remaining logic; the stage must be split over two cycles (runs/ooc-msgunit.md) |
+| Message unit at 33.95 MHz out of context against 66.7, and 15,920 logic cells (11,742 LUT4, 447 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs | missed target | the critical path lies inside the execute stage, which reads the block word and makes the record, completion and block-table decision in one cycle; the stage must be split over two cycles (runs/ooc-msgunit.md) |
+| Message unit block lookup compares six group bits | weakness | it relies on every MSN from next to fetch being kept, which bounds a QP's blocks to 50 consecutive groups; only simulation checks watch the bound |
+| Message unit cases pool_reclaim and ecc depend on issue timing | weakness | an injected error can land on a word that is written again before any read, and the idle QP of pool_reclaim fetches its reclaimed descriptors again as soon as room appears; issue one cycle later made both fail (runs/ooc-msgunit.md) |
 | The whole image takes 53,395 LUT4, 4,280 carry and 1,503 distributed-RAM cells and 207 block RAMs on 718db5f, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 74,021 logic cells of 83,640 (88.5%) | missed target | the message unit and tracker banks are over their shares; each cell of distributed RAM costs about six logic cells (runs/full-size-3.md) |
 | Full-size place and route: placed on four seeds, not routed, so no routed Fmax, hold figure or bitstream | missed target | at 96% (runs/full-size-2.md) and at 88.5% (runs/full-size-3.md) router2 stops near 65,000 overused wires and router1 stalls; the heap placer with a lower density and placement without timing did not help; clk_core 18.54 to 21.41 MHz after placement |
 | Tracker banks at 3,832 logic cells each against 2,400 LUTs | missed target | SECDED on two memories, the 128-bit stage logic and its first-one search, and queues that carry whole packets (runs/ooc-tracker.md) |

@@ -235,3 +235,42 @@ which only a simulation check watched.
 - The synthesized netlist was not simulated.
 - The wait-list engine, the scheduler and the block table were not timed separately, since the unit fails as a whole.
 - After the second run a few registers that nothing read were removed from the source. That source was not synthesized again.
+
+## Lists in spare memory rows and the lookup index
+
+The four 256-entry QP lists were flop-mode queues that yosys mapped to 128 distributed RAMs. The scheduler now keeps a list of the rows of its work table, 16 entries of 4 bits, and serves the QPs of the head row round robin, reading all sixteen banks of the row at once. After a room event, starved QPs are found by reading rows of the work table in free table cycles, starting from the row where the last search stopped, until a row has none left. The wake and age lists of the wait lists moved into the rows above the 576 packet words of the link and stamp memories, which stay one EBR each at 832 words. The states that push or pop a list never use the packet words of the same memory in that cycle, and a simulation check flags a collision. Descriptor request tags are handed out in order after a reset and then reused in the order of their release, from a queue instead of a 64-way search in execute.
+
+The block lookup at issue compares the owner and the low six group bits, and execute compares the whole group as before. Every MSN from next to fetch of a QP is kept, in a direct slot or the pool, so at most 392 of them are, and the blocks of a QP lie within 50 consecutive groups. Six bits therefore name one block. A simulation check flags a new block that shares the low bits with another block of its QP, and another flags a lookup that matches two blocks. Because at most one block matches, the block index is the OR of the matching indices. The priority chain that it replaces was the longest part of the critical path.
+
+A fetch chooses its victim block in S, away from the blocks of its own QP, and reads it in execute through the block port of its missed lookup. Execute takes the victim only if the pick in S found one, and rejects it if it has become busy meanwhile or if the operation in S has looked it up. A first version passed the tests but let the index that an empty pick leaves (block 0) reach execute unchecked, so a fetch could have reclaimed a block of its own QP. A completed and a lost message now leave through one retire branch.
+
+| Build | LUT4 | CCU2C | DPR16X4 | FF | EBR | Logic cells | Fmax placed | Fmax routed, seed 1 | seed 2 |
+|---|---|---|---|---|---|---|---|---|---|
+| before (b7a4d89) | 12,301 | 566 | 590 | 4,020 | 29 | 17,307 (20.7%) | 26.10 MHz | 29.28 MHz | 28.10 MHz |
+| lists, six-bit lookup, victim in S | 11,370 | 575 | 447 | 3,647 | 29 | 15,548 (18.6%) | 25.40 MHz | 29.27 MHz | |
+| and the OR index | 11,859 | 575 | 447 | 3,647 | 29 | 16,037 (19.2%) | 29.41 MHz | 35.74 MHz | 34.11 MHz |
+| and the found flag of the victim pick (final) | 11,742 | 575 | 447 | 3,648 | 29 | 15,920 (19.0%) | 27.96 MHz | 33.95 MHz | 35.17 MHz |
+
+The before row was synthesized, placed and routed again from the committed source with the same commands. It routed at 29.28 MHz, against 29.86 MHz in the step 5 run above. The six-bit lookup saves 284 cells and 336 flops (measured before the OR index, 15,832 against 15,548 cells). The OR index adds 489 LUT4 in its synthesis, within the spread that abc9 shows between similar variants, and the routed figures move by about 2 MHz between seeds and between builds that differ in one signal.
+
+```
+yosys -q -l $OUT/synth.log -p "read_slang rtl/core/rrs_pkg.sv rtl/lib/*.sv rtl/core/rrs_msgunit_pkg.sv \
+    rtl/core/rrs_msgunit_pick.sv rtl/core/rrs_msgunit_wait.sv rtl/core/rrs_msgunit.sv rtl/wrap/ecp5/*.sv \
+    --top rrs_msgunit; hierarchy -top rrs_msgunit; synth_ecp5 -top rrs_msgunit -nowidelut -nodsp \
+    -json $OUT/rrs_msgunit.json; stat"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $OUT/rrs_msgunit.json --out-of-context --pack-only
+flow/ooc.sh rrs_msgunit $OUT 66.7 rtl/lib/*.sv rtl/core/rrs_msgunit_pkg.sv rtl/core/rrs_msgunit_pick.sv \
+    rtl/core/rrs_msgunit_wait.sv rtl/core/rrs_msgunit.sv
+Info: Max frequency for clock 'clk': 27.96 MHz (FAIL at 66.70 MHz)
+ERROR: Max frequency for clock 'clk': 33.95 MHz (FAIL at 66.70 MHz)
+Info: 6.38 ns logic, 23.07 ns routing
+Info: 	        TRELLIS_COMB:   15920/  83640    19%
+```
+
+Seed 2 was placed and routed with the same nextpnr-ecp5 options and `--seed 2`.
+
+The critical path no longer passes through issue. It starts at the block index of the operation in execute, reads its block word, and runs through the slot word and the completion decision, with its two 24-bit carry chains (end PSN and the serial compare against the base copy), to the clock enable of the block-table flops. The execute stage itself is now the limit, so the target still needs that stage split over two cycles. A three-operand form of the serial compare routed at 33.85 MHz against 35.74 MHz for the same source without it and was not kept.
+
+Three variants failed and were not taken. With exclusive operations running alone and nothing issued behind a fetch in S or execute, pool_reclaim failed with 577 errors, wait losses of QP 13 from MSN 392 on. With the fetch block back to the execute cycle only, the ecc case failed (2 single errors corrected, expected 3): its injected pool error landed on a word that was written again before any read of it, because the issue order had moved. The committed per-QP hazard check stays. A pick register between the candidate choice and the issue stage, with queue credits for three operations ahead, failed pool_reclaim (409 errors) and ecc in the same way, and with a faster starved search pool_reclaim got worse (1,834 errors). The pool there is fought over by the idle QP, which fetches its reclaimed descriptors again as soon as room appears, so that case is sensitive to issue timing. A free-tag list in distributed RAM in place of the queue packed into 15,601 cells against 15,548 and was dropped.
+
+The final source passes the unit testbench in both memory builds with the planted reference error caught (13 passed, 0 failed each), `tests/unit/core/run.sh all` (19 passed, 0 failed), `tests/unit/hazards/run.sh` with its planted faults (10 passed, 0 failed), `tools/lint.sh`, the five short top-level cases in the behavioral build (5 passed, 0 failed) and the four short cases in the ECP5 build (4 passed, 0 failed). Hold was not checked, and the long top-level cases, the planted-fault table and the four-state run were not run.
