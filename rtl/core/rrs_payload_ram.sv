@@ -102,16 +102,10 @@ module rrs_payload_ram
       end
     end
 
-    // each group loads its own copy only when addressed, so that synthesis
-    // keeps one register near every group instead of merging them into one
-    // that drives all 72 block rams
     always_ff @(posedge clk) begin
-      if (w1_valid && w1_addr[13:9] == 5'(g)) begin
-        waddr <= w1_addr[8:0];
-        wdata <= w1_code;
-      end
-      if (r0_valid && r0_addr[13:9] == 5'(g))
-        raddr <= r0_addr[8:0];
+      waddr <= w1_addr[8:0];
+      wdata <= w1_code;
+      raddr <= r0_addr[8:0];
     end
 
     rrs_sram_1r1w #(.WIDTH(137), .DEPTH(512)) memory (
