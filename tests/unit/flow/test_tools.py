@@ -260,3 +260,11 @@ def test_placement_png_from_the_placement_dump(tmp_path):
     code, out = run_tool("placement_png.py", cells, tmp_path / "p.png")
     assert code == 1
     assert "unparsed line" in out
+
+
+def test_ebr_sites_none_leaves_the_sites_to_the_placer(one_ebr, tmp_path):
+    code, out, dump = place_one_ebr(one_ebr, "none", tmp_path)
+    assert code == 0, out
+    assert "block rams left to the placer" in out
+    # the dump is written before routing, so nextpnr went on after the script
+    assert len(Path(str(dump) + ".ebr").read_text().splitlines()) == 1
