@@ -43,7 +43,8 @@ Full-size runs are make targets outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make pnr` | synthesis, place and route on seeds 1 to 4 side by side, bitstream, timing and crossing checks |
+| `make pnr` | synthesis, place and route on seeds 1 to 4 side by side with the block RAMs fixed from constraints/ebr_sites.txt, bitstream, timing and crossing checks |
+| `make floorplan` | the block-RAM table, generated again from the placement of the last `make pnr` |
 | `make model` | the two Murphi models (installs Debian's rumur) |
 | `make ooc` | out-of-context timing of each core unit |
 | `make mutants` | the planted-fault table in tests/mutants.csv |
@@ -87,10 +88,9 @@ this text unless a run record names another.
 - The top-level smoke case passes on the synthesized netlist, 156 passed and
   0 failed (runs/netlist-smoke-2.md, on 63a044d).
 - The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
-- `make ci` passes 23 of 23 checks in 977 s on b47c061 in a clean checkout,
-  and `.ci/run` with an empty HOME passes them in 936 s on acee4c5
-  (runs/ci-2.md). In the working checkout it passed 23 of 23 on 718db5f and
-  on 0d81134, the RTL of this text (runs/ci-3.md).
+- `.ci/run` with an empty HOME passes 23 of 23 checks in 879 s on 03b58e5,
+  the RTL of this text, in a fresh clone, and `make ci` passed them in 765 s
+  on 73bc43b (runs/ci-4.md).
 - Out of context, every core unit but the message unit meets its target of
   66.7 MHz (a third above clk_core) on seed 1, and the port's rx_clk and
   clk_tx paths meet 166 MHz. The SDRAM controller, host emulator and trace were
@@ -113,18 +113,20 @@ this text unless a run record names another.
 
 ### Open
 
-The image is not closed. On 718db5f it packs into 74,021 of the device's
-83,640 logic cells (88.5%) and 207 of its 208 block RAMs (runs/full-size-3.md).
-It places on four seeds, with clk_core at 18.54 to 21.41 MHz and clk_tx at
-52.73 to 66.68 MHz after placement, but neither router converges: router2
-brings the overuse down to about 65,000 wires by its fourth iteration and no
-further, as it did at 96% (runs/full-size-2.md). So no routed timing, hold
-figure, crossing check or bitstream exists yet for the whole image. The wire
-demand is spread over the device. The payload memory with its allocator and
-packet table takes a fifth of the placed wire length, most of it in the
-memory's buses, and with every block RAM in use each unit's memories are
-scattered over all four block-RAM rows. The message unit, at 33.95 MHz
-alone, still limits clk_core.
+The image is not closed, and after three attempts it does not route. On
+03b58e5 it packs into 70,025 of the device's 83,640 logic cells (83.7%) and
+207 of its 208 block RAMs (runs/full-size-4.md). With every block RAM fixed
+at a site chosen from an earlier placement (doc/floorplan.rst), the placed
+wire length is a fifth shorter and router2's overuse a third lower than
+without, but router2 still reaches its lowest overuse, 36,880 overused wires, at its
+sixth iteration and rises after it, and router1 stalls. The same happened at
+96% (runs/full-size-2.md) and at 88.5% (runs/full-size-3.md). So no routed
+timing, hold figure, crossing check or bitstream exists for the whole image.
+The overuse is spread over the device, with the tracker banks, the payload
+memory and the message unit charged with about a fifth each, and the
+length-2 wires three quarters full. After placement clk_core is estimated at
+about 27 MHz against 50, and the message unit, at 33.95 MHz alone, still
+limits it.
 
 ### Known issues
 
@@ -135,8 +137,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | Message unit at 33.95 MHz out of context against 66.7, and 15,920 logic cells (11,742 LUT4, 447 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs | missed target | the critical path lies inside the execute stage, which reads the block word and makes the record, completion and block-table decision in one cycle; the stage must be split over two cycles (runs/ooc-msgunit.md) |
 | Message unit block lookup compares six group bits | weakness | it relies on every MSN from next to fetch being kept, which bounds a QP's blocks to 50 consecutive groups; only simulation checks watch the bound |
 | Message unit cases pool_reclaim and ecc depend on issue timing | weakness | an injected error can land on a word that is written again before any read, and the idle QP of pool_reclaim fetches its reclaimed descriptors again as soon as room appears; issue one cycle later made both fail (runs/ooc-msgunit.md) |
-| The whole image takes 53,395 LUT4, 4,280 carry and 1,503 distributed-RAM cells and 207 block RAMs on 718db5f, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 74,021 logic cells of 83,640 (88.5%) | missed target | the message unit and tracker banks are over their shares; each cell of distributed RAM costs about six logic cells (runs/full-size-3.md) |
-| Full-size place and route: placed on four seeds, not routed, so no routed Fmax, hold figure or bitstream | missed target | at 96% (runs/full-size-2.md) and at 88.5% (runs/full-size-3.md) router2 stops near 65,000 overused wires and router1 stalls; the heap placer with a lower density and placement without timing did not help; clk_core 18.54 to 21.41 MHz after placement |
+| The whole image takes 50,445 LUT4, 4,237 carry and 1,344 distributed-RAM cells and 207 block RAMs on 03b58e5, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 70,025 logic cells of 83,640 (83.7%) | missed target | the message unit and tracker banks are over their shares; each cell of distributed RAM costs about six logic cells (runs/full-size-4.md) |
+| Full-size place and route: placed, not routed, so no routed Fmax, hold figure or bitstream | missed target, three attempts | at 96% (runs/full-size-2.md), at 88.5% (runs/full-size-3.md) and at 83.7% with the block RAMs fixed (runs/full-size-4.md) router2 reaches its lowest overuse by its fourth to sixth iteration and then rises, and router1 stalls; best figure 36,880 overused wires at router2's sixth iteration (run ab2 on 03b58e5, runs/full-size-4.md); the length-2 wires are three quarters full over the whole device; the heap placer with a lower density, placement without timing and router2's alternative weights did not help; clk_core about 27 MHz after placement |
 | Tracker banks at 3,832 logic cells each against 2,400 LUTs | missed target | SECDED on two memories, the 128-bit stage logic and its first-one search, and queues that carry whole packets (runs/ooc-tracker.md) |
 | Port logic 11,232 logic cells for four ports against 11,200 LUTs before the enable copies and the ack-builder cut; placement and host-write channel 5,401 against 4,000; host emulator 3.4k against 3,000 | missed target | recorded in the unit run records (runs/area-core-glue.md, runs/ooc-place.md, runs/ooc-proto.md) |
 | System and prototype-port register blocks | partly built | rrs_top carries a small block (reset control, reset_hold, the bridges' drop counts); the full block of the Registers document is not built |
