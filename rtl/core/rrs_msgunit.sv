@@ -1254,7 +1254,7 @@ module rrs_msgunit
   slot_t       a_word;
   logic        a_pending;
 
-  // helpers
+  // shared functions
   logic [10:0] n_pkts;
   psn_t        end_psn, end_gap;
   logic        passed, ready, floor_block, orphan_here;

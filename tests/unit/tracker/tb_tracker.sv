@@ -731,7 +731,7 @@ module tb_tracker;
       fail($sformatf("unknown control output %b %b %b %b %b %b %b", in_ready, qp_init_ready, rd_ack, ack_valid, acc_valid, drop_valid, base_valid));
   end
 
-  // helpers for the tests
+  // functions for the tests
 
   task automatic cycles(input int n);
     repeat (n) @(posedge clk);
