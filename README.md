@@ -88,8 +88,9 @@ this text unless a run record names another.
 - The top-level smoke case passes on the synthesized netlist, 156 passed and
   0 failed (runs/netlist-smoke-2.md, on 63a044d).
 - The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
-- `.ci/run` with an empty HOME passes 23 of 23 checks in 879 s on 03b58e5,
-  the RTL of this text, in a fresh clone, and `make ci` passed them in 765 s
+- `.ci/run` with an empty HOME passes 23 of 23 checks in 879 s on 03b58e5
+  in a fresh clone (its RTL differs from this text's in two comment labels
+  only), and `make ci` passed them in 765 s
   on 73bc43b (runs/ci-4.md).
 - Out of context, every core unit but the message unit meets its target of
   66.7 MHz (a third above clk_core) on seed 1, and the port's rx_clk and
@@ -118,8 +119,8 @@ The image is not closed, and after three attempts it does not route. On
 207 of its 208 block RAMs (runs/full-size-4.md). With every block RAM fixed
 at a site chosen from an earlier placement (doc/floorplan.rst), the placed
 wire length is a fifth shorter and router2's overuse a third lower than
-without, but router2 still reaches its lowest overuse, 36,880 overused wires, at its
-sixth iteration and rises after it, and router1 stalls. The same happened at
+without. But router2 still reaches its lowest overuse, 36,880 overused
+wires, at its sixth iteration and rises after it, and router1 stalls. The same happened at
 96% (runs/full-size-2.md) and at 88.5% (runs/full-size-3.md). So no routed
 timing, hold figure, crossing check or bitstream exists for the whole image.
 The overuse is spread over the device, with the tracker banks, the payload
