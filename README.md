@@ -80,7 +80,8 @@ this text unless a run record names another.
   the behavioral and in the ECP5 build on fde33f9, among them
   minimum_frames_tx with a clk_tx reset in mid-traffic (runs/top-level-all-1.md,
   runs/tx-reset-replay.md). CI runs the short cases in both builds.
-- The top-level cases reached 90.5% of the RTL's lines on 6c0060d (runs/coverage-1.md).
+- The top-level cases reach 90.9% of the RTL's lines on c2fd2e0, against a
+  floor of 90% (runs/coverage-2.md).
 - The four-state Icarus run of the wired top level shows no unknown control
   output after reset, in both builds, on b7a4d89 with the SDRAM controller's
   kind-table fix, whose Icarus build takes 4 minutes instead of 93
@@ -147,7 +148,6 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | Only seed 1 was run out of context for most units, and no out-of-context run reports hold | unchecked | hold is checked only in the full-size run |
 | Gray-pointer skew check on the routed image | unchecked | tools/gray_skew.py works on a test design; the full image has not routed yet |
 | Four-state run drives no traffic | unchecked | it covers reset and idle only; the SDRAM models' unknown command at 64 ns, before reset release, was not traced (runs/four-state-3.md) |
-| Line coverage of the latest RTL | unchecked | the 90.5% was measured on 6c0060d (runs/coverage-1.md); the top-level cases were run again on fde33f9 without coverage (runs/top-level-all-1.md) |
 | Request log: a request moved behind newer ones by a full log is replayed in its new place | weakness | documented in doc/interface.rst; no top-level case fills the 512-entry log, and its unit testbench is not in the tree (runs/tx-reset-replay.md) |
 | A clk_tx reset during the eight beats of a descriptor response leaves the message unit's beat count out of step | weakness (seen by reading) | not seen in 16 runs with a mid-traffic reset; the testbench check for requests answered would report it |
 | Message unit tables take 16 cycles to clear after reset, and the request log 128 | weakness | no operation or request is taken in that time; register requests are held and answered after it |
