@@ -87,7 +87,7 @@ this text unless a run record names another.
   kind-table fix, whose Icarus build takes 4 minutes instead of 93
   (runs/four-state-3.md).
 - The top-level smoke case passes on the synthesized netlist, 156 passed and
-  0 failed (runs/netlist-smoke-2.md, on 63a044d).
+  0 failed (runs/netlist-smoke-3.md, on 08bec61).
 - The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
 - `.ci/run` with an empty HOME passes 23 of 23 checks in 879 s on 03b58e5
   in a fresh clone (its RTL differs from this text's in two comment labels
