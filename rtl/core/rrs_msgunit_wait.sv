@@ -317,69 +317,65 @@ module rrs_msgunit_wait
   // entry whose flag was cleared after its push is dropped at the head
   logic       wake_push, wake_valid, wake_pop, age_push, age_valid, age_pop;
   qp_t        wake_head, age_head;
-  logic       wake_refill, age_refill, wake_from_ram, age_from_ram;
-  qp_t        wake_held, age_held;
-  logic [7:0] wake_write_index, wake_read_index, age_write_index, age_read_index;
-  logic [8:0] wake_count, age_count;
+  logic       wake_refill, age_refill;
+  logic [1:0][7:0] list_write_index, list_read_index;
 
   // a pop reads the entry behind the head, which arrives in the next cycle
   // and is then kept. a push into an empty list, or onto a last entry that
   // leaves, goes to the head directly
-  assign wake_valid  = wake_count != 0;
-  assign age_valid   = age_count != 0;
-  assign wake_refill = wake_pop && wake_count > 9'd1;
-  assign age_refill  = age_pop && age_count > 9'd1;
-  assign wake_head   = wake_from_ram ? links_rdata[7:0] : wake_held;
-  assign age_head    = age_from_ram ? stamps_rdata[7:0] : age_held;
+  for (genvar list = 0; list < 2; list++) begin : g_list
+    logic       push, pop, refill, from_ram;
+    qp_t        rdata, held;
+    logic [8:0] count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wake_count       <= '0;
-      wake_write_index <= '0;
-      wake_read_index  <= '0;
-      wake_from_ram    <= 1'b0;
-      wake_held        <= '0;
-      age_count        <= '0;
-      age_write_index  <= '0;
-      age_read_index   <= '0;
-      age_from_ram     <= 1'b0;
-      age_held         <= '0;
-    end else begin
-      wake_count <= wake_count + 9'(wake_push) - 9'(wake_pop);
-      if (wake_push)
-        wake_write_index <= wake_write_index + 8'd1;
-      if (wake_pop)
-        wake_read_index <= wake_read_index + 8'd1;
-      wake_from_ram <= wake_refill;
-      if (wake_push && (wake_count == 9'd0 || (wake_count == 9'd1 && wake_pop)))
-        wake_held <= flag_qp;
-      else if (wake_from_ram)
-        wake_held <= links_rdata[7:0];
+    assign push   = list == 0 ? wake_push : age_push;
+    assign pop    = list == 0 ? wake_pop : age_pop;
+    assign rdata  = list == 0 ? links_rdata[7:0] : stamps_rdata[7:0];
+    assign refill = pop && count > 9'd1;
 
-      age_count <= age_count + 9'(age_push) - 9'(age_pop);
-      if (age_push)
-        age_write_index <= age_write_index + 8'd1;
-      if (age_pop)
-        age_read_index <= age_read_index + 8'd1;
-      age_from_ram <= age_refill;
-      if (age_push && (age_count == 9'd0 || (age_count == 9'd1 && age_pop)))
-        age_held <= flag_qp;
-      else if (age_from_ram)
-        age_held <= stamps_rdata[7:0];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count                  <= '0;
+        list_write_index[list] <= '0;
+        list_read_index[list]  <= '0;
+        from_ram               <= 1'b0;
+        held                   <= '0;
+      end else begin
+        count <= count + 9'(push) - 9'(pop);
+        if (push)
+          list_write_index[list] <= list_write_index[list] + 8'd1;
+        if (pop)
+          list_read_index[list] <= list_read_index[list] + 8'd1;
+        from_ram <= refill;
+        if (push && (count == 9'd0 || (count == 9'd1 && pop)))
+          held <= flag_qp;
+        else if (from_ram)
+          held <= rdata;
+      end
+    end
+
+    if (list == 0) begin : g_wake
+      assign wake_valid  = count != 0;
+      assign wake_refill = refill;
+      assign wake_head   = from_ram ? rdata : held;
+    end else begin : g_age
+      assign age_valid  = count != 0;
+      assign age_refill = refill;
+      assign age_head   = from_ram ? rdata : held;
     end
   end
 
   // the states that use a list never use the packet words of its memory
   assign link_port_we     = links_we || wake_push;
-  assign link_port_waddr  = wake_push ? LIST_BASE + 10'(wake_write_index) : links_waddr;
+  assign link_port_waddr  = wake_push ? LIST_BASE + 10'(list_write_index[0]) : links_waddr;
   assign link_port_wdata  = wake_push ? 10'(flag_qp) : links_wdata;
   assign link_port_re     = links_re || wake_refill;
-  assign link_port_raddr  = wake_refill ? LIST_BASE + 10'(wake_read_index + 8'd1) : links_raddr;
+  assign link_port_raddr  = wake_refill ? LIST_BASE + 10'(list_read_index[0] + 8'd1) : links_raddr;
   assign stamp_port_we    = stamps_we || age_push;
-  assign stamp_port_waddr = age_push ? LIST_BASE + 10'(age_write_index) : stamps_waddr;
+  assign stamp_port_waddr = age_push ? LIST_BASE + 10'(list_write_index[1]) : stamps_waddr;
   assign stamp_port_wdata = age_push ? 17'(flag_qp) : stamps_wdata;
   assign stamp_port_re    = stamps_re || age_refill;
-  assign stamp_port_raddr = age_refill ? LIST_BASE + 10'(age_read_index + 8'd1) : stamps_raddr;
+  assign stamp_port_raddr = age_refill ? LIST_BASE + 10'(list_read_index[1] + 8'd1) : stamps_raddr;
 
 `ifndef SYNTHESIS
   always @(posedge clk)
