@@ -21,8 +21,9 @@ with open(prefix + ".sites", "w") as out:
         if ctx.getBelType(bel) == "DP16KD":
             out.write("%s\n" % bel)
 
-# clocks, resets and other wide nets say nothing about where a block ram belongs
-local = {}
+# the cells on each net, listed once a net; clocks, resets and other wide
+# nets say nothing about where a block ram belongs and are left out
+net_cells = {}
 
 with open(prefix + ".ebr", "w") as out:
     for name, cell in ctx.cells:
@@ -33,16 +34,13 @@ with open(prefix + ".ebr", "w") as out:
             net = port.net
             if net is None:
                 continue
-            if net.name not in local:
-                local[net.name] = len(list(net.users)) <= 64
-            if not local[net.name]:
-                continue
-            others = []
-            for user in net.users:
-                others.append(user.cell.name)
-            if net.driver.cell is not None:
-                others.append(net.driver.cell.name)
-            for other in others:
+            if net.name not in net_cells:
+                users = []
+                for user in net.users:
+                    users.append(user.cell.name)
+                driver = [net.driver.cell.name] if net.driver.cell is not None else []
+                net_cells[net.name] = users + driver if len(users) <= 64 else []
+            for other in net_cells[net.name]:
                 if other != name:
                     points.append(location[other])
         out.write("%s %s %s\n" % (name, cell.bel, " ".join("%d,%d" % p for p in points)))
