@@ -90,8 +90,10 @@ this text unless a run record names another.
   0 failed (runs/netlist-smoke-3.md, on 08bec61).
 - The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
 - `.ci/run` with an empty HOME passes 23 of 23 checks in 879 s on 03b58e5
-  in a fresh clone (its RTL differs from this text's in two comment labels
-  only), and `make ci` passed them in 765 s
+  in a fresh clone. Its RTL differs from this text's in two comment labels
+  and in a0f814b, which merges the message unit's two wait-list blocks and
+  was run through the message unit, core-level and quick hazard tests and
+  two short top-level cases only. `make ci` passed them in 765 s
   on 73bc43b (runs/ci-4.md).
 - Out of context, every core unit but the message unit meets its target of
   66.7 MHz (a third above clk_core) on seed 1, and the port's rx_clk and
