@@ -173,6 +173,10 @@ banks, gives eight refresh commands and loads the mode register (CAS latency 3,
 burst length 2) before it accepts a request. A loss of lock asserts every reset
 again, and the whole sequence repeats.
 
+A board reset is handled as a power-on. The SDRAM gets no refresh while the
+reset pin is low and is initialized again after it, so host memory is
+undefined after a board reset, as after power-on.
+
 Order of events in a reset of one domain
 ----------------------------------------
 

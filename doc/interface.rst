@@ -17,19 +17,19 @@ Pins
    ========================= ===== ===== ======= ======== ===================================
    Port                      Dir   Width Bank    Standard Meaning
    ========================= ===== ===== ======= ======== ===================================
-   osc_25m                   in    1     0       LVCMOS33 25 MHz oscillator
+   osc_clk                   in    1     0       LVCMOS33 25 MHz oscillator
    reset_n                   in    1     8       LVCMOS33 board reset, low asserted
    led                       out   8     8       LVCMOS33 link 0 to 3, PLL lock, SDRAM
                                                           initialized, trace triggered,
                                                           error
-   rgmii_rxc[p]              in    4     6, 3    LVCMOS25 receive clock of port p
-   rgmii_rx_ctl[p]           in    4     6, 3    LVCMOS25
-   rgmii_rxd[p]              in    4 x 4 6, 3    LVCMOS25
-   rgmii_txc[p]              out   4     6, 3    LVCMOS25 transmit clock, from clk_tx
-   rgmii_tx_ctl[p]           out   4     6, 3    LVCMOS25
-   rgmii_txd[p]              out   4 x 4 6, 3    LVCMOS25
-   mdc                       out   1     6       LVCMOS25 management clock, 2.5 MHz
-   mdio                      inout 1     6       LVCMOS25 management data
+   eth_rxc[p]                in    4     6, 3    LVCMOS25 receive clock of port p
+   eth_rx_ctl[p]             in    4     6, 3    LVCMOS25
+   eth_rxd[p]                in    4 x 4 6, 3    LVCMOS25
+   eth_txc[p]                out   4     6, 3    LVCMOS25 transmit clock, from clk_tx
+   eth_tx_ctl[p]             out   4     6, 3    LVCMOS25
+   eth_txd[p]                out   4 x 4 6, 3    LVCMOS25
+   eth_mdc                   out   1     6       LVCMOS25 management clock, 2.5 MHz
+   eth_mdio                  inout 1     6       LVCMOS25 management data
    sdram_clk                 out   2     0, 1    LVCMOS33 clock of device A and B
    sdram_cke                 out   1     0       LVCMOS33
    sdram_cs_n                out   1     0       LVCMOS33
@@ -39,16 +39,18 @@ Pins
    sdram_dqm                 out   8     0, 2    LVCMOS33 bits 3:0 device A, 7:4 device B
    sdram_dq                  inout 64    7, 1    LVCMOS33 bits 31:0 device A, 63:32
                                                           device B
-   usb_clkout                in    1     2       LVCMOS33 60 MHz from the bridge
-   usb_data                  inout 8     2       LVCMOS33
+   usb_clk                   in    1     2       LVCMOS33 60 MHz from the bridge
+   usb_d                     inout 8     2       LVCMOS33
    usb_rxf_n, usb_txe_n      in    2     2       LVCMOS33
    usb_rd_n, usb_wr_n,       out   4     2       LVCMOS33
    usb_oe_n, usb_siwu_n
    ========================= ===== ===== ======= ======== ===================================
 
 Ports 0 and 1 are in bank 6 and ports 2 and 3 in bank 3. Every output holds its
-inactive level while the logic that drives it is in reset, and no output
-toggles before the PLL has locked.
+inactive level while the logic that drives it is in reset. The two forwarded
+clocks, sdram_clk and eth_txc, run from the PLL outputs as soon as the PLL
+starts, about 4 µs before it locks. Every other output holds its level until
+the PLL has locked.
 
 Ethernet
 --------
@@ -113,7 +115,8 @@ is correct, and the reference model either decides the case by keeping events
    Requests                                   Outcome
    ========================================== ==============================================
    Same QP and PSN on two ports in one cycle  One packet is accepted and the other is a
-                                              duplicate. Which port wins is free. Each port
+                                              duplicate, or stale when the first moved B
+                                              past it. Which port wins is free. Each port
                                               queues an ack entry with the same cum_psn. If
                                               the payloads differ, which one is placed is
                                               free.

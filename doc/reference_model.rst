@@ -158,8 +158,10 @@ holds.
 * A descriptor or translation is on chip within 20 µs of a packet's wait
   limit, or, once more than 64 pages have been fetched, would pass it if a
   translation that the packet reuses were evicted and fetched again.
-* Two frames of one QP end within 1 µs on different ports, and the verdict of
-  one depends on whether the other moved the base first.
+* Two frames of one QP end within 8 µs on different ports, and the verdict of
+  one depends on whether the other moved the base first. The band covers the
+  time that the RTL takes to copy a frame after its FCS (specification,
+  further rules).
 * A frame ends, a packet is placed, a scanner deadline falls or a message
   completes (plus the 1 µs flush) within 20 µs of the end of the run.
 * Two requests of one type reach the emulator within 1 µs from different QPs
@@ -181,8 +183,9 @@ Rules the model settles
 The specification leaves the following open. The model uses these rules, and
 the RTL must follow them.
 
-#. A frame is taken at the end of its FCS. A frame of fewer than 60 or more
-   than 1,514 bytes before the FCS counts as an FCS error (runt or oversize).
+#. A frame is taken at the end of its FCS, which the RTL can follow by up to
+   8 µs (see the guard bands). A frame of fewer than 60 or more than 1,514
+   bytes before the FCS counts as an FCS error (runt or oversize).
 #. The QP-disabled check follows the six header checks. An ack frame counts
    as received ack whatever its QP.
 #. The timer start Th and the time of the last accepted packet Ta are the
@@ -194,7 +197,8 @@ the RTL must follow them.
 #. Each QP has a fetch pointer, set to start_msn at enable. At a producer
    write or an enable, the pointer walks over every posted msn, and one
    descriptor request is made, at the time of the write, for each 64-byte
-   group that the walk touches. A descriptor is read from host memory when
+   group that the walk touches, and another when the walk wraps back into a
+   group it has touched. A descriptor is read from host memory when
    its request is released.
 #. The emulator releases each request at its arrival plus its own delay,
    whatever the delays of other requests. The extra delay is

@@ -56,8 +56,9 @@ Core global
    Offset Name         Type Reset        Contents
    ====== ============ ==== ============ =========================================
    0x000  core_id      RO   0x52520100   identifier and version 1.0
-   0x004  core_status  RO   0            bit 0 a QP is in error, bit 1 an
-                                         uncorrectable error was counted
+   0x004  core_status  RO   0            bit 0 a QP is in error (qp_error
+                                         bit 0), bit 1 an uncorrectable error
+                                         was counted
    0x008  hole_timeout RW   200          bits 13:0, µs. A value below 10 is
                                          stored as 10
    0x00C  wait_limit   RW   60           bits 6:0, µs. 0 is stored as 1 and a
@@ -76,7 +77,10 @@ Core global
    0x02C  cq_consumer  RW   0            records the host has consumed since
                                          cq_base was last written; a write to
                                          cq_base clears it
-   0x030  cq_waits     CNT  0            completions that found the ring full
+   0x030  cq_waits     CNT  0            records that were next to be written
+                                         and found the ring full, each counted
+                                         once. The records queued behind such
+                                         a record are not counted
    ====== ============ ==== ============ =========================================
 
 A write to cq_base or cq_log2 while any QP is enabled is ignored. The next
@@ -161,7 +165,9 @@ translation cache.
    ====== ============= ==== ===== ==============================================
    Offset Name          Type Reset Contents
    ====== ============= ==== ===== ==============================================
-   0x0    corrected     CNT  0     single errors corrected on read
+   0x0    corrected     CNT  0     single-error corrections on read, one per
+                                   read. An error stays in the word until the
+                                   word is written again
    0x4    uncorrectable CNT  0     double errors detected on read
    0x8    inject        CMD  0     bit 0 flips one code bit of the next write to
                                    the memory, bit 1 flips two. A bit reads 1
@@ -201,6 +207,12 @@ are ignored. A change of enable from 0 to 1 sets base to start_psn and next_msn
 to start_msn, frees every descriptor of the QP on chip, and starts its
 descriptor fetch at start_msn. The producer register can be written at any
 time.
+
+A QP whose qp_error bit 0 is set drops its packets as QP in error until enable
+goes from 0 to 1 again, and the error that set the bit also sets core_status
+bit 0. qp_error bit 1 sets neither. The QP keeps running and the descriptor is
+used as it was read, so the payload and the record of its message are
+undefined.
 
 System
 ------

@@ -120,7 +120,8 @@ Entries wait in a queue per port. An entry for a QP that already has an entry
 waiting replaces the fields of the waiting entry in place, except that flag bit
 1 stays set if either entry had it. A frame takes up to eight waiting entries
 in queue order and is started whenever the transmitter is idle and the queue
-is not empty. Unused entries are zero. An entry that finds the queue full and
+is not empty. The valid entries come first, in queue order, and unused
+entries are zero. An entry that finds the queue full and
 no entry of its QP waiting is dropped and counted.
 
 An entry is queued for every data packet that reaches its tracker bank,
@@ -378,8 +379,13 @@ Further rules
 The rules below complete the ones above where the reference model and the RTL
 must agree.
 
-* A frame is taken at the end of its FCS. A frame shorter than 60 or longer
-  than 1,514 bytes before the FCS counts as an FCS error.
+* A frame is taken once its lane has copied it into cells. The copy starts
+  after the end of the FCS and moves one 4-byte word per core cycle, so a frame
+  of n bytes before the FCS is taken about n / 4 core cycles after the end of
+  its FCS, and at most 8 µs after it. Frames of one QP that end on different
+  ports less than 8 µs apart can therefore be taken in either order. A frame
+  shorter than 60 or longer than 1,514 bytes before the FCS counts as an FCS
+  error.
 * The QP-disabled check is made after the six header checks.
 * Th, Ta and the start of a packet's wait are the end of its frame.
 * A timeout that leaves B = H takes the idle tail at the next visit, not at
@@ -387,7 +393,8 @@ must agree.
 * Writing ``start_msn`` also sets ``producer`` to it, so that nothing is posted.
   The descriptor fetch pointer of a QP starts at ``start_msn`` and walks over
   every posted msn. Each producer write or enable makes one request per
-  64-byte group that the walk touches.
+  64-byte group that the walk touches, and another when the walk wraps back
+  into a group it has touched.
 * Translation prefetch covers the first page of the buffers of msns u and
   u + 1, where u is one past the highest msn of an accepted packet of the QP
   (``start_msn`` before the first). It is made once the descriptor is on chip.

@@ -16,7 +16,7 @@ FLUSH_NS = 1 * US
 EDGE_NS = 2 * US
 PORT_RESET_NS = 1 * US
 CORE_RESET_NS = 10 * US
-ORDER_NS = 1 * US
+ORDER_NS = 8 * US
 
 CACHE_SAFE = 64
 CELLS = 576
@@ -319,7 +319,7 @@ class Receive:
                 if moved[3] == trk.ACCEPT and dropped[3] != trk.ACCEPT and moved[2] != dropped[2]:
                     if region(dropped[2], moved[4]) != region(dropped[2], moved[5]):
                         self.flag(f"frames {other[1].number} and {this[1].number} of qp "
-                                  f"{this[1].data[44]} end within 1 us on two ports and their "
+                                  f"{this[1].data[44]} end within {ORDER_NS // US} us on two ports and their "
                                   f"verdicts depend on the order")
         epoch.recent_frames.append(this)
 

@@ -95,8 +95,8 @@ def test_psn_wraps_at_2_24():
     queue = scenario.queue(QP, start_psn=0xFFFFFE)
     message = queue.message(3500)
     assert [message.psn(i) for i in range(4)] == [0xFFFFFE, 0xFFFFFF, 0, 1]
-    scenario.spray(message, [3, 2, 1, 0])
-    scenario.send(message.frame(0), 0)
+    sprayed = scenario.spray(message, [3, 2, 1, 0])
+    scenario.send(message.frame(0), 0, sprayed + 10 * US)
     _, end = scenario.send(message.frame(3), 0)
     result = scenario.run(end + 50 * US)
 
