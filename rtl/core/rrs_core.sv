@@ -33,13 +33,13 @@ module rrs_core
 
   output logic                        xreq_valid,
   input  logic                        xreq_ready,
-  output logic [10:0]                 xreq_tag,
+  output logic [11:0]                 xreq_tag,
   output logic [7:0]                  xreq_qp,
   output logic [26:0]                 xreq_dir,
   output logic [19:0]                 xreq_vpn,
   input  logic                        xrsp_valid,
   output logic                        xrsp_ready,
-  input  logic [10:0]                 xrsp_tag,
+  input  logic [11:0]                 xrsp_tag,
   input  logic                        xrsp_fault,
   input  logic                        xrsp_large,
   input  logic [14:0]                 xrsp_ppn,
@@ -437,7 +437,7 @@ module rrs_core
   logic [26:0]                       mu_dreq_addr;
   rrs_msgunit_pkg::tag_t             mu_dreq_tag;
   logic                              xc_xreq_valid, xc_xreq_ready;
-  logic [10:0]                       xc_xreq_tag;
+  logic [11:0]                       xc_xreq_tag;
   qp_t                               xc_xreq_qp;
   logic [26:0]                       xc_xreq_dir;
   logic [19:0]                       xc_xreq_vpn;
@@ -916,7 +916,7 @@ module rrs_core
 
     event_valid[EVENTS - 5]        = xreq_valid && xreq_ready;
     event_code[EVENTS - 5]         = 8'h0A;
-    event_data[EVENTS - 5][39:0]   = {xreq_tag[10], xreq_tag, xreq_vpn, xreq_qp};
+    event_data[EVENTS - 5][39:0]   = {xreq_tag, xreq_vpn, xreq_qp};
 
     event_valid[EVENTS - 4]        = mu_oc_valid && mu_oc_ready;
     event_code[EVENTS - 4]         = 8'h0D;

@@ -44,7 +44,7 @@ module rrs_host_mux
   input  logic [5:0]        dq_tag,
   input  logic              xq_valid,
   output logic              xq_ready,
-  input  logic [10:0]       xq_tag,
+  input  logic [11:0]       xq_tag,
   input  logic [7:0]        xq_qp,
   input  logic [26:0]       xq_dir,
   input  logic [19:0]       xq_vpn,
@@ -57,14 +57,14 @@ module rrs_host_mux
   output logic [5:0]        dreq_tag,
   output logic              xreq_valid,
   input  logic              xreq_ready,
-  output logic [10:0]       xreq_tag,
+  output logic [11:0]       xreq_tag,
   output logic [7:0]        xreq_qp,
   output logic [26:0]       xreq_dir,
   output logic [19:0]       xreq_vpn,
   input  logic              drsp_done,
   input  logic [5:0]        drsp_tag,
   input  logic              xrsp_done,
-  input  logic [10:0]       xrsp_tag,
+  input  logic [11:0]       xrsp_tag,
 
   output logic              rp_valid,
   input  logic              rp_ready,
@@ -870,7 +870,7 @@ module rrs_host_mux
 
   typedef struct packed {
     logic        translation;
-    logic [10:0] tag;
+    logic [11:0] tag;
     logic [7:0]  qp;
     logic [26:0] addr;
     logic [19:0] extra;
@@ -899,13 +899,35 @@ module rrs_host_mux
     .rdata (log_rdata)
   );
 
+  // Translation tags index the positions. A fill tag (set and way) takes
+  // rows 0 to 1,023, page 0 of a bypass row 1,024 + packet and page 1 row
+  // 2,047 - packet. Page 1 of packets 448 to 575 would meet page 0 of
+  // packets 0 to 127 there, so it has a table of its own, because the block
+  // ram holds 2,048 positions and the tags number 2,176. The key is the
+  // row with the spill bit above it.
+  function automatic logic [11:0] position_key(input logic [11:0] tag);
+    if (!tag[11])
+      return {2'b00, tag[9:0]};
+    if (!tag[10])
+      return {2'b01, tag[9:0]};
+    return {tag[9] || &tag[8:6], 1'b1, ~tag[9:0]};
+  endfunction
+
+  logic [11:0] log_key, response_key;
+  logic        x_spilled;
+  slot_t       x_spill_position;
+  (* ram_style = "distributed" *) slot_t spill_positions [128];
+
+  assign log_key      = position_key(new_request.tag);
+  assign response_key = position_key(xrsp_tag);
+
   rrs_sram_1r1w #(.WIDTH(SLOT_BITS), .DEPTH(2048)) translation_positions (
     .clk   (clk),
-    .we    (log_we && new_request.translation),
-    .waddr (new_request.tag),
+    .we    (log_we && new_request.translation && !log_key[11]),
+    .waddr (log_key[10:0]),
     .wdata (slot_t'(log_tail)),
     .re    (xrsp_done),
-    .raddr (xrsp_tag),
+    .raddr (response_key[10:0]),
     .rdata (x_found_position)
   );
 
@@ -914,10 +936,16 @@ module rrs_host_mux
   always_ff @(posedge clk) begin
     if (log_we && !new_request.translation)
       descriptor_positions[new_request.tag[5:0]] <= slot_t'(log_tail);
+    if (log_we && new_request.translation && log_key[11])
+      spill_positions[new_request.tag[6:0]] <= slot_t'(log_tail);
     if (drsp_done)
       d_position <= descriptor_positions[drsp_tag];
+    if (xrsp_done) begin
+      x_spilled        <= response_key[11];
+      x_spill_position <= spill_positions[xrsp_tag[6:0]];
+    end
     if (x_found)
-      x_position <= x_found_position;
+      x_position <= x_spilled ? x_spill_position : x_found_position;
   end
 
   // Each slot has one answer bit per response kind, packed four slots to a
@@ -961,7 +989,7 @@ module rrs_host_mux
       new_request.addr        = xq_dir;
       new_request.extra       = xq_vpn;
     end else begin
-      new_request.tag         = 11'(dq_tag);
+      new_request.tag         = 12'(dq_tag);
       new_request.qp          = dq_qp;
       new_request.addr        = dq_addr;
       new_request.extra       = 20'(dq_group);

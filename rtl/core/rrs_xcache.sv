@@ -30,14 +30,14 @@ module rrs_xcache
 
   output logic        xreq_valid,
   input  logic        xreq_ready,
-  output logic [10:0] xreq_tag,
+  output logic [XTAG_BITS-1:0] xreq_tag,
   output logic [7:0]  xreq_qp,
   output logic [26:0] xreq_dir,
   output logic [19:0] xreq_vpn,
 
   input  logic        xrsp_valid,
   output logic        xrsp_ready,
-  input  logic [10:0] xrsp_tag,
+  input  logic [XTAG_BITS-1:0] xrsp_tag,
   input  logic        xrsp_fault,
   input  logic        xrsp_large,
   input  logic [14:0] xrsp_ppn,
@@ -71,7 +71,7 @@ module rrs_xcache
   output logic        ecc_uncorrectable
 );
 
-  localparam int XREQ_BITS      = 11 + 8 + 27 + 20;
+  localparam int XREQ_BITS      = XTAG_BITS + 8 + 27 + 20;
   localparam int XREQ_DEPTH     = 16;
   localparam int CMD_DEPTH      = 16;
   localparam int RESPONSE_DEPTH = LINK_ROWS - CELLS;
@@ -106,7 +106,7 @@ module rrs_xcache
     logic [SET_BITS-1:0] set;
     logic                page;
     logic                last;
-    logic [10:0]         tag;
+    logic [XTAG_BITS-1:0] tag;
     logic                fault;
     logic [PPN_BITS-1:0] ppn;
     op_job_t             job;
@@ -120,6 +120,7 @@ module rrs_xcache
 
   typedef struct packed {
     page_kind_t          kind;
+    logic                fault;
     logic [PPN_BITS-1:0] ppn;
     logic                append;
     node_t               tail;
@@ -215,7 +216,7 @@ module rrs_xcache
   // mappings are split into 4 KiB translations, so the size is not kept
 
   logic                rsp_valid, rsp_pop;
-  logic [10:0]         rsp_tag;
+  logic [XTAG_BITS-1:0] rsp_tag;
   logic                rsp_fault;
   logic [PPN_BITS-1:0] rsp_ppn;
 
@@ -319,6 +320,22 @@ module rrs_xcache
     .double_error        (set_double)
   );
 
+  // the set memory holds no reset, so every set is written empty after one,
+  // before the pipeline issues anything
+  logic                clearing;
+  logic [SET_BITS-1:0] clear_set;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing  <= 1'b1;
+      clear_set <= '0;
+    end else if (clearing) begin
+      clear_set <= clear_set + 1'b1;
+      if (clear_set == SET_BITS'(SETS - 1))
+        clearing <= 1'b0;
+    end
+  end
+
   // pipeline: issue, two read stages, compare, update, write
 
   stage_t s1, s2, s3, sc;
@@ -416,16 +433,18 @@ module rrs_xcache
     job_taken   = 1'b0;
     pf_taken    = 1'b0;
 
-    if (job_second) begin
+    if (clearing) begin
+      // nothing issues until every set has been written empty
+    end else if (job_second) begin
       issue = '{valid: 1'b1, op: OP_LOOKUP, set: job.vpn1[7:0], page: 1'b1, last: 1'b1,
                 job: job_fields(job, 1'b1), default: '0};
       job_taken = 1'b1;
     end else if (unlink_valid && unlink_set_free && command_room) begin
       issue = '{valid: 1'b1, op: OP_UNLINK, set: unlink.set, default: '0};
       unlink_take = 1'b1;
-    end else if (rsp_valid && command_room_reserved && (rsp_tag[10]
+    end else if (rsp_valid && command_room_reserved && (rsp_tag[XTAG_BITS-1]
                  || (fill_set_free && !(busy && rsp_tag[9:0] == {busy_set, busy_way})))) begin
-      issue = '{valid: 1'b1, op: rsp_tag[10] ? OP_BYPASS : OP_FILL, set: rsp_tag[9:2],
+      issue = '{valid: 1'b1, op: rsp_tag[XTAG_BITS-1] ? OP_BYPASS : OP_FILL, set: rsp_tag[9:2],
                 tag: rsp_tag, fault: rsp_fault, ppn: rsp_ppn, default: '0};
       rsp_pop = 1'b1;
     end else if (sweep_turn != 0 && sweep_ok) begin
@@ -482,6 +501,13 @@ module rrs_xcache
   logic [2:0]      u_victim;
   logic            u_expiring;
   logic [1:0]      u_expiring_index;
+  logic            u_held;
+
+  // the pending ways that a double error empties may still have fills in
+  // flight under their tags, so such a set takes no new way until no request
+  // is outstanding; a second set in that time holds every set
+  logic                error_hold, error_hold_all;
+  logic [SET_BITS-1:0] error_hold_set;
 
   // a set read with a double error counts as empty and is written back so;
   // only the states are masked here, and the write clears the rest
@@ -508,6 +534,7 @@ module rrs_xcache
       end
     end
     u_victim <= pick_victim(ways_read, victim_start);
+    u_held   <= error_hold && (error_hold_all || s3.set == error_hold_set);
     u_expiring <= 1'b0;
     u_expiring_index <= '0;
     for (int i = WAYS - 1; i >= 0; i--) begin
@@ -556,7 +583,8 @@ module rrs_xcache
     base  = ways_in[c_index];
     list  = way_list_t'(base.body);
     c_way = base;
-    allocate = (sc.op == OP_LOOKUP || sc.op == OP_PREFETCH) && !u_hit && u_victim[2];
+    allocate = (sc.op == OP_LOOKUP || sc.op == OP_PREFETCH) && !u_hit && u_victim[2]
+            && !u_double && !u_held;
 
     c_modify     = 1'b0;
     c_resweep    = 1'b0;
@@ -572,7 +600,7 @@ module rrs_xcache
     page0        = sc.page ? first_page : c_page;
 
     // a miss sends its request whether or not it gets a way
-    xq_word = {!allocate ? {1'b1, work.pkt} : {1'b0, sc.set, c_index}, work.qp, work.dir, work.vpn};
+    xq_word = {!allocate ? {1'b1, sc.page, work.pkt} : {2'b00, sc.set, c_index}, work.qp, work.dir, work.vpn};
 
     if (allocate) begin
       c_way.tag   = key;
@@ -599,8 +627,9 @@ module rrs_xcache
             c_page.kind = PAGE_WAIT;
             c_modify    = 1'b1;
           end else if (u_hit) begin
-            c_page.kind = PAGE_HIT;
-            c_page.ppn  = base.body[PPN_BITS-1:0];
+            c_page.kind  = PAGE_HIT;
+            c_page.fault = base.body[PPN_BITS];
+            c_page.ppn   = base.body[PPN_BITS-1:0];
             c_way.state = WAY_VALID;
             c_modify    = base.state == WAY_UNUSED;
           end else begin
@@ -623,12 +652,12 @@ module rrs_xcache
             cmd_word.crossing = work.crossing;
             cmd_word.ppn0     = page0.ppn;
             cmd_word.ppn1     = c_page.ppn;
+            cmd_word.fault    = page0.fault || (work.crossing && c_page.fault);
             if (page0.kind == PAGE_HIT && (!work.crossing || c_page.kind == PAGE_HIT)) begin
               cmd_word.kind = CMD_PLACE;
             end else begin
               cmd_word.kind   = CMD_PARK;
               cmd_word.need   = {work.crossing && c_page.kind != PAGE_HIT, page0.kind != PAGE_HIT};
-              cmd_word.bypass = {work.crossing && c_page.kind == PAGE_BYPASS, page0.kind == PAGE_BYPASS};
               cmd_word.append = {work.crossing && c_page.append, page0.append};
               cmd_word.node_a = page0.tail;
               cmd_word.node_b = c_page.tail;
@@ -646,10 +675,8 @@ module rrs_xcache
 
         OP_FILL: begin
           if (base.state == WAY_PENDING) begin
-            c_way.state = sc.fault ? WAY_INVALID
-                        : (list.prefetch && list.head == NIL) ? WAY_UNUSED : WAY_VALID;
-            c_way.tag   = sc.fault ? '0 : base.tag;
-            c_way.body  = sc.fault ? '0 : 31'(sc.ppn);
+            c_way.state = (list.prefetch && list.head == NIL) ? WAY_UNUSED : WAY_VALID;
+            c_way.body  = 31'(result_t'{fault: sc.fault, ppn: sc.ppn});
             c_modify    = 1'b1;
             if (list.head != NIL) begin
               cmd_push        = 1'b1;
@@ -664,9 +691,10 @@ module rrs_xcache
 
         OP_BYPASS: begin
           cmd_push       = 1'b1;
-          cmd_word.kind  = CMD_BYPASS;
-          cmd_word.pkt   = sc.tag[9:0];
-          cmd_word.fault = sc.fault;
+          cmd_word.kind   = CMD_BYPASS;
+          cmd_word.pkt    = sc.tag[9:0];
+          cmd_word.node_a = sc.tag[NODE_BITS-1:0];
+          cmd_word.fault  = sc.fault;
           cmd_word.ppn0  = sc.ppn;
         end
 
@@ -760,13 +788,16 @@ module rrs_xcache
       victim_start <= '0;
       first_page   <= '0;
       held_unlink  <= '0;
+      error_hold     <= 1'b0;
+      error_hold_all <= 1'b0;
+      error_hold_set <= '0;
     end else begin
       s1 <= issue;
       s2 <= s1;
       s3 <= s2;
       sc <= s3;
 
-      w_valid <= sc.valid && sc.op != OP_BYPASS && c_write;
+      w_valid <= (sc.valid && sc.op != OP_BYPASS && c_write) || clearing;
 
       job_second <= issue.valid && issue.op == OP_LOOKUP && !issue.page && job.crossing;
 
@@ -790,14 +821,23 @@ module rrs_xcache
         first_page <= c_page;
       if (unlink_take)
         held_unlink <= unlink;
+
+      if (sc.valid && u_double) begin
+        error_hold     <= 1'b1;
+        error_hold_all <= error_hold_all || (error_hold && error_hold_set != sc.set);
+        error_hold_set <= sc.set;
+      end else if (outstanding == 0) begin
+        error_hold     <= 1'b0;
+        error_hold_all <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    w_set <= sc.set;
+    w_set <= clearing ? clear_set : sc.set;
     for (int i = 0; i < WAYS; i++)
       w_word[i*WAY_BITS +: WAY_BITS] <= (c_modify && c_index == 2'(i)) ? c_way
-                                      : u_double ? '0 : ways_in[i];
+                                      : (u_double || clearing) ? '0 : ways_in[i];
   end
 
   assign set_we    = w_valid;

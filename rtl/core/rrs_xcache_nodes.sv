@@ -240,17 +240,13 @@ module rrs_xcache_nodes
 
   always_comb begin
     visit_record = record_held;
-    if (cur.kind == CMD_BYPASS)
-      visit_page = !(record_held.bypass[0] && record_held.need[0]);
-    else
-      visit_page = node[NODE_BITS-1];
+    visit_page   = node[NODE_BITS-1];
     visit_next   = node_t'(link_held[visit_page]);
     visit_other  = result_t'(link_held[!visit_page]);
     visit_result = '{fault: cur.fault, ppn: cur.ppn0};
     visit_late   = cur.kind == CMD_EXPIRED || record_expired(now, record_held.t0, wait_limit);
 
-    visit_record.need[visit_page]   = 1'b0;
-    visit_record.bypass[visit_page] = 1'b0;
+    visit_record.need[visit_page] = 1'b0;
     visit_record.expired = record_held.expired || visit_late;
     visit_record.fault   = record_held.fault || (!visit_late && visit_result.fault);
     visit_done = visit_record.need == 2'b00;
@@ -315,8 +311,12 @@ module rrs_xcache_nodes
 
     case (state)
       S_PLACE: begin
-        pj_push = out_room;
-        finish  = out_room;
+        pj_push   = out_room && !cur.fault;
+        oc_push   = out_room && cur.fault;
+        free_push = out_room && cur.fault;
+        oc_word   = {cur.mid, OC_FAULT};
+        free_word = cur.pkt;
+        finish    = out_room;
       end
 
       // a page either has its result, joins a list behind an older tail, or
@@ -325,8 +325,7 @@ module rrs_xcache_nodes
         if (state == S_PARK) begin
           record_we    = 1'b1;
           record_wdata = '{mid: cur.mid, len: cur.len, offset: cur.offset, t0: cur.t0,
-                           crossing: cur.crossing, need: cur.need, bypass: cur.bypass,
-                           expired: 1'b0, fault: 1'b0};
+                           crossing: cur.crossing, need: cur.need, expired: 1'b0, fault: cur.fault};
         end
         for (int page = 0; page < 2; page++) begin
           if (park_act[page] && (state == S_PARK ? (page == 0 || !park_clash) : page == 1)) begin
@@ -452,10 +451,6 @@ module rrs_xcache_nodes
         case (cmd.kind)
           CMD_PLACE:   state <= S_PLACE;
           CMD_PARK:    state <= S_PARK;
-          CMD_BYPASS: begin
-            node  <= node_t'(cmd.pkt);
-            state <= S_VISIT_READ;
-          end
           CMD_SCAN:    state <= S_SCAN_READ;
           default:     state <= S_VISIT_READ;
         endcase

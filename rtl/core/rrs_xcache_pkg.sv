@@ -9,7 +9,10 @@ package rrs_xcache_pkg;
   localparam int NODE_BITS         = 11;
   localparam int STAMP_BITS        = 8;
   localparam int RECORD_STAMP_BITS = 13;
-  localparam int RSP_BITS          = 11 + 1 + PPN_BITS;
+
+  // request tag: {0, 0, set, way} for a fill, {1, page, packet} for a bypass
+  localparam int XTAG_BITS         = 12;
+  localparam int RSP_BITS          = XTAG_BITS + 1 + PPN_BITS;
 
   // the link memories are deeper than the packets need, and the rows above
   // the last packet hold the translation responses
@@ -54,7 +57,6 @@ package rrs_xcache_pkg;
     logic [RECORD_STAMP_BITS-1:0] t0;
     logic                         crossing;
     logic [1:0]                   need;
-    logic [1:0]                   bypass;
     logic                         expired;
     logic                         fault;
   } record_t;
@@ -85,12 +87,11 @@ package rrs_xcache_pkg;
     logic [RECORD_STAMP_BITS-1:0] t0;
     logic                         crossing;
     logic [1:0]                   need;
-    logic [1:0]                   bypass;
     logic [1:0]                   append;   // park: page joins a list after node_a or node_b
     logic [PPN_BITS-1:0]          ppn0;     // walk and bypass: the result
     logic [PPN_BITS-1:0]          ppn1;
-    logic                         fault;
-    node_t                        node_a;   // walk and scan: head; park: tail before page 0
+    logic                         fault;    // walk and bypass: the result; place and park: a hit on a kept fault
+    node_t                        node_a;   // walk and scan: head; park: tail before page 0; bypass: the node
     node_t                        node_b;   // walk and scan: tail; park: tail before page 1
   } cmd_t;
 

@@ -1,5 +1,6 @@
 module rrs_host_emu #(
   parameter int DTAG_BITS   = 6,
+  parameter int XTAG_BITS   = 12,
   parameter int CORE_MHZ    = 50,
   parameter int REQUESTS    = 384,
   parameter int READ_BEATS  = 16,
@@ -25,13 +26,13 @@ module rrs_host_emu #(
 
   input  logic                 xreq_valid,
   output logic                 xreq_ready,
-  input  logic [10:0]          xreq_tag,
+  input  logic [XTAG_BITS-1:0] xreq_tag,
   input  logic [7:0]           xreq_qp,
   input  logic [26:0]          xreq_dir,
   input  logic [19:0]          xreq_vpn,
   output logic                 xrsp_valid,
   input  logic                 xrsp_ready,
-  output logic [10:0]          xrsp_tag,
+  output logic [XTAG_BITS-1:0] xrsp_tag,
   output logic                 xrsp_fault,
   output logic                 xrsp_large,
   output logic [14:0]          xrsp_ppn,
@@ -84,7 +85,7 @@ module rrs_host_emu #(
   localparam int HD_BITS     = $clog2(HD_DEPTH) + 1;
 
   // payload of a translation request: tag, vpn, directory bits 26:14
-  localparam int PAYLOAD = 44;
+  localparam int PAYLOAD = XTAG_BITS + 33;
   localparam int X_TAG   = 33;
   localparam int X_VPN   = 13;
 
@@ -109,10 +110,10 @@ module rrs_host_emu #(
 
   // the beat count of a pc burst rides in low
   typedef struct packed {
-    kind_t       kind;
-    logic        epoch;
-    logic [10:0] tag;
-    logic [8:0]  low;
+    kind_t                kind;
+    logic                 epoch;
+    logic [XTAG_BITS-1:0] tag;
+    logic [8:0]           low;
   } context_t;
 
   function automatic logic [3:0] from_gray(input logic [3:0] gray);
@@ -566,7 +567,7 @@ module rrs_host_emu #(
 
   // a released request waits here for its read
   assign rq_push  = qstate == Q_POP && entry_due;
-  assign rq_data  = p_rdata[65:21];
+  assign rq_data  = p_rdata[PAYLOAD+21:21];
   assign rq_ready = !rq_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -782,7 +783,7 @@ module rrs_host_emu #(
   logic        walk_valid;
   logic [14:0] walk_table;
   logic [8:0]  walk_low;
-  logic [10:0] walk_tag;
+  logic [XTAG_BITS-1:0] walk_tag;
 
   typedef enum logic [2:0] {
     I_NONE,
@@ -869,7 +870,7 @@ module rrs_host_emu #(
         c1_valid = 1'b1;
         c1_data  = {1'b0, hm_address[26:6], one_beat_hm};
         ctx_push = 1'b1;
-        ctx_in   = '{kind: K_PCREAD, epoch: epoch, tag: 11'(pc_seq), low: '0};
+        ctx_in   = '{kind: K_PCREAD, epoch: epoch, tag: XTAG_BITS'(pc_seq), low: '0};
         issue_beats = 4'd1;
       end
       I_PC_WRITE: begin
@@ -889,13 +890,13 @@ module rrs_host_emu #(
         if (rq_head[PAYLOAD]) begin
           // directory entry at the domain's directory plus va[31:21] x 8
           c1_data = {1'b0, rq_head[12:0], rq_head[X_VPN + 12 +: 8], one_beat_dir};
-          ctx_in  = '{kind: K_DIR, epoch: epoch, tag: rq_head[X_TAG +: 11],
+          ctx_in  = '{kind: K_DIR, epoch: epoch, tag: rq_head[X_TAG +: XTAG_BITS],
                       low: rq_head[X_VPN +: 9]};
           issue_beats = 4'd1;
         end else begin
           c1_data = {1'b0, rq_head[PAYLOAD-1 -: 21], 8'hFF};
           ctx_in  = '{kind: K_DESC, epoch: epoch,
-                      tag: 11'(rq_head[PAYLOAD-1-21 -: DTAG_BITS]), low: '0};
+                      tag: XTAG_BITS'(rq_head[PAYLOAD-1-21 -: DTAG_BITS]), low: '0};
           issue_beats = 4'd8;
         end
       end

@@ -95,7 +95,7 @@ module rrs_top (
   logic [5:0]             dreq_tag, drsp_tag;
   logic [63:0]            drsp_data;
   logic                   xreq_valid, xreq_ready, xrsp_valid, xrsp_ready, xrsp_fault, xrsp_large;
-  logic [10:0]            xreq_tag, xrsp_tag;
+  logic [11:0]            xreq_tag, xrsp_tag;
   logic [7:0]             xreq_qp;
   logic [26:0]            xreq_dir;
   logic [19:0]            xreq_vpn;

@@ -34,12 +34,12 @@ module tb_core;
   logic [5:0]  drsp_tag = '0;
 
   logic        xreq_valid, xreq_ready = 1'b1;
-  logic [10:0] xreq_tag;
+  logic [11:0] xreq_tag;
   logic [7:0]  xreq_qp;
   logic [26:0] xreq_dir;
   logic [19:0] xreq_vpn;
   logic        xrsp_valid = 1'b0, xrsp_ready;
-  logic [10:0] xrsp_tag = '0;
+  logic [11:0] xrsp_tag = '0;
   logic        xrsp_fault = 1'b0, xrsp_large = 1'b0;
   logic [14:0] xrsp_ppn = '0;
 
@@ -353,7 +353,7 @@ module tb_core;
         logic [14:0] ppn;
         translate(xlat_released[0].addr, xlat_released[0].vpn, fault, huge, ppn);
         xrsp_valid <= 1'b1;
-        xrsp_tag   <= 11'(xlat_released[0].tag);
+        xrsp_tag   <= 12'(xlat_released[0].tag);
         xrsp_fault <= fault;
         xrsp_large <= huge;
         xrsp_ppn   <= ppn;

@@ -36,13 +36,13 @@ module tb_xcache_hazards;
   logic [19:0] xpf_vpn;
 
   logic        xreq_valid, xreq_ready = 1'b1;
-  logic [10:0] xreq_tag;
+  logic [11:0] xreq_tag;
   logic [7:0]  xreq_qp;
   logic [26:0] xreq_dir;
   logic [19:0] xreq_vpn;
 
   logic        xrsp_valid = 1'b0, xrsp_ready;
-  logic [10:0] xrsp_tag;
+  logic [11:0] xrsp_tag;
   logic        xrsp_fault = 1'b0, xrsp_large = 1'b0;
   logic [14:0] xrsp_ppn;
 
@@ -266,7 +266,7 @@ module tb_xcache_hazards;
           r.arrived = cycle + 1;
           answered.push_back(r);
           xrsp_valid <= 1'b1;
-          xrsp_tag   <= 11'(r.tag);
+          xrsp_tag   <= 12'(r.tag);
           xrsp_ppn   <= ppn_of(r.vpn);
         end
       end

@@ -107,6 +107,18 @@ if [ "$mode" != quick ]; then
   # packet stamps as narrow as list-head stamps misjudge a late bypass response
   m=$(plant stamp "$pkg" "localparam int RECORD_STAMP_BITS = 13;" "localparam int RECORD_STAMP_BITS = 8;")
   run mutant-stamp tb_xcache fail behav "$pkg" "$m"
+  # both bypass requests of a crossing packet carry page 0
+  m=$(plant bypass-page "$top" "{1'b1, sc.page, work.pkt}" "{1'b1, 1'b0, work.pkt}")
+  run mutant-bypass-page tb_xcache fail behav "$top" "$m"
+  # a fill that faults leaves no fault in its way
+  m=$(plant kept-fault "$top" "result_t'{fault: sc.fault, ppn: sc.ppn}" "result_t'{fault: 1'b0, ppn: sc.ppn}")
+  run mutant-kept-fault tb_xcache fail behav "$top" "$m"
+  # the set memory keeps its ways through a reset
+  m=$(plant clear "$top" "(sc.valid && sc.op != OP_BYPASS && c_write) || clearing;" "(sc.valid && sc.op != OP_BYPASS && c_write);")
+  run mutant-clear tb_xcache fail behav "$top" "$m"
+  # a set emptied by a double error hands out its ways at once
+  m=$(plant error-hold "$top" "&& !u_double && !u_held;" ";")
+  run mutant-error-hold tb_xcache fail behav "$top" "$m"
   # the decoder corrects on half of the syndrome only
   m=$(plant decoder "$ram" "(parity && low_match[p[LOW-1:0]] && high_match[p[CHECK-1:LOW]])" "(parity && low_match[p[LOW-1:0]])")
   run mutant-decoder tb_xcache_ram fail behav "$ram" "$m"

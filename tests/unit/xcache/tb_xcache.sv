@@ -41,13 +41,13 @@ module tb_xcache;
   logic [19:0] xpf_vpn;
 
   logic        xreq_valid, xreq_ready = 1'b0;
-  logic [10:0] xreq_tag;
+  logic [11:0] xreq_tag;
   logic [7:0]  xreq_qp;
   logic [26:0] xreq_dir;
   logic [19:0] xreq_vpn;
 
   logic        xrsp_valid = 1'b0, xrsp_ready;
-  logic [10:0] xrsp_tag;
+  logic [11:0] xrsp_tag;
   logic        xrsp_fault, xrsp_large;
   logic [14:0] xrsp_ppn;
 
@@ -167,6 +167,8 @@ module tb_xcache;
   int emu_extra [256];
   int emu_ready_percent = 100;
   int emu_jitter = 0;
+  // responses leave in batches of 64 cycles, newest first
+  bit emu_reverse = 1'b0;
 
   typedef struct {
     longint due;
@@ -341,6 +343,8 @@ module tb_xcache;
         if (r.due < last_due[xreq_qp])
           r.due = last_due[xreq_qp];
         last_due[xreq_qp] = r.due;
+        if (emu_reverse)
+          r.due = (r.due / 64 + 1) * 64;
         r.seq = request_seq++;
         r.tag = int'(xreq_tag);
         r.result = walk(longint'(xreq_dir), xreq_vpn);
@@ -348,7 +352,7 @@ module tb_xcache;
         if (pending.size() > max_outstanding)
           max_outstanding = pending.size();
         requests_by_page[page_key(longint'(xreq_dir), xreq_vpn)]++;
-        if (xreq_tag[10]) begin
+        if (xreq_tag[11]) begin
           bypass_requests++;
           if (!in_flight.exists(int'(xreq_tag[9:0])))
             fail($sformatf("bypass request for packet %0d that is not in flight", xreq_tag[9:0]));
@@ -369,7 +373,7 @@ module tb_xcache;
           fail("response refused");
         if (xrsp_fault)
           tally[T_FAULT_RESPONSES]++;
-        if (!xrsp_tag[10])
+        if (!xrsp_tag[11])
           way_busy[xrsp_tag[9:0]] = 1'b0;
       end
       xrsp_valid <= 1'b0;
@@ -379,11 +383,12 @@ module tb_xcache;
         foreach (pending[i])
           if (pending[i].due <= cycle
               && (best < 0 || pending[i].due < pending[best].due
-                  || (pending[i].due == pending[best].due && pending[i].seq < pending[best].seq)))
+                  || (pending[i].due == pending[best].due
+                      && (emu_reverse ? pending[i].seq > pending[best].seq : pending[i].seq < pending[best].seq))))
             best = i;
         if (best >= 0) begin
           xrsp_valid <= 1'b1;
-          xrsp_tag   <= 11'(pending[best].tag);
+          xrsp_tag   <= 12'(pending[best].tag);
           xrsp_fault <= pending[best].result[16];
           xrsp_large <= pending[best].result[15];
           xrsp_ppn   <= pending[best].result[14:0];
@@ -711,9 +716,17 @@ module tb_xcache;
     expect_tally(T_FAULTS, 6, "fault outcome");
     expect_tally(T_FAULT_RESPONSES, 6, "fault response");
     expect_delta(R_REQUESTS, 9, "request");
-    // a fault fills no way, so the same page is asked again
+    // a fault is kept in its way, so the same page faults at once
     snapshot();
     add_job(40, 6, page_va(141, 0, 40), 100);
+    drain();
+    expect_delta(R_REQUESTS, 0, "request");
+    expect_tally(T_FAULTS, 1, "fault outcome");
+    // a crossing packet whose first page holds the kept fault waits for the
+    // fill of its second page and then faults
+    map_fresh(6, page_va(142, 0));
+    snapshot();
+    add_job(40, 6, page_va(141, 0, 4000), 200);
     drain();
     expect_delta(R_REQUESTS, 1, "request");
     expect_tally(T_FAULTS, 1, "fault outcome");
@@ -743,8 +756,8 @@ module tb_xcache;
     add_job(51, 7, page_va(165, 6, 3500), 1000);
     drain();
     emu_delay = 50;
-    // both sets full of pending ways, so both pages go as bypass requests
-    // with the same packet tag
+    // both sets full of pending ways, so both pages go as bypass requests,
+    // each tagged with its page, and their answers come back newest first
     for (int k = 0; k < 4; k++) begin
       map_fresh(7, page_va(170, 20 + k));
       map_fresh(7, page_va(171, 20 + k));
@@ -758,8 +771,10 @@ module tb_xcache;
     end
     run_cycles(200);
     snapshot();
+    emu_reverse = 1'b1;
     add_job(53, 7, {12'd30, 8'd170, 12'd3500}, 1024);
     drain();
+    emu_reverse = 1'b0;
     emu_extra[52] = 0;
     expect_delta(R_BYPASS, 2, "bypass");
     end_test("page-crossing segments");
@@ -871,6 +886,51 @@ module tb_xcache;
     expect_delta(R_REQUESTS, 1, "request");
     emu_delay = 50;
     end_test("ECC injection");
+  endtask
+
+  // the ways of a set lost to a double error keep their fills in flight, so
+  // the set must not hand their tags out again before the fills are back
+  task automatic test_error_hold();
+    begin_test("double error with a fill in flight");
+    for (int k = 0; k < 5; k++)
+      map_fresh(10, page_va(210, 40 + k));
+    emu_extra[72] = 1000;
+    emu_extra[73] = 1000;
+    reg_write(R_INJECT, 32'h2);
+    add_prefetch(72, 10, page_va(210, 40) >> 12);
+    run_cycles(100);
+    snapshot();
+    for (int k = 1; k < 5; k++)
+      add_job(73, 10, page_va(210, 40 + k, 0), 64);
+    drain();
+    expect_delta(R_UNCORRECTABLE, 1, "uncorrectable");
+    expect_delta(R_BYPASS, 4, "bypass");
+    // the set takes ways again once nothing is outstanding
+    snapshot();
+    add_job(73, 10, page_va(210, 41, 100), 64);
+    drain();
+    expect_delta(R_BYPASS, 0, "bypass");
+    emu_extra[72] = 0;
+    emu_extra[73] = 0;
+    end_test("double error with a fill in flight");
+  endtask
+
+  // a core reset ends every translation, so a page moved during the reset
+  // is fetched again
+  task automatic test_core_reset();
+    begin_test("core reset");
+    map_fresh(11, page_va(220, 50));
+    add_job(74, 11, page_va(220, 50, 0), 64);
+    drain();
+    map_fresh(11, page_va(220, 50));
+    rst_n = 1'b0;
+    run_cycles(5);
+    rst_n = 1'b1;
+    snapshot();
+    add_job(74, 11, page_va(220, 50, 64), 64);
+    drain();
+    expect_delta(R_REQUESTS, 1, "request");
+    end_test("core reset");
   endtask
 
   // long wait lists on four late pages expire while other traffic runs, so
@@ -998,9 +1058,11 @@ module tb_xcache;
     test_page_crossing();
     test_wait_loss();
     test_ecc();
+    test_error_hold();
     test_expiry_load(jobs / 5);
     test_rate(jobs);
     test_random(jobs / 2);
+    test_core_reset();
 
     reg_read(R_OUTSTANDING, value);
     if (value != 0)
