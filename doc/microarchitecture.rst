@@ -137,14 +137,15 @@ the whole frame can be sent without a gap.
    drsp_last         in   1
    drsp_tag          in   6
    xreq_valid/ready  out  1      translation request
-   xreq_tag          out  11     returned with the response; a way number,
-                                 or a packet number with bit 10 set for a
-                                 bypass request
+   xreq_tag          out  12     returned with the response; set and way in
+                                 bits 9:0 for a fill, or bit 11 set, the page
+                                 in bit 10 and the packet number in bits 9:0
+                                 for a bypass request
    xreq_qp           out  8      selects the emulator's per-QP delay
    xreq_dir          out  27     page directory address of the QP's domain
    xreq_vpn          out  20     va[31:12]
    xrsp_valid/ready  in   1
-   xrsp_tag          in   11
+   xrsp_tag          in   12
    xrsp_fault        in   1
    xrsp_large        in   1
    xrsp_ppn          in   15     pa[26:12]
@@ -382,6 +383,23 @@ prefetches of the first page of each QP's next two descriptors.
 A discarded packet is freed by the unit that discards it. A placed packet is
 freed, and its outcome sent, when the SDRAM side acknowledges its last burst.
 
+The translation cache names each request by its target, so that no tag
+stands for two requests in flight. A fill is tagged with its set and way,
+which stay pending until the fill returns. A bypass request is tagged with
+the packet and the page, and the packet stays parked until the responses of
+all its pages are in. A fill that faults leaves its way valid with the fault
+bit set, and a later packet that hits the way faults at once. A packet that
+crosses a page boundary still waits for its other page before its outcome is
+sent, and is a wait loss if that page comes too late.
+
+The set memory has no reset. After every reset the cache writes all 256 sets
+empty, one a cycle, and issues nothing until it has finished, so a packet job
+waits up to 256 cycles after a reset. A set read with a double error counts as
+empty and is written back so. Its pending ways may still have fills in flight,
+so that set allocates no way, and its misses go as bypass requests, until no
+request is outstanding. A second such set in that time holds every set in the
+same way. The packets waiting on the lost ways are not recovered.
+
 Host-write channel
 ~~~~~~~~~~~~~~~~~~
 
@@ -400,7 +418,12 @@ Descriptor and translation requests also pass through ``rrs_host_mux``, which
 keeps each one in a 512-entry log in issue order until its response is
 complete. A response finds its slot through a position table indexed by tag
 and flips an answer bit of the slot, and answered slots leave the log from the
-oldest end. An open request at the oldest end of a full log is moved to the
+oldest end. Descriptor tags index a 64-entry table. The 2,176 translation tags
+share a block RAM of 2,048 positions, with fills in rows 0 to 1,023, page 0 of
+a bypass in row 1,024 plus the packet number and page 1 in row 2,047 minus the
+packet number. Page 1 of packets 448 to 575 would meet page 0 of packets 0 to
+127 there, so its positions are kept in a 128-entry table in distributed
+RAM. An open request at the oldest end of a full log is moved to the
 newest end, and after ``sdram_replay`` the open requests are sent again in log
 order before any new request.
 
