@@ -127,5 +127,51 @@ for mutant in "${mutants[@]}"; do
   fi
 done
 
+# request log: each translation tag retires its own entry, and a replay
+# sends every open request once; the mutant puts the page-1 positions of
+# packets 448 to 575 in the block ram rows of other bypasses
+log_check() {
+  local name=$1 mux=$2 expect=$3 work=$out/$1 result p f
+  mkdir -p "$work"
+  if ! timeout 1200 verilator --binary --timing -O2 -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+      -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --top-module tb_request_log -Mdir "$work/obj" rtl/core/rrs_pkg.sv \
+      rtl/wrap/behav/*.sv "$mux" tests/unit/place/tb_request_log.sv > "$work/build.log" 2>&1; then
+    echo "FAIL $name did not build, see $work/build.log"
+    failed=$((failed + 1))
+    return
+  fi
+  timeout 1800 "$work/obj/Vtb_request_log" +verilator+seed+1 +verilator+error+limit+100000 > "$work/run.log" 2>&1
+  grep -E "^(pass|FAIL) " "$work/run.log" | sed "s/^/$name: /"
+  result=$(summary "$work/run.log")
+  if [ -z "$result" ]; then
+    echo "FAIL $name ended without a result line, see $work/run.log"
+    failed=$((failed + 1))
+    return
+  fi
+  read -r p f <<< "$result"
+  if [ "$expect" = pass ] && [ "$f" = 0 ] && [ "$p" -gt 0 ] && ! grep -q "%Error\|%Fatal" "$work/run.log"; then
+    echo "PASS $name: $p passed, 0 failed"
+    passed=$((passed + 1))
+  elif [ "$expect" = fail ] && [ "$f" != 0 ]; then
+    echo "PASS $name caught: $p passed, $f failed"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: $p passed, $f failed, see $work/run.log"
+    failed=$((failed + 1))
+  fi
+}
+
+log_check request-log rtl/core/rrs_host_mux.sv pass
+mkdir -p "$out/request-log-mutant"
+copy=$out/request-log-mutant/rrs_host_mux.sv
+sed 's#return {tag\[9\] || \&tag\[8:6\], 1'"'"'b1, ~tag\[9:0\]};#return {1'"'"'b0, 1'"'"'b1, ~tag[9:0]};#' \
+  rtl/core/rrs_host_mux.sv > "$copy"
+if cmp -s rtl/core/rrs_host_mux.sv "$copy"; then
+  echo "FAIL request-log mutant did not apply"
+  failed=$((failed + 1))
+else
+  log_check request-log-mutant "$copy" fail
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

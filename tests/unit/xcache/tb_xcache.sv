@@ -722,15 +722,24 @@ module tb_xcache;
     drain();
     expect_delta(R_REQUESTS, 0, "request");
     expect_tally(T_FAULTS, 1, "fault outcome");
-    // a crossing packet whose first page holds the kept fault waits for the
-    // fill of its second page and then faults
-    map_fresh(6, page_va(142, 0));
+    end_test("faults at each level");
+  endtask
+
+  // a crossing packet whose first page holds a kept fault waits for the
+  // fill of its second page and then faults
+  task automatic test_fault_crossing();
+    begin_test("crossing packet on a kept fault");
+    map_fresh(6, page_va(150, 60));
+    unmap_page(6, page_va(150, 60));
+    map_fresh(6, page_va(151, 60));
+    add_job(42, 6, page_va(150, 60, 8), 100);
+    drain();
     snapshot();
-    add_job(40, 6, page_va(141, 0, 4000), 200);
+    add_job(42, 6, page_va(150, 60, 4000), 200);
     drain();
     expect_delta(R_REQUESTS, 1, "request");
     expect_tally(T_FAULTS, 1, "fault outcome");
-    end_test("faults at each level");
+    end_test("crossing packet on a kept fault");
   endtask
 
   task automatic test_page_crossing();
@@ -896,10 +905,10 @@ module tb_xcache;
       map_fresh(10, page_va(210, 40 + k));
     emu_extra[72] = 1000;
     emu_extra[73] = 1000;
+    snapshot();
     reg_write(R_INJECT, 32'h2);
     add_prefetch(72, 10, page_va(210, 40) >> 12);
     run_cycles(100);
-    snapshot();
     for (int k = 1; k < 5; k++)
       add_job(73, 10, page_va(210, 40 + k, 0), 64);
     drain();
@@ -1058,10 +1067,11 @@ module tb_xcache;
     test_page_crossing();
     test_wait_loss();
     test_ecc();
-    test_error_hold();
     test_expiry_load(jobs / 5);
     test_rate(jobs);
     test_random(jobs / 2);
+    test_fault_crossing();
+    test_error_hold();
     test_core_reset();
 
     reg_read(R_OUTSTANDING, value);
