@@ -389,8 +389,6 @@ module rrs_sdram #(
   logic [12:0] command_a;
   logic        sequence_command;
 
-  assign ready = (state == S_READY);
-
   assign head_beats = head.beats;
   assign head_order = head.pair_order;
   assign column_now = column_slot[0];
@@ -806,6 +804,7 @@ module rrs_sdram #(
       refresh_timer   <= '0;
       refresh_pending <= 1'b0;
       refresh_wait    <= '0;
+      ready           <= 1'b0;
     end else begin
       if (refresh_wait != 0)
         refresh_wait <= refresh_wait - 5'd1;
@@ -843,6 +842,7 @@ module rrs_sdram #(
         S_SETTLE: begin
           if (sequence_wait <= 16'd1) begin
             state         <= S_READY;
+            ready         <= 1'b1;
             refresh_timer <= 12'(REFRESH_INTERVAL - 1);
           end
         end
