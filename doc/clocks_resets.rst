@@ -133,10 +133,18 @@ that cannot be found in the routed design counts as a failure.
 Reset domains
 -------------
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own clock. One reset controller in clk_core drives all of
-them, so the clk_core side of every crossing learns of a reset from the
-controller in its own clock and never through a synchronizer.
+The reset pin and a loss of PLL lock assert every reset asynchronously. A write
+to the ``reset`` register asserts rst_core_n and rst_rx_n[i] at once as well.
+Only clk_core logic reads the registers that the core reset clears, and a port
+reset clears the clk_core end of its receive crossing together with the
+rx_clk end, so neither changes a register between the edges of a reader that
+keeps running, and a port whose rx_clk has stopped still enters reset. The
+register resets of clk_tx and clk_usb are asserted at an edge of their own
+clock, two or three cycles after the request, because these domains drive pins
+and crossing registers whose readers keep running. Every reset is released
+through a two-flop synchronizer in its own clock. One reset controller in clk_core
+drives all of them, so the clk_core side of every crossing learns of a reset
+from the controller in its own clock and never through a synchronizer.
 
 .. table:: Resets
 
@@ -195,10 +203,15 @@ Port i (rst_rx_n[i])
 clk_tx (rst_tx_n)
    In the cycle after the register write the clk_core side stops. The host-write
    path deasserts ready, the host emulator drops every request it holds, the
-   transmit bridges stop taking ack frames and the trace stream stops. The
-   clk_core sides of crossings 4 to 9 return their pointers to zero and
-   rst_tx_n is asserted, so both ends of every crossing FIFO are reset
-   together. Ack frames in the transmit bridges and trace records in the stream
+   transmit bridges stop taking ack frames and the trace stream stops, and the
+   counts and levels that come back over crossings 7 and 9 are ignored.
+   rst_tx_n is asserted at a clk_tx edge two or three cycles later, so the
+   SDRAM and RGMII pins change only at a clk_tx edge, and a command already in
+   the pad registers leaves whole. Once the controller sees clk_tx in reset,
+   two clk_core cycles later, the clk_core sides of crossings 4 to 9 return
+   their pointers to zero while the clk_tx sides are held, so both ends of every
+   crossing FIFO are reset together. They are released two clk_core cycles
+   after rst_tx_n, and the clk_core side stops until then. Ack frames in the transmit bridges and trace records in the stream
    FIFO are lost, and the lost records are counted as trace drops. A frame on
    the wire is cut. After release the controller waits 16 cycles, precharges
    all banks, gives eight refresh commands and loads the mode register. No
@@ -228,11 +241,12 @@ Core (rst_core_n)
    are discarded. Register accesses to the core return the core-in-reset code.
 
 clk_usb (rst_usb_n)
-   The write that resets clk_usb gets no response, because the bridge is reset
-   in the cycle after the register master takes the write. The clk_core side of
-   crossing 10 returns its toggles to their reset values in the same cycle. The
-   PC must wait at least 10 µs and purge its FIFO buffers before it sends the
-   next command.
+   The write that resets clk_usb gets no response, because the register master
+   stops answering in the cycle after it takes the write, and rst_usb_n is
+   asserted at a clk_usb edge two or three cycles later. Once the controller
+   sees clk_usb in reset, the clk_core side of crossings 10 and 11 returns its
+   toggles and pointers to their reset values. The PC must wait at least 10 µs
+   and purge its FIFO buffers before it sends the next command.
 
 No port accepts a transfer in a cycle in which the logic behind it is in
 reset, including the cycle in which the reset is asserted. A transfer presented

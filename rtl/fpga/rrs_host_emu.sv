@@ -770,7 +770,13 @@ module rrs_host_emu #(
   logic [CREDIT_BITS-1:0] credit;
   logic        cross_reset_n;
 
-  assign cross_reset_n = rst_n && !tx_hold;
+  // the ends are reset only once clk_tx is, because a pointer cleared while
+  // the other side still runs reads as a false count there
+  logic tx_down;
+
+  rrs_sync2 #(.RESET_VALUE(1'b1)) tx_down_sync (.clk(clk), .rst_n(rst_n), .d(~rst_tx_n), .q(tx_down));
+
+  assign cross_reset_n = rst_n && !tx_down;
 
   rrs_fifo_sync #(.WIDTH($bits(context_t)), .DEPTH(READ_BEATS), .RAM_DEPTH(2 * READ_BEATS)) contexts (
     .clk(clk), .rst_n(rst_n && !tx_flush),

@@ -77,8 +77,15 @@ module rrs_regbus #(
   logic                  burst_out_valid, burst_out_ready;
   logic [ENTRY_BITS-1:0] burst_out_data;
 
+  // the clk_core ends of crossings 10 and 11 are reset only once clk_usb is,
+  // because a register cleared while its reader still runs is read as a
+  // toggle or a false count there
+  logic usb_down;
+
+  rrs_sync2 #(.RESET_VALUE(1'b1)) usb_down_sync (.clk(clk), .rst_n(rst_n), .d(~rst_usb_n), .q(usb_down));
+
   rrs_fifo_async #(.WIDTH(ENTRY_BITS), .DEPTH(BURST_DEPTH)) burst_fifo (
-    .rst_n(rst_n && !usb_hold),
+    .rst_n(rst_n && !usb_down),
     .in_clk(clk), .in_valid(burst_in_valid), .in_ready(burst_in_ready),
     .in_data(burst_in_data), .in_count(burst_in_count),
     .out_clk(clk_usb), .out_valid(burst_out_valid), .out_ready(burst_out_ready),
@@ -505,11 +512,11 @@ module rrs_regbus #(
 
       // a clk_usb reset takes the handshake back to its reset state; the
       // access in progress still completes but answers no one
-      if (usb_hold) begin
+      if (usb_hold && cstate != C_IDLE)
+        muted <= 1'b1;
+      if (usb_down) begin
         req_seen   <= 1'b0;
         ack_toggle <= 1'b0;
-        if (cstate != C_IDLE)
-          muted <= 1'b1;
       end
     end
   end

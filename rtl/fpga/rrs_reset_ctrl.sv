@@ -50,15 +50,20 @@ module rrs_reset_ctrl #(
     end
   end
 
-  // asserted at once, released through two flops of the domain's own clock
+  // register resets of the core and the ports: asserted at once, released
+  // through two flops of the domain's own clock
   rrs_sync2 core_release (.clk(clk_core), .rst_n(arst_n & ~holding[CORE]), .d(1'b1), .q(rst_core_n));
-  rrs_sync2 tx_release   (.clk(clk_tx),   .rst_n(arst_n & ~holding[TX]),   .d(1'b1), .q(rst_tx_n));
-  rrs_sync2 tx_power     (.clk(clk_tx),   .rst_n(arst_n),                  .d(1'b1), .q(rst_tx_power_n));
-  rrs_sync2 usb_release  (.clk(clk_usb),  .rst_n(arst_n & ~holding[USB]),  .d(1'b1), .q(rst_usb_n));
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     rrs_sync2 rx_release (.clk(rx_clk[p]), .rst_n(arst_n & ~holding[p]), .d(1'b1), .q(rst_rx_n[p]));
   end
+
+  // clk_tx and clk_usb drive pins and crossing registers that nothing resets
+  // at the same moment, so their register resets are asserted as well as
+  // released at an edge of their own clock, two or three cycles late
+  rrs_sync2 tx_release  (.clk(clk_tx),  .rst_n(arst_n), .d(~holding[TX]),  .q(rst_tx_n));
+  rrs_sync2 tx_power    (.clk(clk_tx),  .rst_n(arst_n), .d(1'b1),          .q(rst_tx_power_n));
+  rrs_sync2 usb_release (.clk(clk_usb), .rst_n(arst_n), .d(~holding[USB]), .q(rst_usb_n));
 
   // domains now in reset, read back in clk_core
   rrs_sync2 #(.WIDTH(PORTS + 2), .RESET_VALUE('1)) status (

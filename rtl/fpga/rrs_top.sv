@@ -114,10 +114,15 @@ module rrs_top (
   // ethernet ports: pins, MAC and the bridges to and from clk_core
   logic [PORTS-1:0] port_rx_clk;
   logic [PORTS-1:0] tx_side_rst_n;
+  logic             tx_stop, usb_stop;
 
-  // the clk_core side of each transmit bridge is reset with clk_tx, so that
-  // both ends of the crossing start again together
-  assign tx_side_rst_n = {PORTS{rst_sys_n & ~reset_holding[PORTS]}};
+  // a register reset of clk_tx or clk_usb reaches its domain two or three
+  // cycles after the write. The clk_core sides stop at once and ignore the
+  // crossings, and they reset their ends only once the domain is seen in
+  // reset, so that no register on either side is cleared while its reader runs
+  assign tx_stop       = reset_holding[PORTS] | reset_status[PORTS];
+  assign usb_stop      = reset_holding[PORTS+2] | reset_status[PORTS+2];
+  assign tx_side_rst_n = {PORTS{rst_sys_n & ~reset_status[PORTS]}};
 
   logic [PORTS-1:0][31:0] port_full_drops, port_reset_drops;
 
@@ -130,6 +135,9 @@ module rrs_top (
     logic        out_valid, out_ready, out_sof, out_eof;
     logic [31:0] out_data;
     logic [1:0]  out_bytes;
+    logic        bridge_ready;
+
+    assign ackf_ready[p] = bridge_ready && !tx_stop;
 
     rrs_rgmii_rx rgmii_rx (
       .rxc(eth_rxc[p]),
@@ -181,8 +189,8 @@ module rrs_top (
     rrs_speed_bridge_tx bridge_tx (
       .clk(clk_core),
       .rst_n(tx_side_rst_n[p]),
-      .ackf_valid(ackf_valid[p]),
-      .ackf_ready(ackf_ready[p]),
+      .ackf_valid(ackf_valid[p] && !tx_stop),
+      .ackf_ready(bridge_ready),
       .ackf_data(ackf_data[p]),
       .ackf_sof(ackf_sof[p]),
       .ackf_eof(ackf_eof[p]),
@@ -328,7 +336,7 @@ module rrs_top (
     .clk_usb(usb_clk), .rst_usb_n(rst_usb_n),
     .rx_valid(ub_rx_valid), .rx_ready(ub_rx_ready), .rx_data(ub_rx_data),
     .tx_valid(ub_tx_valid), .tx_ready(ub_tx_ready), .tx_data(ub_tx_data), .tx_last(ub_tx_last),
-    .clk(clk_core), .rst_n(rst_sys_n), .usb_hold(reset_holding[PORTS+2]), .core_in_reset(~rst_core_n),
+    .clk(clk_core), .rst_n(rst_sys_n), .usb_hold(usb_stop), .core_in_reset(~rst_core_n),
     .rb_req(rb_req), .rb_we(rb_we), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
     .rb_ack(rb_ack), .rb_rdata(rb_rdata), .rb_err(rb_err),
     .pb_req(pb_req), .pb_we(pb_we), .pb_addr(pb_addr), .pb_wdata(pb_wdata),
@@ -340,7 +348,7 @@ module rrs_top (
   );
 
   rrs_host_emu host_emu (
-    .clk(clk_core), .rst_n(rst_sys_n), .core_rst_n(rst_core_n), .tx_hold(reset_holding[PORTS]),
+    .clk(clk_core), .rst_n(rst_sys_n), .core_rst_n(rst_core_n), .tx_hold(tx_stop),
     .dreq_valid(dreq_valid), .dreq_ready(dreq_ready), .dreq_qp(dreq_qp), .dreq_group(dreq_group),
     .dreq_addr(dreq_addr), .dreq_tag(dreq_tag),
     .drsp_valid(drsp_valid), .drsp_ready(drsp_ready), .drsp_data(drsp_data), .drsp_last(drsp_last),
@@ -364,7 +372,7 @@ module rrs_top (
   );
 
   rrs_trace trace (
-    .clk(clk_core), .rst_n(rst_sys_n), .tx_hold(reset_holding[PORTS]),
+    .clk(clk_core), .rst_n(rst_sys_n), .tx_hold(tx_stop),
     .tev_valid(tev_valid), .tev_code(tev_code), .tev_data(tev_data),
     .rb_req(pb_req[2]), .rb_we(pb_we), .rb_addr(pb_addr[7:0]), .rb_wdata(pb_wdata),
     .rb_ack(pb_ack[2]), .rb_rdata(pb_rdata[2]), .rb_err(pb_err[2]),

@@ -282,7 +282,13 @@ module rrs_trace #(
   logic        tx_valid_word, tx_pop_word;
   logic [63:0] tx_word;
 
-  assign cross_reset_n = rst_n && !tx_hold;
+  // the ends are reset only once clk_tx is, because a pointer cleared while
+  // the other side still runs reads as a false count there
+  logic tx_down;
+
+  rrs_sync2 #(.RESET_VALUE(1'b1)) tx_down_sync (.clk(clk), .rst_n(rst_n), .d(~rst_tx_n), .q(tx_down));
+
+  assign cross_reset_n = rst_n && !tx_down;
 
   rrs_fifo_async #(.WIDTH(64), .DEPTH(CROSS_DEPTH)) stream_fifo (
     .rst_n(cross_reset_n),
