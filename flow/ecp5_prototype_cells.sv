@@ -53,6 +53,18 @@ module ODDRX1F #(parameter GSR = "ENABLED") (
 );
 endmodule
 
+// DEL_VALUE defaults to the string that nextpnr reads as "take the delay of
+// DEL_MODE"; a number here would override the mode with that tap count
+(* blackbox *)
+module DELAYG #(
+  parameter DEL_MODE  = "USER_DEFINED",
+  parameter DEL_VALUE = "DELAY0"
+) (
+  input A,
+  output Z
+);
+endmodule
+
 (* blackbox *)
 module IDDRX1F #(parameter GSR = "ENABLED") (
   input D, SCLK, RST,

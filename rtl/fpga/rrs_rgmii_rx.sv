@@ -12,16 +12,20 @@ module rrs_rgmii_rx (
   // the PHY delays RXC internally, so the cells sample on the pin clock
   // itself; the rising edge carries the low nibble and RX_DV, the falling
   // edge the high nibble and RX_DV xor RX_ER
-  logic [3:0] rise, fall;
-  logic       ctl_rise, ctl_fall;
+  logic [3:0] rise, fall, rxd_delayed;
+  logic       ctl_rise, ctl_fall, rx_ctl_delayed;
 
   assign rx_clk = rxc;
 
+  // RXC reaches the cells through the primary clock network, so the data
+  // and control take the fixed input delay that matches it
   for (genvar i = 0; i < 4; i++) begin : g_data
-    IDDRX1F data_cell (.D(rxd_pin[i]), .SCLK(rxc), .RST(1'b0), .Q0(rise[i]), .Q1(fall[i]));
+    DELAYG #(.DEL_MODE("SCLK_CENTERED")) data_delay (.A(rxd_pin[i]), .Z(rxd_delayed[i]));
+    IDDRX1F data_cell (.D(rxd_delayed[i]), .SCLK(rxc), .RST(1'b0), .Q0(rise[i]), .Q1(fall[i]));
   end
 
-  IDDRX1F control_cell (.D(rx_ctl_pin), .SCLK(rxc), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
+  DELAYG #(.DEL_MODE("SCLK_CENTERED")) control_delay (.A(rx_ctl_pin), .Z(rx_ctl_delayed));
+  IDDRX1F control_cell (.D(rx_ctl_delayed), .SCLK(rxc), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
 
   assign rxd   = {fall, rise};
   assign rx_dv = ctl_rise;

@@ -303,8 +303,6 @@ module rrs_top (
 
 
   // usb bridge and register bus
-  logic [7:0] usb_in, usb_out;
-  logic       usb_out_en;
   logic       ub_rx_valid, ub_rx_ready, ub_tx_valid, ub_tx_ready, ub_tx_last;
   logic [7:0] ub_rx_data, ub_tx_data;
   logic [2:0] pb_req, pb_ack, pb_err;
@@ -325,7 +323,7 @@ module rrs_top (
 
   rrs_usb_bridge usb_bridge (
     .clk(usb_clk), .rst_n(rst_usb_n),
-    .pin_data_in(usb_in), .pin_data_out(usb_out), .pin_data_oe(usb_out_en),
+    .pin_data(usb_d),
     .pin_rxf_n(usb_rxf_n), .pin_txe_n(usb_txe_n), .pin_rd_n(usb_rd_n), .pin_wr_n(usb_wr_n),
     .pin_oe_n(usb_oe_n), .pin_siwu_n(usb_siwu_n),
     .rx_valid(ub_rx_valid), .rx_ready(ub_rx_ready), .rx_data(ub_rx_data),
@@ -509,10 +507,6 @@ module rrs_top (
   assign eth_mdc = 1'b0;
 
   BB mdio_pad (.I(1'b0), .T(1'b1), .O(), .B(eth_mdio));
-
-  for (genvar i = 0; i < 8; i++) begin : g_usb_d
-    BB data_pad (.I(usb_out[i]), .T(~usb_out_en), .O(usb_in[i]), .B(usb_d[i]));
-  end
 
   // leds: link 0 to 3, pll lock, sdram initialized, trace triggered, core status
   assign led = {1'b0, trace_triggered, sdram_ready, pll_locked, 4'b1111};

@@ -27,7 +27,7 @@ if ! yosys -q -l "$out/elaborate.log" -p "
   exit 1
 fi
 
-models=(tests/tb/ecp5_sim/EHXPLLL.sv tests/tb/ecp5_sim/IDDRX1F.sv tests/tb/ecp5_sim/ODDRX1F.sv)
+models=(tests/tb/ecp5_sim/EHXPLLL.sv tests/tb/ecp5_sim/DELAYG.sv tests/tb/ecp5_sim/IDDRX1F.sv tests/tb/ecp5_sim/ODDRX1F.sv)
 [ "$build" = ecp5 ] && models+=(tests/tb/ecp5_sim/DP16KD.sv)
 for file in tests/tb/cells/*.sv; do
   [ -e "tests/tb/ecp5_sim/$(basename "$file")" ] && models+=("tests/tb/ecp5_sim/$(basename "$file")") || models+=("$file")

@@ -24,7 +24,7 @@ lib=(rtl/lib/rrs_sync2.sv rtl/lib/rrs_fifo_async.sv)
 bridges=(rtl/fpga/rrs_speed_bridge_rx.sv rtl/fpga/rrs_speed_bridge_tx.sv)
 macs=(rtl/fpga/rrs_mac_crc.sv rtl/fpga/rrs_mac_rx.sv rtl/fpga/rrs_mac_tx.sv
       rtl/fpga/rrs_rgmii_rx.sv rtl/fpga/rrs_rgmii_tx.sv)
-ddr=(tests/tb/ecp5_sim/IDDRX1F.sv tests/tb/ecp5_sim/ODDRX1F.sv)
+ddr=(tests/tb/ecp5_sim/DELAYG.sv tests/tb/ecp5_sim/IDDRX1F.sv tests/tb/ecp5_sim/ODDRX1F.sv)
 
 wrappers() {
   if [ "$1" = ecp5 ]; then

@@ -15,7 +15,8 @@ done
 lib=(rtl/lib/rrs_sync2.sv rtl/lib/rrs_fifo_sync.sv rtl/lib/rrs_fifo_async.sv)
 behav=(rtl/wrap/behav/rrs_sram_1r1w.sv)
 ecp5=(rtl/wrap/ecp5/rrs_sram_1r1w.sv rtl/wrap/ecp5/rrs_ecp5_ebr.sv tests/tb/ecp5_sim/DP16KD.sv)
-models=(tests/tb/models/usb_fifo_model.sv tests/unit/proto/sdram_client_model.sv)
+models=(tests/tb/models/usb_fifo_model.sv tests/unit/proto/sdram_client_model.sv
+        tests/tb/cells/BB.sv tests/tb/cells/OFS1P3BX.sv tests/tb/cells/OFS1P3DX.sv)
 
 for f in "${lib[@]}" "${behav[@]}" "${ecp5[@]}" "${models[@]}" \
          rtl/fpga/rrs_usb_bridge.sv rtl/fpga/rrs_regbus.sv rtl/fpga/rrs_host_emu.sv rtl/fpga/rrs_trace.sv \

@@ -32,11 +32,7 @@ module tb_proto;
 
   // pins
   wire  [7:0] usb_data;
-  logic [7:0] data_out;
-  logic       data_oe;
   logic       rxf_n, txe_n, rd_n, wr_n, oe_n, siwu_n;
-
-  assign usb_data = data_oe ? data_out : 8'bz;
 
   usb_fifo_model pc (
     .clkout(clk_usb), .data(usb_data), .rxf_n(rxf_n), .txe_n(txe_n),
@@ -48,7 +44,7 @@ module tb_proto;
 
   rrs_usb_bridge bridge (
     .clk(clk_usb), .rst_n(rst_usb_n),
-    .pin_data_in(usb_data), .pin_data_out(data_out), .pin_data_oe(data_oe),
+    .pin_data(usb_data),
     .pin_rxf_n(rxf_n), .pin_txe_n(txe_n), .pin_rd_n(rd_n), .pin_wr_n(wr_n),
     .pin_oe_n(oe_n), .pin_siwu_n(siwu_n),
     .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_data(rx_data),
