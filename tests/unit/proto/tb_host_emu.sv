@@ -36,13 +36,26 @@ module tb_host_emu;
     core_rst_n = 1'b0;
   end
 
-  always @(posedge clk_tx or negedge rst_n or posedge tx_hold) begin
-    if (!rst_n || tx_hold)
+  // the reset controller asserts and releases rst_tx_n through two clk_tx
+  // flops, and the clk_core sides stop until they see it released
+  logic [1:0] tx_seen;
+  logic       tx_stop;
+
+  always @(posedge clk_tx or negedge rst_n) begin
+    if (!rst_n)
       tx_release <= '0;
     else
-      tx_release <= {tx_release[0], 1'b1};
+      tx_release <= {tx_release[0], !tx_hold};
   end
   assign rst_tx_n = tx_release[1];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      tx_seen <= '1;
+    else
+      tx_seen <= {tx_seen[0], !rst_tx_n};
+  end
+  assign tx_stop = tx_hold || tx_seen[1];
 
   longint cycle = 0;
   longint dut_zero = -1;
@@ -97,7 +110,7 @@ module tb_host_emu;
   logic             sd_rd_last, sd_ready;
 
   rrs_host_emu dut (
-    .clk(clk), .rst_n(rst_n), .core_rst_n(core_rst_n), .tx_hold(tx_hold),
+    .clk(clk), .rst_n(rst_n), .core_rst_n(core_rst_n), .tx_hold(tx_stop),
     .dreq_valid(dreq_valid), .dreq_ready(dreq_ready), .dreq_qp(dreq_qp), .dreq_group(dreq_group),
     .dreq_addr(dreq_addr), .dreq_tag(dreq_tag),
     .drsp_valid(drsp_valid), .drsp_ready(drsp_ready), .drsp_data(drsp_data), .drsp_last(drsp_last),

@@ -28,13 +28,26 @@ module tb_trace;
     rst_n = 1'b0;
   end
 
-  always @(posedge clk_tx or negedge rst_n or posedge tx_hold) begin
-    if (!rst_n || tx_hold)
+  // the reset controller asserts and releases rst_tx_n through two clk_tx
+  // flops, and the clk_core sides stop until they see it released
+  logic [1:0] tx_seen;
+  logic       tx_stop;
+
+  always @(posedge clk_tx or negedge rst_n) begin
+    if (!rst_n)
       tx_release <= '0;
     else
-      tx_release <= {tx_release[0], 1'b1};
+      tx_release <= {tx_release[0], !tx_hold};
   end
   assign rst_tx_n = tx_release[1];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      tx_seen <= '1;
+    else
+      tx_seen <= {tx_seen[0], !rst_tx_n};
+  end
+  assign tx_stop = tx_hold || tx_seen[1];
 
   // dut
   logic         tev_valid = 1'b0;
@@ -58,7 +71,7 @@ module tb_trace;
   logic             sd_rd_last, sd_ready;
 
   rrs_trace dut (
-    .clk(clk), .rst_n(rst_n), .tx_hold(tx_hold),
+    .clk(clk), .rst_n(rst_n), .tx_hold(tx_stop),
     .tev_valid(tev_valid), .tev_code(tev_code), .tev_data(tev_data),
     .rb_req(rb_req), .rb_we(rb_we), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
     .rb_ack(rb_ack), .rb_rdata(rb_rdata), .rb_err(rb_err),
@@ -123,7 +136,7 @@ module tb_trace;
             m_force = 0;
             s.n = 0;
             s.rec = rec;
-            s.kept = m_tokens != 0 && !tx_hold;
+            s.kept = m_tokens != 0 && !tx_stop;
             use_token = s.kept;
             if (s.kept) begin m_last_kept = 0; m_kept++; end
             else m_dropped++;
@@ -138,7 +151,7 @@ module tb_trace;
           s.n = m_next_n;
           s.rec = rec;
           s.rec[9] = m_next_n - m_last_kept != 1;
-          s.kept = m_tokens != 0 && !tx_hold && m_window.size() < 512;
+          s.kept = m_tokens != 0 && !tx_stop && m_window.size() < 512;
           use_token = s.kept;
           if (s.kept) begin m_last_kept = m_next_n; m_kept++; end
           else m_dropped++;

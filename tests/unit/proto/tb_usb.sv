@@ -195,16 +195,23 @@ module tb_usb;
   assign wd_valid = window_left != 0;
   assign wd_data  = window_record(window_next);
 
-  // a clk_usb reset as the reset controller makes it
+  // a clk_usb reset as the reset controller makes it: the register master
+  // stops at the request, rst_usb_n follows two clk_usb edges later, and the
+  // register master stops until it sees rst_usb_n released
   task automatic usb_reset(input int hold);
     @(posedge clk);
-    usb_hold  <= 1'b1;
-    rst_usb_n <= 1'b0;
-    repeat (hold) @(posedge clk);
-    usb_hold <= 1'b0;
-    @(posedge clk_usb);
-    @(posedge clk_usb);
+    usb_hold <= 1'b1;
+    fork
+      begin
+        repeat (2) @(posedge clk_usb);
+        rst_usb_n <= 1'b0;
+      end
+      repeat (hold) @(posedge clk);
+    join
+    repeat (2) @(posedge clk_usb);
     rst_usb_n <= 1'b1;
+    repeat (2) @(posedge clk);
+    usb_hold <= 1'b0;
   endtask
 
   logic [7:0]  status;
