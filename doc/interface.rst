@@ -64,8 +64,16 @@ sets out.
 
 The ports send ack frames only. Each has a preamble of seven 0x55 bytes and
 0xD5, the FCS, and a gap of at least 12 bytes before the next frame. TX_ER is
-never asserted. The PHYs are assumed to add the RGMII clock delay in both
-directions.
+never asserted.
+
+Each PHY must be strapped, or set over MDIO before traffic starts, for RGMII
+with internal delay on both RXC and TXC (RGMII version 2.0 with internal
+delay), so that RXC arrives centered in the receive data and the PHY centers
+TXC in the transmit data itself. The image adds no delay to TXC. It passes the
+receive data and RX_CTL through the fixed SCLK_CENTERED delay of their input
+cells, which is built for a clock that is centered at the pins, so a PHY
+strapped without the receive clock delay cannot be used. The receive budget
+and its negative hold margin are given in Timing budget, RGMII receive.
 
 Host memory
 -----------

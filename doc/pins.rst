@@ -67,6 +67,14 @@ when one bank mixes supplies or uses 2.5 V outside banks 3 and 6, when a BANK
 statement disagrees with the I/O types, or when a clock port is not on a PCLK
 or PLL input pin.
 
+Each RGMII receive data and control input passes the fixed input delay of its
+I/O cell into the DDR input register of the same cell. Every pin of the USB
+bridge is sampled or driven by a register in its I/O cell, the data pins by
+an input, an output and a tristate register each. The I/O check
+(tools/check_io.py) fails when the synthesized netlist builds a pin otherwise
+or when the pack log shows that the packer left its cells outside the I/O
+cell.
+
 The LEDs are active high and show, from LED 0 to LED 7, link on ports 0 to 3,
 PLL lock, SDRAM initialized, trace triggered and core status not zero.
 

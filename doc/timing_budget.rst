@@ -6,8 +6,12 @@ device at the other end. FPGA cell delays are those of the speed-8 timing
 database of Project Trellis, which nextpnr uses. Figures of the other devices
 are typical of their class and are marked assumed until parts are chosen, as
 are board delays. The clock network delay inside the FPGA is not in that
-database and is assumed too. Every margin must stay positive when an assumed
-figure is replaced by the real one.
+database (nextpnr gives it as zero) and is assumed too, and so is the delay of
+one tap of an input delay cell. Every margin must stay positive when an
+assumed figure is replaced by the real one. The I/O check (tools/check_io.py)
+reads the figures and margins in the tables below, works the margins out again
+for the cells that the synthesized netlist contains, and fails when a margin
+is negative or differs from its table.
 
 .. table:: FPGA cell figures (speed 8)
 
@@ -17,21 +21,27 @@ figure is replaced by the real one.
    IDDRX1F setup, hold                    0.305, 0.197     IOLOGIC, DDR input
    IREG setup, hold                       0.317, 0.258     IOLOGIC, input register
    OREG clock to output                   1.018            IOLOGIC, output register
+   TSREG clock to output                  0.763            IOLOGIC, tristate register
    ODDRX1F clock to output                0.739 to 0.743   IOLOGIC, DDR output
    LVCMOS25 pad to core, core to pad      0.826 to 0.876,  PIO
                                           1.736 to 1.766
    LVCMOS33 pad to core, core to pad      0.921 to 0.970,  PIO
                                           1.819 to 2.193
+   LVCMOS33 tristate to pad               2.113 to 2.542   PIO, output enable
+   Primary clock network insertion N      1.0 to 2.5       assumed
    ====================================== ================ ============================
 
 RGMII receive
 -------------
 
-The PHY adds the clock delay (RGMII version 2.0 with internal delay, assumed
-strapped or set over MDIO), so RXC arrives centered in the data. RXC enters on a
-PCLK pin and reaches the IDDRX1F cells through the primary clock network. The
-data inputs pass a DELAYG in SCLK_CENTERED mode, which delays them by about the
-insertion delay of that network.
+The PHY adds the clock delay (RGMII version 2.0 with internal delay), so RXC
+arrives centered in the data. RXC enters on a PCLK pin and reaches the IDDRX1F
+cells through the primary clock network. Each data and control input passes a
+DELAYG in SCLK_CENTERED mode in its own I/O cell, for which nextpnr sets 39
+taps, 0.975 ns. The delay takes back part of the clock insertion, but the
+insertion is known only within its assumed range, so the clock reaches the
+IDDRX1F cells N - 0.975 ns after the data, between 0.025 and 1.525 ns. The
+LVCMOS25 input buffers of one port differ by up to 0.05 ns.
 
 .. table:: RGMII receive at 125 MHz DDR
 
@@ -40,17 +50,20 @@ insertion delay of that network.
    ============================================== ========= ===================
    Data valid before RXC at the FPGA pins         1.0       RGMII v2.0 TsetupR
    Data valid after RXC at the FPGA pins          1.0       RGMII v2.0 TholdR
-   IDDRX1F setup, hold                            0.305,    database
-                                                  0.197
    Board skew between RXC and data                ±0.10     assumed
-   Clock insertion less data delay line           ±0.30     assumed
-   Spread of the input buffers                    0.05      database
-   Setup margin                                   0.245
-   Hold margin                                    0.353
+   DELAYG tap                                     0.025     assumed
+   Setup margin                                   0.570
+   Hold margin                                    -0.872
    ============================================== ========= ===================
 
-The setup margin is 1.0 - 0.305 - 0.10 - 0.30 - 0.05 and the hold margin
-1.0 - 0.197 - 0.10 - 0.30 - 0.05. Both edges of RXC capture data, and each
+The setup margin is 1.0 - 0.305 - 0.10 - 0.05 + (1.0 - 0.975), with the
+earliest clock, and the hold margin 1.0 - 0.197 - 0.10 - 0.05 - (2.5 - 0.975),
+with the latest. The hold margin is negative. The interface closes only if the
+clock insertion of the primary network is at most 1.628 ns (hold) and at least
+0.430 ns (setup), and no fixed delay closes it over the whole assumed range,
+because that range (1.5 ns) is wider than the 1.198 ns that the RGMII window
+leaves after the cell, board and buffer figures. The best fixed delay, 68 taps,
+would give -0.15 ns on both sides. Both edges of RXC capture data, and each
 half period of 4 ns holds one 2 ns window, so the duty cycle of 45% to 55%
 allowed for RXC is already inside the 1.0 ns figures.
 
@@ -104,7 +117,9 @@ register. Times below are referred to the clk_tx edge at the I/O cells.
 
 A command reaches the SDRAM between 3.137 and 3.711 ns after its clk_tx edge
 (1.018 + 1.819 + 0.3 to 1.018 + 2.193 + 0.5), and holds until 3.137 ns after
-the next edge. The SDRAM clock reaches the device between φ + 2.558 and
+the next edge. Write data takes 3.037 to 3.511 ns, but the first beat of a
+write also waits for the output enable of its tristate register, which arrives
+up to 3.605 ns after the edge (0.763 + 2.542 + 0.3). The SDRAM clock reaches the device between φ + 2.558 and
 φ + 3.436 ns. Read data reaches the input registers between φ + 10.106 ns
 (latest clock, tAC, flight and input buffer) and φ + 14.179 ns (earliest clock
 of the next cycle, tOH, flight and input buffer).
@@ -116,7 +131,7 @@ of the next cycle, tOH, flight and input buffer).
    ==================== ================================= ===========
    command setup        φ + 2.558 - 3.711 >= 1.5          >= 2.653
    command hold         8 + 3.137 - (φ + 3.436) >= 0.8    <= 6.901
-   write data setup     φ + 2.558 - 3.511 >= 1.5          >= 2.453
+   write data setup     φ + 2.558 - 3.605 >= 1.5          >= 2.547
    write data hold      8 + 3.037 - (φ + 3.436) >= 0.8    <= 6.801
    read setup           16 - 0.317 >= φ + 10.106          <= 5.577
    read hold            16 + 0.258 <= φ + 14.179          >= 2.079
@@ -130,7 +145,7 @@ of the next cycle, tOH, flight and input buffer).
    Path           Setup    Hold
    ============== ======== ========
    command        1.347    2.901
-   write data     1.547    2.801
+   write data     1.453    2.801
    read data      1.577    1.921
    ============== ======== ========
 
@@ -143,34 +158,47 @@ USB bridge
 ----------
 
 CLKOUT of the bridge enters on PCLKT2_0 and clocks all bridge I/O through the
-primary clock network, whose insertion delay N is assumed to lie between 1.0
-and 2.5 ns. Inputs are captured on the falling edge of clk_usb, and outputs
-leave output registers on the rising edge.
+primary clock network. Every bridge pin has its register in its I/O cell.
+Inputs are captured on the falling edge of clk_usb by input registers with
+their clock inverted, and outputs leave output registers on the rising edge,
+the data bus with one tristate register per pin. The logic that reads RD#, OE#
+and WR# uses copies of these registers in the fabric.
 
 .. table:: USB bridge figures
 
    ============================================== ========= ===================
    Figure                                         ns        Source
    ============================================== ========= ===================
-   CLKOUT period                                  16.67     60 MHz
+   CLKOUT period                                  16.667    60 MHz
    CLKOUT high or low time, minimum               7.5       bridge, assumed
    CLKOUT to RXF#, TXE# and data valid            1.0 to    bridge, assumed
                                                   7.15
    RD#, WR#, OE# and data setup to CLKOUT         8.0       bridge, assumed
    RD#, WR#, OE# and data hold after CLKOUT       0         bridge, assumed
    Board flight each way                          0.2       assumed
-   Clock insertion N                              1.0 to    assumed
-                                                  2.5
    ============================================== ========= ===================
 
-Data from the bridge reaches the input registers between 2.121 and 8.320 ns
-after CLKOUT rises at the bridge, and the rising edge of clk_usb reaches them
-between 2.121 and 3.670 ns. A capture on the rising edge would fail hold by up
-to 1.807 ns, because new data can arrive before the late clock. The falling
-edge, at least 7.5 ns later, gives a setup margin of
-2.121 + 7.5 - 0.317 - 8.320 = 0.984 ns and a hold margin of 5.693 ns.
+The rising edge of clk_usb reaches the I/O registers between 2.121 and
+3.670 ns after CLKOUT rises at the bridge (flight, input buffer and N). Data
+from the bridge reaches the input registers between 2.121 and 8.320 ns. A
+capture on the rising edge would fail hold by up to 1.807 ns, because new data
+can arrive before the late clock. The falling edge comes at least 7.5 ns after
+the rising edge, which gives a setup margin of 2.121 + 7.5 - 0.317 - 8.320
+and a hold margin of 16.667 + 2.121 - (3.670 + 16.667 - 7.5) - 0.258.
 
-An output reaches the bridge between 5.158 and 7.081 ns after CLKOUT rises
-there (clock path, 1.018, output buffer, flight). The bridge needs it by
-16.67 - 8.0 = 8.67 ns, a setup margin of 1.586 ns, and holds it trivially
-(5.158 ns). The setup margin stays positive for any N up to 4.09 ns.
+A strobe reaches the bridge between 5.158 and 7.081 ns after CLKOUT rises
+there (clock path, 1.018, output buffer, flight), and the data bus, whose
+driver is turned on by its tristate register, by 7.175 ns (3.670 + 0.763 +
+2.542 + 0.2). The bridge needs both by 16.667 - 8.0 = 8.667 ns, and the
+earliest change comes 5.158 ns after the edge, against a hold of 0. The data
+setup margin stays positive for any N up to 3.992 ns.
+
+.. table:: USB bridge margins
+
+   ============== ======== ========
+   Path           Setup    Hold
+   ============== ======== ========
+   inputs         0.984    5.693
+   strobes        1.586    5.158
+   data bus       1.492    5.158
+   ============== ======== ========

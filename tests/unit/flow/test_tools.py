@@ -268,3 +268,132 @@ def test_ebr_sites_none_leaves_the_sites_to_the_placer(one_ebr, tmp_path):
     assert "block rams left to the placer" in out
     # the dump is written before routing, so nextpnr went on after the script
     assert len(Path(str(dump) + ".ebr").read_text().splitlines()) == 1
+
+
+@pytest.fixture(scope="module")
+def io_pins(tmp_path_factory):
+    if shutil.which("yosys") is None:
+        pytest.fail("yosys is not on the PATH")
+    path = tmp_path_factory.mktemp("io_pins") / "io_pins.json"
+    sources = ["rtl/lib/rrs_sync2.sv", "rtl/lib/rrs_fifo_sync.sv", "rtl/wrap/behav/rrs_sram_1r1w.sv",
+               "rtl/fpga/rrs_usb_bridge.sv", "rtl/fpga/rrs_rgmii_rx.sv", "flow/ecp5_prototype_cells.sv"]
+    script = (f"read_slang --top io_pins tests/cases/flow/io_pins.sv {' '.join('-v ' + s for s in sources)}; "
+              f"hierarchy -top io_pins; synth_ecp5 -top io_pins -nowidelut -nodsp; write_json {path}")
+    subprocess.run(["yosys", "-q", "-p", script], cwd=ROOT, check=True, timeout=300)
+    return path
+
+
+def io_variant(io_pins, tmp_path, change):
+    netlist = json.loads(io_pins.read_text())
+    change(netlist["modules"]["io_pins"]["cells"])
+    path = tmp_path / "variant.json"
+    path.write_text(json.dumps(netlist))
+    return path
+
+
+def first_cell(cells, kind, part=""):
+    return next(cell for name, cell in sorted(cells.items()) if cell["type"] == kind and part in name)
+
+
+def test_io_cells_pass(io_pins):
+    code, out = run_tool("check_io.py", "cells", io_pins, "--top", "io_pins")
+    assert code == 0, out
+    assert "34 pins checked, 0 problems" in out
+
+
+def bypass_delay(cells):
+    delay = first_cell(cells, "DELAYG")
+    capture = next(cell for cell in cells.values()
+                   if cell["type"] == "IDDRX1F" and cell["connections"]["D"] == delay["connections"]["Z"])
+    capture["connections"]["D"] = delay["connections"]["A"]
+    delay["connections"]["A"] = ["0"]
+
+
+def mode_overridden(cells):
+    first_cell(cells, "DELAYG")["parameters"]["DEL_VALUE"] = "0" * 32
+
+
+def strobe_in_fabric(cells):
+    del first_cell(cells, "TRELLIS_FF", "rd_reg")["attributes"]["syn_useioff"]
+
+
+def input_on_rising_edge(cells):
+    first_cell(cells, "TRELLIS_FF", "rxf")["parameters"]["CLKMUX"] = "CLK"
+
+
+@pytest.mark.parametrize("change, expect", [
+    (bypass_delay, "does not go through a DELAYG or DELAYF alone"),
+    (mode_overridden, "which overrides its mode"),
+    (strobe_in_fabric, "is not an i/o register"),
+    (input_on_rising_edge, "is not clocked on the falling edge"),
+], ids=["delay-bypassed", "delay-value-overrides-mode", "strobe-in-fabric", "input-on-rising-edge"])
+def test_io_cells_fault_is_caught(io_pins, tmp_path, change, expect):
+    code, out = run_tool("check_io.py", "cells", io_variant(io_pins, tmp_path, change), "--top", "io_pins")
+    assert code == 1, out
+    assert expect in out
+
+
+def test_io_cells_pack_log(io_pins, tmp_path):
+    log = tmp_path / "pack.log"
+    log.write_text("Info: IOLOGIC component g_port[0].rgmii_rx.control_delay connected to PIO Bel X0/Y47/PIOD\n")
+    code, out = run_tool("check_io.py", "cells", io_pins, "--top", "io_pins", "--pack-log", log)
+    assert code == 1, out
+    assert "eth_rxd[0]: the packer placed none of its cells in an i/o cell" in out
+    assert "eth_rx_ctl[0]:" not in out
+
+
+# the clock insertion narrowed to 1.0 to 1.5 ns, with the margins worked out by hand
+NARROW_CLOCK = [
+    ("Primary clock network insertion N      1.0 to 2.5 ", "Primary clock network insertion N      1.0 to 1.5 "),
+    ("Hold margin                                    -0.872\n", "Hold margin                                    0.128\n"),
+    ("inputs         0.984    5.693", "inputs         0.984    6.693"),
+    ("strobes        1.586    5.158", "strobes        2.586    5.158"),
+    ("data bus       1.492    5.158", "data bus       2.492    5.158"),
+]
+
+
+def budget_variant(tmp_path, changes):
+    text = (ROOT / "doc" / "timing_budget.rst").read_text()
+    for old, new in changes:
+        assert old in text, old
+        text = text.replace(old, new)
+    path = tmp_path / "budget.rst"
+    path.write_text(text)
+    return path
+
+
+def test_io_budget_negative_margin_fails(io_pins):
+    code, out = run_tool("check_io.py", "budget", io_pins, "--top", "io_pins",
+                         "--budget", ROOT / "doc" / "timing_budget.rst")
+    assert code == 1, out
+    assert "RGMII receive   hold" in out and "NEGATIVE" in out
+    assert "15 margins, 1 failures" in out
+
+
+def test_io_budget_passes_with_positive_margins(io_pins, tmp_path):
+    code, out = run_tool("check_io.py", "budget", io_pins, "--top", "io_pins",
+                         "--budget", budget_variant(tmp_path, NARROW_CLOCK))
+    assert code == 0, out
+    assert "15 margins, 0 failures" in out
+
+
+def test_io_budget_stated_margin_must_match(io_pins, tmp_path):
+    changes = NARROW_CLOCK[:-1] + [("data bus       1.492    5.158", "data bus       2.592    5.158")]
+    code, out = run_tool("check_io.py", "budget", io_pins, "--top", "io_pins",
+                         "--budget", budget_variant(tmp_path, changes))
+    assert code == 1, out
+    assert "the budget states 2.592" in out
+
+
+def test_io_budget_without_delay_cells_fails(io_pins, tmp_path):
+    code, out = run_tool("check_io.py", "budget", io_variant(io_pins, tmp_path, bypass_delay), "--top", "io_pins",
+                         "--budget", budget_variant(tmp_path, NARROW_CLOCK))
+    assert code == 1, out
+    assert "RGMII receive   hold" in out and "NEGATIVE" in out
+
+
+def test_io_budget_missing_figure_fails(io_pins, tmp_path):
+    path = budget_variant(tmp_path, [("   DELAYG tap                                     0.025     assumed\n", "")])
+    code, out = run_tool("check_io.py", "budget", io_pins, "--top", "io_pins", "--budget", path)
+    assert code == 1, out
+    assert "'DELAYG tap' is missing" in out
