@@ -12,6 +12,7 @@ module rrs_reset_ctrl #(
   input  logic [15:0]      hold_cycles,
   output logic [6:0]       holding,
   output logic [6:0]       in_reset,
+  output logic [6:0]       held,
 
   output logic             rst_sys_n,
   output logic             rst_core_n,
@@ -73,5 +74,18 @@ module rrs_reset_ctrl #(
     .q({in_reset[USB], in_reset[TX], in_reset[PORTS-1:0]})
   );
   assign in_reset[CORE] = ~rst_core_n;
+
+  // held from a register request until the domain is seen out of reset, so
+  // not at power-on; the clk_core sides stop for this time
+  logic [6:0] held_after;
+
+  always_ff @(posedge clk_core or negedge rst_sys_n) begin
+    if (!rst_sys_n)
+      held_after <= '0;
+    else
+      held_after <= (holding | held_after) & in_reset;
+  end
+
+  assign held = holding | held_after;
 
 endmodule

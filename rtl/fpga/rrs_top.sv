@@ -55,7 +55,7 @@ module rrs_top (
   logic [PORTS-1:0] rst_rx_n;
   logic             reset_request;
   logic [6:0]       reset_domains_q;
-  logic [6:0]       reset_domains, reset_holding, reset_status;
+  logic [6:0]       reset_domains, reset_holding, reset_status, reset_held;
   logic [15:0]      reset_hold;
 
   // the system register block that drives these is not in the image yet
@@ -73,6 +73,7 @@ module rrs_top (
     .hold_cycles(reset_hold),
     .holding(reset_holding),
     .in_reset(reset_status),
+    .held(reset_held),
     .rst_sys_n(rst_sys_n),
     .rst_core_n(rst_core_n),
     .rst_tx_n(rst_tx_n),
@@ -120,8 +121,8 @@ module rrs_top (
   // cycles after the write. The clk_core sides stop at once and ignore the
   // crossings, and they reset their ends only once the domain is seen in
   // reset, so that no register on either side is cleared while its reader runs
-  assign tx_stop       = reset_holding[PORTS] | reset_status[PORTS];
-  assign usb_stop      = reset_holding[PORTS+2] | reset_status[PORTS+2];
+  assign tx_stop       = reset_held[PORTS];
+  assign usb_stop      = reset_held[PORTS+2];
   assign tx_side_rst_n = {PORTS{rst_sys_n & ~reset_status[PORTS]}};
 
   logic [PORTS-1:0][31:0] port_full_drops, port_reset_drops;

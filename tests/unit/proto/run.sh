@@ -103,7 +103,7 @@ if [ "$mode" != quick ]; then
   run mutant-cascade fail tb_host_emu behav "$m" tests/unit/proto/tb_host_emu.sv
   m=$(plant mutant-top "$regbus" "  assign host_bad    = host_addr[2:0] != 3'd0 || host_end > 34'h8000000;" "  assign host_bad    = host_addr[2:0] != 3'd0 || host_end >= 34'h8000000;")
   run mutant-top fail tb_usb behav "$bridge" "$m" tests/unit/proto/tb_usb.sv
-  m=$(plant mutant-enable "$bridge" "            state    <= S_ENABLE;" "            state    <= S_ENABLE; pin_rd_n <= 1'b0;")
+  m=$(plant mutant-enable "$bridge" "          state_next = S_ENABLE;" "          state_next = S_ENABLE; rd_n_next  = 1'b0;")
   run mutant-enable fail tb_usb behav "$m" "$regbus" tests/unit/proto/tb_usb.sv
   m=$(plant mutant-tokens "$trace" "  assign stream_take = stream_event && !tx_hold && tokens != 0 && stream_count < stream_room &&" "  assign stream_take = stream_event && !tx_hold && tokens > 1 && stream_count < stream_room &&")
   run mutant-tokens fail tb_trace behav "$m" tests/unit/proto/tb_trace.sv

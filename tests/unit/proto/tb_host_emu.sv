@@ -37,9 +37,10 @@ module tb_host_emu;
   end
 
   // the reset controller asserts and releases rst_tx_n through two clk_tx
-  // flops, and the clk_core sides stop until they see it released
+  // flops, and after a request the clk_core sides stop until they see it
+  // released
   logic [1:0] tx_seen;
-  logic       tx_stop;
+  logic       tx_after, tx_stop;
 
   always @(posedge clk_tx or negedge rst_n) begin
     if (!rst_n)
@@ -50,12 +51,15 @@ module tb_host_emu;
   assign rst_tx_n = tx_release[1];
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      tx_seen <= '1;
-    else
-      tx_seen <= {tx_seen[0], !rst_tx_n};
+    if (!rst_n) begin
+      tx_seen  <= '1;
+      tx_after <= 1'b0;
+    end else begin
+      tx_seen  <= {tx_seen[0], !rst_tx_n};
+      tx_after <= (tx_hold || tx_after) && tx_seen[1];
+    end
   end
-  assign tx_stop = tx_hold || tx_seen[1];
+  assign tx_stop = tx_hold || tx_after;
 
   longint cycle = 0;
   longint dut_zero = -1;
