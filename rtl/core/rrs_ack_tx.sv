@@ -2,7 +2,7 @@ module rrs_ack_tx
   import rrs_pkg::*;
 #(
   parameter logic [1:0] PORT      = 2'd0,
-  parameter int         ACK_DEPTH = 32
+  parameter int         ACK_DEPTH = QPS
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -33,24 +33,41 @@ module rrs_ack_tx
   typedef logic [SLOT_BITS-1:0] slot_t;
   typedef logic [SLOT_BITS:0]   pointer_t;
 
+  // a slot is two words of the queue memory: word 0 holds kind, flag, qp and
+  // cum_psn, word 1 the ack_psn of a data entry. A timeout entry has
+  // ack_psn = cum_psn - 1 and is written as word 0 alone
+  typedef struct packed {
+    logic  data;
+    logic  timeout;
+    qp_t   qp;
+    psn_t  cum_psn;
+  } slot_word_t;
+
+  typedef struct packed {
+    logic  waiting;
+    logic  timeout;
+    slot_t slot;
+  } qp_row_t;
+
   // bank input registers
   logic [BANKS-1:0]       held;
   ack_entry_t [BANKS-1:0] held_entry;
   logic [BANKS-1:0]       grant;
   logic [1:0]             grant_index;
+  logic                   accept;
 
   rrs_arbiter_rr #(.N(BANKS)) bank_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
     .request     (held),
-    .accept      (1'b1),
+    .accept      (accept),
     .grant       (grant),
     .grant_index (grant_index)
   );
 
   // ready depends only on registers, so the core can combine the readies of
   // all four ports for an entry that goes to every port
-  assign ack_ready = rst_n ? (~held | grant) : '0;
+  assign ack_ready = rst_n ? (~held | (grant & {BANKS{accept}})) : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,7 +76,7 @@ module rrs_ack_tx
       for (int b = 0; b < BANKS; b++) begin
         if (ack_valid[b] && ack_ready[b])
           held[b] <= 1'b1;
-        else if (grant[b])
+        else if (grant[b] && accept)
           held[b] <= 1'b0;
       end
     end
@@ -71,110 +88,128 @@ module rrs_ack_tx
         held_entry[b] <= ack_entry[b];
   end
 
-  // merge stage
+  // merge stage; a data entry writes its second word in the next cycle, so
+  // the stage takes nothing then
   logic       next_valid;
   ack_entry_t next_entry;
+  logic       scrubbing;
+
+  assign accept = !scrubbing && !(next_valid && !next_entry.timeout);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       next_valid <= 1'b0;
     else
-      next_valid <= grant != '0;
+      next_valid <= accept && grant != '0;
   end
 
   always_ff @(posedge clk) begin
-    if (grant != '0)
+    if (accept && grant != '0)
       next_entry <= held_entry[grant_index];
   end
 
-  // queue slots in [head, taken) belong to the frame being sent and slots in
-  // [taken, tail) are waiting; a QP has at most one waiting slot
-  ack_entry_t slot_entry [ACK_DEPTH];
-  qp_t        slot_qp    [ACK_DEPTH];
-  pointer_t   head, taken, tail;
+  // per-QP table: whether the QP has a slot in the queue, its flag and the
+  // slot. It has no reset and is cleared in the cycles after one. Yosys
+  // would fold next_entry into a block-RAM read port, and the port's one
+  // block RAM is the queue
+  (* ram_style = "distributed" *) qp_row_t qp_table [QPS];
+  qp_row_t   row;
+  logic      table_write;
+  qp_t       table_qp;
+  qp_row_t   table_row;
+  logic [8:0] scrub_count;
 
-  slot_t      found;
-  slot_t      found_offset;
-  pointer_t   waiting;
-  logic       hit;
-  logic       merge;
-  logic       full;
-  logic       append;
+  assign scrubbing = !scrub_count[8];
+  assign row       = qp_table[next_entry.qp];
 
-  // per-QP slot table, read while the entry moves into the merge stage; a
-  // slot written in that same cycle comes from the bypass instead, and the
-  // colliding read is not issued
-  qp_t        lookup_qp;
-  slot_t      table_slot;
-  logic       recent_valid;
-  qp_t        recent_qp;
-  slot_t      recent_slot;
+  always_ff @(posedge clk) begin
+    if (table_write)
+      qp_table[table_qp] <= table_row;
+  end
 
-  assign lookup_qp = held_entry[grant_index].qp;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      scrub_count <= '0;
+    else if (scrubbing)
+      scrub_count <= scrub_count + 9'd1;
+  end
 
-  rrs_sram_1r1w #(.WIDTH(SLOT_BITS), .DEPTH(QPS)) qp_slot (
+  // claimed entry, read from the queue for the frame
+  logic        claim;
+  logic [1:0]  read_phase;
+  logic        fetched_ready;
+  qp_t         fetched_qp;
+  logic        fetched_timeout;
+  psn_t        fetched_ack;
+  psn_t        fetched_cum;
+
+  // queue slots in [head, tail) wait in queue order; the frame builder
+  // claims the slot at head when it reads it, and from then on an entry of
+  // that QP starts a new slot. The claimed QP is known once word 0 is read,
+  // and its row is cleared later, so a full queue can reuse the slot before
+  // the row is cleared; the claim is therefore matched by QP, not by slot
+  pointer_t   head, tail, waiting;
+  logic       claim_valid;
+  slot_t      claim_slot;
+  qp_t        claim_qp;
+  logic       claim_done;
+  logic       claimed_row;
+  logic       merge, append, full;
+  slot_t      target;
+  logic       second_valid;
+  slot_t      second_slot;
+  psn_t       second_ack;
+  slot_word_t first_word;
+
+  assign waiting     = tail - head;
+  assign full        = waiting == pointer_t'(ACK_DEPTH);
+  assign claimed_row = claim_valid && next_entry.qp == claim_qp;
+  assign merge       = next_valid && row.waiting && !claimed_row;
+  assign append      = next_valid && !merge && !full;
+  assign target      = merge ? row.slot : tail[SLOT_BITS-1:0];
+
+  always_comb begin
+    first_word.data    = !next_entry.timeout;
+    first_word.timeout = next_entry.timeout || (merge && row.timeout);
+    first_word.qp      = next_entry.qp;
+    first_word.cum_psn = next_entry.cum_psn;
+  end
+
+  // queue memory
+  logic                   queue_we, queue_re;
+  logic [SLOT_BITS:0]     queue_waddr, queue_raddr;
+  logic [$bits(slot_word_t)-1:0] queue_wdata, queue_rdata;
+  slot_word_t             read_word;
+
+  assign read_word = queue_rdata;
+  assign claim_qp  = (read_phase == 2'd1) ? read_word.qp : fetched_qp;
+
+  always_comb begin
+    queue_we    = merge || append || second_valid;
+    queue_waddr = second_valid ? {second_slot, 1'b1} : {target, 1'b0};
+    queue_wdata = second_valid ? $bits(slot_word_t)'(second_ack) : first_word;
+  end
+
+  rrs_sram_1r1w #(.WIDTH($bits(slot_word_t)), .DEPTH(2 * ACK_DEPTH)) queue (
     .clk   (clk),
-    .we    (append),
-    .waddr (next_entry.qp),
-    .wdata (tail[SLOT_BITS-1:0]),
-    .re    (grant != '0 && !(append && next_entry.qp == lookup_qp)),
-    .raddr (lookup_qp),
-    .rdata (table_slot)
+    .we    (queue_we),
+    .waddr (queue_waddr),
+    .wdata (queue_wdata),
+    .re    (queue_re),
+    .raddr (queue_raddr),
+    .rdata (queue_rdata)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      recent_valid <= 1'b0;
+      second_valid <= 1'b0;
     else
-      recent_valid <= append;
+      second_valid <= (merge || append) && !next_entry.timeout;
   end
 
   always_ff @(posedge clk) begin
-    recent_qp   <= next_entry.qp;
-    recent_slot <= tail[SLOT_BITS-1:0];
-  end
-
-  assign found        = (recent_valid && recent_qp == next_entry.qp) ? recent_slot : table_slot;
-  assign found_offset = found - taken[SLOT_BITS-1:0];
-  assign waiting      = tail - taken;
-  assign hit          = {1'b0, found_offset} < waiting && slot_qp[found] == next_entry.qp;
-  assign full         = tail - head == pointer_t'(ACK_DEPTH);
-  assign append       = next_valid && !merge && !full;
-
-  // an unwritten table entry is unknown in a four-state simulation, and the
-  // if below resolves it as a miss, which is also what the hardware decides
-  always_comb begin
-    merge = 1'b0;
-    if (hit)
-      merge = 1'b1;
-  end
-
-  // the tables carry no reset; an unwritten table entry can only point at a
-  // slot that fails the range or QP compare
-  always_ff @(posedge clk) begin
-    if (next_valid) begin
-      if (merge) begin
-        slot_entry[found] <= next_entry;
-      end else if (!full) begin
-        slot_entry[tail[SLOT_BITS-1:0]] <= next_entry;
-        slot_qp[tail[SLOT_BITS-1:0]]    <= next_entry.qp;
-      end
-    end
-  end
-
-  // flag bit 1 survives a merge, so it is kept in a memory of its own beside
-  // the slot memory. A merge only ever sets it, so it needs no read at found
-  // and is written only when the new entry carries it
-  logic  slot_timeout [ACK_DEPTH];
-  logic  timeout_write;
-  slot_t timeout_slot;
-
-  assign timeout_write = next_valid && (merge ? next_entry.timeout : !full);
-  assign timeout_slot  = merge ? found : tail[SLOT_BITS-1:0];
-
-  always_ff @(posedge clk) begin
-    if (timeout_write)
-      slot_timeout[timeout_slot] <= next_entry.timeout;
+    second_slot <= target;
+    second_ack  <= next_entry.ack_psn;
   end
 
   // frame builder
@@ -182,24 +217,101 @@ module rrs_ack_tx
   logic [4:0]  build_next;
   logic        building;
   logic        load;
+  logic        output_free;
   logic [3:0]  frame_entries;
   logic [3:0]  sent_entries;
+  logic [3:0]  claimed_entries;
   psn_t        current_ack;
   psn_t        current_cum;
   logic        current_used;
-  ack_entry_t  fetched;
   logic [15:0] ip_sum;
   logic [31:0] word_data;
+  logic        fetch_word;
   logic        fetch;
   logic        snapshot;
+  logic        fetched_used;
 
-  assign load       = !ackf_valid || ackf_ready;
-  assign build_next = (build_word == 5'd30) ? 5'd0 : build_word + 5'd1;
-  assign fetch      = load && building && build_word >= 5'd14 && !build_word[0] && build_word != 5'd30;
-  assign snapshot   = load && building && build_word == 5'd11;
+  logic [3:0] snapshot_count;
+  assign snapshot_count = (32'(waiting) > 32'd8) ? 4'd8 : 4'(waiting);
+
+  assign fetched_used = sent_entries < frame_entries;
+  assign output_free  = !ackf_valid || ackf_ready;
+  assign build_next   = (build_word == 5'd30) ? 5'd0 : build_word + 5'd1;
+  assign fetch_word   = building && build_word >= 5'd14 && !build_word[0] && build_word != 5'd30;
+  assign load         = output_free && !(fetch_word && fetched_used && !fetched_ready);
+  assign fetch        = load && fetch_word;
+  assign snapshot     = load && building && build_word == 5'd11;
+
+  // the first entry is claimed as the frame fixes its count, the others as
+  // soon as the one before has gone into the frame. A slot that the merge
+  // stage writes in this cycle is claimed in the next
   always_comb begin
-    fetched         = slot_entry[head[SLOT_BITS-1:0]];
-    fetched.timeout = slot_timeout[head[SLOT_BITS-1:0]];
+    claim = 1'b0;
+    if (snapshot)
+      claim = snapshot_count != '0;
+    else if (building && build_word > 5'd11)
+      claim = claimed_entries < frame_entries;
+    claim = claim && !claim_valid && read_phase == '0 && !fetched_ready
+            && !((merge || append) && target == head[SLOT_BITS-1:0]);
+  end
+
+  assign queue_re    = claim || (read_phase == 2'd1 && read_word.data);
+  assign queue_raddr = claim ? {head[SLOT_BITS-1:0], 1'b0} : {claim_slot, 1'b1};
+
+  // the clear of a claimed row waits for a cycle in which the merge stage
+  // leaves the table alone, and is dropped if the stage has given the QP a
+  // new slot meanwhile
+  always_comb begin
+    table_write = 1'b1;
+    table_qp    = next_entry.qp;
+    table_row   = {1'b1, first_word.timeout, target};
+    claim_done  = 1'b0;
+    if (scrubbing) begin
+      table_qp  = scrub_count[7:0];
+      table_row = '0;
+    end else if (!(merge || append)) begin
+      table_write = claim_valid && read_phase != 2'd1;
+      table_qp    = fetched_qp;
+      table_row   = '0;
+      claim_done  = table_write;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      claim_valid   <= 1'b0;
+      read_phase    <= '0;
+      fetched_ready <= 1'b0;
+    end else begin
+      if (claim)
+        claim_valid <= 1'b1;
+      else if (claim_done || (append && claimed_row))
+        claim_valid <= 1'b0;
+
+      case (read_phase)
+        2'd0:    read_phase <= claim ? 2'd1 : 2'd0;
+        2'd1:    read_phase <= read_word.data ? 2'd2 : 2'd0;
+        default: read_phase <= 2'd0;
+      endcase
+
+      if ((read_phase == 2'd1 && !read_word.data) || read_phase == 2'd2)
+        fetched_ready <= 1'b1;
+      else if (fetch && fetched_used)
+        fetched_ready <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (claim)
+      claim_slot <= head[SLOT_BITS-1:0];
+    if (read_phase == 2'd1) begin
+      fetched_qp      <= read_word.qp;
+      fetched_timeout <= read_word.timeout;
+      fetched_ack     <= read_word.cum_psn - 24'd1;
+      fetched_cum     <= read_word.cum_psn;
+    end
+    if (read_phase == 2'd2)
+      fetched_ack <= psn_t'(queue_rdata);
   end
 
   // checksum of the fixed IPv4 header: total length 108, TTL 64, UDP. The
@@ -236,12 +348,6 @@ module rrs_ack_tx
       ip_sum <= sum_acc[15:0];
   end
 
-  logic [3:0] snapshot_count;
-  assign snapshot_count = (32'(waiting) > 32'd8) ? 4'd8 : 4'(waiting);
-
-  logic fetched_used;
-  assign fetched_used = sent_entries < frame_entries;
-
   // word selects, one-hot and decoded a word ahead; the word is then an
   // and-or of its sources rather than a mux tree on build_word
   logic [11:0] select_header;
@@ -264,7 +370,7 @@ module rrs_ack_tx
   // frame bytes 4w to 4w + 3, lowest byte first; unused entries are zero
   logic [31:0] entry_head, entry_odd, entry_cum;
 
-  assign entry_head = {fetched.qp, 6'd0, fetched.timeout, 1'b1, 16'h0000}
+  assign entry_head = {fetched_qp, 6'd0, fetched_timeout, 1'b1, 16'h0000}
                     & {32{select_fetched && fetched_used}};
   assign entry_odd  = {current_cum[23:16], current_ack[7:0], current_ack[15:8], current_ack[23:16]}
                     & {32{select_odd && current_used}};
@@ -301,19 +407,20 @@ module rrs_ack_tx
       ackf_data     <= '0;
       building      <= 1'b0;
       build_word    <= '0;
-      frame_entries <= '0;
-      sent_entries  <= '0;
-      head          <= '0;
-      taken         <= '0;
-      tail          <= '0;
+      frame_entries   <= '0;
+      sent_entries    <= '0;
+      claimed_entries <= '0;
+      head            <= '0;
+      tail            <= '0;
       entry_drops   <= '0;
       frame_count   <= '0;
       current_ack   <= '0;
       current_cum   <= '0;
       current_used  <= 1'b0;
     end else begin
-      if (load) begin
+      if (output_free)
         ackf_valid <= 1'b0;
+      if (load) begin
         if (building || waiting != '0) begin
           ackf_valid <= 1'b1;
           ackf_data  <= word_data;
@@ -328,27 +435,28 @@ module rrs_ack_tx
       end
 
       if (snapshot) begin
-        frame_entries <= snapshot_count;
-        sent_entries  <= '0;
-        taken         <= taken + pointer_t'(snapshot_count);
+        frame_entries   <= snapshot_count;
+        sent_entries    <= '0;
+        claimed_entries <= 4'(claim);
+      end else if (claim) begin
+        claimed_entries <= claimed_entries + 4'd1;
       end
+
+      if (claim)
+        head <= head + 1'b1;
 
       if (fetch) begin
-        current_ack  <= fetched.ack_psn;
-        current_cum  <= fetched.cum_psn;
+        current_ack  <= fetched_ack;
+        current_cum  <= fetched_cum;
         current_used <= fetched_used;
-        if (fetched_used) begin
+        if (fetched_used)
           sent_entries <= sent_entries + 4'd1;
-          head         <= head + 1'b1;
-        end
       end
 
-      if (next_valid && !merge) begin
-        if (full)
-          entry_drops <= entry_drops + 32'd1;
-        else
-          tail <= tail + 1'b1;
-      end
+      if (append)
+        tail <= tail + 1'b1;
+      if (next_valid && !merge && full)
+        entry_drops <= entry_drops + 32'd1;
     end
   end
 

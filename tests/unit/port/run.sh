@@ -98,9 +98,10 @@ failed=0
 # testbench, build, parameters
 runs=(
   "tb_port_rx behav -"
+  "tb_ack_tx behav -GACK_DEPTH=256"
   "tb_ack_tx behav -GACK_DEPTH=32"
   "tb_ack_tx behav -GACK_DEPTH=4"
-  "tb_ack_tx ecp5 -GACK_DEPTH=32"
+  "tb_ack_tx ecp5 -GACK_DEPTH=256"
   "tb_speed_bridge behav -"
   "tb_speed_bridge ecp5 -"
   "tb_mac_loop behav -GPPM=100"
@@ -136,9 +137,9 @@ done
 faults=(
   "ack-counted-as-header|rtl/core/rrs_port_rx.sv|s/      reason = DROP_ACK_RX;/      reason = DROP_HEADER;/|tb_port_rx"
   "payload-bytes-inverted|rtl/core/rrs_port_rx.sv|s/assembly\[79:48\]  <= body_bytes/assembly[79:48]  <= ~body_bytes/|tb_port_rx"
-  "merge-disabled|rtl/core/rrs_ack_tx.sv|s/merge = 1'b1;/merge = 1'b0;/|tb_ack_tx"
+  "merge-disabled|rtl/core/rrs_ack_tx.sv|s/= next_valid \&\& row.waiting \&\&/= 1'b0 \&\& row.waiting \&\&/|tb_ack_tx"
   "ttl-65|rtl/core/rrs_ack_tx.sv|s/8'd17, 8'd64,/8'd17, 8'd65,/|tb_ack_tx"
-  "table-bypass-removed|rtl/core/rrs_ack_tx.sv|s/(recent_valid \&\& recent_qp == next_entry.qp)/1'b0/|tb_ack_tx"
+  "claimed-slot-merged|rtl/core/rrs_ack_tx.sv|s/row.waiting \&\& !claimed_row;/row.waiting;/|tb_ack_tx"
   "gap-11-bytes|rtl/fpga/rrs_mac_tx.sv|s/step == 4'(GAP - 2)/step == 4'(GAP - 3)/|tb_mac_loop"
   "runt-limit-60|rtl/fpga/rrs_mac_rx.sv|s/MIN_FRAME = 64/MIN_FRAME = 60/|tb_mac_loop"
   "kept-in-core-reset|rtl/fpga/rrs_speed_bridge_rx.sv|s/if (current == KEEP \&\& !core_rst_n)/if (1'b0)/|tb_speed_bridge"

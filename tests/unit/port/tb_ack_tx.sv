@@ -67,11 +67,10 @@ module tb_ack_tx #(
     return f;
   endfunction
 
-  // reference queue, fed in the order the merge stage takes entries and
-  // snapshotted when the frame fixes its entry count; the probes are read at
-  // the falling edge, where they hold what the next rising edge acts on
+  // reference queue, fed in the order the merge stage takes entries; an
+  // entry leaves it when the frame builder claims its slot. The probes are
+  // read at the falling edge, where they hold what the next rising edge acts on
   ack_entry_t ref_queue [$];      // waiting entries, queue order
-  int         ref_in_frame;       // taken but not yet written into the frame
   int         ref_drops;
   ack_entry_t expected_frames [$][$];
   int         entries_in, entries_out;
@@ -95,26 +94,26 @@ module tb_ack_tx #(
           entry.timeout = entry.timeout || ref_queue[at].timeout;
           ref_queue[at] = entry;
         end
-        else if (ref_queue.size() + ref_in_frame >= ACK_DEPTH)
+        else if (ref_queue.size() >= ACK_DEPTH)
           ref_drops++;
         else
           append = 1;
       end
 
       if (dut.snapshot) begin
-        automatic ack_entry_t taken [$];
-        taken = {};
-        while (taken.size() < 8 && ref_queue.size() != 0)
-          taken.push_back(ref_queue.pop_front());
-        ref_in_frame += taken.size();
-        expected_frames.push_back(taken);
+        automatic ack_entry_t none [$];
+        expected_frames.push_back(none);
+      end
+
+      if (dut.claim) begin
+        if (ref_queue.size() == 0 || expected_frames.size() == 0)
+          fail("claim of an empty queue");
+        else
+          expected_frames[expected_frames.size() - 1].push_back(ref_queue.pop_front());
       end
 
       if (append)
         ref_queue.push_back(entry);
-
-      if (dut.fetch && dut.fetched_used)
-        ref_in_frame--;
     end
   end
 
@@ -207,11 +206,13 @@ module tb_ack_tx #(
     ackf_ready <= !hold_output && $urandom_range(99) < ready_percent;
   end
 
+  // a timeout entry always has ack_psn = cum_psn - 1, and the queue keeps
+  // only its cum_psn
   function automatic ack_entry_t entry(int qp, int ack, int cum, bit timeout = 0);
     ack_entry_t e;
     e.timeout = timeout;
     e.qp = 8'(qp);
-    e.ack_psn = 24'(ack);
+    e.ack_psn = timeout ? 24'(cum - 1) : 24'(ack);
     e.cum_psn = 24'(cum);
     return e;
   endfunction
@@ -283,7 +284,7 @@ module tb_ack_tx #(
     finish_case("merge by QP in place");
 
     // two banks give one new QP entries in back-to-back cycles; the second
-    // finds the first through the table bypass
+    // finds the slot that the first has just taken
     hold_output = 1;
     for (int i = 0; i < 4; i++)
       to_send[i].push_back(entry(200 + i / 2, 60 + i, 50 + i));
@@ -368,8 +369,8 @@ module tb_ack_tx #(
       finish_case("line-rate entries with MAC pacing, no drop");
     end
 
-    // reset while a frame goes out; an entry presented during the reset is
-    // taken in the first cycle after it
+    // reset while a frame goes out, once every entry has been taken; an entry
+    // presented during the reset is taken in the first cycle after it
     ready_percent = 100;
     hold_output = 0;
     for (int i = 0; i < 20; i++)
@@ -377,7 +378,8 @@ module tb_ack_tx #(
     do begin
       @(posedge clk);
       #1;
-    end while (!(ackf_valid && dut.build_word == 5'd20));
+    end while (!(ackf_valid && dut.build_word == 5'd20 && dut.held == '0 && to_send[0].size() == 0
+                 && to_send[1].size() == 0 && to_send[2].size() == 0 && to_send[3].size() == 0));
     rst_n = 0;
     @(posedge clk);
     #1;
@@ -388,7 +390,6 @@ module tb_ack_tx #(
       #1;
     end while (ack_valid != '0);
     ref_queue.delete();
-    ref_in_frame = 0;
     ref_drops = 0;
     expected_frames.delete();
     frame = {};
