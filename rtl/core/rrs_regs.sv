@@ -712,8 +712,8 @@ module rrs_regs
     end else begin
       if (local_write) begin
         case (offset)
-          12'h008: hole_timeout <= (req_wdata[31:14] != '0) ? 14'd16383 : (req_wdata[13:0] < 14'd10) ? 14'd10 : req_wdata[13:0];
-          12'h00C: wait_limit   <= (req_wdata[31:7] != '0 || req_wdata[6:0] > 7'd70) ? 7'd70 : (req_wdata[6:0] == '0) ? 7'd1 : req_wdata[6:0];
+          12'h008: hole_timeout <= (req_wdata[13:0] < 14'd10) ? 14'd10 : req_wdata[13:0];
+          12'h00C: wait_limit   <= (req_wdata[6:0] > 7'd70) ? 7'd70 : (req_wdata[6:0] == '0) ? 7'd1 : req_wdata[6:0];
           12'h010: udp_port     <= req_wdata[15:0];
           12'h014: if (qps_on == 0) cq_base <= req_wdata[26:6];
           default: ;
