@@ -24,6 +24,7 @@ module rrs_ack_tx
   output logic                    ackf_eof,
   output logic [1:0]              ackf_bytes,
 
+  output logic                    entry_merged,
   output logic [31:0]             entry_drops,
   output logic [31:0]             frame_count
 );
@@ -414,6 +415,7 @@ module rrs_ack_tx
       tail            <= '0;
       entry_drops   <= '0;
       frame_count   <= '0;
+      entry_merged  <= 1'b0;
       current_ack   <= '0;
       current_cum   <= '0;
       current_used  <= 1'b0;
@@ -453,6 +455,7 @@ module rrs_ack_tx
           sent_entries <= sent_entries + 4'd1;
       end
 
+      entry_merged <= merge;
       if (append)
         tail <= tail + 1'b1;
       if (next_valid && !merge && full)

@@ -336,6 +336,7 @@ module rrs_core
   // path acks
   logic       [PORTS-1:0][BANKS-1:0] tx_ack_valid, tx_ack_ready;
   logic       [PORTS-1:0][2:0]       ack_entries_taken;
+  logic       [PORTS-1:0]            ack_merges;
   logic       [PORTS-1:0][31:0]      ack_drops, ack_frames;
 
   rrs_core_acks ack_routing (
@@ -366,6 +367,7 @@ module rrs_core
       .ackf_sof    (ackf_sof[p]),
       .ackf_eof    (ackf_eof[p]),
       .ackf_bytes  (ackf_bytes[p]),
+      .entry_merged (ack_merges[p]),
       .entry_drops (ack_drops[p]),
       .frame_count (ack_frames[p])
     );
@@ -979,6 +981,7 @@ module rrs_core
     .lane_drops            (lane_drops),
     .lane_packets          (lane_packets),
     .ack_entries_taken     (ack_entries_taken),
+    .ack_merges            (ack_merges),
     .ack_drops             (ack_drops),
     .ack_frames            (ack_frames),
     .drop_take             (drop_valid & drop_ready),

@@ -31,6 +31,7 @@ module rrs_regs
   input  logic [PORTS-1:0][5:0][31:0]   lane_drops,
   input  logic [PORTS-1:0][31:0]        lane_packets,
   input  logic [PORTS-1:0][2:0]         ack_entries_taken,
+  input  logic [PORTS-1:0]              ack_merges,
   input  logic [PORTS-1:0][31:0]        ack_drops,
   input  logic [PORTS-1:0][31:0]        ack_frames,
   input  logic [BANKS-1:0]              drop_take,
@@ -269,6 +270,7 @@ module rrs_regs
       step[C_PORT + p * PORT_COUNTERS + 4] = 8'(lane_drops[p][DROP_NO_CELL][0] ^ lane_drop_seen[p][DROP_NO_CELL]);
       step[C_PORT + p * PORT_COUNTERS + 5] = 8'(lane_drops[p][DROP_ACK_RX][0] ^ lane_drop_seen[p][DROP_ACK_RX]);
       step[C_PORT + p * PORT_COUNTERS + 6] = 8'(ack_entries_taken[p]);
+      step[C_PORT + p * PORT_COUNTERS + 7] = 8'(ack_merges[p]);
       step[C_PORT + p * PORT_COUNTERS + 8] = 8'(ack_drops[p][0] ^ ack_drop_seen[p]);
       step[C_PORT + p * PORT_COUNTERS + 9] = 8'(ack_frames[p][0] ^ ack_frame_seen[p]);
     end

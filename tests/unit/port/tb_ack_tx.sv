@@ -21,6 +21,7 @@ module tb_ack_tx #(
   logic                   ackf_valid, ackf_ready, ackf_sof, ackf_eof;
   logic [31:0]            ackf_data;
   logic [1:0]             ackf_bytes;
+  logic                   entry_merged;
   logic [31:0]            entry_drops, frame_count;
 
   rrs_ack_tx #(.PORT(PORT), .ACK_DEPTH(ACK_DEPTH)) dut (.*);
@@ -72,6 +73,8 @@ module tb_ack_tx #(
   // read at the falling edge, where they hold what the next rising edge acts on
   ack_entry_t ref_queue [$];      // waiting entries, queue order
   int         ref_drops;
+  int         ref_merges;
+  int         merges_seen;
   ack_entry_t expected_frames [$][$];
   int         entries_in, entries_out;
 
@@ -93,6 +96,7 @@ module tb_ack_tx #(
         if (at >= 0) begin
           entry.timeout = entry.timeout || ref_queue[at].timeout;
           ref_queue[at] = entry;
+          ref_merges++;
         end
         else if (ref_queue.size() >= ACK_DEPTH)
           ref_drops++;
@@ -116,6 +120,10 @@ module tb_ack_tx #(
         ref_queue.push_back(entry);
     end
   end
+
+  always @(posedge clk)
+    if (rst_n && entry_merged)
+      merges_seen++;
 
   // frame monitor
   bytes_t frame;
@@ -240,6 +248,8 @@ module tb_ack_tx #(
       fail($sformatf("%0d entries dropped, reference %0d", entry_drops, ref_drops));
     if (frame_count != 32'(frames_seen))
       fail($sformatf("frame counter %0d, %0d frames seen", frame_count, frames_seen));
+    if (merges_seen != ref_merges)
+      fail($sformatf("%0d merges signalled, reference %0d", merges_seen, ref_merges));
     if (case_errors == 0) begin
       passed++;
       $display("PASS %s", name);
@@ -391,6 +401,8 @@ module tb_ack_tx #(
     end while (ack_valid != '0);
     ref_queue.delete();
     ref_drops = 0;
+    ref_merges = 0;
+    merges_seen = 0;
     expected_frames.delete();
     frame = {};
     frames_seen = 0;
