@@ -955,6 +955,13 @@ module rrs_core
     assign bank_in_take[b] = |(bank_in_valid[b] & bank_in_ready[b]);
   end
 
+  // the message unit places the one packet of a zero-length message itself,
+  // without the host mux, so it is counted from the completion record:
+  // placed in full with length zero
+  logic empty_placed;
+
+  assign empty_placed = cr_valid && cr_ready && cr_data[24] && cr_data[55:32] == '0;
+
   rrs_regs registers (
     .clk                   (clk),
     .rst_n                 (rst_n),
@@ -991,6 +998,7 @@ module rrs_core
     .lost_count            (lost_count),
     .fault_take            (xc_oc_valid && xc_oc_ready && xc_oc_code == 3'd2),
     .wait_loss_take        (xc_oc_valid && xc_oc_ready && xc_oc_code == 3'd3),
+    .empty_placed_take     (empty_placed),
     .free_count            (free_count),
     .payload_single_count  (payload_single_count),
     .payload_double_count  (payload_double_count),

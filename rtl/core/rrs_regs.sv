@@ -41,6 +41,7 @@ module rrs_regs
   input  logic [BANKS-1:0][7:0]         lost_count,
   input  logic                          fault_take,
   input  logic                          wait_loss_take,
+  input  logic                          empty_placed_take,
   input  logic [$clog2(CELLS+1)-1:0]    free_count,
   input  logic [15:0]                   payload_single_count,
   input  logic [15:0]                   payload_double_count,
@@ -118,7 +119,8 @@ module rrs_regs
   localparam int C_BANK        = C_PORT + PORTS * PORT_COUNTERS;
   localparam int C_FAULTS      = C_BANK + BANKS * BANK_COUNTERS;
   localparam int C_WAIT        = C_FAULTS + 1;
-  localparam int C_ECC         = C_WAIT + 1;
+  localparam int C_PLACED      = C_WAIT + 1;
+  localparam int C_ECC         = C_PLACED + 1;
   localparam int ECC_LOCAL     = 10;
   localparam int C_EVENTS      = C_ECC + 2 * ECC_LOCAL;
   localparam int C_ADDRESS     = C_EVENTS + 1;
@@ -286,6 +288,7 @@ module rrs_regs
 
     step[C_FAULTS] = 8'(fault_take);
     step[C_WAIT]   = 8'(wait_loss_take);
+    step[C_PLACED] = 8'(empty_placed_take);
 
     for (int e = 0; e < 2 * ECC_LOCAL; e++)
       step[C_ECC + e] = 8'(ecc_now[e] ^ ecc_seen[e]);
@@ -351,12 +354,15 @@ module rrs_regs
     end
   end
 
-  // counters are read and written in the decode cycle; wait losses are the
-  // message unit's count plus the cache's, kept here, so a write there loads
-  // the message unit's part and clears this one
-  logic wait_access;
+  // counters are read and written in the decode cycle. Wait losses are the
+  // message unit's count plus the cache's, and placed packets the host
+  // mux's count plus the zero-length ones, which the message unit places
+  // without the mux. The second part of each is kept here, so a write loads
+  // the unit's part and clears this one
+  logic wait_access, placed_access;
 
   assign wait_access          = in_global && offset == 12'h90C;
+  assign placed_access        = in_global && offset == 12'h900;
   assign counter_hold         = state == S_IDLE && rb_req;
 
   logic start_we, start_re;
@@ -367,7 +373,7 @@ module rrs_regs
 
   assign address_high = offset[11:10] == 2'b01 && (offset[7:0] == 8'h00 || offset[7:0] == 8'h0C);
 
-  assign counter_access    = state == S_DECODE && (counter_hit || wait_access || start_we || start_re);
+  assign counter_access    = state == S_DECODE && (counter_hit || wait_access || placed_access || start_we || start_re);
   assign counter_access_we = req_we && !start_re;
 
   always_comb begin
@@ -376,8 +382,8 @@ module rrs_regs
     if (start_we || start_re) begin
       counter_access_index = 9'(START_BASE + int'(qp));
       counter_access_wdata = {8'd0, req_wdata[23:0]};
-    end else if (wait_access) begin
-      counter_access_index = 9'(C_WAIT);
+    end else if (wait_access || placed_access) begin
+      counter_access_index = wait_access ? 9'(C_WAIT) : 9'(C_PLACED);
       counter_access_wdata = '0;
     end else if (address_high) begin
       counter_access_wdata = {16'd0, req_wdata[15:0]};
@@ -388,13 +394,13 @@ module rrs_regs
   logic        forward;
   unit_t       forward_unit;
   logic [15:0] forward_addr;
-  logic        forward_add_wait;
+  logic        forward_add_part;
 
   always_comb begin
     forward          = 1'b1;
     forward_unit     = UNIT_MU;
     forward_addr     = '0;
-    forward_add_wait = 1'b0;
+    forward_add_part = 1'b0;
     if (in_qp) begin
       forward_addr = 16'h8000 | {3'd0, qp, qp_offset[4:0]};
       if (qp_offset == 6'h20)
@@ -408,9 +414,9 @@ module rrs_regs
         12'h01C: forward_addr = 16'hA008;
         12'h02C: forward_addr = 16'hA00C;
         12'h030: forward_addr = 16'hA010;
-        12'h900: begin forward_unit = UNIT_HM; forward_addr = 16'h0000; end
+        12'h900: begin forward_unit = UNIT_HM; forward_addr = 16'h0000; forward_add_part = 1'b1; end
         12'h904: forward_addr = 16'hA018;
-        12'h90C: begin forward_addr = 16'hA01C; forward_add_wait = 1'b1; end
+        12'h90C: begin forward_addr = 16'hA01C; forward_add_part = 1'b1; end
         12'h910: begin forward_unit = UNIT_HM; forward_addr = 16'h0010; end
         12'h914: forward_addr = 16'hA014;
         12'h918: forward_addr = 16'hA020;
@@ -480,7 +486,7 @@ module rrs_regs
 
   // access sequencer
   logic        counter_read;
-  logic [31:0] wait_part;
+  logic [31:0] local_part;
   unit_t       unit;
   logic        unit_ack, unit_err;
   logic [31:0] unit_rdata;
@@ -575,7 +581,7 @@ module rrs_regs
           if (unit_ack) begin
             rb_ack   <= 1'b1;
             rb_err   <= unit_err;
-            rb_rdata <= req_we ? '0 : forward_add_wait ? unit_rdata + wait_part :
+            rb_rdata <= req_we ? '0 : forward_add_part ? unit_rdata + local_part :
                         (in_global && offset == 12'hAA8) ? {30'd0, unit_rdata[1:0]} : unit_rdata;
             state    <= S_IDLE;
           end
@@ -642,7 +648,7 @@ module rrs_regs
 
   always_ff @(posedge clk) begin
     if (counter_read)
-      wait_part <= counter_value;
+      local_part <= counter_value;
   end
 
   // unit accesses go out in the cycle after their decision
