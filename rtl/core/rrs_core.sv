@@ -60,6 +60,7 @@ module rrs_core
   output logic                        rb_ack,
   output logic [31:0]                 rb_rdata,
   output logic                        rb_err,
+  output logic [1:0]                  core_status,
 
   output logic                        tev_valid,
   output logic [7:0]                  tev_code,
@@ -1032,6 +1033,7 @@ module rrs_core
     .trk_rd_base           (trk_rd_base),
     .trk_rd_error          (trk_rd_error),
     .xc_uncorrectable      (xc_uncorrectable),
+    .core_status           (core_status),
     .mu_req                (mu_rb_req),
     .mu_we                 (mu_rb_we),
     .mu_addr               (mu_rb_addr),

@@ -53,6 +53,7 @@ module rrs_regs
   input  logic [BANKS-1:0][15:0]        bitmap_double_count,
   input  logic [4:0]                    event_drops,
   input  logic                          xc_uncorrectable,
+  output logic [1:0]                    core_status,
 
   // error injection and the writes that consume it
   output logic                          inject_payload_single,
@@ -447,6 +448,8 @@ module rrs_regs
   logic                   status_qp_error, status_uncorrectable;
   logic [ECC_LOCAL-1:0]   inject_single_armed, inject_double_armed;
 
+  assign core_status = {status_uncorrectable, status_qp_error};
+
   for (genvar p = 0; p < PORTS; p++) begin : g_mac
     assign local_mac[p] = {local_mac_hi[p], local_mac_lo[p]};
     assign peer_mac[p]  = {peer_mac_hi[p], peer_mac_lo[p]};
@@ -463,7 +466,7 @@ module rrs_regs
     end else begin
       case (offset)
         12'h000: local_value = CORE_ID;
-        12'h004: local_value = {30'd0, status_uncorrectable, status_qp_error};
+        12'h004: local_value = {30'd0, core_status};
         12'h008: local_value = {18'd0, hole_timeout};
         12'h00C: local_value = {25'd0, wait_limit};
         12'h010: local_value = {16'd0, udp_port};

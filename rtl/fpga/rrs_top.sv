@@ -110,6 +110,7 @@ module rrs_top (
   logic                   tev_valid;
   logic [7:0]             tev_code;
   logic [95:0]            tev_data;
+  logic [1:0]             core_status;
 
   // ethernet ports: pins, MAC and the bridges to and from clk_core
   logic [PORTS-1:0] port_rx_clk;
@@ -278,6 +279,7 @@ module rrs_top (
     .rb_ack(rb_ack),
     .rb_rdata(rb_rdata),
     .rb_err(rb_err),
+    .core_status(core_status),
     .tev_valid(tev_valid),
     .tev_code(tev_code),
     .tev_data(tev_data)
@@ -507,6 +509,6 @@ module rrs_top (
   end
 
   // leds: link 0 to 3, pll lock, sdram initialized, trace triggered, core status
-  assign led = {1'b0, trace_triggered, sdram_ready, pll_locked, 4'b1111};
+  assign led = {core_status != '0, trace_triggered, sdram_ready, pll_locked, 4'b1111};
 
 endmodule
