@@ -383,6 +383,7 @@ module rrs_top (
   // system and prototype port registers
   logic       sdram_ready_core;
   logic [PORTS-1:0][31:0] full_drops_core, reset_drops_core;
+  logic [PORTS-1:0]       reset_drop_seen;
   rrs_sync2 sdram_ready_sync (.clk(clk_core), .rst_n(rst_sys_n), .d(sdram_ready), .q(sdram_ready_core));
 
   always_ff @(posedge clk_core or negedge rst_sys_n) begin
@@ -395,10 +396,18 @@ module rrs_top (
       pb_rdata[0]     <= '0;
       full_drops_core <= '0;
       reset_drops_core <= '0;
+      reset_drop_seen <= '0;
     end else begin
-      // the bridges count in clk_core, so their counts need no crossing
-      full_drops_core  <= port_full_drops;
-      reset_drops_core <= port_reset_drops;
+      // the bridges count in clk_core, so their counts need no crossing.
+      // drop_core_reset takes writes, so it counts here, one step for each
+      // move of the low bit of the bridge's count
+      full_drops_core <= port_full_drops;
+      for (int p = 0; p < PORTS; p++) begin
+        reset_drop_seen[p]  <= port_reset_drops[p][0];
+        reset_drops_core[p] <= ((pb_req[0] && pb_we && pb_addr == 15'h100C + 15'(p * 256))
+                                ? pb_wdata : reset_drops_core[p])
+                               + 32'(port_reset_drops[p][0] ^ reset_drop_seen[p]);
+      end
       reset_request <= 1'b0;
       pb_ack[0]     <= pb_req[0];
       pb_err[0]     <= 1'b0;
