@@ -15,7 +15,7 @@ module rrs_mac_rx (
 );
 
   localparam int MIN_FRAME = 64;
-  localparam int MAX_FRAME = 1522;
+  localparam int MAX_FRAME = 1518;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -58,7 +58,9 @@ module rrs_mac_rx (
 
   always_ff @(posedge rx_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= IDLE;
+      // the pins are ignored until RX_CTL has been low for a cycle, so the
+      // rest of a frame cut by the reset is not taken for a new frame
+      state         <= DISCARD;
       crc           <= '1;
       crc_good      <= 1'b0;
       count         <= '0;
@@ -90,7 +92,7 @@ module rrs_mac_rx (
           else if (rxd == 8'hd5)
             state <= DATA;
         DISCARD:
-          if (!rx_dv)
+          if (!rx_dv && !rx_er)
             state <= IDLE;
         default: ;
       endcase

@@ -323,7 +323,7 @@ module tb_mac_loop #(
     if (flip_at >= 0)
       e.data[flip_at][0] = !e.data[flip_at][0];
     e.bad = bad;
-    e.compare = (f.size() > 1518) ? 1518 : -1;
+    e.compare = (f.size() > 1514) ? 1514 : -1;
     if (expect_frame)
       expected.push_back(e);
     rx_jobs.push_back(j);
@@ -372,10 +372,10 @@ module tb_mac_loop #(
     // lengths around the pad and word boundaries
     begin
       automatic int lengths[] = '{1, 2, 3, 4, 5, 59, 60, 61, 62, 63, 64, 65, 122, 123, 500, 1024,
-                                  1513, 1514, 1517, 1518};
+                                  1511, 1512, 1513, 1514};
       foreach (lengths[i])
         send_frame(make_frame(lengths[i], i));
-      finish_case($sformatf("loopback at %0d ppm, frame lengths 1 to 1518", PPM));
+      finish_case($sformatf("loopback at %0d ppm, frame lengths 1 to 1514", PPM));
     end
 
     // the octets format of one frame, byte for byte
@@ -419,17 +419,40 @@ module tb_mac_loop #(
     inject(make_frame(59, 3));
     inject(make_frame(40, 4));
     inject(make_frame(60, 5), -1, -1, 0);
-    inject(make_frame(1518, 6), -1, -1, 0);
-    inject(make_frame(1519, 7));
+    inject(make_frame(1514, 6), -1, -1, 0);
+    inject(make_frame(1515, 7));
+    inject(make_frame(1518, 7));
     inject(make_frame(1700, 8));
     inject(make_frame(100, 9), -1, 99);
     inject(make_frame(3, 10), -1, -1, 1, 1);
-    finish_case("FCS error, RX_ER, runt, oversize and 1,522-byte frames");
+    finish_case("FCS error, RX_ER, runt, oversize and 1,518-byte frames");
+
+    // a port reset inside a frame: the bridge closes the cut frame with one
+    // bad word, and the rest of the frame, all preamble and SFD bytes, is
+    // not taken for a new one
+    begin
+      automatic bytes_t f = make_frame(1400, 11);
+      automatic lane_frame_t cut;
+      for (int i = 200; i < 1400; i++)
+        f[i] = (i % 8 == 7) ? 8'hd5 : 8'h55;
+      cut.data = {};
+      cut.bad = 1;
+      cut.compare = 0;
+      expected.push_back(cut);
+      inject(f, -1, -1, 1, 0);
+      wait (rx_ctl_pin);
+      repeat (250) @(posedge phy_clk);
+      rx_rst_n = 0;
+      repeat (250) @(posedge phy_clk);
+      rx_rst_n = 1;
+      inject(make_frame(100, 12), -1, -1, 0);
+      finish_case("port reset inside a frame, one bad frame and the next one good");
+    end
 
     // back-to-back frames with lane stalls
     lane_ready_percent = 80;
     for (int i = 0; i < 300; i++)
-      send_frame(make_frame($urandom_range(1, 1518), 1000 + i));
+      send_frame(make_frame($urandom_range(1, 1514), 1000 + i));
     finish_case("300 random frames, lane ready 80%");
 
     // minimum frames at line rate through both MACs
