@@ -128,6 +128,10 @@ is correct, and the reference model either decides the case by keeping events
    Arrival of a PSN already declared lost     Stale, dropped, counted and acknowledged.
    Two ack entries of one QP on one port      They merge into one entry with the newer PSNs.
                                               Flag bit 1 is set if either had it.
+   An ack entry and a frame that counts the   The entry merges into the waiting one until
+   waiting entry of its QP                    the frame takes it, and otherwise waits for
+                                              the next frame. The frame's entry count does
+                                              not change.
    Hole-timeout entry queued on all ports     The timeout entry merges with a waiting entry
    and a data entry of the same QP            of the QP on each port like any other entry.
    Write of enable and a frame of that QP     A frame whose header is checked within 1 µs of

@@ -173,6 +173,14 @@ timeout entry can leave a sender that keeps to its window waiting for an ack
 that never comes (Design review, row S5). With 256 entries the drop counter
 can only count in a build with a smaller queue.
 
+A port keeps its queue in one EBR as 256 slots of two 36-bit words, and a
+per-QP table of 256 x 10 bits in distributed RAM holds whether the QP has a
+slot, its flag and the slot number. A timeout entry has ack_psn = cum_psn - 1
+and is written as one word, so the queue takes a timeout entry every cycle and
+a data entry every two cycles. In a sweep in which every QP times out, the four
+scanners bring each port one timeout entry per 1.95 cycles, and its own
+packets add one entry per 33.6 cycles.
+
 SDRAM
 -----
 
@@ -273,7 +281,8 @@ Block RAM
                                               log 512 x 67 (2), translation positions
                                               2,048 x 9 (1)
    Outcome records                    1
-   Ack queues                         4       per port a QP slot table of 256 x 5
+   Ack queues                         4       per port 256 entries of two 36-bit
+                                              words
    Register counters                  1       counters and start values
    Speed bridges                      12      per port: receive 2, transmit 1
    Host emulator                      4       request queues and delay line

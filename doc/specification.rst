@@ -120,8 +120,11 @@ Entries wait in a queue per port. An entry for a QP that already has an entry
 waiting replaces the fields of the waiting entry in place, except that flag bit
 1 stays set if either entry had it. A frame takes up to eight waiting entries
 in queue order and is started whenever the transmitter is idle and the queue
-is not empty. Unused entries are zero. An entry that finds the queue full and
-no entry of its QP waiting is dropped and counted.
+is not empty. The frame fixes its number of entries as it builds the transport
+header and takes its first entry then. Each further entry stays in the queue,
+and takes the merges of its QP, until the frame reaches it. Unused entries are
+zero. An entry that finds the queue full and no entry of its QP waiting is
+dropped and counted.
 
 An entry is queued for every data packet that reaches its tracker bank,
 including stale, duplicate and out-of-window packets, with ack_psn the packet's
