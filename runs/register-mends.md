@@ -63,6 +63,7 @@ is marked for distributed RAM.
 | tests/unit/core/run.sh all | 19 passed, 0 failed |
 | tests/unit/proto/run.sh quick | 4 passed, 0 failed |
 | tests/tb/run.sh behav message_lengths header_errors resets | 3 passed, 0 failed |
+| tests/tb/run.sh ecp5 message_lengths header_errors resets | 3 passed, 0 failed |
 | tools/lint.sh | lint clean |
 
 tb_ack_tx now takes an entry out of its reference queue at the claim, sends
@@ -75,7 +76,7 @@ and it has a case with a port reset inside a frame.
 
 The image was not synthesized, so the logic-cell figure of the whole image
 after these changes is an estimate (about +1,400 for the four ack builders).
-No place and route was run, and the top-level testbench was run in the
-behavioral build only. The new count of drop_core_reset in rrs_top was not
+No place and route was run, and the top-level testbench ran three cases in
+each build. The new count of drop_core_reset in rrs_top was not
 measured for area. The structure of the ack queue that keeps everything in
 the one block RAM was worked out but not built.
