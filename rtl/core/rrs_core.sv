@@ -60,6 +60,7 @@ module rrs_core
   output logic                        rb_ack,
   output logic [31:0]                 rb_rdata,
   output logic                        rb_err,
+  output logic [1:0]                  core_status,
 
   output logic                        tev_valid,
   output logic [7:0]                  tev_code,
@@ -336,6 +337,7 @@ module rrs_core
   // path acks
   logic       [PORTS-1:0][BANKS-1:0] tx_ack_valid, tx_ack_ready;
   logic       [PORTS-1:0][2:0]       ack_entries_taken;
+  logic       [PORTS-1:0]            ack_merges;
   logic       [PORTS-1:0][31:0]      ack_drops, ack_frames;
 
   rrs_core_acks ack_routing (
@@ -366,6 +368,7 @@ module rrs_core
       .ackf_sof    (ackf_sof[p]),
       .ackf_eof    (ackf_eof[p]),
       .ackf_bytes  (ackf_bytes[p]),
+      .entry_merged (ack_merges[p]),
       .entry_drops (ack_drops[p]),
       .frame_count (ack_frames[p])
     );
@@ -953,6 +956,13 @@ module rrs_core
     assign bank_in_take[b] = |(bank_in_valid[b] & bank_in_ready[b]);
   end
 
+  // the message unit places the one packet of a zero-length message itself,
+  // without the host mux, so it is counted from the completion record:
+  // placed in full with length zero
+  logic empty_placed;
+
+  assign empty_placed = cr_valid && cr_ready && cr_data[24] && cr_data[55:32] == '0;
+
   rrs_regs registers (
     .clk                   (clk),
     .rst_n                 (rst_n),
@@ -979,6 +989,7 @@ module rrs_core
     .lane_drops            (lane_drops),
     .lane_packets          (lane_packets),
     .ack_entries_taken     (ack_entries_taken),
+    .ack_merges            (ack_merges),
     .ack_drops             (ack_drops),
     .ack_frames            (ack_frames),
     .drop_take             (drop_valid & drop_ready),
@@ -988,6 +999,7 @@ module rrs_core
     .lost_count            (lost_count),
     .fault_take            (xc_oc_valid && xc_oc_ready && xc_oc_code == 3'd2),
     .wait_loss_take        (xc_oc_valid && xc_oc_ready && xc_oc_code == 3'd3),
+    .empty_placed_take     (empty_placed),
     .free_count            (free_count),
     .payload_single_count  (payload_single_count),
     .payload_double_count  (payload_double_count),
@@ -1021,6 +1033,7 @@ module rrs_core
     .trk_rd_base           (trk_rd_base),
     .trk_rd_error          (trk_rd_error),
     .xc_uncorrectable      (xc_uncorrectable),
+    .core_status           (core_status),
     .mu_req                (mu_rb_req),
     .mu_we                 (mu_rb_we),
     .mu_addr               (mu_rb_addr),

@@ -111,6 +111,7 @@ module rrs_top (
   logic                   tev_valid;
   logic [7:0]             tev_code;
   logic [95:0]            tev_data;
+  logic [1:0]             core_status;
 
   // ethernet ports: pins, MAC and the bridges to and from clk_core
   logic [PORTS-1:0] port_rx_clk;
@@ -287,6 +288,7 @@ module rrs_top (
     .rb_ack(rb_ack),
     .rb_rdata(rb_rdata),
     .rb_err(rb_err),
+    .core_status(core_status),
     .tev_valid(tev_valid),
     .tev_code(tev_code),
     .tev_data(tev_data)
@@ -388,6 +390,7 @@ module rrs_top (
   // system and prototype port registers
   logic       sdram_ready_core;
   logic [PORTS-1:0][31:0] full_drops_core, reset_drops_core;
+  logic [PORTS-1:0]       reset_drop_seen;
   rrs_sync2 sdram_ready_sync (.clk(clk_core), .rst_n(rst_sys_n), .d(sdram_ready), .q(sdram_ready_core));
 
   always_ff @(posedge clk_core or negedge rst_sys_n) begin
@@ -400,10 +403,18 @@ module rrs_top (
       pb_rdata[0]     <= '0;
       full_drops_core <= '0;
       reset_drops_core <= '0;
+      reset_drop_seen <= '0;
     end else begin
-      // the bridges count in clk_core, so their counts need no crossing
-      full_drops_core  <= port_full_drops;
-      reset_drops_core <= port_reset_drops;
+      // the bridges count in clk_core, so their counts need no crossing.
+      // drop_core_reset takes writes, so it counts here, one step for each
+      // move of the low bit of the bridge's count
+      full_drops_core <= port_full_drops;
+      for (int p = 0; p < PORTS; p++) begin
+        reset_drop_seen[p]  <= port_reset_drops[p][0];
+        reset_drops_core[p] <= ((pb_req[0] && pb_we && pb_addr == 15'h100C + 15'(p * 256))
+                                ? pb_wdata : reset_drops_core[p])
+                               + 32'(port_reset_drops[p][0] ^ reset_drop_seen[p]);
+      end
       reset_request <= 1'b0;
       pb_ack[0]     <= pb_req[0];
       pb_err[0]     <= 1'b0;
@@ -510,6 +521,6 @@ module rrs_top (
   BB mdio_pad (.I(1'b0), .T(1'b1), .O(), .B(eth_mdio));
 
   // leds: link 0 to 3, pll lock, sdram initialized, trace triggered, core status
-  assign led = {1'b0, trace_triggered, sdram_ready, pll_locked, 4'b1111};
+  assign led = {core_status != '0, trace_triggered, sdram_ready, pll_locked, 4'b1111};
 
 endmodule
