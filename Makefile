@@ -32,15 +32,16 @@ pack:
 	  --lpf constraints/rrs.lpf --pack-only -l build/top/pack.log > /dev/null
 	$(PYTHON) tools/check_fit.py build/top/pack.log
 
-# full-size place and route on every seed, side by side; the reports run
-# even when a seed fails, and the target fails if any of them does
+# full-size place and route on every seed, side by side. The reports run
+# even when a seed fails, and the target fails if any seed leaves no routed
+# design or bitstream, or if timing is not met on the committed seed and one other
 pnr: synth
 	$(MAKE) pack
-	printf '%s\n' $(SEEDS) | xargs -P 4 -I{} flow/pnr.sh {} $(PNR_OPTIONS); \
+	printf '%s\n' $(SEEDS) | xargs -P 4 -I{} flow/pnr.sh {} $(PNR_OPTIONS); seeds=$$?; \
 	  $(PYTHON) tools/timing_report.py $(foreach s,$(SEEDS),build/top/seed$(s)); timing=$$?; \
 	  $(PYTHON) tools/gray_skew.py constraints/rrs.lpf build/top/seed$(firstword $(SEEDS))/report.json; gray=$$?; \
 	  $(PYTHON) tools/placement_png.py build/top/seed$(firstword $(SEEDS))/routed.json build/top/placement.png; \
-	  exit $$(( timing || gray ))
+	  exit $$(( seeds || timing || gray ))
 
 # block-ram sites from the placement of the first seed of the last make pnr
 floorplan:

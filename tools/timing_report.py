@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -43,6 +44,9 @@ def clock_sinks(routed, name):
 
 def check_run(clocks, run):
     """Print the clock table of one place-and-route run; return its failures."""
+    bitstream = os.path.join(run, "rrs_top.bit")
+    if not os.path.isfile(bitstream) or os.path.getsize(bitstream) == 0:
+        return [f"no bitstream {bitstream}"]
     try:
         with open(f"{run}/report.json") as f:
             report = json.load(f)
@@ -104,7 +108,7 @@ def check_run(clocks, run):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+",
-                        help="run folders holding report.json, pnr.log and routed.json; the first "
+                        help="run folders holding rrs_top.bit, report.json, pnr.log and routed.json; the first "
                              "is the committed seed")
     parser.add_argument("--lpf", default="constraints/rrs.lpf")
     args = parser.parse_args()
@@ -120,6 +124,7 @@ def main():
         return 1
 
     results = []
+    unpacked = []
     for run in args.runs:
         print(f"== {run}")
         failures = check_run(clocks, run)
@@ -127,12 +132,17 @@ def main():
             print(f"error: {line}")
         print("FAIL" if failures else "PASS")
         results.append(not failures)
+        if failures and failures[0].startswith("no bitstream"):
+            unpacked.append(run)
 
-    # the committed seed must pass, and one of the others when there are others
-    ok = results[0] and (len(results) == 1 or any(results[1:]))
+    # the committed seed must pass, and one of the others when there are
+    # others; a run that did not pack fails the whole check, whichever it is
+    ok = results[0] and (len(results) == 1 or any(results[1:])) and not unpacked
     if len(results) > 1:
         print(f"{sum(results)} of {len(results)} runs pass; "
               f"{'the committed seed and another pass' if ok else 'not closed'}")
+    if unpacked:
+        print(f"{len(unpacked)} runs without a bitstream: {' '.join(unpacked)}")
     return 0 if ok else 1
 
 

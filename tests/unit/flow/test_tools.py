@@ -60,6 +60,7 @@ def timing_run(tmp_path, case):
     (run / "report.json").write_text(json.dumps({"fmax": case["fmax"], "critical_paths": [],
                                                  "utilization": {}}))
     (run / "pnr.log").write_text(case["log"])
+    (run / "rrs_top.bit").write_bytes(b"\xff\x00bitstream")
     lpf = tmp_path / "clocks.lpf"
     lpf.write_text(TIMING["lpf"])
     return lpf, run
@@ -79,6 +80,22 @@ def test_timing_report_missing_log_fails(tmp_path):
     (run / "pnr.log").unlink()
     code, _ = run_tool("timing_report.py", "--lpf", lpf, run)
     assert code == 1
+
+
+def test_timing_report_seed_without_bitstream_fails(tmp_path):
+    runs = {}
+    for name in ("committed", "other"):
+        (tmp_path / name).mkdir()
+        lpf, runs[name] = timing_run(tmp_path / name, TIMING["cases"][0])
+    code, out = run_tool("timing_report.py", "--lpf", lpf, runs["committed"], runs["other"])
+    assert code == 0, out
+    (runs["other"] / "rrs_top.bit").unlink()
+    code, out = run_tool("timing_report.py", "--lpf", lpf, runs["committed"], runs["other"])
+    assert code == 1, out
+    assert "no bitstream" in out
+    (runs["other"] / "rrs_top.bit").write_bytes(b"")
+    code, out = run_tool("timing_report.py", "--lpf", lpf, runs["committed"], runs["other"])
+    assert code == 1, out
 
 
 def test_timing_report_needs_the_committed_seed_and_one_other(tmp_path):
