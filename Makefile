@@ -39,7 +39,8 @@ pnr: synth
 	$(MAKE) pack
 	printf '%s\n' $(SEEDS) | xargs -P 4 -I{} flow/pnr.sh {} $(PNR_OPTIONS); seeds=$$?; \
 	  $(PYTHON) tools/timing_report.py $(foreach s,$(SEEDS),build/top/seed$(s)); timing=$$?; \
-	  $(PYTHON) tools/gray_skew.py constraints/rrs.lpf build/top/seed$(firstword $(SEEDS))/report.json; gray=$$?; \
+	  $(PYTHON) tools/gray_skew.py constraints/rrs.lpf build/top/seed$(firstword $(SEEDS))/report.json \
+	    --crossings constraints/crossings.json; gray=$$?; \
 	  $(PYTHON) tools/placement_png.py build/top/seed$(firstword $(SEEDS))/routed.json build/top/placement.png; \
 	  exit $$(( seeds || timing || gray ))
 

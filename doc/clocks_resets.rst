@@ -57,38 +57,11 @@ Crossings
 ---------
 
 Every signal that leaves one clock for another passes through one of the
-crossings below. Nothing else crosses.
+crossings below. Nothing else crosses. The table is generated from the crossing
+table that the checks read (constraints/crossings.json), which also names the
+synchronizer and source registers of every path.
 
-.. table:: Clock crossings
-
-   === ================== ======================================= ======================= =========
-   No. From, to           Signals                                 Method                  Bound
-   === ================== ======================================= ======================= =========
-   1   rx_clk[i],         receive bridge (four): frames in EBR,   Gray pointers, two      8 ns
-       clk_core           committed-frame write pointer, read     flops each way
-                          pointer back
-   2   rx_clk[i],         link state from in-band status          two flops, level        8 ns
-       clk_core
-   3   rx_clk[i],         frames received, frames dropped at the  Gray-coded 32-bit       8 ns
-       clk_core           bridge (overflow)                       counts, two flops
-   4   clk_core, clk_tx   transmit bridge (four): ack frames      Gray pointers, two      8 ns
-                                                                  flops each way
-   5   clk_core, clk_tx   SDRAM request FIFO: host writes,        Gray pointers           8 ns
-                          emulator and PC reads
-   6   clk_tx, clk_core   SDRAM read-data FIFO                    Gray pointers           8 ns
-   7   clk_tx, clk_core   count of host-write bursts written      Gray-coded count, two   8 ns
-                                                                  flops
-   8   clk_core, clk_tx   trace stream FIFO                       Gray pointers           8 ns
-   9   clk_tx, clk_core   SDRAM initialized                       two flops, level        8 ns
-   10  clk_usb, clk_core  register access: request and            toggles through two     16.67 ns
-                          acknowledge, command and response       flops, bundled data
-                          fields                                  held until the other
-                                                                  toggle returns
-   11  clk_core, clk_usb  burst-read FIFO (host memory and trace  Gray pointers           16.67 ns
-                          window bytes)
-   12  clk_core, others   reset assertion and release, and the    asynchronous assert,    none
-                          in-reset status back                    two-flop release
-   === ================== ======================================= ======================= =========
+.. include:: crossings.inc
 
 The bound is the largest delay, clock-to-Q plus routing, from the source
 register of each bit to the first synchronizer flop. Every bit of a Gray-coded
@@ -106,28 +79,54 @@ one destination period (20 ns) would have allowed it. The bound is applied to
 both directions of each crossing, so that one limit per pair of clocks covers
 the write pointer, the read pointer and the bundled data.
 
+The words of a crossing FIFO are held in distributed RAM and read in the
+destination clock. They need no bound of their own, because a word is read
+only after the write pointer that covers it has passed two flops of the
+reading clock, and the word has not changed since the edge that moved that
+pointer.
+
 A reset has no bound, because it is asserted asynchronously and its release
 leaves the synchronizer in its own clock, where it is timed as an ordinary
 path. The in-reset status returns through two flops as a level.
 
-nextpnr reports these paths as unconstrained crossings. Their routed delays are
-read from the routed design and compared with the bounds above, and a crossing
-that cannot be found in the routed design counts as a failure.
+Three checks hold the design to the table. On the synthesized netlist, every
+path from a register of one clock to a register of another must match a path
+of the table, every synchronizer bit that the table lists must be found, and
+each of them must be driven by exactly one register of its source clock. On the
+RTL as elaborated, before synthesis can recode a state machine, every bit that
+a two-flop synchronizer samples must come from a register or from the inverse
+of one. On the routed design, nextpnr reports these paths as unconstrained
+crossings, and their routed delays are compared with the bounds above. A
+crossing bit that matches no path of the table, or a synchronizer bit of the
+table that cannot be found in the routed design, counts as a failure. nextpnr
+does not time a write into distributed RAM through to its read port, so the
+words of the FIFOs are bounded only where its report shows them.
 
 .. table:: Crossing FIFO depths
 
    ====================== ============ ===============================================
    FIFO                   Depth        Reason
    ====================== ============ ===============================================
-   receive bridge         4 KiB        two frames of 1,518 bytes, because the read
-                                       side starts a frame only when it is complete
-   transmit bridge        2 KiB        a 126-byte ack frame is handed over whole, with
-                                       room for the next while one is sent
-   SDRAM request          512 entries  host writes and requests in flight while the
-                                       controller serves other clients
-   SDRAM read data        512 beats    64 descriptor groups of 8 beats
-   trace stream           256 records  the burst allowed by the trace rate limit
-   burst read             512 bytes    USB transfers of 512 bytes
+   receive bridge         8 words      the clk_core side takes a word in every cycle
+                                       that it is not closing a frame, faster than
+                                       the MAC writes one every four rx_clk cycles
+   receive frame buffer   1,024 words  two frames of 1,518 bytes in clk_core, because
+                                       the lane starts a frame only when it is
+                                       complete
+   transmit bridge        8 words      the clk_tx side takes a word every other
+                                       cycle, faster than clk_core writes them
+   transmit frame buffer  512 words    a 126-byte ack frame is handed to the MAC
+                                       whole, with room for the next while one is
+                                       sent
+   SDRAM requests         16 entries   in each of the FIFOs of host-write beats,
+                                       burst headers and emulator requests, and the
+                                       clk_core side waits when one is full
+   SDRAM read data        16 beats     the emulator issues a read only when the FIFO
+                                       has room for all of its beats
+   trace stream           16 words     the trace side stops taking records while
+                                       fewer than five places are free
+   burst read             16 entries   of up to 8 bytes each, and the register master
+                                       waits when the FIFO is full
    ====================== ============ ===============================================
 
 Reset domains
@@ -148,19 +147,20 @@ controller in its own clock and never through a synchronizer.
                            and PC path, clk_core sides of all crossings
    rst_core_n    clk_core  ASIC core, host emulator request queues and      rst_sys_n, register
                            delay line
-   rst_rx_n[i]   rx_clk[i] input cells, MAC receive, frame assembly of the  rst_sys_n, register
-                           receive bridge
+   rst_rx_n[i]   rx_clk[i] MAC receive, write side of the receive bridge    rst_sys_n, register
+                           and both ends of its crossing FIFO
    rst_tx_n      clk_tx    MAC transmit, transmit bridge read sides, SDRAM  rst_sys_n, register
-                           controller, clk_tx sides of crossings 5 to 9
+                           controller, clk_tx sides of crossings 4 to 10
    rst_usb_n     clk_usb   bridge framing, byte FIFOs                       rst_sys_n, register
    ============= ========= ================================================ =====================
 
 A write to the ``reset`` register starts a reset of each domain whose bit is
 set. The reset is held for ``reset_hold`` core cycles and then released. While
-a domain is in reset its bit reads as 1. The pointers of the receive bridges
-and the Gray-coded receive counts of crossing 3 are reset only by rst_sys_n,
-because a pointer or count that jumped to zero would reach clk_core as a
-corrupt value.
+a domain is in reset its bit reads as 1. The frame buffers of the receive
+bridges, their pointers and the receive counts are in clk_core, and only
+rst_sys_n resets them. The crossing FIFO in front of each frame buffer is
+cleared at both ends by a port reset or by rst_sys_n, so that neither end sees
+a pointer from before the clear.
 
 Power-on
 ~~~~~~~~
@@ -181,13 +181,15 @@ specification. The controller produces it in the order below.
 
 Port i (rst_rx_n[i])
    rst_rx_n[i] is asserted in the cycle after the register write. It resets the
-   input cells, the MAC and the frame assembly, but not the pointers of the
-   receive bridge, the flag that marks a frame as open, or the receive counts,
-   which only rst_sys_n resets. The bridge is therefore never emptied. Complete
-   frames in it still reach the core, and its read side never sees a pointer
-   jump. The frame being written is not committed. In the first rx_clk cycle
-   after release, if a frame was open, the write side commits one word marked
-   bad in its place, which the core counts as an FCS error. The MAC then
+   MAC and the write side of the receive bridge, and it clears the bridge's
+   crossing FIFO at both ends, so the words in it are lost. The frame buffer
+   behind the FIFO, its pointers, the flag that marks a frame as open and the
+   receive counts are in clk_core, and only rst_sys_n resets them. Complete
+   frames in the buffer therefore still reach the core. Two clk_core cycles
+   later the port-running flag (crossing 14) shows the reset, and if a frame is
+   open, the clk_core side closes it with one word marked bad, which the core
+   counts as an FCS error. A start word that arrives inside an open frame closes
+   it in the same way. The MAC then
    ignores the receive pins until RX_CTL has been low for one cycle, so a frame
    whose preamble began during the reset is not received. If rx_clk has
    stopped, the port stays in reset, which the ``reset`` register shows.
@@ -196,7 +198,7 @@ clk_tx (rst_tx_n)
    In the cycle after the register write the clk_core side stops. The host-write
    path deasserts ready, the host emulator drops every request it holds, the
    transmit bridges stop taking ack frames and the trace stream stops. The
-   clk_core sides of crossings 4 to 9 return their pointers to zero and
+   clk_core sides of crossings 2 to 9 return to their reset values and
    rst_tx_n is asserted, so both ends of every crossing FIFO are reset
    together. Ack frames in the transmit bridges and trace records in the stream
    FIFO are lost, and the lost records are counted as trace drops. A frame on
@@ -204,7 +206,7 @@ clk_tx (rst_tx_n)
    all banks, gives eight refresh commands and loads the mode register. No
    refresh is given during the reset, so a clk_tx reset must not be held longer
    than 60 µs (3,000 core cycles), which the eight refreshes make up for. The
-   SDRAM-initialized level then reaches clk_core through crossing 9, and the
+   SDRAM-initialized level then reaches clk_core through crossing 10, and the
    core gets one ``sdram_replay`` pulse. The core sends again, in their
    original order, every host-write burst that was not acknowledged and every
    descriptor and translation request without a complete response, and the
@@ -230,7 +232,8 @@ Core (rst_core_n)
 clk_usb (rst_usb_n)
    The write that resets clk_usb gets no response, because the bridge is reset
    in the cycle after the register master takes the write. The clk_core side of
-   crossing 10 returns its toggles to their reset values in the same cycle. The
+   crossing 11 returns its toggles to their reset values in the same cycle, and
+   the burst-read FIFO of crossing 12 is cleared at both ends. The
    PC must wait at least 10 µs and purge its FIFO buffers before it sends the
    next command.
 

@@ -6,6 +6,8 @@ import json
 import re
 import sys
 
+import crossings
+
 # flip-flop clock to Q of the speed-8 database, used when the report has no
 # figure for the source register itself
 DEFAULT_CLOCK_TO_Q = 0.395
@@ -39,23 +41,39 @@ def period_of(periods, clock):
     return None, None
 
 
+def table_clock(clock_nets, clock):
+    """The crossing table's name of a clock of the report."""
+    for name, nets in clock_nets.items():
+        if any(clock == net or clock.startswith(net + "$") for net in nets):
+            return name
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lpf")
     parser.add_argument("report", help="nextpnr --report JSON written with --detailed-timing-report")
+    parser.add_argument("--crossings", help="crossing table: every crossing bit must match a path of "
+                                            "it, and every register path must be found in full")
     parser.add_argument("--match", default="", help="regular expression on net names to check")
     parser.add_argument("--expect", type=int, default=1,
                         help="fewest crossing bits that must be found (default 1)")
     args = parser.parse_args()
 
+    table = None
     try:
         with open(args.lpf) as f:
             periods = lpf_periods(f.read())
         with open(args.report) as f:
             report = json.load(f)
-    except (OSError, json.JSONDecodeError) as exc:
+        if args.crossings:
+            table = crossings.load_table(args.crossings)
+    except (OSError, json.JSONDecodeError, crossings.TableError) as exc:
         print(f"error: {exc}")
         return 1
+    paths = crossings.paths_of(table) if table else []
+    found_bits = {id(item): set() for item in paths}
+    unlisted = []
 
     nets = report.get("detailed_net_timings")
     if nets is None:
@@ -80,6 +98,17 @@ def main():
             target = clock_of(end.get("event"))
             if target is None or target == source:
                 continue
+            item = None
+            if table:
+                source_clock = table_clock(table["clocks"], source)
+                target_clock = table_clock(table["clocks"], target)
+                item = crossings.match_path(paths, source_clock or source, target_clock or target,
+                                            net.get("driver", ""), end["cell"], end.get("port") == "LSR")
+                if item is None:
+                    unlisted.append(f"{net.get('driver')} ({source}) to {end['cell']} {end.get('port')} "
+                                    f"({target}) on {net['net']}")
+                else:
+                    found_bits[id(item)].add((end["cell"], end.get("port")))
             # asynchronous reset assertion has no bound
             if end.get("port") == "LSR":
                 resets += 1
@@ -93,7 +122,8 @@ def main():
             bound = min(source_period, target_period)
             delay = clock_to_q.get(net.get("driver"), DEFAULT_CLOCK_TO_Q) + max(end["delay"])
             ok = delay <= bound
-            if net.get("port") != "Q":
+            logic_allowed = item is not None and item["kind"] == "data"
+            if net.get("port") != "Q" and not logic_allowed:
                 ok = False
                 failures.append(f"{net['net']}: logic between the source register and {end['cell']}")
             elif not ok:
@@ -104,6 +134,23 @@ def main():
     print(f"{found} crossing bits checked, {resets} reset arcs without a bound")
     if found < args.expect:
         failures.append(f"{found} crossing bits found, at least {args.expect} expected")
+
+    # a register path must be found bit for bit; the words of a FIFO cross
+    # through distributed RAM, whose write the report does not time, so a
+    # data path is bounded where the report shows it and is not required
+    if table:
+        print(f"{'no.':>3} {'path':<44} {'kind':<9} {'found':>6} {'table':>6}")
+        for item in paths:
+            count = len(found_bits[id(item)])
+            expected = item["bits"] if item["kind"] == "register" else "-"
+            print(f"{item['crossing']:>3} {item['name'][:44]:<44} {item['kind']:<9} {count:>6} {expected:>6}")
+            if item["kind"] == "register" and count != item["bits"]:
+                failures.append(f"crossing {item['crossing']}, {item['name']}: {count} bits found in the "
+                                f"routed design, the table gives {item['bits']}")
+        for line in unlisted[:40]:
+            failures.append(f"unlisted crossing: {line}")
+        if len(unlisted) > 40:
+            failures.append(f"{len(unlisted) - 40} more unlisted crossings")
     for line in failures:
         print(f"error: {line}")
     print("FAIL" if failures else "PASS")

@@ -30,9 +30,20 @@ module gray_crossing (
     .out_count()
   );
 
+  // a level that says the count has wrapped once
+  logic wrapped, wrapped_slow;
+
+  always_ff @(posedge clk_fast or negedge reset_n)
+    if (!reset_n)
+      wrapped <= 1'b0;
+    else if (in_ready && count == 8'hFF)
+      wrapped <= 1'b1;
+
+  rrs_sync2 wrap_sync (.clk(clk_slow), .rst_n(reset_n), .d(wrapped), .q(wrapped_slow));
+
   always_ff @(posedge clk_slow) begin
     data  <= out_data;
-    valid <= out_valid;
+    valid <= out_valid && !wrapped_slow;
   end
 
 endmodule

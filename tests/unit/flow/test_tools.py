@@ -285,3 +285,112 @@ def test_ebr_sites_none_leaves_the_sites_to_the_placer(one_ebr, tmp_path):
     assert "block rams left to the placer" in out
     # the dump is written before routing, so nextpnr went on after the script
     assert len(Path(str(dump) + ".ebr").read_text().splitlines()) == 1
+
+
+GRAY_TABLE = CASES / "gray_crossings.json"
+
+# variants of the Gray-crossing design: the level synchronizer renamed,
+# removed, or fed from a compare instead of a register
+GRAY_VARIANTS = {
+    "good": [],
+    "renamed": [("wrap_sync", "flag_sync")],
+    "removed": [("rrs_sync2 wrap_sync (.clk(clk_slow), .rst_n(reset_n), .d(wrapped), .q(wrapped_slow));",
+                 "assign wrapped_slow = 1'b0;")],
+    "decode": [(".d(wrapped)", ".d(in_ready && count == 8'hFF)")],
+}
+
+
+@pytest.fixture(scope="module")
+def gray_designs(tmp_path_factory):
+    for tool in ("yosys", "nextpnr-ecp5"):
+        if shutil.which(tool) is None:
+            pytest.fail(f"{tool} is not on the PATH")
+    designs = {}
+    for name, edits in GRAY_VARIANTS.items():
+        folder = tmp_path_factory.mktemp(f"gray_{name}")
+        text = (CASES / "gray_crossing.sv").read_text()
+        for find, replace in edits:
+            assert find in text
+            text = text.replace(find, replace)
+        source = folder / "gray_crossing.sv"
+        source.write_text(text)
+        files = f"{source} {ROOT / 'rtl/lib/rrs_fifo_async.sv'} {ROOT / 'rtl/lib/rrs_sync2.sv'}"
+        script = (f"read_slang --top gray_crossing {files}; hierarchy -top gray_crossing; proc; flatten; "
+                  f"opt_clean; write_json {folder / 'rtl.json'}; synth_ecp5 -top gray_crossing; "
+                  f"write_json {folder / 'netlist.json'}")
+        subprocess.run(["yosys", "-q", "-p", script], check=True, timeout=300)
+        subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8",
+                        "--json", str(folder / "netlist.json"), "--lpf", str(CASES / "gray_crossing.lpf"),
+                        "--report", str(folder / "report.json"), "--detailed-timing-report", "--quiet"],
+                       check=True, capture_output=True, timeout=600)
+        designs[name] = folder
+    return designs
+
+
+def test_crossings_of_the_netlist_pass(gray_designs):
+    code, out = run_tool("crossings.py", "netlist", GRAY_TABLE, gray_designs["good"] / "netlist.json")
+    assert code == 0, out
+    assert "count wrapped" in out and "PASS" in out
+
+
+@pytest.mark.parametrize("variant", ["renamed", "removed"])
+def test_crossings_of_the_netlist_missing_one_fail(gray_designs, variant):
+    code, out = run_tool("crossings.py", "netlist", GRAY_TABLE, gray_designs[variant] / "netlist.json")
+    assert code == 1, out
+    assert "count wrapped: 0 bits found, the table gives 1" in out
+    if variant == "renamed":
+        assert "unlisted crossing: wrapped" in out
+
+
+def test_crossings_of_the_netlist_decode_fails(gray_designs):
+    code, out = run_tool("crossings.py", "netlist", GRAY_TABLE, gray_designs["decode"] / "netlist.json")
+    assert code == 1, out
+    assert "takes a decode" in out
+
+
+def test_synchronizer_sources_pass(gray_designs):
+    code, out = run_tool("crossings.py", "sources", gray_designs["good"] / "rtl.json")
+    assert code == 0, out
+    assert "5 synchronizers, 11 sampled bits" in out
+
+
+def test_synchronizer_source_decode_fails(gray_designs):
+    code, out = run_tool("crossings.py", "sources", gray_designs["decode"] / "rtl.json")
+    assert code == 1, out
+    assert "wrap_sync.d[0] is driven by a $logic_and cell, not by a register" in out
+
+
+def test_routed_crossings_pass(gray_designs):
+    code, out = run_tool("gray_skew.py", CASES / "gray_crossing.lpf", gray_designs["good"] / "report.json",
+                         "--crossings", GRAY_TABLE)
+    assert code == 0, out
+    assert "11 crossing bits checked" in out
+
+
+@pytest.mark.parametrize("variant", ["renamed", "removed"])
+def test_routed_crossings_missing_one_fail(gray_designs, variant):
+    code, out = run_tool("gray_skew.py", CASES / "gray_crossing.lpf", gray_designs[variant] / "report.json",
+                         "--crossings", GRAY_TABLE)
+    assert code == 1, out
+    assert "count wrapped: 0 bits found in the routed design, the table gives 1" in out
+    if variant == "renamed":
+        assert "unlisted crossing: wrapped" in out
+
+
+def test_routed_crossings_bad_table_fails(gray_designs, tmp_path):
+    table = json.loads(GRAY_TABLE.read_text())
+    del table["crossings"][1]["paths"][0]["bits"]
+    bad = tmp_path / "table.json"
+    bad.write_text(json.dumps(table))
+    code, out = run_tool("gray_skew.py", CASES / "gray_crossing.lpf", gray_designs["good"] / "report.json",
+                         "--crossings", bad)
+    assert code == 1, out
+    assert "a register path needs bits" in out
+
+
+def test_crossing_table_of_the_document_is_generated(tmp_path):
+    out = tmp_path / "crossings.inc"
+    code, text = run_tool("crossings.py", "doc", ROOT / "constraints" / "crossings.json", out)
+    assert code == 0, text
+    assert out.read_text() == (ROOT / "doc" / "crossings.inc").read_text(), \
+        "doc/crossings.inc differs from constraints/crossings.json; run tools/crossings.py doc"
