@@ -2,7 +2,7 @@ PYTHON ?= python3
 export PYTHONPATH := $(CURDIR)/model
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci test lint model-test unit tb synth pack pnr floorplan model ooc coverage netlist release mutants clean
+.PHONY: ci test lint model-test unit tb synth pack pnr floorplan model ooc coverage netlist four-state release mutants clean
 
 # the README's test command, run by .ci/run
 ci:
@@ -68,10 +68,16 @@ coverage:
 netlist:
 	tests/tb/run_netlist.sh message_lengths
 
+# the four-state Icarus run of the top level in both builds, through SDRAM
+# initialization and a short traffic case
+four-state:
+	tests/tb/run_icarus.sh behav; behav=$$?; tests/tb/run_icarus.sh ecp5; ecp5=$$?; \
+	  exit $$(( behav || ecp5 ))
+
 mutants:
 	$(PYTHON) tools/mutate.py run
 
-release: ci pnr model ooc coverage netlist
+release: ci pnr model ooc coverage netlist four-state
 
 clean:
 	rm -rf build/*

@@ -13,6 +13,7 @@ COMBINATIONAL = {
     "PFUMX": (("ALUT", "BLUT", "C0"), ("Z",)),
     "L6MUX21": (("D0", "D1", "SD"), ("Z",)),
     "CCU2C": (("A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "CIN"), ("S0", "S1", "COUT")),
+    "DELAYG": (("A",), ("Z",)),
 }
 PADS = {"TRELLIS_IO", "BB"}
 IGNORED = {"$scopeinfo"}
