@@ -455,8 +455,8 @@ module tb_idle;
   task automatic report_pins();
     if (early_changes != 0)
       $display("note: %0d changes of control outputs between reset release and PLL lock", early_changes);
-    check(bad_controls == 0, $sformatf("control outputs known after reset (%0d bad samples)", bad_controls));
-    check(bad_inouts == 0, $sformatf("inouts never unknown after reset (%0d bad samples)", bad_inouts));
+    check(armed && bad_controls == 0, $sformatf("control outputs known after reset (%0d bad samples)", bad_controls));
+    check(armed && bad_inouts == 0, $sformatf("inouts never unknown after reset (%0d bad samples)", bad_inouts));
     $display("figures: %0d samples with unknown bytes in masked or device-driven SDRAM lanes", masked_unknown);
   endtask
 
@@ -524,6 +524,7 @@ module tb_idle;
         usb.write_reg(write_addr[i], write_value[i], status);
         if (status != 8'h00) begin
           check(1'b0, $sformatf("configuration write %h answered %h", write_addr[i], status));
+          report_pins();
           finish();
         end
       end
@@ -597,9 +598,9 @@ module tb_idle;
 
   initial begin
     #(1000.0 * US);
-    $display("time-out before the check ended");
-    $display("0 passed, 1 failed");
-    $finish;
+    check(1'b0, "run ended before its time-out");
+    report_pins();
+    finish();
   end
 
 endmodule
