@@ -2,7 +2,7 @@ PYTHON ?= python3
 export PYTHONPATH := $(CURDIR)/model
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci test lint model-test unit tb synth pack pnr floorplan model ooc coverage netlist release mutants clean
+.PHONY: ci test lint model-test unit tb synth pack pnr floorplan model ooc coverage netlist four-state release mutants clean
 
 # the README's test command, run by .ci/run
 ci:
@@ -32,15 +32,17 @@ pack:
 	  --lpf constraints/rrs.lpf --pack-only -l build/top/pack.log > /dev/null
 	$(PYTHON) tools/check_fit.py build/top/pack.log
 
-# full-size place and route on every seed, side by side; the reports run
-# even when a seed fails, and the target fails if any of them does
+# full-size place and route on every seed, side by side. The reports run
+# even when a seed fails, and the target fails if any seed leaves no routed
+# design or bitstream, or if timing is not met on the committed seed and one other
 pnr: synth
 	$(MAKE) pack
-	printf '%s\n' $(SEEDS) | xargs -P 4 -I{} flow/pnr.sh {} $(PNR_OPTIONS); \
+	printf '%s\n' $(SEEDS) | xargs -P 4 -I{} flow/pnr.sh {} $(PNR_OPTIONS); seeds=$$?; \
 	  $(PYTHON) tools/timing_report.py $(foreach s,$(SEEDS),build/top/seed$(s)); timing=$$?; \
-	  $(PYTHON) tools/gray_skew.py constraints/rrs.lpf build/top/seed$(firstword $(SEEDS))/report.json; gray=$$?; \
+	  $(PYTHON) tools/gray_skew.py constraints/rrs.lpf build/top/seed$(firstword $(SEEDS))/report.json \
+	    --crossings constraints/crossings.json; gray=$$?; \
 	  $(PYTHON) tools/placement_png.py build/top/seed$(firstword $(SEEDS))/routed.json build/top/placement.png; \
-	  exit $$(( timing || gray ))
+	  exit $$(( seeds || timing || gray ))
 
 # block-ram sites from the placement of the first seed of the last make pnr
 floorplan:
@@ -66,10 +68,16 @@ coverage:
 netlist:
 	tests/tb/run_netlist.sh message_lengths
 
+# the four-state Icarus run of the top level in both builds, through SDRAM
+# initialization and a short traffic case
+four-state:
+	tests/tb/run_icarus.sh behav; behav=$$?; tests/tb/run_icarus.sh ecp5; ecp5=$$?; \
+	  exit $$(( behav || ecp5 ))
+
 mutants:
 	$(PYTHON) tools/mutate.py run
 
-release: ci pnr model ooc coverage netlist
+release: ci pnr model ooc coverage netlist four-state
 
 clean:
 	rm -rf build/*

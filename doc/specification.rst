@@ -448,9 +448,10 @@ whose delays end in the same microsecond are released in arrival order. Up to
 Reset
 -----
 
-Each clock domain has its own reset, asserted asynchronously and released
-through a two-flop synchronizer. Power-on reset and loss of PLL lock reset every
-domain. The ``reset`` register can reset each domain alone, for
+Each clock domain has its own reset, released through a two-flop
+synchronizer. Power-on reset and loss of PLL lock reset every domain
+asynchronously. A register reset of clk_tx or clk_usb is asserted at an edge of
+its own clock and the others at once. The ``reset`` register can reset each domain alone, for
 ``reset_hold`` core cycles.
 
 The host-write channel retires an entry only when the SDRAM side acknowledges
