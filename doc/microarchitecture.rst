@@ -176,7 +176,8 @@ holds no buffer for them.
    rb_we      in   1
    rb_addr    in   20     byte address of a 32-bit register inside the core
    rb_wdata   in   32
-   rb_ack     out  1      one-cycle pulse, at most 16 cycles after rb_req
+   rb_ack     out  1      one-cycle pulse, at most 16 cycles after rb_req,
+                          or after the clears that follow a reset
    rb_rdata   out  32
    rb_err     out  1      with rb_ack: no register at rb_addr
    ========== ==== ====== ===================================================

@@ -364,7 +364,29 @@ module rrs_regs
 
   assign wait_access          = in_global && offset == 12'h90C;
   assign placed_access        = in_global && offset == 12'h900;
-  assign counter_hold         = state == S_IDLE && rb_req;
+  // the qp start values are plain ram words without a reset, so they are
+  // written to zero in the 256 cycles after reset. A request that arrives
+  // meanwhile waits in pending
+  logic [8:0] wipe_index;
+  logic       wiping, pending;
+
+  assign wiping = !wipe_index[8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wipe_index <= '0;
+      pending    <= 1'b0;
+    end else begin
+      if (wiping)
+        wipe_index <= wipe_index + 1'b1;
+      if (rb_req && wiping)
+        pending <= 1'b1;
+      else if (!wiping)
+        pending <= 1'b0;
+    end
+  end
+
+  assign counter_hold         = wiping || (state == S_IDLE && (rb_req || pending));
 
   logic start_we, start_re;
   logic address_high;
@@ -374,13 +396,16 @@ module rrs_regs
 
   assign address_high = offset[11:10] == 2'b01 && (offset[7:0] == 8'h00 || offset[7:0] == 8'h0C);
 
-  assign counter_access    = state == S_DECODE && (counter_hit || wait_access || placed_access || start_we || start_re);
-  assign counter_access_we = req_we && !start_re;
+  assign counter_access    = wiping || (state == S_DECODE && (counter_hit || wait_access || placed_access || start_we || start_re));
+  assign counter_access_we = wiping || (req_we && !start_re);
 
   always_comb begin
     counter_access_index = 9'(counter_index);
     counter_access_wdata = req_wdata;
-    if (start_we || start_re) begin
+    if (wiping) begin
+      counter_access_index = 9'(START_BASE) + {1'b0, wipe_index[7:0]};
+      counter_access_wdata = '0;
+    end else if (start_we || start_re) begin
       counter_access_index = 9'(START_BASE + int'(qp));
       counter_access_wdata = {8'd0, req_wdata[23:0]};
     end else if (wait_access || placed_access) begin
@@ -555,7 +580,7 @@ module rrs_regs
 
       case (state)
         S_IDLE:
-          if (rb_req)
+          if ((rb_req || pending) && !wiping)
             state <= S_DECODE;
 
         S_DECODE: begin
