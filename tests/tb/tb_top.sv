@@ -983,6 +983,8 @@ module tb_top;
 
   // main sequence
   realtime deadline;
+  realtime enabled_at = -1.0;
+  int      start_posts = 0;
   int      usb_errors_before = 0;
 
   initial begin
@@ -1078,6 +1080,14 @@ module tb_top;
     deadline = t0 + run_end + 3000.0 * US + 20.0 * (block_addr.size() * 64 + (16 << cq_log2));
     foreach (start_addr[i])
       usb_post(start_addr[i], start_value[i]);
+    start_posts = posted;
+    fork
+      begin
+        while (collected < start_posts)
+          @(posedge usb_clk);
+        enabled_at = $realtime;
+      end
+    join_none
     traffic = 1'b1;
     run_actions();
     delay_until(t0 + run_end);
@@ -1085,6 +1095,15 @@ module tb_top;
     // results
     check(reset_errors == 0, "reset register writes answered done");
     check(post_errors == 0, $sformatf("%0d register writes answered done", posted));
+    // the model enables every qp at time zero, which the bridge takes a while to do
+    if (frames.size() != 0) begin
+      realtime first_frame;
+      first_frame = frames[0].at;
+      foreach (frames[i]) if (frames[i].at < first_frame) first_frame = frames[i].at;
+      check(enabled_at >= 0.0 && enabled_at <= t0 + first_frame,
+            $sformatf("every qp enabled by %0.3f us, before the first frame at %0.3f us", enabled_at / 1000.0,
+                      (t0 + first_frame) / 1000.0));
+    end
     for (int p = 0; p < 4; p++) begin
       int sent;
       sent = 0;
