@@ -115,6 +115,7 @@ def unposted_qp_at_line_rate():
     reads = [read(check, "free_cells", CELLS), read(check, "wait_losses", count)]
     for port in range(4):
         reads.append(read(check, "drop_no_cell", 0, port=port))
+        reads.append(read(check, "drop_overflow", 0, port=port))
     return finish(builder, check + 40 * US, reads,
                   what="rates, buffer and waits (design review R10): a QP with nothing posted at "
                        "line rate loses every packet within 82 us of its arrival and keeps no cell")
