@@ -81,9 +81,10 @@ this branch's test changes applied, and in a scratch merge of the two.
 | fault_kept | fail | fail | pass (both builds) | pass |
 
 The merged tree (fix-msgunit 3d32db0 with fix-xcache 9ec8163) was run with
-`tests/tb/run.sh behav all`, and 29 of 30 cases passed. The 18 earlier cases
-pass there and on this branch in both builds' short sets and the
-behavioural `all`.
+`tests/tb/run.sh behav all`, and 29 of 30 cases passed. In the ECP5 build
+11 of the 12 new cases passed there. The 18 earlier cases pass on the merged
+tree and on this branch (behavioural `all`, and the short set in both
+builds).
 
 unposted_qp_at_line_rate still fails on fix-msgunit. Its discards now
 come, but late, and the core holds its lanes back long enough for
@@ -115,5 +116,5 @@ this behaviour. It was not traced further.
   ECC counters. Other seeds were not tried with traffic.
 - The power-on cases say nothing in the ECP5 build, where the plusarg has no
   effect.
-- The merged run was made once, on one pair of revisions, in the behavioural
-  build only.
+- The merged tree was run once, on one pair of revisions. The earlier 18
+  cases were not run on it in the ECP5 build.
