@@ -111,9 +111,10 @@ this behaviour. It was not traced further.
   timed register reads are what show lateness. On 0a1924d the ring check
   of unposted_qp_at_line_rate passes even though only 844 of the 1,040
   records had been counted by the end.
-- power_on_traffic with seed 3 showed no payload byte at an address that no
-  page-table entry gives. Its failures were the records, free_cells and the
-  ECC counters. Other seeds were not tried with traffic.
+- power_on_traffic showed no payload byte at an address that no page-table
+  entry gives, with seed 3 nor, run by hand, with seeds 4 to 8. Its failures
+  were the records, free_cells (12 to 1,018) and the ECC counters. On
+  fix-xcache both power-on scenarios pass with seeds 4 to 8 as well.
 - The power-on cases say nothing in the ECP5 build, where the plusarg has no
   effect.
 - The merged tree was run once, on one pair of revisions. The earlier 18
