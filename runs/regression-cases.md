@@ -96,7 +96,18 @@ each port's receive bridge to drop one frame:
     FAIL qp 60 completion 252: 0000000001a181b400000000423c00fc, expected 000000000000000000000002013c00fc
 
 The dropped frames return as message-lost records with one hole on each
-of the four QPs. With reads every 10 µs, the first wait loss comes
+of the four QPs. On fix-msgunit 8c92437, which keeps the wait lists in order
+of arrival, merged with fix-xcache 9ec8163, `behav all` again gives 29 of 30.
+The bridges drop nothing and the records are right, but the discards still
+trail the bound:
+
+    FAIL 515.650 us: free_cells at 00000024 reads 000001ef (495) ..., expected 00000240 (576)
+    FAIL 516.200 us: wait_losses at 0000090c reads 000000c0 (192) ..., expected 00000104 (260)
+    FAIL counter cq_count at 0000001c: 1030 (status 00), expected 1040
+
+From 100 µs on, the wait losses grow by about 1.3 a microsecond, while the
+QP parks 1.49 a microsecond, so the backlog grows until the traffic ends. At
+280 µs there are 189 wait losses where all 260 are due. With reads every 10 µs, the first wait loss comes
 about 100 µs into the run, although the QP's first packet reaches its
 limit at 91 µs. By 190 µs there are 70 wait losses against about 130
 due. On fix-msgunit a9dd0c7, before its change for packets without a
