@@ -86,34 +86,34 @@ The merged tree (fix-msgunit 3d32db0 with fix-xcache 9ec8163) was run with
 tree and on this branch (behavioural `all`, and the short set in both
 builds).
 
-unposted_qp_at_line_rate still fails on fix-msgunit. Its discards now
-come, but late, and the core holds its lanes back long enough for
-each port's receive bridge to drop one frame:
+unposted_qp_at_line_rate still fails on every fix-msgunit revision tried.
+On 3d32db0 its discards come, but late, and the core holds its lanes back
+long enough for each port's receive bridge to drop one frame. The dropped
+frames return as message-lost records with one hole on each of the four QPs:
 
     FAIL 515.650 us: free_cells at 00000024 reads 000001c7 (455) ..., expected 00000240 (576)
     FAIL 516.200 us: wait_losses at 0000090c reads 000000b6 (182) ..., expected 00000104 (260)
     FAIL 517.116 us: drop_overflow[0] at 00101008 reads 00000001 (1) ..., expected 00000000 (0)
     FAIL qp 60 completion 252: 0000000001a181b400000000423c00fc, expected 000000000000000000000002013c00fc
 
-The dropped frames return as message-lost records with one hole on each
-of the four QPs. On fix-msgunit 8c92437, which keeps the wait lists in order
-of arrival, merged with fix-xcache 9ec8163, `behav all` again gives 29 of 30.
-The bridges drop nothing and the records are right, but the discards still
-trail the bound:
+With reads every 10 µs, the first wait loss there comes about 100 µs into the
+run, although the QP's first packet reaches its limit at 91 µs, and by
+190 µs there are 70 wait losses against about 130 due. On a9dd0c7, before the
+change for packets without a record, the same reads showed 8 discards every
+20 to 30 µs and no bridge drop.
+
+On 8c92437, which keeps the wait lists in order of arrival, merged with
+fix-xcache 9ec8163, `behav all` again gives 29 of 30. The bridges drop
+nothing and the records are right, but the discards still trail the bound:
 
     FAIL 515.650 us: free_cells at 00000024 reads 000001ef (495) ..., expected 00000240 (576)
     FAIL 516.200 us: wait_losses at 0000090c reads 000000c0 (192) ..., expected 00000104 (260)
     FAIL counter cq_count at 0000001c: 1030 (status 00), expected 1040
 
-From 100 µs on, the wait losses grow by about 1.3 a microsecond, while the
-QP parks 1.49 a microsecond, so the backlog grows until the traffic ends. At
-280 µs there are 189 wait losses where all 260 are due. With reads every 10 µs, the first wait loss comes
-about 100 µs into the run, although the QP's first packet reaches its
-limit at 91 µs. By 190 µs there are 70 wait losses against about 130
-due. On fix-msgunit a9dd0c7, before its change for packets without a
-record, the same reads showed 8 discards every 20 to 30 µs and no bridge
-drop. The known weakness that ages are checked at list heads only is near
-this behaviour. It was not traced further.
+From 100 µs on, the wait losses grow by about 1.3 a microsecond while the QP
+parks 1.49 a microsecond, so the backlog grows until the traffic ends. At
+280 µs there are 189 wait losses where all 260 are due. The cause was not
+traced further.
 
 ## Not checked
 
