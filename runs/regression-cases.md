@@ -66,7 +66,7 @@ the three power-on cases, which start from zeroed block RAM there.
 The cases were run in scratch worktrees of fix-msgunit and fix-xcache with
 this branch's test changes applied, and in a scratch merge of the two.
 
-| Case | 0a1924d | fix-msgunit 3d32db0 | fix-xcache 9ec8163 | both merged |
+| Case | 0a1924d | fix-msgunit 3d32db0 | fix-xcache 9ec8163 | merged, 3d32db0 and 8c92437 with 9ec8163 |
 |---|---|---|---|---|
 | nothing_posted_wait_loss | fail | pass (both builds) | fail | pass |
 | unposted_qp_at_line_rate | fail | fail (both builds) | fail | fail |
@@ -80,9 +80,10 @@ this branch's test changes applied, and in a scratch merge of the two.
 | core_reset_remapped_page | fail | fail | pass (both builds) | pass |
 | fault_kept | fail | fail | pass (both builds) | pass |
 
-The merged tree (fix-msgunit 3d32db0 with fix-xcache 9ec8163) was run with
-`tests/tb/run.sh behav all`, and 29 of 30 cases passed. In the ECP5 build
-11 of the 12 new cases passed there. The 18 earlier cases pass on the merged
+The merged trees (fix-msgunit 3d32db0, then 8c92437, with fix-xcache
+9ec8163) were run with `tests/tb/run.sh behav all`, and 29 of 30 cases
+passed on each. In the ECP5 build 11 of the 12 new cases passed on the first
+of them. The 18 earlier cases pass on the merged
 tree and on this branch (behavioural `all`, and the short set in both
 builds).
 
