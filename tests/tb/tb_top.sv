@@ -659,6 +659,46 @@ module tb_top;
   endtask
 `endif
 
+`ifndef NETLIST
+  // pads and crossing sources change only at their own clock edges
+  edge_watch #(.WIDTH(5)) sdram_command_watch (
+    .clk(dut.clk_tx), .held(1'b0),
+    .value({dut.pad_cke, dut.pad_cs_n, dut.pad_ras_n, dut.pad_cas_n, dut.pad_we_n})
+  );
+  edge_watch #(.WIDTH(15)) sdram_address_watch (.clk(dut.clk_tx), .held(1'b0), .value({dut.pad_ba, dut.pad_a}));
+  edge_watch #(.WIDTH(8)) sdram_mask_watch (.clk(dut.clk_tx), .held(1'b0), .value(dut.pad_dqm));
+  edge_watch #(.WIDTH(64)) sdram_data_watch (.clk(dut.clk_tx), .held(1'b0), .value(dut.pad_dq_out));
+  edge_watch #(.WIDTH(8)) sdram_enable_watch (.clk(dut.clk_tx), .held(1'b0), .value(dut.pad_dq_oe));
+
+  for (genvar p = 0; p < 4; p++) begin : g_tx_watch
+    edge_watch #(.WIDTH(10)) mac_watch (
+      .clk(dut.clk_tx), .held(1'b0),
+      .value({dut.g_port[p].tx_en, dut.g_port[p].tx_er, dut.g_port[p].txd})
+    );
+  end
+
+  // the bridge chip samples on its clock, and the bridge drives on both edges
+  edge_watch #(.WIDTH(13), .BOTH_EDGES(1'b1)) usb_watch (
+    .clk(usb_clk), .held(1'b0),
+    .value({usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, dut.usb_out_en, dut.usb_out})
+  );
+
+  edge_watch #(.WIDTH(8)) emulator_ack_watch (
+    .clk(dut.clk_tx), .held(!dut.host_emu.cross_reset_n),
+    .value({dut.host_emu.ack1_gray_tx, dut.host_emu.ack0_gray_tx})
+  );
+  edge_watch #(.WIDTH(4)) trace_ack_watch (
+    .clk(dut.clk_tx), .held(!dut.trace.cross_reset_n), .value(dut.trace.acks_gray_tx)
+  );
+
+  bind rrs_fifo_async edge_watch #(.WIDTH($bits(write_gray))) write_pointer_watch (
+    .clk(in_clk), .held(!out_rst_n), .value(write_gray)
+  );
+  bind rrs_fifo_async edge_watch #(.WIDTH($bits(read_gray))) read_pointer_watch (
+    .clk(out_clk), .held(!in_rst_n), .value(read_gray)
+  );
+`endif
+
   // register writes and resets at their times
   int reset_errors = 0;
 
@@ -992,6 +1032,9 @@ module tb_top;
     check(led[4] === 1'b1, "PLL lock shown on LED 4");
     #(2.0 * US);
     set_checking();
+`ifndef NETLIST
+    edge_watch_pkg::enabled = 1'b1;
+`endif
     // the bridge pins are undefined until its reset has been applied, which a
     // two-state simulator only does at the first clock edge
     usb_errors_before = usb.errors;
@@ -1057,6 +1100,11 @@ module tb_top;
 
     check(device_a.errors == 0 && device_b.errors == 0,
           $sformatf("SDRAM device timing (%0d and %0d violations)", device_a.errors, device_b.errors));
+`ifndef NETLIST
+    check(edge_watch_pkg::errors == 0,
+          $sformatf("pad and crossing registers change only at their clock edges (%0d of %0d changes off an edge)",
+                    edge_watch_pkg::errors, edge_watch_pkg::changes));
+`endif
     check(usb.errors == usb_errors_before,
           $sformatf("USB FIFO protocol (%0d faults after reset)", usb.errors - usb_errors_before));
     for (int p = 0; p < 4; p++) begin
