@@ -52,25 +52,39 @@ memory before it loads the scenario's memory list.
 
 .. table:: Scenario keys
 
-   ========== ==============================================================
-   Key        Contents
-   ========== ==============================================================
-   config     hole_timeout_us, wait_limit_us, udp_port, cq_base, cq_log2,
-              desc_delay, xlat_delay (core cycles), local_mac, peer_mac
-              (12 hex digits), local_ip, peer_ip (8 hex digits or dotted)
-   pds        list of {pd, base}: page directory address of each domain used
-   qps        list of {qp, start_psn, start_msn, ring_base, ring_log2, pd,
-              desc_extra, xlat_extra, producer}; each listed QP is enabled at
-              time 0, and producer (default 0) is the producer register's
-              value at that time
-   memory     list of {addr, data}: host memory before traffic (descriptor
-              rings, page tables, fill patterns)
-   frames     list of {port, time, data, fcs_bad}: data is the frame from the
-              destination MAC address to the end of the pad, without FCS;
-              time is the start of its preamble on the wire
-   writes     list of {time, reg, qp, value}: register writes during the run
-   end        time at which the run stops and results are read
-   ========== ==============================================================
+   =============== ==============================================================
+   Key             Contents
+   =============== ==============================================================
+   config          hole_timeout_us, wait_limit_us, udp_port, cq_base, cq_log2,
+                   desc_delay, xlat_delay (core cycles), local_mac, peer_mac
+                   (12 hex digits), local_ip, peer_ip (8 hex digits or dotted)
+   pds             list of {pd, base}: page directory address of each domain used
+   qps             list of {qp, start_psn, start_msn, ring_base, ring_log2, pd,
+                   desc_extra, xlat_extra, producer}; each listed QP is enabled at
+                   time 0, and producer (default 0) is the producer register's
+                   value at that time
+   memory          list of {addr, data}: host memory before traffic (descriptor
+                   rings, page tables, fill patterns)
+   frames          list of {port, time, data, fcs_bad}: data is the frame from the
+                   destination MAC address to the end of the pad, without FCS;
+                   time is the start of its preamble on the wire
+   writes          list of {time, reg, qp, value}: register writes during the run
+   register_writes list of {time, reg, value, status}: register writes that the
+                   model does not see, each checked for its status (default 0)
+   register_reads  list of {time, reg, value, mask, status}: register reads,
+                   each checked for its status (default 0) and, unless value is
+                   null, for value under mask (default 0xFFFFFFFF)
+   end             time at which the run stops and results are read
+   =============== ==============================================================
+
+In register_writes and register_reads, reg is a register name of the
+Registers document, with the key that picks its instance where the block has
+several: qp, port (core or prototype port block), bank, memory (ECC), pd
+(pd_base) or word (event_mask). An entry can give addr, a byte address in the
+24-bit register space, instead of reg. The testbench makes these accesses in
+time order with the writes, and a write of the scenario is made before an
+access at the same time. A scenario must not use a register write here that
+changes what the model predicts.
 
 Frame times follow the wire: a frame occupies (8 + len(data) + 4 + 12) × 8 ns
 of its port, and the frames of one port must not overlap. A missing config key

@@ -39,6 +39,87 @@ PORT_COUNTERS = {"fcs": 0x44, "header": 0x48, "qp_disabled": 0x4C, "no_cell": 0x
 BANK_COUNTERS = {"stale": 0x00, "out_of_window": 0x04, "duplicate": 0x08}
 RESET_BITS = {"rx0": 0, "rx1": 1, "rx2": 2, "rx3": 3, "tx": 4, "core": 5, "usb": 6}
 
+# every register of the Registers document by name: block base, the index
+# key that picks the instance and its stride, and the offset in the block
+BLOCKS = {
+    "global": (0x000000, None, 0),
+    "port": (0x000400, "port", 0x100),
+    "bank": (0x000800, "bank", 0x40),
+    "placement": (0x000900, None, 0),
+    "ecc": (0x000A00, "memory", 0x10),
+    "pd_base": (0x000C00, "pd", 4),
+    "qp": (0x004000, "qp", 0x40),
+    "system": (0x100000, None, 0),
+    "proto_port": (0x101000, "port", 0x100),
+    "emulator": (0x102000, None, 0),
+    "extra": (0x102400, "qp", 4),
+    "trace": (0x103000, None, 0),
+    "event_mask": (0x103040, "word", 4),
+    "window": (0x104000, None, 0),
+}
+REGISTERS = {
+    "global": {"core_id": 0x00, "core_status": 0x04, "hole_timeout": 0x08, "wait_limit": 0x0C,
+               "udp_port": 0x10, "cq_base": 0x14, "cq_log2": 0x18, "cq_count": 0x1C,
+               "time_us": 0x20, "free_cells": 0x24, "event_drops": 0x28, "cq_consumer": 0x2C,
+               "cq_waits": 0x30},
+    "port": {"local_mac_hi": 0x00, "local_mac_lo": 0x04, "local_ip": 0x08, "peer_mac_hi": 0x0C,
+             "peer_mac_lo": 0x10, "peer_ip": 0x14, "rx_packets": 0x40, "drop_fcs": 0x44,
+             "drop_header": 0x48, "drop_qp_disabled": 0x4C, "drop_no_cell": 0x50,
+             "rx_ack_frames": 0x54, "ack_entries": 0x58, "ack_entries_merged": 0x5C,
+             "ack_entries_dropped": 0x60, "ack_frames_sent": 0x64},
+    "bank": {"stale": 0x00, "out_of_window": 0x04, "duplicate": 0x08, "qp_error_drops": 0x0C,
+             "hole_timeouts": 0x10, "tail_timeouts": 0x14, "psns_lost": 0x18},
+    "placement": {"placed": 0x00, "length_errors": 0x04, "faults": 0x08, "wait_losses": 0x0C,
+                  "data_errors": 0x10, "completions": 0x14, "desc_requests": 0x18,
+                  "xlat_requests": 0x1C, "xlat_bypass": 0x20, "pool_reclaims": 0x24,
+                  "replays": 0x28},
+    "ecc": {"corrected": 0x0, "uncorrectable": 0x4, "inject": 0x8},
+    "pd_base": {"pd_base": 0x0},
+    "qp": {"enable": 0x00, "start_psn": 0x04, "start_msn": 0x08, "ring_base": 0x0C,
+           "ring_log2": 0x10, "pd": 0x14, "producer": 0x18, "base": 0x1C, "next_msn": 0x20,
+           "qp_error": 0x24},
+    "system": {"sys_id": 0x000, "reset": 0x004, "reset_hold": 0x008, "status": 0x00C,
+               "mdio_command": 0x010, "mdio_status": 0x014},
+    "proto_port": {"link": 0x0, "rx_frames": 0x4, "drop_overflow": 0x8, "drop_core_reset": 0xC},
+    "emulator": {"desc_delay": 0x000, "xlat_delay": 0x004, "outstanding": 0x008,
+                 "desc_served": 0x00C, "xlat_served": 0x010},
+    "extra": {"extra": 0x0},
+    "trace": {"trace_control": 0x00, "trigger": 0x04, "pretrigger": 0x08, "post_count": 0x0C,
+              "trace_base": 0x10, "trace_log2": 0x14, "window_count": 0x18,
+              "trace_written": 0x20, "trace_dropped": 0x24},
+    "event_mask": {"event_mask": 0x0},
+    "window": {"hm_address": 0x0, "hm_data_lo": 0x4, "hm_data_hi": 0x8},
+}
+REGISTER_BLOCK = {name: block for block, names in REGISTERS.items() for name in names}
+INSTANCES = {"port": 4, "bank": 4, "memory": 12, "pd": 16, "qp": 256, "word": 8}
+
+
+def register_address(entry):
+    """Address of {reg, and qp, port, bank, memory, pd or word as the block needs}, or of {addr}."""
+    if "addr" in entry:
+        return int(entry["addr"]) & 0xFFFFFF
+    name = entry.get("reg")
+    block = REGISTER_BLOCK.get(name)
+    if block is None:
+        fail(f"no register named {name}")
+    base, key, stride = BLOCKS[block]
+    address = base + REGISTERS[block][name]
+    if key is None:
+        return address
+    index = entry.get(key)
+    if not isinstance(index, int) or not 0 <= index < INSTANCES[key]:
+        fail(f"register {name} needs {key} from 0 to {INSTANCES[key] - 1}, not {index}")
+    return address + index * stride
+
+
+def register_label(entry):
+    if "addr" in entry:
+        return f"{int(entry['addr']) & 0xFFFFFF:06x}"
+    block = REGISTER_BLOCK[entry["reg"]]
+    key = BLOCKS[block][1]
+    return entry["reg"] if key is None else f"{entry['reg']}[{entry[key]}]"
+
+
 # reset lengths the reference model assumes, in core cycles
 RESET_HOLD = {"core": 500}
 DEFAULT_HOLD = 50
@@ -315,6 +396,7 @@ def main():
             probe = (addr, data)
             break
 
+    timed_from = len(stimulus)
     for write in writes:
         time = write["time"]
         reg = write["reg"]
@@ -366,8 +448,39 @@ def main():
             stimulus.append(f"write {time} {EXTRA + 4 * qp:x} {(pair[1] << 16 | pair[0]) & 0xFFFFFFFF:x}")
         elif reg == "cq_consumer":
             stimulus.append(f"write {time} {CQ_CONSUMER:x} {value:x}")
+        elif reg in ("hole_timeout", "wait_limit", "desc_delay", "xlat_delay", "pd_base"):
+            stimulus.append(f"write {time} {register_address(write):x} {value:x}")
         else:
             fail(f"register write {reg} has no address")
+
+    # register accesses that the model does not see, checked where the scenario says
+    accesses = []
+    for entry in scenario.get("register_writes", []):
+        accesses.append((entry["time"], 0, f"reg_write {entry['time']} {register_address(entry):x} "
+                         f"{entry['value'] & 0xFFFFFFFF:x} {entry.get('status', 0):x} {register_label(entry)}"))
+    for entry in scenario.get("register_reads", []):
+        value = entry.get("value")
+        mask = entry.get("mask", 0xFFFFFFFF) if value is not None else 0
+        accesses.append((entry["time"], 1, f"reg_read {entry['time']} {register_address(entry):x} "
+                         f"{(value or 0) & mask & 0xFFFFFFFF:x} {mask & 0xFFFFFFFF:x} "
+                         f"{entry.get('status', 0):x} {register_label(entry)}"))
+    for time, _, text in accesses:
+        if time > end:
+            fail(f"register access at {time} ns after the end of the run at {end} ns")
+        stimulus.append(text)
+
+    # the testbench takes its actions in file order, so they are merged by
+    # time, each reset with the lines that belong to it
+    groups = []
+    for line in stimulus[timed_from:]:
+        keyword, *fields = line.split()
+        if keyword in ("write", "reset", "reg_write", "reg_read"):
+            rank = {"reg_write": 1, "reg_read": 2}.get(keyword, 0)
+            groups.append((int(fields[0]), rank, [line]))
+        else:
+            groups[-1][2].append(line)
+    groups.sort(key=lambda group: group[:2])
+    stimulus[timed_from:] = [line for group in groups for line in group[2]]
 
     # expectations
     expect = []

@@ -161,7 +161,7 @@ module tb_top;
     int      offset;
   } frame_t;
 
-  typedef enum int {ACTION_WRITE, ACTION_RESET} action_kind_t;
+  typedef enum int {ACTION_WRITE, ACTION_RESET, ACTION_CHECKED_WRITE, ACTION_READ} action_kind_t;
 
   typedef struct {
     action_kind_t kind;
@@ -177,6 +177,9 @@ module tb_top;
     bit           has_probe;
     logic [31:0]  probe_addr;
     logic [63:0]  probe_data;
+    logic [31:0]  mask;
+    logic [7:0]   status;
+    string        name;
   } action_t;
 
   typedef struct {
@@ -226,7 +229,7 @@ module tb_top;
 
   function automatic bit load_stimulus();
     int fd, fields;
-    string line, keyword;
+    string line, keyword, name;
     longint a, b, c, d, e;
     logic [63:0] wide;
     frame_t frame;
@@ -251,6 +254,8 @@ module tb_top;
         "write":       fields = $sscanf(line, "%s %d %h %h", keyword, a, b, c) - 3;
         "reset":       fields = $sscanf(line, "%s %d %h %d", keyword, a, b, c) - 3;
         "edge_ack":    fields = $sscanf(line, "%s %d %d %d", keyword, a, b, c) - 3;
+        "reg_write":   fields = $sscanf(line, "%s %d %h %h %h %s", keyword, a, b, c, d, name) - 5;
+        "reg_read":    fields = $sscanf(line, "%s %d %h %h %h %h %s", keyword, a, b, c, d, e, name) - 6;
         default:       fields = 0;
       endcase
       if (fields != 1) begin
@@ -297,8 +302,13 @@ module tb_top;
           end
           frames.push_back(frame);
         end
-        "write", "reset": begin
-          action.kind = (keyword == "write") ? ACTION_WRITE : ACTION_RESET;
+        "write", "reset", "reg_write", "reg_read": begin
+          case (keyword)
+            "write":     action.kind = ACTION_WRITE;
+            "reset":     action.kind = ACTION_RESET;
+            "reg_write": action.kind = ACTION_CHECKED_WRITE;
+            default:     action.kind = ACTION_READ;
+          endcase
           action.at = realtime'(a);
           action.addr = '0;
           action.value = '0;
@@ -311,9 +321,23 @@ module tb_top;
           action.has_probe = 1'b0;
           action.probe_addr = '0;
           action.probe_data = '0;
+          action.mask = '1;
+          action.status = 8'h00;
+          action.name = "";
           if (action.kind == ACTION_WRITE) begin
             action.addr = b[31:0];
             action.value = c[31:0];
+          end else if (action.kind == ACTION_CHECKED_WRITE) begin
+            action.addr = b[31:0];
+            action.value = c[31:0];
+            action.status = d[7:0];
+            action.name = name;
+          end else if (action.kind == ACTION_READ) begin
+            action.addr = b[31:0];
+            action.value = c[31:0];
+            action.mask = d[31:0];
+            action.status = e[7:0];
+            action.name = name;
           end else begin
             action.addr = SYS_RESET;
             action.value = b[31:0];
@@ -770,15 +794,36 @@ module tb_top;
     end
   endtask
 
+  // a register access that the scenario checks: the status, and for a read
+  // the bits of the mask
+  task automatic checked_access(input action_t action);
+    logic [31:0] value;
+    logic [7:0] status;
+    if (action.kind == ACTION_CHECKED_WRITE) begin
+      reg_write(action.addr, action.value, status);
+      check(status == action.status,
+            $sformatf("%0.3f us: write of %h to %s at %h answered %h, expected %h", $realtime / 1000.0,
+                      action.value, action.name, action.addr, status, action.status));
+      return;
+    end
+    reg_read(action.addr, value, status);
+    check(status == action.status && (status != 8'h00 || (value & action.mask) == action.value),
+          $sformatf("%0.3f us: %s at %h reads %h (%0d) with status %h, expected %h (%0d) under mask %h with status %h",
+                    $realtime / 1000.0, action.name, action.addr, value, value, status, action.value,
+                    action.value, action.mask, action.status));
+  endtask
+
   task automatic run_actions();
     foreach (actions[i]) begin
       delay_until(t0 + actions[i].at);
-      if (actions[i].kind == ACTION_WRITE)
-        usb_post(actions[i].addr, actions[i].value);
-      else begin
-        usb_drain();
-        reset_action(actions[i]);
-      end
+      case (actions[i].kind)
+        ACTION_WRITE: usb_post(actions[i].addr, actions[i].value);
+        ACTION_RESET: begin
+          usb_drain();
+          reset_action(actions[i]);
+        end
+        default: checked_access(actions[i]);
+      endcase
     end
     usb_drain();
   endtask
