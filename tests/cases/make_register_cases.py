@@ -54,9 +54,56 @@ def port_reset_mid_frame():
     return scenario.to_dict(200 * US)
 
 
+def trace_events():
+    """Short traffic that raises the events of the trace table, with one corrected payload error."""
+    scenario = Scenario(hole_timeout_us=60, desc_delay=50, xlat_delay=50)
+    busy = scenario.queue(1, start_psn=500)
+    tail = scenario.queue(2, start_psn=1000)
+    late_descriptor = scenario.queue(3, start_psn=77, desc_extra=2000)
+    late_translation = scenario.queue(5, start_psn=300, xlat_extra=2000)
+
+    lengths = (64, 700, 1024, 1500, 2048, 64, 300, 1025, 100, 2000, 64, 500, 1024, 0, 3000, 200)
+    start = 20 * US
+    for length in lengths:
+        scenario.spray(busy.message(length), start=start)
+        start += 2 * US
+
+    # the last packet of the message is lost, so the idle tail takes it
+    lost_tail = tail.message(3000)
+    scenario.spray(lost_tail, indices=[0, 1], start=start)
+    parked_descriptor = late_descriptor.message(1500)
+    scenario.spray(parked_descriptor, start=start + 2 * US)
+    parked_translation = late_translation.message(200)
+    scenario.spray(parked_translation, start=start + 4 * US)
+
+    scenario.run(170 * US)
+    result = scenario.to_dict(170 * US)
+    result["register_writes"] = [{"time": 10 * US, "reg": "inject", "memory": 0, "value": 1}]
+    result["register_reads"] = [{"time": 150 * US, "reg": "corrected", "memory": 0, "value": 1}]
+
+    fields = (1 << 32) - 1
+    result["trace_expect"] = [
+        {"code": 0x06, "mask": (1 << 56) - 1,
+         "value": tail.qp | lost_tail.psn(2) << 8 | (lost_tail.psn(2) + 1) << 32,
+         "count": 1, "name": "idle tail of qp 2"},
+        {"code": 0x0F, "mask": 0x1F, "value": 0, "count": 1, "name": "corrected error in memory 0"},
+    ]
+    for index in range(parked_descriptor.count):
+        result["trace_expect"].append(
+            {"code": 0x0C, "mask": fields | 1 << 32,
+             "value": late_descriptor.qp | parked_descriptor.psn(index) << 8 | 1 << 32,
+             "count": 1, "name": f"park of qp 3 psn {parked_descriptor.psn(index)} for its descriptor"})
+    result["trace_expect"].append(
+        {"code": 0x0C, "mask": fields | 3 << 32,
+         "value": late_translation.qp | parked_translation.psn(0) << 8 | 2 << 32,
+         "count": 1, "name": f"park of qp 5 psn {parked_translation.psn(0)} for its translation"})
+    return result
+
+
 CASES = {
     "frame_length_limit": frame_length_limit,
     "port_reset_mid_frame": port_reset_mid_frame,
+    "trace_events": trace_events,
 }
 
 

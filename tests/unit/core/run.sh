@@ -15,7 +15,7 @@ cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
   cases=(spray_skew duplicates drops message_lengths page_crossing large_pages faults
          late_translations dead_path loss_burst unaligned_window window_edge header_errors
-         minimum_frames full_frames descriptor_in_flight)
+         minimum_frames full_frames descriptor_in_flight trace_events)
 fi
 
 for tool in verilator python3; do

@@ -5,11 +5,16 @@ import os
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "../../../tools"))
+from scenario2tb import register_address  # noqa: E402
+
 CYCLE_NS = 20
 PSN_MOD = 1 << 24
 
 QP_REGISTER = {"enable": 0x00, "start_psn": 0x04, "start_msn": 0x08, "producer": 0x18}
 GLOBAL_REGISTER = {"cq_consumer": 0x02C}
+CORE_SPACE = 0x100000
+OUTCOME_CODE = {"placed": 0, "length_error": 1, "fault": 2, "wait_loss": 3, "data_error": 4}
 
 
 def cycles(ns):
@@ -147,21 +152,55 @@ def main():
         if offset == 0:
             data_handle.write("00\n")
 
-    # register writes during the run
+    # register accesses during the run, model-visible writes first at one time
+    accesses = []
+    for write in scenario.get("writes", []):
+        when = cycles(write["time"])
+        value = write["value"] & 0xFFFFFFFF
+        if write["reg"] == "desc_extra":
+            accesses.append((write["time"], 0, f"{when} 1 {write['qp']:x} {value:x} 0"))
+        elif write["reg"] == "xlat_extra":
+            accesses.append((write["time"], 0, f"{when} 2 {write['qp']:x} {value:x} 0"))
+        elif write["reg"] in GLOBAL_REGISTER:
+            accesses.append((write["time"], 0, f"{when} 0 {GLOBAL_REGISTER[write['reg']]:x} {value:x} 0"))
+        else:
+            addr = 0x4000 + write["qp"] * 0x40 + QP_REGISTER[write["reg"]]
+            accesses.append((write["time"], 0, f"{when} 0 {addr:x} {value:x} 0"))
+    for order, key in ((1, "register_writes"), (2, "register_reads")):
+        for entry in scenario.get(key, []):
+            addr = register_address(entry)
+            status = entry.get("status", 0)
+            if addr >= CORE_SPACE or status not in (0, 1) or (key == "register_reads" and status):
+                print(f"{key} entry {entry} lies outside what the core testbench can access", file=sys.stderr)
+                return 2
+            when = cycles(entry["time"])
+            if key == "register_writes":
+                kind = 4 if status else 0
+                accesses.append((entry["time"], 1, f"{when} {kind} {addr:x} {entry['value'] & 0xFFFFFFFF:x} 0"))
+            elif entry.get("value") is not None:
+                mask = entry.get("mask", 0xFFFFFFFF)
+                accesses.append((entry["time"], 2, f"{when} 3 {addr:x} {entry['value'] & mask:x} {mask:x}"))
+    accesses.sort(key=lambda access: (access[0], access[1]))
     with open(os.path.join(args.out, "writes.txt"), "w") as handle:
-        writes = sorted(scenario.get("writes", []), key=lambda write: write["time"])
-        handle.write(f"{len(writes)}\n")
-        for write in writes:
-            when = cycles(write["time"])
-            if write["reg"] == "desc_extra":
-                handle.write(f"{when} 1 {write['qp']:x} {write['value']:x}\n")
-            elif write["reg"] == "xlat_extra":
-                handle.write(f"{when} 2 {write['qp']:x} {write['value']:x}\n")
-            elif write["reg"] in GLOBAL_REGISTER:
-                handle.write(f"{when} 0 {GLOBAL_REGISTER[write['reg']]:x} {write['value'] & 0xFFFFFFFF:x}\n")
-            else:
-                addr = 0x4000 + write["qp"] * 0x40 + QP_REGISTER[write["reg"]]
-                handle.write(f"{when} 0 {addr:x} {write['value'] & 0xFFFFFFFF:x}\n")
+        handle.write(f"{len(accesses)}\n")
+        for _, _, line in accesses:
+            handle.write(line + "\n")
+
+    # trace rules: the qps, every accepted packet's outcome and the events
+    # that the case was built to raise
+    if "trace_expect" in scenario:
+        with open(os.path.join(args.out, "trace.txt"), "w") as handle:
+            qps = [entry["qp"] for entry in scenario.get("qps", [])]
+            handle.write(f"{len(qps)}\n" + "".join(f"{qp}\n" for qp in qps))
+            packets = prediction.get("packets", [])
+            handle.write(f"{len(packets)}\n")
+            for packet in packets:
+                handle.write(f"{packet['qp']} {packet['psn']} {packet['msn']} {OUTCOME_CODE[packet['outcome']]}\n")
+            expected = scenario["trace_expect"]
+            handle.write(f"{len(expected)}\n")
+            for entry in expected:
+                handle.write(f"{entry['code']:x} {entry['mask']:x} {entry['value']:x} {entry['count']} "
+                             f"{entry['name'].replace(' ', '_')}\n")
 
     # host memory before traffic
     lines = memory_lines(scenario)

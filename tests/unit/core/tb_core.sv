@@ -176,10 +176,11 @@ module tb_core;
   longint      frame_cycle [];
   int          lane_queue [PORTS][$];
 
-  // register writes during the run
+  // register accesses during the run: kind 0 bus write, 1 and 2 emulator
+  // delays, 3 bus read checked under a mask, 4 bus write that must be refused
   longint      write_cycle [];
   int          write_kind [], write_addr [];
-  logic [31:0] write_value [];
+  logic [31:0] write_value [], write_mask [];
 
   // setup writes
   int          setup_addr [];
@@ -481,9 +482,13 @@ module tb_core;
     write_kind  = new[n];
     write_addr  = new[n];
     write_value = new[n];
+    write_mask  = new[n];
     for (int i = 0; i < n; i++)
-      void'($fscanf(fd, "%d %d %h %h", write_cycle[i], write_kind[i], write_addr[i], write_value[i]));
+      void'($fscanf(fd, "%d %d %h %h %h", write_cycle[i], write_kind[i], write_addr[i], write_value[i],
+                    write_mask[i]));
     $fclose(fd);
+
+    load_trace_rules();
 
     fd = open_case("memory.txt");
     void'($fscanf(fd, "%d", n));
@@ -704,6 +709,271 @@ module tb_core;
     check(err, "a write to an address without a register is not refused");
   endtask
 
+  // timed accesses of the case
+  task automatic timed_read(input int i);
+    logic [31:0] got;
+    bit          err;
+    bus(1'b0, 20'(write_addr[i]), '0, got, err);
+    check(!err && (got & write_mask[i]) == (write_value[i] & write_mask[i]),
+          $sformatf("register 0x%05x at %0d us reads 0x%08x%s, expected 0x%08x under mask 0x%08x",
+                    write_addr[i], write_cycle[i] / CORE_MHZ, got, err ? " (refused)" : "", write_value[i],
+                    write_mask[i]));
+  endtask
+
+  task automatic refused_write(input int i);
+    logic [31:0] unused;
+    bit          err;
+    bus(1'b1, 20'(write_addr[i]), write_value[i], unused, err);
+    check(err, $sformatf("write to 0x%05x at %0d us is answered, expected the no-register code",
+                         write_addr[i], write_cycle[i] / CORE_MHZ));
+  endtask
+
+  // trace rules, for cases that give trace.txt
+  typedef struct {
+    logic [7:0]  code;
+    logic [95:0] data;
+  } trace_event_t;
+
+  typedef struct {
+    logic [7:0]  code;
+    logic [95:0] mask;
+    logic [95:0] value;
+    int          count;
+    string       name;
+  } trace_expect_t;
+
+  typedef struct {
+    int qp;
+    int psn;
+    int msn;
+    int outcome;
+  } trace_outcome_t;
+
+  bit             trace_rules = 1'b0;
+  trace_event_t   trace_events [$];
+  trace_expect_t  trace_expected [$];
+  trace_outcome_t trace_outcomes [$];
+  bit             trace_qps [int];
+  logic [27:0]    xlat_asked [int];
+  logic [19:0]    desc_asked [int];
+  logic [95:0]    xlat_answers [$];
+  logic [95:0]    desc_answers [$];
+
+  // highest data bit of each code in the event table
+  function automatic int top_bit(input logic [7:0] code);
+    case (code)
+      8'h01: return 12;
+      8'h02: return 69;
+      8'h03: return 36;
+      8'h04: return 63;
+      8'h05, 8'h06: return 55;
+      8'h07: return 20;
+      8'h08: return 19;
+      8'h09: return 31;
+      8'h0A: return 40;
+      8'h0B: return 45;
+      8'h0C: return 43;
+      8'h0D: return 60;
+      8'h0E: return 54;
+      8'h0F: return 18;
+      8'h10: return 5;
+      8'h11: return 31;
+      8'h12: return 51;
+      default: return -1;
+    endcase
+  endfunction
+
+  task automatic load_trace_rules();
+    int          handle, n, a, b, c, d;
+    logic [95:0] mask, value;
+    string       name;
+    handle = $fopen({case_dir, "/trace.txt"}, "r");
+    if (handle == 0)
+      return;
+    trace_rules = 1'b1;
+    void'($fscanf(handle, "%d", n));
+    for (int i = 0; i < n; i++) begin
+      void'($fscanf(handle, "%d", a));
+      trace_qps[a] = 1'b1;
+    end
+    void'($fscanf(handle, "%d", n));
+    for (int i = 0; i < n; i++) begin
+      void'($fscanf(handle, "%d %d %d %d", a, b, c, d));
+      trace_outcomes.push_back('{qp: a, psn: b, msn: c, outcome: d});
+    end
+    void'($fscanf(handle, "%d", n));
+    for (int i = 0; i < n; i++) begin
+      void'($fscanf(handle, "%h %h %h %d %s", a, mask, value, b, name));
+      trace_expected.push_back('{code: 8'(a), mask: mask, value: value, count: b, name: name});
+    end
+    $fclose(handle);
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n && trace_rules) begin
+      if (tev_valid)
+        trace_events.push_back('{code: tev_code, data: tev_data});
+      if (xreq_valid && xreq_ready)
+        xlat_asked[int'(xreq_tag)] = {xreq_qp, xreq_vpn};
+      if (xrsp_valid && xrsp_ready) begin
+        logic [27:0] asked;
+        asked = xlat_asked.exists(int'(xrsp_tag)) ? xlat_asked[int'(xrsp_tag)] : '1;
+        xlat_answers.push_back(96'({xrsp_large, xrsp_fault, xrsp_fault ? 15'd0 : xrsp_ppn, asked[19:0], asked[27:20]}));
+      end
+      if (dreq_valid && dreq_ready)
+        desc_asked[int'(dreq_tag)] = {dreq_qp, dreq_group};
+      if (drsp_valid && drsp_ready && drsp_last) begin
+        logic [19:0] asked;
+        asked = desc_asked.exists(int'(drsp_tag)) ? desc_asked[int'(drsp_tag)] : '1;
+        desc_answers.push_back(96'({asked[11:0], asked[19:12]}));
+      end
+    end
+  end
+
+  task automatic check_trace();
+    logic [31:0]  got, drops, reclaims, ecc_total;
+    bit           err;
+    int           packet_of [longint];
+    int           xlat_seen, desc_seen, reclaim_events, ecc_events;
+    int           bad_field, bad_qp, bad_packet;
+
+    bus(1'b0, 20'h00028, '0, drops, err);
+    check(!err && drops == 0, $sformatf("trace: event_drops reads %0d, so the event checks are incomplete", drops));
+    bus(1'b0, 20'h00924, '0, reclaims, err);
+    ecc_total = 0;
+    for (int m = 0; m < 12; m++) begin
+      bus(1'b0, 20'(32'hA00 + 16 * m), '0, got, err);
+      ecc_total += got;
+      bus(1'b0, 20'(32'hA04 + 16 * m), '0, got, err);
+      ecc_total += got;
+    end
+
+    // codes, unused bits and the qp of every event that concerns one
+    bad_field = 0;
+    bad_qp = 0;
+    foreach (trace_events[i]) begin
+      int top;
+      top = top_bit(trace_events[i].code);
+      if (top < 0 || (top < 95 && (trace_events[i].data >> (top + 1)) != 0)) begin
+        if (bad_field < 4)
+          $display("trace: event %02x with data %024x", trace_events[i].code, trace_events[i].data);
+        bad_field++;
+      end
+      if (trace_events[i].code inside {[8'h02:8'h0F]} && !trace_qps.exists(int'(trace_events[i].data[7:0]))) begin
+        if (bad_qp < 4)
+          $display("trace: event %02x names qp %0d, which the case does not use", trace_events[i].code,
+                   trace_events[i].data[7:0]);
+        bad_qp++;
+      end
+    end
+    check(trace_events.size() > 0, "trace: the core raised events");
+    check(bad_field == 0, $sformatf("trace: %0d events with an unknown code or bits set above their fields",
+                                    bad_field));
+    check(bad_qp == 0, $sformatf("trace: %0d events whose bits 7:0 are not a qp of the case", bad_qp));
+
+    // packet numbers from the commits, then outcomes and parks against them
+    foreach (trace_events[i])
+      if (trace_events[i].code == 8'h02)
+        packet_of[{32'(trace_events[i].data[7:0]), 32'(trace_events[i].data[31:8])}] =
+          int'(trace_events[i].data[67:58]);
+    bad_packet = 0;
+    foreach (trace_events[i]) begin
+      longint key;
+      int     packet;
+      key = {32'(trace_events[i].data[7:0]), 32'(trace_events[i].data[31:8])};
+      if (trace_events[i].code == 8'h0D)
+        packet = int'(trace_events[i].data[60:51]);
+      else if (trace_events[i].code == 8'h0C)
+        packet = int'(trace_events[i].data[43:34]);
+      else
+        continue;
+      if (!packet_of.exists(key) || packet_of[key] != packet) begin
+        if (bad_packet < 4)
+          $display("trace: event %02x of qp %0d psn %0d names packet %0d, its commit packet %0d",
+                   trace_events[i].code, trace_events[i].data[7:0], trace_events[i].data[31:8], packet,
+                   packet_of.exists(key) ? packet_of[key] : -1);
+        bad_packet++;
+      end
+    end
+    check(bad_packet == 0, $sformatf("trace: %0d outcome or park events whose packet differs from the commit",
+                                     bad_packet));
+
+    foreach (trace_outcomes[k]) begin
+      int found;
+      found = 0;
+      foreach (trace_events[i])
+        if (trace_events[i].code == 8'h0D && int'(trace_events[i].data[7:0]) == trace_outcomes[k].qp &&
+            int'(trace_events[i].data[31:8]) == trace_outcomes[k].psn &&
+            int'(trace_events[i].data[47:32]) == trace_outcomes[k].msn &&
+            int'(trace_events[i].data[50:48]) == trace_outcomes[k].outcome)
+          found++;
+      check(found == 1, $sformatf("trace: %0d outcome events for qp %0d psn %0d msn %0d outcome %0d, expected 1",
+                                  found, trace_outcomes[k].qp, trace_outcomes[k].psn, trace_outcomes[k].msn,
+                                  trace_outcomes[k].outcome));
+    end
+    begin
+      int outcomes;
+      outcomes = 0;
+      foreach (trace_events[i]) if (trace_events[i].code == 8'h0D) outcomes++;
+      check(outcomes == trace_outcomes.size(), $sformatf("trace: %0d outcome events for %0d accepted packets",
+                                                         outcomes, trace_outcomes.size()));
+    end
+
+    // one response event per response at the core boundary, in order
+    xlat_seen = 0;
+    desc_seen = 0;
+    reclaim_events = 0;
+    ecc_events = 0;
+    foreach (trace_events[i]) begin
+      case (trace_events[i].code)
+        8'h0B: begin
+          // the physical page of a fault is not given
+          if (xlat_seen < xlat_answers.size()) begin
+            logic [44:0] mask;
+            mask = xlat_answers[xlat_seen][43] ? ~45'(15'h7FFF << 28) : '1;
+            check((trace_events[i].data[44:0] & mask) == (xlat_answers[xlat_seen][44:0] & mask),
+                  $sformatf("trace: translation response %0d carries %012x, the response %012x", xlat_seen,
+                            trace_events[i].data[44:0], xlat_answers[xlat_seen][44:0]));
+          end
+          xlat_seen++;
+        end
+        8'h08: begin
+          if (desc_seen < desc_answers.size())
+            check(trace_events[i].data[19:0] == desc_answers[desc_seen][19:0],
+                  $sformatf("trace: descriptor response %0d carries %05x, the response %05x", desc_seen,
+                            trace_events[i].data[19:0], desc_answers[desc_seen][19:0]));
+          desc_seen++;
+        end
+        8'h09: reclaim_events++;
+        8'h0F: ecc_events++;
+        default: ;
+      endcase
+    end
+    check(xlat_seen == xlat_answers.size(), $sformatf("trace: %0d translation response events for %0d responses",
+                                                      xlat_seen, xlat_answers.size()));
+    check(desc_seen == desc_answers.size(), $sformatf("trace: %0d descriptor response events for %0d responses",
+                                                      desc_seen, desc_answers.size()));
+    check(reclaim_events == int'(reclaims), $sformatf("trace: %0d pool reclaim events, pool_reclaims reads %0d",
+                                                      reclaim_events, reclaims));
+    check(ecc_events == int'(ecc_total), $sformatf("trace: %0d ECC error events, the ECC counters read %0d",
+                                                   ecc_events, ecc_total));
+
+    // events the case was built to raise
+    foreach (trace_expected[k]) begin
+      int found;
+      found = 0;
+      foreach (trace_events[i])
+        if (trace_events[i].code == trace_expected[k].code &&
+            (trace_events[i].data & trace_expected[k].mask) == trace_expected[k].value)
+          found++;
+      check(found == trace_expected[k].count, $sformatf("trace: %0d events %s (code %02x), expected %0d", found,
+                                                        trace_expected[k].name, trace_expected[k].code,
+                                                        trace_expected[k].count));
+    end
+    $display("trace: %0d events, %0d translation and %0d descriptor responses", trace_events.size(),
+             xlat_answers.size(), desc_answers.size());
+  endtask
+
   // main sequence
   initial begin
     int next_write;
@@ -740,6 +1010,8 @@ module tb_core;
         case (write_kind[next_write])
           1: desc_extra[write_addr[next_write]] = write_value[next_write];
           2: xlat_extra[write_addr[next_write]] = write_value[next_write];
+          3: timed_read(next_write);
+          4: refused_write(next_write);
           default: bus_write(20'(write_addr[next_write]), write_value[next_write]);
         endcase
         next_write++;
@@ -749,6 +1021,8 @@ module tb_core;
     end
 
     check_counters();
+    if (trace_rules)
+      check_trace();
     check_counter_write();
     check_memory();
     check_ring();
