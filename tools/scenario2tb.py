@@ -486,6 +486,22 @@ def main():
     expect = []
     records = {int(qp): [bytes.fromhex(raw) for raw in raws]
                for qp, raws in prediction["completions"].items()}
+
+    # a packet read with a double error is written as read, so its message
+    # completes with the data error bit in place of placed in full
+    for entry in scenario.get("data_errors", []):
+        packet = next((item for item in prediction.get("packets", []) if item["frame"] == entry["frame"]), None)
+        if packet is None or packet["outcome"] != "placed":
+            fail(f"data error on frame {entry['frame']}, which the model does not place")
+        for index, raw in enumerate(records.get(packet["qp"], [])):
+            if int.from_bytes(raw[0:2], "little") == packet["msn"]:
+                record = bytearray(raw)
+                record[3] = (record[3] & ~0x01) | 0x08
+                records[packet["qp"]][index] = bytes(record)
+                break
+        else:
+            fail(f"no completion of qp {packet['qp']} msn {packet['msn']} for the data error")
+
     total = sum(len(raws) for raws in records.values())
     if total > 1 << cq_log2:
         fail(f"{total} completions overrun the ring of {1 << cq_log2}; the checker needs them all in place")
@@ -498,6 +514,10 @@ def main():
     cared = []
     ignore = [(item["addr"], item["length"]) for item in prediction["dont_care"]]
     ignore.append((cq_base, cq_size))
+    # the packet's blocks stay listed, so that its write is not taken for a stray one
+    written_as_read = [(item["addr"], item["length"]) for entry in scenario.get("data_errors", [])
+                       for item in entry.get("dont_care", [])]
+    ignore += written_as_read
     for block in prediction["memory"]:
         data = bytes.fromhex(block["data"])
         for offset in range(0, len(data), BLOCK):
@@ -508,7 +528,7 @@ def main():
                 byte = addr + index
                 if not any(start <= byte < start + length for start, length in ignore):
                     mask |= 1 << index
-            if mask:
+            if mask or any(start < addr + BLOCK and addr < start + length for start, length in written_as_read):
                 cared.append([addr, chunk, mask])
 
     if args.flip_byte:
@@ -547,6 +567,16 @@ def main():
             acked.add(frame["port"])
     for port in range(4):
         expect.append(f"acks {port} {int(port in acked)}")
+
+    # pins and ack entry counts that a scenario asks for
+    for entry in scenario.get("led_reads", []):
+        if not 0 <= entry["led"] < 8 or entry["time"] > end:
+            fail(f"led read {entry} names no LED or lies after the end")
+        expect.append(f"led {entry['time']} {entry['led']} {int(bool(entry['value']))}")
+    if scenario.get("ack_accounting"):
+        if tx_resets or core_resets:
+            fail("ack entry accounting needs a run without clk_tx and core resets")
+        expect.append("ack_accounting 1")
 
     out = Path(args.outdir)
     out.mkdir(parents=True, exist_ok=True)

@@ -219,6 +219,10 @@ module tb_top;
   logic [63:0]  block_mask [$];
   counter_t     counters [$];
   bit           acks_expected [4];
+  realtime      led_time [$];
+  int           led_index [$];
+  bit           led_value [$];
+  bit           ack_accounting = 1'b0;
 
   function automatic bit open_lines(input string name, output int fd);
     fd = $fopen({case_dir, "/", name}, "r");
@@ -380,7 +384,7 @@ module tb_top;
   function automatic bit load_expect();
     int fd, fields;
     string line, keyword, name;
-    longint a, b;
+    longint a, b, c;
     logic [511:0] wide;
     logic [127:0] record;
     logic [63:0] mask;
@@ -397,6 +401,8 @@ module tb_top;
         "block":   fields = $sscanf(line, "%s %h %h %h", keyword, a, wide, mask) - 3;
         "counter": fields = $sscanf(line, "%s %h %d %s", keyword, a, b, name) - 3;
         "acks":    fields = $sscanf(line, "%s %d %d", keyword, a, b) - 2;
+        "led":     fields = $sscanf(line, "%s %d %d %d", keyword, a, b, c) - 3;
+        "ack_accounting": fields = $sscanf(line, "%s %d", keyword, a) - 1;
         default:   fields = 0;
       endcase
       if (fields != 1) begin
@@ -425,6 +431,12 @@ module tb_top;
           counters.push_back(counter);
         end
         "acks": acks_expected[a[1:0]] = b != 0;
+        "led": begin
+          led_time.push_back(realtime'(a));
+          led_index.push_back(int'(b));
+          led_value.push_back(c != 0);
+        end
+        "ack_accounting": ack_accounting = a != 0;
         default: ;
       endcase
     end
@@ -877,6 +889,41 @@ module tb_top;
     end
   endtask
 
+  // leds at the times the scenario gives
+  initial begin
+    wait (traffic);
+    foreach (led_time[i]) begin
+      delay_until(t0 + led_time[i]);
+      check(led[led_index[i]] === led_value[i],
+            $sformatf("%0.3f us: LED %0d is %b, expected %b", $realtime / 1000.0, led_index[i],
+                      led[led_index[i]], led_value[i]));
+    end
+  end
+
+  // every ack entry queued is merged, dropped or carried by a frame on the wire
+  task automatic check_ack_accounting();
+    logic [31:0] entries, merged, dropped, sent;
+    logic [7:0] status [4];
+    int carried, frames_seen;
+    for (int p = 0; p < 4; p++) begin
+      logic [31:0] block;
+      block = 32'h000400 + 32'(p) * 32'h100;
+      reg_read(block + 32'h58, entries, status[0]);
+      reg_read(block + 32'h5C, merged, status[1]);
+      reg_read(block + 32'h60, dropped, status[2]);
+      reg_read(block + 32'h64, sent, status[3]);
+      case (p)
+        0: begin carried = g_port[0].phy.ack_entries; frames_seen = g_port[0].phy.ack_frames; end
+        1: begin carried = g_port[1].phy.ack_entries; frames_seen = g_port[1].phy.ack_frames; end
+        2: begin carried = g_port[2].phy.ack_entries; frames_seen = g_port[2].phy.ack_frames; end
+        default: begin carried = g_port[3].phy.ack_entries; frames_seen = g_port[3].phy.ack_frames; end
+      endcase
+      check({status[0], status[1], status[2], status[3]} == '0 && entries == merged + dropped + 32'(carried) && sent == 32'(frames_seen),
+            $sformatf("port %0d ack entries: %0d queued, %0d merged, %0d dropped, %0d in %0d frames on the wire; %0d frames counted",
+                      p, entries, merged, dropped, carried, frames_seen, sent));
+    end
+  endtask
+
   task automatic check_counters();
     logic [31:0] value;
     logic [7:0] status;
@@ -1136,6 +1183,8 @@ module tb_top;
     end
     show_figures();
     check_counters();
+    if (ack_accounting)
+      check_ack_accounting();
     check_blocks();
     check_ring();
     check(stray_writes() == 0, "no host write outside the predicted blocks");
