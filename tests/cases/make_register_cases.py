@@ -100,10 +100,175 @@ def trace_events():
     return result
 
 
+# every CNT register of the map, with the key of each instance
+COUNTERS = (
+    [("event_drops", {}), ("cq_waits", {})]
+    + [(name, {"port": port}) for port in range(4)
+       for name in ("rx_packets", "drop_fcs", "drop_header", "drop_qp_disabled", "drop_no_cell",
+                    "rx_ack_frames", "ack_entries", "ack_entries_merged", "ack_entries_dropped",
+                    "ack_frames_sent")]
+    + [(name, {"bank": bank}) for bank in range(4)
+       for name in ("stale", "out_of_window", "duplicate", "qp_error_drops", "hole_timeouts",
+                    "tail_timeouts", "psns_lost")]
+    + [(name, {}) for name in ("placed", "length_errors", "faults", "wait_losses", "data_errors",
+                               "completions", "desc_requests", "xlat_requests", "xlat_bypass",
+                               "pool_reclaims", "replays")]
+    + [(name, {"memory": memory}) for memory in range(12) for name in ("corrected", "uncorrectable")]
+    + [("drop_core_reset", {"port": port}) for port in range(4)]
+    + [("desc_served", {}), ("xlat_served", {}), ("trace_written", {}), ("trace_dropped", {})]
+)
+
+
+def quiet(end):
+    """No QP and no traffic, for register rules alone."""
+    scenario = Scenario()
+    return scenario.to_dict(end)
+
+
+def counter_writes():
+    """Every CNT register loads the value written to it."""
+    result = quiet(0)
+    writes, reads = [], []
+    for number, (name, key) in enumerate(COUNTERS):
+        value = (0xD70D4A1B + number * 0x01010101) & 0xFFFFFFFF
+        writes.append({"time": 10 * US, "reg": name, **key, "value": value})
+        reads.append({"time": 20 * US, "reg": name, **key, "value": value})
+
+    # zero again, for the counter checks at the end of the run
+    for name, key in COUNTERS:
+        writes.append({"time": 25 * US, "reg": name, **key, "value": 0})
+    result["register_writes"] = writes
+    result["register_reads"] = reads
+    result["end"] = 30 * US
+    return result
+
+
+def reserved_bits():
+    """Reserved bits of clamped and plain fields are ignored by writes and read as zero."""
+    result = quiet(30 * US)
+    cases = [
+        ("hole_timeout", {}, 0xFFFFC005, 10),
+        ("hole_timeout", {}, 0xFFFFC0C8, 200),
+        ("hole_timeout", {}, 0x00004000, 10),
+        ("wait_limit", {}, 0xFFFFFF80, 1),
+        ("wait_limit", {}, 0xFFFFFF85, 5),
+        ("wait_limit", {}, 0xFFFFFFC8, 70),
+        ("cq_log2", {}, 0xFFFFFFE5, 5),
+        ("cq_log2", {}, 0xFFFFFFE0, 2),
+        ("ring_log2", {"qp": 7}, 0xFFFFFFF5, 5),
+        ("ring_log2", {"qp": 7}, 0xFFFFFFF0, 3),
+        ("udp_port", {}, 0xABCD12C0, 0x12C0),
+        ("start_psn", {"qp": 7}, 0xFF123456, 0x123456),
+        ("reset_hold", {}, 0xFFFF0004, 8),
+        ("reset_hold", {}, 0xABCD0064, 100),
+    ]
+    writes, reads = [], []
+    for number, (name, key, value, stored) in enumerate(cases):
+        writes.append({"time": (10 + 2 * number) * US, "reg": name, **key, "value": value})
+        reads.append({"time": (11 + 2 * number) * US, "reg": name, **key, "value": stored})
+    result["register_writes"] = writes
+    result["register_reads"] = reads
+    result["end"] = (12 + 2 * len(cases)) * US
+    return result
+
+
+def zero_length_placed():
+    """Five zero-length messages count five packets placed."""
+    scenario = Scenario(desc_delay=50, xlat_delay=50)
+    queue = scenario.queue(4, start_psn=20)
+    for _ in range(5):
+        scenario.spray(queue.message(0))
+    scenario.run(100 * US)
+    result = scenario.to_dict(100 * US)
+    result["register_reads"] = [
+        {"time": 90 * US, "reg": "placed", "value": 5},
+        {"time": 90 * US, "reg": "completions", "value": 5},
+    ]
+    return result
+
+
+def idle_tail_count():
+    """A lost last packet with the rest in order is an idle-tail timeout, not a hole timeout."""
+    scenario = Scenario(hole_timeout_us=60, desc_delay=50, xlat_delay=50)
+    queue = scenario.queue(6, start_psn=4000)
+    message = queue.message(3000)
+    scenario.spray(message, indices=[0, 1])
+    scenario.run(200 * US)
+    result = scenario.to_dict(200 * US)
+    bank = queue.qp % 4
+    result["register_reads"] = [
+        {"time": 180 * US, "reg": "tail_timeouts", "bank": bank, "value": 1},
+        {"time": 180 * US, "reg": "hole_timeouts", "bank": bank, "value": 0},
+        {"time": 180 * US, "reg": "psns_lost", "bank": bank, "value": 1},
+        {"time": 180 * US, "reg": "base", "qp": queue.qp, "value": message.psn(2) + 1},
+    ]
+    return result
+
+
+def descriptor_ecc_status():
+    """An uncorrectable descriptor error sets qp_error bit 1 and core_status bit 1."""
+    scenario = Scenario(desc_delay=50, xlat_delay=50)
+    queue = scenario.queue(8, start_psn=0)
+    for _ in range(8):
+        queue.message(1000)
+    scenario.producer(queue, 20 * US)
+    result = scenario.to_dict(100 * US)
+    result["register_writes"] = [{"time": 10 * US, "reg": "inject", "memory": 10, "value": 2}]
+    result["register_reads"] = [
+        {"time": 5 * US, "reg": "core_status", "value": 0},
+        {"time": 80 * US, "reg": "uncorrectable", "memory": 10, "value": 1},
+        {"time": 80 * US, "reg": "qp_error", "qp": queue.qp, "value": 2, "mask": 2},
+        {"time": 80 * US, "reg": "core_status", "value": 2, "mask": 2},
+    ]
+    return result
+
+
+def ack_merge_count():
+    """Sixty one-packet messages of one QP back to back on one port, faster than acks leave."""
+    scenario = Scenario(desc_delay=50, xlat_delay=50)
+    queue = scenario.queue(10, start_psn=9000)
+    for _ in range(60):
+        scenario.spray(queue.message(2), ports=(0,))
+    scenario.run(150 * US)
+    result = scenario.to_dict(150 * US)
+    result["ack_accounting"] = True
+    result["register_reads"] = [{"time": 140 * US, "reg": "ack_entries", "port": 0, "value": 60}]
+    return result
+
+
+def error_led():
+    """LED 7 follows core_status once a double error is read from the payload."""
+    scenario = Scenario(desc_delay=50, xlat_delay=50)
+    queue = scenario.queue(11, start_psn=60)
+    message = queue.message(1000)
+    scenario.spray(message, ports=(1,), start=30 * US)
+    scenario.run(100 * US)
+    result = scenario.to_dict(100 * US)
+    written = scenario.placement(message)
+    result["data_errors"] = [{"frame": 0, "dont_care": [{"addr": pa, "length": len(data)}
+                                                         for pa, data in sorted(written.items())]}]
+    result["register_writes"] = [{"time": 10 * US, "reg": "inject", "memory": 0, "value": 2}]
+    result["register_reads"] = [
+        {"time": 5 * US, "reg": "core_status", "value": 0},
+        {"time": 80 * US, "reg": "uncorrectable", "memory": 0, "value": 1},
+        {"time": 80 * US, "reg": "data_errors", "value": 1},
+        {"time": 80 * US, "reg": "core_status", "value": 2, "mask": 2},
+    ]
+    result["led_reads"] = [{"time": 5 * US, "led": 7, "value": 0}, {"time": 85 * US, "led": 7, "value": 1}]
+    return result
+
+
 CASES = {
     "frame_length_limit": frame_length_limit,
     "port_reset_mid_frame": port_reset_mid_frame,
     "trace_events": trace_events,
+    "counter_writes": counter_writes,
+    "reserved_bits": reserved_bits,
+    "zero_length_placed": zero_length_placed,
+    "idle_tail_count": idle_tail_count,
+    "descriptor_ecc_status": descriptor_ecc_status,
+    "ack_merge_count": ack_merge_count,
+    "error_led": error_led,
 }
 
 
