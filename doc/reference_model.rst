@@ -94,19 +94,32 @@ and wait_limit_us to 1 to 70.
 
 .. table:: Register writes
 
-   =========== ============== ================================================
-   reg         value          Effect
-   =========== ============== ================================================
-   producer    0 to 65,535    the QP's producer register
-   enable      0 or 1         0 to 1 starts the QP at its start registers, and
-                              1 to 0 stops it
-   start_psn   PSN            used by the QP's next enable
-   start_msn   msn            used by the QP's next enable
-   desc_extra  cycles         the emulator's extra descriptor delay for the QP
-   xlat_extra  cycles         the emulator's extra translation delay for the QP
-   reset       rx0 to rx3,    reset of one clock domain (see the rules below),
-               tx, core, usb  with qp null
-   =========== ============== ================================================
+   ============ ============== ================================================
+   reg          value          Effect
+   ============ ============== ================================================
+   producer     0 to 65,535    the QP's producer register
+   enable       0 or 1         0 to 1 starts the QP at its start registers, and
+                               1 to 0 stops it
+   start_psn    PSN            used by the QP's next enable
+   start_msn    msn            used by the QP's next enable, and sets producer
+                               to the same value while the QP is disabled
+   desc_extra   cycles         the emulator's extra descriptor delay for the QP
+   xlat_extra   cycles         the emulator's extra translation delay for the QP
+   hole_timeout µs             every QP's hole timer and idle tail at once, with
+                               qp null
+   desc_delay   cycles         requests that arrive after the write, qp null
+   xlat_delay   cycles         requests that arrive after the write, qp null
+   pd_base      address        the directory of protection domain pd (a key of
+                               the write), with qp null
+   reset        rx0 to rx3,    reset of one clock domain (see the rules below),
+                tx, core, usb  with qp null
+   ============ ============== ================================================
+
+A hole timer whose deadline a lower hole_timeout has already passed expires
+at the next scanner visit after the write. A core reset returns hole_timeout
+and pd_base to their scenario values, and leaves the delays, which live in the
+emulator, as they are. pd_base must not change while translations of its
+domain are kept, so the model flags a change before the next core reset.
 
 Result
 ------

@@ -300,8 +300,10 @@ def main():
 
     # host memory: clear what the image may read, then load the scenario
     memory = Memory()
-    for entry in pds:
-        memory.clear(entry["base"], 2048 * 8)
+    directories = [entry["base"] for entry in pds]
+    directories += [write["value"] for write in scenario.get("writes", []) if write["reg"] == "pd_base"]
+    for base in directories:
+        memory.clear(base, 2048 * 8)
     for entry in qps:
         memory.clear(entry.get("ring_base", 0), 8 << entry.get("ring_log2", 3))
     memory.clear(cq_base, cq_size)
@@ -311,9 +313,9 @@ def main():
         if entry["addr"] + len(entry["data"]) // 2 > HOST_BYTES:
             fail(f"scenario memory at {entry['addr']:#x} lies outside the 128 MiB of host memory")
         memory.write(entry["addr"], bytes.fromhex(entry["data"]))
-    for entry in pds:
+    for base in directories:
         for index in range(2048):
-            raw = int.from_bytes(memory.read(entry["base"] + 8 * index, 8), "little")
+            raw = int.from_bytes(memory.read(base + 8 * index, 8), "little")
             # a table at or above 128 MiB faults and is never read
             if raw & 1 and not raw & 2 and (raw & 0xFFFFF000) < HOST_BYTES:
                 memory.clear(raw & 0xFFFFF000, 4096)

@@ -87,9 +87,38 @@ class Scenario:
         self.frames = [Frame(number, entry) for number, entry in enumerate(spec.get("frames", []))]
         self.writes = sorted(spec.get("writes", []), key=lambda write: write["time"])
         self.end = spec["end"]
+        self.core_resets = [write["time"] for write in self.writes
+                            if write["reg"] == "reset" and write.get("value") == "core"]
 
-    def directory(self, qp):
-        return self.pds.get(self.qps[qp].pd if qp in self.qps else 0, 0)
+    def setting(self, reg, now, default, key=None, core=True):
+        """Value of a register at now: its latest write, or default.
+
+        A core register returns to the scenario's value at a core reset, when
+        the testbench restores the configuration.
+        """
+        since = max((reset for reset in self.core_resets if reset <= now), default=None) if core else None
+        value = default
+        for write in self.writes:
+            if write["time"] > now:
+                break
+            if write["reg"] != reg or (key is not None and write.get("pd") != key):
+                continue
+            if since is None or write["time"] > since:
+                value = write["value"]
+        return value
+
+    def hole_timeout_at(self, now):
+        return clamp(self.setting("hole_timeout", now, self.hole_timeout // US), 10, 16383) * US
+
+    def desc_delay_at(self, now):
+        return self.setting("desc_delay", now, self.desc_delay, core=False) & 0xFFFFF
+
+    def xlat_delay_at(self, now):
+        return self.setting("xlat_delay", now, self.xlat_delay, core=False) & 0xFFFFF
+
+    def directory(self, qp, now=0):
+        pd = self.qps[qp].pd if qp in self.qps else 0
+        return self.setting("pd_base", now, self.pds.get(pd, 0), key=pd)
 
 
 class Epoch:
@@ -202,19 +231,19 @@ class Receive:
 
     # scanner
 
-    def schedule(self, epoch):
+    def schedule(self, epoch, now):
         epoch.version += 1
-        deadline = epoch.tracker.deadline(self.sc.hole_timeout)
-        if deadline is None:
-            return
-        fire = deadline + (SCAN_NS if self.late else 0)
-        self.push(fire, 1, "timer", (epoch, epoch.version))
+        fire = self.pending_fire(epoch, now)
+        if fire is not None:
+            self.push(fire, 1, "timer", (epoch, epoch.version))
 
-    def pending_fire(self, epoch):
-        deadline = epoch.tracker.deadline(self.sc.hole_timeout)
+    def pending_fire(self, epoch, now):
+        # a deadline that a lower hole_timeout has already passed falls at
+        # the next visit after the write
+        deadline = epoch.tracker.deadline(self.sc.hole_timeout_at(now))
         if deadline is None:
             return None
-        return deadline + (SCAN_NS if self.late else 0)
+        return max(deadline, now) + (SCAN_NS if self.late else 0)
 
     def timer(self, now, epoch, version):
         if version != epoch.version or epoch.end is not None:
@@ -223,7 +252,7 @@ class Receive:
         before = tracker.base
         tracker.visit(now, now + (SWEEP_NS if self.late else 0))
         epoch.recent_fire = (now, before, tracker.base)
-        self.schedule(epoch)
+        self.schedule(epoch, now)
 
     # lanes
 
@@ -284,7 +313,7 @@ class Receive:
             return
 
         tracker = epoch.tracker
-        fire = self.pending_fire(epoch)
+        fire = self.pending_fire(epoch, now)
         if fire is not None and fire - now < GUARD_NS:
             if window_hazard(packet.psn, tracker.base, tracker.outcome_of_visit()):
                 self.flag(f"qp {packet.qp} psn {packet.psn} arrives at {now} ns, within "
@@ -304,7 +333,7 @@ class Receive:
             psn_abs = tracker.base_abs + tracker.offset(packet.psn)
             tracker.accept(packet.psn, packet.first, packet.count, now)
             self.arrivals.append(Arrival(frame, epoch, packet, psn_abs))
-            self.schedule(epoch)
+            self.schedule(epoch, now)
         self.frame_order(epoch, (now, frame, packet.psn, verdict, before, tracker.base))
 
     def frame_order(self, epoch, this):
@@ -343,6 +372,17 @@ class Receive:
             self.start_regs.setdefault(qp, [0, 0])[0] = value % PSN_MOD
         elif reg == "start_msn":
             self.start_regs.setdefault(qp, [0, 0])[1] = value % MSN_MOD
+        elif reg == "hole_timeout":
+            # every armed timer and idle tail takes the new value at once
+            for epoch in self.active.values():
+                tracker = epoch.tracker
+                if tracker.deadline(0) is not None and now - tracker.last_accept < GUARD_NS:
+                    self.flag(f"qp {epoch.qp} accepts a packet within 20 us before hole_timeout "
+                              f"is written at {now} ns")
+                self.schedule(epoch, now)
+        elif reg in ("desc_delay", "xlat_delay", "pd_base"):
+            # read where they are used, through Scenario.setting
+            pass
         elif reg == "reset" and value == "core":
             for qp_number in list(self.active):
                 self.disable(qp_number, now)
@@ -453,7 +493,7 @@ class Model:
         for epoch in receive.epochs:
             events.append((epoch.start, 1, epoch.key, "start", epoch))
         for number, write in enumerate(sc.writes):
-            if write["reg"] in ("producer", "desc_extra"):
+            if write["reg"] in ("producer", "desc_extra", "start_msn"):
                 events.append((write["time"], 2, number, write["reg"], write))
         for number, reset in enumerate(resets):
             events.append((reset, 0, number, "reset", None))
@@ -473,6 +513,12 @@ class Model:
                 qp = data.qp
             elif kind == "desc_extra":
                 extra[data["qp"]] = data["value"]
+                continue
+            elif kind == "start_msn":
+                # writing start_msn also sets producer, so that nothing is posted
+                epoch = active.get(data["qp"])
+                if epoch is None or (epoch.end is not None and epoch.end <= now):
+                    producer[data["qp"]] = data["value"] % MSN_MOD
                 continue
             else:
                 qp = data["qp"]
@@ -497,7 +543,7 @@ class Model:
             self.flag(f"qp {epoch.qp} producer {producer} is more than the ring depth ahead "
                       f"of the next descriptor {pointer}")
         pointers[epoch.key] = pointer
-        delay = (self.sc.desc_delay + extra.get(epoch.qp, 0)) * CYCLE_NS
+        delay = (self.sc.desc_delay_at(now) + extra.get(epoch.qp, 0)) * CYCLE_NS
         group = None
         released = None
         for msn in posted:
@@ -557,6 +603,7 @@ class Model:
                               for write in sc.writes if write["reg"] == "xlat_extra")
         extra_at = 0
         cache = {}
+        directories = {}
         events = []
         sequence = itertools.count()
 
@@ -599,11 +646,15 @@ class Model:
                 _, qp, value = extra_writes[extra_at]
                 extra[qp] = value
                 extra_at += 1
-            directory = sc.directory(epoch.qp)
+            directory = sc.directory(epoch.qp, now)
+            pd = sc.qps[epoch.qp].pd if epoch.qp in sc.qps else 0
+            if directories.setdefault((epoch.era, pd), directory) != directory:
+                self.flag(f"pd_base of pd {pd} changes at {now} ns while translations of the "
+                          f"domain are kept")
             key = (epoch.era, directory, vpn)
             entry = cache.get(key)
             if entry is None:
-                delay = (sc.xlat_delay + extra.get(epoch.qp, 0)) * CYCLE_NS
+                delay = (sc.xlat_delay_at(now) + extra.get(epoch.qp, 0)) * CYCLE_NS
                 released = fifo.release(now, delay, epoch.qp, self.flag, "translation")
                 self.requests.append((now, released))
                 page, fault, reads = walk(sc.memory, directory, vpn << 12)
