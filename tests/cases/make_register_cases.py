@@ -258,6 +258,26 @@ def error_led():
     return result
 
 
+def ack_queue_all_qps():
+    """200 QPs hold a hole under the longest timeout, then the timeout drops to 10 us at once."""
+    scenario = Scenario(hole_timeout_us=16383, desc_delay=50, xlat_delay=50)
+
+    # the testbench enables the QPs one register write at a time from time
+    # zero, so traffic starts once all 200 are enabled
+    scenario.idle_until(150 * US)
+    for qp in range(200):
+        queue = scenario.queue(qp, start_psn=qp * 16, ring_log2=3)
+        scenario.spray(queue.message(1024 + 2), indices=[1])
+    scenario.write(250 * US, "hole_timeout", None, 10)
+    scenario.run(370 * US)
+    result = scenario.to_dict(370 * US)
+    result["ack_accounting"] = True
+    result["register_reads"] = (
+        [{"time": 350 * US, "reg": "ack_entries_dropped", "port": port, "value": 0} for port in range(4)]
+        + [{"time": 350 * US, "reg": "hole_timeouts", "bank": bank, "value": 50} for bank in range(4)])
+    return result
+
+
 CASES = {
     "frame_length_limit": frame_length_limit,
     "port_reset_mid_frame": port_reset_mid_frame,
@@ -269,6 +289,7 @@ CASES = {
     "descriptor_ecc_status": descriptor_ecc_status,
     "ack_merge_count": ack_merge_count,
     "error_led": error_led,
+    "ack_queue_all_qps": ack_queue_all_qps,
 }
 
 
