@@ -59,8 +59,8 @@ def trace_events():
     scenario = Scenario(hole_timeout_us=60, desc_delay=50, xlat_delay=50)
     busy = scenario.queue(1, start_psn=500)
     tail = scenario.queue(2, start_psn=1000)
-    late_descriptor = scenario.queue(3, start_psn=77, desc_extra=2000)
-    late_translation = scenario.queue(5, start_psn=300, xlat_extra=2000)
+    late_descriptor = scenario.queue(3, start_psn=77, desc_extra=4000)
+    late_translation = scenario.queue(5, start_psn=300, xlat_extra=4000)
 
     lengths = (64, 700, 1024, 1500, 2048, 64, 300, 1025, 100, 2000, 64, 500, 1024, 0, 3000, 200)
     start = 20 * US
@@ -81,7 +81,7 @@ def trace_events():
     result["register_writes"] = [{"time": 10 * US, "reg": "inject", "memory": 0, "value": 1}]
     result["register_reads"] = [{"time": 150 * US, "reg": "corrected", "memory": 0, "value": 1}]
 
-    fields = (1 << 32) - 1
+    # a park is matched by the packet of its commit
     result["trace_expect"] = [
         {"code": 0x06, "mask": (1 << 56) - 1,
          "value": tail.qp | lost_tail.psn(2) << 8 | (lost_tail.psn(2) + 1) << 32,
@@ -89,14 +89,16 @@ def trace_events():
         {"code": 0x0F, "mask": 0x1F, "value": 0, "count": 1, "name": "corrected error in memory 0"},
     ]
     for index in range(parked_descriptor.count):
+        psn = parked_descriptor.psn(index)
         result["trace_expect"].append(
-            {"code": 0x0C, "mask": fields | 1 << 32,
-             "value": late_descriptor.qp | parked_descriptor.psn(index) << 8 | 1 << 32,
-             "count": 1, "name": f"park of qp 3 psn {parked_descriptor.psn(index)} for its descriptor"})
+            {"code": 0x0C, "mask": 0xFF | 1 << 32, "value": late_descriptor.qp | 1 << 32, "count": 1,
+             "commit": {"qp": late_descriptor.qp, "psn": psn},
+             "name": f"park of qp 3 psn {psn} for its descriptor"})
+    psn = parked_translation.psn(0)
     result["trace_expect"].append(
-        {"code": 0x0C, "mask": fields | 3 << 32,
-         "value": late_translation.qp | parked_translation.psn(0) << 8 | 2 << 32,
-         "count": 1, "name": f"park of qp 5 psn {parked_translation.psn(0)} for its translation"})
+        {"code": 0x0C, "mask": 0xFF | 3 << 32, "value": late_translation.qp | 2 << 32, "count": 1,
+         "commit": {"qp": late_translation.qp, "psn": psn},
+         "name": f"park of qp 5 psn {psn} for its translation"})
     return result
 
 

@@ -199,8 +199,9 @@ def main():
             expected = scenario["trace_expect"]
             handle.write(f"{len(expected)}\n")
             for entry in expected:
+                commit = entry.get("commit", {"qp": -1, "psn": -1})
                 handle.write(f"{entry['code']:x} {entry['mask']:x} {entry['value']:x} {entry['count']} "
-                             f"{entry['name'].replace(' ', '_')}\n")
+                             f"{commit['qp']} {commit['psn']} {entry['name'].replace(' ', '_')}\n")
 
     # host memory before traffic
     lines = memory_lines(scenario)

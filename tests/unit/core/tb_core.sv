@@ -734,11 +734,14 @@ module tb_core;
     logic [95:0] data;
   } trace_event_t;
 
+  // an expectation can also name the packet of the commit of (qp, psn)
   typedef struct {
     logic [7:0]  code;
     logic [95:0] mask;
     logic [95:0] value;
     int          count;
+    int          commit_qp;
+    int          commit_psn;
     string       name;
   } trace_expect_t;
 
@@ -787,6 +790,7 @@ module tb_core;
     int          handle, n, a, b, c, d;
     logic [95:0] mask, value;
     string       name;
+    int          commit_qp, commit_psn;
     handle = $fopen({case_dir, "/trace.txt"}, "r");
     if (handle == 0)
       return;
@@ -803,8 +807,9 @@ module tb_core;
     end
     void'($fscanf(handle, "%d", n));
     for (int i = 0; i < n; i++) begin
-      void'($fscanf(handle, "%h %h %h %d %s", a, mask, value, b, name));
-      trace_expected.push_back('{code: 8'(a), mask: mask, value: value, count: b, name: name});
+      void'($fscanf(handle, "%h %h %h %d %d %d %s", a, mask, value, b, commit_qp, commit_psn, name));
+      trace_expected.push_back('{code: 8'(a), mask: mask, value: value, count: b, commit_qp: commit_qp,
+                                 commit_psn: commit_psn, name: name});
     end
     $fclose(handle);
   endtask
@@ -859,7 +864,7 @@ module tb_core;
           $display("trace: event %02x with data %024x", trace_events[i].code, trace_events[i].data);
         bad_field++;
       end
-      if (trace_events[i].code inside {[8'h02:8'h0F]} && !trace_qps.exists(int'(trace_events[i].data[7:0]))) begin
+      if (trace_events[i].code inside {[8'h02:8'h0E]} && !trace_qps.exists(int'(trace_events[i].data[7:0]))) begin
         if (bad_qp < 4)
           $display("trace: event %02x names qp %0d, which the case does not use", trace_events[i].code,
                    trace_events[i].data[7:0]);
@@ -869,7 +874,8 @@ module tb_core;
     check(trace_events.size() > 0, "trace: the core raised events");
     check(bad_field == 0, $sformatf("trace: %0d events with an unknown code or bits set above their fields",
                                     bad_field));
-    check(bad_qp == 0, $sformatf("trace: %0d events whose bits 7:0 are not a qp of the case", bad_qp));
+    check(bad_qp == 0, $sformatf("trace: %0d events of codes 0x02 to 0x0E whose bits 7:0 are not a qp of the case",
+                                 bad_qp));
 
     // packet numbers from the commits, then outcomes and parks against them
     foreach (trace_events[i])
@@ -960,11 +966,17 @@ module tb_core;
 
     // events the case was built to raise
     foreach (trace_expected[k]) begin
-      int found;
+      int     found, packet;
+      longint key;
       found = 0;
+      key = {32'(trace_expected[k].commit_qp), 32'(trace_expected[k].commit_psn)};
+      packet = (trace_expected[k].commit_qp >= 0 && packet_of.exists(key)) ? packet_of[key] : -1;
       foreach (trace_events[i])
         if (trace_events[i].code == trace_expected[k].code &&
-            (trace_events[i].data & trace_expected[k].mask) == trace_expected[k].value)
+            (trace_events[i].data & trace_expected[k].mask) == trace_expected[k].value &&
+            (trace_expected[k].commit_qp < 0 ||
+             (trace_events[i].code == 8'h0C && int'(trace_events[i].data[43:34]) == packet) ||
+             (trace_events[i].code == 8'h0D && int'(trace_events[i].data[60:51]) == packet)))
           found++;
       check(found == trace_expected[k].count, $sformatf("trace: %0d events %s (code %02x), expected %0d", found,
                                                         trace_expected[k].name, trace_expected[k].code,
