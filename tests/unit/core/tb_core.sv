@@ -715,9 +715,8 @@ module tb_core;
     bit          err;
     bus(1'b0, 20'(write_addr[i]), '0, got, err);
     check(!err && (got & write_mask[i]) == (write_value[i] & write_mask[i]),
-          $sformatf("register 0x%05x at %0d us reads 0x%08x%s, expected 0x%08x under mask 0x%08x",
-                    write_addr[i], write_cycle[i] / CORE_MHZ, got, err ? " (refused)" : "", write_value[i],
-                    write_mask[i]));
+          $sformatf("register 0x%05x at %0d us reads 0x%08x (refused %0d), expected 0x%08x under mask 0x%08x",
+                    write_addr[i], write_cycle[i] / CORE_MHZ, got, err, write_value[i], write_mask[i]));
   endtask
 
   task automatic refused_write(input int i);
