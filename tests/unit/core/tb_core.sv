@@ -894,9 +894,9 @@ module tb_core;
         continue;
       if (!packet_of.exists(key) || packet_of[key] != packet) begin
         if (bad_packet < 4)
-          $display("trace: event %02x of qp %0d psn %0d names packet %0d, its commit packet %0d",
+          $display("trace: event %02x of qp %0d psn %0d names packet %0d, its commit packet %0d (data %024x)",
                    trace_events[i].code, trace_events[i].data[7:0], trace_events[i].data[31:8], packet,
-                   packet_of.exists(key) ? packet_of[key] : -1);
+                   packet_of.exists(key) ? packet_of[key] : -1, trace_events[i].data);
         bad_packet++;
       end
     end
