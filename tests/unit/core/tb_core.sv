@@ -838,6 +838,7 @@ module tb_core;
     logic [31:0]  got, drops, reclaims, ecc_total;
     bit           err;
     int           packet_of [longint];
+    bit           committed [longint];
     int           xlat_seen, desc_seen, reclaim_events, ecc_events;
     int           bad_field, bad_qp, bad_packet;
 
@@ -878,13 +879,16 @@ module tb_core;
 
     // packet numbers from the commits, then outcomes and parks against them
     foreach (trace_events[i])
-      if (trace_events[i].code == 8'h02)
+      if (trace_events[i].code == 8'h02) begin
         packet_of[{32'(trace_events[i].data[7:0]), 32'(trace_events[i].data[31:8])}] =
           int'(trace_events[i].data[67:58]);
+        committed[{32'(trace_events[i].data[7:0]), 32'(trace_events[i].data[67:58])}] = 1'b1;
+      end
     bad_packet = 0;
     foreach (trace_events[i]) begin
       longint key;
       int     packet;
+      bit     known;
       key = {32'(trace_events[i].data[7:0]), 32'(trace_events[i].data[31:8])};
       if (trace_events[i].code == 8'h0D)
         packet = int'(trace_events[i].data[60:51]);
@@ -892,7 +896,12 @@ module tb_core;
         packet = int'(trace_events[i].data[43:34]);
       else
         continue;
-      if (!packet_of.exists(key) || packet_of[key] != packet) begin
+      known = packet_of.exists(key) && packet_of[key] == packet;
+
+      // a packet that waits for a translation may be reported with psn 0
+      if (trace_events[i].code == 8'h0C && trace_events[i].data[33] && trace_events[i].data[31:8] == '0)
+        known = committed.exists({32'(trace_events[i].data[7:0]), 32'(packet)});
+      if (!known) begin
         if (bad_packet < 4)
           $display("trace: event %02x of qp %0d psn %0d names packet %0d, its commit packet %0d (data %024x)",
                    trace_events[i].code, trace_events[i].data[7:0], trace_events[i].data[31:8], packet,
