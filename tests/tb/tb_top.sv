@@ -1195,6 +1195,7 @@ module tb_top;
     check(device_a.errors == 0 && device_b.errors == 0,
           $sformatf("SDRAM device timing (%0d and %0d violations)", device_a.errors, device_b.errors));
 `ifndef NETLIST
+    $display("figures: %0d changes of pad and crossing registers watched", edge_watch_pkg::changes);
     check(edge_watch_pkg::errors == 0,
           $sformatf("pad and crossing registers change only at their clock edges (%0d of %0d changes off an edge)",
                     edge_watch_pkg::errors, edge_watch_pkg::changes));
