@@ -23,7 +23,7 @@ the keys of Reference model, Testbench keys.
 | descriptor_ecc_status | top | Registers (core_status bit 1, qp_error bit 1) | a double error injected into the descriptor memory, then a doorbell: uncorrectable[10] 1, qp_error bit 1, core_status bit 1 |
 | ack_queue_all_qps | top | Rates, Path acks (the queue holds 256, one per QP) | 200 QPs with a hole under hole_timeout 16,383 µs, then hole_timeout 10 µs: no entry dropped on any port, 50 hole timeouts per bank |
 | trace_events | core | Trace, Events | one QP with 16 messages, an idle tail, parks for a late descriptor and a late translation, one corrected payload error: the rules below |
-| every top-level case | top | Clocks and resets (asynchronous reset), Interface (outputs), and the SDRAM timing budget | pad and crossing registers change only at an edge of their clock |
+| every top-level case | top | Clocks and resets, Reset domains and the clk_tx reset, and Timing budget, SDRAM | pad and crossing registers change only at an edge of their clock |
 
 The trace rules are: no event dropped, only codes of the table and no bit set
 above a code's fields, bits 7:0 a QP of the case for codes 0x02 to 0x0E, one
@@ -35,7 +35,7 @@ and the 0x06, 0x0F and three 0x0C events that the case is built to raise.
 
 The pad-edge check watches the SDRAM command, address, mask, data and output
 enable registers ahead of the I/O registers, the MAC transmit outputs ahead of
-the RGMII output cells, the USB bridge pins (either edge of usb_clk), the
+the RGMII output cells, the USB bridge control pins (either edge of usb_clk), the
 Gray-coded acknowledgment counts of the host emulator and trace, and both
 pointers of every rrs_fifo_async. A change off an edge is allowed only while
 the logic that samples the register is held in reset, which covers the
@@ -44,8 +44,9 @@ crossing FIFOs whose two ends are reset together.
 ## Results on 0a1924d
 
 Every case fails, in the behavioral and the ECP5 build alike, for the reason
-of its problem report. Run times are for the behavioral build on one core,
-after a build of 45 to 66 s (the ECP5 build takes about twice as long).
+of its problem report. Times are those of one case in the behavioral build,
+model and simulation, with two cases side by side. The ECP5 build takes about
+twice as long, and building either image takes 45 to 72 s.
 
 | Case | Behavioral | ECP5 | Time | Failing lines |
 |---|---|---|---|---|
