@@ -6,7 +6,7 @@ package edge_watch_pkg;
   int changes = 0;
 endpackage
 
-// A register that feeds a pad or a crossing may change only at an edge of the
+// a register that feeds a pad or a crossing may change only at an edge of the
 // clock that launches it, or while the logic that samples it is held in
 // reset. The check runs a picosecond after the change, so that a reset that
 // falls in the same time step as the change is seen whatever the order.
