@@ -86,30 +86,6 @@ time order with the writes, and a write of the scenario is made before an
 access at the same time. A scenario must not use a register write here that
 changes what the model predicts.
 
-The model also ignores the keys below, which only the testbenches read.
-
-.. table:: Testbench keys
-
-   ============== ===============================================================
-   Key            Contents
-   ============== ===============================================================
-   generated      the script that wrote the scenario
-   led_reads      list of {time, led, value}: the level of an LED pin at a time
-   ack_accounting true to check, per port at the end of the run, that
-                  ack_entries is the sum of ack_entries_merged,
-                  ack_entries_dropped and the entries of the ack frames on the
-                  wire, and that ack_frames_sent is the number of those frames.
-                  The run must have no clk_tx or core reset
-   data_errors    list of {frame, dont_care}: a packet that the scenario
-                  corrupts with a double payload error. Its message's record is
-                  expected with the data error bit in place of placed in full,
-                  and the dont_care list of {addr, length} is not compared
-   trace_expect   list of {code, mask, value, count, name}: the core-level
-                  testbench checks the rules of the trace event table at the
-                  core's trace port and that exactly count events of the code
-                  have data bits under mask equal to value
-   ============== ===============================================================
-
 Frame times follow the wire: a frame occupies (8 + len(data) + 4 + 12) × 8 ns
 of its port, and the frames of one port must not overlap. A missing config key
 takes its default: hole_timeout_us 200, wait_limit_us 60, udp_port 4,800,
@@ -299,6 +275,31 @@ reclaim, translation cache capacity or bypass, the trace, register reads, or
 the cycle timing of any unit. Scenarios stay inside eight descriptors per QP
 plus the pool, and the guard bands above keep the cache and cell limits from
 changing an outcome.
+
+The model also ignores the scenario keys below, which only the testbenches read.
+
+.. table:: Testbench keys
+
+   ============== ===============================================================
+   Key            Contents
+   ============== ===============================================================
+   generated      the script that wrote the scenario
+   led_reads      list of {time, led, value}: the level of an LED pin at a time
+   ack_accounting true to check, per port at the end of the run, that
+                  ack_entries is the sum of ack_entries_merged,
+                  ack_entries_dropped and the entries of the ack frames on the
+                  wire, and that ack_frames_sent is the number of those frames.
+                  The run must have no clk_tx or core reset
+   data_errors    list of {frame, dont_care}: a packet that the scenario
+                  corrupts with a double payload error. Its message's record is
+                  expected with the data error bit in place of placed in full,
+                  and the dont_care list of {addr, length} is not compared
+   trace_expect   list of {code, mask, value, count, name, commit}: the
+                  core-level testbench checks the rules of the trace event
+                  table at the core's trace port and that exactly count events
+                  of the code have data bits under mask equal to value and,
+                  where commit {qp, psn} is given, the packet of that commit
+   ============== ===============================================================
 
 Hand-worked cases
 -----------------
