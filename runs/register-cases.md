@@ -96,7 +96,9 @@ marks a case that was not run on those mends.
 | trace_events | fails | pass | - | pass |
 | minimum_frames_tx, resets | - | - | pass | pass |
 
-The merged tree was run in the behavioral build only. The register mends give
+The merged tree was run in the behavioral build only. With the regression
+cases and testbench changes up to 744ac52 merged in as well, every case gives
+the same result. The register mends give
 the same results in the ECP5 build as in the behavioral build, the trace case
 passes in both builds on the trace mends, and minimum_frames_tx and resets
 pass in both builds on the I/O mends (426 and 390 checks).
