@@ -219,6 +219,10 @@ module tb_top;
   logic [63:0]  block_mask [$];
   counter_t     counters [$];
   bit           acks_expected [4];
+  realtime      led_time [$];
+  int           led_index [$];
+  bit           led_value [$];
+  bit           ack_accounting = 1'b0;
 
   function automatic bit open_lines(input string name, output int fd);
     fd = $fopen({case_dir, "/", name}, "r");
@@ -380,7 +384,7 @@ module tb_top;
   function automatic bit load_expect();
     int fd, fields;
     string line, keyword, name;
-    longint a, b;
+    longint a, b, c;
     logic [511:0] wide;
     logic [127:0] record;
     logic [63:0] mask;
@@ -397,6 +401,8 @@ module tb_top;
         "block":   fields = $sscanf(line, "%s %h %h %h", keyword, a, wide, mask) - 3;
         "counter": fields = $sscanf(line, "%s %h %d %s", keyword, a, b, name) - 3;
         "acks":    fields = $sscanf(line, "%s %d %d", keyword, a, b) - 2;
+        "led":     fields = $sscanf(line, "%s %d %d %d", keyword, a, b, c) - 3;
+        "ack_accounting": fields = $sscanf(line, "%s %d", keyword, a) - 1;
         default:   fields = 0;
       endcase
       if (fields != 1) begin
@@ -425,6 +431,12 @@ module tb_top;
           counters.push_back(counter);
         end
         "acks": acks_expected[a[1:0]] = b != 0;
+        "led": begin
+          led_time.push_back(realtime'(a));
+          led_index.push_back(int'(b));
+          led_value.push_back(c != 0);
+        end
+        "ack_accounting": ack_accounting = a != 0;
         default: ;
       endcase
     end
@@ -683,6 +695,46 @@ module tb_top;
   endtask
 `endif
 
+`ifndef NETLIST
+  // pads and crossing sources change only at their own clock edges
+  edge_watch #(.WIDTH(5)) sdram_command_watch (
+    .clk(dut.clk_tx), .held(1'b0),
+    .value({dut.pad_cke, dut.pad_cs_n, dut.pad_ras_n, dut.pad_cas_n, dut.pad_we_n})
+  );
+  edge_watch #(.WIDTH(15)) sdram_address_watch (.clk(dut.clk_tx), .held(1'b0), .value({dut.pad_ba, dut.pad_a}));
+  edge_watch #(.WIDTH(8)) sdram_mask_watch (.clk(dut.clk_tx), .held(1'b0), .value(dut.pad_dqm));
+  edge_watch #(.WIDTH(64)) sdram_data_watch (.clk(dut.clk_tx), .held(1'b0), .value(dut.pad_dq_out));
+  edge_watch #(.WIDTH(8)) sdram_enable_watch (.clk(dut.clk_tx), .held(1'b0), .value(dut.pad_dq_oe));
+
+  for (genvar p = 0; p < 4; p++) begin : g_tx_watch
+    edge_watch #(.WIDTH(10)) mac_watch (
+      .clk(dut.clk_tx), .held(1'b0),
+      .value({dut.g_port[p].tx_en, dut.g_port[p].tx_er, dut.g_port[p].txd})
+    );
+  end
+
+  // the bridge chip samples on its clock, and the bridge drives on both edges.
+  // The data pins are left out because the chip drives them too.
+  edge_watch #(.WIDTH(4), .BOTH_EDGES(1'b1)) usb_watch (
+    .clk(usb_clk), .held(1'b0), .value({usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n})
+  );
+
+  edge_watch #(.WIDTH(8)) emulator_ack_watch (
+    .clk(dut.clk_tx), .held(!dut.host_emu.cross_reset_n),
+    .value({dut.host_emu.ack1_gray_tx, dut.host_emu.ack0_gray_tx})
+  );
+  edge_watch #(.WIDTH(4)) trace_ack_watch (
+    .clk(dut.clk_tx), .held(!dut.trace.cross_reset_n), .value(dut.trace.acks_gray_tx)
+  );
+
+  bind rrs_fifo_async edge_watch #(.WIDTH($bits(write_gray))) write_pointer_watch (
+    .clk(in_clk), .held(!out_rst_n), .value(write_gray)
+  );
+  bind rrs_fifo_async edge_watch #(.WIDTH($bits(read_gray))) read_pointer_watch (
+    .clk(out_clk), .held(!in_rst_n), .value(read_gray)
+  );
+`endif
+
   // register writes and resets at their times
   int reset_errors = 0;
 
@@ -834,6 +886,41 @@ module tb_top;
       reg_read(start_addr[i] + 32'h1C, base, status);
       reg_read(start_addr[i] + 32'h20, next_msn, status);
       $display("figures: qp %0d base %0d next_msn %0d", (start_addr[i] - 32'h4000) / 32'h40, base, next_msn);
+    end
+  endtask
+
+  // leds at the times the scenario gives
+  initial begin
+    wait (traffic);
+    foreach (led_time[i]) begin
+      delay_until(t0 + led_time[i]);
+      check(led[led_index[i]] === led_value[i],
+            $sformatf("%0.3f us: LED %0d is %b, expected %b", $realtime / 1000.0, led_index[i],
+                      led[led_index[i]], led_value[i]));
+    end
+  end
+
+  // every ack entry queued is merged, dropped or carried by a frame on the wire
+  task automatic check_ack_accounting();
+    logic [31:0] entries, merged, dropped, sent;
+    logic [7:0] status [4];
+    int carried, frames_seen;
+    for (int p = 0; p < 4; p++) begin
+      logic [31:0] block;
+      block = 32'h000400 + 32'(p) * 32'h100;
+      reg_read(block + 32'h58, entries, status[0]);
+      reg_read(block + 32'h5C, merged, status[1]);
+      reg_read(block + 32'h60, dropped, status[2]);
+      reg_read(block + 32'h64, sent, status[3]);
+      case (p)
+        0: begin carried = g_port[0].phy.ack_entries; frames_seen = g_port[0].phy.ack_frames; end
+        1: begin carried = g_port[1].phy.ack_entries; frames_seen = g_port[1].phy.ack_frames; end
+        2: begin carried = g_port[2].phy.ack_entries; frames_seen = g_port[2].phy.ack_frames; end
+        default: begin carried = g_port[3].phy.ack_entries; frames_seen = g_port[3].phy.ack_frames; end
+      endcase
+      check({status[0], status[1], status[2], status[3]} == '0 && entries == merged + dropped + 32'(carried) && sent == 32'(frames_seen),
+            $sformatf("port %0d ack entries: %0d queued, %0d merged, %0d dropped, %0d in %0d frames on the wire; %0d frames counted",
+                      p, entries, merged, dropped, carried, frames_seen, sent));
     end
   endtask
 
@@ -1039,6 +1126,9 @@ module tb_top;
     check(led[4] === 1'b1, "PLL lock shown on LED 4");
     #(2.0 * US);
     set_checking();
+`ifndef NETLIST
+    edge_watch_pkg::enabled = 1'b1;
+`endif
     // the bridge pins are undefined until its reset has been applied, which a
     // two-state simulator only does at the first clock edge
     usb_errors_before = usb.errors;
@@ -1112,6 +1202,8 @@ module tb_top;
     end
     show_figures();
     check_counters();
+    if (ack_accounting)
+      check_ack_accounting();
     check_blocks();
     check_ring();
     check(stray_writes() == 0, "no host write outside the predicted blocks");
@@ -1121,6 +1213,12 @@ module tb_top;
 
     check(device_a.errors == 0 && device_b.errors == 0,
           $sformatf("SDRAM device timing (%0d and %0d violations)", device_a.errors, device_b.errors));
+`ifndef NETLIST
+    $display("figures: %0d changes of pad and crossing registers watched", edge_watch_pkg::changes);
+    check(edge_watch_pkg::errors == 0,
+          $sformatf("pad and crossing registers change only at their clock edges (%0d of %0d changes off an edge)",
+                    edge_watch_pkg::errors, edge_watch_pkg::changes));
+`endif
     check(usb.errors == usb_errors_before,
           $sformatf("USB FIFO protocol (%0d faults after reset)", usb.errors - usb_errors_before));
     for (int p = 0; p < 4; p++) begin
