@@ -282,6 +282,9 @@ four-entry input FIFO per lane and takes the lanes round robin.
    base_valid/ready, base_qp,     every change of a QP's base, with the lost runs
    base_psn, lost_valid,          that it declared (lost_first, lost_count up to
    lost_first, lost_count         128 per event, one word at most)
+   timeout_valid, timeout_tail,   a pulse for the trace at the first base move
+   timeout_qp, timeout_base,      of a hole or idle-tail timeout, with the base
+   timeout_end                    before it and M or L
    ============================== ===============================================
 
 The acc, drop and base streams of one bank leave through one 16-entry queue in

@@ -88,7 +88,10 @@ module rrs_host_mux
   input  logic [31:0]       rb_wdata,
   output logic              rb_ack,
   output logic [31:0]       rb_rdata,
-  output logic              rb_err
+  output logic              rb_err,
+
+  output logic [7:0]        xrsp_qp,
+  output logic [19:0]       xrsp_vpn
 );
 
   localparam int ENTRIES      = 512;
@@ -894,10 +897,23 @@ module rrs_host_mux
     .we    (log_we),
     .waddr (slot_t'(log_tail)),
     .wdata (new_request),
-    .re    (log_re),
-    .raddr (slot_t'(walk_ptr)),
+    .re    (log_re || x_retire),
+    .raddr (x_retire ? x_position : slot_t'(walk_ptr)),
     .rdata (log_rdata)
   );
+
+  // a retired translation reads its request back for the trace, in a cycle
+  // that the walk never reads in, so the walk keeps only its own read
+  logic walk_read;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      walk_read <= 1'b0;
+    else
+      walk_read <= log_re;
+
+  assign xrsp_qp  = log_rdata.qp;
+  assign xrsp_vpn = log_rdata.extra;
 
   rrs_sram_1r1w #(.WIDTH(SLOT_BITS), .DEPTH(2048)) translation_positions (
     .clk   (clk),
@@ -1081,7 +1097,7 @@ module rrs_host_mux
   end
 
   always_ff @(posedge clk)
-    if (walk_wait)
+    if (walk_read)
       again_request <= log_rdata;
 
 `ifndef SYNTHESIS

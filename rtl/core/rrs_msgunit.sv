@@ -79,7 +79,13 @@ module rrs_msgunit
   input  logic [31:0]       rb_wdata,
   output logic              rb_ack,
   output logic [31:0]       rb_rdata,
-  output logic              rb_err
+  output logic              rb_err,
+
+  output logic              trace_valid,
+  output logic [7:0]        trace_code,
+  output logic [63:0]       trace_data,
+  output logic              ecc_corrected,
+  output logic              ecc_uncorrectable
 );
 
   localparam int QWORDS = 2 * QPS;
@@ -2680,6 +2686,36 @@ module rrs_msgunit
   assign room_event        = room_freed || tag_release || victim_event;
   assign victim_event      = (x_valid && x_op.kind == OP_REWIND) || (change_valid && !change_waiting);
   assign tag_release_index = bt_head.tag;
+
+  // trace events of the execute stage, at most one a cycle
+  always_comb begin
+    trace_valid = 1'b1;
+    trace_code  = 8'h00;
+    trace_data  = '0;
+    trace_data[7:0] = x_op.qp;
+    if (dq_in_valid) begin
+      trace_code        = 8'h07;
+      trace_data[20:8]  = {qp_waiting, dq_in.group};
+    end else if (x_valid && x_op.kind == OP_FILL && x_op.single) begin
+      trace_code        = 8'h08;
+      trace_data[19:8]  = x_op.msn[14:3] & ~(12'hfff << (st.log2 - 4'd3));
+    end else if (x_valid && victim_taken) begin
+      trace_code        = 8'h09;
+      trace_data[31:8]  = {fo_in.aux, victim_owner};
+    end else if (we_valid && we_data.kind == WE_PARK) begin
+      trace_code        = 8'h0C;
+      trace_data[43:8]  = {x_op.pkt.pkt, 2'b01, x_op.pkt.psn};
+    end else if (x_op.kind == OP_PACKET && fr_in_valid && slot_write) begin
+      trace_code        = 8'h0D;
+      trace_data[60:8]  = {x_op.pkt.pkt, pk_expire ? 3'd3 : slot_word.length_error ? 3'd1 : 3'd0,
+                           x_op.pkt.msn, x_op.pkt.psn};
+    end else begin
+      trace_valid = 1'b0;
+    end
+  end
+
+  assign ecc_corrected     = inc_corrected != '0;
+  assign ecc_uncorrectable = inc_uncorrectable != '0;
 
 `ifndef SYNTHESIS
   // per-qp views of the tables and state word flags for the testbench

@@ -159,6 +159,9 @@ module rrs_port_rx
         checksum_sum <= checksum_sum + {4'd0, b0, b1} + ((word_index == 9'd8) ? 20'd0 : {4'd0, b2, b3});
 
       case (word_index)
+        9'd0: begin
+          qp <= '0;
+        end
         9'd4: begin
           total_length <= {b0, b1};
         end

@@ -57,7 +57,13 @@ module rrs_tracker_bank
   output logic [15:0]          state_single_count,
   output logic [15:0]          state_double_count,
   output logic [15:0]          bitmap_single_count,
-  output logic [15:0]          bitmap_double_count
+  output logic [15:0]          bitmap_double_count,
+
+  output logic                 timeout_valid,
+  output logic                 timeout_tail,
+  output qp_t                  timeout_qp,
+  output psn_t                 timeout_base,
+  output psn_t                 timeout_end
 );
 
   localparam int PKT_BITS  = $bits(pkt_t);
@@ -1067,6 +1073,36 @@ module rrs_tracker_bank
       end
     end
   end
+
+  // timeout events, told at the first base move of a walk with the base and
+  // the mark or tail that the walk started from
+  logic walk_told, w_timeout, w_tail;
+  psn_t w_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_told <= 1'b0;
+      w_timeout <= 1'b0;
+      w_tail    <= 1'b0;
+      w_end     <= '0;
+    end else begin
+      if (!walk_active && !walk_busy && walk_found)
+        walk_told <= 1'b0;
+      else if (slot == 2'd1 && c_valid && cs_lost && !c_newerr)
+        walk_told <= 1'b1;
+      if (slot == 2'd1) begin
+        w_timeout <= c_valid && cs_lost && !c_newerr && !walk_told;
+        w_tail    <= !c_armed;
+        w_end     <= c_state.base + psn_t'(c_tb) + psn_t'(c_tarm);
+      end
+    end
+  end
+
+  assign timeout_valid = (slot == 2'd0) && w_timeout;
+  assign timeout_tail  = w_tail;
+  assign timeout_qp    = global_qp(w_job.qp);
+  assign timeout_base  = w_old_base;
+  assign timeout_end   = w_end;
 
   // sweep and init
 

@@ -68,7 +68,13 @@ module rrs_xcache
   output logic [31:0] rb_rdata,
   output logic        rb_err,
 
-  output logic        ecc_uncorrectable
+  output logic        ecc_uncorrectable,
+
+  output logic        xreq_prefetch,
+  output logic        park_valid,
+  output logic [7:0]  park_qp,
+  output logic [9:0]  park_pkt,
+  output logic        ecc_corrected
 );
 
   localparam int XREQ_BITS      = 11 + 8 + 27 + 20;
@@ -223,19 +229,19 @@ module rrs_xcache
 
   // request queue
 
-  logic                 xq_push;
+  logic                 xq_push, xq_prefetch;
   logic [XREQ_BITS-1:0] xq_word;
   logic [4:0]           xq_count;
 
-  rrs_fifo_sync #(.WIDTH(XREQ_BITS), .DEPTH(XREQ_DEPTH)) requests (
+  rrs_fifo_sync #(.WIDTH(XREQ_BITS + 1), .DEPTH(XREQ_DEPTH)) requests (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (xq_push),
     .in_ready  (),
-    .in_data   (xq_word),
+    .in_data   ({xq_prefetch, xq_word}),
     .out_valid (xreq_valid),
     .out_ready (xreq_ready),
-    .out_data  ({xreq_tag, xreq_qp, xreq_dir, xreq_vpn}),
+    .out_data  ({xreq_prefetch, xreq_tag, xreq_qp, xreq_dir, xreq_vpn}),
     .count     (xq_count)
   );
 
@@ -828,6 +834,14 @@ module rrs_xcache
   assign counter_event[C_UNCORRECTABLE] = sc.valid && u_double;
 
   assign ecc_uncorrectable = counter_event[C_UNCORRECTABLE];
+  assign ecc_corrected     = counter_event[C_CORRECTED];
+
+  assign xq_prefetch = sc.op == OP_PREFETCH;
+
+  // packets that wait for a translation, for the trace
+  assign park_valid = cmd_push && cmd_word.kind == CMD_PARK;
+  assign park_qp    = sc.job.qp;
+  assign park_pkt   = cmd_word.pkt;
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     logic written;

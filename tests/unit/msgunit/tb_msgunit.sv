@@ -69,6 +69,9 @@ module tb_msgunit;
   logic [15:0] rb_addr = '0;
   logic [31:0] rb_wdata = '0;
   logic        rb_ack, rb_err;
+  logic        trace_valid, ecc_corrected, ecc_uncorrectable;
+  logic [7:0]  trace_code;
+  logic [63:0] trace_data;
   logic [31:0] rb_rdata;
 
   rrs_msgunit dut (.*);

@@ -67,6 +67,9 @@ module tb_xcache;
   logic [15:0] rb_addr = '0;
   logic [31:0] rb_wdata = '0, rb_rdata;
   logic        ecc_uncorrectable;
+  logic        xreq_prefetch, park_valid, ecc_corrected;
+  logic [7:0]  park_qp;
+  logic [9:0]  park_pkt;
 
   rrs_xcache dut (.*);
 
