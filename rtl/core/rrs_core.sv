@@ -282,6 +282,9 @@ module rrs_core
   logic       [BANKS-1:0]       inject_bitmap_single, inject_bitmap_double;
   logic       [BANKS-1:0][15:0] state_single_count, state_double_count;
   logic       [BANKS-1:0][15:0] bitmap_single_count, bitmap_double_count;
+  logic       [BANKS-1:0]       timeout_valid, timeout_tail;
+  qp_t        [BANKS-1:0]       timeout_qp;
+  psn_t       [BANKS-1:0]       timeout_base, timeout_end;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     rrs_tracker_bank #(.BANK(b)) bank (
@@ -329,7 +332,12 @@ module rrs_core
       .state_single_count   (state_single_count[b]),
       .state_double_count   (state_double_count[b]),
       .bitmap_single_count  (bitmap_single_count[b]),
-      .bitmap_double_count  (bitmap_double_count[b])
+      .bitmap_double_count  (bitmap_double_count[b]),
+      .timeout_valid        (timeout_valid[b]),
+      .timeout_tail         (timeout_tail[b]),
+      .timeout_qp           (timeout_qp[b]),
+      .timeout_base         (timeout_base[b]),
+      .timeout_end          (timeout_end[b])
     );
   end
 
@@ -441,6 +449,9 @@ module rrs_core
   qp_t                               xc_xreq_qp;
   logic [26:0]                       xc_xreq_dir;
   logic [19:0]                       xc_xreq_vpn;
+  logic                              mu_trace_valid, mu_ecc_corrected, mu_ecc_uncorrectable;
+  logic [7:0]                        mu_trace_code;
+  logic [63:0]                       mu_trace_data;
 
   // requests go out through the host-write channel, which keeps each one
   // until its response is complete so that a clk_tx reset cannot lose it
@@ -511,7 +522,12 @@ module rrs_core
     .rb_wdata     (mu_rb_wdata),
     .rb_ack       (mu_rb_ack),
     .rb_rdata     (mu_rb_rdata),
-    .rb_err       (mu_rb_err)
+    .rb_err       (mu_rb_err),
+    .trace_valid       (mu_trace_valid),
+    .trace_code        (mu_trace_code),
+    .trace_data        (mu_trace_data),
+    .ecc_corrected     (mu_ecc_corrected),
+    .ecc_uncorrectable (mu_ecc_uncorrectable)
   );
 
   // translation jobs carry the packet number in place of the message record
@@ -543,7 +559,10 @@ module rrs_core
   logic        xc_rb_req, xc_rb_we, xc_rb_ack, xc_rb_err;
   logic [15:0] xc_rb_addr;
   logic [31:0] xc_rb_wdata, xc_rb_rdata;
-  logic        xc_uncorrectable;
+  logic        xc_uncorrectable, xc_corrected;
+  logic        xc_xreq_prefetch, xc_park_valid;
+  logic [7:0]  xc_park_qp;
+  logic [9:0]  xc_park_pkt;
 
   rrs_xcache translations (
     .clk               (clk),
@@ -600,7 +619,12 @@ module rrs_core
     .rb_ack            (xc_rb_ack),
     .rb_rdata          (xc_rb_rdata),
     .rb_err            (xc_rb_err),
-    .ecc_uncorrectable (xc_uncorrectable)
+    .ecc_uncorrectable (xc_uncorrectable),
+    .xreq_prefetch     (xc_xreq_prefetch),
+    .park_valid        (xc_park_valid),
+    .park_qp           (xc_park_qp),
+    .park_pkt          (xc_park_pkt),
+    .ecc_corrected     (xc_corrected)
   );
 
   // placement engines; a job goes to engine 0 when it is free, else to 1
@@ -703,6 +727,8 @@ module rrs_core
   logic        hm_rb_req, hm_rb_we, hm_rb_ack, hm_rb_err;
   logic [15:0] hm_rb_addr;
   logic [31:0] hm_rb_wdata, hm_rb_rdata;
+  logic [7:0]  hm_xrsp_qp;
+  logic [19:0] hm_xrsp_vpn;
 
   rrs_host_mux host_writes (
     .clk          (clk),
@@ -780,7 +806,9 @@ module rrs_core
     .rb_wdata     (hm_rb_wdata),
     .rb_ack       (hm_rb_ack),
     .rb_rdata     (hm_rb_rdata),
-    .rb_err       (hm_rb_err)
+    .rb_err       (hm_rb_err),
+    .xrsp_qp      (hm_xrsp_qp),
+    .xrsp_vpn     (hm_xrsp_vpn)
   );
 
   // outcomes of the cache and the host-write channel, mapped back to records
@@ -838,12 +866,20 @@ module rrs_core
   );
 
   // trace events
-  localparam int EVENTS = 4 * PORTS + 3 * BANKS + 6;
+  localparam int ECC_MEMORIES = 12;
+  localparam int EV_BANK      = 3 * PORTS;
+  localparam int EV_ECC       = EV_BANK + 3 * BANKS;
+  localparam int EV_UNIT      = EV_ECC + ECC_MEMORIES;
+  localparam int EVENTS       = EV_UNIT + 8;
+
+  // the timeout sources and the message unit change their code
+  localparam logic [EVENTS-1:0] CODED = {{(EVENTS - EV_UNIT - 1){1'b0}}, 1'b1, {ECC_MEMORIES{1'b0}},
+                                         {BANKS{1'b1}}, {(EV_BANK + 2 * BANKS){1'b0}}};
 
   logic [EVENTS-1:0]       event_valid;
   logic [EVENTS-1:0][7:0]  event_code;
   logic [EVENTS-1:0][95:0] event_data;
-  logic [4:0]              trace_drops;
+  logic [5:0]              trace_drops;
   logic                    reg_write_event;
   logic [19:0]             reg_write_addr;
   logic [31:0]             reg_write_data;
@@ -870,6 +906,88 @@ module rrs_core
     end
   end
 
+  // ecc errors of the memories whose units only count them, seen as the
+  // low bit of a count that moves
+  logic [ECC_MEMORIES-3:0] ecc_single_now, ecc_double_now, ecc_single_seen, ecc_double_seen;
+
+  always_comb begin
+    ecc_single_now[0] = payload_single_count[0];
+    ecc_double_now[0] = payload_double_count[0];
+    ecc_single_now[1] = table_single_count[0];
+    ecc_double_now[1] = table_double_count[0];
+    for (int b = 0; b < BANKS; b++) begin
+      ecc_single_now[2 + b] = bitmap_single_count[b][0];
+      ecc_double_now[2 + b] = bitmap_double_count[b][0];
+      ecc_single_now[6 + b] = state_single_count[b][0];
+      ecc_double_now[6 + b] = state_double_count[b][0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ecc_single_seen <= '0;
+      ecc_double_seen <= '0;
+    end else begin
+      ecc_single_seen <= ecc_single_now;
+      ecc_double_seen <= ecc_double_now;
+    end
+  end
+
+  // outcomes of the cache and the host-write channel are told when their
+  // free reads the packet table, whose answer comes two cycles after the
+  // free is taken. The unit's outcome register still holds the code then,
+  // because a unit sends an outcome and its free together
+  logic            xc_free_take, hm_free_take;
+  logic [1:0]      outcome_line;
+  logic [1:0][2:0] outcome_code;
+
+  assign xc_free_take = src_free_valid[BANKS + 1] && src_free_ready[BANKS + 1];
+  assign hm_free_take = src_free_valid[BANKS + 2] && src_free_ready[BANKS + 2];
+
+  function automatic logic [2:0] outcome_of(input logic [2:0] code);
+    case (code)
+      3'd1:    return 3'd4;
+      3'd4:    return 3'd1;
+      default: return code;
+    endcase
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outcome_line <= '0;
+      outcome_code <= '0;
+    end else begin
+      outcome_line <= {outcome_line[0], xc_free_take || hm_free_take};
+      outcome_code <= {outcome_code[0], outcome_of(xc_free_take ? xc_oc_code : hm_oc_code)};
+    end
+  end
+
+  // a translation response meets its request three cycles later, when the
+  // host-write channel has read it back from its log
+  logic [2:0]       response_line;
+  logic [2:0][17:0] response_fields;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_line   <= '0;
+      response_fields <= '0;
+    end else begin
+      response_line   <= {response_line[1:0], xrsp_valid && xrsp_ready};
+      response_fields <= {response_fields[1:0], {xrsp_tag[10], xrsp_large, xrsp_fault, xrsp_ppn}};
+    end
+  end
+
+`ifndef SYNTHESIS
+  logic [2:0][10:0] response_tag;
+
+  always_ff @(posedge clk) begin
+    response_tag <= {response_tag[1:0], xrsp_tag};
+    if (rst_n && response_line[2] && host_writes.log_rdata.tag != response_tag[2])
+      $error("%m: translation response %0d met the request of tag %0d", response_tag[2],
+             host_writes.log_rdata.tag);
+  end
+`endif
+
   always_comb begin
     event_valid = '0;
     event_code  = '0;
@@ -883,6 +1001,7 @@ module rrs_core
           event_data[p][10:8]  = 3'(r);
         end
       event_data[p][12:11] = 2'(p);
+      event_data[p][7:0]   = commit_pkt[p].qp;
 
       event_valid[PORTS + p]        = cmt_valid[p] && cmt_ready[p];
       event_code[PORTS + p]         = 8'h02;
@@ -895,46 +1014,66 @@ module rrs_core
     end
 
     for (int b = 0; b < BANKS; b++) begin
-      event_valid[3 * PORTS + b]      = drop_valid[b] && drop_ready[b];
-      event_code[3 * PORTS + b]       = 8'h03;
-      event_data[3 * PORTS + b][36:0] = {drop_pkt[b].port, drop_verdict[b], drop_pkt[b].psn, drop_pkt[b].qp};
+      event_valid[EV_BANK + b]      = drop_valid[b] && drop_ready[b];
+      event_code[EV_BANK + b]       = 8'h03;
+      event_data[EV_BANK + b][36:0] = {drop_pkt[b].port, drop_verdict[b], drop_pkt[b].psn, drop_pkt[b].qp};
 
-      event_valid[3 * PORTS + BANKS + b]      = base_take[b];
-      event_code[3 * PORTS + BANKS + b]       = 8'h04;
-      event_data[3 * PORTS + BANKS + b][63:0] = {lost_valid[b] ? lost_count[b] : 8'd0,
-                                                 lost_valid[b] ? lost_first[b] : psn_t'(0),
-                                                 base_psn[b], base_qp[b]};
+      event_valid[EV_BANK + BANKS + b]      = base_take[b];
+      event_code[EV_BANK + BANKS + b]       = 8'h04;
+      event_data[EV_BANK + BANKS + b][63:0] = {lost_valid[b] ? lost_count[b] : 8'd0,
+                                               lost_valid[b] ? lost_first[b] : psn_t'(0),
+                                               base_psn[b], base_qp[b]};
 
-      event_valid[3 * PORTS + 2 * BANKS + b]     = ack_valid[b] && ack_ready[b] && ack_all[b];
-      event_code[3 * PORTS + 2 * BANKS + b]      = 8'h05;
-      event_data[3 * PORTS + 2 * BANKS + b][31:0] = {ack_entry[b].cum_psn, ack_entry[b].qp};
+      event_valid[EV_BANK + 2 * BANKS + b]      = timeout_valid[b];
+      event_code[EV_BANK + 2 * BANKS + b]       = timeout_tail[b] ? 8'h06 : 8'h05;
+      event_data[EV_BANK + 2 * BANKS + b][55:0] = {timeout_end[b], timeout_base[b], timeout_qp[b]};
     end
 
-    event_valid[EVENTS - 6]        = dreq_valid && dreq_ready;
-    event_code[EVENTS - 6]         = 8'h07;
-    event_data[EVENTS - 6][19:0]   = {dreq_group, dreq_qp};
+    for (int m = 0; m < ECC_MEMORIES; m++)
+      event_code[EV_ECC + m] = 8'h0F;
+    for (int m = 0; m < ECC_MEMORIES - 2; m++) begin
+      event_valid[EV_ECC + m]      = ecc_single_now[m] != ecc_single_seen[m] ||
+                                     ecc_double_now[m] != ecc_double_seen[m];
+      event_data[EV_ECC + m][4:0]  = {ecc_double_now[m] != ecc_double_seen[m], 4'(m)};
+    end
+    event_valid[EV_ECC + 10]       = mu_ecc_corrected || mu_ecc_uncorrectable;
+    event_data[EV_ECC + 10][4:0]   = {mu_ecc_uncorrectable, 4'd10};
+    event_valid[EV_ECC + 11]       = xc_corrected || xc_uncorrectable;
+    event_data[EV_ECC + 11][4:0]   = {xc_uncorrectable, 4'd11};
 
-    event_valid[EVENTS - 5]        = xreq_valid && xreq_ready;
-    event_code[EVENTS - 5]         = 8'h0A;
-    event_data[EVENTS - 5][39:0]   = {xreq_tag[10], xreq_tag, xreq_vpn, xreq_qp};
+    event_valid[EV_UNIT]           = mu_trace_valid;
+    event_code[EV_UNIT]            = mu_trace_code;
+    event_data[EV_UNIT][63:0]      = mu_trace_data;
 
-    event_valid[EVENTS - 4]        = mu_oc_valid && mu_oc_ready;
-    event_code[EVENTS - 4]         = 8'h0D;
-    event_data[EVENTS - 4][50:48]  = (mu_oc_code == 3'd1) ? 3'd4 : (mu_oc_code == 3'd4) ? 3'd1 : mu_oc_code;
+    event_valid[EV_UNIT + 1]       = xc_xreq_valid && xc_xreq_ready;
+    event_code[EV_UNIT + 1]        = 8'h0A;
+    event_data[EV_UNIT + 1][40:0]  = {xc_xreq_prefetch, xc_xreq_tag[10], xc_xreq_tag, xc_xreq_vpn, xc_xreq_qp};
 
-    event_valid[EVENTS - 3]        = cr_valid && cr_ready;
-    event_code[EVENTS - 3]         = 8'h0E;
-    event_data[EVENTS - 3][54:0]   = {cr_addr - {cq_base, 2'b00}, cr_data[31:24], cr_data[15:0], cr_data[23:16]};
+    event_valid[EV_UNIT + 2]       = response_line[2];
+    event_code[EV_UNIT + 2]        = 8'h0B;
+    event_data[EV_UNIT + 2][45:0]  = {response_fields[2][17:15], response_fields[2][14:0], hm_xrsp_vpn, hm_xrsp_qp};
 
-    event_valid[EVENTS - 2]        = sdram_replay;
-    event_code[EVENTS - 2]         = 8'h11;
+    event_valid[EV_UNIT + 3]       = xc_park_valid;
+    event_code[EV_UNIT + 3]        = 8'h0C;
+    event_data[EV_UNIT + 3][43:0]  = {xc_park_pkt, 2'b10, psn_t'(0), xc_park_qp};
 
-    event_valid[EVENTS - 1]        = reg_write_event;
-    event_code[EVENTS - 1]         = 8'h12;
-    event_data[EVENTS - 1][51:0]   = {reg_write_data, reg_write_addr};
+    event_valid[EV_UNIT + 4]       = outcome_line[1];
+    event_code[EV_UNIT + 4]        = 8'h0D;
+    event_data[EV_UNIT + 4][60:0]  = {pt_rsp_pkt.pkt, outcome_code[1], pt_rsp_pkt.msn, pt_rsp_pkt.psn, pt_rsp_pkt.qp};
+
+    event_valid[EV_UNIT + 5]       = cr_valid && cr_ready;
+    event_code[EV_UNIT + 5]        = 8'h0E;
+    event_data[EV_UNIT + 5][54:0]  = {cr_addr - {cq_base, 2'b00}, cr_data[31:24], cr_data[15:0], cr_data[23:16]};
+
+    event_valid[EV_UNIT + 6]       = sdram_replay;
+    event_code[EV_UNIT + 6]        = 8'h11;
+
+    event_valid[EV_UNIT + 7]       = reg_write_event;
+    event_code[EV_UNIT + 7]        = 8'h12;
+    event_data[EV_UNIT + 7][51:0]  = {reg_write_data, reg_write_addr};
   end
 
-  rrs_core_trace #(.SOURCES(EVENTS)) trace (
+  rrs_core_trace #(.SOURCES(EVENTS), .CODED(CODED)) trace (
     .clk         (clk),
     .rst_n       (rst_n),
     .event_valid (event_valid),

@@ -1,5 +1,7 @@
 module rrs_core_trace #(
-  parameter int SOURCES = 8
+  parameter int                 SOURCES = 8,
+  // sources whose code changes from event to event
+  parameter logic [SOURCES-1:0] CODED   = '0
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -11,16 +13,14 @@ module rrs_core_trace #(
   output logic                      tev_valid,
   output logic [7:0]                tev_code,
   output logic [95:0]               tev_data,
-  output logic [4:0]                dropped
+  output logic [5:0]                dropped
 );
-
-  localparam int ID_BITS = $clog2(SOURCES);
 
   // one waiting event per source; an event that finds its source's slot
   // taken is dropped, so trace never holds up the core
-  logic [SOURCES-1:0]       held, grant;
+  logic [SOURCES-1:0]       held, grant, load;
   logic [SOURCES-1:0][95:0] held_data;
-  logic [ID_BITS-1:0]       pick;
+  logic [SOURCES-1:0][7:0]  held_code;
 
   rrs_arbiter_rr #(.N(SOURCES)) arbiter (
     .clk         (clk),
@@ -28,13 +28,15 @@ module rrs_core_trace #(
     .request     (held),
     .accept      (1'b1),
     .grant       (grant),
-    .grant_index (pick)
+    .grant_index ()
   );
+
+  assign load = event_valid & (~held | grant);
 
   always_comb begin
     dropped = '0;
     for (int s = 0; s < SOURCES; s++)
-      dropped = dropped + 5'(event_valid[s] && held[s] && !grant[s]);
+      dropped = dropped + 6'(event_valid[s] && held[s] && !grant[s]);
   end
 
   // the slots reset to zero, so that synthesis of the flat design drops the
@@ -43,24 +45,31 @@ module rrs_core_trace #(
     if (!rst_n) begin
       held      <= '0;
       held_data <= '0;
+      held_code <= '0;
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
         if (!held[s] || grant[s])
           held[s] <= event_valid[s];
-        if (event_valid[s] && (!held[s] || grant[s]))
+        if (load[s]) begin
           held_data[s] <= event_data[s];
+          held_code[s] <= event_code[s];
+        end
       end
     end
   end
 
-  // every source has a fixed code, so the code is read from the input as
-  // the event leaves instead of being held with it
+  // a source with a fixed code has its code read from the input as the
+  // event leaves, which leaves its code slot without a load
   logic [95:0] picked_data;
+  logic [7:0]  picked_code;
 
   always_comb begin
     picked_data = '0;
-    for (int s = 0; s < SOURCES; s++)
+    picked_code = '0;
+    for (int s = 0; s < SOURCES; s++) begin
       picked_data |= held_data[s] & {96{grant[s]}};
+      picked_code |= (CODED[s] ? held_code[s] : event_code[s]) & {8{grant[s]}};
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -70,7 +79,7 @@ module rrs_core_trace #(
       tev_data  <= '0;
     end else begin
       tev_valid <= held != '0;
-      tev_code  <= event_code[pick];
+      tev_code  <= picked_code;
       tev_data  <= picked_data;
     end
   end

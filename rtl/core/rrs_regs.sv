@@ -49,7 +49,7 @@ module rrs_regs
   input  logic [BANKS-1:0][15:0]        state_double_count,
   input  logic [BANKS-1:0][15:0]        bitmap_single_count,
   input  logic [BANKS-1:0][15:0]        bitmap_double_count,
-  input  logic [4:0]                    event_drops,
+  input  logic [5:0]                    event_drops,
   input  logic                          xc_uncorrectable,
 
   // error injection and the writes that consume it
