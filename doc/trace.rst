@@ -11,19 +11,27 @@ cannot be kept is dropped and counted.
 Events
 ------
 
-Events raised in the same cycle wait in a queue of 16 entries in the core and
-leave it one per cycle on tev_valid, tev_code and tev_data. An event that finds
-the queue full is dropped and counted in ``event_drops``. Every event that
-concerns a QP carries the QP in data bits 7:0.
+Each event source of the core holds one waiting event. The waiting events
+leave in round-robin order, one per cycle, on tev_valid, tev_code and tev_data.
+An event whose source still holds the previous one is dropped and counted in
+``event_drops``. Every event that concerns a QP carries the QP in data bits
+7:0.
+
+Codes 0x01, 0x02 and 0x10 have a source per port, and 0x03, 0x04 and the
+timeouts 0x05 and 0x06 together have a source per tracker bank. Code 0x0F has a
+source per memory. The message unit raises 0x07, 0x08, 0x09 and its own 0x0C
+and 0x0D from one source. The translation cache has its own sources for 0x0A
+and 0x0C, and the outcomes of the translation cache and the host-write channel
+share a 0x0D source. Codes 0x0B, 0x0E, 0x11 and 0x12 have a source each.
 
 .. table:: Event codes
 
    ==== ===================== ===========================================================
    Code Event                 Data bits
    ==== ===================== ===========================================================
-   0x01 lane drop             7:0 qp (0 before the header is parsed), 10:8 reason (0 FCS
-                              error, 1 bad header, 2 QP disabled, 3 no cell, 5 ack
-                              frame), 12:11 port
+   0x01 lane drop             7:0 qp (0 when the frame ends before its QP field), 10:8
+                              reason (0 FCS error, 1 bad header, 2 QP disabled, 3 no
+                              cell, 5 ack frame), 12:11 port
    0x02 packet committed      7:0 qp, 31:8 psn, 47:32 msn, 57:48 index, 67:58 packet,
                               69:68 port
    0x03 tracker drop          7:0 qp, 31:8 psn, 34:32 verdict (1 stale, 2 out of
@@ -32,28 +40,57 @@ concerns a QP carries the QP in data bits 7:0.
                               PSNs declared lost in this event (up to 128)
    0x05 hole timeout          7:0 qp, 31:8 B, 55:32 M
    0x06 idle-tail timeout     7:0 qp, 31:8 B, 55:32 L
-   0x07 descriptor request    7:0 qp, 19:8 group, 20 a packet waits for it
+   0x07 descriptor request    7:0 qp, 19:8 group, 20 a packet of the QP waits for a
+                              descriptor
    0x08 descriptor response   7:0 qp, 19:8 group
-   0x09 pool reclaim          7:0 qp that gains the entry, 15:8 qp that loses it, 31:16
-                              msn of the reclaimed descriptor
+   0x09 pool reclaim          7:0 qp that gains the entries, 15:8 qp that loses them,
+                              31:16 lowest msn of the reclaimed descriptors
    0x0A translation request   7:0 qp, 27:8 vpn, 38:28 tag, 39 bypass, 40 prefetch
    0x0B translation response  7:0 qp, 27:8 vpn, 42:28 physical page, 43 fault, 44 large
                               mapping, 45 bypass
-   0x0C packet parked         7:0 qp, 31:8 psn, 32 waits for a descriptor, 33 waits for
-                              a translation, 43:34 packet
+   0x0C packet parked         7:0 qp, 31:8 psn (0 for a translation), 32 waits for a
+                              descriptor, 33 waits for a translation, 43:34 packet
    0x0D packet outcome        7:0 qp, 31:8 psn, 47:32 msn, 50:48 outcome (0 placed, 1
                               length error, 2 fault, 3 wait loss, 4 data error), 60:51
                               packet
    0x0E completion written    7:0 qp, 23:8 msn, 31:24 status, 54:32 ring index
    0x0F ECC error             3:0 memory as numbered in the ECC registers, 4
-                              uncorrectable, 18:5 word
+                              uncorrectable
    0x10 ack frame sent        1:0 port, 5:2 entries
-   0x11 SDRAM replay          15:0 bursts sent again, 31:16 requests sent again
+   0x11 SDRAM replay          none
    0x12 register write        19:0 address, 51:20 data
    ==== ===================== ===========================================================
 
 Codes 0x00 and 0x13 to 0xFF are not used. Bits above the fields listed are
 zero.
+
+A hole timeout or an idle-tail timeout is raised as it moves the base for the
+first time. B is the base before the timeout, and the PSNs from B up to M or L
+are declared lost. The moves themselves follow as base-moved events.
+
+Requests and responses are traced once each. A descriptor request is raised
+when the message unit queues it and a translation request when the translation
+cache queues it, so the requests that the host-write channel sends again after
+an SDRAM replay raise no event. The QP and vpn of a translation response are
+those of its request. A descriptor response is raised when its last kept
+descriptor has been taken. A pool reclaim takes the unused descriptors of one
+group of eight pool entries.
+
+Exactly one of bits 32 and 33 of a packet-parked event is set. A packet that
+is woken by a descriptor of another message parks again and raises a new
+event. The translation cache holds a packet by its number alone, so a packet
+that waits for a translation is reported with PSN 0, and its PSN is found from
+its packet-committed event.
+
+Each packet outcome raises one event. Outcomes decided in the message unit (a
+wait loss while the descriptor is missing, a length error, a zero-length packet
+placed) are raised as they are decided. Those of the translation cache and the
+host-write channel are raised when the packet's free reads the packet table. A
+packet of a message that has completed already is freed without an outcome.
+
+An ECC error is raised in the cycle in which its memory counts it. The
+descriptor memory raises one event for a cycle in which more than one of its
+reads fails, with bit 4 set if any of them is uncorrectable.
 
 Records
 -------
