@@ -18,25 +18,54 @@ module rrs_core_trace #(
 
   // one waiting event per source; an event that finds its source's slot
   // taken is dropped, so trace never holds up the core
-  logic [SOURCES-1:0]       held, grant, load;
+  logic [SOURCES-1:0]       held, grant, load, after_grant;
   logic [SOURCES-1:0][95:0] held_data;
   logic [SOURCES-1:0][7:0]  held_code;
 
-  rrs_arbiter_rr #(.N(SOURCES)) arbiter (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .request     (held),
-    .accept      (1'b1),
-    .grant       (grant),
-    .grant_index ()
-  );
+  // round-robin pick from the source after the last one that left. The
+  // first held source is found with a prefix OR, which keeps the pick to a
+  // few LUT levels across every source
+  function automatic logic [SOURCES-1:0] above_first(input logic [SOURCES-1:0] value);
+    logic [SOURCES-1:0] below;
+    below = value << 1;
+    for (int step = 1; step < SOURCES; step *= 2)
+      below |= below << step;
+    return below;
+  endfunction
+
+  logic [SOURCES-1:0] held_after;
+
+  always_comb begin
+    held_after = held & after_grant;
+    if (held_after != '0)
+      grant = held_after & ~above_first(held_after);
+    else
+      grant = held & ~above_first(held);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      after_grant <= '1;
+    else if (held != '0)
+      after_grant <= above_first(grant);
+  end
 
   assign load = event_valid & (~held | grant);
+
+  // the drop count leaves a cycle late, off the path of the pick
+  logic [SOURCES-1:0] lost;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      lost <= '0;
+    else
+      lost <= event_valid & held & ~grant;
+  end
 
   always_comb begin
     dropped = '0;
     for (int s = 0; s < SOURCES; s++)
-      dropped = dropped + 6'(event_valid[s] && held[s] && !grant[s]);
+      dropped = dropped + 6'(lost[s]);
   end
 
   // the slots reset to zero, so that synthesis of the flat design drops the
