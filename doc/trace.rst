@@ -65,16 +65,17 @@ Codes 0x00 and 0x13 to 0xFF are not used. Bits above the fields listed are
 zero.
 
 A hole timeout or an idle-tail timeout is raised as it moves the base for the
-first time. B is the base before the timeout, and the PSNs from B up to M or L
-are declared lost. The moves themselves follow as base-moved events.
+first time. B is the base before the timeout, and the PSNs below M (or L) that
+were not received are declared lost. The moves themselves follow as base-moved
+events.
 
 Requests and responses are traced once each. A descriptor request is raised
-when the message unit queues it and a translation request when the translation
-cache queues it, so the requests that the host-write channel sends again after
-an SDRAM replay raise no event. The QP and vpn of a translation response are
-those of its request. A descriptor response is raised when its last kept
-descriptor has been taken. A pool reclaim takes the unused descriptors of one
-group of eight pool entries.
+when the message unit queues it, and a translation request when the
+host-write channel takes it from the translation cache, so the requests that
+the host-write channel sends again after an SDRAM replay raise no event. The
+QP and vpn of a translation response are those of its request. A descriptor
+response is raised when its last kept descriptor has been taken. A pool
+reclaim takes the unused descriptors of one group of eight pool entries.
 
 Exactly one of bits 32 and 33 of a packet-parked event is set. A packet that
 is woken by a descriptor of another message parks again and raises a new
