@@ -944,21 +944,14 @@ module rrs_core
   assign xc_free_take = src_free_valid[BANKS + 1] && src_free_ready[BANKS + 1];
   assign hm_free_take = src_free_valid[BANKS + 2] && src_free_ready[BANKS + 2];
 
-  function automatic logic [2:0] outcome_of(input logic [2:0] code);
-    case (code)
-      3'd1:    return 3'd4;
-      3'd4:    return 3'd1;
-      default: return code;
-    endcase
-  endfunction
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outcome_line <= '0;
       outcome_code <= '0;
     end else begin
       outcome_line <= {outcome_line[0], xc_free_take || hm_free_take};
-      outcome_code <= {outcome_code[0], outcome_of(xc_free_take ? xc_oc_code : hm_oc_code)};
+      // a data error is unit code 1 and trace outcome 4
+      outcome_code <= {outcome_code[0], xc_free_take ? xc_oc_code : (hm_oc_code == 3'd1) ? 3'd4 : 3'd0};
     end
   end
 
