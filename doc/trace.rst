@@ -29,9 +29,9 @@ share a 0x0D source. Codes 0x0B, 0x0E, 0x11 and 0x12 have a source each.
    ==== ===================== ===========================================================
    Code Event                 Data bits
    ==== ===================== ===========================================================
-   0x01 lane drop             7:0 qp (0 when the frame ends before its QP field), 10:8
-                              reason (0 FCS error, 1 bad header, 2 QP disabled, 3 no
-                              cell, 5 ack frame), 12:11 port
+   0x01 lane drop             7:0 qp (0 for a frame shorter than its 58 header bytes),
+                              10:8 reason (0 FCS error, 1 bad header, 2 QP disabled, 3
+                              no cell, 5 ack frame), 12:11 port
    0x02 packet committed      7:0 qp, 31:8 psn, 47:32 msn, 57:48 index, 67:58 packet,
                               69:68 port
    0x03 tracker drop          7:0 qp, 31:8 psn, 34:32 verdict (1 stale, 2 out of

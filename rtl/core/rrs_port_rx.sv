@@ -159,9 +159,6 @@ module rrs_port_rx
         checksum_sum <= checksum_sum + {4'd0, b0, b1} + ((word_index == 9'd8) ? 20'd0 : {4'd0, b2, b3});
 
       case (word_index)
-        9'd0: begin
-          qp <= '0;
-        end
         9'd4: begin
           total_length <= {b0, b1};
         end
@@ -486,7 +483,7 @@ module rrs_port_rx
 
   always_ff @(posedge clk) begin
     if (finish_now) begin
-      commit_pkt.qp     <= qp;
+      commit_pkt.qp     <= end_incomplete ? '0 : qp;
       commit_pkt.psn    <= psn;
       commit_pkt.msn    <= msn;
       commit_pkt.index  <= index[9:0];
