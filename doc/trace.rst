@@ -18,11 +18,12 @@ An event whose source still holds the previous one is dropped and counted in
 7:0.
 
 Codes 0x01, 0x02 and 0x10 have a source per port, and 0x03, 0x04 and the
-timeouts 0x05 and 0x06 together have a source per tracker bank. Code 0x0F has a
-source per memory. The message unit raises 0x07, 0x08, 0x09 and its own 0x0C
-and 0x0D from one source. The translation cache has its own sources for 0x0A
-and 0x0C, and the outcomes of the translation cache and the host-write channel
-share a 0x0D source. Codes 0x0B, 0x0E, 0x11 and 0x12 have a source each.
+timeouts 0x05 and 0x06 together have a source per tracker bank. Code 0x0F has
+a source per memory. The message unit raises 0x07, 0x08 and its own 0x0C and
+0x0D from one source and 0x09 from another. The translation cache has its own
+sources for 0x0A and 0x0C, and the outcomes of the translation cache and the
+host-write channel share a 0x0D source. Codes 0x0B, 0x0E, 0x11 and 0x12 have a
+source each.
 
 .. table:: Event codes
 
@@ -43,8 +44,8 @@ share a 0x0D source. Codes 0x0B, 0x0E, 0x11 and 0x12 have a source each.
    0x07 descriptor request    7:0 qp, 19:8 group, 20 a packet of the QP waits for a
                               descriptor
    0x08 descriptor response   7:0 qp, 19:8 group
-   0x09 pool reclaim          7:0 qp that gains the entries, 15:8 qp that loses them,
-                              31:16 lowest msn of the reclaimed descriptors
+   0x09 pool reclaim          7:0 qp that gains the entry, 15:8 qp that loses it, 31:16
+                              msn of the reclaimed descriptor
    0x0A translation request   7:0 qp, 27:8 vpn, 38:28 tag, 39 bypass, 40 prefetch
    0x0B translation response  7:0 qp, 27:8 vpn, 42:28 physical page, 43 fault, 44 large
                               mapping, 45 bypass
@@ -74,8 +75,11 @@ when the message unit queues it, and a translation request when the
 host-write channel takes it from the translation cache, so the requests that
 the host-write channel sends again after an SDRAM replay raise no event. The
 QP and vpn of a translation response are those of its request. A descriptor
-response is raised when its last kept descriptor has been taken. A pool
-reclaim takes the unused descriptors of one group of eight pool entries.
+response is raised when its last kept descriptor has been taken.
+
+A reclaim takes up to eight pool entries at once and raises one event per
+entry, lowest msn first and one a cycle. The entries still untold when the
+next reclaim comes are dropped and counted in ``event_drops``.
 
 Exactly one of bits 32 and 33 of a packet-parked event is set. A packet that
 is woken by a descriptor of another message parks again and raises a new

@@ -870,7 +870,7 @@ module rrs_core
   localparam int EV_BANK      = 3 * PORTS;
   localparam int EV_ECC       = EV_BANK + 3 * BANKS;
   localparam int EV_UNIT      = EV_ECC + ECC_MEMORIES;
-  localparam int EVENTS       = EV_UNIT + 8;
+  localparam int EVENTS       = EV_UNIT + 9;
 
   // the timeout sources and the message unit change their code
   localparam logic [EVENTS-1:0] CODED = {{(EVENTS - EV_UNIT - 1){1'b0}}, 1'b1, {ECC_MEMORIES{1'b0}},
@@ -955,6 +955,43 @@ module rrs_core
     end
   end
 
+  // a reclaim takes up to eight pool entries at once and is told as one
+  // event per entry, lowest msn first and one a cycle. A reclaim that comes
+  // before the last one is told drops the entries still untold
+  logic        reclaim_take;
+  logic [7:0]  reclaim_left;
+  logic [2:0]  reclaim_entry;
+  logic [28:0] reclaim_fields;
+  logic [3:0]  reclaim_untold, reclaim_lost;
+
+  assign reclaim_take = mu_trace_valid && mu_trace_code == 8'h09;
+
+  always_comb begin
+    reclaim_entry  = '0;
+    reclaim_untold = '0;
+    for (int e = 7; e >= 0; e--) begin
+      if (reclaim_left[e])
+        reclaim_entry = 3'(e);
+      reclaim_untold = reclaim_untold + 4'(reclaim_left[e]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reclaim_left   <= '0;
+      reclaim_fields <= '0;
+      reclaim_lost   <= '0;
+    end else begin
+      reclaim_lost <= '0;
+      if (reclaim_take) begin
+        {reclaim_left, reclaim_fields} <= mu_trace_data[36:0];
+        reclaim_lost <= reclaim_untold;
+      end else begin
+        reclaim_left[reclaim_entry] <= 1'b0;
+      end
+    end
+  end
+
   // a translation response meets its request three cycles later, when the
   // host-write channel has read it back from its log
   logic [2:0]       response_line;
@@ -1034,7 +1071,7 @@ module rrs_core
     event_valid[EV_ECC + 11]       = xc_corrected || xc_uncorrectable;
     event_data[EV_ECC + 11][4:0]   = {xc_uncorrectable, 4'd11};
 
-    event_valid[EV_UNIT]           = mu_trace_valid;
+    event_valid[EV_UNIT]           = mu_trace_valid && !reclaim_take;
     event_code[EV_UNIT]            = mu_trace_code;
     event_data[EV_UNIT][63:0]      = mu_trace_data;
 
@@ -1064,6 +1101,10 @@ module rrs_core
     event_valid[EV_UNIT + 7]       = reg_write_event;
     event_code[EV_UNIT + 7]        = 8'h12;
     event_data[EV_UNIT + 7][51:0]  = {reg_write_data, reg_write_addr};
+
+    event_valid[EV_UNIT + 8]       = reclaim_left != '0 && !reclaim_take;
+    event_code[EV_UNIT + 8]        = 8'h09;
+    event_data[EV_UNIT + 8][31:0]  = {reclaim_fields[28:16], reclaim_entry, reclaim_fields[15:0]};
   end
 
   rrs_core_trace #(.SOURCES(EVENTS), .CODED(CODED)) trace (
@@ -1174,7 +1215,7 @@ module rrs_core
     .hm_ack                (hm_rb_ack),
     .hm_rdata              (hm_rb_rdata),
     .hm_err                (hm_rb_err),
-    .event_drops           (trace_drops),
+    .event_drops           (trace_drops + 6'(reclaim_lost)),
     .reg_write             (reg_write_event),
     .reg_write_addr        (reg_write_addr),
     .reg_write_data        (reg_write_data)
