@@ -955,26 +955,15 @@ module rrs_core
     end
   end
 
-  // a reclaim takes up to eight pool entries at once and is told as one
-  // event per entry, lowest msn first and one a cycle. A reclaim that comes
-  // before the last one is told drops the entries still untold
+  // a reclaim takes the run of up to eight pool entries that a group holds,
+  // and is told as one event per entry, lowest msn first and one a cycle. A
+  // reclaim that comes before the last one is told drops the entries still
+  // untold
   logic        reclaim_take;
-  logic [7:0]  reclaim_left;
-  logic [2:0]  reclaim_entry;
-  logic [28:0] reclaim_fields;
-  logic [3:0]  reclaim_untold, reclaim_lost;
+  logic [3:0]  reclaim_left, reclaim_lost;
+  logic [31:0] reclaim_fields;
 
   assign reclaim_take = mu_trace_valid && mu_trace_code == 8'h09;
-
-  always_comb begin
-    reclaim_entry  = '0;
-    reclaim_untold = '0;
-    for (int e = 7; e >= 0; e--) begin
-      if (reclaim_left[e])
-        reclaim_entry = 3'(e);
-      reclaim_untold = reclaim_untold + 4'(reclaim_left[e]);
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -984,10 +973,11 @@ module rrs_core
     end else begin
       reclaim_lost <= '0;
       if (reclaim_take) begin
-        {reclaim_left, reclaim_fields} <= mu_trace_data[36:0];
-        reclaim_lost <= reclaim_untold;
-      end else begin
-        reclaim_left[reclaim_entry] <= 1'b0;
+        {reclaim_left, reclaim_fields} <= mu_trace_data[35:0];
+        reclaim_lost <= reclaim_left;
+      end else if (reclaim_left != '0) begin
+        reclaim_left          <= reclaim_left - 4'd1;
+        reclaim_fields[31:16] <= reclaim_fields[31:16] + 16'd1;
       end
     end
   end
@@ -1104,7 +1094,7 @@ module rrs_core
 
     event_valid[EV_UNIT + 8]       = reclaim_left != '0 && !reclaim_take;
     event_code[EV_UNIT + 8]        = 8'h09;
-    event_data[EV_UNIT + 8][31:0]  = {reclaim_fields[28:16], reclaim_entry, reclaim_fields[15:0]};
+    event_data[EV_UNIT + 8][31:0]  = reclaim_fields;
   end
 
   rrs_core_trace #(.SOURCES(EVENTS), .CODED(CODED)) trace (

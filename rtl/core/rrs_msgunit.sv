@@ -2701,7 +2701,7 @@ module rrs_msgunit
       trace_data[19:8]  = x_op.msn[14:3] & ~(12'hfff << (st.log2 - 4'd3));
     end else if (x_valid && victim_taken) begin
       trace_code        = 8'h09;
-      trace_data[36:8]  = {victim_kept, victim_group, victim_owner};
+      trace_data[35:8]  = {inc_reclaims[3:0], fo_in.aux, victim_owner};
     end else if (we_valid && we_data.kind == WE_PARK) begin
       trace_code        = 8'h0C;
       trace_data[43:8]  = {x_op.pkt.pkt, 2'b01, x_op.pkt.psn};
