@@ -36,7 +36,9 @@ Outcomes of the translation cache and the host-write channel are raised when
 their free reads the packet table, which gives the QP, PSN, MSN and packet;
 each of these units sends an outcome and its free together, so its outcome
 register still holds the code. ECC errors of memories 0 to 9 are seen from
-the low bits of their counts.
+the low bits of their counts. A pool reclaim takes a run of up to eight
+entries in one operation, and rrs_core tells them one a cycle from the first
+msn and the count that the message unit gives.
 
 The arbiter takes a mask of sources whose code varies and holds their code.
 With 44 sources its pick and select made an 18 ns path, so the first held
@@ -60,11 +62,12 @@ Events on the trace_events case, behavioral build:
 | 0x0C | packet parked | 0 | 6 |
 | 0x0D | packet outcome | 26, fields zero | 27, fields set |
 | 0x0F | ECC error | 0 | 1 |
-| | checks failed | 38 of 433 | 1 of 457 |
+| | checks failed | 38 of 433 | 0 of 457 |
 
-The one failure left is the case's packet check for parks, which looks a park
-up by QP and PSN and so finds no commit for the four packets that waited for
-a translation and carry PSN 0.
+The case is the one on the test-regs branch, applied without committing. An
+earlier form of it looked parks up by QP and PSN and failed one check on the
+four packets that waited for a translation, which carry PSN 0; it now matches
+those by packet number.
 
 rrs_core_trace packed out of context with `flow/ooc.sh` (seed 1, 66.7 MHz)
 inside a wrapper that gives it registered inputs of the core's source widths:
@@ -74,9 +77,11 @@ inside a wrapper that gives it registered inputs of the core's source widths:
 | 0a1924d | 34 | 1,176 | 1,162 | 61.10 MHz |
 | 44 sources, chained arbiter | 44 | 1,537 | 1,549 | 56.19 MHz |
 | 44 sources, prefix-OR pick | 44 | 1,566 | 1,593 | 97.93 MHz |
+| with the reclaim source | 45 | 1,582 | 1,628 | 87.90 MHz |
 
     ERROR: Max frequency for clock 'clk': 61.10 MHz (FAIL at 66.70 MHz)
     Info: Max frequency for clock 'clk': 97.93 MHz (PASS at 66.70 MHz)
+    Info: Max frequency for clock 'clk': 87.90 MHz (PASS at 66.70 MHz)
 
 The flip-flops exclude the wrapper's input registers. No block RAM was added.
 
@@ -94,15 +99,21 @@ rtl/lib and rtl/wrap/ecp5), on 0a1924d and after:
 
 | rrs_core | 0a1924d | After |
 |---|---|---|
-| Logic cells | 57,137 | 57,283 |
-| Flip-flops | 34,885 | 35,489 |
+| Logic cells | 57,137 | 57,819 |
+| LUT4 | 42,013 | 42,623 |
+| Flip-flops | 34,885 | 35,564 |
 | Block RAMs | 187 | 187 |
+
+The LUT4 count moved by up to 600 between versions of this work that changed
+only the message unit's trace fields (42,095 to 42,698), so about that much
+of the figure is abc's spread on the message unit. The flip-flops grow by 679.
 
 ## Not checked
 
-The image was not synthesized, placed or routed, so the 146 logic cells and
-604 flip-flops are figures of the core packed alone. No case raises an
-uncorrectable ECC event in the translation cache or a pool reclaim through
-the core; the reclaim event was seen only in the message unit testbench (72
-events for 576 entries reclaimed). The message unit was not placed and
-routed out of context after its trace port was added.
+The image was not synthesized, placed or routed, so the area is that of the
+core packed alone. No core or top-level case makes a pool reclaim; the
+per-entry reclaim events were checked by forcing two reclaims into the core
+testbench, and the message unit's reclaim fields in its own testbench (72
+reclaims of 576 entries). No case raises an uncorrectable ECC event in the
+translation cache. The message unit and the translation cache were not placed
+and routed out of context after their taps were added.
