@@ -77,7 +77,7 @@ the host-write channel sends again after an SDRAM replay raise no event. The
 QP and vpn of a translation response are those of its request. A descriptor
 response is raised when its last kept descriptor has been taken.
 
-A reclaim takes up to eight pool entries at once and raises one event per
+A pool reclaim takes up to eight entries at once and raises one event per
 entry, lowest msn first and one a cycle. The entries still untold when the
 next reclaim comes are dropped and counted in ``event_drops``.
 
