@@ -483,7 +483,7 @@ module rrs_port_rx
 
   always_ff @(posedge clk) begin
     if (finish_now) begin
-      commit_pkt.qp     <= qp;
+      commit_pkt.qp     <= end_incomplete ? '0 : qp;
       commit_pkt.psn    <= psn;
       commit_pkt.msn    <= msn;
       commit_pkt.index  <= index[9:0];
