@@ -37,6 +37,7 @@ module rrs_regs
   input  logic [BANKS-1:0]              drop_take,
   input  trk_verdict_t [BANKS-1:0]      drop_verdict,
   input  logic [BANKS-1:0]              timeout_take,
+  input  logic [BANKS-1:0]              tail_take,
   input  logic [BANKS-1:0]              lost_take,
   input  logic [BANKS-1:0][7:0]         lost_count,
   input  logic                          fault_take,
@@ -53,6 +54,7 @@ module rrs_regs
   input  logic [BANKS-1:0][15:0]        bitmap_double_count,
   input  logic [5:0]                    event_drops,
   input  logic                          xc_uncorrectable,
+  input  logic                          mu_uncorrectable,
   output logic [1:0]                    core_status,
 
   // error injection and the writes that consume it
@@ -284,6 +286,7 @@ module rrs_regs
       step[C_BANK + b * BANK_COUNTERS + 2] = 8'(drop_take[b] && drop_verdict[b] == TRK_DUP);
       step[C_BANK + b * BANK_COUNTERS + 3] = 8'(drop_take[b] && drop_verdict[b] == TRK_QP_ERROR);
       step[C_BANK + b * BANK_COUNTERS + 4] = 8'(timeout_take[b]);
+      step[C_BANK + b * BANK_COUNTERS + 5] = 8'(tail_take[b]);
       step[C_BANK + b * BANK_COUNTERS + 6] = lost_take[b] ? lost_count[b] : 8'd0;
     end
 
@@ -818,6 +821,9 @@ module rrs_regs
         if (step[C_ECC + 2 * m + 1] != 0)
           status_uncorrectable <= 1'b1;
       if (xc_uncorrectable)
+        status_uncorrectable <= 1'b1;
+
+      if (mu_uncorrectable)
         status_uncorrectable <= 1'b1;
     end
   end

@@ -1092,7 +1092,7 @@ module rrs_tracker_bank
         walk_told <= 1'b1;
       if (slot == 2'd1) begin
         w_timeout <= c_valid && cs_lost && !c_newerr && !walk_told;
-        w_tail    <= !c_armed;
+        w_tail    <= !c_tarm;
         w_end     <= c_state.base + psn_t'(c_tb) + psn_t'(c_tarm);
       end
     end
