@@ -318,7 +318,7 @@ module rrs_msgunit_wait
   logic       wake_push, wake_valid, wake_pop, age_push, age_valid, age_pop;
   qp_t        wake_head, age_head;
   logic       wake_refill, age_refill;
-  logic [1:0][7:0] list_write_index, list_read_index;
+  logic [1:0][7:0] list_write_index, list_read_index, list_read_next;
 
   // a pop reads the entry behind the head, which arrives in the next cycle
   // and is then kept. a push into an empty list, or onto a last entry that
@@ -332,6 +332,7 @@ module rrs_msgunit_wait
     assign pop    = list == 0 ? wake_pop : age_pop;
     assign rdata  = list == 0 ? links_rdata[7:0] : stamps_rdata[7:0];
     assign refill = pop && count > 9'd1;
+    assign list_read_next[list] = list_read_index[list] + 8'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -345,7 +346,7 @@ module rrs_msgunit_wait
         if (push)
           list_write_index[list] <= list_write_index[list] + 8'd1;
         if (pop)
-          list_read_index[list] <= list_read_index[list] + 8'd1;
+          list_read_index[list] <= list_read_next[list];
         from_ram <= refill;
         if (push && (count == 9'd0 || (count == 9'd1 && pop)))
           held <= flag_qp;
@@ -370,12 +371,12 @@ module rrs_msgunit_wait
   assign link_port_waddr  = wake_push ? LIST_BASE + 10'(list_write_index[0]) : links_waddr;
   assign link_port_wdata  = wake_push ? 10'(flag_qp) : links_wdata;
   assign link_port_re     = links_re || wake_refill;
-  assign link_port_raddr  = wake_refill ? LIST_BASE + 10'(list_read_index[0] + 8'd1) : links_raddr;
+  assign link_port_raddr  = wake_refill ? LIST_BASE + 10'(list_read_next[0]) : links_raddr;
   assign stamp_port_we    = stamps_we || age_push;
   assign stamp_port_waddr = age_push ? LIST_BASE + 10'(list_write_index[1]) : stamps_waddr;
   assign stamp_port_wdata = age_push ? 17'(flag_qp) : stamps_wdata;
   assign stamp_port_re    = stamps_re || age_refill;
-  assign stamp_port_raddr = age_refill ? LIST_BASE + 10'(list_read_index[1] + 8'd1) : stamps_raddr;
+  assign stamp_port_raddr = age_refill ? LIST_BASE + 10'(list_read_next[1]) : stamps_raddr;
 
 `ifndef SYNTHESIS
   always @(posedge clk)
