@@ -2251,7 +2251,10 @@ module rrs_msgunit
   logic [15:0] row_queued, row_wanted;
   qp_t         work_head;
 
-  rrs_fifo_sync #(.WIDTH(4), .DEPTH(16)) row_list (
+  // a pick may push its row back in the cycle that pops it, and the queue
+  // refuses a push while full, so the list holds one entry more than there
+  // are rows
+  rrs_fifo_sync #(.WIDTH(4), .DEPTH(17)) row_list (
     .clk (clk), .rst_n (rst_n),
     .in_valid (row_push), .in_ready (), .in_data (row_in),
     .out_valid (row_valid), .out_ready (row_pop), .out_data (row_head), .count ()
