@@ -555,6 +555,7 @@ module rrs_msgunit
 
   logic        reg_pending;
   logic        reg_we;
+  logic        reg_twice, reg_second;
   logic [15:0] reg_addr;
   logic [31:0] reg_wdata;
 
@@ -562,16 +563,20 @@ module rrs_msgunit
     if (!rst_n) begin
       reg_pending <= 1'b0;
       reg_we      <= 1'b0;
+      reg_twice   <= 1'b0;
+      reg_second  <= 1'b0;
       reg_addr    <= '0;
       reg_wdata   <= '0;
     end else begin
       if (rb_req) begin
         reg_pending <= 1'b1;
         reg_we      <= rb_we;
+        reg_twice   <= rb_we && rb_addr[15:13] == 3'b100 && rb_addr[4:2] == 3'd2;
         reg_addr    <= rb_addr;
         reg_wdata   <= rb_wdata;
       end else if (i_op.kind == OP_REG && i_issue) begin
-        reg_pending <= 1'b0;
+        reg_pending <= reg_twice && !reg_second;
+        reg_second  <= reg_twice && !reg_second;
       end
     end
   end
@@ -671,7 +676,7 @@ module rrs_msgunit
     // SRC_REG
     cand_op[SRC_REG].kind = OP_REG;
     cand_op[SRC_REG].aux  = reg_addr;
-    cand_op[SRC_REG].code = {2'b0, reg_we};
+    cand_op[SRC_REG].code = {1'b0, reg_second, reg_we};
     cand_op[SRC_REG].qp   = (reg_addr[15:13] == 3'b100) ? reg_addr[12:5] : reg_addr[9:2];
     cand_ok[SRC_REG]      = reg_pending;
 
@@ -908,7 +913,7 @@ module rrs_msgunit
         i_qacc = 1'b0;
         if (i_op.aux[15:13] == 3'b100) begin
           i_qacc  = (i_op.aux[4:2] != 3'd0) && (i_op.aux[4:2] != 3'd7);
-          i_qsel  = (i_op.aux[4:2] >= 3'd1) && (i_op.aux[4:2] <= 3'd3);
+          i_qsel  = (i_op.aux[4:2] >= 3'd1) && (i_op.aux[4:2] <= 3'd3) && !i_op.code[1];
           i_bread = (i_op.aux[4:2] == 3'd7);
         end else if (i_op.aux[15:10] == 6'b101001) begin
           i_qacc = 1'b1;
@@ -1927,9 +1932,17 @@ module rrs_msgunit
               rb_rdata_n = {8'd0, cf.start_psn};
               cf_we[0] = rg_we && !rg_locked;
             end
+            // a write of start_msn takes a second access, to the state
+            // word, which sets producer to it and answers the request
             3'd2: begin
               rb_rdata_n = {16'd0, cf.start_msn};
-              cf_we[1] = rg_we && !rg_locked;
+              if (x_op.code[1]) begin
+                if (rg_we && !rg_locked)
+                  st_n.producer = rg_wdata[15:0];
+              end else begin
+                cf_we[1] = rg_we && !rg_locked;
+                rb_ack_n = !rg_we;
+              end
             end
             3'd3: begin
               rb_rdata_n = {5'd0, cf.ring_base, 6'd0};
