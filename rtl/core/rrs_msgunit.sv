@@ -1761,15 +1761,6 @@ module rrs_msgunit
           end
         end
         plan_end   = !fe_stopped;
-        // a partly posted group waits for the rest of its doorbell while the
-        // qp has descriptors in hand and nothing waiting, so that a doorbell
-        // per message does not cost a request per descriptor
-        if (fe_stopped && plan_stop != 4'd0 && !plan_room_short && !fe_waiting
-            && (st.fetch - st.next) >= 16'd8) begin
-          plan_kept   = '0;
-          plan_direct = '0;
-          plan_pool   = '0;
-        end
         ring_group = 12'(plan_group) & ~(12'hfff << (st.log2 - 4'd3));
 
         if (!qf.enabled) begin

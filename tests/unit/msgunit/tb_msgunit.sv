@@ -1213,6 +1213,33 @@ module tb_msgunit;
     end_case("host_late");
   endtask
 
+  // a doorbell long before the packets, ending inside a group: every group
+  // is requested at the write, so all descriptors are on chip in time
+  task automatic case_early_doorbell();
+    int qps [$], rd, losses_before, requests_before;
+    start_case("early_doorbell");
+    reg_read(R_WAIT, losses_before);
+    requests_before = requests;
+    qp_setup(36, 50000, 0, 6, 12, 4000);
+    for (int m = 0; m < 21; m++) begin
+      post(36, m, 32'h7700000 + m * 32'h1000, 4096);
+      define_message(36, m, 50000 + m, 100);
+    end
+    producer(36, 21);
+    wait_us(5);
+    if (requests - requests_before != 3)
+      fail($sformatf("%0d descriptor requests for a walk over three groups", requests - requests_before));
+    wait_us(195);
+    for (int m = 0; m < 21; m++)
+      send(36, m, 0, EXP_PLACED);
+    qps = '{36};
+    settle(qps, 40000);
+    reg_read(R_WAIT, rd);
+    if (rd != losses_before)
+      fail($sformatf("%0d wait losses", rd - losses_before));
+    end_case("early_doorbell");
+  endtask
+
   // single flips in each memory are corrected, a double flip in a qp word
   // marks that qp
   task automatic case_ecc();
@@ -1233,9 +1260,10 @@ module tb_msgunit;
       post(51, m, 32'h7600000 + m * 32'h1000, 4096);
       define_message(51, m, 40000 + m, 900);
     end
+    // the flips land on the first direct and pool fills of the doorbell
+    reg_write(R_INJECT, 32'h05);
     producer(51, 12);
     wait_us(5);
-    reg_write(R_INJECT, 32'h05);
     for (int m = 0; m < 12; m++)
       send(51, m, 0, EXP_PLACED);
     qps = '{51};
@@ -1308,6 +1336,7 @@ module tb_msgunit;
     case_few_pending();
     case_late_descriptor();
     case_host_late();
+    case_early_doorbell();
     case_ecc();
     case_line_rate();
     case_reclaim();
