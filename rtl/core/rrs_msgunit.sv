@@ -713,6 +713,7 @@ module rrs_msgunit
     cand_op[SRC_REPLAY].expire  = rp_head.expire;
     cand_op[SRC_REPLAY].waited  = 1'b1;
     cand_ok[SRC_REPLAY] = rp_valid && xj_ok && fr_ok && we_ok && xq_ok;
+    cand_excl[SRC_REPLAY] = rp_head.expire;
 
     // SRC_OUTCOME
     cand_op[SRC_OUTCOME].kind = OP_OUTCOME;
@@ -848,10 +849,11 @@ module rrs_msgunit
     endcase
   end
 
-  // the kept descriptors of a qp are the msns from next to fetch, at most
-  // 392 of them, so its blocks lie within 50 consecutive groups and the low
-  // six group bits name one of them. a hit on a group outside that span is
-  // rejected by the full compare in execute
+  // the kept descriptors of a qp are the msns from next to fetch, and its
+  // records without a descriptor lie below next + 392 too, so its blocks lie
+  // within 50 consecutive groups and the low six group bits name one of
+  // them. a hit on a group outside that span is rejected by the full compare
+  // in execute
   always_comb begin
     for (int b = 0; b < BLOCKS; b++) begin
       owner_match[b] = block_tags[b].owner == i_op.qp;
@@ -866,6 +868,20 @@ module rrs_msgunit
         cam_block = cam_block | block_t'(b);
   end
 
+  // the lowest free block, for a fetch in execute and an expired orphan at
+  // issue
+  logic [BLOCKS-1:0] free_blocks;
+  logic        free_found;
+  block_t      free_index;
+
+  always_comb
+    for (int b = 0; b < BLOCKS; b++)
+      free_blocks[b] = !block_tags[b].alloc;
+
+  rrs_msgunit_pick #(.N(BLOCKS)) free_pick (
+    .request (free_blocks), .start ('0), .found (free_found), .index (free_index)
+  );
+
   always_comb begin
     i_pool_mid = i_op.mid - mid_t'(DIRECT);
     i_qsel  = 1'b0;
@@ -878,7 +894,15 @@ module rrs_msgunit
     i_daddr = {i_op.qp, i_entry};
     i_paddr = {cam_block, i_entry};
     case (i_op.kind)
-      OP_PACKET, OP_XPF: begin
+      OP_PACKET: begin
+        i_dacc = 1'b1;
+        i_pacc = cam_hit || (i_op.expire && !i_op.counted);
+        if (!cam_hit) begin
+          i_bref  = free_index;
+          i_paddr = {free_index, i_entry};
+        end
+      end
+      OP_XPF: begin
         i_dacc = 1'b1;
         i_pacc = cam_hit;
       end
@@ -1180,13 +1204,9 @@ module rrs_msgunit
 
   assign reg_offset = x_op.aux[12:0];
 
-  logic [BLOCKS-1:0] free_blocks, victims, victims_s;
-  logic        free_found, victim_ok;
-  block_t      free_index, victim_index;
-
-  rrs_msgunit_pick #(.N(BLOCKS)) free_pick (
-    .request (free_blocks), .start ('0), .found (free_found), .index (free_index)
-  );
+  logic [BLOCKS-1:0] victims, victims_s;
+  logic        victim_ok;
+  block_t      victim_index;
 
   rrs_msgunit_pick #(.N(BLOCKS)) victim_pick (
     .request (victims_s), .start ('0), .found (victim_found), .index (victim_index)
@@ -1219,7 +1239,6 @@ module rrs_msgunit
   // is not busy, because the operation ahead may have changed it
   always_comb begin
     for (int b = 0; b < BLOCKS; b++) begin
-      free_blocks[b] = !block_tags[b].alloc;
       victims[b]     = block_tags[b].alloc && block_tags[b].newest && !block_tags[b].owner_waiting
                     && block_tags[b].idle;
       victims_s[b]   = victims[b] && !owned_by_s[b];
@@ -1271,7 +1290,7 @@ module rrs_msgunit
   // located slot for the message named by loc_msn
   msn_t        loc_msn;
   logic [2:0]  loc_e;
-  logic        in_window, pool_match, pool_ok, block_exists;
+  logic        in_window, pool_match, pool_ok, block_exists, claim, claim_fresh;
   loc_t        loc;
   slot_t       slot_in;
   logic        slot_pool, slot_valid, slot_write;
@@ -1439,15 +1458,25 @@ module rrs_msgunit
     loc_e        = loc_msn[2:0];
     in_window    = (loc_msn - st.next) < 16'd8;
     block_exists = x_bhit && blk.alloc && blk.owner == x_op.qp && blk.group == loc_msn[15:3];
-    pool_match   = block_exists && blk.kept[loc_e];
-    pool_ok      = pool_match;
+    pool_match   = block_exists && (blk.kept[loc_e] || blk.wvalid[loc_e]);
+
+    // an expired packet of a message without a slot takes a pool entry for
+    // its record alone, in the block of its group or in a free block. its
+    // msn must lie where the blocks of the qp can lie, so that the low group
+    // bits still name one block
+    claim_fresh = !x_bhit && !blk.alloc;
+    claim = x_op.kind == OP_PACKET && x_op.expire && !x_op.counted && !pool_match && !in_window
+         && (loc_msn - st.next) < 16'(DESC_SLOTS + DESC_POOL) && (block_exists || claim_fresh);
+    pool_ok = pool_match || claim;
+
     if (pool_ok)
       loc = LOC_POOL;
     else if (in_window)
       loc = LOC_DIRECT;
     else
       loc = LOC_NONE;
-    loc_valid = (loc == LOC_POOL) ? blk.wvalid[loc_e] : (loc == LOC_DIRECT) ? st.dvalid[loc_e] : 1'b0;
+    loc_valid = (loc == LOC_POOL) ? (block_exists && blk.wvalid[loc_e])
+              : (loc == LOC_DIRECT) ? st.dvalid[loc_e] : 1'b0;
     loc_kept  = (loc == LOC_POOL) || ((loc == LOC_DIRECT) && st.dkept[loc_e]);
 
     // the slot word that the operation reads and may write back
@@ -1589,6 +1618,14 @@ module rrs_msgunit
           end
           slot_write = 1'b1;
           if (loc == LOC_POOL) begin
+            if (!block_exists) begin
+              blk_n = '0;
+              blk_n.alloc  = 1'b1;
+              blk_n.owner  = x_op.qp;
+              blk_n.group  = loc_msn[15:3];
+              blk_newest_we = 1'b1;
+              blk_fresh     = 1'b1;
+            end
             blk_we = 1'b1;
             blk_n.wvalid[loc_e]  = 1'b1;
             blk_n.started[loc_e] = 1'b1;
@@ -1736,7 +1773,7 @@ module rrs_msgunit
         block_room   = block_exists || use_free || use_victim;
         fe_stopped = 1'b0;
         fe_posted = posted_mask(st.producer, plan_group, st.log2);
-        fe_window = window_mask(plan_group, st.next);
+        fe_window = window_mask(plan_group, st.next) & ~(block_exists ? blk.wvalid & ~blk.kept : 8'd0);
         for (int e = 0; e < 8; e++) begin
           if (e >= int'(st.fetch[2:0]) && !fe_stopped) begin
             if (!fe_posted[e]) begin
@@ -1786,7 +1823,11 @@ module rrs_msgunit
           if (plan_pool != '0) begin
             blk_we = 1'b1;
             if (block_exists) begin
+              // a block that held records alone becomes the newest
               blk_n.kept = blk.kept | plan_pool;
+              blk_n.newest = 1'b1;
+              blk_newest_we = 1'b1;
+              blk_clear_newest = 1'b1;
             end else begin
               blk_index = use_free ? free_index : x_bref;
               blk_n = '0;
@@ -2006,7 +2047,7 @@ module rrs_msgunit
     holes    = n_pkts - a_word.received;
     a_pending = 1'b0;
     if (a_loc == LOC_POOL)
-      a_pending = !blk.present[a_entry];
+      a_pending = blk.kept[a_entry] && !blk.present[a_entry];
     else if (a_loc == LOC_DIRECT)
       a_pending = st.dkept[a_entry] && !(st.dvalid[a_entry] && a_word.present);
     missing = x_op.known ? x_op.psn : a_word.first;
@@ -2101,7 +2142,7 @@ module rrs_msgunit
         blk_n.wvalid[loc_e]  = 1'b0;
         blk_n.present[loc_e] = 1'b0;
         blk_n.started[loc_e] = 1'b0;
-        if (blk_n.kept == '0) begin
+        if ((blk_n.kept | blk_n.wvalid) == '0) begin
           blk_n.alloc  = 1'b0;
           blk_n.newest = 1'b0;
           blk_newest_we = 1'b1;

@@ -513,6 +513,14 @@ module rrs_msgunit_wait
   assign age  = now_us - held_stamp[15:0];
   assign aged = age >= {9'd0, wait_limit};
 
+  // a walk marks the packets that are past their limit as well, so that
+  // the engine discards them like the ones that ageing hands back
+  logic [15:0] walk_age;
+  logic        walk_aged;
+
+  assign walk_age  = now_us - stamps_rdata[15:0];
+  assign walk_aged = walk_age >= {9'd0, wait_limit};
+
   always_comb begin
     ev_pop        = 1'b0;
     heads_re      = 1'b0;
@@ -541,7 +549,7 @@ module rrs_msgunit_wait
     side_in.msn     = walk_msn;
     side_in.t0      = (state == S_AGE_ISSUE) ? held_stamp[15:0] : stamps_rdata[15:0];
     side_in.counted = (state == S_AGE_ISSUE) ? held_stamp[16] : stamps_rdata[16];
-    side_in.expire  = state == S_AGE_ISSUE;
+    side_in.expire  = (state == S_AGE_ISSUE) || (state == S_WALK_ISSUE && walk_aged);
     floor_in_valid = 1'b0;
     floor_in      = {ev_head.qp, ev_head.msn};
     floor_pop     = 1'b0;

@@ -1240,6 +1240,63 @@ module tb_msgunit;
     end_case("early_doorbell");
   endtask
 
+  // nothing posted on many qps: each one parks a zero-length packet twice,
+  // so the age list wraps within the case, and every packet is discarded
+  task automatic case_age_wrap();
+    int qps [$], rd, losses_before;
+    start_case("age_wrap");
+    reg_read(R_WAIT, losses_before);
+    for (int q = 60; q < 200; q++) begin
+      qp_setup(q, 1000 * q, 0, 3, 13, 100);
+      define_message(q, 0, 1000 * q, 0);
+      define_message(q, 1, 1000 * q + 1, 0);
+      qps.push_back(q);
+    end
+    wait_us(2);
+    for (int round = 0; round < 2; round++) begin
+      foreach (qps[i]) begin
+        send(qps[i], round, 0, EXP_WAIT);
+        repeat (4) @(posedge clk);
+      end
+      wait_us(80);
+      if (open_count != 0)
+        fail($sformatf("%0d packets still parked 80 us after round %0d", open_count, round));
+    end
+    settle(qps, 40000);
+    reg_read(R_WAIT, rd);
+    if (rd - losses_before != 2 * qps.size())
+      fail($sformatf("%0d wait losses counted, expected %0d", rd - losses_before, 2 * qps.size()));
+    foreach (qps[i])
+      reg_write(qreg(qps[i], 0), 0);
+    end_case("age_wrap");
+  endtask
+
+  // a qp whose descriptors never come: packets beyond its eight direct slots
+  // park without a record and are still discarded at their wait limit
+  task automatic case_no_descriptors();
+    int qps [$], rd, losses_before, count;
+    start_case("no_descriptors");
+    count = 120;
+    reg_read(R_WAIT, losses_before);
+    qp_setup(37, 60000, 0, 9, 12, 100);
+    for (int m = 0; m < count; m++)
+      define_message(37, m, 60000 + m, 64);
+    wait_us(2);
+    for (int m = 0; m < count; m++) begin
+      send(37, m, 0, EXP_WAIT);
+      repeat (25) @(posedge clk);
+    end
+    wait_us(80);
+    if (open_count != 0)
+      fail($sformatf("%0d packets still parked 80 us after the last arrival", open_count));
+    qps = '{37};
+    settle(qps, 40000);
+    reg_read(R_WAIT, rd);
+    if (rd - losses_before != count)
+      fail($sformatf("%0d wait losses counted, expected %0d", rd - losses_before, count));
+    end_case("no_descriptors");
+  endtask
+
   // single flips in each memory are corrected, a double flip in a qp word
   // marks that qp
   task automatic case_ecc();
@@ -1337,6 +1394,8 @@ module tb_msgunit;
     case_late_descriptor();
     case_host_late();
     case_early_doorbell();
+    case_no_descriptors();
+    case_age_wrap();
     case_ecc();
     case_line_rate();
     case_reclaim();
