@@ -334,6 +334,22 @@ A packet whose descriptor is on chip and whose message length fits its
 capacity goes on as a translation job. A zero-length packet has its outcome at
 once. A packet of a message with a length error is discarded at once.
 
+A producer write or an enable walks the posted msns from the QP's fetch pointer
+and requests every group that the walk touches at once. A partly posted group
+keeps the entries posted when its request is made, and a later doorbell
+requests it again for the rest. The walk stops where no direct slot, pool entry
+or request tag is free, and goes on when one is freed.
+
+A packet whose descriptor is not on chip is parked on the wait list of its QP,
+counted in its message record when the message has a direct slot or a pool
+entry, and without a record otherwise. Ageing visits the heads of the lists,
+and every walk of a list also marks the packets past their wait limit. Such a
+packet is discarded as a wait loss. A packet without a record first takes a
+pool entry that holds the record alone, in the block of its group or in a free
+block, so that its message counts it as received and discarded. The entry must
+lie within 392 msns of the QP's next message. When no entry can be taken the
+packet stays parked until the next visit.
+
 .. table:: Translation job (rrs_msgunit to rrs_xcache)
 
    ============ ====== ====================================================
