@@ -1297,6 +1297,35 @@ module tb_msgunit;
     end_case("no_descriptors");
   endtask
 
+  // six qps without descriptors at once, so that several floor walks are
+  // due together
+  task automatic case_orphan_qps();
+    int qps [$], rd, losses_before, count;
+    start_case("orphan_qps");
+    count = 40;
+    qps = '{38, 39, 42, 43, 44, 45};
+    reg_read(R_WAIT, losses_before);
+    foreach (qps[i]) begin
+      qp_setup(qps[i], 70000 + 1000 * i, 0, 9, 12, 100);
+      for (int m = 0; m < count; m++)
+        define_message(qps[i], m, 70000 + 1000 * i + m, 64);
+    end
+    wait_us(2);
+    for (int m = 0; m < count; m++)
+      foreach (qps[i]) begin
+        send(qps[i], m, 0, EXP_WAIT);
+        repeat (4) @(posedge clk);
+      end
+    wait_us(80);
+    if (open_count != 0)
+      fail($sformatf("%0d packets still parked 80 us after the last arrival", open_count));
+    settle(qps, 40000);
+    reg_read(R_WAIT, rd);
+    if (rd - losses_before != count * qps.size())
+      fail($sformatf("%0d wait losses counted, expected %0d", rd - losses_before, count * qps.size()));
+    end_case("orphan_qps");
+  endtask
+
   // single flips in each memory are corrected, a double flip in a qp word
   // marks that qp
   task automatic case_ecc();
@@ -1395,6 +1424,7 @@ module tb_msgunit;
     case_host_late();
     case_early_doorbell();
     case_no_descriptors();
+    case_orphan_qps();
     case_age_wrap();
     case_ecc();
     case_line_rate();
