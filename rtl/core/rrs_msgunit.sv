@@ -687,11 +687,12 @@ module rrs_msgunit
     cand_op[SRC_HOLE].has_missing = 1'b1;
     cand_op[SRC_HOLE].known       = hr_head[24];
     cand_op[SRC_HOLE].psn         = hr_head[23:0];
-    cand_ok[SRC_HOLE] = hw_valid && hr_valid && cr_ok;
+    cand_ok[SRC_HOLE] = hw_valid && hr_valid && cr_ok && we_ok;
 
     // SRC_FOLLOW
     cand_op[SRC_FOLLOW] = follow_op(fo_head);
-    cand_ok[SRC_FOLLOW] = fo_valid && fo_ok && (fo_head.kind != OP_LOST || cr_ok);
+    cand_ok[SRC_FOLLOW] = fo_valid && fo_ok && (fo_head.kind != OP_LOST || cr_ok)
+                        && (fo_head.kind != OP_TRY || we_ok);
     cand_excl[SRC_FOLLOW] = (fo_head.kind == OP_START);
 
     // SRC_FILL
