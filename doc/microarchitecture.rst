@@ -342,13 +342,20 @@ or request tag is free, and goes on when one is freed.
 
 A packet whose descriptor is not on chip is parked on the wait list of its QP,
 counted in its message record when the message has a direct slot or a pool
-entry, and without a record otherwise. Ageing visits the heads of the lists,
-and every walk of a list also marks the packets past their wait limit. Such a
-packet is discarded as a wait loss. A packet without a record first takes a
-pool entry that holds the record alone, in the block of its group or in a free
-block, so that its message counts it as received and discarded. The entry must
-lie within 392 msns of the QP's next message. When no entry can be taken the
-packet stays parked until the next visit.
+entry, and without a record otherwise. A list is walked when a descriptor
+arrives for it (a wake), and before the next message of the QP completes while
+packets without a record may belong to it (a floor walk). Ageing visits the
+heads of the lists, and a walk also marks the packets past their wait limit.
+Such a packet is discarded as a wait loss.
+
+A packet without a record that ageing or a walk finds past its limit, or that
+a floor walk hands back, first takes a pool entry that holds the record alone,
+in the block of its group or in a free block, so that its message counts it as
+received (and discarded). The entry must lie within 392 msns of the QP's next
+message. When no entry can be taken the packet stays parked until the next
+visit. A walk puts the packets that park again ahead of those that parked
+while it ran, so each list stays in order of arrival and ageing looks only at
+its head. The steps of a walk take turns with age visits.
 
 .. table:: Translation job (rrs_msgunit to rrs_xcache)
 

@@ -712,9 +712,10 @@ module rrs_msgunit
     cand_op[SRC_REPLAY].t0      = rp_head.t0;
     cand_op[SRC_REPLAY].counted = rp_head.counted;
     cand_op[SRC_REPLAY].expire  = rp_head.expire;
+    cand_op[SRC_REPLAY].claim   = rp_head.claim;
     cand_op[SRC_REPLAY].waited  = 1'b1;
     cand_ok[SRC_REPLAY] = rp_valid && xj_ok && fr_ok && we_ok && xq_ok;
-    cand_excl[SRC_REPLAY] = rp_head.expire;
+    cand_excl[SRC_REPLAY] = rp_head.claim;
 
     // SRC_OUTCOME
     cand_op[SRC_OUTCOME].kind = OP_OUTCOME;
@@ -897,7 +898,7 @@ module rrs_msgunit
     case (i_op.kind)
       OP_PACKET: begin
         i_dacc = 1'b1;
-        i_pacc = cam_hit || (i_op.expire && !i_op.counted);
+        i_pacc = cam_hit || (i_op.claim && !i_op.counted);
         if (!cam_hit) begin
           i_bref  = free_index;
           i_paddr = {free_index, i_entry};
@@ -1431,6 +1432,7 @@ module rrs_msgunit
     we_data.qp  = x_op.qp;
     we_data.pkt = x_op.pkt.pkt;
     we_data.t0  = x_op.t0;
+    we_data.walked = x_op.waited && !x_op.expire;
     we_data.msn = st.next;
 
     inc_length = '0;
@@ -1452,7 +1454,10 @@ module rrs_msgunit
     retire  = 1'b0;
 
     orphan_here = qp_orphans || orphan_pending;
-    floor_block = st.floor_valid && orphan_here && msn_ge(st.next, st.floor);
+    // the floor is dropped when a floor walk is asked for, and every packet
+    // that parks without a record from then on sets it again, so after the
+    // walk it is the lowest msn of those packets. the head waits meanwhile
+    floor_block = st.floor_wait || (st.floor_valid && orphan_here && msn_ge(st.next, st.floor));
 
     // locate the slot of the message this operation names
     loc_msn      = (x_op.kind == OP_SCAN) ? x_op.aux : x_op.msn;
@@ -1461,12 +1466,13 @@ module rrs_msgunit
     block_exists = x_bhit && blk.alloc && blk.owner == x_op.qp && blk.group == loc_msn[15:3];
     pool_match   = block_exists && (blk.kept[loc_e] || blk.wvalid[loc_e]);
 
-    // an expired packet of a message without a slot takes a pool entry for
-    // its record alone, in the block of its group or in a free block. its
-    // msn must lie where the blocks of the qp can lie, so that the low group
+    // a packet of a message without a slot that ageing or a walk hands back
+    // expired, or that a floor walk hands back, takes a pool entry for its
+    // record alone, in the block of its group or in a free block. its msn
+    // must lie where the blocks of the qp can lie, so that the low group
     // bits still name one block
     claim_fresh = !x_bhit && !blk.alloc;
-    claim = x_op.kind == OP_PACKET && x_op.expire && !x_op.counted && !pool_match && !in_window
+    claim = x_op.kind == OP_PACKET && x_op.claim && !x_op.counted && !pool_match && !in_window
          && (loc_msn - st.next) < 16'(DESC_SLOTS + DESC_POOL) && (block_exists || claim_fresh);
     pool_ok = pool_match || claim;
 
@@ -1941,8 +1947,6 @@ module rrs_msgunit
       end
 
       OP_FLOOR: begin
-        if (st.next == x_op.msn)
-          st_n.floor = st.next + 16'd8;
         st_n.floor_wait = 1'b0;
         mark_try   = 1'b1;
       end
@@ -2086,7 +2090,8 @@ module rrs_msgunit
       if (a_word.started) begin
         if (ready && floor_block) begin
           if (!st.floor_wait) begin
-            st_n.floor_wait = 1'b1;
+            st_n.floor_wait  = 1'b1;
+            st_n.floor_valid = 1'b0;
             we_valid = 1'b1;
             we_data.kind = WE_FLOOR;
           end
@@ -2126,7 +2131,8 @@ module rrs_msgunit
           fo_in.kind  = OP_SCAN;
           fo_in.aux   = st.next + 16'd1;
         end else if (orphan_here && floor_block && !st.floor_wait) begin
-          st_n.floor_wait = 1'b1;
+          st_n.floor_wait  = 1'b1;
+          st_n.floor_valid = 1'b0;
           we_valid = 1'b1;
           we_data.kind = WE_FLOOR;
         end

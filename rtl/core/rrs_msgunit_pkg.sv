@@ -99,6 +99,7 @@ package rrs_msgunit_pkg;
     logic [15:0] t0;
     logic        counted;
     logic        expire;
+    logic        claim;
     logic        waited;
     logic        single;
     logic        has_missing;
@@ -124,6 +125,7 @@ package rrs_msgunit_pkg;
     logic             counted;
     logic             orphan_new;
     logic             orphan_done;
+    logic             walked;
     msn_t             msn;
   } wait_event_t;
 
@@ -136,6 +138,7 @@ package rrs_msgunit_pkg;
     logic [15:0] t0;
     logic        counted;
     logic        expire;
+    logic        claim;
   } replay_t;
 
   function automatic logic msn_ge(input msn_t a, input msn_t b);

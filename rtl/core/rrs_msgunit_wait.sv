@@ -46,6 +46,7 @@ module rrs_msgunit_wait
     logic [15:0] t0;
     logic        counted;
     logic        expire;
+    logic        claim;
   } side_t;
 
   typedef enum logic [3:0] {
@@ -242,6 +243,7 @@ module rrs_msgunit_wait
     logic [15:0] t0;
     logic        counted;
     logic        expire;
+    logic        claim;
   } queued_t;
 
   logic    rq_in_valid, rq_in_ready;
@@ -269,6 +271,7 @@ module rrs_msgunit_wait
     rp.t0      = rq_out.t0;
     rp.counted = rq_out.counted;
     rp.expire  = rq_out.expire;
+    rp.claim   = rq_out.claim;
   end
 
   // a marker passes once every read before it has been answered
@@ -280,6 +283,7 @@ module rrs_msgunit_wait
     rq_in.t0      = side_head.t0;
     rq_in.counted = side_head.counted;
     rq_in.expire  = side_head.expire;
+    rq_in.claim   = side_head.claim;
     if (rq_in.marker) begin
       rq_in_valid   = 1'b1;
       rq_in.pkt.qp  = side_head.qp;
@@ -312,6 +316,13 @@ module rrs_msgunit_wait
     .out_data  (floor_head),
     .count     (floor_count)
   );
+
+  // a floor request waits at the head while the floor queue is full, and
+  // the walk that empties that queue must still start, so such a head
+  // counts as no event
+  logic ev_live;
+
+  assign ev_live = ev_out_valid && !(ev_head.kind == WE_FLOOR && !floor_in_ready);
 
   // qps to wake, and waiting qps in the order that aging visits them. an
   // entry whose flag was cleared after its push is dropped at the head
@@ -401,6 +412,37 @@ module rrs_msgunit_wait
 
   logic [9:0] orphans_after;
 
+  // a walk takes the whole list of its qp and sends its packets back one by
+  // one, while new packets of the qp park meanwhile. a packet of the walk
+  // that parks again is put after the ones that came back before it and
+  // ahead of the new ones, so that the list stays in order of arrival and
+  // its head is its oldest packet, which is all that ageing looks at. this
+  // holds for the qp of the latest walk. an expired packet that parks
+  // again goes to the tail, so that ageing moves on past it
+  qp_t        insert_qp;
+  logic       insert_on, insert_valid, fresh_valid;
+  cell_t      insert_tail, fresh_head;
+  logic       park_back, park_after;
+
+  assign park_back  = ev_head.walked && insert_on && ev_head.qp == insert_qp;
+  assign park_after = park_back && insert_valid;
+
+  // a walk starts only once every packet of the one before has come back,
+  // which takes the three cycles from a replay's issue to its event, or
+  // when a floor request waits for the floor queue, because the replays
+  // may then wait for room in the event queue behind it
+  logic [1:0] replay_issued;
+  logic       drained;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      replay_issued <= '0;
+    else
+      replay_issued <= {replay_issued[0], rp_valid && rp_ready};
+
+  assign drained = (side_count == '0 && rq_count == '0 && replay_issued == '0)
+                || (ev_out_valid && !ev_live);
+
   // every parked packet holds a cell of its own, so the count fits the cells
   logic [$clog2(CELLS+1)-1:0] parked;
 
@@ -412,27 +454,35 @@ module rrs_msgunit_wait
       orphans_after = orphans_after - 10'd1;
   end
 
-  // the qp whose flags the state machine reads and writes this cycle
+  // the qp whose flags the state machine reads and writes this cycle. while
+  // a walk runs, its steps take turns with age visits, so that a long walk
+  // does not hold up the packets that reach their limit meanwhile
   logic idle_free, walk_floor, walk_wake, wake_stale, age_visit, age_stale;
+  logic walk_turn, age_turn, age_free, walk_step;
 
   always_comb begin
     flag_qp = ev_head.qp;
     case (state)
       S_IDLE:
-        if (!marker_due && !ev_out_valid && !walk_active)
-          flag_qp = floor_out_valid ? floor_head[23:16] : wake_valid ? wake_head : age_head;
+        if (!marker_due && !ev_live)
+          flag_qp = (!walk_active && floor_out_valid) ? floor_head[23:16]
+                  : (!walk_active && wake_valid) ? wake_head : age_head;
       S_WALK_HEAD:
         flag_qp = walk_qp;
       S_AGE_HEAD, S_AGE_ISSUE:
         flag_qp = age_qp;
       default: ;
     endcase
-    idle_free  = state == S_IDLE && !marker_due && !ev_out_valid && !walk_active;
-    walk_floor = idle_free && floor_out_valid;
-    walk_wake  = idle_free && !floor_out_valid && wake_valid && marks_now.wake_pending;
-    wake_stale = idle_free && !floor_out_valid && wake_valid && !marks_now.wake_pending;
-    age_visit  = idle_free && !floor_out_valid && !wake_valid && age_valid && read_room && state_now.waiting;
-    age_stale  = idle_free && !floor_out_valid && !wake_valid && age_valid && read_room && !state_now.waiting;
+    idle_free  = state == S_IDLE && !marker_due && !ev_live;
+    walk_floor = idle_free && !walk_active && drained && floor_out_valid;
+    walk_wake  = idle_free && !walk_active && drained && !floor_out_valid && wake_valid
+              && marks_now.wake_pending;
+    wake_stale = idle_free && !walk_active && !floor_out_valid && wake_valid && !marks_now.wake_pending;
+    age_turn   = walk_active ? !walk_turn : (!floor_out_valid && !wake_valid);
+    age_free   = idle_free && age_turn && age_valid && read_room;
+    age_visit  = age_free && state_now.waiting;
+    age_stale  = age_free && !state_now.waiting;
+    walk_step  = idle_free && walk_active && !age_free;
   end
 
   always_comb begin
@@ -514,7 +564,8 @@ module rrs_msgunit_wait
   assign aged = age >= {9'd0, wait_limit};
 
   // a walk marks the packets that are past their limit as well, so that
-  // the engine discards them like the ones that ageing hands back
+  // the engine discards them like the ones that ageing hands back. those
+  // and every packet of a floor walk may take a pool entry for a record
   logic [15:0] walk_age;
   logic        walk_aged;
 
@@ -550,6 +601,7 @@ module rrs_msgunit_wait
     side_in.t0      = (state == S_AGE_ISSUE) ? held_stamp[15:0] : stamps_rdata[15:0];
     side_in.counted = (state == S_AGE_ISSUE) ? held_stamp[16] : stamps_rdata[16];
     side_in.expire  = (state == S_AGE_ISSUE) || (state == S_WALK_ISSUE && walk_aged);
+    side_in.claim   = side_in.expire || (state == S_WALK_ISSUE && walk_marker);
     floor_in_valid = 1'b0;
     floor_in      = {ev_head.qp, ev_head.msn};
     floor_pop     = 1'b0;
@@ -558,11 +610,16 @@ module rrs_msgunit_wait
       S_IDLE: begin
         if (marker_due) begin
           side_in_valid  = 1'b1;
-        end else if (ev_out_valid) begin
+        end else if (ev_live) begin
           case (ev_head.kind)
             WE_PARK: begin
               stamps_we    = 1'b1;
               heads_re     = 1'b1;
+              if (park_after && fresh_valid) begin
+                links_we    = 1'b1;
+                links_waddr = ev_head.pkt;
+                links_wdata = fresh_head;
+              end
             end
             WE_RESOLVED: begin
               heads_re    = 1'b1;
@@ -574,7 +631,7 @@ module rrs_msgunit_wait
             default:
               ev_pop = 1'b1;
           endcase
-        end else if (walk_active) begin
+        end else if (walk_step) begin
           // the walk resumes through S_WALK_READ
         end else if (walk_floor || walk_wake) begin
           heads_re    = 1'b1;
@@ -590,8 +647,17 @@ module rrs_msgunit_wait
         heads_wdata.orphans = orphans_after;
         heads_wdata.tail    = ev_head.pkt;
         heads_wdata.head    = state_now.waiting ? heads_word.head : ev_head.pkt;
-        if (state_now.waiting) begin
-          links_we    = 1'b1;
+        if (state_now.waiting)
+          links_we = 1'b1;
+        if (park_after) begin
+          links_waddr = insert_tail;
+          if (fresh_valid)
+            heads_wdata.tail = heads_word.tail;
+        end else if (park_back && state_now.waiting) begin
+          heads_wdata.head = ev_head.pkt;
+          heads_wdata.tail = heads_word.tail;
+          links_waddr = ev_head.pkt;
+          links_wdata = heads_word.head;
         end
       end
 
@@ -654,6 +720,13 @@ module rrs_msgunit_wait
       held_stamp    <= '0;
       marker_due    <= 1'b0;
       walk_active   <= 1'b0;
+      walk_turn     <= 1'b0;
+      insert_qp     <= '0;
+      insert_on     <= 1'b0;
+      insert_valid  <= 1'b0;
+      fresh_valid   <= 1'b0;
+      insert_tail   <= '0;
+      fresh_head    <= '0;
       change_valid  <= 1'b0;
       change_qp     <= '0;
       change_waiting <= 1'b0;
@@ -665,13 +738,14 @@ module rrs_msgunit_wait
           if (marker_due) begin
             if (side_in_ready)
               marker_due <= 1'b0;
-          end else if (ev_out_valid) begin
+          end else if (ev_live) begin
             case (ev_head.kind)
               WE_PARK:     state <= S_PARK;
               WE_RESOLVED: state <= S_RESOLVE;
               default: ;
             endcase
-          end else if (walk_active) begin
+          end else if (walk_step) begin
+            walk_turn <= 1'b0;
             if (read_room && pt_req_ready)
               state <= S_WALK_READ;
           end else if (walk_floor || walk_wake) begin
@@ -680,6 +754,7 @@ module rrs_msgunit_wait
             walk_msn    <= floor_head[15:0];
             state       <= S_WALK_HEAD;
           end else if (age_visit) begin
+            walk_turn <= 1'b1;
             age_qp <= flag_qp;
             if (flag_qp != age_qp)
               age_pops <= '0;
@@ -689,6 +764,17 @@ module rrs_msgunit_wait
 
         S_PARK: begin
           parked <= parked + 1'b1;
+          if (park_back) begin
+            insert_valid <= 1'b1;
+            insert_tail  <= ev_head.pkt;
+            if (!insert_valid) begin
+              fresh_valid <= state_now.waiting;
+              fresh_head  <= heads_word.head;
+            end
+          end else if (insert_on && ev_head.qp == insert_qp && insert_valid && !fresh_valid) begin
+            fresh_valid <= 1'b1;
+            fresh_head  <= ev_head.pkt;
+          end
           if (!state_now.waiting) begin
             change_valid   <= 1'b1;
             change_qp      <= ev_head.qp;
@@ -708,6 +794,10 @@ module rrs_msgunit_wait
             change_qp      <= walk_qp;
             change_waiting <= 1'b0;
             walk_active    <= 1'b1;
+            insert_on      <= 1'b1;
+            insert_qp      <= walk_qp;
+            insert_valid   <= 1'b0;
+            fresh_valid    <= 1'b0;
             state <= S_IDLE;
           end else begin
             // an empty list still answers a floor walk with its marker
@@ -752,6 +842,8 @@ module rrs_msgunit_wait
           end else begin
             parked <= parked - 1'b1;
             age_pops   <= age_pops + 4'd1;
+            if (age_qp == insert_qp && held.head == insert_tail)
+              insert_valid <= 1'b0;
             if (held.head == held.tail) begin
               change_valid    <= 1'b1;
               change_qp       <= age_qp;

@@ -1326,6 +1326,66 @@ module tb_msgunit;
     end_case("orphan_qps");
   endtask
 
+  // line rate over four qps in turn, one of them with nothing posted: its
+  // packets must leave within 12 us of their wait limit, so that the cells
+  // of the others are never short
+  int late_max;
+
+  task automatic case_unposted_at_line_rate();
+    int qps [$], rd, losses_before, count;
+    int sent_at [int];
+    start_case("unposted_at_line_rate");
+    count = 260;
+    wait_limit = 7'd70;
+    qps = '{200, 201, 202, 203};
+    reg_read(R_WAIT, losses_before);
+    foreach (qps[i]) begin
+      qp_setup(qps[i], 80000 + 1000 * i, 0, 9, 12, 250);
+      for (int m = 0; m < count; m++) begin
+        if (i < 3)
+          post(qps[i], m, 32'h0800000 + i * 32'h100000 + m * 32'h1000, 64);
+        define_message(qps[i], m, 80000 + 1000 * i + m, 2);
+      end
+    end
+    // the host posts eight at a time, sixteen ahead of the traffic
+    for (int i = 0; i < 3; i++)
+      producer(qps[i], 16);
+    wait_us(20);
+    oc_min = 1900;
+    oc_max = 2100;
+    xj_rate = 100;
+    free_rate = 100;
+    fork
+      for (int m = 8; m < count; m += 8) begin
+        while (sent_count < m)
+          @(posedge clk);
+        for (int i = 0; i < 3; i++)
+          producer(qps[i], (m + 16 < count) ? m + 16 : count);
+      end
+    join_none
+    sent_count = 0;
+    for (int m = 0; m < count; m++) begin
+      foreach (qps[i]) begin
+        send(qps[i], m, 0, (i < 3) ? EXP_PLACED : EXP_WAIT);
+        repeat (((m * 4 + i) % 5 < 2) ? 9 : 8) @(posedge clk);
+      end
+      sent_count++;
+    end
+    wait_us(82);
+    if (open_count != 0)
+      fail($sformatf("%0d packets still open 82 us after the last arrival", open_count));
+    settle(qps, 40000);
+    reg_read(R_WAIT, rd);
+    if (rd - losses_before != count)
+      fail($sformatf("%0d wait losses counted, expected %0d", rd - losses_before, count));
+    wait_limit = 7'd60;
+    oc_min = 20;
+    oc_max = 200;
+    xj_rate = 80;
+    free_rate = 80;
+    end_case("unposted_at_line_rate");
+  endtask
+
   // single flips in each memory are corrected, a double flip in a qp word
   // marks that qp
   task automatic case_ecc();
@@ -1425,6 +1485,7 @@ module tb_msgunit;
     case_early_doorbell();
     case_no_descriptors();
     case_orphan_qps();
+    case_unposted_at_line_rate();
     case_age_wrap();
     case_ecc();
     case_line_rate();
