@@ -561,6 +561,7 @@ module rrs_msgunit
 
   logic        reg_pending;
   logic        reg_we;
+  logic        reg_twice, reg_second;
   logic [15:0] reg_addr;
   logic [31:0] reg_wdata;
 
@@ -568,16 +569,20 @@ module rrs_msgunit
     if (!rst_n) begin
       reg_pending <= 1'b0;
       reg_we      <= 1'b0;
+      reg_twice   <= 1'b0;
+      reg_second  <= 1'b0;
       reg_addr    <= '0;
       reg_wdata   <= '0;
     end else begin
       if (rb_req) begin
         reg_pending <= 1'b1;
         reg_we      <= rb_we;
+        reg_twice   <= rb_we && rb_addr[15:13] == 3'b100 && rb_addr[4:2] == 3'd2;
         reg_addr    <= rb_addr;
         reg_wdata   <= rb_wdata;
       end else if (i_op.kind == OP_REG && i_issue) begin
-        reg_pending <= 1'b0;
+        reg_pending <= reg_twice && !reg_second;
+        reg_second  <= reg_twice && !reg_second;
       end
     end
   end
@@ -677,7 +682,7 @@ module rrs_msgunit
     // SRC_REG
     cand_op[SRC_REG].kind = OP_REG;
     cand_op[SRC_REG].aux  = reg_addr;
-    cand_op[SRC_REG].code = {2'b0, reg_we};
+    cand_op[SRC_REG].code = {1'b0, reg_second, reg_we};
     cand_op[SRC_REG].qp   = (reg_addr[15:13] == 3'b100) ? reg_addr[12:5] : reg_addr[9:2];
     cand_ok[SRC_REG]      = reg_pending;
 
@@ -688,11 +693,12 @@ module rrs_msgunit
     cand_op[SRC_HOLE].has_missing = 1'b1;
     cand_op[SRC_HOLE].known       = hr_head[24];
     cand_op[SRC_HOLE].psn         = hr_head[23:0];
-    cand_ok[SRC_HOLE] = hw_valid && hr_valid && cr_ok;
+    cand_ok[SRC_HOLE] = hw_valid && hr_valid && cr_ok && we_ok;
 
     // SRC_FOLLOW
     cand_op[SRC_FOLLOW] = follow_op(fo_head);
-    cand_ok[SRC_FOLLOW] = fo_valid && fo_ok && (fo_head.kind != OP_LOST || cr_ok);
+    cand_ok[SRC_FOLLOW] = fo_valid && fo_ok && (fo_head.kind != OP_LOST || cr_ok)
+                        && (fo_head.kind != OP_TRY || we_ok);
     cand_excl[SRC_FOLLOW] = (fo_head.kind == OP_START);
 
     // SRC_FILL
@@ -712,8 +718,10 @@ module rrs_msgunit
     cand_op[SRC_REPLAY].t0      = rp_head.t0;
     cand_op[SRC_REPLAY].counted = rp_head.counted;
     cand_op[SRC_REPLAY].expire  = rp_head.expire;
+    cand_op[SRC_REPLAY].claim   = rp_head.claim;
     cand_op[SRC_REPLAY].waited  = 1'b1;
     cand_ok[SRC_REPLAY] = rp_valid && xj_ok && fr_ok && we_ok && xq_ok;
+    cand_excl[SRC_REPLAY] = rp_head.claim;
 
     // SRC_OUTCOME
     cand_op[SRC_OUTCOME].kind = OP_OUTCOME;
@@ -849,10 +857,11 @@ module rrs_msgunit
     endcase
   end
 
-  // the kept descriptors of a qp are the msns from next to fetch, at most
-  // 392 of them, so its blocks lie within 50 consecutive groups and the low
-  // six group bits name one of them. a hit on a group outside that span is
-  // rejected by the full compare in execute
+  // the kept descriptors of a qp are the msns from next to fetch, and its
+  // records without a descriptor lie below next + 392 too, so its blocks lie
+  // within 50 consecutive groups and the low six group bits name one of
+  // them. a hit on a group outside that span is rejected by the full compare
+  // in execute
   always_comb begin
     for (int b = 0; b < BLOCKS; b++) begin
       owner_match[b] = block_tags[b].owner == i_op.qp;
@@ -867,6 +876,20 @@ module rrs_msgunit
         cam_block = cam_block | block_t'(b);
   end
 
+  // the lowest free block, for a fetch in execute and an expired orphan at
+  // issue
+  logic [BLOCKS-1:0] free_blocks;
+  logic        free_found;
+  block_t      free_index;
+
+  always_comb
+    for (int b = 0; b < BLOCKS; b++)
+      free_blocks[b] = !block_tags[b].alloc;
+
+  rrs_msgunit_pick #(.N(BLOCKS)) free_pick (
+    .request (free_blocks), .start ('0), .found (free_found), .index (free_index)
+  );
+
   always_comb begin
     i_pool_mid = i_op.mid - mid_t'(DIRECT);
     i_qsel  = 1'b0;
@@ -879,7 +902,15 @@ module rrs_msgunit
     i_daddr = {i_op.qp, i_entry};
     i_paddr = {cam_block, i_entry};
     case (i_op.kind)
-      OP_PACKET, OP_XPF: begin
+      OP_PACKET: begin
+        i_dacc = 1'b1;
+        i_pacc = cam_hit || (i_op.claim && !i_op.counted);
+        if (!cam_hit) begin
+          i_bref  = free_index;
+          i_paddr = {free_index, i_entry};
+        end
+      end
+      OP_XPF: begin
         i_dacc = 1'b1;
         i_pacc = cam_hit;
       end
@@ -914,7 +945,7 @@ module rrs_msgunit
         i_qacc = 1'b0;
         if (i_op.aux[15:13] == 3'b100) begin
           i_qacc  = (i_op.aux[4:2] != 3'd0) && (i_op.aux[4:2] != 3'd7);
-          i_qsel  = (i_op.aux[4:2] >= 3'd1) && (i_op.aux[4:2] <= 3'd3);
+          i_qsel  = (i_op.aux[4:2] >= 3'd1) && (i_op.aux[4:2] <= 3'd3) && !i_op.code[1];
           i_bread = (i_op.aux[4:2] == 3'd7);
         end else if (i_op.aux[15:10] == 6'b101001) begin
           i_qacc = 1'b1;
@@ -1181,13 +1212,9 @@ module rrs_msgunit
 
   assign reg_offset = x_op.aux[12:0];
 
-  logic [BLOCKS-1:0] free_blocks, victims, victims_s;
-  logic        free_found, victim_ok;
-  block_t      free_index, victim_index;
-
-  rrs_msgunit_pick #(.N(BLOCKS)) free_pick (
-    .request (free_blocks), .start ('0), .found (free_found), .index (free_index)
-  );
+  logic [BLOCKS-1:0] victims, victims_s;
+  logic        victim_ok;
+  block_t      victim_index;
 
   rrs_msgunit_pick #(.N(BLOCKS)) victim_pick (
     .request (victims_s), .start ('0), .found (victim_found), .index (victim_index)
@@ -1220,7 +1247,6 @@ module rrs_msgunit
   // is not busy, because the operation ahead may have changed it
   always_comb begin
     for (int b = 0; b < BLOCKS; b++) begin
-      free_blocks[b] = !block_tags[b].alloc;
       victims[b]     = block_tags[b].alloc && block_tags[b].newest && !block_tags[b].owner_waiting
                     && block_tags[b].idle;
       victims_s[b]   = victims[b] && !owned_by_s[b];
@@ -1272,7 +1298,7 @@ module rrs_msgunit
   // located slot for the message named by loc_msn
   msn_t        loc_msn;
   logic [2:0]  loc_e;
-  logic        in_window, pool_match, pool_ok, block_exists;
+  logic        in_window, pool_match, pool_ok, block_exists, claim, claim_fresh;
   loc_t        loc;
   slot_t       slot_in;
   logic        slot_pool, slot_valid, slot_write;
@@ -1412,6 +1438,7 @@ module rrs_msgunit
     we_data.qp  = x_op.qp;
     we_data.pkt = x_op.pkt.pkt;
     we_data.t0  = x_op.t0;
+    we_data.walked = x_op.waited && !x_op.expire;
     we_data.msn = st.next;
 
     inc_length = '0;
@@ -1433,22 +1460,36 @@ module rrs_msgunit
     retire  = 1'b0;
 
     orphan_here = qp_orphans || orphan_pending;
-    floor_block = st.floor_valid && orphan_here && msn_ge(st.next, st.floor);
+    // the floor is dropped when a floor walk is asked for, and every packet
+    // that parks without a record from then on sets it again, so after the
+    // walk it is the lowest msn of those packets. the head waits meanwhile
+    floor_block = st.floor_wait || (st.floor_valid && orphan_here && msn_ge(st.next, st.floor));
 
     // locate the slot of the message this operation names
     loc_msn      = (x_op.kind == OP_SCAN) ? x_op.aux : x_op.msn;
     loc_e        = loc_msn[2:0];
     in_window    = (loc_msn - st.next) < 16'd8;
     block_exists = x_bhit && blk.alloc && blk.owner == x_op.qp && blk.group == loc_msn[15:3];
-    pool_match   = block_exists && blk.kept[loc_e];
-    pool_ok      = pool_match;
+    pool_match   = block_exists && (blk.kept[loc_e] || blk.wvalid[loc_e]);
+
+    // a packet of a message without a slot that ageing or a walk hands back
+    // expired, or that a floor walk hands back, takes a pool entry for its
+    // record alone, in the block of its group or in a free block. its msn
+    // must lie where the blocks of the qp can lie, so that the low group
+    // bits still name one block
+    claim_fresh = !x_bhit && !blk.alloc;
+    claim = x_op.kind == OP_PACKET && x_op.claim && !x_op.counted && !pool_match && !in_window
+         && (loc_msn - st.next) < 16'(DESC_SLOTS + DESC_POOL) && (block_exists || claim_fresh);
+    pool_ok = pool_match || claim;
+
     if (pool_ok)
       loc = LOC_POOL;
     else if (in_window)
       loc = LOC_DIRECT;
     else
       loc = LOC_NONE;
-    loc_valid = (loc == LOC_POOL) ? blk.wvalid[loc_e] : (loc == LOC_DIRECT) ? st.dvalid[loc_e] : 1'b0;
+    loc_valid = (loc == LOC_POOL) ? (block_exists && blk.wvalid[loc_e])
+              : (loc == LOC_DIRECT) ? st.dvalid[loc_e] : 1'b0;
     loc_kept  = (loc == LOC_POOL) || ((loc == LOC_DIRECT) && st.dkept[loc_e]);
 
     // the slot word that the operation reads and may write back
@@ -1590,6 +1631,14 @@ module rrs_msgunit
           end
           slot_write = 1'b1;
           if (loc == LOC_POOL) begin
+            if (!block_exists) begin
+              blk_n = '0;
+              blk_n.alloc  = 1'b1;
+              blk_n.owner  = x_op.qp;
+              blk_n.group  = loc_msn[15:3];
+              blk_newest_we = 1'b1;
+              blk_fresh     = 1'b1;
+            end
             blk_we = 1'b1;
             blk_n.wvalid[loc_e]  = 1'b1;
             blk_n.started[loc_e] = 1'b1;
@@ -1737,7 +1786,7 @@ module rrs_msgunit
         block_room   = block_exists || use_free || use_victim;
         fe_stopped = 1'b0;
         fe_posted = posted_mask(st.producer, plan_group, st.log2);
-        fe_window = window_mask(plan_group, st.next);
+        fe_window = window_mask(plan_group, st.next) & ~(block_exists ? blk.wvalid & ~blk.kept : 8'd0);
         for (int e = 0; e < 8; e++) begin
           if (e >= int'(st.fetch[2:0]) && !fe_stopped) begin
             if (!fe_posted[e]) begin
@@ -1762,15 +1811,6 @@ module rrs_msgunit
           end
         end
         plan_end   = !fe_stopped;
-        // a partly posted group waits for the rest of its doorbell while the
-        // qp has descriptors in hand and nothing waiting, so that a doorbell
-        // per message does not cost a request per descriptor
-        if (fe_stopped && plan_stop != 4'd0 && !plan_room_short && !fe_waiting
-            && (st.fetch - st.next) >= 16'd8) begin
-          plan_kept   = '0;
-          plan_direct = '0;
-          plan_pool   = '0;
-        end
         ring_group = 12'(plan_group) & ~(12'hfff << (st.log2 - 4'd3));
 
         if (!qf.enabled) begin
@@ -1796,7 +1836,11 @@ module rrs_msgunit
           if (plan_pool != '0) begin
             blk_we = 1'b1;
             if (block_exists) begin
+              // a block that held records alone becomes the newest
               blk_n.kept = blk.kept | plan_pool;
+              blk_n.newest = 1'b1;
+              blk_newest_we = 1'b1;
+              blk_clear_newest = 1'b1;
             end else begin
               blk_index = use_free ? free_index : x_bref;
               blk_n = '0;
@@ -1909,8 +1953,6 @@ module rrs_msgunit
       end
 
       OP_FLOOR: begin
-        if (st.next == x_op.msn)
-          st_n.floor = st.next + 16'd8;
         st_n.floor_wait = 1'b0;
         mark_try   = 1'b1;
       end
@@ -1933,9 +1975,17 @@ module rrs_msgunit
               rb_rdata_n = {8'd0, cf.start_psn};
               cf_we[0] = rg_we && !rg_locked;
             end
+            // a write of start_msn takes a second access, to the state
+            // word, which sets producer to it and answers the request
             3'd2: begin
               rb_rdata_n = {16'd0, cf.start_msn};
-              cf_we[1] = rg_we && !rg_locked;
+              if (x_op.code[1]) begin
+                if (rg_we && !rg_locked)
+                  st_n.producer = rg_wdata[15:0];
+              end else begin
+                cf_we[1] = rg_we && !rg_locked;
+                rb_ack_n = !rg_we;
+              end
             end
             3'd3: begin
               rb_rdata_n = {5'd0, cf.ring_base, 6'd0};
@@ -2008,7 +2058,7 @@ module rrs_msgunit
     holes    = n_pkts - a_word.received;
     a_pending = 1'b0;
     if (a_loc == LOC_POOL)
-      a_pending = !blk.present[a_entry];
+      a_pending = blk.kept[a_entry] && !blk.present[a_entry];
     else if (a_loc == LOC_DIRECT)
       a_pending = st.dkept[a_entry] && !(st.dvalid[a_entry] && a_word.present);
     missing = x_op.known ? x_op.psn : a_word.first;
@@ -2046,7 +2096,8 @@ module rrs_msgunit
       if (a_word.started) begin
         if (ready && floor_block) begin
           if (!st.floor_wait) begin
-            st_n.floor_wait = 1'b1;
+            st_n.floor_wait  = 1'b1;
+            st_n.floor_valid = 1'b0;
             we_valid = 1'b1;
             we_data.kind = WE_FLOOR;
           end
@@ -2086,7 +2137,8 @@ module rrs_msgunit
           fo_in.kind  = OP_SCAN;
           fo_in.aux   = st.next + 16'd1;
         end else if (orphan_here && floor_block && !st.floor_wait) begin
-          st_n.floor_wait = 1'b1;
+          st_n.floor_wait  = 1'b1;
+          st_n.floor_valid = 1'b0;
           we_valid = 1'b1;
           we_data.kind = WE_FLOOR;
         end
@@ -2103,7 +2155,7 @@ module rrs_msgunit
         blk_n.wvalid[loc_e]  = 1'b0;
         blk_n.present[loc_e] = 1'b0;
         blk_n.started[loc_e] = 1'b0;
-        if (blk_n.kept == '0) begin
+        if ((blk_n.kept | blk_n.wvalid) == '0) begin
           blk_n.alloc  = 1'b0;
           blk_n.newest = 1'b0;
           blk_newest_we = 1'b1;
@@ -2257,7 +2309,10 @@ module rrs_msgunit
   logic [15:0] row_queued, row_wanted;
   qp_t         work_head;
 
-  rrs_fifo_sync #(.WIDTH(4), .DEPTH(16)) row_list (
+  // a pick may push its row back in the cycle that pops it, and the queue
+  // refuses a push while full, so the list holds one entry more than there
+  // are rows
+  rrs_fifo_sync #(.WIDTH(4), .DEPTH(17)) row_list (
     .clk (clk), .rst_n (rst_n),
     .in_valid (row_push), .in_ready (), .in_data (row_in),
     .out_valid (row_valid), .out_ready (row_pop), .out_data (row_head), .count ()

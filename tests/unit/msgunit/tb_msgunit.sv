@@ -786,11 +786,22 @@ module tb_msgunit;
     if (rd != 5) fail($sformatf("pd read %0d", rd));
     reg_read(qreg(41, 4), rd);
     if (rd != 3) fail($sformatf("ring_log2 after reset read %0d", rd));
+    // writing start_msn also sets producer, so that nothing is posted
+    reg_write(qreg(41, 6), 16'h1234);
+    reg_write(qreg(41, 2), 16'hbeef);
+    reg_read(qreg(41, 6), rd);
+    if (rd != 16'hbeef) fail($sformatf("producer read 0x%x after start_msn 0xbeef", rd));
+    reg_read(qreg(41, 2), rd);
+    if (rd != 16'hbeef) fail($sformatf("start_msn read 0x%x", rd));
     reg_write(qreg(40, 0), 1);
     wait_us(2);
     reg_write(qreg(40, 1), 24'h000111);
     reg_read(qreg(40, 1), rd);
     if (rd != 24'h123456) fail("start_psn written while enabled");
+    reg_write(qreg(40, 6), 16'h0042);
+    reg_write(qreg(40, 2), 16'h0111);
+    reg_read(qreg(40, 6), rd);
+    if (rd != 16'h0042) fail($sformatf("producer read 0x%x after a refused start_msn write", rd));
     reg_read(qreg(40, 7), rd);
     if (rd != 24'h123456) fail($sformatf("base after enable read 0x%x", rd));
     reg_read(32'ha400 + 40 * 4, rd);
@@ -1205,6 +1216,179 @@ module tb_msgunit;
     end_case("host_late");
   endtask
 
+  // a doorbell long before the packets, ending inside a group: every group
+  // is requested at the write, so all descriptors are on chip in time
+  task automatic case_early_doorbell();
+    int qps [$], rd, losses_before, requests_before;
+    start_case("early_doorbell");
+    reg_read(R_WAIT, losses_before);
+    requests_before = requests;
+    qp_setup(36, 50000, 0, 6, 12, 4000);
+    for (int m = 0; m < 21; m++) begin
+      post(36, m, 32'h7700000 + m * 32'h1000, 4096);
+      define_message(36, m, 50000 + m, 100);
+    end
+    producer(36, 21);
+    wait_us(5);
+    if (requests - requests_before != 3)
+      fail($sformatf("%0d descriptor requests for a walk over three groups", requests - requests_before));
+    wait_us(195);
+    for (int m = 0; m < 21; m++)
+      send(36, m, 0, EXP_PLACED);
+    qps = '{36};
+    settle(qps, 40000);
+    reg_read(R_WAIT, rd);
+    if (rd != losses_before)
+      fail($sformatf("%0d wait losses", rd - losses_before));
+    end_case("early_doorbell");
+  endtask
+
+  // nothing posted on many qps: each one parks a zero-length packet twice,
+  // so the age list wraps within the case, and every packet is discarded
+  task automatic case_age_wrap();
+    int qps [$], rd, losses_before;
+    start_case("age_wrap");
+    reg_read(R_WAIT, losses_before);
+    for (int q = 60; q < 200; q++) begin
+      qp_setup(q, 1000 * q, 0, 3, 13, 100);
+      define_message(q, 0, 1000 * q, 0);
+      define_message(q, 1, 1000 * q + 1, 0);
+      qps.push_back(q);
+    end
+    wait_us(2);
+    for (int round = 0; round < 2; round++) begin
+      foreach (qps[i]) begin
+        send(qps[i], round, 0, EXP_WAIT);
+        repeat (4) @(posedge clk);
+      end
+      wait_us(80);
+      if (open_count != 0)
+        fail($sformatf("%0d packets still parked 80 us after round %0d", open_count, round));
+    end
+    settle(qps, 40000);
+    reg_read(R_WAIT, rd);
+    if (rd - losses_before != 2 * qps.size())
+      fail($sformatf("%0d wait losses counted, expected %0d", rd - losses_before, 2 * qps.size()));
+    foreach (qps[i])
+      reg_write(qreg(qps[i], 0), 0);
+    end_case("age_wrap");
+  endtask
+
+  // a qp whose descriptors never come: packets beyond its eight direct slots
+  // park without a record and are still discarded at their wait limit
+  task automatic case_no_descriptors();
+    int qps [$], rd, losses_before, count;
+    start_case("no_descriptors");
+    count = 120;
+    reg_read(R_WAIT, losses_before);
+    qp_setup(37, 60000, 0, 9, 12, 100);
+    for (int m = 0; m < count; m++)
+      define_message(37, m, 60000 + m, 64);
+    wait_us(2);
+    for (int m = 0; m < count; m++) begin
+      send(37, m, 0, EXP_WAIT);
+      repeat (25) @(posedge clk);
+    end
+    wait_us(80);
+    if (open_count != 0)
+      fail($sformatf("%0d packets still parked 80 us after the last arrival", open_count));
+    qps = '{37};
+    settle(qps, 40000);
+    reg_read(R_WAIT, rd);
+    if (rd - losses_before != count)
+      fail($sformatf("%0d wait losses counted, expected %0d", rd - losses_before, count));
+    end_case("no_descriptors");
+  endtask
+
+  // six qps without descriptors at once, so that several floor walks are
+  // due together
+  task automatic case_orphan_qps();
+    int qps [$], rd, losses_before, count;
+    start_case("orphan_qps");
+    count = 40;
+    qps = '{38, 39, 42, 43, 44, 45};
+    reg_read(R_WAIT, losses_before);
+    foreach (qps[i]) begin
+      qp_setup(qps[i], 70000 + 1000 * i, 0, 9, 12, 100);
+      for (int m = 0; m < count; m++)
+        define_message(qps[i], m, 70000 + 1000 * i + m, 64);
+    end
+    wait_us(2);
+    for (int m = 0; m < count; m++)
+      foreach (qps[i]) begin
+        send(qps[i], m, 0, EXP_WAIT);
+        repeat (4) @(posedge clk);
+      end
+    wait_us(80);
+    if (open_count != 0)
+      fail($sformatf("%0d packets still parked 80 us after the last arrival", open_count));
+    settle(qps, 40000);
+    reg_read(R_WAIT, rd);
+    if (rd - losses_before != count * qps.size())
+      fail($sformatf("%0d wait losses counted, expected %0d", rd - losses_before, count * qps.size()));
+    end_case("orphan_qps");
+  endtask
+
+  // line rate over four qps in turn, one of them with nothing posted: its
+  // packets must leave within 12 us of their wait limit, so that the cells
+  // of the others are never short
+  int late_max;
+
+  task automatic case_unposted_at_line_rate();
+    int qps [$], rd, losses_before, count;
+    int sent_at [int];
+    start_case("unposted_at_line_rate");
+    count = 260;
+    wait_limit = 7'd70;
+    qps = '{200, 201, 202, 203};
+    reg_read(R_WAIT, losses_before);
+    foreach (qps[i]) begin
+      qp_setup(qps[i], 80000 + 1000 * i, 0, 9, 12, 250);
+      for (int m = 0; m < count; m++) begin
+        if (i < 3)
+          post(qps[i], m, 32'h0800000 + i * 32'h100000 + m * 32'h1000, 64);
+        define_message(qps[i], m, 80000 + 1000 * i + m, 2);
+      end
+    end
+    // the host posts eight at a time, sixteen ahead of the traffic
+    for (int i = 0; i < 3; i++)
+      producer(qps[i], 16);
+    wait_us(20);
+    oc_min = 1900;
+    oc_max = 2100;
+    xj_rate = 100;
+    free_rate = 100;
+    fork
+      for (int m = 8; m < count; m += 8) begin
+        while (sent_count < m)
+          @(posedge clk);
+        for (int i = 0; i < 3; i++)
+          producer(qps[i], (m + 16 < count) ? m + 16 : count);
+      end
+    join_none
+    sent_count = 0;
+    for (int m = 0; m < count; m++) begin
+      foreach (qps[i]) begin
+        send(qps[i], m, 0, (i < 3) ? EXP_PLACED : EXP_WAIT);
+        repeat (((m * 4 + i) % 5 < 2) ? 9 : 8) @(posedge clk);
+      end
+      sent_count++;
+    end
+    wait_us(82);
+    if (open_count != 0)
+      fail($sformatf("%0d packets still open 82 us after the last arrival", open_count));
+    settle(qps, 40000);
+    reg_read(R_WAIT, rd);
+    if (rd - losses_before != count)
+      fail($sformatf("%0d wait losses counted, expected %0d", rd - losses_before, count));
+    wait_limit = 7'd60;
+    oc_min = 20;
+    oc_max = 200;
+    xj_rate = 80;
+    free_rate = 80;
+    end_case("unposted_at_line_rate");
+  endtask
+
   // single flips in each memory are corrected, a double flip in a qp word
   // marks that qp
   task automatic case_ecc();
@@ -1225,9 +1409,10 @@ module tb_msgunit;
       post(51, m, 32'h7600000 + m * 32'h1000, 4096);
       define_message(51, m, 40000 + m, 900);
     end
+    // the flips land on the first direct and pool fills of the doorbell
+    reg_write(R_INJECT, 32'h05);
     producer(51, 12);
     wait_us(5);
-    reg_write(R_INJECT, 32'h05);
     for (int m = 0; m < 12; m++)
       send(51, m, 0, EXP_PLACED);
     qps = '{51};
@@ -1300,6 +1485,11 @@ module tb_msgunit;
     case_few_pending();
     case_late_descriptor();
     case_host_late();
+    case_early_doorbell();
+    case_no_descriptors();
+    case_orphan_qps();
+    case_unposted_at_line_rate();
+    case_age_wrap();
     case_ecc();
     case_line_rate();
     case_reclaim();
