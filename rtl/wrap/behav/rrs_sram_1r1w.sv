@@ -34,12 +34,15 @@ module rrs_sram_1r1w #(
   initial begin
     int unsigned seed, state;
     string name;
+    byte character;
     logic [FILL-1:0] word;
     if ($value$plusargs("sram_random=%d", seed)) begin
       name = $sformatf("%m");
       state = seed ^ 32'h9E3779B9;
-      for (int i = 0; i < name.len(); i++)
-        state = (state ^ 32'(name.getc(i))) * 32'h01000193;
+      for (int i = 0; i < name.len(); i++) begin
+        character = name[i];
+        state = (state ^ {24'd0, character}) * 32'h01000193;
+      end
       for (int i = 0; i < DEPTH; i++) begin
         for (int position = 0; position < FILL; position += 32) begin
           state ^= state << 13;
