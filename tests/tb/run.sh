@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tests/tb/run.sh behav|ecp5 [short|all|CASE...] [-j N] [--keep-going]
+# usage: tests/tb/run.sh behav|ecp5 [short|regress|all|CASE...] [-j N] [--keep-going]
 # COVERAGE=1 builds with line coverage and writes coverage.dat beside each case
 # a CASE is a line of tests/tb/cases.txt or the name of a scenario in tests/cases
 set -uo pipefail
@@ -9,7 +9,7 @@ cd "$root"
 build=${1:-}
 case $build in
   behav|ecp5) shift ;;
-  *) echo "usage: tests/tb/run.sh behav|ecp5 [short|all|CASE...] [-j N]"; echo "0 passed, 1 failed"; exit 2 ;;
+  *) echo "usage: tests/tb/run.sh behav|ecp5 [short|regress|all|CASE...] [-j N]"; echo "0 passed, 1 failed"; exit 2 ;;
 esac
 
 jobs=2
@@ -35,10 +35,10 @@ list=tests/tb/cases.txt
 cases=()
 for item in "${selection[@]}"; do
   case $item in
-    short|all)
+    short|regress|all)
       while read -r name tags rest; do
         [[ -z $name || $name == \#* ]] && continue
-        if [ "$item" = all ] || [[ ,$tags, == *,short,* ]]; then cases+=("$name"); fi
+        if [ "$item" = all ] || [[ ,$tags, == *,$item,* ]]; then cases+=("$name"); fi
       done < "$list" ;;
     *) cases+=("$item") ;;
   esac
