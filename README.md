@@ -43,9 +43,10 @@ Full-size runs are make targets outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make pnr` | synthesis, place and route on seeds 1 to 4 side by side with the block RAMs fixed from constraints/ebr_sites.txt, bitstream, timing and crossing checks |
+| `make pnr` | synthesis, place and route on seeds 1 to 4 side by side with the block RAMs fixed from constraints/ebr_sites.txt, bitstream, timing and crossing checks; it fails if any seed fails or leaves no bitstream |
 | `make floorplan` | the block-RAM table, generated again from the placement of the last `make pnr` |
 | `make model` | the two Murphi models (installs Debian's rumur) |
+| `make four-state` | the four-state Icarus run in both builds, through SDRAM initialization and a short traffic case, about 5 minutes a build |
 | `make ooc` | out-of-context timing of each core unit |
 | `make mutants` | the planted-fault table in tests/mutants.csv |
 | `make coverage` | every top-level case with line coverage, against a 90% floor |
@@ -62,7 +63,7 @@ this text unless a run record names another.
 - Specification, register map, interface, rates, clocks and resets, timing
   budgets, pin plan and design-review table are written (doc/).
 - The bit-exact reference model predicts host memory, completion records and
-  drop counters; 125 model tests written from the specification pass, and the
+  drop counters; 134 model tests written from the specification pass, and the
   model's eight hand-worked cases fail under its seven planted faults.
 - Both Murphi models pass within five minutes (runs/murphi-transport.md,
   runs/murphi-pipeline.md), and each of six planted faults is found.
@@ -72,20 +73,37 @@ this text unless a run record names another.
   review case R2, page crossing, 2 MiB entries, faults, late translations, a
   dead path, a loss burst, the unaligned window, the window edge, header
   errors, minimum and full-size frames at line rate) and matches the
-  reference model in the behavioral and the ECP5 build.
+  reference model in the behavioral and the ECP5 build. A further core-level
+  case checks every event of the trace document's table at the core's trace
+  port (runs/trace-events.md).
 - The top-level testbench drives the pins of rrs_top (RGMII PHY models with
   clocks drifting within ±100 ppm, two SDRAM models that check their timing,
   the USB FIFO model), configures the image over USB, reads host memory and the
-  completion ring back and compares them with the model. All 18 cases pass in
-  the behavioral and in the ECP5 build on fde33f9, among them
-  minimum_frames_tx with a clk_tx reset in mid-traffic (runs/top-level-all-1.md,
-  runs/tx-reset-replay.md). CI runs the short cases in both builds.
+  completion ring back and compares them with the model, and makes timed
+  register reads and writes. Every case watches the SDRAM pad registers, the
+  transmit pins, the USB control pins and the Gray pointers and counts of the
+  crossings, which may change only at an edge of their own clock. Of the 40
+  cases, 39 pass in the behavioral and in the ECP5 build on 3783563
+  (runs/regression-cases.md, runs/register-cases.md), among them
+  minimum_frames_tx with a clk_tx reset in mid-traffic (runs/tx-reset-replay.md)
+  and 21 regression cases for the register, counter, message-unit and
+  translation-cache rules, three of them with arbitrary SRAM contents at
+  power-on. unposted_qp_at_line_rate fails (known issues). CI runs the short
+  cases in both builds and the regression cases in the behavioral build.
 - The top-level cases reach 90.9% of the RTL's lines on c2fd2e0, against a
   floor of 90% (runs/coverage-2.md).
-- The four-state Icarus run of the wired top level shows no unknown control
-  output after reset, in both builds, on b7a4d89 with the SDRAM controller's
-  kind-table fix, whose Icarus build takes 4 minutes instead of 93
-  (runs/four-state-3.md).
+- The four-state Icarus run of the wired top level (`make four-state`) goes
+  through reset, SDRAM initialization and a three-frame traffic case, matches
+  the model and shows no unknown control output after reset, in both builds,
+  on 3783563 (runs/four-state-4.md).
+- Each external interface is built as its timing budget assumes (a DELAYG on
+  every RGMII receive input, I/O-cell registers on every USB bridge pin), and
+  a check on the synthesized and packed netlist holds it so. Every budget
+  margin is computed from the budget's tables, and all but the RGMII receive
+  hold margin are positive (runs/io-and-reset-mends.md).
+- Every crossing of the crossing table is found in the synthesized netlist,
+  each leaves a register of its source clock in the elaborated RTL, and
+  nothing else crosses (runs/crossing-check-1.md).
 - The top-level smoke case passes on the synthesized netlist, 156 passed and
   0 failed (runs/netlist-smoke-3.md, on 08bec61).
 - The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
@@ -102,14 +120,15 @@ this text unless a run record names another.
 
 | Unit | Fmax out of context | Target | Run |
 |---|---|---|---|
-| tracker bank | 70.95 MHz | 66.7 | runs/ooc-tracker.md |
+| tracker bank | 72.67 MHz | 66.7 | runs/trace-events.md |
 | payload banks | 77.1 MHz | 66.7 | runs/ooc-payload.md |
-| port parser / ack builder | 133.12 / 85.06 MHz | 66.7 | runs/area-core-glue.md |
+| port parser / ack builder | 133.12 / 77.47 MHz | 66.7 | runs/area-core-glue.md, runs/register-mends.md |
 | register block | 77.13 MHz | 66.7 | runs/area-core-glue.md |
-| translation cache | 80.66 MHz | 66.7 | runs/ooc-xcache.md |
-| placement engine / host-write channel | 102.49 / 82.30 MHz | 66.7 | runs/ooc-place.md |
+| translation cache | 78.68 MHz | 66.7 | runs/xcache-mends.md |
+| placement engine / host-write channel | 102.49 / 82.58 MHz | 66.7 | runs/ooc-place.md, runs/trace-events.md |
+| core trace arbiter | 87.90 MHz | 66.7 | runs/trace-events.md |
 | SECDED memory (512 words) | 92.00 MHz | 66.7 | runs/secded.md |
-| message unit | 33.95 MHz | 66.7 (missed) | runs/ooc-msgunit.md |
+| message unit | 32.34 MHz | 66.7 (missed) | runs/msgunit-mends.md |
 | RGMII receive MAC and bridge / transmit path | 176.74 / 180.05 MHz | 166 | runs/ooc-port.md |
 | SDRAM controller | 142.63 MHz | 166 (missed) | runs/sdram-controller.md |
 | host emulator (clk_core / clk_tx) | 82.1 / 133.4 MHz | 66.7 / 166 (clk_tx missed) | runs/ooc-proto.md |
@@ -117,9 +136,9 @@ this text unless a run record names another.
 
 ### Open
 
-The image is not closed, and after three attempts it does not route. On
-03b58e5 it packs into 70,025 of the device's 83,640 logic cells (83.7%) and
-207 of its 208 block RAMs (runs/full-size-4.md). With every block RAM fixed
+The image is not closed, and after three attempts it does not route. The
+attempts were made on 03b58e5, which packs into 70,025 of the device's 83,640
+logic cells (83.7%) and 207 of its 208 block RAMs (runs/full-size-4.md). With every block RAM fixed
 at a site chosen from an earlier placement (doc/floorplan.rst), the placed
 wire length is a fifth shorter and router2's overuse a third lower than
 without. But router2 still reaches its lowest overuse, 36,880 overused
@@ -129,8 +148,11 @@ timing, hold figure, crossing check or bitstream exists for the whole image.
 The overuse is spread over the device, with the tracker banks, the payload
 memory and the message unit charged with about a fifth each, and the
 length-2 wires three quarters full. After placement clk_core is estimated at
-about 27 MHz against 50, and the message unit, at 33.95 MHz alone, still
-limits it.
+about 27 MHz against 50, and the message unit, at 32 to 34 MHz alone, still
+limits it. On 3783563, with 256-entry ack queues, a source for every trace
+event and the I/O-cell registers, the image takes 52,596 LUT4, 4,352 carry
+and 1,426 distributed-RAM cells and packs into 72,960 logic cells (87.2%)
+and 207 block RAMs (runs/ci-5.md). No routing was tried on it.
 
 ### Known issues
 
@@ -138,25 +160,25 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 | Item | Kind | Reason or state |
 |---|---|---|
-| Message unit at 33.95 MHz out of context against 66.7, and 15,920 logic cells (11,742 LUT4, 447 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs | missed target | the critical path lies inside the execute stage, which reads the block word and makes the record, completion and block-table decision in one cycle; the stage must be split over two cycles (runs/ooc-msgunit.md) |
+| Message unit at 32.34 MHz out of context against 66.7, and 16,298 logic cells (448 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs | missed target | the critical path lies inside the execute stage, which reads the block word and makes the record, completion and block-table decision in one cycle; the stage must be split over two cycles (runs/msgunit-mends.md, runs/ooc-msgunit.md) |
 | Message unit block lookup compares six group bits | weakness | it relies on every MSN from next to fetch being kept, which bounds a QP's blocks to 50 consecutive groups; only simulation checks watch the bound |
 | Message unit cases pool_reclaim and ecc depend on issue timing | weakness | an injected error can land on a word that is written again before any read, and the idle QP of pool_reclaim fetches its reclaimed descriptors again as soon as room appears; issue one cycle later made both fail (runs/ooc-msgunit.md) |
-| The whole image takes 50,445 LUT4, 4,237 carry and 1,344 distributed-RAM cells and 207 block RAMs on 03b58e5, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 70,025 logic cells of 83,640 (83.7%) | missed target | the message unit and tracker banks are over their shares; each cell of distributed RAM costs about six logic cells (runs/full-size-4.md) |
-| Full-size place and route: placed, not routed, so no routed Fmax, hold figure or bitstream | missed target, three attempts | at 96% (runs/full-size-2.md), at 88.5% (runs/full-size-3.md) and at 83.7% with the block RAMs fixed (runs/full-size-4.md) router2 reaches its lowest overuse by its fourth to sixth iteration and then rises, and router1 stalls; best figure 36,880 overused wires at router2's sixth iteration (run ab2 on 03b58e5, runs/full-size-4.md); the length-2 wires are three quarters full over the whole device; the heap placer with a lower density, placement without timing and router2's alternative weights did not help; clk_core about 27 MHz after placement |
+| The whole image takes 52,596 LUT4, 4,352 carry and 1,426 distributed-RAM cells and 207 block RAMs on 3783563, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 72,960 logic cells of 83,640 (87.2%) | missed target | the message unit and tracker banks are over their shares, the four 256-entry ack queues add about 1,400 cells; each cell of distributed RAM costs about six logic cells (runs/ci-5.md, runs/full-size-4.md) |
+| Full-size place and route: placed, not routed, so no routed Fmax, hold figure or bitstream | missed target, three attempts | at 96% (runs/full-size-2.md), at 88.5% (runs/full-size-3.md) and at 83.7% with the block RAMs fixed (runs/full-size-4.md) router2 reaches its lowest overuse by its fourth to sixth iteration and then rises, and router1 stalls; best figure 36,880 overused wires at router2's sixth iteration (run ab2 on 03b58e5, runs/full-size-4.md); the length-2 wires are three quarters full over the whole device; the heap placer with a lower density, placement without timing and router2's alternative weights did not help; clk_core about 27 MHz after placement; the image of 3783563 is 3.5 points fuller and was not placed |
 | Tracker banks at 3,832 logic cells each against 2,400 LUTs | missed target | SECDED on two memories, the 128-bit stage logic and its first-one search, and queues that carry whole packets (runs/ooc-tracker.md) |
 | Port logic 11,232 logic cells for four ports against 11,200 LUTs before the enable copies and the ack-builder cut; placement and host-write channel 5,401 against 4,000; host emulator 3.4k against 3,000 | missed target | recorded in the unit run records (runs/area-core-glue.md, runs/ooc-place.md, runs/ooc-proto.md) |
 | System and prototype-port register blocks | partly built | rrs_top carries a small block (reset control, reset_hold, the bridges' drop counts); the full block of the Registers document is not built |
 | SDRAM controller, host emulator and trace reach 133 to 143 MHz out of context at clk_tx, short of 166 MHz | missed target | they were timed against 125 MHz (runs/sdram-controller.md, runs/ooc-proto.md) |
 | Only seed 1 was run out of context for most units, and no out-of-context run reports hold | unchecked | hold is checked only in the full-size run |
-| Gray-pointer skew check on the routed image | unchecked | tools/gray_skew.py works on a test design; the full image has not routed yet |
-| Four-state run drives no traffic | unchecked | it covers reset and idle only; the SDRAM models' unknown command at 64 ns, before reset release, was not traced (runs/four-state-3.md) |
+| Crossing check on the routed image | unchecked | tools/gray_skew.py matches every crossing bit with constraints/crossings.json and is shown on a routed test design; the full image has not routed; FIFO words in distributed RAM and bundled bits behind logic that mixes two clocks are bounded only where nextpnr's report shows them (runs/crossing-check-1.md) |
+| Four-state run, traffic | weakness | it covers three frames of one QP; the SDRAM models' unknown command at 64 ns, before reset release, was not traced (runs/four-state-3.md) |
 | Request log: a request moved behind newer ones by a full log is replayed in its new place | weakness | documented in doc/interface.rst; no top-level case fills the 512-entry log, and its unit testbench is not in the tree (runs/tx-reset-replay.md) |
 | A clk_tx reset during the eight beats of a descriptor response leaves the message unit's beat count out of step | weakness (seen by reading) | not seen in 16 runs with a mid-traffic reset; the testbench check for requests answered would report it |
-| Message unit tables take 16 cycles to clear after reset, and the request log 128 | weakness | no operation or request is taken in that time; register requests are held and answered after it |
+| Message unit tables take 16 cycles to clear after reset, the request log 128, the translation-cache set memory 256 and the QP start values of the register block 256 | weakness | no operation or request is taken in that time; register requests are held and answered after it, later than the 16 cycles of the register bus |
 | Message unit wait lists wait for ready before raising valid on the packet-table port | weakness | the core's table-port glue holds each request so that ready never depends on valid; case tests/cases/descriptor_in_flight.json |
 | Message unit counts a completion record as written when the host-write channel takes it, not on acknowledgment | weakness | cq_count can run ahead of SDRAM by the records in flight |
-| Translation cache set memory is not cleared by a core reset | weakness (seen by reading) | translations can outlive the reset that the specification bounds them by |
-| Translation cache bypass requests carry no page bit, and a bypassed packet is not freed at its wait limit | weakness | two bypasses of one packet rely on in-order answers for one QP |
+| A packet waiting on a bypass response is not freed at its wait limit | weakness | it holds its cells until the responses of all its pages are in and is then judged, a wait loss if late; the sweep sees only way lists (runs/xcache-mends.md) |
+| Packets waiting on ways lost to a double error in the translation-cache set memory are never freed | weakness (seen by reading) | the set is written back empty and allocates no way until no request is outstanding, so the lost fills reach no other page; no test |
 | The descriptor pool is allocated and reclaimed in groups of eight, so a group with any used entry cannot be reclaimed, and a reclaimed idle QP fetches again as soon as room appears | weakness | second-review case 4 holds in the unit test (640 entries reclaimed, no wait loss) |
 | Ages are checked at wait-list heads only | weakness | a packet queued behind a younger head can exceed the 12 µs bound |
 | A fragmented hole on a dead path walks one run per bank turn, about 30 µs for 256 runs | weakness | other QPs' walks wait behind it, beyond the 12 µs bound |
@@ -165,10 +187,20 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | Completion records wait at cr_ready while the host-write channel replays, and the request log's head waits one or two cycles after a response | weakness | the records share the replay word memory's write port (runs/ooc-place.md); no case was checked for a record waiting during a replay |
 | Host-write channel queues have no SECDED; a double error first seen on replay is not reported | weakness | |
 | Replay of 384 bursts after an SDRAM-domain reset stalls placement for about 3,000 cycles | weakness | |
-| Ack queue depth defaults to 32 entries; a timeout sweep can queue entries for up to 256 QPs on every port | weakness | a dropped timeout ack is recovered only by the sender probe |
-| Ack and trace events, resets and SDRAM replay are not checked by the core-level testbench | unchecked | unit tests and the top-level cases cover them |
+| Ack events, resets and SDRAM replay are not checked by the core-level testbench | unchecked | unit tests and the top-level cases cover them; the trace events are checked by the core-level case trace_events |
 | A clk_tx reset held longer than about 60 µs loses SDRAM refresh | weakness | |
 | Bank 8 carries D2 for an LED, so the board can boot only from single or dual SPI flash | weakness | |
-| IDDRX1F and ODDRX1F simulation models follow the documented behaviour without a hardware comparison | unchecked | |
+| IDDRX1F, ODDRX1F and DELAYG simulation models follow the documented behaviour without a hardware comparison | unchecked | |
 | Full-length rate runs in Verilator | not built | release step, not yet run |
 | Later change: 2 MiB pages in the translation cache | not built | planned in runs/ooc-xcache.md; the set word has room for the page-size bit |
+| Case unposted_qp_at_line_rate (design review R10) fails in both builds | failing test | a QP with nothing posted at line rate: 518 µs into the run free_cells reads 494 against 576, 190 of 260 packets are wait losses and cq_count is 1,031 against 1,040; the message unit takes the packets up to 61 µs after their frames end, because accepted packets wait for room in the prefetch-request queue, which drains at the translation cache's prefetch rate (runs/msgunit-mends.md, runs/regression-cases.md) |
+| RGMII receive hold margin -0.872 ns (setup 0.570 ns) at the assumed clock insertion of 1.0 to 2.5 ns | missed target (known miss io-budget) | that range is wider than the 1.198 ns that the RGMII window leaves, so no fixed delay closes it; it closes for an insertion of 0.43 to 1.63 ns (doc/timing_budget.rst, runs/io-and-reset-mends.md) |
+| The I/O budgets rest on an assumed clock-network insertion and DELAYG tap | unchecked | nextpnr models the clock network as zero delay, and no run measures the tap |
+| placed counts a zero-length packet when its completion record is written | weakness | the count can lag the placement (runs/register-mends.md) |
+| A descriptor walk stops at the first entry with no slot, pool entry or tag, and requests the rest when room appears | weakness | with descriptor storage full, the groups of a doorbell are requested after the write; a doorbell per message costs one request per message, against one per eight in the rates document (runs/msgunit-mends.md) |
+| A doorbell written after its messages complete fetches their descriptors into the pool, where they stay until reclaimed | weakness | seen in the message-unit case host_late, 24 of 384 entries (runs/msgunit-mends.md) |
+| An expired packet without a record that can take no pool entry parks again and is tried at the next visit | weakness | when no block is free, its msn is 392 or more past next, or another block of the QP shares its low group bits (runs/msgunit-mends.md) |
+| Tracker bank event queue and translation-cache resweep queue | weakness (seen by reading) | continuation jobs of the tracker bank skip the credit check (at most 15 of 16 entries by estimate, not proven); the resweep queue can refuse a push, which delays that set to its regular sweep; no test |
+| The message-unit expiry case under load has no margin | weakness | with other cases before it, packets were discarded 13 µs after their wait limit on four seeds, against 12 (runs/xcache-mends.md) |
+| A trace 0x0F event stands for every uncorrectable read of memory 10 in its cycle | weakness | two or three failing reads in one cycle give one event (runs/trace-events.md) |
+| Out-of-context figures of the message unit, translation cache, host-write channel and tracker bank were taken on their own branches before the merge | unchecked | the merged units were not timed again |

@@ -99,3 +99,20 @@ configuration write, so it says nothing about traffic in that build. The
 memory that the message unit reads before writing was not identified. The
 unknown command that the SDRAM models reported at 64 ns in the earlier runs
 no longer appears, because the devices now get their clock from lock on.
+
+## Results on 3783563
+
+The run was repeated on 3783563, the tree with the translation-cache set
+clear after reset, the message-unit mends and the synchronous clk_tx reset.
+Both builds pass, the behavioral one in 141 s and the ECP5 one in 278 s of
+wall time:
+
+    209.458 us: SDRAM initialized
+    278.227 us: 3 of 3 frames sent, 3 of 3 completion records written
+    figures: 23 blocks compared, 124 SDRAM commands after initialization
+    PASS control outputs known after reset (0 bad samples)
+    PASS four-state run through reset, SDRAM initialization and traffic (141 s)
+    2 passed, 0 failed
+
+Which of the merged changes removed the unknown completion write of the
+behavioral build was not isolated.
