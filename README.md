@@ -90,8 +90,8 @@ this text unless a run record names another.
   translation-cache rules, three of them with arbitrary SRAM contents at
   power-on. unposted_qp_at_line_rate fails (known issues). CI runs the short
   cases in both builds and the regression cases in the behavioral build.
-- The top-level cases reach 90.9% of the RTL's lines on c2fd2e0, against a
-  floor of 90% (runs/coverage-2.md).
+- The top-level cases reach 91.5% of the RTL's lines on 02834d7, against a
+  floor of 90% (runs/coverage-3.md).
 - The four-state Icarus run of the wired top level (`make four-state`) goes
   through reset, SDRAM initialization and a three-frame traffic case, matches
   the model and shows no unknown control output after reset, in both builds,
