@@ -41,6 +41,10 @@ def read(time, reg, value, **index):
     return {"time": time, "reg": reg, "value": value, **index}
 
 
+def write(time, reg, value, **index):
+    return {"time": time, "reg": reg, "value": value, **index}
+
+
 def idle_reads(time):
     """free_cells full, core_status clear and every core counter zero."""
     reads = [read(time, "free_cells", CELLS), read(time, "core_status", 0)]
@@ -311,6 +315,258 @@ def fault_kept():
     return finish(builder, check + 30 * US, reads,
                   what="specification, translation cache: a fault is kept until the next core "
                        "reset, so the second packet faults at once with no second request")
+
+
+
+# reset values of the Registers document, by block
+QP_SPREAD = (0, 1, 15, 16, 127, 200, 255)
+ACCESS_NS = 1 * US
+GLOBAL_RESET = {"core_id": 0x52520100, "core_status": 0, "hole_timeout": 200, "wait_limit": 60,
+                "udp_port": 4800, "cq_base": 0, "cq_log2": 8, "cq_count": 0, "free_cells": CELLS,
+                "event_drops": 0, "cq_consumer": 0, "cq_waits": 0}
+PORT_ADDRESSES = ("local_mac_hi", "local_mac_lo", "local_ip", "peer_mac_hi", "peer_mac_lo",
+                  "peer_ip")
+QP_RESET = {"enable": 0, "start_psn": 0, "start_msn": 0, "ring_base": 0, "ring_log2": 3, "pd": 0,
+            "producer": 0, "base": 0, "next_msn": 0, "qp_error": 0}
+SYSTEM_RESET = {"sys_id": 0x52525001, "reset": 0, "reset_hold": 50, "mdio_command": 0,
+                "mdio_status": 0}
+EMULATOR_RESET = {"desc_delay": 0, "xlat_delay": 0, "outstanding": 0, "desc_served": 0,
+                  "xlat_served": 0}
+TRACE_RESET = {"trace_control": 0, "trigger": 0, "pretrigger": 256, "post_count": 0,
+               "trace_base": 0, "trace_log2": 20, "window_count": 0, "trace_written": 0,
+               "trace_dropped": 0}
+QUIET_ENDS = {"udp_port": 4800, "local_mac": "000000000000", "peer_mac": "000000000000",
+              "local_ip": "00000000", "peer_ip": "00000000"}
+
+# values other than the reset values
+QP_START_PSN = 0xABC000
+QP_START_MSN = 0x1200
+QP_ENABLED = (1, 16, 127, 200)
+QP_DISABLED_AGAIN = (16, 200)
+SYSTEM_WRITES = {"trigger": 0x1_2A05, "pretrigger": 100, "post_count": 9,
+                 "trace_base": 0x0400_0000, "trace_log2": 14, "hm_address": 0x0010_0000}
+
+
+def after(time, accesses, margin=5 * US):
+    """Time by which a group of accesses made back to back has surely ended."""
+    return time + len(accesses) * ACCESS_NS + margin
+
+
+def core_reset_reads(time):
+    """Every register of the core blocks at its reset value, time_us aside."""
+    reads = [read(time, name, value) for name, value in GLOBAL_RESET.items()]
+    for port in range(4):
+        reads += [read(time, name, 0, port=port) for name in PORT_ADDRESSES + PORT_COUNTERS]
+    for bank in range(4):
+        reads += [read(time, name, 0, bank=bank) for name in BANK_COUNTERS]
+    reads += [read(time, name, 0) for name in PLACEMENT_COUNTERS]
+    for memory in range(12):
+        reads += [read(time, name, 0, memory=memory)
+                  for name in ("corrected", "uncorrectable", "inject")]
+    reads += [read(time, "pd_base", 0, pd=pd) for pd in range(16)]
+    for qp in QP_SPREAD:
+        reads += [read(time, name, value, qp=qp) for name, value in QP_RESET.items()]
+    return reads
+
+
+def system_reset_reads(time):
+    """The system, prototype port, host emulator, trace and window blocks after power-on."""
+    reads = [read(time, name, value) for name, value in SYSTEM_RESET.items()]
+    # status and link show the SDRAM and link state, so only the core bit is checked
+    reads.append({"time": time, "reg": "status", "value": 0, "mask": 0x20})
+    for port in range(4):
+        reads.append({"time": time, "reg": "link", "value": None, "port": port})
+        reads += [read(time, name, 0, port=port)
+                  for name in ("rx_frames", "drop_overflow", "drop_core_reset")]
+    reads += [read(time, name, value) for name, value in EMULATOR_RESET.items()]
+    reads += [read(time, "extra", 0, qp=qp) for qp in QP_SPREAD]
+    reads += [read(time, name, value) for name, value in TRACE_RESET.items()]
+    reads += [read(time, "event_mask", 0xFFFFFFFF, word=word) for word in range(8)]
+    reads.append(read(time, "hm_address", 0))
+    return reads
+
+
+def start_at_reset_values(time):
+    """The QPs of the spread enabled and stopped again, which shows the start values they hold."""
+    writes = [write(time, "enable", 1, qp=qp) for qp in QP_SPREAD]
+    check = after(time, writes)
+    reads = []
+    for qp in QP_SPREAD:
+        reads += [read(check, "base", 0, qp=qp), read(check, "next_msn", 0, qp=qp),
+                  read(check, "qp_error", 0, qp=qp)]
+    stop = after(check, reads)
+    writes += [write(stop, "enable", 0, qp=qp) for qp in QP_SPREAD]
+    return writes, reads, after(stop, QP_SPREAD)
+
+
+def quiet_builder(seed):
+    """No QP and no frame, and a configuration that writes only reset values."""
+    builder = Builder(seed, hole_timeout_us=200, wait_limit_us=60, desc_delay=0, xlat_delay=0,
+                      cq_log2=8)
+    builder.config.update(QUIET_ENDS, cq_base=0)
+    return builder
+
+
+@case
+def power_on_reset_values():
+    """Every register read after power-on, and the core counters again 200 us later."""
+    builder = quiet_builder(24)
+    reads = core_reset_reads(5 * US) + system_reset_reads(5 * US)
+    reads.append({"time": 5 * US, "reg": "time_us", "value": None})
+    writes, started, done = start_at_reset_values(after(5 * US, reads))
+    reads += started
+    later = done + 200 * US
+    reads += idle_reads(later)
+    return finish(builder, after(later, idle_reads(later)), reads, writes,
+                  what="registers: every register holds its reset value after power-on, "
+                       "whatever the SRAMs held, and a QP enabled then starts at PSN 0 and msn 0")
+
+
+def nonreset_writes(time):
+    """Other values than the reset values, in an order that the register rules allow."""
+    writes = [write(time, "hole_timeout", 1234), write(time, "wait_limit", 33),
+              write(time, "udp_port", 0x5A5A), write(time, "cq_base", 0x0123_4540),
+              write(time, "cq_log2", 13), write(time, "cq_consumer", 77),
+              write(time, "event_drops", 5), write(time, "cq_waits", 6)]
+    for port in range(4):
+        writes += [write(time, name, 0x1100 * (port + 1) + number, port=port)
+                   for number, name in enumerate(PORT_ADDRESSES + PORT_COUNTERS)]
+    for bank in range(4):
+        writes += [write(time, name, 0x200 + 0x10 * bank + number, bank=bank)
+                   for number, name in enumerate(BANK_COUNTERS)]
+    writes += [write(time, name, 0x300 + number)
+               for number, name in enumerate(PLACEMENT_COUNTERS)]
+    for memory in range(12):
+        writes += [write(time, "corrected", 0x400 + memory, memory=memory),
+                   write(time, "uncorrectable", 0x500 + memory, memory=memory)]
+    writes += [write(time, "pd_base", (pd + 1) << 14, pd=pd) for pd in range(16)]
+
+    # producer before start_msn, which loads it, so nothing is posted
+    for qp in QP_SPREAD:
+        writes += [write(time, "start_psn", QP_START_PSN + qp, qp=qp),
+                   write(time, "ring_base", (qp + 1) << 12, qp=qp),
+                   write(time, "ring_log2", 9, qp=qp), write(time, "pd", 1 + qp % 15, qp=qp),
+                   write(time, "producer", 0x77, qp=qp),
+                   write(time, "start_msn", QP_START_MSN + qp, qp=qp)]
+    writes += [write(time, "enable", 1, qp=qp) for qp in QP_ENABLED]
+
+    writes += [write(time, "reset_hold", 1000), write(time, "desc_delay", 1500),
+               write(time, "xlat_delay", 2500)]
+    writes += [write(time, "extra", 0x0003_0002 + qp, qp=qp) for qp in QP_SPREAD]
+    writes += [write(time, name, value) for name, value in SYSTEM_WRITES.items()]
+    writes += [write(time, "event_mask", 0x0F0F_0000 + word, word=word) for word in range(8)]
+    writes.append(write(time, "drop_core_reset", 7, port=0))
+    return writes
+
+
+def written_reads(time, writes):
+    """Reads that give back what the writes left, where the Registers document says so."""
+    reads = []
+    for entry in writes:
+        if entry["reg"] == "producer":
+            continue
+        reads.append({**entry, "time": time})
+    for qp in QP_SPREAD:
+        reads.append(read(time, "producer", QP_START_MSN + qp, qp=qp))
+    for qp in QP_ENABLED:
+        reads += [read(time, "base", QP_START_PSN + qp, qp=qp),
+                  read(time, "next_msn", QP_START_MSN + qp, qp=qp)]
+    # cq_base clears cq_consumer only when written, and cq_count on the same write
+    reads.append(read(time, "cq_count", 0))
+    return reads
+
+
+SYSTEM_KEPT = ("reset_hold", "desc_delay", "xlat_delay", "extra", "event_mask", "drop_core_reset",
+               *SYSTEM_WRITES)
+
+
+@case
+def core_reset_values():
+    """Non-reset values in every writable register, some QPs enabled, then a core reset."""
+    builder = quiet_builder(25)
+    writes = nonreset_writes(5 * US)
+    check = after(5 * US, writes)
+    reads = written_reads(check, writes)
+    disable = after(check, reads)
+    writes += [write(disable, "enable", 0, qp=qp) for qp in QP_DISABLED_AGAIN]
+    reads += [read(disable + 3 * US, "enable", int(qp not in QP_DISABLED_AGAIN), qp=qp)
+              for qp in QP_ENABLED]
+
+    # reset_hold is 1,000 by now, so the core stays in reset for 20 us
+    reset = disable + 10 * US
+    writes.append(write(reset, "reset", 0x20))
+    reads += [{"time": reset, "reg": "reset", "value": 0x20, "mask": 0x20},
+              {"time": reset, "reg": "core_id", "value": None, "status": 2}]
+
+    # time_us is read first, because it counts again from the release
+    check = reset + 30 * US
+    after_reset = [{"time": check, "reg": "time_us", "value": 0, "mask": 0xFFFFFFC0}]
+    after_reset += core_reset_reads(check)
+    after_reset += [{**entry, "time": check} for entry in writes
+                    if entry["reg"] in SYSTEM_KEPT]
+    after_reset += [read(check, "reset", 0),
+                    {"time": check, "reg": "status", "value": 0, "mask": 0x20}]
+    reads += after_reset
+    restarts, started, done = start_at_reset_values(after(check, after_reset))
+    writes += restarts
+    reads += started
+    later = done + 100 * US
+    reads += idle_reads(later)
+
+    # zero again, for the testbench's own drop count check at the end
+    end_writes = [write(after(later, idle_reads(later)), "drop_core_reset", 0, port=0)]
+    return finish(builder, end_writes[0]["time"] + 10 * US, reads, writes + end_writes,
+                  what="specification, reset; registers: a core reset returns every register of "
+                       "the core blocks to its reset value, QPs included, and leaves the "
+                       "system blocks as written; a QP enabled after it starts at PSN 0 and msn 0")
+
+
+@case
+def start_psn_after_core_reset():
+    """start_psn written before a core reset, the QP enabled after it without a new start_psn."""
+    builder = Builder(26, hole_timeout_us=200, wait_limit_us=60, desc_delay=50, xlat_delay=50)
+    queue = builder.queue(60, start_psn=0, ring_log2=3)
+    message = queue.message(300)
+    writes = [write(5 * US, "enable", 0, qp=60), write(6 * US, "start_psn", 0x5A5A5A, qp=60),
+              write(7 * US, "enable", 1, qp=60)]
+    reads = [read(9 * US, "base", 0x5A5A5A, qp=60)]
+    reset = 12 * US
+    writes.append(write(reset, "reset", 0x20))
+    reads += [read(reset + 6 * US, "start_psn", 0, qp=60), read(reset + 6 * US, "base", 0, qp=60),
+              read(reset + 6 * US, "enable", 0, qp=60)]
+
+    # the configuration again without start_psn. hole_timeout, wait_limit and
+    # udp_port are left out, because the scenario uses their reset values
+    restore = reset + 10 * US
+    config = builder.config
+    again = [write(restore, "cq_base", config["cq_base"]),
+             write(restore, "cq_log2", config["cq_log2"])]
+    ends = builder.ends
+    words = (int.from_bytes(ends.local_mac[0:2], "big"), int.from_bytes(ends.local_mac[2:6], "big"),
+             int.from_bytes(ends.local_ip, "big"), int.from_bytes(ends.peer_mac[0:2], "big"),
+             int.from_bytes(ends.peer_mac[2:6], "big"), int.from_bytes(ends.peer_ip, "big"))
+    for port in range(4):
+        again += [write(restore, name, value, port=port)
+                  for name, value in zip(PORT_ADDRESSES, words)]
+    again += [write(restore, "pd_base", tables.directory, pd=pd)
+              for pd, tables in builder.page_tables.items()]
+    again += [write(restore, "ring_base", queue.ring_base, qp=60),
+              write(restore, "ring_log2", queue.ring_log2, qp=60), write(restore, "pd", 0, qp=60),
+              write(restore, "enable", 1, qp=60)]
+    writes += again
+    enabled = after(restore, again)
+    reads += [read(enabled, "base", 0, qp=60), read(enabled, "next_msn", 0, qp=60)]
+
+    builder.post(queue, enabled + 5 * US)
+    last = builder.send(message.frame(0, 0), 0, enabled + 15 * US)
+    check = last + 40 * US
+    reads += [read(check, "base", 1, qp=60), read(check, "next_msn", 1, qp=60),
+              read(check, "placed", 1), read(check, "free_cells", CELLS)]
+    reads += [read(check, name, 0, bank=bank) for bank in range(4)
+              for name in ("stale", "out_of_window", "duplicate")]
+    return finish(builder, check + 20 * US, reads, writes,
+                  what="specification, reset; registers: after a core reset start_psn reads 0, "
+                       "so a QP enabled without a new start_psn starts at PSN 0 and places it")
 
 
 def main():
