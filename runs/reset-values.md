@@ -41,10 +41,7 @@ two cases side by side.
 ## Planted faults
 
 Each fault was planted in a scratch copy of the tree and the cases were run in
-the behavioural build. Every case fails on at least one of them. The set-memory
-and udp_port faults were run on the first draft of the two register scenarios,
-which lacked the enables of the spread, and the other two on the committed
-scenarios.
+the behavioural build. Every case fails on at least one of them.
 
 | Fault | Fails |
 |---|---|
