@@ -83,13 +83,16 @@ this text unless a run record names another.
   register reads and writes. Every case watches the SDRAM pad registers, the
   transmit pins, the USB control pins and the Gray pointers and counts of the
   crossings, which may change only at an edge of their own clock. Of the 40
-  cases, 39 pass in the behavioral and in the ECP5 build on 3783563
+  cases of 3783563, 39 pass in the behavioral and in the ECP5 build
   (runs/regression-cases.md, runs/register-cases.md), among them
   minimum_frames_tx with a clk_tx reset in mid-traffic (runs/tx-reset-replay.md)
   and 21 regression cases for the register, counter, message-unit and
   translation-cache rules, three of them with arbitrary SRAM contents at
-  power-on. unposted_qp_at_line_rate fails (known issues). CI runs the short
-  cases in both builds and the regression cases in the behavioral build.
+  power-on. unposted_qp_at_line_rate fails (known issues). Six further
+  regression cases read every register at its reset value after power-on,
+  with and without arbitrary SRAM contents, and after a core reset, and pass
+  on 9c80974 (runs/reset-values.md). CI runs the short cases in both builds
+  and the regression cases in the behavioral build.
 - The top-level cases reach 91.5% of the RTL's lines on 02834d7, against a
   floor of 90% (runs/coverage-3.md).
 - The four-state Icarus run of the wired top level (`make four-state`) goes
