@@ -107,8 +107,8 @@ this text unless a run record names another.
 - Every crossing of the crossing table is found in the synthesized netlist,
   each leaves a register of its source clock in the elaborated RTL, and
   nothing else crosses (runs/crossing-check-1.md).
-- The top-level smoke case passes on the synthesized netlist, 156 passed and
-  0 failed (runs/netlist-smoke-3.md, on 08bec61).
+- The top-level smoke case passes on the synthesized netlist, 157 passed and
+  0 failed (runs/netlist-smoke-4.md, on 9c80974).
 - The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
 - `.ci/run` with an empty HOME passes 23 of 23 checks in 879 s on 03b58e5
   in a fresh clone. Its RTL differs from this text's in two comment labels

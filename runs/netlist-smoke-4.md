@@ -1,0 +1,13 @@
+# Netlist smoke run on 9c80974
+
+`RRS_OUT=<folder> make netlist` was run on 9c80974, whose RTL has the
+register, message-unit, translation-cache, trace, I/O-cell and reset mends.
+Synthesis took 455 s and the Verilator build of the netlist 793 s.
+
+    PASS netlist smoke run of message_lengths
+    157 passed, 0 failed
+
+The case gained one check since 08bec61 (runs/netlist-smoke-3.md). The edge
+watcher of the top-level testbench names RTL signals and is left out of the
+netlist build. Only this one case was run on the netlist, and in the two-state
+Verilator build only.
