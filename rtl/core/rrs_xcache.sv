@@ -211,6 +211,24 @@ module rrs_xcache
     end
   end
 
+  // a prefetch of a page that a recent prefetch found or gave a way is
+  // dropped at intake, because it would only find the page again. buffers
+  // that share a page would otherwise take one lookup each on one set. an
+  // eviction of the page, or a set read with a double error, forgets it
+  localparam int RECENT = 4;
+
+  logic [RECENT-1:0]            recent_valid;
+  logic [TAG_BITS+SET_BITS-1:0] recent_key [RECENT];
+  logic [1:0]                   recent_next;
+  logic                         pf_known;
+
+  always_comb begin
+    pf_known = 1'b0;
+    for (int i = 0; i < RECENT; i++)
+      if (recent_valid[i] && recent_key[i] == {pf_pd, pf_vpn})
+        pf_known = 1'b1;
+  end
+
   function automatic op_job_t job_fields(input job_t j, input logic page);
     return '{pkt: j.pkt, mid: j.mid, len: j.len, offset: j.offset, t0: j.t0,
              crossing: j.crossing, qp: j.qp, pd: j.pd, dir: j.dir,
@@ -459,7 +477,7 @@ module rrs_xcache
       issue = '{valid: 1'b1, op: OP_LOOKUP, set: job.vpn0[7:0], page: 1'b0,
                 last: !job.crossing, job: job_fields(job, 1'b0), default: '0};
       job_taken = !job.crossing;
-    end else if (pf_valid && pf_set_free && pf_room) begin
+    end else if (pf_valid && !pf_known && pf_set_free && pf_room) begin
       issue = '{valid: 1'b1, op: OP_PREFETCH, set: pf_vpn[7:0], last: 1'b1,
                 job: '{qp: pf_qp, pd: pf_pd, dir: pf_dir, vpn: pf_vpn, default: '0},
                 default: '0};
@@ -467,6 +485,8 @@ module rrs_xcache
     end else if (sweep_ok) begin
       issue = '{valid: 1'b1, op: OP_SWEEP, set: sweep_next, default: '0};
     end
+    if (pf_valid && pf_known)
+      pf_taken = 1'b1;
     resweep_pop = issue.valid && issue.op == OP_SWEEP && resweep_valid && !busy;
 
     set_re    = issue.valid && issue.op != OP_BYPASS;
@@ -758,6 +778,36 @@ module rrs_xcache
 
     c_write = c_modify || u_single || u_double;
   end
+
+  // recent prefetch pages
+
+  logic                         recent_add, recent_evict;
+  logic [TAG_BITS+SET_BITS-1:0] evicted_key;
+
+  assign recent_add   = sc.valid && sc.op == OP_PREFETCH && (u_hit || c_allocated);
+  assign recent_evict = c_allocated && ways_in[c_index].state == WAY_VALID;
+  assign evicted_key  = {ways_in[c_index].tag, sc.set};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent_valid <= '0;
+      recent_next  <= '0;
+    end else if (sc.valid && u_double) begin
+      recent_valid <= '0;
+    end else begin
+      for (int i = 0; i < RECENT; i++)
+        if (recent_evict && recent_key[i] == evicted_key)
+          recent_valid[i] <= 1'b0;
+      if (recent_add) begin
+        recent_valid[recent_next] <= 1'b1;
+        recent_next <= recent_next + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (recent_add)
+      recent_key[recent_next] <= {sc.job.pd, sc.job.vpn};
 
   // sets to sweep again out of turn
 

@@ -119,6 +119,12 @@ if [ "$mode" != quick ]; then
   # a set emptied by a double error hands out its ways at once
   m=$(plant error-hold "$top" "&& !u_double && !u_held;" ";")
   run mutant-error-hold tb_xcache fail behav "$top" "$m"
+  # prefetches of pages already in the cache each take a lookup
+  m=$(plant prefetch-known "$top" "if (recent_valid[i] && recent_key[i] == {pf_pd, pf_vpn})" "if (1'b0)")
+  run mutant-prefetch-known tb_xcache fail behav "$top" "$m"
+  # an evicted page is still taken as known to prefetches
+  m=$(plant prefetch-evicted "$top" "assign recent_evict = c_allocated && ways_in[c_index].state == WAY_VALID;" "assign recent_evict = 1'b0;")
+  run mutant-prefetch-evicted tb_xcache fail behav "$top" "$m"
   # the decoder corrects on half of the syndrome only
   m=$(plant decoder "$ram" "(parity && low_match[p[LOW-1:0]] && high_match[p[CHECK-1:LOW]])" "(parity && low_match[p[LOW-1:0]])")
   run mutant-decoder tb_xcache_ram fail behav "$ram" "$m"

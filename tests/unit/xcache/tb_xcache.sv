@@ -212,6 +212,7 @@ module tb_xcache;
   int    resolved = 0;
   int    placed_count = 0;
   longint first_accept = -1, last_accept = 0;
+  longint prefetch_first = -1, prefetch_last = 0;
   int    stall_cycles = 0;
 
   typedef struct {
@@ -280,12 +281,12 @@ module tb_xcache;
     job_queue.push_back(j);
   endfunction
 
-  function automatic void add_prefetch(int qp, int pd, logic [19:0] vpn);
+  function automatic void add_prefetch(int qp, int pd, logic [19:0] vpn, longint not_before = 0);
     prefetch_t p;
     p.qp = qp;
     p.pd = pd;
     p.vpn = vpn;
-    p.not_before = 0;
+    p.not_before = not_before;
     prefetch_queue.push_back(p);
   endfunction
 
@@ -325,8 +326,12 @@ module tb_xcache;
       end
 
       // prefetch source
-      if (xpf_valid && xpf_ready)
+      if (xpf_valid && xpf_ready) begin
+        if (prefetch_first < 0)
+          prefetch_first = cycle;
+        prefetch_last = cycle;
         xpf_valid <= 1'b0;
+      end
       if ((!xpf_valid || xpf_ready) && prefetch_queue.size() > 0
           && prefetch_queue[0].not_before <= cycle) begin
         prefetch_t p;
@@ -686,6 +691,59 @@ module tb_xcache;
     drain();
     expect_delta(R_REQUESTS, 0, "request");
     end_test("idle prefetches fill a set");
+  endtask
+
+  // three qps whose buffers share a page each, the three pages in one set,
+  // with a job and a prefetch every 8 cycles as at line rate
+  task automatic test_shared_pages(int jobs);
+    longint start;
+    begin_test("shared pages at line rate");
+    for (int q = 0; q < 3; q++)
+      map_fresh(12, page_va(60, 30 + q));
+    run_cycles(10);
+    start = cycle + 10;
+    first_accept = -1;
+    prefetch_first = -1;
+    for (int k = 0; k < jobs; k++) begin
+      int q;
+      q = k % 3;
+      add_prefetch(100 + q, 12, page_va(60, 30 + q) >> 12, start + 8 * k);
+      add_job(100 + q, 12, page_va(60, 30 + q, (k / 3) * 64 % 4096), 2, EXPECT_PLACED, start + 8 * k);
+    end
+    drain();
+    $display("stat shared pages: %0d jobs over %0d cycles, %0d prefetches over %0d cycles",
+             jobs, last_accept - first_accept, jobs, prefetch_last - prefetch_first);
+    if (last_accept - first_accept > 8 * (jobs - 1) + 8)
+      fail("jobs were not taken at one every 8 cycles");
+    if (prefetch_last - prefetch_first > 8 * (jobs - 1) + 8)
+      fail("prefetches were not taken at one every 8 cycles");
+    expect_tally(T_WAY_REQUESTS, 3, "way request");
+    end_test("shared pages at line rate");
+  endtask
+
+  // a page that a prefetch has seen, once evicted, is prefetched again
+  task automatic test_prefetch_evicted();
+    begin_test("prefetch of an evicted page");
+    for (int k = 0; k < 5; k++)
+      map_fresh(13, page_va(70, 50 + k));
+    add_prefetch(110, 13, page_va(70, 50) >> 12);
+    drain();
+    add_job(110, 13, page_va(70, 50, 16), 32);
+    drain();
+    for (int k = 1; k < 4; k++)
+      add_prefetch(110, 13, page_va(70, 50 + k) >> 12);
+    drain();
+    // the only valid way, page 50, is the victim of page 54
+    add_job(111, 13, page_va(70, 54, 16), 32);
+    drain();
+    run_cycles(100);
+    snapshot();
+    add_prefetch(110, 13, page_va(70, 50) >> 12);
+    drain();
+    run_cycles(100);
+    expect_delta(R_REQUESTS, 1, "request");
+    expect_tally(T_WAY_REQUESTS, 1, "way request");
+    end_test("prefetch of an evicted page");
   endtask
 
   task automatic test_faults();
@@ -1066,6 +1124,8 @@ module tb_xcache;
     test_set_conflict();
     test_prefetch_use();
     test_idle_prefetch_set();
+    test_shared_pages(192);
+    test_prefetch_evicted();
     test_faults();
     test_page_crossing();
     test_wait_loss();
