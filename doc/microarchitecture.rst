@@ -343,7 +343,9 @@ A producer write or an enable walks the posted msns from the QP's fetch pointer
 and requests every group that the walk touches at once. A partly posted group
 keeps the entries posted when its request is made, and a later doorbell
 requests it again for the rest. The walk stops where no direct slot, pool entry
-or request tag is free, and goes on when one is freed.
+or request tag is free, and goes on when one is freed. A completion frees a
+slot but asks for the walk only while posted msns remain beyond the fetch
+pointer.
 
 A packet whose descriptor is not on chip is parked on the wait list of its QP,
 counted in its message record when the message has a direct slot or a pool

@@ -1899,7 +1899,9 @@ module rrs_msgunit
             blk_n.wvalid[fl_entry]  = 1'b1;
             blk_n.present[fl_entry] = 1'b1;
           end
-          mark_try = 1'b1;
+          // a try looks only at the head, and a message that becomes the
+          // head later is tried by the retire before it
+          mark_try = fl_msn == st.next;
           // a park still on its way to the lists is woken too, because the
           // wake queues behind it
           if ((qp_waiting || park_pending) && x_op.single) begin
@@ -2168,7 +2170,10 @@ module rrs_msgunit
       st_n.next  = st.next + 16'd1;
       st_n.ahead = (st.ahead != 0) ? st.ahead - 12'd1 : 12'd0;
       c_write    = 1'b1;
-      mark_fetch = 1'b1;
+      // the freed slot lets a stopped walk go on. a walk that has reached
+      // the producer has nothing to go on with, and its fetch would cost two
+      // issue cycles a message
+      mark_fetch = st.fetch != st.producer;
     end
 
     if (slot_write) begin
