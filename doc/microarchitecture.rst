@@ -382,7 +382,10 @@ its head. The steps of a walk take turns with age visits.
    ============ ====== ====================================================
 
 ``xpf_valid``, ``xpf_qp``, ``xpf_dir`` and ``xpf_vpn`` carry translation
-prefetches of the first page of each QP's next two descriptors.
+prefetches of the first page of each QP's next two descriptors. The cache keeps
+the last four pages that a prefetch found or allocated, and drops a prefetch of
+one of them in the cycle after it is taken. A page leaves that list when its
+way is evicted or its set is read with a double error.
 
 .. table:: Placement job (rrs_xcache to rrs_place)
 

@@ -136,6 +136,16 @@ pending at once in the 1,024 cache ways. With pages spread at random over the
 pending at any time, and a miss in such a set is sent at once as a bypass
 request.
 
+The cache takes a lookup for every packet and a prefetch for every message. An
+operation holds its set from issue until its write, so one set takes one
+operation every 6 cycles, 8.33 M a second. Buffers that share a page send every
+lookup and prefetch of their QP to one set, and QPs whose pages share va[19:12]
+add to it. Four such QPs at minimum frames would ask for 2 x 5.952 M =
+11.9 M operations a second. A prefetch of one of the last four pages that a
+prefetch found or allocated is therefore dropped at intake, since it would only
+find its page. The set then takes the 5.952 M lookups a second, one every 8.4
+cycles against one every 6.
+
 The host emulator holds 384 requests. At minimum frames it has 328 translation
 requests and 328 / 8 = 41 descriptor-group requests outstanding, 369 in all.
 
