@@ -343,7 +343,9 @@ A producer write or an enable walks the posted msns from the QP's fetch pointer
 and requests every group that the walk touches at once. A partly posted group
 keeps the entries posted when its request is made, and a later doorbell
 requests it again for the rest. The walk stops where no direct slot, pool entry
-or request tag is free, and goes on when one is freed.
+or request tag is free, and goes on when one is freed. A completion frees a
+slot but asks for the walk only while posted msns remain beyond the fetch
+pointer.
 
 A packet whose descriptor is not on chip is parked on the wait list of its QP,
 counted in its message record when the message has a direct slot or a pool
@@ -380,7 +382,10 @@ its head. The steps of a walk take turns with age visits.
    ============ ====== ====================================================
 
 ``xpf_valid``, ``xpf_qp``, ``xpf_dir`` and ``xpf_vpn`` carry translation
-prefetches of the first page of each QP's next two descriptors.
+prefetches of the first page of each QP's next two descriptors. The cache keeps
+the last four pages that a prefetch found or allocated, and drops a prefetch of
+one of them in the cycle after it is taken. A page leaves that list when its
+way is evicted or its set is read with a double error.
 
 .. table:: Placement job (rrs_xcache to rrs_place)
 
