@@ -196,7 +196,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | IDDRX1F, ODDRX1F and DELAYG simulation models follow the documented behaviour without a hardware comparison | unchecked | |
 | Full-length rate runs in Verilator | not built | release step, not yet run |
 | Later change: 2 MiB pages in the translation cache | not built | planned in runs/ooc-xcache.md; the set word has room for the page-size bit |
-| Case unposted_qp_at_line_rate (design review R10) fails in both builds | failing test | a QP with nothing posted at line rate: 518 µs into the run free_cells reads 494 against 576, 190 of 260 packets are wait losses and cq_count is 1,031 against 1,040; the message unit takes the packets up to 61 µs after their frames end, because accepted packets wait for room in the prefetch-request queue, which drains at the translation cache's prefetch rate (runs/msgunit-mends.md, runs/regression-cases.md) |
+| Wait loss within 82 µs of the frame's end at line rate: in unposted_qp_at_line_rate 41 of the 260 wait losses come 82 to 86.9 µs after their frame ends | missed target | a packet's wait starts when the message unit accepts it, not at the end of its frame, and placement bursts after a late translation hold acceptance back by up to 17 µs; a frame-end stamp carried with each packet from its lane would mend it; the case reads its registers only 85 µs after the last frame and passes (runs/r10-line-rate.md) |
 | RGMII receive hold margin -0.872 ns (setup 0.570 ns) at the assumed clock insertion of 1.0 to 2.5 ns | missed target (known miss io-budget) | that range is wider than the 1.198 ns that the RGMII window leaves, so no fixed delay closes it; it closes for an insertion of 0.43 to 1.63 ns (doc/timing_budget.rst, runs/io-and-reset-mends.md) |
 | The I/O budgets rest on an assumed clock-network insertion and DELAYG tap | unchecked | nextpnr models the clock network as zero delay, and no run measures the tap |
 | placed counts a zero-length packet when its completion record is written | weakness | the count can lag the placement (runs/register-mends.md) |
