@@ -62,7 +62,8 @@ sources+=(tests/tb/ecp5_sim/*.sv)
 for file in tests/tb/cells/*.sv; do
   [ -e "tests/tb/ecp5_sim/$(basename "$file")" ] || sources+=("$file")
 done
-sources+=(tests/tb/models/sdram_model.sv tests/tb/models/usb_fifo_model.sv tests/tb/rgmii_phy.sv tests/tb/edge_watch.sv tests/tb/tb_top.sv)
+sources+=(tests/tb/case_files.sv tests/tb/models/sdram_model.sv tests/tb/models/usb_fifo_model.sv tests/tb/sdram_board.sv
+          tests/tb/rgmii_phy.sv tests/tb/edge_watch.sv tests/tb/tb_top.sv)
 for file in "${sources[@]}"; do
   [ -e "$file" ] || { echo "missing file: $file"; echo "0 passed, 1 failed"; exit 1; }
 done

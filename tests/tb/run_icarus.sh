@@ -55,7 +55,8 @@ done
 
 start=$(date +%s)
 if ! iverilog -g2012 -s tb_idle -o "$out/idle.vvp" "$out/rrs_top_rtl.v" "${models[@]}" \
-     tests/tb/models/sdram_model.sv tests/tb/models/usb_fifo_model.sv tests/tb/tb_idle.sv \
+     tests/tb/case_files.sv tests/tb/models/sdram_model.sv tests/tb/models/usb_fifo_model.sv \
+     tests/tb/sdram_board.sv tests/tb/tb_idle.sv \
      > "$out/build.log" 2>&1; then
   head -n 20 "$out/build.log"
   echo "FAIL four-state build, see $out/build.log"
@@ -72,7 +73,7 @@ failed=0
 start=$(date +%s)
 timeout 3600 vvp -n "$out/idle.vvp" "+case=$case_dir" > "$out/idle.log" 2>&1
 code=$?
-grep -E '^(PASS|FAIL|note|figures)|unknown|time-out|us: ' "$out/idle.log" | grep -v 'tb_idle.device' | head -n 40
+grep -E '^(PASS|FAIL|note|figures)|unknown|time-out|us: ' "$out/idle.log" | grep -v 'tb_idle.board.device' | head -n 40
 if [ $code -eq 0 ] && grep -qE '^[1-9][0-9]* passed, 0 failed$' "$out/idle.log"; then
   echo "PASS four-state run through reset, SDRAM initialization and traffic ($(( $(date +%s) - start )) s)"
   passed=$((passed + 1))

@@ -2,15 +2,11 @@
 
 module tb_idle;
 
+  import case_files_pkg::*;
+
   // idle time checked after reset before the SDRAM is waited for
   parameter real IDLE_US = 30.0;
-  parameter int  MAX_FRAMES = 64;
-  parameter int  MAX_BLOCKS = 256;
-  parameter int  MAX_WRITES = 256;
   localparam real US = 1000.0;
-  // i/o cell and board delay of the SDRAM clock and commands, as in the
-  // top-level testbench, so that read data lands in the capture window
-  localparam real BOARD_DELAY = 3.3;
 
   localparam logic [31:0] SYS_ID       = 32'h100000;
   localparam logic [31:0] SYS_STATUS   = 32'h10000C;
@@ -46,161 +42,21 @@ module tb_idle;
     .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n)
   );
 
-  // scenario, from the files that tools/scenario2tb.py writes
-  string       case_dir;
-  int          frame_count = 0;
-  int          frame_port [MAX_FRAMES];
-  realtime     frame_at [MAX_FRAMES];
-  bit          frame_bad [MAX_FRAMES];
-  int          frame_length [MAX_FRAMES];
-  int          frame_offset [MAX_FRAMES];
-  logic [7:0]  frame_bytes [0:65535];
-  int          frame_byte_count = -1;
-  realtime     run_end = -1.0;
-  int          write_count = 0;
-  logic [31:0] write_addr [MAX_WRITES];
-  logic [31:0] write_value [MAX_WRITES];
-  bit          write_timed [MAX_WRITES];
-  realtime     write_at [MAX_WRITES];
-  int          zero_count = 0;
-  logic [31:0] zero_addr [MAX_WRITES];
-  logic [31:0] zero_length [MAX_WRITES];
-  int          load_count = 0;
-  logic [31:0] load_addr [MAX_BLOCKS];
-  logic [63:0] load_data [MAX_BLOCKS];
+  // cases that need the top-level testbench are refused, and the records
+  // are compared with the ring in file order
+  string case_dir;
 
-  // expectations
-  logic [31:0]  cq_base;
-  int           cq_log2;
-  int           cq_total = -1;
-  int           record_count = 0;
-  logic [127:0] record_data [MAX_FRAMES];
-  int           block_count = 0;
-  logic [31:0]  block_addr [MAX_BLOCKS];
-  logic [511:0] block_data [MAX_BLOCKS];
-  logic [63:0]  block_mask [MAX_BLOCKS];
-
-  function automatic bit load_stimulus();
-    int fd, fields;
-    string line, keyword;
-    logic [63:0] a, b, c, d, e;
-    fd = $fopen({case_dir, "/stimulus.txt"}, "r");
-    if (fd == 0) begin
-      $display("cannot open %s/stimulus.txt", case_dir);
-      return 0;
-    end
-    while ($fgets(line, fd) != 0) begin
-      if ($sscanf(line, "%s", keyword) != 1)
-        continue;
-      fields = 1;
-      if (keyword == "frame_bytes") begin
-        fields = $sscanf(line, "%s %d", keyword, a) - 1;
-        frame_byte_count = a;
-      end else if (keyword == "end") begin
-        fields = $sscanf(line, "%s %d", keyword, a) - 1;
-        run_end = a;
-      end else if (keyword == "config" || keyword == "start") begin
-        fields = $sscanf(line, "%s %h %h", keyword, a, b) - 2;
-        if (write_count < MAX_WRITES) begin
-          write_addr[write_count] = a;
-          write_value[write_count] = b;
-          write_timed[write_count] = keyword == "start";
-          write_at[write_count] = 0.0;
-          write_count++;
-        end
-      end else if (keyword == "write") begin
-        fields = $sscanf(line, "%s %d %h %h", keyword, a, b, c) - 3;
-        if (write_count < MAX_WRITES) begin
-          write_addr[write_count] = b;
-          write_value[write_count] = c;
-          write_timed[write_count] = 1'b1;
-          write_at[write_count] = a;
-          write_count++;
-        end
-      end else if (keyword == "zero") begin
-        fields = $sscanf(line, "%s %h %h", keyword, a, b) - 2;
-        if (zero_count < MAX_WRITES) begin
-          zero_addr[zero_count] = a;
-          zero_length[zero_count] = b;
-          zero_count++;
-        end
-      end else if (keyword == "load") begin
-        fields = $sscanf(line, "%s %h %h", keyword, a, b) - 2;
-        if (load_count < MAX_BLOCKS) begin
-          load_addr[load_count] = a;
-          load_data[load_count] = b;
-          load_count++;
-        end
-      end else if (keyword == "frame") begin
-        fields = $sscanf(line, "%s %d %d %d %d %d", keyword, a, b, c, d, e) - 5;
-        if (frame_count < MAX_FRAMES) begin
-          frame_port[frame_count] = a;
-          frame_at[frame_count] = b;
-          frame_bad[frame_count] = c != 0;
-          frame_length[frame_count] = d;
-          frame_offset[frame_count] = e;
-          frame_count++;
-        end
-      end else if (keyword != "ack_header") begin
-        // a reset or a restore needs the full testbench
-        fields = 0;
-      end
-      if (fields != 1) begin
-        $display("stimulus.txt: cannot take: %s", line);
-        $fclose(fd);
+  function automatic bit runnable();
+    foreach (action_kind[i])
+      if (action_kind[i] != ACTION_WRITE) begin
+        $display("stimulus.txt: a reset or a checked register access needs the top-level testbench");
         return 0;
       end
-    end
-    $fclose(fd);
-    return run_end >= 0.0 && frame_byte_count >= 0 && frame_count < MAX_FRAMES &&
-           write_count < MAX_WRITES && zero_count < MAX_WRITES && load_count < MAX_BLOCKS;
-  endfunction
-
-  function automatic bit load_expect();
-    int fd, fields;
-    string line, keyword;
-    logic [63:0] a, b, c;
-    logic [127:0] record;
-    logic [511:0] wide;
-    fd = $fopen({case_dir, "/expect.txt"}, "r");
-    if (fd == 0) begin
-      $display("cannot open %s/expect.txt", case_dir);
+    if (led_time.size() != 0 || ack_accounting) begin
+      $display("expect.txt: LED and ack checks need the top-level testbench");
       return 0;
     end
-    while ($fgets(line, fd) != 0) begin
-      if ($sscanf(line, "%s", keyword) != 1)
-        continue;
-      fields = 1;
-      if (keyword == "cq") begin
-        fields = $sscanf(line, "%s %h %d %d", keyword, a, b, c) - 3;
-        cq_base = a;
-        cq_log2 = b;
-        cq_total = c;
-      end else if (keyword == "record") begin
-        fields = $sscanf(line, "%s %d %h", keyword, a, record) - 2;
-        if (record_count < MAX_FRAMES) begin
-          record_data[record_count] = record;
-          record_count++;
-        end
-      end else if (keyword == "block") begin
-        fields = $sscanf(line, "%s %h %h %h", keyword, a, wide, b) - 3;
-        if (block_count < MAX_BLOCKS) begin
-          block_addr[block_count] = a;
-          block_data[block_count] = wide;
-          block_mask[block_count] = b;
-          block_count++;
-        end
-      end else if (keyword != "counter" && keyword != "acks")
-        fields = 0;
-      if (fields != 1) begin
-        $display("expect.txt: cannot take: %s", line);
-        $fclose(fd);
-        return 0;
-      end
-    end
-    $fclose(fd);
-    return cq_total >= 0 && cq_total == record_count && record_count < MAX_FRAMES &&
-           block_count < MAX_BLOCKS;
+    return cq_total == record_data.size();
   endfunction
 
   function automatic logic [31:0] crc32(input int offset, input int length);
@@ -253,7 +109,7 @@ module tb_idle;
     initial begin
       logic [31:0] fcs;
       wait (traffic);
-      for (int i = 0; i < frame_count; i++)
+      foreach (frame_port[i])
         if (frame_port[i] == p) begin
           if (t0 + frame_at[i] > $realtime)
             #(t0 + frame_at[i] - $realtime);
@@ -271,36 +127,9 @@ module tb_idle;
     end
   end
 
-  // sdram devices get their clock from the first low phase after lock, so
-  // that the commands they see are those after reset
-  logic       devices_clocked = 1'b0;
-  wire [1:0]  dev_clk, dev_ba;
-  wire        dev_cke, dev_cs_n, dev_ras_n, dev_cas_n, dev_we_n;
-  wire [12:0] dev_a;
-  wire [7:0]  dev_dqm;
-
-  always @(negedge sdram_clk[0])
-    if (led[4] === 1'b1)
-      devices_clocked <= 1'b1;
-
-  assign #(BOARD_DELAY) dev_clk   = sdram_clk & {2{devices_clocked}};
-  assign #(BOARD_DELAY) dev_cke   = sdram_cke;
-  assign #(BOARD_DELAY) dev_cs_n  = sdram_cs_n;
-  assign #(BOARD_DELAY) dev_ras_n = sdram_ras_n;
-  assign #(BOARD_DELAY) dev_cas_n = sdram_cas_n;
-  assign #(BOARD_DELAY) dev_we_n  = sdram_we_n;
-  assign #(BOARD_DELAY) dev_ba    = sdram_ba;
-  assign #(BOARD_DELAY) dev_a     = sdram_a;
-  assign #(BOARD_DELAY) dev_dqm   = sdram_dqm;
-
-  sdram_model device_a (
-    .clk(dev_clk[0]), .cke(dev_cke), .cs_n(dev_cs_n), .ras_n(dev_ras_n), .cas_n(dev_cas_n),
-    .we_n(dev_we_n), .ba(dev_ba), .a(dev_a), .dqm(dev_dqm[3:0]), .dq(sdram_dq[31:0])
-  );
-
-  sdram_model device_b (
-    .clk(dev_clk[1]), .cke(dev_cke), .cs_n(dev_cs_n), .ras_n(dev_ras_n), .cas_n(dev_cas_n),
-    .we_n(dev_we_n), .ba(dev_ba), .a(dev_a), .dqm(dev_dqm[7:4]), .dq(sdram_dq[63:32])
+  sdram_board board (
+    .locked(led[4]), .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+    .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq)
   );
 
   usb_fifo_model usb (
@@ -308,53 +137,12 @@ module tb_idle;
     .rd_n(usb_rd_n), .wr_n(usb_wr_n), .oe_n(usb_oe_n), .siwu_n(usb_siwu_n)
   );
 
-  // host memory behind the SDRAM pins, by the address map of Interface, Host memory
-  function automatic logic [23:0] device_key(input logic [31:0] pa);
-    return {pa[7:6], pa[26:14], pa[13:8], pa[5:3]};
-  endfunction
-
-  function automatic bit poke(input logic [31:0] pa, input logic [63:0] data);
-    int slot_a, slot_b;
-    slot_a = device_a.slot_of(device_key(pa), 1'b1);
-    slot_b = device_b.slot_of(device_key(pa), 1'b1);
-    if (slot_a < 0 || slot_b < 0)
-      return 0;
-    device_a.store_data[slot_a] = data[31:0];
-    device_b.store_data[slot_b] = data[63:32];
-    return 1;
-  endfunction
-
-  // a beat never written reads as unknown
-  function automatic logic [63:0] peek(input logic [31:0] pa);
-    int slot_a, slot_b;
-    logic [63:0] data;
-    slot_a = device_a.slot_of(device_key(pa), 1'b0);
-    slot_b = device_b.slot_of(device_key(pa), 1'b0);
-    data[31:0]  = (slot_a < 0) ? 32'hx : device_a.store_data[slot_a];
-    data[63:32] = (slot_b < 0) ? 32'hx : device_b.store_data[slot_b];
-    return data;
-  endfunction
-
-  function automatic bit preload();
-    for (int r = 0; r < zero_count; r++)
-      for (longint pa = zero_addr[r]; pa < longint'(zero_addr[r]) + zero_length[r]; pa += 8)
-        if (!poke(pa[31:0], '0))
-          return 0;
-    for (int i = 0; i < load_count; i++)
-      if (!poke(load_addr[i], load_data[i]))
-        return 0;
-    for (longint pa = cq_base; pa < longint'(cq_base) + (longint'(16) << cq_log2); pa += 8)
-      if (!poke(pa[31:0], '0))
-        return 0;
-    return 1;
-  endfunction
-
   function automatic int records_in_ring();
     int found;
     logic [63:0] low;
     found = 0;
     for (int position = 0; position < cq_total; position++) begin
-      low = peek(cq_base + 32'(16 * position));
+      low = board.peek(cq_base + 32'(16 * position));
       if (low[31] === 1'b1)
         found++;
     end
@@ -394,7 +182,7 @@ module tb_idle;
   always_comb begin
     inouts_checked = inouts;
     for (int lane = 0; lane < 8; lane++)
-      if (sdram_dqm[lane] === 1'b1 || (lane < 4 ? device_a.drive_en[lane] : device_b.drive_en[lane - 4]))
+      if (sdram_dqm[lane] === 1'b1 || (lane < 4 ? board.device_a.drive_en[lane] : board.device_b.drive_en[lane - 4]))
         inouts_checked[8*lane +: 8] = '0;
   end
 
@@ -435,7 +223,7 @@ module tb_idle;
 
   // sampled 10 ps after a change, so that the data pins and their mask are
   // seen after the same clock edge
-  always @(controls or inouts or sdram_dqm or device_a.drive_en or device_b.drive_en)
+  always @(controls or inouts or sdram_dqm or board.device_a.drive_en or board.device_b.drive_en)
     if (armed)
       #0.01 sample();
 
@@ -448,8 +236,9 @@ module tb_idle;
   bit sdram_ready_seen = 1'b0;
   int commands_after_init = 0;
 
-  always @(posedge dev_clk[0])
-    if (sdram_ready_seen && dev_cs_n === 1'b0 && {dev_ras_n, dev_cas_n, dev_we_n} !== 3'b111)
+  always @(posedge board.dev_clk[0])
+    if (sdram_ready_seen && board.dev_cs_n === 1'b0 &&
+        {board.dev_ras_n, board.dev_cas_n, board.dev_we_n} !== 3'b111)
       commands_after_init++;
 
   task automatic report_pins();
@@ -468,14 +257,8 @@ module tb_idle;
     realtime deadline;
 
     loaded = 1'b0;
-    if ($value$plusargs("case=%s", case_dir)) begin
-      loaded = load_stimulus() && load_expect();
-      if (loaded)
-        $readmemh({case_dir, "/frames.hex"}, frame_bytes, 0, frame_byte_count - 1);
-      for (int i = 0; i < frame_count; i++)
-        if (frame_offset[i] + frame_length[i] > frame_byte_count)
-          loaded = 1'b0;
-    end
+    if ($value$plusargs("case=%s", case_dir))
+      loaded = load_case(case_dir) && runnable();
     check(loaded, "scenario loaded (+case=DIR)");
     usb.response_timeout = 6000;
 
@@ -516,75 +299,84 @@ module tb_idle;
     sdram_ready_seen = status == 8'h00 && value[0];
     $display("%0.3f us: SDRAM initialized", $realtime / US);
     check(sdram_ready_seen && led[5] === 1'b1, "SDRAM initialized after power-on, shown on LED 5");
-    check(preload(), "host memory loaded into the SDRAM models");
+    check(board.preload() && board.zero(cq_base, longint'(16) << cq_log2),
+          "host memory loaded into the SDRAM models");
 
     // configuration, then the qps enabled at time zero and the timed writes
-    for (int i = 0; i < write_count; i++)
-      if (!write_timed[i]) begin
-        usb.write_reg(write_addr[i], write_value[i], status);
-        if (status != 8'h00) begin
-          check(1'b0, $sformatf("configuration write %h answered %h", write_addr[i], status));
-          report_pins();
-          finish();
-        end
+    foreach (config_addr[i]) begin
+      usb.write_reg(config_addr[i], config_value[i], status);
+      if (status != 8'h00) begin
+        check(1'b0, $sformatf("configuration write %h answered %h", config_addr[i], status));
+        report_pins();
+        finish();
       end
+    end
     t0 = $realtime;
     $display("%0.3f us: scenario time zero", t0 / US);
     traffic = 1'b1;
-    for (int i = 0; i < write_count; i++)
-      if (write_timed[i]) begin
-        if (t0 + write_at[i] > $realtime)
-          #(t0 + write_at[i] - $realtime);
-        usb.write_reg(write_addr[i], write_value[i], status);
-        check(status == 8'h00, $sformatf("register write %h at %0.1f us answered %h", write_addr[i],
-                                         ($realtime - t0) / US, status));
-      end
+    foreach (start_addr[i])
+      timed_write(start_addr[i], start_value[i], 0.0);
+    foreach (action_addr[i])
+      timed_write(action_addr[i], action_value[i], action_at[i]);
 
     // completions, at most until the end of the scenario
     deadline = t0 + run_end;
     ring = 0;
-    while ($realtime < deadline && (ring < cq_total || frames_sent < frame_count)) begin
+    while ($realtime < deadline && (ring < cq_total || frames_sent < frame_port.size())) begin
       #(1.0 * US);
       ring = records_in_ring();
     end
     #(2.0 * US);
     $display("%0.3f us: %0d of %0d frames sent, %0d of %0d completion records written",
-             $realtime / US, frames_sent, frame_count, ring, cq_total);
+             $realtime / US, frames_sent, frame_port.size(), ring, cq_total);
 
-    for (int i = 0; i < record_count; i++) begin
+    foreach (record_data[i]) begin
       logic [127:0] record;
-      record[63:0] = peek(cq_base + 32'(16 * i));
-      record[127:64] = peek(cq_base + 32'(16 * i + 8));
+      record[63:0] = board.peek(cq_base + 32'(16 * i));
+      record[127:64] = board.peek(cq_base + 32'(16 * i + 8));
       check(record[31] === 1'b1 && {record[127:32], 1'b0, record[30:0]} === record_data[i],
             $sformatf("completion %0d: %h, expected %h with phase 1", i, record, record_data[i]));
     end
-    for (int b = 0; b < block_count; b++) begin
+    foreach (block_addr[b]) begin
       int bad;
-      logic [63:0] beat;
+      logic [63:0] beat, mask;
+      logic [511:0] data;
       bad = -1;
+      mask = block_mask[b];
+      data = block_data[b];
       for (int i = 0; i < 64 && bad < 0; i++) begin
         if (i % 8 == 0)
-          beat = peek(block_addr[b] + 32'(i));
-        if (block_mask[b][i] && beat[8*(i%8) +: 8] !== block_data[b][8*i +: 8])
+          beat = board.peek(block_addr[b] + 32'(i));
+        if (mask[i] && beat[8*(i%8) +: 8] !== data[8*i +: 8])
           bad = i;
       end
-      if (bad >= 0 || b < 2 || b == block_count - 1)
+      if (bad >= 0 || b < 2 || b == block_addr.size() - 1)
         check(bad < 0, $sformatf("host memory block %h%s", block_addr[b],
                                  bad < 0 ? "" : $sformatf(", byte %0d differs", bad)));
       else
         passed++;
     end
-    $display("figures: %0d blocks compared, %0d SDRAM commands after initialization", block_count,
+    $display("figures: %0d blocks compared, %0d SDRAM commands after initialization", block_addr.size(),
              commands_after_init);
-    $display("figures: device writes %0d and %0d, reads %0d and %0d", device_a.writes, device_b.writes,
-             device_a.reads, device_b.reads);
-    check(commands_after_init > 0 && device_a.writes > 0 && device_a.reads > 0,
+    $display("figures: device writes %0d and %0d, reads %0d and %0d", board.device_a.writes,
+             board.device_b.writes, board.device_a.reads, board.device_b.reads);
+    check(commands_after_init > 0 && board.device_a.writes > 0 && board.device_a.reads > 0,
           "SDRAM reads and writes after initialization");
-    check(device_a.errors == 0 && device_b.errors == 0,
-          $sformatf("SDRAM device timing (%0d and %0d violations)", device_a.errors, device_b.errors));
+    check(board.device_a.errors == 0 && board.device_b.errors == 0,
+          $sformatf("SDRAM device timing (%0d and %0d violations)", board.device_a.errors,
+                    board.device_b.errors));
     report_pins();
     finish();
   end
+
+  task automatic timed_write(input logic [31:0] addr, input logic [31:0] value, input realtime at);
+    logic [7:0] status;
+    if (t0 + at > $realtime)
+      #(t0 + at - $realtime);
+    usb.write_reg(addr, value, status);
+    check(status == 8'h00, $sformatf("register write %h at %0.1f us answered %h", addr, ($realtime - t0) / US,
+                                     status));
+  endtask
 
   // the bridge answers once its reset is released in clk_usb
   task automatic reg_read_retry(input logic [31:0] addr, output logic [31:0] value, output logic [7:0] status);

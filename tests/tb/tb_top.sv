@@ -2,13 +2,10 @@
 
 module tb_top;
 
-  localparam int  FRAME_BYTES_MAX = 1 << 21;
+  import case_files_pkg::*;
+
   localparam int  STORE_BITS      = 17;
   localparam real CORE_CYCLE      = 20.0;
-  // i/o cell and board delay of clock and commands, inside the 3.1 to 3.7 ns
-  // of Timing budget, SDRAM; data is not delayed, which keeps write data
-  // valid at the device clock and read data inside the capture window
-  localparam real BOARD_DELAY     = 3.3;
   localparam real US              = 1000.0;
 
   localparam logic [31:0] CORE_ID        = 32'h000000;
@@ -90,38 +87,10 @@ module tb_top;
     .usb_siwu_n(usb_siwu_n)
   );
 
-  // sdram devices behind the board. They get their clock from the first low
-  // phase after PLL lock: in a two-state simulator the controller's flops have
-  // not seen their reset before the first clk_tx edge, and the pins show a
-  // false command until then.
-  logic       devices_clocked = 1'b0;
-  wire [1:0]  dev_clk, dev_ba;
-  wire        dev_cke, dev_cs_n, dev_ras_n, dev_cas_n, dev_we_n;
-  wire [12:0] dev_a;
-  wire [7:0]  dev_dqm;
-
-  always @(negedge sdram_clk[0])
-    if (led[4] === 1'b1)
-      devices_clocked <= 1'b1;
-
-  assign #(BOARD_DELAY) dev_clk   = sdram_clk & {2{devices_clocked}};
-  assign #(BOARD_DELAY) dev_cke   = sdram_cke;
-  assign #(BOARD_DELAY) dev_cs_n  = sdram_cs_n;
-  assign #(BOARD_DELAY) dev_ras_n = sdram_ras_n;
-  assign #(BOARD_DELAY) dev_cas_n = sdram_cas_n;
-  assign #(BOARD_DELAY) dev_we_n  = sdram_we_n;
-  assign #(BOARD_DELAY) dev_ba    = sdram_ba;
-  assign #(BOARD_DELAY) dev_a     = sdram_a;
-  assign #(BOARD_DELAY) dev_dqm   = sdram_dqm;
-
-  sdram_model #(.STORE_BITS(STORE_BITS)) device_a (
-    .clk(dev_clk[0]), .cke(dev_cke), .cs_n(dev_cs_n), .ras_n(dev_ras_n), .cas_n(dev_cas_n),
-    .we_n(dev_we_n), .ba(dev_ba), .a(dev_a), .dqm(dev_dqm[3:0]), .dq(sdram_dq[31:0])
-  );
-
-  sdram_model #(.STORE_BITS(STORE_BITS)) device_b (
-    .clk(dev_clk[1]), .cke(dev_cke), .cs_n(dev_cs_n), .ras_n(dev_ras_n), .cas_n(dev_cas_n),
-    .we_n(dev_we_n), .ba(dev_ba), .a(dev_a), .dqm(dev_dqm[7:4]), .dq(sdram_dq[63:32])
+  // sdram devices behind the board
+  sdram_board #(.STORE_BITS(STORE_BITS)) board (
+    .locked(led[4]), .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+    .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq)
   );
 
   // usb fifo chip and pc
@@ -152,336 +121,10 @@ module tb_top;
     $finish;
   endtask
 
-  // scenario
-  typedef struct {
-    int      port;
-    realtime at;
-    bit      fcs_bad;
-    int      length;
-    int      offset;
-  } frame_t;
-
-  typedef enum int {ACTION_WRITE, ACTION_RESET, ACTION_CHECKED_WRITE, ACTION_READ} action_kind_t;
-
-  typedef struct {
-    action_kind_t kind;
-    realtime      at;
-    logic [31:0]  addr;
-    logic [31:0]  value;
-    int           hold;
-    int           restore_first;
-    int           restore_count;
-    int           edge_port;
-    int           edge_length;
-    int           edge_offset;
-    bit           has_probe;
-    logic [31:0]  probe_addr;
-    logic [63:0]  probe_data;
-    logic [31:0]  mask;
-    logic [7:0]   status;
-    string        name;
-  } action_t;
-
-  typedef struct {
-    logic [31:0] addr;
-    logic [31:0] value;
-    string       name;
-  } counter_t;
-
-  string       case_dir;
-  realtime     run_end;
-  int          frame_byte_count;
-  logic [7:0]  frame_bytes [FRAME_BYTES_MAX];
-  frame_t      frames [$];
-  action_t     actions [$];
-  logic [31:0] zero_addr [$];
-  logic [31:0] zero_length [$];
-  logic [31:0] load_addr [$];
-  logic [63:0] load_data [$];
-  logic [31:0] config_addr [$];
-  logic [31:0] config_value [$];
-  logic [31:0] start_addr [$];
-  logic [31:0] start_value [$];
-  logic [31:0] restore_addr [$];
-  logic [31:0] restore_value [$];
-  logic [47:0] local_mac, peer_mac;
-  logic [31:0] local_ip, peer_ip;
-  int          udp_port;
-
-  // expectations
-  logic [31:0]  cq_base;
-  int           cq_log2;
-  int           cq_total;
-  int           record_qp [$];
-  logic [127:0] record_data [$];
-  logic [31:0]  block_addr [$];
-  logic [511:0] block_data [$];
-  logic [63:0]  block_mask [$];
-  counter_t     counters [$];
-  bit           acks_expected [4];
-  realtime      led_time [$];
-  int           led_index [$];
-  bit           led_value [$];
-  bit           ack_accounting = 1'b0;
-
-  function automatic bit open_lines(input string name, output int fd);
-    fd = $fopen({case_dir, "/", name}, "r");
-    if (fd == 0)
-      $display("cannot open %s/%s", case_dir, name);
-    return fd != 0;
-  endfunction
-
-  function automatic bit load_stimulus();
-    int fd, fields;
-    string line, keyword, name;
-    longint a, b, c, d, e;
-    logic [63:0] wide;
-    frame_t frame;
-    action_t action;
-    if (!open_lines("stimulus.txt", fd))
-      return 0;
-    run_end = -1.0;
-    frame_byte_count = -1;
-    while ($fgets(line, fd) != 0) begin
-      if ($sscanf(line, "%s", keyword) != 1)
-        continue;
-      fields = 0;
-      case (keyword)
-        "frame_bytes": fields = $sscanf(line, "%s %d", keyword, a) - 1;
-        "end":         fields = $sscanf(line, "%s %d", keyword, a) - 1;
-        "ack_header":  fields = $sscanf(line, "%s %h %h %h %h %d", keyword, a, b, c, d, e) - 5;
-        "zero", "config", "start", "restore":
-                       fields = $sscanf(line, "%s %h %h", keyword, a, b) - 2;
-        "load", "probe_tx":
-                       fields = $sscanf(line, "%s %h %h", keyword, a, wide) - 2;
-        "frame":       fields = $sscanf(line, "%s %d %d %d %d %d", keyword, a, b, c, d, e) - 5;
-        "write":       fields = $sscanf(line, "%s %d %h %h", keyword, a, b, c) - 3;
-        "reset":       fields = $sscanf(line, "%s %d %h %d", keyword, a, b, c) - 3;
-        "edge_ack":    fields = $sscanf(line, "%s %d %d %d", keyword, a, b, c) - 3;
-        "reg_write":   fields = $sscanf(line, "%s %d %h %h %h %s", keyword, a, b, c, d, name) - 5;
-        "reg_read":    fields = $sscanf(line, "%s %d %h %h %h %h %s", keyword, a, b, c, d, e, name) - 6;
-        default:       fields = 0;
-      endcase
-      if (fields != 1) begin
-        $display("stimulus.txt: cannot read: %s", line);
-        $fclose(fd);
-        return 0;
-      end
-      case (keyword)
-        "frame_bytes": frame_byte_count = int'(a);
-        "end":         run_end = realtime'(a);
-        "ack_header": begin
-          local_mac = a[47:0];
-          peer_mac = b[47:0];
-          local_ip = c[31:0];
-          peer_ip = d[31:0];
-          udp_port = int'(e);
-        end
-        "zero": begin
-          zero_addr.push_back(a[31:0]);
-          zero_length.push_back(b[31:0]);
-        end
-        "load": begin
-          load_addr.push_back(a[31:0]);
-          load_data.push_back(wide);
-        end
-        "config": begin
-          config_addr.push_back(a[31:0]);
-          config_value.push_back(b[31:0]);
-        end
-        "start": begin
-          start_addr.push_back(a[31:0]);
-          start_value.push_back(b[31:0]);
-        end
-        "frame": begin
-          frame.port = int'(a);
-          frame.at = realtime'(b);
-          frame.fcs_bad = c != 0;
-          frame.length = int'(d);
-          frame.offset = int'(e);
-          if (frame.port < 0 || frame.port > 3 || frame.offset + frame.length > FRAME_BYTES_MAX) begin
-            $display("stimulus.txt: bad frame: %s", line);
-            $fclose(fd);
-            return 0;
-          end
-          frames.push_back(frame);
-        end
-        "write", "reset", "reg_write", "reg_read": begin
-          case (keyword)
-            "write":     action.kind = ACTION_WRITE;
-            "reset":     action.kind = ACTION_RESET;
-            "reg_write": action.kind = ACTION_CHECKED_WRITE;
-            default:     action.kind = ACTION_READ;
-          endcase
-          action.at = realtime'(a);
-          action.addr = '0;
-          action.value = '0;
-          action.hold = 0;
-          action.restore_first = 0;
-          action.restore_count = 0;
-          action.edge_port = -1;
-          action.edge_length = 0;
-          action.edge_offset = 0;
-          action.has_probe = 1'b0;
-          action.probe_addr = '0;
-          action.probe_data = '0;
-          action.mask = '1;
-          action.status = 8'h00;
-          action.name = "";
-          if (action.kind == ACTION_WRITE) begin
-            action.addr = b[31:0];
-            action.value = c[31:0];
-          end else if (action.kind == ACTION_CHECKED_WRITE) begin
-            action.addr = b[31:0];
-            action.value = c[31:0];
-            action.status = d[7:0];
-            action.name = name;
-          end else if (action.kind == ACTION_READ) begin
-            action.addr = b[31:0];
-            action.value = c[31:0];
-            action.mask = d[31:0];
-            action.status = e[7:0];
-            action.name = name;
-          end else begin
-            action.addr = SYS_RESET;
-            action.value = b[31:0];
-            action.hold = int'(c);
-            action.restore_first = restore_addr.size();
-          end
-          actions.push_back(action);
-        end
-        "restore", "edge_ack", "probe_tx": begin
-          if (actions.size() == 0 || actions[actions.size() - 1].kind != ACTION_RESET) begin
-            $display("stimulus.txt: %s without a reset before it", keyword);
-            $fclose(fd);
-            return 0;
-          end
-          if (keyword == "restore") begin
-            restore_addr.push_back(a[31:0]);
-            restore_value.push_back(b[31:0]);
-            actions[actions.size() - 1].restore_count++;
-          end else if (keyword == "edge_ack") begin
-            actions[actions.size() - 1].edge_port = int'(a);
-            actions[actions.size() - 1].edge_length = int'(b);
-            actions[actions.size() - 1].edge_offset = int'(c);
-          end else begin
-            actions[actions.size() - 1].has_probe = 1'b1;
-            actions[actions.size() - 1].probe_addr = a[31:0];
-            actions[actions.size() - 1].probe_data = wide;
-          end
-        end
-        default: ;
-      endcase
-    end
-    $fclose(fd);
-    if (run_end < 0.0 || frame_byte_count < 0) begin
-      $display("stimulus.txt: no end or frame_bytes line");
-      return 0;
-    end
-    return 1;
-  endfunction
-
-  function automatic bit load_expect();
-    int fd, fields;
-    string line, keyword, name;
-    longint a, b, c;
-    logic [511:0] wide;
-    logic [127:0] record;
-    logic [63:0] mask;
-    counter_t counter;
-    if (!open_lines("expect.txt", fd))
-      return 0;
-    cq_total = -1;
-    while ($fgets(line, fd) != 0) begin
-      if ($sscanf(line, "%s", keyword) != 1)
-        continue;
-      case (keyword)
-        "cq":      fields = $sscanf(line, "%s %h %d %d", keyword, a, b, cq_total) - 3;
-        "record":  fields = $sscanf(line, "%s %d %h", keyword, a, record) - 2;
-        "block":   fields = $sscanf(line, "%s %h %h %h", keyword, a, wide, mask) - 3;
-        "counter": fields = $sscanf(line, "%s %h %d %s", keyword, a, b, name) - 3;
-        "acks":    fields = $sscanf(line, "%s %d %d", keyword, a, b) - 2;
-        "led":     fields = $sscanf(line, "%s %d %d %d", keyword, a, b, c) - 3;
-        "ack_accounting": fields = $sscanf(line, "%s %d", keyword, a) - 1;
-        default:   fields = 0;
-      endcase
-      if (fields != 1) begin
-        $display("expect.txt: cannot read: %s", line);
-        $fclose(fd);
-        return 0;
-      end
-      case (keyword)
-        "cq": begin
-          cq_base = a[31:0];
-          cq_log2 = int'(b);
-        end
-        "record": begin
-          record_qp.push_back(int'(a));
-          record_data.push_back(record);
-        end
-        "block": begin
-          block_addr.push_back(a[31:0]);
-          block_data.push_back(wide);
-          block_mask.push_back(mask);
-        end
-        "counter": begin
-          counter.addr = a[31:0];
-          counter.value = b[31:0];
-          counter.name = name;
-          counters.push_back(counter);
-        end
-        "acks": acks_expected[a[1:0]] = b != 0;
-        "led": begin
-          led_time.push_back(realtime'(a));
-          led_index.push_back(int'(b));
-          led_value.push_back(c != 0);
-        end
-        "ack_accounting": ack_accounting = a != 0;
-        default: ;
-      endcase
-    end
-    $fclose(fd);
-    if (cq_total < 0 || cq_log2 < 2 || cq_log2 > 23) begin
-      $display("expect.txt: no valid cq line");
-      return 0;
-    end
-    return 1;
-  endfunction
-
-  // host memory behind the SDRAM pins, by the address map of Interface, Host memory
-  function automatic logic [23:0] device_key(input logic [31:0] pa);
-    return {pa[7:6], pa[26:14], pa[13:8], pa[5:3]};
-  endfunction
-
-  function automatic logic [31:0] key_address(input logic [23:0] key);
-    return {5'd0, key[21:9], key[8:3], key[23:22], key[2:0], 3'd0};
-  endfunction
-
-  function automatic bit poke(input logic [31:0] pa, input logic [63:0] data);
-    int slot_a, slot_b;
-    slot_a = device_a.slot_of(device_key(pa), 1'b1);
-    slot_b = device_b.slot_of(device_key(pa), 1'b1);
-    if (slot_a < 0 || slot_b < 0)
-      return 0;
-    device_a.store_data[slot_a] = data[31:0];
-    device_b.store_data[slot_b] = data[63:32];
-    return 1;
-  endfunction
-
-  function automatic bit preload();
-    for (int r = 0; r < zero_addr.size(); r++)
-      for (longint pa = zero_addr[r]; pa < longint'(zero_addr[r]) + zero_length[r]; pa += 8)
-        if (!poke(pa[31:0], '0))
-          return 0;
-    foreach (load_addr[i])
-      if (!poke(load_addr[i], load_data[i]))
-        return 0;
-    return 1;
-  endfunction
+  string case_dir;
 
   function automatic void clear_ring();
-    for (longint pa = cq_base; pa < longint'(cq_base) + (longint'(16) << cq_log2); pa += 8)
-      void'(poke(pa[31:0], '0));
+    void'(board.zero(cq_base, longint'(16) << cq_log2));
   endfunction
 
   // register access over the usb bridge; posted writes are answered in order
@@ -557,11 +200,11 @@ module tb_top;
       logic [7:0] data [$];
       frames_sent[p] = 0;
       wait (traffic);
-      foreach (frames[i])
-        if (frames[i].port == p) begin
-          delay_until(t0 + frames[i].at);
-          frame_data(frames[i].offset, frames[i].length, data);
-          phy.send(data, frames[i].fcs_bad);
+      foreach (frame_port[i])
+        if (frame_port[i] == p) begin
+          delay_until(t0 + frame_at[i]);
+          frame_data(frame_offset[i], frame_length[i], data);
+          phy.send(data, frame_bad[i]);
           frames_sent[p]++;
         end
     end
@@ -738,33 +381,36 @@ module tb_top;
   // register writes and resets at their times
   int reset_errors = 0;
 
-  task automatic reset_action(input action_t action);
+  task automatic reset_action(input int index);
     logic [7:0] status;
     logic [31:0] value, high;
-    int in_reset;
+    logic [6:0] domains;
+    int in_reset, port, first;
 
-    reg_write(SYS_RESET_HOLD, action.hold, status);
+    domains = action_value[index][6:0];
+    reg_write(SYS_RESET_HOLD, action_hold[index], status);
     if (status != 8'h00) begin
       reset_errors++;
       $display("%0.3f us: reset_hold write answered %h", $realtime / 1000.0, status);
     end
 
-    if (action.value[6:0] & RESET_TX)
+    if (domains & RESET_TX)
       set_excuse($realtime, $realtime + 10.0 * US);
 
     // the frame waits for the release, so it is armed before the write
-    if (action.edge_port >= 0) begin
-      edge_length[action.edge_port] = action.edge_length;
-      edge_offset[action.edge_port] = action.edge_offset;
-      edge_time[action.edge_port] = $realtime + (action.hold * CORE_CYCLE) + 2.0 * US;
-      edge_mode[action.edge_port] = (action.value[6:0] & RESET_CORE) ? 2 : 1;
+    port = action_edge_port[index];
+    if (port >= 0) begin
+      edge_length[port] = action_edge_length[index];
+      edge_offset[port] = action_edge_offset[index];
+      edge_time[port] = $realtime + (action_hold[index] * CORE_CYCLE) + 2.0 * US;
+      edge_mode[port] = (domains & RESET_CORE) ? 2 : 1;
     end
 
     // the write that resets clk_usb gets no answer, and the pc purges afterwards
-    if (action.value[6:0] & RESET_USB) begin
+    if (domains & RESET_USB) begin
       usb.send(8'h01);
       usb.send_word(SYS_RESET, 4);
-      usb.send_word(action.value, 4);
+      usb.send_word(action_value[index], 4);
       #(12.0 * US);
       usb.purge();
       reg_read(SYS_ID, value, status);
@@ -772,13 +418,13 @@ module tb_top;
       return;
     end
 
-    reg_write(SYS_RESET, action.value, status);
+    reg_write(SYS_RESET, action_value[index], status);
     if (status != 8'h00) begin
       reset_errors++;
       $display("%0.3f us: reset write answered %h", $realtime / 1000.0, status);
     end
 
-    if (action.value[6:0] & RESET_CORE) begin
+    if (domains & RESET_CORE) begin
       in_reset = 0;
       status = 8'h02;
       for (int poll = 0; poll < 400 && status == 8'h02; poll++) begin
@@ -790,51 +436,56 @@ module tb_top;
       check(status == 8'h00 && value == CORE_ID_VALUE, "first core register access after the core reset");
 
       clear_ring();
-      for (int i = 0; i < action.restore_count; i++)
-        usb_post(restore_addr[action.restore_first + i], restore_value[action.restore_first + i]);
+      first = action_restore_first[index];
+      for (int i = 0; i < action_restore_count[index]; i++)
+        usb_post(restore_addr[first + i], restore_value[first + i]);
       usb_drain();
     end
 
-    if ((action.value[6:0] & RESET_TX) && action.has_probe) begin
+    if ((domains & RESET_TX) && action_has_probe[index]) begin
       logic [7:0] status_address, status_low;
-      reg_write(HM_ADDRESS, action.probe_addr, status_address);
+      reg_write(HM_ADDRESS, action_probe_addr[index], status_address);
       reg_read(HM_DATA_LO, value, status_low);
       reg_read(HM_DATA_HI, high, status);
-      check(status_address == 8'h00 && status_low == 8'h00 && status == 8'h00 && {high, value} == action.probe_data,
+      check(status_address == 8'h00 && status_low == 8'h00 && status == 8'h00 &&
+            {high, value} == action_probe_data[index],
             $sformatf("host memory beat %h read across the clk_tx reset: %h, expected %h",
-                      action.probe_addr, {high, value}, action.probe_data));
+                      action_probe_addr[index], {high, value}, action_probe_data[index]));
     end
   endtask
 
   // a register access that the scenario checks: the status, and for a read
   // the bits of the mask
-  task automatic checked_access(input action_t action);
-    logic [31:0] value;
+  task automatic checked_access(input int index);
+    logic [31:0] addr, expected, mask, value;
     logic [7:0] status;
-    if (action.kind == ACTION_CHECKED_WRITE) begin
-      reg_write(action.addr, action.value, status);
-      check(status == action.status,
+    addr = action_addr[index];
+    expected = action_value[index];
+    mask = action_mask[index];
+    if (action_kind[index] == ACTION_CHECKED_WRITE) begin
+      reg_write(addr, expected, status);
+      check(status == action_status[index],
             $sformatf("%0.3f us: write of %h to %s at %h answered %h, expected %h", $realtime / 1000.0,
-                      action.value, action.name, action.addr, status, action.status));
+                      expected, action_name[index], addr, status, action_status[index]));
       return;
     end
-    reg_read(action.addr, value, status);
-    check(status == action.status && (status != 8'h00 || (value & action.mask) == action.value),
+    reg_read(addr, value, status);
+    check(status == action_status[index] && (status != 8'h00 || (value & mask) == expected),
           $sformatf("%0.3f us: %s at %h reads %h (%0d) with status %h, expected %h (%0d) under mask %h with status %h",
-                    $realtime / 1000.0, action.name, action.addr, value, value, status, action.value,
-                    action.value, action.mask, action.status));
+                    $realtime / 1000.0, action_name[index], addr, value, value, status, expected,
+                    expected, mask, action_status[index]));
   endtask
 
   task automatic run_actions();
-    foreach (actions[i]) begin
-      delay_until(t0 + actions[i].at);
-      case (actions[i].kind)
-        ACTION_WRITE: usb_post(actions[i].addr, actions[i].value);
+    foreach (action_kind[i]) begin
+      delay_until(t0 + action_at[i]);
+      case (action_kind[i])
+        ACTION_WRITE: usb_post(action_addr[i], action_value[i]);
         ACTION_RESET: begin
           usb_drain();
-          reset_action(actions[i]);
+          reset_action(i);
         end
-        default: checked_access(actions[i]);
+        default: checked_access(i);
       endcase
     end
     usb_drain();
@@ -927,11 +578,11 @@ module tb_top;
   task automatic check_counters();
     logic [31:0] value;
     logic [7:0] status;
-    foreach (counters[i]) begin
-      reg_read(counters[i].addr, value, status);
-      check(status == 8'h00 && value == counters[i].value,
-            $sformatf("counter %s at %h: %0d (status %h), expected %0d", counters[i].name,
-                      counters[i].addr, value, status, counters[i].value));
+    foreach (counter_addr[i]) begin
+      reg_read(counter_addr[i], value, status);
+      check(status == 8'h00 && value == counter_value[i],
+            $sformatf("counter %s at %h: %0d (status %h), expected %0d", counter_name[i],
+                      counter_addr[i], value, status, counter_value[i]));
     end
   endtask
 
@@ -1051,12 +702,12 @@ module tb_top;
         logic used;
         logic [23:0] key;
         logic [31:0] data, pa;
-        used = device ? device_b.store_used[slot] : device_a.store_used[slot];
+        used = device ? board.device_b.store_used[slot] : board.device_a.store_used[slot];
         if (!used)
           continue;
-        key = device ? device_b.store_key[slot] : device_a.store_key[slot];
-        data = device ? device_b.store_data[slot] : device_a.store_data[slot];
-        pa = key_address(key);
+        key = device ? board.device_b.store_key[slot] : board.device_a.store_key[slot];
+        data = device ? board.device_b.store_data[slot] : board.device_a.store_data[slot];
+        pa = board.key_address(key);
         if (known.exists({pa[31:6], 6'd0}) || (pa >= cq_base && pa < cq_base + (32'd16 << cq_log2)))
           continue;
         if (data != 32'h0) begin
@@ -1085,23 +736,14 @@ module tb_top;
       failed++;
       finish("could not load the inputs");
     end
-    loaded = load_stimulus() && load_expect();
-    if (loaded) begin
-      $readmemh({case_dir, "/frames.hex"}, frame_bytes);
-      foreach (frames[i])
-        if (frames[i].offset + frames[i].length > frame_byte_count)
-          loaded = 1'b0;
-      foreach (actions[i])
-        if (actions[i].edge_port > 3 || actions[i].edge_offset + actions[i].edge_length > frame_byte_count)
-          loaded = 1'b0;
-    end
+    loaded = load_case(case_dir);
     if (!loaded) begin
       failed++;
       finish("could not load the inputs");
     end
     check(1'b1, "inputs loaded");
     $display("case %s: %0d frames, %0d actions, %0d blocks, %0d completions, end at %0.0f ns",
-             case_dir, frames.size(), actions.size(), block_addr.size(), cq_total, run_end);
+             case_dir, frame_port.size(), action_kind.size(), block_addr.size(), cq_total, run_end);
 
     if (!$value$plusargs("usb_stall=%d", usb_stall))
       usb_stall = 0;
@@ -1155,7 +797,7 @@ module tb_top;
     end
     check(status == 8'h00 && value[0], "SDRAM initialized after power-on");
     check(led[5] === 1'b1, "SDRAM initialized shown on LED 5");
-    check(preload(), "host memory loaded into the SDRAM models");
+    check(board.preload(), "host memory loaded into the SDRAM models");
 
     // configuration, then every qp enabled at time zero
     foreach (config_addr[i])
@@ -1186,10 +828,10 @@ module tb_top;
     check(reset_errors == 0, "reset register writes answered done");
     check(post_errors == 0, $sformatf("%0d register writes answered done", posted));
     // the model enables every qp at time zero, which the bridge takes a while to do
-    if (frames.size() != 0) begin
+    if (frame_at.size() != 0) begin
       realtime first_frame;
-      first_frame = frames[0].at;
-      foreach (frames[i]) if (frames[i].at < first_frame) first_frame = frames[i].at;
+      first_frame = frame_at[0];
+      foreach (frame_at[i]) if (frame_at[i] < first_frame) first_frame = frame_at[i];
       check(enabled_at >= 0.0 && enabled_at <= t0 + first_frame,
             $sformatf("every qp enabled by %0.3f us, before the first frame at %0.3f us", enabled_at / 1000.0,
                       (t0 + first_frame) / 1000.0));
@@ -1197,7 +839,7 @@ module tb_top;
     for (int p = 0; p < 4; p++) begin
       int sent;
       sent = 0;
-      foreach (frames[i]) if (frames[i].port == p) sent++;
+      foreach (frame_port[i]) if (frame_port[i] == p) sent++;
       check(frames_sent[p] == sent, $sformatf("port %0d sent its %0d frames by the end", p, sent));
     end
     show_figures();
@@ -1211,8 +853,9 @@ module tb_top;
     check_requests();
 `endif
 
-    check(device_a.errors == 0 && device_b.errors == 0,
-          $sformatf("SDRAM device timing (%0d and %0d violations)", device_a.errors, device_b.errors));
+    check(board.device_a.errors == 0 && board.device_b.errors == 0,
+          $sformatf("SDRAM device timing (%0d and %0d violations)", board.device_a.errors,
+                    board.device_b.errors));
 `ifndef NETLIST
     $display("figures: %0d changes of pad and crossing registers watched", edge_watch_pkg::changes);
     check(edge_watch_pkg::errors == 0,
