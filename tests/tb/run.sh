@@ -72,7 +72,7 @@ echo "building the $build image"
 start=$(date +%s)
 if ! verilator --binary --timing -O2 -j "$jobs" --top-module tb_top -Mdir "$out/obj" -o sim \
      -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-     -CFLAGS -O1 ${COVERAGE:+--coverage-line} "${sources[@]}" > "$out/build.log" 2>&1; then
+     -Itests/tb -CFLAGS -O1 ${COVERAGE:+--coverage-line} "${sources[@]}" > "$out/build.log" 2>&1; then
   grep -m 20 -E '%Error' "$out/build.log"
   echo "FAIL build, see $out/build.log"
   echo "0 passed, 1 failed"

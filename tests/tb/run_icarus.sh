@@ -54,7 +54,7 @@ for file in tests/tb/cells/*.sv; do
 done
 
 start=$(date +%s)
-if ! iverilog -g2012 -s tb_idle -o "$out/idle.vvp" "$out/rrs_top_rtl.v" "${models[@]}" \
+if ! iverilog -g2012 -I tests/tb -s tb_idle -o "$out/idle.vvp" "$out/rrs_top_rtl.v" "${models[@]}" \
      tests/tb/case_files.sv tests/tb/models/sdram_model.sv tests/tb/models/usb_fifo_model.sv \
      tests/tb/sdram_board.sv tests/tb/tb_idle.sv \
      > "$out/build.log" 2>&1; then

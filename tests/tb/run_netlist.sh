@@ -83,7 +83,7 @@ echo "building the netlist testbench"
 start=$(date +%s)
 if ! verilator --binary --timing -O1 -j 3 --top-module tb_top -Mdir "$out/obj" -o sim -DNETLIST \
      -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-PINMISSING \
-     -I"$patched" -I"$cells" -CFLAGS -O1 "$patched/cells_sim.v" "${blackboxes[@]}" "$out/rrs_top.v" \
+     -I"$patched" -I"$cells" -Itests/tb -CFLAGS -O1 "$patched/cells_sim.v" "${blackboxes[@]}" "$out/rrs_top.v" \
      tests/tb/case_files.sv tests/tb/models/sdram_model.sv tests/tb/models/usb_fifo_model.sv tests/tb/sdram_board.sv \
      tests/tb/rgmii_phy.sv tests/tb/tb_top.sv \
      > "$out/build.log" 2>&1; then
