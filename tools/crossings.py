@@ -65,8 +65,14 @@ def paths_of(table):
 
 
 def match_path(paths, source_clock, target_clock, source, target, reset):
-    """First path of the table that takes this source and target."""
-    for item in paths:
+    """First path of the table that takes this source and target.
+
+    Paths that name their synchronizer are tried before the data paths, whose
+    targets are open, so that a renamed pointer register is still taken by
+    its own crossing."""
+    ordered = [item for item in paths if item["kind"] != "data"] + \
+              [item for item in paths if item["kind"] == "data"]
+    for item in ordered:
         if (item["kind"] == "reset") != reset:
             continue
         if not re.fullmatch(item["from"], source_clock) or not re.fullmatch(item["to"], target_clock):
