@@ -82,23 +82,22 @@ this text unless a run record names another.
   completion ring back and compares them with the model, and makes timed
   register reads and writes. Every case watches the SDRAM pad registers, the
   transmit pins, the USB control pins and the Gray pointers and counts of the
-  crossings, which may change only at an edge of their own clock. Of the 40
-  cases of 3783563, 39 pass in the behavioral and in the ECP5 build
-  (runs/regression-cases.md, runs/register-cases.md), among them
+  crossings, which may change only at an edge of their own clock. All 46
+  cases pass in the behavioral and in the ECP5 build on a2b2c1b
+  (runs/top-level-all-2.md), among them
   minimum_frames_tx with a clk_tx reset in mid-traffic (runs/tx-reset-replay.md)
-  and 21 regression cases for the register, counter, message-unit and
-  translation-cache rules, three of them with arbitrary SRAM contents at
-  power-on. unposted_qp_at_line_rate fails (known issues). Six further
-  regression cases read every register at its reset value after power-on,
-  with and without arbitrary SRAM contents, and after a core reset, and pass
-  on 9c80974 (runs/reset-values.md). CI runs the short cases in both builds
-  and the regression cases in the behavioral build.
+  and 28 regression cases: the register, counter, message-unit and
+  translation-cache rules (runs/regression-cases.md, runs/register-cases.md),
+  design-review case R10 at line rate (runs/r10-line-rate.md), and every
+  register at its reset value after power-on, with and without arbitrary SRAM
+  contents, and after a core reset (runs/reset-values.md). CI runs the short
+  cases in both builds and the regression cases in the behavioral build.
 - The top-level cases reach 91.5% of the RTL's lines on 02834d7, against a
   floor of 90% (runs/coverage-3.md).
 - The four-state Icarus run of the wired top level (`make four-state`) goes
   through reset, SDRAM initialization and a three-frame traffic case, matches
   the model and shows no unknown control output after reset, in both builds,
-  on 3783563 (runs/four-state-4.md).
+  on 3783563 and again on a2b2c1b (runs/four-state-4.md).
 - Each external interface is built as its timing budget assumes (a DELAYG on
   every RGMII receive input, I/O-cell registers on every USB bridge pin), and
   a check on the synthesized and packed netlist holds it so. Every budget
@@ -110,12 +109,9 @@ this text unless a run record names another.
 - The top-level smoke case passes on the synthesized netlist, 157 passed and
   0 failed (runs/netlist-smoke-4.md, on 9c80974).
 - The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
-- `.ci/run` with an empty HOME passes 23 of 23 checks in 879 s on 03b58e5
-  in a fresh clone. Its RTL differs from this text's in two comment labels
-  and in a0f814b, which merges the message unit's two wait-list blocks and
-  was run through the message unit, core-level and quick hazard tests and
-  two short top-level cases only. `make ci` passed them in 765 s
-  on 73bc43b (runs/ci-4.md).
+- `.ci/run` with an empty HOME passes in a fresh clone of 188268f in 600 s:
+  26 checks pass and the I/O budget check fails as a listed known miss, the
+  RGMII receive hold margin (runs/ci-5.md).
 - Out of context, every core unit but the message unit meets its target of
   66.7 MHz (a third above clk_core) on seed 1, and the port's rx_clk and
   clk_tx paths meet 166 MHz. The SDRAM controller, host emulator and trace were
@@ -152,9 +148,9 @@ The overuse is spread over the device, with the tracker banks, the payload
 memory and the message unit charged with about a fifth each, and the
 length-2 wires three quarters full. After placement clk_core is estimated at
 about 27 MHz against 50, and the message unit, at 32 to 34 MHz alone, still
-limits it. On 3783563, with 256-entry ack queues, a source for every trace
-event and the I/O-cell registers, the image takes 52,596 LUT4, 4,352 carry
-and 1,426 distributed-RAM cells and packs into 72,960 logic cells (87.2%)
+limits it. On 188268f, with 256-entry ack queues, a source for every trace
+event and the I/O-cell registers, the image takes 52,711 LUT4, 4,366 carry
+and 1,426 distributed-RAM cells and packs into 73,119 logic cells (87.4%)
 and 207 block RAMs (runs/ci-5.md). No routing was tried on it.
 
 ### Known issues
@@ -166,8 +162,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | Message unit at 32.34 MHz out of context against 66.7, and 16,298 logic cells (448 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs | missed target | the critical path lies inside the execute stage, which reads the block word and makes the record, completion and block-table decision in one cycle; the stage must be split over two cycles (runs/msgunit-mends.md, runs/ooc-msgunit.md) |
 | Message unit block lookup compares six group bits | weakness | it relies on every MSN from next to fetch being kept, which bounds a QP's blocks to 50 consecutive groups; only simulation checks watch the bound |
 | Message unit cases pool_reclaim and ecc depend on issue timing | weakness | an injected error can land on a word that is written again before any read, and the idle QP of pool_reclaim fetches its reclaimed descriptors again as soon as room appears; issue one cycle later made both fail (runs/ooc-msgunit.md) |
-| The whole image takes 52,596 LUT4, 4,352 carry and 1,426 distributed-RAM cells and 207 block RAMs on 3783563, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 72,960 logic cells of 83,640 (87.2%) | missed target | the message unit and tracker banks are over their shares, the four 256-entry ack queues add about 1,400 cells; each cell of distributed RAM costs about six logic cells (runs/ci-5.md, runs/full-size-4.md) |
-| Full-size place and route: placed, not routed, so no routed Fmax, hold figure or bitstream | missed target, three attempts | at 96% (runs/full-size-2.md), at 88.5% (runs/full-size-3.md) and at 83.7% with the block RAMs fixed (runs/full-size-4.md) router2 reaches its lowest overuse by its fourth to sixth iteration and then rises, and router1 stalls; best figure 36,880 overused wires at router2's sixth iteration (run ab2 on 03b58e5, runs/full-size-4.md); the length-2 wires are three quarters full over the whole device; the heap placer with a lower density, placement without timing and router2's alternative weights did not help; clk_core about 27 MHz after placement; the image of 3783563 is 3.5 points fuller and was not placed |
+| The whole image takes 52,711 LUT4, 4,366 carry and 1,426 distributed-RAM cells and 207 block RAMs on 188268f, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 73,119 logic cells of 83,640 (87.4%) | missed target | the message unit and tracker banks are over their shares, and the four 256-entry ack queues add about 1,400 cells; each cell of distributed RAM costs about six logic cells (runs/ci-5.md, runs/full-size-4.md) |
+| Full-size place and route: placed, not routed, so no routed Fmax, hold figure or bitstream | missed target, three attempts | at 96% (runs/full-size-2.md), at 88.5% (runs/full-size-3.md) and at 83.7% with the block RAMs fixed (runs/full-size-4.md) router2 reaches its lowest overuse by its fourth to sixth iteration and then rises, and router1 stalls; best figure 36,880 overused wires at router2's sixth iteration (run ab2 on 03b58e5, runs/full-size-4.md); the length-2 wires are three quarters full over the whole device; the heap placer with a lower density, placement without timing and router2's alternative weights did not help; clk_core about 27 MHz after placement; the image of 188268f is 3.7 points fuller and was not placed |
 | Tracker banks at 3,832 logic cells each against 2,400 LUTs | missed target | SECDED on two memories, the 128-bit stage logic and its first-one search, and queues that carry whole packets (runs/ooc-tracker.md) |
 | Port logic 11,232 logic cells for four ports against 11,200 LUTs before the enable copies and the ack-builder cut; placement and host-write channel 5,401 against 4,000; host emulator 3.4k against 3,000 | missed target | recorded in the unit run records (runs/area-core-glue.md, runs/ooc-place.md, runs/ooc-proto.md) |
 | System and prototype-port register blocks | partly built | rrs_top carries a small block (reset control, reset_hold, the bridges' drop counts); the full block of the Registers document is not built |

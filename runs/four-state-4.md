@@ -116,3 +116,7 @@ wall time:
 
 Which of the merged changes removed the unknown completion write of the
 behavioral build was not isolated.
+
+`make four-state` on a2b2c1b, where the two testbenches share their board
+and case-file code, passed in both builds as well (139 s and 283 s, 2 passed
+and 0 failed in each).
