@@ -44,7 +44,7 @@ crossing FIFOs whose two ends are reset together.
 ## Results on 0a1924d
 
 Every case fails, in the behavioral and the ECP5 build alike, for the reason
-of its problem report. Times are those of one case in the behavioral build,
+given with it above. Times are those of one case in the behavioral build,
 model and simulation, with two cases side by side. The ECP5 build takes about
 twice as long, and building either image takes 45 to 72 s.
 

@@ -61,12 +61,13 @@ the three power-on cases, which start from zeroed block RAM there.
     core_reset_remapped_page: free_cells reads 578, wait_losses 1, host memory 0100c400: 00, expected 83
     fault_kept:               xlat_requests reads 3, qp 90 completion 1 status 0x20, expected 0x04
 
-## Results on the mended branches
+## Results with the mends
 
-The cases were run in scratch worktrees of fix-msgunit and fix-xcache with
-this branch's test changes applied, and in a scratch merge of the two.
+The cases were run on the message-unit mends (3d32db0) and on the translation
+cache mends (9ec8163), each without the other, with the test changes applied,
+and on a merge of the two.
 
-| Case | 0a1924d | fix-msgunit 3d32db0 | fix-xcache 9ec8163 | merged, 3d32db0 and 8c92437 with 9ec8163 |
+| Case | 0a1924d | message unit 3d32db0 | translation cache 9ec8163 | merged, 3d32db0 and 8c92437 with 9ec8163 |
 |---|---|---|---|---|
 | nothing_posted_wait_loss | fail | pass (both builds) | fail | pass |
 | unposted_qp_at_line_rate | fail | fail (both builds) | fail | fail |
@@ -80,14 +81,13 @@ this branch's test changes applied, and in a scratch merge of the two.
 | core_reset_remapped_page | fail | fail | pass (both builds) | pass |
 | fault_kept | fail | fail | pass (both builds) | pass |
 
-The merged trees (fix-msgunit 3d32db0, then 8c92437, with fix-xcache
-9ec8163) were run with `tests/tb/run.sh behav all`, and 29 of 30 cases
+The merged trees (3d32db0, then 8c92437, with 9ec8163) were run with `tests/tb/run.sh behav all`, and 29 of 30 cases
 passed on each. In the ECP5 build 11 of the 12 new cases passed on the first
 of them. The 18 earlier cases pass on the merged
-tree and on this branch (behavioural `all`, and the short set in both
+tree and on the tree with only the test changes (behavioural `all`, and the short set in both
 builds).
 
-unposted_qp_at_line_rate still fails on every fix-msgunit revision tried.
+unposted_qp_at_line_rate still fails on every message-unit revision tried.
 On 3d32db0 its discards come, but late, and the core holds its lanes back
 long enough for each port's receive bridge to drop one frame. The dropped
 frames return as message-lost records with one hole on each of the four QPs:
@@ -104,7 +104,7 @@ change for packets without a record, the same reads showed 8 discards every
 20 to 30 µs and no bridge drop.
 
 On 8c92437, which keeps the wait lists in order of arrival, merged with
-fix-xcache 9ec8163, `behav all` again gives 29 of 30. The bridges drop
+9ec8163, `behav all` again gives 29 of 30. The bridges drop
 nothing and the records are right, but the discards still trail the bound:
 
     FAIL 515.650 us: free_cells at 00000024 reads 000001ef (495) ..., expected 00000240 (576)
@@ -126,7 +126,7 @@ traced further.
 - power_on_traffic showed no payload byte at an address that no page-table
   entry gives, with seed 3 nor, run by hand, with seeds 4 to 8. Its failures
   were the records, free_cells (12 to 1,018) and the ECC counters. On
-  fix-xcache both power-on scenarios pass with seeds 4 to 8 as well.
+  9ec8163 both power-on scenarios pass with seeds 4 to 8 as well.
 - The power-on cases say nothing in the ECP5 build, where the plusarg has no
   effect.
 - The merged tree was run once, on one pair of revisions. The earlier 18

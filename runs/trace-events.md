@@ -64,7 +64,7 @@ Events on the trace_events case, behavioral build:
 | 0x0F | ECC error | 0 | 1 |
 | | checks failed | 38 of 433 | 0 of 457 |
 
-The case is the one on the test-regs branch, applied without committing. An
+The case is trace_events, run before it was merged. An
 earlier form of it looked parks up by QP and PSN and failed one check on the
 four packets that waited for a translation, which carry PSN 0; it now matches
 those by packet number.
