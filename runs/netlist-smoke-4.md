@@ -11,3 +11,10 @@ The case gained one check since 08bec61 (runs/netlist-smoke-3.md). The edge
 watcher of the top-level testbench names RTL signals and is left out of the
 netlist build. Only this one case was run on the netlist, and in the two-state
 Verilator build only.
+
+It was run again on 188268f, which adds the translation cache's prefetch drop,
+the message unit's skipped empty operations and the shared board and
+case-file code of the testbenches. Synthesis took 498 s and the build 677 s:
+
+    PASS netlist smoke run of message_lengths
+    157 passed, 0 failed
