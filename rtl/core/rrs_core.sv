@@ -149,6 +149,7 @@ module rrs_core
       .lane_bytes      (lane_bytes[p]),
       .lane_bad        (lane_bad[p]),
       .udp_port        (udp_port),
+      .now_stamp       (stamp_t'(now_us)),
       .qp_enable_write (qp_enable_write),
       .qp_enable_row   (qp_enable_row),
       .qp_enable_data  (qp_enable_data),

@@ -642,6 +642,16 @@ module rrs_msgunit
     end
   end
 
+  // a packet's wait starts at the end of its frame. the stamp keeps the low
+  // byte of now_us from then, so acceptance must follow within 255 us
+  logic [15:0] acc_t0;
+
+  always_comb begin
+    stamp_t stamp;
+    stamp  = acc_pkt[acc_pick].stamp;
+    acc_t0 = {(stamp > now_us[7:0]) ? now_us[15:8] - 8'd1 : now_us[15:8], stamp};
+  end
+
   function automatic op_t follow_op(input follow_t f);
     op_t o;
     o = '0;
@@ -735,7 +745,8 @@ module rrs_msgunit
     cand_op[SRC_ACC].pkt  = acc_pkt[acc_pick];
     cand_op[SRC_ACC].qp   = acc_pkt[acc_pick].qp;
     cand_op[SRC_ACC].msn  = acc_pkt[acc_pick].msn;
-    cand_op[SRC_ACC].t0   = now_us;
+    cand_op[SRC_ACC].pkt.stamp = '0;
+    cand_op[SRC_ACC].t0   = acc_t0;
     cand_ok[SRC_ACC] = acc_any && xj_ok && fr_ok && we_ok && xq_ok;
 
     // SRC_PRE

@@ -72,12 +72,13 @@ module rrs_payload
 
   localparam int LANE_BITS = $clog2(PORTS);
 
-  // table entry: pkt_t without its pkt field, then cells 1 to 3
+  // table entry: pkt_t without its stamp and pkt fields, then cells 1 to 3
   localparam int PKT_BITS  = $bits(pkt_t);
-  localparam int INFO_BITS = PKT_BITS - $bits(cell_t);
+  localparam int LOW_BITS  = $bits(stamp_t) + $bits(cell_t);
+  localparam int INFO_BITS = PKT_BITS - LOW_BITS;
 
   function automatic logic [127:0] pack_entry(input pkt_t pkt, input cell_t [3:0] cells);
-    return 128'({cells[3], cells[2], cells[1], pkt[PKT_BITS-1:$bits(cell_t)]});
+    return 128'({cells[3], cells[2], cells[1], pkt[PKT_BITS-1:LOW_BITS]});
   endfunction
 
   function automatic logic [2:0] cells_used(input logic [10:0] seglen);
@@ -280,7 +281,7 @@ module rrs_payload
   cell_t [3:0] entry_cells;
 
   always_comb begin
-    entry_pkt   = pkt_t'({table_rdata[INFO_BITS-1:0], index_line[1]});
+    entry_pkt   = pkt_t'({table_rdata[INFO_BITS-1:0], stamp_t'(0), index_line[1]});
     entry_cells = {table_rdata[INFO_BITS +: 3 * $bits(cell_t)], index_line[1]};
   end
 

@@ -21,12 +21,14 @@ package rrs_pkg;
   typedef logic [15:0] msn_t;
   typedef logic [7:0]  qp_t;
   typedef logic [9:0]  cell_t;
+  typedef logic [7:0]  stamp_t;
 
   // transport opcodes
   localparam logic [3:0] OP_DATA = 4'd1;
   localparam logic [3:0] OP_ACK  = 4'd2;
 
-  // committed packet, identified by its first cell
+  // committed packet, identified by its first cell. stamp holds the low
+  // bits of now_us at the end of the frame and is not kept in the packet table
   typedef struct packed {
     qp_t         qp;
     psn_t        psn;
@@ -35,6 +37,7 @@ package rrs_pkg;
     logic [20:0] length;
     logic [10:0] seglen;
     logic [1:0]  port;
+    stamp_t      stamp;
     cell_t       pkt;
   } pkt_t;
 

@@ -15,6 +15,7 @@ module rrs_port_rx
   input  logic             lane_bad,
 
   input  logic [15:0]      udp_port,
+  input  stamp_t           now_stamp,
   input  logic             qp_enable_write,
   input  logic [3:0]       qp_enable_row,
   input  logic [15:0]      qp_enable_data,
@@ -490,6 +491,7 @@ module rrs_port_rx
       commit_pkt.length <= length;
       commit_pkt.seglen <= segment_length[10:0];
       commit_pkt.port   <= PORT;
+      commit_pkt.stamp  <= now_stamp;
       commit_pkt.pkt    <= cells[0];
       for (int i = 0; i < 4; i++)
         commit_cells[i] <= cells[i];

@@ -22,7 +22,16 @@ module tb_msgunit_hazards;
   // dut
 
   logic [BANKS-1:0] acc_valid = '0, acc_ready;
-  pkt_t [BANKS-1:0] acc_pkt;
+  pkt_t [BANKS-1:0] acc_pkt, acc_held;
+
+  // every presented packet carries the current time as its frame stamp, so
+  // its wait starts when the unit takes it
+  always_comb
+    for (int b = 0; b < BANKS; b++) begin
+      acc_pkt[b]       = acc_held[b];
+      acc_pkt[b].stamp = stamp_t'(now_us);
+    end
+
   logic [BANKS-1:0] base_valid = '0, base_ready;
   qp_t  [BANKS-1:0] base_qp;
   psn_t [BANKS-1:0] base_psn;
@@ -288,7 +297,7 @@ module tb_msgunit_hazards;
           if (bank_events[b].size() > 0 && bank_events[b][0].at <= cycle + 1) begin
             acc_valid[b]  <= !bank_events[b][0].is_base;
             base_valid[b] <= bank_events[b][0].is_base;
-            acc_pkt[b]    <= bank_events[b][0].pkt;
+            acc_held[b]   <= bank_events[b][0].pkt;
             base_qp[b]    <= bank_events[b][0].qp;
             base_psn[b]   <= bank_events[b][0].psn;
             if (!bank_events[b][0].is_base)

@@ -21,7 +21,17 @@ module tb_msgunit;
 
   // dut
   logic [BANKS-1:0] acc_valid = '0, acc_ready;
-  pkt_t [BANKS-1:0] acc_pkt;
+  pkt_t [BANKS-1:0] acc_pkt, acc_held;
+
+
+  // every presented packet carries the current time as its frame stamp, so
+  // its wait starts when the unit takes it
+  always_comb
+    for (int b = 0; b < BANKS; b++) begin
+      acc_pkt[b]       = acc_held[b];
+      acc_pkt[b].stamp = stamp_t'(now_us);
+    end
+
   logic [BANKS-1:0] base_valid = '0, base_ready;
   qp_t  [BANKS-1:0] base_qp;
   psn_t [BANKS-1:0] base_psn;
@@ -328,7 +338,7 @@ module tb_msgunit;
           e = bank_head(b);
           acc_valid[b]  <= !e.is_base;
           base_valid[b] <= e.is_base;
-          acc_pkt[b]    <= e.pkt;
+          acc_held[b]   <= e.pkt;
           base_qp[b]    <= e.qp;
           base_psn[b]   <= e.psn;
         end else begin

@@ -11,6 +11,7 @@ module area_port_rx
   input  logic [1:0]     lane_bytes,
   input  logic           lane_bad,
   input  logic [15:0]    udp_port,
+  input  stamp_t         now_stamp,
   input  logic           qp_enable_write,
   input  logic [3:0]     qp_enable_row,
   input  logic [15:0]    qp_enable_data,
@@ -56,7 +57,7 @@ module area_port_rx
 
   rrs_port_rx #(.PORT(2'd1)) rx (
     .clk, .rst_n, .lane_valid, .lane_ready, .lane_data, .lane_sof, .lane_eof, .lane_bytes, .lane_bad,
-    .udp_port, .qp_enable_write, .qp_enable_row, .qp_enable_data, .alloc_valid, .alloc_ready,
+    .udp_port, .now_stamp, .qp_enable_write, .qp_enable_row, .qp_enable_data, .alloc_valid, .alloc_ready,
     .alloc_count, .alloc_done, .alloc_ok, .alloc_cells(granted), .pw_valid, .pw_ready, .pw_cell,
     .pw_word, .pw_data, .commit_valid, .commit_ready, .commit_pkt, .commit_cells(committed),
     .abort_valid, .abort_ready, .abort_cells(aborted), .abort_count, .drop_count(drops),

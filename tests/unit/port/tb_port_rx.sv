@@ -27,6 +27,7 @@ module tb_port_rx;
   logic [127:0]     pw_data;
   logic             commit_valid, commit_ready;
   pkt_t             commit_pkt;
+  stamp_t           now_stamp = '0;
   cell_t            commit_cells [4];
   logic             abort_valid, abort_ready;
   cell_t            abort_cells [4];

@@ -32,7 +32,7 @@ module tb_xcheck;
 
   rrs_port_rx parser (
     .clk, .rst_n, .lane_valid, .lane_ready, .lane_data, .lane_sof, .lane_eof, .lane_bytes,
-    .lane_bad, .udp_port(16'd4800), .qp_enable_write, .qp_enable_row, .qp_enable_data,
+    .lane_bad, .udp_port(16'd4800), .now_stamp('0), .qp_enable_write, .qp_enable_row, .qp_enable_data,
     .alloc_valid, .alloc_ready(1'b1), .alloc_count, .alloc_done, .alloc_ok, .alloc_cells,
     .pw_valid, .pw_ready(1'b1), .pw_cell, .pw_word, .pw_data,
     .commit_valid, .commit_ready(1'b1), .commit_pkt, .commit_cells,
