@@ -237,7 +237,8 @@ are 10 bits, 0 to 575.
    pw_cell, pw_word, pw_data    in   cell, word 0 to 15 of the cell, 128 bits
    commit_valid/ready           in   packet complete and good
    commit_pkt, commit_cells[4]  in   pkt_t and its cells, written to the packet
-                                     table at index commit_pkt.pkt
+                                     table at index commit_pkt.pkt without
+                                     the stamp
    abort_valid/ready            in   frame discarded after its cells were granted
    abort_cells[4], abort_count  in   cells to return to the free list
    cmt_valid/ready, cmt_pkt     out  committed packets towards the tracker
@@ -247,6 +248,16 @@ are 10 bits, 0 to 575.
 A lane writes the last payload word of a packet before it commits it, and the
 payload RAM write of that word is complete before the packet appears on
 cmt. When no cells are granted the frame is dropped as no cell.
+
+The lane sets ``commit_pkt.stamp`` to the low eight bits of ``now_us`` in the
+cycle in which it finishes the frame, and the packet's wait for its descriptor
+and translations is counted from that time. The stamp travels with the packet
+through the tracker banks. ``rrs_msgunit`` rebuilds the 16-bit start as the
+latest time, not after ``now_us``, whose low bits equal the stamp. This is
+exact while the unit takes the packet within 255 µs of its frame, and a packet
+taken later would appear younger by a multiple of 256 µs. The packet table
+does not keep the stamp, because a packet read back for a replay takes its
+start from its wait list.
 
 .. table:: Read and free ports of rrs_payload
 
@@ -378,7 +389,7 @@ its head. The steps of a walk take turns with age visits.
    xj_dir       27     page directory of the QP's protection domain
    xj_va        32     descriptor va + index * 1,024
    xj_len       11     segment length, 1 to 1,024
-   xj_t0        16     microsecond stamp of the packet's commit
+   xj_t0        16     start of the packet's wait in µs (end of its frame)
    ============ ====== ====================================================
 
 ``xpf_valid``, ``xpf_qp``, ``xpf_dir`` and ``xpf_vpn`` carry translation

@@ -192,7 +192,6 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | IDDRX1F, ODDRX1F and DELAYG simulation models follow the documented behaviour without a hardware comparison | unchecked | |
 | Full-length rate runs in Verilator | not built | release step, not yet run |
 | Later change: 2 MiB pages in the translation cache | not built | planned in runs/ooc-xcache.md; the set word has room for the page-size bit |
-| Wait loss within 82 µs of the frame's end at line rate: in unposted_qp_at_line_rate 41 of the 260 wait losses come 82 to 86.9 µs after their frame ends | missed target | a packet's wait starts when the message unit accepts it, not at the end of its frame, and placement bursts after a late translation hold acceptance back by up to 17 µs; a frame-end stamp carried with each packet from its lane would mend it; the case reads its registers only 85 µs after the last frame and passes (runs/r10-line-rate.md) |
 | RGMII receive hold margin -0.872 ns (setup 0.570 ns) at the assumed clock insertion of 1.0 to 2.5 ns | missed target (known miss io-budget) | that range is wider than the 1.198 ns that the RGMII window leaves, so no fixed delay closes it; it closes for an insertion of 0.43 to 1.63 ns (doc/timing_budget.rst, runs/io-and-reset-mends.md) |
 | The I/O budgets rest on an assumed clock-network insertion and DELAYG tap | unchecked | nextpnr models the clock network as zero delay, and no run measures the tap |
 | placed counts a zero-length packet when its completion record is written | weakness | the count can lag the placement (runs/register-mends.md) |
@@ -203,3 +202,4 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | The message-unit expiry case under load has no margin | weakness | with other cases before it, packets were discarded 13 µs after their wait limit on four seeds, against 12 (runs/xcache-mends.md) |
 | A trace 0x0F event stands for every uncorrectable read of memory 10 in its cycle | weakness | two or three failing reads in one cycle give one event (runs/trace-events.md) |
 | Out-of-context figures of the message unit, translation cache, host-write channel and tracker bank were taken on their own branches before the merge | unchecked | the merged units were not timed again |
+| A floor request that finds the wait lists' floor queue full can stall the message unit for good | weakness | the request waits at the head of the wait-event queue, and the floor walk that is running needs room in that queue for its replays; the message-unit case orphan_qps stops with 167 packets parked on seeds 2, 3 and 7, while the suite runs seed 1 (runs/r10-frame-stamp.md) |
