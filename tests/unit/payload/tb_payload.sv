@@ -294,10 +294,14 @@ module tb_payload;
         if (!pt_rsp_double)
           fail(TABLE_DOUBLE, "double error in the table not reported");
       end else begin
+        pkt_t kept;
+        // the table leaves the frame stamp out
+        kept       = entry.pkt;
+        kept.stamp = '0;
         if (pt_rsp_double)
           fail(TABLE_READ, "unexpected double error");
-        if (pt_rsp_pkt !== entry.pkt)
-          fail(TABLE_READ, $sformatf("entry %h, expected %h", pt_rsp_pkt, entry.pkt));
+        if (pt_rsp_pkt !== kept)
+          fail(TABLE_READ, $sformatf("entry %h, expected %h", pt_rsp_pkt, kept));
         for (int i = 0; i < entry.count; i++)
           if (pt_rsp_cells[i] !== entry.cells[i])
             fail(TABLE_READ, $sformatf("cell %0d is %0d, expected %0d", i, pt_rsp_cells[i], entry.cells[i]));
