@@ -78,6 +78,11 @@ cells, or 250 without the message unit's saving.
 | `tests/unit/core/run.sh all` | 20 passed, 0 failed |
 | `tests/tb/run.sh behav all -j 6` | 46 passed, 0 failed |
 | `tests/tb/run.sh ecp5 short regress -j 6` | 33 passed, 0 failed |
+| `python3 tests/unit/payload/run.py` | 36 passed, 0 failed (with the testbench's table check mended) |
+| `tests/unit/place/run.sh` | 152 passed, 0 failed |
+| `python3 tests/unit/lib/run.py` | 50 passed, 0 failed |
+| `tests/unit/xcache/run.sh` | 16 passed, 0 failed, every planted fault caught |
+| `python3 tools/mutate.py run 9` | caught at its new line, 442 |
 | `tools/lint.sh`, `tools/check_docs.sh` | clean |
 
 ## Wait-list stall found on other seeds
@@ -102,6 +107,7 @@ mended here.
 
 The core was not synthesized, placed or routed as a whole with the stamp, so
 its share of the image and its effect on timing are estimates from the units
-alone. No case holds a packet in front of the message unit for 256 µs or more,
+alone. The CI checks that need the whole image (synth, pack, io-budget,
+crossings and the netlist planted faults) were not run. No case holds a packet in front of the message unit for 256 µs or more,
 where its start would alias. The four-state run, the netlist smoke case, the
 long cases and the planted-fault table were not run.
