@@ -71,9 +71,11 @@ memory before it loads the scenario's memory list.
    writes          list of {time, reg, qp, value}: register writes during the run
    register_writes list of {time, reg, value, status}: register writes that the
                    model does not see, each checked for its status (default 0)
-   register_reads  list of {time, reg, value, mask, status}: register reads,
-                   each checked for its status (default 0) and, unless value is
-                   null, for value under mask (default 0xFFFFFFFF)
+   register_reads  list of {time, reg, value, mask, status, at_least}: register
+                   reads, each checked for its status (default 0) and, unless
+                   value is null, for value under mask (default 0xFFFFFFFF);
+                   with at_least true the bits under mask must read value or
+                   more, as an unsigned number
    end             time at which the run stops and results are read
    =============== ==============================================================
 

@@ -463,7 +463,12 @@ def main():
     for entry in scenario.get("register_reads", []):
         value = entry.get("value")
         mask = entry.get("mask", 0xFFFFFFFF) if value is not None else 0
-        accesses.append((entry["time"], 1, f"reg_read {entry['time']} {register_address(entry):x} "
+        keyword = "reg_read"
+        if entry.get("at_least"):
+            if value is None:
+                fail(f"register read at {entry['time']} ns is a lower bound without a value")
+            keyword = "reg_read_min"
+        accesses.append((entry["time"], 1, f"{keyword} {entry['time']} {register_address(entry):x} "
                          f"{(value or 0) & mask & 0xFFFFFFFF:x} {mask & 0xFFFFFFFF:x} "
                          f"{entry.get('status', 0):x} {register_label(entry)}"))
     for time, _, text in accesses:
@@ -476,8 +481,8 @@ def main():
     groups = []
     for line in stimulus[timed_from:]:
         keyword, *fields = line.split()
-        if keyword in ("write", "reset", "reg_write", "reg_read"):
-            rank = {"reg_write": 1, "reg_read": 2}.get(keyword, 0)
+        if keyword in ("write", "reset", "reg_write", "reg_read", "reg_read_min"):
+            rank = {"reg_write": 1, "reg_read": 2, "reg_read_min": 2}.get(keyword, 0)
             groups.append((int(fields[0]), rank, [line]))
         else:
             groups[-1][2].append(line)

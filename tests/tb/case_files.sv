@@ -10,6 +10,7 @@ package case_files_pkg;
   localparam int ACTION_RESET         = 1;
   localparam int ACTION_CHECKED_WRITE = 2;
   localparam int ACTION_READ          = 3;
+  localparam int ACTION_READ_AT_LEAST = 4;
 
   // stimulus
   realtime     run_end;
@@ -132,7 +133,7 @@ package case_files_pkg;
         fields = $sscanf(line, "%s %d %d %d", keyword, a, b, c) - 3;
       else if (keyword == "reg_write")
         fields = $sscanf(line, "%s %d %h %h %h %s", keyword, a, b, c, d, name) - 5;
-      else if (keyword == "reg_read")
+      else if (keyword == "reg_read" || keyword == "reg_read_min")
         fields = $sscanf(line, "%s %d %h %h %h %h %s", keyword, a, b, c, d, e, name) - 6;
       else
         fields = 0;
@@ -167,9 +168,11 @@ package case_files_pkg;
       end
 
       // timed actions
-      if (keyword == "write" || keyword == "reset" || keyword == "reg_write" || keyword == "reg_read") begin
+      if (keyword == "write" || keyword == "reset" || keyword == "reg_write" || keyword == "reg_read" ||
+          keyword == "reg_read_min") begin
         add_action(keyword == "write" ? ACTION_WRITE : keyword == "reset" ? ACTION_RESET :
-                   keyword == "reg_write" ? ACTION_CHECKED_WRITE : ACTION_READ, a);
+                   keyword == "reg_write" ? ACTION_CHECKED_WRITE :
+                   keyword == "reg_read" ? ACTION_READ : ACTION_READ_AT_LEAST, a);
         last = action_kind.size() - 1;
         if (keyword == "reset") begin
           action_value[last] = b[31:0];
@@ -182,7 +185,7 @@ package case_files_pkg;
         if (keyword == "reg_write") begin
           action_status[last] = d[7:0];
           action_name[last] = name;
-        end else if (keyword == "reg_read") begin
+        end else if (keyword == "reg_read" || keyword == "reg_read_min") begin
           action_mask[last] = d[31:0];
           action_status[last] = e[7:0];
           action_name[last] = name;

@@ -414,7 +414,7 @@ module tb_top;
   endtask
 
   // a register access that the scenario checks: the status, and for a read
-  // the bits of the mask
+  // the bits of the mask, equal to the value or at least the value
   task automatic checked_access(input int index);
     logic [31:0] addr, expected, mask, value;
     logic [7:0] status;
@@ -429,6 +429,13 @@ module tb_top;
       return;
     end
     reg_read(addr, value, status);
+    if (action_kind[index] == ACTION_READ_AT_LEAST) begin
+      check(status == action_status[index] && (status != 8'h00 || (value & mask) >= expected),
+            $sformatf("%0.3f us: %s at %h reads %h (%0d) with status %h, expected at least %h (%0d) under mask %h with status %h",
+                      $realtime / 1000.0, action_name[index], addr, value, value, status, expected,
+                      expected, mask, action_status[index]));
+      return;
+    end
     check(status == action_status[index] && (status != 8'h00 || (value & mask) == expected),
           $sformatf("%0.3f us: %s at %h reads %h (%0d) with status %h, expected %h (%0d) under mask %h with status %h",
                     $realtime / 1000.0, action_name[index], addr, value, value, status, expected,

@@ -170,7 +170,8 @@ def main():
         for entry in scenario.get(key, []):
             addr = register_address(entry)
             status = entry.get("status", 0)
-            if addr >= CORE_SPACE or status not in (0, 1) or (key == "register_reads" and status):
+            if (addr >= CORE_SPACE or status not in (0, 1) or (key == "register_reads" and status)
+                    or entry.get("at_least")):
                 print(f"{key} entry {entry} lies outside what the core testbench can access", file=sys.stderr)
                 return 2
             when = cycles(entry["time"])
