@@ -179,7 +179,6 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | A packet waiting on a bypass response is not freed at its wait limit | weakness | it holds its cells until the responses of all its pages are in and is then judged, a wait loss if late; the sweep sees only way lists (runs/xcache-mends.md) |
 | Packets waiting on ways lost to a double error in the translation-cache set memory are never freed | weakness (seen by reading) | the set is written back empty and allocates no way until no request is outstanding, so the lost fills reach no other page; no test |
 | The descriptor pool is allocated and reclaimed in groups of eight, so a group with any used entry cannot be reclaimed, and a reclaimed idle QP fetches again as soon as room appears | weakness | second-review case 4 holds in the unit test (640 entries reclaimed, no wait loss) |
-| Top-level case unposted_qp_at_line_rate_timed fails (tb-regress) | failing test | at line rate a packet's wait starts when the message unit accepts it, up to 17 µs after the end of its frame, so up to 11 wait losses of the QP with nothing posted come later than 82 µs after their frames (runs/r10-timed.md) |
 | Ages are checked at wait-list heads only | weakness | a packet queued behind a younger head can exceed the 12 µs bound |
 | A fragmented hole on a dead path walks one run per bank turn, about 30 µs for 256 runs | weakness | other QPs' walks wait behind it, beyond the 12 µs bound |
 | A check-bit error in a valid tracker bitmap word is corrected and counted at every read and never cleaned | weakness | the bitmap RAM updates its check bits from the packet's column instead of encoding the word again (doc/microarchitecture.rst); error injection flips data bits only, so no test covers it |
