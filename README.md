@@ -203,3 +203,5 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | A trace 0x0F event stands for every uncorrectable read of memory 10 in its cycle | weakness | two or three failing reads in one cycle give one event (runs/trace-events.md) |
 | Out-of-context figures of the message unit, translation cache, host-write channel and tracker bank were taken on their own branches before the merge | unchecked | the merged units were not timed again |
 | A floor request that finds the wait lists' floor queue full can stall the message unit for good | weakness | the request waits at the head of the wait-event queue, and the floor walk that is running needs room in that queue for its replays; the message-unit case orphan_qps stops with 167 packets parked on seeds 2, 3 and 7, while the suite runs seed 1 (runs/r10-frame-stamp.md) |
+| A packet's wait start comes from an 8-bit microsecond stamp of its frame's end | weakness (seen by reading) | the start is exact only while the message unit takes the packet within 255 µs of its frame; no case holds a packet that long (runs/r10-frame-stamp.md) |
+| Th and Ta are taken when a tracker bank writes the packet's state, not at the end of its frame | weakness | the lag is the bank's input queue and pipeline, and it was not measured |
