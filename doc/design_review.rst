@@ -123,10 +123,11 @@ Review of the plan
      - medium
      - The wait limit is at most 70 µs, which holds 552 cells with one 10 µs
        sweep, and ages are checked at the list heads.
-     - top-level case unposted_qp_at_line_rate: wait limit 70 µs, one of
-       four QPs with nothing posted, minimum frames on four ports. Every
-       packet of that QP is a wait loss within 85 µs, free_cells reads 576
-       and no port drops a frame
+     - top-level cases unposted_qp_at_line_rate and
+       unposted_qp_at_line_rate_timed: wait limit 70 µs, one of four QPs
+       with nothing posted, minimum frames on four ports. Every packet of
+       that QP is a wait loss within 82 µs of its frame's end, free_cells
+       reads 576 and no port drops a frame
    * - R11
      - The tracker state of a QP needs at least 88 bits, more than the 72 of
        one access to two EBRs, and the packet table needs 576 entries of at
