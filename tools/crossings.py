@@ -31,6 +31,9 @@ def load_table(path):
             table = json.load(f)
     except (OSError, json.JSONDecodeError) as exc:
         raise TableError(f"cannot read {path}: {exc}")
+    instances = table.get("instances", {})
+    if not isinstance(instances, dict) or not all(isinstance(v, str) for v in instances.values()):
+        raise TableError(f"{path}: instances must map source files to instance paths")
     clocks = table.get("clocks")
     crossings = table.get("crossings")
     if not isinstance(clocks, dict) or not clocks or not isinstance(crossings, list) or not crossings:
@@ -62,6 +65,9 @@ def load_table(path):
 
 def paths_of(table):
     return [item for crossing in table["crossings"] for item in crossing["paths"]]
+
+
+GENERATED = re.compile(r"_(TRELLIS_FF|LUT4|CCU2C|TRELLIS_DPR16X4)_")
 
 
 def match_path(paths, source_clock, target_clock, source, target, reset):
@@ -123,6 +129,20 @@ class Netlist:
                         if isinstance(bit, int):
                             self.driver[bit] = ("cell", name, port)
         self.memo = {}
+
+        self.instances = {}
+
+    def alias(self, name):
+        """Instance path of a register with a generated name, from its source file."""
+        if not GENERATED.search(name) or name not in self.cells:
+            return None
+        sources = self.cells[name].get("attributes", {}).get("src", "").split("|")
+        for source in sources:
+            path = source.split(":")[0]
+            for file, instance in self.instances.items():
+                if path == file or path.endswith("/" + file):
+                    return f"{instance}.{name.rsplit('.', 1)[-1]}"
+        return None
 
     def bits_of(self, net):
         m = re.fullmatch(r"(.*)\[(\d+)\]", net)
@@ -280,6 +300,10 @@ class Netlist:
 def check_netlist(table, data, listing=False):
     """Return the failures of the netlist against the table, printing a summary."""
     netlist = Netlist(data, table["clocks"])
+    # yosys can name a register after a net of another instance, so a
+    # register with a generated name is also tried under the instance of its
+    # source file, for the files that the table gives
+    netlist.instances = table.get("instances", {})
     paths = paths_of(table)
     counts = defaultdict(int)
     failures = []
@@ -299,6 +323,8 @@ def check_netlist(table, data, listing=False):
                        "reset" if asynchronous else port, clock)
                 inventory[key] += 1
             item = match_path(paths, source_clock, clock, source, name, asynchronous)
+            if item is None and netlist.alias(source):
+                item = match_path(paths, source_clock, clock, netlist.alias(source), name, asynchronous)
             if item is None:
                 unlisted[(source, source_clock, name, port, clock)] += 1
                 continue

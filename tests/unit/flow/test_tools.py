@@ -471,6 +471,27 @@ def test_crossings_of_the_netlist_missing_one_fail(gray_designs, variant):
         assert "unlisted crossing: wrapped" in out
 
 
+def test_crossings_of_a_register_named_by_yosys(gray_designs, tmp_path):
+    # a pointer register renamed after a net of another instance is unlisted,
+    # unless the table names the instance of its source file
+    netlist = json.loads((gray_designs["good"] / "netlist.json").read_text())
+    cells = netlist["modules"]["gray_crossing"]["cells"]
+    name = next(name for name, cell in sorted(cells.items()) if name.startswith("fifo.write_gray")
+                and cell["type"] == "TRELLIS_FF")
+    cells["counter.count_TRELLIS_FF_Q_DI_LUT4_Z_TRELLIS_FF_Q"] = cells.pop(name)
+    renamed = tmp_path / "renamed.json"
+    renamed.write_text(json.dumps(netlist))
+    code, out = run_tool("crossings.py", "netlist", GRAY_TABLE, renamed)
+    assert code == 1, out
+    assert "unlisted crossing: counter.count_TRELLIS_FF_Q_DI_LUT4_Z_TRELLIS_FF_Q" in out
+    table = json.loads(GRAY_TABLE.read_text())
+    table["instances"] = {"rtl/lib/rrs_fifo_async.sv": "fifo"}
+    mapped = tmp_path / "table.json"
+    mapped.write_text(json.dumps(table))
+    code, out = run_tool("crossings.py", "netlist", mapped, renamed)
+    assert code == 0, out
+
+
 def test_crossings_of_the_netlist_decode_fails(gray_designs):
     code, out = run_tool("crossings.py", "netlist", GRAY_TABLE, gray_designs["decode"] / "netlist.json")
     assert code == 1, out
