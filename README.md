@@ -82,13 +82,14 @@ this text unless a run record names another.
   completion ring back and compares them with the model, and makes timed
   register reads and writes. Every case watches the SDRAM pad registers, the
   transmit pins, the USB control pins and the Gray pointers and counts of the
-  crossings, which may change only at an edge of their own clock. All 46
-  cases pass in the behavioral and in the ECP5 build on a2b2c1b
+  crossings, which may change only at an edge of their own clock. All 47
+  cases pass in the behavioral and in the ECP5 build on 8ac5d7c
   (runs/top-level-all-2.md), among them
   minimum_frames_tx with a clk_tx reset in mid-traffic (runs/tx-reset-replay.md)
-  and 28 regression cases: the register, counter, message-unit and
+  and 29 regression cases: the register, counter, message-unit and
   translation-cache rules (runs/regression-cases.md, runs/register-cases.md),
-  design-review case R10 at line rate (runs/r10-line-rate.md), and every
+  design-review case R10 at line rate with every wait loss within 82 µs of its
+  frame's end (runs/r10-line-rate.md, runs/r10-frame-stamp.md), and every
   register at its reset value after power-on, with and without arbitrary SRAM
   contents, and after a core reset (runs/reset-values.md). CI runs the short
   cases in both builds and the regression cases in the behavioral build.
@@ -109,7 +110,7 @@ this text unless a run record names another.
 - The top-level smoke case passes on the synthesized netlist, 157 passed and
   0 failed (runs/netlist-smoke-4.md, on 9c80974 and again on 188268f).
 - The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
-- `.ci/run` with an empty HOME passes in a fresh clone of 188268f in 600 s:
+- `.ci/run` with an empty HOME passes in a fresh clone of f6702ae in 543 s:
   26 checks pass and the I/O budget check fails as a listed known miss, the
   RGMII receive hold margin (runs/ci-5.md).
 - Out of context, every core unit but the message unit meets its target of
@@ -148,10 +149,11 @@ The overuse is spread over the device, with the tracker banks, the payload
 memory and the message unit charged with about a fifth each, and the
 length-2 wires three quarters full. After placement clk_core is estimated at
 about 27 MHz against 50, and the message unit, at 32 to 34 MHz alone, still
-limits it. On 188268f, with 256-entry ack queues, a source for every trace
-event and the I/O-cell registers, the image takes 52,711 LUT4, 4,366 carry
-and 1,426 distributed-RAM cells and packs into 73,119 logic cells (87.4%)
-and 207 block RAMs (runs/ci-5.md). No routing was tried on it.
+limits it. On f6702ae, with 256-entry ack queues, a source for every trace
+event, the I/O-cell registers and the frame stamp, the image takes 53,204
+LUT4, 4,373 carry and 1,442 distributed-RAM cells and packs into 73,730
+logic cells (88.2%) and 207 block RAMs (runs/ci-5.md). No routing was tried
+on it.
 
 ### Known issues
 
@@ -162,14 +164,14 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | Message unit at 32.34 MHz out of context against 66.7, and 16,298 logic cells (448 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs | missed target | the critical path lies inside the execute stage, which reads the block word and makes the record, completion and block-table decision in one cycle; the stage must be split over two cycles (runs/msgunit-mends.md, runs/ooc-msgunit.md) |
 | Message unit block lookup compares six group bits | weakness | it relies on every MSN from next to fetch being kept, which bounds a QP's blocks to 50 consecutive groups; only simulation checks watch the bound |
 | Message unit cases pool_reclaim and ecc depend on issue timing | weakness | an injected error can land on a word that is written again before any read, and the idle QP of pool_reclaim fetches its reclaimed descriptors again as soon as room appears; issue one cycle later made both fail (runs/ooc-msgunit.md) |
-| The whole image takes 52,711 LUT4, 4,366 carry and 1,426 distributed-RAM cells and 207 block RAMs on 188268f, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 73,119 logic cells of 83,640 (87.4%) | missed target | the message unit and tracker banks are over their shares, and the four 256-entry ack queues add about 1,400 cells; each cell of distributed RAM costs about six logic cells (runs/ci-5.md, runs/full-size-4.md) |
-| Full-size place and route: placed, not routed, so no routed Fmax, hold figure or bitstream | missed target, three attempts | at 96% (runs/full-size-2.md), at 88.5% (runs/full-size-3.md) and at 83.7% with the block RAMs fixed (runs/full-size-4.md) router2 reaches its lowest overuse by its fourth to sixth iteration and then rises, and router1 stalls; best figure 36,880 overused wires at router2's sixth iteration (run ab2 on 03b58e5, runs/full-size-4.md); the length-2 wires are three quarters full over the whole device; the heap placer with a lower density, placement without timing and router2's alternative weights did not help; clk_core about 27 MHz after placement; the image of 188268f is 3.7 points fuller and was not placed |
+| The whole image takes 53,204 LUT4, 4,373 carry and 1,442 distributed-RAM cells and 207 block RAMs on f6702ae, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 73,730 logic cells of 83,640 (88.2%) | missed target | the message unit and tracker banks are over their shares, and the four 256-entry ack queues add about 1,400 cells; each cell of distributed RAM costs about six logic cells (runs/ci-5.md, runs/full-size-4.md) |
+| Full-size place and route: placed, not routed, so no routed Fmax, hold figure or bitstream | missed target, three attempts | at 96% (runs/full-size-2.md), at 88.5% (runs/full-size-3.md) and at 83.7% with the block RAMs fixed (runs/full-size-4.md) router2 reaches its lowest overuse by its fourth to sixth iteration and then rises, and router1 stalls; best figure 36,880 overused wires at router2's sixth iteration (run ab2 on 03b58e5, runs/full-size-4.md); the length-2 wires are three quarters full over the whole device; the heap placer with a lower density, placement without timing and router2's alternative weights did not help; clk_core about 27 MHz after placement; the image of f6702ae is 4.5 points fuller and was not placed |
 | Tracker banks at 3,832 logic cells each against 2,400 LUTs | missed target | SECDED on two memories, the 128-bit stage logic and its first-one search, and queues that carry whole packets (runs/ooc-tracker.md) |
 | Port logic 11,232 logic cells for four ports against 11,200 LUTs before the enable copies and the ack-builder cut; placement and host-write channel 5,401 against 4,000; host emulator 3.4k against 3,000 | missed target | recorded in the unit run records (runs/area-core-glue.md, runs/ooc-place.md, runs/ooc-proto.md) |
 | System and prototype-port register blocks | partly built | rrs_top carries a small block (reset control, reset_hold, the bridges' drop counts); the full block of the Registers document is not built |
 | SDRAM controller, host emulator and trace reach 133 to 143 MHz out of context at clk_tx, short of 166 MHz | missed target | they were timed against 125 MHz (runs/sdram-controller.md, runs/ooc-proto.md) |
 | Only seed 1 was run out of context for most units, and no out-of-context run reports hold | unchecked | hold is checked only in the full-size run |
-| Crossing check on the routed image | unchecked | tools/gray_skew.py matches every crossing bit with constraints/crossings.json and is shown on a routed test design; the full image has not routed; FIFO words in distributed RAM and bundled bits behind logic that mixes two clocks are bounded only where nextpnr's report shows them (runs/crossing-check-1.md) |
+| Crossing check on the routed image | unchecked | tools/gray_skew.py matches every crossing bit with constraints/crossings.json and is shown on a routed test design; the full image has not routed; FIFO words in distributed RAM and bundled bits behind logic that mixes two clocks are bounded only where nextpnr's report shows them (runs/crossing-check-1.md); a register that yosys names after a net of another instance is matched by its source file in the netlist check only, because the routed report carries no source attribute |
 | Four-state run, traffic | weakness | it covers three frames of one QP; the SDRAM models' unknown command at 64 ns, before reset release, was not traced (runs/four-state-3.md) |
 | Request log: a request moved behind newer ones by a full log is replayed in its new place | weakness | documented in doc/interface.rst; no top-level case fills the 512-entry log, and its unit testbench is not in the tree (runs/tx-reset-replay.md) |
 | A clk_tx reset during the eight beats of a descriptor response leaves the message unit's beat count out of step | weakness (seen by reading) | not seen in 16 runs with a mid-traffic reset; the testbench check for requests answered would report it |

@@ -1,4 +1,4 @@
-# CI runs on 3783563 and 188268f
+# CI runs on 3783563, 188268f and f6702ae
 
 `make ci` was run on 3783563, the tree with the register, message-unit,
 translation-cache, trace, I/O and release-check mends merged. It passed 24
@@ -50,3 +50,27 @@ planted-byte case in both builds, the clk_tx reset case, and the 28
 regression cases in the behavioural build. The other top-level cases, the
 four-state run and the netlist run are outside CI and were run separately
 (README).
+
+`.ci/run` on 8ac5d7c, which adds the frame stamp, failed the crossing check
+again, with 750 unlisted crossings. That synthesis had named the register
+bridge's clk_usb command registers after nets of the trace and the host
+emulator:
+
+    error: unlisted crossing: trace.rb_req_TRELLIS_FF_Q_DI_LUT4_Z_C_... (clk_usb) to host_emu.tx_hold_... CE (clk_core)
+    error: 740 more unlisted crossings
+
+Each register keeps its RTL source in its src attribute (here
+rtl/fpga/rrs_regbus.sv), so the table now maps the source files of the
+single instances of rtl/fpga to their instance paths, and a register with a
+generated name that no path takes is tried again under that instance
+(f6702ae). `.ci/run` on f6702ae, in a fresh clone with an empty HOME, passed
+in 543 s:
+
+    PASS  synth                              453.5 s
+    PASS  crossings                           13.7 s
+    known misses: 1, unexpected failures: 0
+    26 passed, 1 failed
+
+Its synthesis gave 53,204 LUT4, 4,373 CCU2C, 1,442 TRELLIS_DPR16X4, 43,656
+TRELLIS_FF and 207 DP16KD, packed into 73,730 logic cells (88.2%). The frame
+stamp added about 500 flip-flops and 600 logic cells.

@@ -26,3 +26,14 @@ there they repeat the unseeded case. unposted_qp_at_line_rate reads its
 registers once, 85 µs after the last frame, so it does not see the 41 wait
 losses that come later than 82 µs after their frame ends
 (runs/r10-line-rate.md).
+
+## Again on 8ac5d7c
+
+8ac5d7c adds the frame stamp that starts a packet's wait at the end of its
+frame, and the timed variant of the R10 case, which reads wait_losses every
+2 µs against the 82 µs bound (runs/r10-frame-stamp.md, runs/r10-timed.md).
+All 47 cases pass in both builds:
+
+    PASS  unposted_qp_at_line_rate_timed: 1259 passed, 0 failed
+    47 passed, 0 failed                       (behavioral)
+    47 passed, 0 failed                       (ECP5)
