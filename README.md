@@ -98,7 +98,7 @@ this text unless a run record names another.
 - The four-state Icarus run of the wired top level (`make four-state`) goes
   through reset, SDRAM initialization and a three-frame traffic case, matches
   the model and shows no unknown control output after reset, in both builds,
-  on 3783563 and again on a2b2c1b (runs/four-state-4.md).
+  on 3783563, a2b2c1b and 8ac5d7c (runs/four-state-4.md).
 - Each external interface is built as its timing budget assumes (a DELAYG on
   every RGMII receive input, I/O-cell registers on every USB bridge pin), and
   a check on the synthesized and packed netlist holds it so. Every budget

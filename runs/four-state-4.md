@@ -120,3 +120,6 @@ behavioral build was not isolated.
 `make four-state` on a2b2c1b, where the two testbenches share their board
 and case-file code, passed in both builds as well (139 s and 283 s, 2 passed
 and 0 failed in each).
+
+On 8ac5d7c, with the frame stamp, `make four-state` passed in both builds
+again (153 s and 216 s, 2 passed and 0 failed in each).
