@@ -108,7 +108,7 @@ this text unless a run record names another.
   each leaves a register of its source clock in the elaborated RTL, and
   nothing else crosses (runs/crossing-check-1.md).
 - The top-level smoke case passes on the synthesized netlist, 157 passed and
-  0 failed (runs/netlist-smoke-4.md, on 9c80974 and again on 188268f).
+  0 failed (runs/netlist-smoke-4.md, on 9c80974, 188268f and 35be077).
 - The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
 - `.ci/run` with an empty HOME passes in a fresh clone of f6702ae in 543 s:
   26 checks pass and the I/O budget check fails as a listed known miss, the

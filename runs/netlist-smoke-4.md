@@ -18,3 +18,9 @@ case-file code of the testbenches. Synthesis took 498 s and the build 677 s:
 
     PASS netlist smoke run of message_lengths
     157 passed, 0 failed
+
+And on 35be077, with the frame stamp and the crossing-check changes
+(synthesis 376 s, build 716 s):
+
+    PASS netlist smoke run of message_lengths
+    157 passed, 0 failed
