@@ -910,32 +910,9 @@ module rrs_core
     end
   end
 
-  // ecc errors of the memories whose units only count them, seen as the
-  // low bit of a count that moves
-  logic [ECC_MEMORIES-3:0] ecc_single_now, ecc_double_now, ecc_single_seen, ecc_double_seen;
-
-  always_comb begin
-    ecc_single_now[0] = payload_single_count[0];
-    ecc_double_now[0] = payload_double_count[0];
-    ecc_single_now[1] = table_single_count[0];
-    ecc_double_now[1] = table_double_count[0];
-    for (int b = 0; b < BANKS; b++) begin
-      ecc_single_now[2 + b] = bitmap_single_count[b][0];
-      ecc_double_now[2 + b] = bitmap_double_count[b][0];
-      ecc_single_now[6 + b] = state_single_count[b][0];
-      ecc_double_now[6 + b] = state_double_count[b][0];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ecc_single_seen <= '0;
-      ecc_double_seen <= '0;
-    end else begin
-      ecc_single_seen <= ecc_single_now;
-      ecc_double_seen <= ecc_double_now;
-    end
-  end
+  // errors of the memories whose units only count them, as the register
+  // block steps its counters
+  logic [2*(ECC_MEMORIES-2)-1:0] ecc_steps;
 
   // outcomes of the cache and the host-write channel are told when their
   // free reads the packet table, whose answer comes two cycles after the
@@ -1056,9 +1033,8 @@ module rrs_core
     for (int m = 0; m < ECC_MEMORIES; m++)
       event_code[EV_ECC + m] = 8'h0F;
     for (int m = 0; m < ECC_MEMORIES - 2; m++) begin
-      event_valid[EV_ECC + m]      = ecc_single_now[m] != ecc_single_seen[m] ||
-                                     ecc_double_now[m] != ecc_double_seen[m];
-      event_data[EV_ECC + m][4:0]  = {ecc_double_now[m] != ecc_double_seen[m], 4'(m)};
+      event_valid[EV_ECC + m]      = ecc_steps[2 * m] || ecc_steps[2 * m + 1];
+      event_data[EV_ECC + m][4:0]  = {ecc_steps[2 * m + 1], 4'(m)};
     end
     event_valid[EV_ECC + 10]       = mu_ecc_corrected || mu_ecc_uncorrectable;
     event_data[EV_ECC + 10][4:0]   = {mu_ecc_uncorrectable, 4'd10};
@@ -1200,6 +1176,7 @@ module rrs_core
     .xc_uncorrectable      (xc_uncorrectable),
     .mu_uncorrectable      (mu_ecc_uncorrectable),
     .core_status           (core_status),
+    .ecc_steps             (ecc_steps),
     .mu_req                (mu_rb_req),
     .mu_we                 (mu_rb_we),
     .mu_addr               (mu_rb_addr),

@@ -56,6 +56,8 @@ module rrs_regs
   input  logic                          xc_uncorrectable,
   input  logic                          mu_uncorrectable,
   output logic [1:0]                    core_status,
+  // one pulse per counted error, memory m single at 2m and double at 2m + 1
+  output logic [19:0]                   ecc_steps,
 
   // error injection and the writes that consume it
   output logic                          inject_payload_single,
@@ -232,6 +234,8 @@ module rrs_regs
   logic [PORTS-1:0]      lane_packet_seen, ack_drop_seen, ack_frame_seen;
   logic [2*ECC_LOCAL-1:0] ecc_seen, ecc_now;
 
+  assign ecc_steps = ecc_now ^ ecc_seen;
+
   always_comb begin
     ecc_now[0] = payload_single_count[0];
     ecc_now[1] = payload_double_count[0];
@@ -295,7 +299,7 @@ module rrs_regs
     step[C_PLACED] = 8'(empty_placed_take);
 
     for (int e = 0; e < 2 * ECC_LOCAL; e++)
-      step[C_ECC + e] = 8'(ecc_now[e] ^ ecc_seen[e]);
+      step[C_ECC + e] = 8'(ecc_steps[e]);
 
     step[C_EVENTS] = 8'(event_drops);
   end
