@@ -74,3 +74,7 @@ in 543 s:
 Its synthesis gave 53,204 LUT4, 4,373 CCU2C, 1,442 TRELLIS_DPR16X4, 43,656
 TRELLIS_FF and 207 DP16KD, packed into 73,730 logic cells (88.2%). The frame
 stamp added about 500 flip-flops and 600 logic cells.
+
+`.ci/run` on f81c294, where the core's ECC trace events take the register
+block's counter steps, passed in a fresh clone with an empty HOME in 519 s,
+26 checks and the same known miss.
