@@ -58,7 +58,6 @@ module rrs_top (
   logic [6:0]       reset_domains, reset_holding, reset_status, reset_held;
   logic [15:0]      reset_hold;
 
-  // the system register block that drives these is not in the image yet
   logic [15:0] hold_register;
   assign reset_hold = hold_register;
 
@@ -127,6 +126,13 @@ module rrs_top (
   assign tx_side_rst_n = {PORTS{rst_sys_n & ~reset_status[PORTS]}};
 
   logic [PORTS-1:0][31:0] port_full_drops, port_reset_drops;
+  logic [PORTS-1:0][3:0]  port_link;
+  logic [PORTS-1:0][31:0] port_frames_gray;
+  logic [PORTS-1:0]       port_down;
+
+  // a port reads as down from the cycle after its reset starts until the
+  // reset is seen to have ended in rx_clk
+  assign port_down = reset_holding[PORTS-1:0] | reset_status[PORTS-1:0];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic [7:0]  rxd, txd;
@@ -163,6 +169,20 @@ module rrs_top (
       .out_eof(mac_eof),
       .out_bytes(mac_bytes),
       .out_bad(mac_bad)
+    );
+
+    rrs_port_status port_status (
+      .rx_clk(port_rx_clk[p]),
+      .rx_rst_n(rst_rx_n[p]),
+      .rxd(rxd[3:0]),
+      .rx_dv(rx_dv),
+      .rx_er(rx_er),
+      .frame_end(mac_valid && mac_eof),
+      .clk(clk_core),
+      .rst_n(rst_sys_n),
+      .port_down(port_down[p]),
+      .link(port_link[p]),
+      .frames_gray(port_frames_gray[p])
     );
 
     rrs_speed_bridge_rx bridge_rx (
@@ -390,8 +410,40 @@ module rrs_top (
   // system and prototype port registers
   logic       sdram_ready_core;
   logic [PORTS-1:0][31:0] full_drops_core, reset_drops_core;
-  logic [PORTS-1:0]       reset_drop_seen;
+  logic [PORTS-1:0]       reset_drop_seen, link_up;
+  logic [31:0] frames_gray, frames_read, mdio_command;
+  logic [15:0] mdio_read_data;
+  logic [1:0]  port_select;
+  logic        mdio_busy;
   rrs_sync2 sdram_ready_sync (.clk(clk_core), .rst_n(rst_sys_n), .d(sdram_ready), .q(sdram_ready_core));
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_link
+    assign link_up[p] = port_link[p][0];
+  end
+
+  // one gray decoder serves the four frame counts
+  assign port_select = pb_addr[9:8];
+  assign frames_gray = port_frames_gray[port_select];
+
+  always_comb begin
+    frames_read[31] = frames_gray[31];
+    for (int i = 30; i >= 0; i--)
+      frames_read[i] = frames_read[i + 1] ^ frames_gray[i];
+    if (port_down[port_select])
+      frames_read = '0;
+  end
+
+  rrs_mdio mdio (
+    .clk(clk_core),
+    .rst_n(rst_sys_n),
+    .start(pb_req[0] && pb_we && pb_addr == 15'h010),
+    .start_command(pb_wdata),
+    .command(mdio_command),
+    .busy(mdio_busy),
+    .read_data(mdio_read_data),
+    .pin_mdc(eth_mdc),
+    .pin_mdio(eth_mdio)
+  );
 
   always_ff @(posedge clk_core or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
@@ -433,10 +485,11 @@ module rrs_top (
             pb_rdata[0] <= {16'd0, hold_register};
             if (pb_we) hold_register <= (pb_wdata[15:0] < 16'd8) ? 16'd8 : pb_wdata[15:0];
           end
-          15'h00C: pb_rdata[0] <= {26'd0, ~rst_core_n, 4'b1111, sdram_ready_core};
-          15'h010, 15'h014: ;
-          15'h1000, 15'h1100, 15'h1200, 15'h1300: pb_rdata[0] <= 32'h5;
-          15'h1004, 15'h1104, 15'h1204, 15'h1304: ;
+          15'h00C: pb_rdata[0] <= {26'd0, ~rst_core_n, link_up, sdram_ready_core};
+          15'h010: pb_rdata[0] <= mdio_command;
+          15'h014: pb_rdata[0] <= {15'd0, mdio_busy, mdio_read_data};
+          15'h1000, 15'h1100, 15'h1200, 15'h1300: pb_rdata[0] <= {28'd0, port_link[port_select]};
+          15'h1004, 15'h1104, 15'h1204, 15'h1304: pb_rdata[0] <= frames_read;
           15'h1008: pb_rdata[0] <= full_drops_core[0];
           15'h1108: pb_rdata[0] <= full_drops_core[1];
           15'h1208: pb_rdata[0] <= full_drops_core[2];
@@ -515,12 +568,7 @@ module rrs_top (
     .sdram_dq(sdram_dq)
   );
 
-  // phy management is not in the image yet
-  assign eth_mdc = 1'b0;
-
-  BB mdio_pad (.I(1'b0), .T(1'b1), .O(), .B(eth_mdio));
-
   // leds: link 0 to 3, pll lock, sdram initialized, trace triggered, core status
-  assign led = {core_status != '0, trace_triggered, sdram_ready, pll_locked, 4'b1111};
+  assign led = {core_status != '0, trace_triggered, sdram_ready, pll_locked, link_up};
 
 endmodule

@@ -25,6 +25,7 @@ bridges=(rtl/fpga/rrs_speed_bridge_rx.sv rtl/fpga/rrs_speed_bridge_tx.sv)
 macs=(rtl/fpga/rrs_mac_crc.sv rtl/fpga/rrs_mac_rx.sv rtl/fpga/rrs_mac_tx.sv
       rtl/fpga/rrs_rgmii_rx.sv rtl/fpga/rrs_rgmii_tx.sv)
 ddr=(tests/tb/ecp5_sim/DELAYG.sv tests/tb/ecp5_sim/IDDRX1F.sv tests/tb/ecp5_sim/ODDRX1F.sv)
+pads=(tests/tb/cells/BB.sv tests/tb/cells/OFS1P3DX.sv tests/tb/cells/OFS1P3BX.sv tests/tb/cells/IFS1P3DX.sv)
 
 wrappers() {
   if [ "$1" = ecp5 ]; then
@@ -42,6 +43,8 @@ sources() {
     tb_mac_loop)     echo "${lib[@]}" $(wrappers "$2") "${ddr[@]}" "${macs[@]}" "${bridges[@]}" ;;
     tb_xcheck)       echo "${core[@]}" $(wrappers "$2") "${lib[@]}" rtl/lib/rrs_arbiter_rr.sv rtl/core/rrs_port_rx.sv \
                        rtl/core/rrs_ack_tx.sv "${macs[@]}" "${bridges[@]}" ;;
+    tb_port_status)  echo rtl/lib/rrs_sync2.sv rtl/fpga/rrs_port_status.sv ;;
+    tb_mdio)         echo "${pads[@]}" rtl/fpga/rrs_mdio.sv ;;
   esac
 }
 
@@ -53,7 +56,7 @@ simulate() {
   mkdir -p "$work"
   files=$(sources "$top" "$build")
   [ -n "$swap" ] && files=${files//$original/$swap}
-  if [ "$top" = tb_xcheck ]; then
+  if [[ $top =~ ^tb_(xcheck|port_status|mdio)$ ]]; then
     simulate_icarus "$work" "$top" "$files"
     return
   fi
@@ -107,6 +110,8 @@ runs=(
   "tb_mac_loop behav -GPPM=100"
   "tb_mac_loop ecp5 -GPPM=-100"
   "tb_xcheck behav -"
+  "tb_port_status behav -"
+  "tb_mdio behav -"
 )
 
 for entry in "${runs[@]}"; do
@@ -145,6 +150,10 @@ faults=(
   "kept-in-core-reset|rtl/fpga/rrs_speed_bridge_rx.sv|s/if (current == KEEP \&\& !core_rst_n)/if (1'b0)/|tb_speed_bridge"
   "start-gate-removed|rtl/fpga/rrs_speed_bridge_tx.sv|s/(settle == '0 \&\& !tx_busy_seen)/1'b1/|tb_speed_bridge"
   "tx-enable-not-reset|rtl/fpga/rrs_mac_tx.sv|/^      tx_en  *<= 1'b0;$/d|tb_xcheck"
+  "frame-count-binary|rtl/fpga/rrs_port_status.sv|s/frames_gray_rx <= (frames + 32'd1) ^ ((frames + 32'd1) >> 1)/frames_gray_rx <= frames + 32'd1/|tb_port_status"
+  "status-during-carrier-extension|rtl/fpga/rrs_port_status.sv|s/if (!rx_dv \&\& !rx_er)/if (!rx_dv)/|tb_port_status"
+  "mdio-driven-in-turnaround|rtl/fpga/rrs_mdio.sv|s/TURNAROUND = 46/TURNAROUND = 47/|tb_mdio"
+  "mdc-at-clk-over-18|rtl/fpga/rrs_mdio.sv|s/HALF = 10/HALF = 9/|tb_mdio"
 )
 
 for entry in "${faults[@]}"; do
