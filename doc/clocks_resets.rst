@@ -18,13 +18,14 @@ Clocks
    osc           oscillator on the PLL input 25 MHz       40 ns      PLL reference only
                  pin A6 (bank 0)
    rx_clk[0..3]  PHY RXC on PCLKT6_0,        125 MHz      8 ns       input cells, MAC receive,
-                 PCLKT6_1, PCLKT3_0,         ±100 ppm                receive bridge write side
-                 PCLKT3_1
+                 PCLKT6_1, PCLKT3_0,         ±100 ppm                receive bridge write side,
+                 PCLKT3_1                                            in-band status, frame count
    clk_tx        PLL CLKOP                   125 MHz      8 ns       MAC transmit, transmit bridge
                                                                      read side, SDRAM controller
    clk_sdram     PLL CLKOS2, shifted 4.0 ns  125 MHz      8 ns       SDRAM clock pins only
    clk_core      PLL CLKOS                   50 MHz       20 ns      core, host emulator, register
-                                                                     bus, trace, reset control
+                                                                     bus, trace, reset control,
+                                                                     MDIO master and its pins
    clk_usb       bridge CLKOUT on PCLKT2_0   60 MHz       16.67 ns   USB FIFO interface, command
                                                                      framing
    ============= =========================== ============ ========== ============================
@@ -154,12 +155,14 @@ from the controller in its own clock and never through a synchronizer.
    Reset         Clock     Logic                                            Asserted by
    ============= ========= ================================================ =====================
    rst_sys_n     clk_core  reset controller, register-bus master, system,   reset pin, PLL lock
-                           port and trace registers, host emulator tables
-                           and PC path, clk_core sides of all crossings
+                           port and trace registers, MDIO master, host
+                           emulator tables and PC path, clk_core sides of
+                           all crossings
    rst_core_n    clk_core  ASIC core, host emulator request queues and      rst_sys_n, register
                            delay line
    rst_rx_n[i]   rx_clk[i] MAC receive, write side of the receive bridge    rst_sys_n, register
-                           and both ends of its crossing FIFO
+                           and both ends of its crossing FIFO, in-band
+                           status and frame count of the port
    rst_tx_n      clk_tx    MAC transmit, transmit bridge read sides, SDRAM  rst_sys_n, register
                            controller, clk_tx sides of crossings 2 to 10
    rst_usb_n     clk_usb   bridge framing, byte FIFOs                       rst_sys_n, register
@@ -208,6 +211,14 @@ Port i (rst_rx_n[i])
    ignores the receive pins until RX_CTL has been low for one cycle, so a frame
    whose preamble began during the reset is not received. If rx_clk has
    stopped, the port stays in reset, which the ``reset`` register shows.
+
+   The in-band status and the frame count of the port are cleared in rx_clk
+   together with the MAC. In clk_core the port counts as down from the cycle
+   after the write until the in-reset status (crossing 14) shows it running
+   again. Meanwhile link and its LED and status bit are held at 0 and rx_frames
+   reads 0, so a Gray count sampled while the reset clears it is never shown.
+   After release rx_frames counts from 0, and link takes the in-band status of
+   the first idle cycle.
 
 clk_tx (rst_tx_n)
    In the cycle after the register write the clk_core side stops. The host-write
@@ -271,7 +282,8 @@ in the first cycle after a reset ends is accepted and handled as any other.
    port i       in mid-traffic: one FCS error at most on port i, no drop on other
                 ports, host memory and completions as the model predicts. A frame
                 whose preamble starts in the first rx_clk cycle after release is
-                received
+                received. link and rx_frames of port i read 0 during the reset,
+                and rx_frames counts from 0 after it
    clk_tx       in mid-traffic with writes, completions and page-table reads in
                 flight: host memory and completions as predicted, no cell or fill
                 entry left over. A request in the first clk_core cycle after

@@ -77,6 +77,23 @@ cells, which is built for a clock that is centered at the pins, so a PHY
 strapped without the receive clock delay cannot be used. The receive budget
 and its negative hold margin are given in Timing budget, RGMII receive.
 
+PHY management
+--------------
+
+The four PHYs share eth_mdc and eth_mdio and must be strapped to different
+PHY addresses. The image is the clause-22 station management master and sends
+the frames that mdio_command asks for (Registers, PHY management). MDC is low
+between frames. Each bit of a frame takes one MDC period of 400 ns, low for
+200 ns and then high for 200 ns. The image changes MDIO with the falling edge
+of MDC, 200 ns before the rising edge at which the PHY samples it. In a read
+it samples MDIO at the clk_core edge that raises MDC, 400 ns after the rising
+edge that made the PHY drive the bit. MDIO is released between frames, for
+both turnaround bits and the data of a read, and for the MDC period that ends
+every frame, so the board must pull it up. MDC, MDIO and its output enable
+leave I/O-cell registers of clk_core and MDIO is taken by an I/O-cell
+register, and the margins against the clause-22 figures are derived in Timing
+budget, MDIO.
+
 Host memory
 -----------
 
@@ -227,6 +244,11 @@ is correct, and the reference model either decides the case by keeping events
    reset ends
    A register access to the core while it is  Answered with status 0x02 and nothing is done.
    in reset
+   A write of mdio_command while a frame      Ignored, as Registers, PHY management states.
+   runs
+   A reset of port i and a read of its link   The read returns 0 once the port is down. The
+   or rx_frames                               order is free in the first core cycle after
+                                              the write to ``reset``.
    Enabling a QP again less than              The completions of that QP are undecided.
    hole_timeout + wait_limit + 24 µs after    Other QPs are not affected.
    disabling it

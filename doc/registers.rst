@@ -23,7 +23,9 @@ An address without a register answers with the no-register code.
    ========== ======= ============================================= ========
 
 Registers in the core blocks take their reset values whenever the core is
-reset. The other blocks are reset only at power-on and on loss of PLL lock.
+reset. The other blocks are reset only at power-on and on loss of PLL lock,
+except link and rx_frames of the prototype port block, which a reset of their
+port clears as well.
 
 Access types
 ------------
@@ -229,16 +231,43 @@ System
    0x008  reset_hold   RW   50         bits 15:0, core cycles a register reset is
                                        held. A value below 8 is stored as 8
    0x00C  status       RO   0          bit 0 SDRAM initialized, bits 4:1 link up
-                                       on ports 0 to 3, bit 5 core in reset
+                                       (link bit 0) of ports 0 to 3, bit 5 core in
+                                       reset
    0x010  mdio_command CMD  0          bits 31:30 operation (1 write, 2 read),
                                        29:25 PHY, 24:20 register, 15:0 write
-                                       data. A write starts a clause-22 frame
+                                       data. A write starts a clause-22 frame.
+                                       Reads the last command started, with
+                                       bits 19:16 zero
    0x014  mdio_status  RO   0          bit 16 busy, bits 15:0 data of the last
                                        read
    ====== ============ ==== ========== =============================================
 
-MDC runs at 2.5 MHz (clk_core / 20). The eight LEDs show link on ports 0 to 3,
-PLL lock, SDRAM initialized, trace triggered and core_status not zero.
+The eight LEDs show link up (link bit 0) on ports 0 to 3, PLL lock, SDRAM
+initialized, trace triggered and core_status not zero.
+
+PHY management
+~~~~~~~~~~~~~~
+
+A write of mdio_command with operation 1 or 2 while busy is 0 sets busy and
+starts one clause-22 frame on eth_mdc and eth_mdio. MDC runs at 2.5 MHz
+(clk_core / 20) during the frame and is low between frames. The frame carries
+32 preamble ones, the start bits 01, the operation (01 write, 10 read), the
+PHY and register addresses, the turnaround and 16 data bits, each field with
+its most significant bit first. A write sends 10 as the turnaround. A read
+releases MDIO for both turnaround bits and the data. One more MDC period with
+MDIO released follows the last data bit, and busy returns to 0 after 65 MDC
+periods, 1,300 core cycles (26 µs) after the write.
+
+A write of mdio_command while busy is 1 is ignored. It is not queued or
+counted, and the running frame and the value read back are unchanged, so
+software must wait for busy to return to 0 before it writes the next command.
+A write with operation 0 or 3 is ignored in the same way.
+
+During a read frame, bits 15:0 of mdio_status take each data bit as it
+arrives, so they hold the new data only once busy is 0. A write frame leaves
+them unchanged. A PHY that does not answer leaves MDIO at the level of the
+board's pull-up, and the read gives 0xFFFF. The pin timing is given in
+Interface, PHY management.
 
 Prototype ports
 ---------------
@@ -252,12 +281,31 @@ Port p has its block at 0x101000 + p x 0x100.
    ====== ================ ==== ===== ===============================================
    0x00   link             RO   0     from in-band status: bit 0 link up, bits 2:1
                                       speed (2 for 1,000 Mb/s), bit 3 full duplex
-   0x04   rx_frames        RO   0     frames seen by the MAC, good or bad
+   0x04   rx_frames        RO   0     frames seen by the MAC, good or bad, wraps
+                                      at 2^32
    0x08   drop_overflow    RO   0     frames dropped whole because the receive
                                       bridge was full
    0x0C   drop_core_reset  CNT  0     frames dropped whole while the core was in
                                       reset
    ====== ================ ==== ===== ===============================================
+
+The PHY sends its in-band status on RXD[3:0] between frames. link holds the
+nibble of the rising edge of RXC in the last rx_clk cycle with RX_DV and RX_ER
+low, so it keeps its value while a frame is received and ignores carrier
+extension. A change reaches link, status and the LEDs within five core
+cycles.
+
+rx_frames counts every frame that the MAC passes to the receive bridge, which
+is every frame with a start-of-frame delimiter and at least five bytes after
+it. Frames with a bad FCS, a wrong length or RX_ER count, and so do frames that
+the bridge then drops. The count steps when the last word of the frame leaves
+the MAC and can be read three core cycles later.
+
+A reset of the port clears link and rx_frames. Both read 0 from the second
+core cycle after the write to ``reset`` until the port is seen out of reset,
+after which rx_frames counts from 0 and link shows the status of the next idle
+cycle. drop_overflow and drop_core_reset are kept, because they count in
+clk_core.
 
 Host emulator
 -------------
