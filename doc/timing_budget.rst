@@ -25,6 +25,7 @@ is negative or differs from its table.
    ODDRX1F clock to output                0.739 to 0.743   IOLOGIC, DDR output
    LVCMOS25 pad to core, core to pad      0.826 to 0.876,  PIO
                                           1.736 to 1.766
+   LVCMOS25 tristate to pad               1.747 to 1.940   PIO, output enable
    LVCMOS33 pad to core, core to pad      0.921 to 0.970,  PIO
                                           1.819 to 2.193
    LVCMOS33 tristate to pad               2.113 to 2.542   PIO, output enable
@@ -202,3 +203,53 @@ setup margin stays positive for any N up to 3.992 ns.
    strobes        1.586    5.158
    data bus       1.492    5.158
    ============== ======== ========
+
+MDIO
+----
+
+MDC, MDIO and the output enable of MDIO leave I/O-cell registers clocked by
+clk_core, and MDIO is taken by an I/O-cell register of clk_core, so the paths
+below run between I/O cells of one bank and one clock. Times are referred to
+the clk_core edge at the I/O cells. The image changes MDIO at the edge that
+lowers MDC, 10 core cycles before the edge that raises it, and samples MDIO at
+the edge that raises MDC.
+
+.. table:: MDIO figures
+
+   ============================================== ========= ===================
+   Figure                                         ns        Source
+   ============================================== ========= ===================
+   MDC high or low time                           200       clk_core / 20
+   MDIO setup to MDC at the PHY                   10        IEEE 802.3 22.3.4
+   MDIO hold after MDC at the PHY                 10        IEEE 802.3 22.3.4
+   MDC to MDIO valid at the PHY                   0 to 300  IEEE 802.3 22.3.4
+   Clock skew between I/O cells of one bank       0.15      assumed
+   Board flight each way                          0 to 1.0  assumed
+   ============================================== ========= ===================
+
+An edge of MDC reaches the PHY between 2.754 ns (1.018 + 1.736, no flight) and
+3.934 ns (0.15 + 1.018 + 1.766 + 1.0) after its clk_core edge. MDIO from the
+image arrives by 3.934 ns after its edge, because the output register path
+(2.784 ns) is slower than the tristate path (0.763 + 1.940), and changes no
+earlier than 2.510 ns after it, when the tristate register releases the pin.
+The setup margin of a write is 200 + 2.754 - 3.934 - 10, and its hold margin
+400 + 2.510 - (200 + 3.934) - 10. In a read the PHY launches a bit after the
+rising edge that precedes it, and the data reaches the input register by
+3.934 + 300 + 1.0 + 0.876 ns after the clk_core edge of that rising edge,
+400 ns before the sample. The next bit can start to arrive 2.754 - 0.15 + 0.826
+ns after the sampling edge, against the input register's hold of 0.258 ns.
+
+.. table:: MDIO margins
+
+   ============== ======== ========
+   Path           Setup    Hold
+   ============== ======== ========
+   MDIO write     188.820  188.576
+   MDIO read      93.873   3.172
+   ============== ======== ========
+
+The MDC period equals the clause-22 minimum of 400 ns at the nominal
+oscillator frequency, so an oscillator that runs fast makes it shorter than
+that minimum by its own offset (0.02 ns at 50 ppm). The high and low times of
+200 ns are well above the clause-22 minimum of 160 ns.
+

@@ -333,6 +333,30 @@ def margins(budget, taps, usb_built):
     add("SDRAM", "read setup", 2 * period - budget.low(CELLS, "IREG setup, hold", 0) - read_late, margin_table, "read data", 1)
     add("SDRAM", "read hold", read_early - (2 * period + budget.low(CELLS, "IREG setup, hold", 1)), margin_table, "read data", 2)
 
+    # mdio, between i/o registers of clk_core
+    table = "MDIO figures"
+    margin_table = "MDIO margins"
+    half = budget.low(table, "MDC high or low time")
+    skew = budget.low(table, "Clock skew between I/O cells of one bank")
+    flight = budget.figure(table, "Board flight each way")
+    phy = budget.figure(table, "MDC to MDIO valid at the PHY")
+    pad_out = budget.figure(CELLS, "LVCMOS25 pad to core, core to pad", 1)
+    pad_in = budget.figure(CELLS, "LVCMOS25 pad to core, core to pad", 0)
+    pad_tristate = budget.figure(CELLS, "LVCMOS25 tristate to pad")
+    tsreg = budget.low(CELLS, "TSREG clock to output")
+    mdc_early = oreg + pad_out[0] + flight[0]
+    mdc_late = skew + oreg + pad_out[1] + flight[1]
+    data_late = skew + max(oreg + pad_out[1], tsreg + pad_tristate[1]) + flight[1]
+    data_early = min(oreg + pad_out[0], tsreg + pad_tristate[0]) + flight[0]
+    add("MDIO", "write setup", half + mdc_early - data_late - budget.low(table, "MDIO setup to MDC at the PHY"),
+        margin_table, "MDIO write", 1)
+    add("MDIO", "write hold", 2 * half + data_early - (half + mdc_late)
+        - budget.low(table, "MDIO hold after MDC at the PHY"), margin_table, "MDIO write", 2)
+    add("MDIO", "read setup", 2 * half - budget.low(CELLS, "IREG setup, hold", 0)
+        - (mdc_late + phy[1] + flight[1] + pad_in[1]), margin_table, "MDIO read", 1)
+    add("MDIO", "read hold", mdc_early - skew + phy[0] + flight[0] + pad_in[0]
+        - budget.low(CELLS, "IREG setup, hold", 1), margin_table, "MDIO read", 2)
+
     # usb bridge, only with every pin on its i/o register
     if not usb_built:
         return found, ["the USB bridge pins are not all on i/o registers, so its budget does not "

@@ -384,14 +384,14 @@ def test_io_budget_negative_margin_fails(io_pins):
                          "--budget", ROOT / "doc" / "timing_budget.rst")
     assert code == 1, out
     assert "RGMII receive   hold" in out and "NEGATIVE" in out
-    assert "15 margins, 1 failures" in out
+    assert "19 margins, 1 failures" in out
 
 
 def test_io_budget_passes_with_positive_margins(io_pins, tmp_path):
     code, out = run_tool("check_io.py", "budget", io_pins, "--top", "io_pins",
                          "--budget", budget_variant(tmp_path, NARROW_CLOCK))
     assert code == 0, out
-    assert "15 margins, 0 failures" in out
+    assert "19 margins, 0 failures" in out
 
 
 def test_io_budget_stated_margin_must_match(io_pins, tmp_path):
@@ -400,6 +400,23 @@ def test_io_budget_stated_margin_must_match(io_pins, tmp_path):
                          "--budget", budget_variant(tmp_path, changes))
     assert code == 1, out
     assert "the budget states 2.592" in out
+
+
+def test_io_budget_mdio_margin_must_match(io_pins, tmp_path):
+    changes = NARROW_CLOCK + [("MDIO read      93.873   3.172", "MDIO read      93.873   3.272")]
+    code, out = run_tool("check_io.py", "budget", io_pins, "--top", "io_pins",
+                         "--budget", budget_variant(tmp_path, changes))
+    assert code == 1, out
+    assert "MDIO            read hold" in out and "the budget states 3.272" in out
+
+
+def test_io_budget_slow_phy_fails(io_pins, tmp_path):
+    changes = NARROW_CLOCK + [("MDC to MDIO valid at the PHY                   0 to 300 ",
+                               "MDC to MDIO valid at the PHY                   0 to 400 ")]
+    code, out = run_tool("check_io.py", "budget", io_pins, "--top", "io_pins",
+                         "--budget", budget_variant(tmp_path, changes))
+    assert code == 1, out
+    assert "MDIO            read setup" in out and "NEGATIVE" in out
 
 
 def test_io_budget_without_delay_cells_fails(io_pins, tmp_path):
