@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check that the RGMII receive and USB bridge pins are built as budgeted, and work out every budget's margins."""
+"""Check that the RGMII receive, USB bridge and MDIO pins are built as budgeted, and work out every budget's margins."""
 
 import argparse
 import json
@@ -18,6 +18,8 @@ PORTS = 4
 USB_INPUTS = ["usb_rxf_n", "usb_txe_n"]
 USB_OUTPUTS = ["usb_rd_n", "usb_wr_n", "usb_oe_n", "usb_siwu_n"]
 USB_DATA = "usb_d"
+MDC = "eth_mdc"
+MDIO = "eth_mdio"
 TOLERANCE = 0.0015
 
 
@@ -158,6 +160,45 @@ def check_usb(netlist):
     return problems
 
 
+def check_mdio(netlist):
+    """Problems of the MDIO pins: every register in an i/o cell, all on one rising-edge clock."""
+    problems = []
+    clocks = set()
+
+    def register(name, label):
+        if not netlist.io_register(name):
+            problems.append(f"{label}: {name} is not an i/o register")
+            return
+        if netlist.parameter(name, "CLKMUX") == "INV":
+            problems.append(f"{label}: {name} is clocked on the falling edge")
+        clocks.add(netlist.pin(name, "CLK"))
+
+    def driven(bit, label):
+        driver = netlist.drivers.get(bit)
+        if driver is None or driver[1] != "Q":
+            problems.append(f"{label}: not driven by a register")
+        else:
+            register(driver[0], label)
+
+    driven(netlist.bit(MDC), MDC)
+    bit = netlist.bit(MDIO)
+    pads = [n for n, p in netlist.loads.get(bit, []) if netlist.kind(n) == "TRELLIS_IO" and p == "B"]
+    if bit in netlist.drivers and netlist.kind(netlist.drivers[bit][0]) == "TRELLIS_IO":
+        pads.append(netlist.drivers[bit][0])
+    if len(pads) != 1:
+        return problems + [f"{MDIO}: no single bidirectional pad"]
+    driven(netlist.pin(pads[0], "I"), f"{MDIO} output")
+    driven(netlist.pin(pads[0], "T"), f"{MDIO} tristate")
+    load = only_load(netlist, netlist.pin(pads[0], "O"))
+    if load is None or load[1] != "DI":
+        problems.append(f"{MDIO} input: not sampled by a register alone")
+    else:
+        register(load[0], f"{MDIO} input")
+    if len(clocks) > 1:
+        problems.append(f"{MDC} and {MDIO}: their registers are on {len(clocks)} clocks, not one")
+    return problems
+
+
 def pack_problems(netlist, log_path):
     """Pins none of whose delay cells or registers the packer placed in an i/o cell."""
     placed = set(re.findall(r"IOLOGIC component (\S+) connected to PIO Bel", Path(log_path).read_text()))
@@ -184,6 +225,16 @@ def pack_problems(netlist, log_path):
                     cells.append(driver[0])
             cells += [n for n, _ in netlist.loads.get(netlist.pin(pad, "O"), [])]
         groups[f"{USB_DATA}[{index}]"] = cells
+    driver = netlist.drivers.get(netlist.bit(MDC))
+    groups[MDC] = [driver[0]] if driver else []
+    cells = []
+    for pad, _ in netlist.loads.get(netlist.bit(MDIO), []):
+        for pin in ("I", "T"):
+            driver = netlist.drivers.get(netlist.pin(pad, pin))
+            if driver:
+                cells.append(driver[0])
+        cells += [n for n, _ in netlist.loads.get(netlist.pin(pad, "O"), [])]
+    groups[MDIO] = cells
     for label, cells in groups.items():
         if not placed & set(cells):
             problems.append(f"{label}: the packer placed none of its cells in an i/o cell")
@@ -271,7 +322,7 @@ class Budget:
 CELLS = "FPGA cell figures (speed 8)"
 
 
-def margins(budget, taps, usb_built):
+def margins(budget, taps, usb_built, mdio_built=True):
     """Each margin as (interface, path, computed, stated in the document), and what could not be worked out."""
     found = []
 
@@ -334,6 +385,8 @@ def margins(budget, taps, usb_built):
     add("SDRAM", "read hold", read_early - (2 * period + budget.low(CELLS, "IREG setup, hold", 1)), margin_table, "read data", 2)
 
     # mdio, between i/o registers of clk_core
+    missing = [] if mdio_built else ["the MDIO pins are not all on i/o registers of one clock, so its budget "
+                                     "does not describe the pad paths as built"]
     table = "MDIO figures"
     margin_table = "MDIO margins"
     half = budget.low(table, "MDC high or low time")
@@ -359,8 +412,8 @@ def margins(budget, taps, usb_built):
 
     # usb bridge, only with every pin on its i/o register
     if not usb_built:
-        return found, ["the USB bridge pins are not all on i/o registers, so its budget does not "
-                       "describe the pad paths as built"]
+        return found, missing + ["the USB bridge pins are not all on i/o registers, so its budget does not "
+                                 "describe the pad paths as built"]
     table = "USB bridge figures"
     margin_table = "USB bridge margins"
     usb_period = budget.low(table, "CLKOUT period")
@@ -384,7 +437,7 @@ def margins(budget, taps, usb_built):
     add("USB bridge", "strobe hold", change_low - hold_need, margin_table, "strobes", 2)
     add("USB bridge", "data bus setup", need - bus_high, margin_table, "data bus", 1)
     add("USB bridge", "data bus hold", change_low - hold_need, margin_table, "data bus", 2)
-    return found, []
+    return found, missing
 
 
 def main():
@@ -401,17 +454,18 @@ def main():
         netlist = Netlist(args.netlist, args.top)
         rgmii, taps = check_rgmii(netlist)
         usb = check_usb(netlist)
+        mdio = check_mdio(netlist)
         if args.mode == "cells":
-            problems = rgmii + usb
+            problems = rgmii + usb + mdio
             if args.pack_log:
                 problems += pack_problems(netlist, args.pack_log)
             for problem in problems:
                 print(f"FAIL {problem}")
-            pins = 5 * PORTS + len(USB_INPUTS) + len(USB_OUTPUTS) + len(netlist.ports.get(USB_DATA, []))
+            pins = 5 * PORTS + len(USB_INPUTS) + len(USB_OUTPUTS) + len(netlist.ports.get(USB_DATA, [])) + 2
             print(f"{pins} pins checked, {len(problems)} problems")
             return 1 if problems else 0
         budget = Budget(Path(args.budget).read_text())
-        found, missing = margins(budget, taps, not usb)
+        found, missing = margins(budget, taps, not usb, not mdio)
     except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:
         print(f"FAIL {error}")
         return 1

@@ -63,7 +63,9 @@ module rrs_mdio #(
       end else
         phase <= phase + 5'd1;
 
-      // the input register took the bit at the rising edge, a cycle earlier
+      // the i/o registers of one pin share their clock enable, so the input
+      // register samples in every cycle and only its sample from the edge
+      // that raised MDC is kept
       if (reading && phase == 5'(HALF + 1) && bit_index >= 7'(BITS - 16) && bit_index < 7'(BITS))
         read_data <= {read_data[14:0], mdio_in};
     end
@@ -73,7 +75,7 @@ module rrs_mdio #(
   // edge of MDC and is sampled at the edge that raises it. The last bit is
   // followed by one more MDC period with MDIO released, so that the PHY
   // ends its read data at a rising edge
-  logic       mdc_next, data_next, drive_next, sample;
+  logic       mdc_next, data_next, drive_next;
   logic       rst, data_q, tristate_q, mdio_pad;
   logic [5:0] position;
 
@@ -82,12 +84,11 @@ module rrs_mdio #(
   assign position   = 6'(BITS - 1) - bit_index[5:0];
   assign data_next  = bit_index < 7'(BITS) ? frame[position] : 1'b1;
   assign drive_next = busy && bit_index < 7'(BITS) && !(reading && bit_index >= 7'(TURNAROUND));
-  assign sample     = busy && phase == 5'(HALF);
 
   OFS1P3DX mdc_reg      (.D(mdc_next),    .SP(1'b1),   .SCLK(clk), .CD(rst), .Q(pin_mdc));
   OFS1P3DX data_reg     (.D(data_next),   .SP(1'b1),   .SCLK(clk), .CD(rst), .Q(data_q));
   OFS1P3BX tristate_reg (.D(!drive_next), .SP(1'b1),   .SCLK(clk), .PD(rst), .Q(tristate_q));
-  IFS1P3DX capture_reg  (.D(mdio_pad),    .SP(sample), .SCLK(clk), .CD(rst), .Q(mdio_in));
+  IFS1P3DX capture_reg  (.D(mdio_pad),    .SP(1'b1),   .SCLK(clk), .CD(rst), .Q(mdio_in));
   BB       pad          (.I(data_q), .T(tristate_q), .O(mdio_pad), .B(pin_mdio));
 
 endmodule

@@ -1,5 +1,5 @@
-// the RGMII receive and USB bridge pins of the image, with the same port
-// names, for the flow test of tools/check_io.py
+// the RGMII receive, USB bridge and MDIO pins of the image, with the same
+// port names, for the flow test of tools/check_io.py
 module io_pins (
   input  logic        reset_n,
   input  logic [3:0]  eth_rxc,
@@ -13,7 +13,10 @@ module io_pins (
   output logic        usb_wr_n,
   output logic        usb_oe_n,
   output logic        usb_siwu_n,
-  output logic [4:0]  seen
+  input  logic        clk_core,
+  output logic        eth_mdc,
+  inout  wire         eth_mdio,
+  output logic [5:0]  seen
 );
 
   logic       rst_usb_n, rx_valid, tx_ready;
@@ -45,5 +48,16 @@ module io_pins (
   end
 
   assign seen[4] = tx_ready;
+
+  logic [31:0] mdio_command;
+  logic [15:0] mdio_data;
+  logic        mdio_busy;
+
+  rrs_mdio mdio (
+    .clk(clk_core), .rst_n(reset_n), .start(rx_valid), .start_command({rx_data, rx_data, rx_data, rx_data}),
+    .command(mdio_command), .busy(mdio_busy), .read_data(mdio_data), .pin_mdc(eth_mdc), .pin_mdio(eth_mdio)
+  );
+
+  assign seen[5] = ^{mdio_command, mdio_data, mdio_busy};
 
 endmodule

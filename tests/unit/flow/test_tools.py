@@ -293,7 +293,8 @@ def io_pins(tmp_path_factory):
         pytest.fail("yosys is not on the PATH")
     path = tmp_path_factory.mktemp("io_pins") / "io_pins.json"
     sources = ["rtl/lib/rrs_sync2.sv", "rtl/lib/rrs_fifo_sync.sv", "rtl/wrap/behav/rrs_sram_1r1w.sv",
-               "rtl/fpga/rrs_usb_bridge.sv", "rtl/fpga/rrs_rgmii_rx.sv", "flow/ecp5_prototype_cells.sv"]
+               "rtl/fpga/rrs_usb_bridge.sv", "rtl/fpga/rrs_rgmii_rx.sv", "rtl/fpga/rrs_mdio.sv",
+               "flow/ecp5_prototype_cells.sv"]
     script = (f"read_slang --top io_pins tests/cases/flow/io_pins.sv {' '.join('-v ' + s for s in sources)}; "
               f"hierarchy -top io_pins; synth_ecp5 -top io_pins -nowidelut -nodsp; write_json {path}")
     subprocess.run(["yosys", "-q", "-p", script], cwd=ROOT, check=True, timeout=300)
@@ -315,7 +316,7 @@ def first_cell(cells, kind, part=""):
 def test_io_cells_pass(io_pins):
     code, out = run_tool("check_io.py", "cells", io_pins, "--top", "io_pins")
     assert code == 0, out
-    assert "34 pins checked, 0 problems" in out
+    assert "36 pins checked, 0 problems" in out
 
 
 def bypass_delay(cells):
@@ -338,12 +339,18 @@ def input_on_rising_edge(cells):
     first_cell(cells, "TRELLIS_FF", "rxf")["parameters"]["CLKMUX"] = "CLK"
 
 
+def mdio_sampled_in_fabric(cells):
+    del first_cell(cells, "TRELLIS_FF", "mdio.capture_reg")["attributes"]["syn_useioff"]
+
+
 @pytest.mark.parametrize("change, expect", [
     (bypass_delay, "does not go through a DELAYG or DELAYF alone"),
     (mode_overridden, "which overrides its mode"),
     (strobe_in_fabric, "is not an i/o register"),
     (input_on_rising_edge, "is not clocked on the falling edge"),
-], ids=["delay-bypassed", "delay-value-overrides-mode", "strobe-in-fabric", "input-on-rising-edge"])
+    (mdio_sampled_in_fabric, "eth_mdio input: mdio.capture_reg is not an i/o register"),
+], ids=["delay-bypassed", "delay-value-overrides-mode", "strobe-in-fabric", "input-on-rising-edge",
+        "mdio-in-fabric"])
 def test_io_cells_fault_is_caught(io_pins, tmp_path, change, expect):
     code, out = run_tool("check_io.py", "cells", io_variant(io_pins, tmp_path, change), "--top", "io_pins")
     assert code == 1, out
@@ -417,6 +424,13 @@ def test_io_budget_slow_phy_fails(io_pins, tmp_path):
                          "--budget", budget_variant(tmp_path, changes))
     assert code == 1, out
     assert "MDIO            read setup" in out and "NEGATIVE" in out
+
+
+def test_io_budget_mdio_in_fabric_fails(io_pins, tmp_path):
+    code, out = run_tool("check_io.py", "budget", io_variant(io_pins, tmp_path, mdio_sampled_in_fabric),
+                         "--top", "io_pins", "--budget", budget_variant(tmp_path, NARROW_CLOCK))
+    assert code == 1, out
+    assert "the MDIO pins are not all on i/o registers" in out
 
 
 def test_io_budget_without_delay_cells_fails(io_pins, tmp_path):
