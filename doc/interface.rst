@@ -75,7 +75,7 @@ TXC in the transmit data itself. The image adds no delay to TXC. It passes the
 receive data and RX_CTL through the fixed SCLK_CENTERED delay of their input
 cells, which is built for a clock that is centered at the pins, so a PHY
 strapped without the receive clock delay cannot be used. The receive budget
-and its negative hold margin are given in Timing budget, RGMII receive.
+is given in Timing budget, RGMII receive.
 
 Host memory
 -----------

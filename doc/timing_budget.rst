@@ -6,19 +6,18 @@ device at the other end. FPGA cell delays are those of the speed-8 timing
 database of Project Trellis, which nextpnr uses. Figures of the other devices
 are typical of their class and are marked assumed until parts are chosen, as
 are board delays. The clock network delay inside the FPGA is not in that
-database (nextpnr gives it as zero) and is assumed too, and so is the delay of
-one tap of an input delay cell. Every margin must stay positive when an
-assumed figure is replaced by the real one. The I/O check (tools/check_io.py)
-reads the figures and margins in the tables below, works the margins out again
-for the cells that the synthesized netlist contains, and fails when a margin
-is negative or differs from its table.
+database (nextpnr gives it as zero) and is assumed too, except where the ECP5
+data sheet characterizes a whole input interface at the pins. Every margin
+must stay positive when an assumed figure is replaced by the real one. The I/O
+check (tools/check_io.py) reads the figures and margins in the tables below,
+works the margins out again for the cells that the synthesized netlist
+contains, and fails when a margin is negative or differs from its table.
 
 .. table:: FPGA cell figures (speed 8)
 
    ====================================== ================ ============================
    Figure                                 ns               Cell
    ====================================== ================ ============================
-   IDDRX1F setup, hold                    0.305, 0.197     IOLOGIC, DDR input
    IREG setup, hold                       0.317, 0.258     IOLOGIC, input register
    OREG clock to output                   1.018            IOLOGIC, output register
    TSREG clock to output                  0.763            IOLOGIC, tristate register
@@ -35,13 +34,22 @@ RGMII receive
 -------------
 
 The PHY adds the clock delay (RGMII version 2.0 with internal delay), so RXC
-arrives centered in the data. RXC enters on a PCLK pin and reaches the IDDRX1F
-cells through the primary clock network. Each data and control input passes a
-DELAYG in SCLK_CENTERED mode in its own I/O cell, for which nextpnr sets 39
-taps, 0.975 ns. The delay takes back part of the clock insertion, but the
-insertion is known only within its assumed range, so the clock reaches the
-IDDRX1F cells N - 0.975 ns after the data, between 0.025 and 1.525 ns. The
-LVCMOS25 input buffers of one port differ by up to 0.05 ns.
+arrives centered in the data. The receive inputs are built as the generic DDR
+interface GDDRX1_RX.SCLK.Centered of the ECP5 and ECP5-5G High-Speed I/O
+Interface technical note. RXC enters on a PCLK pin and reaches the IDDRX1F
+cells through the primary clock network, and each data and control input
+passes a DELAYG in SCLK_CENTERED mode in its own I/O cell. The ECP5 and
+ECP5-5G Family Data Sheet (External Switching Characteristics) gives the setup
+and hold that this interface needs at the pins, up to 250 Mb/s a pin, which is
+the RGMII rate. These figures include the clock network and the delay cell, so
+the budget needs neither the clock insertion nor the tap delay. nextpnr writes
+the SCLK_CENTERED mode as 39 taps, the value of the mode in the vendor's
+simulation model of DELAYG.
+
+The data sheet characterizes generic DDR inputs with LVDS buffers. Here the
+clock and the data both pass LVCMOS25 buffers, so the difference between the
+two kinds of buffer largely cancels, and what is left is taken as the spread of
+the LVCMOS25 pad-to-core delays in the timing database.
 
 .. table:: RGMII receive at 125 MHz DDR
 
@@ -51,21 +59,19 @@ LVCMOS25 input buffers of one port differ by up to 0.05 ns.
    Data valid before RXC at the FPGA pins         1.0       RGMII v2.0 TsetupR
    Data valid after RXC at the FPGA pins          1.0       RGMII v2.0 TholdR
    Board skew between RXC and data                ±0.10     assumed
-   DELAYG tap                                     0.025     assumed
-   Setup margin                                   0.570
-   Hold margin                                    -0.872
+   GDDRX1_RX.SCLK.Centered setup at the pins      0.52      data sheet
+   GDDRX1_RX.SCLK.Centered hold at the pins       0.52      data sheet
+   LVCMOS25 buffers against the characterization  0.05      database spread
+   Setup margin                                   0.330
+   Hold margin                                    0.330
    ============================================== ========= ===================
 
-The setup margin is 1.0 - 0.305 - 0.10 - 0.05 + (1.0 - 0.975), with the
-earliest clock, and the hold margin 1.0 - 0.197 - 0.10 - 0.05 - (2.5 - 0.975),
-with the latest. The hold margin is negative. The interface closes only if the
-clock insertion of the primary network is at most 1.628 ns (hold) and at least
-0.430 ns (setup), and no fixed delay closes it over the whole assumed range,
-because that range (1.5 ns) is wider than the 1.198 ns that the RGMII window
-leaves after the cell, board and buffer figures. The best fixed delay, 68 taps,
-would give -0.15 ns on both sides. Both edges of RXC capture data, and each
-half period of 4 ns holds one 2 ns window, so the duty cycle of 45% to 55%
-allowed for RXC is already inside the 1.0 ns figures.
+Each margin is 1.0 - 0.52 - 0.10 - 0.05. Both edges of RXC capture data, and
+each half period of 4 ns holds one 2 ns window, so the duty cycle of 45% to
+55% allowed for RXC is already inside the 1.0 ns figures. The margins hold
+only for the interface as built. A delay in another mode or with a tap value
+of its own, a capture register outside the I/O cell or RXC off its PCLK pin
+leaves the data sheet's figures, and the I/O check then fails.
 
 RGMII transmit
 --------------

@@ -7,12 +7,6 @@ import re
 import sys
 from pathlib import Path
 
-# taps that nextpnr sets for each fixed mode of DELAYG and DELAYF
-MODE_TAPS = {
-    "DQS_ALIGNED_X2": 6, "DQS_CMD_CLK": 9, "ECLK_ALIGNED": 21, "ECLK_CENTERED": 11,
-    "ECLKBRIDGE_ALIGNED": 39, "ECLKBRIDGE_CENTERED": 29, "SCLK_ALIGNED": 50,
-    "SCLK_CENTERED": 39, "SCLK_ZEROHOLD": 59,
-}
 RGMII_MODE = "SCLK_CENTERED"
 PORTS = 4
 USB_INPUTS = ["usb_rxf_n", "usb_txe_n"]
@@ -77,35 +71,28 @@ def only_load(netlist, bit):
 
 
 def check_rgmii(netlist):
-    """Problems of each RGMII data and control input, and the delay taps found per port."""
+    """Problems of each RGMII data and control input; an empty list means the GDDRX1_RX.SCLK.Centered build."""
     problems = []
-    taps = []
     for port in range(PORTS):
         clock = netlist.bit("eth_rxc", port)
-        pins = [("eth_rxd", 4 * port + i) for i in range(4)] + [("eth_rx_ctl", port)]
-        port_taps = []
-        for name, index in pins:
+        for name, index in [("eth_rxd", 4 * port + i) for i in range(4)] + [("eth_rx_ctl", port)]:
             label = f"{name}[{index}]"
             load = only_load(netlist, netlist.bit(name, index))
-            if load is None or netlist.kind(load[0]) not in ("DELAYG", "DELAYF") or load[1] != "A":
-                problems.append(f"{label}: does not go through a DELAYG or DELAYF alone")
-                port_taps.append(0)
+            if load is None or netlist.kind(load[0]) != "DELAYG" or load[1] != "A":
+                problems.append(f"{label}: does not go through a DELAYG alone")
                 continue
             delay = load[0]
             mode = netlist.parameter(delay, "DEL_MODE")
-            value = netlist.parameter(delay, "DEL_VALUE")
             if mode != RGMII_MODE:
                 problems.append(f"{label}: delay {delay} is in mode {mode}, the budget takes {RGMII_MODE}")
-            if numeric(value):
-                problems.append(f"{label}: delay {delay} has DEL_VALUE {value}, which overrides its mode")
-            port_taps.append(MODE_TAPS.get(mode, 0) if not numeric(value) else int(str(value), 2))
+            if numeric(netlist.parameter(delay, "DEL_VALUE")):
+                problems.append(f"{label}: delay {delay} has a DEL_VALUE, which overrides its mode")
             capture = only_load(netlist, netlist.pin(delay, "Z"))
             if capture is None or netlist.kind(capture[0]) != "IDDRX1F" or capture[1] != "D":
                 problems.append(f"{label}: delay {delay} does not feed an IDDRX1F alone")
             elif netlist.pin(capture[0], "SCLK") != clock:
                 problems.append(f"{label}: {capture[0]} is not clocked by eth_rxc[{port}]")
-        taps.append(port_taps)
-    return problems, taps
+    return problems
 
 
 def check_usb(netlist):
@@ -159,11 +146,17 @@ def check_usb(netlist):
 
 
 def pack_problems(netlist, log_path):
-    """Pins none of whose delay cells or registers the packer placed in an i/o cell."""
-    placed = set(re.findall(r"IOLOGIC component (\S+) connected to PIO Bel", Path(log_path).read_text()))
+    """Pins none of whose delay cells or registers the packer placed in an i/o cell, and input clocks
+    that the packer did not put on the primary clock network."""
+    text = Path(log_path).read_text()
+    placed = set(re.findall(r"IOLOGIC component (\S+) connected to PIO Bel", text))
     if not placed:
         return [f"{log_path}: no IOLOGIC component lines"]
     problems = []
+    promoted = set(re.findall(r"promoting clock net (\S+?)(?:\$TRELLIS_IO_IN)? to global network", text))
+    for clock in [f"eth_rxc[{port}]" for port in range(PORTS)] + ["usb_clk"]:
+        if clock not in promoted:
+            problems.append(f"{clock}: the packer did not promote it to the primary clock network")
     groups = {}
     for port in range(PORTS):
         for name, index in [("eth_rxd", 4 * port + i) for i in range(4)] + [("eth_rx_ctl", port)]:
@@ -271,9 +264,10 @@ class Budget:
 CELLS = "FPGA cell figures (speed 8)"
 
 
-def margins(budget, taps, usb_built):
+def margins(budget, rgmii_built, usb_built):
     """Each margin as (interface, path, computed, stated in the document), and what could not be worked out."""
     found = []
+    missing = []
 
     def add(interface, path, value, table, label, column=1):
         found.append((interface, path, round(value, 3), budget.stated(table, label, column)))
@@ -281,18 +275,21 @@ def margins(budget, taps, usb_built):
     n_low = budget.low(CELLS, "Primary clock network insertion N")
     n_high = budget.high(CELLS, "Primary clock network insertion N")
 
-    # rgmii receive, at the port with the least delay and at the one with the most
+    # rgmii receive, with the data sheet's figures at the pins for the interface as built
     table = "RGMII receive at 125 MHz DDR"
-    tap = budget.low(table, "DELAYG tap")
     spread = budget.high(CELLS, "LVCMOS25 pad to core, core to pad") - budget.low(CELLS, "LVCMOS25 pad to core, core to pad")
+    if abs(spread - budget.low(table, "LVCMOS25 buffers against the characterization")) > TOLERANCE:
+        missing.append("the LVCMOS25 buffer figure of the RGMII receive table is not the database spread "
+                       f"{spread:.3f} ns")
     losses = budget.low(table, "Board skew between RXC and data") + spread
-    delays = [tap * t for port in taps for t in port] or [0.0]
-    setup = budget.low(table, "Data valid before RXC at the FPGA pins") - budget.low(CELLS, "IDDRX1F setup, hold", 0) \
-        - losses + (n_low - max(delays))
-    hold = budget.low(table, "Data valid after RXC at the FPGA pins") - budget.low(CELLS, "IDDRX1F setup, hold", 1) \
-        - losses - (n_high - min(delays))
-    add("RGMII receive", "setup", setup, table, "Setup margin")
-    add("RGMII receive", "hold", hold, table, "Hold margin")
+    if rgmii_built:
+        add("RGMII receive", "setup", budget.low(table, "Data valid before RXC at the FPGA pins")
+            - budget.low(table, "GDDRX1_RX.SCLK.Centered setup at the pins") - losses, table, "Setup margin")
+        add("RGMII receive", "hold", budget.low(table, "Data valid after RXC at the FPGA pins")
+            - budget.low(table, "GDDRX1_RX.SCLK.Centered hold at the pins") - losses, table, "Hold margin")
+    else:
+        missing.append("the RGMII receive inputs are not all built as GDDRX1_RX.SCLK.Centered, so the data "
+                       "sheet's figures do not apply to them")
 
     # rgmii transmit
     table = "RGMII transmit at 125 MHz DDR"
@@ -335,8 +332,9 @@ def margins(budget, taps, usb_built):
 
     # usb bridge, only with every pin on its i/o register
     if not usb_built:
-        return found, ["the USB bridge pins are not all on i/o registers, so its budget does not "
-                       "describe the pad paths as built"]
+        missing.append("the USB bridge pins are not all on i/o registers, so its budget does not "
+                       "describe the pad paths as built")
+        return found, missing
     table = "USB bridge figures"
     margin_table = "USB bridge margins"
     usb_period = budget.low(table, "CLKOUT period")
@@ -360,7 +358,7 @@ def margins(budget, taps, usb_built):
     add("USB bridge", "strobe hold", change_low - hold_need, margin_table, "strobes", 2)
     add("USB bridge", "data bus setup", need - bus_high, margin_table, "data bus", 1)
     add("USB bridge", "data bus hold", change_low - hold_need, margin_table, "data bus", 2)
-    return found, []
+    return found, missing
 
 
 def main():
@@ -375,7 +373,7 @@ def main():
 
     try:
         netlist = Netlist(args.netlist, args.top)
-        rgmii, taps = check_rgmii(netlist)
+        rgmii = check_rgmii(netlist)
         usb = check_usb(netlist)
         if args.mode == "cells":
             problems = rgmii + usb
@@ -387,7 +385,7 @@ def main():
             print(f"{pins} pins checked, {len(problems)} problems")
             return 1 if problems else 0
         budget = Budget(Path(args.budget).read_text())
-        found, missing = margins(budget, taps, not usb)
+        found, missing = margins(budget, not rgmii, not usb)
     except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:
         print(f"FAIL {error}")
         return 1

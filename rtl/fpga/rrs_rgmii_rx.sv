@@ -17,8 +17,9 @@ module rrs_rgmii_rx (
 
   assign rx_clk = rxc;
 
-  // RXC reaches the cells through the primary clock network, so the data
-  // and control take the fixed input delay that matches it
+  // built as the vendor's GDDRX1_RX.SCLK.Centered interface, whose pin
+  // figures the receive budget uses: RXC through the primary clock network
+  // and the SCLK_CENTERED delay on every input, with no tap value of its own
   for (genvar i = 0; i < 4; i++) begin : g_data
     DELAYG #(.DEL_MODE("SCLK_CENTERED")) data_delay (.A(rxd_pin[i]), .Z(rxd_delayed[i]));
     IDDRX1F data_cell (.D(rxd_delayed[i]), .SCLK(rxc), .RST(1'b0), .Q0(rise[i]), .Q1(fall[i]));

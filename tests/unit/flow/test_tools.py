@@ -339,7 +339,7 @@ def input_on_rising_edge(cells):
 
 
 @pytest.mark.parametrize("change, expect", [
-    (bypass_delay, "does not go through a DELAYG or DELAYF alone"),
+    (bypass_delay, "does not go through a DELAYG alone"),
     (mode_overridden, "which overrides its mode"),
     (strobe_in_fabric, "is not an i/o register"),
     (input_on_rising_edge, "is not clocked on the falling edge"),
@@ -352,20 +352,21 @@ def test_io_cells_fault_is_caught(io_pins, tmp_path, change, expect):
 
 def test_io_cells_pack_log(io_pins, tmp_path):
     log = tmp_path / "pack.log"
-    log.write_text("Info: IOLOGIC component g_port[0].rgmii_rx.control_delay connected to PIO Bel X0/Y47/PIOD\n")
+    log.write_text("Info: IOLOGIC component g_port[0].rgmii_rx.control_delay connected to PIO Bel X0/Y47/PIOD\n"
+                   "Info:     promoting clock net eth_rxc[0]$TRELLIS_IO_IN to global network\n"
+                   "Info:     promoting clock net usb_clk$TRELLIS_IO_IN to global network\n")
     code, out = run_tool("check_io.py", "cells", io_pins, "--top", "io_pins", "--pack-log", log)
     assert code == 1, out
     assert "eth_rxd[0]: the packer placed none of its cells in an i/o cell" in out
     assert "eth_rx_ctl[0]:" not in out
+    assert "eth_rxc[1]: the packer did not promote it to the primary clock network" in out
+    assert "eth_rxc[0]: the packer did not" not in out and "usb_clk: the packer did not" not in out
 
 
-# the clock insertion narrowed to 1.0 to 1.5 ns, with the margins worked out by hand
-NARROW_CLOCK = [
-    ("Primary clock network insertion N      1.0 to 2.5 ", "Primary clock network insertion N      1.0 to 1.5 "),
-    ("Hold margin                                    -0.872\n", "Hold margin                                    0.128\n"),
-    ("inputs         0.984    5.693", "inputs         0.984    6.693"),
-    ("strobes        1.586    5.158", "strobes        2.586    5.158"),
-    ("data bus       1.492    5.158", "data bus       2.492    5.158"),
+# the data sheet's hold figure raised to 0.70 ns, which leaves 1.0 - 0.70 - 0.10 - 0.05
+HOLD_RAISED = [
+    ("GDDRX1_RX.SCLK.Centered hold at the pins       0.52 ", "GDDRX1_RX.SCLK.Centered hold at the pins       0.70 "),
+    ("Hold margin                                    0.330\n", "Hold margin                                    0.150\n"),
 ]
 
 
@@ -379,41 +380,60 @@ def budget_variant(tmp_path, changes):
     return path
 
 
-def test_io_budget_negative_margin_fails(io_pins):
-    code, out = run_tool("check_io.py", "budget", io_pins, "--top", "io_pins",
-                         "--budget", ROOT / "doc" / "timing_budget.rst")
-    assert code == 1, out
-    assert "RGMII receive   hold" in out and "NEGATIVE" in out
-    assert "15 margins, 1 failures" in out
+def budget_run(io_pins, budget, netlist=None):
+    return run_tool("check_io.py", "budget", netlist or io_pins, "--top", "io_pins", "--budget", budget)
 
 
-def test_io_budget_passes_with_positive_margins(io_pins, tmp_path):
-    code, out = run_tool("check_io.py", "budget", io_pins, "--top", "io_pins",
-                         "--budget", budget_variant(tmp_path, NARROW_CLOCK))
+def test_io_budget_passes_as_built(io_pins):
+    code, out = budget_run(io_pins, ROOT / "doc" / "timing_budget.rst")
     assert code == 0, out
+    assert "RGMII receive   hold                0.330 ns  ok" in out
     assert "15 margins, 0 failures" in out
 
 
-def test_io_budget_stated_margin_must_match(io_pins, tmp_path):
-    changes = NARROW_CLOCK[:-1] + [("data bus       1.492    5.158", "data bus       2.592    5.158")]
-    code, out = run_tool("check_io.py", "budget", io_pins, "--top", "io_pins",
-                         "--budget", budget_variant(tmp_path, changes))
+def test_io_budget_follows_the_figures(io_pins, tmp_path):
+    code, out = budget_run(io_pins, budget_variant(tmp_path, HOLD_RAISED))
+    assert code == 0, out
+    assert "RGMII receive   hold                0.150 ns  ok" in out
+
+
+def test_io_budget_negative_margin_fails(io_pins, tmp_path):
+    changes = [("GDDRX1_RX.SCLK.Centered setup at the pins      0.52 ", "GDDRX1_RX.SCLK.Centered setup at the pins      0.90 "),
+               ("Setup margin                                   0.330\n", "Setup margin                                   -0.050\n")]
+    code, out = budget_run(io_pins, budget_variant(tmp_path, changes))
     assert code == 1, out
+    assert "RGMII receive   setup" in out and "NEGATIVE" in out
+    assert "15 margins, 1 failures" in out
+
+
+def test_io_budget_stated_margin_must_match(io_pins, tmp_path):
+    changes = HOLD_RAISED[:-1] + [("data bus       1.492    5.158", "data bus       2.592    5.158")]
+    code, out = budget_run(io_pins, budget_variant(tmp_path, changes))
+    assert code == 1, out
+    assert "the budget states 0.330" in out
     assert "the budget states 2.592" in out
 
 
-def test_io_budget_without_delay_cells_fails(io_pins, tmp_path):
-    code, out = run_tool("check_io.py", "budget", io_variant(io_pins, tmp_path, bypass_delay), "--top", "io_pins",
-                         "--budget", budget_variant(tmp_path, NARROW_CLOCK))
+@pytest.mark.parametrize("change", [bypass_delay, mode_overridden], ids=["delay-bypassed", "delay-value"])
+def test_io_budget_needs_the_interface_as_built(io_pins, tmp_path, change):
+    code, out = budget_run(io_pins, ROOT / "doc" / "timing_budget.rst", io_variant(io_pins, tmp_path, change))
     assert code == 1, out
-    assert "RGMII receive   hold" in out and "NEGATIVE" in out
+    assert "not all built as GDDRX1_RX.SCLK.Centered" in out
+    assert "RGMII receive   hold" not in out
+
+
+def test_io_budget_buffer_figure_must_be_the_spread(io_pins, tmp_path):
+    changes = [("LVCMOS25 buffers against the characterization  0.05 ", "LVCMOS25 buffers against the characterization  0.01 ")]
+    code, out = budget_run(io_pins, budget_variant(tmp_path, changes))
+    assert code == 1, out
+    assert "is not the database spread 0.050 ns" in out
 
 
 def test_io_budget_missing_figure_fails(io_pins, tmp_path):
-    path = budget_variant(tmp_path, [("   DELAYG tap                                     0.025     assumed\n", "")])
-    code, out = run_tool("check_io.py", "budget", io_pins, "--top", "io_pins", "--budget", path)
+    path = budget_variant(tmp_path, [("   GDDRX1_RX.SCLK.Centered hold at the pins       0.52      data sheet\n", "")])
+    code, out = budget_run(io_pins, path)
     assert code == 1, out
-    assert "'DELAYG tap' is missing" in out
+    assert "'GDDRX1_RX.SCLK.Centered hold at the pins' is missing" in out
 
 
 GRAY_TABLE = CASES / "gray_crossings.json"

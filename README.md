@@ -99,11 +99,13 @@ this text unless a run record names another.
   through reset, SDRAM initialization and a three-frame traffic case, matches
   the model and shows no unknown control output after reset, in both builds,
   on 3783563, a2b2c1b and 8ac5d7c (runs/four-state-4.md).
-- Each external interface is built as its timing budget assumes (a DELAYG on
-  every RGMII receive input, I/O-cell registers on every USB bridge pin), and
-  a check on the synthesized and packed netlist holds it so. Every budget
-  margin is computed from the budget's tables, and all but the RGMII receive
-  hold margin are positive (runs/io-and-reset-mends.md).
+- Each external interface is built as its timing budget assumes (the RGMII
+  receive inputs as the data sheet's GDDRX1_RX.SCLK.Centered interface, with a
+  DELAYG in SCLK_CENTERED mode on each, and I/O-cell registers on every USB
+  bridge pin), and a check on the synthesized and packed netlist holds it so.
+  Every budget margin is computed from the budget's tables, and all 15 are
+  positive, the RGMII receive setup and hold at 0.330 ns each
+  (runs/rgmii-receive-budget.md).
 - Every crossing of the crossing table is found in the synthesized netlist,
   each leaves a register of its source clock in the elaborated RTL, and
   nothing else crosses (runs/crossing-check-1.md).
@@ -194,8 +196,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | IDDRX1F, ODDRX1F and DELAYG simulation models follow the documented behaviour without a hardware comparison | unchecked | |
 | Full-length rate runs in Verilator | not built | release step, not yet run |
 | Later change: 2 MiB pages in the translation cache | not built | planned in runs/ooc-xcache.md; the set word has room for the page-size bit |
-| RGMII receive hold margin -0.872 ns (setup 0.570 ns) at the assumed clock insertion of 1.0 to 2.5 ns | missed target (known miss io-budget) | that range is wider than the 1.198 ns that the RGMII window leaves, so no fixed delay closes it; it closes for an insertion of 0.43 to 1.63 ns (doc/timing_budget.rst, runs/io-and-reset-mends.md) |
-| The I/O budgets rest on an assumed clock-network insertion and DELAYG tap | unchecked | nextpnr models the clock network as zero delay, and no run measures the tap |
+| The USB bridge budget rests on an assumed clock-network insertion, and the RGMII receive budget on the data sheet's figures for GDDRX1_RX.SCLK.Centered | unchecked | nextpnr models the clock network as zero delay and does not time the pads; the data sheet characterizes the interface with LVDS buffers, and the LVCMOS25 difference is taken as the database spread (doc/timing_budget.rst) |
 | placed counts a zero-length packet when its completion record is written | weakness | the count can lag the placement (runs/register-mends.md) |
 | A descriptor walk stops at the first entry with no slot, pool entry or tag, and requests the rest when room appears | weakness | with descriptor storage full, the groups of a doorbell are requested after the write; a doorbell per message costs one request per message, against one per eight in the rates document (runs/msgunit-mends.md) |
 | A doorbell written after its messages complete fetches their descriptors into the pool, where they stay until reclaimed | weakness | seen in the message-unit case host_late, 24 of 384 entries (runs/msgunit-mends.md) |
