@@ -11,6 +11,9 @@ package case_files_pkg;
   localparam int ACTION_CHECKED_WRITE = 2;
   localparam int ACTION_READ          = 3;
   localparam int ACTION_READ_AT_LEAST = 4;
+  localparam int ACTION_POLL          = 5;
+  localparam int ACTION_MARK          = 6;
+  localparam int ACTION_DIFFERENCE    = 7;
 
   // stimulus
   realtime     run_end;
@@ -54,6 +57,22 @@ package case_files_pkg;
   logic [31:0] action_mask [$];
   logic [7:0]  action_status [$];
   string       action_name [$];
+  realtime     action_within [$];
+  int          action_slot [$];
+  logic [31:0] action_upper [$];
+  int          action_order [$];
+
+  // phy in-band status over time, and the management interface
+  int          status_port [$];
+  realtime     status_at [$];
+  logic [3:0]  status_value [$];
+  int          mdio_preset_phy [$];
+  int          mdio_preset_register [$];
+  logic [15:0] mdio_preset_value [$];
+  int          expected_mdio_op [$];
+  int          expected_mdio_phy [$];
+  int          expected_mdio_register [$];
+  logic [15:0] expected_mdio_data [$];
 
   // expectations
   logic [31:0]  cq_base;
@@ -98,6 +117,9 @@ package case_files_pkg;
     action_mask.push_back('1);
     action_status.push_back(8'h00);
     action_name.push_back("");
+    action_within.push_back(0.0);
+    action_slot.push_back(-1);
+    action_upper.push_back('0);
   endfunction
 
   function automatic bit load_stimulus(input string dir);
@@ -306,10 +328,90 @@ package case_files_pkg;
     return 1;
   endfunction
 
+  function automatic bit load_extra(input string dir);
+    int fd, fields, last;
+    string line, keyword, name;
+    longint a, b, c, d, e;
+    fd = open_lines(dir, "extra.txt");
+    if (fd == 0)
+      return 0;
+    while ($fgets(line, fd) != 0) begin
+      if ($sscanf(line, "%s", keyword) != 1)
+        continue;
+
+      if (keyword == "phy_status" || keyword == "mdio_register")
+        fields = $sscanf(line, "%s %d %d %h", keyword, a, b, c) - 3;
+      else if (keyword == "mdio_frame")
+        fields = $sscanf(line, "%s %d %d %d %h", keyword, a, b, c, d) - 4;
+      else if (keyword == "reg_poll")
+        fields = $sscanf(line, "%s %d %h %h %h %d %s", keyword, a, b, c, d, e, name) - 6;
+      else if (keyword == "reg_mark")
+        fields = $sscanf(line, "%s %d %h %d %s", keyword, a, b, c, name) - 4;
+      else if (keyword == "reg_difference")
+        fields = $sscanf(line, "%s %d %h %d %h %h %s", keyword, a, b, c, d, e, name) - 6;
+      else
+        fields = 0;
+      if (fields != 1) begin
+        $display("extra.txt: cannot read: %s", line);
+        $fclose(fd);
+        return 0;
+      end
+
+      if (keyword == "phy_status") begin
+        if (b < 0 || b > 3) begin
+          $display("extra.txt: bad port: %s", line);
+          $fclose(fd);
+          return 0;
+        end
+        status_at.push_back(realtime'(a));
+        status_port.push_back(int'(b));
+        status_value.push_back(c[3:0]);
+      end else if (keyword == "mdio_register") begin
+        mdio_preset_phy.push_back(int'(a[4:0]));
+        mdio_preset_register.push_back(int'(b[4:0]));
+        mdio_preset_value.push_back(c[15:0]);
+      end else if (keyword == "mdio_frame") begin
+        expected_mdio_op.push_back(int'(a));
+        expected_mdio_phy.push_back(int'(b));
+        expected_mdio_register.push_back(int'(c));
+        expected_mdio_data.push_back(d[15:0]);
+      end else begin
+        add_action(keyword == "reg_poll" ? ACTION_POLL : keyword == "reg_mark" ? ACTION_MARK : ACTION_DIFFERENCE, a);
+        last = action_kind.size() - 1;
+        action_addr[last] = b[31:0];
+        action_name[last] = name;
+        if (keyword == "reg_poll") begin
+          action_value[last] = c[31:0];
+          action_mask[last] = d[31:0];
+          action_within[last] = realtime'(e);
+        end else begin
+          action_slot[last] = int'(c);
+          action_value[last] = d[31:0];
+          action_upper[last] = e[31:0];
+        end
+      end
+    end
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  // actions in time order; a stable sort keeps the file order at equal times
+  function automatic void order_actions();
+    action_order = {};
+    foreach (action_kind[i]) begin
+      int at;
+      at = action_order.size();
+      while (at > 0 && action_at[action_order[at - 1]] > action_at[i])
+        at--;
+      action_order.insert(at, i);
+    end
+  endfunction
+
   // both files, the frame bytes, and every frame inside those bytes
   function automatic bit load_case(input string dir);
-    if (!load_stimulus(dir) || !load_expect(dir))
+    if (!load_stimulus(dir) || !load_expect(dir) || !load_extra(dir))
       return 0;
+    order_actions();
     if (frame_byte_count > 0)
       $readmemh({dir, "/frames.hex"}, frame_bytes, 0, frame_byte_count - 1);
     foreach (frame_offset[i])

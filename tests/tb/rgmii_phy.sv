@@ -16,8 +16,9 @@ module rgmii_phy #(
 
   localparam real NOMINAL = 8.0;
   localparam real PPM_LIMIT = 100.0;
-  // in-band status while idle: link up, 1,000 Mb/s, full duplex
-  localparam logic [3:0] STATUS = 4'b1101;
+
+  // in-band status while idle, {duplex, speed, link}: up, 1,000 Mb/s, full
+  logic [3:0] status = 4'b1101;
 
   // receive clock with drift
   real        ppm;
@@ -108,7 +109,7 @@ module rgmii_phy #(
     int         seed;
     rxc = 1'b0;
     rx_ctl = 1'b0;
-    rxd = STATUS;
+    rxd = status;
     idle_cycles = 100;
     cycles = 0;
     excuse_from = -1.0;
@@ -125,7 +126,7 @@ module rgmii_phy #(
 
       #(rise_at - $realtime);
       valid = line.size() != 0;
-      value = valid ? line.pop_front() : {STATUS, STATUS};
+      value = valid ? line.pop_front() : {status, status};
       idle_cycles = valid ? 0 : idle_cycles + 1;
       rxd = value[3:0];
       rx_ctl = valid;

@@ -63,7 +63,7 @@ for file in tests/tb/cells/*.sv; do
   [ -e "tests/tb/ecp5_sim/$(basename "$file")" ] || sources+=("$file")
 done
 sources+=(tests/tb/case_files.sv tests/tb/models/sdram_model.sv tests/tb/models/usb_fifo_model.sv tests/tb/sdram_board.sv
-          tests/tb/rgmii_phy.sv tests/tb/edge_watch.sv tests/tb/tb_top.sv)
+          tests/tb/rgmii_phy.sv tests/tb/mdio_phy.sv tests/tb/edge_watch.sv tests/tb/tb_top.sv)
 for file in "${sources[@]}"; do
   [ -e "$file" ] || { echo "missing file: $file"; echo "0 passed, 1 failed"; exit 1; }
 done
@@ -108,6 +108,9 @@ run_case() {
   if ! python3 tools/scenario2tb.py "$scenario" "$dir/prediction.json" "$dir" "${options[@]}" \
        > "$dir/scenario2tb.log" 2>&1; then
     echo "FAIL  $name: scenario2tb failed, see $dir/scenario2tb.log"; return
+  fi
+  if ! python3 tests/tb/extra_keys.py "$scenario" "$dir" >> "$dir/scenario2tb.log" 2>&1; then
+    echo "FAIL  $name: extra_keys failed, see $dir/scenario2tb.log"; return
   fi
   [ -n "${COVERAGE:-}" ] && plusargs+=("+verilator+coverage+file+$dir/coverage.dat")
   timeout 1800 "$out/obj/sim" "+case=$dir" "${plusargs[@]}" > "$log" 2>&1

@@ -85,7 +85,7 @@ if ! verilator --binary --timing -O1 -j 3 --top-module tb_top -Mdir "$out/obj" -
      -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-PINMISSING \
      -I"$patched" -I"$cells" -Itests/tb -CFLAGS -O1 "$patched/cells_sim.v" "${blackboxes[@]}" "$out/rrs_top.v" \
      tests/tb/case_files.sv tests/tb/models/sdram_model.sv tests/tb/models/usb_fifo_model.sv tests/tb/sdram_board.sv \
-     tests/tb/rgmii_phy.sv tests/tb/tb_top.sv \
+     tests/tb/rgmii_phy.sv tests/tb/mdio_phy.sv tests/tb/tb_top.sv \
      > "$out/build.log" 2>&1; then
   grep -m 20 '%Error' "$out/build.log"
   echo "FAIL netlist testbench build, see $out/build.log"
@@ -101,7 +101,8 @@ dir=$out/cases/$name
 rm -rf "$dir"
 mkdir -p "$dir"
 if ! python3 -m rrsmodel predict "$scenario" "$dir/prediction.json" > "$dir/predict.log" 2>&1 ||
-   ! python3 tools/scenario2tb.py "$scenario" "$dir/prediction.json" "$dir" --no-edges > "$dir/scenario2tb.log" 2>&1; then
+   ! python3 tools/scenario2tb.py "$scenario" "$dir/prediction.json" "$dir" --no-edges > "$dir/scenario2tb.log" 2>&1 ||
+   ! python3 tests/tb/extra_keys.py "$scenario" "$dir" >> "$dir/scenario2tb.log" 2>&1; then
   echo "FAIL $name: no prediction or testbench files, see $dir"
   echo "0 passed, 1 failed"
   exit 1

@@ -57,6 +57,11 @@ module tb_top;
     .rd_n(usb_rd_n), .wr_n(usb_wr_n), .oe_n(usb_oe_n), .siwu_n(usb_siwu_n)
   );
 
+  // phy management bus, with the board's pull-up
+  pullup (eth_mdio);
+
+  mdio_phy management (.mdc(eth_mdc), .mdio(eth_mdio));
+
   // results
   int passed = 0;
   int failed = 0;
@@ -168,6 +173,16 @@ module tb_top;
         end
     end
 
+    initial begin
+      wait (traffic);
+      foreach (status_port[i])
+        if (status_port[i] == p) begin
+          delay_until(t0 + status_at[i]);
+          phy.status = status_value[i];
+          $display("%0.3f us: port %0d: in-band status %h", $realtime / 1000.0, p, status_value[i]);
+        end
+    end
+
     // a frame whose preamble starts right as a reset ends: mode 1 for the
     // port's own reset, mode 2 for the core reset
     initial begin
@@ -203,6 +218,7 @@ module tb_top;
   endtask
 
   task automatic set_checking();
+    management.checking = 1'b1;
     g_port[0].phy.checking = 1'b1;
     g_port[1].phy.checking = 1'b1;
     g_port[2].phy.checking = 1'b1;
@@ -339,6 +355,7 @@ module tb_top;
 
   // register writes and resets at their times
   int reset_errors = 0;
+  logic [31:0] marks [int];
 
   task automatic reset_action(input int index);
     logic [7:0] status;
@@ -428,7 +445,26 @@ module tb_top;
                       expected, action_name[index], addr, status, action_status[index]));
       return;
     end
+    if (action_kind[index] == ACTION_POLL) begin
+      poll(index);
+      return;
+    end
     reg_read(addr, value, status);
+    if (action_kind[index] == ACTION_MARK) begin
+      check(status == 8'h00, $sformatf("%0.3f us: %s at %h read as the base of a difference: status %h",
+                                       $realtime / 1000.0, action_name[index], addr, status));
+      marks[action_slot[index]] = value;
+      return;
+    end
+    if (action_kind[index] == ACTION_DIFFERENCE) begin
+      logic [31:0] step;
+      step = value - marks[action_slot[index]];
+      check(marks.exists(action_slot[index]) && status == 8'h00 && step >= expected && step <= action_upper[index],
+            $sformatf("%0.3f us: %s at %h reads %0d, %0d on from %0d, with status %h, expected a step of %0d to %0d",
+                      $realtime / 1000.0, action_name[index], addr, value, step, marks[action_slot[index]],
+                      status, expected, action_upper[index]));
+      return;
+    end
     if (action_kind[index] == ACTION_READ_AT_LEAST) begin
       check(status == action_status[index] && (status != 8'h00 || (value & mask) >= expected),
             $sformatf("%0.3f us: %s at %h reads %h (%0d) with status %h, expected at least %h (%0d) under mask %h with status %h",
@@ -442,8 +478,32 @@ module tb_top;
                     expected, mask, action_status[index]));
   endtask
 
+  // reads until the bits under the mask equal the value
+  task automatic poll(input int index);
+    logic [31:0] value;
+    logic [7:0] status;
+    realtime start;
+    int reads;
+    start = $realtime;
+    reads = 0;
+    do begin
+      reg_read(action_addr[index], value, status);
+      reads++;
+    end while (!(status == 8'h00 && (value & action_mask[index]) == action_value[index]) &&
+               $realtime - start < action_within[index]);
+    check(status == 8'h00 && (value & action_mask[index]) == action_value[index],
+          $sformatf("%0.3f us: %s at %h reads %h with status %h after %0d reads in %0.3f us, expected %h under mask %h within %0.3f us",
+                    $realtime / 1000.0, action_name[index], action_addr[index], value, status, reads,
+                    ($realtime - start) / 1000.0, action_value[index], action_mask[index],
+                    action_within[index] / 1000.0));
+    $display("%0.3f us: %s at %h reads %h after %0d reads in %0.3f us", $realtime / 1000.0, action_name[index],
+             action_addr[index], value, reads, ($realtime - start) / 1000.0);
+  endtask
+
   task automatic run_actions();
-    foreach (action_kind[i]) begin
+    foreach (action_order[k]) begin
+      int i;
+      i = action_order[k];
       delay_until(t0 + action_at[i]);
       case (action_kind[i])
         ACTION_WRITE: usb_post(action_addr[i], action_value[i]);
@@ -539,6 +599,33 @@ module tb_top;
             $sformatf("port %0d ack entries: %0d queued, %0d merged, %0d dropped, %0d in %0d frames on the wire; %0d frames counted",
                       p, entries, merged, dropped, carried, frames_seen, sent));
     end
+  endtask
+
+  // every management frame on the bus, as the case commands them
+  task automatic check_mdio();
+    int seen, mismatch;
+    string name [3] = '{"bad operation", "write", "read"};
+    seen = management.frame_op.size();
+    mismatch = -1;
+    for (int i = 0; i < seen || i < expected_mdio_op.size(); i++)
+      if (i >= seen || i >= expected_mdio_op.size() || management.frame_op[i] != expected_mdio_op[i] ||
+          management.frame_phy[i] != expected_mdio_phy[i] ||
+          management.frame_register[i] != expected_mdio_register[i] ||
+          management.frame_data[i] != expected_mdio_data[i]) begin
+        mismatch = i;
+        break;
+      end
+    if (mismatch >= 0 && mismatch < seen)
+      $display("FAIL mdio frame %0d: %s phy %0d register %0d data %h", mismatch,
+               name[management.frame_op[mismatch] % 3], management.frame_phy[mismatch],
+               management.frame_register[mismatch], management.frame_data[mismatch]);
+    if (mismatch >= 0 && mismatch < expected_mdio_op.size())
+      $display("FAIL mdio frame %0d expected: %s phy %0d register %0d data %h", mismatch,
+               name[expected_mdio_op[mismatch] % 3], expected_mdio_phy[mismatch],
+               expected_mdio_register[mismatch], expected_mdio_data[mismatch]);
+    check(mismatch < 0, $sformatf("%0d MDIO frames seen, %0d expected, in order", seen, expected_mdio_op.size()));
+    check(management.errors == 0,
+          $sformatf("MDIO frame format and MDC and MDIO timing at the PHY (%0d errors)", management.errors));
   endtask
 
   task automatic check_counters();
@@ -708,6 +795,8 @@ module tb_top;
       finish("could not load the inputs");
     end
     check(1'b1, "inputs loaded");
+    foreach (mdio_preset_phy[i])
+      management.set_register(mdio_preset_phy[i], mdio_preset_register[i], mdio_preset_value[i]);
     $display("case %s: %0d frames, %0d actions, %0d blocks, %0d completions, end at %0.0f ns",
              case_dir, frame_port.size(), action_kind.size(), block_addr.size(), cq_total, run_end);
 
@@ -819,6 +908,7 @@ module tb_top;
     check_requests();
 `endif
 
+    check_mdio();
     check(board.device_a.errors == 0 && board.device_b.errors == 0,
           $sformatf("SDRAM device timing (%0d and %0d violations)", board.device_a.errors,
                     board.device_b.errors));
