@@ -28,19 +28,16 @@ def field(entry, name, low, high):
     return value
 
 
-def edge_frames(stimulus):
-    """(time, port) of each frame that the testbench sends as a reset ends."""
-    frames = []
-    reset_time = None
+def resets(stimulus):
+    """(time, domain bits) of each reset, and (time, port) of each frame sent as a reset ends."""
+    domains, frames = [], []
     for line in stimulus.splitlines():
         words = line.split()
-        if not words:
-            continue
-        if words[0] == "reset":
-            reset_time = int(words[1])
-        elif words[0] == "edge_ack":
-            frames.append((reset_time, int(words[1])))
-    return frames
+        if words and words[0] == "reset":
+            domains.append((int(words[1]), int(words[2], 16)))
+        elif words and words[0] == "edge_ack":
+            frames.append((domains[-1][0], int(words[1])))
+    return domains, frames
 
 
 def main():
@@ -81,8 +78,9 @@ def main():
         lines.append(f"reg_poll {entry['time']} {registers.register_address(entry):x} "
                      f"{entry['value'] & mask:x} {mask:x} {entry['within']} {registers.register_label(entry)}")
 
-    # a frame sent at the end of a port or core reset is seen by that port's MAC
-    edges = edge_frames(stimulus)
+    # a frame sent at the end of a port or core reset is seen by that port's
+    # MAC, and a reset of the port clears the count
+    domains, edges = resets(stimulus)
     for slot, entry in enumerate(scenario.get("register_differences", [])):
         since, time = entry["since"], entry["time"]
         if not 0 <= since < time <= end:
@@ -91,6 +89,8 @@ def main():
         low = entry["value"]
         high = entry.get("at_most", low)
         if entry["reg"] == "rx_frames":
+            if any(since <= time_reset <= time and bits >> entry["port"] & 1 for time_reset, bits in domains):
+                fail(f"register difference {entry} spans a reset of its port, which clears rx_frames")
             extra = sum(1 for reset, port in edges if port == entry["port"] and since < reset < time)
             low, high = low + extra, high + extra
         label = registers.register_label(entry)
