@@ -43,11 +43,11 @@ module mdio_phy (
       $display("%0.3f us: mdio: error: %s", $realtime / 1000.0, text);
   endfunction
 
-  initial
-    foreach (registers[phy, number])
-      registers[phy][number] = '0;
-
+  // a phy answers once it has a register, and its others read 0
   task automatic set_register(input int phy, input int number, input logic [15:0] value);
+    if (!present[phy])
+      foreach (registers[phy][other])
+        registers[phy][other] = '0;
     present[phy] = 1'b1;
     registers[phy][number] = value;
   endtask
