@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import json
 import os
+import random
 import sys
 
 here = os.path.dirname(os.path.abspath(__file__))
@@ -46,21 +47,34 @@ def link_reads(time, statuses):
 
 
 def link_status_changes():
-    """Each port's in-band status changes on its own; link, status bits 4:1 and the LEDs follow."""
-    result = quiet(70 * US)
+    """Each port's in-band status changes on its own; link, status bits 4:1 and the LEDs follow and hold through frames."""
+    scenario = Scenario()
     phases = [
-        (10 * US, [DOWN, {"link": 0, "speed": 2, "duplex": 1}, {"link": 1, "speed": 1, "duplex": 0}, UP]),
-        (30 * US, [UP, {"link": 1, "speed": 2, "duplex": 0}, UP, DOWN]),
-        (50 * US, [UP, UP, UP, UP]),
+        (20 * US, [UP] * 4),
+        (40 * US, [DOWN, {"link": 0, "speed": 2, "duplex": 1}, {"link": 1, "speed": 1, "duplex": 0}, UP]),
+        (80 * US, [UP, {"link": 1, "speed": 2, "duplex": 0}, UP, DOWN]),
+        (120 * US, [UP] * 4),
     ]
-    reads, leds = link_reads(SETTLE, [UP] * 4)
-    status = []
+
+    # full-size frames of random bytes run on the ports that are up at
+    # 1,000 Mb/s full duplex while link is read, and no two start together
+    reads, leds, status = [], [], []
+    payload = random.Random(7).randbytes(1400)
     for time, statuses in phases:
+        read_at = time + 2 * SETTLE
+        offset = 0
         for port, value in enumerate(statuses):
             status.append({"time": time, "port": port, **value})
-        more_reads, more_leds = link_reads(time + 2 * SETTLE, statuses)
+            if value == UP:
+                frame = wire.build_frame(qp=9, psn=port, msn=0, index=0, length=1400, payload=payload)
+                scenario.send(frame, port=port, time=read_at - 4 * US + offset)
+                offset += 1 * US
+        more_reads, more_leds = link_reads(read_at, statuses)
         reads += more_reads
         leds += more_leds
+    end = 170 * US
+    scenario.run(end)
+    result = scenario.to_dict(end)
     result["phy_status"] = status
     result["register_reads"] = reads
     result["led_reads"] = leds
@@ -240,7 +254,10 @@ def port_reset_registers():
     for port in range(4):
         send_mix(scenario, queues, port, good=2, bad=0, runts=1, start=after + 10 * US)
     last = max(scenario.port_free)
-    end = last + 40 * US
+
+    # a long reset of quiet port 0, which the model does not see
+    held = last + 2 * SETTLE
+    end = held + 100 * US
     scenario.run(end)
     result = scenario.to_dict(end)
 
@@ -261,6 +278,24 @@ def port_reset_registers():
            {"time": quiet_reset + 10 * US, "reg": "rx_frames", "port": 3, "value": 1}])
     result["led_reads"] = [{"time": reset + 3 * US, "led": 1, "value": 0},
                            {"time": cut_end + SETTLE, "led": 1, "value": 1}]
+
+    # link and rx_frames read 0 while the port is in reset, for 2,000 core cycles
+    result["register_writes"] = [
+        {"time": held, "reg": "reset_hold", "value": 2000},
+        {"time": held + 1, "reg": "reset", "value": 0x1},
+    ]
+    down = [{"link": 0, "speed": 0, "duplex": 0}, UP, UP, UP]
+    during, _ = link_reads(held + 2, down)
+    result["register_reads"] += (
+        [{"time": held + 2, "reg": "reset", "value": 0x1, "mask": 0x1},
+         {"time": held + 2, "reg": "rx_frames", "port": 0, "value": 0}]
+        + during
+        + [{"time": held + 50 * US, "reg": "link", "port": 0, "value": nibble(UP)},
+           {"time": held + 50 * US, "reg": "rx_frames", "port": 0, "value": 0},
+           {"time": held + 50 * US, "reg": "status", "value": 0x1E, "mask": 0x1E}])
+    result["register_polls"].append({"time": held + 3, "reg": "reset", "value": 0, "mask": 0x1, "within": 60 * US})
+    result["led_reads"] += [{"time": held + 20 * US, "led": 0, "value": 0},
+                            {"time": held + 60 * US, "led": 0, "value": 1}]
 
     def frames_between(port, low, high):
         return sum(1 for item in result["frames"] if item["port"] == port and low < item["time"] < high)
