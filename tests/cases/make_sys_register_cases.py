@@ -363,6 +363,49 @@ def core_reset_system_registers():
     return result
 
 
+def tx_usb_reset_system_registers():
+    """MDIO frames through a clk_usb and a clk_tx reset, with traffic; link and rx_frames go on through both."""
+    scenario = Scenario(desc_delay=50, xlat_delay=50)
+    queues = [scenario.queue(60 + port, start_psn=700 * port) for port in range(4)]
+    for port in range(4):
+        send_mix(scenario, queues, port, good=2, bad=1, runts=1, start=20 * US)
+    usb_reset = max(scenario.port_free) + 20 * US
+    scenario.write(usb_reset, "reset", None, "usb")
+
+    # the clk_tx reset falls in traffic on every port
+    tx_reset = usb_reset + 80 * US
+    for port in range(4):
+        send_mix(scenario, queues, port, good=2, bad=1, runts=0, start=tx_reset - 10 * US)
+    scenario.write(tx_reset, "reset", None, "tx")
+    quiet = max(scenario.port_free) + SETTLE
+    end = quiet + 40 * US
+    scenario.run(end)
+    result = scenario.to_dict(end)
+
+    result["mdio_phys"] = [{"phy": 4, "reg": 5, "value": 0x3C5A}]
+    read, read_busy, read_poll = mdio_access(usb_reset - 3 * US, MDIO_READ, 4, 5)
+    write, write_busy, write_poll = mdio_access(tx_reset - 3 * US, MDIO_WRITE, 4, 5, 0xC3A5)
+    read_poll["time"] = usb_reset + 1
+    write_poll["time"] = tx_reset + 1
+    result["register_writes"] = [read, write]
+    result["register_polls"] = [read_poll, write_poll]
+    after_usb, _ = link_reads(usb_reset + 2, [UP] * 4)
+    after_tx, _ = link_reads(tx_reset + 2, [UP] * 4)
+    result["register_reads"] = (
+        [read_busy, write_busy]
+        + after_usb + [{"time": usb_reset + 2, "reg": "mdio_status", "value": 0x3C5A}]
+        + after_tx + [{"time": tx_reset + 2, "reg": "mdio_status", "value": 0x3C5A}])
+    result["mdio_frames"] = [{"op": "read", "phy": 4, "reg": 5, "data": 0x3C5A},
+                             {"op": "write", "phy": 4, "reg": 5, "data": 0xC3A5}]
+
+    differences = []
+    for port in range(4):
+        frames = sum(1 for item in result["frames"] if item["port"] == port)
+        differences.append({"since": 10 * US, "time": quiet, "reg": "rx_frames", "port": port, "value": frames})
+    result["register_differences"] = differences
+    return result
+
+
 CASES = {
     "link_status_changes": link_status_changes,
     "rx_frames_counts": rx_frames_counts,
@@ -370,6 +413,7 @@ CASES = {
     "mdio_command_while_busy": mdio_command_while_busy,
     "port_reset_registers": port_reset_registers,
     "core_reset_system_registers": core_reset_system_registers,
+    "tx_usb_reset_system_registers": tx_usb_reset_system_registers,
 }
 
 
