@@ -325,6 +325,9 @@ Prototype
    rrs_mac_rx/tx        preamble, SFD, FCS, pad, inter-frame gap
    rrs_speed_bridge     frame FIFOs between rx_clk and clk_core, and clk_core
                         and clk_tx, with Gray-coded pointers
+   rrs_port_status      in-band status and frame count of a port, taken in
+                        rx_clk and read in clk_core
+   rrs_mdio             clause-22 management master on eth_mdc and eth_mdio
    rrs_sdram            two x32 SDR devices as one 64-bit memory, four banks
                         interleaved, refresh
    rrs_host_emu         descriptor and page-table service with delays
