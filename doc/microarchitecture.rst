@@ -362,9 +362,12 @@ A packet whose descriptor is not on chip is parked on the wait list of its QP,
 counted in its message record when the message has a direct slot or a pool
 entry, and without a record otherwise. A list is walked when a descriptor
 arrives for it (a wake), and before the next message of the QP completes while
-packets without a record may belong to it (a floor walk). Ageing visits the
-heads of the lists, and a walk also marks the packets past their wait limit.
-Such a packet is discarded as a wait loss.
+packets without a record may belong to it (a floor walk). Wakes and floor
+requests share one queue of QPs that holds each QP at most once, and a floor
+request only marks the next walk of its QP as a floor walk. A floor request is
+therefore taken at once, and the walks run in the order in which their QPs
+entered the queue. Ageing visits the heads of the lists, and a walk also marks
+the packets past their wait limit. Such a packet is discarded as a wait loss.
 
 A packet without a record that ageing or a walk finds past its limit, or that
 a floor walk hands back, first takes a pool entry that holds the record alone,

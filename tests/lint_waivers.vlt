@@ -55,9 +55,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_msgunit_pick.sv" -match "*'inne
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_msgunit_pkg.sv" -match "*'d'*"  // the function reads only some fields of its argument
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_msgunit_pkg.sv" -match "*'n'*"  // the function reads only some fields of its argument
 
-// rrs_msgunit_wait.sv
-lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_msgunit_wait.sv" -match "*'floor_count'*"  // fill count of a queue that is not needed
-
 // rrs_payload.sv
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_payload.sv" -match "*'cells'*"  // the function reads only some fields of its argument
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_payload.sv" -match "*'pkt'*"  // the function reads only some fields of its argument

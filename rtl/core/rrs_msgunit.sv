@@ -1450,7 +1450,6 @@ module rrs_msgunit
     we_data.pkt = x_op.pkt.pkt;
     we_data.t0  = x_op.t0;
     we_data.walked = x_op.waited && !x_op.expire;
-    we_data.msn = st.next;
 
     inc_length = '0;
     inc_wait = '0;

@@ -126,7 +126,6 @@ package rrs_msgunit_pkg;
     logic             orphan_new;
     logic             orphan_done;
     logic             walked;
-    msn_t             msn;
   } wait_event_t;
 
   // packets handed back by the wait lists, and the marker that closes a walk

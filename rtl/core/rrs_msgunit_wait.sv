@@ -42,7 +42,6 @@ module rrs_msgunit_wait
   typedef struct packed {
     logic        marker;
     qp_t         qp;
-    msn_t        msn;
     logic [15:0] t0;
     logic        counted;
     logic        expire;
@@ -147,7 +146,7 @@ module rrs_msgunit_wait
   } list_state_t;
 
   typedef struct packed {
-    logic wake_pending;
+    logic floor_pending;
     logic wake_listed;
     logic aging;
     logic init;
@@ -235,8 +234,8 @@ module rrs_msgunit_wait
     .count     (side_count)
   );
 
-  // the queue keeps qp and msn only in the packet fields, where a marker
-  // puts its own. a floor marker never reads the rest of its packet
+  // the queue keeps the qp only in the packet fields, where a marker puts
+  // its own. a floor marker never reads the rest of its packet
   typedef struct packed {
     logic        marker;
     pkt_t        pkt;
@@ -286,8 +285,8 @@ module rrs_msgunit_wait
     rq_in.claim   = side_head.claim;
     if (rq_in.marker) begin
       rq_in_valid   = 1'b1;
+      rq_in.pkt     = '0;
       rq_in.pkt.qp  = side_head.qp;
-      rq_in.pkt.msn = side_head.msn;
       side_pop      = rq_in_ready;
     end else if (pt_rsp_valid) begin
       rq_in_valid   = 1'b1;
@@ -300,32 +299,10 @@ module rrs_msgunit_wait
   assign read_room = (4'(side_count) + rq_count) <= 4'd6 && side_in_ready;
 
   // walk and age bookkeeping
-
-  logic           floor_in_valid, floor_in_ready, floor_out_valid, floor_pop;
-  logic [23:0]    floor_in, floor_head;
-  logic [2:0]     floor_count;
-
-  rrs_fifo_sync #(.WIDTH(24), .DEPTH(4)) floor_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (floor_in_valid),
-    .in_ready  (floor_in_ready),
-    .in_data   (floor_in),
-    .out_valid (floor_out_valid),
-    .out_ready (floor_pop),
-    .out_data  (floor_head),
-    .count     (floor_count)
-  );
-
-  // a floor request waits at the head while the floor queue is full, and
-  // the walk that empties that queue must still start, so such a head
-  // counts as no event
-  logic ev_live;
-
-  assign ev_live = ev_out_valid && !(ev_head.kind == WE_FLOOR && !floor_in_ready);
-
-  // qps to wake, and waiting qps in the order that aging visits them. an
-  // entry whose flag was cleared after its push is dropped at the head
+  // qps whose lists are to be walked, and waiting qps in the order that
+  // aging visits them. a qp is on the wake list at most once, and a floor
+  // request only marks its walk as a floor walk. the request is therefore
+  // taken at once and never holds up the parks of the walk in progress
   logic       wake_push, wake_valid, wake_pop, age_push, age_valid, age_pop;
   qp_t        wake_head, age_head;
   logic       wake_refill, age_refill;
@@ -398,7 +375,6 @@ module rrs_msgunit_wait
 
   qp_t        walk_qp;
   logic       walk_marker;
-  msn_t       walk_msn;
   cell_t      walk_ptr, walk_tail;
   qp_t        age_qp;
   logic [3:0] age_pops;
@@ -428,9 +404,7 @@ module rrs_msgunit_wait
   assign park_after = park_back && insert_valid;
 
   // a walk starts only once every packet of the one before has come back,
-  // which takes the three cycles from a replay's issue to its event, or
-  // when a floor request waits for the floor queue, because the replays
-  // may then wait for room in the event queue behind it
+  // which takes the three cycles from a replay's issue to its event
   logic [1:0] replay_issued;
   logic       drained;
 
@@ -440,8 +414,7 @@ module rrs_msgunit_wait
     else
       replay_issued <= {replay_issued[0], rp_valid && rp_ready};
 
-  assign drained = (side_count == '0 && rq_count == '0 && replay_issued == '0)
-                || (ev_out_valid && !ev_live);
+  assign drained = side_count == '0 && rq_count == '0 && replay_issued == '0;
 
   // every parked packet holds a cell of its own, so the count fits the cells
   logic [$clog2(CELLS+1)-1:0] parked;
@@ -457,28 +430,24 @@ module rrs_msgunit_wait
   // the qp whose flags the state machine reads and writes this cycle. while
   // a walk runs, its steps take turns with age visits, so that a long walk
   // does not hold up the packets that reach their limit meanwhile
-  logic idle_free, walk_floor, walk_wake, wake_stale, age_visit, age_stale;
+  logic idle_free, walk_start, age_visit, age_stale;
   logic walk_turn, age_turn, age_free, walk_step;
 
   always_comb begin
     flag_qp = ev_head.qp;
     case (state)
       S_IDLE:
-        if (!marker_due && !ev_live)
-          flag_qp = (!walk_active && floor_out_valid) ? floor_head[23:16]
-                  : (!walk_active && wake_valid) ? wake_head : age_head;
+        if (!marker_due && !ev_out_valid)
+          flag_qp = (!walk_active && wake_valid) ? wake_head : age_head;
       S_WALK_HEAD:
         flag_qp = walk_qp;
       S_AGE_HEAD, S_AGE_ISSUE:
         flag_qp = age_qp;
       default: ;
     endcase
-    idle_free  = state == S_IDLE && !marker_due && !ev_live;
-    walk_floor = idle_free && !walk_active && drained && floor_out_valid;
-    walk_wake  = idle_free && !walk_active && drained && !floor_out_valid && wake_valid
-              && marks_now.wake_pending;
-    wake_stale = idle_free && !walk_active && !floor_out_valid && wake_valid && !marks_now.wake_pending;
-    age_turn   = walk_active ? !walk_turn : (!floor_out_valid && !wake_valid);
+    idle_free  = state == S_IDLE && !marker_due && !ev_out_valid;
+    walk_start = idle_free && !walk_active && drained && wake_valid;
+    age_turn   = walk_active ? !walk_turn : !wake_valid;
     age_free   = idle_free && age_turn && age_valid && read_room;
     age_visit  = age_free && state_now.waiting;
     age_stale  = age_free && !state_now.waiting;
@@ -495,18 +464,17 @@ module rrs_msgunit_wait
     age_pop   = 1'b0;
     case (state)
       S_IDLE: begin
-        if (!marker_due && ev_out_valid && ev_head.kind == WE_WAKE) begin
+        if (!marker_due && ev_out_valid
+            && (ev_head.kind == WE_WAKE || ev_head.kind == WE_FLOOR)) begin
           flag_we = 1'b1;
-          marks_new.wake_pending = 1'b1;
-          marks_new.wake_listed  = 1'b1;
+          marks_new.wake_listed = 1'b1;
+          if (ev_head.kind == WE_FLOOR)
+            marks_new.floor_pending = 1'b1;
           wake_push = !marks_now.wake_listed;
-        end else if (walk_floor) begin
+        end else if (walk_start) begin
           flag_we = 1'b1;
-          marks_new.wake_pending = 1'b0;
-        end else if (walk_wake || wake_stale) begin
-          flag_we = 1'b1;
-          marks_new.wake_pending = 1'b0;
-          marks_new.wake_listed  = 1'b0;
+          marks_new.floor_pending = 1'b0;
+          marks_new.wake_listed   = 1'b0;
           wake_pop = 1'b1;
         end else if (age_stale) begin
           flag_we = 1'b1;
@@ -597,20 +565,16 @@ module rrs_msgunit_wait
     side_in_valid = 1'b0;
     side_in.marker  = state == S_IDLE;
     side_in.qp      = (state == S_AGE_ISSUE) ? age_qp : walk_qp;
-    side_in.msn     = walk_msn;
     side_in.t0      = (state == S_AGE_ISSUE) ? held_stamp[15:0] : stamps_rdata[15:0];
     side_in.counted = (state == S_AGE_ISSUE) ? held_stamp[16] : stamps_rdata[16];
     side_in.expire  = (state == S_AGE_ISSUE) || (state == S_WALK_ISSUE && walk_aged);
     side_in.claim   = side_in.expire || (state == S_WALK_ISSUE && walk_marker);
-    floor_in_valid = 1'b0;
-    floor_in      = {ev_head.qp, ev_head.msn};
-    floor_pop     = 1'b0;
 
     case (state)
       S_IDLE: begin
         if (marker_due) begin
           side_in_valid  = 1'b1;
-        end else if (ev_live) begin
+        end else if (ev_out_valid) begin
           case (ev_head.kind)
             WE_PARK: begin
               stamps_we    = 1'b1;
@@ -624,18 +588,13 @@ module rrs_msgunit_wait
             WE_RESOLVED: begin
               heads_re    = 1'b1;
             end
-            WE_FLOOR: begin
-              floor_in_valid = 1'b1;
-              ev_pop         = floor_in_ready;
-            end
             default:
               ev_pop = 1'b1;
           endcase
         end else if (walk_step) begin
           // the walk resumes through S_WALK_READ
-        end else if (walk_floor || walk_wake) begin
+        end else if (walk_start) begin
           heads_re    = 1'b1;
-          floor_pop   = walk_floor;
         end else if (age_visit) begin
           heads_re    = 1'b1;
         end
@@ -710,7 +669,6 @@ module rrs_msgunit_wait
       state         <= S_IDLE;
       walk_qp       <= '0;
       walk_marker   <= 1'b0;
-      walk_msn      <= '0;
       walk_ptr      <= '0;
       walk_tail     <= '0;
       age_qp        <= '0;
@@ -738,7 +696,7 @@ module rrs_msgunit_wait
           if (marker_due) begin
             if (side_in_ready)
               marker_due <= 1'b0;
-          end else if (ev_live) begin
+          end else if (ev_out_valid) begin
             case (ev_head.kind)
               WE_PARK:     state <= S_PARK;
               WE_RESOLVED: state <= S_RESOLVE;
@@ -748,10 +706,9 @@ module rrs_msgunit_wait
             walk_turn <= 1'b0;
             if (read_room && pt_req_ready)
               state <= S_WALK_READ;
-          end else if (walk_floor || walk_wake) begin
+          end else if (walk_start) begin
             walk_qp     <= flag_qp;
-            walk_marker <= walk_floor;
-            walk_msn    <= floor_head[15:0];
+            walk_marker <= marks_now.floor_pending;
             state       <= S_WALK_HEAD;
           end else if (age_visit) begin
             walk_turn <= 1'b1;
