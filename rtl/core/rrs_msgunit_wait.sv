@@ -285,8 +285,8 @@ module rrs_msgunit_wait
     rq_in.claim   = side_head.claim;
     if (rq_in.marker) begin
       rq_in_valid   = 1'b1;
-      rq_in.pkt     = '0;
       rq_in.pkt.qp  = side_head.qp;
+      rq_in.pkt.msn = '0;
       side_pop      = rq_in_ready;
     end else if (pt_rsp_valid) begin
       rq_in_valid   = 1'b1;
