@@ -68,7 +68,9 @@ this text unless a run record names another.
 - Both Murphi models pass within five minutes (runs/murphi-transport.md,
   runs/murphi-pipeline.md), and each of six planted faults is found.
 - Every unit has a unit testbench that runs in both builds and catches faults
-  planted in copies of its RTL. The core-level testbench drives the four lanes
+  planted in copies of its RTL. The message-unit suite runs seeds 1 to 8 in
+  both builds; seeds 1 to 20 in both builds and 21 to 60 in the behavioral
+  build pass on 6b9ae90 (runs/msgunit-floor.md). The core-level testbench drives the four lanes
   from 16 generated scenarios (path skew, duplicates, drops, the lengths of
   review case R2, page crossing, 2 MiB entries, faults, late translations, a
   dead path, a loss burst, the unaligned window, the window edge, header
@@ -205,6 +207,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | The message-unit expiry case under load has no margin | weakness | with other cases before it, packets were discarded 13 µs after their wait limit on four seeds, against 12 (runs/xcache-mends.md) |
 | A trace 0x0F event stands for every uncorrectable read of memory 10 in its cycle | weakness | two or three failing reads in one cycle give one event (runs/trace-events.md) |
 | Out-of-context figures of the message unit, translation cache, host-write channel and tracker bank were taken on their own branches before the merge | unchecked | the merged units were not timed again |
-| A floor request that finds the wait lists' floor queue full can stall the message unit for good | weakness | the request waits at the head of the wait-event queue, and the floor walk that is running needs room in that queue for its replays; the message-unit case orphan_qps stops with 167 packets parked on seeds 2, 3 and 7, while the suite runs seed 1 (runs/r10-frame-stamp.md) |
+| Message unit wake and floor walks share one queue of QPs in arrival order | weakness | a floor walk, which the QP's head message waits for, can wait behind up to 255 wakes; floor walks used to go first; the effect on completion latency was not measured (runs/msgunit-floor.md) |
+| The wait-list stall of orphan_qps appeared only on some seeds of the testbench's ready patterns | weakness | the message-unit suite runs seeds 1 to 8 in both builds; no directed case fills the event queue behind a floor request (runs/msgunit-floor.md) |
 | A packet's wait start comes from an 8-bit microsecond stamp of its frame's end | weakness (seen by reading) | the start is exact only while the message unit takes the packet within 255 µs of its frame; no case holds a packet that long (runs/r10-frame-stamp.md) |
 | Th and Ta are taken when a tracker bank writes the packet's state, not at the end of its frame | weakness | the lag is the bank's input queue and pipeline, and it was not measured |
