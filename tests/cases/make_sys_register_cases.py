@@ -47,7 +47,7 @@ def link_reads(time, statuses):
 
 
 def link_status_changes():
-    """Each port's in-band status changes on its own; link, status bits 4:1 and the LEDs follow and hold through frames."""
+    """Each port's in-band status changes on its own; link, status bits 4:1 and the LEDs follow, and hold through frames and carrier extension."""
     scenario = Scenario()
     phases = [
         (20 * US, [UP] * 4),
@@ -72,9 +72,19 @@ def link_status_changes():
         more_reads, more_leds = link_reads(read_at, statuses)
         reads += more_reads
         leds += more_leds
-    end = 170 * US
+    # carrier extension on ports 1 and 3 while link is read, which is neither
+    # status nor a frame
+    extended = 150 * US
+    more_reads, more_leds = link_reads(extended + 2 * SETTLE, [UP] * 4)
+    reads += more_reads
+    leds += more_leds
+    end = 190 * US
     scenario.run(end)
     result = scenario.to_dict(end)
+    result["phy_extension"] = [{"time": extended, "port": port, "cycles": 2500} for port in (1, 3)]
+    result["register_differences"] = [
+        {"since": extended - SETTLE, "time": extended + 30 * US, "reg": "rx_frames", "port": port, "value": 0}
+        for port in (1, 3)]
     result["phy_status"] = status
     result["register_reads"] = reads
     result["led_reads"] = leds

@@ -66,6 +66,9 @@ package case_files_pkg;
   int          status_port [$];
   realtime     status_at [$];
   logic [3:0]  status_value [$];
+  int          extension_port [$];
+  realtime     extension_at [$];
+  int          extension_cycles [$];
   int          mdio_preset_phy [$];
   int          mdio_preset_register [$];
   logic [15:0] mdio_preset_value [$];
@@ -339,7 +342,7 @@ package case_files_pkg;
       if ($sscanf(line, "%s", keyword) != 1)
         continue;
 
-      if (keyword == "phy_status" || keyword == "mdio_register")
+      if (keyword == "phy_status" || keyword == "mdio_register" || keyword == "phy_extension")
         fields = $sscanf(line, "%s %d %d %h", keyword, a, b, c) - 3;
       else if (keyword == "mdio_frame")
         fields = $sscanf(line, "%s %d %d %d %h", keyword, a, b, c, d) - 4;
@@ -366,6 +369,15 @@ package case_files_pkg;
         status_at.push_back(realtime'(a));
         status_port.push_back(int'(b));
         status_value.push_back(c[3:0]);
+      end else if (keyword == "phy_extension") begin
+        if (b < 0 || b > 3) begin
+          $display("extra.txt: bad port: %s", line);
+          $fclose(fd);
+          return 0;
+        end
+        extension_at.push_back(realtime'(a));
+        extension_port.push_back(int'(b));
+        extension_cycles.push_back(int'(c));
       end else if (keyword == "mdio_register") begin
         mdio_preset_phy.push_back(int'(a[4:0]));
         mdio_preset_register.push_back(int'(b[4:0]));

@@ -61,6 +61,13 @@ def main():
             fail(f"phy status {entry} lies outside the run")
         lines.append(f"phy_status {entry['time']} {port} {nibble:x}")
 
+    # carrier extension, sent in the next idle cycles
+    for entry in sorted(scenario.get("phy_extension", []), key=lambda item: item["time"]):
+        if not 0 <= entry["time"] <= end:
+            fail(f"carrier extension {entry} lies outside the run")
+        lines.append(f"phy_extension {entry['time']} {field(entry, 'port', 0, 3)} "
+                     f"{field(entry, 'cycles', 1, 1 << 20):x}")
+
     # register files of the management phys, and the frames a case commands
     for entry in scenario.get("mdio_phys", []):
         lines.append(f"mdio_register {field(entry, 'phy', 0, 31)} {field(entry, 'reg', 0, 31)} "

@@ -20,6 +20,9 @@ module rgmii_phy #(
   // in-band status while idle, {duplex, speed, link}: up, 1,000 Mb/s, full
   logic [3:0] status = 4'b1101;
 
+  // idle cycles still to send as carrier extension, RX_ER without RX_DV
+  int extension = 0;
+
   // receive clock with drift
   real        ppm;
   real        ppm_low, ppm_high;
@@ -105,7 +108,7 @@ module rgmii_phy #(
     realtime rise_at;
     real     period;
     logic [7:0] value;
-    logic       valid;
+    logic       valid, extend;
     int         seed;
     rxc = 1'b0;
     rx_ctl = 1'b0;
@@ -126,8 +129,11 @@ module rgmii_phy #(
 
       #(rise_at - $realtime);
       valid = line.size() != 0;
-      value = valid ? line.pop_front() : {status, status};
-      idle_cycles = valid ? 0 : idle_cycles + 1;
+      extend = !valid && extension > 0;
+      if (extend)
+        extension--;
+      value = valid ? line.pop_front() : extend ? 8'h0F : {status, status};
+      idle_cycles = (valid || extend) ? 0 : idle_cycles + 1;
       rxd = value[3:0];
       rx_ctl = valid;
       #(SKEW);
@@ -135,7 +141,7 @@ module rgmii_phy #(
 
       #(rise_at + period / 2.0 - $realtime);
       rxd = value[7:4];
-      rx_ctl = valid;
+      rx_ctl = valid ^ extend;
       #(SKEW);
       rxc = 1'b0;
 

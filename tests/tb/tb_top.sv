@@ -183,6 +183,17 @@ module tb_top;
         end
     end
 
+    initial begin
+      wait (traffic);
+      foreach (extension_port[i])
+        if (extension_port[i] == p) begin
+          delay_until(t0 + extension_at[i]);
+          phy.extension += extension_cycles[i];
+          $display("%0.3f us: port %0d: %0d cycles of carrier extension", $realtime / 1000.0, p,
+                   extension_cycles[i]);
+        end
+    end
+
     // a frame whose preamble starts right as a reset ends: mode 1 for the
     // port's own reset, mode 2 for the core reset
     initial begin
