@@ -7,20 +7,23 @@ answers constants for all of them (link 5, rx_frames 0, status and LED link
 bits 1111, mdio_status 0, no MDC).
 
 The RGMII PHY model now sends a status nibble between frames, 0xD unless a
-case changes it per port (key phy_status). A clause-22 PHY model sits on
-eth_mdc and eth_mdio behind a pull-up. It keeps a register file for each PHY
-address that a case presets (mdio_phys), answers reads 300 ns after the MDC
-rise with the inverted bit before that, and reports a preamble under 32 ones,
-bad start, operation or write turnaround bits, an MDC period outside
-400 ± 0.4 ns inside a frame or under 399.6 ns anywhere, a high or low time
-under 160 ns, data that changes within 10 ns of an MDC rise that samples it,
-and a station that drives the line while the PHY answers. Every frame on the
-bus must match the case's list (mdio_frames). Two more keys make reads that
-repeat until a value shows (register_polls) and counter steps between two
-reads (register_differences). tests/tb/extra_keys.py turns the keys into
-extra.txt beside the files of tools/scenario2tb.py. The seven cases come from
-tests/cases/make_sys_register_cases.py and follow Registers, System, PHY
-management and Prototype ports as documented on 94db8d4.
+case changes it per port (key phy_status), and carrier extension (RX_ER
+without RX_DV, RXD 0x0F) for as many idle cycles as a case asks
+(phy_extension). A clause-22 PHY model sits on eth_mdc and eth_mdio behind a
+pull-up. It keeps a register file for each PHY address that a case presets
+(mdio_phys), answers reads 300 ns after the MDC rise with the inverted bit
+before that, and reports a preamble under 32 ones, bad start, operation or
+write turnaround bits, an MDC period outside 400 ± 0.4 ns inside a frame or
+under 399.6 ns anywhere, a high or low time under 160 ns, data that changes
+within 10 ns of an MDC rise that samples it, and a station that drives the
+line while the PHY answers. Every frame on the bus must match the case's list
+(mdio_frames). Two more keys make reads that repeat until a value shows
+(register_polls) and counter steps between two reads (register_differences).
+tests/tb/extra_keys.py turns the keys into extra.txt beside the files of
+tools/scenario2tb.py. The seven cases come from
+tests/cases/make_sys_register_cases.py and follow Registers (System, PHY
+management and Prototype ports), Interface (PHY management) and Clocks and
+resets (Port i) as they read at caa7bbc.
 
 ## Model check
 
@@ -35,13 +38,13 @@ that samples read data at the falling edge reads 4110 instead of beef.
 
 ## Results
 
-Cases at 151ec1e on the RTL of c2d45e5, and on the merge ccba12d of 151ec1e
-with the RTL of the system and prototype-port registers at 94db8d4, behavioral
-build. The ECP5 build gives the same counts on both.
+Cases at 296dcb1, which carries the RTL of main at 54c004d, and on the merge
+40327ce of 296dcb1 with the RTL of the system and prototype-port registers at
+caa7bbc, behavioral build. The ECP5 build gives the same counts on both.
 
-| Case | c2d45e5 | ccba12d |
+| Case | 296dcb1 | 40327ce |
 |---|---|---|
-| link_status_changes | 83 passed, 20 failed | 103 passed, 0 failed |
+| link_status_changes | 92 passed, 24 failed | 116 passed, 0 failed |
 | rx_frames_counts | 273 passed, 7 failed | 280 passed, 0 failed |
 | mdio_write_read | 79 passed, 21 failed | 100 passed, 0 failed |
 | mdio_command_while_busy | 73 passed, 11 failed | 84 passed, 0 failed |
@@ -49,7 +52,7 @@ build. The ECP5 build gives the same counts on both.
 | core_reset_system_registers | 161 passed, 11 failed | 172 passed, 0 failed |
 | tx_usb_reset_system_registers | 235 passed, 17 failed | 252 passed, 0 failed |
 
-Lines from c2d45e5:
+Lines from 296dcb1:
 
 ```
 FAIL 252.162 us: link[0] at 00101000 reads 00000005 (5) with status 00, expected 0000000d (13) under mask ffffffff with status 00
@@ -59,9 +62,11 @@ FAIL 0 MDIO frames seen, 1 expected, in order
 ```
 
 With the new testbench the 29 earlier regression cases, message_lengths and
-resets pass on c2d45e5 (at 151ec1e) and on ccba12d, so `tests/tb/run.sh behav
-regress` gives 29 passed, 7 failed on c2d45e5 and 36 passed, 0 failed on
-ccba12d.
+resets pass on both, so `tests/tb/run.sh behav regress` gives 29 passed,
+7 failed at 296dcb1 and 36 passed, 0 failed at 40327ce. Before the carrier
+extension was added, 151ec1e on c2d45e5 and its merge ccba12d with 94db8d4
+gave the same counts, with link_status_changes at 83 passed, 20 failed and
+103 passed, 0 failed.
 
 The first merge tried, of 23c395d with 01662f5, failed mdio_write_read,
 mdio_command_while_busy and core_reset_system_registers, because the MDIO
@@ -90,6 +95,7 @@ Each fault was put by hand into a copy of the RTL of 60e443f (the merge of
 | link LEDs held at 1 | link_status_changes | caught, `LED 0 is 1, expected 0` |
 | frame count not cleared by a port reset | port_reset_registers | caught, `rx_frames[3] ... reads 00000006 ... expected 00000001` |
 | link not forced to 0 while the port is down | port_reset_registers | not caught |
+| in-band status taken with RX_ER high (carrier extension), on ab91c62 (7cb265c with 94db8d4) | link_status_changes | caught, `link[1] ... reads 0000000f` |
 
 The last fault changes link only in the first few core cycles of a port
 reset, because the reset also clears the in-band status in rx_clk at once. No
@@ -103,6 +109,8 @@ register read over USB lands in that window.
   2,000 core cycles on a quiet port.
 - Each rx_frames reading needs every port quiet for about 5 µs around it, and
   the frame cut by a port reset is seen only as the count starting again at 0.
+  The check that carrier extension does not step rx_frames was not seen to
+  fail, because the constant block of 54c004d reads 0 throughout.
 - The RGMII model keeps RXC at 125 MHz when it reports another speed or a
   link down.
 - The MDIO model launches read data 300 ns after the rise only, never earlier,
