@@ -39,7 +39,8 @@ scenario["end"] = scenario["frames"][-1]["time"] + 60000
 json.dump(scenario, open(sys.argv[2], "w"))'
 if ! { python3 -c "$cut" tests/cases/message_lengths.json "$case_dir/four_state.json" &&
        PYTHONPATH=model python3 -m rrsmodel predict "$case_dir/four_state.json" "$case_dir/prediction.json" &&
-       python3 tools/scenario2tb.py "$case_dir/four_state.json" "$case_dir/prediction.json" "$case_dir"; } \
+       python3 tools/scenario2tb.py "$case_dir/four_state.json" "$case_dir/prediction.json" "$case_dir" &&
+       python3 tests/tb/extra_keys.py "$case_dir/four_state.json" "$case_dir"; } \
      > "$case_dir/prepare.log" 2>&1; then
   tail -n 5 "$case_dir/prepare.log"
   echo "FAIL four-state case, see $case_dir/prepare.log"
