@@ -21,11 +21,13 @@ The unit testbench checks the timing at the PHY side, and a planted fault
 that keeps the sample of one cycle later now fails it, which it did not
 while the register had its own enable.
 
-Figures from caa7bbc (main c2d45e5 with this work, main's RGMII budget and
-the testbench of the system register cases merged):
+Figures from 1724041 (main 54c004d with this work and the testbench of the
+system register cases merged). The tree at caa7bbc, on main c2d45e5, gave the
+same results with its own cell counts. main 54c004d was synthesized and packed
+alone for the comparison.
 
-    make synth                      53,320 LUT4, 4,439 CCU2C, 44,305 TRELLIS_FF
-    make pack                       TRELLIS_COMB 73,994 / 83,640 (88%), every resource fits the device
+    make synth                      53,362 LUT4, 4,447 CCU2C, 44,282 TRELLIS_FF
+    make pack                       TRELLIS_COMB 73,980 / 83,640 (88%), every resource fits the device
     crossings.py netlist            15 in-band status  register  16  16  pass
                                     16 frame count     register 128 128  pass
     crossings.py sources            91 synchronizers, 303 sampled bits, 0 not driven by a register
@@ -37,25 +39,27 @@ the testbench of the system register cases merged):
     tb ecp5 message_lengths resets  2 passed, 0 failed
     tb behav regress                36 passed, 0 failed
 
-| Figure | c2d45e5 | caa7bbc |
+| Figure | 54c004d | 1724041 |
 |---|---|---|
-| LUT4 | 52,856 | 53,320 |
-| CCU2C | 4,374 | 4,439 |
-| TRELLIS_FF | 43,656 | 44,305 |
-| Logic cells after packing | 73,384 (87.7%) | 73,994 (88.5%) |
+| LUT4 | 52,895 | 53,362 |
+| CCU2C | 4,373 | 4,447 |
+| TRELLIS_FF | 43,633 | 44,282 |
+| Logic cells after packing | 73,337 (87.7%) | 73,980 (88.5%) |
 | Synchronizer bits found by the netlist check | 155 | 299 |
 | I/O margins | 15 | 19 |
 | Top-level regress cases in the list | 29 | 36 |
 
-The four ports and the master cost 610 logic cells and 649 flip-flops, most
+The four ports and the master cost 643 logic cells and 649 flip-flops, most
 of them in the four 32-bit counts, their Gray registers and their two-flop
 synchronizers.
 
-`make four-state` fails in both builds after the merge of the testbench, with
-"FAIL scenario loaded (+case=DIR)". The case loader now also reads the file of
-extra scenario keys, which tests/tb/run_icarus.sh does not write. The rest of
-that run passed (control outputs known after reset, inouts never unknown, a
-planted unknown on eth_mdc caught). The netlist smoke case, the full
+`make four-state` failed in both builds after the merge of the testbench,
+with "FAIL scenario loaded (+case=DIR)". The case loader now also reads the
+file of extra scenario keys, which tests/tb/run_icarus.sh did not write. The
+script now writes it, and the run passes in both builds on 1724041 with that change (behavioral 208 s,
+ECP5 384 s, each 2 passed, 0 failed, an unknown planted on eth_mdc caught).
+
+The netlist smoke case, the full
 top-level list and place and route were not run. The MDIO margins rest on the
 assumed board flight and I/O-cell skew of the timing budget, and no run
 measured them.
