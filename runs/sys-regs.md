@@ -53,13 +53,13 @@ The four ports and the master cost 643 logic cells and 649 flip-flops, most
 of them in the four 32-bit counts, their Gray registers and their two-flop
 synchronizers.
 
-`make four-state` failed in both builds after the merge of the testbench,
-with "FAIL scenario loaded (+case=DIR)". The case loader now also reads the
-file of extra scenario keys, which tests/tb/run_icarus.sh did not write. The
-script now writes it, and the run passes in both builds on 1724041 with that change (behavioral 208 s,
-ECP5 384 s, each 2 passed, 0 failed, an unknown planted on eth_mdc caught).
+`make four-state` failed in both builds after the merge of the testbench, with
+"FAIL scenario loaded (+case=DIR)". The case loader now also reads the file of
+extra scenario keys, which tests/tb/run_icarus.sh did not write. The script
+now writes it, and the run passes in both builds on 1724041 with that change
+(behavioral 208 s, ECP5 384 s, each 2 passed, 0 failed, an unknown planted on
+eth_mdc caught).
 
-The netlist smoke case, the full
-top-level list and place and route were not run. The MDIO margins rest on the
-assumed board flight and I/O-cell skew of the timing budget, and no run
-measured them.
+The netlist smoke case, the full top-level list and place and route were not
+run. The MDIO margins rest on the assumed board flight and I/O-cell skew of
+the timing budget, and no run measured them.
