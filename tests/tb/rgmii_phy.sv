@@ -106,6 +106,8 @@ module rgmii_phy #(
     logic [7:0] value;
     logic       valid;
     int         seed;
+    int         fixed_ppm;
+    bit         held;
     rxc = 1'b0;
     rx_ctl = 1'b0;
     rxd = STATUS;
@@ -117,6 +119,10 @@ module rgmii_phy #(
       seed = 1;
     rng = (longint'(seed) << 8) + longint'(PORT);
     ppm = (2.0 * random_unit() - 1.0) * PPM_LIMIT;
+    // +sender_ppm=N holds every sender at N ppm, without the walk
+    held = $value$plusargs("sender_ppm=%d", fixed_ppm);
+    if (held)
+      ppm = fixed_ppm;
     ppm_low = ppm;
     ppm_high = ppm;
     rise_at = $realtime + 1.0 + 6.0 * random_unit();
@@ -142,7 +148,7 @@ module rgmii_phy #(
       cycles++;
 
       // random walk of the offset, reflected at the limits
-      if (cycles % 125 == 0) begin
+      if (!held && cycles % 125 == 0) begin
         ppm += 4.0 * random_unit() - 2.0;
         if (ppm > PPM_LIMIT) ppm = 2.0 * PPM_LIMIT - ppm;
         if (ppm < -PPM_LIMIT) ppm = -2.0 * PPM_LIMIT - ppm;

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # usage: tests/tb/run.sh behav|ecp5 [short|regress|all|CASE...] [-j N] [--keep-going]
 # COVERAGE=1 builds with line coverage and writes coverage.dat beside each case
-# a CASE is a line of tests/tb/cases.txt or the name of a scenario in tests/cases
+# a CASE is a line of tests/tb/cases.txt, or of RRS_CASES if set, or the name of a scenario in tests/cases
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -31,7 +31,7 @@ mkdir -p "$out"
 export PYTHONPATH=$root/model${PYTHONPATH:+:$PYTHONPATH}
 
 # case list: name scenario [scenario2tb options] [+plusargs]
-list=tests/tb/cases.txt
+list=${RRS_CASES:-tests/tb/cases.txt}
 cases=()
 for item in "${selection[@]}"; do
   case $item in
@@ -63,7 +63,7 @@ for file in tests/tb/cells/*.sv; do
   [ -e "tests/tb/ecp5_sim/$(basename "$file")" ] || sources+=("$file")
 done
 sources+=(tests/tb/case_files.sv tests/tb/models/sdram_model.sv tests/tb/models/usb_fifo_model.sv tests/tb/sdram_board.sv
-          tests/tb/rgmii_phy.sv tests/tb/edge_watch.sv tests/tb/tb_top.sv)
+          tests/tb/rgmii_phy.sv tests/tb/edge_watch.sv tests/tb/rate_watch.sv tests/tb/tb_top.sv)
 for file in "${sources[@]}"; do
   [ -e "$file" ] || { echo "missing file: $file"; echo "0 passed, 1 failed"; exit 1; }
 done

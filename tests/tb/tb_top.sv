@@ -4,7 +4,7 @@ module tb_top;
 
   import case_files_pkg::*;
 
-  localparam int  STORE_BITS      = 17;
+  localparam int  STORE_BITS      = 19;
   localparam real CORE_CYCLE      = 20.0;
   localparam real US              = 1000.0;
 
@@ -134,9 +134,11 @@ module tb_top;
       #(when - $realtime);
   endtask
 
-  // phys and their traffic
+  // phys and their traffic. With +sender_ppm=N every sender's clock runs N
+  // ppm off, so its frames keep to the scenario's times on that clock
   bit      traffic = 1'b0;
   realtime t0;
+  real     time_scale = 1.0;
   int      edge_mode [4];
   realtime edge_time [4];
   int      edge_length [4];
@@ -147,6 +149,15 @@ module tb_top;
     data = {};
     for (int i = 0; i < length; i++)
       data.push_back(frame_bytes[offset + i]);
+  endfunction
+
+  // segment length from the IPv4 total length, past the UDP and transport headers
+  function automatic int payload_length(input int offset, input int length);
+    int total;
+    if (length < 18)
+      return 0;
+    total = {frame_bytes[offset + 16], frame_bytes[offset + 17]};
+    return total > 44 ? total - 44 : 0;
   endfunction
 
   for (genvar p = 0; p < 4; p++) begin : g_port
@@ -161,10 +172,13 @@ module tb_top;
       wait (traffic);
       foreach (frame_port[i])
         if (frame_port[i] == p) begin
-          delay_until(t0 + frame_at[i]);
+          delay_until(t0 + frame_at[i] * time_scale);
           frame_data(frame_offset[i], frame_length[i], data);
           phy.send(data, frame_bad[i]);
           frames_sent[p]++;
+`ifndef NETLIST
+          rates.frame(p, frame_length[i], payload_length(frame_offset[i], frame_length[i]));
+`endif
         end
     end
 
@@ -294,6 +308,48 @@ module tb_top;
         $display("open at the end: %s", request_text(open_requests[i]));
     check(open_requests.size() == 0,
           $sformatf("every descriptor and translation request answered (%0d open)", open_requests.size()));
+  endtask
+`endif
+
+`ifndef NETLIST
+  // rate figures of the full-length runs, taken when +rate_settle_us=N is given
+  rate_watch rates (
+    .clk_core(dut.clk_core), .rst_core_n(dut.rst_core_n), .free_count(10'(dut.core.free_count)),
+    .pool_free(dut.core.messages.pool_free_entries),
+    .hw_valid(dut.hw_valid), .hw_ready(dut.hw_ready), .hw_addr(dut.hw_addr), .hw_mask(dut.hw_mask),
+    .dreq_valid(dut.dreq_valid), .dreq_ready(dut.dreq_ready), .drsp_valid(dut.drsp_valid),
+    .drsp_ready(dut.drsp_ready), .drsp_last(dut.drsp_last), .xreq_valid(dut.xreq_valid),
+    .xreq_ready(dut.xreq_ready), .xrsp_valid(dut.xrsp_valid), .xrsp_ready(dut.xrsp_ready),
+    .clk_tx(dut.clk_tx), .emulator_outstanding(dut.host_emu.outstanding), .cs_n(dut.pad_cs_n),
+    .ras_n(dut.pad_ras_n), .cas_n(dut.pad_cas_n), .we_n(dut.pad_we_n)
+  );
+
+  task automatic start_rates(input int settle_us, input real ppm);
+    realtime first, last, last_end;
+    first = frame_at[0];
+    last = frame_at[0];
+    last_end = 0.0;
+    foreach (frame_at[i]) begin
+      realtime end_at;
+      end_at = frame_at[i] + (8 + frame_length[i] + 4) * 8.0;
+      if (frame_at[i] < first) first = frame_at[i];
+      if (frame_at[i] > last) last = frame_at[i];
+      if (end_at > last_end) last_end = end_at;
+    end
+    rates.sender_ppm = ppm;
+    rates.from_time = t0 + (first + settle_us * US) * time_scale;
+    rates.until_time = t0 + last * time_scale;
+    rates.traffic_end = t0 + last_end * time_scale;
+    rates.ring_base = cq_base;
+    rates.ring_bytes = 32'd16 << cq_log2;
+    rates.enabled = 1'b1;
+  endtask
+
+  task automatic report_rates();
+    int failures, passes;
+    rates.report(failures, passes);
+    passed += passes;
+    failed += failures;
   endtask
 `endif
 
@@ -695,6 +751,7 @@ module tb_top;
     logic [31:0] value;
     logic [7:0] status;
     int usb_stall;
+    int sender_ppm, settle_us;
     bit loaded;
 
     if (!$value$plusargs("case=%s", case_dir)) begin
@@ -713,6 +770,10 @@ module tb_top;
 
     if (!$value$plusargs("usb_stall=%d", usb_stall))
       usb_stall = 0;
+    if ($value$plusargs("sender_ppm=%d", sender_ppm))
+      time_scale = 1.0 - sender_ppm * 1.0e-6;
+    else
+      sender_ppm = 0;
     usb.rx_gap_percent = usb_stall;
     usb.tx_stall_percent = usb_stall;
     usb.response_timeout = 60000;
@@ -775,6 +836,18 @@ module tb_top;
 
     t0 = $realtime;
     $display("%0.3f us: scenario time zero, every qp enabled", t0 / 1000.0);
+    if ($value$plusargs("rate_settle_us=%d", settle_us)) begin
+`ifdef NETLIST
+      failed++;
+      finish("rate figures need the RTL build");
+`else
+      if (frame_at.size() == 0) begin
+        failed++;
+        finish("rate figures need frames");
+      end
+      start_rates(settle_us, real'(sender_ppm));
+`endif
+    end
     deadline = t0 + run_end + 3000.0 * US + 20.0 * (block_addr.size() * 64 + (16 << cq_log2));
     foreach (start_addr[i])
       usb_post(start_addr[i], start_value[i]);
@@ -809,6 +882,10 @@ module tb_top;
       check(frames_sent[p] == sent, $sformatf("port %0d sent its %0d frames by the end", p, sent));
     end
     show_figures();
+`ifndef NETLIST
+    if (rates.enabled)
+      report_rates();
+`endif
     check_counters();
     if (ack_accounting)
       check_ack_accounting();

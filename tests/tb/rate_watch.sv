@@ -1,0 +1,227 @@
+`timescale 1ns / 1ps
+
+module rate_watch #(
+  parameter int CELLS = 576,
+  parameter int POOL  = 384
+) (
+  input logic        clk_core,
+  input logic        rst_core_n,
+  input logic [9:0]  free_count,
+  input logic [9:0]  pool_free,
+  input logic        hw_valid,
+  input logic        hw_ready,
+  input logic [22:0] hw_addr,
+  input logic [15:0] hw_mask,
+  input logic        dreq_valid,
+  input logic        dreq_ready,
+  input logic        drsp_valid,
+  input logic        drsp_ready,
+  input logic        drsp_last,
+  input logic        xreq_valid,
+  input logic        xreq_ready,
+  input logic        xrsp_valid,
+  input logic        xrsp_ready,
+
+  input logic        clk_tx,
+  input logic [8:0]  emulator_outstanding,
+  input logic        cs_n,
+  input logic        ras_n,
+  input logic        cas_n,
+  input logic        we_n
+);
+
+  localparam real SDRAM_PEAK_MBS = 1000.0;
+
+  // set by the testbench before traffic
+  bit          enabled = 1'b0;
+  realtime     from_time, until_time, traffic_end;
+  real         sender_ppm;
+  logic [31:0] ring_base, ring_bytes;
+
+  function automatic bit inside_window();
+    return enabled && $realtime >= from_time && $realtime < until_time;
+  endfunction
+
+  // frames at the phys, by the start of their preamble
+  int      port_frames [4];
+  realtime port_first [4], port_last [4];
+  real     port_wire_ns [4];
+  longint  port_payload [4];
+  int      last_wire_bytes [4];
+  int      last_payload [4];
+
+  initial
+    for (int p = 0; p < 4; p++) begin
+      port_frames[p] = 0;
+      port_wire_ns[p] = 0.0;
+      port_payload[p] = 0;
+    end
+
+  // the span runs from the first to the last start in the window, so the
+  // last frame's own time and payload are left out of the sums
+  function automatic void frame(input int port, input int length, input int payload);
+    if (!inside_window())
+      return;
+    if (port_frames[port] == 0) begin
+      port_first[port] = $realtime;
+    end else begin
+      port_wire_ns[port] += real'(last_wire_bytes[port]) * 8.0 * (1.0 - sender_ppm * 1.0e-6);
+      port_payload[port] += last_payload[port];
+    end
+    port_last[port] = $realtime;
+    last_wire_bytes[port] = 8 + length + 4 + 12;
+    last_payload[port] = payload;
+    port_frames[port]++;
+  endfunction
+
+  // core side: cells, host writes, requests in flight
+  longint  core_cycles = 0;
+  longint  cells_sum [2] = '{0, 0};
+  longint  cells_cycles [2] = '{0, 0};
+  int      cells_peak = 0;
+  longint  placed_bytes = 0;
+  longint  ring_bytes_written = 0;
+  int      descriptors_open = 0, descriptors_peak = 0;
+  int      translations_open = 0, translations_peak = 0;
+  int      pool_peak = 0;
+  realtime drained_at = -1.0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      descriptors_open = 0;
+      translations_open = 0;
+    end else if (enabled) begin
+      descriptors_open += int'(dreq_valid && dreq_ready) - int'(drsp_valid && drsp_ready && drsp_last);
+      translations_open += int'(xreq_valid && xreq_ready) - int'(xrsp_valid && xrsp_ready);
+      if (descriptors_open > descriptors_peak) descriptors_peak = descriptors_open;
+      if (translations_open > translations_peak) translations_peak = translations_open;
+      if (POOL - int'(pool_free) > pool_peak) pool_peak = POOL - int'(pool_free);
+      if (CELLS - int'(free_count) > cells_peak) cells_peak = CELLS - int'(free_count);
+      if (drained_at < 0.0 && $realtime >= traffic_end && int'(free_count) == CELLS)
+        drained_at = $realtime;
+    end
+
+    if (inside_window()) begin
+      int half;
+      half = ($realtime < (from_time + until_time) / 2.0) ? 0 : 1;
+      core_cycles++;
+      cells_sum[half] += CELLS - int'(free_count);
+      cells_cycles[half]++;
+      if (hw_valid && hw_ready) begin
+        logic [31:0] pa;
+        pa = {5'd0, hw_addr, 4'd0};
+        if (pa >= ring_base && pa < ring_base + ring_bytes)
+          ring_bytes_written += $countones(hw_mask);
+        else
+          placed_bytes += $countones(hw_mask);
+      end
+    end
+  end
+
+  // samples over time with +rate_samples_us=N, for diagnosis
+  initial begin
+    int every_us;
+    if ($value$plusargs("rate_samples_us=%d", every_us) && every_us > 0) begin
+      wait (enabled);
+      forever begin
+        #(every_us * 1000.0);
+        $display("rate sample: %0.1f us: %0d cells, %0d pool entries, %0d descriptor and %0d translation requests open, %0d emulator requests, %0d bytes placed",
+                 $realtime / 1000.0, CELLS - int'(free_count), POOL - int'(pool_free), descriptors_open,
+                 translations_open, int'(emulator_outstanding), placed_bytes);
+      end
+    end
+  end
+
+  // sdram commands on the pads
+  longint tx_cycles = 0;
+  longint activates = 0, reads = 0, writes = 0, precharges = 0, refreshes = 0, others = 0;
+  int     emulator_peak = 0;
+
+  always @(posedge clk_tx) begin
+    if (enabled && int'(emulator_outstanding) > emulator_peak)
+      emulator_peak = int'(emulator_outstanding);
+    if (inside_window()) begin
+      tx_cycles++;
+      if (!cs_n)
+        case ({ras_n, cas_n, we_n})
+          3'b011:  activates++;
+          3'b101:  reads++;
+          3'b100:  writes++;
+          3'b010:  precharges++;
+          3'b001:  refreshes++;
+          3'b111:  ;
+          default: others++;
+        endcase
+    end
+  end
+
+  // figures, each printed on a line of its own; returns the failed checks
+  task automatic report(output int failures, output int passes);
+    real span_us, rate, expected, occupancy, payload_mbs, all_rate, all_payload, seconds;
+    real commands, beats;
+    failures = 0;
+    passes = 0;
+    seconds = (until_time - from_time) * 1.0e-9;
+    $display("rate: window %0.3f us to %0.3f us, sender %0.0f ppm", from_time / 1000.0, until_time / 1000.0,
+             sender_ppm);
+
+    all_rate = 0.0;
+    all_payload = 0.0;
+    for (int p = 0; p < 4; p++) begin
+      if (port_frames[p] < 2 || port_last[p] <= port_first[p]) begin
+        $display("FAIL rate: port %0d has %0d frames in the window, too few to measure", p, port_frames[p]);
+        failures++;
+        continue;
+      end
+      span_us = (port_last[p] - port_first[p]) / 1000.0;
+      rate = real'(port_frames[p] - 1) / span_us * 1.0e6;
+      payload_mbs = real'(port_payload[p]) / span_us;
+      occupancy = port_wire_ns[p] / (port_last[p] - port_first[p]);
+      all_rate += rate;
+      all_payload += payload_mbs;
+      $display("rate: port %0d: %0d frames in %0.3f us, %0.0f frames/s, payload %0.2f MB/s, line occupancy %0.4f%%",
+               p, port_frames[p], span_us, rate, payload_mbs, 100.0 * occupancy);
+      // back to back at the sender's clock, within the 8 ns of one phy cycle
+      // at each end of the span
+      expected = 1.0 - 16.0 / (port_last[p] - port_first[p]);
+      if (occupancy < expected) begin
+        $display("FAIL rate: port %0d line occupancy %0.4f%%, below %0.4f%%", p, 100.0 * occupancy, 100.0 * expected);
+        failures++;
+      end else begin
+        passes++;
+      end
+    end
+    $display("rate: all ports: %0.0f frames/s, payload %0.2f MB/s", all_rate, all_payload);
+
+    if (core_cycles == 0 || tx_cycles == 0 || cells_cycles[0] == 0 || cells_cycles[1] == 0) begin
+      $display("FAIL rate: no core or SDRAM cycles counted in the window");
+      failures++;
+      return;
+    end
+    $display("rate: placed %0.2f MB/s, completion records %0.2f MB/s", real'(placed_bytes) / seconds * 1.0e-6,
+             real'(ring_bytes_written) / seconds * 1.0e-6);
+    $display("rate: cells in use: peak %0d of %0d, mean %0.1f in the first half of the window and %0.1f in the second",
+             cells_peak, CELLS, real'(cells_sum[0]) / real'(cells_cycles[0]),
+             real'(cells_sum[1]) / real'(cells_cycles[1]));
+    if (drained_at < 0.0) begin
+      $display("FAIL rate: the cells were never all free again after the last frame");
+      failures++;
+    end else begin
+      $display("rate: every cell free %0.3f us after the last frame ends", (drained_at - traffic_end) / 1000.0);
+      passes++;
+    end
+    $display("rate: in flight: peak %0d descriptor requests, %0d translation requests, %0d emulator requests, %0d of %0d pool entries",
+             descriptors_peak, translations_peak, emulator_peak, pool_peak, POOL);
+
+    commands = real'(activates + reads + writes + precharges + refreshes + others);
+    beats = 2.0 * real'(reads + writes);
+    $display("rate: sdram: %0d cycles, %0.2f M activations/s, %0.2f M reads/s, %0.2f M writes/s, %0.2f M precharges/s, %0.3f M refreshes/s",
+             tx_cycles, real'(activates) / seconds * 1.0e-6, real'(reads) / seconds * 1.0e-6,
+             real'(writes) / seconds * 1.0e-6, real'(precharges) / seconds * 1.0e-6,
+             real'(refreshes) / seconds * 1.0e-6);
+    $display("rate: sdram: commands in %0.2f%% of cycles, data in %0.2f%% of cycles, %0.1f MB/s of %0.0f",
+             100.0 * commands / real'(tx_cycles), 100.0 * beats / real'(tx_cycles),
+             beats * 8.0 / seconds * 1.0e-6, SDRAM_PEAK_MBS);
+  endtask
+
+endmodule
