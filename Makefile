@@ -2,7 +2,7 @@ PYTHON ?= python3
 export PYTHONPATH := $(CURDIR)/model
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci test lint model-test unit tb synth pack pnr floorplan model ooc coverage netlist four-state release mutants clean
+.PHONY: ci test lint model-test unit tb synth pack pnr floorplan model ooc coverage netlist four-state rates release mutants clean
 
 # the README's test command, run by .ci/run
 ci:
@@ -77,7 +77,12 @@ four-state:
 mutants:
 	$(PYTHON) tools/mutate.py run
 
-release: ci pnr model ooc coverage netlist four-state
+# full-length runs at line rate in both builds, two at a time, each with the
+# rate figures of its run (tests/cases/make_rate_cases.py)
+rates:
+	$(PYTHON) tools/run_checks.py rates --jobs 2 --logs build/checks/rates
+
+release: ci pnr model ooc coverage netlist four-state rates
 
 clean:
 	rm -rf build/*

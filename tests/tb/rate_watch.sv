@@ -14,13 +14,17 @@ module rate_watch #(
   input logic [15:0] hw_mask,
   input logic        dreq_valid,
   input logic        dreq_ready,
+  input logic [5:0]  dreq_tag,
   input logic        drsp_valid,
   input logic        drsp_ready,
   input logic        drsp_last,
+  input logic [5:0]  drsp_tag,
   input logic        xreq_valid,
   input logic        xreq_ready,
+  input logic [11:0] xreq_tag,
   input logic        xrsp_valid,
   input logic        xrsp_ready,
+  input logic [11:0] xrsp_tag,
 
   input logic        clk_tx,
   input logic [8:0]  emulator_outstanding,
@@ -86,6 +90,13 @@ module rate_watch #(
   int      pool_peak = 0;
   realtime drained_at = -1.0;
 
+  // request to response at the core boundary, by tag
+  realtime descriptor_sent [64];
+  realtime translation_sent [4096];
+  real     descriptor_wait_sum = 0.0, translation_wait_sum = 0.0;
+  realtime descriptor_wait_max = 0.0, translation_wait_max = 0.0;
+  int      descriptor_answers = 0, translation_answers = 0;
+
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       descriptors_open = 0;
@@ -93,6 +104,24 @@ module rate_watch #(
     end else if (enabled) begin
       descriptors_open += int'(dreq_valid && dreq_ready) - int'(drsp_valid && drsp_ready && drsp_last);
       translations_open += int'(xreq_valid && xreq_ready) - int'(xrsp_valid && xrsp_ready);
+      if (dreq_valid && dreq_ready)
+        descriptor_sent[dreq_tag] = $realtime;
+      if (xreq_valid && xreq_ready)
+        translation_sent[xreq_tag] = $realtime;
+      if (drsp_valid && drsp_ready && drsp_last) begin
+        realtime waited;
+        waited = $realtime - descriptor_sent[drsp_tag];
+        descriptor_wait_sum += waited;
+        descriptor_answers++;
+        if (waited > descriptor_wait_max) descriptor_wait_max = waited;
+      end
+      if (xrsp_valid && xrsp_ready) begin
+        realtime waited;
+        waited = $realtime - translation_sent[xrsp_tag];
+        translation_wait_sum += waited;
+        translation_answers++;
+        if (waited > translation_wait_max) translation_wait_max = waited;
+      end
       if (descriptors_open > descriptors_peak) descriptors_peak = descriptors_open;
       if (translations_open > translations_peak) translations_peak = translations_open;
       if (POOL - int'(pool_free) > pool_peak) pool_peak = POOL - int'(pool_free);
@@ -212,6 +241,16 @@ module rate_watch #(
     end
     $display("rate: in flight: peak %0d descriptor requests, %0d translation requests, %0d emulator requests, %0d of %0d pool entries",
              descriptors_peak, translations_peak, emulator_peak, pool_peak, POOL);
+    if (descriptor_answers == 0 || translation_answers == 0) begin
+      $display("FAIL rate: %0d descriptor and %0d translation responses, too few to time", descriptor_answers,
+               translation_answers);
+      failures++;
+    end else begin
+      $display("rate: request to response: descriptors mean %0.2f us, longest %0.2f us; translations mean %0.2f us, longest %0.2f us",
+               descriptor_wait_sum / descriptor_answers / 1000.0, descriptor_wait_max / 1000.0,
+               translation_wait_sum / translation_answers / 1000.0, translation_wait_max / 1000.0);
+      passes++;
+    end
 
     commands = real'(activates + reads + writes + precharges + refreshes + others);
     beats = 2.0 * real'(reads + writes);

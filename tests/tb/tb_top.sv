@@ -317,9 +317,11 @@ module tb_top;
     .clk_core(dut.clk_core), .rst_core_n(dut.rst_core_n), .free_count(10'(dut.core.free_count)),
     .pool_free(dut.core.messages.pool_free_entries),
     .hw_valid(dut.hw_valid), .hw_ready(dut.hw_ready), .hw_addr(dut.hw_addr), .hw_mask(dut.hw_mask),
-    .dreq_valid(dut.dreq_valid), .dreq_ready(dut.dreq_ready), .drsp_valid(dut.drsp_valid),
-    .drsp_ready(dut.drsp_ready), .drsp_last(dut.drsp_last), .xreq_valid(dut.xreq_valid),
-    .xreq_ready(dut.xreq_ready), .xrsp_valid(dut.xrsp_valid), .xrsp_ready(dut.xrsp_ready),
+    .dreq_valid(dut.dreq_valid), .dreq_ready(dut.dreq_ready), .dreq_tag(dut.dreq_tag),
+    .drsp_valid(dut.drsp_valid), .drsp_ready(dut.drsp_ready), .drsp_last(dut.drsp_last),
+    .drsp_tag(dut.drsp_tag), .xreq_valid(dut.xreq_valid), .xreq_ready(dut.xreq_ready),
+    .xreq_tag(dut.xreq_tag), .xrsp_valid(dut.xrsp_valid), .xrsp_ready(dut.xrsp_ready),
+    .xrsp_tag(dut.xrsp_tag),
     .clk_tx(dut.clk_tx), .emulator_outstanding(dut.host_emu.outstanding), .cs_n(dut.pad_cs_n),
     .ras_n(dut.pad_ras_n), .cas_n(dut.pad_cas_n), .we_n(dut.pad_we_n)
   );
