@@ -83,8 +83,9 @@ Review of the plan
        slots, and posted descriptors are prefetched from a host ring of any
        depth. 328 descriptors cover one QP at minimum frames with 55 µs of
        latency.
-     - not yet written: minimum frames at line rate on one QP and on four QPs
-       with 50 µs of total wait. No drop
+     - full-length runs rate_one_qp and rate_minimum_frames (``make rates``):
+       minimum frames at line rate on one QP and on four QPs with 50 µs of
+       total wait. No drop and no wait loss
    * - R7
      - Sixteen fill entries allow 320 k fills a second at 50 µs, while
        one-segment messages each in a new page need 22.6 in flight at full
@@ -95,9 +96,10 @@ Review of the plan
        compare. Pending and unused prefetched ways are not replaced, prefetch
        covers the next two descriptors of each QP, and the emulator holds 384
        requests.
-     - not yet written: full-size and minimum one-segment messages each in a
-       new page at line rate with 50 µs of wait. No drop. A set filled with
-       pending ways
+     - full-length runs rate_full_frames and rate_minimum_frames
+       (``make rates``): full-size and minimum one-segment messages each in a
+       new page at line rate with 50 µs of wait. No drop. Not yet written: a
+       set filled with pending ways
    * - R8
      - At minimum frames the emulator reads 142.9 MB/s in 12.65 M reads a
        second, against the 40 MB/s planned, and the SDRAM budget had been
@@ -106,8 +108,9 @@ Review of the plan
      - The SDRAM budget is worked at both ends of the frame range. Minimum
        frames need 350 MB/s and 21.1 M row activations a second with refresh,
        met by interleaving the four banks.
-     - not yet written: the minimum-frame run with every message in a new
-       page, reporting SDRAM command use
+     - full-length run rate_minimum_frames (``make rates``), every message in
+       a new page, which reports activations, column commands and data beats
+       on the SDRAM pins
    * - R9
      - Completions written only in groups of four never write the last one to
        three records of a run, for example a single 4 KiB message on QP 9.

@@ -367,6 +367,38 @@ MDIO) and the bridge 15 (8 data, RXF#, TXE#, RD#, WR#, OE#, SIWU and CLKOUT).
 With the oscillator, the reset input and the LEDs, 169 of the 205 I/O are used.
 The 32 spare pins outside bank 8 are in banks 6, 3, 0 and 2.
 
+Full-length runs
+----------------
+
+``make rates`` runs four scenarios at line rate in the behavioural and the
+ECP5 build. Each sends 1,100 µs of back-to-back frames on all four ports from
+senders 100 ppm fast, with the local oscillator 100 ppm slow. Every message is
+one packet in a 4 KiB page of its own. A producer write posts the messages of
+the next 5 µs of each QP at the first packet among them, and the emulator's
+descriptor and translation delays are 1,250 cycles each, so the first message
+of each write waits 50 µs for both. In rate_minimum_frames_posted the write
+comes 10 µs earlier and the delays are 250 and 2,250 cycles, so every
+descriptor is on chip before its packet and the translation takes 45 µs.
+
+.. table:: Rate runs
+
+   ========================== =========================================
+   Case                       Traffic
+   ========================== =========================================
+   rate_minimum_frames        minimum frames from QPs 40 to 43
+   rate_minimum_frames_posted minimum frames from QPs 40 to 43
+   rate_one_qp                minimum frames from QP 48
+   rate_full_frames           1,024-byte segments from QPs 44 to 47
+   ========================== =========================================
+
+A run passes when host memory, the completion records and the counters match
+the reference model, no port drops a frame and no packet is a wait loss. The
+testbench measures from 100 µs after the first frame (one buffer time at
+minimum frames) to the start of the last. It fails a port whose frames are
+not back to back at the sender's clock, and reports frame and payload rates,
+placed bytes, cells in use, requests and pool entries in flight, request
+latencies, and the SDRAM commands and data beats on the pins.
+
 Figures that disagree
 ---------------------
 

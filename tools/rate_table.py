@@ -2,7 +2,8 @@
 """usage: tools/rate_table.py SIM.LOG...
 
 Prints the rate figures of full-length runs as one table, a row per log. A log
-without one of the figures, or without its result line, fails.
+without one of the figures, or without its result line, fails, and the figure
+shows as a dash.
 """
 import re
 import sys
@@ -47,29 +48,36 @@ def read(path):
             ports[int(match.group(1))] = match.groups()[1:]
     missing = [key for key in FIGURES if key not in found]
     missing += [f"port {port}" for port in range(4) if port not in ports]
-    if missing:
-        return None, missing
-    passed, failed = found["result"]
-    rates = [float(ports[port][2]) for port in range(4)]
-    row = (Path(path).parent.name,
-           f"{passed} passed, {failed} failed",
-           f"{float(found['frames'][0]):,.0f}",
-           found["frames"][1],
-           f"{min(rates):,.0f} to {max(rates):,.0f}",
-           found["placed"][0],
-           found["placed"][1],
-           f"{found['cells'][0]} of {found['cells'][1]}",
-           f"{found['cells'][2]}, {found['cells'][3]}",
-           found["drain"][0],
-           "/".join(found["flight"][:3]),
-           f"{found['flight'][3]} of {found['flight'][4]}",
-           "/".join(found["latency"][:2]),
-           "/".join(found["latency"][2:]),
-           found["commands"][1],
-           found["use"][0],
-           found["use"][1],
-           found["use"][2])
-    return row, []
+
+    # a figure that is missing shows as a dash, and the log fails
+    def field(key, text):
+        return text(found[key]) if key in found else "-"
+
+    rates = [float(ports[port][2]) for port in sorted(ports)]
+    # a log of tests/tb/run.sh lies in BUILD/cases/CASE
+    folder = Path(path).parent
+    name = folder.name
+    if folder.parent.name == "cases":
+        name = f"{name} ({folder.parent.parent.name})"
+    row = (name,
+           field("result", lambda f: f"{f[0]} passed, {f[1]} failed"),
+           field("frames", lambda f: f"{float(f[0]):,.0f}"),
+           field("frames", lambda f: f[1]),
+           f"{min(rates):,.0f} to {max(rates):,.0f}" if len(rates) == 4 else "-",
+           field("placed", lambda f: f[0]),
+           field("placed", lambda f: f[1]),
+           field("cells", lambda f: f"{f[0]} of {f[1]}"),
+           field("cells", lambda f: f"{f[2]}, {f[3]}"),
+           field("drain", lambda f: f[0]),
+           field("flight", lambda f: "/".join(f[:3])),
+           field("flight", lambda f: f"{f[3]} of {f[4]}"),
+           field("latency", lambda f: "/".join(f[:2])),
+           field("latency", lambda f: "/".join(f[2:])),
+           field("commands", lambda f: f[1]),
+           field("use", lambda f: f[0]),
+           field("use", lambda f: f[1]),
+           field("use", lambda f: f[2]))
+    return row, missing
 
 
 def main(paths):
@@ -84,10 +92,9 @@ def main(paths):
             bad += 1
             continue
         row, missing = read(path)
-        if row is None:
+        if missing:
             print(f"FAIL {path}: no figure for {', '.join(missing)}")
             bad += 1
-            continue
         rows.append(row)
     if rows:
         print("| " + " | ".join(COLUMNS) + " |")

@@ -50,9 +50,10 @@ def one_page_messages(queue, count, length):
         queue.message(length, offset=offset)
 
 
-def line_rate(name, qps, length, port_ns, traffic_us, seed):
-    builder = Builder(seed, hole_timeout_us=200, wait_limit_us=70, desc_delay=DESC_DELAY,
-                      xlat_delay=XLAT_DELAY, cq_log2=13)
+def line_rate(name, qps, length, port_ns, traffic_us, seed, *, desc_delay=DESC_DELAY,
+              xlat_delay=XLAT_DELAY, advance=0):
+    builder = Builder(seed, hole_timeout_us=200, wait_limit_us=70, desc_delay=desc_delay,
+                      xlat_delay=xlat_delay, cq_log2=13)
     rng = builder.rng
 
     # frames for the traffic time on each port, shared out evenly over the qps
@@ -64,12 +65,13 @@ def line_rate(name, qps, length, port_ns, traffic_us, seed):
         one_page_messages(queue, share, length)
     items = merge(builder, [packets(queue.messages) for queue in queues])
 
-    # producer writes at the first packet of every 5 us, so that the first
-    # message of each write waits the whole descriptor and translation delay
-    start = 20 * US + len(queues) * US
+    # a producer write for every 5 us of messages, made advance ns before the
+    # first of them. With no advance the first message of each write waits
+    # the whole descriptor and translation delay
+    start = 20 * US + len(queues) * US + advance
     first, last = spray(builder, items, start, pace=port_ns // 4, skew=(0, 0, 0, 0))
     for queue in queues:
-        post_ahead(builder, queue, first, advance=0, window=5 * US)
+        post_ahead(builder, queue, first, advance=advance, window=5 * US)
 
     count = len(items)
     per_port = [sum(1 for number in range(count) if number % 4 == port) for port in range(4)]
@@ -99,6 +101,15 @@ def rate_full_frames(traffic_us):
     return line_rate("rates, packet and cell rates; design review R7: full-size segments on "
                      "four ports from four QPs, each a one-segment message in its own page",
                      (44, 45, 46, 47), SEGMENT, FULL_PORT_NS, traffic_us, 202)
+
+
+@case
+def rate_minimum_frames_posted(traffic_us):
+    return line_rate("rates, packet and cell rates; design review R7 and R8: minimum frames on "
+                     "four ports from four QPs, each message in its own page, with descriptors "
+                     "posted 10 us ahead and on chip before their packets, and 45 us translations",
+                     (40, 41, 42, 43), 2, MIN_PORT_NS, traffic_us, 204, desc_delay=250,
+                     xlat_delay=2250, advance=10 * US)
 
 
 @case
