@@ -51,6 +51,7 @@ Full-size runs are make targets outside CI:
 | `make mutants` | the planted-fault table in tests/mutants.csv |
 | `make coverage` | every top-level case with line coverage, against a 90% floor |
 | `make netlist` | the top-level smoke case on the synthesized netlist |
+| `make rates` | the full-length line-rate runs, each 1,100 µs from +100 ppm senders in both builds, two at a time, with their rate figures: minimum frames on four QPs, the same with descriptors posted ahead, minimum frames on one QP, and full-size segments |
 | `make release` | all of the above from a clean checkout |
 
 ## Status
@@ -95,6 +96,12 @@ this text unless a run record names another.
   register at its reset value after power-on, with and without arbitrary SRAM
   contents, and after a core reset (runs/reset-values.md). CI runs the short
   cases in both builds and the regression cases in the behavioral build.
+- `make rates`: the full-size case passes in both builds at 452,125 frames/s
+  (113,031 a port, back to back from +100 ppm senders) and 462.98 MB/s of
+  payload, placing 462.46 MB/s with at most 88 of 576 cells in use, every cell
+  free 43.6 µs after the last frame, requests answered within 26 µs of their
+  25 µs delays, 9.09 M SDRAM activations a second and 51% of the SDRAM data
+  cycles (runs/rates-1.md, on 78c220b).
 - The top-level cases reach 91.5% of the RTL's lines on 02834d7, against a
   floor of 90% (runs/coverage-3.md).
 - The four-state Icarus run of the wired top level (`make four-state`) goes
@@ -196,13 +203,14 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | A clk_tx reset held longer than about 60 µs loses SDRAM refresh | weakness | |
 | Bank 8 carries D2 for an LED, so the board can boot only from single or dual SPI flash | weakness | |
 | IDDRX1F, ODDRX1F and DELAYG simulation models follow the documented behaviour without a hardware comparison | unchecked | |
-| Full-length rate runs in Verilator | not built | release step, not yet run |
+| Minimum frames at line rate with every message in its own page: rate_minimum_frames, rate_minimum_frames_posted and rate_one_qp fail in both builds | failing test (known misses rates-minimum-*, rates-posted-*, rates-one-qp-*) | the message unit issues about eight operations per packet against 8.4 cycles, so packets pass the 70 µs wait limit (1,436 and 1,262 wait losses, 202 and 1,847 of 6,548 placed), and the overload then holds the cells for good, 576 of 576 (549 on one QP) 16 ms after the last frame; on one QP completions stop at msn 1,504, the oldest pool block, in a run made before the floor-walk mend; R6 and R8 are not shown (runs/rates-1.md) |
+| Rate runs leave out trace capture and PC reads, keep the 256-entry ack queues (R1) and have no set filled with pending ways (R7) | unchecked | the SDRAM totals lack trace's 64 MB/s; the senders sit at exactly +100 ppm with no drift in these runs |
 | Later change: 2 MiB pages in the translation cache | not built | planned in runs/ooc-xcache.md; the set word has room for the page-size bit |
 | The USB bridge budget rests on an assumed clock-network insertion, and the RGMII receive budget on the data sheet's figures for GDDRX1_RX.SCLK.Centered | unchecked | nextpnr models the clock network as zero delay and does not time the pads; the data sheet characterizes the interface with LVDS buffers, and the LVCMOS25 difference is taken as the database spread (doc/timing_budget.rst) |
 | placed counts a zero-length packet when its completion record is written | weakness | the count can lag the placement (runs/register-mends.md) |
 | A descriptor walk stops at the first entry with no slot, pool entry or tag, and requests the rest when room appears | weakness | with descriptor storage full, the groups of a doorbell are requested after the write; a doorbell per message costs one request per message, against one per eight in the rates document (runs/msgunit-mends.md) |
 | A doorbell written after its messages complete fetches their descriptors into the pool, where they stay until reclaimed | weakness | seen in the message-unit case host_late, 24 of 384 entries (runs/msgunit-mends.md) |
-| An expired packet without a record that can take no pool entry parks again and is tried at the next visit | weakness | when no block is free, its msn is 392 or more past next, or another block of the QP shares its low group bits (runs/msgunit-mends.md) |
+| An expired packet without a record that can take no pool entry parks again and is tried at the next visit | weakness | when no block is free, its msn is 392 or more past next, or another block of the QP shares its low group bits (runs/msgunit-mends.md); in rate_minimum_frames these packets replay without end after the pool fills, and 231 cells stay held 7 ms after a 400 µs burst (runs/rates-1.md) |
 | Tracker bank event queue and translation-cache resweep queue | weakness (seen by reading) | continuation jobs of the tracker bank skip the credit check (at most 15 of 16 entries by estimate, not proven); the resweep queue can refuse a push, which delays that set to its regular sweep; no test |
 | The message-unit expiry case under load has no margin | weakness | with other cases before it, packets were discarded 13 µs after their wait limit on four seeds, against 12 (runs/xcache-mends.md) |
 | A trace 0x0F event stands for every uncorrectable read of memory 10 in its cycle | weakness | two or three failing reads in one cycle give one event (runs/trace-events.md) |
