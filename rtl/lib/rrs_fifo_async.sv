@@ -42,6 +42,9 @@ module rrs_fifo_async #(
   rrs_sync2 in_reset  (.clk(in_clk),  .rst_n(rst_n), .d(1'b1), .q(in_rst_n));
   rrs_sync2 out_reset (.clk(out_clk), .rst_n(rst_n), .d(1'b1), .q(out_rst_n));
 
+  // the Gray code of DEPTH, the distance of a full queue
+  localparam logic [ABITS:0] FULL_GRAY = (ABITS+1)'(3) << (ABITS - 1);
+
   logic [WIDTH-1:0] slots [DEPTH];
   logic [ABITS:0]   write_count, write_gray, read_count, read_gray;
   logic [ABITS:0]   read_gray_in, write_gray_out;
@@ -50,7 +53,10 @@ module rrs_fifo_async #(
   // write side
   assign read_seen = from_gray(read_gray_in);
   assign in_count  = write_count - read_seen;
-  assign in_ready  = in_rst_n && (in_count != (ABITS+1)'(DEPTH));
+
+  // full and empty are Gray compares, which keep the decode and subtract of
+  // the counts off the paths through ready and valid
+  assign in_ready  = in_rst_n && (write_gray != (read_gray_in ^ FULL_GRAY));
 
   always_ff @(posedge in_clk) begin
     if (in_valid && in_ready)
@@ -74,7 +80,7 @@ module rrs_fifo_async #(
   // read side
   assign write_seen = from_gray(write_gray_out);
   assign out_count  = write_seen - read_count;
-  assign out_valid  = out_rst_n && (out_count != 0);
+  assign out_valid  = out_rst_n && (write_gray_out != read_gray);
   assign out_data   = slots[read_count[ABITS-1:0]];
 
   always_ff @(posedge out_clk or negedge out_rst_n) begin
