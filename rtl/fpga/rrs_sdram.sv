@@ -74,7 +74,6 @@ module rrs_sdram #(
   localparam int TAG_DEPTH   = OFFSET_MAX + 2 * 3 + READ_DELAY + 2;
   localparam int ACK_DEPTH   = OFFSET_MAX + 2 * 3 + 4;
   localparam int ENTRIES     = CLIENTS * QUEUE_DEPTH;
-  localparam int ENTRY_BITS  = $clog2(ENTRIES + 1);
   localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
 
   // a queue head passed over this many times goes before all others
@@ -300,6 +299,7 @@ module rrs_sdram #(
   logic [1:0]             load_slot;
   logic [26:6]            load_addr;
   logic [7:0]             load_beats;
+  access_t                load_entry;
   logic [SLOTS-1:0]       slot_busy;
   logic [1:0]             free_slot;
   logic                   slot_available;
@@ -307,6 +307,8 @@ module rrs_sdram #(
   logic                   write_start;
   logic [CLIENT_BITS-1:0] write_client;
   logic [7:0]             write_beats;
+  logic [CLIENTS-1:0]     write_want, write_owner;
+  logic [26:6]            write_addr;
   logic [CLIENTS-1:0]     read_accept;
   logic [CLIENT_BITS-1:0] data_client;
   logic [CLIENTS-1:0]     data_enabled;
@@ -321,28 +323,34 @@ module rrs_sdram #(
 
   access_t                queue [ENTRIES];
   logic [ENTRIES-1:0][ENTRIES-1:0] waits_for, waits_next;
-  logic [ENTRIES-1:0]     popped_mask;
   logic [CLIENTS-1:0][ENTRIES-1:0] waits_new;
+  logic [ENTRIES-1:0]     load_hit;
+  logic [CLIENTS-1:0]     load_request_hit;
   logic [ENTRIES-1:0]     waits;
   logic [ENTRIES-1:0]     occupied;
-  logic [ENTRY_BITS-1:0]  popped, popped_late;
+  logic [ENTRIES-1:0]     popped, popped_late;
   logic [20:0]            queue_block [ENTRIES];
   logic                   queue_write [ENTRIES];
   logic [QUEUE_BITS-1:0]  queue_head  [CLIENTS];
   logic [QUEUE_BITS-1:0]  queue_tail  [CLIENTS];
   logic [QUEUE_BITS:0]    queue_count [CLIENTS];
   access_t                head_entry  [CLIENTS];
+  access_t                head_after  [CLIENTS];
+  access_t                head_now    [CLIENTS];
+  logic [CLIENTS-1:0]     head_taken;
   logic [CLIENTS-1:0]     head_valid, eligible, hazard, urgent, same_direction;
   logic [5:0]             passed_over [CLIENTS];
   logic                   last_write;
-  logic [CLIENT_BITS-1:0] chosen;
-  logic [CLIENTS-1:0]     picked;
+  logic [CLIENTS-1:0]     chosen, picked, head_write;
+  logic [3:0]             bank_ready_next, bank_near;
+  logic [15:0]            kind_ready_next;
+  logic                   common_ready_next;
   logic                   take_allowed;
   logic                   take, pending_valid;
   logic                   column_soon_busy, chosen_write;
-  logic [CLIENTS-1:0]     eligible_next, eligible_soon;
+  logic [CLIENTS-1:0]     eligible_next, eligible_soon, same_direction_soon, urgent_soon;
   /* verilator lint_off UNUSEDSIGNAL */
-  access_t                option, choice, head, pending;
+  access_t                option, head, pending, chosen_entry;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // write buffer
@@ -407,21 +415,28 @@ module rrs_sdram #(
         slot_available = 1'b1;
       end
 
-    write_start  = 1'b0;
-    write_client = '0;
-    read_accept  = '0;
-    if (ready) begin
-      for (int c = CLIENTS - 1; c >= 0; c--)
-        if (!loading && slot_available && req_valid[c] && req_write[c] &&
-            queue_count[c] < (QUEUE_BITS+1)'(QUEUE_DEPTH)) begin
-          write_start  = 1'b1;
-          write_client = CLIENT_BITS'(c);
-        end
+    // the writing client and its fields are picked before the gates common
+    // to all clients, which only decide whether the write starts
+    for (int c = 0; c < CLIENTS; c++)
+      write_want[c] = req_valid[c] && req_write[c] && queue_count[c] < (QUEUE_BITS+1)'(QUEUE_DEPTH);
+    write_client = CLIENT_BITS'(CLIENTS - 1);
+    write_owner  = CLIENTS'(1) << (CLIENTS - 1);
+    write_beats  = beat_set(req_beats[CLIENTS-1]);
+    write_addr   = req_addr[CLIENTS-1];
+    for (int c = CLIENTS - 2; c >= 0; c--)
+      if (write_want[c]) begin
+        write_client = CLIENT_BITS'(c);
+        write_owner  = CLIENTS'(1) << c;
+        write_beats  = beat_set(req_beats[c]);
+        write_addr   = req_addr[c];
+      end
+    write_start = ready && !loading && slot_available && |write_want;
+
+    read_accept = '0;
+    if (ready)
       for (int c = 0; c < CLIENTS; c++)
         read_accept[c] = req_valid[c] && !req_write[c] && queue_count[c] < (QUEUE_BITS+1)'(QUEUE_DEPTH) &&
                          !load_owner[c];
-    end
-    write_beats = beat_set(req_beats[write_client]);
 
     req_ready = read_accept;
     if (loading)
@@ -457,8 +472,7 @@ module rrs_sdram #(
       push[c]       = (load_owner[c] && req_valid[c] && load_beat == 3'd7) || read_accept[c];
       push_write[c] = load_owner[c];
       push_block[c] = push_write[c] ? load_addr : req_addr[c];
-      push_entry[c] = decode(push_write[c], CLIENT_BITS'(c), push_write[c] ? load_slot : 2'd0, push_block[c],
-                             push_write[c] ? load_beats : beat_set(req_beats[c]));
+      push_entry[c] = push_write[c] ? load_entry : decode(1'b0, CLIENT_BITS'(c), 2'd0, req_addr[c], beat_set(req_beats[c]));
     end
   end
 
@@ -469,16 +483,27 @@ module rrs_sdram #(
     for (int d = 0; d < CLIENTS; d++)
       for (int i = 0; i < QUEUE_DEPTH; i++)
         occupied[d * QUEUE_DEPTH + i] = {1'b0, QUEUE_BITS'(QUEUE_BITS'(i) - queue_head[d])} < queue_count[d];
-    popped = take ? ENTRY_BITS'(int'(chosen) * QUEUE_DEPTH + int'(queue_head[chosen])) : ENTRY_BITS'(ENTRIES);
+    popped = '0;
+    for (int c = 0; c < CLIENTS; c++)
+      popped[c * QUEUE_DEPTH + int'(queue_head[c])] = picked[c];
+
+    // the block compares are made against the loader's address and each
+    // client's request address apart, and the owner of the loader picks
+    // among the results. Only one client writes at a time, so two entries
+    // pushed together can only meet as the write and a read.
+    for (int e = 0; e < ENTRIES; e++)
+      load_hit[e] = queue_block[e] == load_addr;
+    for (int c = 0; c < CLIENTS; c++)
+      load_request_hit[c] = req_addr[c] == load_addr;
 
     for (int c = 0; c < CLIENTS; c++) begin
       waits = '0;
       for (int e = 0; e < ENTRIES; e++)
-        if (e / QUEUE_DEPTH != c && occupied[e] && queue_block[e] == push_block[c] &&
+        if (e / QUEUE_DEPTH != c && occupied[e] && (load_owner[c] ? load_hit[e] : queue_block[e] == req_addr[c]) &&
             (queue_write[e] || push_write[c]))
           waits[e] = 1'b1;
       for (int d = 0; d < CLIENTS; d++)
-        if (d < c && push[d] && push_block[d] == push_block[c] && (push_write[d] || push_write[c]))
+        if (d < c && push[d] && ((push_write[d] && load_request_hit[c]) || (push_write[c] && load_request_hit[d])))
           waits[d * QUEUE_DEPTH + int'(queue_tail[d])] = 1'b1;
       waits_new[c] = waits;
     end
@@ -504,13 +529,17 @@ module rrs_sdram #(
     end else if (write_start) begin
       loading     <= 1'b1;
       load_client <= write_client;
-      load_owner  <= CLIENTS'(1) << write_client;
+      load_owner  <= write_owner;
       load_beat   <= 3'd1;
       load_slot   <= free_slot;
-      load_addr   <= req_addr[write_client];
+      load_addr   <= write_addr;
       load_beats  <= write_beats;
     end
   end
+
+  // a write is decoded while its beats load, off the path of its push
+  always_ff @(posedge clk)
+    load_entry <= decode(1'b1, load_client, load_slot, load_addr, load_beats);
 
   // a beat is written into the buffer a cycle after it is accepted, to keep
   // the choice of writing client off the distributed RAM inputs. A beat is
@@ -565,11 +594,8 @@ module rrs_sdram #(
   end
 
   always_comb begin
-    popped_mask = '0;
     for (int e = 0; e < ENTRIES; e++)
-      popped_mask[e] = (ENTRY_BITS'(e) == popped_late);
-    for (int e = 0; e < ENTRIES; e++)
-      waits_next[e] = waits_for[e] & ~popped_mask;
+      waits_next[e] = waits_for[e] & ~popped_late;
     for (int c = 0; c < CLIENTS; c++)
       if (push[c])
         waits_next[c * QUEUE_DEPTH + int'(queue_tail[c])] = waits_new[c];
@@ -580,7 +606,7 @@ module rrs_sdram #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       waits_for   <= '0;
-      popped_late <= ENTRY_BITS'(ENTRIES);
+      popped_late <= '0;
     end else begin
       waits_for   <= waits_next;
       popped_late <= popped;
@@ -594,13 +620,32 @@ module rrs_sdram #(
         queue_write[c * QUEUE_DEPTH + int'(queue_tail[c])] <= push_write[c];
       end
 
-  always_comb begin
+  // each head is also held in a register of its own, so that the choice
+  // starts from flops rather than the queue's index mux. The copy of a head
+  // taken in one cycle is refreshed from the queue in the next, which keeps
+  // the choice off the copy's inputs. No head is taken in that next cycle,
+  // and its early checks read the queue itself.
+  always_comb
     for (int c = 0; c < CLIENTS; c++) begin
-      head_entry[c] = queue[c * QUEUE_DEPTH + int'(queue_head[c])];
+      head_now[c]   = head_taken[c] ? queue[c * QUEUE_DEPTH + int'(queue_head[c])] : head_entry[c];
+      head_after[c] = (queue_count[c] == 0 && push[c]) ? push_entry[c] : head_now[c];
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      head_taken <= '0;
+    else
+      head_taken <= picked;
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < CLIENTS; c++)
+      head_entry[c] <= head_after[c];
+
+  always_comb
+    for (int c = 0; c < CLIENTS; c++) begin
       head_valid[c] = (queue_count[c] != 0);
       hazard[c]     = |waits_for[c * QUEUE_DEPTH + int'(queue_head[c])];
     end
-  end
 
   // a head is taken one cycle before its activate. Whether it may be taken
   // is worked out a cycle earlier still, from the timers as they will stand,
@@ -615,44 +660,59 @@ module rrs_sdram #(
       banks_idle &= (bank_wait[b] == 0);
     column_soon_busy = column_slot[2][$bits(column_t)-1];
 
+    // ready bits per bank and per kind of access, then one pick per head
+    common_ready_next = !refresh_pending && refresh_wait <= 5'd2 && rrd_wait_next <= 2'd1 &&
+                        !column_soon_busy;
+    for (int b = 0; b < 4; b++)
+      bank_ready_next[b] = (activate && head.bank == 2'(b)) ? BANK_HOLD[kind*5 +: 5] <= 5'd1 : bank_near[b];
+    for (int k = 0; k < 16; k++)
+      kind_ready_next[k] = (k >= 8) ? write_by_next[OFFSET[k*4 +: 4]] : read_by_next[OFFSET[k*4 +: 4]];
+
     for (int c = 0; c < CLIENTS; c++) begin
-      option = head_entry[c];
-      eligible_next[c] = head_valid[c] && !hazard[c] && !refresh_pending && refresh_wait <= 5'd2 &&
-                         bank_wait_next[option.bank] <= 5'd1 && rrd_wait_next <= 2'd1 &&
-                         !column_soon_busy &&
-                         (option.write ? write_by_next[option.offset] : read_by_next[option.offset]);
+      option = head_now[c];
+      head_write[c] = option.write;
+      eligible_next[c] = head_valid[c] && !hazard[c] && common_ready_next &&
+                         bank_ready_next[option.bank] && kind_ready_next[{option.write, option.pairs}];
     end
   end
 
+  // the direction and starvation tests are registered with it. A cycle in
+  // which a head may be taken follows one without a take, and in such a
+  // cycle the heads, last_write and passed_over have not changed since the
+  // tests were made, so the choice starts from flops alone.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      eligible_soon <= '0;
-    else
-      eligible_soon <= eligible_next;
+    if (!rst_n) begin
+      eligible_soon       <= '0;
+      same_direction_soon <= '0;
+      urgent_soon         <= '0;
+    end else
+      for (int c = 0; c < CLIENTS; c++) begin
+        eligible_soon[c]       <= eligible_next[c];
+        same_direction_soon[c] <= head_write[c] == last_write;
+        urgent_soon[c]         <= passed_over[c] >= 6'(STARVE_LIMIT);
+      end
 
   // the gate common to all heads is applied after the choice, which keeps
   // it off the path through the choice into the pending entry
   always_comb begin
     take_allowed = ready && !pending_valid && !refresh_pending;
     for (int c = 0; c < CLIENTS; c++) begin
-      choice = head_entry[c];
-      eligible[c] = eligible_soon[c] && head_valid[c];
-      same_direction[c] = eligible[c] && choice.write == last_write;
-      urgent[c] = eligible[c] && passed_over[c] >= 6'(STARVE_LIMIT);
+      eligible[c] = eligible_soon[c];
+      same_direction[c] = eligible_soon[c] && same_direction_soon[c];
+      urgent[c] = eligible_soon[c] && urgent_soon[c];
     end
 
     // a head passed over too long goes first, then one in the direction of
     // the last column to save bus turnarounds, then client order
     chosen = '0;
-    picked = '0;
     for (int c = CLIENTS - 1; c >= 0; c--)
-      if (urgent[c] || (!(|urgent) && (same_direction[c] || (!(|same_direction) && eligible[c])))) begin
-        chosen = CLIENT_BITS'(c);
-        picked = take_allowed ? CLIENTS'(1) << c : '0;
-      end
+      if (urgent[c] || (!(|urgent) && (same_direction[c] || (!(|same_direction) && eligible[c]))))
+        chosen = CLIENTS'(1) << c;
+    picked = take_allowed ? chosen : '0;
 
-    choice       = head_entry[chosen];
-    chosen_write = choice.write;
+    chosen_write = 1'b0;
+    for (int c = 0; c < CLIENTS; c++)
+      chosen_write |= chosen[c] && head_write[c];
     take         = take_allowed && |eligible;
     activate     = pending_valid;
     head         = pending;
@@ -675,16 +735,29 @@ module rrs_sdram #(
     end
   end
 
+  // chosen is one-hot whenever a head is taken, so the last client needs no
+  // test of its own
+  always_comb begin
+    chosen_entry = head_entry[CLIENTS-1];
+    for (int c = CLIENTS - 2; c >= 0; c--)
+      if (chosen[c])
+        chosen_entry = head_entry[c];
+  end
+
   always_ff @(posedge clk)
     if (take)
-      pending <= head_entry[chosen];
+      pending <= chosen_entry;
 
   // entries of the access being activated, each written at the index of
   // the cycle it is due in, less one for the shift. The index of every entry
   // is tabled by kind of access, so each slot only picks among the few
   // entries that can land on it.
   always_comb begin
-    kind = {head.write, head.pairs};
+    // the kind is gated with activate, which every lookup needs anyway. As a
+    // bare register it would be merged into the tables as a ROM address, and
+    // yosys would pull the lookups in front of the pending register, onto
+    // the path from the choice.
+    kind = activate ? {head.write, head.pairs} : 4'd0;
     plan_pair = '0;
     column_entry = '0;
     fetch_entry  = '0;
@@ -774,14 +847,20 @@ module rrs_sdram #(
     end
   end
 
+  // bank_near is set when a bank timer will be at most 2, and so at most 1
+  // a cycle later, which takes the timer arithmetic off the early check
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < 4; b++) bank_wait[b] <= '0;
+      bank_near <= '1;
       rrd_wait <= '0;
       read_by  <= '1;
       write_by <= '1;
     end else begin
-      for (int b = 0; b < 4; b++) bank_wait[b] <= bank_wait_next[b];
+      for (int b = 0; b < 4; b++) begin
+        bank_wait[b] <= bank_wait_next[b];
+        bank_near[b] <= bank_wait_next[b] <= 5'd2;
+      end
       rrd_wait <= rrd_wait_next;
       read_by  <= read_by_next;
       write_by <= write_by_next;
