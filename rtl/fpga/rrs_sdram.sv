@@ -103,6 +103,13 @@ module rrs_sdram #(
     logic [3:0]             offset;
   } access_t;
 
+  // the fields of a queue head that the early checks read
+  typedef struct packed {
+    logic       write;
+    logic [1:0] bank;
+    logic [2:0] pairs;
+  } head_t;
+
   typedef struct packed {
     logic        valid;
     logic        write;
@@ -335,8 +342,9 @@ module rrs_sdram #(
   logic [QUEUE_BITS-1:0]  queue_tail  [CLIENTS];
   logic [QUEUE_BITS:0]    queue_count [CLIENTS];
   access_t                head_entry  [CLIENTS];
-  access_t                head_after  [CLIENTS];
-  access_t                head_now    [CLIENTS];
+  head_t                  head_copy   [CLIENTS];
+  head_t                  head_after  [CLIENTS];
+  head_t                  head_now    [CLIENTS];
   logic [CLIENTS-1:0]     head_taken;
   logic [CLIENTS-1:0]     head_valid, eligible, hazard, urgent, same_direction;
   logic [5:0]             passed_over [CLIENTS];
@@ -351,6 +359,7 @@ module rrs_sdram #(
   logic [CLIENTS-1:0]     eligible_next, eligible_soon, same_direction_soon, urgent_soon;
   /* verilator lint_off UNUSEDSIGNAL */
   access_t                option, head, pending, chosen_entry;
+  head_t                  key;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // write buffer
@@ -491,8 +500,6 @@ module rrs_sdram #(
     // client's request address apart, and the owner of the loader picks
     // among the results. Only one client writes at a time, so two entries
     // pushed together can only meet as the write and a read.
-    for (int e = 0; e < ENTRIES; e++)
-      load_hit[e] = queue_block[e] == load_addr;
     for (int c = 0; c < CLIENTS; c++)
       load_request_hit[c] = req_addr[c] == load_addr;
 
@@ -612,6 +619,17 @@ module rrs_sdram #(
       popped_late <= popped;
     end
 
+  // the compares with the loader's address are registered. The address
+  // holds for seven cycles before the write is pushed, and an entry pushed
+  // in the cycle before takes the compare made at its push.
+  always_ff @(posedge clk)
+    for (int c = 0; c < CLIENTS; c++)
+      for (int i = 0; i < QUEUE_DEPTH; i++)
+        if (push[c] && queue_tail[c] == QUEUE_BITS'(i))
+          load_hit[c * QUEUE_DEPTH + i] <= push_write[c] || load_request_hit[c];
+        else
+          load_hit[c * QUEUE_DEPTH + i] <= queue_block[c * QUEUE_DEPTH + i] == load_addr;
+
   always_ff @(posedge clk)
     for (int c = 0; c < CLIENTS; c++)
       if (push[c]) begin
@@ -620,15 +638,18 @@ module rrs_sdram #(
         queue_write[c * QUEUE_DEPTH + int'(queue_tail[c])] <= push_write[c];
       end
 
-  // each head is also held in a register of its own, so that the choice
-  // starts from flops rather than the queue's index mux. The copy of a head
-  // taken in one cycle is refreshed from the queue in the next, which keeps
-  // the choice off the copy's inputs. No head is taken in that next cycle,
-  // and its early checks read the queue itself.
+  // the fields that the early checks read are also held in a register for
+  // each head. The copy of a head taken in one cycle is refreshed from the
+  // queue in the next, which keeps the choice off the copy's inputs. No head
+  // is taken in that next cycle, and its early checks read the queue itself.
   always_comb
     for (int c = 0; c < CLIENTS; c++) begin
-      head_now[c]   = head_taken[c] ? queue[c * QUEUE_DEPTH + int'(queue_head[c])] : head_entry[c];
-      head_after[c] = (queue_count[c] == 0 && push[c]) ? push_entry[c] : head_now[c];
+      head_entry[c] = queue[c * QUEUE_DEPTH + int'(queue_head[c])];
+      option        = head_entry[c];
+      head_now[c]   = head_taken[c] ? {option.write, option.bank, option.pairs} : head_copy[c];
+      option        = push_entry[c];
+      head_after[c] = (queue_count[c] == 0 && push[c]) ? {option.write, option.bank, option.pairs} :
+                      head_now[c];
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -639,7 +660,7 @@ module rrs_sdram #(
 
   always_ff @(posedge clk)
     for (int c = 0; c < CLIENTS; c++)
-      head_entry[c] <= head_after[c];
+      head_copy[c] <= head_after[c];
 
   always_comb
     for (int c = 0; c < CLIENTS; c++) begin
@@ -669,10 +690,10 @@ module rrs_sdram #(
       kind_ready_next[k] = (k >= 8) ? write_by_next[OFFSET[k*4 +: 4]] : read_by_next[OFFSET[k*4 +: 4]];
 
     for (int c = 0; c < CLIENTS; c++) begin
-      option = head_now[c];
-      head_write[c] = option.write;
+      key = head_now[c];
+      head_write[c] = key.write;
       eligible_next[c] = head_valid[c] && !hazard[c] && common_ready_next &&
-                         bank_ready_next[option.bank] && kind_ready_next[{option.write, option.pairs}];
+                         bank_ready_next[key.bank] && kind_ready_next[{key.write, key.pairs}];
     end
   end
 
