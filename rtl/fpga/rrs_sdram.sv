@@ -343,9 +343,8 @@ module rrs_sdram #(
   logic [QUEUE_BITS:0]    queue_count [CLIENTS];
   access_t                head_entry  [CLIENTS];
   head_t                  head_copy   [CLIENTS];
-  head_t                  head_after  [CLIENTS];
   head_t                  head_now    [CLIENTS];
-  logic [CLIENTS-1:0]     head_taken;
+  logic [CLIENTS-1:0]     head_changed;
   logic [CLIENTS-1:0]     head_valid, eligible, hazard, urgent, same_direction;
   logic [5:0]             passed_over [CLIENTS];
   logic                   last_write;
@@ -366,7 +365,8 @@ module rrs_sdram #(
   logic [71:0]            buffer [SLOTS*8];
   logic                   buffer_we;
   logic [4:0]             buffer_waddr;
-  logic [71:0]            buffer_wdata;
+  logic [CLIENTS-1:0][71:0] beat_words;
+  logic [CLIENT_BITS-1:0] beat_client;
   logic                   beat_we;
   logic [4:0]             beat_waddr;
   logic [71:0]            beat_wdata;
@@ -465,7 +465,6 @@ module rrs_sdram #(
       data_mask[c]    = data_enabled[c] ? req_wmask[c] : 8'h00;
     end
     data_client  = loading ? load_client : write_client;
-    buffer_wdata = {data_mask[data_client], req_wdata[data_client]};
     if (loading) begin
       buffer_we    = req_valid[load_client];
       buffer_waddr = {load_slot, load_beat};
@@ -548,9 +547,11 @@ module rrs_sdram #(
   always_ff @(posedge clk)
     load_entry <= decode(1'b1, load_client, load_slot, load_addr, load_beats);
 
-  // a beat is written into the buffer a cycle after it is accepted, to keep
-  // the choice of writing client off the distributed RAM inputs. A beat is
-  // fetched five cycles after the last beat of its access at the earliest.
+  // a beat is written into the buffer a cycle after it is accepted. Every
+  // client's word is registered, and the writing client picks one after the
+  // register, which keeps the choice and the clients' valid paths off the
+  // data. A beat is fetched five cycles after the last beat of its access at
+  // the earliest.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       beat_we <= 1'b0;
@@ -558,10 +559,15 @@ module rrs_sdram #(
       beat_we <= buffer_we;
 
   always_ff @(posedge clk) begin
-    if (buffer_we) begin
-      beat_waddr <= buffer_waddr;
-      beat_wdata <= buffer_wdata;
-    end
+    beat_waddr  <= buffer_waddr;
+    beat_client <= data_client;
+    for (int c = 0; c < CLIENTS; c++)
+      beat_words[c] <= {data_mask[c], req_wdata[c]};
+  end
+
+  assign beat_wdata = beat_words[beat_client];
+
+  always_ff @(posedge clk) begin
     if (beat_we)
       buffer[beat_waddr] <= beat_wdata;
     if (fetch_now.valid)
@@ -639,28 +645,26 @@ module rrs_sdram #(
       end
 
   // the fields that the early checks read are also held in a register for
-  // each head. The copy of a head taken in one cycle is refreshed from the
-  // queue in the next, which keeps the choice off the copy's inputs. No head
-  // is taken in that next cycle, and its early checks read the queue itself.
+  // each head. A head that changes, because it was taken or pushed into an
+  // empty queue, is read from the queue in the next cycle and copied at its
+  // end, which keeps the choice and the request decode off the copy's inputs.
   always_comb
     for (int c = 0; c < CLIENTS; c++) begin
       head_entry[c] = queue[c * QUEUE_DEPTH + int'(queue_head[c])];
       option        = head_entry[c];
-      head_now[c]   = head_taken[c] ? {option.write, option.bank, option.pairs} : head_copy[c];
-      option        = push_entry[c];
-      head_after[c] = (queue_count[c] == 0 && push[c]) ? {option.write, option.bank, option.pairs} :
-                      head_now[c];
+      head_now[c]   = head_changed[c] ? {option.write, option.bank, option.pairs} : head_copy[c];
     end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
-      head_taken <= '0;
+      head_changed <= '0;
     else
-      head_taken <= picked;
+      for (int c = 0; c < CLIENTS; c++)
+        head_changed[c] <= picked[c] || (push[c] && queue_count[c] == 0);
 
   always_ff @(posedge clk)
     for (int c = 0; c < CLIENTS; c++)
-      head_copy[c] <= head_after[c];
+      head_copy[c] <= head_now[c];
 
   always_comb
     for (int c = 0; c < CLIENTS; c++) begin
