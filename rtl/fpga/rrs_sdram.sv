@@ -701,10 +701,10 @@ module rrs_sdram #(
     end
   end
 
-  // the direction and starvation tests are registered with it. A cycle in
-  // which a head may be taken follows one without a take, and in such a
-  // cycle the heads, last_write and passed_over have not changed since the
-  // tests were made, so the choice starts from flops alone.
+  // the direction and starvation tests are registered with the eligibility.
+  // A cycle in which a head may be taken follows one without a take, and in
+  // such a cycle the heads, last_write and passed_over have not changed
+  // since the tests were made, so the choice starts from flops alone.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       eligible_soon       <= '0;

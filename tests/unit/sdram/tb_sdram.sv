@@ -242,8 +242,12 @@ module tb_sdram;
     end
   end
 
-  // request drivers, one per client, changing values on the falling edge
+  // request drivers, one per client, changing values on the falling edge.
+  // A driver started just after a rising edge first waits for the falling
+  // one, because a valid raised on the rising edge races the controller.
   task automatic drive(input int c);
+    if (clk)
+      @(negedge clk);
     while (op_next[c] < op_count[c] && !stop_drivers) begin
       int op;
       op = op_next[c];
