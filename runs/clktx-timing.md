@@ -9,7 +9,8 @@ clk_tx and 66.7 MHz for clk_core. `flow/ooc.sh` now takes a list of clocks
 and fails when nextpnr reports no figure for a named clock, because nextpnr
 only warns about a name that is not a net. Group ooc of tests/checks.txt
 times the host emulator and the trace at both targets, next to the
-controller. Every run is seed 1 with the static placer, as before.
+controller. Every run is seed 1 with the static placer, as before, except
+for the seed table below.
 
     flow/ooc.sh rrs_sdram build/ooc/sdram 166 rtl/lib/*.sv rtl/fpga/rrs_sdram.sv
     flow/ooc.sh rrs_host_emu build/ooc/host_emu clk_tx=166,clk=66.7 rtl/lib/*.sv rtl/fpga/rrs_host_emu.sv
@@ -17,7 +18,7 @@ controller. Every run is seed 1 with the static placer, as before.
 
 ## Results
 
-Before is the RTL of c2d45e5 and after is 6ed7e0a, both through the flow
+Before is the RTL of c2d45e5 and after is b8e19d6, both through the flow
 above. Logic cells are TRELLIS_COMB after placement.
 
 | Unit | Clock | Before (MHz) | After (MHz) | Cells before | Cells after | FF before | FF after |
@@ -30,7 +31,7 @@ above. Logic cells are TRELLIS_COMB after placement.
 | ooc_clk_tx (all three) | clk_tx | 83.45 FAIL | 129.89 FAIL | 7,650 | 7,642 | 3,744 | 4,038 |
 | ooc_clk_tx (all three) | clk_core | 66.24 FAIL | 81.95 | | | | |
 
-From the logs of 6ed7e0a:
+From the logs of b8e19d6:
 
     Info: Max frequency for clock 'clk': 177.05 MHz (PASS at 166.00 MHz)
     Info: Max frequency for clock    'clk': 82.74 MHz (PASS at 66.70 MHz)
@@ -97,24 +98,33 @@ controller as rrs_top does, so that the paths between them are timed. On
 c2d45e5 it reached 83.45 MHz at clk_tx, close to the 80 MHz of the placed
 image, on a path from the trace's stream crossing through its empty flag,
 the controller's choice of writing client and the decode of the write
-(11.98 ns). On 6ed7e0a it reaches 129.89 MHz, above the 125 MHz of the
+(11.98 ns). On b8e19d6 it reaches 129.89 MHz, above the 125 MHz of the
 clock but short of 166, and it is listed as known miss ooc-clk-tx. Its worst
 path runs from the controller's loader address through the compare with a
 request address into the wait matrix (7.70 ns), a path that takes 5.65 ns
-with the controller alone. Earlier
-runs on this work showed a path from the emulator's crossing through the
-controller's choice of writing client into the write word (8.41 ns, fixed by
-the per-client words) and one from the emulator's request beats through the
-request decode into the head copies (7.28 ns, fixed by reading a new head
-from the queue). Two of these runs without a change on the critical path
-differ by 7.5 MHz, so placement moves the figure about that much.
+with the controller alone. The runs in between showed a path from the
+emulator's crossing through the controller's choice of writing client into
+the write word (8.41 ns, fixed by the per-client words) and one from the
+emulator's request beats through the request decode into the head copies
+(7.28 ns, fixed by reading a new head from the queue). Seeds 1 to 4 of the
+same netlist span 125.88 to 129.92 MHz, and single runs before and after a
+change moved by up to 8 MHz with placement alone.
 
-A change that made the controller's ready independent of the client's own
-valid broke the unit testbench. Some of its drivers raise valid on a rising
-edge, and the monitor then counts an acceptance that the controller did not
-see. It was left out.
+Two further changes were tried and left out. Registering the wait between
+two entries pushed in the same cycle, and entering it a cycle later, took
+the compare off the wait matrix but gave 129.87 MHz together. A ready that
+does not depend on the client's own valid took the loop from a client's
+valid through the controller back to its pop away, but the path from a lower
+client's valid through the write priority into a higher client's ready then
+gave 112.01 MHz on a worse placement. That change first broke the unit
+testbench, because a driver started just after a rising edge raises valid
+on that edge, and the monitor then counted an acceptance that the
+controller did not see. With the driver waiting for the falling edge, the
+quick log matched c2d45e5 again.
 
-Seeds 2 to 4 were placed and routed from the same netlists of 6ed7e0a:
+Seeds 2 to 4 were placed and routed from the netlists of 6ed7e0a, which
+differs from b8e19d6 only in a comment and the unit testbench and gave the
+same seed 1 figures:
 
 | Unit | Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
@@ -123,27 +133,30 @@ Seeds 2 to 4 were placed and routed from the same netlists of 6ed7e0a:
 | rrs_host_emu | clk_core | 82.74 | 83.02 | 82.07 | 83.15 |
 | rrs_trace | clk_tx | 192.90 | 191.86 | 189.50 | 207.81 |
 | rrs_trace | clk_core | 79.05 | 78.81 | 79.90 | 76.80 |
+| ooc_clk_tx | clk_tx | 129.89 | 126.29 | 129.92 | 125.88 |
+| ooc_clk_tx | clk_core | 81.95 | 77.28 | 81.58 | 77.85 |
 
 ## Checks
 
-On 6ed7e0a:
+On b8e19d6:
 
 | Check | Result |
 |---|---|
-| tests/unit/sdram/run.sh (full length) | 10 passed, 0 failed, 162 s |
-| tests/unit/proto/run.sh full | 16 passed, 0 failed, 241 s |
+| tests/unit/sdram/run.sh (full length) | 10 passed, 0 failed, 147 s |
+| tests/unit/proto/run.sh full | 16 passed, 0 failed, 237 s |
 | tests/tb/run.sh behav message_lengths resets -j 2 | 2 passed (160 and 391 checks) |
 | RRS_OUT=build/tb_tx tests/tb/run.sh behav minimum_frames_tx | 1 passed (427 checks) |
 | tools/lint.sh | clean |
 | make synth, then tools/crossings.py netlist and sources | pass, 83 synchronizers, 159 sampled bits |
+| tools/run_checks.py with the four ooc checks above | 3 passed, ooc-clk-tx a known miss |
+| make pack | fits, 73,420 logic cells and 43,700 flip-flops (73,384 and 43,406 on c2d45e5) |
 
 ## Not checked
 
-The three units together were routed on seed 1 only, and no run examined
-hold. The runs are out of context, so the routes to the pins and to the core
-are not in them, and the whole image was not placed again. The ports of a
-unit alone are unconstrained, which is why the controller alone meets
-166 MHz while the three together do not. The Ethernet bridges and the
+No run examined hold. The runs are out of context, so the routes to the pins
+and to the core are not in them, and the whole image was not placed again.
+The ports of a unit alone are unconstrained, which is why the controller
+alone meets 166 MHz while the three together do not. The Ethernet bridges and the
 register bus use the same FIFO and were not timed again. Of group ooc only
 the four checks above were run, and the ECP5 build of the top-level cases
 and the rest of CI were not run.
