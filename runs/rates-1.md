@@ -52,6 +52,20 @@ against 10.8 M planned with the PC, and 51% of the data bus against 58%
 planned without the PC (no trace was captured, so its 64 MB/s is missing
 here). Nothing of R8 is shown, because no minimum-frame run keeps placing.
 
+## Again on f4c5870
+
+`make rates` with all eight checks and the known misses listed took 28 min
+26 s and exited 0. Every figure of the table above came out the same, to the
+last digit, in both builds.
+
+```
+PASS  rates-full-behav                   291.4 s
+PASS  rates-full-ecp5                    415.0 s
+MISS  rates-one-qp-ecp5                  525.5 s  exit 1; known miss: completions stop at the oldest of 48 pool blocks ...
+known misses: 6, unexpected failures: 0
+2 passed, 6 failed
+```
+
 ## Cause
 
 At minimum frames with every message in its own page the message unit cannot
