@@ -760,6 +760,13 @@ module rrs_sdram #(
     end
   end
 
+`ifndef SYNTHESIS
+  // the registered eligibility does not look at head_valid again
+  always_ff @(posedge clk)
+    if (rst_n && take && !(|(chosen & head_valid)))
+      $fatal(1, "%m: a take chose a client whose queue is empty");
+`endif
+
   // chosen is one-hot whenever a head is taken, so the last client needs no
   // test of its own
   always_comb begin
