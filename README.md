@@ -126,8 +126,9 @@ this text unless a run record names another.
   RGMII receive hold margin (runs/ci-5.md).
 - Out of context, every core unit but the message unit meets its target of
   66.7 MHz (a third above clk_core) on seed 1, and the port's rx_clk and
-  clk_tx paths meet 166 MHz. The SDRAM controller, host emulator and trace were
-  timed at 125 MHz only and reach 133 to 143 MHz at clk_tx.
+  clk_tx paths meet 166 MHz. The SDRAM controller, host emulator and trace
+  meet 166 MHz at clk_tx alone on seeds 1 to 4, and together, as wired in
+  rrs_top, they reach 129.89 MHz (runs/clktx-timing.md).
 
 | Unit | Fmax out of context | Target | Run |
 |---|---|---|---|
@@ -141,9 +142,10 @@ this text unless a run record names another.
 | SECDED memory (512 words) | 92.00 MHz | 66.7 | runs/secded.md |
 | message unit | 32.34 MHz | 66.7 (missed) | runs/msgunit-mends.md |
 | RGMII receive MAC and bridge / transmit path | 176.74 / 180.05 MHz | 166 | runs/ooc-port.md |
-| SDRAM controller | 142.63 MHz | 166 (missed) | runs/sdram-controller.md |
-| host emulator (clk_core / clk_tx) | 82.1 / 133.4 MHz | 66.7 / 166 (clk_tx missed) | runs/ooc-proto.md |
-| trace (clk_core / clk_tx) | 70.7 / 137.1 MHz | 66.7 / 166 (clk_tx missed) | runs/ooc-proto.md |
+| SDRAM controller | 177.05 MHz | 166 | runs/clktx-timing.md |
+| host emulator (clk_core / clk_tx) | 82.74 / 181.85 MHz | 66.7 / 166 | runs/clktx-timing.md |
+| trace (clk_core / clk_tx) | 79.05 / 192.90 MHz | 66.7 / 166 | runs/clktx-timing.md |
+| host emulator, trace and SDRAM controller together (clk_tx) | 129.89 MHz | 166 (missed) | runs/clktx-timing.md |
 
 ### Open
 
@@ -180,7 +182,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | Tracker banks at 3,832 logic cells each against 2,400 LUTs | missed target | SECDED on two memories, the 128-bit stage logic and its first-one search, and queues that carry whole packets (runs/ooc-tracker.md) |
 | Port logic 11,232 logic cells for four ports against 11,200 LUTs before the enable copies and the ack-builder cut; placement and host-write channel 5,401 against 4,000; host emulator 3.4k against 3,000 | missed target | recorded in the unit run records (runs/area-core-glue.md, runs/ooc-place.md, runs/ooc-proto.md) |
 | System and prototype-port register blocks | partly built | rrs_top carries a small block (reset control, reset_hold, the bridges' drop counts); the full block of the Registers document is not built |
-| SDRAM controller, host emulator and trace reach 133 to 143 MHz out of context at clk_tx, short of 166 MHz | missed target | they were timed against 125 MHz (runs/sdram-controller.md, runs/ooc-proto.md) |
+| Host emulator, trace and SDRAM controller together reach 129.89 MHz at clk_tx out of context against 166 (125.88 to 129.92 on seeds 1 to 4) | missed target (known miss ooc-clk-tx) | the worst paths run from one client's request valid through the controller's write priority into another client's ready and pop, and through the controller's block compares into its wait matrix; each unit alone meets 166 MHz; on the RTL of c2d45e5 the same run gave 83.45 MHz (runs/clktx-timing.md) |
+| SDRAM controller eligibility is registered a cycle ahead and relies on no take in the cycle after a take | weakness | a simulation check stops any run in which a take picks an empty queue; it was seen to fire with eligibility forced, and the unit and top-level runs pass with it |
 | Only seed 1 was run out of context for most units, and no out-of-context run reports hold | unchecked | hold is checked only in the full-size run |
 | Crossing check on the routed image | unchecked | tools/gray_skew.py matches every crossing bit with constraints/crossings.json and is shown on a routed test design; the full image has not routed; FIFO words in distributed RAM and bundled bits behind logic that mixes two clocks are bounded only where nextpnr's report shows them (runs/crossing-check-1.md); a register that yosys names after a net of another instance is matched by its source file in the netlist check only, because the routed report carries no source attribute |
 | Four-state run, traffic | weakness | it covers three frames of one QP; the SDRAM models' unknown command at 64 ns, before reset release, was not traced (runs/four-state-3.md) |
