@@ -53,6 +53,13 @@ The four ports and the master cost 643 logic cells and 649 flip-flops, most
 of them in the four 32-bit counts, their Gray registers and their two-flop
 synchronizers.
 
+The final head dee4825, with main 237f3c1 merged (rate runs, clk_tx mends),
+gave 53,332 LUT4, 4,424 CCU2C, 44,576 TRELLIS_FF and 73,876 logic cells after
+packing, and passed the same checks: lint, the port unit run (152 passed),
+both crossing checks, check_lpf.py, check_io.py (36 pins, 19 margins, 0
+failures), the two short cases in both builds, the 36 regression cases and
+`make four-state` in both builds (2 passed, 0 failed each).
+
 `make four-state` failed in both builds after the merge of the testbench, with
 "FAIL scenario loaded (+case=DIR)". The case loader now also reads the file of
 extra scenario keys, which tests/tb/run_icarus.sh did not write. The script
