@@ -16,8 +16,12 @@ module rgmii_phy #(
 
   localparam real NOMINAL = 8.0;
   localparam real PPM_LIMIT = 100.0;
-  // in-band status while idle: link up, 1,000 Mb/s, full duplex
-  localparam logic [3:0] STATUS = 4'b1101;
+
+  // in-band status while idle, {duplex, speed, link}: up, 1,000 Mb/s, full
+  logic [3:0] status = 4'b1101;
+
+  // idle cycles still to send as carrier extension, RX_ER without RX_DV
+  int extension = 0;
 
   // receive clock with drift
   real        ppm;
@@ -104,13 +108,13 @@ module rgmii_phy #(
     realtime rise_at;
     real     period;
     logic [7:0] value;
-    logic       valid;
+    logic       valid, extend;
     int         seed;
     int         fixed_ppm;
     bit         held;
     rxc = 1'b0;
     rx_ctl = 1'b0;
-    rxd = STATUS;
+    rxd = status;
     idle_cycles = 100;
     cycles = 0;
     excuse_from = -1.0;
@@ -131,8 +135,11 @@ module rgmii_phy #(
 
       #(rise_at - $realtime);
       valid = line.size() != 0;
-      value = valid ? line.pop_front() : {STATUS, STATUS};
-      idle_cycles = valid ? 0 : idle_cycles + 1;
+      extend = !valid && extension > 0;
+      if (extend)
+        extension--;
+      value = valid ? line.pop_front() : extend ? 8'h0F : {status, status};
+      idle_cycles = (valid || extend) ? 0 : idle_cycles + 1;
       rxd = value[3:0];
       rx_ctl = valid;
       #(SKEW);
@@ -140,7 +147,7 @@ module rgmii_phy #(
 
       #(rise_at + period / 2.0 - $realtime);
       rxd = value[7:4];
-      rx_ctl = valid;
+      rx_ctl = valid ^ extend;
       #(SKEW);
       rxc = 1'b0;
 
