@@ -979,7 +979,23 @@ module rrs_msgunit
   assign q_raddr = i_qaddr;
   assign d_re    = i_dacc && !(x_valid && x_dacc && x_daddr == i_daddr);
   assign d_raddr = i_daddr;
-  assign p_re    = i_pacc && !(x_valid && x_pacc && x_paddr == i_paddr);
+  // the pool compare takes the block from the lookup's match vector, so it
+  // runs beside the index encoder rather than after it
+  logic [BLOCKS-1:0] x_pblock;
+  logic [5:0]  i_pblock_other;
+  logic        i_pblock_same;
+
+  always_comb begin
+    case (i_op.kind)
+      OP_PACKET:  i_pblock_other = free_index;
+      OP_OUTCOME: i_pblock_other = i_pool_mid[8:3];
+      OP_FILL:    i_pblock_other = fill_req.block;
+      default:    i_pblock_other = '0;
+    endcase
+    i_pblock_same = (i_cam && cam_hit) ? |(cam_match & x_pblock) : i_pblock_other == x_paddr[8:3];
+  end
+
+  assign p_re    = i_pacc && !(x_valid && x_pacc && x_paddr[2:0] == i_entry && i_pblock_same);
   assign p_raddr = i_paddr;
 
   // base streams
@@ -1049,6 +1065,7 @@ module rrs_msgunit
       x_daddr <= '0;
       s_paddr <= '0;
       x_paddr <= '0;
+      x_pblock <= '0;
       s_qacc  <= 1'b0;
       x_qacc  <= 1'b0;
       s_dacc  <= 1'b0;
@@ -1099,6 +1116,7 @@ module rrs_msgunit
       x_qaddr <= s_qaddr;
       x_daddr <= s_daddr;
       x_paddr <= s_paddr;
+      x_pblock <= BLOCKS'(1) << s_paddr[8:3];
       x_qacc  <= s_qacc;
       x_dacc  <= s_dacc;
       x_pacc  <= s_pacc;
@@ -1290,17 +1308,42 @@ module rrs_msgunit
   assign victim_group = block_words[x_bref].group;
   assign victim_kept  = block_words[x_bref].kept;
 
+  // completion figures of a slot word, worked out for the direct and the
+  // pool word side by side so that the adders do not wait for the locate
+  typedef struct packed {
+    logic        started;
+    logic        passed;
+    logic        balanced;
+    logic        whole;
+    psn_t        end_psn;
+  } figure_t;
+
+  // the last psn is below the base when the base lies 0 to 2^23 - 2 past
+  // the end psn
+  function automatic figure_t figure_of(input slot_t w, input psn_t base, input logic base_ok);
+    figure_t f;
+    psn_t    gap;
+    f.started  = w.started;
+    f.end_psn  = w.first + psn_t'(w.packets);
+    gap        = base - f.end_psn;
+    f.passed   = base_ok && !gap[23] && gap[22:0] != '1;
+    f.balanced = w.outcomes == w.received;
+    f.whole    = w.packets == w.received;
+    return f;
+  endfunction
+
   // completion attempt inputs, shared by outcome, try and hole answers
   logic        attempt, retire;
   loc_t        a_loc;
   logic [2:0]  a_entry;
   slot_t       a_word;
+  figure_t     a_figure, dw_figure, pw_figure;
   logic        a_pending;
 
   // shared functions
   logic [10:0] n_pkts;
-  psn_t        end_psn, end_gap;
-  logic        passed, ready, floor_block, orphan_here;
+  psn_t        end_psn;
+  logic        ready, floor_block, orphan_here, a_valid, a_started;
   logic [10:0] holes;
   logic [7:0]  status;
   psn_t        missing;
@@ -1396,6 +1439,8 @@ module rrs_msgunit
     cf_we = '0;
     dw   = slot_t'(d_word);
     pw   = slot_t'(p_word);
+    dw_figure = figure_of(dw, x_b, x_b_ok);
+    pw_figure = figure_of(pw, x_b, x_b_ok);
     dw_n = dw;
     pw_n = pw;
     blk  = '{alloc: block_tags[x_bref].alloc, owner: block_words[x_bref].owner,
@@ -2058,24 +2103,21 @@ module rrs_msgunit
       default: ;
     endcase
 
-    // completion of the head message
-    a_loc    = loc;
+    // completion of the head message. a completion needs msn == next, where
+    // the slot is in the window, so the pool match alone places it
+    a_loc    = pool_match ? LOC_POOL : LOC_DIRECT;
     a_entry  = loc_e;
-    a_word   = slot_in;
+    a_valid  = pool_match ? blk.wvalid[a_entry] : st.dvalid[a_entry];
+    a_word   = a_valid ? (pool_match ? pw : dw) : '0;
+    a_figure = pool_match ? pw_figure : dw_figure;
     n_pkts   = a_word.packets;
-    // the last psn is below the base when the base lies 0 to 2^23 - 2
-    // past the end psn
-    end_psn  = a_word.first + psn_t'(n_pkts);
-    end_gap  = x_b - end_psn;
-    passed   = x_b_ok && !end_gap[23] && end_gap[22:0] != '1;
+    end_psn  = a_figure.end_psn;
     holes    = n_pkts - a_word.received;
-    a_pending = 1'b0;
-    if (a_loc == LOC_POOL)
-      a_pending = blk.kept[a_entry] && !blk.present[a_entry];
-    else if (a_loc == LOC_DIRECT)
-      a_pending = st.dkept[a_entry] && !(st.dvalid[a_entry] && a_word.present);
+    a_pending = (a_loc == LOC_POOL) ? blk.kept[a_entry] && !blk.present[a_entry]
+                                    : st.dkept[a_entry] && !(st.dvalid[a_entry] && a_word.present);
     missing = x_op.known ? x_op.psn : a_word.first;
-    ready = a_word.started && passed && a_word.outcomes == a_word.received && !a_pending;
+    a_started = a_valid && a_figure.started;
+    ready = a_started && a_figure.passed && a_figure.balanced && !a_pending;
     status = '0;
     status[CS_HOLES]  = holes != 0;
     status[CS_FAULT]  = a_word.fault;
@@ -2106,7 +2148,7 @@ module rrs_msgunit
     pl_in   = '{qp: x_op.qp, group: ring_group, tag: tag_index};
 
     if (attempt) begin
-      if (a_word.started) begin
+      if (a_started) begin
         if (ready && floor_block) begin
           if (!st.floor_wait) begin
             st_n.floor_wait  = 1'b1;
@@ -2114,7 +2156,7 @@ module rrs_msgunit
             we_valid = 1'b1;
             we_data.kind = WE_FLOOR;
           end
-        end else if (ready && holes != 0 && !x_op.has_missing) begin
+        end else if (ready && !a_figure.whole && !x_op.has_missing) begin
           if (st.hq_busy) begin
             // the answer in flight completes it
           end else if (x_may_hq) begin
@@ -2162,7 +2204,7 @@ module rrs_msgunit
     // frees its slot
     if (retire) begin
       cr_in_valid = 1'b1;
-      if (loc == LOC_POOL) begin
+      if (a_loc == LOC_POOL) begin
         blk_we = 1'b1;
         blk_n.kept[loc_e]    = 1'b0;
         blk_n.wvalid[loc_e]  = 1'b0;
@@ -2174,7 +2216,7 @@ module rrs_msgunit
           blk_newest_we = 1'b1;
           room_freed   = 1'b1;
         end
-      end else if (loc == LOC_DIRECT) begin
+      end else begin
         st_n.dkept[loc_e]  = 1'b0;
         st_n.dvalid[loc_e] = 1'b0;
       end

@@ -161,7 +161,7 @@ if [ "$mode" != quick ]; then
   # a slot is read in the cycle it is written
   planted read-skip $top tb_msgunit_hazards msgunit \
     "assign d_re    = i_dacc && !(x_valid && x_dacc && x_daddr == i_daddr);" "assign d_re    = i_dacc;" \
-    "assign p_re    = i_pacc && !(x_valid && x_pacc && x_paddr == i_paddr);" "assign p_re    = i_pacc;" \
+    "assign p_re    = i_pacc && !(x_valid && x_pacc && x_paddr[2:0] == i_entry && i_pblock_same);" "assign p_re    = i_pacc;" \
     -- "$direct" "$last" "no read of a memory word in the cycle it is written, whole run"
 fi
 
