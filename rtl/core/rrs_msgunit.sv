@@ -295,9 +295,18 @@ module rrs_msgunit
   logic         q_rvalid, d_rvalid, p_rvalid;
   logic [1:0]   inject_q, inject_d, inject_p;
 
+  // a write reaches its memory a cycle after execute, from the first
+  // forwarding stage, so that the ecc encoder and the route to the block
+  // ram stay off the execute path
+  logic         h1_q_we, h1_d_we, h1_p_we, h2_q_we, h2_d_we, h2_p_we;
+  logic [8:0]   h1_q_addr, h1_p_addr, h2_q_addr, h2_p_addr;
+  logic [10:0]  h1_d_addr, h2_d_addr;
+  logic [127:0] h1_q_data, h2_q_data, h3_q_data, h1_d_data, h2_d_data, h3_d_data;
+  logic [127:0] h1_p_data, h2_p_data, h3_p_data;
+
   rrs_ecc_ram #(.DEPTH(QWORDS)) qp_ram (
     .clk (clk), .rst_n (rst_n),
-    .we (q_we), .waddr (x_qaddr), .wdata (q_wdata), .wcheck ('0),
+    .we (h1_q_we), .waddr (h1_q_addr), .wdata (h1_q_data), .wcheck ('0),
     .inject_single (inject_q[0]), .inject_double (inject_q[1]),
     .re (q_re), .raddr (q_raddr), .rvalid (q_rvalid), .rdata (q_rdata), .rcheck (),
     .single_error (q_single), .double_error (q_double)
@@ -305,7 +314,7 @@ module rrs_msgunit
 
   rrs_ecc_ram #(.DEPTH(DIRECT)) direct_ram (
     .clk (clk), .rst_n (rst_n),
-    .we (d_we), .waddr (x_daddr), .wdata (d_wdata), .wcheck ('0),
+    .we (h1_d_we), .waddr (h1_d_addr), .wdata (h1_d_data), .wcheck ('0),
     .inject_single (inject_d[0]), .inject_double (inject_d[1]),
     .re (d_re), .raddr (d_raddr), .rvalid (d_rvalid), .rdata (d_rdata), .rcheck (),
     .single_error (d_single), .double_error (d_double)
@@ -313,7 +322,7 @@ module rrs_msgunit
 
   rrs_ecc_ram #(.DEPTH(DESC_POOL)) pool_ram (
     .clk (clk), .rst_n (rst_n),
-    .we (p_we), .waddr (x_paddr), .wdata (p_wdata), .wcheck ('0),
+    .we (h1_p_we), .waddr (h1_p_addr), .wdata (h1_p_data), .wcheck ('0),
     .inject_single (inject_p[0]), .inject_double (inject_p[1]),
     .re (p_re), .raddr (p_raddr), .rvalid (p_rvalid), .rdata (p_rdata), .rcheck (),
     .single_error (p_single), .double_error (p_double)
@@ -782,39 +791,61 @@ module rrs_msgunit
 
   // an exclusive operation held back by its own qp stops that qp's other
   // operations, fills and register accesses apart, so the pipeline drains
-  // for it
-  logic excl_waiting;
-  qp_t  excl_qp;
+  // for it. only follow-on and replay operations can be exclusive, and the
+  // qp compares against both run beside the hazard checks
+  logic       follow_waits, replay_waits, grant_taken;
+  logic       cand_go [11];
+  logic [10:0] grant;
+  logic [8:0] cand_key [11];
+  logic [8:0] i_key;
 
   always_comb begin
-    excl_waiting = 1'b0;
-    excl_qp      = '0;
-    for (int c = 10; c >= 1; c--)
-      if (cand_ok[c] && cand_excl[c] && !hazard_free[c]) begin
-        excl_waiting = 1'b1;
-        excl_qp      = cand_op[c].qp;
+    follow_waits = cand_ok[SRC_FOLLOW] && cand_excl[SRC_FOLLOW] && !hazard_free[SRC_FOLLOW];
+    replay_waits = cand_ok[SRC_REPLAY] && cand_excl[SRC_REPLAY] && !hazard_free[SRC_REPLAY];
+    for (int c = 0; c < 11; c++)
+      cand_go[c] = c != 0 && cand_ok[c] && hazard_free[c]
+                && (cand_excl[c] || source_t'(c) == SRC_FILL || source_t'(c) == SRC_REG
+                    || !(follow_waits ? cand_op[c].qp == fo_head.qp
+                                      : replay_waits && cand_op[c].qp == rp_head.qp));
+  end
+
+  // the lowest source that may go is granted, one-hot
+  always_comb begin
+    grant_taken = fetch_in_x || !event_ok;
+    grant = '0;
+    for (int c = 1; c < 11; c++)
+      if (cand_go[c] && !grant_taken) begin
+        grant[c]    = 1'b1;
+        grant_taken = 1'b1;
       end
   end
 
   always_comb begin
     i_source = SRC_NONE;
-    for (int c = 10; c >= 1; c--)
-      if (cand_ok[c] && hazard_free[c] && !fetch_in_x && event_ok
-          && !(excl_waiting && !cand_excl[c] && cand_op[c].qp == excl_qp
-               && source_t'(c) != SRC_FILL && source_t'(c) != SRC_REG))
+    for (int c = 1; c < 11; c++)
+      if (grant[c])
         i_source = source_t'(c);
   end
 
-  assign i_issue = (i_source != SRC_NONE);
+  assign i_issue = grant != '0;
+
+  // the operation and its lookup key are or-ed from the granted source
+  logic i_excl;
 
   always_comb begin
-    i_op = cand_op[i_source];
-    if (i_source == SRC_NONE)
-      i_op = '0;
+    i_op   = '0;
+    i_key  = '0;
+    i_excl = 1'b0;
+    for (int c = 0; c < 11; c++) begin
+      cand_key[c] = (cand_op[c].kind == OP_SCAN || cand_op[c].kind == OP_FETCH) ? cand_op[c].aux[8:0]
+                                                                                 : cand_op[c].msn[8:0];
+      if (grant[c]) begin
+        i_op   = i_op | cand_op[c];
+        i_key  = i_key | cand_key[c];
+        i_excl = i_excl | cand_excl[c];
+      end
+    end
   end
-
-  logic i_excl;
-  assign i_excl = cand_excl[i_source];
 
   // source pops
   assign fo_pop  = i_issue && i_source == SRC_FOLLOW;
@@ -847,22 +878,11 @@ module rrs_msgunit
   mid_t        i_pool_mid;
 
   always_comb begin
-    i_group = i_op.msn[8:3];
-    i_entry = i_op.msn[2:0];
+    i_group = i_key[8:3];
+    i_entry = i_key[2:0];
     i_cam   = 1'b0;
     case (i_op.kind)
-      OP_PACKET, OP_TRY, OP_LOST, OP_XPF: i_cam = 1'b1;
-      OP_SCAN: begin
-        i_cam   = 1'b1;
-        i_group = i_op.aux[8:3];
-        i_entry = i_op.aux[2:0];
-      end
-      OP_FETCH: begin
-        i_cam   = 1'b1;
-        i_group = i_op.aux[8:3];
-        i_entry = i_op.aux[2:0];
-      end
-      OP_REWIND: i_cam = 1'b1;
+      OP_PACKET, OP_TRY, OP_LOST, OP_XPF, OP_SCAN, OP_FETCH, OP_REWIND: i_cam = 1'b1;
       OP_OUTCOME: i_entry = i_op.mid[2:0];
       default: ;
     endcase
@@ -973,15 +993,15 @@ module rrs_msgunit
     i_qaddr = {i_op.qp, i_qsel};
   end
 
-  // a read of a word that the execute stage writes this cycle is skipped,
-  // because that write reaches the operation through the forwarding path
-  assign q_re    = i_qacc && !(x_valid && x_qacc && x_qaddr == i_qaddr);
+  // a read of a word that its memory writes this cycle is skipped, because
+  // that write reaches the operation through the forwarding path
+  assign q_re    = i_qacc && !(h1_q_we && h1_q_addr == i_qaddr);
   assign q_raddr = i_qaddr;
-  assign d_re    = i_dacc && !(x_valid && x_dacc && x_daddr == i_daddr);
+  assign d_re    = i_dacc && !(h1_d_we && h1_d_addr == i_daddr);
   assign d_raddr = i_daddr;
   // the pool compare takes the block from the lookup's match vector, so it
   // runs beside the index encoder rather than after it
-  logic [BLOCKS-1:0] x_pblock;
+  logic [BLOCKS-1:0] x_pblock, h1_pblock;
   logic [5:0]  i_pblock_other;
   logic        i_pblock_same;
 
@@ -992,10 +1012,13 @@ module rrs_msgunit
       OP_FILL:    i_pblock_other = fill_req.block;
       default:    i_pblock_other = '0;
     endcase
-    i_pblock_same = (i_cam && cam_hit) ? |(cam_match & x_pblock) : i_pblock_other == x_paddr[8:3];
+    i_pblock_same = (i_cam && cam_hit) ? |(cam_match & h1_pblock) : i_pblock_other == h1_p_addr[8:3];
   end
 
-  assign p_re    = i_pacc && !(x_valid && x_pacc && x_paddr[2:0] == i_entry && i_pblock_same);
+  always_ff @(posedge clk)
+    h1_pblock <= x_pblock;
+
+  assign p_re    = i_pacc && !(h1_p_we && h1_p_addr[2:0] == i_entry && i_pblock_same);
   assign p_raddr = i_paddr;
 
   // base streams
@@ -1132,57 +1155,71 @@ module rrs_msgunit
     end
   end
 
-  // forwarding of the two most recent writes of each memory
-
-  logic         h1_q_we, h1_d_we, h1_p_we;
-  logic [8:0]   h1_q_addr, h1_p_addr;
-  logic [10:0]  h1_d_addr;
-  logic [127:0] h1_q_data, h2_q_data, h1_d_data, h2_d_data, h1_p_data, h2_p_data;
+  // forwarding of the three most recent writes of each memory
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       h1_q_we <= 1'b0;
       h1_d_we <= 1'b0;
       h1_p_we <= 1'b0;
+      h2_q_we <= 1'b0;
+      h2_d_we <= 1'b0;
+      h2_p_we <= 1'b0;
     end else begin
       h1_q_we <= q_we;
       h1_d_we <= d_we;
       h1_p_we <= p_we;
+      h2_q_we <= h1_q_we;
+      h2_d_we <= h1_d_we;
+      h2_p_we <= h1_p_we;
     end
   end
 
   always_ff @(posedge clk) begin
     h1_q_addr <= x_qaddr;
+    h2_q_addr <= h1_q_addr;
     h1_q_data <= q_wdata;
     h2_q_data <= h1_q_data;
+    h3_q_data <= h2_q_data;
     h1_d_addr <= x_daddr;
+    h2_d_addr <= h1_d_addr;
     h1_d_data <= d_wdata;
     h2_d_data <= h1_d_data;
+    h3_d_data <= h2_d_data;
     h1_p_addr <= x_paddr;
+    h2_p_addr <= h1_p_addr;
     h1_p_data <= p_wdata;
     h2_p_data <= h1_p_data;
+    h3_p_data <= h2_p_data;
   end
 
   // the forwarding choice is made while the operation is in S: the write
-  // in execute now arrives as h1, and h1 now as h2
-  logic         x_q_sel1, x_q_sel2, x_d_sel1, x_d_sel2, x_p_sel1, x_p_sel2, x_qvalid;
+  // in execute now arrives as h1, h1 now as h2 and h2 now as h3
+  logic         x_q_sel1, x_q_sel2, x_q_sel3, x_d_sel1, x_d_sel2, x_d_sel3;
+  logic         x_p_sel1, x_p_sel2, x_p_sel3, x_qvalid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x_q_sel1 <= 1'b0;
       x_q_sel2 <= 1'b0;
+      x_q_sel3 <= 1'b0;
       x_d_sel1 <= 1'b0;
       x_d_sel2 <= 1'b0;
+      x_d_sel3 <= 1'b0;
       x_p_sel1 <= 1'b0;
       x_p_sel2 <= 1'b0;
+      x_p_sel3 <= 1'b0;
       x_qvalid <= 1'b0;
     end else begin
       x_q_sel1 <= x_valid && x_qacc && x_qaddr == s_qaddr;
       x_q_sel2 <= h1_q_we && h1_q_addr == s_qaddr;
+      x_q_sel3 <= h2_q_we && h2_q_addr == s_qaddr;
       x_d_sel1 <= x_valid && x_dacc && x_daddr == s_daddr;
       x_d_sel2 <= h1_d_we && h1_d_addr == s_daddr;
+      x_d_sel3 <= h2_d_we && h2_d_addr == s_daddr;
       x_p_sel1 <= x_valid && x_pacc && x_paddr == s_paddr;
       x_p_sel2 <= h1_p_we && h1_p_addr == s_paddr;
+      x_p_sel3 <= h2_p_we && h2_p_addr == s_paddr;
       x_qvalid <= s_qaddr[0] ? written_s[0] : written_s[1];
     end
   end
@@ -1191,21 +1228,23 @@ module rrs_msgunit
   logic         q_fwd, d_fwd, p_fwd;
 
   always_comb begin
-    q_fwd = x_q_sel1 || x_q_sel2;
+    q_fwd = x_q_sel1 || x_q_sel2 || x_q_sel3;
     if (x_q_sel1)
       q_word = h1_q_data;
     else if (x_q_sel2)
       q_word = h2_q_data;
+    else if (x_q_sel3)
+      q_word = h3_q_data;
     else if (!x_qvalid)
       q_word = x_qaddr[0] ? 128'd0 : STATE_RESET;
     else
       q_word = q_rdata;
 
-    d_fwd  = x_d_sel1 || x_d_sel2;
-    d_word = x_d_sel1 ? h1_d_data : x_d_sel2 ? h2_d_data : d_rdata;
+    d_fwd  = x_d_sel1 || x_d_sel2 || x_d_sel3;
+    d_word = x_d_sel1 ? h1_d_data : x_d_sel2 ? h2_d_data : x_d_sel3 ? h3_d_data : d_rdata;
 
-    p_fwd  = x_p_sel1 || x_p_sel2;
-    p_word = x_p_sel1 ? h1_p_data : x_p_sel2 ? h2_p_data : p_rdata;
+    p_fwd  = x_p_sel1 || x_p_sel2 || x_p_sel3;
+    p_word = x_p_sel1 ? h1_p_data : x_p_sel2 ? h2_p_data : x_p_sel3 ? h3_p_data : p_rdata;
   end
 
   // execute

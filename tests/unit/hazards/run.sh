@@ -158,10 +158,17 @@ if [ "$mode" != quick ]; then
     "      x_p_sel2 <= h1_p_we && h1_p_addr == s_paddr;" "      x_p_sel2 <= 1'b0;" \
     -- "$direct" "$first" "$last"
 
+  # no forwarding of a slot written in the cycle before the read, whose
+  # write reaches the memory only in the cycle of the read
+  planted forward-memory $top tb_msgunit_hazards msgunit \
+    "      x_d_sel3 <= h2_d_we && h2_d_addr == s_daddr;" "      x_d_sel3 <= 1'b0;" \
+    "      x_p_sel3 <= h2_p_we && h2_p_addr == s_paddr;" "      x_p_sel3 <= 1'b0;" \
+    -- "$direct" "$first" "$last"
+
   # a slot is read in the cycle it is written
   planted read-skip $top tb_msgunit_hazards msgunit \
-    "assign d_re    = i_dacc && !(x_valid && x_dacc && x_daddr == i_daddr);" "assign d_re    = i_dacc;" \
-    "assign p_re    = i_pacc && !(x_valid && x_pacc && x_paddr[2:0] == i_entry && i_pblock_same);" "assign p_re    = i_pacc;" \
+    "assign d_re    = i_dacc && !(h1_d_we && h1_d_addr == i_daddr);" "assign d_re    = i_dacc;" \
+    "assign p_re    = i_pacc && !(h1_p_we && h1_p_addr[2:0] == i_entry && i_pblock_same);" "assign p_re    = i_pacc;" \
     -- "$direct" "$last" "no read of a memory word in the cycle it is written, whole run"
 fi
 
