@@ -253,7 +253,9 @@ tests/cases with the name given in the last column.
      - A parking packet compares its key with every fill written after its
        read. The translation cache instead starts no operation on a set
        while another is between its read and its write-back, and the
-       message unit forwards slots written in the two cycles before use.
+       message unit forwards every slot written since its read, which is
+       three cycles because a write reaches the memory a cycle after
+       execute.
      - model case fill_before_park; hazard unit tests of the translation
        cache and the message unit (tests/unit/hazards), both pass
    * - M5

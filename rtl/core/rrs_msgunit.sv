@@ -896,7 +896,7 @@ module rrs_msgunit
   always_comb begin
     for (int b = 0; b < BLOCKS; b++) begin
       owner_match[b] = block_tags[b].owner == i_op.qp;
-      cam_match[b]   = block_tags[b].alloc && owner_match[b] && block_tags[b].group[5:0] == i_group;
+      cam_match[b]   = i_cam && block_tags[b].alloc && owner_match[b] && block_tags[b].group[5:0] == i_group;
     end
     // at most one block matches, so the index is the or of the matching
     // ones, which is shallower than a priority chain
@@ -1019,7 +1019,15 @@ module rrs_msgunit
     h1_pblock <= x_pblock;
 
   assign p_re    = i_pacc && !(h1_p_we && h1_p_addr[2:0] == i_entry && i_pblock_same);
-  assign p_raddr = i_paddr;
+  // the pool read address ors the block of the lookup with those of the
+  // other kinds, each zero unless its kind issues, so no choice waits for
+  // the lookup. it differs from i_paddr only where nothing is read
+  logic [5:0] i_pool_block;
+
+  assign i_pool_block = cam_block | (free_index & {6{i_op.kind == OP_PACKET && !cam_hit}})
+                      | (i_pool_mid[8:3] & {6{i_op.kind == OP_OUTCOME}})
+                      | (fill_req.block & {6{i_op.kind == OP_FILL}});
+  assign p_raddr = {i_pool_block, i_entry};
 
   // base streams
 
@@ -1253,7 +1261,8 @@ module rrs_msgunit
   qconfig_t cf, cf_n;
   logic [2:0] cf_we;
   slot_t    dw, pw, dw_n, pw_n;
-  block_entry_t blk, blk_n;
+  block_entry_t blk, blk_n, blk_left;
+  logic     blk_empty, blk_idle_n;
   logic     blk_we, blk_clear_newest, blk_free_qp;
 
   // newest and owner waiting are written only where they change, so the
@@ -1353,21 +1362,25 @@ module rrs_msgunit
     logic        started;
     logic        passed;
     logic        balanced;
-    logic        whole;
-    psn_t        end_psn;
   } figure_t;
 
   // the last psn is below the base when the base lies 0 to 2^23 - 2 past
   // the end psn
+  // the gap from the end psn to the base takes one carry chain after a
+  // carry-save step, base + ~first + ~packets + 2 with the two ones in the
+  // free low carry bit and in the subtraction
   function automatic figure_t figure_of(input slot_t w, input psn_t base, input logic base_ok);
     figure_t f;
-    psn_t    gap;
+    psn_t    gap, not_first, not_count, partial, carries;
     f.started  = w.started;
-    f.end_psn  = w.first + psn_t'(w.packets);
-    gap        = base - f.end_psn;
+    not_first  = ~w.first;
+    not_count  = ~psn_t'(w.packets);
+    partial    = base ^ not_first ^ not_count;
+    carries    = {(base[22:0] & not_first[22:0]) | (base[22:0] & not_count[22:0])
+                  | (not_first[22:0] & not_count[22:0]), 1'b1};
+    gap        = partial - ~carries;
     f.passed   = base_ok && !gap[23] && gap[22:0] != '1;
     f.balanced = w.outcomes == w.received;
-    f.whole    = w.packets == w.received;
     return f;
   endfunction
 
@@ -2150,7 +2163,7 @@ module rrs_msgunit
     a_word   = a_valid ? (pool_match ? pw : dw) : '0;
     a_figure = pool_match ? pw_figure : dw_figure;
     n_pkts   = a_word.packets;
-    end_psn  = a_figure.end_psn;
+    end_psn  = a_word.first + psn_t'(n_pkts);
     holes    = n_pkts - a_word.received;
     a_pending = (a_loc == LOC_POOL) ? blk.kept[a_entry] && !blk.present[a_entry]
                                     : st.dkept[a_entry] && !(st.dvalid[a_entry] && a_word.present);
@@ -2195,7 +2208,7 @@ module rrs_msgunit
             we_valid = 1'b1;
             we_data.kind = WE_FLOOR;
           end
-        end else if (ready && !a_figure.whole && !x_op.has_missing) begin
+        end else if (ready && holes != 0 && !x_op.has_missing) begin
           if (st.hq_busy) begin
             // the answer in flight completes it
           end else if (x_may_hq) begin
@@ -2241,17 +2254,27 @@ module rrs_msgunit
 
     // the head message leaves with its record, a lost one included, and
     // frees its slot
+    // a retire changes no block entry before this point, so the entry it
+    // leaves is worked out from the one read, ahead of the decision
+    blk_left = blk;
+    blk_left.kept[loc_e]    = 1'b0;
+    blk_left.wvalid[loc_e]  = 1'b0;
+    blk_left.present[loc_e] = 1'b0;
+    blk_left.started[loc_e] = 1'b0;
+    blk_empty = (blk_left.kept | blk_left.wvalid) == '0;
+    if (blk_empty) begin
+      blk_left.alloc  = 1'b0;
+      blk_left.newest = 1'b0;
+    end
+    blk_idle_n = blk_n.started == '0 && (blk_n.kept & ~blk_n.present) == '0;
+
     if (retire) begin
       cr_in_valid = 1'b1;
       if (a_loc == LOC_POOL) begin
         blk_we = 1'b1;
-        blk_n.kept[loc_e]    = 1'b0;
-        blk_n.wvalid[loc_e]  = 1'b0;
-        blk_n.present[loc_e] = 1'b0;
-        blk_n.started[loc_e] = 1'b0;
-        if ((blk_n.kept | blk_n.wvalid) == '0) begin
-          blk_n.alloc  = 1'b0;
-          blk_n.newest = 1'b0;
+        blk_n  = blk_left;
+        blk_idle_n = blk_left.started == '0 && (blk_left.kept & ~blk_left.present) == '0;
+        if (blk_empty) begin
           blk_newest_we = 1'b1;
           room_freed   = 1'b1;
         end
@@ -2705,7 +2728,7 @@ module rrs_msgunit
           block_tags[blk_index].newest <= blk_n.newest;
         if (blk_fresh)
           block_tags[blk_index].owner_waiting <= blk_n.owner_waiting;
-        block_tags[blk_index].idle          <= blk_n.started == '0 && (blk_n.kept & ~blk_n.present) == '0;
+        block_tags[blk_index].idle          <= blk_idle_n;
       end
       for (int b = 0; b < BLOCKS; b++) begin
         if (blk_clear_newest && owned_by_x[b] && block_t'(b) != blk_index)
