@@ -1369,18 +1369,20 @@ module rrs_msgunit
   // the gap from the end psn to the base takes one carry chain after a
   // carry-save step, base + ~first + ~packets + 2 with the two ones in the
   // free low carry bit and in the subtraction
-  function automatic figure_t figure_of(input slot_t w, input psn_t base, input logic base_ok);
+  function automatic figure_t figure_of(input logic started, input psn_t first, input logic [10:0] packets,
+                                        input logic [10:0] outcomes, input logic [10:0] received,
+                                        input psn_t base, input logic base_ok);
     figure_t f;
     psn_t    gap, not_first, not_count, partial, carries;
-    f.started  = w.started;
-    not_first  = ~w.first;
-    not_count  = ~psn_t'(w.packets);
+    f.started  = started;
+    not_first  = ~first;
+    not_count  = ~psn_t'(packets);
     partial    = base ^ not_first ^ not_count;
     carries    = {(base[22:0] & not_first[22:0]) | (base[22:0] & not_count[22:0])
                   | (not_first[22:0] & not_count[22:0]), 1'b1};
     gap        = partial - ~carries;
     f.passed   = base_ok && !gap[23] && gap[22:0] != '1;
-    f.balanced = w.outcomes == w.received;
+    f.balanced = outcomes == received;
     return f;
   endfunction
 
@@ -1491,8 +1493,8 @@ module rrs_msgunit
     cf_we = '0;
     dw   = slot_t'(d_word);
     pw   = slot_t'(p_word);
-    dw_figure = figure_of(dw, x_b, x_b_ok);
-    pw_figure = figure_of(pw, x_b, x_b_ok);
+    dw_figure = figure_of(dw.started, dw.first, dw.packets, dw.outcomes, dw.received, x_b, x_b_ok);
+    pw_figure = figure_of(pw.started, pw.first, pw.packets, pw.outcomes, pw.received, x_b, x_b_ok);
     dw_n = dw;
     pw_n = pw;
     blk  = '{alloc: block_tags[x_bref].alloc, owner: block_words[x_bref].owner,
