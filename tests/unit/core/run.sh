@@ -62,7 +62,8 @@ rtl=(
 behav=(rtl/wrap/behav/rrs_sram_1r1w.sv rtl/wrap/behav/rrs_clock_gate.sv rtl/wrap/behav/rrs_clock_div2.sv)
 ecp5=(rtl/wrap/ecp5/rrs_sram_1r1w.sv rtl/wrap/ecp5/rrs_ecp5_ebr.sv rtl/wrap/ecp5/rrs_clock_gate.sv
       rtl/wrap/ecp5/rrs_clock_div2.sv tests/tb/ecp5_sim/DP16KD.sv)
-tb=(tests/unit/core/tb_core.sv)
+# RRS_TB_EXTRA names further testbench files, such as a lockstep reference
+tb=(${RRS_TB_EXTRA:-} tests/unit/core/tb_core.sv)
 
 for f in "${rtl[@]}" "${behav[@]}" "${ecp5[@]}" "${tb[@]}" tests/unit/core/scenario_files.py; do
   [ -e "$f" ] || { echo "missing file: $f"; echo "0 passed, 1 failed"; exit 1; }
