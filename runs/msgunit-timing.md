@@ -104,8 +104,12 @@ After the changes the issue and the execute stage limit the unit in turn:
 | grant from an or of the sources below each, operation word by masked or, on 944821f with the base compare and retire entry of 28f5f2e | 16,761 | 36.27 MHz, seed 1, against 16,640 cells and 36.30 MHz without it |
 | a second grant and key for the lookup and the pool read port, on 28f5f2e | 16,882 | 35.15 MHz, seed 1 |
 | operation word by masked or with the chained grant, on bbd0682 | 16,694 | 38.33 MHz, seed 2 |
+| grant from an or of the sources below each, operation word by masked or, on bbd0682 | 16,558 | 37.34, 36.28, 37.69 and 36.18 MHz, seeds 1 to 4 |
 
-None gained more than the spread between seeds, and each cost cells. A build
+The first four gained no more than the spread between seeds, and each cost
+cells. The last was faster than bbd0682 on all four seeds, by 1.5 MHz on the
+mean, but packs into 247 more cells, 84 more than c2d45e5, so it was not taken
+while the unit must not grow. A build
 of 944821f with the carry-chain grant and its pool read address and enable
 through a register, which does not work and was made only to see the execute
 stage alone, routed at 38.82 MHz on seed 1, with the execute stage at
