@@ -999,6 +999,7 @@ module rrs_msgunit
   assign q_raddr = i_qaddr;
   assign d_re    = i_dacc && !(h1_d_we && h1_d_addr == i_daddr);
   assign d_raddr = i_daddr;
+
   // the pool compare takes the block from the lookup's match vector, so it
   // runs beside the index encoder rather than after it
   logic [BLOCKS-1:0] x_pblock, h1_pblock;
@@ -1019,6 +1020,7 @@ module rrs_msgunit
     h1_pblock <= x_pblock;
 
   assign p_re    = i_pacc && !(h1_p_we && h1_p_addr[2:0] == i_entry && i_pblock_same);
+
   // the pool read address ors the block of the lookup with those of the
   // other kinds, each zero unless its kind issues, so no choice waits for
   // the lookup. it differs from i_paddr only where nothing is read
@@ -1365,10 +1367,9 @@ module rrs_msgunit
   } figure_t;
 
   // the last psn is below the base when the base lies 0 to 2^23 - 2 past
-  // the end psn
-  // the gap from the end psn to the base takes one carry chain after a
-  // carry-save step, base + ~first + ~packets + 2 with the two ones in the
-  // free low carry bit and in the subtraction
+  // the end psn. that gap takes one carry chain after a carry-save step,
+  // base + ~first + ~packets + 2, with the two ones in the free low carry
+  // bit and in the subtraction
   function automatic figure_t figure_of(input logic started, input psn_t first, input logic [10:0] packets,
                                         input logic [10:0] outcomes, input logic [10:0] received,
                                         input psn_t base, input logic base_ok);
@@ -2254,8 +2255,6 @@ module rrs_msgunit
       end
     end
 
-    // the head message leaves with its record, a lost one included, and
-    // frees its slot
     // a retire changes no block entry before this point, so the entry it
     // leaves is worked out from the one read, ahead of the decision
     blk_left = blk;
@@ -2270,6 +2269,8 @@ module rrs_msgunit
     end
     blk_idle_n = blk_n.started == '0 && (blk_n.kept & ~blk_n.present) == '0;
 
+    // the head message leaves with its record, a lost one included, and
+    // frees its slot
     if (retire) begin
       cr_in_valid = 1'b1;
       if (a_loc == LOC_POOL) begin
