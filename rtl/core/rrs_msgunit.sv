@@ -295,9 +295,18 @@ module rrs_msgunit
   logic         q_rvalid, d_rvalid, p_rvalid;
   logic [1:0]   inject_q, inject_d, inject_p;
 
+  // a write reaches its memory a cycle after execute, from the first
+  // forwarding stage, so that the ecc encoder and the route to the block
+  // ram stay off the execute path
+  logic         h1_q_we, h1_d_we, h1_p_we, h2_q_we, h2_d_we, h2_p_we;
+  logic [8:0]   h1_q_addr, h1_p_addr, h2_q_addr, h2_p_addr;
+  logic [10:0]  h1_d_addr, h2_d_addr;
+  logic [127:0] h1_q_data, h2_q_data, h3_q_data, h1_d_data, h2_d_data, h3_d_data;
+  logic [127:0] h1_p_data, h2_p_data, h3_p_data;
+
   rrs_ecc_ram #(.DEPTH(QWORDS)) qp_ram (
     .clk (clk), .rst_n (rst_n),
-    .we (q_we), .waddr (x_qaddr), .wdata (q_wdata), .wcheck ('0),
+    .we (h1_q_we), .waddr (h1_q_addr), .wdata (h1_q_data), .wcheck ('0),
     .inject_single (inject_q[0]), .inject_double (inject_q[1]),
     .re (q_re), .raddr (q_raddr), .rvalid (q_rvalid), .rdata (q_rdata), .rcheck (),
     .single_error (q_single), .double_error (q_double)
@@ -305,7 +314,7 @@ module rrs_msgunit
 
   rrs_ecc_ram #(.DEPTH(DIRECT)) direct_ram (
     .clk (clk), .rst_n (rst_n),
-    .we (d_we), .waddr (x_daddr), .wdata (d_wdata), .wcheck ('0),
+    .we (h1_d_we), .waddr (h1_d_addr), .wdata (h1_d_data), .wcheck ('0),
     .inject_single (inject_d[0]), .inject_double (inject_d[1]),
     .re (d_re), .raddr (d_raddr), .rvalid (d_rvalid), .rdata (d_rdata), .rcheck (),
     .single_error (d_single), .double_error (d_double)
@@ -313,7 +322,7 @@ module rrs_msgunit
 
   rrs_ecc_ram #(.DEPTH(DESC_POOL)) pool_ram (
     .clk (clk), .rst_n (rst_n),
-    .we (p_we), .waddr (x_paddr), .wdata (p_wdata), .wcheck ('0),
+    .we (h1_p_we), .waddr (h1_p_addr), .wdata (h1_p_data), .wcheck ('0),
     .inject_single (inject_p[0]), .inject_double (inject_p[1]),
     .re (p_re), .raddr (p_raddr), .rvalid (p_rvalid), .rdata (p_rdata), .rcheck (),
     .single_error (p_single), .double_error (p_double)
@@ -782,39 +791,61 @@ module rrs_msgunit
 
   // an exclusive operation held back by its own qp stops that qp's other
   // operations, fills and register accesses apart, so the pipeline drains
-  // for it
-  logic excl_waiting;
-  qp_t  excl_qp;
+  // for it. only follow-on and replay operations can be exclusive, and the
+  // qp compares against both run beside the hazard checks
+  logic       follow_waits, replay_waits, grant_taken;
+  logic       cand_go [11];
+  logic [10:0] grant;
+  logic [8:0] cand_key [11];
+  logic [8:0] i_key;
 
   always_comb begin
-    excl_waiting = 1'b0;
-    excl_qp      = '0;
-    for (int c = 10; c >= 1; c--)
-      if (cand_ok[c] && cand_excl[c] && !hazard_free[c]) begin
-        excl_waiting = 1'b1;
-        excl_qp      = cand_op[c].qp;
+    follow_waits = cand_ok[SRC_FOLLOW] && cand_excl[SRC_FOLLOW] && !hazard_free[SRC_FOLLOW];
+    replay_waits = cand_ok[SRC_REPLAY] && cand_excl[SRC_REPLAY] && !hazard_free[SRC_REPLAY];
+    for (int c = 0; c < 11; c++)
+      cand_go[c] = c != 0 && cand_ok[c] && hazard_free[c]
+                && (cand_excl[c] || source_t'(c) == SRC_FILL || source_t'(c) == SRC_REG
+                    || !(follow_waits ? cand_op[c].qp == fo_head.qp
+                                      : replay_waits && cand_op[c].qp == rp_head.qp));
+  end
+
+  // the lowest source that may go is granted, one-hot
+  always_comb begin
+    grant_taken = fetch_in_x || !event_ok;
+    grant = '0;
+    for (int c = 1; c < 11; c++)
+      if (cand_go[c] && !grant_taken) begin
+        grant[c]    = 1'b1;
+        grant_taken = 1'b1;
       end
   end
 
   always_comb begin
     i_source = SRC_NONE;
-    for (int c = 10; c >= 1; c--)
-      if (cand_ok[c] && hazard_free[c] && !fetch_in_x && event_ok
-          && !(excl_waiting && !cand_excl[c] && cand_op[c].qp == excl_qp
-               && source_t'(c) != SRC_FILL && source_t'(c) != SRC_REG))
+    for (int c = 1; c < 11; c++)
+      if (grant[c])
         i_source = source_t'(c);
   end
 
-  assign i_issue = (i_source != SRC_NONE);
+  assign i_issue = grant != '0;
+
+  // the operation and its lookup key are or-ed from the granted source
+  logic i_excl;
 
   always_comb begin
-    i_op = cand_op[i_source];
-    if (i_source == SRC_NONE)
-      i_op = '0;
+    i_op   = '0;
+    i_key  = '0;
+    i_excl = 1'b0;
+    for (int c = 0; c < 11; c++) begin
+      cand_key[c] = (cand_op[c].kind == OP_SCAN || cand_op[c].kind == OP_FETCH) ? cand_op[c].aux[8:0]
+                                                                                 : cand_op[c].msn[8:0];
+      if (grant[c]) begin
+        i_op   = i_op | cand_op[c];
+        i_key  = i_key | cand_key[c];
+        i_excl = i_excl | cand_excl[c];
+      end
+    end
   end
-
-  logic i_excl;
-  assign i_excl = cand_excl[i_source];
 
   // source pops
   assign fo_pop  = i_issue && i_source == SRC_FOLLOW;
@@ -847,22 +878,11 @@ module rrs_msgunit
   mid_t        i_pool_mid;
 
   always_comb begin
-    i_group = i_op.msn[8:3];
-    i_entry = i_op.msn[2:0];
+    i_group = i_key[8:3];
+    i_entry = i_key[2:0];
     i_cam   = 1'b0;
     case (i_op.kind)
-      OP_PACKET, OP_TRY, OP_LOST, OP_XPF: i_cam = 1'b1;
-      OP_SCAN: begin
-        i_cam   = 1'b1;
-        i_group = i_op.aux[8:3];
-        i_entry = i_op.aux[2:0];
-      end
-      OP_FETCH: begin
-        i_cam   = 1'b1;
-        i_group = i_op.aux[8:3];
-        i_entry = i_op.aux[2:0];
-      end
-      OP_REWIND: i_cam = 1'b1;
+      OP_PACKET, OP_TRY, OP_LOST, OP_XPF, OP_SCAN, OP_FETCH, OP_REWIND: i_cam = 1'b1;
       OP_OUTCOME: i_entry = i_op.mid[2:0];
       default: ;
     endcase
@@ -876,7 +896,7 @@ module rrs_msgunit
   always_comb begin
     for (int b = 0; b < BLOCKS; b++) begin
       owner_match[b] = block_tags[b].owner == i_op.qp;
-      cam_match[b]   = block_tags[b].alloc && owner_match[b] && block_tags[b].group[5:0] == i_group;
+      cam_match[b]   = i_cam && block_tags[b].alloc && owner_match[b] && block_tags[b].group[5:0] == i_group;
     end
     // at most one block matches, so the index is the or of the matching
     // ones, which is shallower than a priority chain
@@ -973,14 +993,43 @@ module rrs_msgunit
     i_qaddr = {i_op.qp, i_qsel};
   end
 
-  // a read of a word that the execute stage writes this cycle is skipped,
-  // because that write reaches the operation through the forwarding path
-  assign q_re    = i_qacc && !(x_valid && x_qacc && x_qaddr == i_qaddr);
+  // a read of a word that its memory writes this cycle is skipped, because
+  // that write reaches the operation through the forwarding path
+  assign q_re    = i_qacc && !(h1_q_we && h1_q_addr == i_qaddr);
   assign q_raddr = i_qaddr;
-  assign d_re    = i_dacc && !(x_valid && x_dacc && x_daddr == i_daddr);
+  assign d_re    = i_dacc && !(h1_d_we && h1_d_addr == i_daddr);
   assign d_raddr = i_daddr;
-  assign p_re    = i_pacc && !(x_valid && x_pacc && x_paddr == i_paddr);
-  assign p_raddr = i_paddr;
+
+  // the pool compare takes the block from the lookup's match vector, so it
+  // runs beside the index encoder rather than after it
+  logic [BLOCKS-1:0] x_pblock, h1_pblock;
+  logic [5:0]  i_pblock_other;
+  logic        i_pblock_same;
+
+  always_comb begin
+    case (i_op.kind)
+      OP_PACKET:  i_pblock_other = free_index;
+      OP_OUTCOME: i_pblock_other = i_pool_mid[8:3];
+      OP_FILL:    i_pblock_other = fill_req.block;
+      default:    i_pblock_other = '0;
+    endcase
+    i_pblock_same = (i_cam && cam_hit) ? |(cam_match & h1_pblock) : i_pblock_other == h1_p_addr[8:3];
+  end
+
+  always_ff @(posedge clk)
+    h1_pblock <= x_pblock;
+
+  assign p_re    = i_pacc && !(h1_p_we && h1_p_addr[2:0] == i_entry && i_pblock_same);
+
+  // the pool read address ors the block of the lookup with those of the
+  // other kinds, each zero unless its kind issues, so no choice waits for
+  // the lookup. it differs from i_paddr only where nothing is read
+  logic [5:0] i_pool_block;
+
+  assign i_pool_block = cam_block | (free_index & {6{i_op.kind == OP_PACKET && !cam_hit}})
+                      | (i_pool_mid[8:3] & {6{i_op.kind == OP_OUTCOME}})
+                      | (fill_req.block & {6{i_op.kind == OP_FILL}});
+  assign p_raddr = {i_pool_block, i_entry};
 
   // base streams
 
@@ -1049,6 +1098,7 @@ module rrs_msgunit
       x_daddr <= '0;
       s_paddr <= '0;
       x_paddr <= '0;
+      x_pblock <= '0;
       s_qacc  <= 1'b0;
       x_qacc  <= 1'b0;
       s_dacc  <= 1'b0;
@@ -1099,6 +1149,7 @@ module rrs_msgunit
       x_qaddr <= s_qaddr;
       x_daddr <= s_daddr;
       x_paddr <= s_paddr;
+      x_pblock <= BLOCKS'(1) << s_paddr[8:3];
       x_qacc  <= s_qacc;
       x_dacc  <= s_dacc;
       x_pacc  <= s_pacc;
@@ -1114,57 +1165,71 @@ module rrs_msgunit
     end
   end
 
-  // forwarding of the two most recent writes of each memory
-
-  logic         h1_q_we, h1_d_we, h1_p_we;
-  logic [8:0]   h1_q_addr, h1_p_addr;
-  logic [10:0]  h1_d_addr;
-  logic [127:0] h1_q_data, h2_q_data, h1_d_data, h2_d_data, h1_p_data, h2_p_data;
+  // forwarding of the three most recent writes of each memory
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       h1_q_we <= 1'b0;
       h1_d_we <= 1'b0;
       h1_p_we <= 1'b0;
+      h2_q_we <= 1'b0;
+      h2_d_we <= 1'b0;
+      h2_p_we <= 1'b0;
     end else begin
       h1_q_we <= q_we;
       h1_d_we <= d_we;
       h1_p_we <= p_we;
+      h2_q_we <= h1_q_we;
+      h2_d_we <= h1_d_we;
+      h2_p_we <= h1_p_we;
     end
   end
 
   always_ff @(posedge clk) begin
     h1_q_addr <= x_qaddr;
+    h2_q_addr <= h1_q_addr;
     h1_q_data <= q_wdata;
     h2_q_data <= h1_q_data;
+    h3_q_data <= h2_q_data;
     h1_d_addr <= x_daddr;
+    h2_d_addr <= h1_d_addr;
     h1_d_data <= d_wdata;
     h2_d_data <= h1_d_data;
+    h3_d_data <= h2_d_data;
     h1_p_addr <= x_paddr;
+    h2_p_addr <= h1_p_addr;
     h1_p_data <= p_wdata;
     h2_p_data <= h1_p_data;
+    h3_p_data <= h2_p_data;
   end
 
   // the forwarding choice is made while the operation is in S: the write
-  // in execute now arrives as h1, and h1 now as h2
-  logic         x_q_sel1, x_q_sel2, x_d_sel1, x_d_sel2, x_p_sel1, x_p_sel2, x_qvalid;
+  // in execute now arrives as h1, h1 now as h2 and h2 now as h3
+  logic         x_q_sel1, x_q_sel2, x_q_sel3, x_d_sel1, x_d_sel2, x_d_sel3;
+  logic         x_p_sel1, x_p_sel2, x_p_sel3, x_qvalid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x_q_sel1 <= 1'b0;
       x_q_sel2 <= 1'b0;
+      x_q_sel3 <= 1'b0;
       x_d_sel1 <= 1'b0;
       x_d_sel2 <= 1'b0;
+      x_d_sel3 <= 1'b0;
       x_p_sel1 <= 1'b0;
       x_p_sel2 <= 1'b0;
+      x_p_sel3 <= 1'b0;
       x_qvalid <= 1'b0;
     end else begin
       x_q_sel1 <= x_valid && x_qacc && x_qaddr == s_qaddr;
       x_q_sel2 <= h1_q_we && h1_q_addr == s_qaddr;
+      x_q_sel3 <= h2_q_we && h2_q_addr == s_qaddr;
       x_d_sel1 <= x_valid && x_dacc && x_daddr == s_daddr;
       x_d_sel2 <= h1_d_we && h1_d_addr == s_daddr;
+      x_d_sel3 <= h2_d_we && h2_d_addr == s_daddr;
       x_p_sel1 <= x_valid && x_pacc && x_paddr == s_paddr;
       x_p_sel2 <= h1_p_we && h1_p_addr == s_paddr;
+      x_p_sel3 <= h2_p_we && h2_p_addr == s_paddr;
       x_qvalid <= s_qaddr[0] ? written_s[0] : written_s[1];
     end
   end
@@ -1173,21 +1238,23 @@ module rrs_msgunit
   logic         q_fwd, d_fwd, p_fwd;
 
   always_comb begin
-    q_fwd = x_q_sel1 || x_q_sel2;
+    q_fwd = x_q_sel1 || x_q_sel2 || x_q_sel3;
     if (x_q_sel1)
       q_word = h1_q_data;
     else if (x_q_sel2)
       q_word = h2_q_data;
+    else if (x_q_sel3)
+      q_word = h3_q_data;
     else if (!x_qvalid)
       q_word = x_qaddr[0] ? 128'd0 : STATE_RESET;
     else
       q_word = q_rdata;
 
-    d_fwd  = x_d_sel1 || x_d_sel2;
-    d_word = x_d_sel1 ? h1_d_data : x_d_sel2 ? h2_d_data : d_rdata;
+    d_fwd  = x_d_sel1 || x_d_sel2 || x_d_sel3;
+    d_word = x_d_sel1 ? h1_d_data : x_d_sel2 ? h2_d_data : x_d_sel3 ? h3_d_data : d_rdata;
 
-    p_fwd  = x_p_sel1 || x_p_sel2;
-    p_word = x_p_sel1 ? h1_p_data : x_p_sel2 ? h2_p_data : p_rdata;
+    p_fwd  = x_p_sel1 || x_p_sel2 || x_p_sel3;
+    p_word = x_p_sel1 ? h1_p_data : x_p_sel2 ? h2_p_data : x_p_sel3 ? h3_p_data : p_rdata;
   end
 
   // execute
@@ -1196,7 +1263,8 @@ module rrs_msgunit
   qconfig_t cf, cf_n;
   logic [2:0] cf_we;
   slot_t    dw, pw, dw_n, pw_n;
-  block_entry_t blk, blk_n;
+  block_entry_t blk, blk_n, blk_left;
+  logic     blk_empty, blk_idle_n;
   logic     blk_we, blk_clear_newest, blk_free_qp;
 
   // newest and owner waiting are written only where they change, so the
@@ -1290,17 +1358,47 @@ module rrs_msgunit
   assign victim_group = block_words[x_bref].group;
   assign victim_kept  = block_words[x_bref].kept;
 
+  // completion figures of a slot word, worked out for the direct and the
+  // pool word side by side so that the adders do not wait for the locate
+  typedef struct packed {
+    logic        started;
+    logic        passed;
+    logic        balanced;
+  } figure_t;
+
+  // the last psn is below the base when the base lies 0 to 2^23 - 2 past
+  // the end psn. that gap takes one carry chain after a carry-save step,
+  // base + ~first + ~packets + 2, with the two ones in the free low carry
+  // bit and in the subtraction
+  function automatic figure_t figure_of(input logic started, input psn_t first, input logic [10:0] packets,
+                                        input logic [10:0] outcomes, input logic [10:0] received,
+                                        input psn_t base, input logic base_ok);
+    figure_t f;
+    psn_t    gap, not_first, not_count, partial, carries;
+    f.started  = started;
+    not_first  = ~first;
+    not_count  = ~psn_t'(packets);
+    partial    = base ^ not_first ^ not_count;
+    carries    = {(base[22:0] & not_first[22:0]) | (base[22:0] & not_count[22:0])
+                  | (not_first[22:0] & not_count[22:0]), 1'b1};
+    gap        = partial - ~carries;
+    f.passed   = base_ok && !gap[23] && gap[22:0] != '1;
+    f.balanced = outcomes == received;
+    return f;
+  endfunction
+
   // completion attempt inputs, shared by outcome, try and hole answers
   logic        attempt, retire;
   loc_t        a_loc;
   logic [2:0]  a_entry;
   slot_t       a_word;
+  figure_t     a_figure, dw_figure, pw_figure;
   logic        a_pending;
 
   // shared functions
   logic [10:0] n_pkts;
-  psn_t        end_psn, end_gap;
-  logic        passed, ready, floor_block, orphan_here;
+  psn_t        end_psn;
+  logic        ready, floor_block, orphan_here, a_valid, a_started;
   logic [10:0] holes;
   logic [7:0]  status;
   psn_t        missing;
@@ -1396,6 +1494,8 @@ module rrs_msgunit
     cf_we = '0;
     dw   = slot_t'(d_word);
     pw   = slot_t'(p_word);
+    dw_figure = figure_of(dw.started, dw.first, dw.packets, dw.outcomes, dw.received, x_b, x_b_ok);
+    pw_figure = figure_of(pw.started, pw.first, pw.packets, pw.outcomes, pw.received, x_b, x_b_ok);
     dw_n = dw;
     pw_n = pw;
     blk  = '{alloc: block_tags[x_bref].alloc, owner: block_words[x_bref].owner,
@@ -2057,24 +2157,21 @@ module rrs_msgunit
       default: ;
     endcase
 
-    // completion of the head message
-    a_loc    = loc;
+    // completion of the head message. a completion needs msn == next, where
+    // the slot is in the window, so the pool match alone places it
+    a_loc    = pool_match ? LOC_POOL : LOC_DIRECT;
     a_entry  = loc_e;
-    a_word   = slot_in;
+    a_valid  = pool_match ? blk.wvalid[a_entry] : st.dvalid[a_entry];
+    a_word   = a_valid ? (pool_match ? pw : dw) : '0;
+    a_figure = pool_match ? pw_figure : dw_figure;
     n_pkts   = a_word.packets;
-    // the last psn is below the base when the base lies 0 to 2^23 - 2
-    // past the end psn
     end_psn  = a_word.first + psn_t'(n_pkts);
-    end_gap  = x_b - end_psn;
-    passed   = x_b_ok && !end_gap[23] && end_gap[22:0] != '1;
     holes    = n_pkts - a_word.received;
-    a_pending = 1'b0;
-    if (a_loc == LOC_POOL)
-      a_pending = blk.kept[a_entry] && !blk.present[a_entry];
-    else if (a_loc == LOC_DIRECT)
-      a_pending = st.dkept[a_entry] && !(st.dvalid[a_entry] && a_word.present);
+    a_pending = (a_loc == LOC_POOL) ? blk.kept[a_entry] && !blk.present[a_entry]
+                                    : st.dkept[a_entry] && !(st.dvalid[a_entry] && a_word.present);
     missing = x_op.known ? x_op.psn : a_word.first;
-    ready = a_word.started && passed && a_word.outcomes == a_word.received && !a_pending;
+    a_started = a_valid && a_figure.started;
+    ready = a_started && a_figure.passed && a_figure.balanced && !a_pending;
     status = '0;
     status[CS_HOLES]  = holes != 0;
     status[CS_FAULT]  = a_word.fault;
@@ -2105,7 +2202,7 @@ module rrs_msgunit
     pl_in   = '{qp: x_op.qp, group: ring_group, tag: tag_index};
 
     if (attempt) begin
-      if (a_word.started) begin
+      if (a_started) begin
         if (ready && floor_block) begin
           if (!st.floor_wait) begin
             st_n.floor_wait  = 1'b1;
@@ -2157,23 +2254,33 @@ module rrs_msgunit
       end
     end
 
+    // a retire changes no block entry before this point, so the entry it
+    // leaves is worked out from the one read, ahead of the decision
+    blk_left = blk;
+    blk_left.kept[loc_e]    = 1'b0;
+    blk_left.wvalid[loc_e]  = 1'b0;
+    blk_left.present[loc_e] = 1'b0;
+    blk_left.started[loc_e] = 1'b0;
+    blk_empty = (blk_left.kept | blk_left.wvalid) == '0;
+    if (blk_empty) begin
+      blk_left.alloc  = 1'b0;
+      blk_left.newest = 1'b0;
+    end
+    blk_idle_n = blk_n.started == '0 && (blk_n.kept & ~blk_n.present) == '0;
+
     // the head message leaves with its record, a lost one included, and
     // frees its slot
     if (retire) begin
       cr_in_valid = 1'b1;
-      if (loc == LOC_POOL) begin
+      if (a_loc == LOC_POOL) begin
         blk_we = 1'b1;
-        blk_n.kept[loc_e]    = 1'b0;
-        blk_n.wvalid[loc_e]  = 1'b0;
-        blk_n.present[loc_e] = 1'b0;
-        blk_n.started[loc_e] = 1'b0;
-        if ((blk_n.kept | blk_n.wvalid) == '0) begin
-          blk_n.alloc  = 1'b0;
-          blk_n.newest = 1'b0;
+        blk_n  = blk_left;
+        blk_idle_n = blk_left.started == '0 && (blk_left.kept & ~blk_left.present) == '0;
+        if (blk_empty) begin
           blk_newest_we = 1'b1;
           room_freed   = 1'b1;
         end
-      end else if (loc == LOC_DIRECT) begin
+      end else begin
         st_n.dkept[loc_e]  = 1'b0;
         st_n.dvalid[loc_e] = 1'b0;
       end
@@ -2623,7 +2730,7 @@ module rrs_msgunit
           block_tags[blk_index].newest <= blk_n.newest;
         if (blk_fresh)
           block_tags[blk_index].owner_waiting <= blk_n.owner_waiting;
-        block_tags[blk_index].idle          <= blk_n.started == '0 && (blk_n.kept & ~blk_n.present) == '0;
+        block_tags[blk_index].idle          <= blk_idle_n;
       end
       for (int b = 0; b < BLOCKS; b++) begin
         if (blk_clear_newest && owned_by_x[b] && block_t'(b) != blk_index)
