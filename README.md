@@ -111,10 +111,19 @@ this text unless a run record names another.
 - Each external interface is built as its timing budget assumes (the RGMII
   receive inputs as the data sheet's GDDRX1_RX.SCLK.Centered interface, with a
   DELAYG in SCLK_CENTERED mode on each, and I/O-cell registers on every USB
-  bridge pin), and a check on the synthesized and packed netlist holds it so.
-  Every budget margin is computed from the budget's tables, and all 15 are
-  positive, the RGMII receive setup and hold at 0.330 ns each
-  (runs/rgmii-receive-budget.md).
+  bridge pin and on MDC and MDIO), and a check on the synthesized and packed
+  netlist holds it so. Every budget margin is computed from the budget's
+  tables, and all 19 are positive, the RGMII receive setup and hold at
+  0.330 ns each (runs/rgmii-receive-budget.md) and the MDIO margins 3.172 ns
+  and more (runs/sys-regs.md).
+- The system and prototype-port registers are built as the Registers document
+  specifies: link from the PHY's in-band status, rx_frames through a
+  Gray-coded crossing, status and the link LEDs, and a clause-22 MDIO master
+  at 2.5 MHz. The top-level testbench carries in-band status per port and an
+  MDIO PHY model that checks MDC and MDIO timing at the PHY, itself checked
+  against 12 bad station behaviours (check tb-mdio-model). Seven top-level
+  cases cover them, and all seven failed on c2d45e5 (runs/sys-regs-tests.md,
+  runs/sys-regs.md).
 - Every crossing of the crossing table is found in the synthesized netlist,
   each leaves a register of its source clock in the elaborated RTL, and
   nothing else crosses (runs/crossing-check-1.md).
@@ -140,7 +149,7 @@ this text unless a run record names another.
 | placement engine / host-write channel | 102.49 / 82.58 MHz | 66.7 | runs/ooc-place.md, runs/trace-events.md |
 | core trace arbiter | 87.90 MHz | 66.7 | runs/trace-events.md |
 | SECDED memory (512 words) | 92.00 MHz | 66.7 | runs/secded.md |
-| message unit | 32.34 MHz | 66.7 (missed) | runs/msgunit-mends.md |
+| message unit | 34.22 to 36.15 MHz (seeds 1 to 4) | 66.7 (missed) | runs/msgunit-timing.md |
 | RGMII receive MAC and bridge / transmit path | 176.74 / 180.05 MHz | 166 | runs/ooc-port.md |
 | SDRAM controller | 177.05 MHz | 166 | runs/clktx-timing.md |
 | host emulator (clk_core / clk_tx) | 82.74 / 181.85 MHz | 66.7 / 166 | runs/clktx-timing.md |
@@ -174,14 +183,19 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 | Item | Kind | Reason or state |
 |---|---|---|
-| Message unit at 32.34 MHz out of context against 66.7, and 16,298 logic cells (448 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs | missed target | the critical path lies inside the execute stage, which reads the block word and makes the record, completion and block-table decision in one cycle; the stage must be split over two cycles (runs/msgunit-mends.md, runs/ooc-msgunit.md) |
+| Message unit at 34.22 to 36.15 MHz out of context (seeds 1 to 4) against 66.7, and 16,311 logic cells (449 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs | missed target | the issue stage (queue heads, hazard checks, grant, block lookup, pool read port) and the execute stage (forwarded words to the block table and the queues) are each 27 to 29 ns, routing four fifths; both need a second cycle, and a cycle before the lookup first needs the issue-timing sensitivity of pool_reclaim and ecc dealt with (runs/msgunit-timing.md) |
 | Message unit block lookup compares six group bits | weakness | it relies on every MSN from next to fetch being kept, which bounds a QP's blocks to 50 consecutive groups; only simulation checks watch the bound |
 | Message unit cases pool_reclaim and ecc depend on issue timing | weakness | an injected error can land on a word that is written again before any read, and the idle QP of pool_reclaim fetches its reclaimed descriptors again as soon as room appears; issue one cycle later made both fail (runs/ooc-msgunit.md) |
 | The whole image takes 53,204 LUT4, 4,373 carry and 1,442 distributed-RAM cells and 207 block RAMs on f6702ae, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 73,730 logic cells of 83,640 (88.2%) | missed target | the message unit and tracker banks are over their shares, and the four 256-entry ack queues add about 1,400 cells; each cell of distributed RAM costs about six logic cells (runs/ci-5.md, runs/full-size-4.md) |
 | Full-size place and route: placed, not routed, so no routed Fmax, hold figure or bitstream | missed target, three attempts | at 96% (runs/full-size-2.md), at 88.5% (runs/full-size-3.md) and at 83.7% with the block RAMs fixed (runs/full-size-4.md) router2 reaches its lowest overuse by its fourth to sixth iteration and then rises, and router1 stalls; best figure 36,880 overused wires at router2's sixth iteration (run ab2 on 03b58e5, runs/full-size-4.md); the length-2 wires are three quarters full over the whole device; the heap placer with a lower density, placement without timing and router2's alternative weights did not help; clk_core about 27 MHz after placement; the image of f6702ae is 4.5 points fuller and was not placed |
 | Tracker banks at 3,832 logic cells each against 2,400 LUTs | missed target | SECDED on two memories, the 128-bit stage logic and its first-one search, and queues that carry whole packets (runs/ooc-tracker.md) |
 | Port logic 11,232 logic cells for four ports against 11,200 LUTs before the enable copies and the ack-builder cut; placement and host-write channel 5,401 against 4,000; host emulator 3.4k against 3,000 | missed target | recorded in the unit run records (runs/area-core-glue.md, runs/ooc-place.md, runs/ooc-proto.md) |
-| System and prototype-port register blocks | partly built | rrs_top carries a small block (reset control, reset_hold, the bridges' drop counts); the full block of the Registers document is not built |
+| MDC period is the clause-22 minimum of 400 ns only at the nominal oscillator frequency | weakness | MDC is clk_core / 20, so an oscillator that runs fast shortens the period below the minimum by its offset, 0.02 ns at 50 ppm (doc/timing_budget.rst, MDIO) |
+| The MDIO margins rest on an assumed board flight (0 to 1.0 ns) and I/O-cell skew (0.15 ns) | unchecked | no run measures them; the margins are 3.172 ns and more (doc/timing_budget.rst, MDIO) |
+| The link register takes a value once two successive clk_core samples agree | weakness (seen by reading) | argued for a PHY that changes its in-band status rarely; not proven for one that changes it on successive rx_clk cycles (crossing 15) |
+| System-register cases read over USB, so the first access after a reset comes about 0.4 µs after the reset bit is seen clear, and reads during a port reset use a 2,000-cycle hold on a quiet port | weakness | runs/sys-regs-tests.md |
+| A link register that is not held at 0 in the first core cycles of a port reset is not detected | weakness | the in-band status is cleared in rx_clk at once, so only those cycles differ; the planted fault was not caught (runs/sys-regs-tests.md) |
+| The RGMII PHY model keeps RXC at 125 MHz when it reports another speed or link down, and launches MDIO read data only 300 ns after MDC rises | weakness | runs/sys-regs-tests.md |
 | Host emulator, trace and SDRAM controller together reach 129.89 MHz at clk_tx out of context against 166 (125.88 to 129.92 on seeds 1 to 4) | missed target (known miss ooc-clk-tx) | the worst paths run from one client's request valid through the controller's write priority into another client's ready and pop, and through the controller's block compares into its wait matrix; each unit alone meets 166 MHz; on the RTL of c2d45e5 the same run gave 83.45 MHz (runs/clktx-timing.md) |
 | SDRAM controller eligibility is registered a cycle ahead and relies on no take in the cycle after a take | weakness | a simulation check stops any run in which a take picks an empty queue; it was seen to fire with eligibility forced, and the unit and top-level runs pass with it |
 | Only seed 1 was run out of context for most units, and no out-of-context run reports hold | unchecked | hold is checked only in the full-size run |
@@ -217,7 +231,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | Tracker bank event queue and translation-cache resweep queue | weakness (seen by reading) | continuation jobs of the tracker bank skip the credit check (at most 15 of 16 entries by estimate, not proven); the resweep queue can refuse a push, which delays that set to its regular sweep; no test |
 | The message-unit expiry case under load has no margin | weakness | with other cases before it, packets were discarded 13 µs after their wait limit on four seeds, against 12 (runs/xcache-mends.md) |
 | A trace 0x0F event stands for every uncorrectable read of memory 10 in its cycle | weakness | two or three failing reads in one cycle give one event (runs/trace-events.md) |
-| Out-of-context figures of the message unit, translation cache, host-write channel and tracker bank were taken on their own branches before the merge | unchecked | the merged units were not timed again |
+| Out-of-context figures of the translation cache, host-write channel and tracker bank were taken on their own branches before the merge | unchecked | the merged units were not timed again |
 | Message unit wake and floor walks share one queue of QPs in arrival order | weakness | a floor walk, which the QP's head message waits for, can wait behind up to 255 wakes; floor walks used to go first; the effect on completion latency was not measured (runs/msgunit-floor.md) |
 | The wait-list stall of orphan_qps appeared only on some seeds of the testbench's ready patterns | weakness | the message-unit suite runs seeds 1 to 8 in both builds; no directed case fills the event queue behind a floor request (runs/msgunit-floor.md) |
 | A packet's wait start comes from an 8-bit microsecond stamp of its frame's end | weakness (seen by reading) | the start is exact only while the message unit takes the packet within 255 µs of its frame; no case holds a packet that long (runs/r10-frame-stamp.md) |
