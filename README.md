@@ -68,7 +68,9 @@ this text unless a run record names another.
 - Both Murphi models pass within five minutes (runs/murphi-transport.md,
   runs/murphi-pipeline.md), and each of six planted faults is found.
 - Every unit has a unit testbench that runs in both builds and catches faults
-  planted in copies of its RTL. The core-level testbench drives the four lanes
+  planted in copies of its RTL. The message-unit suite runs seeds 1 to 8 in
+  both builds; seeds 1 to 20 in both builds and 21 to 60 in the behavioral
+  build pass on 6b9ae90 (runs/msgunit-floor.md). The core-level testbench drives the four lanes
   from 16 generated scenarios (path skew, duplicates, drops, the lengths of
   review case R2, page crossing, 2 MiB entries, faults, late translations, a
   dead path, a loss burst, the unaligned window, the window edge, header
@@ -99,11 +101,13 @@ this text unless a run record names another.
   through reset, SDRAM initialization and a three-frame traffic case, matches
   the model and shows no unknown control output after reset, in both builds,
   on 3783563, a2b2c1b and 8ac5d7c (runs/four-state-4.md).
-- Each external interface is built as its timing budget assumes (a DELAYG on
-  every RGMII receive input, I/O-cell registers on every USB bridge pin), and
-  a check on the synthesized and packed netlist holds it so. Every budget
-  margin is computed from the budget's tables, and all but the RGMII receive
-  hold margin are positive (runs/io-and-reset-mends.md).
+- Each external interface is built as its timing budget assumes (the RGMII
+  receive inputs as the data sheet's GDDRX1_RX.SCLK.Centered interface, with a
+  DELAYG in SCLK_CENTERED mode on each, and I/O-cell registers on every USB
+  bridge pin), and a check on the synthesized and packed netlist holds it so.
+  Every budget margin is computed from the budget's tables, and all 15 are
+  positive, the RGMII receive setup and hold at 0.330 ns each
+  (runs/rgmii-receive-budget.md).
 - Every crossing of the crossing table is found in the synthesized netlist,
   each leaves a register of its source clock in the elaborated RTL, and
   nothing else crosses (runs/crossing-check-1.md).
@@ -194,8 +198,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | IDDRX1F, ODDRX1F and DELAYG simulation models follow the documented behaviour without a hardware comparison | unchecked | |
 | Full-length rate runs in Verilator | not built | release step, not yet run |
 | Later change: 2 MiB pages in the translation cache | not built | planned in runs/ooc-xcache.md; the set word has room for the page-size bit |
-| RGMII receive hold margin -0.872 ns (setup 0.570 ns) at the assumed clock insertion of 1.0 to 2.5 ns | missed target (known miss io-budget) | that range is wider than the 1.198 ns that the RGMII window leaves, so no fixed delay closes it; it closes for an insertion of 0.43 to 1.63 ns (doc/timing_budget.rst, runs/io-and-reset-mends.md) |
-| The I/O budgets rest on an assumed clock-network insertion and DELAYG tap | unchecked | nextpnr models the clock network as zero delay, and no run measures the tap |
+| The USB bridge budget rests on an assumed clock-network insertion, and the RGMII receive budget on the data sheet's figures for GDDRX1_RX.SCLK.Centered | unchecked | nextpnr models the clock network as zero delay and does not time the pads; the data sheet characterizes the interface with LVDS buffers, and the LVCMOS25 difference is taken as the database spread (doc/timing_budget.rst) |
 | placed counts a zero-length packet when its completion record is written | weakness | the count can lag the placement (runs/register-mends.md) |
 | A descriptor walk stops at the first entry with no slot, pool entry or tag, and requests the rest when room appears | weakness | with descriptor storage full, the groups of a doorbell are requested after the write; a doorbell per message costs one request per message, against one per eight in the rates document (runs/msgunit-mends.md) |
 | A doorbell written after its messages complete fetches their descriptors into the pool, where they stay until reclaimed | weakness | seen in the message-unit case host_late, 24 of 384 entries (runs/msgunit-mends.md) |
@@ -204,6 +207,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | The message-unit expiry case under load has no margin | weakness | with other cases before it, packets were discarded 13 µs after their wait limit on four seeds, against 12 (runs/xcache-mends.md) |
 | A trace 0x0F event stands for every uncorrectable read of memory 10 in its cycle | weakness | two or three failing reads in one cycle give one event (runs/trace-events.md) |
 | Out-of-context figures of the message unit, translation cache, host-write channel and tracker bank were taken on their own branches before the merge | unchecked | the merged units were not timed again |
-| A floor request that finds the wait lists' floor queue full can stall the message unit for good | weakness | the request waits at the head of the wait-event queue, and the floor walk that is running needs room in that queue for its replays; the message-unit case orphan_qps stops with 167 packets parked on seeds 2, 3 and 7, while the suite runs seed 1 (runs/r10-frame-stamp.md) |
+| Message unit wake and floor walks share one queue of QPs in arrival order | weakness | a floor walk, which the QP's head message waits for, can wait behind up to 255 wakes; floor walks used to go first; the effect on completion latency was not measured (runs/msgunit-floor.md) |
+| The wait-list stall of orphan_qps appeared only on some seeds of the testbench's ready patterns | weakness | the message-unit suite runs seeds 1 to 8 in both builds; no directed case fills the event queue behind a floor request (runs/msgunit-floor.md) |
 | A packet's wait start comes from an 8-bit microsecond stamp of its frame's end | weakness (seen by reading) | the start is exact only while the message unit takes the packet within 255 µs of its frame; no case holds a packet that long (runs/r10-frame-stamp.md) |
 | Th and Ta are taken when a tracker bank writes the packet's state, not at the end of its frame | weakness | the lag is the bank's input queue and pipeline, and it was not measured |
