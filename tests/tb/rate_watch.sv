@@ -25,6 +25,11 @@ module rate_watch #(
   input logic        xrsp_valid,
   input logic        xrsp_ready,
   input logic [11:0] xrsp_tag,
+  input logic        issue_valid,
+  input logic [3:0]  issue_kind,
+  input logic        issue_replay,
+  input logic        issue_accepted,
+  input logic        issue_held,
 
   input logic        clk_tx,
   input logic [8:0]  emulator_outstanding,
@@ -90,6 +95,14 @@ module rate_watch #(
   int      pool_peak = 0;
   realtime drained_at = -1.0;
 
+  // message unit issue cycles by operation kind, and cycles in which an
+  // operation waited on a hazard or a full queue with nothing issued
+  localparam string KINDS [15] = '{"none", "packet", "outcome", "try", "scan", "lost", "prefetch",
+                                   "fetch", "request", "fill", "rewind", "register", "enable",
+                                   "start", "floor"};
+  longint  issued [16] = '{default: 0};
+  longint  replays = 0, accepted = 0, held = 0;
+
   // request to response at the core boundary, by tag
   realtime descriptor_sent [64];
   realtime translation_sent [4096];
@@ -128,6 +141,14 @@ module rate_watch #(
       if (CELLS - int'(free_count) > cells_peak) cells_peak = CELLS - int'(free_count);
       if (drained_at < 0.0 && $realtime >= traffic_end && int'(free_count) == CELLS)
         drained_at = $realtime;
+    end
+
+    if (inside_window()) begin
+      if (issue_valid)
+        issued[issue_kind]++;
+      replays += longint'(issue_valid && issue_replay);
+      accepted += longint'(issue_valid && issue_accepted);
+      held += longint'(!issue_valid && issue_held);
     end
 
     if (inside_window()) begin
@@ -238,6 +259,23 @@ module rate_watch #(
     end else begin
       $display("rate: every cell free %0.3f us after the last frame ends", (drained_at - traffic_end) / 1000.0);
       passes++;
+    end
+    if (accepted == 0) begin
+      $display("FAIL rate: the message unit took no packet in the window");
+      failures++;
+    end else begin
+      string text;
+      longint busy;
+      busy = 0;
+      text = "";
+      for (int k = 1; k < 15; k++) begin
+        busy += issued[k];
+        if (issued[k] != 0)
+          text = {text, $sformatf(", %s %0.2f", KINDS[k], real'(issued[k]) / real'(accepted))};
+      end
+      $display("rate: message unit per packet taken: %0.2f issue cycles and %0.2f held, of %0.2f cycles%s, replays %0.2f",
+               real'(busy) / real'(accepted), real'(held) / real'(accepted), real'(core_cycles) / real'(accepted),
+               text, real'(replays) / real'(accepted));
     end
     $display("rate: in flight: peak %0d descriptor requests, %0d translation requests, %0d emulator requests, %0d of %0d pool entries",
              descriptors_peak, translations_peak, emulator_peak, pool_peak, POOL);

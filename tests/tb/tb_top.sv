@@ -313,6 +313,14 @@ module tb_top;
 
 `ifndef NETLIST
   // rate figures of the full-length runs, taken when +rate_settle_us=N is given
+  logic issue_held;
+
+  always_comb begin
+    issue_held = 1'b0;
+    for (int c = 1; c < 11; c++)
+      issue_held = issue_held || dut.core.messages.cand_ok[c];
+  end
+
   rate_watch rates (
     .clk_core(dut.clk_core), .rst_core_n(dut.rst_core_n), .free_count(10'(dut.core.free_count)),
     .pool_free(dut.core.messages.pool_free_entries),
@@ -322,6 +330,9 @@ module tb_top;
     .drsp_tag(dut.drsp_tag), .xreq_valid(dut.xreq_valid), .xreq_ready(dut.xreq_ready),
     .xreq_tag(dut.xreq_tag), .xrsp_valid(dut.xrsp_valid), .xrsp_ready(dut.xrsp_ready),
     .xrsp_tag(dut.xrsp_tag),
+    .issue_valid(dut.core.messages.i_issue), .issue_kind(4'(dut.core.messages.i_op.kind)),
+    .issue_replay(dut.core.messages.i_source == 4'd7), .issue_accepted(dut.core.messages.i_source == 4'd9),
+    .issue_held(issue_held),
     .clk_tx(dut.clk_tx), .emulator_outstanding(dut.host_emu.outstanding), .cs_n(dut.pad_cs_n),
     .ras_n(dut.pad_ras_n), .cas_n(dut.pad_cas_n), .we_n(dut.pad_we_n)
   );
