@@ -373,10 +373,18 @@ A packet without a record that ageing or a walk finds past its limit, or that
 a floor walk hands back, first takes a pool entry that holds the record alone,
 in the block of its group or in a free block, so that its message counts it as
 received (and discarded). The entry must lie within 392 msns of the QP's next
-message. When no entry can be taken the packet stays parked until the next
-visit. A walk puts the packets that park again ahead of those that parked
-while it ran, so each list stays in order of arrival and ageing looks only at
-its head. The steps of a walk take turns with age visits.
+message. When no entry can be taken, because no block is free, the msn lies
+392 or more past next, or another block of the QP holds the low group bits of
+its group, the packet is discarded as a wait loss without a record, so that an
+overload cannot hold its cells for good. A packet whose free block was taken by
+the operation just ahead of it parks again and is tried at the next visit. A
+walk puts the packets that park again ahead of those that parked while it ran,
+so each list stays in order of arrival and ageing looks only at its head. The
+steps of a walk take turns with age visits.
+
+While packets without a record are parked on its list, a QP does not look for
+lost messages. When the last of them leaves, the wait lists ask for a try of
+the QP's head, because no base move may follow to ask for it.
 
 .. table:: Translation job (rrs_msgunit to rrs_xcache)
 

@@ -520,8 +520,8 @@ module rrs_msgunit
   logic [3:0]  we_count;
   logic        rp_valid, rp_pop;
   replay_t     rp_head;
-  logic        change_valid, change_waiting;
-  qp_t         change_qp;
+  logic        change_valid, change_waiting, settle_valid;
+  qp_t         change_qp, settle_qp;
   logic [31:0] parked_now;
 
   rrs_msgunit_wait wait_lists (
@@ -549,6 +549,8 @@ module rrs_msgunit
     .change_valid   (change_valid),
     .change_qp      (change_qp),
     .change_waiting (change_waiting),
+    .settle_valid   (settle_valid),
+    .settle_qp      (settle_qp),
     .parked_now     (parked_now)
   );
 
@@ -1406,7 +1408,7 @@ module rrs_msgunit
   // located slot for the message named by loc_msn
   msn_t        loc_msn;
   logic [2:0]  loc_e;
-  logic        in_window, pool_match, pool_ok, block_exists, claim, claim_fresh;
+  logic        in_window, pool_match, pool_ok, block_exists, claim, claim_fresh, claim_shut;
   loc_t        loc;
   slot_t       slot_in;
   logic        slot_pool, slot_valid, slot_write;
@@ -1470,7 +1472,7 @@ module rrs_msgunit
   logic [10:0] received_next, outcomes_next, discarded_next;
   psn_t        pk_first, ls_gap;
   msn_t        pk_u_old, pk_u_new, sc_following, fl_msn, fl_u;
-  logic        pk_advance, pk_expire, out_pool, out_live, ls_pending, fe_stopped, fe_waiting;
+  logic        pk_advance, pk_expire, pk_dropped, out_pool, out_live, ls_pending, fe_stopped, fe_waiting;
   logic        fl_ok, rg_we, rg_locked;
   logic [15:0] pk_age, ls_holes;
   logic [2:0]  out_entry, fl_entry;
@@ -1591,6 +1593,13 @@ module rrs_msgunit
          && (loc_msn - st.next) < 16'(DESC_SLOTS + DESC_POOL) && (block_exists || claim_fresh);
     pool_ok = pool_match || claim;
 
+    // no entry can be had: the msn lies too far ahead, another block of the
+    // qp holds its low group bits, or no block is free. a lookup that only
+    // lost its free block to the operation ahead tries again instead
+    claim_shut = (loc_msn - st.next) >= 16'(DESC_SLOTS + DESC_POOL)
+              || (x_bhit && blk.alloc && blk.owner == x_op.qp && blk.group != loc_msn[15:3])
+              || (!x_bhit && !free_found);
+
     if (pool_ok)
       loc = LOC_POOL;
     else if (in_window)
@@ -1633,6 +1642,7 @@ module rrs_msgunit
     fl_u = '0;
     pk_advance = 1'b0;
     pk_expire = 1'b0;
+    pk_dropped = 1'b0;
     out_pool = 1'b0;
     out_live = 1'b0;
     ls_pending = 1'b0;
@@ -1757,6 +1767,14 @@ module rrs_msgunit
         end else if (pk_expire && x_op.counted) begin
           // its record is gone, so only the cells are returned
           fr_in_valid = 1'b1;
+        end else if (pk_expire && x_op.claim && claim_shut) begin
+          // an expired packet that can take no pool entry leaves without a
+          // record, so that an overload cannot hold its cells for good
+          pk_dropped  = 1'b1;
+          fr_in_valid = 1'b1;
+          inc_wait    = 8'd1;
+          we_valid    = 1'b1;
+          we_data.kind = WE_RESOLVED;
         end else begin
           we_valid = 1'b1;
           we_data.kind       = WE_PARK;
@@ -2403,7 +2421,7 @@ module rrs_msgunit
     ev_in_valid = x_valid && (mark_try || mark_fetch || mark_enable_req || mark_starved || clear_hold);
   end
 
-  logic        change_go, victim_go, pick_go, event_go, release_go, work_we;
+  logic        change_go, victim_go, settle_go, pick_go, event_go, release_go, work_we;
   work_event_t proc_event;
   logic [3:0]  table_bank;
   work_t       work_now, work_new;
@@ -2422,6 +2440,22 @@ module rrs_msgunit
       victim_qp      <= victim_owner;
     end else if (victim_go) begin
       victim_pending <= 1'b0;
+    end
+  end
+
+  // a qp whose last orphan has left is tried once more
+  logic settle_pending;
+  qp_t  settle_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_pending <= 1'b0;
+      settle_held    <= '0;
+    end else if (settle_valid) begin
+      settle_pending <= 1'b1;
+      settle_held    <= settle_qp;
+    end else if (settle_go) begin
+      settle_pending <= 1'b0;
     end
   end
 
@@ -2459,10 +2493,11 @@ module rrs_msgunit
   always_comb begin
     change_go  = !clearing && change_valid && change_waiting;
     victim_go  = !clearing && !change_go && victim_pending;
-    pick_go    = !clearing && !change_go && !victim_go && row_valid && !pre_valid && !pick_pending
-              && !(c_write_pending && c_write_qp[3:0] == row_head);
-    ev_pop     = !clearing && !change_go && !victim_go && !pick_go && ev_valid;
-    base_slot  = !clearing && !change_go && !victim_go && !pick_go && !ev_valid;
+    settle_go  = !clearing && !change_go && !victim_go && settle_pending;
+    pick_go    = !clearing && !change_go && !victim_go && !settle_go && row_valid && !pre_valid
+              && !pick_pending && !(c_write_pending && c_write_qp[3:0] == row_head);
+    ev_pop     = !clearing && !change_go && !victim_go && !settle_go && !pick_go && ev_valid;
+    base_slot  = !clearing && !change_go && !victim_go && !settle_go && !pick_go && !ev_valid;
     release_slot = base_slot && !base_take && release_rows != 0;
 
     proc_event = '0;
@@ -2473,13 +2508,16 @@ module rrs_msgunit
       proc_event.qp      = victim_qp;
       proc_event.starved = 1'b1;
       proc_event.hold    = 1'b1;
+    end else if (settle_go) begin
+      proc_event.qp         = settle_held;
+      proc_event.try_wanted = 1'b1;
     end else if (ev_pop) begin
       proc_event = ev_head;
     end else begin
       proc_event.qp         = base_qp[base_pick];
       proc_event.try_wanted = base_take;
     end
-    event_go = change_go || victim_go || ev_pop || base_take;
+    event_go = change_go || victim_go || settle_go || ev_pop || base_take;
   end
 
   assign table_row  = pick_go ? row_head : release_slot ? release_row : proc_event.qp[3:0];
@@ -2881,7 +2919,7 @@ module rrs_msgunit
     end else if (we_valid && we_data.kind == WE_PARK) begin
       trace_code        = 8'h0C;
       trace_data[43:8]  = {x_op.pkt.pkt, 2'b01, x_op.pkt.psn};
-    end else if (x_op.kind == OP_PACKET && fr_in_valid && slot_write) begin
+    end else if (x_op.kind == OP_PACKET && fr_in_valid && (slot_write || pk_dropped)) begin
       trace_code        = 8'h0D;
       trace_data[60:8]  = {x_op.pkt.pkt, pk_expire ? 3'd3 : slot_word.length_error ? 3'd1 : 3'd0,
                            x_op.pkt.msn, x_op.pkt.psn};
@@ -2945,6 +2983,8 @@ module rrs_msgunit
         $error("%m: event count %0d overflows before its fold", c);
     if (x_valid && victim_taken && victim_pending && !victim_go)
       $error("%m: victim event lost");
+    if (settle_valid && settle_pending && !settle_go)
+      $error("%m: settle event lost");
     if (i_issue && !$onehot0(cam_match))
       $error("%m: qp %0d group %0d matches more than one block", i_op.qp, i_group);
     if (blk_we && blk_fresh)

@@ -30,6 +30,8 @@ module rrs_msgunit_wait
   output logic             change_valid,
   output qp_t              change_qp,
   output logic             change_waiting,
+  output logic             settle_valid,
+  output qp_t              settle_qp,
   output logic [31:0]      parked_now
 );
 
@@ -688,9 +690,21 @@ module rrs_msgunit_wait
       change_valid  <= 1'b0;
       change_qp     <= '0;
       change_waiting <= 1'b0;
+      settle_valid  <= 1'b0;
+      settle_qp     <= '0;
       parked        <= '0;
     end else begin
       change_valid <= 1'b0;
+      settle_valid <= 1'b0;
+
+      // the last orphan of a qp has left, so a head that waited for it can
+      // look for lost messages again
+      if ((state == S_PARK && heads_word.orphans != 0 && orphans_after == 0)
+          || (state == S_RESOLVE && heads_word.orphans == 10'd1)) begin
+        settle_valid <= 1'b1;
+        settle_qp    <= ev_head.qp;
+      end
+
       case (state)
         S_IDLE: begin
           if (marker_due) begin

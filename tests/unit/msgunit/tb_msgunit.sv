@@ -1399,6 +1399,47 @@ module tb_msgunit;
     end_case("unposted_at_line_rate");
   endtask
 
+  // a short overload and then quiet: the head waits behind eight lost
+  // messages while the packets after them park without a record and fill
+  // the pool at their wait limit. those that find no pool entry leave
+  // without a record, and once the last has left the qp drains
+  task automatic case_overload_drain();
+    int qps [$], rd, losses_before, free_before, blocks, count;
+    start_case("overload_drain");
+    count = 392;
+    reg_read(R_WAIT, losses_before);
+    reg_read(R_POOL_FREE, free_before);
+    blocks = free_before / 8;
+    qp_setup(220, 90000, 0, 10, 12, 100);
+    for (int m = 0; m < 8 + count; m++)
+      define_message(220, m, 90000 + m, 64);
+    declare_lost(220, 90000, 8);
+    wait_us(2);
+    for (int m = 8; m < 8 + count; m++) begin
+      send(220, m, 0, EXP_WAIT);
+      // a message whose group finds no block, or that lies 392 or more
+      // past the head, has no record
+      if (m / 8 > blocks || m >= 392)
+        m_known.delete(mkey(220, m));
+      repeat (20) @(posedge clk);
+    end
+    wait_us(90);
+    if (open_count != 0)
+      fail($sformatf("%0d packets still parked 90 us after the last arrival", open_count));
+    qps = '{220};
+    settle(qps, 40000);
+    reg_read(R_WAIT, rd);
+    if (rd - losses_before != count)
+      fail($sformatf("%0d wait losses counted, expected %0d", rd - losses_before, count));
+    reg_read(R_POOL_FREE, rd);
+    if (rd != free_before)
+      fail($sformatf("%0d pool entries free after the drain, %0d before", rd, free_before));
+    if (dut.parked_now != 0)
+      fail($sformatf("%0d packets parked after the drain", dut.parked_now));
+    reg_write(qreg(220, 0), 0);
+    end_case("overload_drain");
+  endtask
+
   // single flips in each memory are corrected, a double flip in a qp word
   // marks that qp
   task automatic case_ecc();
@@ -1500,6 +1541,7 @@ module tb_msgunit;
     case_orphan_qps();
     case_unposted_at_line_rate();
     case_age_wrap();
+    case_overload_drain();
     case_ecc();
     case_line_rate();
     case_reclaim();
