@@ -1364,6 +1364,7 @@ module rrs_msgunit
     logic        started;
     logic        passed;
     logic        balanced;
+    logic        last_outcome;
   } figure_t;
 
   // the last psn is below the base when the base lies 0 to 2^23 - 2 past
@@ -1385,11 +1386,12 @@ module rrs_msgunit
     gap        = partial - ~carries;
     f.passed   = base_ok && !gap[23] && gap[22:0] != '1;
     f.balanced = outcomes == received;
+    f.last_outcome = {1'b0, outcomes} + 12'd1 == {1'b0, received};
     return f;
   endfunction
 
   // completion attempt inputs, shared by outcome, try and hole answers
-  logic        attempt, retire;
+  logic        attempt, retire, out_head, out_done, a_pool;
   loc_t        a_loc;
   logic [2:0]  a_entry;
   slot_t       a_word;
@@ -1645,6 +1647,7 @@ module rrs_msgunit
     pk_dropped = 1'b0;
     out_pool = 1'b0;
     out_live = 1'b0;
+    out_head = 1'b0;
     ls_pending = 1'b0;
     fe_stopped = 1'b0;
     fe_waiting = 1'b0;
@@ -1825,16 +1828,7 @@ module rrs_msgunit
             default: ;
           endcase
           slot_write = 1'b1;
-          // the head is completed by a try that follows, which keeps the
-          // update and the completion out of one cycle
-          if (out_pool ? ({blk.group, out_entry} == st.next) : (out_entry == st.next[2:0])) begin
-            if (x_may_fo) begin
-              fo_in_valid = 1'b1;
-              fo_in.kind  = OP_TRY;
-            end else begin
-              mark_try = 1'b1;
-            end
-          end
+          out_head = out_pool ? ({blk.group, out_entry} == st.next) : (out_entry == st.next[2:0]);
         end
       end
 
@@ -2176,11 +2170,12 @@ module rrs_msgunit
 
     // completion of the head message. a completion needs msn == next, where
     // the slot is in the window, so the pool match alone places it
-    a_loc    = pool_match ? LOC_POOL : LOC_DIRECT;
-    a_entry  = loc_e;
-    a_valid  = pool_match ? blk.wvalid[a_entry] : st.dvalid[a_entry];
-    a_word   = a_valid ? (pool_match ? pw : dw) : '0;
-    a_figure = pool_match ? pw_figure : dw_figure;
+    a_pool   = (x_op.kind == OP_OUTCOME) ? out_pool : pool_match;
+    a_loc    = a_pool ? LOC_POOL : LOC_DIRECT;
+    a_entry  = (x_op.kind == OP_OUTCOME) ? x_op.mid[2:0] : loc_e;
+    a_valid  = a_pool ? blk.wvalid[a_entry] : st.dvalid[a_entry];
+    a_word   = a_valid ? (a_pool ? pw : dw) : '0;
+    a_figure = a_pool ? pw_figure : dw_figure;
     n_pkts   = a_word.packets;
     end_psn  = a_word.first + psn_t'(n_pkts);
     holes    = n_pkts - a_word.received;
@@ -2191,12 +2186,12 @@ module rrs_msgunit
     ready = a_started && a_figure.passed && a_figure.balanced && !a_pending;
     status = '0;
     status[CS_HOLES]  = holes != 0;
-    status[CS_FAULT]  = a_word.fault;
-    status[CS_DATA]   = a_word.data_error;
-    status[CS_LENGTH] = a_word.length_error;
-    status[CS_WAIT]   = a_word.wait_loss;
+    status[CS_FAULT]  = (x_op.kind == OP_OUTCOME) ? slot_word.fault : a_word.fault;
+    status[CS_DATA]   = (x_op.kind == OP_OUTCOME) ? slot_word.data_error : a_word.data_error;
+    status[CS_LENGTH] = (x_op.kind == OP_OUTCOME) ? slot_word.length_error : a_word.length_error;
+    status[CS_WAIT]   = (x_op.kind == OP_OUTCOME) ? slot_word.wait_loss : a_word.wait_loss;
     status[CS_PLACED] = (status == '0);
-    record = '{discarded: a_word.discarded, holes: 16'(holes),
+    record = '{discarded: (x_op.kind == OP_OUTCOME) ? slot_word.discarded : a_word.discarded, holes: 16'(holes),
                psn: (holes != 0) ? missing : psn_t'(0), lencap: a_word.lencap,
                status: status, qp: x_op.qp, msn: st.next};
     hq_in = {st.next, x_op.qp, a_word.first, n_pkts};
@@ -2217,6 +2212,29 @@ module rrs_msgunit
     t_wdata = '{qp: x_op.qp, group: plan_group, kept: plan_kept, direct: plan_direct,
                 block: (use_free && !block_exists) ? free_index : x_bref, gen: qf.gen};
     pl_in   = '{qp: x_op.qp, group: ring_group, tag: tag_index};
+
+    // the last outcome of a head with no holes completes it at once, and any
+    // other outcome of the head leaves that to a try that follows
+    out_done = out_head && a_started && a_figure.passed && a_figure.last_outcome && !a_pending
+            && holes == 0 && !floor_block && x_may_cr;
+    if (out_done) begin
+      retire = 1'b1;
+      st_n.due_psn = end_psn;
+      if (x_may_fo) begin
+        fo_in_valid = 1'b1;
+        fo_in.kind  = OP_TRY;
+        fo_in.msn   = st.next + 16'd1;
+      end else begin
+        mark_try = 1'b1;
+      end
+    end else if (out_head) begin
+      if (x_may_fo) begin
+        fo_in_valid = 1'b1;
+        fo_in.kind  = OP_TRY;
+      end else begin
+        mark_try = 1'b1;
+      end
+    end
 
     if (attempt) begin
       if (a_started) begin
@@ -2276,10 +2294,10 @@ module rrs_msgunit
     // a retire changes no block entry before this point, so the entry it
     // leaves is worked out from the one read, ahead of the decision
     blk_left = blk;
-    blk_left.kept[loc_e]    = 1'b0;
-    blk_left.wvalid[loc_e]  = 1'b0;
-    blk_left.present[loc_e] = 1'b0;
-    blk_left.started[loc_e] = 1'b0;
+    blk_left.kept[a_entry]    = 1'b0;
+    blk_left.wvalid[a_entry]  = 1'b0;
+    blk_left.present[a_entry] = 1'b0;
+    blk_left.started[a_entry] = 1'b0;
     blk_empty = (blk_left.kept | blk_left.wvalid) == '0;
     if (blk_empty) begin
       blk_left.alloc  = 1'b0;
@@ -2298,8 +2316,8 @@ module rrs_msgunit
           room_freed   = 1'b1;
         end
       end else begin
-        st_n.dkept[loc_e]  = 1'b0;
-        st_n.dvalid[loc_e] = 1'b0;
+        st_n.dkept[a_entry]  = 1'b0;
+        st_n.dvalid[a_entry] = 1'b0;
       end
       st_n.next  = st.next + 16'd1;
       st_n.ahead = (st.ahead != 0) ? st.ahead - 12'd1 : 12'd0;
