@@ -520,8 +520,8 @@ module rrs_msgunit
   logic [3:0]  we_count;
   logic        rp_valid, rp_pop;
   replay_t     rp_head;
-  logic        change_valid, change_waiting;
-  qp_t         change_qp;
+  logic        change_valid, change_waiting, settle_valid;
+  qp_t         change_qp, settle_qp;
   logic [31:0] parked_now;
 
   rrs_msgunit_wait wait_lists (
@@ -549,6 +549,8 @@ module rrs_msgunit
     .change_valid   (change_valid),
     .change_qp      (change_qp),
     .change_waiting (change_waiting),
+    .settle_valid   (settle_valid),
+    .settle_qp      (settle_qp),
     .parked_now     (parked_now)
   );
 
@@ -1364,6 +1366,7 @@ module rrs_msgunit
     logic        started;
     logic        passed;
     logic        balanced;
+    logic        last_outcome;
   } figure_t;
 
   // the last psn is below the base when the base lies 0 to 2^23 - 2 past
@@ -1384,11 +1387,12 @@ module rrs_msgunit
     gap        = partial - ~carries;
     f.passed   = base_ok && !gap[23] && gap[22:0] != '1;
     f.balanced = outcomes == received;
+    f.last_outcome = {1'b0, outcomes} + 12'd1 == {1'b0, received};
     return f;
   endfunction
 
   // completion attempt inputs, shared by outcome, try and hole answers
-  logic        attempt, retire;
+  logic        attempt, retire, out_head, out_done, a_pool;
   loc_t        a_loc;
   logic [2:0]  a_entry;
   slot_t       a_word;
@@ -1407,7 +1411,7 @@ module rrs_msgunit
   // located slot for the message named by loc_msn
   msn_t        loc_msn;
   logic [2:0]  loc_e;
-  logic        in_window, pool_match, pool_ok, block_exists, claim, claim_fresh;
+  logic        in_window, pool_match, pool_ok, block_exists, claim, claim_fresh, claim_shut;
   loc_t        loc;
   slot_t       slot_in;
   logic        slot_pool, slot_valid, slot_write;
@@ -1471,7 +1475,7 @@ module rrs_msgunit
   logic [10:0] received_next, outcomes_next, discarded_next;
   psn_t        pk_first, ls_gap;
   msn_t        pk_u_old, pk_u_new, sc_following, fl_msn, fl_u;
-  logic        pk_advance, pk_expire, out_pool, out_live, ls_pending, fe_stopped, fe_waiting;
+  logic        pk_advance, pk_expire, pk_dropped, out_pool, out_live, ls_pending, fe_stopped, fe_waiting;
   logic        fl_ok, rg_we, rg_locked;
   logic [15:0] pk_age, ls_holes;
   logic [2:0]  out_entry, fl_entry;
@@ -1592,6 +1596,13 @@ module rrs_msgunit
          && (loc_msn - st.next) < 16'(DESC_SLOTS + DESC_POOL) && (block_exists || claim_fresh);
     pool_ok = pool_match || claim;
 
+    // no entry can be had: the msn lies too far ahead, another block of the
+    // qp holds its low group bits, or no block is free. a lookup that only
+    // lost its free block to the operation ahead tries again instead
+    claim_shut = (loc_msn - st.next) >= 16'(DESC_SLOTS + DESC_POOL)
+              || (x_bhit && blk.alloc && blk.owner == x_op.qp && blk.group != loc_msn[15:3])
+              || (!x_bhit && !free_found);
+
     if (pool_ok)
       loc = LOC_POOL;
     else if (in_window)
@@ -1634,8 +1645,10 @@ module rrs_msgunit
     fl_u = '0;
     pk_advance = 1'b0;
     pk_expire = 1'b0;
+    pk_dropped = 1'b0;
     out_pool = 1'b0;
     out_live = 1'b0;
+    out_head = 1'b0;
     ls_pending = 1'b0;
     fe_stopped = 1'b0;
     fe_waiting = 1'b0;
@@ -1758,6 +1771,14 @@ module rrs_msgunit
         end else if (pk_expire && x_op.counted) begin
           // its record is gone, so only the cells are returned
           fr_in_valid = 1'b1;
+        end else if (pk_expire && x_op.claim && claim_shut) begin
+          // an expired packet that can take no pool entry leaves without a
+          // record, so that an overload cannot hold its cells for good
+          pk_dropped  = 1'b1;
+          fr_in_valid = 1'b1;
+          inc_wait    = 8'd1;
+          we_valid    = 1'b1;
+          we_data.kind = WE_RESOLVED;
         end else begin
           we_valid = 1'b1;
           we_data.kind       = WE_PARK;
@@ -1808,16 +1829,7 @@ module rrs_msgunit
             default: ;
           endcase
           slot_write = 1'b1;
-          // the head is completed by a try that follows, which keeps the
-          // update and the completion out of one cycle
-          if (out_pool ? ({blk.group, out_entry} == st.next) : (out_entry == st.next[2:0])) begin
-            if (x_may_fo) begin
-              fo_in_valid = 1'b1;
-              fo_in.kind  = OP_TRY;
-            end else begin
-              mark_try = 1'b1;
-            end
-          end
+          out_head = out_pool ? ({blk.group, out_entry} == st.next) : (out_entry == st.next[2:0]);
         end
       end
 
@@ -2159,11 +2171,12 @@ module rrs_msgunit
 
     // completion of the head message. a completion needs msn == next, where
     // the slot is in the window, so the pool match alone places it
-    a_loc    = pool_match ? LOC_POOL : LOC_DIRECT;
-    a_entry  = loc_e;
-    a_valid  = pool_match ? blk.wvalid[a_entry] : st.dvalid[a_entry];
-    a_word   = a_valid ? (pool_match ? pw : dw) : '0;
-    a_figure = pool_match ? pw_figure : dw_figure;
+    a_pool   = (x_op.kind == OP_OUTCOME) ? out_pool : pool_match;
+    a_loc    = a_pool ? LOC_POOL : LOC_DIRECT;
+    a_entry  = (x_op.kind == OP_OUTCOME) ? x_op.mid[2:0] : loc_e;
+    a_valid  = a_pool ? blk.wvalid[a_entry] : st.dvalid[a_entry];
+    a_word   = a_valid ? (a_pool ? pw : dw) : '0;
+    a_figure = a_pool ? pw_figure : dw_figure;
     n_pkts   = a_word.packets;
     end_psn  = a_word.first + psn_t'(n_pkts);
     holes    = n_pkts - a_word.received;
@@ -2174,12 +2187,12 @@ module rrs_msgunit
     ready = a_started && a_figure.passed && a_figure.balanced && !a_pending;
     status = '0;
     status[CS_HOLES]  = holes != 0;
-    status[CS_FAULT]  = a_word.fault;
-    status[CS_DATA]   = a_word.data_error;
-    status[CS_LENGTH] = a_word.length_error;
-    status[CS_WAIT]   = a_word.wait_loss;
+    status[CS_FAULT]  = (x_op.kind == OP_OUTCOME) ? slot_word.fault : a_word.fault;
+    status[CS_DATA]   = (x_op.kind == OP_OUTCOME) ? slot_word.data_error : a_word.data_error;
+    status[CS_LENGTH] = (x_op.kind == OP_OUTCOME) ? slot_word.length_error : a_word.length_error;
+    status[CS_WAIT]   = (x_op.kind == OP_OUTCOME) ? slot_word.wait_loss : a_word.wait_loss;
     status[CS_PLACED] = (status == '0);
-    record = '{discarded: a_word.discarded, holes: 16'(holes),
+    record = '{discarded: (x_op.kind == OP_OUTCOME) ? slot_word.discarded : a_word.discarded, holes: 16'(holes),
                psn: (holes != 0) ? missing : psn_t'(0), lencap: a_word.lencap,
                status: status, qp: x_op.qp, msn: st.next};
     hq_in = {st.next, x_op.qp, a_word.first, n_pkts};
@@ -2200,6 +2213,29 @@ module rrs_msgunit
     t_wdata = '{qp: x_op.qp, group: plan_group, kept: plan_kept, direct: plan_direct,
                 block: (use_free && !block_exists) ? free_index : x_bref, gen: qf.gen};
     pl_in   = '{qp: x_op.qp, group: ring_group, tag: tag_index};
+
+    // the last outcome of a head with no holes completes it at once, and any
+    // other outcome of the head leaves that to a try that follows
+    out_done = out_head && a_started && a_figure.passed && a_figure.last_outcome && !a_pending
+            && holes == 0 && !floor_block && x_may_cr;
+    if (out_done) begin
+      retire = 1'b1;
+      st_n.due_psn = end_psn;
+      if (x_may_fo) begin
+        fo_in_valid = 1'b1;
+        fo_in.kind  = OP_TRY;
+        fo_in.msn   = st.next + 16'd1;
+      end else begin
+        mark_try = 1'b1;
+      end
+    end else if (out_head) begin
+      if (x_may_fo) begin
+        fo_in_valid = 1'b1;
+        fo_in.kind  = OP_TRY;
+      end else begin
+        mark_try = 1'b1;
+      end
+    end
 
     if (attempt) begin
       if (a_started) begin
@@ -2257,10 +2293,10 @@ module rrs_msgunit
     // a retire changes no block entry before this point, so the entry it
     // leaves is worked out from the one read, ahead of the decision
     blk_left = blk;
-    blk_left.kept[loc_e]    = 1'b0;
-    blk_left.wvalid[loc_e]  = 1'b0;
-    blk_left.present[loc_e] = 1'b0;
-    blk_left.started[loc_e] = 1'b0;
+    blk_left.kept[a_entry]    = 1'b0;
+    blk_left.wvalid[a_entry]  = 1'b0;
+    blk_left.present[a_entry] = 1'b0;
+    blk_left.started[a_entry] = 1'b0;
     blk_empty = (blk_left.kept | blk_left.wvalid) == '0;
     if (blk_empty) begin
       blk_left.alloc  = 1'b0;
@@ -2281,8 +2317,8 @@ module rrs_msgunit
           room_freed   = 1'b1;
         end
       end else begin
-        st_n.dkept[loc_e]  = 1'b0;
-        st_n.dvalid[loc_e] = 1'b0;
+        st_n.dkept[a_entry]  = 1'b0;
+        st_n.dvalid[a_entry] = 1'b0;
       end
       st_n.next  = st.next + 16'd1;
       st_n.ahead = (st.ahead != 0) ? st.ahead - 12'd1 : 12'd0;
@@ -2404,7 +2440,7 @@ module rrs_msgunit
     ev_in_valid = x_valid && (mark_try || mark_fetch || mark_enable_req || mark_starved || clear_hold);
   end
 
-  logic        change_go, victim_go, pick_go, event_go, release_go, work_we;
+  logic        change_go, victim_go, settle_go, pick_go, event_go, release_go, work_we;
   work_event_t proc_event;
   logic [3:0]  table_bank;
   work_t       work_now, work_new;
@@ -2423,6 +2459,22 @@ module rrs_msgunit
       victim_qp      <= victim_owner;
     end else if (victim_go) begin
       victim_pending <= 1'b0;
+    end
+  end
+
+  // a qp whose last orphan has left is tried once more
+  logic settle_pending;
+  qp_t  settle_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_pending <= 1'b0;
+      settle_held    <= '0;
+    end else if (settle_valid) begin
+      settle_pending <= 1'b1;
+      settle_held    <= settle_qp;
+    end else if (settle_go) begin
+      settle_pending <= 1'b0;
     end
   end
 
@@ -2460,10 +2512,11 @@ module rrs_msgunit
   always_comb begin
     change_go  = !clearing && change_valid && change_waiting;
     victim_go  = !clearing && !change_go && victim_pending;
-    pick_go    = !clearing && !change_go && !victim_go && row_valid && !pre_valid && !pick_pending
-              && !(c_write_pending && c_write_qp[3:0] == row_head);
-    ev_pop     = !clearing && !change_go && !victim_go && !pick_go && ev_valid;
-    base_slot  = !clearing && !change_go && !victim_go && !pick_go && !ev_valid;
+    settle_go  = !clearing && !change_go && !victim_go && settle_pending;
+    pick_go    = !clearing && !change_go && !victim_go && !settle_go && row_valid && !pre_valid
+              && !pick_pending && !(c_write_pending && c_write_qp[3:0] == row_head);
+    ev_pop     = !clearing && !change_go && !victim_go && !settle_go && !pick_go && ev_valid;
+    base_slot  = !clearing && !change_go && !victim_go && !settle_go && !pick_go && !ev_valid;
     release_slot = base_slot && !base_take && release_rows != 0;
 
     proc_event = '0;
@@ -2474,13 +2527,16 @@ module rrs_msgunit
       proc_event.qp      = victim_qp;
       proc_event.starved = 1'b1;
       proc_event.hold    = 1'b1;
+    end else if (settle_go) begin
+      proc_event.qp         = settle_held;
+      proc_event.try_wanted = 1'b1;
     end else if (ev_pop) begin
       proc_event = ev_head;
     end else begin
       proc_event.qp         = base_qp[base_pick];
       proc_event.try_wanted = base_take;
     end
-    event_go = change_go || victim_go || ev_pop || base_take;
+    event_go = change_go || victim_go || settle_go || ev_pop || base_take;
   end
 
   assign table_row  = pick_go ? row_head : release_slot ? release_row : proc_event.qp[3:0];
@@ -2882,7 +2938,7 @@ module rrs_msgunit
     end else if (we_valid && we_data.kind == WE_PARK) begin
       trace_code        = 8'h0C;
       trace_data[43:8]  = {x_op.pkt.pkt, 2'b01, x_op.pkt.psn};
-    end else if (x_op.kind == OP_PACKET && fr_in_valid && slot_write) begin
+    end else if (x_op.kind == OP_PACKET && fr_in_valid && (slot_write || pk_dropped)) begin
       trace_code        = 8'h0D;
       trace_data[60:8]  = {x_op.pkt.pkt, pk_expire ? 3'd3 : slot_word.length_error ? 3'd1 : 3'd0,
                            x_op.pkt.msn, x_op.pkt.psn};
@@ -2946,6 +3002,8 @@ module rrs_msgunit
         $error("%m: event count %0d overflows before its fold", c);
     if (x_valid && victim_taken && victim_pending && !victim_go)
       $error("%m: victim event lost");
+    if (settle_valid && settle_pending && !settle_go)
+      $error("%m: settle event lost");
     if (i_issue && !$onehot0(cam_match))
       $error("%m: qp %0d group %0d matches more than one block", i_op.qp, i_group);
     if (blk_we && blk_fresh)
