@@ -220,14 +220,17 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | A clk_tx reset held longer than about 60 µs loses SDRAM refresh | weakness | |
 | Bank 8 carries D2 for an LED, so the board can boot only from single or dual SPI flash | weakness | |
 | IDDRX1F, ODDRX1F and DELAYG simulation models follow the documented behaviour without a hardware comparison | unchecked | |
-| Minimum frames at line rate with every message in its own page: rate_minimum_frames, rate_minimum_frames_posted and rate_one_qp fail in both builds | failing test (known misses rates-minimum-*, rates-posted-*, rates-one-qp-*) | the message unit issues about eight operations per packet against 8.4 cycles, so packets pass the 70 µs wait limit (1,436 and 1,262 wait losses, 202 and 1,847 of 6,548 placed), and the overload then holds the cells for good, 576 of 576 (549 on one QP) 16 ms after the last frame; on one QP completions stop at msn 1,504, the oldest pool block, in a run made before the floor-walk mend; R6 and R8 are not shown (runs/rates-1.md) |
+| Minimum frames at line rate with every message in its own page: rate_minimum_frames, rate_minimum_frames_posted and rate_one_qp fail in both builds | failing test (known misses rates-minimum-*, rates-posted-*, rates-one-qp-*) | the message unit falls behind: 6.5 issued plus 0.9 held cycles per packet taken against 8.4, so packets pass the 70 µs wait limit; on 4df4544 rate_minimum_frames_posted places 4,310 of 6,548 packets (1,847 before) and rate_minimum_frames 202, and every cell is free 78 to 102 µs after the last frame, where before the overload held them for good; the ECP5 rate runs were not repeated after the mend; R6 and R8 are not shown (runs/rates-1.md, runs/msgunit-throughput.md) |
 | Rate runs leave out trace capture and PC reads, keep the 256-entry ack queues (R1) and have no set filled with pending ways (R7) | unchecked | the SDRAM totals lack trace's 64 MB/s; the senders sit at exactly +100 ppm with no drift in these runs |
 | Later change: 2 MiB pages in the translation cache | not built | planned in runs/ooc-xcache.md; the set word has room for the page-size bit |
 | The USB bridge budget rests on an assumed clock-network insertion, and the RGMII receive budget on the data sheet's figures for GDDRX1_RX.SCLK.Centered | unchecked | nextpnr models the clock network as zero delay and does not time the pads; the data sheet characterizes the interface with LVDS buffers, and the LVCMOS25 difference is taken as the database spread (doc/timing_budget.rst) |
 | placed counts a zero-length packet when its completion record is written | weakness | the count can lag the placement (runs/register-mends.md) |
 | A descriptor walk stops at the first entry with no slot, pool entry or tag, and requests the rest when room appears | weakness | with descriptor storage full, the groups of a doorbell are requested after the write; a doorbell per message costs one request per message, against one per eight in the rates document (runs/msgunit-mends.md) |
 | A doorbell written after its messages complete fetches their descriptors into the pool, where they stay until reclaimed | weakness | seen in the message-unit case host_late, 24 of 384 entries (runs/msgunit-mends.md) |
-| An expired packet without a record that can take no pool entry parks again and is tried at the next visit | weakness | when no block is free, its msn is 392 or more past next, or another block of the QP shares its low group bits (runs/msgunit-mends.md); in rate_minimum_frames these packets replay without end after the pool fills, and 231 cells stay held 7 ms after a 400 µs burst (runs/rates-1.md) |
+| An expired packet without a record that finds no pool entry leaves without one | weakness | its message reports it as a hole with the first missing PSN unknown; the model does not model the pool's record-only entries, and the rule was not reviewed as the design-review table requires (runs/msgunit-throughput.md) |
+| rate_one_qp: msn 1,504 gets a message-lost record although its packet was received, completions stop at msn 1,888 and 384 pool entries stay held | failing test (known miss rates-one-qp-behav) | cause not traced (runs/msgunit-throughput.md) |
+| Message-unit case pool_reclaim fails under small changes of issue order | weakness | a fill just after a walk passes its packet waits a whole walk; it blocked three throughput changes (runs/msgunit-throughput.md) |
+| Out-of-context timing of the message unit after the outcome fold | unchecked | the run did not finish; the fold adds logic on the execute path |
 | Tracker bank event queue and translation-cache resweep queue | weakness (seen by reading) | continuation jobs of the tracker bank skip the credit check (at most 15 of 16 entries by estimate, not proven); the resweep queue can refuse a push, which delays that set to its regular sweep; no test |
 | The message-unit expiry case under load has no margin | weakness | with other cases before it, packets were discarded 13 µs after their wait limit on four seeds, against 12 (runs/xcache-mends.md) |
 | A trace 0x0F event stands for every uncorrectable read of memory 10 in its cycle | weakness | two or three failing reads in one cycle give one event (runs/trace-events.md) |
