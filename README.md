@@ -130,7 +130,7 @@ this text unless a run record names another.
 - The top-level smoke case passes on the synthesized netlist, 157 passed and
   0 failed (runs/netlist-smoke-4.md, on 9c80974, 188268f and 35be077).
 - The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
-- `.ci/run` with an empty HOME passes in a fresh clone of f81c294 in 519 s:
+- `.ci/run` with an empty HOME passes in a fresh clone of 2fdc681 in 462 s, 28 checks and no known miss (runs/ci-6.md); earlier, on f81c294 in 519 s:
   26 checks pass and the I/O budget check fails as a listed known miss, the
   RGMII receive hold margin (runs/ci-5.md).
 - Out of context, every core unit but the message unit meets its target of
