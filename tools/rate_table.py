@@ -3,7 +3,8 @@
 
 Prints the rate figures of full-length runs as one table, a row per log. A log
 without one of the figures, or without its result line, fails, and the figure
-shows as a dash.
+shows as a dash. The testbench's lines on completions that fell behind or
+stopped follow the table.
 """
 import re
 import sys
@@ -24,6 +25,8 @@ FIGURES = {
                 rf"{NUMBER} M writes/s, {NUMBER} M precharges/s, {NUMBER} M refreshes/s$",
     "use": rf"^rate: sdram: commands in {NUMBER}% of cycles, data in {NUMBER}% of cycles, "
            rf"{NUMBER} MB/s of {NUMBER}$",
+    "records": rf"^rate: completions: {NUMBER} of {NUMBER} records, at most {NUMBER} us after the end of the "
+               rf"frame of the same number \(record {NUMBER}\), at most {NUMBER} records behind, bound {NUMBER} us$",
     "result": r"^([0-9]+) passed, ([0-9]+) failed$",
 }
 PORT = rf"^rate: port ([0-3]): {NUMBER} frames in {NUMBER} us, {NUMBER} frames/s, payload {NUMBER} MB/s, " \
@@ -31,7 +34,8 @@ PORT = rf"^rate: port ([0-3]): {NUMBER} frames in {NUMBER} us, {NUMBER} frames/s
 
 COLUMNS = ("case", "result", "frames/s (4 ports)", "payload MB/s", "per port frames/s", "placed MB/s",
            "records MB/s", "peak cells", "mean cells (halves)", "drain us", "peak requests desc/xlat/emu",
-           "peak pool", "desc us mean/max", "xlat us mean/max", "M act/s", "commands %", "data %", "SDRAM MB/s")
+           "peak pool", "desc us mean/max", "xlat us mean/max", "records", "record lag us (bound)", "records behind",
+           "M act/s", "commands %", "data %", "SDRAM MB/s")
 
 
 def read(path):
@@ -46,6 +50,7 @@ def read(path):
         match = re.match(PORT, line)
         if match:
             ports[int(match.group(1))] = match.groups()[1:]
+    stalls = [line for line in text if line.startswith("FAIL rate: completions")]
     missing = [key for key in FIGURES if key not in found]
     missing += [f"port {port}" for port in range(4) if port not in ports]
 
@@ -73,11 +78,14 @@ def read(path):
            field("flight", lambda f: f"{f[3]} of {f[4]}"),
            field("latency", lambda f: "/".join(f[:2])),
            field("latency", lambda f: "/".join(f[2:])),
+           field("records", lambda f: f"{f[0]} of {f[1]}"),
+           field("records", lambda f: f"{f[2]} ({f[5]})"),
+           field("records", lambda f: f[4]),
            field("commands", lambda f: f[1]),
            field("use", lambda f: f[0]),
            field("use", lambda f: f[1]),
            field("use", lambda f: f[2]))
-    return row, missing
+    return row, missing, stalls
 
 
 def main(paths):
@@ -85,13 +93,15 @@ def main(paths):
         print(__doc__.strip())
         return 2
     rows = []
+    stalls = []
     bad = 0
     for path in paths:
         if not Path(path).exists():
             print(f"FAIL {path}: no log")
             bad += 1
             continue
-        row, missing = read(path)
+        row, missing, lines = read(path)
+        stalls += [f"{row[0]}: {line}" for line in lines]
         if missing:
             print(f"FAIL {path}: no figure for {', '.join(missing)}")
             bad += 1
@@ -101,6 +111,8 @@ def main(paths):
         print("|" + "---|" * len(COLUMNS))
         for row in rows:
             print("| " + " | ".join(row) + " |")
+    for line in stalls:
+        print(line)
     return 1 if bad else 0
 
 

@@ -68,7 +68,43 @@ module rate_watch #(
 
   // the span runs from the first to the last start in the window, so the
   // last frame's own time and payload are left out of the sums
+  // completion records against frame ends. Every rate case sends one-packet
+  // messages, so by any time the records written must cover the frames that
+  // ended +rate_record_us=N earlier, and +rate_records=N are written in all
+  int      records_expected = -1;
+  realtime record_bound = -1.0;
+  realtime frame_end [$];
+  int      frames_due = 0;
+  int      records = 0;
+  longint  record_bytes = 0;
+  realtime record_last = -1.0;
+  realtime record_lag_max = 0.0;
+  int      record_lag_number = 0;
+  realtime behind_first = -1.0;
+  int      behind_first_records = 0, behind_first_due = 0;
+  realtime behind_worst_at = -1.0;
+  int      behind_worst = 0;
+
+  initial begin
+    int value;
+    if ($value$plusargs("rate_records=%d", value))
+      records_expected = value;
+    if ($value$plusargs("rate_record_us=%d", value))
+      record_bound = value * 1000.0;
+  end
+
+  function automatic void record_written();
+    records++;
+    record_last = $realtime;
+    if (records <= frame_end.size() && $realtime - frame_end[records - 1] > record_lag_max) begin
+      record_lag_max = $realtime - frame_end[records - 1];
+      record_lag_number = records;
+    end
+  endfunction
+
   function automatic void frame(input int port, input int length, input int payload);
+    if (enabled)
+      frame_end.push_back($realtime + real'(8 + length + 4) * 8.0);
     if (!inside_window())
       return;
     if (port_frames[port] == 0) begin
@@ -141,6 +177,28 @@ module rate_watch #(
       if (CELLS - int'(free_count) > cells_peak) cells_peak = CELLS - int'(free_count);
       if (drained_at < 0.0 && $realtime >= traffic_end && int'(free_count) == CELLS)
         drained_at = $realtime;
+
+      // records written and records due
+      if (hw_valid && hw_ready && {5'd0, hw_addr, 4'd0} >= ring_base &&
+          {5'd0, hw_addr, 4'd0} < ring_base + ring_bytes) begin
+        record_bytes += $countones(hw_mask);
+        while (record_bytes >= 16 * longint'(records + 1))
+          record_written();
+      end
+      if (record_bound >= 0.0)
+        while (frames_due < frame_end.size() && frame_end[frames_due] + record_bound <= $realtime)
+          frames_due++;
+      if (frames_due > records) begin
+        if (behind_first < 0.0) begin
+          behind_first = $realtime;
+          behind_first_records = records;
+          behind_first_due = frames_due;
+        end
+        if (frames_due - records > behind_worst) begin
+          behind_worst = frames_due - records;
+          behind_worst_at = $realtime;
+        end
+      end
     end
 
     if (inside_window()) begin
@@ -175,9 +233,9 @@ module rate_watch #(
       wait (enabled);
       forever begin
         #(every_us * 1000.0);
-        $display("rate sample: %0.1f us: %0d cells, %0d pool entries, %0d descriptor and %0d translation requests open, %0d emulator requests, %0d bytes placed",
+        $display("rate sample: %0.1f us: %0d cells, %0d pool entries, %0d descriptor and %0d translation requests open, %0d emulator requests, %0d bytes placed, %0d records",
                  $realtime / 1000.0, CELLS - int'(free_count), POOL - int'(pool_free), descriptors_open,
-                 translations_open, int'(emulator_outstanding), placed_bytes);
+                 translations_open, int'(emulator_outstanding), placed_bytes, records);
       end
     end
   end
@@ -288,6 +346,42 @@ module rate_watch #(
                descriptor_wait_sum / descriptor_answers / 1000.0, descriptor_wait_max / 1000.0,
                translation_wait_sum / translation_answers / 1000.0, translation_wait_max / 1000.0);
       passes++;
+    end
+
+    if (records_expected < 0 || record_bound < 0.0) begin
+      $display("FAIL rate: completions not checked, +rate_records and +rate_record_us are needed");
+      failures++;
+    end else begin
+      $display("rate: completions: %0d of %0d records, at most %0.2f us after the end of the frame of the same number (record %0d), at most %0d records behind, bound %0.0f us",
+               records, records_expected, record_lag_max / 1000.0, record_lag_number, behind_worst,
+               record_bound / 1000.0);
+      if (behind_first >= 0.0) begin
+        $display("FAIL rate: completions fell behind at %0.3f us, %0d records against %0d frames that ended %0.0f us before; at most %0d behind, at %0.3f us",
+                 behind_first / 1000.0, behind_first_records, behind_first_due, record_bound / 1000.0,
+                 behind_worst, behind_worst_at / 1000.0);
+        failures++;
+      end else begin
+        passes++;
+      end
+      if (records < records_expected && $realtime < traffic_end + record_bound) begin
+        $display("FAIL rate: %0d of %0d records by the report, %0.3f us after the last frame and before the record bound of %0.0f us",
+                 records, records_expected, ($realtime - traffic_end) / 1000.0, record_bound / 1000.0);
+        failures++;
+      end else if (records < records_expected) begin
+        if (records == 0)
+          $display("FAIL rate: completions stopped at 0 of %0d records, none written", records_expected);
+        else
+          $display("FAIL rate: completions stopped at %0d of %0d records, the last at %0.3f us, %0.3f us after the last frame ends and %0.3f us before this report",
+                   records, records_expected, record_last / 1000.0, (record_last - traffic_end) / 1000.0,
+                   ($realtime - record_last) / 1000.0);
+        failures++;
+      end else if (records > records_expected) begin
+        $display("FAIL rate: %0d records written against %0d messages", records, records_expected);
+        failures++;
+      end else begin
+        $display("rate: every record written %0.3f us after the last frame ends", (record_last - traffic_end) / 1000.0);
+        passes++;
+      end
     end
 
     commands = real'(activates + reads + writes + precharges + refreshes + others);
