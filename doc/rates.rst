@@ -148,6 +148,12 @@ cycles against one every 6.
 
 The host emulator holds 384 requests. At minimum frames it has 328 translation
 requests and 328 / 8 = 41 descriptor-group requests outstanding, 369 in all.
+These figures and the descriptor groups of the table below take the producer
+written once for every eight or more messages. A write for each message costs
+a 64-byte request for each message (Specification, further rules), which at
+minimum frames is 5.952 M requests and about 381 MB/s of SDRAM reads a second,
+with about 328 descriptor requests outstanding beside the 328 translations,
+more than the emulator's 384.
 
 .. table:: Host emulator service rate
 

@@ -213,8 +213,9 @@ time.
 A QP whose qp_error bit 0 is set drops its packets as QP in error until enable
 goes from 0 to 1 again, and the error that set the bit also sets core_status
 bit 0. qp_error bit 1 sets neither. The QP keeps running and the descriptor is
-used as it was read, so the payload and the record of its message are
-undefined.
+used as it was read, va and capacity included, so the writes of its message
+can land in any page that the QP's protection domain maps, over other buffers
+too, and the record of the message is undefined.
 
 System
 ------

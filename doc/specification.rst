@@ -401,7 +401,10 @@ must agree.
   The descriptor fetch pointer of a QP starts at ``start_msn`` and walks over
   every posted msn. Each producer write or enable makes one request per
   64-byte group that the walk touches, and another when the walk wraps back
-  into a group it has touched.
+  into a group it has touched. A walk stops at the first descriptor that finds
+  no free slot, pool entry or request tag, and goes on from there when one is
+  freed. While descriptor storage is full the requests of a write therefore
+  come later, and their number is not fixed, because they can merge or split.
 * Translation prefetch covers the first page of the buffers of msns u and
   u + 1, where u is one past the highest msn of an accepted packet of the QP
   (``start_msn`` before the first). It is made once the descriptor is on chip.
