@@ -28,7 +28,7 @@ Pins
    eth_txc[p]                out   4     6, 3    LVCMOS25 transmit clock, from clk_tx
    eth_tx_ctl[p]             out   4     6, 3    LVCMOS25
    eth_txd[p]                out   4 x 4 6, 3    LVCMOS25
-   eth_mdc                   out   1     6       LVCMOS25 management clock, 2.5 MHz
+   eth_mdc                   out   1     6       LVCMOS25 management clock, 2.27 MHz
    eth_mdio                  inout 1     6       LVCMOS25 management data
    sdram_clk                 out   2     0, 1    LVCMOS33 clock of device A and B
    sdram_cke                 out   1     0       LVCMOS33
@@ -83,12 +83,12 @@ PHY management
 The four PHYs share eth_mdc and eth_mdio and must be strapped to different
 PHY addresses. The image is the clause-22 station management master and sends
 the frames that mdio_command asks for (Registers, PHY management). MDC is low
-between frames. Each bit of a frame takes one MDC period of 400 ns, low for
-200 ns and then high for 200 ns. The image changes MDIO with the falling edge
-of MDC, 200 ns before the rising edge at which the PHY samples it. In a read
-it samples MDIO at the clk_core edge that raises MDC, 400 ns after the rising
-edge that made the PHY drive the bit. MDIO is released between frames, for
-both turnaround bits and the data of a read, and for the MDC period that ends
+between frames. Each bit of a frame takes one MDC period of 22 core cycles
+(440 ns), low for 220 ns and then high for 220 ns. The image changes MDIO with
+the falling edge of MDC, 220 ns before the rising edge at which the PHY
+samples it. In a read it samples MDIO at the clk_core edge that raises MDC,
+440 ns after the rising edge that made the PHY drive the bit. MDIO is released
+between frames, for both turnaround bits and the data of a read, and for the MDC period that ends
 every frame, so the board must pull it up. MDC, MDIO and its output enable
 leave I/O-cell registers of clk_core and MDIO is taken by an I/O-cell
 register, and the margins against the clause-22 figures are derived in Timing

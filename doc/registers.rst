@@ -250,14 +250,14 @@ PHY management
 ~~~~~~~~~~~~~~
 
 A write of mdio_command with operation 1 or 2 while busy is 0 sets busy and
-starts one clause-22 frame on eth_mdc and eth_mdio. MDC runs at 2.5 MHz
-(clk_core / 20) during the frame and is low between frames. The frame carries
+starts one clause-22 frame on eth_mdc and eth_mdio. MDC runs at 2.27 MHz
+(clk_core / 22) during the frame and is low between frames. The frame carries
 32 preamble ones, the start bits 01, the operation (01 write, 10 read), the
 PHY and register addresses, the turnaround and 16 data bits, each field with
 its most significant bit first. A write sends 10 as the turnaround. A read
 releases MDIO for both turnaround bits and the data. One more MDC period with
 MDIO released follows the last data bit, and busy returns to 0 after 65 MDC
-periods, 1,300 core cycles (26 µs) after the write.
+periods, 1,430 core cycles (28.6 µs) after the write.
 
 A write of mdio_command while busy is 1 is ignored. It is not queued or
 counted, and the running frame and the value read back are unchanged, so

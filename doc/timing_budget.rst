@@ -217,7 +217,7 @@ MDC, MDIO and the output enable of MDIO leave I/O-cell registers clocked by
 clk_core, and MDIO is taken by an I/O-cell register of clk_core, so the paths
 below run between I/O cells of one bank and one clock. Times are referred to
 the clk_core edge at the I/O cells. The image changes MDIO at the edge that
-lowers MDC, 10 core cycles before the edge that raises it, and samples MDIO at
+lowers MDC, 11 core cycles before the edge that raises it, and samples MDIO at
 the edge that raises MDC.
 
 .. table:: MDIO figures
@@ -225,7 +225,7 @@ the edge that raises MDC.
    ============================================== ========= ===================
    Figure                                         ns        Source
    ============================================== ========= ===================
-   MDC high or low time                           200       clk_core / 20
+   MDC high or low time                           219.978   clk_core / 22, 100 ppm fast
    MDIO setup to MDC at the PHY                   10        IEEE 802.3 22.3.4
    MDIO hold after MDC at the PHY                 10        IEEE 802.3 22.3.4
    MDC to MDIO valid at the PHY                   0 to 300  IEEE 802.3 22.3.4
@@ -238,11 +238,12 @@ An edge of MDC reaches the PHY between 2.754 ns (1.018 + 1.736, no flight) and
 image arrives by 3.934 ns after its edge, because the output register path
 (2.784 ns) is slower than the tristate path (0.763 + 1.940), and changes no
 earlier than 2.510 ns after it, when the tristate register releases the pin.
-The setup margin of a write is 200 + 2.754 - 3.934 - 10, and its hold margin
-400 + 2.510 - (200 + 3.934) - 10. In a read the PHY launches a bit after the
+With the high and low time h taken at an oscillator 100 ppm fast, the setup
+margin of a write is h + 2.754 - 3.934 - 10, and its hold margin
+2h + 2.510 - (h + 3.934) - 10. In a read the PHY launches a bit after the
 rising edge that precedes it, and the data reaches the input register by
 3.934 + 300 + 1.0 + 0.876 ns after the clk_core edge of that rising edge,
-400 ns before the sample. The next bit can start to arrive 2.754 - 0.15 + 0.826
+2h before the sample. The next bit can start to arrive 2.754 - 0.15 + 0.826
 ns after the sampling edge, against the input register's hold of 0.258 ns.
 
 .. table:: MDIO margins
@@ -250,12 +251,12 @@ ns after the sampling edge, against the input register's hold of 0.258 ns.
    ============== ======== ========
    Path           Setup    Hold
    ============== ======== ========
-   MDIO write     188.820  188.576
-   MDIO read      93.873   3.172
+   MDIO write     208.798  208.554
+   MDIO read      133.829  3.172
    ============== ======== ========
 
-The MDC period equals the clause-22 minimum of 400 ns at the nominal
-oscillator frequency, so an oscillator that runs fast makes it shorter than
-that minimum by its own offset (0.02 ns at 50 ppm). The high and low times of
-200 ns are well above the clause-22 minimum of 160 ns.
+MDC is clk_core / 22 rather than / 20 because the clause-22 minimum period of
+400 ns must hold at an oscillator 100 ppm fast, where / 20 gives 399.96 ns.
+The period is then at least 439.96 ns, and the high and low times of at least
+219.978 ns are well above the clause-22 minimum of 160 ns.
 

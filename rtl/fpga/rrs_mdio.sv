@@ -1,6 +1,6 @@
 module rrs_mdio #(
   // MDC runs at clk / (2 x HALF)
-  parameter int HALF = 10
+  parameter int HALF = 11
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -154,7 +154,7 @@ faults=(
   "status-during-carrier-extension|rtl/fpga/rrs_port_status.sv|s/if (!rx_dv \&\& !rx_er)/if (!rx_dv)/|tb_port_status"
   "link-kept-in-port-reset|rtl/fpga/rrs_port_status.sv|s/if (port_down)/if (1'b0)/|tb_port_status"
   "mdio-driven-in-turnaround|rtl/fpga/rrs_mdio.sv|s/TURNAROUND = 46/TURNAROUND = 47/|tb_mdio"
-  "mdc-at-clk-over-18|rtl/fpga/rrs_mdio.sv|s/HALF = 10/HALF = 9/|tb_mdio"
+  "mdc-at-clk-over-20|rtl/fpga/rrs_mdio.sv|s/HALF = 11/HALF = 10/|tb_mdio"
   "mdio-sampled-late|rtl/fpga/rrs_mdio.sv|s/phase == 5'(HALF + 1)/phase == 5'(HALF + 2)/|tb_mdio"
 )
 

@@ -67,7 +67,7 @@ module tb_mdio;
 
   task automatic sample(output logic value);
     @(posedge mdc);
-    if ($realtime - mdc_rose < 401.0) low_times.push_back($realtime - mdc_fell);
+    if ($realtime - mdc_rose < 441.0) low_times.push_back($realtime - mdc_fell);
     mdc_rose = $realtime;
     if ($realtime - mdio_changed < 10.0 && !phy_drive) begin
       timing_errors++;
@@ -159,7 +159,7 @@ module tb_mdio;
     issue(2'd2, 5'(PHY_ADDRESS), 5'd9, 16'h0000);
     check(command[31:30] === 2'd1, "a command while busy is not taken");
     finish_frame(cycles);
-    check(cycles == 1300 - 102, $sformatf("busy for 1,300 cycles (%0d after the second command)", cycles));
+    check(cycles == 1430 - 102, $sformatf("busy for 1,430 cycles (%0d after the second command)", cycles));
     repeat (50) @(negedge clk);
     check(frames_seen == frames_before + 1, $sformatf("one frame for two commands, %0d seen", frames_seen - frames_before));
     check(phy_registers[4] === 16'hA5C3, $sformatf("phy register 4 written, %h", phy_registers[4]));
@@ -187,7 +187,7 @@ module tb_mdio;
     check(busy === 1'b0, "operation 0 starts nothing");
     issue(2'd3, 5'(PHY_ADDRESS), 5'd3, 16'h1111);
     check(busy === 1'b0 && command[31:30] === 2'd1, "operation 3 starts nothing");
-    repeat (1400) @(negedge clk);
+    repeat (1500) @(negedge clk);
     check(frames_seen == frames_before && mdc === 1'b0 && mdio === 1'b1, "idle after ignored commands");
 
   endtask
@@ -207,13 +207,13 @@ module tb_mdio;
     check(timing_errors == 0, $sformatf("%0d setup, hold or format errors at the phy", timing_errors));
     check(contention == 0, $sformatf("master drove MDIO in %0d cycles while the phy drove it", contention));
     foreach (high_times[i])
-      if (high_times[i] != 200.0) begin
-        check(1'b0, $sformatf("MDC high for %0.1f ns, expected 200", high_times[i]));
+      if (high_times[i] != 220.0) begin
+        check(1'b0, $sformatf("MDC high for %0.1f ns, expected 220", high_times[i]));
         break;
       end
     foreach (low_times[i])
-      if (low_times[i] != 200.0) begin
-        check(1'b0, $sformatf("MDC low for %0.1f ns inside a frame, expected 200", low_times[i]));
+      if (low_times[i] != 220.0) begin
+        check(1'b0, $sformatf("MDC low for %0.1f ns inside a frame, expected 220", low_times[i]));
         break;
       end
     check(high_times.size() == 10 * 65 && low_times.size() == 10 * 64,
