@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-import json
 import os
 import random
 import sys
@@ -10,7 +9,7 @@ sys.path.insert(0, os.path.join(root, "tests/model"))
 sys.path.insert(0, os.path.join(root, "model"))
 
 import frame_builder as wire  # noqa: E402
-from scenario_builder import US, Scenario  # noqa: E402
+from scenario_builder import US, Scenario, write_cases  # noqa: E402
 
 GENERATOR = "tests/cases/make_sys_register_cases.py"
 
@@ -428,13 +427,7 @@ CASES = {
 
 
 def main():
-    for name, build in CASES.items():
-        scenario = build()
-        scenario = {"generated": f"by {GENERATOR}", **scenario}
-        with open(os.path.join(here, f"{name}.json"), "w") as handle:
-            json.dump(scenario, handle, indent=None, separators=(",", ":"))
-            handle.write("\n")
-    return 0
+    return write_cases(CASES, here, GENERATOR)
 
 
 if __name__ == "__main__":

@@ -278,3 +278,13 @@ class Scenario:
                 self.image.write(pa, bytes([value]))
                 expected[pa] = bytes([value])
         return expected
+
+
+def write_cases(cases, folder, generator):
+    """Write each case's scenario as NAME.json in folder, marked with its generator."""
+    for name, build in cases.items():
+        scenario = {"generated": f"by {generator}", **build()}
+        with open(f"{folder}/{name}.json", "w") as handle:
+            json.dump(scenario, handle, indent=None, separators=(",", ":"))
+            handle.write("\n")
+    return 0
