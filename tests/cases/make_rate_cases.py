@@ -169,13 +169,13 @@ def group_writes(builder, queue, first, advance):
         builder.post(queue, max(1 * US, first[id(group[0])] - advance), upto=group[-1].msn + 1)
 
 
-def paced(name, qps, port_frames, seed, layout, *, desc_delay, xlat_delay, advance):
+def paced(name, qps, frames_a_port, seed, layout, *, desc_delay, xlat_delay, advance):
     builder = Builder(seed, hole_timeout_us=200, wait_limit_us=70, desc_delay=desc_delay,
                       xlat_delay=xlat_delay, cq_log2=13)
     rng = builder.rng
 
     # one-packet messages of 1 or 2 bytes, each in a page of its own
-    count = 4 * port_frames
+    count = 4 * frames_a_port
     share = count // len(qps)
     ring_log2 = max(3, (share - 1).bit_length())
     queues = [builder.queue(qp, start_psn=rng.randrange(PSN_MOD), ring_log2=ring_log2) for qp in qps]
