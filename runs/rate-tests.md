@@ -55,7 +55,9 @@ FAIL  rate_pages_spread_bad: 2265 passed, 2 failed (82 s)
         FAIL rate: completions stopped at 1192 of 1193 records, the last at 518.712 us, 46.444 us after the last frame ends and 84.278 us before this report
 ```
 
-The stall of rate_one_qp_late below is the other bad input. tests/unit/flow
+The same scenario without the two plusargs fails with
+`FAIL rate: completions not checked, +rate_records and +rate_record_us are
+needed`. The stall of rate_one_qp_late below is the other bad input. tests/unit/flow
 holds four tests of the table's parsing, among them a log without the
 completion line, which fails.
 
@@ -64,13 +66,13 @@ completion line, which fails.
 The behavioural runs used 03b3421 (main at 75d664a with these cases), those
 of rate_pages_spread and rate_one_qp_late before the record count was added
 to the sample lines. The ECP5 runs used c03925b (main at 48e0e44 merged, whose
-change since 75d664a is the MDIO clock). Each ran as `tests/tb/run_rates.sh behav|ecp5 CASE`, two at a
-time. The two builds gave the same figures, to the last digit, in both cases
-run in both.
+change since 75d664a is the MDIO clock). Each ran as
+`tests/tb/run_rates.sh behav|ecp5 CASE`, two at a time. The two builds gave
+the same figures, to the last digit, in every case.
 
 | Figure | rate_pages_in_step | rate_pages_spread | rate_one_qp_late | rate_full_frames |
 |---|---|---|---|---|
-| builds run | behav, ecp5 | behav | behav, ecp5 | behav |
+| builds run | behav, ecp5 | behav, ecp5 | behav, ecp5 | behav, ecp5 |
 | result | 4757 passed, 4431 failed | 11946 passed, 0 failed | 5302 passed, 2053 failed | 8856 passed, 0 failed |
 | placed | 2,186 of 6,560 | 6,560 | 1,981 of 4,000 | 500 |
 | wait losses | 4,055 | 0 | 551 | 0 |
@@ -107,9 +109,8 @@ four that fail are listed in tests/known_misses.txt.
 
 ## Not run
 
-* rate_pages_spread and rate_full_frames in the ECP5 build with the new check,
-  and the three older minimum-frame cases in either build. Those three failed
-  before and the new check adds lines to their logs only.
+* The three older minimum-frame cases with the new check, in either build.
+  They failed before, and the check adds lines to their logs only.
 * Seeds other than 205 and 1 of rate_pages_in_step, and other seeds of the
   other two cases.
 * The record count is taken where the core hands a record to the host-write
