@@ -65,8 +65,8 @@ completion line, which fails.
 
 The behavioural runs used 03b3421 (main at 75d664a with these cases), those
 of rate_pages_spread and rate_one_qp_late before the record count was added
-to the sample lines. The ECP5 runs used c03925b (main at 48e0e44 merged, whose
-change since 75d664a is the MDIO clock). Each ran as
+to the sample lines. The ECP5 runs used this branch from c03925b on, with
+the RTL of main at 48e0e44, whose change since 75d664a is the MDIO clock. Each ran as
 `tests/tb/run_rates.sh behav|ecp5 CASE`, two at a time. The two builds gave
 the same figures, to the last digit, in every case.
 
