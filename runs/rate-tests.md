@@ -107,6 +107,29 @@ The causes were not traced here. The six checks rates-in-step-*,
 rates-one-qp-late-* and rates-spread-* were added to tests/checks.txt, and the
 four that fail are listed in tests/known_misses.txt.
 
+## On the mend branches
+
+The cases were run again on scratch merges of this branch with the two mend
+branches, with the translation-cache mend alone (xcache-sets at 335fdcc, the
+set rate and the double-error mend), with the message-unit mend alone
+(msgunit-rate at cd10c13) and with both. Scratch commits 3990669, f259dc2 and
+29b6a18 hold the merges.
+
+| Case | Build | Translation cache mend | Message unit mend | Both |
+|---|---|---|---|---|
+| rate_pages_in_step, seed 205 | behav | pass, 49.54 µs | pass, 50.17 µs | pass, 50.70 µs |
+| rate_pages_in_step, seed 205 | ecp5 | not run | not run | pass, 50.70 µs |
+| rate_pages_in_step, seed 1 | behav | pass, 50.15 µs | pass, 49.45 µs | not run |
+| rate_one_qp_late | behav | fail, records stop at 2,128 of 4,000 | pass, 52.87 µs | pass, 52.85 µs |
+| rate_one_qp_late | ecp5 | not run | not run | pass, 52.85 µs |
+
+The time in each passing cell is the longest lag of a record behind its frame.
+With both mends rate_pages_in_step places all 6,560 packets with at most 295
+cells in use, and rate_one_qp_late all 4,000 with at most 309 cells and 336
+pool entries. With the translation-cache mend alone rate_one_qp_late has 1,101
+wait losses, 41 frames dropped for no cell and 70 by bridge overflow, and its
+records stop for good at 2,128.
+
 ## Not run
 
 * The three older minimum-frame cases with the new check, in either build.
