@@ -55,18 +55,18 @@ FAIL  rate_pages_spread_bad: 2265 passed, 2 failed (82 s)
         FAIL rate: completions stopped at 1192 of 1193 records, the last at 518.712 us, 46.444 us after the last frame ends and 84.278 us before this report
 ```
 
-The same scenario without the two plusargs fails with
-`FAIL rate: completions not checked, +rate_records and +rate_record_us are
-needed`. The stall of rate_one_qp_late below is the other bad input. tests/unit/flow
-holds four tests of the table's parsing, among them a log without the
-completion line, which fails.
+The same scenario without the two plusargs fails with `FAIL rate: completions
+not checked, +rate_records and +rate_record_us are needed`. The stall of
+rate_one_qp_late below is the other bad input. tests/unit/flow holds four
+tests of the table's parsing, among them a log without the completion line,
+which fails.
 
 ## Results on main
 
-The behavioural runs used 03b3421 (main at 75d664a with these cases), those
-of rate_pages_spread and rate_one_qp_late before the record count was added
-to the sample lines. The ECP5 runs used this branch from c03925b on, with
-the RTL of main at 48e0e44, whose change since 75d664a is the MDIO clock. Each ran as
+The behavioural runs used 03b3421 (main at 75d664a with these cases), those of
+rate_pages_spread and rate_one_qp_late before the record count was added to
+the sample lines. The ECP5 runs used this branch from c03925b on, with the RTL
+of main at 48e0e44, whose change since 75d664a is the MDIO clock. Each ran as
 `tests/tb/run_rates.sh behav|ecp5 CASE`, two at a time. The two builds gave
 the same figures, to the last digit, in every case.
 
@@ -135,7 +135,7 @@ and its records stop for good at 2,128. So rate_pages_in_step passes with
 either change, on both seeds run, and rate_one_qp_late needs the message-unit
 change.
 
-## Not run
+## Not run or not checked
 
 * The three older minimum-frame cases with the new check, in either build.
   They failed before, and the check adds lines to their logs only.
@@ -143,3 +143,11 @@ change.
   other two cases.
 * The record count is taken where the core hands a record to the host-write
   channel, not when SDRAM has written it.
+* Record n is matched with frame n by count, which holds only for one-packet
+  messages. A record written early for one message can hide a late record of
+  another, so the check bounds the count of records, not each record.
+* The bound of 90 µs is the outcome bound of a wait loss. A run that places
+  every packet but 35 µs later than today would still pass it, and only the
+  model comparison and the wait-loss count judge the time of placement.
+* The four-QP cases hold all 384 pool entries at their peak even where they
+  pass, so the pool has no margin in them. The pool was not probed further.
