@@ -101,7 +101,9 @@ new check.
 rate_pages_in_step was also run on seed 1 in the behavioural build of 75d664a,
 with the rate watch as it was before this change: 3,864 wait losses, 105
 frames dropped for no cell and 188 by bridge overflow, and cq_count 2,555 of
-6,560 at the end. Both seeds that were run fail.
+6,560 at the end. Seeds 2 and 3 were run in the behavioural build of 6654457
+(RTL of main at 6f912c9) with the new check, and the records stop for good at
+2,580 and 2,464 of 6,560. Every seed that was run fails.
 
 The causes were not traced here. The six checks rates-in-step-*,
 rates-one-qp-late-* and rates-spread-* were added to tests/checks.txt, and the
@@ -139,8 +141,8 @@ change.
 
 * The three older minimum-frame cases with the new check, in either build.
   They failed before, and the check adds lines to their logs only.
-* Seeds other than 205 and 1 of rate_pages_in_step, and other seeds of the
-  other two cases.
+* Seeds other than 205, 1, 2 and 3 of rate_pages_in_step on main, and other
+  seeds of the other two cases.
 * The record count is taken where the core hands a record to the host-write
   channel, not when SDRAM has written it.
 * Record n is matched with frame n by count, which holds only for one-packet
