@@ -113,7 +113,7 @@ four that fail are listed in tests/known_misses.txt.
 
 The cases were run again on merges of this branch with the branches that
 change the translation cache (xcache-sets: the set rate and the lost-way
-outcome, RTL unchanged from 585773b to 5824199) and the message unit
+outcome, the core RTL unchanged from 585773b to 5824199) and the message unit
 (msgunit-rate), each alone and both together. The merges are commits 3990669
 (xcache-sets 335fdcc), f259dc2 (msgunit-rate cd10c13), 29b6a18 (both), c96a05c
 (xcache-sets 7c1eed5 and msgunit-rate fd3d0b9) and 9db242f (xcache-sets
