@@ -422,7 +422,7 @@ def test_io_budget_stated_margin_must_match(io_pins, tmp_path):
 
 
 def test_io_budget_mdio_margin_must_match(io_pins, tmp_path):
-    changes = [("MDIO read      93.873   3.172", "MDIO read      93.873   3.272")]
+    changes = [("MDIO read      133.829  3.172", "MDIO read      133.829  3.272")]
     code, out = budget_run(io_pins, budget_variant(tmp_path, changes))
     assert code == 1, out
     assert "MDIO            read hold" in out and "the budget states 3.272" in out
@@ -430,7 +430,7 @@ def test_io_budget_mdio_margin_must_match(io_pins, tmp_path):
 
 def test_io_budget_slow_phy_fails(io_pins, tmp_path):
     changes = [("MDC to MDIO valid at the PHY                   0 to 300 ",
-                "MDC to MDIO valid at the PHY                   0 to 400 ")]
+                "MDC to MDIO valid at the PHY                   0 to 440 ")]
     code, out = budget_run(io_pins, budget_variant(tmp_path, changes))
     assert code == 1, out
     assert "MDIO            read setup" in out and "NEGATIVE" in out
