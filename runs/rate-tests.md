@@ -113,30 +113,39 @@ four that fail are listed in tests/known_misses.txt.
 
 The cases were run again on merges of this branch with the branches that
 change the translation cache (xcache-sets: the set rate and the lost-way
-outcome, the core RTL unchanged from 585773b to 5824199) and the message unit
-(msgunit-rate), each alone and both together. The merges are commits 3990669
-(xcache-sets 335fdcc), f259dc2 (msgunit-rate cd10c13), 29b6a18 (both), c96a05c
-(xcache-sets 7c1eed5 and msgunit-rate fd3d0b9) and 9db242f (xcache-sets
-5824199 and msgunit-rate 1e82cef). Each cell gives the result and the longest
-lag of a record behind its frame.
+outcome) and the message unit (msgunit-rate), each alone and both together.
+Each cell gives the result and the longest lag of a record behind its frame.
 
-| Case | Build | 3990669, cache | f259dc2, message unit | 29b6a18, both | c96a05c, both | 9db242f, both |
-|---|---|---|---|---|---|---|
-| rate_pages_in_step, seed 205 | behav | pass, 49.54 µs | pass, 50.17 µs | pass, 50.70 µs | pass, 49.63 µs | pass, 49.63 µs |
-| rate_pages_in_step, seed 205 | ecp5 | not run | not run | pass, 50.70 µs | pass, 49.63 µs | pass, 49.63 µs |
-| rate_pages_in_step, seed 1 | behav | pass, 50.15 µs | pass, 49.45 µs | not run | not run | not run |
-| rate_one_qp_late | behav | fail, 2,128 of 4,000 records | pass, 52.87 µs | pass, 52.85 µs | pass, 52.28 µs | pass, 52.28 µs |
-| rate_one_qp_late | ecp5 | not run | not run | pass, 52.85 µs | pass, 52.28 µs | pass, 52.28 µs |
-| rate_pages_spread | behav | not run | not run | not run | pass, 48.91 µs | not run |
-| rate_full_frames | behav | not run | not run | not run | pass, 52.98 µs | not run |
+| Merge | Translation cache | Message unit |
+|---|---|---|
+| 3990669 | xcache-sets 335fdcc | none |
+| f259dc2 | none | msgunit-rate cd10c13 |
+| 29b6a18 | xcache-sets 335fdcc | msgunit-rate cd10c13 |
+| c96a05c | xcache-sets 7c1eed5 | msgunit-rate fd3d0b9 |
+| 9db242f | xcache-sets 5824199 | msgunit-rate 1e82cef |
+| b7546fc | xcache-sets c3b14b8 | msgunit-rate 30ea127, main a96f5d6 |
 
-On c96a05c and 9db242f, with the same figures, rate_pages_in_step places all
-6,560 packets with at most 290 cells in use, and rate_one_qp_late all 4,000
-with at most 307 cells and 328 pool entries. With the translation-cache change
-alone rate_one_qp_late has 1,101 wait losses, 41 frames dropped for no cell
-and 70 by bridge overflow, and its records stop for good at 2,128. So
-rate_pages_in_step passes with either change, on both seeds run with each
-alone, and rate_one_qp_late needs the message-unit change.
+The core RTL of the translation cache is the same from 335fdcc to 5824199.
+c3b14b8 adds that a forwarded set word carries an injected error.
+
+| Case | Build | 3990669 | f259dc2 | 29b6a18 | c96a05c | 9db242f | b7546fc |
+|---|---|---|---|---|---|---|---|
+| rate_pages_in_step, seed 205 | behav | pass, 49.54 µs | pass, 50.17 µs | pass, 50.70 µs | pass, 49.63 µs | pass, 49.63 µs | pass, 50.13 µs |
+| rate_pages_in_step, seed 205 | ecp5 | not run | not run | pass, 50.70 µs | pass, 49.63 µs | pass, 49.63 µs | pass, 50.13 µs |
+| rate_pages_in_step, seed 1 | behav | pass, 50.15 µs | pass, 49.45 µs | not run | not run | not run | not run |
+| rate_pages_in_step, seeds 2 and 3 | behav | not run | not run | not run | not run | pass, 49.93 and 49.86 µs | not run |
+| rate_one_qp_late | behav | fail, 2,128 of 4,000 records | pass, 52.87 µs | pass, 52.85 µs | pass, 52.28 µs | pass, 52.28 µs | pass, 52.70 µs |
+| rate_one_qp_late | ecp5 | not run | not run | pass, 52.85 µs | pass, 52.28 µs | pass, 52.28 µs | pass, 52.70 µs |
+| rate_pages_spread | behav | not run | not run | not run | pass, 48.91 µs | not run | pass, 48.77 µs |
+| rate_full_frames | behav | not run | not run | not run | pass, 52.98 µs | not run | pass, 52.98 µs |
+
+On b7546fc rate_pages_in_step places all 6,560 packets with at most 292
+cells in use, and rate_one_qp_late all 4,000 with at most 306 cells and 336
+pool entries. With the translation-cache change alone rate_one_qp_late has
+1,101 wait losses, 41 frames dropped for no cell and 70 by bridge overflow,
+and its records stop for good at 2,128. rate_pages_in_step passes with either
+change alone on the two seeds run, and rate_one_qp_late needs the
+message-unit change.
 
 ## Not run or not checked
 
