@@ -105,6 +105,15 @@ frames dropped for no cell and 188 by bridge overflow, and cq_count 2,555 of
 (RTL of main at 6f912c9) with the new check, and the records stop for good at
 2,580 and 2,464 of 6,560. Every seed that was run fails.
 
+Through the check runner, on de843cc (RTL of main at a96f5d6), with the two
+checks alone in a copy of tests/checks.txt:
+
+```
+MISS  rates-one-qp-late-behav            322.4 s  exit 1; known miss: one QP with its producer written 2 us before each group of eight: ...
+PASS  rates-spread-behav                 409.9 s
+known misses: 1, unexpected failures: 0
+```
+
 The causes were not traced here. The six checks rates-in-step-*,
 rates-one-qp-late-* and rates-spread-* were added to tests/checks.txt, and the
 four that fail are listed in tests/known_misses.txt.
