@@ -5,10 +5,14 @@ module mdio_phy (
   inout  wire mdio
 );
 
-  // IEEE 802.3 clause 22 figures, and the 2.5 MHz of the Registers document
+  // IEEE 802.3 clause 22 figures. Each measured MDC time is scaled down by
+  // the oscillator tolerance before the compare, because the limits must
+  // still hold on a board whose oscillator runs 100 ppm fast
   localparam real PERIOD          = 400.0;
   localparam real PERIOD_SLACK    = 0.4;
   localparam real HIGH_LOW_MIN    = 160.0;
+  localparam real OSCILLATOR_PPM  = 100.0;
+  localparam real FAST            = 1.0 - OSCILLATOR_PPM * 1.0e-6;
   localparam real SETUP           = 10.0;
   localparam real HOLD            = 10.0;
   localparam real OUTPUT_DELAY    = 300.0;
@@ -56,12 +60,13 @@ module mdio_phy (
   realtime last_rise = -1.0;
   realtime last_fall = -1.0;
   realtime last_change = -1.0;
+  realtime frame_period = 0.0;
   bit      in_frame = 1'b0;
   bit      station_bit = 1'b1;
 
   always @(negedge mdc) begin
-    if (last_rise >= 0.0 && $realtime - last_rise < HIGH_LOW_MIN)
-      complain($sformatf("MDC high for %0.1f ns", $realtime - last_rise));
+    if (last_rise >= 0.0 && ($realtime - last_rise) * FAST < HIGH_LOW_MIN)
+      complain($sformatf("MDC high for %0.3f ns", $realtime - last_rise));
     last_fall = $realtime;
   end
 
@@ -109,17 +114,21 @@ module mdio_phy (
 
   always @(posedge mdc) begin
     logic phy_drives;
+    realtime period;
 
     // bits of a read after the address come from the phy or the pull-up
     station_bit = !(op == OP_READ && (field == TURNAROUND || field == DATA));
     phy_drives = answer && (field == DATA || (field == TURNAROUND && count == 1));
     sample = (mdio === 1'b0) ? 1'b0 : 1'b1;
-    if (last_fall >= 0.0 && $realtime - last_fall < HIGH_LOW_MIN)
-      complain($sformatf("MDC low for %0.1f ns", $realtime - last_fall));
-    if (last_rise >= 0.0 && $realtime - last_rise < PERIOD - PERIOD_SLACK)
-      complain($sformatf("MDC period of %0.1f ns", $realtime - last_rise));
-    if (in_frame && $realtime - last_rise > PERIOD + PERIOD_SLACK)
-      complain($sformatf("MDC period of %0.1f ns inside a frame", $realtime - last_rise));
+    period = $realtime - last_rise;
+    if (last_fall >= 0.0 && ($realtime - last_fall) * FAST < HIGH_LOW_MIN)
+      complain($sformatf("MDC low for %0.3f ns", $realtime - last_fall));
+    if (last_rise >= 0.0 && period * FAST < PERIOD)
+      complain($sformatf("MDC period of %0.3f ns", period));
+
+    // a frame keeps the period of its start bit
+    if (in_frame && period > frame_period + PERIOD_SLACK)
+      complain($sformatf("MDC period of %0.3f ns inside a frame of %0.3f ns", period, frame_period));
     if (station_bit && last_change >= 0.0 && $realtime - last_change < SETUP)
       complain($sformatf("MDIO changed %0.1f ns before the MDC rise", $realtime - last_change));
     if (phy_drives && mdio !== drive_value)
@@ -136,6 +145,7 @@ module mdio_phy (
         end else begin
           field = START;
           in_frame = 1'b1;
+          frame_period = period;
         end
       end
 

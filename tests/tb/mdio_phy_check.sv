@@ -39,7 +39,7 @@ module mdio_phy_check;
   } station_t;
 
   function automatic station_t nominal();
-    return '{high: 200.0, low: 200.0, change: 200.0, preamble: 32, sample_at_fall: 1'b0,
+    return '{high: 220.0, low: 220.0, change: 220.0, preamble: 32, sample_at_fall: 1'b0,
              drive_turnaround: 1'b0, drive_data: 1'b0, write_turnaround: 2, stretch: 0.0};
   endfunction
 
@@ -137,10 +137,19 @@ module mdio_phy_check;
     check(phy.frame_op.size() == 3 && phy.frame_data[1] == 16'hBEEF, "three frames logged");
     station = nominal();
     station.high = 170.0;
-    station.low = 230.0;
-    variant("MDC high 170 ns, low 230 ns", station, 1, 1'b0);
+    station.low = 270.0;
+    variant("MDC high 170 ns, low 270 ns", station, 1, 1'b0);
     station = nominal();
-    station.change = 388.0;
+    station.high = 200.05;
+    station.low = 200.05;
+    station.change = 200.05;
+    variant("MDC period 400.1 ns", station, 1, 1'b0);
+    station = nominal();
+    station.high = 160.02;
+    station.low = 279.98;
+    variant("MDC high 160.02 ns", station, 1, 1'b0);
+    station = nominal();
+    station.change = 428.0;
     variant("data 12 ns before the rise", station, 1, 1'b0);
     station = nominal();
     station.change = 12.0;
@@ -168,13 +177,28 @@ module mdio_phy_check;
     variant("MDC period 380 ns", station, 1, 1'b1);
     station = nominal();
     station.high = 150.0;
-    station.low = 250.0;
+    station.low = 290.0;
     variant("MDC high 150 ns", station, 1, 1'b1);
+
+    // the clause-22 minimum exactly, with nothing left for an oscillator 100 ppm fast
+    station = nominal();
+    station.high = 200.0;
+    station.low = 200.0;
+    station.change = 200.0;
+    variant("MDC period 400 ns", station, 1, 1'b1);
+    station = nominal();
+    station.high = 160.0;
+    station.low = 280.0;
+    variant("MDC high 160 ns", station, 1, 1'b1);
+    station = nominal();
+    station.high = 280.0;
+    station.low = 160.0;
+    variant("MDC low 160 ns", station, 1, 1'b1);
     station = nominal();
     station.stretch = 50.0;
-    variant("MDC period 450 ns inside a frame", station, 1, 1'b1);
+    variant("MDC period 490 ns inside a frame of 440 ns", station, 1, 1'b1);
     station = nominal();
-    station.change = 392.0;
+    station.change = 432.0;
     variant("data 8 ns before the rise", station, 1, 1'b1);
     station = nominal();
     station.change = 8.0;
