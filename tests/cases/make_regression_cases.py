@@ -448,25 +448,32 @@ def xcache_double_error():
     order = (2, 3, 0, 1, 4, 5)
     times = (63 * US, 68 * US, 70 * US, 72 * US, 74 * US, 76 * US)
     last = 0
-    for port, (number, time) in enumerate(zip(order, times)):
-        last = max(last, builder.send(queue.messages[number].frame(0, port % 4), port % 4, time))
+    for number, time in zip(order, times):
+        port = len(builder.frames) % 4
+        frame = queue.messages[number].frame(0, port)
+        if number == 2:
+            stranded = frame.hex()
+        last = max(last, builder.send(frame, port, time))
 
-    # the model sees no inject, so it places the third packet when its fill
-    # comes 40 us after the miss. Its record and payload are checked as placed
     check = last + 400 * US
     start = queue.start_msn
     reads = [read(check, "free_cells", CELLS), read(check, "completions", 6),
              read(check, "next_msn", (start + 6) % MSN_MOD, qp=queue.qp),
+             read(check, "placed", 5), read(check, "wait_losses", 1),
              read(check, "core_status", 2), read(check, "uncorrectable", 1, memory=11)]
     scenario = finish(builder, check + 40 * US, reads,
                       [write(inject, "inject", 2, memory=11)],
-                      what="registers, ECC and core global; specification, packet outcomes and "
-                           "completion: a double error in the translation-cache set memory is "
-                           "counted and sets core_status bit 1, and every received packet still "
-                           "ends with an outcome, so its cells are freed and all six messages "
-                           "complete")
+                      what="registers, ECC and core global; specification, packet outcomes, "
+                           "translation cache and completion: a double error in the "
+                           "translation-cache set memory is counted and sets core_status bit 1, "
+                           "and a packet that waits on a way it removes is a wait loss, so its "
+                           "cells are freed and all six messages complete")
     for entry in scenario["qps"]:
         entry["producer"] = (start + 6) % MSN_MOD
+
+    # the model has no set memory, so the packet on the lost way is named
+    scenario["lost_ways"] = [number for number, frame in enumerate(scenario["frames"])
+                             if frame["data"] == stranded]
     return scenario
 
 
