@@ -455,12 +455,17 @@ def xcache_double_error():
             stranded = frame.hex()
         last = max(last, builder.send(frame, port, time))
 
-    check = last + 400 * US
+    # every fill requested before the error is back by about 120 us, and the
+    # wait loss follows within 12 us
     start = queue.start_msn
-    reads = [read(check, "free_cells", CELLS), read(check, "completions", 6),
-             read(check, "next_msn", (start + 6) % MSN_MOD, qp=queue.qp),
-             read(check, "placed", 5), read(check, "wait_losses", 1),
-             read(check, "core_status", 2), read(check, "uncorrectable", 1, memory=11)]
+    early = 150 * US
+    reads = [read(early, "free_cells", CELLS), read(early, "wait_losses", 1),
+             read(early, "next_msn", (start + 6) % MSN_MOD, qp=queue.qp)]
+    check = last + 400 * US
+    reads += [read(check, "free_cells", CELLS), read(check, "completions", 6),
+              read(check, "next_msn", (start + 6) % MSN_MOD, qp=queue.qp),
+              read(check, "placed", 5), read(check, "wait_losses", 1),
+              read(check, "core_status", 2), read(check, "uncorrectable", 1, memory=11)]
     scenario = finish(builder, check + 40 * US, reads,
                       [write(inject, "inject", 2, memory=11)],
                       what="registers, ECC and core global; specification, packet outcomes, "
