@@ -11,7 +11,7 @@ CASE` and `tests/tb/run.sh ecp5 CASE`.
 | Case | Rule (document, section) | Stimulus | Checked |
 |---|---|---|---|
 | wait_loss_record | specification, packet outcomes, completion and completion record | wait_limit 70 µs, desc_delay 250 and xlat_delay 2,000 cycles. QPs 60 to 63 send one-packet messages of 0 to 2 bytes in turn, minimum frames back to back on four ports, 260 packets a QP. QPs 60 to 62 keep the pool full of unused descriptors, and QP 63 has nothing posted until 98 µs after its last frame | every record against the model, which gives each of QP 63's messages status 0x20, discarded 1, holes 0 and first_missing 0. At 88 µs after the last frame free_cells 576, wait_losses 260, placed 780, completions 1,040 and next_msn start + 260 on every QP, before QP 63's producer write. The same 70 µs later |
-| xcache_double_error | registers, ECC and core global; specification, packet outcomes and completion | xlat_delay 2,000 cycles, QP 21 with six one-packet messages of 300 to 900 bytes, each in its own page, posted when the QP is enabled. inject of memory 11 written with 2 at 60 µs, after the fills of the two prefetched pages. The third message's packet at 63 µs, the fourth at 68 µs, then the first, second, fifth and sixth 2 µs apart | 400 µs after the last frame free_cells 576, completions 6, next_msn start + 6, core_status 2 and uncorrectable of memory 11 at 1. The records and payload against the model, which places every packet |
+| xcache_double_error | registers, ECC and core global; specification, packet outcomes, translation cache and completion | xlat_delay 2,000 cycles, QP 21 with six one-packet messages of 300 to 900 bytes, each in its own page, posted when the QP is enabled. inject of memory 11 written with 2 at 60 µs, after the fills of the two prefetched pages. The third message's packet at 63 µs, the fourth at 68 µs, then the first, second, fifth and sixth 2 µs apart | at 150 µs free_cells 576, wait_losses 1 and next_msn start + 6. 400 µs after the last frame the same, with completions 6, placed 5, core_status 2 and uncorrectable of memory 11 at 1. The records and payload against the model, which makes the third message's packet a wait loss |
 | MDIO cases (mdio_write_read, mdio_command_while_busy, core_reset_system_registers, tx_usb_reset_system_registers) | IEEE 802.3 clause 22 (22.2.2.13); rates, local oscillator tolerance | unchanged | the MDIO PHY model requires period × (1 − 100e-6) ≥ 400 ns and high and low times × (1 − 100e-6) ≥ 160 ns, measured at the testbench's clock |
 
 The model counts every posted descriptor as on chip from its producer write, so
@@ -28,11 +28,14 @@ completes when its PSNs are below B and its received packets have outcomes,
 and no descriptor is needed for that. The case reads next_msn of QP 63 before
 its producer write, and the producer write must change none of the records.
 
-The model sees no register_writes, so it knows nothing of the inject in
-xcache_double_error. It places the third message's packet when its fill comes,
-40 µs after the miss and inside the 60 µs wait limit. The record and payload
-of that message are therefore checked as placed, and the case passes only
-with an outcome of placed for the stranded packet.
+The model has no set memory and sees no register_writes, so
+xcache_double_error names the third message's frame in the scenario key
+lost_ways, and the model makes that packet a wait loss. A model without the
+key ignores it and places the packet when its fill comes, 40 µs after the
+miss. The specification makes the packet a wait loss once every translation
+requested for a way before the error has returned, which is by about 120 µs
+here, and a timed event comes at most 12 µs after its deadline. Hence the
+reads at 150 µs.
 
 The MDIO PHY model compares each period inside a frame with the period of the
 frame's start bit, not with 400 ns, so a master slower than 2.5 MHz passes if
@@ -53,10 +56,10 @@ Every case fails in both builds with the same lines.
     FAIL qp 63: 260 completions in msn order (260 in the ring)
 
     xcache_double_error:
-    FAIL 707.898 us: free_cells at 00000024 reads 0000023e (574) with status 00, expected 00000240 (576) under mask ffffffff with status 00
+    FAIL 376.472 us: free_cells at 00000024 reads 0000023e (574) with status 00, expected 00000240 (576) under mask ffffffff with status 00
+    FAIL 377.038 us: wait_losses at 0000090c reads 00000000 (0) with status 00, expected 00000001 (1) under mask ffffffff with status 00
     FAIL 708.448 us: completions at 00000914 reads 00000002 (2) with status 00, expected 00000006 (6) under mask ffffffff with status 00
     FAIL 708.998 us: next_msn[21] at 00004560 reads 00000002 (2) with status 00, expected 00000006 (6) under mask ffffffff with status 00
-    FAIL host memory 010044bd: 00, expected ef
     FAIL qp 21 completion 2: 00000000000000000000000000000000, expected 00000000000000000000019701150002
 
     mdio_write_read:
@@ -68,13 +71,16 @@ on time, but from msn start + 16 on they read message lost (0x40) with holes
 0, first_missing set to the packet's PSN and discarded 0. The testbench shows
 only the first wrong record of a QP. In xcache_double_error core_status and the
 uncorrectable count read as expected, and the third message's payload and the
-records of msns 2 to 5 are missing. power_on_reset_values sends no MDIO frame
-and passes.
+records of msns 2 to 5 are missing. The model of 75d664a does not know
+lost_ways, so there it expects the third message placed. The first version of
+the case (284252d), without lost_ways and the reads at 150 µs, failed with
+125 passed and 15 failed in both builds. power_on_reset_values sends no MDIO
+frame and passes.
 
 | Case | behav | ECP5 |
 |---|---|---|
 | wait_loss_record | 726 passed, 1 failed | 726 passed, 1 failed |
-| xcache_double_error | 125 passed, 15 failed | 125 passed, 15 failed |
+| xcache_double_error | 126 passed, 19 failed | 126 passed, 19 failed |
 | mdio_write_read | 99 passed, 1 failed | 99 passed, 1 failed |
 | mdio_command_while_busy | 83 passed, 1 failed | 83 passed, 1 failed |
 | core_reset_system_registers | 171 passed, 1 failed | 171 passed, 1 failed |
