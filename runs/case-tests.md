@@ -95,4 +95,38 @@ mends are in.
 
 ## Results with the mends
 
+Each mend commit was merged with the test changes in a scratch tree and the
+cases run there. The message-unit mend is 46bcc4d (an expired packet without
+an entry leaves a note, so its message still reports the wait loss), carried
+by 1e82cef. The translation-cache mend is 585773b with the model key of
+f894110, carried by 335fdcc and 7c1eed5. The MDC mend is 9514b50, carried by
+48e0e44.
+
+| Case | 75d664a | 48e0e44 | 335fdcc | fd3d0b9 | 1e82cef | 1e82cef and 7c1eed5 |
+|---|---|---|---|---|---|---|
+| wait_loss_record | fail, both builds | fail, behav | fail, behav | fail, behav | pass, both builds | pass, both builds |
+| xcache_double_error | fail, both builds | fail, behav | pass, both builds | fail, behav | fail, behav | pass, both builds |
+| four MDIO cases | fail, both builds | pass, both builds | mdio_write_read passes, behav | not run | mdio_write_read passes, behav | pass, both builds |
+
+On the merge of 1e82cef and 7c1eed5 with the test changes,
+`tests/tb/run.sh behav regress -j 2` gives 38 passed, 0 failed. On this
+branch after main was merged, tb-regress gives 36 passed, 2 failed (the two
+new cases) and is reported as the listed known miss, and tb-mdio-model gives
+24 passed, 0 failed.
+
 ## Not checked
+
+- wait_loss_record was not run with all 261 messages posted at the start,
+  because the model cannot decide that stimulus. Its failure on 75d664a is
+  the one first seen with it.
+- The testbench prints only the first wrong record of a QP, so the number of
+  message-lost records of QP 63 on 75d664a was not counted.
+- The discard time in xcache_double_error is bounded only by the reads at
+  150 µs. A model without the lost_ways key expects the packet placed.
+- The MDIO model no longer compares the period with the nominal MDC of the
+  Registers document. It checks the clause-22 minimum with the oscillator
+  margin and a steady period inside a frame. No case ran with +osc_ppm.
+- Each case is one stimulus, and no other seed was run. The full top-level
+  set (tag all) and the ECP5 regression set were not run on the merges.
+- While tb-regress is listed as a known miss, a new failure of any other
+  regression case does not fail CI.
