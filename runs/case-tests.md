@@ -67,9 +67,10 @@ Every case fails in both builds with the same lines.
     FAIL MDIO frame format and MDC and MDIO timing at the PHY (448 errors)
 
 In wait_loss_record the reads at 88 µs pass, so QP 63's records are written
-on time, but from msn start + 16 on they read message lost (0x40) with holes
-0, first_missing set to the packet's PSN and discarded 0. The testbench shows
-only the first wrong record of a QP. In xcache_double_error core_status and the
+on time. Its first wrong record is that of msn 16 (start_msn is 0), which
+reads message lost (0x40) with holes 0, first_missing 0x1fdf5b (the packet's
+PSN) and discarded 0. The testbench shows only the first wrong record of a
+QP. In xcache_double_error core_status and the
 uncorrectable count read as expected, and the third message's payload and the
 records of msns 2 to 5 are missing. The model of 75d664a does not know
 lost_ways, so there it expects the third message placed. The first version of
