@@ -97,19 +97,25 @@ mends are in.
 ## Results with the mends
 
 Each mend commit was merged with the test changes in a scratch tree and the
-cases run there. The message-unit mend is 46bcc4d (an expired packet without
-an entry leaves a note, so its message still reports the wait loss), carried
-by 1e82cef. The translation-cache mend is 585773b with the model key of
-f894110, carried by 335fdcc and 7c1eed5. The MDC mend is 9514b50, carried by
-48e0e44.
+cases run there. The message-unit mend of the record is 46bcc4d (an expired
+packet without an entry leaves a note, so its message still reports the wait
+loss), carried by 1e82cef and aa67b82. The translation-cache mend is 585773b
+with the model key of f894110, carried by 335fdcc, 7c1eed5 and 05f3fe6. The
+MDC mend is 9514b50, carried by 48e0e44 and merged into this branch.
 
-| Case | 75d664a | 48e0e44 | 335fdcc | fd3d0b9 | 1e82cef | 1e82cef and 7c1eed5 |
-|---|---|---|---|---|---|---|
-| wait_loss_record | fail, both builds | fail, behav | fail, behav | fail, behav | pass, both builds | pass, both builds |
-| xcache_double_error | fail, both builds | fail, behav | pass, both builds | fail, behav | fail, behav | pass, both builds |
-| four MDIO cases | fail, both builds | pass, both builds | mdio_write_read passes, behav | not run | mdio_write_read passes, behav | pass, both builds |
+| Tree | wait_loss_record | xcache_double_error | four MDIO cases |
+|---|---|---|---|
+| 75d664a | fail, both builds | fail, both builds | fail, both builds |
+| 48e0e44 | fail, behav | fail, behav | pass, both builds |
+| xcache-sets 335fdcc | fail, behav | pass, both builds | mdio_write_read passes, behav |
+| xcache-sets 05f3fe6 | fail, behav | pass, behav | not run |
+| msgunit-rate fd3d0b9 | fail, behav | fail, behav | not run |
+| msgunit-rate 1e82cef | pass, both builds | fail, behav | mdio_write_read passes, behav |
+| msgunit-rate aa67b82 | pass, behav | fail, behav | not run |
+| 1e82cef merged with 7c1eed5 | pass, both builds | pass, both builds | pass, both builds |
+| aa67b82 merged with 05f3fe6 | pass, both builds | pass, both builds | pass, both builds |
 
-On the merge of 1e82cef and 7c1eed5 with the test changes,
+On both merges of the two mends with the test changes,
 `tests/tb/run.sh behav regress -j 2` gives 38 passed, 0 failed. On this
 branch after main was merged, tb-regress gives 36 passed, 2 failed (the two
 new cases) and is reported as the listed known miss, and tb-mdio-model gives
