@@ -112,6 +112,7 @@ module rrs_xcache
     logic [SET_BITS-1:0] set;
     logic                page;
     logic                last;
+    logic                forward;
     logic [XTAG_BITS-1:0] tag;
     logic                fault;
     logic [PPN_BITS-1:0] ppn;
@@ -360,7 +361,10 @@ module rrs_xcache
     end
   end
 
-  // pipeline: issue, two read stages, compare, update, write
+  // pipeline: issue, two read stages, compare, update, write. An op may
+  // follow an op on its set two cycles behind, and then takes its set word
+  // from the write stage instead of the memory. At one or three to five
+  // cycles behind it would read a word that misses a write, so it waits
 
   stage_t s1, s2, s3, sc;
   logic   w_valid;
@@ -393,12 +397,25 @@ module rrs_xcache
   logic [2:0] ops_ahead, requests_ahead;
   logic job_sets_free, pf_set_free, sweep_set_free, fill_set_free, unlink_set_free;
 
-  function automatic logic set_busy(input stage_t a, input stage_t b, input stage_t c,
+  // set_open: an op may issue now; next_open: a second page may issue in
+  // the next cycle, when every op in flight is one stage further on
+  function automatic logic set_open(input stage_t a, input stage_t b, input stage_t c,
                                     input stage_t d, input logic wv,
                                     input logic [SET_BITS-1:0] ws,
                                     input logic [SET_BITS-1:0] set);
-    return in_flight(a, set) || in_flight(b, set) || in_flight(c, set) || in_flight(d, set)
-        || (wv && ws == set);
+    return !in_flight(a, set)
+        && (in_flight(b, set) || !(in_flight(c, set) || in_flight(d, set) || (wv && ws == set)));
+  endfunction
+
+  function automatic logic next_open(input stage_t a, input stage_t b, input stage_t c,
+                                     input stage_t d, input logic [SET_BITS-1:0] set);
+    return in_flight(a, set) || !(in_flight(b, set) || in_flight(c, set) || in_flight(d, set));
+  endfunction
+
+  // a sweep in flight may start a scan, and a fill must not empty the list
+  // under it
+  function automatic logic sweep_in_flight(input stage_t s, input logic [SET_BITS-1:0] set);
+    return s.valid && s.op == OP_SWEEP && s.set == set;
   endfunction
 
   always_comb begin
@@ -408,12 +425,14 @@ module rrs_xcache
   end
 
   assign sweep_next      = (resweep_valid && !busy) ? resweep_set : sweep_set;
-  assign job_sets_free   = !set_busy(s1, s2, s3, sc, w_valid, w_set, job.vpn0[7:0])
-                        && (!job.crossing || !set_busy(s1, s2, s3, sc, w_valid, w_set, job.vpn1[7:0]));
-  assign pf_set_free     = !set_busy(s1, s2, s3, sc, w_valid, w_set, pf_vpn[7:0]);
-  assign sweep_set_free  = !set_busy(s1, s2, s3, sc, w_valid, w_set, sweep_next);
-  assign fill_set_free   = !set_busy(s1, s2, s3, sc, w_valid, w_set, rsp_tag[9:2]);
-  assign unlink_set_free = !set_busy(s1, s2, s3, sc, w_valid, w_set, unlink.set);
+  assign job_sets_free   = set_open(s1, s2, s3, sc, w_valid, w_set, job.vpn0[7:0])
+                        && (!job.crossing || next_open(s1, s2, s3, sc, job.vpn1[7:0]));
+  assign pf_set_free     = set_open(s1, s2, s3, sc, w_valid, w_set, pf_vpn[7:0]);
+  assign sweep_set_free  = set_open(s1, s2, s3, sc, w_valid, w_set, sweep_next);
+  assign fill_set_free   = set_open(s1, s2, s3, sc, w_valid, w_set, rsp_tag[9:2])
+                        && !(sweep_in_flight(s1, rsp_tag[9:2]) || sweep_in_flight(s2, rsp_tag[9:2])
+                             || sweep_in_flight(s3, rsp_tag[9:2]) || sweep_in_flight(sc, rsp_tag[9:2]));
+  assign unlink_set_free = set_open(s1, s2, s3, sc, w_valid, w_set, unlink.set);
 
   // queue room is worked out a cycle ahead, counting one more op issued in
   // between, to keep the adders off the issue path; an unlink may use the
@@ -445,17 +464,27 @@ module rrs_xcache
   end
 
   // the sweep takes two of every three slots that jobs and prefetches want,
-  // which keeps a pass of the 256 sets near 400 cycles under full load
+  // which keeps a pass of the 256 sets near 400 cycles under full load. A
+  // job or prefetch two cycles behind an op on its set goes first, because
+  // a cycle later its set is closed for four cycles
   always_comb begin
-    logic sweep_ok;
+    logic sweep_ok, job_ok, pf_ok, job_window, pf_window;
+    logic take_job, take_pf, take_sweep;
 
-    sweep_ok = sweep_set_free && command_room_reserved;
+    sweep_ok   = sweep_set_free && command_room_reserved;
+    job_ok     = job_valid && !job_second && job_sets_free && job_room;
+    pf_ok      = pf_valid && !pf_known && pf_set_free && pf_room;
+    job_window = in_flight(s2, job.vpn0[7:0]);
+    pf_window  = in_flight(s2, pf_vpn[7:0]);
 
     issue       = '0;
     rsp_pop     = 1'b0;
     unlink_take = 1'b0;
     job_taken   = 1'b0;
     pf_taken    = 1'b0;
+    take_job    = 1'b0;
+    take_pf     = 1'b0;
+    take_sweep  = 1'b0;
 
     if (clearing) begin
       // nothing issues until every set has been written empty
@@ -471,25 +500,40 @@ module rrs_xcache
       issue = '{valid: 1'b1, op: rsp_tag[XTAG_BITS-1] ? OP_BYPASS : OP_FILL, set: rsp_tag[9:2],
                 tag: rsp_tag, fault: rsp_fault, ppn: rsp_ppn, default: '0};
       rsp_pop = 1'b1;
+    end else if (job_ok && job_window) begin
+      take_job = 1'b1;
+    end else if (pf_ok && pf_window) begin
+      take_pf = 1'b1;
     end else if (sweep_turn != 0 && sweep_ok) begin
-      issue = '{valid: 1'b1, op: OP_SWEEP, set: sweep_next, default: '0};
-    end else if (job_valid && !job_second && job_sets_free && job_room) begin
+      take_sweep = 1'b1;
+    end else if (job_ok) begin
+      take_job = 1'b1;
+    end else if (pf_ok) begin
+      take_pf = 1'b1;
+    end else if (sweep_ok) begin
+      take_sweep = 1'b1;
+    end
+
+    if (take_job) begin
       issue = '{valid: 1'b1, op: OP_LOOKUP, set: job.vpn0[7:0], page: 1'b0,
                 last: !job.crossing, job: job_fields(job, 1'b0), default: '0};
       job_taken = !job.crossing;
-    end else if (pf_valid && !pf_known && pf_set_free && pf_room) begin
+    end
+    if (take_pf) begin
       issue = '{valid: 1'b1, op: OP_PREFETCH, set: pf_vpn[7:0], last: 1'b1,
                 job: '{qp: pf_qp, pd: pf_pd, dir: pf_dir, vpn: pf_vpn, default: '0},
                 default: '0};
       pf_taken = 1'b1;
-    end else if (sweep_ok) begin
-      issue = '{valid: 1'b1, op: OP_SWEEP, set: sweep_next, default: '0};
     end
+    if (take_sweep)
+      issue = '{valid: 1'b1, op: OP_SWEEP, set: sweep_next, default: '0};
     if (pf_valid && pf_known)
       pf_taken = 1'b1;
     resweep_pop = issue.valid && issue.op == OP_SWEEP && resweep_valid && !busy;
+    issue.forward = issue.valid && issue.op != OP_BYPASS && in_flight(s2, issue.set);
 
-    set_re    = issue.valid && issue.op != OP_BYPASS;
+    // a forwarded op skips the read, which may meet the write of its set
+    set_re    = issue.valid && issue.op != OP_BYPASS && !issue.forward;
     set_raddr = issue.set;
   end
 
@@ -538,8 +582,10 @@ module rrs_xcache
   // a set read with a double error counts as empty and is written back so;
   // only the states are masked here, and the write clears the rest
   always_comb begin
+    logic [SET_WORD_BITS-1:0] word;
+    word = s3.forward ? w_word : set_rdata;
     for (int i = 0; i < WAYS; i++) begin
-      ways_read[i] = way_t'(set_rdata[i*WAY_BITS +: WAY_BITS]);
+      ways_read[i] = way_t'(word[i*WAY_BITS +: WAY_BITS]);
       if (set_double)
         ways_read[i].state = WAY_INVALID;
     end

@@ -119,6 +119,9 @@ if [ "$mode" != quick ]; then
   # a set emptied by a double error hands out its ways at once
   m=$(plant error-hold "$top" "&& !u_double && !u_held;" ";")
   run mutant-error-hold tb_xcache fail behav "$top" "$m"
+  # an op two cycles behind another on its set reads the stale memory word
+  m=$(plant forward "$top" "word = s3.forward ? w_word : set_rdata;" "word = set_rdata;")
+  run mutant-forward tb_xcache fail behav "$top" "$m"
   # prefetches of pages already in the cache each take a lookup
   m=$(plant prefetch-known "$top" "if (recent_valid[i] && recent_key[i] == {pf_pd, pf_vpn})" "if (1'b0)")
   run mutant-prefetch-known tb_xcache fail behav "$top" "$m"

@@ -237,6 +237,12 @@ module tb_xcache;
     if (dut.cmd_push && dut.cmd_word.kind == rrs_xcache_pkg::CMD_SCAN && int'(dut.sc.op) == 5)
       rescans++;
 
+  // prefetches that reach the set pipeline, from the unit's own issue
+  int prefetch_lookups = 0;
+  always @(posedge clk)
+    if (dut.issue.valid && dut.issue.op == dut.OP_PREFETCH)
+      prefetch_lookups++;
+
   int oc_queue [$];
   int oc_code_queue [$];
   int free_queue [$];
@@ -704,6 +710,7 @@ module tb_xcache;
     start = cycle + 10;
     first_accept = -1;
     prefetch_first = -1;
+    prefetch_lookups = 0;
     for (int k = 0; k < jobs; k++) begin
       int q;
       q = k % 3;
@@ -718,7 +725,74 @@ module tb_xcache;
     if (prefetch_last - prefetch_first > 8 * (jobs - 1) + 8)
       fail("prefetches were not taken at one every 8 cycles");
     expect_tally(T_WAY_REQUESTS, 3, "way request");
+    if (prefetch_lookups != 3)
+      fail($sformatf("%0d prefetches were looked up, expected one a page", prefetch_lookups));
     end_test("shared pages at line rate");
+  endtask
+
+  // jobs to four pages of one set, offered back to back, issue at the
+  // job port's own rate of one every 2 cycles. Four misses to the set come
+  // first, each two cycles behind the last, and take one way each
+  task automatic test_same_set(int jobs);
+    begin_test("same set back to back");
+    for (int k = 0; k < 4; k++)
+      map_fresh(14, page_va(40, 60 + k));
+    for (int k = 0; k < 4; k++)
+      add_job(120 + k, 14, page_va(40, 60 + k, 16 * k), 2);
+    drain();
+    expect_tally(T_WAY_REQUESTS, 4, "way request");
+    snapshot();
+    first_accept = -1;
+    for (int k = 0; k < jobs; k++)
+      add_job(120 + k % 4, 14, page_va(40, 60 + k % 4, (k / 4) * 64 % 4096), 2);
+    drain();
+    $display("stat same set: %0d jobs accepted over %0d cycles", jobs, last_accept - first_accept);
+    if (last_accept - first_accept > 2 * (jobs - 1) + 4)
+      fail("jobs to one set were not taken at one every 2 cycles");
+    expect_delta(R_REQUESTS, 0, "request");
+    end_test("same set back to back");
+  endtask
+
+  // four qps at line rate whose buffers start 4 MiB apart and advance two
+  // pages a message, so that their pages reach each set together. The four
+  // jobs of a message are offered together every 32 cycles, each with the
+  // prefetch of its qp's buffer two messages on
+  task automatic test_pages_in_step(int messages);
+    longint start;
+    begin_test("pages in step at line rate");
+    emu_delay = 2250;
+    for (int n = 0; n < messages; n++)
+      for (int q = 0; q < 4; q++)
+        map_fresh(15, 32'h1000_0000 + 32'(q) * 32'h40_0000 + 32'(n) * 32'h2000);
+    run_cycles(10);
+    start = cycle + 10;
+    first_accept = -1;
+    prefetch_first = -1;
+    stall_cycles = 0;
+    for (int n = 0; n < messages; n++)
+      for (int q = 0; q < 4; q++) begin
+        logic [31:0] base;
+        base = 32'h1000_0000 + 32'(q) * 32'h40_0000;
+        // a prefetched page that no job uses would stay unreplaceable
+        if (n + 2 < messages)
+          add_prefetch(130 + q, 15, (base + 32'(n + 2) * 32'h2000) >> 12, start + 32 * n);
+        add_job(130 + q, 15, base + 32'(n) * 32'h2000 + 32'($urandom % 4094), 2,
+                EXPECT_PLACED, start + 32 * n);
+      end
+    drain();
+    $display("stat pages in step: %0d jobs accepted over %0d cycles, %0d stall cycles, %0d prefetches over %0d cycles",
+             4 * messages, last_accept - first_accept, stall_cycles, 4 * (messages - 2),
+             prefetch_last - prefetch_first);
+    if (last_accept - first_accept > 8 * (4 * messages - 1) + 8)
+      fail("jobs were not taken at one every 8 cycles");
+    if (prefetch_last - prefetch_first > 8 * (4 * messages - 1) + 8)
+      fail("prefetches were not taken at one every 8 cycles");
+    // the port takes a job every 2 cycles, so the second to fourth jobs of
+    // a message wait a cycle each
+    if (stall_cycles > 2 * 4 * messages)
+      fail($sformatf("jobs waited %0d cycles, more than 2 a job", stall_cycles));
+    emu_delay = 50;
+    end_test("pages in step at line rate");
   endtask
 
   // a page that a prefetch has seen, once evicted, is prefetched again
@@ -1125,6 +1199,8 @@ module tb_xcache;
     test_prefetch_use();
     test_idle_prefetch_set();
     test_shared_pages(192);
+    test_same_set(64);
+    test_pages_in_step(jobs / 4);
     test_prefetch_evicted();
     test_faults();
     test_page_crossing();
