@@ -449,13 +449,42 @@ bit set, and a later packet that hits the way faults at once. A packet that
 crosses a page boundary still waits for its other page before its outcome is
 sent, and is a wait loss if that page comes too late.
 
+Every operation of the cache reads its set, changes at most one way and
+writes the set back six cycles after issue (issue, two read cycles, compare,
+update, write). An operation may issue two cycles behind the last operation
+on its set, and then takes that operation's output word from the write stage
+instead of the memory, which would not yet hold it. One to five cycles behind
+is not allowed otherwise, because the memory read would miss a write. One set
+therefore takes an operation every 2 cycles, which is also the rate of the
+job and prefetch ports. A job or prefetch that can issue two cycles behind an
+operation on its set goes ahead of the sweep, since its set is closed for the
+next four cycles. A fill waits while a sweep of its set is in flight, so that
+a scan never starts on a list that the fill has already handed out.
+
 The set memory has no reset. After every reset the cache writes all 256 sets
 empty, one a cycle, and issues nothing until it has finished, so a packet job
-waits up to 256 cycles after a reset. A set read with a double error counts as
-empty and is written back so. Its pending ways may still have fills in flight,
-so that set allocates no way, and its misses go as bypass requests, until no
-request is outstanding. A second such set in that time holds every set in the
-same way. The packets waiting on the lost ways are not recovered.
+waits up to 256 cycles after a reset. The node engine clears its 576 packet
+records in the same way, so the first placement after a reset comes at least
+576 cycles after it.
+
+A set read with a double error counts as empty and is written back so, and
+the wait lists of its pending ways are lost with it. The cache keeps an error
+epoch, one bit that flips at such an error. Every way holds the epoch of its
+allocation, and every packet record the epoch in which the packet parked,
+which pages wait on a bypass request, and which pages still wait at all. The
+need bits are cleared when a packet leaves, so a record with a page still
+needed always belongs to a parked packet. Once every fill of a way allocated
+before the error has been applied (a fill that finds its way gone counts as
+one of them), a page of the old epoch that still waits on a way can only have
+waited on a lost list. The cache then sends the node engine a pass over all
+576 records, one a cycle, which drops each such page. A packet with no page
+left is discarded as a wait loss, and a packet whose other page waits on a
+bypass response is marked expired and ends as a wait loss when that response
+comes. Until the pass, the lost set allocates no way, because its old fills
+are still in flight under their tags, and its misses go as bypass requests. A
+double error in a second set before the pass holds every set in the same way.
+The pass then waits until no fill is outstanding at all and drops every page
+that still waits on a way, whatever its epoch.
 
 Host-write channel
 ~~~~~~~~~~~~~~~~~~

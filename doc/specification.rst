@@ -308,6 +308,17 @@ packet is therefore never held back by the state of a set.
 A translation, a fault included, can be used until the next core reset. The
 host must not change a page-table entry that may have been read since then.
 
+A set whose SECDED word is read with an uncorrectable error is emptied. Its
+translations are fetched again when next needed, and the packets waiting on
+its pending ways lose the link to their translation. Each of them becomes a
+wait loss once every translation requested for a way before the error has
+returned, because the response that comes back can no longer be matched to
+them. A packet that also waits on a bypass request ends when that response
+comes. Until then the set takes no way and its misses are sent as bypass
+requests. If a second set is read with an uncorrectable error in that time,
+no set takes a way until no translation requested for a way is outstanding,
+and the packets of both sets become wait losses then.
+
 Placement
 ~~~~~~~~~
 
@@ -326,7 +337,8 @@ is one of the following.
    length error  length of the message exceeds capacity of its descriptor
    fault         a page of the packet faults; nothing of the packet is written
    wait loss     the packet waited longer than ``wait_limit`` for its descriptor or
-                 a translation and was discarded
+                 a translation, or waited on a translation-cache way that an
+                 uncorrectable error removed, and was discarded
    data error    a double-bit error was read from the packet's payload; the packet
                  is written with the data as read
    ============= ===================================================================

@@ -89,7 +89,8 @@ module rrs_xcache
     OP_FILL,
     OP_BYPASS,
     OP_SWEEP,
-    OP_UNLINK
+    OP_UNLINK,
+    OP_ORPHANS
   } op_t;
 
   // what an op needs from its job or prefetch travels with it
@@ -383,13 +384,30 @@ module rrs_xcache
   page_result_t        first_page;
   unlink_t             held_unlink;
 
+  function automatic logic reads_set(input stage_t s);
+    return s.op != OP_BYPASS && s.op != OP_ORPHANS;
+  endfunction
+
   function automatic logic in_flight(input stage_t s, input logic [SET_BITS-1:0] set);
-    return s.valid && s.op != OP_BYPASS && s.set == set;
+    return s.valid && reads_set(s) && s.set == set;
   endfunction
 
   function automatic logic may_request(input stage_t s);
     return s.valid && (s.op == OP_LOOKUP || s.op == OP_PREFETCH);
   endfunction
+
+  // error epochs: the ways of a set read with a double error are lost with
+  // their wait lists. The epoch flips at the error, and once every fill of
+  // an older way has come back, a packet of the older epoch that still waits
+  // on a way can only have waited on a lost one, so the node engine discards
+  // it. A second error in another set before then waits for a moment with
+  // no fill outstanding and discards every such packet
+  logic                epoch, round_open, round_all;
+  logic [SET_BITS-1:0] round_set;
+  logic [OUT_BITS-1:0] fills_open, old_fills;
+  logic                orphans_due, orphans_in_flight;
+
+  assign orphans_due = round_open && (round_all ? fills_open == 0 : old_fills == 0);
 
   // issue
 
@@ -500,6 +518,8 @@ module rrs_xcache
       issue = '{valid: 1'b1, op: rsp_tag[XTAG_BITS-1] ? OP_BYPASS : OP_FILL, set: rsp_tag[9:2],
                 tag: rsp_tag, fault: rsp_fault, ppn: rsp_ppn, default: '0};
       rsp_pop = 1'b1;
+    end else if (orphans_due && !orphans_in_flight && command_room_reserved) begin
+      issue = '{valid: 1'b1, op: OP_ORPHANS, default: '0};
     end else if (job_ok && job_window) begin
       take_job = 1'b1;
     end else if (pf_ok && pf_window) begin
@@ -530,10 +550,10 @@ module rrs_xcache
     if (pf_valid && pf_known)
       pf_taken = 1'b1;
     resweep_pop = issue.valid && issue.op == OP_SWEEP && resweep_valid && !busy;
-    issue.forward = issue.valid && issue.op != OP_BYPASS && in_flight(s2, issue.set);
+    issue.forward = issue.valid && reads_set(issue) && in_flight(s2, issue.set);
 
     // a forwarded op skips the read, which may meet the write of its set
-    set_re    = issue.valid && issue.op != OP_BYPASS && !issue.forward;
+    set_re    = issue.valid && reads_set(issue) && !issue.forward;
     set_raddr = issue.set;
   end
 
@@ -573,12 +593,6 @@ module rrs_xcache
   logic [1:0]      u_expiring_index;
   logic            u_held;
 
-  // the pending ways that a double error empties may still have fills in
-  // flight under their tags, so such a set takes no new way until no request
-  // is outstanding; a second set in that time holds every set
-  logic                error_hold, error_hold_all;
-  logic [SET_BITS-1:0] error_hold_set;
-
   // a set read with a double error counts as empty and is written back so;
   // only the states are masked here, and the write clears the rest
   always_comb begin
@@ -606,7 +620,9 @@ module rrs_xcache
       end
     end
     u_victim <= pick_victim(ways_read, victim_start);
-    u_held   <= error_hold && (error_hold_all || s3.set == error_hold_set);
+    // the lost pending ways may still have fills in flight under their
+    // tags, so the set takes no new way until the epoch's discard is made
+    u_held   <= round_open && (round_all || s3.set == round_set);
     u_expiring <= 1'b0;
     u_expiring_index <= '0;
     for (int i = WAYS - 1; i >= 0; i--) begin
@@ -632,6 +648,7 @@ module rrs_xcache
   way_t            c_way;
 
   logic ev_request, ev_bypass;
+  logic fill_old, orphans_push;
 
   always_comb begin
     logic [TAG_BITS-1:0] key;
@@ -666,6 +683,8 @@ module rrs_xcache
     c_allocated  = 1'b0;
     cmd_push     = 1'b0;
     cmd_word     = '0;
+    fill_old     = 1'b0;
+    orphans_push = 1'b0;
     xq_push      = 1'b0;
     ev_request   = 1'b0;
     ev_bypass    = 1'b0;
@@ -677,6 +696,7 @@ module rrs_xcache
     if (allocate) begin
       c_way.tag   = key;
       c_way.state = WAY_PENDING;
+      c_way.epoch = epoch;
       c_way.body  = way_list_t'{prefetch: sc.op == OP_PREFETCH,
                                 head_t0: work.t0[STAMP_BITS-1:0],
                                 tail: sc.op == OP_PREFETCH ? NIL : node,
@@ -731,6 +751,9 @@ module rrs_xcache
               cmd_word.kind   = CMD_PARK;
               cmd_word.need   = {work.crossing && c_page.kind != PAGE_HIT, page0.kind != PAGE_HIT};
               cmd_word.append = {work.crossing && c_page.append, page0.append};
+              cmd_word.bypass = {work.crossing && c_page.kind == PAGE_BYPASS,
+                                 page0.kind == PAGE_BYPASS};
+              cmd_word.epoch  = epoch;
               cmd_word.node_a = page0.tail;
               cmd_word.node_b = c_page.tail;
             end
@@ -745,7 +768,9 @@ module rrs_xcache
           ev_request  = allocate;
         end
 
+        // a fill that finds no pending way belongs to a way that was lost
         OP_FILL: begin
+          fill_old = base.state != WAY_PENDING || base.epoch != epoch;
           if (base.state == WAY_PENDING) begin
             c_way.state = (list.prefetch && list.head == NIL) ? WAY_UNUSED : WAY_VALID;
             c_way.body  = 31'(result_t'{fault: sc.fault, ppn: sc.ppn});
@@ -815,6 +840,18 @@ module rrs_xcache
               cmd_word.node_a = held_unlink.first;
               cmd_word.len    = 11'(held_unlink.count);
             end
+          end
+        end
+
+        // the condition is checked again, since an error may have come in
+        // behind the issue
+        OP_ORPHANS: begin
+          if (orphans_due) begin
+            orphans_push  = 1'b1;
+            cmd_push      = 1'b1;
+            cmd_word.kind  = CMD_ORPHANS;
+            cmd_word.epoch = !epoch;
+            cmd_word.all   = round_all;
           end
         end
 
@@ -890,16 +927,19 @@ module rrs_xcache
       victim_start <= '0;
       first_page   <= '0;
       held_unlink  <= '0;
-      error_hold     <= 1'b0;
-      error_hold_all <= 1'b0;
-      error_hold_set <= '0;
+      epoch        <= 1'b0;
+      round_open   <= 1'b0;
+      round_all    <= 1'b0;
+      round_set    <= '0;
+      fills_open   <= '0;
+      old_fills    <= '0;
     end else begin
       s1 <= issue;
       s2 <= s1;
       s3 <= s2;
       sc <= s3;
 
-      w_valid <= (sc.valid && sc.op != OP_BYPASS && c_write) || clearing;
+      w_valid <= (sc.valid && reads_set(sc) && c_write) || clearing;
 
       job_second <= issue.valid && issue.op == OP_LOOKUP && !issue.page && job.crossing;
 
@@ -924,15 +964,35 @@ module rrs_xcache
       if (unlink_take)
         held_unlink <= unlink;
 
+      // a fill is counted from the allocation of its way until it is applied
+      fills_open <= fills_open + OUT_BITS'(c_allocated)
+                  - OUT_BITS'(sc.valid && sc.op == OP_FILL);
+      if (sc.valid && sc.op == OP_FILL && fill_old)
+        old_fills <= old_fills - 1'b1;
+
       if (sc.valid && u_double) begin
-        error_hold     <= 1'b1;
-        error_hold_all <= error_hold_all || (error_hold && error_hold_set != sc.set);
-        error_hold_set <= sc.set;
-      end else if (outstanding == 0) begin
-        error_hold     <= 1'b0;
-        error_hold_all <= 1'b0;
+        if (!round_open) begin
+          epoch      <= !epoch;
+          round_open <= 1'b1;
+          round_set  <= sc.set;
+          old_fills  <= fills_open - OUT_BITS'(sc.op == OP_FILL);
+        end else if (sc.set != round_set) begin
+          round_all <= 1'b1;
+        end
+      end else if (orphans_push) begin
+        round_open <= 1'b0;
+        round_all  <= 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      orphans_in_flight <= 1'b0;
+    else if (issue.valid && issue.op == OP_ORPHANS)
+      orphans_in_flight <= 1'b1;
+    else if (sc.valid && sc.op == OP_ORPHANS)
+      orphans_in_flight <= 1'b0;
   end
 
   always_ff @(posedge clk) begin

@@ -62,13 +62,20 @@ module rrs_xcache_nodes
     S_VISIT_DATA,
     S_SCAN_READ,
     S_SCAN_HOLD,
-    S_SCAN_DATA
+    S_SCAN_DATA,
+    S_ORPHANS,
+    S_CLEAR
   } state_t;
 
   state_t     state;
   cmd_t       cur;
   node_t      node;
   logic [5:0] count;
+
+  // the orphan pass reads a record a cycle and judges it as it arrives,
+  // from the memory output, which holds while no read is made
+  logic [9:0] orphan_next, orphan_pkt;
+  logic       orphan_pending;
 
   // memories; their outputs are registered before use, because the block
   // ram clock-to-output time leaves too little of the cycle
@@ -282,6 +289,15 @@ module rrs_xcache_nodes
   // control
 
   logic take_next, finish;
+  logic [1:0] orphan_lost;
+  logic       orphan_hold;
+
+  always_comb begin
+    orphan_lost = '0;
+    if (orphan_pending && (cur.all || record_rdata.epoch == cur.epoch))
+      orphan_lost = record_rdata.need & ~record_rdata.bypass;
+    orphan_hold = orphan_lost != 0 && (record_rdata.need & ~orphan_lost) == 2'b00 && !out_room;
+  end
 
   assign cmd_ready = take_next;
   assign take_next = (state == S_IDLE || finish) && cmd_valid;
@@ -303,7 +319,7 @@ module rrs_xcache_nodes
     pj_word      = state == S_PLACE
                  ? placement(cur.pkt, cur.mid, cur.len, cur.offset, cur.crossing, cur.ppn0, cur.ppn1)
                  : placement(node[9:0], visit_record.mid, visit_record.len, visit_record.offset,
-                             visit_record.crossing,
+                             record_crossing(visit_record.offset, visit_record.len),
                              visit_page ? visit_other.ppn : visit_result.ppn,
                              visit_page ? visit_result.ppn : visit_other.ppn);
     oc_word      = '0;
@@ -325,7 +341,8 @@ module rrs_xcache_nodes
         if (state == S_PARK) begin
           record_we    = 1'b1;
           record_wdata = '{mid: cur.mid, len: cur.len, offset: cur.offset, t0: cur.t0,
-                           crossing: cur.crossing, need: cur.need, expired: 1'b0, fault: cur.fault};
+                           need: cur.need, bypass: cur.bypass, epoch: cur.epoch,
+                           expired: 1'b0, fault: cur.fault};
         end
         for (int page = 0; page < 2; page++) begin
           if (park_act[page] && (state == S_PARK ? (page == 0 || !park_clash) : page == 1)) begin
@@ -343,10 +360,10 @@ module rrs_xcache_nodes
       end
 
       S_VISIT_DATA: begin
+        record_we    = 1'b1;
+        record_waddr = node[9:0];
+        record_wdata = visit_record;
         if (!visit_done) begin
-          record_we    = 1'b1;
-          record_waddr = node[9:0];
-          record_wdata = visit_record;
           if (cur.kind != CMD_EXPIRED) begin
             node_link_we[visit_page]    = 1'b1;
             node_link_waddr[visit_page] = node[9:0];
@@ -371,6 +388,33 @@ module rrs_xcache_nodes
         node_link_re = 1'b1;
       end
 
+      // a page of the epoch that waits on a way is dropped; a packet with a
+      // bypass page still out is left expired for its response to end
+      S_ORPHANS: begin
+        record_raddr = orphan_next;
+        record_waddr = orphan_pkt;
+        record_wdata = record_rdata;
+        record_wdata.need    = record_rdata.need & ~orphan_lost;
+        record_wdata.expired = 1'b1;
+        if (orphan_lost != 0 && !orphan_hold) begin
+          record_we = 1'b1;
+          if (record_wdata.need == 2'b00) begin
+            oc_push   = 1'b1;
+            free_push = 1'b1;
+            oc_word   = {record_rdata.mid, OC_WAIT_LOSS};
+            free_word = orphan_pkt;
+          end
+        end
+        record_re = !orphan_hold && orphan_next != 10'(CELLS);
+        finish    = !orphan_hold && orphan_next == 10'(CELLS);
+      end
+
+      S_CLEAR: begin
+        record_we    = 1'b1;
+        record_waddr = orphan_next;
+        record_wdata = '0;
+      end
+
       default: ;
     endcase
 
@@ -389,12 +433,15 @@ module rrs_xcache_nodes
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state        <= S_IDLE;
-      cur          <= '0;
-      node         <= NIL;
-      count        <= '0;
-      unlink_valid <= 1'b0;
-      unlink       <= '0;
+      state          <= S_CLEAR;
+      cur            <= '0;
+      node           <= NIL;
+      count          <= '0;
+      unlink_valid   <= 1'b0;
+      unlink         <= '0;
+      orphan_next    <= '0;
+      orphan_pkt     <= '0;
+      orphan_pending <= 1'b0;
     end else begin
       if (unlink_take)
         unlink_valid <= 1'b0;
@@ -414,6 +461,19 @@ module rrs_xcache_nodes
         S_PARK:
           if (!finish && !stall)
             state <= S_PARK_SECOND;
+        S_ORPHANS:
+          if (!orphan_hold) begin
+            orphan_pending <= record_re;
+            orphan_pkt     <= orphan_next;
+            orphan_next    <= orphan_next + 10'(record_re);
+          end
+        // the records are cleared after a reset, so that the orphan pass
+        // never takes an old word for a parked packet
+        S_CLEAR: begin
+          orphan_next <= orphan_next + 1'b1;
+          if (orphan_next == 10'(CELLS - 1))
+            state <= S_IDLE;
+        end
         S_SCAN_READ:
           state <= S_SCAN_HOLD;
         S_SCAN_HOLD:
@@ -448,10 +508,13 @@ module rrs_xcache_nodes
         cur   <= cmd;
         node  <= cmd.node_a;
         count <= (cmd.kind == CMD_EXPIRED) ? 6'(cmd.len) : 6'd0;
+        orphan_next    <= '0;
+        orphan_pending <= 1'b0;
         case (cmd.kind)
           CMD_PLACE:   state <= S_PLACE;
           CMD_PARK:    state <= S_PARK;
           CMD_SCAN:    state <= S_SCAN_READ;
+          CMD_ORPHANS: state <= S_ORPHANS;
           default:     state <= S_VISIT_READ;
         endcase
       end

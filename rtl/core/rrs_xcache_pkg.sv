@@ -38,9 +38,11 @@ package rrs_xcache_pkg;
     node_t                 head;
   } way_list_t;
 
+  // epoch: the error epoch in which the way was allocated
   typedef struct packed {
     logic [TAG_BITS-1:0] tag;
     way_state_t          state;
+    logic                epoch;
     logic [30:0]         body;
   } way_t;
 
@@ -49,17 +51,24 @@ package rrs_xcache_pkg;
 
   // parked packet, one per packet number; its stamp is wider than a list
   // head's because a packet that waits on a bypass is judged only when the
-  // response comes
+  // response comes. need is cleared when the packet leaves, so that a record
+  // with a page still needed always belongs to a parked packet
   typedef struct packed {
     logic [10:0]                  mid;
     logic [10:0]                  len;
     logic [11:0]                  offset;
     logic [RECORD_STAMP_BITS-1:0] t0;
-    logic                         crossing;
     logic [1:0]                   need;
+    logic [1:0]                   bypass;
+    logic                         epoch;
     logic                         expired;
     logic                         fault;
   } record_t;
+
+  // the record has no room for the crossing bit, so it is worked out again
+  function automatic logic record_crossing(input logic [11:0] offset, input logic [10:0] len);
+    return 13'(offset) + 13'(len) > 13'd4096;
+  endfunction
 
   // link entry: next node while the page waits, its result once known
   typedef struct packed {
@@ -73,7 +82,8 @@ package rrs_xcache_pkg;
     CMD_WALK    = 3'd2,
     CMD_BYPASS  = 3'd3,
     CMD_SCAN    = 3'd4,
-    CMD_EXPIRED = 3'd5
+    CMD_EXPIRED = 3'd5,
+    CMD_ORPHANS = 3'd6
   } cmd_kind_t;
 
   // command from the set pipeline to the node engine; fields are shared
@@ -88,6 +98,9 @@ package rrs_xcache_pkg;
     logic                         crossing;
     logic [1:0]                   need;
     logic [1:0]                   append;   // park: page joins a list after node_a or node_b
+    logic [1:0]                   bypass;   // park: page waits on a bypass request
+    logic                         epoch;    // park: error epoch; orphans: epoch to discard
+    logic                         all;      // orphans: discard every epoch
     logic [PPN_BITS-1:0]          ppn0;     // walk and bypass: the result
     logic [PPN_BITS-1:0]          ppn1;
     logic                         fault;    // walk and bypass: the result; place and park: a hit on a kept fault

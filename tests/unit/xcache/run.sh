@@ -114,7 +114,7 @@ if [ "$mode" != quick ]; then
   m=$(plant kept-fault "$top" "result_t'{fault: sc.fault, ppn: sc.ppn}" "result_t'{fault: 1'b0, ppn: sc.ppn}")
   run mutant-kept-fault tb_xcache fail behav "$top" "$m"
   # the set memory keeps its ways through a reset
-  m=$(plant clear "$top" "(sc.valid && sc.op != OP_BYPASS && c_write) || clearing;" "(sc.valid && sc.op != OP_BYPASS && c_write);")
+  m=$(plant clear "$top" "(sc.valid && reads_set(sc) && c_write) || clearing;" "(sc.valid && reads_set(sc) && c_write);")
   run mutant-clear tb_xcache fail behav "$top" "$m"
   # a set emptied by a double error hands out its ways at once
   m=$(plant error-hold "$top" "&& !u_double && !u_held;" ";")
@@ -122,6 +122,21 @@ if [ "$mode" != quick ]; then
   # an op two cycles behind another on its set reads the stale memory word
   m=$(plant forward "$top" "word = s3.forward ? w_word : set_rdata;" "word = set_rdata;")
   run mutant-forward tb_xcache fail behav "$top" "$m"
+  # packets on ways lost to a double error are never discarded
+  m=$(plant orphans "$nodes" "if (orphan_lost != 0 && !orphan_hold) begin" "if (1'b0) begin")
+  run mutant-orphans tb_xcache fail behav "$nodes" "$m"
+  # a packet with a bypass page still out is discarded with its lost page
+  m=$(plant orphan-bypass "$nodes" "orphan_lost = record_rdata.need & ~record_rdata.bypass;" "orphan_lost = record_rdata.need;")
+  run mutant-orphan-bypass tb_xcache fail behav "$nodes" "$m"
+  # a packet that leaves keeps its need bits, which the orphan pass reads
+  m=$(plant record-clear "$nodes" "        record_we    = 1'b1;
+        record_waddr = node[9:0];
+        record_wdata = visit_record;
+        if (!visit_done) begin" "        if (!visit_done) begin
+          record_we    = 1'b1;
+          record_waddr = node[9:0];
+          record_wdata = visit_record;")
+  run mutant-record-clear tb_xcache fail behav "$nodes" "$m"
   # prefetches of pages already in the cache each take a lookup
   m=$(plant prefetch-known "$top" "if (recent_valid[i] && recent_key[i] == {pf_pd, pf_vpn})" "if (1'b0)")
   run mutant-prefetch-known tb_xcache fail behav "$top" "$m"

@@ -172,6 +172,8 @@ module tb_xcache;
   int emu_jitter = 0;
   // responses leave in batches of 64 cycles, newest first
   bit emu_reverse = 1'b0;
+  // bypass responses are held back this much longer than fills
+  int bypass_extra = 0;
 
   typedef struct {
     longint due;
@@ -203,6 +205,7 @@ module tb_xcache;
     logic [26:0] pa0, pa1;
     int     len0;
     bit     bypassed;
+    bit     lost;
     longint not_before;
   } job_t;
 
@@ -272,7 +275,7 @@ module tb_xcache;
 
   function automatic void add_job(int qp, int pd, logic [31:0] va, int len,
                                   int expect_code = EXPECT_PLACED, longint not_before = 0,
-                                  int t0_back = 0);
+                                  int t0_back = 0, bit lost = 1'b0);
     job_t j;
     j.pkt = -1;
     j.mid = $urandom % 2048;
@@ -282,6 +285,7 @@ module tb_xcache;
     j.len = len;
     j.expect_code = expect_code;
     j.bypassed = 1'b0;
+    j.lost = lost;
     j.not_before = not_before;
     j.t0 = 16'(t0_back);
     job_queue.push_back(j);
@@ -359,6 +363,8 @@ module tb_xcache;
         last_due[xreq_qp] = r.due;
         if (emu_reverse)
           r.due = (r.due / 64 + 1) * 64;
+        if (xreq_tag[11])
+          r.due += bypass_extra;
         r.seq = request_seq++;
         r.tag = int'(xreq_tag);
         r.result = walk(longint'(xreq_dir), xreq_vpn);
@@ -458,9 +464,9 @@ module tb_xcache;
           if (mid != j.mid || code != j.expect_code)
             fail($sformatf("packet %0d outcome %0d mid %0d, expected %0d mid %0d",
                            p, code, mid, j.expect_code, j.mid));
-          if (code == OC_WAIT_LOSS && !j.bypassed && int'(age) - int'(wait_limit) > max_late)
+          if (code == OC_WAIT_LOSS && !j.bypassed && !j.lost && int'(age) - int'(wait_limit) > max_late)
             max_late = int'(age) - int'(wait_limit);
-          if (code == OC_WAIT_LOSS && !j.bypassed
+          if (code == OC_WAIT_LOSS && !j.bypassed && !j.lost
               && (age <= 16'(wait_limit) || age > 16'(wait_limit) + 16'd12))
             fail($sformatf("packet %0d discarded at age %0d us with a limit of %0d us",
                            p, age, wait_limit));
@@ -1059,6 +1065,66 @@ module tb_xcache;
     end_test("double error with a fill in flight");
   endtask
 
+  // the write of a packet's new way carries a double error, and the sweep
+  // then empties the set with the packet's wait list; once the fills asked
+  // for before the error are back, the packet is discarded as a wait loss
+  task automatic test_lost_ways();
+    begin_test("packets on ways lost to a double error");
+    emu_delay = 2000;
+    for (int k = 0; k < 6; k++)
+      map_fresh(16, page_va(80 + k, 70));
+    add_prefetch(140, 16, page_va(80, 70) >> 12);
+    add_prefetch(140, 16, page_va(81, 70) >> 12);
+    run_cycles(3000);
+    reg_write(R_INJECT, 32'h2);
+    add_job(140, 16, page_va(82, 70, 100), 300, OC_WAIT_LOSS, 0, 0, 1'b1);
+    run_cycles(250);
+    add_job(140, 16, page_va(83, 70, 0), 500);
+    for (int k = 0; k < 4; k++) begin
+      run_cycles(100);
+      add_job(140, 16, page_va(k < 2 ? 80 + k : 82 + k, 70, 200), 400 + 100 * k);
+    end
+    drain();
+    expect_delta(R_UNCORRECTABLE, 1, "uncorrectable");
+    expect_tally(T_WAIT_LOSSES, 1, "wait loss");
+    emu_delay = 50;
+    end_test("packets on ways lost to a double error");
+  endtask
+
+  // a crossing packet loses its first page with the set while its second
+  // page waits on a bypass, and a second set is lost before the first
+  // epoch's fills are back; every set is then held until no fill is out
+  task automatic test_lost_ways_more();
+    begin_test("lost ways with a bypass page and a second set");
+    emu_delay = 2000;
+    for (int k = 0; k < 4; k++)
+      map_fresh(17, page_va(101, 80 + k));
+    map_fresh(17, page_va(100, 90));
+    map_fresh(17, page_va(101, 90));
+    map_fresh(17, page_va(102, 91));
+    for (int k = 0; k < 4; k++)
+      add_prefetch(150, 17, page_va(101, 80 + k) >> 12);
+    run_cycles(200);
+    bypass_extra = 3000;
+    reg_write(R_INJECT, 32'h2);
+    add_job(151, 17, page_va(100, 90, 4000), 200, OC_WAIT_LOSS, 0, 0, 1'b1);
+    run_cycles(600);
+    reg_write(R_INJECT, 32'h2);
+    add_job(152, 17, page_va(102, 91, 0), 64, OC_WAIT_LOSS, 0, 0, 1'b1);
+    drain();
+    bypass_extra = 0;
+    expect_delta(R_UNCORRECTABLE, 2, "uncorrectable");
+    expect_delta(R_BYPASS, 1, "bypass");
+    expect_tally(T_WAIT_LOSSES, 2, "wait loss");
+    // the held sets take ways again
+    snapshot();
+    add_job(152, 17, page_va(102, 91, 64), 64);
+    drain();
+    expect_delta(R_BYPASS, 0, "bypass");
+    emu_delay = 50;
+    end_test("lost ways with a bypass page and a second set");
+  endtask
+
   // a core reset ends every translation, so a page moved during the reset
   // is fetched again
   task automatic test_core_reset();
@@ -1211,6 +1277,8 @@ module tb_xcache;
     test_random(jobs / 2);
     test_fault_crossing();
     test_error_hold();
+    test_lost_ways();
+    test_lost_ways_more();
     test_core_reset();
 
     reg_read(R_OUTSTANDING, value);
