@@ -68,6 +68,9 @@ memory before it loads the scenario's memory list.
    frames          list of {port, time, data, fcs_bad}: data is the frame from the
                    destination MAC address to the end of the pad, without FCS;
                    time is the start of its preamble on the wire
+   lost_ways       list of frame numbers (positions in frames) whose packets
+                   wait on a translation-cache way that an uncorrectable error
+                   in the set memory removes; each such packet is a wait loss
    writes          list of {time, reg, qp, value}: register writes during the run
    register_writes list of {time, reg, value, status}: register writes that the
                    model does not see, each checked for its status (default 0)

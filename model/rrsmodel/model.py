@@ -85,6 +85,7 @@ class Scenario:
         for entry in spec.get("memory", []):
             self.memory.write(entry["addr"], bytes.fromhex(entry["data"]))
         self.frames = [Frame(number, entry) for number, entry in enumerate(spec.get("frames", []))]
+        self.lost_ways = set(spec.get("lost_ways", []))
         self.writes = sorted(spec.get("writes", []), key=lambda write: write["time"])
         self.end = spec["end"]
         self.core_resets = [write["time"] for write in self.writes
@@ -685,6 +686,11 @@ class Model:
                 faulted = faulted or entry["fault"] is not None
             for entry in entries:
                 entry["used"] = True
+            # the translation comes back to a way that a set error removed
+            if arrival.frame.number in sc.lost_ways:
+                arrival.outcome = WAIT_LOSS
+                arrival.outcome_time = min(ready, wait_end) if ready is not None else wait_end
+                continue
             if ready is None or ready > wait_end:
                 if ready is not None and ready - wait_end < GUARD_NS:
                     self.flag(f"qp {arrival.packet.qp} psn {arrival.packet.psn} translation ready "

@@ -109,6 +109,7 @@ class Scenario:
         self.queues = {}
         self.frames = []
         self.writes = []
+        self.lost = []
         self.port_free = [0, 0, 0, 0]
         self.last_start = -1
         self.next_va = 0x1000_0000
@@ -187,6 +188,10 @@ class Scenario:
     def producer(self, queue, time):
         self.write(time, "producer", queue.qp, queue.posted)
 
+    def lose_way(self, frame):
+        """Mark a frame whose packet waits on a way that a set error removes."""
+        self.lost.append(frame.hex())
+
     # output
 
     def to_dict(self, end):
@@ -206,9 +211,13 @@ class Scenario:
         pds = [{"pd": pd, "base": tables.directory}
                for pd, tables in sorted(self.page_tables.items())]
         frames = sorted(self.frames, key=lambda f: (f["time"], f["port"]))
-        return {"config": dict(self.config), "pds": pds, "qps": qps,
-                "memory": self.image.entries(), "frames": frames,
-                "writes": writes, "end": end}
+        scenario = {"config": dict(self.config), "pds": pds, "qps": qps,
+                    "memory": self.image.entries(), "frames": frames,
+                    "writes": writes, "end": end}
+        if self.lost:
+            scenario["lost_ways"] = [number for number, frame in enumerate(frames)
+                                     if frame["data"] in self.lost]
+        return scenario
 
     def run(self, end):
         import rrsmodel
