@@ -137,14 +137,13 @@ pending at any time, and a miss in such a set is sent at once as a bypass
 request.
 
 The cache takes a lookup for every packet and a prefetch for every message. An
-operation holds its set from issue until its write, so one set takes one
-operation every 6 cycles, 8.33 M a second. Buffers that share a page send every
-lookup and prefetch of their QP to one set, and QPs whose pages share va[19:12]
-add to it. Four such QPs at minimum frames would ask for 2 x 5.952 M =
-11.9 M operations a second. A prefetch of one of the last four pages that a
-prefetch found or allocated is therefore dropped at intake, since it would only
-find its page. The set then takes the 5.952 M lookups a second, one every 8.4
-cycles against one every 6.
+operation may issue two cycles behind the last operation on its set, so one set
+takes one operation every 2 cycles, 25 M a second. Buffers that share a page
+send every lookup and prefetch of their QP to one set, and QPs whose pages
+share va[19:12] add to it. At minimum frames at most a lookup, a prefetch and a
+fill per message reach one set, 3 x 5.952 M = 17.9 M operations a second. A
+prefetch of one of the last four pages that a prefetch found or allocated is
+also dropped at intake, since it would only find its page.
 
 The host emulator holds 384 requests. At minimum frames it has 328 translation
 requests and 328 / 8 = 41 descriptor-group requests outstanding, 369 in all.
