@@ -453,8 +453,9 @@ Every operation of the cache reads its set, changes at most one way and
 writes the set back six cycles after issue (issue, two read cycles, compare,
 update, write). An operation may issue two cycles behind the last operation
 on its set, and then takes that operation's output word from the write stage
-instead of the memory, which would not yet hold it. One to five cycles behind
-is not allowed otherwise, because the memory read would miss a write. One set
+instead of the memory, which would not yet hold it. When the last operation
+on its set is one or three to five cycles ahead, it waits, because its memory
+read would miss a write. One set
 therefore takes an operation every 2 cycles, which is also the rate of the
 job and prefetch ports. A job or prefetch that can issue two cycles behind an
 operation on its set goes ahead of the sweep, since its set is closed for the

@@ -122,24 +122,27 @@ if [ "$mode" != quick ]; then
 
   # a fill may start while a lookup of its set is between read and write
   planted fill-interlock $top tb_xcache_hazards xcache \
-    "assign fill_set_free   = !set_busy(s1, s2, s3, sc, w_valid, w_set, rsp_tag[9:2]);" \
-    "assign fill_set_free   = !(w_valid && w_set == rsp_tag[9:2]);" \
+    "assign fill_set_free   = set_open(s1, s2, s3, sc, w_valid, w_set, rsp_tag[9:2])" \
+    "assign fill_set_free   = !(w_valid && w_set == rsp_tag[9:2])" \
     -- "fill before park, way pending for a packet" "fill before park, way pending for a prefetch" \
        "fill before park, second page of a crossing packet"
 
   # a set may be read in the cycle its word is written
   planted write-interlock $top tb_xcache_hazards xcache \
-    "        || (wv && ws == set);" ";" \
+    "in_flight(d, set) || (wv && ws == set)));" "in_flight(d, set)));" \
     -- "fill meets lookup, same page" "fill meets lookup, other page of the set"
 
-  # a lookup or prefetch may read its set while an allocation there is in flight
+  # a lookup or prefetch may read its set while an allocation there is in
+  # flight. A job behind a crossing job reads two cycles behind the second
+  # page at the earliest, where it takes the forwarded word, so the crossing
+  # case cannot show this fault
   planted lookup-interlock $top tb_xcache_hazards xcache \
-    "assign job_sets_free   = !set_busy(s1, s2, s3, sc, w_valid, w_set, job.vpn0[7:0])
-                        && (!job.crossing || !set_busy(s1, s2, s3, sc, w_valid, w_set, job.vpn1[7:0]));" \
+    "assign job_sets_free   = set_open(s1, s2, s3, sc, w_valid, w_set, job.vpn0[7:0])
+                        && (!job.crossing || next_open(s1, s2, s3, sc, job.vpn1[7:0]));" \
     "assign job_sets_free   = !(w_valid && w_set == job.vpn0[7:0]) && !(job.crossing && w_valid && w_set == job.vpn1[7:0]);" \
-    "assign pf_set_free     = !set_busy(s1, s2, s3, sc, w_valid, w_set, pf_vpn[7:0]);" \
+    "assign pf_set_free     = set_open(s1, s2, s3, sc, w_valid, w_set, pf_vpn[7:0]);" \
     "assign pf_set_free     = !(w_valid && w_set == pf_vpn[7:0]);" \
-    -- "double miss, two jobs" "double miss, prefetch and job" "double miss, crossing job and job"
+    -- "double miss, two jobs" "double miss, prefetch and job"
 
   top=rtl/core/rrs_msgunit.sv
   direct="fill before park, descriptor in a slot of its qp"

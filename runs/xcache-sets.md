@@ -1,0 +1,79 @@
+# Translation cache: set rate and ways lost to a double error
+
+## Cause and fix
+
+A set was held from the issue of an operation until its write, so one set took an operation every 6 cycles, and jobs are taken in order, so a job to a busy set held every job behind it. With four QPs whose buffers reach the same sets together, the four lookups of one message index and the prefetches two messages on meet in the same few sets, and rate_pages_in_step lost packets. An operation may now issue two cycles behind the last operation on its set. It then takes that operation's output word from the write stage instead of reading the memory, and its read is not made, so it cannot meet the write in the memory. At one and at three to five cycles behind it still waits. A job or prefetch that can issue two cycles behind goes ahead of the sweep, because a cycle later its set is closed for four cycles. A fill also waits while a sweep of its set is in flight, which the old hold gave by itself, so that a scan never starts on a list that a fill has handed out. One set now takes an operation every 2 cycles, the rate of the job port.
+
+A set read with a double error was written back empty, and the wait lists of its pending ways went with it. The fills that came back found no pending way, and the sweep no longer saw the lists, so their packets kept their cells and their messages never completed. The corrupt word cannot say which packets were on those lists, and the node memories have no room for a set number per packet without another block RAM, so the lost packets are found by elimination. The cache keeps an error epoch that flips at such an error. Every way holds the epoch of its allocation, and every packet record the epoch in which the packet parked, which of its pages wait on a bypass request, and which still wait at all. Records now clear their need bits when the packet leaves and are cleared after a reset, because a stale record would otherwise look like a parked packet. Once every fill of a way allocated before the error has been applied, a page of the old epoch that still waits on a way can only have waited on a lost list. A pass of the node engine over the 576 records, one a cycle, then drops such pages. A packet with no page left is a wait loss and is freed at once, and a packet whose other page waits on a bypass response is marked expired and ends as a wait loss when that response comes. The lost set takes no way until the pass, as before, but it no longer waits for every request in the unit to be answered. A second set lost before the pass holds every set until no fill is outstanding, and the pass then drops waiting pages of every epoch.
+
+The outcome is a wait loss because the packet was received, waited for a translation, and was discarded without any of its data being written, which is what the host already reads from a wait loss (status bit 5 and the discarded count). Placing the packet would need its virtual address and QP again, which only the message unit holds. The reference model does not model the set memory, so a scenario lists such packets under the new key lost_ways. The crossing bit of a record is worked out from offset and length again, which keeps the record at 54 bits in its three block RAMs.
+
+## Runs
+
+Unit testbench, `tests/unit/xcache/run.sh` on 335fdcc, behavioral seeds 1 and 2, ECP5 seed 3 and 15 planted faults, 20 passed and 0 failed. Lines of the behavioral run:
+
+```
+stat same set: 64 jobs accepted over 128 cycles
+stat pages in step: 3000 jobs accepted over 23976 cycles, 3030 stall cycles, 3000 prefetches over 23979 cycles
+stat packets on ways lost to a double error: 6 packets, 5 placed, 6 requests
+stat lost ways with a bypass page and a second set: 3 packets, 1 placed, 8 requests
+```
+
+The same testbench with the RTL of main:
+
+```
+stat same set: 64 jobs accepted over 382 cycles
+error at cycle 6038: jobs to one set were not taken at one every 2 cycles
+error at cycle 32356: jobs waited 9228 cycles, more than 2 a job
+error at cycle 316274: no progress: 1 jobs in flight, 0 queued, 0 responses pending
+error at cycle 517125: no progress: 2 jobs in flight, 0 queued, 0 responses pending
+```
+
+The two double-error cases also stall on 8d08917, which has the set-rate change alone. Four new planted faults are caught: no forwarding (7 tests fail), no discard (2), bypass pages discarded with the lost page (2) and need bits kept when a packet leaves (4). Two old planted faults, no reset clear and no intake drop of known prefetches, were no longer caught by the first version of the new cases. The in-step case left four prefetched ways unused in set 220, so the reset case found its set full and went by bypass whatever the clear did, and the faster set hid a missing intake drop. The in-step case now prefetches only pages that a job uses, and the shared-pages case counts the prefetches that reach the pipeline. A check of the second page of a crossing job that always passes, planted by hand and not kept in the script, makes page-crossing segments fail with a read of a set in the cycle of its write.
+
+The hazard testbench, `tests/unit/hazards/run.sh`, planted its three translation-cache faults in lines that the set rule replaced, so they were moved to the new lines. With them it gives 11 passed and 0 failed, except that the lookup interlock no longer fails the case of a job behind a crossing job. That job reads two cycles behind the second page at the earliest, where it takes the forwarded word, so the case is dropped from that fault's list. The core-level testbench, `tests/unit/core/run.sh all`, gives 20 passed and 0 failed.
+
+Rate case rate_pages_in_step of branch rate-tests (seed 205, behavioral build), run in a copy of each tree with a counter of the cycles in which the job register waited on its set and in which the message unit's job output was held:
+
+```
+main:  FAIL rate: completions fell behind at 606.801 us, 1456 records against 1457 frames that ended 90 us before; at most 4552 behind, at 1444.184 us
+main:  FAIL rate: completions stopped at 2272 of 6560 records, the last at 1480.488 us, 106.486 us after the last frame ends and 24.341 us before this report
+head:  PASS  rate_pages_in_step: 9188 passed, 0 failed (238 s)
+```
+
+On the head, seed 1 passes as well, with 6,560 records, a peak of 292 cells and a record lag of 50.15 µs. Seed 1 was not run on main. The waiting counts below cover the whole 1,000 µs window, and on main fewer jobs reach the cache once its completions fall behind at 607 µs.
+
+| Figure | main 75d664a | 335fdcc |
+|---|---|---|
+| records written | 2,272 of 6,560 | 6,560 of 6,560 |
+| wait losses | 4,055 | 0 |
+| peak cells | 576 of 576 | 289 of 576 |
+| record lag | 854.66 µs | 49.54 µs (bound 90) |
+| cycles a job waited on its set | 2,902 of 50,086 | 2,079 of 50,086 |
+| cycles the job output was held | 2,835 of 50,086 | 2,225 of 50,086 |
+| same-set jobs back to back (unit) | 382 cycles for 64 | 128 cycles for 64 |
+| packets on lost ways (unit) | never freed | wait loss, freed |
+
+Top level, `tests/tb/run.sh behav all -j 2` on 705e7ab: all 54 cases pass. `tests/tb/run.sh ecp5 all -j 2` on 335fdcc, after the merge of main: 50 pass, and the four MDIO cases (mdio_write_read, mdio_command_while_busy, core_reset_system_registers, tx_usb_reset_system_registers) fail with `mdio: error: MDC period of 440.0 ns inside a frame`. That is main's MDC of clk_core / 22 against the MDIO PHY model of this tree, which still expects 400 ns, and it does not involve the translation cache.
+
+The regression case xcache_double_error of branch case-tests (its scenario lists the stranded packet under lost_ways) was run in a copy of 335fdcc, and it passes in both builds with 137 checks, among them free_cells 576, wait_losses 1, placed 5, completions 6, core_status 2 and one uncorrectable error of memory 11. On main, behavioral build:
+
+```
+FAIL  xcache_double_error: 126 passed, 19 failed (16 s)
+FAIL 707.898 us: free_cells at 00000024 reads 0000023e (574) with status 00, expected 00000240 (576) under mask ffffffff with status 00
+FAIL 708.448 us: completions at 00000914 reads 00000002 (2) with status 00, expected 00000006 (6) under mask ffffffff with status 00
+```
+
+Out of context, `flow/ooc.sh rrs_xcache build/ooc/xcache 66.7 ...` on seed 1:
+
+| RTL | LUT4 | Carry | FF | LUT-RAM blocks | EBRs | Logic cells | Routed Fmax |
+|---|---|---|---|---|---|---|---|
+| main 75d664a | 3,603 | 260 | 2,580 | 49 | 11 | 4,571 | 90.18 MHz |
+| set forwarding, 8d08917 | 3,748 | 260 | 2,583 | 49 | 11 | 4,716 | 80.98 MHz |
+| both mends, 585773b | 4,058 | 287 | 2,648 | 50 | 11 | 5,106 | 81.63 MHz |
+
+The critical path after the mends runs from the compare registers through the update stage into the command queue, 12.25 ns, of which 9.70 ns is routing. A run of the same RTL before the crossing function of the record took its final form gave 77.65 MHz and 5,123 cells. Main gave 90.18 MHz in the same flow, against 78.68 MHz in runs/xcache-mends.md.
+
+## Not checked
+
+The Murphi pipeline model keys its lookups at the level of a table entry with its own bypasses, and it models neither the set word nor the epochs, so the forwarding and the discard of lost packets were not model-checked. The change was not reviewed as the design-review table requires. Only rate_pages_in_step on seed 205 in the behavioral build was run of the rate cases. The node memories (records and links) have no SECDED. The discard pass holds the node engine for 576 cycles, about 11.5 µs, in which no placement is made, and no case measures its effect at line rate. Only seed 1 was placed and routed out of context, and hold is not reported.
