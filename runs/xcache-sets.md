@@ -31,9 +31,9 @@ error at cycle 517125: no progress: 2 jobs in flight, 0 queued, 0 responses pend
 
 The two double-error cases also stall on 8d08917, which has the set-rate change alone. Four new planted faults are caught: no forwarding (7 tests fail), no discard (2), bypass pages discarded with the lost page (2) and need bits kept when a packet leaves (4). Two old planted faults, no reset clear and no intake drop of known prefetches, were no longer caught by the first version of the new cases. The in-step case left four prefetched ways unused in set 220, so the reset case found its set full and went by bypass whatever the clear did, and the faster set hid a missing intake drop. The in-step case now prefetches only pages that a job uses, and the shared-pages case counts the prefetches that reach the pipeline. A check of the second page of a crossing job that always passes, planted by hand and not kept in the script, makes page-crossing segments fail with a read of a set in the cycle of its write.
 
-The hazard testbench, `tests/unit/hazards/run.sh`, planted its three translation-cache faults in lines that the set rule replaced, so they were moved to the new lines. With them it gives 11 passed and 0 failed, except that the lookup interlock no longer fails the case of a job behind a crossing job. That job reads two cycles behind the second page at the earliest, where it takes the forwarded word, so the case is dropped from that fault's list. The core-level testbench, `tests/unit/core/run.sh all`, gives 20 passed and 0 failed.
+The hazard testbench, `tests/unit/hazards/run.sh`, planted its three translation-cache faults in lines that the set rule replaced, so they were moved to the new lines. The lookup interlock then no longer failed the case of a job behind a crossing job. That job reads two cycles behind the second page at the earliest, where it takes the forwarded word, so the case was dropped from that fault's list. The testbench then gives 11 passed and 0 failed. The core-level testbench, `tests/unit/core/run.sh all`, gives 20 passed and 0 failed.
 
-Rate case rate_pages_in_step of branch rate-tests (seed 205, behavioral build), run in a copy of each tree with a counter of the cycles in which the job register waited on its set and in which the message unit's job output was held:
+The rate case rate_pages_in_step, not yet in this tree, was run from its generator in a copy of each tree (seed 205, behavioral build), with a counter of the cycles in which the job register waited on its set and in which the message unit's job output was held:
 
 ```
 main:  FAIL rate: completions fell behind at 606.801 us, 1456 records against 1457 frames that ended 90 us before; at most 4552 behind, at 1444.184 us
@@ -41,7 +41,7 @@ main:  FAIL rate: completions stopped at 2272 of 6560 records, the last at 1480.
 head:  PASS  rate_pages_in_step: 9188 passed, 0 failed (238 s)
 ```
 
-On the head, seed 1 passes as well, with 6,560 records, a peak of 292 cells and a record lag of 50.15 µs. Seed 1 was not run on main. The waiting counts below cover the whole 1,000 µs window, and on main fewer jobs reach the cache once its completions fall behind at 607 µs.
+On the head, seed 1 passes as well, with 6,560 records, a peak of 292 cells and a record lag of 50.15 µs. Seed 1 was not run on main. The waiting counts below cover the whole 1,000 µs window, which on main includes the time after its completions fell behind at 607 µs.
 
 | Figure | main 75d664a | 335fdcc |
 |---|---|---|
@@ -56,7 +56,7 @@ On the head, seed 1 passes as well, with 6,560 records, a peak of 292 cells and 
 
 Top level, `tests/tb/run.sh behav all -j 2` on 705e7ab: all 54 cases pass. `tests/tb/run.sh ecp5 all -j 2` on 335fdcc, after the merge of main: 50 pass, and the four MDIO cases (mdio_write_read, mdio_command_while_busy, core_reset_system_registers, tx_usb_reset_system_registers) fail with `mdio: error: MDC period of 440.0 ns inside a frame`. That is main's MDC of clk_core / 22 against the MDIO PHY model of this tree, which still expects 400 ns, and it does not involve the translation cache.
 
-The regression case xcache_double_error of branch case-tests (its scenario lists the stranded packet under lost_ways) was run in a copy of 335fdcc, and it passes in both builds with 137 checks, among them free_cells 576, wait_losses 1, placed 5, completions 6, core_status 2 and one uncorrectable error of memory 11. On main, behavioral build:
+The regression case xcache_double_error, also not yet in this tree (its scenario lists the stranded packet under lost_ways), was run in a copy of 335fdcc, and it passes in both builds with 137 checks, among them free_cells 576, wait_losses 1, placed 5, completions 6, core_status 2 and one uncorrectable error of memory 11. On main, behavioral build:
 
 ```
 FAIL  xcache_double_error: 126 passed, 19 failed (16 s)
@@ -76,4 +76,4 @@ The critical path after the mends runs from the compare registers through the up
 
 ## Not checked
 
-The Murphi pipeline model keys its lookups at the level of a table entry with its own bypasses, and it models neither the set word nor the epochs, so the forwarding and the discard of lost packets were not model-checked. The change was not reviewed as the design-review table requires. Only rate_pages_in_step on seed 205 in the behavioral build was run of the rate cases. The node memories (records and links) have no SECDED. The discard pass holds the node engine for 576 cycles, about 11.5 µs, in which no placement is made, and no case measures its effect at line rate. Only seed 1 was placed and routed out of context, and hold is not reported.
+The Murphi pipeline model keys its lookups at the level of a table entry with its own bypasses, and it models neither the set word nor the epochs, so the forwarding and the discard of lost packets were not model-checked. The change was not reviewed as the design-review table requires. Of the rate cases only rate_pages_in_step was run, on seeds 205 and 1 on the head and 205 on main, in the behavioral build alone. The cases rate_pages_spread and rate_one_qp_late and the older rate cases were not run. The node memories (records and links) have no SECDED. The discard pass holds the node engine for 576 cycles, about 11.5 µs, in which no placement is made, and no case measures its effect at line rate. Only seed 1 was placed and routed out of context, and hold is not reported.
