@@ -41,7 +41,7 @@ main:  FAIL rate: completions stopped at 2272 of 6560 records, the last at 1480.
 head:  PASS  rate_pages_in_step: 9188 passed, 0 failed (238 s)
 ```
 
-On the head, seed 1 passes as well, with 6,560 records, a peak of 292 cells and a record lag of 50.15 µs. Seed 1 was not run on main. The waiting counts below cover the whole 1,000 µs window, which on main includes the time after its completions fell behind at 607 µs.
+On the head, seed 205 passes in the ECP5 build with the same figures, and seed 1 passes in the behavioral build with 6,560 records, a peak of 292 cells and a record lag of 50.15 µs. Seed 1 was not run on main. The full-size rate case rate_full_frames passes in the behavioral build on the head with 452,125 frames/s, 462.98 MB/s of payload and at most 88 cells, the figures of runs/rates-1.md. The waiting counts below cover the whole 1,000 µs window, which on main includes the time after its completions fell behind at 607 µs.
 
 | Figure | main 75d664a | 335fdcc |
 |---|---|---|
@@ -76,4 +76,4 @@ The critical path after the mends runs from the compare registers through the up
 
 ## Not checked
 
-The Murphi pipeline model keys its lookups at the level of a table entry with its own bypasses, and it models neither the set word nor the epochs, so the forwarding and the discard of lost packets were not model-checked. The change was not reviewed as the design-review table requires. Of the rate cases only rate_pages_in_step was run, on seeds 205 and 1 on the head and 205 on main, in the behavioral build alone. The cases rate_pages_spread and rate_one_qp_late and the older rate cases were not run. The node memories (records and links) have no SECDED. The discard pass holds the node engine for 576 cycles, about 11.5 µs, in which no placement is made, and no case measures its effect at line rate. Only seed 1 was placed and routed out of context, and hold is not reported.
+The Murphi pipeline model keys its lookups at the level of a table entry with its own bypasses, and it models neither the set word nor the epochs, so the forwarding and the discard of lost packets were not model-checked. The change was not reviewed as the design-review table requires. Of the rate cases only rate_pages_in_step (seed 205 in both builds and seed 1 in the behavioral build on the head, seed 205 in the behavioral build on main) and rate_full_frames (behavioral, head) were run. The cases rate_pages_spread and rate_one_qp_late and the other minimum-frame cases were not run. The node memories (records and links) have no SECDED. The discard pass holds the node engine for 576 cycles, about 11.5 µs, in which no placement is made, and no case measures its effect at line rate. Only seed 1 was placed and routed out of context, and hold is not reported.
