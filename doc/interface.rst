@@ -194,6 +194,16 @@ is correct, and the reference model either decides the case by keeping events
    Two misses in a full set                   Each sends its own bypass request.
    Wait-limit expiry and the arrival of the   The packet is placed or discarded as a wait
    awaited descriptor or fill                 loss. The order is free.
+   A miss and the read of its set with an     A miss that waits on a pending way of the
+   uncorrectable error                        set when the error is read is a wait loss. A
+                                              later miss is sent as a bypass request.
+                                              Within six cycles of the error read the
+                                              order is free.
+   A fill and the read of its set with an     A fill applied before the error gives its
+   uncorrectable error                        packets their outcome. After it, the fill
+                                              finds no pending way and its packets are
+                                              wait losses. Within six cycles of the error
+                                              read the order is free.
    ========================================== ==============================================
 
 .. table:: Host memory

@@ -449,7 +449,13 @@ bit set, and a later packet that hits the way faults at once. A packet that
 crosses a page boundary still waits for its other page before its outcome is
 sent, and is a wait loss if that page comes too late.
 
-Every operation of the cache reads its set, changes at most one way and
+The cache has a set pipeline and a node engine. The set pipeline takes
+lookups, prefetches, fills, bypass responses and the sweep, which reads every
+set in turn to find a wait-list head past its wait limit. The node engine
+keeps a record and two wait-list links per packet number, and places, parks,
+walks and discards packets on commands from the set pipeline, in order.
+
+Every operation of the set pipeline reads its set, changes at most one way and
 writes the set back six cycles after issue (issue, two read cycles, compare,
 update, write). An operation may issue two cycles behind the last operation
 on its set, and then takes that operation's output word from the write stage
@@ -486,6 +492,14 @@ are still in flight under their tags, and its misses go as bypass requests. A
 double error in a second set before the pass holds every set in the same way.
 The pass then waits until no fill is outstanding at all and drops every page
 that still waits on a way, whatever its epoch.
+
+The two lookups of a packet that crosses a page issue in consecutive cycles,
+so the epoch can change between its two parks only by an error in the first
+lookup's own set, and that page then waits on a bypass request. The epoch does
+not flip again until the pass has been sent, and the pass sees the records as
+they stand when it starts, because the node engine takes its commands in
+order. An injected error is seen by the next operation on its set, also when
+that operation takes the word forwarded from the write that carries it.
 
 Host-write channel
 ~~~~~~~~~~~~~~~~~~

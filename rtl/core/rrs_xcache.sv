@@ -594,13 +594,21 @@ module rrs_xcache
   logic            u_held;
 
   // a set read with a double error counts as empty and is written back so;
-  // only the states are masked here, and the write clears the rest
+  // only the states are masked here, and the write clears the rest. A
+  // forwarded op takes the injected error of the write it forwards from, as
+  // the read it skips would have, so that an injection is always seen by the
+  // next op on its set
+  logic word_single, word_double;
+
   always_comb begin
     logic [SET_WORD_BITS-1:0] word;
-    word = s3.forward ? w_word : set_rdata;
+    word        = s3.forward ? w_word : set_rdata;
+    word_double = s3.forward ? w_valid && (inject_double || inject_double_armed) : set_double;
+    word_single = s3.forward ? w_valid && !word_double && (inject_single || inject_single_armed)
+                             : set_single;
     for (int i = 0; i < WAYS; i++) begin
       ways_read[i] = way_t'(word[i*WAY_BITS +: WAY_BITS]);
-      if (set_double)
+      if (word_double)
         ways_read[i].state = WAY_INVALID;
     end
   end
@@ -609,8 +617,8 @@ module rrs_xcache
     logic [TAG_BITS-1:0] key;
     key = {s3.job.pd, s3.job.vpn[19:8]};
     ways_in  <= ways_read;
-    u_single <= set_single;
-    u_double <= set_double;
+    u_single <= word_single;
+    u_double <= word_double;
     u_hit    <= 1'b0;
     u_hit_index <= '0;
     for (int i = WAYS - 1; i >= 0; i--) begin

@@ -60,6 +60,9 @@ build() {
 # run NAME TOP EXPECT WRAPPERS FILE_TO_REPLACE REPLACEMENT [plusargs]
 run() {
   local name=$1 top=$2 expect=$3 wraps=$4 target=$5 replacement=$6; shift 6
+  if [ "$target" != none ] && [ ! -e "$replacement" ]; then
+    echo "FAIL  $name: the planted fault does not apply"; runs_failed=$((runs_failed + 1)); return
+  fi
   if ! build "$name" "$top" "$wraps" "$target" "$replacement"; then
     echo "FAIL  $name: verilator build failed, see $out/$name/build.log"; runs_failed=$((runs_failed + 1)); return
   fi
@@ -67,10 +70,13 @@ run() {
   judge "$name" "$out/$name/sim.log" "$expect"
 }
 
-# planted faults, each in a copy of one file that the testbenches must reject
+# planted faults, each in a copy of one file that the testbenches must reject;
+# a copy left by an earlier run is removed first, so that a fault that no
+# longer matches its line cannot run from it
 plant() {
   local name=$1 file=$2 from=$3 to=$4 copy=$out/$1.sv
-  python3 - "$file" "$from" "$to" "$copy" <<'EOF'
+  rm -f "$copy"
+  python3 - "$file" "$from" "$to" "$copy" <<'EOF' >&2 || return 0
 import sys
 src = open(sys.argv[1]).read()
 if src.count(sys.argv[2]) != 1:
@@ -120,8 +126,11 @@ if [ "$mode" != quick ]; then
   m=$(plant error-hold "$top" "&& !u_double && !u_held;" ";")
   run mutant-error-hold tb_xcache fail behav "$top" "$m"
   # an op two cycles behind another on its set reads the stale memory word
-  m=$(plant forward "$top" "word = s3.forward ? w_word : set_rdata;" "word = set_rdata;")
+  m=$(plant forward "$top" "word        = s3.forward ? w_word : set_rdata;" "word        = set_rdata;")
   run mutant-forward tb_xcache fail behav "$top" "$m"
+  # an op that forwards from a write carrying an injected error misses it
+  m=$(plant forward-error "$top" "word_double = s3.forward ? w_valid && (inject_double || inject_double_armed) : set_double;" "word_double = s3.forward ? 1'b0 : set_double;")
+  run mutant-forward-error tb_xcache fail behav "$top" "$m"
   # packets on ways lost to a double error are never discarded
   m=$(plant orphans "$nodes" "if (orphan_lost != 0 && !orphan_hold) begin" "if (1'b0) begin")
   run mutant-orphans tb_xcache fail behav "$nodes" "$m"

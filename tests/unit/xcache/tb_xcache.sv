@@ -1125,6 +1125,25 @@ module tb_xcache;
     end_test("lost ways with a bypass page and a second set");
   endtask
 
+  // an injected double error lands on the write of a new way, and the next
+  // job to the set follows two cycles behind and takes that word forwarded;
+  // it must see the error as a read of the memory would have
+  task automatic test_injection_chain();
+    begin_test("injection under a two-cycle chain");
+    emu_delay = 500;
+    map_fresh(18, page_va(45, 100));
+    map_fresh(18, page_va(45, 101));
+    reg_write(R_INJECT, 32'h2);
+    add_job(160, 18, page_va(45, 100, 0), 64, OC_WAIT_LOSS, 0, 0, 1'b1);
+    add_job(160, 18, page_va(45, 101, 0), 64);
+    drain();
+    expect_delta(R_UNCORRECTABLE, 1, "uncorrectable");
+    expect_delta(R_BYPASS, 1, "bypass");
+    expect_tally(T_WAIT_LOSSES, 1, "wait loss");
+    emu_delay = 50;
+    end_test("injection under a two-cycle chain");
+  endtask
+
   // a core reset ends every translation, so a page moved during the reset
   // is fetched again
   task automatic test_core_reset();
@@ -1279,6 +1298,7 @@ module tb_xcache;
     test_error_hold();
     test_lost_ways();
     test_lost_ways_more();
+    test_injection_chain();
     test_core_reset();
 
     reg_read(R_OUTSTANDING, value);

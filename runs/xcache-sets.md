@@ -6,17 +6,20 @@ A set was held from the issue of an operation until its write, so one set took a
 
 A set read with a double error was written back empty, and the wait lists of its pending ways went with it. The fills that came back found no pending way, and the sweep no longer saw the lists, so their packets kept their cells and their messages never completed. The corrupt word cannot say which packets were on those lists, and the node memories have no room for a set number per packet without another block RAM, so the lost packets are found by elimination. The cache keeps an error epoch that flips at such an error. Every way holds the epoch of its allocation, and every packet record the epoch in which the packet parked, which of its pages wait on a bypass request, and which still wait at all. Records now clear their need bits when the packet leaves and are cleared after a reset, because a stale record would otherwise look like a parked packet. Once every fill of a way allocated before the error has been applied, a page of the old epoch that still waits on a way can only have waited on a lost list. A pass of the node engine over the 576 records, one a cycle, then drops such pages. A packet with no page left is a wait loss and is freed at once, and a packet whose other page waits on a bypass response is marked expired and ends as a wait loss when that response comes. The lost set takes no way until the pass, as before, but it no longer waits for every request in the unit to be answered. A second set lost before the pass holds every set until no fill is outstanding, and the pass then drops waiting pages of every epoch.
 
+An injected error is flipped into the stored code of the next write, but an operation two cycles behind that write took the clean word forwarded and then wrote the set again, so the error was never read or counted. A forwarded operation now takes the injected error of the write that it forwards from, as the skipped read would have, so an injection is always seen by the next operation on its set.
+
 The outcome is a wait loss because the packet was received, waited for a translation, and was discarded without any of its data being written, which is what the host already reads from a wait loss (status bit 5 and the discarded count). Placing the packet would need its virtual address and QP again, which only the message unit holds. The reference model does not model the set memory, so a scenario lists such packets under the new key lost_ways. The crossing bit of a record is worked out from offset and length again, which keeps the record at 54 bits in its three block RAMs.
 
 ## Runs
 
-Unit testbench, `tests/unit/xcache/run.sh` on 335fdcc, behavioral seeds 1 and 2, ECP5 seed 3 and 15 planted faults, 20 passed and 0 failed. Lines of the behavioral run:
+Unit testbench, `tests/unit/xcache/run.sh` on the last commit, behavioral seeds 1 and 2, ECP5 seed 3 and 16 planted faults, 21 passed and 0 failed. Lines of the behavioral run:
 
 ```
 stat same set: 64 jobs accepted over 128 cycles
 stat pages in step: 3000 jobs accepted over 23976 cycles, 3030 stall cycles, 3000 prefetches over 23979 cycles
 stat packets on ways lost to a double error: 6 packets, 5 placed, 6 requests
 stat lost ways with a bypass page and a second set: 3 packets, 1 placed, 8 requests
+stat injection under a two-cycle chain: 2 packets, 1 placed, 2 requests
 ```
 
 The same testbench with the RTL of main:
@@ -29,9 +32,11 @@ error at cycle 316274: no progress: 1 jobs in flight, 0 queued, 0 responses pend
 error at cycle 517125: no progress: 2 jobs in flight, 0 queued, 0 responses pending
 ```
 
-The two double-error cases also stall on 8d08917, which has the set-rate change alone. Four new planted faults are caught: no forwarding (7 tests fail), no discard (2), bypass pages discarded with the lost page (2) and need bits kept when a packet leaves (4). Two old planted faults, no reset clear and no intake drop of known prefetches, were no longer caught by the first version of the new cases. The in-step case left four prefetched ways unused in set 220, so the reset case found its set full and went by bypass whatever the clear did, and the faster set hid a missing intake drop. The in-step case now prefetches only pages that a job uses, and the shared-pages case counts the prefetches that reach the pipeline. A check of the second page of a crossing job that always passes, planted by hand and not kept in the script, makes page-crossing segments fail with a read of a set in the cycle of its write.
+The two double-error cases also stall on 8d08917, which has the set-rate change alone. On 7c1eed5 the injection case fails with `uncorrectable counter moved by 0, expected 1`. Five new planted faults are caught: no forwarding (7 tests fail), no injected error on a forwarded word, no discard (2), bypass pages discarded with the lost page (2) and need bits kept when a packet leaves (4). Two old planted faults, no reset clear and no intake drop of known prefetches, were no longer caught by the first version of the new cases. The in-step case left four prefetched ways unused in set 220, so the reset case found its set full and went by bypass whatever the clear did, and the faster set hid a missing intake drop. The in-step case now prefetches only pages that a job uses, and the shared-pages case counts the prefetches that reach the pipeline. A check of the second page of a crossing job that always passes, planted by hand and not kept in the script, makes page-crossing segments fail with a read of a set in the cycle of its write.
 
-The hazard testbench, `tests/unit/hazards/run.sh`, planted its three translation-cache faults in lines that the set rule replaced, so they were moved to the new lines. The lookup interlock then no longer failed the case of a job behind a crossing job. That job reads two cycles behind the second page at the earliest, where it takes the forwarded word, so the case was dropped from that fault's list. The testbench then gives 11 passed and 0 failed. The core-level testbench, `tests/unit/core/run.sh all`, gives 20 passed and 0 failed.
+When a planted fault no longer matched its line, the script ran the copy that an earlier run had left and counted the fault as caught. It now removes the copy first and counts a fault that does not apply as a failure. With the forward fault's old line it reported `FAIL  mutant-forward: the planted fault does not apply` and `20 passed, 1 failed`.
+
+The hazard testbench, `tests/unit/hazards/run.sh`, planted its three translation-cache faults in lines that the set rule replaced, so they were moved to the new lines. The lookup interlock then no longer failed the case of a job behind a crossing job. That job reads two cycles behind the second page at the earliest, where it takes the forwarded word, so the case was dropped from that fault's list. The testbench then gives 11 passed and 0 failed. The core-level testbench, `tests/unit/core/run.sh all`, gives 20 passed and 0 failed on 335fdcc and on the last commit.
 
 The rate case rate_pages_in_step, not yet in this tree, was run from its generator in a copy of each tree (seed 205, behavioral build), with a counter of the cycles in which the job register waited on its set and in which the message unit's job output was held:
 
@@ -54,7 +59,7 @@ On the head, seed 205 passes in the ECP5 build with the same figures, and seed 1
 | same-set jobs back to back (unit) | 382 cycles for 64 | 128 cycles for 64 |
 | packets on lost ways (unit) | never freed | wait loss, freed |
 
-Top level, `tests/tb/run.sh behav all -j 2` on 705e7ab: all 54 cases pass. `tests/tb/run.sh ecp5 all -j 2` on 335fdcc, after the merge of main: 50 pass, and the four MDIO cases (mdio_write_read, mdio_command_while_busy, core_reset_system_registers, tx_usb_reset_system_registers) fail with `mdio: error: MDC period of 440.0 ns inside a frame`. That is main's MDC of clk_core / 22 against the MDIO PHY model of this tree, which still expects 400 ns, and it does not involve the translation cache.
+Top level, `tests/tb/run.sh behav all -j 2` on 705e7ab: all 54 cases pass. `tests/tb/run.sh ecp5 all -j 2` on 335fdcc, after the merge of main, and `tests/tb/run.sh behav all -j 2` on the last commit: 50 pass in each, and the four MDIO cases (mdio_write_read, mdio_command_while_busy, core_reset_system_registers, tx_usb_reset_system_registers) fail with `mdio: error: MDC period of 440.0 ns inside a frame`. That is main's MDC of clk_core / 22 against the MDIO PHY model of this tree, which still expects 400 ns, and it does not involve the translation cache.
 
 The regression case xcache_double_error, also not yet in this tree (its scenario lists the stranded packet under lost_ways), was run in a copy of 335fdcc, and it passes in both builds with 137 checks, among them free_cells 576, wait_losses 1, placed 5, completions 6, core_status 2 and one uncorrectable error of memory 11. On main, behavioral build:
 
@@ -64,6 +69,8 @@ FAIL 707.898 us: free_cells at 00000024 reads 0000023e (574) with status 00, exp
 FAIL 708.448 us: completions at 00000914 reads 00000002 (2) with status 00, expected 00000006 (6) under mask ffffffff with status 00
 ```
 
+Synthesis and pack of the whole image on 7c1eed5 (`make synth`, `tools/check_lpf.py`, `make pack`) give 74,594 logic cells of 83,640 (89.2%) and 207 of 208 block RAMs, and every resource fits. The image of main was not synthesized for comparison.
+
 Out of context, `flow/ooc.sh rrs_xcache build/ooc/xcache 66.7 ...` on seed 1:
 
 | RTL | LUT4 | Carry | FF | LUT-RAM blocks | EBRs | Logic cells | Routed Fmax |
@@ -71,9 +78,10 @@ Out of context, `flow/ooc.sh rrs_xcache build/ooc/xcache 66.7 ...` on seed 1:
 | main 75d664a | 3,603 | 260 | 2,580 | 49 | 11 | 4,571 | 90.18 MHz |
 | set forwarding, 8d08917 | 3,748 | 260 | 2,583 | 49 | 11 | 4,716 | 80.98 MHz |
 | both mends, 585773b | 4,058 | 287 | 2,648 | 50 | 11 | 5,106 | 81.63 MHz |
+| injected error forwarded | 3,992 | 288 | 2,648 | 50 | 11 | 5,042 | 79.64 MHz |
 
 The critical path after the mends runs from the compare registers through the update stage into the command queue, 12.25 ns, of which 9.70 ns is routing. A run of the same RTL before the crossing function of the record took its final form gave 77.65 MHz and 5,123 cells. Main gave 90.18 MHz in the same flow, against 78.68 MHz in runs/xcache-mends.md.
 
 ## Not checked
 
-The Murphi pipeline model keys its lookups at the level of a table entry with its own bypasses, and it models neither the set word nor the epochs, so the forwarding and the discard of lost packets were not model-checked. The change was not reviewed as the design-review table requires. Of the rate cases only rate_pages_in_step (seed 205 in both builds and seed 1 in the behavioral build on the head, seed 205 in the behavioral build on main) and rate_full_frames (behavioral, head) were run. The cases rate_pages_spread and rate_one_qp_late and the other minimum-frame cases were not run. The node memories (records and links) have no SECDED. The discard pass holds the node engine for 576 cycles, about 11.5 µs, in which no placement is made, and no case measures its effect at line rate. Only seed 1 was placed and routed out of context, and hold is not reported.
+The Murphi pipeline model keys its lookups at the level of a table entry with its own bypasses, and it models neither the set word nor the epochs, so the forwarding and the discard of lost packets were not model-checked. The change was not reviewed as the design-review table requires. Of the rate cases only rate_pages_in_step (seed 205 in both builds and seed 1 in the behavioral build on the head, seed 205 in the behavioral build on main) and rate_full_frames (behavioral, head) were run. The cases rate_pages_spread and rate_one_qp_late and the other minimum-frame cases were not run. The node memories (records and links) have no SECDED. Packets on a lost list are held until every older fill in the cache has been applied, and until then the lost set sends a bypass request for every miss. Worked by hand and not run: one QP at line rate with all its buffers in one page and 50 µs translations, hit by an error 49 µs into its fill, holds about 292 lost packets beside the 298 + 46 cells of the wait budget, 636 against 576, so frames are dropped for about 10 µs. A QP whose translations come 1 ms late holds its set in bypass for that long, and its bypass requests can fill the emulator's 384. Dropping the lost pages at once would need the set of each page in its record, which costs a fourth record block RAM, the device's last. The discard pass holds the node engine for 576 cycles, about 11.5 µs, in which no placement is made, and no case measures its effect at line rate. Only seed 1 was placed and routed out of context, and hold is not reported.
