@@ -46,7 +46,7 @@ main:  FAIL rate: completions stopped at 2272 of 6560 records, the last at 1480.
 head:  PASS  rate_pages_in_step: 9188 passed, 0 failed (238 s)
 ```
 
-On the head, seed 205 passes in the ECP5 build with the same figures, and seed 1 passes in the behavioral build with 6,560 records, a peak of 292 cells and a record lag of 50.15 µs. Seed 1 was not run on main. The full-size rate case rate_full_frames passes in the behavioral build on the head with 452,125 frames/s, 462.98 MB/s of payload and at most 88 cells, the figures of runs/rates-1.md. The waiting counts below cover the whole 1,000 µs window, which on main includes the time after its completions fell behind at 607 µs.
+On 2331efc, which adds the forwarded injected error, seed 205 passes in the behavioral build with the same figures. On the head, seed 205 passes in the ECP5 build with the same figures, and seed 1 passes in the behavioral build with 6,560 records, a peak of 292 cells and a record lag of 50.15 µs. Seed 1 was not run on main. The full-size rate case rate_full_frames passes in the behavioral build on the head with 452,125 frames/s, 462.98 MB/s of payload and at most 88 cells, the figures of runs/rates-1.md. The waiting counts below cover the whole 1,000 µs window, which on main includes the time after its completions fell behind at 607 µs.
 
 | Figure | main 75d664a | 335fdcc |
 |---|---|---|
@@ -61,7 +61,7 @@ On the head, seed 205 passes in the ECP5 build with the same figures, and seed 1
 
 Top level, `tests/tb/run.sh behav all -j 2` on 705e7ab: all 54 cases pass. `tests/tb/run.sh ecp5 all -j 2` on 335fdcc, after the merge of main, and `tests/tb/run.sh behav all -j 2` on the last commit: 50 pass in each, and the four MDIO cases (mdio_write_read, mdio_command_while_busy, core_reset_system_registers, tx_usb_reset_system_registers) fail with `mdio: error: MDC period of 440.0 ns inside a frame`. That is main's MDC of clk_core / 22 against the MDIO PHY model of this tree, which still expects 400 ns, and it does not involve the translation cache.
 
-The regression case xcache_double_error, also not yet in this tree (its scenario lists the stranded packet under lost_ways), was run in a copy of 335fdcc, and it passes in both builds with 137 checks, among them free_cells 576, wait_losses 1, placed 5, completions 6, core_status 2 and one uncorrectable error of memory 11. On main, behavioral build:
+The regression case xcache_double_error, also not yet in this tree (its scenario lists the stranded packet under lost_ways), was run in copies of 335fdcc and 2331efc, and it passes in both builds on each with 137 checks, among them free_cells 576, wait_losses 1, placed 5, completions 6, core_status 2 and one uncorrectable error of memory 11. On main, behavioral build:
 
 ```
 FAIL  xcache_double_error: 126 passed, 19 failed (16 s)
