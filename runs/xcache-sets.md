@@ -46,7 +46,7 @@ main:  FAIL rate: completions stopped at 2272 of 6560 records, the last at 1480.
 335fdcc:  PASS  rate_pages_in_step: 9188 passed, 0 failed (238 s)
 ```
 
-On 335fdcc, seed 205 also passes in the ECP5 build with the same figures, and seed 1 passes in the behavioral build with 6,560 records, a peak of 292 cells and a record lag of 50.15 µs. On 2331efc, which adds the forwarded injected error, seed 205 passes in the behavioral build with the same figures. Seed 1 was not run on main. The full-size rate case rate_full_frames passes in the behavioral build on 705e7ab with 452,125 frames/s, 462.98 MB/s of payload and at most 88 cells, the figures of runs/rates-1.md. The waiting counts below cover the whole 1,000 µs window, which on main includes the time after its completions fell behind at 607 µs.
+On 335fdcc, seed 205 also passes in the ECP5 build with the same figures, and seed 1 passes in the behavioral build with 6,560 records, a peak of 292 cells and a record lag of 50.15 µs. On 2331efc, which adds the forwarded injected error, seed 205 passes in the behavioral build with the same figures. Seed 1 was not run on main. The full-size rate case rate_full_frames passes in the behavioral build on 7c1eed5 with 452,125 frames/s, 462.98 MB/s of payload and at most 88 cells, the figures of runs/rates-1.md. The waiting counts below cover the whole 1,000 µs window, which on main includes the time after its completions fell behind at 607 µs.
 
 | Figure | main 75d664a | 335fdcc |
 |---|---|---|
@@ -84,4 +84,4 @@ The critical path after the mends runs from the compare registers through the up
 
 ## Not checked
 
-The Murphi pipeline model keys its lookups at the level of a table entry with its own bypasses, and it models neither the set word nor the epochs, so the forwarding and the discard of lost packets were not model-checked. The change was not reviewed as the design-review table requires. Of the rate cases only rate_pages_in_step (seed 205 in both builds and seed 1 in the behavioral build on 335fdcc, seed 205 in the behavioral build on 2331efc and on main) and rate_full_frames (behavioral, 705e7ab) were run. The cases rate_pages_spread and rate_one_qp_late and the other minimum-frame cases were not run. The node memories (records and links) have no SECDED. Packets on a lost list are held until every older fill in the cache has been applied, and until then the lost set sends a bypass request for every miss. Worked by hand and not run: one QP at line rate with all its buffers in one page and 50 µs translations, hit by an error 49 µs into its fill, holds about 292 lost packets beside the 298 + 46 cells of the wait budget, 636 against 576, so frames are dropped for about 10 µs. A QP whose translations come 1 ms late holds its set in bypass for that long, and its bypass requests can fill the emulator's 384. Dropping the lost pages at once would need the set of each page in its record, which costs a fourth record block RAM, the device's last. The discard pass holds the node engine for 576 cycles, about 11.5 µs, in which no placement is made, and no case measures its effect at line rate. Only seed 1 was placed and routed out of context, and hold is not reported.
+The Murphi pipeline model keys its lookups at the level of a table entry with its own bypasses, and it models neither the set word nor the epochs, so the forwarding and the discard of lost packets were not model-checked. The change was not reviewed as the design-review table requires. Of the rate cases only rate_pages_in_step (seed 205 in both builds and seed 1 in the behavioral build on 335fdcc, seed 205 in the behavioral build on 2331efc and on main) and rate_full_frames (behavioral, 7c1eed5) were run. The cases rate_pages_spread and rate_one_qp_late and the other minimum-frame cases were not run. The node memories (records and links) have no SECDED. Packets on a lost list are held until every older fill in the cache has been applied, and until then the lost set sends a bypass request for every miss. Worked by hand and not run: one QP at line rate with all its buffers in one page and 50 µs translations, hit by an error 49 µs into its fill, holds about 292 lost packets beside the 298 + 46 cells of the wait budget, 636 against 576, so frames are dropped for about 10 µs. A QP whose translations come 1 ms late holds its set in bypass for that long, and its bypass requests can fill the emulator's 384. Dropping the lost pages at once would need the set of each page in its record, which costs a fourth record block RAM, the device's last. The discard pass holds the node engine for 576 cycles, about 11.5 µs, in which no placement is made, and no case measures its effect at line rate. Only seed 1 was placed and routed out of context, and hold is not reported.
