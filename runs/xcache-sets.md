@@ -12,7 +12,7 @@ The outcome is a wait loss because the packet was received, waited for a transla
 
 ## Runs
 
-Unit testbench, `tests/unit/xcache/run.sh` on the last commit, behavioral seeds 1 and 2, ECP5 seed 3 and 16 planted faults, 21 passed and 0 failed. Lines of the behavioral run:
+Unit testbench, `tests/unit/xcache/run.sh` on the last commit, behavioral seeds 1 and 2, ECP5 seed 3 and 17 planted faults, 21 passed and 0 failed. Lines of the behavioral run:
 
 ```
 stat same set: 64 jobs accepted over 128 cycles
