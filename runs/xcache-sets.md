@@ -12,7 +12,7 @@ The outcome is a wait loss because the packet was received, waited for a transla
 
 ## Runs
 
-Unit testbench, `tests/unit/xcache/run.sh` on the last commit, behavioral seeds 1 and 2, ECP5 seed 3 and 17 planted faults, 21 passed and 0 failed. Lines of the behavioral run:
+Unit testbench, `tests/unit/xcache/run.sh` on 2331efc, behavioral seeds 1 and 2, ECP5 seed 3 and 17 planted faults, 21 passed and 0 failed. Lines of the behavioral run:
 
 ```
 stat same set: 64 jobs accepted over 128 cycles
@@ -36,7 +36,7 @@ The two double-error cases also stall on 8d08917, which has the set-rate change 
 
 When a planted fault no longer matched its line, the script ran the copy that an earlier run had left and counted the fault as caught. It now removes the copy first and counts a fault that does not apply as a failure. With the forward fault's old line it reported `FAIL  mutant-forward: the planted fault does not apply` and `20 passed, 1 failed`.
 
-The hazard testbench, `tests/unit/hazards/run.sh`, planted its three translation-cache faults in lines that the set rule replaced, so they were moved to the new lines. The lookup interlock then no longer failed the case of a job behind a crossing job. That job reads two cycles behind the second page at the earliest, where it takes the forwarded word, so the case was dropped from that fault's list. The testbench then gives 11 passed and 0 failed. The core-level testbench, `tests/unit/core/run.sh all`, gives 20 passed and 0 failed on 335fdcc and on the last commit.
+The hazard testbench, `tests/unit/hazards/run.sh`, planted its three translation-cache faults in lines that the set rule replaced, so they were moved to the new lines. The lookup interlock then no longer failed the case of a job behind a crossing job. That job reads two cycles behind the second page at the earliest, where it takes the forwarded word, so the case was dropped from that fault's list. The testbench then gives 11 passed and 0 failed. The core-level testbench, `tests/unit/core/run.sh all`, gives 20 passed and 0 failed on 335fdcc and on 2331efc.
 
 The rate case rate_pages_in_step, not yet in this tree, was run from its generator in a copy of each tree (seed 205, behavioral build), with a counter of the cycles in which the job register waited on its set and in which the message unit's job output was held:
 
@@ -59,7 +59,7 @@ On 335fdcc, seed 205 also passes in the ECP5 build with the same figures, and se
 | same-set jobs back to back (unit) | 382 cycles for 64 | 128 cycles for 64 |
 | packets on lost ways (unit) | never freed | wait loss, freed |
 
-Top level, `tests/tb/run.sh behav all -j 2` on 705e7ab: all 54 cases pass. `tests/tb/run.sh ecp5 all -j 2` on 335fdcc, after the merge of main, and `tests/tb/run.sh behav all -j 2` on the last commit: 50 pass in each, and the four MDIO cases (mdio_write_read, mdio_command_while_busy, core_reset_system_registers, tx_usb_reset_system_registers) fail with `mdio: error: MDC period of 440.0 ns inside a frame`. That is main's MDC of clk_core / 22 against the MDIO PHY model of this tree, which still expects 400 ns, and it does not involve the translation cache.
+Top level, `tests/tb/run.sh behav all -j 2` on 705e7ab: all 54 cases pass. `tests/tb/run.sh ecp5 all -j 2` on 335fdcc, after the merge of main, and `tests/tb/run.sh behav all -j 2` on 2331efc: 50 pass in each, and the four MDIO cases (mdio_write_read, mdio_command_while_busy, core_reset_system_registers, tx_usb_reset_system_registers) fail with `mdio: error: MDC period of 440.0 ns inside a frame`. That is main's MDC of clk_core / 22 against the MDIO PHY model of this tree, which still expects 400 ns, and it does not involve the translation cache.
 
 The regression case xcache_double_error, also not yet in this tree (its scenario lists the stranded packet under lost_ways), was run in copies of 335fdcc and 2331efc, and it passes in both builds on each with 137 checks, among them free_cells 576, wait_losses 1, placed 5, completions 6, core_status 2 and one uncorrectable error of memory 11. On main, behavioral build:
 
