@@ -1144,6 +1144,56 @@ module tb_xcache;
     end_test("injection under a two-cycle chain");
   endtask
 
+  // a crossing packet whose first lookup reads its set with a double error
+  // flips the epoch between its two lookups; its first page goes by bypass
+  // and its second takes a way of the new epoch, so it is placed
+  task automatic test_error_between_pages();
+    begin_test("double error between the lookups of a crossing packet");
+    emu_delay = 500;
+    map_fresh(19, page_va(46, 110));
+    map_fresh(19, page_va(46, 111));
+    map_fresh(19, page_va(47, 111));
+    reg_write(R_INJECT, 32'h2);
+    add_job(161, 19, page_va(46, 110, 0), 64, OC_WAIT_LOSS, 0, 0, 1'b1);
+    add_job(161, 19, page_va(46, 111, 4000), 200);
+    drain();
+    expect_delta(R_UNCORRECTABLE, 1, "uncorrectable");
+    expect_delta(R_BYPASS, 1, "bypass");
+    expect_tally(T_WAIT_LOSSES, 1, "wait loss");
+    emu_delay = 50;
+    end_test("double error between the lookups of a crossing packet");
+  endtask
+
+  // a second double error while the discard pass of the first runs flips
+  // the epoch back; a packet that parks then is behind the pass in the
+  // command queue, so the pass never sees its record
+  task automatic test_error_during_pass();
+    begin_test("double error during the discard pass");
+    emu_delay = 1000;
+    map_fresh(20, page_va(48, 120));
+    map_fresh(20, page_va(49, 120));
+    map_fresh(20, page_va(49, 121));
+    map_fresh(20, page_va(50, 120));
+    // the pass of an earlier test may still be running
+    while (dut.round_open || dut.nodes.state != dut.nodes.S_IDLE) @(posedge clk);
+    reg_write(R_INJECT, 32'h2);
+    add_job(162, 20, page_va(48, 120, 0), 64, OC_WAIT_LOSS, 0, 0, 1'b1);
+    while (!dut.round_open) @(posedge clk);
+    while (dut.nodes.state != dut.nodes.S_ORPHANS) @(posedge clk);
+    reg_write(R_INJECT, 32'h2);
+    add_job(162, 20, page_va(49, 120, 0), 64, OC_WAIT_LOSS, 0, 0, 1'b1);
+    add_job(162, 20, page_va(49, 121, 0), 64);
+    add_job(162, 20, page_va(50, 120, 0), 64);
+    wait_accepted();
+    if (dut.nodes.state != dut.nodes.S_ORPHANS)
+      fail("the pass ended before the second error");
+    drain();
+    expect_delta(R_UNCORRECTABLE, 2, "uncorrectable");
+    expect_tally(T_WAIT_LOSSES, 2, "wait loss");
+    emu_delay = 50;
+    end_test("double error during the discard pass");
+  endtask
+
   // a core reset ends every translation, so a page moved during the reset
   // is fetched again
   task automatic test_core_reset();
@@ -1299,6 +1349,8 @@ module tb_xcache;
     test_lost_ways();
     test_lost_ways_more();
     test_injection_chain();
+    test_error_between_pages();
+    test_error_during_pass();
     test_core_reset();
 
     reg_read(R_OUTSTANDING, value);

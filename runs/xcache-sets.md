@@ -12,7 +12,7 @@ The outcome is a wait loss because the packet was received, waited for a transla
 
 ## Runs
 
-Unit testbench, `tests/unit/xcache/run.sh` on 2331efc, behavioral seeds 1 and 2, ECP5 seed 3 and 17 planted faults, 21 passed and 0 failed. Lines of the behavioral run:
+Unit testbench, `tests/unit/xcache/run.sh` on the commit of this record, behavioral seeds 1 and 2, ECP5 seed 3 and 17 planted faults, 21 passed and 0 failed. Lines of the behavioral run:
 
 ```
 stat same set: 64 jobs accepted over 128 cycles
@@ -20,6 +20,8 @@ stat pages in step: 3000 jobs accepted over 23976 cycles, 3030 stall cycles, 300
 stat packets on ways lost to a double error: 6 packets, 5 placed, 6 requests
 stat lost ways with a bypass page and a second set: 3 packets, 1 placed, 8 requests
 stat injection under a two-cycle chain: 2 packets, 1 placed, 2 requests
+stat double error between the lookups of a crossing packet: 2 packets, 1 placed, 3 requests
+stat double error during the discard pass: 4 packets, 2 placed, 4 requests
 ```
 
 The same testbench with the RTL of main:
@@ -32,7 +34,7 @@ error at cycle 316274: no progress: 1 jobs in flight, 0 queued, 0 responses pend
 error at cycle 517125: no progress: 2 jobs in flight, 0 queued, 0 responses pending
 ```
 
-The two double-error cases also stall on 8d08917, which has the set-rate change alone. On 7c1eed5 the injection case fails with `uncorrectable counter moved by 0, expected 1`. Five new planted faults are caught: no forwarding (7 tests fail), no injected error on a forwarded word, no discard (2), bypass pages discarded with the lost page (2) and need bits kept when a packet leaves (4). Two old planted faults, no reset clear and no intake drop of known prefetches, were no longer caught by the first version of the new cases. The in-step case left four prefetched ways unused in set 220, so the reset case found its set full and went by bypass whatever the clear did, and the faster set hid a missing intake drop. The in-step case now prefetches only pages that a job uses, and the shared-pages case counts the prefetches that reach the pipeline. A check of the second page of a crossing job that always passes, planted by hand and not kept in the script, makes page-crossing segments fail with a read of a set in the cycle of its write.
+The two double-error cases also stall on 8d08917, which has the set-rate change alone. On 7c1eed5 the injection case fails with `uncorrectable counter moved by 0, expected 1`. Two more cases check that the epoch cannot change between the two lookups of a crossing packet, nor under a running pass. In the first, a crossing packet's first lookup takes an injected error forwarded from the allocation ahead of it, and the packet is placed. In the second, an error is injected while the pass runs and a packet parks behind it, and that packet is placed too. Both cases also fail on 7c1eed5, because there the forwarded operation misses the injection. Five new planted faults are caught: no forwarding (7 tests fail), no injected error on a forwarded word, no discard (2), bypass pages discarded with the lost page (2) and need bits kept when a packet leaves (4). Two old planted faults, no reset clear and no intake drop of known prefetches, were no longer caught by the first version of the new cases. The in-step case left four prefetched ways unused in set 220, so the reset case found its set full and went by bypass whatever the clear did, and the faster set hid a missing intake drop. The in-step case now prefetches only pages that a job uses, and the shared-pages case counts the prefetches that reach the pipeline. A check of the second page of a crossing job that always passes, planted by hand and not kept in the script, makes page-crossing segments fail with a read of a set in the cycle of its write.
 
 When a planted fault no longer matched its line, the script ran the copy that an earlier run had left and counted the fault as caught. It now removes the copy first and counts a fault that does not apply as a failure. With the forward fault's old line it reported `FAIL  mutant-forward: the planted fault does not apply` and `20 passed, 1 failed`.
 
