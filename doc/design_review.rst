@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work began by reviewers who saw only the
 requirements and the plan. Each fault below was shown with a concrete failing
 case, and the plan was changed for each. A second review of the specification
-found six more, and the fix of each is now part of the specification. No
-requirement was eased. A test that does not exist yet is marked "not yet
+found six more, and the fix of each is now part of the specification. A later
+change of the translation cache was reviewed in the same way and gave five
+more rows. No requirement was eased. A test that does not exist yet is marked "not yet
 written", with what it must show.
 
 Review of the plan
@@ -254,9 +255,10 @@ tests/cases with the name given in the last column.
        an entry that is present.
      - high
      - A parking packet compares its key with every fill written after its
-       read. The translation cache instead starts no operation on a set
-       while another is between its read and its write-back, and the
-       message unit forwards every slot written since its read, which is
+       read. The translation cache instead lets an operation start on a set
+       only two cycles behind the last one, taking that operation's word
+       from the write stage, and holds it one and three to five cycles
+       behind (row X5), and the message unit forwards every slot written since its read, which is
        three cycles because a write reaches the memory a cycle after
        execute.
      - model case fill_before_park; hazard unit tests of the translation
@@ -264,7 +266,8 @@ tests/cases with the name given in the last column.
    * - M5
      - A lookup reads the set word in the cycle it is written.
      - medium
-     - The lookup is held one cycle.
+     - The lookup is held one cycle, and under the two-cycle rule of row X5
+       it takes the word of the write from the write stage.
      - model case fill_meets_lookup; hazard unit test of the translation
        cache passes
    * - M6
@@ -291,3 +294,69 @@ tests/cases with the name given in the last column.
      - high
      - One packet every four cycles per bank, or a forward of the state.
      - model case tracker_back_to_back; tracker unit test
+
+Review of the translation-cache set forwarding and lost ways
+------------------------------------------------------------
+
+The translation cache was changed so that one set takes an operation every 2
+cycles instead of every 6, and so that the packets on ways lost to an
+uncorrectable set-memory error end as wait losses. The change was reviewed by a
+reviewer who saw only the requirements and the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix adopted
+     - Test or run
+   * - X1
+     - A packet that crosses a page parks its two pages in different error
+       epochs when a double error in another set is read between its two
+       lookups, so the pass drops a page that waits on a healthy way.
+     - high
+     - No fault in the design as built. The two lookups of a crossing packet
+       issue in consecutive cycles, so the epoch can change between them only
+       by an error in the first lookup's own set, whose page then waits on a
+       bypass request. Stated in the microarchitecture.
+     - unit case error_between_pages of the translation cache passes
+   * - X2
+     - A second double error, in the lost set or during the pass, flips the
+       one-bit epoch back, so the pass never starts or drops healthy pages.
+     - medium
+     - The epoch does not flip while a round is open, a second lost set
+       before the pass holds every set until no fill is outstanding, and the
+       pass sees the records in command order.
+     - unit cases lost_ways_more and error_during_pass pass
+   * - X3
+     - Packets on a lost list wait for every older fill in the cache and
+       then a 576-cycle pass. One QP at line rate whose buffers share a page,
+       with the error 49 µs into its fill, needs 292 + 298 + 46 = 636 cells
+       against 576. A QP staged 1 ms late keeps its set in bypass for 1 ms.
+     - medium
+     - None. Naming the lost pages by set needs the set in each packet
+       record, a fourth record EBR, and the device has one EBR left. Listed
+       as a known weakness.
+     - not yet written: the one-QP case with a double error 49 µs into the
+       first fill, no frame dropped
+   * - X4
+     - An injected double error is lost when an operation two cycles behind
+       takes the forwarded word and writes the set again before any read, and
+       no outcome is given where a miss or a fill meets the error read.
+     - low
+     - A forwarded operation takes the error of the write it forwards from,
+       and the Interface document gives both meetings, with the order free
+       within six cycles of the error read.
+     - unit case injection_chain and its planted fault pass; top-level case
+       xcache_double_error passes in both builds
+   * - X5
+     - Rows M4 and M5 and the block-RAM derivation describe the old rule of
+       no operation on a set between its read and its write-back, and a
+       49-bit way.
+     - low
+     - M4, M5 and the Rates document's block-RAM section are brought up to
+       date (50-bit ways, 209 of 216 bits).
+     - unit cases same_set and pages_in_step of the translation cache and the
+       hazard unit tests pass

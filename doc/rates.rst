@@ -288,7 +288,7 @@ Block RAM
                                               384 x 137 (4), QP state and settings
                                               512 x 137 (4), wait lists (3), base
                                               copy and scheduler shadow (2)
-   Translation cache                  11      set words 256 x 205 (6), packet
+   Translation cache                  11      set words 256 x 209 (6), packet
                                               records 576 x 54 (3), two link
                                               memories 1,024 x 16 (2)
    Hole lists                         4       per-bank lists of lost runs
@@ -313,11 +313,11 @@ and translation requests after a clk_tx reset takes 3. The trace window was
 halved to 512 records to make room, and the message unit's request table moved
 to distributed RAM.
 
-A translation-cache way holds a 16-bit tag, 2 state bits and a 31-bit body
-(the page number of a valid way, or the wait-list head, tail, head stamp and
-prefetch bit of a pending one). Four 49-bit ways and their SECDED code take
-205 bits, which fit six EBRs with room for the page-size bit of the 2 MiB
-change (4 x 50 + 9 = 209 of 216).
+A translation-cache way holds a 16-bit tag, 2 state bits, the error epoch of
+its allocation and a 31-bit body (the page number of a valid way, or the
+wait-list head, tail, head stamp and prefetch bit of a pending one). Four
+50-bit ways and their SECDED code take 209 bits, which fit six EBRs with room
+for the page-size bit of the 2 MiB change (4 x 51 + 9 = 213 of 216).
 
 Logic
 -----
