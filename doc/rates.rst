@@ -137,14 +137,13 @@ pending at any time, and a miss in such a set is sent at once as a bypass
 request.
 
 The cache takes a lookup for every packet and a prefetch for every message. An
-operation holds its set from issue until its write, so one set takes one
-operation every 6 cycles, 8.33 M a second. Buffers that share a page send every
-lookup and prefetch of their QP to one set, and QPs whose pages share va[19:12]
-add to it. Four such QPs at minimum frames would ask for 2 x 5.952 M =
-11.9 M operations a second. A prefetch of one of the last four pages that a
-prefetch found or allocated is therefore dropped at intake, since it would only
-find its page. The set then takes the 5.952 M lookups a second, one every 8.4
-cycles against one every 6.
+operation may issue two cycles behind the last operation on its set, so one set
+takes one operation every 2 cycles, 25 M a second. Buffers that share a page
+send every lookup and prefetch of their QP to one set, and QPs whose pages
+share va[19:12] add to it. At minimum frames at most a lookup, a prefetch and a
+fill per message reach one set, 3 x 5.952 M = 17.9 M operations a second. A
+prefetch of one of the last four pages that a prefetch found or allocated is
+also dropped at intake, since it would only find its page.
 
 The host emulator holds 384 requests. At minimum frames it has 328 translation
 requests and 328 / 8 = 41 descriptor-group requests outstanding, 369 in all.
@@ -289,7 +288,7 @@ Block RAM
                                               384 x 137 (4), QP state and settings
                                               512 x 137 (4), wait lists (3), base
                                               copy and scheduler shadow (2)
-   Translation cache                  11      set words 256 x 205 (6), packet
+   Translation cache                  11      set words 256 x 209 (6), packet
                                               records 576 x 54 (3), two link
                                               memories 1,024 x 16 (2)
    Hole lists                         4       per-bank lists of lost runs
@@ -314,11 +313,11 @@ and translation requests after a clk_tx reset takes 3. The trace window was
 halved to 512 records to make room, and the message unit's request table moved
 to distributed RAM.
 
-A translation-cache way holds a 16-bit tag, 2 state bits and a 31-bit body
-(the page number of a valid way, or the wait-list head, tail, head stamp and
-prefetch bit of a pending one). Four 49-bit ways and their SECDED code take
-205 bits, which fit six EBRs with room for the page-size bit of the 2 MiB
-change (4 x 50 + 9 = 209 of 216).
+A translation-cache way holds a 16-bit tag, 2 state bits, the error epoch of
+its allocation and a 31-bit body (the page number of a valid way, or the
+wait-list head, tail, head stamp and prefetch bit of a pending one). Four
+50-bit ways and their SECDED code take 209 bits, which fit six EBRs with room
+for the page-size bit of the 2 MiB change (4 x 51 + 9 = 213 of 216).
 
 Logic
 -----

@@ -89,7 +89,8 @@ module rrs_xcache
     OP_FILL,
     OP_BYPASS,
     OP_SWEEP,
-    OP_UNLINK
+    OP_UNLINK,
+    OP_ORPHANS
   } op_t;
 
   // what an op needs from its job or prefetch travels with it
@@ -112,6 +113,7 @@ module rrs_xcache
     logic [SET_BITS-1:0] set;
     logic                page;
     logic                last;
+    logic                forward;
     logic [XTAG_BITS-1:0] tag;
     logic                fault;
     logic [PPN_BITS-1:0] ppn;
@@ -360,7 +362,10 @@ module rrs_xcache
     end
   end
 
-  // pipeline: issue, two read stages, compare, update, write
+  // pipeline: issue, two read stages, compare, update, write. An op may
+  // follow an op on its set two cycles behind, and then takes its set word
+  // from the write stage instead of the memory. At one or three to five
+  // cycles behind it would read a word that misses a write, so it waits
 
   stage_t s1, s2, s3, sc;
   logic   w_valid;
@@ -379,13 +384,30 @@ module rrs_xcache
   page_result_t        first_page;
   unlink_t             held_unlink;
 
+  function automatic logic reads_set(input stage_t s);
+    return s.op != OP_BYPASS && s.op != OP_ORPHANS;
+  endfunction
+
   function automatic logic in_flight(input stage_t s, input logic [SET_BITS-1:0] set);
-    return s.valid && s.op != OP_BYPASS && s.set == set;
+    return s.valid && reads_set(s) && s.set == set;
   endfunction
 
   function automatic logic may_request(input stage_t s);
     return s.valid && (s.op == OP_LOOKUP || s.op == OP_PREFETCH);
   endfunction
+
+  // error epochs: the ways of a set read with a double error are lost with
+  // their wait lists. The epoch flips at the error, and once every fill of
+  // an older way has come back, a packet of the older epoch that still waits
+  // on a way can only have waited on a lost one, so the node engine discards
+  // it. A second error in another set before then waits for a moment with
+  // no fill outstanding and discards every such packet
+  logic                epoch, round_open, round_all;
+  logic [SET_BITS-1:0] round_set;
+  logic [OUT_BITS-1:0] fills_open, old_fills;
+  logic                orphans_due, orphans_in_flight;
+
+  assign orphans_due = round_open && (round_all ? fills_open == 0 : old_fills == 0);
 
   // issue
 
@@ -393,12 +415,25 @@ module rrs_xcache
   logic [2:0] ops_ahead, requests_ahead;
   logic job_sets_free, pf_set_free, sweep_set_free, fill_set_free, unlink_set_free;
 
-  function automatic logic set_busy(input stage_t a, input stage_t b, input stage_t c,
+  // set_open: an op may issue now; next_open: a second page may issue in
+  // the next cycle, when every op in flight is one stage further on
+  function automatic logic set_open(input stage_t a, input stage_t b, input stage_t c,
                                     input stage_t d, input logic wv,
                                     input logic [SET_BITS-1:0] ws,
                                     input logic [SET_BITS-1:0] set);
-    return in_flight(a, set) || in_flight(b, set) || in_flight(c, set) || in_flight(d, set)
-        || (wv && ws == set);
+    return !in_flight(a, set)
+        && (in_flight(b, set) || !(in_flight(c, set) || in_flight(d, set) || (wv && ws == set)));
+  endfunction
+
+  function automatic logic next_open(input stage_t a, input stage_t b, input stage_t c,
+                                     input stage_t d, input logic [SET_BITS-1:0] set);
+    return in_flight(a, set) || !(in_flight(b, set) || in_flight(c, set) || in_flight(d, set));
+  endfunction
+
+  // a sweep in flight may start a scan, and a fill must not empty the list
+  // under it
+  function automatic logic sweep_in_flight(input stage_t s, input logic [SET_BITS-1:0] set);
+    return s.valid && s.op == OP_SWEEP && s.set == set;
   endfunction
 
   always_comb begin
@@ -408,12 +443,14 @@ module rrs_xcache
   end
 
   assign sweep_next      = (resweep_valid && !busy) ? resweep_set : sweep_set;
-  assign job_sets_free   = !set_busy(s1, s2, s3, sc, w_valid, w_set, job.vpn0[7:0])
-                        && (!job.crossing || !set_busy(s1, s2, s3, sc, w_valid, w_set, job.vpn1[7:0]));
-  assign pf_set_free     = !set_busy(s1, s2, s3, sc, w_valid, w_set, pf_vpn[7:0]);
-  assign sweep_set_free  = !set_busy(s1, s2, s3, sc, w_valid, w_set, sweep_next);
-  assign fill_set_free   = !set_busy(s1, s2, s3, sc, w_valid, w_set, rsp_tag[9:2]);
-  assign unlink_set_free = !set_busy(s1, s2, s3, sc, w_valid, w_set, unlink.set);
+  assign job_sets_free   = set_open(s1, s2, s3, sc, w_valid, w_set, job.vpn0[7:0])
+                        && (!job.crossing || next_open(s1, s2, s3, sc, job.vpn1[7:0]));
+  assign pf_set_free     = set_open(s1, s2, s3, sc, w_valid, w_set, pf_vpn[7:0]);
+  assign sweep_set_free  = set_open(s1, s2, s3, sc, w_valid, w_set, sweep_next);
+  assign fill_set_free   = set_open(s1, s2, s3, sc, w_valid, w_set, rsp_tag[9:2])
+                        && !(sweep_in_flight(s1, rsp_tag[9:2]) || sweep_in_flight(s2, rsp_tag[9:2])
+                             || sweep_in_flight(s3, rsp_tag[9:2]) || sweep_in_flight(sc, rsp_tag[9:2]));
+  assign unlink_set_free = set_open(s1, s2, s3, sc, w_valid, w_set, unlink.set);
 
   // queue room is worked out a cycle ahead, counting one more op issued in
   // between, to keep the adders off the issue path; an unlink may use the
@@ -445,17 +482,27 @@ module rrs_xcache
   end
 
   // the sweep takes two of every three slots that jobs and prefetches want,
-  // which keeps a pass of the 256 sets near 400 cycles under full load
+  // which keeps a pass of the 256 sets near 400 cycles under full load. A
+  // job or prefetch two cycles behind an op on its set goes first, because
+  // a cycle later its set is closed for four cycles
   always_comb begin
-    logic sweep_ok;
+    logic sweep_ok, job_ok, pf_ok, job_window, pf_window;
+    logic take_job, take_pf, take_sweep;
 
-    sweep_ok = sweep_set_free && command_room_reserved;
+    sweep_ok   = sweep_set_free && command_room_reserved;
+    job_ok     = job_valid && !job_second && job_sets_free && job_room;
+    pf_ok      = pf_valid && !pf_known && pf_set_free && pf_room;
+    job_window = in_flight(s2, job.vpn0[7:0]);
+    pf_window  = in_flight(s2, pf_vpn[7:0]);
 
     issue       = '0;
     rsp_pop     = 1'b0;
     unlink_take = 1'b0;
     job_taken   = 1'b0;
     pf_taken    = 1'b0;
+    take_job    = 1'b0;
+    take_pf     = 1'b0;
+    take_sweep  = 1'b0;
 
     if (clearing) begin
       // nothing issues until every set has been written empty
@@ -471,25 +518,42 @@ module rrs_xcache
       issue = '{valid: 1'b1, op: rsp_tag[XTAG_BITS-1] ? OP_BYPASS : OP_FILL, set: rsp_tag[9:2],
                 tag: rsp_tag, fault: rsp_fault, ppn: rsp_ppn, default: '0};
       rsp_pop = 1'b1;
+    end else if (orphans_due && !orphans_in_flight && command_room_reserved) begin
+      issue = '{valid: 1'b1, op: OP_ORPHANS, default: '0};
+    end else if (job_ok && job_window) begin
+      take_job = 1'b1;
+    end else if (pf_ok && pf_window) begin
+      take_pf = 1'b1;
     end else if (sweep_turn != 0 && sweep_ok) begin
-      issue = '{valid: 1'b1, op: OP_SWEEP, set: sweep_next, default: '0};
-    end else if (job_valid && !job_second && job_sets_free && job_room) begin
+      take_sweep = 1'b1;
+    end else if (job_ok) begin
+      take_job = 1'b1;
+    end else if (pf_ok) begin
+      take_pf = 1'b1;
+    end else if (sweep_ok) begin
+      take_sweep = 1'b1;
+    end
+
+    if (take_job) begin
       issue = '{valid: 1'b1, op: OP_LOOKUP, set: job.vpn0[7:0], page: 1'b0,
                 last: !job.crossing, job: job_fields(job, 1'b0), default: '0};
       job_taken = !job.crossing;
-    end else if (pf_valid && !pf_known && pf_set_free && pf_room) begin
+    end
+    if (take_pf) begin
       issue = '{valid: 1'b1, op: OP_PREFETCH, set: pf_vpn[7:0], last: 1'b1,
                 job: '{qp: pf_qp, pd: pf_pd, dir: pf_dir, vpn: pf_vpn, default: '0},
                 default: '0};
       pf_taken = 1'b1;
-    end else if (sweep_ok) begin
-      issue = '{valid: 1'b1, op: OP_SWEEP, set: sweep_next, default: '0};
     end
+    if (take_sweep)
+      issue = '{valid: 1'b1, op: OP_SWEEP, set: sweep_next, default: '0};
     if (pf_valid && pf_known)
       pf_taken = 1'b1;
     resweep_pop = issue.valid && issue.op == OP_SWEEP && resweep_valid && !busy;
+    issue.forward = issue.valid && reads_set(issue) && in_flight(s2, issue.set);
 
-    set_re    = issue.valid && issue.op != OP_BYPASS;
+    // a forwarded op skips the read, which may meet the write of its set
+    set_re    = issue.valid && reads_set(issue) && !issue.forward;
     set_raddr = issue.set;
   end
 
@@ -529,18 +593,22 @@ module rrs_xcache
   logic [1:0]      u_expiring_index;
   logic            u_held;
 
-  // the pending ways that a double error empties may still have fills in
-  // flight under their tags, so such a set takes no new way until no request
-  // is outstanding; a second set in that time holds every set
-  logic                error_hold, error_hold_all;
-  logic [SET_BITS-1:0] error_hold_set;
-
   // a set read with a double error counts as empty and is written back so;
-  // only the states are masked here, and the write clears the rest
+  // only the states are masked here, and the write clears the rest. A
+  // forwarded op takes the injected error of the write it forwards from, as
+  // the read it skips would have, so that an injection is always seen by the
+  // next op on its set
+  logic word_single, word_double;
+
   always_comb begin
+    logic [SET_WORD_BITS-1:0] word;
+    word        = s3.forward ? w_word : set_rdata;
+    word_double = s3.forward ? w_valid && (inject_double || inject_double_armed) : set_double;
+    word_single = s3.forward ? w_valid && !word_double && (inject_single || inject_single_armed)
+                             : set_single;
     for (int i = 0; i < WAYS; i++) begin
-      ways_read[i] = way_t'(set_rdata[i*WAY_BITS +: WAY_BITS]);
-      if (set_double)
+      ways_read[i] = way_t'(word[i*WAY_BITS +: WAY_BITS]);
+      if (word_double)
         ways_read[i].state = WAY_INVALID;
     end
   end
@@ -549,8 +617,8 @@ module rrs_xcache
     logic [TAG_BITS-1:0] key;
     key = {s3.job.pd, s3.job.vpn[19:8]};
     ways_in  <= ways_read;
-    u_single <= set_single;
-    u_double <= set_double;
+    u_single <= word_single;
+    u_double <= word_double;
     u_hit    <= 1'b0;
     u_hit_index <= '0;
     for (int i = WAYS - 1; i >= 0; i--) begin
@@ -560,7 +628,9 @@ module rrs_xcache
       end
     end
     u_victim <= pick_victim(ways_read, victim_start);
-    u_held   <= error_hold && (error_hold_all || s3.set == error_hold_set);
+    // the lost pending ways may still have fills in flight under their
+    // tags, so the set takes no new way until the epoch's discard is made
+    u_held   <= round_open && (round_all || s3.set == round_set);
     u_expiring <= 1'b0;
     u_expiring_index <= '0;
     for (int i = WAYS - 1; i >= 0; i--) begin
@@ -586,6 +656,7 @@ module rrs_xcache
   way_t            c_way;
 
   logic ev_request, ev_bypass;
+  logic fill_old, orphans_push;
 
   always_comb begin
     logic [TAG_BITS-1:0] key;
@@ -620,6 +691,8 @@ module rrs_xcache
     c_allocated  = 1'b0;
     cmd_push     = 1'b0;
     cmd_word     = '0;
+    fill_old     = 1'b0;
+    orphans_push = 1'b0;
     xq_push      = 1'b0;
     ev_request   = 1'b0;
     ev_bypass    = 1'b0;
@@ -631,6 +704,7 @@ module rrs_xcache
     if (allocate) begin
       c_way.tag   = key;
       c_way.state = WAY_PENDING;
+      c_way.epoch = epoch;
       c_way.body  = way_list_t'{prefetch: sc.op == OP_PREFETCH,
                                 head_t0: work.t0[STAMP_BITS-1:0],
                                 tail: sc.op == OP_PREFETCH ? NIL : node,
@@ -685,6 +759,9 @@ module rrs_xcache
               cmd_word.kind   = CMD_PARK;
               cmd_word.need   = {work.crossing && c_page.kind != PAGE_HIT, page0.kind != PAGE_HIT};
               cmd_word.append = {work.crossing && c_page.append, page0.append};
+              cmd_word.bypass = {work.crossing && c_page.kind == PAGE_BYPASS,
+                                 page0.kind == PAGE_BYPASS};
+              cmd_word.epoch  = epoch;
               cmd_word.node_a = page0.tail;
               cmd_word.node_b = c_page.tail;
             end
@@ -699,7 +776,9 @@ module rrs_xcache
           ev_request  = allocate;
         end
 
+        // a fill that finds no pending way belongs to a way that was lost
         OP_FILL: begin
+          fill_old = base.state != WAY_PENDING || base.epoch != epoch;
           if (base.state == WAY_PENDING) begin
             c_way.state = (list.prefetch && list.head == NIL) ? WAY_UNUSED : WAY_VALID;
             c_way.body  = 31'(result_t'{fault: sc.fault, ppn: sc.ppn});
@@ -769,6 +848,18 @@ module rrs_xcache
               cmd_word.node_a = held_unlink.first;
               cmd_word.len    = 11'(held_unlink.count);
             end
+          end
+        end
+
+        // the condition is checked again, since an error may have come in
+        // behind the issue
+        OP_ORPHANS: begin
+          if (orphans_due) begin
+            orphans_push  = 1'b1;
+            cmd_push      = 1'b1;
+            cmd_word.kind  = CMD_ORPHANS;
+            cmd_word.epoch = !epoch;
+            cmd_word.all   = round_all;
           end
         end
 
@@ -844,16 +935,19 @@ module rrs_xcache
       victim_start <= '0;
       first_page   <= '0;
       held_unlink  <= '0;
-      error_hold     <= 1'b0;
-      error_hold_all <= 1'b0;
-      error_hold_set <= '0;
+      epoch        <= 1'b0;
+      round_open   <= 1'b0;
+      round_all    <= 1'b0;
+      round_set    <= '0;
+      fills_open   <= '0;
+      old_fills    <= '0;
     end else begin
       s1 <= issue;
       s2 <= s1;
       s3 <= s2;
       sc <= s3;
 
-      w_valid <= (sc.valid && sc.op != OP_BYPASS && c_write) || clearing;
+      w_valid <= (sc.valid && reads_set(sc) && c_write) || clearing;
 
       job_second <= issue.valid && issue.op == OP_LOOKUP && !issue.page && job.crossing;
 
@@ -878,15 +972,35 @@ module rrs_xcache
       if (unlink_take)
         held_unlink <= unlink;
 
+      // a fill is counted from the allocation of its way until it is applied
+      fills_open <= fills_open + OUT_BITS'(c_allocated)
+                  - OUT_BITS'(sc.valid && sc.op == OP_FILL);
+      if (sc.valid && sc.op == OP_FILL && fill_old)
+        old_fills <= old_fills - 1'b1;
+
       if (sc.valid && u_double) begin
-        error_hold     <= 1'b1;
-        error_hold_all <= error_hold_all || (error_hold && error_hold_set != sc.set);
-        error_hold_set <= sc.set;
-      end else if (outstanding == 0) begin
-        error_hold     <= 1'b0;
-        error_hold_all <= 1'b0;
+        if (!round_open) begin
+          epoch      <= !epoch;
+          round_open <= 1'b1;
+          round_set  <= sc.set;
+          old_fills  <= fills_open - OUT_BITS'(sc.op == OP_FILL);
+        end else if (sc.set != round_set) begin
+          round_all <= 1'b1;
+        end
+      end else if (orphans_push) begin
+        round_open <= 1'b0;
+        round_all  <= 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      orphans_in_flight <= 1'b0;
+    else if (issue.valid && issue.op == OP_ORPHANS)
+      orphans_in_flight <= 1'b1;
+    else if (sc.valid && sc.op == OP_ORPHANS)
+      orphans_in_flight <= 1'b0;
   end
 
   always_ff @(posedge clk) begin

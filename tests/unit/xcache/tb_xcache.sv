@@ -172,6 +172,8 @@ module tb_xcache;
   int emu_jitter = 0;
   // responses leave in batches of 64 cycles, newest first
   bit emu_reverse = 1'b0;
+  // bypass responses are held back this much longer than fills
+  int bypass_extra = 0;
 
   typedef struct {
     longint due;
@@ -203,6 +205,7 @@ module tb_xcache;
     logic [26:0] pa0, pa1;
     int     len0;
     bit     bypassed;
+    bit     lost;
     longint not_before;
   } job_t;
 
@@ -237,6 +240,12 @@ module tb_xcache;
     if (dut.cmd_push && dut.cmd_word.kind == rrs_xcache_pkg::CMD_SCAN && int'(dut.sc.op) == 5)
       rescans++;
 
+  // prefetches that reach the set pipeline, from the unit's own issue
+  int prefetch_lookups = 0;
+  always @(posedge clk)
+    if (dut.issue.valid && dut.issue.op == dut.OP_PREFETCH)
+      prefetch_lookups++;
+
   int oc_queue [$];
   int oc_code_queue [$];
   int free_queue [$];
@@ -266,7 +275,7 @@ module tb_xcache;
 
   function automatic void add_job(int qp, int pd, logic [31:0] va, int len,
                                   int expect_code = EXPECT_PLACED, longint not_before = 0,
-                                  int t0_back = 0);
+                                  int t0_back = 0, bit lost = 1'b0);
     job_t j;
     j.pkt = -1;
     j.mid = $urandom % 2048;
@@ -276,6 +285,7 @@ module tb_xcache;
     j.len = len;
     j.expect_code = expect_code;
     j.bypassed = 1'b0;
+    j.lost = lost;
     j.not_before = not_before;
     j.t0 = 16'(t0_back);
     job_queue.push_back(j);
@@ -353,6 +363,8 @@ module tb_xcache;
         last_due[xreq_qp] = r.due;
         if (emu_reverse)
           r.due = (r.due / 64 + 1) * 64;
+        if (xreq_tag[11])
+          r.due += bypass_extra;
         r.seq = request_seq++;
         r.tag = int'(xreq_tag);
         r.result = walk(longint'(xreq_dir), xreq_vpn);
@@ -452,9 +464,9 @@ module tb_xcache;
           if (mid != j.mid || code != j.expect_code)
             fail($sformatf("packet %0d outcome %0d mid %0d, expected %0d mid %0d",
                            p, code, mid, j.expect_code, j.mid));
-          if (code == OC_WAIT_LOSS && !j.bypassed && int'(age) - int'(wait_limit) > max_late)
+          if (code == OC_WAIT_LOSS && !j.bypassed && !j.lost && int'(age) - int'(wait_limit) > max_late)
             max_late = int'(age) - int'(wait_limit);
-          if (code == OC_WAIT_LOSS && !j.bypassed
+          if (code == OC_WAIT_LOSS && !j.bypassed && !j.lost
               && (age <= 16'(wait_limit) || age > 16'(wait_limit) + 16'd12))
             fail($sformatf("packet %0d discarded at age %0d us with a limit of %0d us",
                            p, age, wait_limit));
@@ -704,6 +716,7 @@ module tb_xcache;
     start = cycle + 10;
     first_accept = -1;
     prefetch_first = -1;
+    prefetch_lookups = 0;
     for (int k = 0; k < jobs; k++) begin
       int q;
       q = k % 3;
@@ -718,7 +731,74 @@ module tb_xcache;
     if (prefetch_last - prefetch_first > 8 * (jobs - 1) + 8)
       fail("prefetches were not taken at one every 8 cycles");
     expect_tally(T_WAY_REQUESTS, 3, "way request");
+    if (prefetch_lookups != 3)
+      fail($sformatf("%0d prefetches were looked up, expected one a page", prefetch_lookups));
     end_test("shared pages at line rate");
+  endtask
+
+  // jobs to four pages of one set, offered back to back, issue at the
+  // job port's own rate of one every 2 cycles. Four misses to the set come
+  // first, each two cycles behind the last, and take one way each
+  task automatic test_same_set(int jobs);
+    begin_test("same set back to back");
+    for (int k = 0; k < 4; k++)
+      map_fresh(14, page_va(40, 60 + k));
+    for (int k = 0; k < 4; k++)
+      add_job(120 + k, 14, page_va(40, 60 + k, 16 * k), 2);
+    drain();
+    expect_tally(T_WAY_REQUESTS, 4, "way request");
+    snapshot();
+    first_accept = -1;
+    for (int k = 0; k < jobs; k++)
+      add_job(120 + k % 4, 14, page_va(40, 60 + k % 4, (k / 4) * 64 % 4096), 2);
+    drain();
+    $display("stat same set: %0d jobs accepted over %0d cycles", jobs, last_accept - first_accept);
+    if (last_accept - first_accept > 2 * (jobs - 1) + 4)
+      fail("jobs to one set were not taken at one every 2 cycles");
+    expect_delta(R_REQUESTS, 0, "request");
+    end_test("same set back to back");
+  endtask
+
+  // four qps at line rate whose buffers start 4 MiB apart and advance two
+  // pages a message, so that their pages reach each set together. The four
+  // jobs of a message are offered together every 32 cycles, each with the
+  // prefetch of its qp's buffer two messages on
+  task automatic test_pages_in_step(int messages);
+    longint start;
+    begin_test("pages in step at line rate");
+    emu_delay = 2250;
+    for (int n = 0; n < messages; n++)
+      for (int q = 0; q < 4; q++)
+        map_fresh(15, 32'h1000_0000 + 32'(q) * 32'h40_0000 + 32'(n) * 32'h2000);
+    run_cycles(10);
+    start = cycle + 10;
+    first_accept = -1;
+    prefetch_first = -1;
+    stall_cycles = 0;
+    for (int n = 0; n < messages; n++)
+      for (int q = 0; q < 4; q++) begin
+        logic [31:0] base;
+        base = 32'h1000_0000 + 32'(q) * 32'h40_0000;
+        // a prefetched page that no job uses would stay unreplaceable
+        if (n + 2 < messages)
+          add_prefetch(130 + q, 15, (base + 32'(n + 2) * 32'h2000) >> 12, start + 32 * n);
+        add_job(130 + q, 15, base + 32'(n) * 32'h2000 + 32'($urandom % 4094), 2,
+                EXPECT_PLACED, start + 32 * n);
+      end
+    drain();
+    $display("stat pages in step: %0d jobs accepted over %0d cycles, %0d stall cycles, %0d prefetches over %0d cycles",
+             4 * messages, last_accept - first_accept, stall_cycles, 4 * (messages - 2),
+             prefetch_last - prefetch_first);
+    if (last_accept - first_accept > 8 * (4 * messages - 1) + 8)
+      fail("jobs were not taken at one every 8 cycles");
+    if (prefetch_last - prefetch_first > 8 * (4 * messages - 1) + 8)
+      fail("prefetches were not taken at one every 8 cycles");
+    // the port takes a job every 2 cycles, so the second to fourth jobs of
+    // a message wait a cycle each
+    if (stall_cycles > 2 * 4 * messages)
+      fail($sformatf("jobs waited %0d cycles, more than 2 a job", stall_cycles));
+    emu_delay = 50;
+    end_test("pages in step at line rate");
   endtask
 
   // a page that a prefetch has seen, once evicted, is prefetched again
@@ -985,6 +1065,135 @@ module tb_xcache;
     end_test("double error with a fill in flight");
   endtask
 
+  // the write of a packet's new way carries a double error, and the sweep
+  // then empties the set with the packet's wait list; once the fills asked
+  // for before the error are back, the packet is discarded as a wait loss
+  task automatic test_lost_ways();
+    begin_test("packets on ways lost to a double error");
+    emu_delay = 2000;
+    for (int k = 0; k < 6; k++)
+      map_fresh(16, page_va(80 + k, 70));
+    add_prefetch(140, 16, page_va(80, 70) >> 12);
+    add_prefetch(140, 16, page_va(81, 70) >> 12);
+    run_cycles(3000);
+    reg_write(R_INJECT, 32'h2);
+    add_job(140, 16, page_va(82, 70, 100), 300, OC_WAIT_LOSS, 0, 0, 1'b1);
+    run_cycles(250);
+    add_job(140, 16, page_va(83, 70, 0), 500);
+    for (int k = 0; k < 4; k++) begin
+      run_cycles(100);
+      add_job(140, 16, page_va(k < 2 ? 80 + k : 82 + k, 70, 200), 400 + 100 * k);
+    end
+    drain();
+    expect_delta(R_UNCORRECTABLE, 1, "uncorrectable");
+    expect_tally(T_WAIT_LOSSES, 1, "wait loss");
+    emu_delay = 50;
+    end_test("packets on ways lost to a double error");
+  endtask
+
+  // a crossing packet loses its first page with the set while its second
+  // page waits on a bypass, and a second set is lost before the first
+  // epoch's fills are back; every set is then held until no fill is out
+  task automatic test_lost_ways_more();
+    begin_test("lost ways with a bypass page and a second set");
+    emu_delay = 2000;
+    for (int k = 0; k < 4; k++)
+      map_fresh(17, page_va(101, 80 + k));
+    map_fresh(17, page_va(100, 90));
+    map_fresh(17, page_va(101, 90));
+    map_fresh(17, page_va(102, 91));
+    for (int k = 0; k < 4; k++)
+      add_prefetch(150, 17, page_va(101, 80 + k) >> 12);
+    run_cycles(200);
+    bypass_extra = 3000;
+    reg_write(R_INJECT, 32'h2);
+    add_job(151, 17, page_va(100, 90, 4000), 200, OC_WAIT_LOSS, 0, 0, 1'b1);
+    run_cycles(600);
+    reg_write(R_INJECT, 32'h2);
+    add_job(152, 17, page_va(102, 91, 0), 64, OC_WAIT_LOSS, 0, 0, 1'b1);
+    drain();
+    bypass_extra = 0;
+    expect_delta(R_UNCORRECTABLE, 2, "uncorrectable");
+    expect_delta(R_BYPASS, 1, "bypass");
+    expect_tally(T_WAIT_LOSSES, 2, "wait loss");
+    // the held sets take ways again
+    snapshot();
+    add_job(152, 17, page_va(102, 91, 64), 64);
+    drain();
+    expect_delta(R_BYPASS, 0, "bypass");
+    emu_delay = 50;
+    end_test("lost ways with a bypass page and a second set");
+  endtask
+
+  // an injected double error lands on the write of a new way, and the next
+  // job to the set follows two cycles behind and takes that word forwarded;
+  // it must see the error as a read of the memory would have
+  task automatic test_injection_chain();
+    begin_test("injection under a two-cycle chain");
+    emu_delay = 500;
+    map_fresh(18, page_va(45, 100));
+    map_fresh(18, page_va(45, 101));
+    reg_write(R_INJECT, 32'h2);
+    add_job(160, 18, page_va(45, 100, 0), 64, OC_WAIT_LOSS, 0, 0, 1'b1);
+    add_job(160, 18, page_va(45, 101, 0), 64);
+    drain();
+    expect_delta(R_UNCORRECTABLE, 1, "uncorrectable");
+    expect_delta(R_BYPASS, 1, "bypass");
+    expect_tally(T_WAIT_LOSSES, 1, "wait loss");
+    emu_delay = 50;
+    end_test("injection under a two-cycle chain");
+  endtask
+
+  // a crossing packet whose first lookup reads its set with a double error
+  // flips the epoch between its two lookups; its first page goes by bypass
+  // and its second takes a way of the new epoch, so it is placed
+  task automatic test_error_between_pages();
+    begin_test("double error between the lookups of a crossing packet");
+    emu_delay = 500;
+    map_fresh(19, page_va(46, 110));
+    map_fresh(19, page_va(46, 111));
+    map_fresh(19, page_va(47, 111));
+    reg_write(R_INJECT, 32'h2);
+    add_job(161, 19, page_va(46, 110, 0), 64, OC_WAIT_LOSS, 0, 0, 1'b1);
+    add_job(161, 19, page_va(46, 111, 4000), 200);
+    drain();
+    expect_delta(R_UNCORRECTABLE, 1, "uncorrectable");
+    expect_delta(R_BYPASS, 1, "bypass");
+    expect_tally(T_WAIT_LOSSES, 1, "wait loss");
+    emu_delay = 50;
+    end_test("double error between the lookups of a crossing packet");
+  endtask
+
+  // a second double error while the discard pass of the first runs flips
+  // the epoch back; a packet that parks then is behind the pass in the
+  // command queue, so the pass never sees its record
+  task automatic test_error_during_pass();
+    begin_test("double error during the discard pass");
+    emu_delay = 1000;
+    map_fresh(20, page_va(48, 120));
+    map_fresh(20, page_va(49, 120));
+    map_fresh(20, page_va(49, 121));
+    map_fresh(20, page_va(50, 120));
+    // the pass of an earlier test may still be running
+    while (dut.round_open || dut.nodes.state != dut.nodes.S_IDLE) @(posedge clk);
+    reg_write(R_INJECT, 32'h2);
+    add_job(162, 20, page_va(48, 120, 0), 64, OC_WAIT_LOSS, 0, 0, 1'b1);
+    while (!dut.round_open) @(posedge clk);
+    while (dut.nodes.state != dut.nodes.S_ORPHANS) @(posedge clk);
+    reg_write(R_INJECT, 32'h2);
+    add_job(162, 20, page_va(49, 120, 0), 64, OC_WAIT_LOSS, 0, 0, 1'b1);
+    add_job(162, 20, page_va(49, 121, 0), 64);
+    add_job(162, 20, page_va(50, 120, 0), 64);
+    wait_accepted();
+    if (dut.nodes.state != dut.nodes.S_ORPHANS)
+      fail("the pass ended before the second error");
+    drain();
+    expect_delta(R_UNCORRECTABLE, 2, "uncorrectable");
+    expect_tally(T_WAIT_LOSSES, 2, "wait loss");
+    emu_delay = 50;
+    end_test("double error during the discard pass");
+  endtask
+
   // a core reset ends every translation, so a page moved during the reset
   // is fetched again
   task automatic test_core_reset();
@@ -1125,6 +1334,8 @@ module tb_xcache;
     test_prefetch_use();
     test_idle_prefetch_set();
     test_shared_pages(192);
+    test_same_set(64);
+    test_pages_in_step(jobs / 4);
     test_prefetch_evicted();
     test_faults();
     test_page_crossing();
@@ -1135,6 +1346,11 @@ module tb_xcache;
     test_random(jobs / 2);
     test_fault_crossing();
     test_error_hold();
+    test_lost_ways();
+    test_lost_ways_more();
+    test_injection_chain();
+    test_error_between_pages();
+    test_error_during_pass();
     test_core_reset();
 
     reg_read(R_OUTSTANDING, value);
