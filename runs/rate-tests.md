@@ -156,6 +156,19 @@ and its records stop for good at 2,128. rate_pages_in_step passes with either
 change alone on the two seeds run, and rate_one_qp_late needs the
 message-unit change.
 
+## On main with the translation-cache change
+
+main at 1266804 holds the translation-cache change. On 50675d7, which merges
+it, rate_pages_in_step passes in both builds (9188 passed, 0 failed, records
+at most 49.54 µs behind, at most 289 cells in use), so rates-in-step-behav and
+rates-in-step-ecp5 leave tests/known_misses.txt. rate_one_qp_late still fails
+in both builds, with the figures of the translation-cache change alone:
+
+```
+rate_one_qp_late (ecp5): FAIL rate: completions fell behind at 581.358 us, 1439 records against 1440 frames that ended 90 us before; at most 1872 behind, at 1011.401 us
+rate_one_qp_late (ecp5): FAIL rate: completions stopped at 2128 of 4000 records, the last at 928.513 us, 7.131 us after the last frame ends and 120.213 us before this report
+```
+
 ## Not run or not checked
 
 * The three older minimum-frame cases with the new check, in either build.
