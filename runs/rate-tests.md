@@ -116,7 +116,7 @@ known misses: 1, unexpected failures: 0
 
 The causes were not traced here. The six checks rates-in-step-*,
 rates-one-qp-late-* and rates-spread-* were added to tests/checks.txt, and the
-four that fail are listed in tests/known_misses.txt.
+four that failed were listed in tests/known_misses.txt.
 
 ## With the translation-cache and message-unit changes
 
