@@ -169,6 +169,13 @@ rate_one_qp_late (ecp5): FAIL rate: completions fell behind at 581.358 us, 1439 
 rate_one_qp_late (ecp5): FAIL rate: completions stopped at 2128 of 4000 records, the last at 928.513 us, 7.131 us after the last frame ends and 120.213 us before this report
 ```
 
+On 28a202a, this branch merged with msgunit-rate at 3cd34b2 (which holds main
+1266804 and the final message-unit RTL of fd7c89b), both cases pass in both
+builds with the same figures in each: rate_pages_in_step 9188 passed, 0
+failed, records at most 49.63 µs behind, and rate_one_qp_late 7355 passed, 0
+failed, at most 52.30 µs behind and 328 pool entries. The rates-one-qp-late
+entries of tests/known_misses.txt go once that change is on main.
+
 ## Not run or not checked
 
 * The three older minimum-frame cases with the new check, in either build.
