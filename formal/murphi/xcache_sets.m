@@ -16,6 +16,10 @@ const
   SKIP: 0;
   ENGINE_WAITS: false;
 
+  -- packet 0 may come again as a new packet on page 2 once it has left,
+  -- because a freed packet number is reused
+  REUSE: false;
+
   -- stalls and bypasses of the set pipeline, as built
   STALL: true;
   TWO_BEHIND: true;
@@ -147,6 +151,7 @@ var
   late: array [pkt_t] of boolean;
   outcome: array [pkt_t] of outcome_t;
   prefetch_arrived: boolean;
+  reused: boolean;
   errors_left: 0..ERRORS;
   fill_request: array [set_t] of array [way_index_t] of 0..PAGES;
   bypass_request: array [pkt_t] of array [half_t] of 0..PAGES;
@@ -208,7 +213,7 @@ var
 function page_of(p: pkt_t; second: boolean): page_t;
 begin
   if p = 1 & second then return 1; end;
-  if p = 2 then return 2; end;
+  if p = 2 | (p = 0 & reused) then return 2; end;
   return 0;
 end;
 
@@ -760,6 +765,7 @@ procedure init();
 begin
   for p: pkt_t do
     arrived[p] := false;
+    reused := false;
     late[p] := false;
     outcome[p] := NONE;
     for h: half_t do
@@ -1134,9 +1140,15 @@ end;
 
 ruleset p: pkt_t do
 rule "job"
-  !arrived[p] & !job_valid & p != SKIP
+  !job_valid & p != SKIP
+  & (!arrived[p] | (REUSE & p = 0 & !reused & outcome[p] != NONE))
 ==>
 begin
+  if arrived[p] then
+    reused := true;
+    outcome[p] := NONE;
+    late[p] := false;
+  end;
   arrived[p] := true;
   job_valid := true;
   job := p;
