@@ -268,6 +268,13 @@ begin
   return w_set = set;
 end;
 
+-- a forwarded word can carry an injected error as well
+function reads_word(s: stage_t): boolean;
+begin
+  if !s.on then return false; end;
+  return reads_set(s);
+end;
+
 function reads_memory(s: stage_t): boolean;
 begin
   if !s.on then return false; end;
@@ -1204,7 +1211,7 @@ rule "cycle"
   !done()
   & (engine -> command_count > 0)
   & (!engine -> (ENGINE_WAITS | command_count = 0))
-  & (!double | (errors_left > 0 & reads_memory(s3)))
+  & (!double | (errors_left > 0 & reads_word(s3)))
   & (!sweep_turn | sweeping())
 ==>
 var issue: stage_t;
