@@ -71,7 +71,7 @@ type
     page: page_t;
     last: boolean;
     forward: boolean;
-    missed: boolean;
+    word: word_t;
     way: way_index_t;
     value: page_t;
   end;
@@ -481,6 +481,9 @@ begin
   elsif records[p].fault then
     finish(p, FAULTED, 0, 0);
   elsif crossing(p) then
+    if isundefined(links[1 - h][p].kind) then
+      error "packet placed without the result of its other page";
+    end;
     if links[1 - h][p].kind != RESULT then
       error "packet placed without the result of its other page";
     end;
@@ -1328,9 +1331,12 @@ begin
       end;
     endswitch;
   end;
+  -- the memory is read at issue, and its word comes out at the compare stage
   if issue.on then
     issue.forward := FORWARD & reads_set(issue) & in_flight(s2, issue.set);
-    issue.missed := false;
+    if reads_memory(issue) then
+      issue.word := memory[issue.set];
+    end;
   end;
 
   -- compare stage
@@ -1342,10 +1348,7 @@ begin
       end;
       word := w_word;
     else
-      if s3.missed then
-        error "set read misses a write";
-      end;
-      word := memory[s3.set];
+      word := s3.word;
     end;
     if double then
       errors_left := errors_left - 1;
@@ -1404,16 +1407,6 @@ begin
     if reads_memory(issue) then
       if issue.set = w_set then
         error "set read in the cycle it is written";
-      end;
-    end;
-    if reads_memory(s1) then
-      if s1.set = w_set then
-        s1.missed := true;
-      end;
-    end;
-    if reads_memory(s2) then
-      if s2.set = w_set then
-        s2.missed := true;
       end;
     end;
     memory[w_set] := w_word;
