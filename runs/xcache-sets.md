@@ -12,7 +12,7 @@ The outcome is a wait loss because the packet was received, waited for a transla
 
 ## Runs
 
-Unit testbench, `tests/unit/xcache/run.sh` on the last commit, behavioral seeds 1 and 2, ECP5 seed 3 and 16 planted faults, 21 passed and 0 failed. Lines of the behavioral run:
+Unit testbench, `tests/unit/xcache/run.sh` on 2331efc, behavioral seeds 1 and 2, ECP5 seed 3 and 17 planted faults, 21 passed and 0 failed. Lines of the behavioral run:
 
 ```
 stat same set: 64 jobs accepted over 128 cycles
@@ -36,17 +36,17 @@ The two double-error cases also stall on 8d08917, which has the set-rate change 
 
 When a planted fault no longer matched its line, the script ran the copy that an earlier run had left and counted the fault as caught. It now removes the copy first and counts a fault that does not apply as a failure. With the forward fault's old line it reported `FAIL  mutant-forward: the planted fault does not apply` and `20 passed, 1 failed`.
 
-The hazard testbench, `tests/unit/hazards/run.sh`, planted its three translation-cache faults in lines that the set rule replaced, so they were moved to the new lines. The lookup interlock then no longer failed the case of a job behind a crossing job. That job reads two cycles behind the second page at the earliest, where it takes the forwarded word, so the case was dropped from that fault's list. The testbench then gives 11 passed and 0 failed. The core-level testbench, `tests/unit/core/run.sh all`, gives 20 passed and 0 failed on 335fdcc and on the last commit.
+The hazard testbench, `tests/unit/hazards/run.sh`, planted its three translation-cache faults in lines that the set rule replaced, so they were moved to the new lines. The lookup interlock then no longer failed the case of a job behind a crossing job. That job reads two cycles behind the second page at the earliest, where it takes the forwarded word, so the case was dropped from that fault's list. The testbench then gives 11 passed and 0 failed. The core-level testbench, `tests/unit/core/run.sh all`, gives 20 passed and 0 failed on 335fdcc and on 2331efc.
 
 The rate case rate_pages_in_step, not yet in this tree, was run from its generator in a copy of each tree (seed 205, behavioral build), with a counter of the cycles in which the job register waited on its set and in which the message unit's job output was held:
 
 ```
 main:  FAIL rate: completions fell behind at 606.801 us, 1456 records against 1457 frames that ended 90 us before; at most 4552 behind, at 1444.184 us
 main:  FAIL rate: completions stopped at 2272 of 6560 records, the last at 1480.488 us, 106.486 us after the last frame ends and 24.341 us before this report
-head:  PASS  rate_pages_in_step: 9188 passed, 0 failed (238 s)
+335fdcc:  PASS  rate_pages_in_step: 9188 passed, 0 failed (238 s)
 ```
 
-On the head, seed 205 passes in the ECP5 build with the same figures, and seed 1 passes in the behavioral build with 6,560 records, a peak of 292 cells and a record lag of 50.15 µs. Seed 1 was not run on main. The full-size rate case rate_full_frames passes in the behavioral build on the head with 452,125 frames/s, 462.98 MB/s of payload and at most 88 cells, the figures of runs/rates-1.md. The waiting counts below cover the whole 1,000 µs window, which on main includes the time after its completions fell behind at 607 µs.
+On 335fdcc, seed 205 also passes in the ECP5 build with the same figures, and seed 1 passes in the behavioral build with 6,560 records, a peak of 292 cells and a record lag of 50.15 µs. On 2331efc, which adds the forwarded injected error, seed 205 passes in the behavioral build with the same figures. Seed 1 was not run on main. The full-size rate case rate_full_frames passes in the behavioral build on 7c1eed5 with 452,125 frames/s, 462.98 MB/s of payload and at most 88 cells, the figures of runs/rates-1.md. The waiting counts below cover the whole 1,000 µs window, which on main includes the time after its completions fell behind at 607 µs.
 
 | Figure | main 75d664a | 335fdcc |
 |---|---|---|
@@ -59,9 +59,9 @@ On the head, seed 205 passes in the ECP5 build with the same figures, and seed 1
 | same-set jobs back to back (unit) | 382 cycles for 64 | 128 cycles for 64 |
 | packets on lost ways (unit) | never freed | wait loss, freed |
 
-Top level, `tests/tb/run.sh behav all -j 2` on 705e7ab: all 54 cases pass. `tests/tb/run.sh ecp5 all -j 2` on 335fdcc, after the merge of main, and `tests/tb/run.sh behav all -j 2` on the last commit: 50 pass in each, and the four MDIO cases (mdio_write_read, mdio_command_while_busy, core_reset_system_registers, tx_usb_reset_system_registers) fail with `mdio: error: MDC period of 440.0 ns inside a frame`. That is main's MDC of clk_core / 22 against the MDIO PHY model of this tree, which still expects 400 ns, and it does not involve the translation cache.
+Top level, `tests/tb/run.sh behav all -j 2` on 705e7ab: all 54 cases pass. `tests/tb/run.sh ecp5 all -j 2` on 335fdcc, after the merge of main, and `tests/tb/run.sh behav all -j 2` on 2331efc: 50 pass in each, and the four MDIO cases (mdio_write_read, mdio_command_while_busy, core_reset_system_registers, tx_usb_reset_system_registers) fail with `mdio: error: MDC period of 440.0 ns inside a frame`. That is main's MDC of clk_core / 22 against the MDIO PHY model of this tree, which still expects 400 ns, and it does not involve the translation cache.
 
-The regression case xcache_double_error, also not yet in this tree (its scenario lists the stranded packet under lost_ways), was run in a copy of 335fdcc, and it passes in both builds with 137 checks, among them free_cells 576, wait_losses 1, placed 5, completions 6, core_status 2 and one uncorrectable error of memory 11. On main, behavioral build:
+The regression case xcache_double_error, also not yet in this tree (its scenario lists the stranded packet under lost_ways), was run in copies of 335fdcc and 2331efc, and it passes in both builds on each with 137 checks, among them free_cells 576, wait_losses 1, placed 5, completions 6, core_status 2 and one uncorrectable error of memory 11. On main, behavioral build:
 
 ```
 FAIL  xcache_double_error: 126 passed, 19 failed (16 s)
@@ -78,10 +78,10 @@ Out of context, `flow/ooc.sh rrs_xcache build/ooc/xcache 66.7 ...` on seed 1:
 | main 75d664a | 3,603 | 260 | 2,580 | 49 | 11 | 4,571 | 90.18 MHz |
 | set forwarding, 8d08917 | 3,748 | 260 | 2,583 | 49 | 11 | 4,716 | 80.98 MHz |
 | both mends, 585773b | 4,058 | 287 | 2,648 | 50 | 11 | 5,106 | 81.63 MHz |
-| injected error forwarded | 3,992 | 288 | 2,648 | 50 | 11 | 5,042 | 79.64 MHz |
+| injected error forwarded, 2331efc | 3,992 | 288 | 2,648 | 50 | 11 | 5,042 | 79.64 MHz |
 
 The critical path after the mends runs from the compare registers through the update stage into the command queue, 12.25 ns, of which 9.70 ns is routing. A run of the same RTL before the crossing function of the record took its final form gave 77.65 MHz and 5,123 cells. Main gave 90.18 MHz in the same flow, against 78.68 MHz in runs/xcache-mends.md.
 
 ## Not checked
 
-The Murphi pipeline model keys its lookups at the level of a table entry with its own bypasses, and it models neither the set word nor the epochs, so the forwarding and the discard of lost packets were not model-checked. The change was not reviewed as the design-review table requires. Of the rate cases only rate_pages_in_step (seed 205 in both builds and seed 1 in the behavioral build on the head, seed 205 in the behavioral build on main) and rate_full_frames (behavioral, head) were run. The cases rate_pages_spread and rate_one_qp_late and the other minimum-frame cases were not run. The node memories (records and links) have no SECDED. Packets on a lost list are held until every older fill in the cache has been applied, and until then the lost set sends a bypass request for every miss. Worked by hand and not run: one QP at line rate with all its buffers in one page and 50 µs translations, hit by an error 49 µs into its fill, holds about 292 lost packets beside the 298 + 46 cells of the wait budget, 636 against 576, so frames are dropped for about 10 µs. A QP whose translations come 1 ms late holds its set in bypass for that long, and its bypass requests can fill the emulator's 384. Dropping the lost pages at once would need the set of each page in its record, which costs a fourth record block RAM, the device's last. The discard pass holds the node engine for 576 cycles, about 11.5 µs, in which no placement is made, and no case measures its effect at line rate. Only seed 1 was placed and routed out of context, and hold is not reported.
+The Murphi pipeline model keys its lookups at the level of a table entry with its own bypasses, and it models neither the set word nor the epochs, so the forwarding and the discard of lost packets were not model-checked. The design-review table has no rows for this change yet. Of the rate cases only rate_pages_in_step (seed 205 in both builds and seed 1 in the behavioral build on 335fdcc, seed 205 in the behavioral build on 2331efc and on main) and rate_full_frames (behavioral, 7c1eed5) were run. The cases rate_pages_spread and rate_one_qp_late and the other minimum-frame cases were not run. The node memories (records and links) have no SECDED. Packets on a lost list are held until every older fill in the cache has been applied, and until then the lost set sends a bypass request for every miss. Worked by hand and not run: one QP at line rate with all its buffers in one page and 50 µs translations, hit by an error 49 µs into its fill, holds about 292 lost packets beside the 298 + 46 cells of the wait budget, 636 against 576, so frames are dropped for about 10 µs. A QP whose translations come 1 ms late holds its set in bypass for that long, and its bypass requests can fill the emulator's 384. Dropping the lost pages at once would need the set of each page in its record, which costs a fourth record block RAM, the device's last. The discard pass holds the node engine for 576 cycles, about 11.5 µs, in which no placement is made, and no case measures its effect at line rate. Only seed 1 was placed and routed out of context, and hold is not reported.
