@@ -10,7 +10,8 @@ const
   FAULT_PAGE: 2;
 
   -- cuts: double errors, packets that pass their wait limit, a packet that
-  -- never comes (PKTS for none), and a node engine that may wait a cycle
+  -- never comes (PKTS for none), and a node engine that may leave a command
+  -- waiting
   ERRORS: 1;
   LATES: 1;
   SKIP: 0;
@@ -207,8 +208,8 @@ var
   unlink: unlink_t;
 
 -- packet 0 touches page 0, packet 1 crosses from page 0 into page 1, packet
--- 2 touches page 2, and the prefetch asks for page 3. Pages 0, 2 and 3 share
--- set 0, so its two ways cannot hold them all
+-- 2 touches page 2 and the prefetch asks for page 3, and pages 0, 2 and 3
+-- share set 0, so its two ways cannot hold them all
 
 function page_of(p: pkt_t; second: boolean): page_t;
 begin
@@ -324,7 +325,7 @@ end;
 
 -- a sweep issues only while a list of the memory, or of the word being
 -- written, starts with a packet past its limit, because any other sweep
--- would find nothing. The model then stops when nothing is left to do, and a
+-- would find nothing; the model then stops when nothing is left to do, so a
 -- packet parked for good shows as a deadlock
 function late_head(w: way_t): boolean;
 begin
@@ -1433,8 +1434,7 @@ begin
 end;
 end;
 
--- a finished run starts again, so that every state must lead back to the
--- start
+-- a finished run starts again, so that a state with no way on is a deadlock
 rule "run again"
   done()
 ==>
