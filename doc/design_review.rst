@@ -216,8 +216,11 @@ Protocol model counterexamples
 ------------------------------
 
 The Murphi models of the transport window and of the core pipeline (``make
-model``) found the cases below. Each is written up as a scenario in
-tests/cases with the name given in the last column.
+model``) found the cases M1 to M9 below. Each is written up as a scenario in
+tests/cases with the name given in the last column. Rows M10 to M12 are the
+faults that the model of the translation cache's set pipeline catches when
+the stall or bypass that prevents them is removed. That model found no fault
+in the design as built.
 
 .. list-table::
    :header-rows: 1
@@ -294,6 +297,32 @@ tests/cases with the name given in the last column.
      - high
      - One packet every four cycles per bank, or a forward of the state.
      - model case tracker_back_to_back; tracker unit test
+   * - M10
+     - An operation two cycles behind an allocation on its set reads the set
+       before the allocation is written back, allocates the same way for
+       another page, and two fills are in flight under one tag.
+     - high
+     - The operation takes the word of the write stage instead of the
+       memory, and one and three to five cycles behind it waits.
+     - set pipeline model with forwarding and the stall off (planted);
+       translation-cache unit test, planted fault forward
+   * - M11
+     - A set read with an uncorrectable error loses the wait lists of its
+       pending ways. Their packets are never freed, and a new way in that set
+       can take the tag of a lost way whose fill is still in flight.
+     - high
+     - Error epoch. The lost set takes no way until every older fill is in,
+       and a pass over the packet records then ends the packets of the old
+       epoch that still wait on a way as wait losses.
+     - set pipeline model with the pass and the hold off (planted);
+       translation-cache unit cases of lost ways; top-level case
+       xcache_double_error
+   * - M12
+     - Nodes appended to a wait list while its scan runs are dropped when the
+       unlink empties the list, and their packets stay parked for good.
+     - medium
+     - An unlink whose list tail has moved since the scan scans again.
+     - set pipeline model with the rescan off (planted)
 
 Review of the translation-cache set forwarding and lost ways
 ------------------------------------------------------------
@@ -321,7 +350,8 @@ reviewer who saw only the requirements and the documents.
        issue in consecutive cycles, so the epoch can change between them only
        by an error in the first lookup's own set, whose page then waits on a
        bypass request. Stated in the microarchitecture.
-     - unit case error_between_pages of the translation cache passes
+     - unit case error_between_pages of the translation cache and the set
+       pipeline model (a crossing packet, the error on any operation) pass
    * - X2
      - A second double error, in the lost set or during the pass, flips the
        one-bit epoch back, so the pass never starts or drops healthy pages.
@@ -329,7 +359,8 @@ reviewer who saw only the requirements and the documents.
      - The epoch does not flip while a round is open, a second lost set
        before the pass holds every set until no fill is outstanding, and the
        pass sees the records in command order.
-     - unit cases lost_ways_more and error_during_pass pass
+     - unit cases lost_ways_more and error_during_pass and the set pipeline
+       model's part with two errors pass
    * - X3
      - Packets on a lost list wait for every older fill in the cache and
        then a 576-cycle pass. One QP at line rate whose buffers share a page,
