@@ -114,12 +114,14 @@ MDC mend is 9514b50, carried by 48e0e44 and merged into this branch.
 | msgunit-rate aa67b82 | pass, behav | fail, behav | not run |
 | 1e82cef merged with 7c1eed5 | pass, both builds | pass, both builds | pass, both builds |
 | aa67b82 merged with 05f3fe6 | pass, both builds | pass, both builds | pass, both builds |
+| main 3806d8f, translation-cache mends merged | fail, behav | pass, behav | not run |
 
 On both merges of the two mends with the test changes,
 `tests/tb/run.sh behav regress -j 2` gives 38 passed, 0 failed. On this
-branch after main was merged, tb-regress gives 36 passed, 2 failed (the two
-new cases) and is reported as the listed known miss, and tb-mdio-model gives
-24 passed, 0 failed.
+branch after main was merged at 346890f, tb-regress gave 36 passed, 2 failed
+(the two new cases) and was reported as the listed known miss, and
+tb-mdio-model gave 24 passed, 0 failed. With the translation-cache mends on
+main, only wait_loss_record keeps tb-regress a known miss.
 
 ## Not checked
 
