@@ -115,8 +115,9 @@ MDC mend is 9514b50, carried by 48e0e44 and merged into this branch.
 | 1e82cef merged with 7c1eed5 | pass, both builds | pass, both builds | pass, both builds |
 | aa67b82 merged with 05f3fe6 | pass, both builds | pass, both builds | pass, both builds |
 | main 3806d8f, translation-cache mends merged | fail, behav | pass, behav | not run |
+| msgunit-rate 44e2348 merged with 3806d8f | pass, both builds | pass, both builds | pass, both builds |
 
-On both merges of the two mends with the test changes,
+On the three merges of the two mends with the test changes,
 `tests/tb/run.sh behav regress -j 2` gives 38 passed, 0 failed. On this
 branch after main was merged at 346890f, tb-regress gave 36 passed, 2 failed
 (the two new cases) and was reported as the listed known miss, and
