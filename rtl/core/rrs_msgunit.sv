@@ -150,13 +150,15 @@ module rrs_msgunit
     logic        cf_written;
   } qflag_t;
 
-  // work of a qp for the scheduler
+  // work of a qp for the scheduler. a quiet qp has a head that waits for an
+  // outcome, which will try it, so its base moves ask for no try
   typedef struct packed {
     logic        try_wanted;
     logic        fetch_wanted;
     logic        enable_wanted;
     logic        starved;
     logic        hold;
+    logic        quiet;
   } work_t;
 
   typedef struct packed {
@@ -167,6 +169,8 @@ module rrs_msgunit
     logic        starved;
     logic        hold;
     logic        release_hold;
+    logic        set_quiet;
+    logic        clear_quiet;
   } work_event_t;
 
   typedef struct packed {
@@ -555,10 +559,9 @@ module rrs_msgunit
   );
 
   // room for this operation and the two ahead of it
-  logic fo_ok, xq_ok, pl_ok, xj_ok, fr_ok, pf_ok, hq_ok, cr_ok, dq_ok, we_ok;
+  logic fo_ok, pl_ok, xj_ok, fr_ok, pf_ok, hq_ok, cr_ok, dq_ok, we_ok;
 
   assign fo_ok = fo_count <= 4'd5;
-  assign xq_ok = xq_count <= 4'd2;
   assign pl_ok = pl_count <= 3'd1;
   assign xj_ok = xj_count <= 4'd5;
   assign fr_ok = fr_count <= 4'd5;
@@ -741,7 +744,7 @@ module rrs_msgunit
     cand_op[SRC_REPLAY].expire  = rp_head.expire;
     cand_op[SRC_REPLAY].claim   = rp_head.claim;
     cand_op[SRC_REPLAY].waited  = 1'b1;
-    cand_ok[SRC_REPLAY] = rp_valid && xj_ok && fr_ok && we_ok && xq_ok;
+    cand_ok[SRC_REPLAY] = rp_valid && xj_ok && fr_ok && we_ok;
     cand_excl[SRC_REPLAY] = rp_head.claim;
 
     // SRC_OUTCOME
@@ -758,7 +761,7 @@ module rrs_msgunit
     cand_op[SRC_ACC].msn  = acc_pkt[acc_pick].msn;
     cand_op[SRC_ACC].pkt.stamp = '0;
     cand_op[SRC_ACC].t0   = acc_t0;
-    cand_ok[SRC_ACC] = acc_any && xj_ok && fr_ok && we_ok && xq_ok;
+    cand_ok[SRC_ACC] = acc_any && xj_ok && fr_ok && we_ok;
 
     // SRC_PRE
     cand_op[SRC_PRE] = pre_op;
@@ -1277,6 +1280,7 @@ module rrs_msgunit
   logic     c_write;
   logic     mark_try, mark_fetch, mark_starved, clear_hold, mark_enabled, clear_enabled;
   logic     mark_enable_req, flip_gen, clear_error, victim_taken;
+  logic     mark_quiet, clear_quiet;
   logic     room_freed;
   logic     tag_take;
   tag_t     tag_index;
@@ -1522,6 +1526,8 @@ module rrs_msgunit
     mark_enabled = 1'b0;
     clear_enabled = 1'b0;
     mark_enable_req = 1'b0;
+    mark_quiet = 1'b0;
+    clear_quiet = 1'b0;
     flip_gen = 1'b0;
     clear_error = 1'b0;
     victim_taken = 1'b0;
@@ -1553,6 +1559,7 @@ module rrs_msgunit
     we_data.qp  = x_op.qp;
     we_data.pkt = x_op.pkt.pkt;
     we_data.t0  = x_op.t0;
+    we_data.group = x_op.msn[9:3];
     we_data.walked = x_op.waited && !x_op.expire;
 
     inc_length = '0;
@@ -1952,7 +1959,7 @@ module rrs_msgunit
           st_n.dkept  = st.dkept | plan_direct;
           c_write     = 1'b1;
           if (plan_end)
-            mark_fetch = 1'b1;
+            mark_fetch = st_n.fetch != st.producer;
           else if (plan_room_short)
             mark_starved = 1'b1;
           if (plan_pool != '0) begin
@@ -2028,7 +2035,8 @@ module rrs_msgunit
           // wake queues behind it
           if ((qp_waiting || park_pending) && x_op.single) begin
             we_valid = 1'b1;
-            we_data.kind = WE_WAKE;
+            we_data.kind  = WE_WAKE;
+            we_data.group = fl_msn[9:3] + 7'd1;
           end
           if ((fl_msn - fl_u) < 16'd2 && x_may_xpf) begin
             pf_in_valid = 1'b1;
@@ -2073,6 +2081,7 @@ module rrs_msgunit
         st_n.scan_busy    = 1'b0;
         st_n.floor_wait   = 1'b0;
         clear_hold    = 1'b1;
+        clear_quiet   = 1'b1;
         room_freed           = 1'b1;
       end
 
@@ -2238,6 +2247,8 @@ module rrs_msgunit
     end
 
     if (attempt) begin
+      mark_quiet  = a_started && !a_figure.balanced;
+      clear_quiet = !mark_quiet;
       if (a_started) begin
         if (ready && floor_block) begin
           if (!st.floor_wait) begin
@@ -2308,6 +2319,8 @@ module rrs_msgunit
     // frees its slot
     if (retire) begin
       cr_in_valid = 1'b1;
+      mark_quiet  = 1'b0;
+      clear_quiet = 1'b1;
       if (a_loc == LOC_POOL) begin
         blk_we = 1'b1;
         blk_n  = blk_left;
@@ -2353,6 +2366,11 @@ module rrs_msgunit
     d_wdata = 128'(dw_n);
     p_we    = x_valid && x_pacc;
     p_wdata = 128'(pw_n);
+
+    // a prefetch request that finds its queue full is dropped, so that
+    // prefetches never hold up packets
+    if (!xq_in_ready)
+      xq_in_valid = 1'b0;
 
     if (!x_valid) begin
       blk_we = 1'b0;
@@ -2437,10 +2455,13 @@ module rrs_msgunit
     ev_in.enable_wanted = mark_enable_req;
     ev_in.starved       = mark_starved;
     ev_in.release_hold  = clear_hold;
-    ev_in_valid = x_valid && (mark_try || mark_fetch || mark_enable_req || mark_starved || clear_hold);
+    ev_in.set_quiet     = mark_quiet;
+    ev_in.clear_quiet   = clear_quiet;
+    ev_in_valid = x_valid && (mark_try || mark_fetch || mark_enable_req || mark_starved || clear_hold
+                              || mark_quiet || clear_quiet);
   end
 
-  logic        change_go, victim_go, settle_go, pick_go, event_go, release_go, work_we;
+  logic        change_go, victim_go, settle_go, pick_go, event_go, release_go, work_we, base_event;
   work_event_t proc_event;
   logic [3:0]  table_bank;
   work_t       work_now, work_new;
@@ -2536,6 +2557,7 @@ module rrs_msgunit
       proc_event.qp         = base_qp[base_pick];
       proc_event.try_wanted = base_take;
     end
+    base_event = !change_go && !victim_go && !settle_go && !ev_pop;
     event_go = change_go || victim_go || settle_go || ev_pop || base_take;
   end
 
@@ -2563,11 +2585,12 @@ module rrs_msgunit
       work_new.starved      = 1'b0;
       work_new.fetch_wanted = 1'b1;
     end else begin
-      work_new.try_wanted    = work_now.try_wanted    || proc_event.try_wanted;
+      work_new.try_wanted    = work_now.try_wanted    || (proc_event.try_wanted && !(base_event && work_now.quiet));
       work_new.fetch_wanted  = work_now.fetch_wanted  || proc_event.fetch_wanted;
       work_new.enable_wanted = work_now.enable_wanted || proc_event.enable_wanted;
       work_new.starved       = work_now.starved       || proc_event.starved;
       work_new.hold          = (work_now.hold || proc_event.hold) && !proc_event.release_hold;
+      work_new.quiet         = (work_now.quiet || proc_event.set_quiet) && !proc_event.clear_quiet;
     end
 
     // a picked row with work left goes to the back of the list

@@ -109,7 +109,8 @@ package rrs_msgunit_pkg;
     tag_t        tag;
   } op_t;
 
-  // wait-list events from the engine
+  // wait-list events from the engine. group holds the low group bits of
+  // the packet's msn, and of the group after the fill for a wake
   typedef enum logic [1:0] {
     WE_PARK     = 2'd0,
     WE_WAKE     = 2'd1,
@@ -122,6 +123,7 @@ package rrs_msgunit_pkg;
     qp_t              qp;
     cell_t            pkt;
     logic [15:0]      t0;
+    logic [6:0]       group;
     logic             counted;
     logic             orphan_new;
     logic             orphan_done;

@@ -41,6 +41,22 @@ module rrs_msgunit_wait
     cell_t      head;
   } heads_t;
 
+  // a packet's link word names the packet after it and, where it is known,
+  // the low group bits of that packet's msn
+  typedef struct packed {
+    logic       known;
+    logic [6:0] group;
+    cell_t      next;
+  } link_t;
+
+  // a is at or past b within 64 groups. the fetched descriptors of a qp
+  // span at most 50 groups from its head
+  function automatic logic group_ge(input logic [6:0] a, input logic [6:0] b);
+    logic [6:0] d;
+    d = a - b;
+    return !d[6];
+  endfunction
+
   typedef struct packed {
     logic        marker;
     qp_t         qp;
@@ -59,7 +75,11 @@ module rrs_msgunit_wait
     S_WALK_ISSUE,
     S_AGE_HEAD,
     S_AGE_READ,
-    S_AGE_ISSUE
+    S_AGE_ISSUE,
+    S_SPLICE_READ,
+    S_SPLICE,
+    S_SPLICE_LINK,
+    S_WALK_END
   } state_t;
 
   state_t state;
@@ -109,7 +129,8 @@ module rrs_msgunit_wait
   heads_t         heads_wdata, heads_rdata, heads_word;
 
   logic           links_we, links_re;
-  cell_t          links_waddr, links_raddr, links_wdata, links_rdata;
+  cell_t          links_waddr, links_raddr;
+  link_t          links_wdata, links_rdata;
 
   logic           stamps_we, stamps_re;
   cell_t          stamps_waddr, stamps_raddr;
@@ -126,10 +147,10 @@ module rrs_msgunit_wait
 
   logic           link_port_we, link_port_re, stamp_port_we, stamp_port_re;
   logic [9:0]     link_port_waddr, link_port_raddr, stamp_port_waddr, stamp_port_raddr;
-  logic [9:0]     link_port_wdata;
+  logic [17:0]    link_port_wdata;
   logic [16:0]    stamp_port_wdata;
 
-  rrs_sram_1r1w #(.WIDTH(10), .DEPTH(CELLS + QPS)) links_ram (
+  rrs_sram_1r1w #(.WIDTH(18), .DEPTH(CELLS + QPS)) links_ram (
     .clk (clk), .we (link_port_we), .waddr (link_port_waddr), .wdata (link_port_wdata),
     .re (link_port_re), .raddr (link_port_raddr), .rdata (links_rdata)
   );
@@ -147,7 +168,10 @@ module rrs_msgunit_wait
     logic orphans;
   } list_state_t;
 
+  // limit holds the group after the latest fill that woke the qp, and a
+  // walk stops at the first packet at or past it
   typedef struct packed {
+    logic [6:0] limit;
     logic floor_pending;
     logic wake_listed;
     logic aging;
@@ -193,7 +217,7 @@ module rrs_msgunit_wait
   end
 
   for (genvar b = 0; b < 16; b++) begin : g_flags
-    logic [3:0] marks_words [16];
+    logic [$bits(list_marks_t)-1:0] marks_words [16];
 
     always_ff @(posedge clk) begin
       if (clearing)
@@ -211,7 +235,6 @@ module rrs_msgunit_wait
   assign state_now     = list_state_t'(flag_qp[4] ? state_pair[3:2] : state_pair[1:0]);
   assign state_probe   = list_state_t'(probe_qp[4] ? probe_pair[3:2] : probe_pair[1:0]);
   assign state_write   = flag_qp[4] ? {state_new, state_pair[1:0]} : {state_pair[3:2], state_new};
-  assign probe_waiting = state_probe.waiting;
   assign probe_orphans = state_probe.orphans;
 
   // a list word that was never written reads as an empty list. every state
@@ -359,7 +382,7 @@ module rrs_msgunit_wait
   // the states that use a list never use the packet words of its memory
   assign link_port_we     = links_we || wake_push;
   assign link_port_waddr  = wake_push ? LIST_BASE + 10'(list_write_index[0]) : links_waddr;
-  assign link_port_wdata  = wake_push ? 10'(flag_qp) : links_wdata;
+  assign link_port_wdata  = wake_push ? 18'(flag_qp) : links_wdata;
   assign link_port_re     = links_re || wake_refill;
   assign link_port_raddr  = wake_refill ? LIST_BASE + 10'(list_read_next[0]) : links_raddr;
   assign stamp_port_we    = stamps_we || age_push;
@@ -378,10 +401,12 @@ module rrs_msgunit_wait
   qp_t        walk_qp;
   logic       walk_marker;
   cell_t      walk_ptr, walk_tail;
+  logic [6:0] walk_group, walk_limit;
+  logic       walk_known, walk_limited, walk_again;
   qp_t        age_qp;
   logic [3:0] age_pops;
   heads_t     held;
-  cell_t      held_next;
+  link_t      held_next;
   logic [16:0] held_stamp;
   logic       aged;
   logic [15:0] age;
@@ -400,7 +425,37 @@ module rrs_msgunit_wait
   qp_t        insert_qp;
   logic       insert_on, insert_valid, fresh_valid;
   cell_t      insert_tail, fresh_head;
+  logic [6:0] fresh_group;
+  logic       fresh_known;
   logic       park_back, park_after;
+
+  // a wake walk hands back the packets of the groups below its limit. the
+  // lists keep the order of arrival, which follows msn order but for the
+  // skew between ports, so the walk stops at the first packet at or past
+  // its limit and puts the rest back as one piece. a packet that arrived
+  // out of order behind that one is handed back by the next wake. the
+  // group of a list head is not kept, so such a packet is always handed
+  // back. a wake of the qp being walked raises the limit, and the qp goes to
+  // the back of the wake list as soon as the walk ends, so that a packet
+  // whose fill came just after the walk passed it waits for one short walk
+  // of each other qp at most
+  logic       walking_event, walk_stop;
+  logic [6:0] limit_new;
+
+  assign walking_event = walk_active && ev_head.qp == walk_qp;
+  assign walk_stop     = walk_limited && walk_known && group_ge(walk_group, walk_limit);
+
+  // the packets of a walk that has not ended still wait, and a fill of
+  // their qp must wake them
+  assign probe_waiting = state_probe.waiting || (walk_active && probe_qp == walk_qp);
+
+  function automatic logic [6:0] group_max(input logic [6:0] a, input logic [6:0] b);
+    return group_ge(b, a) ? b : a;
+  endfunction
+
+  always_comb
+    limit_new = (marks_now.wake_listed || walking_event) ? group_max(marks_now.limit, ev_head.group)
+                                                          : ev_head.group;
 
   assign park_back  = ev_head.walked && insert_on && ev_head.qp == insert_qp;
   assign park_after = park_back && insert_valid;
@@ -433,7 +488,8 @@ module rrs_msgunit_wait
   // a walk runs, its steps take turns with age visits, so that a long walk
   // does not hold up the packets that reach their limit meanwhile
   logic idle_free, walk_start, age_visit, age_stale;
-  logic walk_turn, age_turn, age_free, walk_step;
+  logic       age_turn, age_free, walk_step;
+  logic [1:0] walk_turn;
 
   always_comb begin
     flag_qp = ev_head.qp;
@@ -441,7 +497,7 @@ module rrs_msgunit_wait
       S_IDLE:
         if (!marker_due && !ev_out_valid)
           flag_qp = (!walk_active && wake_valid) ? wake_head : age_head;
-      S_WALK_HEAD:
+      S_WALK_HEAD, S_SPLICE_READ, S_SPLICE, S_WALK_END:
         flag_qp = walk_qp;
       S_AGE_HEAD, S_AGE_ISSUE:
         flag_qp = age_qp;
@@ -449,7 +505,7 @@ module rrs_msgunit_wait
     endcase
     idle_free  = state == S_IDLE && !marker_due && !ev_out_valid;
     walk_start = idle_free && !walk_active && drained && wake_valid;
-    age_turn   = walk_active ? !walk_turn : !wake_valid;
+    age_turn   = walk_active ? walk_turn == 2'd3 : !wake_valid;
     age_free   = idle_free && age_turn && age_valid && read_room;
     age_visit  = age_free && state_now.waiting;
     age_stale  = age_free && !state_now.waiting;
@@ -469,10 +525,12 @@ module rrs_msgunit_wait
         if (!marker_due && ev_out_valid
             && (ev_head.kind == WE_WAKE || ev_head.kind == WE_FLOOR)) begin
           flag_we = 1'b1;
-          marks_new.wake_listed = 1'b1;
+          marks_new.wake_listed = !walking_event;
           if (ev_head.kind == WE_FLOOR)
             marks_new.floor_pending = 1'b1;
-          wake_push = !marks_now.wake_listed;
+          else
+            marks_new.limit = limit_new;
+          wake_push = !marks_now.wake_listed && !walking_event;
         end else if (walk_start) begin
           flag_we = 1'b1;
           marks_new.floor_pending = 1'b0;
@@ -503,6 +561,22 @@ module rrs_msgunit_wait
       S_WALK_HEAD: begin
         flag_we = 1'b1;
         state_new.waiting = 1'b0;
+      end
+
+      S_SPLICE: begin
+        flag_we = 1'b1;
+        state_new.waiting = 1'b1;
+        marks_new.init    = 1'b1;
+        marks_new.aging   = 1'b1;
+        age_push = !marks_now.aging;
+      end
+
+      S_WALK_END: begin
+        if (walk_again) begin
+          flag_we = 1'b1;
+          marks_new.wake_listed = 1'b1;
+          wake_push = !marks_now.wake_listed;
+        end
       end
 
       // a visit that ends sends its qp to the back of the list, or out of
@@ -558,7 +632,7 @@ module rrs_msgunit_wait
     heads_waddr   = flag_qp;
     links_raddr   = (state == S_AGE_HEAD) ? heads_word.head : walk_ptr;
     links_waddr   = heads_word.tail;
-    links_wdata   = ev_head.pkt;
+    links_wdata   = '{known: 1'b1, group: ev_head.group, next: ev_head.pkt};
     stamps_raddr  = links_raddr;
     stamps_waddr  = ev_head.pkt;
     stamps_wdata  = {ev_head.counted, ev_head.t0};
@@ -584,7 +658,7 @@ module rrs_msgunit_wait
               if (park_after && fresh_valid) begin
                 links_we    = 1'b1;
                 links_waddr = ev_head.pkt;
-                links_wdata = fresh_head;
+                links_wdata = '{known: fresh_known, group: fresh_group, next: fresh_head};
               end
             end
             WE_RESOLVED: begin
@@ -618,7 +692,7 @@ module rrs_msgunit_wait
           heads_wdata.head = ev_head.pkt;
           heads_wdata.tail = heads_word.tail;
           links_waddr = ev_head.pkt;
-          links_wdata = heads_word.head;
+          links_wdata = '{known: 1'b0, group: '0, next: heads_word.head};
         end
       end
 
@@ -656,9 +730,41 @@ module rrs_msgunit_wait
           if (pt_req_ready) begin
             heads_we    = 1'b1;
             heads_wdata = held;
-            heads_wdata.head = held_next;
+            heads_wdata.head = held_next.next;
           end
         end
+      end
+
+      S_SPLICE_READ: begin
+        heads_re = 1'b1;
+      end
+
+      // the rest of the walk goes back ahead of the packets that parked
+      // since the walk began, and behind those of the walk that parked again
+      S_SPLICE: begin
+        heads_we    = 1'b1;
+        heads_wdata = heads_word;
+        if (!state_now.waiting) begin
+          heads_wdata.head = walk_ptr;
+          heads_wdata.tail = walk_tail;
+        end else if (insert_valid) begin
+          links_we    = 1'b1;
+          links_waddr = insert_tail;
+          links_wdata = '{known: walk_known, group: walk_group, next: walk_ptr};
+          if (!fresh_valid)
+            heads_wdata.tail = walk_tail;
+        end else begin
+          heads_wdata.head = walk_ptr;
+          links_we    = 1'b1;
+          links_waddr = walk_tail;
+          links_wdata = '{known: 1'b0, group: '0, next: heads_word.head};
+        end
+      end
+
+      S_SPLICE_LINK: begin
+        links_we    = 1'b1;
+        links_waddr = walk_tail;
+        links_wdata = '{known: fresh_known, group: fresh_group, next: fresh_head};
       end
 
       default: ;
@@ -680,13 +786,20 @@ module rrs_msgunit_wait
       held_stamp    <= '0;
       marker_due    <= 1'b0;
       walk_active   <= 1'b0;
-      walk_turn     <= 1'b0;
+      walk_turn     <= '0;
       insert_qp     <= '0;
       insert_on     <= 1'b0;
       insert_valid  <= 1'b0;
       fresh_valid   <= 1'b0;
       insert_tail   <= '0;
       fresh_head    <= '0;
+      fresh_group   <= '0;
+      fresh_known   <= 1'b0;
+      walk_group    <= '0;
+      walk_known    <= 1'b0;
+      walk_limit    <= '0;
+      walk_limited  <= 1'b0;
+      walk_again    <= 1'b0;
       change_valid  <= 1'b0;
       change_qp     <= '0;
       change_waiting <= 1'b0;
@@ -714,18 +827,28 @@ module rrs_msgunit_wait
             case (ev_head.kind)
               WE_PARK:     state <= S_PARK;
               WE_RESOLVED: state <= S_RESOLVE;
-              default: ;
+              default:
+                if (walking_event) begin
+                  walk_again <= 1'b1;
+                  if (ev_head.kind == WE_WAKE)
+                    walk_limit <= group_max(walk_limit, ev_head.group);
+                end
             endcase
           end else if (walk_step) begin
-            walk_turn <= 1'b0;
-            if (read_room && pt_req_ready)
+            walk_turn <= walk_turn + 2'd1;
+            if (walk_stop)
+              state <= S_SPLICE_READ;
+            else if (read_room && pt_req_ready)
               state <= S_WALK_READ;
           end else if (walk_start) begin
-            walk_qp     <= flag_qp;
-            walk_marker <= marks_now.floor_pending;
-            state       <= S_WALK_HEAD;
+            walk_qp       <= flag_qp;
+            walk_marker   <= marks_now.floor_pending;
+            walk_limited  <= !marks_now.floor_pending;
+            walk_limit    <= marks_now.limit;
+            walk_again    <= 1'b0;
+            state         <= S_WALK_HEAD;
           end else if (age_visit) begin
-            walk_turn <= 1'b1;
+            walk_turn <= '0;
             age_qp <= flag_qp;
             if (flag_qp != age_qp)
               age_pops <= '0;
@@ -741,10 +864,13 @@ module rrs_msgunit_wait
             if (!insert_valid) begin
               fresh_valid <= state_now.waiting;
               fresh_head  <= heads_word.head;
+              fresh_known <= 1'b0;
             end
           end else if (insert_on && ev_head.qp == insert_qp && insert_valid && !fresh_valid) begin
             fresh_valid <= 1'b1;
             fresh_head  <= ev_head.pkt;
+            fresh_known <= 1'b1;
+            fresh_group <= ev_head.group;
           end
           if (!state_now.waiting) begin
             change_valid   <= 1'b1;
@@ -759,8 +885,9 @@ module rrs_msgunit_wait
 
         S_WALK_HEAD: begin
           if (state_now.waiting) begin
-            walk_ptr  <= heads_word.head;
-            walk_tail <= heads_word.tail;
+            walk_ptr   <= heads_word.head;
+            walk_known <= 1'b0;
+            walk_tail  <= heads_word.tail;
             change_valid   <= 1'b1;
             change_qp      <= walk_qp;
             change_waiting <= 1'b0;
@@ -787,11 +914,50 @@ module rrs_msgunit_wait
             if (walk_ptr == walk_tail) begin
               marker_due  <= walk_marker;
               walk_active <= 1'b0;
+              state <= S_WALK_END;
             end else begin
-              walk_ptr <= links_rdata;
+              walk_ptr   <= links_rdata.next;
+              walk_known <= links_rdata.known;
+              walk_group <= links_rdata.group;
+              state <= S_IDLE;
             end
+          end else begin
+            state <= S_IDLE;
           end
+        end
+
+        S_WALK_END:
           state <= S_IDLE;
+
+        S_SPLICE_READ:
+          state <= S_SPLICE;
+
+        // the rest of the walk counts as parked since the walk began, so the
+        // packets of the walk that park again go ahead of it
+        S_SPLICE: begin
+          walk_active <= 1'b0;
+          if (!state_now.waiting) begin
+            insert_valid   <= 1'b0;
+            change_valid   <= 1'b1;
+            change_qp      <= walk_qp;
+            change_waiting <= 1'b1;
+          end
+          if (state_now.waiting && insert_valid && fresh_valid) begin
+            state <= S_SPLICE_LINK;
+          end else begin
+            fresh_valid <= 1'b1;
+            fresh_head  <= walk_ptr;
+            fresh_known <= walk_known;
+            fresh_group <= walk_group;
+            state <= S_WALK_END;
+          end
+        end
+
+        S_SPLICE_LINK: begin
+          fresh_head  <= walk_ptr;
+          fresh_known <= walk_known;
+          fresh_group <= walk_group;
+          state <= S_WALK_END;
         end
 
         S_AGE_HEAD: begin
