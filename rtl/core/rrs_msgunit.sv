@@ -441,9 +441,11 @@ module rrs_msgunit
 
   logic      pf_in_valid, pf_in_ready;
   prefetch_t pf_in, pf_out;
-  logic [2:0] pf_count;
+  logic [3:0] pf_count;
 
-  rrs_fifo_sync #(.WIDTH($bits(prefetch_t)), .DEPTH(4)) prefetch_fifo (
+  // a descriptor response fills one slot a cycle and each fill may prefetch,
+  // so the queue holds most of a group
+  rrs_fifo_sync #(.WIDTH($bits(prefetch_t)), .DEPTH(8)) prefetch_fifo (
     .clk (clk), .rst_n (rst_n),
     .in_valid (pf_in_valid), .in_ready (pf_in_ready), .in_data (pf_in),
     .out_valid (xpf_valid), .out_ready (xpf_ready), .out_data (pf_out), .count (pf_count)
@@ -565,7 +567,7 @@ module rrs_msgunit
   assign pl_ok = pl_count <= 3'd1;
   assign xj_ok = xj_count <= 4'd5;
   assign fr_ok = fr_count <= 4'd5;
-  assign pf_ok = pf_count <= 3'd1;
+  assign pf_ok = pf_count <= 4'd5;
   assign hq_ok = (4'(hq_fill) + 4'(hw_count)) <= 4'd1;
   assign cr_ok = cr_fill <= 4'd5;
   assign dq_ok = dq_count <= 3'd1;
@@ -2038,7 +2040,10 @@ module rrs_msgunit
             we_data.kind  = WE_WAKE;
             we_data.group = fl_msn[9:3] + 7'd1;
           end
-          if ((fl_msn - fl_u) < 16'd2 && x_may_xpf) begin
+          // a descriptor whose packets may have arrived already gets its
+          // prefetch now, so that the translation is not asked for only
+          // once the wake walk has handed the packets back
+          if (!msn_ge(fl_msn, fl_u + 16'd2) && x_may_xpf) begin
             pf_in_valid = 1'b1;
           end
         end

@@ -403,6 +403,7 @@ module rrs_msgunit_wait
   cell_t      walk_ptr, walk_tail;
   logic [6:0] walk_group, walk_limit;
   logic       walk_known, walk_limited, walk_again;
+  logic [1:0] walk_turn;
   qp_t        age_qp;
   logic [3:0] age_pops;
   heads_t     held;
@@ -444,6 +445,13 @@ module rrs_msgunit_wait
 
   assign walking_event = walk_active && ev_head.qp == walk_qp;
   assign walk_stop     = walk_limited && walk_known && group_ge(walk_group, walk_limit);
+
+  // the next step follows at once while nothing else waits for the state
+  // machine, which takes two cycles a packet instead of three
+  logic walk_on;
+
+  assign walk_on = !ev_valid && !ev_out_valid && !marker_due && walk_turn != 2'd3
+                && !(walk_limited && links_rdata.known && group_ge(links_rdata.group, walk_limit));
 
   // the packets of a walk that has not ended still wait, and a fill of
   // their qp must wake them
@@ -489,7 +497,6 @@ module rrs_msgunit_wait
   // does not hold up the packets that reach their limit meanwhile
   logic idle_free, walk_start, age_visit, age_stale;
   logic       age_turn, age_free, walk_step;
-  logic [1:0] walk_turn;
 
   always_comb begin
     flag_qp = ev_head.qp;
@@ -919,7 +926,12 @@ module rrs_msgunit_wait
               walk_ptr   <= links_rdata.next;
               walk_known <= links_rdata.known;
               walk_group <= links_rdata.group;
-              state <= S_IDLE;
+              if (walk_on) begin
+                walk_turn <= walk_turn + 2'd1;
+                state <= S_WALK_READ;
+              end else begin
+                state <= S_IDLE;
+              end
             end
           end else begin
             state <= S_IDLE;
