@@ -1505,6 +1505,70 @@ module tb_msgunit;
     end_case("few_pending");
   endtask
 
+  // four qps at line rate, each doorbell written as the first message of its
+  // group is sent, so that every packet waits 20 us for its descriptor and
+  // its outcome comes 25 us after its job. With 25 us descriptors the pool
+  // is short on some seeds, as in rate_minimum_frames
+  int doorbell_qps [$], doorbell_values [$];
+
+  task automatic case_doorbell_at_frame();
+    int qps [$], rd, losses_before, count;
+    start_case("doorbell_at_frame");
+    // the idle qp of pool_reclaim would fetch its reclaimed descriptors
+    // again each time room appears, so both of its qps are disabled
+    reg_write(qreg(12, 0), 0);
+    reg_write(qreg(13, 0), 0);
+    count = 1200;
+    wait_limit = 7'd70;
+    qps = '{224, 225, 226, 227};
+    reg_read(R_WAIT, losses_before);
+    foreach (qps[i]) begin
+      qp_setup(qps[i], 100000 + 5000 * i, 0, 12, 6, 1000);
+      for (int m = 0; m < count; m++) begin
+        post(qps[i], m, 32'h1000000 + i * 32'h800000 + m * 32'h1000 + (m * 37) % 4000, 64);
+        define_message(qps[i], m, 100000 + 5000 * i + m, 2);
+      end
+    end
+    oc_min = 1250;
+    oc_max = 1300;
+    xj_rate = 100;
+    free_rate = 100;
+    sent_count = 0;
+    fork
+      while (doorbell_qps.size() > 0 || sent_count < count) begin
+        if (doorbell_qps.size() > 0) begin
+          int qp, value;
+          qp = doorbell_qps.pop_front();
+          value = doorbell_values.pop_front();
+          producer(qp, value);
+        end else begin
+          @(posedge clk);
+        end
+      end
+    join_none
+    for (int m = 0; m < count; m++) begin
+      foreach (qps[i]) begin
+        if (m % 8 == 0) begin
+          doorbell_qps.push_back(qps[i]);
+          doorbell_values.push_back(m + 8);
+        end
+        send(qps[i], m, 0, EXP_PLACED);
+        repeat (((m * 4 + i) % 5 < 2) ? 9 : 8) @(posedge clk);
+      end
+      sent_count++;
+    end
+    settle(qps, 100000);
+    reg_read(R_WAIT, rd);
+    if (rd != losses_before)
+      fail($sformatf("%0d wait losses with every packet waiting for its descriptor", rd - losses_before));
+    wait_limit = 7'd60;
+    oc_min = 20;
+    oc_max = 200;
+    xj_rate = 80;
+    free_rate = 80;
+    end_case("doorbell_at_frame");
+  endtask
+
   // +debug lists every operation the unit executes
   bit debug;
   always @(posedge clk)
@@ -1545,6 +1609,7 @@ module tb_msgunit;
     case_ecc();
     case_line_rate();
     case_reclaim();
+    case_doorbell_at_frame();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
