@@ -252,11 +252,6 @@ is sent while only part of it is posted, only the entries posted at that time
 are kept, and the pointer stops at the first entry not kept. A descriptor is
 unused while no packet of its message has been received.
 
-A packet that passes its wait limit before its message has a slot takes a
-pool entry for the message's record alone. When it can take none, it is
-discarded and counted in ``wait_losses`` without a record, and its message, if
-it completes later, reports the packet among its holes.
-
 When a packet waits for a descriptor that is posted but not on chip and no
 pool entry is free, its QP reclaims pool entries that hold unused descriptors
 of QPs with no packet waiting for a descriptor. Entries are taken from the end

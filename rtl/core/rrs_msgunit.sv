@@ -261,8 +261,10 @@ module rrs_msgunit
   // above the packet streams so that fetching keeps up under load
   typedef enum logic [3:0] {
     SRC_NONE, SRC_REG, SRC_FILL, SRC_HOLE, SRC_FOLLOW, SRC_PLAN, SRC_PRE,
-    SRC_REPLAY, SRC_OUTCOME, SRC_ACC, SRC_XPF
+    SRC_REPLAY, SRC_OUTCOME, SRC_ACC, SRC_XPF, SRC_NOTE
   } source_t;
+
+  localparam int SOURCES = 12;
 
   source_t    i_source;
   logic       i_issue;
@@ -680,17 +682,48 @@ module rrs_msgunit
     return o;
   endfunction
 
+  // an expired packet that finds neither a slot nor a pool entry for its
+  // message leaves a note instead, and the note is written into the
+  // message's record once a slot or entry can be had. while a note is kept
+  // its message cannot complete or be declared lost
+  localparam int NOTES = 16;
+  localparam int NOTE_BITS = $clog2(NOTES);
+
+  typedef struct packed {
+    logic        valid;
+    qp_t         qp;
+    msn_t        msn;
+    psn_t        psn;
+    logic [9:0]  index;
+    logic [20:0] length;
+  } note_t;
+
+  note_t                notes [NOTES];
+  logic [NOTE_BITS-1:0] note_at, note_free_index;
+  logic [3:0]           note_wait;
+  logic                 note_free_found, note_write, note_done;
+
+  always_comb begin
+    note_free_found = 1'b0;
+    note_free_index = '0;
+    for (int n = NOTES - 1; n >= 0; n--)
+      if (!notes[n].valid) begin
+        note_free_found = 1'b1;
+        note_free_index = NOTE_BITS'(n);
+      end
+  end
+
   block_t outcome_block;
   mid_t   outcome_offset;
   assign outcome_offset = oc_mid - mid_t'(DIRECT);
   assign outcome_block  = (outcome_offset[11:3] < 9'(BLOCKS)) ? block_t'(outcome_offset[11:3]) : '0;
 
   // candidates in priority order
-  op_t        cand_op  [11];
-  logic       cand_ok  [11];
-  logic       cand_excl [11];
+  op_t        cand_op  [SOURCES];
+  logic       cand_ok  [SOURCES];
+  logic       cand_excl [SOURCES];
 
-  logic       hazard_free [11];
+  logic       hazard_free [SOURCES];
 
   function automatic logic no_hazard(input qp_t qp, input logic excl,
                                      input logic sv, input qp_t sq, input logic se,
@@ -699,7 +732,7 @@ module rrs_msgunit
   endfunction
 
   always_comb begin
-    for (int c = 0; c < 11; c++) begin
+    for (int c = 0; c < SOURCES; c++) begin
       cand_op[c]   = '0;
       cand_ok[c]   = 1'b0;
       cand_excl[c] = 1'b0;
@@ -786,7 +819,23 @@ module rrs_msgunit
     cand_op[SRC_XPF].single = xq_head[24];
     cand_ok[SRC_XPF] = xq_valid && pf_ok;
 
-    for (int c = 0; c < 11; c++)
+    // SRC_NOTE, one try every sixteen cycles at most
+    cand_op[SRC_NOTE].kind       = OP_PACKET;
+    cand_op[SRC_NOTE].qp         = notes[note_at].qp;
+    cand_op[SRC_NOTE].msn        = notes[note_at].msn;
+    cand_op[SRC_NOTE].pkt.qp     = notes[note_at].qp;
+    cand_op[SRC_NOTE].pkt.msn    = notes[note_at].msn;
+    cand_op[SRC_NOTE].pkt.psn    = notes[note_at].psn;
+    cand_op[SRC_NOTE].pkt.index  = notes[note_at].index;
+    cand_op[SRC_NOTE].pkt.length = notes[note_at].length;
+    cand_op[SRC_NOTE].expire     = 1'b1;
+    cand_op[SRC_NOTE].claim      = 1'b1;
+    cand_op[SRC_NOTE].note       = 1'b1;
+    cand_op[SRC_NOTE].tag        = tag_t'(note_at);
+    cand_ok[SRC_NOTE]   = notes[note_at].valid && note_wait == '0;
+    cand_excl[SRC_NOTE] = 1'b1;
+
+    for (int c = 0; c < SOURCES; c++)
       hazard_free[c] = no_hazard(cand_op[c].qp, cand_excl[c], s_valid, s_op.qp, s_excl,
                                  x_valid, x_op.qp, x_excl);
   end
@@ -801,15 +850,15 @@ module rrs_msgunit
   // for it. only follow-on and replay operations can be exclusive, and the
   // qp compares against both run beside the hazard checks
   logic       follow_waits, replay_waits, grant_taken;
-  logic       cand_go [11];
-  logic [10:0] grant;
-  logic [8:0] cand_key [11];
+  logic       cand_go [SOURCES];
+  logic [SOURCES-1:0] grant;
+  logic [8:0] cand_key [SOURCES];
   logic [8:0] i_key;
 
   always_comb begin
     follow_waits = cand_ok[SRC_FOLLOW] && cand_excl[SRC_FOLLOW] && !hazard_free[SRC_FOLLOW];
     replay_waits = cand_ok[SRC_REPLAY] && cand_excl[SRC_REPLAY] && !hazard_free[SRC_REPLAY];
-    for (int c = 0; c < 11; c++)
+    for (int c = 0; c < SOURCES; c++)
       cand_go[c] = c != 0 && cand_ok[c] && hazard_free[c]
                 && (cand_excl[c] || source_t'(c) == SRC_FILL || source_t'(c) == SRC_REG
                     || !(follow_waits ? cand_op[c].qp == fo_head.qp
@@ -820,7 +869,7 @@ module rrs_msgunit
   always_comb begin
     grant_taken = fetch_in_x || !event_ok;
     grant = '0;
-    for (int c = 1; c < 11; c++)
+    for (int c = 1; c < SOURCES; c++)
       if (cand_go[c] && !grant_taken) begin
         grant[c]    = 1'b1;
         grant_taken = 1'b1;
@@ -829,7 +878,7 @@ module rrs_msgunit
 
   always_comb begin
     i_source = SRC_NONE;
-    for (int c = 1; c < 11; c++)
+    for (int c = 1; c < SOURCES; c++)
       if (grant[c])
         i_source = source_t'(c);
   end
@@ -843,7 +892,7 @@ module rrs_msgunit
     i_op   = '0;
     i_key  = '0;
     i_excl = 1'b0;
-    for (int c = 0; c < 11; c++) begin
+    for (int c = 0; c < SOURCES; c++) begin
       cand_key[c] = (cand_op[c].kind == OP_SCAN || cand_op[c].kind == OP_FETCH) ? cand_op[c].aux[8:0]
                                                                                  : cand_op[c].msn[8:0];
       if (grant[c]) begin
@@ -1408,7 +1457,7 @@ module rrs_msgunit
   // shared functions
   logic [10:0] n_pkts;
   psn_t        end_psn;
-  logic        ready, floor_block, orphan_here, a_valid, a_started;
+  logic        ready, floor_block, floor_clear, orphan_here, a_valid, a_started;
   logic [10:0] holes;
   logic [7:0]  status;
   psn_t        missing;
@@ -1418,6 +1467,9 @@ module rrs_msgunit
   msn_t        loc_msn;
   logic [2:0]  loc_e;
   logic        in_window, pool_match, pool_ok, block_exists, claim, claim_fresh, claim_shut;
+  msn_t        note_key;
+  logic        note_hit;
+  psn_t        note_first, scan_first;
   loc_t        loc;
   slot_t       slot_in;
   logic        slot_pool, slot_valid, slot_write;
@@ -1587,6 +1639,11 @@ module rrs_msgunit
     // that parks without a record from then on sets it again, so after the
     // walk it is the lowest msn of those packets. the head waits meanwhile
     floor_block = st.floor_wait || (st.floor_valid && orphan_here && msn_ge(st.next, st.floor));
+    // the search for lost messages may pass packets parked without a record
+    // as long as none of them can lie at or below the message it looks at,
+    // which is the head's successor when it starts
+    floor_clear = st.floor_valid && !st.floor_wait
+               && msn_ge(st.floor, (x_op.kind == OP_SCAN) ? x_op.aux : st.next + 16'd1);
 
     // locate the slot of the message this operation names
     loc_msn      = (x_op.kind == OP_SCAN) ? x_op.aux : x_op.msn;
@@ -1611,6 +1668,16 @@ module rrs_msgunit
     claim_shut = (loc_msn - st.next) >= 16'(DESC_SLOTS + DESC_POOL)
               || (x_bhit && blk.alloc && blk.owner == x_op.qp && blk.group != loc_msn[15:3])
               || (!x_bhit && !free_found);
+
+    // notes of the message that the operation looks at
+    note_key = (x_op.kind == OP_SCAN) ? x_op.aux : (x_op.kind == OP_OUTCOME) ? st.next : x_op.msn;
+    note_hit = 1'b0;
+    note_first = '0;
+    for (int n = 0; n < NOTES; n++)
+      if (notes[n].valid && notes[n].qp == x_op.qp && notes[n].msn == note_key) begin
+        note_hit   = 1'b1;
+        note_first = notes[n].psn - psn_t'(notes[n].index);
+      end
 
     if (pool_ok)
       loc = LOC_POOL;
@@ -1647,6 +1714,7 @@ module rrs_msgunit
     ls_gap   = x_op.psn - st.due_psn;
     ls_holes = (x_op.single && !ls_gap[23]) ? sat16(ls_gap) : 16'd0;
     pk_u_old = '0;
+    scan_first = '0;
     pk_u_new = loc_msn + 16'd1;
     xq_in    = {1'b0, x_op.qp, pk_u_new};
     sc_following = '0;
@@ -1655,6 +1723,8 @@ module rrs_msgunit
     pk_advance = 1'b0;
     pk_expire = 1'b0;
     pk_dropped = 1'b0;
+    note_write = 1'b0;
+    note_done  = 1'b0;
     out_pool = 1'b0;
     out_live = 1'b0;
     out_head = 1'b0;
@@ -1712,6 +1782,7 @@ module rrs_msgunit
         if (!msn_ge(loc_msn, st.next)) begin
           // a message that has completed already cannot take packets
           fr_in_valid = 1'b1;
+          note_done   = x_op.note;
         end else if (loc != LOC_NONE) begin
           if (!slot_word.started) begin
             slot_word.started      = 1'b1;
@@ -1762,6 +1833,7 @@ module rrs_msgunit
             end
           end
           slot_write = 1'b1;
+          note_done  = x_op.note;
           if (loc == LOC_POOL) begin
             if (!block_exists) begin
               blk_n = '0;
@@ -1780,10 +1852,12 @@ module rrs_msgunit
         end else if (pk_expire && x_op.counted) begin
           // its record is gone, so only the cells are returned
           fr_in_valid = 1'b1;
-        end else if (pk_expire && x_op.claim && claim_shut) begin
-          // an expired packet that can take no pool entry leaves without a
-          // record, so that an overload cannot hold its cells for good
+        end else if (pk_expire && x_op.claim && claim_shut && (x_op.note || note_free_found)) begin
+          // an expired packet that can take no pool entry leaves a note and
+          // its cells, so that an overload cannot hold them for good. a
+          // packet that finds the notes full parks again
           pk_dropped  = 1'b1;
+          note_write  = !x_op.note;
           fr_in_valid = 1'b1;
           inc_wait    = 8'd1;
           we_valid    = 1'b1;
@@ -1851,14 +1925,15 @@ module rrs_msgunit
       end
 
       OP_SCAN: begin
-        if (st.next != x_op.msn || orphan_here) begin
+        if (st.next != x_op.msn || (orphan_here && !floor_clear)) begin
           st_n.scan_busy = 1'b0;
-        end else if (loc_valid && slot_in.started) begin
-          if (x_b_ok && psn_lt(slot_in.first, x_b)) begin
+        end else if ((loc_valid && slot_in.started) || note_hit) begin
+          scan_first = (loc_valid && slot_in.started) ? slot_in.first : note_first;
+          if (x_b_ok && psn_lt(scan_first, x_b)) begin
             fo_in_valid = 1'b1;
             fo_in.kind  = OP_LOST;
             fo_in.aux   = loc_msn - st.next;
-            fo_in.psn   = slot_in.first;
+            fo_in.psn   = scan_first;
             fo_in.single = (loc_msn - st.next) == 16'd1;
           end else begin
             st_n.scan_busy = 1'b0;
@@ -1877,7 +1952,9 @@ module rrs_msgunit
 
       OP_LOST: begin
         ls_pending = loc_kept && !(loc_valid && slot_in.present);
-        if (st.next != x_op.msn || (loc_valid && slot_in.started)) begin
+        if (note_hit) begin
+          st_n.scan_busy = 1'b0;
+        end else if (st.next != x_op.msn || (loc_valid && slot_in.started)) begin
           st_n.scan_busy = 1'b0;
           mark_try  = 1'b1;
         end else if (ls_pending || !x_may_cr) begin
@@ -2198,7 +2275,7 @@ module rrs_msgunit
                                     : st.dkept[a_entry] && !(st.dvalid[a_entry] && a_word.present);
     missing = x_op.known ? x_op.psn : a_word.first;
     a_started = a_valid && a_figure.started;
-    ready = a_started && a_figure.passed && a_figure.balanced && !a_pending;
+    ready = a_started && a_figure.passed && a_figure.balanced && !a_pending && !note_hit;
     status = '0;
     status[CS_HOLES]  = holes != 0;
     status[CS_FAULT]  = (x_op.kind == OP_OUTCOME) ? slot_word.fault : a_word.fault;
@@ -2231,7 +2308,7 @@ module rrs_msgunit
     // the last outcome of a head with no holes completes it at once, and any
     // other outcome of the head leaves that to a try that follows
     out_done = out_head && a_started && a_figure.passed && a_figure.last_outcome && !a_pending
-            && holes == 0 && !floor_block && x_may_cr;
+            && holes == 0 && !floor_block && x_may_cr && !note_hit;
     if (out_done) begin
       retire = 1'b1;
       st_n.due_psn = end_psn;
@@ -2292,7 +2369,7 @@ module rrs_msgunit
         end
       end else begin
         // nothing of the head arrived, so find the next message that did
-        if (x_b_ok && psn_lt(st.due_psn, x_b) && !orphan_here && !st.scan_busy) begin
+        if (x_b_ok && psn_lt(st.due_psn, x_b) && (!orphan_here || floor_clear) && !st.scan_busy) begin
           st_n.scan_busy = 1'b1;
           fo_in_valid = 1'b1;
           fo_in.kind  = OP_SCAN;
@@ -2372,6 +2449,18 @@ module rrs_msgunit
     p_we    = x_valid && x_pacc;
     p_wdata = 128'(pw_n);
 
+    // a note has no cells and is no longer on a list, and its wait loss is
+    // counted already
+    if (x_op.note) begin
+      fr_in_valid   = 1'b0;
+      inc_wait      = '0;
+      inc_orphans   = '0;
+      we_valid      = 1'b0;
+      xq_in_valid   = 1'b0;
+      st_n.floor       = st.floor;
+      st_n.floor_valid = st.floor_valid;
+    end
+
     // a prefetch request that finds its queue full is dropped, so that
     // prefetches never hold up packets
     if (!xq_in_ready)
@@ -2397,6 +2486,35 @@ module rrs_msgunit
       we_valid = 1'b0;
       rb_ack_n = 1'b0;
       reg_write_block = 1'b0;
+    end
+  end
+
+  // notes: written by a packet that leaves without an entry, cleared by
+  // the note operation that writes its record or by an enable of the qp.
+  // the next note is offered once its predecessor has issued
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 0; n < NOTES; n++)
+        notes[n] <= '0;
+      note_at   <= '0;
+      note_wait <= '0;
+    end else begin
+      for (int n = 0; n < NOTES; n++)
+        if (x_valid && blk_free_qp && notes[n].qp == x_op.qp)
+          notes[n].valid <= 1'b0;
+      if (x_valid && note_done)
+        notes[x_op.tag[NOTE_BITS-1:0]].valid <= 1'b0;
+      if (x_valid && note_write)
+        notes[note_free_index] <= '{valid: 1'b1, qp: x_op.qp, msn: loc_msn, psn: x_op.pkt.psn,
+                                    index: x_op.pkt.index, length: x_op.pkt.length};
+      if (i_issue && i_source == SRC_NOTE) begin
+        note_at   <= note_at + 1'b1;
+        note_wait <= 4'd15;
+      end else if (!notes[note_at].valid) begin
+        note_at <= note_at + 1'b1;
+      end else if (note_wait != '0) begin
+        note_wait <= note_wait - 4'd1;
+      end
     end
   end
 

@@ -101,6 +101,7 @@ package rrs_msgunit_pkg;
     logic        expire;
     logic        claim;
     logic        waited;
+    logic        note;
     logic        single;
     logic        has_missing;
     logic        known;

@@ -1399,17 +1399,63 @@ module tb_msgunit;
     end_case("unposted_at_line_rate");
   endtask
 
+  // as unposted_at_line_rate, but the three busy qps post every message at
+  // the start, so their descriptors hold the whole pool. the expired
+  // packets of the fourth qp that find no entry must still reach their
+  // records as wait losses
+  task automatic case_unposted_pool_full();
+    int qps [$], rd, losses_before, count;
+    start_case("unposted_pool_full");
+    count = 260;
+    wait_limit = 7'd70;
+    qps = '{204, 205, 206, 207};
+    reg_read(R_WAIT, losses_before);
+    foreach (qps[i]) begin
+      qp_setup(qps[i], 85000 + 1000 * i, 0, 9, 12, 250);
+      for (int m = 0; m < count + 1; m++) begin
+        if (i < 3)
+          post(qps[i], m, 32'h0c00000 + i * 32'h100000 + m * 32'h1000, 64);
+        define_message(qps[i], m, 85000 + 1000 * i + m, m % 3);
+      end
+    end
+    for (int i = 0; i < 3; i++)
+      producer(qps[i], count + 1);
+    wait_us(20);
+    oc_min = 1900;
+    oc_max = 2100;
+    xj_rate = 100;
+    free_rate = 100;
+    for (int m = 0; m < count; m++)
+      foreach (qps[i]) begin
+        send(qps[i], m, 0, (i == 3) ? EXP_WAIT : (m % 3 == 0) ? EXP_ZERO : EXP_PLACED);
+        repeat (((m * 4 + i) % 5 < 2) ? 9 : 8) @(posedge clk);
+      end
+    wait_us(82);
+    if (open_count != 0)
+      fail($sformatf("%0d packets still open 82 us after the last arrival", open_count));
+    settle(qps, 40000);
+    reg_read(R_WAIT, rd);
+    if (rd - losses_before != count)
+      fail($sformatf("%0d wait losses counted, expected %0d", rd - losses_before, count));
+    wait_limit = 7'd60;
+    oc_min = 20;
+    oc_max = 200;
+    xj_rate = 80;
+    free_rate = 80;
+    end_case("unposted_pool_full");
+  endtask
+
   // a short overload and then quiet: the head waits behind eight lost
   // messages while the packets after them park without a record and fill
-  // the pool at their wait limit. those that find no pool entry leave
-  // without a record, and once the last has left the qp drains
+  // the pool at their wait limit. those that find no pool entry leave a
+  // note or park again, every message still reports its packet as a wait
+  // loss, and the qp drains
   task automatic case_overload_drain();
-    int qps [$], rd, losses_before, free_before, blocks, count;
+    int qps [$], rd, losses_before, free_before, count;
     start_case("overload_drain");
     count = 392;
     reg_read(R_WAIT, losses_before);
     reg_read(R_POOL_FREE, free_before);
-    blocks = free_before / 8;
     qp_setup(220, 90000, 0, 10, 12, 100);
     for (int m = 0; m < 8 + count; m++)
       define_message(220, m, 90000 + m, 64);
@@ -1417,10 +1463,6 @@ module tb_msgunit;
     wait_us(2);
     for (int m = 8; m < 8 + count; m++) begin
       send(220, m, 0, EXP_WAIT);
-      // a message whose group finds no block, or that lies 392 or more
-      // past the head, has no record
-      if (m / 8 > blocks || m >= 392)
-        m_known.delete(mkey(220, m));
       repeat (20) @(posedge clk);
     end
     wait_us(90);
@@ -1604,6 +1646,7 @@ module tb_msgunit;
     case_no_descriptors();
     case_orphan_qps();
     case_unposted_at_line_rate();
+    case_unposted_pool_full();
     case_age_wrap();
     case_overload_drain();
     case_ecc();
