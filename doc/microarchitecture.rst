@@ -372,22 +372,47 @@ therefore taken at once, and the walks run in the order in which their QPs
 entered the queue. Ageing visits the heads of the lists, and a walk also marks
 the packets past their wait limit. Such a packet is discarded as a wait loss.
 
+A wake carries the group after the last descriptor of its response, and the
+QP keeps the highest such limit until its walk starts. A wake walk hands back
+the packets up to the first one whose group is at or past the limit, and puts
+that one and the rest of the list back in one piece. A floor walk hands back
+every packet. The link word of a parked packet holds the next packet and the
+low seven group bits of its msn, which span the 50 groups that a QP's
+descriptors can cover. The group of a list head is not kept, so a walk always
+hands back its first packet. Lists keep the order of arrival, so a packet that
+arrived out of msn order behind the packet where a walk stopped waits for the
+next wake of its QP. A wake of the QP being walked raises the limit, and the QP
+goes to the back of the queue when the walk ends. A walk step takes two cycles
+while no event waits, and every fourth turn goes to an age visit.
+
 A packet without a record that ageing or a walk finds past its limit, or that
 a floor walk hands back, first takes a pool entry that holds the record alone,
 in the block of its group or in a free block, so that its message counts it as
 received (and discarded). The entry must lie within 392 msns of the QP's next
 message. When no entry can be taken, because no block is free, the msn lies
 392 or more past next, or another block of the QP holds the low group bits of
-its group, the packet is discarded as a wait loss without a record, so that an
-overload cannot hold its cells for good. A packet whose free block was taken by
-the operation just ahead of it parks again and is tried at the next visit. A
-walk puts the packets that park again ahead of those that parked while it ran,
-so each list stays in order of arrival and ageing looks only at its head. The
-steps of a walk take turns with age visits.
+its group, the packet writes a note of its QP, msn, PSN, index and message
+length into a table of 16 and is discarded as a wait loss, so that an overload
+cannot hold its cells for good. A note operation, offered in turn at most once
+every 16 cycles, writes a note into its message's record once the message has
+a direct slot or can take a pool entry. While a note of the head is kept the
+head does not complete, a lost search counts a noted message as received, and
+no noted message is declared lost. A packet that finds every note taken parks
+again. A packet whose free block was taken by the operation just ahead of it
+parks again and is tried at the next visit. A walk puts the packets that park
+again ahead of those that parked while it ran, so each list stays in order of
+arrival and ageing looks only at its head.
 
-While packets without a record are parked on its list, a QP does not look for
-lost messages. When the last of them leaves, the wait lists ask for a try of
+The search for lost messages of a QP with packets parked without a record
+declares a message lost only while the QP's floor lies at or above the next
+message it looks at, since no such packet can then belong to the messages it
+passes. When the last of those packets leaves, the wait lists ask for a try of
 the QP's head, because no base move may follow to ask for it.
+
+A base move asks for a try of its QP's head unless the QP is marked quiet. A
+try that finds the head started and short of outcomes marks the QP quiet,
+because the outcome still to come will try the head, and any other try of the
+head, a completion and an enable clear the mark.
 
 .. table:: Translation job (rrs_msgunit to rrs_xcache)
 
@@ -407,7 +432,13 @@ the QP's head, because no base move may follow to ask for it.
    ============ ====== ====================================================
 
 ``xpf_valid``, ``xpf_qp``, ``xpf_dir`` and ``xpf_vpn`` carry translation
-prefetches of the first page of each QP's next two descriptors. The cache keeps
+prefetches of the first page of each QP's next two descriptors, and of every
+descriptor below u (one past the highest msn of an accepted packet) when it
+arrives, so that a packet that waited for its descriptor has its translation
+asked for at the fill. A
+prefetch request that finds the unit's eight-entry queue full is dropped, so
+that prefetches never hold up packets, and the packet's own lookup then asks
+for the page. The cache keeps
 the last four pages that a prefetch found or allocated, and drops a prefetch of
 one of them in the cycle after it is taken. A page leaves that list when its
 way is evicted or its set is read with a double error.

@@ -125,10 +125,20 @@ Descriptors and translations in flight
 The 50 µs wait of the requirements runs from a packet's arrival until both its
 descriptor and its translation are on chip, with 5 µs added for request and
 response pipelines. At minimum frames every packet is a whole message, so
-5.952 M messages/s x 55 µs = 328 descriptors are in flight for one QP. Eight
-slots of that QP and the 384 pool entries give 392, a margin of 64. The pool
-reclaim rule of the specification keeps an idle QP from holding entries that a
-busy QP needs.
+5.952 M messages/s x 55 µs = 328 descriptors are in flight. The pool reclaim
+rule of the specification keeps an idle QP from holding entries that a busy
+QP needs.
+
+A descriptor holds its entry from its request until its message completes.
+With a producer write for each 5 µs of messages, made before the first of
+them, a descriptor is requested 2.5 µs ahead of its packet on average, and the
+request and response pipelines add about 1.5 µs to each of the 25 µs delays
+of the rate cases, with 1 µs for placement. That gives 2.5 + 53 + 1 = 56.5 µs
+or 336 descriptors. A busy QP's descriptors run far past its eight slots (84
+msns for each of four QPs), so all of them sit in the pool, and each QP leaves
+about half a block unused at its head and half a block at its fetch pointer.
+One QP then needs 336 + 8 = 344 of the 384 entries, a margin of 40, and four
+QPs 336 + 32 = 368, a margin of 16 (4%).
 
 Each minimum message in its own page needs one translation, so 328 fills are
 pending at once in the 1,024 cache ways. With pages spread at random over the

@@ -402,7 +402,10 @@ must agree.
   come later, and their number is not fixed, because they can merge or split.
 * Translation prefetch covers the first page of the buffers of msns u and
   u + 1, where u is one past the highest msn of an accepted packet of the QP
-  (``start_msn`` before the first). It is made once the descriptor is on chip.
+  (``start_msn`` before the first), and of every msn below u whose descriptor
+  arrives. It is made once the descriptor is on chip. A prefetch may be left
+  out while the subsystem is busy, and the packet's lookup then asks for the
+  translation.
 * Translations are kept per 4 KiB page, also inside a 2 MiB entry. The host
   must not change a page-table entry that is in use before the next core
   reset.
