@@ -391,14 +391,14 @@ in the block of its group or in a free block, so that its message counts it as
 received (and discarded). The entry must lie within 392 msns of the QP's next
 message. When no entry can be taken, because no block is free, the msn lies
 392 or more past next, or another block of the QP holds the low group bits of
-its group, the packet writes a note of its QP, msn, PSN, index and message
-length into a table of 16 and is discarded as a wait loss, so that an overload
-cannot hold its cells for good. A note operation, offered in turn at most once
-every 16 cycles, writes a note into its message's record once the message has
-a direct slot or can take a pool entry. While a note of the head is kept the
-head does not complete, a lost search counts a noted message as received, and
-no noted message is declared lost. A packet that finds every note taken parks
-again. A packet whose free block was taken by the operation just ahead of it
+its group, the packet writes a note of its QP, msn, first PSN and message
+length into a table of eight and is discarded as a wait loss, so that an
+overload cannot hold its cells for good. A note operation, offered in turn at
+most once every 16 cycles, writes a note into its message's record once the
+message has a direct slot or can take a pool entry. While a note of the head
+is kept the head does not complete, a lost search counts a noted message as
+received, and no noted message is declared lost. A packet that finds every
+note taken parks again. A packet whose free block was taken by the operation just ahead of it
 parks again and is tried at the next visit. A walk puts the packets that park
 again ahead of those that parked while it ran, so each list stays in order of
 arrival and ageing looks only at its head.

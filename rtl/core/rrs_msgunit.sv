@@ -151,7 +151,10 @@ module rrs_msgunit
   } qflag_t;
 
   // work of a qp for the scheduler. a quiet qp has a head that waits for an
-  // outcome, which will try it, so its base moves ask for no try
+  // outcome, which will try it, so its base moves ask for no try. a base move
+  // taken while quiet is remembered, and a mark cleared by anything but a
+  // completion asks for the try then, because the operation that cleared it
+  // may have read the base before that move
   typedef struct packed {
     logic        try_wanted;
     logic        fetch_wanted;
@@ -159,6 +162,7 @@ module rrs_msgunit
     logic        starved;
     logic        hold;
     logic        quiet;
+    logic        base_held;
   } work_t;
 
   typedef struct packed {
@@ -171,6 +175,7 @@ module rrs_msgunit
     logic        release_hold;
     logic        set_quiet;
     logic        clear_quiet;
+    logic        completed;
   } work_event_t;
 
   typedef struct packed {
@@ -686,15 +691,14 @@ module rrs_msgunit
   // message leaves a note instead, and the note is written into the
   // message's record once a slot or entry can be had. while a note is kept
   // its message cannot complete or be declared lost
-  localparam int NOTES = 16;
+  localparam int NOTES = 8;
   localparam int NOTE_BITS = $clog2(NOTES);
 
   typedef struct packed {
     logic        valid;
     qp_t         qp;
     msn_t        msn;
-    psn_t        psn;
-    logic [9:0]  index;
+    psn_t        first;
     logic [20:0] length;
   } note_t;
 
@@ -825,8 +829,7 @@ module rrs_msgunit
     cand_op[SRC_NOTE].msn        = notes[note_at].msn;
     cand_op[SRC_NOTE].pkt.qp     = notes[note_at].qp;
     cand_op[SRC_NOTE].pkt.msn    = notes[note_at].msn;
-    cand_op[SRC_NOTE].pkt.psn    = notes[note_at].psn;
-    cand_op[SRC_NOTE].pkt.index  = notes[note_at].index;
+    cand_op[SRC_NOTE].pkt.psn    = notes[note_at].first;
     cand_op[SRC_NOTE].pkt.length = notes[note_at].length;
     cand_op[SRC_NOTE].expire     = 1'b1;
     cand_op[SRC_NOTE].claim      = 1'b1;
@@ -1676,7 +1679,7 @@ module rrs_msgunit
     for (int n = 0; n < NOTES; n++)
       if (notes[n].valid && notes[n].qp == x_op.qp && notes[n].msn == note_key) begin
         note_hit   = 1'b1;
-        note_first = notes[n].psn - psn_t'(notes[n].index);
+        note_first = notes[n].first;
       end
 
     if (pool_ok)
@@ -2320,6 +2323,7 @@ module rrs_msgunit
         mark_try = 1'b1;
       end
     end else if (out_head) begin
+      clear_quiet = 1'b1;
       if (x_may_fo) begin
         fo_in_valid = 1'b1;
         fo_in.kind  = OP_TRY;
@@ -2489,7 +2493,9 @@ module rrs_msgunit
     end
   end
 
-  // notes: written by a packet that leaves without an entry, cleared by
+  // notes keep the first psn of the message, so a note operation carries
+  // it as its psn with index 0. notes are written by a packet that leaves
+  // without an entry, cleared by
   // the note operation that writes its record or by an enable of the qp.
   // the next note is offered once its predecessor has issued
   always_ff @(posedge clk or negedge rst_n) begin
@@ -2505,8 +2511,8 @@ module rrs_msgunit
       if (x_valid && note_done)
         notes[x_op.tag[NOTE_BITS-1:0]].valid <= 1'b0;
       if (x_valid && note_write)
-        notes[note_free_index] <= '{valid: 1'b1, qp: x_op.qp, msn: loc_msn, psn: x_op.pkt.psn,
-                                    index: x_op.pkt.index, length: x_op.pkt.length};
+        notes[note_free_index] <= '{valid: 1'b1, qp: x_op.qp, msn: loc_msn, first: pk_first,
+                                    length: x_op.pkt.length};
       if (i_issue && i_source == SRC_NOTE) begin
         note_at   <= note_at + 1'b1;
         note_wait <= 4'd15;
@@ -2580,6 +2586,7 @@ module rrs_msgunit
     ev_in.release_hold  = clear_hold;
     ev_in.set_quiet     = mark_quiet;
     ev_in.clear_quiet   = clear_quiet;
+    ev_in.completed     = retire;
     ev_in_valid = x_valid && (mark_try || mark_fetch || mark_enable_req || mark_starved || clear_hold
                               || mark_quiet || clear_quiet);
   end
@@ -2708,12 +2715,15 @@ module rrs_msgunit
       work_new.starved      = 1'b0;
       work_new.fetch_wanted = 1'b1;
     end else begin
-      work_new.try_wanted    = work_now.try_wanted    || (proc_event.try_wanted && !(base_event && work_now.quiet));
+      work_new.try_wanted    = work_now.try_wanted || (proc_event.try_wanted && !(base_event && work_now.quiet))
+                            || (proc_event.clear_quiet && !proc_event.completed && work_now.base_held);
       work_new.fetch_wanted  = work_now.fetch_wanted  || proc_event.fetch_wanted;
       work_new.enable_wanted = work_now.enable_wanted || proc_event.enable_wanted;
       work_new.starved       = work_now.starved       || proc_event.starved;
       work_new.hold          = (work_now.hold || proc_event.hold) && !proc_event.release_hold;
       work_new.quiet         = (work_now.quiet || proc_event.set_quiet) && !proc_event.clear_quiet;
+      work_new.base_held     = (work_now.base_held || (base_event && base_take && work_now.quiet))
+                            && !proc_event.clear_quiet;
     end
 
     // a picked row with work left goes to the back of the list
