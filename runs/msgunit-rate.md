@@ -64,7 +64,8 @@ rate_one_qp_late passes on 30ea127 (7355 passed, 0 failed, every record at
 most 52.77 µs behind its frame; main stops at 2,093 of 4,000), and so does
 rate_pages_in_step without the translation-cache mend (9188 passed, 0 failed,
 at most 49.64 µs behind; main places 2,186 of 6,560). The posted case
-passes in the ECP5 build on 1e82cef with the figures of the behavioural build.
+passes in the ECP5 build on 30ea127 (and on 1e82cef) with the figures of the
+behavioural build.
 
 rate_one_qp passed on 46bcc4d (10034 passed, 0 failed, every record at most
 58.8 µs behind its frame, pool at most 368 of 384) and fails on 30ea127, whose
@@ -136,7 +137,7 @@ and differs by design now, so it was not run.
 
 ## Not run or not checked
 
-* The ECP5 build of the rate cases other than the posted case on 1e82cef.
+* The ECP5 build of the rate cases other than the posted case.
 * Design review case R10 with descriptors posted 100 µs ahead and translations
   40 µs after their requests was not run at the top level. The unit case
   unposted_pool_full (all messages posted at the start, 40 µs outcomes) shows
