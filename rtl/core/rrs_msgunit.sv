@@ -2323,7 +2323,6 @@ module rrs_msgunit
         mark_try = 1'b1;
       end
     end else if (out_head) begin
-      clear_quiet = 1'b1;
       if (x_may_fo) begin
         fo_in_valid = 1'b1;
         fo_in.kind  = OP_TRY;
