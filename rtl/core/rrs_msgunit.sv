@@ -1857,8 +1857,8 @@ module rrs_msgunit
           fr_in_valid = 1'b1;
         end else if (pk_expire && x_op.claim && claim_shut && (x_op.note || note_free_found)) begin
           // an expired packet that can take no pool entry leaves a note and
-          // its cells, so that an overload cannot hold them for good. a
-          // packet that finds the notes full parks again
+          // frees its cells, so that an overload cannot hold them for good.
+          // a packet that finds the notes full parks again
           pk_dropped  = 1'b1;
           note_write  = !x_op.note;
           fr_in_valid = 1'b1;
@@ -2492,11 +2492,9 @@ module rrs_msgunit
     end
   end
 
-  // notes keep the first psn of the message, so a note operation carries
-  // it as its psn with index 0. notes are written by a packet that leaves
-  // without an entry, cleared by
-  // the note operation that writes its record or by an enable of the qp.
-  // the next note is offered once its predecessor has issued
+  // a note keeps the first psn of its message, and its operation carries
+  // it as the psn of index 0. a note is cleared by the operation that writes
+  // its record or by an enable of its qp, and the notes are offered in turn
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int n = 0; n < NOTES; n++)
