@@ -168,8 +168,8 @@ module rrs_msgunit_wait
     logic orphans;
   } list_state_t;
 
-  // limit holds the group after the latest fill that woke the qp, and a
-  // walk stops at the first packet at or past it
+  // limit holds the highest group after a fill that woke the qp while it
+  // was listed or walked, and a walk stops at the first packet at or past it
   typedef struct packed {
     logic [6:0] limit;
     logic floor_pending;
