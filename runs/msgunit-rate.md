@@ -41,52 +41,53 @@ left without a record, so its message later read message lost.
 ## Results
 
 Behavioural build, `tests/tb/run_rates.sh behav CASE`. Before is 75d664a
-(main), after is 30ea127.
+(main), after is fd7c89b (the RTL of the branch head, whose later commits
+change comments only).
 
 | Figure | posted, before | posted, after | one_qp, before | one_qp, after | minimum, before | minimum, after |
 |---|---|---|---|---|---|---|
-| result | 7750 passed, 2289 failed | 10041 passed, 0 failed | 5628 passed, 4404 failed | 9635 passed, 399 failed | 3618 passed, 6427 failed | 7329 passed, 2718 failed |
-| placed of 6,548 | 4,310 | 6,548 | 2,222 | 6,161 | 249 | 3,905 |
-| completion records | 5,104 | 6,548 | 2,360 | 6,548 | 1,146 | 4,949 |
-| wait losses | 2,071 | 0 | 520 | 229 | 6,133 | 1,281 |
-| issue / held cycles per packet taken | 6.50 / 0.91 | 5.94 / 0.34 | 8.37 / 0.90 | 6.99 / 0.31 | 4.28 / 0.83 | 7.27 / 1.11 |
-| longest record lag behind its frame | | 49.2 µs | | 145.9 µs | | 264.7 µs |
+| result | 7750 passed, 2289 failed | 10041 passed, 0 failed | 5628 passed, 4404 failed | 10034 passed, 0 failed | 3618 passed, 6427 failed | 7411 passed, 2636 failed |
+| placed of 6,548 | 4,310 | 6,548 | 2,222 | 6,548 | 249 | 3,984 |
+| completion records | 5,104 | 6,548 | 2,360 | 6,548 | 1,146 | 5,324 |
+| wait losses | 2,071 | 0 | 520 | 0 | 6,133 | 1,482 |
+| issue / held cycles per packet taken | 6.50 / 0.91 | 5.90 / 0.33 | 8.37 / 0.90 | 7.05 / 0.27 | 4.28 / 0.83 | 7.03 / 1.26 |
+| longest record lag behind its frame | | 49.3 µs | | 59.3 µs | | 298.8 µs |
+| peak pool entries of 384 | 384 | 384 | 384 | 376 | 384 | 384 |
 
-    rate: message unit per packet taken: 5.94 issue cycles and 0.34 held, of 8.40 cycles, packet 1.00,
-    outcome 1.00, try 1.19, prefetch 1.00, fetch 0.41, request 0.23, fill 1.00, register 0.12, replays 0.00
+    rate: message unit per packet taken: 5.90 issue cycles and 0.33 held, of 8.40 cycles, packet 1.00,
+    outcome 1.00, try 1.16, prefetch 1.00, fetch 0.40, request 0.23, fill 0.99, register 0.12, replays 0.00
 
-The issue figures include the prefetch operations (0.8 to 1.0 a packet),
+The issue figures include the prefetch operations (0.7 to 1.0 a packet),
 which take the lowest priority and never hold a packet, so the work that
-packets wait for is 4.9 cycles a packet posted and 6.1 with one QP, where every
+packets wait for is 4.9 cycles a packet posted and 6.2 with one QP, where every
 packet is also handed back once.
 
-rate_one_qp_late passes on 30ea127 (7355 passed, 0 failed, every record at
-most 52.77 µs behind its frame; main stops at 2,093 of 4,000), and so does
-rate_pages_in_step without the translation-cache mend (9188 passed, 0 failed,
-at most 49.64 µs behind; main places 2,186 of 6,560). The posted case
-passes in the ECP5 build on 30ea127 (and on 1e82cef) with the figures of the
-behavioural build.
+rate_one_qp_late passes on fd7c89b (7355 passed, 0 failed, every record at
+most 52.13 µs behind its frame; main stops at 2,093 of 4,000), and so does
+rate_pages_in_step without the translation-cache mend (9188 passed, 0 failed;
+main places 2,186 of 6,560). In the ECP5 build the posted case,
+rate_one_qp_late and rate_pages_in_step pass on 30ea127 with the figures of
+the behavioural build.
 
-rate_one_qp passed on 46bcc4d (10034 passed, 0 failed, every record at most
-58.8 µs behind its frame, pool at most 368 of 384) and fails on 30ea127, whose
-only changes for this traffic are the remembered base move and the smaller
-note table:
+rate_one_qp holds little margin. It passed on 46bcc4d (pool at most 368 of
+384), failed on 30ea127, and passes on fd7c89b (376 of 384). On 30ea127, whose
+outcome of the head cleared the quiet mark in an event of its own, the pool
+filled at 1,226 µs after descriptor responses of up to 32.6 µs:
 
     rate: completions: 6548 of 6548 records, at most 145.88 us after the end of the frame of the
     same number (record 5994), at most 333 records behind, bound 90 us
     rate: request to response: descriptors mean 26.04 us, longest 32.60 us; translations mean
     26.79 us, longest 33.60 us
 
-The pool filled at 1,226 µs, after descriptor responses of up to 32.6 µs
-(27.7 µs on 46bcc4d), and 229 packets passed their limit before the run ended.
-The rates document derives 344 of 384 entries for one QP, and a response 6 µs
-late costs about 36 more, so the run holds no margin against the emulator's
-spread.
+and 229 packets passed their limit. The rates document derives 344 of 384
+entries for one QP, and a response 6 µs late costs about 36 more, so the case
+has no margin against the spread of the emulator's responses.
 
 ## Out of context
 
 `flow/ooc.sh rrs_msgunit build/ooc/msgunit2 66.7 ...` on 30ea127, seed 1 only,
-against the same command on 75d664a:
+against the same command on 75d664a. fd7c89b removes one event signal from
+30ea127 and was not timed.
 
 | Build | Logic cells | FF | LUT RAM cells | EBR | Routed |
 |---|---|---|---|---|---|
@@ -110,7 +111,7 @@ its head, and fills that came late because the fetch waited for room. The
 rates document derives 368 entries for four QPs, a margin of 16. After the
 collapse the last messages of each QP have no packet and stay open, as the
 specification's rule for lost messages leaves them, so completions stop at
-4,949 records. The same run with DESC_POOL at 512 (the pool RAM already takes
+5,324 records (4,949 on 30ea127). The same run with DESC_POOL at 512 (the pool RAM already takes
 four block RAMs of 512 rows) and seven group bits in the block compare wrote
 all 6,548 records but still had 399 wait losses, all from translations that
 came late because the fill found the prefetch queue full and the walk handed
@@ -130,14 +131,15 @@ of each group) passes with 20 µs descriptors and fails on seed 5 of 8 with
 | overload_drain | expected no record for packets without an entry | every message has its record |
 | pool_reclaim, seed 6 | stops at msn 1,969 on the tree of 30ea127 without the remembered base move | passes |
 
-`tests/unit/msgunit/run.sh` on 30ea127: 21 passed on seeds 1 to 8 in both
+`tests/unit/msgunit/run.sh` on fd7c89b: 21 passed on seeds 1 to 8 in both
 builds, seeds 9 to 30 pass in the behavioural build, and the planted reference
 error is caught. lockstep.py compares with an earlier revision cycle for cycle
 and differs by design now, so it was not run.
 
 ## Not run or not checked
 
-* The ECP5 build of the rate cases other than the posted case.
+* The ECP5 build of rate_minimum_frames. rate_one_qp passes in the ECP5 build
+  on fd7c89b (10034 passed, 0 failed).
 * Design review case R10 with descriptors posted 100 µs ahead and translations
   40 µs after their requests was not run at the top level. The unit case
   unposted_pool_full (all messages posted at the start, 40 µs outcomes) shows
