@@ -252,11 +252,6 @@ is sent while only part of it is posted, only the entries posted at that time
 are kept, and the pointer stops at the first entry not kept. A descriptor is
 unused while no packet of its message has been received.
 
-A packet that passes its wait limit before its message has a slot takes a
-pool entry for the message's record alone. When it can take none, it is
-discarded and counted in ``wait_losses`` without a record, and its message, if
-it completes later, reports the packet among its holes.
-
 When a packet waits for a descriptor that is posted but not on chip and no
 pool entry is free, its QP reclaims pool entries that hold unused descriptors
 of QPs with no packet waiting for a descriptor. Entries are taken from the end
@@ -419,7 +414,10 @@ must agree.
   come later, and their number is not fixed, because they can merge or split.
 * Translation prefetch covers the first page of the buffers of msns u and
   u + 1, where u is one past the highest msn of an accepted packet of the QP
-  (``start_msn`` before the first). It is made once the descriptor is on chip.
+  (``start_msn`` before the first), and of every msn below u whose descriptor
+  arrives. It is made once the descriptor is on chip. A prefetch may be left
+  out while the subsystem is busy, and the packet's lookup then asks for the
+  translation.
 * Translations are kept per 4 KiB page, also inside a 2 MiB entry. The host
   must not change a page-table entry that is in use before the next core
   reset.
