@@ -136,6 +136,15 @@ builds, seeds 9 to 30 pass in the behavioural build, and the planted reference
 error is caught. lockstep.py compares with an earlier revision cycle for cycle
 and differs by design now, so it was not run.
 
+## Top level
+
+`tests/tb/run.sh behav all` on 44e2348 gives 50 passed and 4 failed. The four
+(mdio_write_read, mdio_command_while_busy, core_reset_system_registers and
+tx_usb_reset_system_registers) report an MDC period of 440 ns inside a frame,
+which the PHY model of the testbench, still at a 400 ns period, does not
+accept since MDC moved to clk_core / 22. They do not involve the message unit.
+The design-review R10 cases at line rate pass.
+
 ## Not run or not checked
 
 * The ECP5 build of rate_minimum_frames. rate_one_qp passes in the ECP5 build
