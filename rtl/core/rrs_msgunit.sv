@@ -390,12 +390,11 @@ module rrs_msgunit
   // prefetch requests: qp, msn, and whether msn + 1 follows
   logic       xq_in_valid, xq_in_ready, xq_valid, xq_pop;
   logic [24:0] xq_in, xq_head;
-  logic [3:0] xq_count;
 
   rrs_fifo_sync #(.WIDTH(25), .DEPTH(8)) xpf_request_fifo (
     .clk (clk), .rst_n (rst_n),
     .in_valid (xq_in_valid), .in_ready (xq_in_ready), .in_data (xq_in),
-    .out_valid (xq_valid), .out_ready (xq_pop), .out_data (xq_head), .count (xq_count)
+    .out_valid (xq_valid), .out_ready (xq_pop), .out_data (xq_head), .count ()
   );
 
   logic  pl_in_valid, pl_in_ready, pl_valid, pl_pop;
