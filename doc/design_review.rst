@@ -5,8 +5,9 @@ The plan was reviewed before design work began by reviewers who saw only the
 requirements and the plan. Each fault below was shown with a concrete failing
 case, and the plan was changed for each. A second review of the specification
 found six more, and the fix of each is now part of the specification. A later
-change of the translation cache was reviewed in the same way and gave five
-more rows. No requirement was eased. A test that does not exist yet is marked "not yet
+change of the translation cache and one of the message unit were reviewed in
+the same way and gave five rows each. The faults of the message-unit review
+were found after the change and have no fix yet. No requirement was eased. A test that does not exist yet is marked "not yet
 written", with what it must show.
 
 Review of the plan
@@ -391,3 +392,73 @@ reviewer who saw only the requirements and the documents.
        date (50-bit ways, 209 of 216 bits).
      - unit cases same_set and pages_in_step of the translation cache and the
        hazard unit tests pass
+
+Review of the message-unit walks, notes and quiet mark
+------------------------------------------------------
+
+The message unit was changed so that wake walks stop at their fill's limit, a
+base move asks for no try while the head waits for its outcome, prefetches are
+made at a fill and may be dropped, and an expired packet without a pool entry
+leaves a note. A reviewer who saw only the requirements and the documents
+found the faults below. No fix has been made, and each is in the README's
+known-issues list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix adopted
+     - Test or run
+   * - U1
+     - On QP 5 the list holds msns 9 to 15, 16 and 8 in that order (msn 8
+       on a skewed path). Group 1 arrives at 26.5 µs and group 2 is staged
+       200 µs late. The wake walk stops at msn 16, and msn 8 stays behind it
+       with its descriptor and translation on chip until ageing discards it
+       as a wait loss at about 82 µs, where the specification gives placed.
+     - high
+     - none yet. Proposed: a packet whose group is below the highest group
+       on its QP's list parks on a second list that every wake walks whole.
+     - not yet written: the case above, msn 8 placed and msn 16 a wait loss
+   * - U2
+     - A frame of a QP at line rate is lost, so its next message waits for
+       the hole timeout, and msns 392 to 1,023 past it park without a
+       record. Eight take the notes, the rest park again with their cells,
+       and from about 164 µs every cell is held until the timeout, so every
+       port drops every frame of every QP for want of a cell.
+     - high
+     - none yet. Proposed: a packet that finds no free note is discarded as
+       a wait loss as before, and its message reports it among its holes.
+     - not yet written: one QP at line rate with a frame dropped and a second
+       QP at a low rate, no frame of the second QP dropped
+   * - U3
+     - A QP with nothing posted and no free pool block: its message 0
+       expires and leaves a note, and once the note is written into the
+       record nothing tries the head, so the completion waits for the QP's
+       next packet.
+     - medium
+     - none yet. Proposed: the note operation asks for a try of its QP's
+       head after it writes the note.
+     - not yet written: the case above, completion of message 0 written with
+       no further traffic
+   * - U4
+     - A prefetch of msn u or u + 1 that finds the prefetch queue full is
+       dropped. With an 80 µs translation, the queue state decides whether
+       the next packet is placed or a wait loss, and the reference model
+       cannot know it.
+     - medium
+     - none yet. Proposed: drop only the prefetches made at a fill for msns
+       below u, and retry a dropped prefetch of u or u + 1.
+     - not yet written: the case above with another QP's fill in the same
+       cycles
+   * - U5
+     - The rates document's 368 of 384 pool entries is the mean of the
+       four-QP case with late doorbells. With descriptors posted 10 µs ahead
+       an entry is held about 58.7 µs, 381 entries, and four producer writes
+       together lift the peak to about 396.
+     - low
+     - none yet. Proposed: derive the posted case and the peak after a
+       write in the rates document.
+     - full-length rate runs with the pool's peak reported

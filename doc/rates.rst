@@ -385,7 +385,7 @@ The 32 spare pins outside bank 8 are in banks 6, 3, 0 and 2.
 Full-length runs
 ----------------
 
-``make rates`` runs four scenarios at line rate in the behavioural and the
+``make rates`` runs seven scenarios at line rate in the behavioural and the
 ECP5 build. Each sends 1,100 µs of back-to-back frames on all four ports from
 senders 100 ppm fast, with the local oscillator 100 ppm slow. Every message is
 one packet in a 4 KiB page of its own. A producer write posts the messages of
@@ -394,6 +394,12 @@ descriptor and translation delays are 1,250 cycles each, so the first message
 of each write waits 50 µs for both. In rate_minimum_frames_posted the write
 comes 10 µs earlier and the delays are 250 and 2,250 cycles, so every
 descriptor is on chip before its packet and the translation takes 45 µs.
+rate_pages_in_step and rate_pages_spread use the same timing. In
+rate_pages_in_step the buffers of QP k start at 0x10000000 + k x 4 MiB and
+each next buffer is two pages on, so the four QPs' pages reach the same
+translation-cache sets together, and in rate_pages_spread the buffers are 2 to
+9 pages apart. rate_one_qp_late has 1,250-cycle delays and a producer write
+2 µs before the first frame of each aligned group of eight messages.
 
 .. table:: Rate runs
 
@@ -404,10 +410,17 @@ descriptor is on chip before its packet and the translation takes 45 µs.
    rate_minimum_frames_posted minimum frames from QPs 40 to 43
    rate_one_qp                minimum frames from QP 48
    rate_full_frames           1,024-byte segments from QPs 44 to 47
+   rate_pages_in_step         minimum frames from QPs 3, 32, 61 and 90
+   rate_pages_spread          minimum frames from QPs 3, 32, 61 and 90
+   rate_one_qp_late           minimum frames from QP 48, 1,000 a port
    ========================== =========================================
 
 A run passes when host memory, the completion records and the counters match
-the reference model, no port drops a frame and no packet is a wait loss. The
+the reference model, no port drops a frame and no packet is a wait loss.
+Completions must also keep pace: at every cycle the records written must cover
+the frames that ended 90 µs earlier (the 85 µs a packet can wait for its
+outcome, plus 5 µs for the record timer and the write queue), and every record
+must be written after the traffic. The
 testbench measures from 100 µs after the first frame (one buffer time at
 minimum frames) to the start of the last. It fails a port whose frames are
 not back to back at the sender's clock, and reports frame and payload rates,

@@ -45,13 +45,13 @@ Full-size runs are make targets outside CI:
 |---|---|
 | `make pnr` | synthesis, place and route on seeds 1 to 4 side by side with the block RAMs fixed from constraints/ebr_sites.txt, bitstream, timing and crossing checks; it fails if any seed fails or leaves no bitstream |
 | `make floorplan` | the block-RAM table, generated again from the placement of the last `make pnr` |
-| `make model` | the two Murphi models (installs Debian's rumur) |
+| `make model` | the three Murphi models, the set-pipeline model in eight parts (installs Debian's rumur) |
 | `make four-state` | the four-state Icarus run in both builds, through SDRAM initialization and a short traffic case, about 5 minutes a build |
 | `make ooc` | out-of-context timing of each core unit |
 | `make mutants` | the planted-fault table in tests/mutants.csv |
 | `make coverage` | every top-level case with line coverage, against a 90% floor |
 | `make netlist` | the top-level smoke case on the synthesized netlist |
-| `make rates` | the full-length line-rate runs, each 1,100 µs from +100 ppm senders in both builds, two at a time, with their rate figures: minimum frames on four QPs, the same with descriptors posted ahead, minimum frames on one QP, and full-size segments |
+| `make rates` | the full-length line-rate runs, each 1,100 µs from +100 ppm senders in both builds, two at a time, with their rate figures and a check that completions keep pace: the seven cases of the Rates document, Full-length runs |
 | `make release` | all of the above from a clean checkout |
 
 ## Status
@@ -64,10 +64,13 @@ this text unless a run record names another.
 - Specification, register map, interface, rates, clocks and resets, timing
   budgets, pin plan and design-review table are written (doc/).
 - The bit-exact reference model predicts host memory, completion records and
-  drop counters; 134 model tests written from the specification pass, and the
+  drop counters; 136 model tests written from the specification pass, and the
   model's eight hand-worked cases fail under its seven planted faults.
-- Both Murphi models pass within five minutes (runs/murphi-transport.md,
-  runs/murphi-pipeline.md), and each of six planted faults is found.
+- The three Murphi models pass, each run within five minutes
+  (runs/murphi-transport.md, runs/murphi-pipeline.md, runs/murphi-sets.md),
+  and each of eleven planted faults is found. The model of the translation
+  cache's set pipeline runs in eight parts, and it found no fault in the
+  design as built.
 - Every unit has a unit testbench that runs in both builds and catches faults
   planted in copies of its RTL. The message-unit suite runs seeds 1 to 8 in
   both builds; seeds 1 to 20 in both builds and 21 to 60 in the behavioral
@@ -85,29 +88,37 @@ this text unless a run record names another.
   completion ring back and compares them with the model, and makes timed
   register reads and writes. Every case watches the SDRAM pad registers, the
   transmit pins, the USB control pins and the Gray pointers and counts of the
-  crossings, which may change only at an edge of their own clock. All 47
-  cases pass in the behavioral and in the ECP5 build on 8ac5d7c
-  (runs/top-level-all-2.md), among them
+  crossings, which may change only at an edge of their own clock. All 56
+  cases pass in the behavioral and in the ECP5 build on d26f1b9
+  (runs/top-level-all-3.md), among them
   minimum_frames_tx with a clk_tx reset in mid-traffic (runs/tx-reset-replay.md)
-  and 29 regression cases: the register, counter, message-unit and
+  and 38 regression cases: the register, counter, message-unit and
   translation-cache rules (runs/regression-cases.md, runs/register-cases.md),
+  a wait loss whose message finds the descriptor pool full and packets on a
+  translation-cache way lost to a double error (runs/case-tests.md),
   design-review case R10 at line rate with every wait loss within 82 µs of its
   frame's end (runs/r10-line-rate.md, runs/r10-frame-stamp.md), and every
   register at its reset value after power-on, with and without arbitrary SRAM
   contents, and after a core reset (runs/reset-values.md). CI runs the short
   cases in both builds and the regression cases in the behavioral build.
-- `make rates`: the full-size case passes in both builds at 452,125 frames/s
-  (113,031 a port, back to back from +100 ppm senders) and 462.98 MB/s of
-  payload, placing 462.46 MB/s with at most 88 of 576 cells in use, every cell
-  free 43.6 µs after the last frame, requests answered within 26 µs of their
-  25 µs delays, 9.09 M SDRAM activations a second and 51% of the SDRAM data
-  cycles (runs/rates-1.md, on 78c220b).
+- `make rates`: 12 of its 14 checks pass on d26f1b9, six cases in both
+  builds (runs/rates-2.md). Minimum frames at line rate (5,952,976 frames/s,
+  back to back from +100 ppm senders, every message in its own page) are all
+  placed, with every record written within 50 to 59 µs of its frame, when the
+  descriptors are posted ahead (rate_minimum_frames_posted), on one QP
+  (rate_one_qp), with four QPs whose pages reach the same translation-cache
+  sets together (rate_pages_in_step) or spread (rate_pages_spread), and on one
+  QP with late doorbells (rate_one_qp_late). The full-size case places 462.46
+  MB/s of 462.98 with at most 88 of 576 cells in use, 9.09 M SDRAM activations
+  a second and 51% of the SDRAM data cycles (runs/rates-1.md, on 78c220b), and
+  it passes again on d26f1b9 with at most 88 cells in use.
 - The top-level cases reach 91.5% of the RTL's lines on 02834d7, against a
   floor of 90% (runs/coverage-3.md).
 - The four-state Icarus run of the wired top level (`make four-state`) goes
   through reset, SDRAM initialization and a three-frame traffic case, matches
   the model and shows no unknown control output after reset, in both builds,
-  on 3783563, a2b2c1b and 8ac5d7c (runs/four-state-4.md).
+  on 3783563, a2b2c1b and 8ac5d7c (runs/four-state-4.md) and on 48e0e44
+  (runs/four-state-5.md).
 - Each external interface is built as its timing budget assumes (the RGMII
   receive inputs as the data sheet's GDDRX1_RX.SCLK.Centered interface, with a
   DELAYG in SCLK_CENTERED mode on each, and I/O-cell registers on every USB
@@ -118,19 +129,21 @@ this text unless a run record names another.
   and more (runs/sys-regs.md).
 - The system and prototype-port registers are built as the Registers document
   specifies: link from the PHY's in-band status, rx_frames through a
-  Gray-coded crossing, status and the link LEDs, and a clause-22 MDIO master
-  at 2.5 MHz. The top-level testbench carries in-band status per port and an
-  MDIO PHY model that checks MDC and MDIO timing at the PHY, itself checked
-  against 12 bad station behaviours (check tb-mdio-model). Seven top-level
+  Gray-coded crossing, status and the link LEDs, and a clause-22 MDIO master whose MDC is clk_core / 22 (440 ns, at least
+  439.96 ns with the oscillator 100 ppm fast). The top-level testbench carries in-band status per port and an
+  MDIO PHY model that checks MDC and MDIO timing at the PHY, the MDC
+  period against the clause-22 minimum with the oscillator 100 ppm fast, itself checked
+  against 15 bad station behaviours (check tb-mdio-model). Seven top-level
   cases cover them, and all seven failed on c2d45e5 (runs/sys-regs-tests.md,
   runs/sys-regs.md).
 - Every crossing of the crossing table is found in the synthesized netlist,
   each leaves a register of its source clock in the elaborated RTL, and
   nothing else crosses (runs/crossing-check-1.md).
-- The top-level smoke case passes on the synthesized netlist, 157 passed and
-  0 failed (runs/netlist-smoke-4.md, on 9c80974, 188268f and 35be077).
+- The top-level smoke case passes on the synthesized netlist, 159 passed and
+  0 failed on 48e0e44 (runs/netlist-smoke-5.md), and earlier on 9c80974,
+  188268f and 35be077 (runs/netlist-smoke-4.md).
 - The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
-- `.ci/run` with an empty HOME passes in a fresh clone of 2fdc681 in 462 s, 28 checks and no known miss (runs/ci-6.md); earlier, on f81c294 in 519 s:
+- `.ci/run` with an empty HOME passes in a fresh clone of 0da41cc in 959 s, 28 checks and no known miss (runs/ci-7.md), and earlier in a fresh clone of 2fdc681 in 462 s (runs/ci-6.md); before that, on f81c294 in 519 s:
   26 checks pass and the I/O budget check fails as a listed known miss, the
   RGMII receive hold margin (runs/ci-5.md).
 - Out of context, every core unit but the message unit meets its target of
@@ -145,11 +158,11 @@ this text unless a run record names another.
 | payload banks | 77.1 MHz | 66.7 | runs/ooc-payload.md |
 | port parser / ack builder | 133.12 / 77.47 MHz | 66.7 | runs/area-core-glue.md, runs/register-mends.md |
 | register block | 77.13 MHz | 66.7 | runs/area-core-glue.md |
-| translation cache | 78.68 MHz | 66.7 | runs/xcache-mends.md |
+| translation cache | 79.64 MHz | 66.7 | runs/xcache-sets.md |
 | placement engine / host-write channel | 102.49 / 82.58 MHz | 66.7 | runs/ooc-place.md, runs/trace-events.md |
 | core trace arbiter | 87.90 MHz | 66.7 | runs/trace-events.md |
 | SECDED memory (512 words) | 92.00 MHz | 66.7 | runs/secded.md |
-| message unit | 34.22 to 36.15 MHz (seeds 1 to 4) | 66.7 (missed) | runs/msgunit-timing.md |
+| message unit | 34.14 MHz (seed 1, 30ea127; 36.97 on 75d664a) | 66.7 (missed) | runs/msgunit-rate.md |
 | RGMII receive MAC and bridge / transmit path | 176.74 / 180.05 MHz | 166 | runs/ooc-port.md |
 | SDRAM controller | 177.05 MHz | 166 | runs/clktx-timing.md |
 | host emulator (clk_core / clk_tx) | 82.74 / 181.85 MHz | 66.7 / 166 | runs/clktx-timing.md |
@@ -174,8 +187,16 @@ about 27 MHz against 50, and the message unit, at 32 to 34 MHz alone, still
 limits it. On f6702ae, with 256-entry ack queues, a source for every trace
 event, the I/O-cell registers and the frame stamp, the image takes 53,204
 LUT4, 4,373 carry and 1,442 distributed-RAM cells and packs into 73,730
-logic cells (88.2%) and 207 block RAMs (runs/ci-5.md). No routing was tried
-on it.
+logic cells (88.2%) and 207 block RAMs (runs/ci-5.md). With the message-unit
+and translation-cache mends it packs into 77,629 logic cells (92%) on 0da41cc
+(runs/ci-7.md). No routing was tried on either.
+
+Minimum frames at line rate are met in five of the six minimum-frame rate
+cases, but not from four QPs whose producer writes come at the first message
+of each 5 µs, where the descriptor pool runs full (runs/rates-2.md). The
+message unit misses its timing target by about half, and the review of its
+latest change found two high faults without a fix yet (doc/design_review.rst,
+U1 and U2).
 
 ### Known issues
 
@@ -183,14 +204,13 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 | Item | Kind | Reason or state |
 |---|---|---|
-| Message unit at 34.22 to 36.15 MHz out of context (seeds 1 to 4) against 66.7, and 16,311 logic cells (449 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs | missed target | the issue stage (queue heads, hazard checks, grant, block lookup, pool read port) and the execute stage (forwarded words to the block table and the queues) are each 27 to 29 ns, routing four fifths; both need a second cycle, and a cycle before the lookup first needs the issue-timing sensitivity of pool_reclaim and ecc dealt with (runs/msgunit-timing.md) |
-| Message unit block lookup compares six group bits | weakness | it relies on every MSN from next to fetch being kept, which bounds a QP's blocks to 50 consecutive groups; only simulation checks watch the bound |
+| Message unit at 34.14 MHz out of context (seed 1, on 30ea127; 36.97 on 75d664a) against 66.7, and 18,466 logic cells (469 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs | missed target | the worst path runs from the replay-queue head through the hazard checks, the twelve-source grant and the block lookup to the pool read enable, 29.29 ns with 23.78 ns of routing; the issue and execute stages each need a second cycle (runs/msgunit-timing.md, runs/msgunit-rate.md); the last RTL commit, one event term fewer, was not timed |
 | Message unit cases pool_reclaim and ecc depend on issue timing | weakness | an injected error can land on a word that is written again before any read, and the idle QP of pool_reclaim fetches its reclaimed descriptors again as soon as room appears; issue one cycle later made both fail (runs/ooc-msgunit.md) |
-| The whole image takes 53,204 LUT4, 4,373 carry and 1,442 distributed-RAM cells and 207 block RAMs on f6702ae, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 73,730 logic cells of 83,640 (88.2%) | missed target | the message unit and tracker banks are over their shares, and the four 256-entry ack queues add about 1,400 cells; each cell of distributed RAM costs about six logic cells (runs/ci-5.md, runs/full-size-4.md) |
+| Message unit block lookup compares six group bits | weakness | it relies on every MSN from next to fetch being kept, which bounds a QP's blocks to 50 consecutive groups; only simulation checks watch the bound |
+| The whole image takes 53,204 LUT4, 4,373 carry and 1,442 distributed-RAM cells and 207 block RAMs on f6702ae, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 73,730 logic cells of 83,640 (88.2%), and into 77,629 (92%) on 0da41cc (runs/ci-7.md) | missed target | the message unit and tracker banks are over their shares, and the four 256-entry ack queues add about 1,400 cells; each cell of distributed RAM costs about six logic cells (runs/ci-5.md, runs/full-size-4.md) |
 | Full-size place and route: placed, not routed, so no routed Fmax, hold figure or bitstream | missed target, three attempts | at 96% (runs/full-size-2.md), at 88.5% (runs/full-size-3.md) and at 83.7% with the block RAMs fixed (runs/full-size-4.md) router2 reaches its lowest overuse by its fourth to sixth iteration and then rises, and router1 stalls; best figure 36,880 overused wires at router2's sixth iteration (run ab2 on 03b58e5, runs/full-size-4.md); the length-2 wires are three quarters full over the whole device; the heap placer with a lower density, placement without timing and router2's alternative weights did not help; clk_core about 27 MHz after placement; the image of f6702ae is 4.5 points fuller and was not placed |
 | Tracker banks at 3,832 logic cells each against 2,400 LUTs | missed target | SECDED on two memories, the 128-bit stage logic and its first-one search, and queues that carry whole packets (runs/ooc-tracker.md) |
 | Port logic 11,232 logic cells for four ports against 11,200 LUTs before the enable copies and the ack-builder cut; placement and host-write channel 5,401 against 4,000; host emulator 3.4k against 3,000 | missed target | recorded in the unit run records (runs/area-core-glue.md, runs/ooc-place.md, runs/ooc-proto.md) |
-| MDC period is the clause-22 minimum of 400 ns only at the nominal oscillator frequency | weakness | MDC is clk_core / 20, so an oscillator that runs fast shortens the period below the minimum by its offset, 0.02 ns at 50 ppm (doc/timing_budget.rst, MDIO) |
 | The MDIO margins rest on an assumed board flight (0 to 1.0 ns) and I/O-cell skew (0.15 ns) | unchecked | no run measures them; the margins are 3.172 ns and more (doc/timing_budget.rst, MDIO) |
 | The link register takes a value once two successive clk_core samples agree | weakness (seen by reading) | argued for a PHY that changes its in-band status rarely; not proven for one that changes it on successive rx_clk cycles (crossing 15) |
 | System-register cases read over USB, so the first access after a reset comes about 0.4 µs after the reset bit is seen clear, and reads during a port reset use a 2,000-cycle hold on a quiet port | weakness | runs/sys-regs-tests.md |
@@ -203,11 +223,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | Four-state run, traffic | weakness | it covers three frames of one QP; the SDRAM models' unknown command at 64 ns, before reset release, was not traced (runs/four-state-3.md) |
 | Request log: a request moved behind newer ones by a full log is replayed in its new place | weakness | documented in doc/interface.rst; no top-level case fills the 512-entry log, and its unit testbench is not in the tree (runs/tx-reset-replay.md) |
 | A clk_tx reset during the eight beats of a descriptor response leaves the message unit's beat count out of step | weakness (seen by reading) | not seen in 16 runs with a mid-traffic reset; the testbench check for requests answered would report it |
-| Message unit tables take 16 cycles to clear after reset, the request log 128, the translation-cache set memory 256 and the QP start values of the register block 256 | weakness | no operation or request is taken in that time; register requests are held and answered after it, later than the 16 cycles of the register bus |
+| Message unit tables take 16 cycles to clear after reset, the request log 128, the translation-cache set memory 256 and its packet records 576 (so its first placement comes at least 576 cycles after a reset), and the QP start values of the register block 256 | weakness | no operation or request is taken in that time; register requests are held and answered after it, later than the 16 cycles of the register bus |
 | Message unit wait lists wait for ready before raising valid on the packet-table port | weakness | the core's table-port glue holds each request so that ready never depends on valid; case tests/cases/descriptor_in_flight.json |
 | Message unit counts a completion record as written when the host-write channel takes it, not on acknowledgment | weakness | cq_count can run ahead of SDRAM by the records in flight |
 | A packet waiting on a bypass response is not freed at its wait limit | weakness | it holds its cells until the responses of all its pages are in and is then judged, a wait loss if late; the sweep sees only way lists (runs/xcache-mends.md) |
-| Packets waiting on ways lost to a double error in the translation-cache set memory are never freed | weakness (seen by reading) | the set is written back empty and allocates no way until no request is outstanding, so the lost fills reach no other page; no test |
 | The descriptor pool is allocated and reclaimed in groups of eight, so a group with any used entry cannot be reclaimed, and a reclaimed idle QP fetches again as soon as room appears | weakness | second-review case 4 holds in the unit test (640 entries reclaimed, no wait loss) |
 | Ages are checked at wait-list heads only | weakness | a packet queued behind a younger head can exceed the 12 µs bound |
 | A fragmented hole on a dead path walks one run per bank turn, about 30 µs for 256 runs | weakness | other QPs' walks wait behind it, beyond the 12 µs bound |
@@ -220,21 +239,25 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | A clk_tx reset held longer than about 60 µs loses SDRAM refresh | weakness | |
 | Bank 8 carries D2 for an LED, so the board can boot only from single or dual SPI flash | weakness | |
 | IDDRX1F, ODDRX1F and DELAYG simulation models follow the documented behaviour without a hardware comparison | unchecked | |
-| Minimum frames at line rate with every message in its own page: rate_minimum_frames, rate_minimum_frames_posted and rate_one_qp fail in both builds | failing test (known misses rates-minimum-*, rates-posted-*, rates-one-qp-*) | the message unit falls behind: 6.5 issued plus 0.9 held cycles per packet taken against 8.4, so packets pass the 70 µs wait limit; on 4df4544 rate_minimum_frames_posted places 4,310 of 6,548 packets (1,847 before) and rate_minimum_frames 202, and every cell is free 78 to 102 µs after the last frame, where before the overload held them for good; the ECP5 rate runs were not repeated after the mend; R6 and R8 are not shown (runs/rates-1.md, runs/msgunit-throughput.md) |
+| Minimum frames at line rate from four QPs with a producer write at the first message of each 5 µs (rate_minimum_frames) fails in both builds | failing test (known misses rates-minimum-behav, rates-minimum-ecp5) | every descriptor of a busy QP lies past its eight direct slots and sits in the pool, which needs about 368 of its 384 entries at the nominal delays; with emulator responses up to 32 µs for 25 µs delays the fetch waits for room and the message unit falls behind: 3,421 of 6,548 placed, 1,375 wait losses, 305 frames a port dropped (runs/rates-2.md, runs/msgunit-rate.md); a 512-entry pool, which fits the same four EBRs, still gave 399 wait losses in a scratch run; the message unit's issue and held cycles per minimum packet are 6.2 (posted) to 7.3, against 8.4 |
+| After an uncorrectable error in the translation-cache set memory, the packets on its lost ways wait until every older fill has returned, and the set sends a bypass request for every miss until then | weakness (design review X3, worked by hand, not run) | one QP at line rate whose buffers share a page can need about 636 cells against 576, and a QP staged 1 ms late can fill the emulator's 384 requests; naming lost pages by set needs a fourth record EBR, and one is left (runs/xcache-sets.md) |
+| The translation-cache packet-record and link memories have no SECDED | weakness | against the rule that every memory has SECDED; the discard pass after a lost set also stops placement from the cache for 576 cycles |
+| The set-pipeline Murphi model is cut into eight parts and leaves out the node engine's cycles, queue room, the recent-prefetch list, single-bit errors and the clear after reset | unchecked | no single run has all three packets with a late packet, a double error and a slow node engine (runs/murphi-sets.md) |
+| Message-unit design review U1: a wake walk stops at the first packet at or past its fill's limit, and a packet behind it that arrived out of msn order waits for the next wake or for ageing | weakness, high, no fix yet | a packet with its descriptor and translation on chip can become a wait loss where the specification gives placed (doc/design_review.rst, U1) |
+| Message-unit design review U2: an expired packet without a pool entry takes one of eight notes, and a packet that finds every note taken parks again with its cells | weakness, high, no fix yet | worked by hand, not run: a lost frame on a QP at line rate leaves up to 632 such packets until the hole timeout, all 576 cells are held from about 164 µs, and every port drops every frame of every QP until the timeout; seen in the unit case unposted_pool_full with sixteen such packets (doc/design_review.rst, U2) |
+| Message-unit design review U3 to U5: a written note asks for no try of the head, a dropped prefetch of u or u + 1 makes an outcome that the model cannot predict, and the pool peak of the posted case is not derived | weakness, no fix yet | doc/design_review.rst, U3 to U5 |
+| A translation prefetch that finds the message unit's eight-entry prefetch queue full is dropped | weakness | the packet's own lookup then asks for the page, later; the reference model assumes every prefetch, so a case with translations near 50 µs could disagree |
+| The descriptor pool is nearly full at minimum frames: at four QPs every descriptor sits in the pool and needs about 368 of 384 entries, at one QP up to 376 was seen | weakness | rate_one_qp passes with no margin against the emulator's response spread (up to 32.6 µs for a 25 µs delay), and an intermediate commit failed it with 229 wait losses (runs/msgunit-rate.md) |
+| The rate runs' completion check counts records against frames by number, which holds only for one-packet messages, and counts a record when the host-write channel takes it | weakness | its 90 µs bound is loose against the 46 to 59 µs of the passing runs (runs/rate-tests.md) |
 | Rate runs leave out trace capture and PC reads, keep the 256-entry ack queues (R1) and have no set filled with pending ways (R7) | unchecked | the SDRAM totals lack trace's 64 MB/s; the senders sit at exactly +100 ppm with no drift in these runs |
 | Later change: 2 MiB pages in the translation cache | not built | planned in runs/ooc-xcache.md; the set word has room for the page-size bit |
 | The USB bridge budget rests on an assumed clock-network insertion, and the RGMII receive budget on the data sheet's figures for GDDRX1_RX.SCLK.Centered | unchecked | nextpnr models the clock network as zero delay and does not time the pads; the data sheet characterizes the interface with LVDS buffers, and the LVCMOS25 difference is taken as the database spread (doc/timing_budget.rst) |
 | placed counts a zero-length packet when its completion record is written | weakness | the count can lag the placement (runs/register-mends.md) |
-| A descriptor walk stops at the first entry with no slot, pool entry or tag, and requests the rest when room appears | weakness | with descriptor storage full, the groups of a doorbell are requested after the write; a doorbell per message costs one request per message, against one per eight in the rates document (runs/msgunit-mends.md) |
 | A doorbell written after its messages complete fetches their descriptors into the pool, where they stay until reclaimed | weakness | seen in the message-unit case host_late, 24 of 384 entries (runs/msgunit-mends.md) |
-| An expired packet without a record that finds no pool entry leaves without one | weakness | its message reports it as a hole with the first missing PSN unknown; the model does not model the pool's record-only entries, and the rule was not reviewed as the design-review table requires (runs/msgunit-throughput.md) |
-| rate_one_qp: msn 1,504 gets a message-lost record although its packet was received, completions stop at msn 1,888 and 384 pool entries stay held | failing test (known miss rates-one-qp-behav) | cause not traced (runs/msgunit-throughput.md) |
-| Message-unit case pool_reclaim fails under small changes of issue order | weakness | a fill just after a walk passes its packet waits a whole walk; it blocked three throughput changes (runs/msgunit-throughput.md) |
-| Out-of-context timing of the message unit after the outcome fold | unchecked | the run did not finish; the fold adds logic on the execute path |
 | Tracker bank event queue and translation-cache resweep queue | weakness (seen by reading) | continuation jobs of the tracker bank skip the credit check (at most 15 of 16 entries by estimate, not proven); the resweep queue can refuse a push, which delays that set to its regular sweep; no test |
 | The message-unit expiry case under load has no margin | weakness | with other cases before it, packets were discarded 13 µs after their wait limit on four seeds, against 12 (runs/xcache-mends.md) |
 | A trace 0x0F event stands for every uncorrectable read of memory 10 in its cycle | weakness | two or three failing reads in one cycle give one event (runs/trace-events.md) |
-| Out-of-context figures of the translation cache, host-write channel and tracker bank were taken on their own branches before the merge | unchecked | the merged units were not timed again |
+| Out-of-context figures of the host-write channel and tracker bank were taken on their own branches before the merge | unchecked | the merged units were not timed again |
 | Message unit wake and floor walks share one queue of QPs in arrival order | weakness | a floor walk, which the QP's head message waits for, can wait behind up to 255 wakes; floor walks used to go first; the effect on completion latency was not measured (runs/msgunit-floor.md) |
 | The wait-list stall of orphan_qps appeared only on some seeds of the testbench's ready patterns | weakness | the message-unit suite runs seeds 1 to 8 in both builds; no directed case fills the event queue behind a floor request (runs/msgunit-floor.md) |
 | A packet's wait start comes from an 8-bit microsecond stamp of its frame's end | weakness (seen by reading) | the start is exact only while the message unit takes the packet within 255 µs of its frame; no case holds a packet that long (runs/r10-frame-stamp.md) |
