@@ -112,8 +112,8 @@ this text unless a run record names another.
   MB/s of 462.98 with at most 88 of 576 cells in use, 9.09 M SDRAM activations
   a second and 51% of the SDRAM data cycles (runs/rates-1.md, on 78c220b), and
   it passes again on d26f1b9 with at most 88 cells in use.
-- The top-level cases reach 91.5% of the RTL's lines on 02834d7, against a
-  floor of 90% (runs/coverage-3.md).
+- The top-level cases reach 93.3% of the RTL's lines on 7c7f2e8, against a
+  floor of 90% (runs/coverage-4.md).
 - The four-state Icarus run of the wired top level (`make four-state`) goes
   through reset, SDRAM initialization and a three-frame traffic case, matches
   the model and shows no unknown control output after reset, in both builds,
