@@ -81,10 +81,10 @@ Review of the plan
        second each lose 46% of their messages, and one QP at minimum frames
        breaks even only at 1.34 µs.
      - high
-     - A shared pool of 384 descriptors matched by (qp, msn) adds to the eight
+     - A shared pool of 448 descriptors matched by (qp, msn) adds to the eight
        slots, and posted descriptors are prefetched from a host ring of any
        depth. 328 descriptors cover one QP at minimum frames with 55 µs of
-       latency.
+       latency, and four QPs need 368 entries with their blocks.
      - full-length runs rate_one_qp and rate_minimum_frames (``make rates``):
        minimum frames at line rate on one QP and on four QPs with 50 µs of
        total wait. No drop and no wait loss
@@ -400,8 +400,8 @@ The message unit was changed so that wake walks stop at their fill's limit, a
 base move asks for no try while the head waits for its outcome, prefetches are
 made at a fill and may be dropped, and an expired packet without a pool entry
 leaves a note. A reviewer who saw only the requirements and the documents
-found the faults below. No fix has been made, and each is in the README's
-known-issues list.
+found the faults below. Each row gives its fix, and a row without one is in
+the README's known-issues list.
 
 .. list-table::
    :header-rows: 1
@@ -459,6 +459,6 @@ known-issues list.
        an entry is held about 58.7 µs, 381 entries, and four producer writes
        together lift the peak to about 396.
      - low
-     - none yet. Proposed: derive the posted case and the peak after a
-       write in the rates document.
+     - The rates document derives the posted case (381 entries) and the
+       peak after four writes (about 396), and the pool has 448 entries.
      - full-length rate runs with the pool's peak reported

@@ -377,7 +377,7 @@ QP keeps the highest such limit until its walk starts. A wake walk hands back
 the packets up to the first one whose group is at or past the limit, and puts
 that one and the rest of the list back in one piece. A floor walk hands back
 every packet. The link word of a parked packet holds the next packet and the
-low seven group bits of its msn, which span the 50 groups that a QP's
+low seven group bits of its msn, which span the 58 groups that a QP's
 descriptors can cover. The group of a list head is not kept, so a walk always
 hands back its first packet. Lists keep the order of arrival, so a packet that
 arrived out of msn order behind the packet where a walk stopped waits for the
@@ -388,9 +388,9 @@ while no event waits, and every fourth turn goes to an age visit.
 A packet without a record that ageing or a walk finds past its limit, or that
 a floor walk hands back, first takes a pool entry that holds the record alone,
 in the block of its group or in a free block, so that its message counts it as
-received (and discarded). The entry must lie within 392 msns of the QP's next
+received (and discarded). The entry must lie within 456 msns of the QP's next
 message. When no entry can be taken, because no block is free, the msn lies
-392 or more past next, or another block of the QP holds the low group bits of
+456 or more past next, or another block of the QP holds the low group bits of
 its group, the packet writes a note of its QP, msn, first PSN and message
 length into a table of eight and is discarded as a wait loss, so that an
 overload cannot hold its cells for good. A note operation, offered in turn at

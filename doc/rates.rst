@@ -137,8 +137,23 @@ of the rate cases, with 1 µs for placement. That gives 2.5 + 53 + 1 = 56.5 µs
 or 336 descriptors. A busy QP's descriptors run far past its eight slots (84
 msns for each of four QPs), so all of them sit in the pool, and each QP leaves
 about half a block unused at its head and half a block at its fetch pointer.
-One QP then needs 336 + 8 = 344 of the 384 entries, a margin of 40, and four
-QPs 336 + 32 = 368, a margin of 16 (4%).
+One QP then needs 336 + 8 = 344 entries and four QPs 336 + 32 = 368.
+
+With the producer written 10 µs ahead and delays of 5 µs for descriptors and
+45 µs for translations, the descriptors are on chip before their packets, and
+the translation of msn m is prefetched when the packet of m - 2 arrives, about
+1.3 µs before its own. An entry is then held 10 µs plus 2.7 µs for the
+packet's place in its group, and 46.2 µs from the packet to its placement,
+58.7 µs in all. That is 349 descriptors, or 381 entries with the blocks of
+four QPs. Four producer writes that come together add about 15 more, so the
+peak is about 396.
+
+The pool has 448 entries (56 blocks), a margin of 52 over that peak and 80
+over the four QPs with late doorbells. Each microsecond that a response comes
+late holds about 6 more entries. The pool RAM has 512 rows in its four block
+RAMs. The descriptors and records of a QP lie below its next msn + 456, within
+58 groups, so the six low group bits of the block lookup still name one block
+(64 groups). Every block adds a tag compare to the message unit's lookup.
 
 Each minimum message in its own page needs one translation, so 328 fills are
 pending at once in the 1,024 cache ways. With pages spread at random over the
@@ -295,7 +310,7 @@ Block RAM
    Tracker bitmaps                    32      per bank 1,024 x 137 (16 words per QP)
    Tracker state                      16      per bank 64 x 137
    Message unit                       29      direct slots 2,048 x 137 (16), pool
-                                              384 x 137 (4), QP state and settings
+                                              448 x 137 (4), QP state and settings
                                               512 x 137 (4), wait lists (3), base
                                               copy and scheduler shadow (2)
    Translation cache                  11      set words 256 x 209 (6), packet

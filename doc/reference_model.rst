@@ -199,7 +199,7 @@ holds.
 * Two requests of one type reach the emulator within 1 µs from different QPs
   with different delays, so their order is not decided.
 * More than 512 payload cells could be held, more descriptors are on chip
-  than eight per QP plus the pool of 384, or more than 384 emulator requests
+  than eight per QP plus the pool of 448, or more than 384 emulator requests
   are outstanding.
 * A placement writes a descriptor ring, a page table or the completion ring,
   the records of several QPs overrun the completion ring, or a producer write

@@ -238,7 +238,7 @@ host posts descriptors by writing them and then advancing the QP's 16-bit
    ======== ======== =======================================
 
 The subsystem fetches descriptors in aligned groups of eight (one 64-byte
-read) ahead of need and holds up to eight per QP plus up to 384 in a shared
+read) ahead of need and holds up to eight per QP plus up to 448 in a shared
 pool. A packet whose descriptor is not yet on chip waits for it.
 
 Descriptor fetch and pool

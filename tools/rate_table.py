@@ -50,7 +50,7 @@ def read(path):
         match = re.match(PORT, line)
         if match:
             ports[int(match.group(1))] = match.groups()[1:]
-    stalls = [line for line in text if line.startswith("FAIL rate: completions")]
+    stalls = [line for line in text if line.startswith(("FAIL rate: completions", "FAIL rate: responses"))]
     missing = [key for key in FIGURES if key not in found]
     missing += [f"port {port}" for port in range(4) if port not in ports]
 

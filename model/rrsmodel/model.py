@@ -23,7 +23,7 @@ CELLS = 576
 CELL_MARGIN = 64
 CELL_BYTES = 256
 DESC_SLOTS = 8
-DESC_POOL = 384
+DESC_POOL = 448
 HOST_OUTSTANDING = 384
 
 PORT_REASONS = ("fcs", "header", "qp_disabled", "no_cell", "core_reset", "ack_received")

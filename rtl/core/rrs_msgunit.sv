@@ -947,10 +947,14 @@ module rrs_msgunit
   end
 
   // the kept descriptors of a qp are the msns from next to fetch, and its
-  // records without a descriptor lie below next + 392 too, so its blocks lie
-  // within 50 consecutive groups and the low six group bits name one of
+  // records without a descriptor lie below next + 456 too, so its blocks lie
+  // within 58 consecutive groups and the low six group bits name one of
   // them. a hit on a group outside that span is rejected by the full compare
   // in execute
+  if ((DESC_SLOTS + DESC_POOL) / 8 + 2 > 64) begin : g_group_span
+    $fatal(1, "a qp's blocks span more groups than six bits name");
+  end
+
   always_comb begin
     for (int b = 0; b < BLOCKS; b++) begin
       owner_match[b] = block_tags[b].owner == i_op.qp;

@@ -50,7 +50,7 @@ module rrs_msgunit_wait
   } link_t;
 
   // a is at or past b within 64 groups. the fetched descriptors of a qp
-  // span at most 50 groups from its head
+  // span at most 58 groups from its head
   function automatic logic group_ge(input logic [6:0] a, input logic [6:0] b);
     logic [6:0] d;
     d = a - b;

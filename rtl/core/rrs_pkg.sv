@@ -13,7 +13,7 @@ package rrs_pkg;
   localparam int WINDOW       = 1024;
   localparam int RING_WORDS   = 16;
   localparam int DESC_SLOTS   = 8;
-  localparam int DESC_POOL    = 384;
+  localparam int DESC_POOL    = 448;
   localparam int HOST_OUTSTANDING = 384;
   localparam int CORE_MHZ     = 50;
 

@@ -39,6 +39,11 @@ SWEEP_US = 10
 PIPELINE_US = 5
 RECORD_US = 5
 
+# A response may come at most 2 us after its programmed delay, the share of
+# one request in the 5 us that the rates document allows for pipelines
+ANSWER_NS = 2000
+CORE_NS = 20
+
 # buffers of the paced cases lie in a 4 MiB region per QP number
 BUFFER_BASE = 0x1000_0000
 QP_REGION = 4 << 20
@@ -229,6 +234,16 @@ def rate_one_qp_late(traffic_us, seed=None):
                  spread, desc_delay=1250, xlat_delay=1250, advance=2 * US)
 
 
+@paced_case
+def rate_four_qps_late(traffic_us, seed=None):
+    return paced("rates, descriptors and translations in flight: minimum frames on four ports from "
+                 "four QPs in turn, each message in its own page 2 to 9 pages after the last, the "
+                 "producer written 2 us before the first frame of each group of eight, so that the "
+                 "first packets of a group have descriptor and translation 48 us after their frames",
+                 (3, 32, 61, 90), port_frames(traffic_us, 1000), 208 if seed is None else seed,
+                 spread, desc_delay=1250, xlat_delay=1250, advance=2 * US)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
@@ -260,7 +275,12 @@ def main():
         records = next(item["value"] for item in scenario["register_reads"]
                        if item["reg"] == "completions")
         bound = scenario["config"]["wait_limit_us"] + SWEEP_US + PIPELINE_US + RECORD_US
-        lines.append(f"{name} rates {shown} {PLUSARGS} +rate_records={records} +rate_record_us={bound}")
+        config = scenario["config"]
+        assert all(qp["desc_extra"] == 0 and qp["xlat_extra"] == 0 for qp in scenario["qps"])
+        answers = (f"+rate_desc_ns={config['desc_delay'] * CORE_NS} "
+                   f"+rate_xlat_ns={config['xlat_delay'] * CORE_NS} +rate_answer_ns={ANSWER_NS}")
+        lines.append(f"{name} rates {shown} {PLUSARGS} +rate_records={records} +rate_record_us={bound} "
+                     f"{answers}")
         print(f"{name}: {len(scenario['frames'])} frames, {path.stat().st_size} bytes")
     (args.out / "cases.txt").write_text("\n".join(lines) + "\n")
     return 0

@@ -139,12 +139,24 @@ module rate_watch #(
   longint  issued [16] = '{default: 0};
   longint  replays = 0, accepted = 0, held = 0;
 
-  // request to response at the core boundary, by tag
+  // request to response at the core boundary, by tag. With +rate_desc_ns,
+  // +rate_xlat_ns and +rate_answer_ns every response must come no earlier
+  // than its programmed delay and at most rate_answer_ns after it
   realtime descriptor_sent [64];
   realtime translation_sent [4096];
+  bit      descriptor_seen [64];
+  bit      translation_seen [4096];
   real     descriptor_wait_sum = 0.0, translation_wait_sum = 0.0;
   realtime descriptor_wait_max = 0.0, translation_wait_max = 0.0;
+  realtime descriptor_wait_min = -1.0, translation_wait_min = -1.0;
   int      descriptor_answers = 0, translation_answers = 0;
+  int      desc_delay_ns = -1, xlat_delay_ns = -1, answer_bound_ns = -1;
+
+  initial begin
+    if (!$value$plusargs("rate_desc_ns=%d", desc_delay_ns)) desc_delay_ns = -1;
+    if (!$value$plusargs("rate_xlat_ns=%d", xlat_delay_ns)) xlat_delay_ns = -1;
+    if (!$value$plusargs("rate_answer_ns=%d", answer_bound_ns)) answer_bound_ns = -1;
+  end
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -153,23 +165,31 @@ module rate_watch #(
     end else if (enabled) begin
       descriptors_open += int'(dreq_valid && dreq_ready) - int'(drsp_valid && drsp_ready && drsp_last);
       translations_open += int'(xreq_valid && xreq_ready) - int'(xrsp_valid && xrsp_ready);
-      if (dreq_valid && dreq_ready)
+      if (dreq_valid && dreq_ready) begin
         descriptor_sent[dreq_tag] = $realtime;
-      if (xreq_valid && xreq_ready)
+        descriptor_seen[dreq_tag] = 1'b1;
+      end
+      if (xreq_valid && xreq_ready) begin
         translation_sent[xreq_tag] = $realtime;
-      if (drsp_valid && drsp_ready && drsp_last) begin
+        translation_seen[xreq_tag] = 1'b1;
+      end
+      if (drsp_valid && drsp_ready && drsp_last && descriptor_seen[drsp_tag]) begin
         realtime waited;
         waited = $realtime - descriptor_sent[drsp_tag];
+        descriptor_seen[drsp_tag] = 1'b0;
         descriptor_wait_sum += waited;
         descriptor_answers++;
         if (waited > descriptor_wait_max) descriptor_wait_max = waited;
+        if (descriptor_wait_min < 0.0 || waited < descriptor_wait_min) descriptor_wait_min = waited;
       end
-      if (xrsp_valid && xrsp_ready) begin
+      if (xrsp_valid && xrsp_ready && translation_seen[xrsp_tag]) begin
         realtime waited;
         waited = $realtime - translation_sent[xrsp_tag];
+        translation_seen[xrsp_tag] = 1'b0;
         translation_wait_sum += waited;
         translation_answers++;
         if (waited > translation_wait_max) translation_wait_max = waited;
+        if (translation_wait_min < 0.0 || waited < translation_wait_min) translation_wait_min = waited;
       end
       if (descriptors_open > descriptors_peak) descriptors_peak = descriptors_open;
       if (translations_open > translations_peak) translations_peak = translations_open;
@@ -345,7 +365,23 @@ module rate_watch #(
       $display("rate: request to response: descriptors mean %0.2f us, longest %0.2f us; translations mean %0.2f us, longest %0.2f us",
                descriptor_wait_sum / descriptor_answers / 1000.0, descriptor_wait_max / 1000.0,
                translation_wait_sum / translation_answers / 1000.0, translation_wait_max / 1000.0);
+      $display("rate: request to response: descriptors shortest %0.2f us, translations shortest %0.2f us",
+               descriptor_wait_min / 1000.0, translation_wait_min / 1000.0);
       passes++;
+      if (desc_delay_ns < 0 || xlat_delay_ns < 0 || answer_bound_ns < 0) begin
+        $display("FAIL rate: response times not checked, +rate_desc_ns, +rate_xlat_ns and +rate_answer_ns are needed");
+        failures++;
+      end else if (descriptor_wait_min < desc_delay_ns || translation_wait_min < xlat_delay_ns
+                   || descriptor_wait_max > desc_delay_ns + answer_bound_ns
+                   || translation_wait_max > xlat_delay_ns + answer_bound_ns) begin
+        $display("FAIL rate: responses outside their programmed delays plus %0.2f us: descriptors %0.2f to %0.2f us for %0.2f, translations %0.2f to %0.2f us for %0.2f",
+                 answer_bound_ns / 1000.0, descriptor_wait_min / 1000.0, descriptor_wait_max / 1000.0,
+                 desc_delay_ns / 1000.0, translation_wait_min / 1000.0, translation_wait_max / 1000.0,
+                 xlat_delay_ns / 1000.0);
+        failures++;
+      end else begin
+        passes++;
+      end
     end
 
     if (records_expected < 0 || record_bound < 0.0) begin

@@ -348,7 +348,7 @@ module tb_top;
       issue_held = issue_held || dut.core.messages.cand_ok[c];
   end
 
-  rate_watch rates (
+  rate_watch #(.POOL(rrs_pkg::DESC_POOL)) rates (
     .clk_core(dut.clk_core), .rst_core_n(dut.rst_core_n), .free_count(10'(dut.core.free_count)),
     .pool_free(dut.core.messages.pool_free_entries),
     .hw_valid(dut.hw_valid), .hw_ready(dut.hw_ready), .hw_addr(dut.hw_addr), .hw_mask(dut.hw_mask),

@@ -986,7 +986,7 @@ module tb_msgunit;
     free_rate = 100;
     sent_count = 0;
     posted_count = 0;
-    lowest_free = 384;
+    lowest_free = DESC_POOL;
     fork
       host_doorbell(9, count, 336);
     join_none
@@ -1009,7 +1009,7 @@ module tb_msgunit;
     if (rd != losses_before)
       fail($sformatf("%0d wait losses at line rate", rd - losses_before));
     $display("  %0d messages, one per 8.4 cycles, descriptors 50 us late; at most %0d pool entries in use",
-             count, 384 - lowest_free);
+             count, DESC_POOL - lowest_free);
     xj_rate = 80;
     free_rate = 80;
     oc_min = 20;
