@@ -482,6 +482,98 @@ def xcache_double_error():
     return scenario
 
 
+@case
+def walk_out_of_order():
+    """The first message of a group arriving behind the rest of its group and the next group."""
+    builder = Builder(2014, hole_timeout_us=200, wait_limit_us=60, desc_delay=50, xlat_delay=50)
+    rng = builder.rng
+    queue = builder.queue(5, start_psn=rng.randrange(PSN_MOD), ring_log2=5, desc_extra=3000)
+    fetch = (50 + 3000) * 20
+    for _ in range(17):
+        queue.message(rng.randrange(64, 257))
+    messages = queue.messages
+
+    # group 0 in order
+    builder.post(queue, 1 * US, upto=8)
+    for number, message in enumerate(messages[:8]):
+        port = number % 4
+        builder.send(message.frame(0, port), port, 1 * US + fetch + 8 * US + number * US // 2)
+
+    # msns 9 to 15, then 16, then msn 8 on a port 8 us behind
+    start = 116 * US
+    for number, message in enumerate(messages[9:16]):
+        port = number % 4
+        builder.send(message.frame(0, port), port, start + number * US // 2)
+    late = builder.send(messages[16].frame(0, 3), 3, start + 4 * US)
+    arrival = builder.send(messages[8].frame(0, 3), 3, late + 8 * US)
+
+    # group 1 is on chip 22 us after msn 8 arrives, and group 2 only 200 us
+    # after that, so msn 16 alone waits past its limit
+    post = arrival + 22 * US - fetch
+    builder.post(queue, post, upto=16)
+    builder.post(queue, post + 200 * US)
+
+    start_msn = queue.start_msn
+    check = arrival + 95 * US
+    later = post + 200 * US + fetch + 30 * US
+    reads = []
+    for time in (check, later):
+        reads += [read(time, "placed", 16), read(time, "wait_losses", 1),
+                  read(time, "completions", 17), read(time, "free_cells", CELLS),
+                  read(time, "next_msn", (start_msn + 17) % MSN_MOD, qp=queue.qp)]
+    return finish(builder, later + 40 * US, reads,
+                  what="specification, packet outcomes and completion (design review U1): a "
+                       "packet whose descriptor and translation are on chip by its wait limit is "
+                       "placed in whatever order it arrived, so msn 8 is placed although it came "
+                       "after msn 16, whose descriptor comes too late")
+
+
+def idle_pool_traffic():
+    """QPs 60 to 62 hold every pool entry with descriptors that no packet uses."""
+    builder = Builder(2015, hole_timeout_us=100, wait_limit_us=60, desc_delay=50, xlat_delay=50)
+    rng = builder.rng
+    va = 0x3800_0000
+    builder.tables(0).map_page(va, builder.allocate(PAGE, PAGE))
+    held = 8 + 384 // 3
+    for qp in (60, 61, 62):
+        queue = builder.queue(qp, start_psn=rng.randrange(PSN_MOD), ring_log2=8)
+        for _ in range(held):
+            queue.message(64, va=va, map_pages=False)
+        builder.post(queue, 1 * US + (qp - 60) * 2 * US)
+    return builder
+
+
+@case
+def note_head_try():
+    """A noted packet that becomes the head after a run of lost messages, then a producer write."""
+    builder = idle_pool_traffic()
+    rng = builder.rng
+    queue = builder.queue(63, start_psn=rng.randrange(PSN_MOD), ring_log2=4)
+    messages = [queue.message(rng.randrange(64, 257)) for _ in range(9)]
+
+    # msns 0 to 7 are lost, so msn 8 lies past the direct window when it
+    # expires and leaves a note. The hole timeout then completes msns 0 to 7
+    arrival = builder.send(messages[8].frame(0, 0), 0, 40 * US)
+
+    start_msn = queue.start_msn
+    due = arrival + builder.hole_timeout + 35 * US
+    reads = [read(due, "wait_losses", 1), read(due, "completions", 9),
+             read(due, "next_msn", (start_msn + 9) % MSN_MOD, qp=queue.qp)]
+    post = due + 15 * US
+    builder.post(queue, post)
+    check = post + 60 * US
+    reads += [read(check, "wait_losses", 1), read(check, "placed", 0),
+              read(check, "completions", 9), read(check, "free_cells", CELLS),
+              read(check, "next_msn", (start_msn + 9) % MSN_MOD, qp=queue.qp)]
+    reads += [read(check, "next_msn", 0, qp=qp) for qp in (60, 61, 62)]
+    return finish(builder, check + 40 * US, reads,
+                  what="specification, packet outcomes, completion and completion record (design "
+                       "review U3): a packet past its wait limit is a wait loss whatever the pool "
+                       "holds, so its message completes with status wait loss, discarded 1, once "
+                       "the messages before it are lost, with no further packet and before or "
+                       "after a producer write of its QP")
+
+
 
 # reset values of the Registers document, by block
 QP_SPREAD = (0, 1, 15, 16, 127, 200, 255)
