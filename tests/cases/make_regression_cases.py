@@ -545,26 +545,30 @@ def idle_pool_traffic():
 
 @case
 def note_head_try():
-    """A noted packet that becomes the head after a run of lost messages, then a producer write."""
+    """Noted packets that become the head after a run of lost messages, then a producer write."""
     builder = idle_pool_traffic()
     rng = builder.rng
     queue = builder.queue(63, start_psn=rng.randrange(PSN_MOD), ring_log2=4)
-    messages = [queue.message(rng.randrange(64, 257)) for _ in range(9)]
+    messages = [queue.message(rng.randrange(64, 257)) for _ in range(16)]
 
-    # msns 0 to 7 are lost, so msn 8 lies past the direct window when it
-    # expires and leaves a note. The hole timeout then completes msns 0 to 7
-    arrival = builder.send(messages[8].frame(0, 0), 0, 40 * US)
+    # msns 0 to 7 are lost, so msns 8 to 15 lie past the direct window when
+    # they expire and take all eight notes. The hole timeout then completes
+    # msns 0 to 7 in one run
+    arrival = 0
+    for number, message in enumerate(messages[8:]):
+        port = number % 4
+        arrival = max(arrival, builder.send(message.frame(0, port), port, 40 * US + number * US // 2))
 
     start_msn = queue.start_msn
     due = arrival + builder.hole_timeout + 35 * US
-    reads = [read(due, "wait_losses", 1), read(due, "completions", 9),
-             read(due, "next_msn", (start_msn + 9) % MSN_MOD, qp=queue.qp)]
+    reads = [read(due, "wait_losses", 8), read(due, "completions", 16),
+             read(due, "next_msn", (start_msn + 16) % MSN_MOD, qp=queue.qp)]
     post = due + 15 * US
     builder.post(queue, post)
     check = post + 60 * US
-    reads += [read(check, "wait_losses", 1), read(check, "placed", 0),
-              read(check, "completions", 9), read(check, "free_cells", CELLS),
-              read(check, "next_msn", (start_msn + 9) % MSN_MOD, qp=queue.qp)]
+    reads += [read(check, "wait_losses", 8), read(check, "placed", 0),
+              read(check, "completions", 16), read(check, "free_cells", CELLS),
+              read(check, "next_msn", (start_msn + 16) % MSN_MOD, qp=queue.qp)]
     reads += [read(check, "next_msn", 0, qp=qp) for qp in (60, 61, 62)]
     return finish(builder, check + 40 * US, reads,
                   what="specification, packet outcomes, completion and completion record (design "
