@@ -499,7 +499,7 @@ def walk_out_of_order():
         port = number % 4
         builder.send(message.frame(0, port), port, 1 * US + fetch + 8 * US + number * US // 2)
 
-    # msns 9 to 15, then 16, then msn 8 on a port 8 us behind
+    # msns 9 to 15, then 16, then msn 8 held back 8 us on port 3
     start = 116 * US
     for number, message in enumerate(messages[9:16]):
         port = number % 4
@@ -507,8 +507,8 @@ def walk_out_of_order():
     late = builder.send(messages[16].frame(0, 3), 3, start + 4 * US)
     arrival = builder.send(messages[8].frame(0, 3), 3, late + 8 * US)
 
-    # group 1 is on chip 22 us after msn 8 arrives, and group 2 only 200 us
-    # after that, so msn 16 alone waits past its limit
+    # group 1 is on chip 22 us after msn 8 arrives. Group 2 is posted 200 us
+    # after group 1, so msn 16 alone waits past its limit
     post = arrival + 22 * US - fetch
     builder.post(queue, post, upto=16)
     builder.post(queue, post + 200 * US)
