@@ -50,7 +50,9 @@ behind msn 16.
 The first form of the case, msn 0 alone on QP 63 beside the full pool, left
 no note. The message unit gives every msn from the QP's next message to seven
 past it a direct slot, posted or not, so msn 0 is counted in its slot and
-completes at its limit (133 passed, 0 failed). A noted message must lie eight
+completes at its limit (133 passed, 0 failed). The slot rule was read from the
+RTL, and extra reads in a scratch run showed the record written before the
+producer write. A noted message must lie eight
 or more msns past the QP's next message when it expires. The second form sent
 msn 8 10 µs ahead of msns 0 to 7. Its note was written while msns 3 to 7
 still waited, and their completions tried the head (143 passed, 0 failed).
