@@ -439,10 +439,12 @@ the README's known-issues list.
        record nothing tries the head, so the completion waits for the QP's
        next packet.
      - medium
-     - none yet. Proposed: the note operation asks for a try of its QP's
-       head after it writes the note.
-     - not yet written: the case above, completion of message 0 written with
-       no further traffic
+     - None needed. The operation that writes a note into its record asks
+       for a try of its QP's head, so the head completes. Message 0 itself
+       always has a direct slot, so the case needs a note of a later
+       message that becomes the head after a hole timeout.
+     - regression case note_head_try, which passes and fails in a copy
+       without that try (runs/case-tests-2.md)
    * - U4
      - A prefetch of msn u or u + 1 that finds the prefetch queue full is
        dropped. With an 80 µs translation, the queue state decides whether
