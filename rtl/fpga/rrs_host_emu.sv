@@ -5,7 +5,10 @@ module rrs_host_emu #(
   parameter int REQUESTS    = 384,
   parameter int READ_BEATS  = 16,
   parameter int CROSS_DEPTH = 16,
-  parameter int HD_DEPTH    = 16
+  parameter int HD_DEPTH    = 16,
+  parameter int LEAD_US     = 2,
+  parameter int XHOLD       = 16,
+  parameter int DHOLD       = 32
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -105,16 +108,45 @@ module rrs_host_emu #(
     K_DIR,
     K_TABLE,
     K_PCREAD,
-    K_PCBURST
+    K_PCBURST,
+    K_FAULT,
+    K_LARGE
   } kind_t;
 
-  // the beat count of a pc burst rides in low
+  // the beat count of a pc burst rides in low, and so does the page of a
+  // translation answered from its directory entry
   typedef struct packed {
     kind_t                kind;
     logic                 epoch;
     logic [XTAG_BITS-1:0] tag;
-    logic [8:0]           low;
+    logic [14:0]          low;
+    logic [13:0]          stamp;
   } context_t;
+
+  // a directory or table entry read as fault, large, walk on and page
+  typedef struct packed {
+    logic        fault;
+    logic        large_page;
+    logic        walk;
+    logic [14:0] ppn;
+  } entry_view_t;
+
+  function automatic entry_view_t view(input logic [31:0] word, input logic from_table, input logic [8:0] low);
+    view = '0;
+    if (!word[0])
+      view.fault = 1'b1;
+    else if (from_table) begin
+      view.fault = word[31:27] != 5'd0;
+      view.ppn   = view.fault ? 15'd0 : word[26:12];
+    end else if (word[1]) begin
+      view.large_page = 1'b1;
+      view.fault = word[20:12] != 9'd0 || word[31:27] != 5'd0;
+      view.ppn   = view.fault ? 15'd0 : {word[26:21], low};
+    end else if (word[31:27] != 5'd0)
+      view.fault = 1'b1;
+    else
+      view.walk = 1'b1;
+  endfunction
 
   function automatic logic [3:0] from_gray(input logic [3:0] gray);
     return {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
@@ -239,7 +271,7 @@ module rrs_host_emu #(
   logic        seq_p_read;
   logic        fe_p_read, fe_p_write;
 
-  // input register
+  // input queue
   localparam int IN_BITS = 1 + 8 + 15 + 6 + PAYLOAD;
 
   logic               in_push, in_ready, in_valid, in_pop;
@@ -259,22 +291,13 @@ module rrs_host_emu #(
   assign in_data   = take_x ? {1'b1, xreq_qp, now_us, now_sub, x_payload}
                             : {1'b0, dreq_qp, now_us, now_sub, d_payload};
 
-  assign in_ready = !in_valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_valid <= 1'b0;
-      in_head  <= '0;
-    end else begin
-      if (in_push) begin
-        in_valid <= 1'b1;
-        in_head  <= in_data;
-      end else if (in_pop)
-        in_valid <= 1'b0;
-      if (queue_flush)
-        in_valid <= 1'b0;
-    end
-  end
+  // two places, so that ready is a register and the core can hand over a
+  // request while the front end works on the last one
+  rrs_fifo_sync #(.WIDTH(IN_BITS), .DEPTH(2)) inputs (
+    .clk(clk), .rst_n(rst_n && !queue_flush),
+    .in_valid(in_push), .in_ready(in_ready), .in_data(in_data),
+    .out_valid(in_valid), .out_ready(in_pop), .out_data(in_head), .count()
+  );
 
   // front end: look up the extra delay and fix the deadline
   logic               fe_wait, fe_calc, fe_hold, fe_written;
@@ -300,6 +323,7 @@ module rrs_host_emu #(
 
   // sequencer state
   logic [14:0] R;
+  logic [14:0] lead_us;
   entry_t      rel_head, rel_tail;
   logic        rel_empty, head_wait;
   logic [5:0]  head_sub;
@@ -312,6 +336,23 @@ module rrs_host_emu #(
   logic [8:0]  fresh, free_count;
   entry_t      free_head;
 
+  // The delay line runs up to LEAD_US ahead of now_us, so that the reads of
+  // a request are done by its deadline, and the answer is held until then.
+  // The lead is kept to the shorter programmed delay, so that a request is
+  // never already due when it is inserted and releases stay in deadline order.
+  logic [14:0] lead;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      lead <= '0;
+    else if (desc_q < 15'(LEAD_US) || xlat_q < 15'(LEAD_US))
+      lead <= (desc_q < xlat_q) ? desc_q : xlat_q;
+    else
+      lead <= 15'(LEAD_US);
+  end
+
+  assign lead_us = now_us + lead;
+
   assign half    = fe_qp[0] ? p_rdata[69:36] : p_rdata[33:0];
   assign extra_q = fe_xlat ? half[33:23] : half[16:6];
   assign extra_r = fe_xlat ? half[22:17] : half[5:0];
@@ -320,8 +361,9 @@ module rrs_host_emu #(
   assign deadline = fe_us + (fe_xlat ? xlat_q : desc_q) + 15'(fe_extra_q) + 15'(carry);
   assign deadline_sub = 6'(sub_sum - ((carry == 2'd2) ? 8'd100 : (carry == 2'd1) ? 8'd50 : 8'd0));
 
-  assign fe_p_read  = !fe_wait && !fe_calc && !fe_hold && in_valid && alloc_valid && !seq_p_read && !g_p_read &&
-                      !extra_clearing && !g_p_write && !dropping;
+  // the next request is read in the cycle its predecessor goes to the sequencer
+  assign fe_p_read  = !fe_wait && !fe_calc && (!fe_hold || fe_take) && in_valid && alloc_valid &&
+                      !seq_p_read && !g_p_read && !extra_clearing && !g_p_write && !dropping;
   assign in_pop     = fe_p_read;
   assign fe_p_write = fe_hold && !fe_written && !extra_clearing && !g_p_write;
 
@@ -346,6 +388,11 @@ module rrs_host_emu #(
       if (xreq_valid && dreq_valid && in_push)
         prefer_x <= !take_x;
 
+      if (fe_p_write)
+        fe_written <= 1'b1;
+      if (fe_take)
+        fe_hold <= 1'b0;
+
       if (fe_p_read) begin
         fe_wait    <= 1'b1;
         {fe_xlat, fe_qp, fe_us, fe_sub, fe_payload} <= in_head;
@@ -364,10 +411,6 @@ module rrs_host_emu #(
         fe_deadline     <= deadline;
         fe_deadline_sub <= deadline_sub;
       end
-      if (fe_p_write)
-        fe_written <= 1'b1;
-      if (fe_take)
-        fe_hold <= 1'b0;
       if (dropping) begin
         fe_wait <= 1'b0;
         fe_calc <= 1'b0;
@@ -376,13 +419,13 @@ module rrs_host_emu #(
     end
   end
 
-  // sequencer: one bucket-list operation at a time. A request waits in the
-  // list of the microsecond its deadline falls in; the 256 microsecond
-  // buckets cover the block of 128 us being released and the next one, and
-  // a deadline further out waits in the list of its block until the release
-  // enters the block before it, when that list is moved into microsecond
-  // buckets. A list is released in arrival order, each request once its own
-  // cycle has come.
+  // sequencer: bucket-list operations in two stages, a memory read and then
+  // the writes. A request waits in the list of the microsecond its deadline
+  // falls in; the 256 microsecond buckets cover the block of 128 us being
+  // released and the next one, and a deadline further out waits in the list
+  // of its block until the release enters the block before it, when that list
+  // is moved into microsecond buckets. A list is released in arrival order,
+  // each request once its own cycle has come.
   typedef enum logic [3:0] {
     Q_IDLE,
     Q_CLEAR,
@@ -406,57 +449,94 @@ module rrs_host_emu #(
   qstate_t     qstate;
   op_t         op;
   logic        op_valid;
-  logic [5:0]  op_ready;
+  logic [5:0]  op_ready, op_allowed;
   entry_t      op_entry;
   logic [8:0]  op_bucket;
-  logic        rq_push, rq_ready, rq_valid, rq_pop;
-  logic [PAYLOAD:0] rq_data, rq_head;
+  logic        rq_push, rq_room, rq_valid, rq_pop;
+  logic [PAYLOAD+14:0] rq_data, rq_head;
   logic [7:0]  block_gap;
   logic [14:0] lateness;
-  logic        to_rel, to_casc, to_micro;
+  logic        to_rel, to_casc, to_micro, insert_direct;
   logic        rel_due;
   logic        entry_due;
-  logic [14:0] R_next;
+  logic [14:0] R_next, R_gap;
+  logic        R_behind;
   bucket_t     empty_bucket;
   logic        recycle;
+  logic        bypass_valid;
+  logic [8:0]  bypass_bucket;
+  bucket_t     bypass_word, insert_old;
 
   assign empty_bucket = '{nonempty: 1'b0, gen: gen, head: '0, tail: '0};
   assign R_next    = R + 1'b1;
+  // a lower lead leaves R ahead of the line's time for a while
+  assign R_gap     = lead_us - R;
+  assign R_behind  = R_gap != 0 && !R_gap[14];
   assign block_gap = fe_deadline[14:7] - R[14:7];
   assign lateness  = R - fe_deadline;
   // an insert that waited past its deadline joins the bucket being released
   assign to_rel    = fe_deadline == R || (lateness != 0 && lateness[14:13] == 2'b00);
   assign to_casc   = !to_rel && block_gap == 8'd1 && casc_active;
   assign to_micro  = !to_rel && (block_gap == 8'd0 || (block_gap == 8'd1 && near_loaded));
-  assign rel_due   = !head_wait || R != now_us || now_sub >= head_sub;
-  assign entry_due = R != now_us || now_sub >= p_rdata[5:0];
+  assign insert_direct = to_rel || to_casc;
+  assign rel_due   = !head_wait || R != lead_us || now_sub >= head_sub;
+  assign entry_due = R != lead_us || now_sub >= p_rdata[5:0];
+
+  // free entries for the front end, filled by releases before the free list
+  localparam int SPARES = 4;
+
+  entry_t     spares [SPARES];
+  logic [2:0] spare_count;
+  logic [1:0] spare_first;
+  logic       spare_push;
+  entry_t     spare_in;
+
+  assign alloc_valid = spare_count != 0;
+  assign alloc_entry = spares[spare_first];
+  assign recycle     = spare_count != 3'(SPARES);
 
   always_comb begin
     op_ready[OP_INSERT]  = fe_hold && (fe_written || fe_p_write);
-    op_ready[OP_POP]     = !rel_empty && rel_due && rq_ready && !queue_flush;
-    op_ready[OP_ADVANCE] = rel_empty && R != now_us && (R[6:0] != 7'h7F || near_loaded);
+    op_ready[OP_POP]     = !rel_empty && rel_due && rq_room && !queue_flush;
+    op_ready[OP_ADVANCE] = rel_empty && R_behind && (R[6:0] != 7'h7F || near_loaded);
     op_ready[OP_LOAD]    = casc_pending;
     op_ready[OP_STEP]    = casc_active;
-    op_ready[OP_FREE]    = !alloc_valid && fresh == 9'(REQUESTS) && free_count != 0;
+    op_ready[OP_FREE]    = spare_count < 3'd2 && fresh == 9'(REQUESTS) && free_count != 0;
   end
 
-  // fixed priority; inserts come at most one in four cycles and a release
-  // waits on its register, so the others get their turns
+  // an operation may start in the cycle the last one writes when the two
+  // share no memory port and no list register; an insert after an insert to
+  // the same bucket takes the word from the bypass
+  always_comb begin
+    op_allowed = '0;
+    case (qstate)
+      Q_IDLE: op_allowed = '1;
+      Q_INSERT: begin
+        op_allowed[OP_POP]    = 1'b1;
+        op_allowed[OP_FREE]   = 1'b1;
+        op_allowed[OP_INSERT] = !insert_direct;
+      end
+      Q_POP: op_allowed[OP_INSERT] = !insert_direct;
+      default: ;
+    endcase
+  end
+
+  // fixed priority, releases first
   always_comb begin
     op_valid = 1'b0;
     op = OP_INSERT;
     for (int k = 5; k >= 0; k--)
-      if (op_ready[k]) begin
+      if (op_ready[k] && op_allowed[k]) begin
         op_valid = 1'b1;
         op = op_t'(k);
       end
-    if (qstate != Q_IDLE || dropping)
+    if (dropping)
       op_valid = 1'b0;
   end
 
   assign fe_take    = op_valid && op == OP_INSERT;
   assign seq_p_read = op_valid && (op == OP_POP || (op == OP_STEP && !casc_empty));
-  assign recycle    = !alloc_valid && fresh == 9'(REQUESTS);
+  assign insert_old = (bypass_valid && bypass_bucket == op_bucket) ? bypass_word : b_rdata;
 
   // memory ports
   always_comb begin
@@ -481,7 +561,7 @@ module rrs_host_emu #(
     if (op_valid) begin
       case (op)
         OP_INSERT: begin
-          b_re    = !to_rel && !to_casc;
+          b_re    = !insert_direct;
           b_raddr = to_micro ? {1'b0, fe_deadline[7:0]} : {1'b1, fe_deadline[14:7]};
         end
         OP_POP: begin
@@ -543,9 +623,9 @@ module rrs_host_emu #(
         Q_INSERT: begin
           b_we    = 1'b1;
           b_waddr = op_bucket;
-          if (b_rdata.nonempty && b_rdata.gen == gen) begin
-            b_wdata = '{nonempty: 1'b1, gen: gen, head: b_rdata.head, tail: op_entry};
-            l_we = 1'b1; l_waddr = b_rdata.tail; l_wdata = op_entry;
+          if (insert_old.nonempty && insert_old.gen == gen) begin
+            b_wdata = '{nonempty: 1'b1, gen: gen, head: insert_old.head, tail: op_entry};
+            l_we = 1'b1; l_waddr = insert_old.tail; l_wdata = op_entry;
           end else
             b_wdata = '{nonempty: 1'b1, gen: gen, head: op_entry, tail: op_entry};
         end
@@ -565,53 +645,69 @@ module rrs_host_emu #(
     end
   end
 
-  // a released request waits here for its read
-  assign rq_push  = qstate == Q_POP && entry_due;
-  assign rq_data  = p_rdata[PAYLOAD+21:21];
-  assign rq_ready = !rq_valid;
+  // released requests wait here for their reads, with the deadline's
+  // microsecond (low byte) and cycle
+  assign rq_push = qstate == Q_POP && entry_due;
+  assign rq_data = {p_rdata[13:0], p_rdata[PAYLOAD+21:21]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rq_valid <= 1'b0;
-      rq_head  <= '0;
-    end else begin
-      if (rq_push) begin
-        rq_valid <= 1'b1;
-        rq_head  <= rq_data;
-      end else if (rq_pop)
-        rq_valid <= 1'b0;
-      if (queue_flush)
-        rq_valid <= 1'b0;
+  rrs_fifo_sync #(.WIDTH(PAYLOAD + 15), .DEPTH(2)) released (
+    .clk(clk), .rst_n(rst_n && !queue_flush),
+    .in_valid(rq_push), .in_ready(rq_room), .in_data(rq_data),
+    .out_valid(rq_valid), .out_ready(rq_pop), .out_data(rq_head), .count()
+  );
+
+  // one push into the spares a cycle: a release, the free list or a fresh entry
+  always_comb begin
+    spare_push = 1'b0;
+    spare_in   = rel_head;
+    if (qstate == Q_POP)
+      spare_push = entry_due && recycle;
+    else if (qstate == Q_FREE) begin
+      spare_push = 1'b1;
+      spare_in   = free_head;
+    end else if (recycle && fresh != 9'(REQUESTS) && !clearing) begin
+      spare_push = 1'b1;
+      spare_in   = entry_t'(fresh);
     end
+    if (dropping)
+      spare_push = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (spare_push)
+      spares[2'(spare_first + 2'(spare_count))] <= spare_in;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      qstate       <= Q_CLEAR;
-      clearing     <= 1'b1;
-      clear_extra  <= 1'b1;
-      clear_addr   <= '0;
-      op_entry     <= '0;
-      op_bucket    <= '0;
-      R            <= '0;
-      rel_head     <= '0;
-      rel_tail     <= '0;
-      rel_empty    <= 1'b1;
-      head_wait    <= 1'b0;
-      head_sub     <= '0;
-      near_loaded  <= 1'b0;
-      casc_pending <= 1'b1;
-      casc_active  <= 1'b0;
-      casc_empty   <= 1'b1;
-      casc_blk     <= 8'd1;
-      casc_head    <= '0;
-      casc_tail    <= '0;
-      gen          <= '0;
-      alloc_valid  <= 1'b0;
-      alloc_entry  <= '0;
-      fresh        <= '0;
-      free_count   <= '0;
-      free_head    <= '0;
+      qstate        <= Q_CLEAR;
+      clearing      <= 1'b1;
+      clear_extra   <= 1'b1;
+      clear_addr    <= '0;
+      op_entry      <= '0;
+      op_bucket     <= '0;
+      R             <= '0;
+      rel_head      <= '0;
+      rel_tail      <= '0;
+      rel_empty     <= 1'b1;
+      head_wait     <= 1'b0;
+      head_sub      <= '0;
+      near_loaded   <= 1'b0;
+      casc_pending  <= 1'b1;
+      casc_active   <= 1'b0;
+      casc_empty    <= 1'b1;
+      casc_blk      <= 8'd1;
+      casc_head     <= '0;
+      casc_tail     <= '0;
+      gen           <= '0;
+      spare_count   <= '0;
+      spare_first   <= '0;
+      fresh         <= '0;
+      free_count    <= '0;
+      free_head     <= '0;
+      bypass_valid  <= 1'b0;
+      bypass_bucket <= '0;
+      bypass_word   <= '0;
     end else begin
       if (clearing) begin
         clear_addr <= clear_addr + 1'b1;
@@ -622,14 +718,19 @@ module rrs_host_emu #(
         end
       end
 
-      // fresh entries are handed out first, then the free list
+      spare_count <= spare_count + 3'(spare_push) - 3'(fe_p_read);
       if (fe_p_read)
-        alloc_valid <= 1'b0;
-      else if (!alloc_valid && fresh != 9'(REQUESTS) && !dropping) begin
-        alloc_valid <= 1'b1;
-        alloc_entry <= entry_t'(fresh);
-        fresh       <= fresh + 1'b1;
-      end
+        spare_first <= spare_first + 1'b1;
+      if (spare_push && qstate != Q_POP && qstate != Q_FREE)
+        fresh <= fresh + 1'b1;
+
+      bypass_valid  <= qstate == Q_INSERT;
+      bypass_bucket <= op_bucket;
+      bypass_word   <= b_wdata;
+
+      // the stage after this cycle's operation
+      if (qstate != Q_CLEAR)
+        qstate <= (qstate == Q_STEP) ? Q_INSERT : Q_IDLE;
 
       if (op_valid) begin
         case (op)
@@ -667,20 +768,14 @@ module rrs_host_emu #(
       end
 
       case (qstate)
-        Q_INSERT: qstate <= Q_IDLE;
-
         Q_POP: begin
-          qstate <= Q_IDLE;
           if (entry_due) begin
             head_wait <= 1'b0;
             if (rel_head == rel_tail)
               rel_empty <= 1'b1;
             else
               rel_head <= l_rdata;
-            if (recycle) begin
-              alloc_valid <= 1'b1;
-              alloc_entry <= rel_head;
-            end else begin
+            if (!recycle) begin
               free_head  <= rel_head;
               free_count <= free_count + 1'b1;
             end
@@ -691,7 +786,6 @@ module rrs_host_emu #(
         end
 
         Q_ADVANCE: begin
-          qstate    <= Q_IDLE;
           R         <= R_next;
           rel_empty <= !(b_rdata.nonempty && b_rdata.gen == gen);
           rel_head  <= b_rdata.head;
@@ -705,7 +799,6 @@ module rrs_host_emu #(
         end
 
         Q_LOAD: begin
-          qstate       <= Q_IDLE;
           casc_pending <= 1'b0;
           casc_active  <= 1'b1;
           casc_empty   <= !(b_rdata.nonempty && b_rdata.gen == gen);
@@ -715,7 +808,6 @@ module rrs_host_emu #(
 
         // a cascaded entry goes on to the insert of its microsecond bucket
         Q_STEP: begin
-          qstate    <= Q_INSERT;
           op_entry  <= casc_head;
           op_bucket <= {1'b0, p_rdata[13:6]};
           if (casc_head == casc_tail)
@@ -725,11 +817,8 @@ module rrs_host_emu #(
         end
 
         Q_FREE: begin
-          qstate      <= Q_IDLE;
-          alloc_valid <= 1'b1;
-          alloc_entry <= free_head;
-          free_head   <= l_rdata;
-          free_count  <= free_count - 1'b1;
+          free_head  <= l_rdata;
+          free_count <= free_count - 1'b1;
         end
 
         default: ;
@@ -739,17 +828,18 @@ module rrs_host_emu #(
       if (dropping) begin
         if (!clearing)
           qstate <= Q_IDLE;
-        R            <= now_us;
+        R            <= lead_us;
         rel_empty    <= 1'b1;
         head_wait    <= 1'b0;
         near_loaded  <= 1'b0;
         casc_pending <= 1'b1;
         casc_active  <= 1'b0;
         casc_empty   <= 1'b1;
-        casc_blk     <= now_us[14:7] + 1'b1;
-        alloc_valid  <= 1'b0;
+        casc_blk     <= lead_us[14:7] + 1'b1;
+        spare_count  <= '0;
         fresh        <= '0;
         free_count   <= '0;
+        bypass_valid <= 1'b0;
         if (drop_start && !clearing) begin
           gen <= gen + 1'b1;
           if (gen == 8'hFF) begin
@@ -768,6 +858,7 @@ module rrs_host_emu #(
   logic [$clog2(CROSS_DEPTH):0] c1_count;
   logic        ctx_push, ctx_ready, ctx_valid, ctx_pop;
   context_t    ctx_in, ctx_head;
+  logic [$clog2(READ_BEATS+1)-1:0] ctx_count;
   logic [CREDIT_BITS-1:0] credit;
   logic        cross_reset_n;
 
@@ -782,14 +873,60 @@ module rrs_host_emu #(
   rrs_fifo_sync #(.WIDTH($bits(context_t)), .DEPTH(READ_BEATS), .RAM_DEPTH(2 * READ_BEATS)) contexts (
     .clk(clk), .rst_n(rst_n && !tx_flush),
     .in_valid(ctx_push), .in_ready(ctx_ready), .in_data(ctx_in),
-    .out_valid(ctx_valid), .out_ready(ctx_pop), .out_data(ctx_head), .count()
+    .out_valid(ctx_valid), .out_ready(ctx_pop), .out_data(ctx_head), .count(ctx_count)
   );
 
-  // second read of a walk, from the directory entry
-  logic        walk_valid;
+  // second read of a walk, or the answer of a translation that needs none.
+  // Both take this path so that translations are answered in release order.
+  logic        walk_valid, walk_load, walk_read;
+  kind_t       walk_kind;
   logic [14:0] walk_table;
-  logic [8:0]  walk_low;
+  logic [14:0] walk_low;
+  logic [13:0] walk_stamp;
   logic [XTAG_BITS-1:0] walk_tag;
+
+  assign walk_read = walk_kind == K_TABLE;
+
+  // Recent directory entries by address. A translation whose entry is held
+  // reads only its table, but only while no directory read is in flight and
+  // the walk is empty, so that translations keep their release order. A pc
+  // write drops the entry it hits and stops fills until the directory reads
+  // issued before it have returned.
+  localparam int DIR_WAYS = 4;
+
+  logic [DIR_WAYS-1:0] dir_valid;
+  logic [23:0]         dir_key [DIR_WAYS];
+  logic [31:0]         dir_word [DIR_WAYS];
+  logic [1:0]          dir_next;
+  logic                dir_hold_fill, dir_pending, dir_hit, dir_known, dir_present;
+  logic [23:0]         rq_key, dir_key_head;
+  logic [31:0]         dir_hit_word;
+  entry_view_t         hit_view;
+
+  assign rq_key = {rq_head[12:0], rq_head[X_VPN + 9 +: 11]};
+
+  always_comb begin
+    dir_hit      = 1'b0;
+    dir_present  = 1'b0;
+    dir_hit_word = '0;
+    for (int w = 0; w < DIR_WAYS; w++) begin
+      if (dir_valid[w] && dir_key[w] == rq_key) begin
+        dir_hit      = 1'b1;
+        dir_hit_word = dir_hit_word | dir_word[w];
+      end
+      if (dir_valid[w] && dir_key[w] == dir_key_head)
+        dir_present = 1'b1;
+    end
+  end
+
+  assign dir_known = dir_hit && !dir_pending && !walk_valid;
+  assign hit_view  = view(dir_hit_word, 1'b0, rq_head[X_VPN +: 9]);
+
+  rrs_fifo_sync #(.WIDTH(24), .DEPTH(READ_BEATS), .RAM_DEPTH(2 * READ_BEATS)) dir_keys (
+    .clk(clk), .rst_n(rst_n && !tx_flush),
+    .in_valid(issue == I_RELEASED && rq_head[PAYLOAD] && !dir_known), .in_ready(), .in_data(rq_key),
+    .out_valid(dir_pending), .out_ready(ctx_pop && ctx_head.kind == K_DIR), .out_data(dir_key_head), .count()
+  );
 
   typedef enum logic [2:0] {
     I_NONE,
@@ -805,11 +942,17 @@ module rrs_host_emu #(
   logic [2:0]  burst_first;
   logic [3:0]  burst_n;
   logic [7:0]  burst_mask;
-  logic        room_one;
+  logic        room_one, ctx_spare, hold_room;
   logic        burst_wants, released_wants, burst_turn;
   logic [7:0]  one_beat_hm, one_beat_walk, one_beat_dir;
+  logic [$clog2(XHOLD+1)-1:0] x_taken;
+  logic [$clog2(DHOLD+1)-1:0] d_taken;
 
   assign room_one = int'(c1_count) < CROSS_DEPTH;
+  // Every read but a walk leaves one credit and one context place free. The
+  // directory beat at the head of the read data waits for the walk, so
+  // without them the two could wait on each other.
+  assign ctx_spare = int'(ctx_count) < READ_BEATS - 1;
   assign burst_first = burst_issue_addr[5:3];
   logic [3:0]  burst_n_next;
   logic [7:0]  burst_mask_next;
@@ -837,9 +980,9 @@ module rrs_host_emu #(
   always_comb begin
     issue = I_NONE;
     if (!stopped && ctx_ready) begin
-      if (walk_valid && room_one && credit != 0)
+      if (walk_valid && (!walk_read || (room_one && credit != 0)))
         issue = I_WALK;
-      else if (pc_issue && pc_op == PC_READ && room_one && credit != 0)
+      else if (pc_issue && pc_op == PC_READ && room_one && ctx_spare && credit > 1)
         issue = I_PC_READ;
       else if (pc_issue && pc_op == PC_WRITE && room_one)
         issue = I_PC_WRITE;
@@ -850,33 +993,37 @@ module rrs_host_emu #(
     end
   end
 
-  // pc bursts and released requests take turns
+  // pc bursts and released requests take turns; a release also needs room
+  // for its answer in the hold queues
+  assign hold_room      = rq_head[PAYLOAD] ? int'(x_taken) < XHOLD : int'(d_taken) <= DHOLD - 8;
   assign burst_wants    = pc_op == PC_BURST && burst_fresh && burst_issue_left != 0 && room_one &&
-                          int'(credit) >= int'(burst_n) &&
+                          ctx_spare && int'(credit) > int'(burst_n) &&
                           int'(hd_space) - int'(burst_flight) >= int'(burst_n);
-  assign released_wants = rq_valid && !queue_flush && room_one &&
-                          int'(credit) >= (rq_head[PAYLOAD] ? 1 : 8);
+  assign released_wants = rq_valid && !queue_flush && room_one && ctx_spare && hold_room &&
+                          int'(credit) > (rq_head[PAYLOAD] ? 1 : 8);
   assign rq_pop = issue == I_RELEASED;
 
   always_comb begin
     c1_valid = 1'b0;
     c1_data  = '0;
     ctx_push = 1'b0;
-    ctx_in   = '{kind: K_DESC, epoch: epoch, tag: '0, low: '0};
+    ctx_in   = '{kind: K_DESC, epoch: epoch, tag: '0, low: '0, stamp: '0};
     issue_beats = '0;
     case (issue)
       I_WALK: begin
-        c1_valid = 1'b1;
-        c1_data  = {1'b0, walk_table, walk_low[8:3], one_beat_walk};
         ctx_push = 1'b1;
-        ctx_in   = '{kind: K_TABLE, epoch: epoch, tag: walk_tag, low: walk_low};
-        issue_beats = 4'd1;
+        ctx_in   = '{kind: walk_kind, epoch: epoch, tag: walk_tag, low: walk_low, stamp: walk_stamp};
+        if (walk_read) begin
+          c1_valid    = 1'b1;
+          c1_data     = {1'b0, walk_table, walk_low[8:3], one_beat_walk};
+          issue_beats = 4'd1;
+        end
       end
       I_PC_READ: begin
         c1_valid = 1'b1;
         c1_data  = {1'b0, hm_address[26:6], one_beat_hm};
         ctx_push = 1'b1;
-        ctx_in   = '{kind: K_PCREAD, epoch: epoch, tag: XTAG_BITS'(pc_seq), low: '0};
+        ctx_in   = '{kind: K_PCREAD, epoch: epoch, tag: XTAG_BITS'(pc_seq), low: '0, stamp: '0};
         issue_beats = 4'd1;
       end
       I_PC_WRITE: begin
@@ -887,22 +1034,34 @@ module rrs_host_emu #(
         c1_valid = 1'b1;
         c1_data  = {1'b0, burst_issue_addr[26:6], burst_mask};
         ctx_push = 1'b1;
-        ctx_in   = '{kind: K_PCBURST, epoch: epoch, tag: '0, low: 9'(burst_n)};
+        ctx_in   = '{kind: K_PCBURST, epoch: epoch, tag: '0, low: 15'(burst_n), stamp: '0};
         issue_beats = burst_n;
       end
       I_RELEASED: begin
         c1_valid = 1'b1;
         ctx_push = 1'b1;
-        if (rq_head[PAYLOAD]) begin
+        if (rq_head[PAYLOAD] && dir_known) begin
+          // the directory entry is held, so the table is read at once
+          c1_valid = hit_view.walk;
+          c1_data  = {1'b0, dir_hit_word[26:12], rq_head[X_VPN + 3 +: 6], 8'd1 << rq_head[X_VPN +: 3]};
+          ctx_in   = '{kind: K_TABLE, epoch: epoch, tag: rq_head[X_TAG +: XTAG_BITS],
+                       low: 15'(rq_head[X_VPN +: 9]), stamp: rq_head[PAYLOAD + 14 -: 14]};
+          if (!hit_view.walk) begin
+            ctx_in.kind = hit_view.fault ? K_FAULT : K_LARGE;
+            ctx_in.low  = hit_view.fault ? 15'(hit_view.large_page) : hit_view.ppn;
+          end
+          issue_beats = 4'(hit_view.walk);
+        end else if (rq_head[PAYLOAD]) begin
           // directory entry at the domain's directory plus va[31:21] x 8
           c1_data = {1'b0, rq_head[12:0], rq_head[X_VPN + 12 +: 8], one_beat_dir};
           ctx_in  = '{kind: K_DIR, epoch: epoch, tag: rq_head[X_TAG +: XTAG_BITS],
-                      low: rq_head[X_VPN +: 9]};
+                      low: 15'(rq_head[X_VPN +: 9]), stamp: rq_head[PAYLOAD + 14 -: 14]};
           issue_beats = 4'd1;
         end else begin
           c1_data = {1'b0, rq_head[PAYLOAD-1 -: 21], 8'hFF};
           ctx_in  = '{kind: K_DESC, epoch: epoch,
-                      tag: XTAG_BITS'(rq_head[PAYLOAD-1-21 -: DTAG_BITS]), low: '0};
+                      tag: XTAG_BITS'(rq_head[PAYLOAD-1-21 -: DTAG_BITS]), low: '0,
+                      stamp: rq_head[PAYLOAD + 14 -: 14]};
           issue_beats = 4'd8;
         end
       end
@@ -914,59 +1073,55 @@ module rrs_host_emu #(
   logic        rd_valid, rd_pop;
   logic [63:0] rd_data;
   logic [3:0]  beat_index, ctx_beats;
-  logic        stale, beat_here;
-  logic        xrsp_load;
+  logic        stale, beat_here, pass_here;
   logic        x_fault, x_large;
   logic [14:0] x_ppn;
   logic        to_walk;
   logic        desc_done, xlat_done;
 
   assign beat_here = rd_valid && ctx_valid && !tx_hold;
-  assign stale     = (ctx_head.kind == K_DESC || ctx_head.kind == K_DIR || ctx_head.kind == K_TABLE) &&
+  assign pass_here = ctx_valid && !tx_hold && (ctx_head.kind == K_FAULT || ctx_head.kind == K_LARGE);
+  assign stale     = ctx_head.kind != K_PCREAD && ctx_head.kind != K_PCBURST &&
                      (ctx_head.epoch != epoch || !core_rst_n);
 
-  // directory and table entries
-  always_comb begin
-    x_fault = 1'b0;
-    x_large = 1'b0;
-    x_ppn   = '0;
-    to_walk = 1'b0;
-    if (!rd_data[0])
-      x_fault = 1'b1;
-    else if (ctx_head.kind == K_TABLE) begin
-      x_fault = rd_data[31:27] != 5'd0;
-      x_ppn   = x_fault ? 15'd0 : rd_data[26:12];
-    end else if (rd_data[1]) begin
-      x_large = 1'b1;
-      x_fault = rd_data[20:12] != 9'd0 || rd_data[31:27] != 5'd0;
-      x_ppn   = x_fault ? 15'd0 : {rd_data[26:21], ctx_head.low};
-    end else if (rd_data[31:27] != 5'd0)
-      x_fault = 1'b1;
-    else
-      to_walk = 1'b1;
-  end
+  assign {x_fault, x_large, to_walk, x_ppn} = view(rd_data[31:0], ctx_head.kind == K_TABLE, ctx_head.low[8:0]);
+
+  // held answers: translations, and descriptor beats with a header per group
+  localparam int X_HOLD_BITS = 14 + XTAG_BITS + 17;
+  localparam int D_HEAD_BITS = 14 + DTAG_BITS;
+
+  logic                   x_push, x_hold_valid, x_out, x_due;
+  logic [X_HOLD_BITS-1:0] x_hold_in, x_hold_head;
+  logic                   d_push, d_head_push, d_head_valid, d_due, d_go, d_take;
+  logic [63:0]            d_beat_head;
+  logic [D_HEAD_BITS-1:0] d_head;
+  logic [2:0]             d_out_index;
+  logic [7:0]             x_ahead, d_ahead;
 
   always_comb begin
-    rd_pop     = 1'b0;
-    drsp_valid = 1'b0;
-    hd_valid   = 1'b0;
-    xrsp_load  = 1'b0;
-    if (beat_here) begin
+    rd_pop    = 1'b0;
+    hd_valid  = 1'b0;
+    x_push    = 1'b0;
+    d_push    = 1'b0;
+    walk_load = 1'b0;
+    if (pass_here)
+      x_push = !stale;
+    else if (beat_here) begin
       if (stale)
         rd_pop = 1'b1;
       else begin
         case (ctx_head.kind)
           K_DESC: begin
-            drsp_valid = 1'b1;
-            rd_pop     = drsp_ready;
+            rd_pop = 1'b1;
+            d_push = 1'b1;
           end
-          K_DIR, K_TABLE: begin
-            if (to_walk && ctx_head.kind == K_DIR)
-              rd_pop = !walk_valid;
-            else begin
-              rd_pop    = !xrsp_valid || xrsp_ready;
-              xrsp_load = rd_pop;
-            end
+          K_DIR: begin
+            rd_pop    = !walk_valid;
+            walk_load = !walk_valid;
+          end
+          K_TABLE: begin
+            rd_pop = 1'b1;
+            x_push = 1'b1;
           end
           K_PCREAD: rd_pop = 1'b1;
           default: begin
@@ -978,50 +1133,131 @@ module rrs_host_emu #(
     end
   end
 
-  assign drsp_data = rd_data;
-  assign ctx_beats = (ctx_head.kind == K_DESC) ? 4'd8 : (ctx_head.kind == K_PCBURST) ? ctx_head.low[3:0] : 4'd1;
-  assign drsp_last = beat_index == ctx_beats - 1'b1;
-  assign drsp_tag  = DTAG_BITS'(ctx_head.tag);
-  assign hd_data   = rd_data;
-  assign ctx_pop   = rd_pop && beat_index == ctx_beats - 1'b1;
-  assign desc_done = rd_pop && !stale && ctx_head.kind == K_DESC && drsp_last;
-  assign xlat_done = xrsp_valid && xrsp_ready;
+  assign ctx_beats   = (ctx_head.kind == K_DESC) ? 4'd8 : (ctx_head.kind == K_PCBURST) ? ctx_head.low[3:0] : 4'd1;
+  assign hd_data     = rd_data;
+  assign ctx_pop     = pass_here || (rd_pop && beat_index == ctx_beats - 1'b1);
+  assign d_head_push = d_push && beat_index == 4'd7;
+  // a fault from the directory keeps its large bit in the low bit of low
+  assign x_hold_in   = !pass_here ? {ctx_head.stamp, ctx_head.tag, x_fault, x_large, x_ppn} :
+                       ctx_head.kind == K_LARGE ? {ctx_head.stamp, ctx_head.tag, 2'b01, ctx_head.low} :
+                       {ctx_head.stamp, ctx_head.tag, 1'b1, ctx_head.low[0], 15'd0};
+
+  rrs_fifo_sync #(.WIDTH(X_HOLD_BITS), .DEPTH(XHOLD), .RAM_DEPTH(2 * XHOLD)) x_hold (
+    .clk(clk), .rst_n(rst_n && !queue_flush),
+    .in_valid(x_push), .in_ready(), .in_data(x_hold_in),
+    .out_valid(x_hold_valid), .out_ready(x_out), .out_data(x_hold_head), .count()
+  );
+
+  rrs_fifo_sync #(.WIDTH(64), .DEPTH(DHOLD), .RAM_DEPTH(2 * DHOLD)) d_beats (
+    .clk(clk), .rst_n(rst_n && !queue_flush),
+    .in_valid(d_push), .in_ready(), .in_data(rd_data),
+    .out_valid(), .out_ready(d_take), .out_data(d_beat_head), .count()
+  );
+
+  rrs_fifo_sync #(.WIDTH(D_HEAD_BITS), .DEPTH(DHOLD / 8)) d_heads (
+    .clk(clk), .rst_n(rst_n && !queue_flush),
+    .in_valid(d_head_push), .in_ready(), .in_data({ctx_head.stamp, DTAG_BITS'(ctx_head.tag)}),
+    .out_valid(d_head_valid), .out_ready(d_take && drsp_last), .out_data(d_head), .count()
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_index <= '0;
-      walk_valid <= 1'b0;
-      walk_table <= '0;
-      walk_low   <= '0;
-      walk_tag   <= '0;
-      xrsp_valid <= 1'b0;
-      xrsp_tag   <= '0;
-      xrsp_fault <= 1'b0;
-      xrsp_large <= 1'b0;
-      xrsp_ppn   <= '0;
-      credit     <= CREDIT_BITS'(READ_BEATS);
-      burst_turn <= 1'b0;
+      dir_valid     <= '0;
+      dir_next      <= '0;
+      dir_hold_fill <= 1'b0;
+    end else begin
+      if (walk_load && !dir_hold_fill && !dir_present) begin
+        dir_valid[dir_next] <= 1'b1;
+        dir_next <= dir_next + 1'b1;
+      end
+
+      if (issue == I_PC_WRITE) begin
+        for (int w = 0; w < DIR_WAYS; w++)
+          if (dir_key[w] == hm_address[26:3])
+            dir_valid[w] <= 1'b0;
+        dir_hold_fill <= 1'b1;
+      end else if (!dir_pending)
+        dir_hold_fill <= 1'b0;
+
+      if (dropping) begin
+        dir_valid     <= '0;
+        dir_hold_fill <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_load && !dir_hold_fill && !dir_present) begin
+      dir_key[dir_next]  <= dir_key_head;
+      dir_word[dir_next] <= rd_data[31:0];
+    end
+  end
+
+  // an answer leaves in the cycle after its deadline, never earlier
+  assign x_ahead = now_us[7:0] - x_hold_head[X_HOLD_BITS-1 -: 8];
+  assign x_due   = !x_ahead[7] && (x_ahead != 0 || now_sub >= x_hold_head[X_HOLD_BITS-9 -: 6]);
+  assign x_out   = x_hold_valid && x_due && (!xrsp_valid || xrsp_ready) && !dropping;
+  assign d_ahead = now_us[7:0] - d_head[D_HEAD_BITS-1 -: 8];
+  assign d_due   = !d_ahead[7] && (d_ahead != 0 || now_sub >= d_head[D_HEAD_BITS-9 -: 6]);
+
+  // the header follows the last beat of its group, so every beat is there
+  assign drsp_valid = d_go && !dropping;
+  assign drsp_data  = d_beat_head;
+  assign drsp_tag   = d_head[DTAG_BITS-1:0];
+  assign drsp_last  = d_out_index == 3'd7;
+  assign d_take     = drsp_valid && drsp_ready;
+  assign desc_done  = d_take && drsp_last;
+  assign xlat_done  = xrsp_valid && xrsp_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_index  <= '0;
+      walk_valid  <= 1'b0;
+      walk_kind   <= K_TABLE;
+      walk_table  <= '0;
+      walk_low    <= '0;
+      walk_tag    <= '0;
+      walk_stamp  <= '0;
+      xrsp_valid  <= 1'b0;
+      xrsp_tag    <= '0;
+      xrsp_fault  <= 1'b0;
+      xrsp_large  <= 1'b0;
+      xrsp_ppn    <= '0;
+      d_go        <= 1'b0;
+      d_out_index <= '0;
+      x_taken     <= '0;
+      d_taken     <= '0;
+      credit      <= CREDIT_BITS'(READ_BEATS);
+      burst_turn  <= 1'b0;
     end else begin
       if (rd_pop)
         beat_index <= ctx_pop ? 4'd0 : beat_index + 1'b1;
 
       if (xlat_done)
         xrsp_valid <= 1'b0;
-      if (xrsp_load) begin
+      if (x_out) begin
         xrsp_valid <= 1'b1;
-        xrsp_tag   <= ctx_head.tag;
-        xrsp_fault <= x_fault;
-        xrsp_large <= x_large;
-        xrsp_ppn   <= x_ppn;
+        {xrsp_tag, xrsp_fault, xrsp_large, xrsp_ppn} <= x_hold_head[X_HOLD_BITS-15:0];
       end
+
+      d_go <= d_head_valid && d_due && !desc_done;
+      if (d_take)
+        d_out_index <= d_out_index + 1'b1;
+
+      x_taken <= x_taken + ($bits(x_taken))'(issue == I_RELEASED && rq_head[PAYLOAD]) -
+                 ($bits(x_taken))'(xlat_done);
+      d_taken <= d_taken + ($bits(d_taken))'(issue == I_RELEASED && !rq_head[PAYLOAD] ? 8 : 0) -
+                 ($bits(d_taken))'(d_take);
 
       if (issue == I_WALK)
         walk_valid <= 1'b0;
-      if (beat_here && !stale && ctx_head.kind == K_DIR && to_walk && !walk_valid) begin
+      if (walk_load) begin
         walk_valid <= 1'b1;
+        walk_kind  <= to_walk ? K_TABLE : x_fault ? K_FAULT : K_LARGE;
         walk_table <= rd_data[26:12];
-        walk_low   <= ctx_head.low;
+        walk_low   <= to_walk ? 15'(ctx_head.low[8:0]) : x_fault ? 15'(x_large) : x_ppn;
         walk_tag   <= ctx_head.tag;
+        walk_stamp <= ctx_head.stamp;
       end
 
       credit <= credit - CREDIT_BITS'(issue_beats) + CREDIT_BITS'(rd_pop);
@@ -1029,8 +1265,12 @@ module rrs_host_emu #(
         burst_turn <= issue == I_RELEASED;
 
       if (dropping) begin
-        walk_valid <= 1'b0;
-        xrsp_valid <= 1'b0;
+        walk_valid  <= 1'b0;
+        xrsp_valid  <= 1'b0;
+        d_go        <= 1'b0;
+        d_out_index <= '0;
+        x_taken     <= '0;
+        d_taken     <= '0;
       end
       if (tx_hold) begin
         beat_index <= '0;

@@ -91,11 +91,15 @@ if [ "$mode" != quick ]; then
   run trace_ecp5 pass tb_trace ecp5 "$trace" tests/unit/proto/tb_trace.sv
 
   # planted faults, each in a copy that its testbench must reject
-  m=$(plant mutant-early "$emu" "  assign entry_due = R != now_us || now_sub >= p_rdata[5:0];" "  assign entry_due = 1'b1;")
+  m=$(plant mutant-early "$emu" "  assign x_due   = !x_ahead[7] && (x_ahead != 0 || now_sub >= x_hold_head[X_HOLD_BITS-9 -: 6]);" "  assign x_due   = 1'b1;")
   run mutant-early fail tb_host_emu behav "$m" tests/unit/proto/tb_host_emu.sv
+  m=$(plant mutant-lead "$emu" "    else if (desc_q < 15'(LEAD_US) || xlat_q < 15'(LEAD_US))" "    else if (1'b0)")
+  run mutant-lead fail tb_host_emu behav "$m" tests/unit/proto/tb_host_emu.sv
+  m=$(plant mutant-directory "$emu" "          if (dir_key[w] == hm_address[26:3])" "          if (1'b0)")
+  run mutant-directory fail tb_host_emu behav "$m" tests/unit/proto/tb_host_emu.sv
   m=$(plant mutant-extra "$emu" "  assign extra_q = fe_xlat ? half[33:23] : half[16:6];" "  assign extra_q = '0;")
   run mutant-extra fail tb_host_emu behav "$m" tests/unit/proto/tb_host_emu.sv
-  m=$(plant mutant-large "$emu" "      x_fault = rd_data[20:12] != 9'd0 || rd_data[31:27] != 5'd0;" "      x_fault = rd_data[31:27] != 5'd0;")
+  m=$(plant mutant-large "$emu" "      view.fault = word[20:12] != 9'd0 || word[31:27] != 5'd0;" "      view.fault = word[31:27] != 5'd0;")
   run mutant-large fail tb_host_emu behav "$m" tests/unit/proto/tb_host_emu.sv
   m=$(plant mutant-swallow "$emu" "        swallow <= unacked - 9'(pass);" "        swallow <= '0;")
   run mutant-swallow fail tb_host_emu behav "$m" tests/unit/proto/tb_host_emu.sv

@@ -178,6 +178,11 @@ module tb_host_emu;
   int     answered = 0;
   int     order_count = 0;
   longint latest = 0;
+
+  // translations released with their directory entry already held
+  int dir_hits = 0;
+  always @(posedge clk)
+    if (dut.rq_pop && dut.rq_head[45] && dut.dir_known) dir_hits++;
   int     worst_late = 0;
   bit     check_timing = 1;
   int     late_bound = LATE_BOUND;
@@ -886,6 +891,37 @@ module tb_host_emu;
     reg_expect(15'h2004, 32'h1111_2222, "window read of the next beat");
     reg_expect(15'h2008, 32'h3333_4444, "window read of the next beat, high half");
     reg_expect(15'h2000, 32'h0123_4570, "window address after two reads");
+
+    // a directory entry serves later walks until a pc write to it
+    $display("phase %0t: a directory entry serves later walks until a pc write to it", $time);
+    begin
+      int pd, e;
+      logic [63:0] d;
+      logic [26:0] at;
+      do begin
+        pd = $urandom_range(3);
+        e = $urandom_range(2047);
+        at = dir_of(pd) + 27'(8 * e);
+        d = sdram.peek(at);
+      end while (!(d[1:0] == 2'b01 && d[31:27] == 5'd0));
+      dir_hits = 0;
+      for (int i = 0; i < 60; i++) begin
+        void'(new_request(1, $urandom_range(255), dir_of(pd), {11'(e), 9'($urandom)}));
+        repeat (40) @(posedge clk);
+      end
+      wait_quiet(20000, "walks under one directory entry");
+      check(dir_hits > 0, "no walk took its directory entry from the emulator");
+      $display("stat walks under one directory entry: %0d of 60 read the table alone", dir_hits);
+      d[31:0] = {5'd0, 6'($urandom), 9'd0, 10'd0, 2'b11};
+      reg_write(15'h2000, {5'd0, at});
+      reg_write(15'h2004, d[31:0]);
+      reg_write(15'h2008, d[63:32]);
+      for (int i = 0; i < 20; i++) begin
+        void'(new_request(1, $urandom_range(255), dir_of(pd), {11'(e), 9'($urandom)}));
+        repeat (40) @(posedge clk);
+      end
+      wait_quiet(20000, "walks after a pc write to their directory entry");
+    end
 
     // pc bursts
     $display("phase %0t: pc bursts", $time);
