@@ -922,12 +922,6 @@ module rrs_host_emu #(
   assign dir_known = dir_hit && !dir_pending && !walk_valid;
   assign hit_view  = view(dir_hit_word, 1'b0, rq_head[X_VPN +: 9]);
 
-  rrs_fifo_sync #(.WIDTH(24), .DEPTH(READ_BEATS), .RAM_DEPTH(2 * READ_BEATS)) dir_keys (
-    .clk(clk), .rst_n(rst_n && !tx_flush),
-    .in_valid(issue == I_RELEASED && rq_head[PAYLOAD] && !dir_known), .in_ready(), .in_data(rq_key),
-    .out_valid(dir_pending), .out_ready(ctx_pop && ctx_head.kind == K_DIR), .out_data(dir_key_head), .count()
-  );
-
   typedef enum logic [2:0] {
     I_NONE,
     I_WALK,
@@ -1002,6 +996,13 @@ module rrs_host_emu #(
   assign released_wants = rq_valid && !queue_flush && room_one && ctx_spare && hold_room &&
                           int'(credit) > (rq_head[PAYLOAD] ? 1 : 8);
   assign rq_pop = issue == I_RELEASED;
+
+  // keys of the directory reads in flight, in read order
+  rrs_fifo_sync #(.WIDTH(24), .DEPTH(READ_BEATS), .RAM_DEPTH(2 * READ_BEATS)) dir_keys (
+    .clk(clk), .rst_n(rst_n && !tx_flush),
+    .in_valid(issue == I_RELEASED && rq_head[PAYLOAD] && !dir_known), .in_ready(), .in_data(rq_key),
+    .out_valid(dir_pending), .out_ready(ctx_pop && ctx_head.kind == K_DIR), .out_data(dir_key_head), .count()
+  );
 
   always_comb begin
     c1_valid = 1'b0;
