@@ -126,7 +126,8 @@ words of the FIFOs are bounded only where its report shows them.
                                        burst headers and emulator requests, and the
                                        clk_core side waits when one is full
    SDRAM read data        16 beats     the emulator issues a read only when the FIFO
-                                       has room for all of its beats
+                                       has room for all of its beats, and keeps one
+                                       place for the second read of a walk
    trace stream           16 words     the trace side stops taking records while
                                        fewer than five places are free
    burst read             16 entries   of up to 8 bytes each, and the register master

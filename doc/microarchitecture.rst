@@ -161,11 +161,10 @@ the whole frame can be sent without a gap.
    ================= ==== ====== =============================================
 
 The host-write channel is 128 bits wide because full-size payload needs
-463 MB/s, more than the 400 MB/s of 64 bits at 50 MHz. The emulator releases
+463 MB/s, more than the 400 MB/s of 64 bits at 50 MHz. The emulator answers
 each request at its own deadline, so responses come back in any order and
-carry the tag of their request. Responses are accepted whenever
-they arrive (the core holds ready high except in reset), because the emulator
-holds no buffer for them.
+carry the tag of their request. Responses are accepted whenever they arrive
+(the core holds ready high except in reset).
 
 .. table:: Register bus slave (clk_core)
 

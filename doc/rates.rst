@@ -131,14 +131,14 @@ QP needs.
 
 A descriptor holds its entry from its request until its message completes.
 With a producer write for each 5 µs of messages, made before the first of
-them, a descriptor is requested 2.5 µs ahead of its packet on average, and the
-request and response pipelines add about 1.5 µs to each of the 25 µs delays
-of the rate cases, with 1 µs for placement. That gives 2.5 + 53 + 1 = 56.5 µs
-or 336 descriptors. A busy QP's descriptors run far past its eight slots (84
+them, a descriptor is requested 2.5 µs ahead of its packet on average, the
+emulator answers about 0.2 µs after each of the 25 µs delays of the rate
+cases, and 1 µs is allowed for placement. That gives 2.5 + 50.4 + 1 = 53.9 µs
+or 321 descriptors. A busy QP's descriptors run far past its eight slots (84
 msns for each of four QPs), so all of them sit in the pool, and each QP leaves
 about half a block unused at its head and half a block at its fetch pointer.
-One QP then needs 336 + 8 = 344 of the 384 entries, a margin of 40, and four
-QPs 336 + 32 = 368, a margin of 16 (4%).
+One QP then needs 321 + 8 = 329 of the 384 entries, a margin of 55, and four
+QPs 321 + 32 = 353, a margin of 31 (8%).
 
 Each minimum message in its own page needs one translation, so 328 fills are
 pending at once in the 1,024 cache ways. With pages spread at random over the
@@ -178,7 +178,17 @@ more than the emulator's 384.
    ========================= ================ ================================
 
 A translation request reads the directory entry and then the table entry, two
-8-byte reads in series. A descriptor request reads one 64-byte group.
+8-byte reads in series. A descriptor request reads one 64-byte group. The
+table gives the reads with no directory entry kept. When the pages of each QP
+lie in a few 2 MiB regions, as in the rate cases, the four kept entries serve
+nearly every translation, and the reads fall to 6.7 M/s at minimum frames.
+
+A response formed in the lead waits in the emulator until its deadline. With
+the 2 µs lead, minimum frames keep 5.952 M/s x 2 µs = 12 translations and
+0.744 M/s x 2 µs = 1.5 descriptor groups waiting on average. The emulator has
+places for 16 translations and four groups, and a read starts only when its
+response has a place, so a burst above these depths delays reads but loses
+nothing.
 
 Path acks
 ---------

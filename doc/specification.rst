@@ -454,14 +454,30 @@ Host emulator
 The host emulator answers two request types from host memory. A descriptor
 request (qp, group) reads the 64 bytes of descriptor group at
 ring_base + group * 64. A translation request (pd, va page) reads the
-directory entry and, unless it is large or not present, the table entry. Each
-request is held for a programmable delay before its reads start. The delay is
-``desc_delay`` or ``xlat_delay`` (in core cycles) plus the per-QP extra delay
-from the emulator's delay table, which lets a test stage late arrivals for
-chosen QPs. Each request is released once its own delay has passed, whatever
-the delays of other requests, so a late QP holds up no other QP. Requests
-whose delays end in the same microsecond are released in arrival order. Up to
-384 requests are outstanding.
+directory entry and, unless it is large or not present, the table entry. The
+emulator keeps the last four directory entries that it has read, and a
+translation whose entry is kept reads only the table entry.
+
+Each request has a programmable delay, ``desc_delay`` or ``xlat_delay`` (in
+core cycles) plus the per-QP extra delay from the emulator's delay table,
+which lets a test stage late arrivals for chosen QPs. The response is given
+once the request's own delay has passed, never earlier, whatever the delays
+of other requests, so a late QP holds up no other QP. In the rate cases it
+comes at most 2 µs after the delay. Up to 384 requests are outstanding.
+
+A request is released, and its reads start, a lead time before its delay
+ends, and the response is held until the end. The lead is 2 µs, or the whole
+microseconds of the shorter of desc_delay and xlat_delay when that is less,
+so that no request is already due when it is queued and releases follow the
+order of the deadlines. Requests whose delays end in the same microsecond are
+released in arrival order, and the responses of one type leave in release
+order.
+
+Note that a request sees host memory as it is at its release. A PC write to a
+descriptor group or a page-table entry is seen by a request whose delay ends
+more than the lead after the write reaches SDRAM, and it may or may not be
+seen by one whose delay ends sooner. Every PC write to host memory also drops
+the kept directory entries.
 
 Reset
 -----

@@ -292,7 +292,7 @@ module rrs_host_emu #(
                             : {1'b0, dreq_qp, now_us, now_sub, d_payload};
 
   // two places, so that ready is a register and the core can hand over a
-  // request while the front end works on the last one
+  // request while the front end waits for the sequencer
   rrs_fifo_sync #(.WIDTH(IN_BITS), .DEPTH(2)) inputs (
     .clk(clk), .rst_n(rst_n && !queue_flush),
     .in_valid(in_push), .in_ready(in_ready), .in_data(in_data),
@@ -887,40 +887,37 @@ module rrs_host_emu #(
 
   assign walk_read = walk_kind == K_TABLE;
 
-  // Recent directory entries by address. A translation whose entry is held
-  // reads only its table, but only while no directory read is in flight and
-  // the walk is empty, so that translations keep their release order. A pc
-  // write drops the entry it hits and stops fills until the directory reads
-  // issued before it have returned.
+  // Recent directory entries by address, without the bits that no walk
+  // reads. A translation whose entry is held reads only its table, but only
+  // while no directory read is in flight and the walk is empty, so that
+  // translations keep their release order. A pc write to host memory drops
+  // every entry and stops fills until the directory reads issued before it
+  // have returned.
   localparam int DIR_WAYS = 4;
 
   logic [DIR_WAYS-1:0] dir_valid;
   logic [23:0]         dir_key [DIR_WAYS];
-  logic [31:0]         dir_word [DIR_WAYS];
+  logic [21:0]         dir_word [DIR_WAYS];
   logic [1:0]          dir_next;
-  logic                dir_hold_fill, dir_pending, dir_hit, dir_known, dir_present;
+  logic                dir_hold_fill, dir_pending, dir_hit, dir_known;
   logic [23:0]         rq_key, dir_key_head;
-  logic [31:0]         dir_hit_word;
+  logic [21:0]         dir_hit_word;
   entry_view_t         hit_view;
 
   assign rq_key = {rq_head[12:0], rq_head[X_VPN + 9 +: 11]};
 
   always_comb begin
     dir_hit      = 1'b0;
-    dir_present  = 1'b0;
     dir_hit_word = '0;
-    for (int w = 0; w < DIR_WAYS; w++) begin
+    for (int w = 0; w < DIR_WAYS; w++)
       if (dir_valid[w] && dir_key[w] == rq_key) begin
         dir_hit      = 1'b1;
         dir_hit_word = dir_hit_word | dir_word[w];
       end
-      if (dir_valid[w] && dir_key[w] == dir_key_head)
-        dir_present = 1'b1;
-    end
   end
 
   assign dir_known = dir_hit && !dir_pending && !walk_valid;
-  assign hit_view  = view(dir_hit_word, 1'b0, rq_head[X_VPN +: 9]);
+  assign hit_view  = view({dir_hit_word[21:2], 10'd0, dir_hit_word[1:0]}, 1'b0, rq_head[X_VPN +: 9]);
 
   typedef enum logic [2:0] {
     I_NONE,
@@ -1044,7 +1041,7 @@ module rrs_host_emu #(
         if (rq_head[PAYLOAD] && dir_known) begin
           // the directory entry is held, so the table is read at once
           c1_valid = hit_view.walk;
-          c1_data  = {1'b0, dir_hit_word[26:12], rq_head[X_VPN + 3 +: 6], 8'd1 << rq_head[X_VPN +: 3]};
+          c1_data  = {1'b0, dir_hit_word[16:2], rq_head[X_VPN + 3 +: 6], 8'd1 << rq_head[X_VPN +: 3]};
           ctx_in   = '{kind: K_TABLE, epoch: epoch, tag: rq_head[X_TAG +: XTAG_BITS],
                        low: 15'(rq_head[X_VPN +: 9]), stamp: rq_head[PAYLOAD + 14 -: 14]};
           if (!hit_view.walk) begin
@@ -1167,30 +1164,23 @@ module rrs_host_emu #(
       dir_next      <= '0;
       dir_hold_fill <= 1'b0;
     end else begin
-      if (walk_load && !dir_hold_fill && !dir_present) begin
+      if (walk_load && !dir_hold_fill) begin
         dir_valid[dir_next] <= 1'b1;
         dir_next <= dir_next + 1'b1;
       end
 
-      if (issue == I_PC_WRITE) begin
-        for (int w = 0; w < DIR_WAYS; w++)
-          if (dir_key[w] == hm_address[26:3])
-            dir_valid[w] <= 1'b0;
+      if (issue == I_PC_WRITE || dropping) begin
+        dir_valid     <= '0;
         dir_hold_fill <= 1'b1;
       end else if (!dir_pending)
         dir_hold_fill <= 1'b0;
-
-      if (dropping) begin
-        dir_valid     <= '0;
-        dir_hold_fill <= 1'b1;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (walk_load && !dir_hold_fill && !dir_present) begin
+    if (walk_load && !dir_hold_fill) begin
       dir_key[dir_next]  <= dir_key_head;
-      dir_word[dir_next] <= rd_data[31:0];
+      dir_word[dir_next] <= {rd_data[31:12], rd_data[1:0]};
     end
   end
 

@@ -95,7 +95,7 @@ if [ "$mode" != quick ]; then
   run mutant-early fail tb_host_emu behav "$m" tests/unit/proto/tb_host_emu.sv
   m=$(plant mutant-lead "$emu" "    else if (desc_q < 15'(LEAD_US) || xlat_q < 15'(LEAD_US))" "    else if (1'b0)")
   run mutant-lead fail tb_host_emu behav "$m" tests/unit/proto/tb_host_emu.sv
-  m=$(plant mutant-directory "$emu" "          if (dir_key[w] == hm_address[26:3])" "          if (1'b0)")
+  m=$(plant mutant-directory "$emu" "      if (issue == I_PC_WRITE || dropping) begin" "      if (dropping) begin")
   run mutant-directory fail tb_host_emu behav "$m" tests/unit/proto/tb_host_emu.sv
   m=$(plant mutant-extra "$emu" "  assign extra_q = fe_xlat ? half[33:23] : half[16:6];" "  assign extra_q = '0;")
   run mutant-extra fail tb_host_emu behav "$m" tests/unit/proto/tb_host_emu.sv
