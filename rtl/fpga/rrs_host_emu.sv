@@ -899,21 +899,26 @@ module rrs_host_emu #(
   logic [23:0]         dir_key [DIR_WAYS];
   logic [21:0]         dir_word [DIR_WAYS];
   logic [1:0]          dir_next;
-  logic                dir_hold_fill, dir_pending, dir_hit, dir_known;
+  logic                dir_hold_fill, dir_pending, dir_hit, dir_known, dir_present;
   logic [23:0]         rq_key, dir_key_head;
   logic [21:0]         dir_hit_word;
   entry_view_t         hit_view;
 
   assign rq_key = {rq_head[12:0], rq_head[X_VPN + 9 +: 11]};
 
+  // a fill of an entry already held would push out another
   always_comb begin
     dir_hit      = 1'b0;
+    dir_present  = 1'b0;
     dir_hit_word = '0;
-    for (int w = 0; w < DIR_WAYS; w++)
+    for (int w = 0; w < DIR_WAYS; w++) begin
       if (dir_valid[w] && dir_key[w] == rq_key) begin
         dir_hit      = 1'b1;
         dir_hit_word = dir_hit_word | dir_word[w];
       end
+      if (dir_valid[w] && dir_key[w] == dir_key_head)
+        dir_present = 1'b1;
+    end
   end
 
   assign dir_known = dir_hit && !dir_pending && !walk_valid;
@@ -1164,7 +1169,7 @@ module rrs_host_emu #(
       dir_next      <= '0;
       dir_hold_fill <= 1'b0;
     end else begin
-      if (walk_load && !dir_hold_fill) begin
+      if (walk_load && !dir_hold_fill && !dir_present) begin
         dir_valid[dir_next] <= 1'b1;
         dir_next <= dir_next + 1'b1;
       end
@@ -1178,7 +1183,7 @@ module rrs_host_emu #(
   end
 
   always_ff @(posedge clk) begin
-    if (walk_load && !dir_hold_fill) begin
+    if (walk_load && !dir_hold_fill && !dir_present) begin
       dir_key[dir_next]  <= dir_key_head;
       dir_word[dir_next] <= {rd_data[31:12], rd_data[1:0]};
     end
