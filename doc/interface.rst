@@ -230,6 +230,9 @@ is correct, and the reference model either decides the case by keeping events
                                               place.
    Trace ring and host buffers overlap        The final contents of the overlap are
                                               undecided.
+   A PC write to a descriptor group or a      The request sees the write if it is released
+   page-table entry and an emulator request   after the write reaches SDRAM (Specification,
+   that reads it                              Host emulator). Otherwise the order is free.
    ========================================== ==============================================
 
 .. table:: Registers and resets

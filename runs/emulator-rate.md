@@ -18,7 +18,8 @@ from the delay line, the wait for its read, and the read itself:
     probe backlog max 92 mean 1.79
 
 The sequencer needed about six cycles a request (an insert, a release and a
-free-list pop, two cycles each) against 7.47, so it fell up to 10 µs behind.
+free-list pop, two cycles each) against 7.47, so it fell behind by up to
+10 µs.
 A translation's two SDRAM reads took 0.86 µs on average and 2.16 µs at most
 even when they started on time, which alone breaks a 2 µs bound.
 
@@ -37,7 +38,7 @@ even when they started on time, which alone breaks a 2 µs bound.
   descriptor beats) until their deadline. A translation answered from its
   directory entry passes through the walk stage, so that answers of one type
   leave in release order.
-* Directory entries. The last four directory entries read are kept, and a
+* Directory entries. Up to four directory entries that were read are kept, and a
   translation whose entry is kept reads only its table entry. A PC write to
   host memory drops them all and stops fills until the directory reads issued
   before it have returned. The rate cases make no such writes, because their
@@ -46,20 +47,34 @@ even when they started on time, which alone breaks a 2 µs bound.
   a directory beat at the head of the read data waits for its walk, and the
   two could otherwise wait on each other.
 
-The lead alone was tried first, with a lead of 0 to 3 µs and read credit,
-hold and context depths of 16 and 32. None met 2 µs in every run. Two runs
-with larger queues went into the message unit's stall (all 448 pool entries
-held with no request open), so single figures of the core are not stable from
-run to run. Keeping directory entries halved the translation reads, and that
-met the bound with the original 16-beat read FIFO.
+The sequencer changes and the lead were tried first without the directory
+entries, with the read credit, the held translations and the held descriptor
+beats varied. One of eight runs met 2 µs. Three failed, two of them in a
+stall of the message unit in which the pool is full and no request is open,
+so single figures of the core vary from run to run. Keeping directory entries cut the SDRAM reads
+from 16.98 to 12.17 M/s, and that met the bound with the original 16-beat read
+FIFO.
 
-| rate_minimum_frames, pool 448 | descriptors mean / max (µs) | translations mean / max (µs) | result |
-|---|---|---|---|
-| 310835b | 29.43 / 35.90 | 29.84 / 36.56 | 9669 passed, 378 failed |
-| lead 0, no directory entries | 26.23 / 28.58 | 26.31 / 28.54 | not kept |
-| lead 2 µs, no directory entries | 25.26 / 27.28 | 25.14 / 26.88 | 10047 passed, 0 failed |
-| lead 2 µs, 32-beat reads, 32 held translations | 25.20 / 26.08 | 25.10 / 27.14 | not kept |
-| lead 2 µs, directory entries (ca3fc2f) | 25.19 / 25.68 | 25.02 / 25.70 | 10047 passed, 0 failed |
+| rate_minimum_frames, pool 448 | lead (µs) | read beats / held xlat / held desc beats | descriptors mean / max (µs) | translations mean / max (µs) | result |
+|---|---|---|---|---|---|
+| 310835b | none | 16 / none / none | 29.43 / 35.90 | 29.84 / 36.56 | 9669 passed, 378 failed |
+| no directory entries | 0 | 16 / 16 / 32 | 26.23 / 28.58 | 26.31 / 28.54 | stopped after the rate lines |
+| no directory entries | 2 | 16 / 16 / 32 | 25.26 / 27.28 | 25.14 / 26.88 | 10047 passed, 0 failed |
+| no directory entries | 2 | 32 / 16 / 32 | 25.20 / 26.28 | 25.11 / 26.96 | 10047 passed, 0 failed |
+| no directory entries | 3 | 32 / 16 / 32 | 25.21 / 26.58 | 25.12 / 27.30 | 10047 passed, 0 failed |
+| no directory entries | 2 | 32 / 32 / 32 | 25.20 / 26.08 | 25.10 / 27.14 | 10047 passed, 0 failed |
+| no directory entries | 1 | 32 / 16 / 32 | 25.67 / 35.20 | 26.26 / 36.64 | 7442 passed, 2605 failed |
+| no directory entries | 2 | 32 / 32 / 64 | 25.91 / 35.28 | 26.94 / 36.22 | 6767 passed, 3280 failed |
+| no directory entries | 3 | 32 / 32 / 64 | 25.28 / 30.44 | 25.38 / 31.84 | 9626 passed, 421 failed |
+| directory entries (ca3fc2f) | 2 | 16 / 16 / 32 | 25.19 / 25.68 | 25.02 / 25.70 | 10047 passed, 0 failed |
+| an entry filled again while held (a1adb19) | 2 | 16 / 16 / 32 | 25.22 / 26.74 | 25.07 / 27.02 | 10047 passed, 0 failed |
+| no second fill (4281436) | 2 | 16 / 16 / 32 | 25.19 / 25.68 | 25.02 / 25.70 | 10047 passed, 0 failed |
+
+A translation that follows a directory miss also misses, to keep the release
+order, and in a1adb19 each of those misses filled the entry again and pushed
+out the entries of the other QPs. The SDRAM reads rose from 12.17 to 15.59 M/s
+and the longest translation took 2.02 µs past its delay, so a fill of an entry
+already held is skipped again.
 
 ## Results
 
@@ -85,7 +100,24 @@ one directory entry (59 took the entry from the emulator) followed by a PC
 write to that entry. Planted faults in the hold compare, the lead limit and
 the drop of the entries on a PC write are each caught.
 
-OUT_OF_CONTEXT
+The emulator was placed and routed alone before (310835b) and after
+(4281436), with `flow/ooc.sh rrs_host_emu build/ooc/host_emu
+clk_tx=166,clk=66.7 rtl/lib/*.sv rtl/fpga/rrs_host_emu.sv`:
+
+| Build | clk (MHz) | clk_tx (MHz) | logic cells | LUT4 | LUT RAM blocks | carry | FF | DP16KD |
+|---|---|---|---|---|---|---|---|---|
+| 310835b | 82.74 | 181.85 | 3,378 | 2,204 | 76 | 253 | 1,318 | 4 |
+| 4281436 | 81.48 | 198.93 | 4,908 | 2,934 | 172 | 329 | 1,532 | 4 |
+
+    Info: Max frequency for clock    'clk': 81.48 MHz (PASS at 66.70 MHz)
+    Info: Max frequency for clock 'clk_tx': 198.93 MHz (PASS at 166.00 MHz)
+    Info: 	        TRELLIS_COMB:    4908/  83640     5%
+
+The emulator grew by 1,530 logic cells and now exceeds its 3,000-LUT budget
+by 1,908, against 378 before. The hold queues take 48 of the 96 new LUT RAM
+blocks, the two-place input and release queues 34, and the kept directory
+entries about 380 LUT4 and 200 flip-flops. No block RAM was added, because
+the last full-size netlist used 207 of the 208.
 
 ## Not run or not met
 
@@ -97,5 +129,7 @@ OUT_OF_CONTEXT
 * The ordering of requests across a write that lowers a delay below 2 µs was
   not tested. Requests then queued can be released up to the old lead early,
   which the hold covers.
-* No crossing FIFO was changed, so `make synth` and the crossing check were
-  not run. The full image was not placed.
+* No crossing FIFO was changed. `make synth` and `python3 tools/crossings.py
+  netlist constraints/crossings.json build/top/rrs_top.json` were run on
+  4281436 and passed. The full image was not packed or placed, so its LUT
+  total and timing with the larger emulator are not known.
