@@ -461,6 +461,6 @@ the README's known-issues list.
        an entry is held about 58.7 µs, 381 entries, and four producer writes
        together lift the peak to about 396.
      - low
-     - The rates document derives the posted case (381 entries) and the
-       peak after four writes (about 396), and the pool has 448 entries.
+     - The rates document derives the posted case (375 entries) and the
+       peak after four writes (about 390), and the pool has 448 entries.
      - full-length rate runs with the pool's peak reported

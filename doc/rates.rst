@@ -131,24 +131,24 @@ QP needs.
 
 A descriptor holds its entry from its request until its message completes.
 With a producer write for each 5 µs of messages, made before the first of
-them, a descriptor is requested 2.5 µs ahead of its packet on average, and the
-request and response pipelines add about 1.5 µs to each of the 25 µs delays
-of the rate cases, with 1 µs for placement. That gives 2.5 + 53 + 1 = 56.5 µs
-or 336 descriptors. A busy QP's descriptors run far past its eight slots (84
+them, a descriptor is requested 2.5 µs ahead of its packet on average, the
+emulator answers about 0.2 µs after each of the 25 µs delays of the rate
+cases, and 1 µs is allowed for placement. That gives 2.5 + 50.4 + 1 = 53.9 µs
+or 321 descriptors. A busy QP's descriptors run far past its eight slots (84
 msns for each of four QPs), so all of them sit in the pool, and each QP leaves
 about half a block unused at its head and half a block at its fetch pointer.
-One QP then needs 336 + 8 = 344 entries and four QPs 336 + 32 = 368.
+One QP then needs 321 + 8 = 329 entries and four QPs 321 + 32 = 353.
 
 With the producer written 10 µs ahead and delays of 5 µs for descriptors and
 45 µs for translations, the descriptors are on chip before their packets, and
 the translation of msn m is prefetched when the packet of m - 2 arrives, about
 1.3 µs before its own. An entry is then held 10 µs plus 2.7 µs for the
-packet's place in its group, and 46.2 µs from the packet to its placement,
-58.7 µs in all. That is 349 descriptors, or 381 entries with the blocks of
+packet's place in its group, and 44.9 µs from the packet to its placement,
+57.6 µs in all. That is 343 descriptors, or 375 entries with the blocks of
 four QPs. Four producer writes that come together add about 15 more, so the
-peak is about 396.
+peak is about 390.
 
-The pool has 448 entries (56 blocks), a margin of 52 over that peak and 80
+The pool has 448 entries (56 blocks), a margin of 58 over that peak and 95
 over the four QPs with late doorbells. Each microsecond that a response comes
 late holds about 6 more entries. The pool RAM has 512 rows in its four block
 RAMs. The descriptors and records of a QP lie below its next msn + 456, within
@@ -193,7 +193,17 @@ more than the emulator's 384.
    ========================= ================ ================================
 
 A translation request reads the directory entry and then the table entry, two
-8-byte reads in series. A descriptor request reads one 64-byte group.
+8-byte reads in series. A descriptor request reads one 64-byte group. The
+table gives the reads with no directory entry kept. When the pages of each QP
+lie in a few 2 MiB regions, as in the rate cases, the four kept entries serve
+nearly every translation, and the reads fall to 6.7 M/s at minimum frames.
+
+A response formed in the lead waits in the emulator until its deadline. With
+the 2 µs lead, minimum frames keep 5.952 M/s x 2 µs = 12 translations and
+0.744 M/s x 2 µs = 1.5 descriptor groups waiting on average. The emulator has
+places for 16 translations and four groups, and a read starts only when its
+response has a place, so a burst above these depths delays reads but loses
+nothing.
 
 Path acks
 ---------
