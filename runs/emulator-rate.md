@@ -78,16 +78,25 @@ already held is skipped again.
 
 ## Results
 
-All rate figures come from `tests/tb/run_rates.sh behav CASE` with the pool
-at 448 and the probe wired in, neither committed. The probe measures its
-lateness against 25 µs, so its release figures do not apply to the posted
-case (descriptors 5 µs, translations 45 µs).
+All rate figures come from `tests/tb/run_rates.sh behav CASE` on 4281436
+with the pool at 448 and the probe wired in, neither committed. The probe
+measures its lateness against 25 µs, so its release figures do not apply to
+the cases with 5 µs descriptor and 45 µs translation delays.
 
 | Case | descriptors mean / max (µs) | translations mean / max (µs) | SDRAM reads | result |
 |---|---|---|---|---|
 | rate_minimum_frames | 25.19 / 25.68 | 25.02 / 25.70 | 12.17 M/s | 10047 passed, 0 failed |
 | rate_minimum_frames_posted | 5.19 / 5.42 | 45.02 / 45.02 | 11.69 M/s | 10041 passed, 0 failed |
 | rate_full_frames | 25.17 / 25.24 | 25.02 / 25.02 | 1.73 M/s | 8856 passed, 0 failed |
+| rate_one_qp | 25.21 / 25.48 | 25.02 / 25.66 | 9.78 M/s | 10034 passed, 0 failed |
+| rate_pages_in_step | 5.16 / 5.18 | 45.02 / 45.02 | 8.95 M/s | 9188 passed, 0 failed |
+| rate_pages_spread | 5.16 / 5.26 | 45.02 / 45.02 | 9.39 M/s | 11946 passed, 0 failed |
+| rate_one_qp_late | 25.16 / 25.16 | 25.02 / 25.02 | 9.15 M/s | 7355 passed, 0 failed |
+
+With the committed pool of 384 and no probe, `tests/tb/run_rates.sh behav
+rate_minimum_frames` also passed (10047 passed, 0 failed), with the same
+request-to-response figures and at most 384 of 384 pool entries in use. That
+case is still in the known misses, which this record does not change.
 
     probe xlat n=6548: release late mean -1761 max 0 ns; release to issue mean 75 max 1440; issue to response mean 1711 max 2000
     probe backlog max 0 mean -0.81; hold waits xlat 6656 desc 7534; most held xlat 16 desc beats 32; least credit 1
@@ -124,8 +133,7 @@ the last full-size netlist used 207 of the 208.
 * The 2 µs bound is not checked by the rate testbench. The figures above are
   read from its request-to-response line.
 * The rate cases were run once each in the behavioural build only, with the
-  pool at 448. The other rate cases, the ECP5 build and a run with the pool
-  at 384 were not run.
+  pool at 448. The ECP5 build of the rate cases was not run.
 * The ordering of requests across a write that lowers a delay below 2 µs was
   not tested. Requests then queued can be released up to the old lead early,
   which the hold covers.
