@@ -465,8 +465,8 @@ once the request's own delay has passed, never earlier, whatever the delays
 of other requests, so a late QP holds up no other QP. In the rate cases it
 comes at most 2 µs after the delay. Up to 384 requests are outstanding.
 
-A request is released, and its reads start, a lead time before its delay
-ends, and the response is held until the end. The lead is 2 µs, or the whole
+A request is released, and its reads start, at most a lead time before its
+delay ends, and the response is held until the end. The lead is 2 µs, or the whole
 microseconds of the shorter of desc_delay and xlat_delay when that is less,
 so that no request is already due when it is queued and releases follow the
 order of the deadlines. Requests whose delays end in the same microsecond are
@@ -475,8 +475,8 @@ order.
 
 Note that a request sees host memory as it is at its release. A PC write to a
 descriptor group or a page-table entry is seen by a request whose delay ends
-more than the lead after the write reaches SDRAM, and it may or may not be
-seen by one whose delay ends sooner. Every PC write to host memory also drops
+more than 2 µs after the write reaches SDRAM, and it may or may not be seen
+by one whose delay ends sooner. Every PC write to host memory also drops
 the kept directory entries.
 
 Reset
