@@ -466,11 +466,11 @@ of other requests, so a late QP holds up no other QP. In the rate cases it
 comes at most 2 µs after the delay. Up to 384 requests are outstanding.
 
 A request is released, and its reads start, at most a lead time before its
-delay ends, and the response is held until the end. The lead is 2 µs, or the whole
-microseconds of the shorter of desc_delay and xlat_delay when that is less,
-so that no request is already due when it is queued and releases follow the
-order of the deadlines. Requests whose delays end in the same microsecond are
-released in arrival order, and the responses of one type leave in release
+delay ends, and the response is held until the end. The lead is 2 µs, or the
+whole microseconds of the shorter of desc_delay and xlat_delay when that is
+less, so that no request is already due when it is queued and releases follow
+the order of the deadlines. Requests whose delays end in the same microsecond
+are released in arrival order, and the responses of one type leave in release
 order.
 
 Note that a request sees host memory as it is at its release. A PC write to a
