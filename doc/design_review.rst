@@ -84,7 +84,7 @@ Review of the plan
      - A shared pool of 448 descriptors matched by (qp, msn) adds to the eight
        slots, and posted descriptors are prefetched from a host ring of any
        depth. 328 descriptors cover one QP at minimum frames with 55 µs of
-       latency, and four QPs need 368 entries with their blocks.
+       latency, and four QPs need 353 entries with their blocks.
      - full-length runs rate_one_qp and rate_minimum_frames (``make rates``):
        minimum frames at line rate on one QP and on four QPs with 50 µs of
        total wait. No drop and no wait loss

@@ -421,7 +421,7 @@ head, a completion and an enable clear the mark.
    xj_valid     1      with xj_ready
    xj_pkt       10     packet number (first cell)
    xj_mid       12     message record: 0 to 2,047 direct slots, 2,048 to
-                       2,431 pool
+                       2,495 pool
    xj_qp        8
    xj_pd        4      protection domain, part of the cache key
    xj_dir       27     page directory of the QP's protection domain

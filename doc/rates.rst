@@ -199,11 +199,17 @@ lie in a few 2 MiB regions, as in the rate cases, the four kept entries serve
 nearly every translation, and the reads fall to 6.7 M/s at minimum frames.
 
 A response formed in the lead waits in the emulator until its deadline. With
-the 2 µs lead, minimum frames keep 5.952 M/s x 2 µs = 12 translations and
-0.744 M/s x 2 µs = 1.5 descriptor groups waiting on average. The emulator has
-places for 16 translations and four groups, and a read starts only when its
-response has a place, so a burst above these depths delays reads but loses
-nothing.
+the 2 µs lead, minimum frames keep 5.952 M/s x 2 µs = 12 translations waiting
+on average. Descriptor groups depend on the producer writes. A write for every
+eight or more aligned messages gives 0.744 M groups/s and 1.5 groups waiting,
+but the producer writes of the rate cases come every 5 µs of messages (7.44
+messages) and touch about 1.8 groups each, 1.44 M groups/s, so 2.9 groups wait
+on average and about 7 when four writes come together. The emulator has places
+for 16 translations and four groups, and a read starts only when its response
+has a place, so a burst above these depths delays reads but loses nothing.
+Reads waited for a place in 1.6% of the cycles of the four-QP minimum-frame
+case, and its answers still came within 2 µs of their delays
+(runs/emulator-rate.md).
 
 Path acks
 ---------
