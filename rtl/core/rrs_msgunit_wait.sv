@@ -169,8 +169,12 @@ module rrs_msgunit_wait
   } list_state_t;
 
   // limit holds the highest group after a fill that woke the qp while it
-  // was listed or walked, and a walk stops at the first packet at or past it
+  // was listed or walked, and a walk stops at the first packet at or past it.
+  // top is the highest group parked since the list was last empty, and mixed
+  // is set once a packet may lie behind one of a higher group
   typedef struct packed {
+    logic [6:0] top;
+    logic       mixed;
     logic [6:0] limit;
     logic floor_pending;
     logic wake_listed;
@@ -402,7 +406,7 @@ module rrs_msgunit_wait
   logic       walk_marker;
   cell_t      walk_ptr, walk_tail;
   logic [6:0] walk_group, walk_limit;
-  logic       walk_known, walk_limited, walk_again;
+  logic       walk_known, walk_limited, walk_again, walk_whole;
   logic [1:0] walk_turn;
   qp_t        age_qp;
   logic [3:0] age_pops;
@@ -430,28 +434,41 @@ module rrs_msgunit_wait
   logic       fresh_known;
   logic       park_back, park_after;
 
-  // a wake walk hands back the packets of the groups below its limit. the
-  // lists keep the order of arrival, which follows msn order but for the
-  // skew between ports, so the walk stops at the first packet at or past
-  // its limit and puts the rest back as one piece. a packet that arrived
-  // out of order behind that one is handed back by the next wake. the
-  // group of a list head is not kept, so such a packet is always handed
-  // back. a wake of the qp being walked raises the limit, and the qp goes to
-  // the back of the wake list as soon as the walk ends, so that a packet
-  // whose fill came just after the walk passed it waits for one short walk
-  // of each other qp at most
-  logic       walking_event, walk_stop;
+  // a whole walk links the packets that it keeps into a chain, which goes
+  // back like the rest of a walk that stops. the packets of a walk that park
+  // again go ahead of that chain and of the fresh packets, so their groups
+  // are checked against the highest of them and against the chain's first
+  logic       kept_valid, kept_mixed;
+  cell_t      kept_head, kept_tail;
+  logic [6:0] kept_group, kept_last;
+  logic       back_valid, follow_valid;
+  logic [6:0] back_top, follow_group;
+  logic       park_fresh, park_low, back_low;
+
+  // a wake walk hands back the packets of the groups below its limit. while
+  // the list is in msn order the walk stops at the first packet at or past
+  // the limit and puts the rest back as one piece. a list marked mixed is
+  // walked whole instead, and the packets at or past the limit are linked
+  // up again in their order without a replay. the group of a list head is
+  // not kept, so a walk always hands back its first packet. a wake of the
+  // qp being walked raises the limit, and the qp goes to the back of the
+  // wake list as soon as the walk ends, so that a packet whose fill came
+  // just after the walk passed it waits for one short walk of each other
+  // qp at most
+  logic       walking_event, walk_stop, walk_reached, walk_keep;
   logic [6:0] limit_new;
 
   assign walking_event = walk_active && ev_head.qp == walk_qp;
-  assign walk_stop     = walk_limited && walk_known && group_ge(walk_group, walk_limit);
+  assign walk_reached  = walk_limited && walk_known && group_ge(walk_group, walk_limit);
+  assign walk_stop     = walk_reached && !walk_whole;
 
   // the next step follows at once while nothing else waits for the state
   // machine, which takes two cycles a packet instead of three
   logic walk_on;
 
   assign walk_on = !ev_valid && !ev_out_valid && !marker_due && walk_turn != 2'd3
-                && !(walk_limited && links_rdata.known && group_ge(links_rdata.group, walk_limit));
+                && !(walk_limited && !walk_whole && links_rdata.known
+                     && group_ge(links_rdata.group, walk_limit));
 
   // the packets of a walk that has not ended still wait, and a fill of
   // their qp must wake them
@@ -467,6 +484,12 @@ module rrs_msgunit_wait
 
   assign park_back  = ev_head.walked && insert_on && ev_head.qp == insert_qp;
   assign park_after = park_back && insert_valid;
+
+  // order checks of a park
+  assign park_fresh = !park_back && !state_now.waiting && !(insert_on && ev_head.qp == insert_qp);
+  assign park_low   = !group_ge(ev_head.group, marks_now.top);
+  assign back_low   = (back_valid && !group_ge(ev_head.group, back_top))
+                   || (follow_valid && !group_ge(follow_group, ev_head.group));
 
   // a walk starts only once every packet of the one before has come back,
   // which takes the three cycles from a replay's issue to its event
@@ -557,6 +580,14 @@ module rrs_msgunit_wait
         marks_new.init    = 1'b1;
         marks_new.aging   = 1'b1;
         age_push = !marks_now.aging;
+        if (park_fresh) begin
+          marks_new.top   = ev_head.group;
+          marks_new.mixed = 1'b0;
+        end else begin
+          marks_new.top = group_max(marks_now.top, ev_head.group);
+          if (park_back ? back_low : park_low)
+            marks_new.mixed = 1'b1;
+        end
       end
 
       S_RESOLVE: begin
@@ -565,9 +596,11 @@ module rrs_msgunit_wait
         marks_new.init    = 1'b1;
       end
 
+      // the walk takes the list and its disorder with it
       S_WALK_HEAD: begin
         flag_we = 1'b1;
         state_new.waiting = 1'b0;
+        marks_new.mixed   = 1'b0;
       end
 
       S_SPLICE: begin
@@ -576,6 +609,8 @@ module rrs_msgunit_wait
         marks_new.init    = 1'b1;
         marks_new.aging   = 1'b1;
         age_push = !marks_now.aging;
+        if (kept_mixed || (back_valid && !group_ge(walk_group, back_top)))
+          marks_new.mixed = 1'b1;
       end
 
       S_WALK_END: begin
@@ -622,6 +657,7 @@ module rrs_msgunit_wait
 
   assign walk_age  = now_us - stamps_rdata[15:0];
   assign walk_aged = walk_age >= {9'd0, wait_limit};
+  assign walk_keep = walk_reached && walk_whole && !walk_aged;
 
   always_comb begin
     ev_pop        = 1'b0;
@@ -717,7 +753,11 @@ module rrs_msgunit_wait
       end
 
       S_WALK_ISSUE: begin
-        if (read_room) begin
+        if (walk_keep) begin
+          links_we    = kept_valid;
+          links_waddr = kept_tail;
+          links_wdata = '{known: 1'b1, group: walk_group, next: walk_ptr};
+        end else if (read_room) begin
           pt_req_valid  = 1'b1;
           pt_pkt        = walk_ptr;
           side_in_valid = pt_req_ready;
@@ -807,6 +847,17 @@ module rrs_msgunit_wait
       walk_limit    <= '0;
       walk_limited  <= 1'b0;
       walk_again    <= 1'b0;
+      walk_whole    <= 1'b0;
+      kept_valid    <= 1'b0;
+      kept_mixed    <= 1'b0;
+      kept_head     <= '0;
+      kept_tail     <= '0;
+      kept_group    <= '0;
+      kept_last     <= '0;
+      back_valid    <= 1'b0;
+      back_top      <= '0;
+      follow_valid  <= 1'b0;
+      follow_group  <= '0;
       change_valid  <= 1'b0;
       change_qp     <= '0;
       change_waiting <= 1'b0;
@@ -845,13 +896,14 @@ module rrs_msgunit_wait
             walk_turn <= walk_turn + 2'd1;
             if (walk_stop)
               state <= S_SPLICE_READ;
-            else if (read_room && pt_req_ready)
+            else if ((read_room && pt_req_ready) || (walk_reached && walk_whole))
               state <= S_WALK_READ;
           end else if (walk_start) begin
             walk_qp       <= flag_qp;
             walk_marker   <= marks_now.floor_pending;
             walk_limited  <= !marks_now.floor_pending;
             walk_limit    <= marks_now.limit;
+            walk_whole    <= marks_now.mixed && !marks_now.floor_pending;
             walk_again    <= 1'b0;
             state         <= S_WALK_HEAD;
           end else if (age_visit) begin
@@ -866,6 +918,8 @@ module rrs_msgunit_wait
         S_PARK: begin
           parked <= parked + 1'b1;
           if (park_back) begin
+            back_valid   <= 1'b1;
+            back_top     <= back_valid ? group_max(back_top, ev_head.group) : ev_head.group;
             insert_valid <= 1'b1;
             insert_tail  <= ev_head.pkt;
             if (!insert_valid) begin
@@ -903,6 +957,10 @@ module rrs_msgunit_wait
             insert_qp      <= walk_qp;
             insert_valid   <= 1'b0;
             fresh_valid    <= 1'b0;
+            kept_valid     <= 1'b0;
+            kept_mixed     <= 1'b0;
+            back_valid     <= 1'b0;
+            follow_valid   <= 1'b0;
             state <= S_IDLE;
           end else begin
             // an empty list still answers a floor walk with its marker
@@ -916,9 +974,31 @@ module rrs_msgunit_wait
 
         S_WALK_ISSUE: begin
           // one packet per visit, so events are never held up behind a walk
-          if (read_room && pt_req_ready) begin
-            parked <= parked - 1'b1;
-            if (walk_ptr == walk_tail) begin
+          if (walk_keep || (read_room && pt_req_ready)) begin
+            if (walk_keep) begin
+              kept_valid <= 1'b1;
+              kept_tail  <= walk_ptr;
+              kept_last  <= walk_group;
+              if (!kept_valid) begin
+                kept_head  <= walk_ptr;
+                kept_group <= walk_group;
+              end else if (!group_ge(walk_group, kept_last)) begin
+                kept_mixed <= 1'b1;
+              end
+            end else begin
+              parked <= parked - 1'b1;
+            end
+            if (walk_ptr == walk_tail && (walk_keep || kept_valid)) begin
+              // the kept chain goes back as the rest of the walk
+              if (kept_valid) begin
+                walk_ptr   <= kept_head;
+                walk_group <= kept_group;
+              end
+              walk_known <= 1'b1;
+              if (!walk_keep)
+                walk_tail <= kept_tail;
+              state <= S_SPLICE_READ;
+            end else if (walk_ptr == walk_tail) begin
               marker_due  <= walk_marker;
               walk_active <= 1'b0;
               state <= S_WALK_END;
@@ -947,7 +1027,9 @@ module rrs_msgunit_wait
         // the rest of the walk counts as parked since the walk began, so the
         // packets of the walk that park again go ahead of it
         S_SPLICE: begin
-          walk_active <= 1'b0;
+          walk_active  <= 1'b0;
+          follow_valid <= 1'b1;
+          follow_group <= walk_group;
           if (!state_now.waiting) begin
             insert_valid   <= 1'b0;
             change_valid   <= 1'b1;

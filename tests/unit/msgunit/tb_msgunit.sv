@@ -1611,6 +1611,86 @@ module tb_msgunit;
     end_case("doorbell_at_frame");
   endtask
 
+  function automatic int open_of(int qp);
+    int count;
+    count = 0;
+    foreach (p_open[n])
+      if (p_open[n] && table_of[n].qp == qp_t'(qp))
+        count++;
+    return count;
+  endfunction
+
+  // msn 8 arrives on a skewed path behind packets of later groups. qp 240
+  // never posts group 2, qp 241 posts it late, and qp 242 posts groups 2
+  // and 3 late after a packet of group 3 has parked ahead of group 2
+  task automatic case_skewed_park();
+    int qps [$], order [$];
+    start_case("skewed_park");
+    wait_limit = 7'd120;
+    qps = '{240, 241, 242};
+    foreach (qps[i]) begin
+      qp_setup(qps[i], 110000 + 100 * i, 8, 5, 9, 1000);
+      for (int m = 8; m < 32; m++) begin
+        post(qps[i], m, 32'h3800000 + qps[i] * 32'h10000 + m * 32'h400, 1024);
+        define_message(qps[i], m, 110000 + 100 * i + m - 8, 512);
+      end
+      producer(qps[i], 16);
+    end
+
+    order = '{9, 10, 11, 12, 13, 14, 15, 16, 8};
+    foreach (order[j]) begin
+      send(240, order[j], 0, order[j] == 16 ? EXP_WAIT : EXP_PLACED);
+      repeat (8) @(posedge clk);
+    end
+    order = '{9, 10, 11, 12, 13, 14, 15, 16, 17, 8, 18};
+    foreach (order[j]) begin
+      send(241, order[j], 0, EXP_PLACED);
+      repeat (8) @(posedge clk);
+    end
+    order = '{9, 10, 11, 12, 13, 14, 15, 24, 16, 8, 17};
+    foreach (order[j]) begin
+      send(242, order[j], 0, EXP_PLACED);
+      repeat (8) @(posedge clk);
+    end
+
+    // the fills of group 1 come 20 us after the doorbell
+    wait_us(30);
+    if (open_of(240) != 1 || open_of(241) != 3 || open_of(242) != 3)
+      fail($sformatf("packets open after the fills of group 1: %0d, %0d and %0d, expected 1, 3 and 3",
+                     open_of(240), open_of(241), open_of(242)));
+
+    producer(241, 24);
+    producer(242, 32);
+    for (int m = 18; m < 32; m++) begin
+      if (m > 18 && m < 24)
+        send(241, m, 0, EXP_PLACED);
+      if (m != 24)
+        send(242, m, 0, EXP_PLACED);
+      repeat (8) @(posedge clk);
+    end
+    wait_us(30);
+    if (open_of(241) != 0 || open_of(242) != 0)
+      fail($sformatf("packets open after the fills of groups 2 and 3: %0d and %0d, expected none",
+                     open_of(241), open_of(242)));
+
+    settle(qps, 200000);
+    foreach (qps[i])
+      reg_write(qreg(qps[i], 0), 0);
+    wait_limit = 7'd60;
+    end_case("skewed_park");
+  endtask
+
+  // this case runs from an initial block of its own, because the block that
+  // calls every other case is near the size at which Verilator splits it and
+  // then loses the join of a fork
+  bit skewed_go, skewed_done;
+
+  initial begin
+    wait (skewed_go);
+    case_skewed_park();
+    skewed_done = 1'b1;
+  end
+
   // +debug lists every operation the unit executes
   bit debug;
   always @(posedge clk)
@@ -1641,6 +1721,8 @@ module tb_msgunit;
     case_message_lost();
     case_few_pending();
     case_late_descriptor();
+    skewed_go = 1'b1;
+    wait (skewed_done);
     case_host_late();
     case_early_doorbell();
     case_no_descriptors();
