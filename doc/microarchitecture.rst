@@ -373,17 +373,30 @@ entered the queue. Ageing visits the heads of the lists, and a walk also marks
 the packets past their wait limit. Such a packet is discarded as a wait loss.
 
 A wake carries the group after the last descriptor of its response, and the
-QP keeps the highest such limit until its walk starts. A wake walk hands back
-the packets up to the first one whose group is at or past the limit, and puts
-that one and the rest of the list back in one piece. A floor walk hands back
+QP keeps the highest such limit until its walk starts. A floor walk hands back
 every packet. The link word of a parked packet holds the next packet and the
 low seven group bits of its msn, which span the 50 groups that a QP's
 descriptors can cover. The group of a list head is not kept, so a walk always
-hands back its first packet. Lists keep the order of arrival, so a packet that
-arrived out of msn order behind the packet where a walk stopped waits for the
-next wake of its QP. A wake of the QP being walked raises the limit, and the QP
-goes to the back of the queue when the walk ends. A walk step takes two cycles
-while no event waits, and every fourth turn goes to an age visit.
+hands back its first packet. A wake of the QP being walked raises the limit,
+and the QP goes to the back of the queue when the walk ends. A walk step takes
+two cycles while no event waits, and every fourth turn goes to an age visit.
+
+Lists keep the order of arrival, which is msn order but for the skew between
+paths. While a list is in msn order, a wake walk hands back the packets up to
+the first one whose group is at or past the limit, and puts that one and the
+rest of the list back in one piece. Every QP keeps, in distributed RAM, the
+highest group parked since its list was last empty and a mark that the list
+may be out of order. A packet that parks below that group sets the mark. A
+wake walk of a marked list goes through the whole list. It hands back every
+packet of a group below the limit, together with the first packet and every
+packet past its wait limit, and links the others into a chain in their order
+without a replay. The chain then goes back as the rest of a walk that stops
+would. The walk clears the mark when it takes the list and sets it again if
+the chain is out of order. A packet of a walk that parks again sets the mark
+if its group is below that of a packet of the same walk that parked again
+before it, or above the group of the first packet put back. A list in order
+is therefore walked only to its limit, and a list out of order is walked whole
+at each wake until what a walk puts back is in order.
 
 A packet without a record that ageing or a walk finds past its limit, or that
 a floor walk hands back, first takes a pool entry that holds the record alone,
@@ -401,7 +414,10 @@ received, and no noted message is declared lost. A packet that finds every
 note taken parks again. A packet whose free block was taken by the operation just ahead of it
 parks again and is tried at the next visit. A walk puts the packets that park
 again ahead of those that parked while it ran, so each list stays in order of
-arrival and ageing looks only at its head.
+arrival and ageing looks only at its head. The exception is a packet of a
+whole walk that parks again while its descriptor is still missing (a partly
+posted group). It goes ahead of the chain, which may hold older packets, and
+those are discarded late by at most the time between the two arrivals.
 
 The search for lost messages of a QP with packets parked without a record
 declares a message lost only while the QP's floor lies at or above the next
