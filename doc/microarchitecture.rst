@@ -375,7 +375,7 @@ the packets past their wait limit. Such a packet is discarded as a wait loss.
 A wake carries the group after the last descriptor of its response, and the
 QP keeps the highest such limit until its walk starts. A floor walk hands back
 every packet. The link word of a parked packet holds the next packet and the
-low seven group bits of its msn, which span the 50 groups that a QP's
+low seven group bits of its msn, which span the 58 groups that a QP's
 descriptors can cover. The group of a list head is not kept, so a walk always
 hands back its first packet. A wake of the QP being walked raises the limit,
 and the QP goes to the back of the queue when the walk ends. A walk step takes
@@ -401,9 +401,9 @@ at each wake until what a walk puts back is in order.
 A packet without a record that ageing or a walk finds past its limit, or that
 a floor walk hands back, first takes a pool entry that holds the record alone,
 in the block of its group or in a free block, so that its message counts it as
-received (and discarded). The entry must lie within 392 msns of the QP's next
+received (and discarded). The entry must lie within 456 msns of the QP's next
 message. When no entry can be taken, because no block is free, the msn lies
-392 or more past next, or another block of the QP holds the low group bits of
+456 or more past next, or another block of the QP holds the low group bits of
 its group, the packet writes a note of its QP, msn, first PSN and message
 length into a table of eight and is discarded as a wait loss, so that an
 overload cannot hold its cells for good. A note operation, offered in turn at
