@@ -57,6 +57,19 @@ module rrs_msgunit_wait
     return !d[6];
   endfunction
 
+  // groups by which low lies below high, 3 for three or more
+  function automatic logic [1:0] drop_of(input logic [6:0] high, input logic [6:0] low);
+    logic [6:0] d;
+    d = high - low;
+    if (group_ge(low, high))
+      return 2'd0;
+    return (d > 7'd2) ? 2'd3 : d[1:0];
+  endfunction
+
+  function automatic logic [1:0] drop_max(input logic [1:0] a, input logic [1:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
   typedef struct packed {
     logic        marker;
     qp_t         qp;
@@ -169,12 +182,12 @@ module rrs_msgunit_wait
   } list_state_t;
 
   // limit holds the highest group after a fill that woke the qp while it
-  // was listed or walked, and a walk stops at the first packet at or past it.
-  // top is the highest group parked since the list was last empty, and mixed
-  // is set once a packet may lie behind one of a higher group
+  // was listed or walked. top is the highest group parked since the list was
+  // last empty, and no packet lies more than drop groups below one ahead of
+  // it. a drop of 3 stands for any, and its next wake walks the whole list
   typedef struct packed {
     logic [6:0] top;
-    logic       mixed;
+    logic [1:0] drop;
     logic [6:0] limit;
     logic floor_pending;
     logic wake_listed;
@@ -407,6 +420,7 @@ module rrs_msgunit_wait
   cell_t      walk_ptr, walk_tail;
   logic [6:0] walk_group, walk_limit;
   logic       walk_known, walk_limited, walk_again, walk_whole;
+  logic [1:0] walk_drop;
   logic [1:0] walk_turn;
   qp_t        age_qp;
   logic [3:0] age_pops;
@@ -434,33 +448,36 @@ module rrs_msgunit_wait
   logic       fresh_known;
   logic       park_back, park_after;
 
-  // a whole walk links the packets that it keeps into a chain, which goes
-  // back like the rest of a walk that stops. the packets of a walk that park
-  // again go ahead of that chain and of the fresh packets, so their groups
-  // are checked against the highest of them and against the chain's first
-  logic       kept_valid, kept_mixed;
+  // a walk links the packets at or past its limit that it passes into a
+  // chain, which goes back ahead of the rest of the walk. the packets of a
+  // walk that park again go ahead of that chain and of the fresh packets, so
+  // their groups are checked against the highest of them and against the
+  // first packet put back
+  logic       kept_valid;
   cell_t      kept_head, kept_tail;
-  logic [6:0] kept_group, kept_last;
+  logic [6:0] kept_group, kept_top;
+  logic [1:0] kept_drop;
   logic       back_valid, follow_valid;
   logic [6:0] back_top, follow_group;
-  logic       park_fresh, park_low, back_low;
+  logic       park_fresh;
 
-  // a wake walk hands back the packets of the groups below its limit. while
-  // the list is in msn order the walk stops at the first packet at or past
-  // the limit and puts the rest back as one piece. a list marked mixed is
-  // walked whole instead, and the packets at or past the limit are linked
-  // up again in their order without a replay. the group of a list head is
-  // not kept, so a walk always hands back its first packet. a wake of the
-  // qp being walked raises the limit, and the qp goes to the back of the
-  // wake list as soon as the walk ends, so that a packet whose fill came
-  // just after the walk passed it waits for one short walk of each other
-  // qp at most
+  // a wake walk hands back the packets of the groups below its limit. it
+  // stops at the first packet at or past the limit plus the drop of its
+  // list, since none behind that one can lie below the limit, and puts the
+  // rest back as one piece. the packets that it passes at or past the limit
+  // are linked up again in their order without a replay. the group of a list
+  // head is not kept, so a walk always hands back its first packet. a wake
+  // of the qp being walked raises the limit, and the qp goes to the back of
+  // the wake list as soon as the walk ends, so that a packet whose fill came
+  // just after the walk passed it waits for one short walk of each other qp
+  // at most
   logic       walking_event, walk_stop, walk_reached, walk_keep;
-  logic [6:0] limit_new;
+  logic [6:0] limit_new, walk_end_group;
 
-  assign walking_event = walk_active && ev_head.qp == walk_qp;
-  assign walk_reached  = walk_limited && walk_known && group_ge(walk_group, walk_limit);
-  assign walk_stop     = walk_reached && !walk_whole;
+  assign walking_event  = walk_active && ev_head.qp == walk_qp;
+  assign walk_end_group = walk_limit + 7'(walk_drop);
+  assign walk_reached   = walk_limited && walk_known && group_ge(walk_group, walk_limit);
+  assign walk_stop      = walk_limited && !walk_whole && walk_known && group_ge(walk_group, walk_end_group);
 
   // the next step follows at once while nothing else waits for the state
   // machine, which takes two cycles a packet instead of three
@@ -468,7 +485,7 @@ module rrs_msgunit_wait
 
   assign walk_on = !ev_valid && !ev_out_valid && !marker_due && walk_turn != 2'd3
                 && !(walk_limited && !walk_whole && links_rdata.known
-                     && group_ge(links_rdata.group, walk_limit));
+                     && group_ge(links_rdata.group, walk_end_group));
 
   // the packets of a walk that has not ended still wait, and a fill of
   // their qp must wake them
@@ -486,10 +503,12 @@ module rrs_msgunit_wait
   assign park_after = park_back && insert_valid;
 
   // order checks of a park
+  logic [1:0] park_drop, back_drop;
+
   assign park_fresh = !park_back && !state_now.waiting && !(insert_on && ev_head.qp == insert_qp);
-  assign park_low   = !group_ge(ev_head.group, marks_now.top);
-  assign back_low   = (back_valid && !group_ge(ev_head.group, back_top))
-                   || (follow_valid && !group_ge(follow_group, ev_head.group));
+  assign park_drop  = drop_of(marks_now.top, ev_head.group);
+  assign back_drop  = drop_max(back_valid ? drop_of(back_top, ev_head.group) : 2'd0,
+                               follow_valid ? drop_of(ev_head.group, follow_group) : 2'd0);
 
   // a walk starts only once every packet of the one before has come back,
   // which takes the three cycles from a replay's issue to its event
@@ -581,12 +600,11 @@ module rrs_msgunit_wait
         marks_new.aging   = 1'b1;
         age_push = !marks_now.aging;
         if (park_fresh) begin
-          marks_new.top   = ev_head.group;
-          marks_new.mixed = 1'b0;
+          marks_new.top  = ev_head.group;
+          marks_new.drop = 2'd0;
         end else begin
-          marks_new.top = group_max(marks_now.top, ev_head.group);
-          if (park_back ? back_low : park_low)
-            marks_new.mixed = 1'b1;
+          marks_new.top  = group_max(marks_now.top, ev_head.group);
+          marks_new.drop = drop_max(marks_now.drop, park_back ? back_drop : park_drop);
         end
       end
 
@@ -596,11 +614,12 @@ module rrs_msgunit_wait
         marks_new.init    = 1'b1;
       end
 
-      // the walk takes the list and its disorder with it
+      // a walk that takes every packet in hand takes the disorder with it
       S_WALK_HEAD: begin
         flag_we = 1'b1;
         state_new.waiting = 1'b0;
-        marks_new.mixed   = 1'b0;
+        if (walk_whole || !walk_limited)
+          marks_new.drop = 2'd0;
       end
 
       S_SPLICE: begin
@@ -609,8 +628,8 @@ module rrs_msgunit_wait
         marks_new.init    = 1'b1;
         marks_new.aging   = 1'b1;
         age_push = !marks_now.aging;
-        if (kept_mixed || (back_valid && !group_ge(walk_group, back_top)))
-          marks_new.mixed = 1'b1;
+        marks_new.drop = drop_max(marks_now.drop,
+                                  drop_max(kept_drop, back_valid ? drop_of(back_top, walk_group) : 2'd0));
       end
 
       S_WALK_END: begin
@@ -657,7 +676,7 @@ module rrs_msgunit_wait
 
   assign walk_age  = now_us - stamps_rdata[15:0];
   assign walk_aged = walk_age >= {9'd0, wait_limit};
-  assign walk_keep = walk_reached && walk_whole && !walk_aged;
+  assign walk_keep = walk_reached && !walk_aged;
 
   always_comb begin
     ev_pop        = 1'b0;
@@ -711,7 +730,12 @@ module rrs_msgunit_wait
               ev_pop = 1'b1;
           endcase
         end else if (walk_step) begin
-          // the walk resumes through S_WALK_READ
+          // the chain goes back ahead of the packet where the walk stops
+          if (walk_stop && kept_valid) begin
+            links_we    = 1'b1;
+            links_waddr = kept_tail;
+            links_wdata = '{known: 1'b1, group: walk_group, next: walk_ptr};
+          end
         end else if (walk_start) begin
           heads_re    = 1'b1;
         end else if (age_visit) begin
@@ -848,12 +872,13 @@ module rrs_msgunit_wait
       walk_limited  <= 1'b0;
       walk_again    <= 1'b0;
       walk_whole    <= 1'b0;
+      walk_drop     <= '0;
       kept_valid    <= 1'b0;
-      kept_mixed    <= 1'b0;
       kept_head     <= '0;
       kept_tail     <= '0;
       kept_group    <= '0;
-      kept_last     <= '0;
+      kept_top      <= '0;
+      kept_drop     <= '0;
       back_valid    <= 1'b0;
       back_top      <= '0;
       follow_valid  <= 1'b0;
@@ -894,16 +919,22 @@ module rrs_msgunit_wait
             endcase
           end else if (walk_step) begin
             walk_turn <= walk_turn + 2'd1;
-            if (walk_stop)
+            if (walk_stop) begin
+              if (kept_valid) begin
+                walk_ptr   <= kept_head;
+                walk_group <= kept_group;
+              end
               state <= S_SPLICE_READ;
-            else if ((read_room && pt_req_ready) || (walk_reached && walk_whole))
+            end else if ((read_room && pt_req_ready) || walk_reached) begin
               state <= S_WALK_READ;
+            end
           end else if (walk_start) begin
             walk_qp       <= flag_qp;
             walk_marker   <= marks_now.floor_pending;
             walk_limited  <= !marks_now.floor_pending;
             walk_limit    <= marks_now.limit;
-            walk_whole    <= marks_now.mixed && !marks_now.floor_pending;
+            walk_whole    <= marks_now.drop == 2'd3 && !marks_now.floor_pending;
+            walk_drop     <= marks_now.drop;
             walk_again    <= 1'b0;
             state         <= S_WALK_HEAD;
           end else if (age_visit) begin
@@ -958,7 +989,6 @@ module rrs_msgunit_wait
             insert_valid   <= 1'b0;
             fresh_valid    <= 1'b0;
             kept_valid     <= 1'b0;
-            kept_mixed     <= 1'b0;
             back_valid     <= 1'b0;
             follow_valid   <= 1'b0;
             state <= S_IDLE;
@@ -978,12 +1008,13 @@ module rrs_msgunit_wait
             if (walk_keep) begin
               kept_valid <= 1'b1;
               kept_tail  <= walk_ptr;
-              kept_last  <= walk_group;
+              kept_top   <= kept_valid ? group_max(kept_top, walk_group) : walk_group;
               if (!kept_valid) begin
                 kept_head  <= walk_ptr;
                 kept_group <= walk_group;
-              end else if (!group_ge(walk_group, kept_last)) begin
-                kept_mixed <= 1'b1;
+                kept_drop  <= 2'd0;
+              end else begin
+                kept_drop  <= drop_max(kept_drop, drop_of(kept_top, walk_group));
               end
             end else begin
               parked <= parked - 1'b1;
