@@ -382,21 +382,24 @@ and the QP goes to the back of the queue when the walk ends. A walk step takes
 two cycles while no event waits, and every fourth turn goes to an age visit.
 
 Lists keep the order of arrival, which is msn order but for the skew between
-paths. While a list is in msn order, a wake walk hands back the packets up to
-the first one whose group is at or past the limit, and puts that one and the
-rest of the list back in one piece. Every QP keeps, in distributed RAM, the
-highest group parked since its list was last empty and a mark that the list
-may be out of order. A packet that parks below that group sets the mark. A
-wake walk of a marked list goes through the whole list. It hands back every
-packet of a group below the limit, together with the first packet and every
-packet past its wait limit, and links the others into a chain in their order
-without a replay. The chain then goes back as the rest of a walk that stops
-would. The walk clears the mark when it takes the list and sets it again if
-the chain is out of order. A packet of a walk that parks again sets the mark
-if its group is below that of a packet of the same walk that parked again
-before it, or above the group of the first packet put back. A list in order
-is therefore walked only to its limit, and a list out of order is walked whole
-at each wake until what a walk puts back is in order.
+paths. Every QP keeps, in distributed RAM, the highest group parked since its
+list was last empty and a drop of 0 to 3, and no packet on the list lies more
+than drop groups below a packet ahead of it. A packet that parks below the
+highest group raises the drop to at least its distance below that group. A
+packet of a walk that parks again raises the drop to at least its distance
+below the highest packet of the same walk that parked again before it, and to
+at least the distance by which it lies above the first packet put back. A drop of 3 stands for three groups or
+more.
+
+A wake walk hands back the packets of groups below the limit and stops at the
+first packet at or past the limit plus the drop, since no packet behind that
+one can lie below the limit. It puts that packet and the rest of the list back
+in one piece. The packets that it passes at or past the limit are linked into
+a chain in their order without a replay, and the chain goes back ahead of the
+rest. A walk of a list in msn order therefore stops at its limit. A wake walk
+with a drop of 3 goes through the whole list, and a whole walk or a floor walk
+sets the drop to 0 when it takes the list and raises it again from the chain
+and from the packets that park during the walk.
 
 A packet without a record that ageing or a walk finds past its limit, or that
 a floor walk hands back, first takes a pool entry that holds the record alone,
@@ -414,10 +417,11 @@ received, and no noted message is declared lost. A packet that finds every
 note taken parks again. A packet whose free block was taken by the operation just ahead of it
 parks again and is tried at the next visit. A walk puts the packets that park
 again ahead of those that parked while it ran, so each list stays in order of
-arrival and ageing looks only at its head. The exception is a packet of a
-whole walk that parks again while its descriptor is still missing (a partly
-posted group). It goes ahead of the chain, which may hold older packets, and
-those are discarded late by at most the time between the two arrivals.
+arrival and ageing looks only at its head. The exception is a packet that a
+walk hands back from behind a packet of its chain and that parks again because
+its descriptor is still missing (a partly posted group). It goes ahead of the
+chain, whose older packets are then discarded late by at most the time between
+the two arrivals.
 
 The search for lost messages of a QP with packets parked without a record
 declares a message lost only while the QP's floor lies at or above the next
