@@ -57,16 +57,19 @@ module rrs_msgunit_wait
     return !d[6];
   endfunction
 
-  // groups by which low lies below high, 3 for three or more
-  function automatic logic [1:0] drop_of(input logic [6:0] high, input logic [6:0] low);
+  // groups by which low lies below high, DROP_ANY for that many or more
+  typedef logic [2:0] drop_t;
+  localparam drop_t DROP_ANY = 3'd7;
+
+  function automatic drop_t drop_of(input logic [6:0] high, input logic [6:0] low);
     logic [6:0] d;
     d = high - low;
     if (group_ge(low, high))
-      return 2'd0;
-    return (d > 7'd2) ? 2'd3 : d[1:0];
+      return '0;
+    return (d >= 7'(DROP_ANY)) ? DROP_ANY : d[2:0];
   endfunction
 
-  function automatic logic [1:0] drop_max(input logic [1:0] a, input logic [1:0] b);
+  function automatic drop_t drop_max(input drop_t a, input drop_t b);
     return (a > b) ? a : b;
   endfunction
 
@@ -184,10 +187,11 @@ module rrs_msgunit_wait
   // limit holds the highest group after a fill that woke the qp while it
   // was listed or walked. top is the highest group parked since the list was
   // last empty, and no packet lies more than drop groups below one ahead of
-  // it. a drop of 3 stands for any, and its next wake walks the whole list
+  // it. a drop of DROP_ANY stands for any, and its next wake walks the
+  // whole list
   typedef struct packed {
     logic [6:0] top;
-    logic [1:0] drop;
+    drop_t      drop;
     logic [6:0] limit;
     logic floor_pending;
     logic wake_listed;
@@ -420,7 +424,7 @@ module rrs_msgunit_wait
   cell_t      walk_ptr, walk_tail;
   logic [6:0] walk_group, walk_limit;
   logic       walk_known, walk_limited, walk_again, walk_whole;
-  logic [1:0] walk_drop;
+  drop_t      walk_drop;
   logic [1:0] walk_turn;
   qp_t        age_qp;
   logic [3:0] age_pops;
@@ -456,7 +460,7 @@ module rrs_msgunit_wait
   logic       kept_valid;
   cell_t      kept_head, kept_tail;
   logic [6:0] kept_group, kept_top;
-  logic [1:0] kept_drop;
+  drop_t      kept_drop;
   logic       back_valid, follow_valid;
   logic [6:0] back_top, follow_group;
   logic       park_fresh;
@@ -503,12 +507,12 @@ module rrs_msgunit_wait
   assign park_after = park_back && insert_valid;
 
   // order checks of a park
-  logic [1:0] park_drop, back_drop;
+  drop_t      park_drop, back_drop;
 
   assign park_fresh = !park_back && !state_now.waiting && !(insert_on && ev_head.qp == insert_qp);
   assign park_drop  = drop_of(marks_now.top, ev_head.group);
-  assign back_drop  = drop_max(back_valid ? drop_of(back_top, ev_head.group) : 2'd0,
-                               follow_valid ? drop_of(ev_head.group, follow_group) : 2'd0);
+  assign back_drop  = drop_max(back_valid ? drop_of(back_top, ev_head.group) : '0,
+                               follow_valid ? drop_of(ev_head.group, follow_group) : '0);
 
   // a walk starts only once every packet of the one before has come back,
   // which takes the three cycles from a replay's issue to its event
@@ -601,7 +605,7 @@ module rrs_msgunit_wait
         age_push = !marks_now.aging;
         if (park_fresh) begin
           marks_new.top  = ev_head.group;
-          marks_new.drop = 2'd0;
+          marks_new.drop = '0;
         end else begin
           marks_new.top  = group_max(marks_now.top, ev_head.group);
           marks_new.drop = drop_max(marks_now.drop, park_back ? back_drop : park_drop);
@@ -619,7 +623,7 @@ module rrs_msgunit_wait
         flag_we = 1'b1;
         state_new.waiting = 1'b0;
         if (walk_whole || !walk_limited)
-          marks_new.drop = 2'd0;
+          marks_new.drop = '0;
       end
 
       S_SPLICE: begin
@@ -629,7 +633,7 @@ module rrs_msgunit_wait
         marks_new.aging   = 1'b1;
         age_push = !marks_now.aging;
         marks_new.drop = drop_max(marks_now.drop,
-                                  drop_max(kept_drop, back_valid ? drop_of(back_top, walk_group) : 2'd0));
+                                  drop_max(kept_drop, back_valid ? drop_of(back_top, walk_group) : '0));
       end
 
       S_WALK_END: begin
@@ -933,7 +937,7 @@ module rrs_msgunit_wait
             walk_marker   <= marks_now.floor_pending;
             walk_limited  <= !marks_now.floor_pending;
             walk_limit    <= marks_now.limit;
-            walk_whole    <= marks_now.drop == 2'd3 && !marks_now.floor_pending;
+            walk_whole    <= marks_now.drop == DROP_ANY && !marks_now.floor_pending;
             walk_drop     <= marks_now.drop;
             walk_again    <= 1'b0;
             state         <= S_WALK_HEAD;
@@ -1012,7 +1016,7 @@ module rrs_msgunit_wait
               if (!kept_valid) begin
                 kept_head  <= walk_ptr;
                 kept_group <= walk_group;
-                kept_drop  <= 2'd0;
+                kept_drop  <= '0;
               end else begin
                 kept_drop  <= drop_max(kept_drop, drop_of(kept_top, walk_group));
               end
