@@ -383,23 +383,24 @@ two cycles while no event waits, and every fourth turn goes to an age visit.
 
 Lists keep the order of arrival, which is msn order but for the skew between
 paths. Every QP keeps, in distributed RAM, the highest group parked since its
-list was last empty and a drop of 0 to 3, and no packet on the list lies more
+list was last empty and a drop of 0 to 7, and no packet on the list lies more
 than drop groups below a packet ahead of it. A packet that parks below the
 highest group raises the drop to at least its distance below that group. A
 packet of a walk that parks again raises the drop to at least its distance
 below the highest packet of the same walk that parked again before it, and to
-at least the distance by which it lies above the first packet put back. A drop of 3 stands for three groups or
-more.
+at least the distance by which it lies above the first packet put back. A drop
+of 7 stands for seven groups or more.
 
 A wake walk hands back the packets of groups below the limit and stops at the
 first packet at or past the limit plus the drop, since no packet behind that
 one can lie below the limit. It puts that packet and the rest of the list back
 in one piece. The packets that it passes at or past the limit are linked into
 a chain in their order without a replay, and the chain goes back ahead of the
-rest. A walk of a list in msn order therefore stops at its limit. A wake walk
-with a drop of 3 goes through the whole list, and a whole walk or a floor walk
-sets the drop to 0 when it takes the list and raises it again from the chain
-and from the packets that park during the walk.
+rest. A walk of a list in msn order therefore stops at its limit, and 1 µs of
+skew between paths (about six minimum frames of one QP) adds at most one group
+to a walk. A wake walk with a drop of 7 goes through the whole list. A whole
+walk or a floor walk sets the drop to 0 when it takes the list and raises it
+again from the chain and from the packets that park during the walk.
 
 A packet without a record that ageing or a walk finds past its limit, or that
 a floor walk hands back, first takes a pool entry that holds the record alone,
