@@ -618,7 +618,7 @@ module rrs_msgunit_wait
         marks_new.init    = 1'b1;
       end
 
-      // a walk that takes every packet in hand takes the disorder with it
+      // a whole walk or a floor walk takes the disorder of the list with it
       S_WALK_HEAD: begin
         flag_we = 1'b1;
         state_new.waiting = 1'b0;
