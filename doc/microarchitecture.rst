@@ -372,17 +372,34 @@ entered the queue. Ageing visits the heads of the lists, and a walk also marks
 the packets past their wait limit. Such a packet is discarded as a wait loss.
 
 A wake carries the group after the last descriptor of its response, and the
-QP keeps the highest such limit until its walk starts. A wake walk hands back
-the packets up to the first one whose group is at or past the limit, and puts
-that one and the rest of the list back in one piece. A floor walk hands back
+QP keeps the highest such limit until its walk starts. A floor walk hands back
 every packet. The link word of a parked packet holds the next packet and the
 low seven group bits of its msn, which span the 58 groups that a QP's
 descriptors can cover. The group of a list head is not kept, so a walk always
-hands back its first packet. Lists keep the order of arrival, so a packet that
-arrived out of msn order behind the packet where a walk stopped waits for the
-next wake of its QP. A wake of the QP being walked raises the limit, and the QP
-goes to the back of the queue when the walk ends. A walk step takes two cycles
-while no event waits, and every fourth turn goes to an age visit.
+hands back its first packet. A wake of the QP being walked raises the limit,
+and the QP goes to the back of the queue when the walk ends. A walk step takes
+two cycles while no event waits, and every fourth turn goes to an age visit.
+
+Lists keep the order of arrival, which is msn order but for the skew between
+paths. Every QP keeps, in distributed RAM, the highest group parked since its
+list was last empty and a drop of 0 to 7, and no packet on the list lies more
+than drop groups below a packet ahead of it. A packet that parks below the
+highest group raises the drop to at least its distance below that group. A
+packet of a walk that parks again raises the drop to at least its distance
+below the highest packet of the same walk that parked again before it, and to
+at least the distance by which it lies above the first packet put back. A drop
+of 7 stands for seven groups or more.
+
+A wake walk hands back the packets of groups below the limit and stops at the
+first packet at or past the limit plus the drop, since no packet behind that
+one can lie below the limit. It puts that packet and the rest of the list back
+in one piece. The packets that it passes at or past the limit are linked into
+a chain in their order without a replay, and the chain goes back ahead of the
+rest. A walk of a list in msn order therefore stops at its limit, and 1 µs of
+skew between paths (about six minimum frames of one QP) adds at most one group
+to a walk. A wake walk with a drop of 7 goes through the whole list. A whole
+walk or a floor walk sets the drop to 0 when it takes the list and raises it
+again from the chain and from the packets that park during the walk.
 
 A packet without a record that ageing or a walk finds past its limit, or that
 a floor walk hands back, first takes a pool entry that holds the record alone,
@@ -400,7 +417,11 @@ received, and no noted message is declared lost. A packet that finds every
 note taken parks again. A packet whose free block was taken by the operation just ahead of it
 parks again and is tried at the next visit. A walk puts the packets that park
 again ahead of those that parked while it ran, so each list stays in order of
-arrival and ageing looks only at its head.
+arrival and ageing looks only at its head. The exception is a packet that a
+walk hands back from behind a packet of its chain and that parks again because
+its descriptor is still missing (a partly posted group). It goes ahead of the
+chain, whose older packets are then discarded late by at most the time between
+the two arrivals.
 
 The search for lost messages of a QP with packets parked without a record
 declares a message lost only while the QP's floor lies at or above the next

@@ -57,6 +57,22 @@ module rrs_msgunit_wait
     return !d[6];
   endfunction
 
+  // groups by which low lies below high, DROP_ANY for that many or more
+  typedef logic [2:0] drop_t;
+  localparam drop_t DROP_ANY = 3'd7;
+
+  function automatic drop_t drop_of(input logic [6:0] high, input logic [6:0] low);
+    logic [6:0] d;
+    d = high - low;
+    if (group_ge(low, high))
+      return '0;
+    return (d >= 7'(DROP_ANY)) ? DROP_ANY : d[2:0];
+  endfunction
+
+  function automatic drop_t drop_max(input drop_t a, input drop_t b);
+    return (a > b) ? a : b;
+  endfunction
+
   typedef struct packed {
     logic        marker;
     qp_t         qp;
@@ -169,8 +185,13 @@ module rrs_msgunit_wait
   } list_state_t;
 
   // limit holds the highest group after a fill that woke the qp while it
-  // was listed or walked, and a walk stops at the first packet at or past it
+  // was listed or walked. top is the highest group parked since the list was
+  // last empty, and no packet lies more than drop groups below one ahead of
+  // it. a drop of DROP_ANY stands for any, and its next wake walks the
+  // whole list
   typedef struct packed {
+    logic [6:0] top;
+    drop_t      drop;
     logic [6:0] limit;
     logic floor_pending;
     logic wake_listed;
@@ -402,7 +423,8 @@ module rrs_msgunit_wait
   logic       walk_marker;
   cell_t      walk_ptr, walk_tail;
   logic [6:0] walk_group, walk_limit;
-  logic       walk_known, walk_limited, walk_again;
+  logic       walk_known, walk_limited, walk_again, walk_whole;
+  drop_t      walk_drop;
   logic [1:0] walk_turn;
   qp_t        age_qp;
   logic [3:0] age_pops;
@@ -430,28 +452,44 @@ module rrs_msgunit_wait
   logic       fresh_known;
   logic       park_back, park_after;
 
-  // a wake walk hands back the packets of the groups below its limit. the
-  // lists keep the order of arrival, which follows msn order but for the
-  // skew between ports, so the walk stops at the first packet at or past
-  // its limit and puts the rest back as one piece. a packet that arrived
-  // out of order behind that one is handed back by the next wake. the
-  // group of a list head is not kept, so such a packet is always handed
-  // back. a wake of the qp being walked raises the limit, and the qp goes to
-  // the back of the wake list as soon as the walk ends, so that a packet
-  // whose fill came just after the walk passed it waits for one short walk
-  // of each other qp at most
-  logic       walking_event, walk_stop;
-  logic [6:0] limit_new;
+  // a walk links the packets at or past its limit that it passes into a
+  // chain, which goes back ahead of the rest of the walk. the packets of a
+  // walk that park again go ahead of that chain and of the fresh packets, so
+  // their groups are checked against the highest of them and against the
+  // first packet put back
+  logic       kept_valid;
+  cell_t      kept_head, kept_tail;
+  logic [6:0] kept_group, kept_top;
+  drop_t      kept_drop;
+  logic       back_valid, follow_valid;
+  logic [6:0] back_top, follow_group;
+  logic       park_fresh;
 
-  assign walking_event = walk_active && ev_head.qp == walk_qp;
-  assign walk_stop     = walk_limited && walk_known && group_ge(walk_group, walk_limit);
+  // a wake walk hands back the packets of the groups below its limit. it
+  // stops at the first packet at or past the limit plus the drop of its
+  // list, since none behind that one can lie below the limit, and puts the
+  // rest back as one piece. the packets that it passes at or past the limit
+  // are linked up again in their order without a replay. the group of a list
+  // head is not kept, so a walk always hands back its first packet. a wake
+  // of the qp being walked raises the limit, and the qp goes to the back of
+  // the wake list as soon as the walk ends, so that a packet whose fill came
+  // just after the walk passed it waits for one short walk of each other qp
+  // at most
+  logic       walking_event, walk_stop, walk_reached, walk_keep;
+  logic [6:0] limit_new, walk_end_group;
+
+  assign walking_event  = walk_active && ev_head.qp == walk_qp;
+  assign walk_end_group = walk_limit + 7'(walk_drop);
+  assign walk_reached   = walk_limited && walk_known && group_ge(walk_group, walk_limit);
+  assign walk_stop      = walk_limited && !walk_whole && walk_known && group_ge(walk_group, walk_end_group);
 
   // the next step follows at once while nothing else waits for the state
   // machine, which takes two cycles a packet instead of three
   logic walk_on;
 
   assign walk_on = !ev_valid && !ev_out_valid && !marker_due && walk_turn != 2'd3
-                && !(walk_limited && links_rdata.known && group_ge(links_rdata.group, walk_limit));
+                && !(walk_limited && !walk_whole && links_rdata.known
+                     && group_ge(links_rdata.group, walk_end_group));
 
   // the packets of a walk that has not ended still wait, and a fill of
   // their qp must wake them
@@ -467,6 +505,14 @@ module rrs_msgunit_wait
 
   assign park_back  = ev_head.walked && insert_on && ev_head.qp == insert_qp;
   assign park_after = park_back && insert_valid;
+
+  // order checks of a park
+  drop_t      park_drop, back_drop;
+
+  assign park_fresh = !park_back && !state_now.waiting && !(insert_on && ev_head.qp == insert_qp);
+  assign park_drop  = drop_of(marks_now.top, ev_head.group);
+  assign back_drop  = drop_max(back_valid ? drop_of(back_top, ev_head.group) : '0,
+                               follow_valid ? drop_of(ev_head.group, follow_group) : '0);
 
   // a walk starts only once every packet of the one before has come back,
   // which takes the three cycles from a replay's issue to its event
@@ -557,6 +603,13 @@ module rrs_msgunit_wait
         marks_new.init    = 1'b1;
         marks_new.aging   = 1'b1;
         age_push = !marks_now.aging;
+        if (park_fresh) begin
+          marks_new.top  = ev_head.group;
+          marks_new.drop = '0;
+        end else begin
+          marks_new.top  = group_max(marks_now.top, ev_head.group);
+          marks_new.drop = drop_max(marks_now.drop, park_back ? back_drop : park_drop);
+        end
       end
 
       S_RESOLVE: begin
@@ -565,9 +618,12 @@ module rrs_msgunit_wait
         marks_new.init    = 1'b1;
       end
 
+      // a whole walk or a floor walk takes the disorder of the list with it
       S_WALK_HEAD: begin
         flag_we = 1'b1;
         state_new.waiting = 1'b0;
+        if (walk_whole || !walk_limited)
+          marks_new.drop = '0;
       end
 
       S_SPLICE: begin
@@ -576,6 +632,8 @@ module rrs_msgunit_wait
         marks_new.init    = 1'b1;
         marks_new.aging   = 1'b1;
         age_push = !marks_now.aging;
+        marks_new.drop = drop_max(marks_now.drop,
+                                  drop_max(kept_drop, back_valid ? drop_of(back_top, walk_group) : '0));
       end
 
       S_WALK_END: begin
@@ -622,6 +680,7 @@ module rrs_msgunit_wait
 
   assign walk_age  = now_us - stamps_rdata[15:0];
   assign walk_aged = walk_age >= {9'd0, wait_limit};
+  assign walk_keep = walk_reached && !walk_aged;
 
   always_comb begin
     ev_pop        = 1'b0;
@@ -675,7 +734,12 @@ module rrs_msgunit_wait
               ev_pop = 1'b1;
           endcase
         end else if (walk_step) begin
-          // the walk resumes through S_WALK_READ
+          // the chain goes back ahead of the packet where the walk stops
+          if (walk_stop && kept_valid) begin
+            links_we    = 1'b1;
+            links_waddr = kept_tail;
+            links_wdata = '{known: 1'b1, group: walk_group, next: walk_ptr};
+          end
         end else if (walk_start) begin
           heads_re    = 1'b1;
         end else if (age_visit) begin
@@ -717,7 +781,11 @@ module rrs_msgunit_wait
       end
 
       S_WALK_ISSUE: begin
-        if (read_room) begin
+        if (walk_keep) begin
+          links_we    = kept_valid;
+          links_waddr = kept_tail;
+          links_wdata = '{known: 1'b1, group: walk_group, next: walk_ptr};
+        end else if (read_room) begin
           pt_req_valid  = 1'b1;
           pt_pkt        = walk_ptr;
           side_in_valid = pt_req_ready;
@@ -807,6 +875,18 @@ module rrs_msgunit_wait
       walk_limit    <= '0;
       walk_limited  <= 1'b0;
       walk_again    <= 1'b0;
+      walk_whole    <= 1'b0;
+      walk_drop     <= '0;
+      kept_valid    <= 1'b0;
+      kept_head     <= '0;
+      kept_tail     <= '0;
+      kept_group    <= '0;
+      kept_top      <= '0;
+      kept_drop     <= '0;
+      back_valid    <= 1'b0;
+      back_top      <= '0;
+      follow_valid  <= 1'b0;
+      follow_group  <= '0;
       change_valid  <= 1'b0;
       change_qp     <= '0;
       change_waiting <= 1'b0;
@@ -843,15 +923,22 @@ module rrs_msgunit_wait
             endcase
           end else if (walk_step) begin
             walk_turn <= walk_turn + 2'd1;
-            if (walk_stop)
+            if (walk_stop) begin
+              if (kept_valid) begin
+                walk_ptr   <= kept_head;
+                walk_group <= kept_group;
+              end
               state <= S_SPLICE_READ;
-            else if (read_room && pt_req_ready)
+            end else if ((read_room && pt_req_ready) || walk_reached) begin
               state <= S_WALK_READ;
+            end
           end else if (walk_start) begin
             walk_qp       <= flag_qp;
             walk_marker   <= marks_now.floor_pending;
             walk_limited  <= !marks_now.floor_pending;
             walk_limit    <= marks_now.limit;
+            walk_whole    <= marks_now.drop == DROP_ANY && !marks_now.floor_pending;
+            walk_drop     <= marks_now.drop;
             walk_again    <= 1'b0;
             state         <= S_WALK_HEAD;
           end else if (age_visit) begin
@@ -866,6 +953,8 @@ module rrs_msgunit_wait
         S_PARK: begin
           parked <= parked + 1'b1;
           if (park_back) begin
+            back_valid   <= 1'b1;
+            back_top     <= back_valid ? group_max(back_top, ev_head.group) : ev_head.group;
             insert_valid <= 1'b1;
             insert_tail  <= ev_head.pkt;
             if (!insert_valid) begin
@@ -903,6 +992,9 @@ module rrs_msgunit_wait
             insert_qp      <= walk_qp;
             insert_valid   <= 1'b0;
             fresh_valid    <= 1'b0;
+            kept_valid     <= 1'b0;
+            back_valid     <= 1'b0;
+            follow_valid   <= 1'b0;
             state <= S_IDLE;
           end else begin
             // an empty list still answers a floor walk with its marker
@@ -916,9 +1008,32 @@ module rrs_msgunit_wait
 
         S_WALK_ISSUE: begin
           // one packet per visit, so events are never held up behind a walk
-          if (read_room && pt_req_ready) begin
-            parked <= parked - 1'b1;
-            if (walk_ptr == walk_tail) begin
+          if (walk_keep || (read_room && pt_req_ready)) begin
+            if (walk_keep) begin
+              kept_valid <= 1'b1;
+              kept_tail  <= walk_ptr;
+              kept_top   <= kept_valid ? group_max(kept_top, walk_group) : walk_group;
+              if (!kept_valid) begin
+                kept_head  <= walk_ptr;
+                kept_group <= walk_group;
+                kept_drop  <= '0;
+              end else begin
+                kept_drop  <= drop_max(kept_drop, drop_of(kept_top, walk_group));
+              end
+            end else begin
+              parked <= parked - 1'b1;
+            end
+            if (walk_ptr == walk_tail && (walk_keep || kept_valid)) begin
+              // the kept chain goes back as the rest of the walk
+              if (kept_valid) begin
+                walk_ptr   <= kept_head;
+                walk_group <= kept_group;
+              end
+              walk_known <= 1'b1;
+              if (!walk_keep)
+                walk_tail <= kept_tail;
+              state <= S_SPLICE_READ;
+            end else if (walk_ptr == walk_tail) begin
               marker_due  <= walk_marker;
               walk_active <= 1'b0;
               state <= S_WALK_END;
@@ -947,7 +1062,9 @@ module rrs_msgunit_wait
         // the rest of the walk counts as parked since the walk began, so the
         // packets of the walk that park again go ahead of it
         S_SPLICE: begin
-          walk_active <= 1'b0;
+          walk_active  <= 1'b0;
+          follow_valid <= 1'b1;
+          follow_group <= walk_group;
           if (!state_now.waiting) begin
             insert_valid   <= 1'b0;
             change_valid   <= 1'b1;
