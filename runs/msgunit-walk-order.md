@@ -13,31 +13,42 @@ specification gives placed.
 
 ## Fix
 
-Every QP keeps two more fields in the list flags of the wait engine (distributed
-RAM): the highest group parked since the list was last empty (7 bits) and a
-mark that the list may be out of order (1 bit). A packet that parks below the
-highest group sets the mark. A packet of a walk that parks again sets it if its
-group lies below that of a packet of the same walk that parked again before it,
-or above the group of the first packet put back.
+Every QP keeps two more fields in the list flags of the wait engine, which are
+in distributed RAM: the highest group parked since the list was last empty (7
+bits) and a drop (3 bits). The drop bounds how many groups a packet may lie
+below a packet ahead of it on the list. A packet that parks below the highest
+group raises the drop to its distance below it, and a packet of a walk that
+parks again raises it from the packets put back around it. The value 7 stands
+for seven groups or more.
 
-A wake walk of a marked list goes through the whole list. It hands back every
-packet below the limit, the first packet (whose group is not kept) and every
-packet past its wait limit, as before. The other packets are linked into a
-chain in their order by one link write each, without a replay, and the chain
-goes back the way the rest of a stopped walk did. The walk clears the mark when
-it takes the list and sets it again if the chain is out of order. A walk of an
-unmarked list still stops at its limit, and floor walks, ageing at the heads and
-the raise of the limit by a wake during the walk are unchanged.
+A wake walk now stops at the first packet at or past its limit plus the drop,
+because no packet behind that one can lie below the limit. The packets at or
+past the limit that it passes are linked into a chain in their order by one
+link write each, without a replay, and the chain goes back ahead of the rest.
+A list in msn order has a drop of 0, so its walk stops at the limit as before.
+A drop of 7 makes the walk go through the whole list, and a whole walk or a
+floor walk recomputes the drop from what it puts back. Floor walks, ageing at
+the heads and the raise of the limit by a wake during the walk are unchanged.
 
-A packet of a whole walk that parks again, which needs a partly posted group,
-goes ahead of the chain although the chain may hold older packets. Ageing then
-reaches those late by at most the time between the two arrivals.
+The first version was a single mark that made the next wake walk the whole
+list (3d62516, merged as cdf78e0). It passed every check below except under path skew. With
+1.2 µs of skew on rate_one_qp_late the mark was set at almost every group, and
+whole walks of a list of about 300 packets delayed the fills until a
+descriptor response took 26.94 µs against the 27 µs that the rate case allows.
+A two-bit drop (47a2a8c) passed at 1.2 µs and failed at 3 µs (translations
+27.04 µs), where the drop saturated. The three-bit drop passes both.
+
+A packet that a walk hands back from behind a packet of its chain, and that
+parks again because its descriptor is still missing (a partly posted group),
+goes ahead of the chain. Ageing then reaches the older packets of the chain
+late by at most the time between the two arrivals.
 
 ## Results
 
-Before is main 6ba21b9, after is the branch merged with it. The top-level case
-walk_out_of_order was copied into the tree for these runs only, from the
-generator that writes it, and the merged model generates the same file.
+Before is main 6ba21b9, after is 940e22f (the branch merged with that main).
+The top-level case walk_out_of_order was copied into the tree for these runs
+only, from the generator that writes it, and the merged model generates the
+same file.
 
 | Check | before | after |
 |---|---|---|
@@ -45,13 +56,15 @@ generator that writes it, and the merged model generates the same file.
 | walk_out_of_order, ECP5 build | not run | PASS, 148 passed, 0 failed |
 | msgunit unit case skewed_park, seed 1, behavioural | FAIL, 3 errors | PASS |
 | `tests/unit/msgunit/run.sh`, seeds 1 to 8, both builds | not run | 16 of 16 pass (22 cases each), planted reference error caught |
+| msgunit unit suite, seeds 9 to 40, behavioural | not run | 32 of 32 pass |
 | `tests/unit/core/run.sh all` | not run | 20 passed, 0 failed |
 | `tests/tb/run.sh behav regress -j 2` | not run | 38 passed, 0 failed |
+| `tools/lint.sh` | | clean, 79 waivers |
 | rate_one_qp_late, issue / held cycles per packet taken | 7.11 / 0.31 | 7.11 / 0.31 |
 | rate_pages_in_step, issue / held cycles per packet taken | 5.56 / 0.11 | 5.56 / 0.11 |
-| rrs_msgunit out of context, Fmax after routing (66.7 MHz target) | 33.54 MHz | 35.39 MHz |
-| LUT4 / TRELLIS_DPR16X4 / FF / CCU2C / DP16KD | 14,544 / 486 / 5,000 / 627 / 29 | 14,829 / 518 / 5,053 / 647 / 29 |
-| TRELLIS_COMB placed | 19,100 | 19,637 |
+| rrs_msgunit out of context, Fmax after routing (66.7 MHz target) | 33.54 MHz | 34.40 MHz |
+| LUT4 / TRELLIS_DPR16X4 / FF / CCU2C / DP16KD | 14,544 / 486 / 5,000 / 627 / 29 | 15,016 / 534 / 5,058 / 690 / 29 |
+| TRELLIS_COMB placed | 19,100 | 20,054 |
 
 The failing lines of walk_out_of_order before the fix:
 
@@ -70,25 +83,48 @@ unit lines are identical:
     rate: message unit per packet taken: 7.11 issue cycles and 0.31 held, of 8.40 cycles, packet 2.01,
     outcome 1.00, try 1.51, prefetch 1.00, fetch 0.34, request 0.12, fill 1.00, register 0.12, replays 1.01
 
-The two fields cost 2,048 bits of distributed RAM, which is the 32 more
-DPR16X4 cells. The chain and the order checks add about 290 LUT4 and 53 flip
-flops. The routed Fmax is one placement seed each and lies within seed noise.
-The unit still misses its 66.7 MHz target, and its critical path starts at
-x_bref in the execute stage, not in the wait lists.
+rate_one_qp_late was also run with its port skew set to (0, 400, 800, 1200) ns
+and to (0, 1000, 2000, 3000) ns, from a scratch copy of the generator that is
+not committed.
+
+| Skew | Build | Result | Issue cycles | Peak pool | Longest desc / xlat response | Longest record lag |
+|---|---|---|---|---|---|---|
+| 1.2 µs | main 6ba21b9 | 7356 passed, 0 failed | 6.43 | 336 | 25.94 / 26.52 µs | 52.22 µs |
+| 1.2 µs | single mark (cdf78e0) | 1 failed | 6.61 | 368 | 26.94 / 27.28 µs | 58.49 µs |
+| 1.2 µs | 940e22f | 7356 passed, 0 failed | 6.47 | 360 | 26.42 / 26.90 µs | 56.70 µs |
+| 3 µs | main 6ba21b9 | 7356 passed, 0 failed | 6.27 | 344 | 26.12 / 26.64 µs | 53.38 µs |
+| 3 µs | two-bit drop (47a2a8c) | 1 failed | 6.13 | 376 | 26.46 / 27.04 µs | 58.64 µs |
+| 3 µs | three-bit drop (55351e5) | 7356 passed, 0 failed | 6.14 | 360 | 26.06 / 26.88 µs | 58.60 µs |
+
+The failing check in both failed runs:
+
+    FAIL rate: responses outside their programmed delays plus 2.00 us: descriptors 25.34 to 26.94 us
+    for 25.00, translations 25.44 to 27.28 us for 25.00
+
+The two fields cost 2,560 bits of distributed RAM. The flag word grows from 11
+to 21 bits, which takes six DPR16X4 cells in each of its 16 banks instead of
+three, the 48 more cells in the table. The chain and the order checks add
+about 470 LUT4 and 58 flip flops. The routed Fmax is one placement seed each
+and lies within seed noise. The unit still misses its 66.7 MHz target, and its
+critical path starts at x_bref in the execute stage, not in the wait lists.
 
 skewed_park runs three QPs. QP 240 is the case of row U1 with group 2 never
 posted. QP 241 keeps an ordered chain (msns 16, 17 and 18) after group 1's
-wake, and QP 242 keeps msns 24, 16 and 17, a chain out of order that keeps the
-mark set until groups 2 and 3 arrive. The case runs from an initial block of its
-own, because adding it to the block that calls every case made Verilator split
-that block and lose the join of a fork in the C++ it writes.
+wake, and QP 242 keeps msns 24, 16 and 17, a chain out of order. The case runs
+from an initial block of its own, because adding it to the block that calls
+every case made Verilator split that block and lose the join of a fork in the
+C++ it writes.
 
 ## Not run
 
-The rate cases with skew between ports, where whole walks would be frequent, do
-not exist, so the cost of whole walks at line rate is not measured. The two
-rate cases that were run give the same figures before and after, but whether
-either of them ever set the mark was not traced. The ECP5 build of the regression cases, the other
-rate cases and a full-size image were not run. Groups are compared within 64
-groups, as the stop at the limit already was, so a packet parked more than 64
-groups past another on its list can hide a break in the order.
+With skew the change costs latency that main does not pay, because main hands
+a stranded packet back at the next wake, which comes soon while descriptors
+keep arriving. At 1.2 µs the longest record lag rises from 52.2 to 56.7 µs and
+the peak pool from 336 to 360 entries. No project rate case has skew, so this
+is measured only by the scratch runs above, and skew beyond seven groups
+(about 9 µs at minimum frames on one QP) was not run. Whether the mark or drop
+was ever raised in the two project rate cases was not traced, but their figures
+are unchanged. The ECP5 build of the regression cases, the other rate cases
+and a full-size image were not run. Groups are compared within 64 groups, as
+the stop at the limit already was, so a packet parked more than 64 groups past
+another on its list can hide a break in the order.
