@@ -84,7 +84,7 @@ Review of the plan
      - A shared pool of 448 descriptors matched by (qp, msn) adds to the eight
        slots, and posted descriptors are prefetched from a host ring of any
        depth. 328 descriptors cover one QP at minimum frames with 55 µs of
-       latency, and four QPs need 368 entries with their blocks.
+       latency, and four QPs need 353 entries with their blocks.
      - full-length runs rate_one_qp and rate_minimum_frames (``make rates``):
        minimum frames at line rate on one QP and on four QPs with 50 µs of
        total wait. No drop and no wait loss
@@ -439,10 +439,12 @@ the README's known-issues list.
        record nothing tries the head, so the completion waits for the QP's
        next packet.
      - medium
-     - none yet. Proposed: the note operation asks for a try of its QP's
-       head after it writes the note.
-     - not yet written: the case above, completion of message 0 written with
-       no further traffic
+     - None needed. The operation that writes a note into its record asks
+       for a try of its QP's head, so the head completes. Message 0 itself
+       always has a direct slot, so the case needs a note of a later
+       message that becomes the head after a hole timeout.
+     - regression case note_head_try, which passes and fails in a copy
+       without that try (runs/case-tests-2.md)
    * - U4
      - A prefetch of msn u or u + 1 that finds the prefetch queue full is
        dropped. With an 80 µs translation, the queue state decides whether
@@ -459,6 +461,6 @@ the README's known-issues list.
        an entry is held about 58.7 µs, 381 entries, and four producer writes
        together lift the peak to about 396.
      - low
-     - The rates document derives the posted case (381 entries) and the
-       peak after four writes (about 396), and the pool has 448 entries.
+     - The rates document derives the posted case (375 entries) and the
+       peak after four writes (about 390), and the pool has 448 entries.
      - full-length rate runs with the pool's peak reported
