@@ -419,9 +419,12 @@ the README's known-issues list.
        with its descriptor and translation on chip until ageing discards it
        as a wait loss at about 82 µs, where the specification gives placed.
      - high
-     - none yet. Proposed: a packet whose group is below the highest group
-       on its QP's list parks on a second list that every wake walks whole.
-     - not yet written: the case above, msn 8 placed and msn 16 a wait loss
+     - Each QP keeps the highest group parked on its list and a drop of up
+       to seven groups by which a packet may lie below one ahead of it. A
+       wake walk stops at the first packet at or past its limit plus the
+       drop, and relinks without a replay the packets at or past the limit
+       that it passes, so msn 8 is handed back by the wake of group 1.
+     - regression case walk_out_of_order and msgunit unit case skewed_park
    * - U2
      - A frame of a QP at line rate is lost, so its next message waits for
        the hole timeout, and msns 392 to 1,023 past it park without a
