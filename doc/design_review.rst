@@ -419,12 +419,15 @@ the README's known-issues list.
        with its descriptor and translation on chip until ageing discards it
        as a wait loss at about 82 µs, where the specification gives placed.
      - high
-     - Each QP keeps the highest group parked on its list and a drop of up
-       to seven groups by which a packet may lie below one ahead of it. A
-       wake walk stops at the first packet at or past its limit plus the
-       drop, and relinks without a replay the packets at or past the limit
-       that it passes, so msn 8 is handed back by the wake of group 1.
-     - regression case walk_out_of_order and msgunit unit case skewed_park
+     - Each QP's list keeps its highest parked group and a drop, the number
+       of groups (up to seven) by which a packet lies below one ahead of it.
+       A wake walk stops at its limit plus the drop and chains the packets
+       at or past the limit that it passes, without a replay. A drop of
+       seven makes the walk go through the whole list. Under port skew the
+       drop lengthens every wake walk (row W1).
+     - regression case walk_out_of_order and unit case skewed_park, both
+       failing before the mend (runs/case-tests-2.md,
+       runs/msgunit-walk-order.md)
    * - U2
      - A frame of a QP at line rate is lost, so its next message waits for
        the hole timeout, and msns 392 to 1,023 past it park without a
@@ -467,3 +470,74 @@ the README's known-issues list.
      - The rates document derives the posted case (375 entries) and the
        peak after four writes (about 390), and the pool has 448 entries.
      - full-length rate runs with the pool's peak reported
+
+Review of the pool size, the emulator's lead and the wait-list drop
+--------------------------------------------------------------------
+
+The descriptor pool was raised to 448 entries. The host emulator was changed
+to start a request's reads up to 2 µs before its deadline, hold each answer
+until the deadline and keep the last four directory entries read. The wait
+lists were given a mark for a list out of msn order, which a later version
+replaced with the drop of row U1. A reviewer who saw only the requirements and
+the documents, with the wait lists as they stood before the drop, found the
+faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix adopted
+     - Test or run
+   * - W1
+     - One QP at minimum frames on four ports, port 3's path 2 µs longer,
+       the producer written at the first frame of each group, 48.5 µs
+       descriptors, 1 µs translations and a 60 µs wait limit. The mark is
+       set at almost every group boundary, so every wake walks the whole
+       list of about 365 packets. A walk then takes about 19.5 µs, and
+       about 11% of packets pass the wait limit.
+     - high
+     - Partly. The drop of row U1 ends a wake walk at its limit plus the
+       drop instead of taking the whole list, but with the skew above the
+       drop stays at two groups and every wake walks about three groups.
+       At a 70 µs wait limit the case places every packet, with records up
+       to 67.45 µs after their frames against 53.99 µs with walks that stop
+       at the limit, so at the default 60 µs limit packets would be lost.
+       No further fix yet. Proposed: one wait list per QP and port, each
+       walked to its limit.
+     - rate case rate_one_qp_skewed, which requires every record within
+       65 µs of its frame and fails (runs/rates-4.md)
+   * - W2
+     - The highest parked group is kept since the list was last empty, and
+       a walk takes the whole list, so a packet that parks during a walk is
+       not compared with the packets that the walk puts back. QP 5's msn 15
+       parks during group 0's walk and ends unmarked behind msn 16, a wait
+       loss with its descriptor on chip.
+     - medium
+     - None needed as built. A walk that takes the list leaves its highest
+       group in place, and a packet of the walked QP that parks during the
+       walk is not a fresh park, so it raises the drop against that group.
+       The splice at the end of a walk raises the drop for the packets it
+       puts back.
+     - seen by reading the wait engine; no case runs the order above
+   * - E1
+     - The hold for descriptor answers was derived from 744 k groups a
+       second, but the rate cases' producer writes touch about 1.44 M
+       groups a second, 2.9 of the four places on average and about 7 when
+       four writes come together, so reads wait for a place.
+     - low
+     - The rates document derives the hold at the rate cases' producer
+       writes. The hold keeps four groups, because a read that waits for a
+       place delays its answer but loses nothing, and every rate case met
+       the 2 µs bound.
+     - full-length rate runs with the response check (runs/rates-3.md)
+   * - P1
+     - The translation job table gave pool record numbers up to 2,431, and
+       row R6 gave 368 entries for four QPs where the rates document derives
+       353.
+     - low
+     - Both corrected.
+     - none, documents only
+

@@ -44,6 +44,12 @@ RECORD_US = 5
 ANSWER_NS = 2000
 CORE_NS = 20
 
+# The skewed case runs at the largest wait limit to keep the model's guard
+# bands, but its descriptors and translations arrive within 50 us, so its
+# packets must be placed within the default wait limit of 60 us and their
+# records written 5 us later
+RECORD_BOUND_US = {"rate_one_qp_skewed": 60 + RECORD_US}
+
 # buffers of the paced cases lie in a 4 MiB region per QP number
 BUFFER_BASE = 0x1000_0000
 QP_REGION = 4 << 20
@@ -174,7 +180,8 @@ def group_writes(builder, queue, first, advance):
         builder.post(queue, max(1 * US, first[id(group[0])] - advance), upto=group[-1].msn + 1)
 
 
-def paced(name, qps, frames_a_port, seed, layout, *, desc_delay, xlat_delay, advance):
+def paced(name, qps, frames_a_port, seed, layout, *, desc_delay, xlat_delay, advance,
+          skew=(0, 0, 0, 0)):
     builder = Builder(seed, hole_timeout_us=200, wait_limit_us=70, desc_delay=desc_delay,
                       xlat_delay=xlat_delay, cq_log2=13)
     rng = builder.rng
@@ -193,7 +200,7 @@ def paced(name, qps, frames_a_port, seed, layout, *, desc_delay, xlat_delay, adv
     items = [(queues[number % len(queues)].messages[number // len(queues)], 0)
              for number in range(len(queues) * share)]
     start = 20 * US + len(queues) * US + advance
-    first, last = spray(builder, items, start, pace=MIN_PORT_NS // 4, skew=(0, 0, 0, 0))
+    first, last = spray(builder, items, start, pace=MIN_PORT_NS // 4, skew=skew)
     for queue in queues:
         group_writes(builder, queue, first, advance)
     return every_packet_placed(builder, name, len(items), True, last)
@@ -244,6 +251,17 @@ def rate_four_qps_late(traffic_us, seed=None):
                  spread, desc_delay=1250, xlat_delay=1250, advance=2 * US)
 
 
+@paced_case
+def rate_one_qp_skewed(traffic_us, seed=None):
+    return paced("design review W1: minimum frames on four ports from one QP, port 3's path 2 us "
+                 "longer, each message in its own page 2 to 9 pages after the last, the producer "
+                 "written at the first frame of each group of eight, 48.5 us descriptors and 1 us "
+                 "translations, so that every wake walk meets packets out of msn order and its "
+                 "delay shows in the wait",
+                 (48,), port_frames(traffic_us, 1000), 209 if seed is None else seed,
+                 spread, desc_delay=2425, xlat_delay=50, advance=0, skew=(0, 0, 0, 2 * US))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
@@ -274,7 +292,8 @@ def main():
             shown = shown.relative_to(ROOT)
         records = next(item["value"] for item in scenario["register_reads"]
                        if item["reg"] == "completions")
-        bound = scenario["config"]["wait_limit_us"] + SWEEP_US + PIPELINE_US + RECORD_US
+        bound = RECORD_BOUND_US.get(name, scenario["config"]["wait_limit_us"] + SWEEP_US + PIPELINE_US
+                                    + RECORD_US)
         config = scenario["config"]
         assert all(qp["desc_extra"] == 0 and qp["xlat_extra"] == 0 for qp in scenario["qps"])
         answers = (f"+rate_desc_ns={config['desc_delay'] * CORE_NS} "

@@ -88,30 +88,36 @@ this text unless a run record names another.
   completion ring back and compares them with the model, and makes timed
   register reads and writes. Every case watches the SDRAM pad registers, the
   transmit pins, the USB control pins and the Gray pointers and counts of the
-  crossings, which may change only at an edge of their own clock. All 56
-  cases pass in the behavioral and in the ECP5 build on d26f1b9
-  (runs/top-level-all-3.md), among them
+  crossings, which may change only at an edge of their own clock. All 58
+  cases pass in the behavioral and in the ECP5 build on the RTL of the commit
+  that carries this text (runs/top-level-all-4.md), among them
   minimum_frames_tx with a clk_tx reset in mid-traffic (runs/tx-reset-replay.md)
-  and 38 regression cases: the register, counter, message-unit and
+  and 40 regression cases: the register, counter, message-unit and
   translation-cache rules (runs/regression-cases.md, runs/register-cases.md),
   a wait loss whose message finds the descriptor pool full and packets on a
-  translation-cache way lost to a double error (runs/case-tests.md),
+  translation-cache way lost to a double error (runs/case-tests.md), a packet
+  that parks behind the next group's packet and a note that becomes its
+  QP's head (runs/case-tests-2.md),
   design-review case R10 at line rate with every wait loss within 82 µs of its
   frame's end (runs/r10-line-rate.md, runs/r10-frame-stamp.md), and every
   register at its reset value after power-on, with and without arbitrary SRAM
   contents, and after a core reset (runs/reset-values.md). CI runs the short
   cases in both builds and the regression cases in the behavioral build.
-- `make rates`: 12 of its 14 checks pass on d26f1b9, six cases in both
-  builds (runs/rates-2.md). Minimum frames at line rate (5,952,976 frames/s,
-  back to back from +100 ppm senders, every message in its own page) are all
-  placed, with every record written within 50 to 59 µs of its frame, when the
-  descriptors are posted ahead (rate_minimum_frames_posted), on one QP
-  (rate_one_qp), with four QPs whose pages reach the same translation-cache
-  sets together (rate_pages_in_step) or spread (rate_pages_spread), and on one
-  QP with late doorbells (rate_one_qp_late). The full-size case places 462.46
-  MB/s of 462.98 with at most 88 of 576 cells in use, 9.09 M SDRAM activations
-  a second and 51% of the SDRAM data cycles (runs/rates-1.md, on 78c220b), and
-  it passes again on d26f1b9 with at most 88 cells in use.
+- `make rates`: 16 of its 18 checks pass, eight cases in both builds, on the
+  RTL of the commit that carries this text (runs/rates-4.md). Minimum frames at line rate (5,952,976
+  frames/s, back to back from +100 ppm senders, every message in its own page)
+  are all placed, with every record written within 57 µs of its frame and at
+  most 326 of 576 cells and 400 of 448 pool entries in use, from four QPs with
+  a producer write at the first message of each 5 µs (rate_minimum_frames) or
+  2 µs before each group of eight (rate_four_qps_late), with descriptors
+  posted ahead (rate_minimum_frames_posted), on one QP (rate_one_qp), with four
+  QPs whose pages reach the same translation-cache sets together
+  (rate_pages_in_step) or spread (rate_pages_spread), and on one QP with late
+  doorbells (rate_one_qp_late). Every descriptor and translation response
+  comes within 0.70 µs after its programmed delay, and each run fails one that
+  comes before it or more than 2 µs after it. The full-size case places
+  463.08 MB/s with at most 84 cells in use. The ninth case,
+  rate_one_qp_skewed, fails in both builds (design review W1, below).
 - The top-level cases reach 93.3% of the RTL's lines on 7c7f2e8, against a
   floor of 90% (runs/coverage-4.md).
 - The four-state Icarus run of the wired top level (`make four-state`) goes
@@ -162,10 +168,10 @@ this text unless a run record names another.
 | placement engine / host-write channel | 102.49 / 82.58 MHz | 66.7 | runs/ooc-place.md, runs/trace-events.md |
 | core trace arbiter | 87.90 MHz | 66.7 | runs/trace-events.md |
 | SECDED memory (512 words) | 92.00 MHz | 66.7 | runs/secded.md |
-| message unit | 34.14 MHz (seed 1, 30ea127; 36.97 on 75d664a) | 66.7 (missed) | runs/msgunit-rate.md |
+| message unit | 34.40 MHz (seed 1) | 66.7 (missed) | runs/msgunit-walk-order.md |
 | RGMII receive MAC and bridge / transmit path | 176.74 / 180.05 MHz | 166 | runs/ooc-port.md |
 | SDRAM controller | 177.05 MHz | 166 | runs/clktx-timing.md |
-| host emulator (clk_core / clk_tx) | 82.74 / 181.85 MHz | 66.7 / 166 | runs/clktx-timing.md |
+| host emulator (clk_core / clk_tx) | 81.48 / 198.93 MHz | 66.7 / 166 | runs/emulator-rate.md |
 | trace (clk_core / clk_tx) | 79.05 / 192.90 MHz | 66.7 / 166 | runs/clktx-timing.md |
 | host emulator, trace and SDRAM controller together (clk_tx) | 129.89 MHz | 166 (missed) | runs/clktx-timing.md |
 
@@ -189,14 +195,17 @@ event, the I/O-cell registers and the frame stamp, the image takes 53,204
 LUT4, 4,373 carry and 1,442 distributed-RAM cells and packs into 73,730
 logic cells (88.2%) and 207 block RAMs (runs/ci-5.md). With the message-unit
 and translation-cache mends it packs into 77,629 logic cells (92%) on 0da41cc
-(runs/ci-7.md). No routing was tried on either.
+(runs/ci-7.md), and with the 448-entry pool and the host emulator's lead and
+hold into 78,635 (94%) on 9ebc6e9 (runs/rates-4.md). No routing was tried on
+any of them.
 
-Minimum frames at line rate are met in five of the six minimum-frame rate
-cases, but not from four QPs whose producer writes come at the first message
-of each 5 µs, where the descriptor pool runs full (runs/rates-2.md). The
-message unit misses its timing target by about half, and the review of its
-latest change found two high faults without a fix yet (doc/design_review.rst,
-U1 and U2).
+Minimum frames at line rate are met in every rate case without skew between
+its ports. With 2 µs of skew on one port and descriptors near 50 µs, records
+come up to 67.45 µs after their frames, which the default wait limit of 60 µs
+does not allow (doc/design_review.rst, W1). The message unit misses its
+timing target by about half. An expired packet that finds no pool entry and no free note still parks
+again with its cells, so a lost frame on a QP at line rate can hold every cell
+until the hole timeout (doc/design_review.rst, U2).
 
 ### Known issues
 
@@ -204,13 +213,13 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 | Item | Kind | Reason or state |
 |---|---|---|
-| Message unit at 34.14 MHz out of context (seed 1, on 30ea127; 36.97 on 75d664a) against 66.7, and 18,466 logic cells (469 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs | missed target | the worst path runs from the replay-queue head through the hazard checks, the twelve-source grant and the block lookup to the pool read enable, 29.29 ns with 23.78 ns of routing; the issue and execute stages each need a second cycle (runs/msgunit-timing.md, runs/msgunit-rate.md); the last RTL commit, one event term fewer, was not timed |
+| Message unit at 34.40 MHz out of context (seed 1) against 66.7, and 20,054 logic cells (534 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs (runs/msgunit-walk-order.md) | missed target | the worst path runs from the replay-queue head through the hazard checks, the twelve-source grant and the block lookup to the pool read enable, 29.29 ns with 23.78 ns of routing; the issue and execute stages each need a second cycle (runs/msgunit-timing.md, runs/msgunit-rate.md); the last RTL commit, one event term fewer, was not timed |
 | Message unit cases pool_reclaim and ecc depend on issue timing | weakness | an injected error can land on a word that is written again before any read, and the idle QP of pool_reclaim fetches its reclaimed descriptors again as soon as room appears; issue one cycle later made both fail (runs/ooc-msgunit.md) |
-| Message unit block lookup compares six group bits | weakness | it relies on every MSN from next to fetch being kept, which bounds a QP's blocks to 50 consecutive groups; only simulation checks watch the bound |
-| The whole image takes 53,204 LUT4, 4,373 carry and 1,442 distributed-RAM cells and 207 block RAMs on f6702ae, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 73,730 logic cells of 83,640 (88.2%), and into 77,629 (92%) on 0da41cc (runs/ci-7.md) | missed target | the message unit and tracker banks are over their shares, and the four 256-entry ack queues add about 1,400 cells; each cell of distributed RAM costs about six logic cells (runs/ci-5.md, runs/full-size-4.md) |
+| Message unit block lookup compares six group bits | weakness | it relies on every MSN from next to fetch being kept, which bounds a QP's blocks to 58 consecutive groups with the 448-entry pool; an elaboration check holds the pool to that bound, and only simulation checks watch the bound at run time |
+| The whole image takes 53,204 LUT4, 4,373 carry and 1,442 distributed-RAM cells and 207 block RAMs on f6702ae, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 73,730 logic cells of 83,640 (88.2%), into 77,629 (92%) on 0da41cc (runs/ci-7.md), and into 78,635 (94%) on 9ebc6e9 with the larger pool and the emulator's hold (runs/rates-4.md) | missed target | the message unit and tracker banks are over their shares, and the four 256-entry ack queues add about 1,400 cells; each cell of distributed RAM costs about six logic cells (runs/ci-5.md, runs/full-size-4.md) |
 | Full-size place and route: placed, not routed, so no routed Fmax, hold figure or bitstream | missed target, three attempts | at 96% (runs/full-size-2.md), at 88.5% (runs/full-size-3.md) and at 83.7% with the block RAMs fixed (runs/full-size-4.md) router2 reaches its lowest overuse by its fourth to sixth iteration and then rises, and router1 stalls; best figure 36,880 overused wires at router2's sixth iteration (run ab2 on 03b58e5, runs/full-size-4.md); the length-2 wires are three quarters full over the whole device; the heap placer with a lower density, placement without timing and router2's alternative weights did not help; clk_core about 27 MHz after placement; the image of f6702ae is 4.5 points fuller and was not placed |
 | Tracker banks at 3,832 logic cells each against 2,400 LUTs | missed target | SECDED on two memories, the 128-bit stage logic and its first-one search, and queues that carry whole packets (runs/ooc-tracker.md) |
-| Port logic 11,232 logic cells for four ports against 11,200 LUTs before the enable copies and the ack-builder cut; placement and host-write channel 5,401 against 4,000; host emulator 3.4k against 3,000 | missed target | recorded in the unit run records (runs/area-core-glue.md, runs/ooc-place.md, runs/ooc-proto.md) |
+| Port logic 11,232 logic cells for four ports against 11,200 LUTs before the enable copies and the ack-builder cut; placement and host-write channel 5,401 against 4,000; host emulator 4,908 against 3,000 (3,378 before its lead, hold and kept directory entries) | missed target | recorded in the unit run records (runs/area-core-glue.md, runs/ooc-place.md, runs/ooc-proto.md, runs/emulator-rate.md) |
 | The MDIO margins rest on an assumed board flight (0 to 1.0 ns) and I/O-cell skew (0.15 ns) | unchecked | no run measures them; the margins are 3.172 ns and more (doc/timing_budget.rst, MDIO) |
 | The link register takes a value once two successive clk_core samples agree | weakness (seen by reading) | argued for a PHY that changes its in-band status rarely; not proven for one that changes it on successive rx_clk cycles (crossing 15) |
 | System-register cases read over USB, so the first access after a reset comes about 0.4 µs after the reset bit is seen clear, and reads during a port reset use a 2,000-cycle hold on a quiet port | weakness | runs/sys-regs-tests.md |
@@ -239,17 +248,19 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | A clk_tx reset held longer than about 60 µs loses SDRAM refresh | weakness | |
 | Bank 8 carries D2 for an LED, so the board can boot only from single or dual SPI flash | weakness | |
 | IDDRX1F, ODDRX1F and DELAYG simulation models follow the documented behaviour without a hardware comparison | unchecked | |
-| Minimum frames at line rate from four QPs with a producer write at the first message of each 5 µs (rate_minimum_frames) fails in both builds | failing test (known misses rates-minimum-behav, rates-minimum-ecp5) | every descriptor of a busy QP lies past its eight direct slots and sits in the pool, which needs about 368 of its 384 entries at the nominal delays; with emulator responses up to 32 µs for 25 µs delays the fetch waits for room and the message unit falls behind: 3,421 of 6,548 placed, 1,375 wait losses, 305 frames a port dropped (runs/rates-2.md, runs/msgunit-rate.md); a 512-entry pool, which fits the same four EBRs, still gave 399 wait losses in a scratch run; the message unit's issue and held cycles per minimum packet are 6.2 (posted) to 7.3, against 8.4 |
 | After an uncorrectable error in the translation-cache set memory, the packets on its lost ways wait until every older fill has returned, and the set sends a bypass request for every miss until then | weakness (design review X3, worked by hand, not run) | one QP at line rate whose buffers share a page can need about 636 cells against 576, and a QP staged 1 ms late can fill the emulator's 384 requests; naming lost pages by set needs a fourth record EBR, and one is left (runs/xcache-sets.md) |
 | The translation-cache packet-record and link memories have no SECDED | weakness | against the rule that every memory has SECDED; the discard pass after a lost set also stops placement from the cache for 576 cycles |
 | The set-pipeline Murphi model is cut into eight parts and leaves out the node engine's cycles, queue room, the recent-prefetch list, single-bit errors and the clear after reset | unchecked | no single run has all three packets with a late packet, a double error and a slow node engine (runs/murphi-sets.md) |
-| Message-unit design review U1: a wake walk stops at the first packet at or past its fill's limit, and a packet behind it that arrived out of msn order waits for the next wake or for ageing | weakness, high, no fix yet | a packet with its descriptor and translation on chip can become a wait loss where the specification gives placed (doc/design_review.rst, U1) |
 | Message-unit design review U2: an expired packet without a pool entry takes one of eight notes, and a packet that finds every note taken parks again with its cells | weakness, high, no fix yet | worked by hand, not run: a lost frame on a QP at line rate leaves up to 632 such packets until the hole timeout, all 576 cells are held from about 164 µs, and every port drops every frame of every QP until the timeout; seen in the unit case unposted_pool_full with sixteen such packets (doc/design_review.rst, U2) |
-| Message-unit design review U3 to U5: a written note asks for no try of the head, a dropped prefetch of u or u + 1 makes an outcome that the model cannot predict, and the pool peak of the posted case is not derived | weakness, no fix yet | doc/design_review.rst, U3 to U5 |
-| A translation prefetch that finds the message unit's eight-entry prefetch queue full is dropped | weakness | the packet's own lookup then asks for the page, later; the reference model assumes every prefetch, so a case with translations near 50 µs could disagree |
-| The descriptor pool is nearly full at minimum frames: at four QPs every descriptor sits in the pool and needs about 368 of 384 entries, at one QP up to 376 was seen | weakness | rate_one_qp passes with no margin against the emulator's response spread (up to 32.6 µs for a 25 µs delay), and an intermediate commit failed it with 229 wait losses (runs/msgunit-rate.md) |
+| Message-unit design review U4: a dropped prefetch of u or u + 1 makes an outcome that the model cannot predict | weakness, no fix yet | doc/design_review.rst, U4; U3 needs no fix (case note_head_try) and U5 is derived in the rates document |
+| A translation prefetch that finds the message unit's eight-entry prefetch queue full is dropped | weakness | the packet's own lookup then asks for the page, later; the reference model assumes every prefetch, so a case with translations near 50 µs could disagree; a scratch probe of rate_minimum_frames with the emulator before its lead counted 1,913 of 6,518 prefetches made at a fill dropped, and a 32-entry queue in a scratch copy did not help while the emulator answered late (runs/rates-4.md) |
+| The descriptor pool peaks at 400 of its 448 entries in rate_minimum_frames_posted and 384 in three other rate cases | weakness | the rates document derives about 390 for four producer writes that come together; each microsecond that responses come late holds about 6 more entries, and the emulator's answers came within 0.70 µs in every rate case (runs/rates-4.md) |
 | The rate runs' completion check counts records against frames by number, which holds only for one-packet messages, and counts a record when the host-write channel takes it | weakness | its 90 µs bound is loose against the 46 to 59 µs of the passing runs (runs/rate-tests.md) |
-| Rate runs leave out trace capture and PC reads, keep the 256-entry ack queues (R1) and have no set filled with pending ways (R7) | unchecked | the SDRAM totals lack trace's 64 MB/s; the senders sit at exactly +100 ppm with no drift in these runs |
+| Rate runs leave out trace capture and PC reads, keep the 256-entry ack queues (R1), have no set filled with pending ways (R7) and no skew between ports | unchecked | the SDRAM totals lack trace's 64 MB/s; the senders sit at exactly +100 ppm with no drift in these runs; rate_one_qp_late with 1.2 µs and 3 µs of port skew passes from a scratch copy of the generator (runs/msgunit-walk-order.md) |
+| The host emulator starts a request's reads up to 2 µs before its deadline and keeps the last four directory entries read | weakness | a PC write to host memory less than 2 µs before a deadline may or may not be seen by that request (Specification, Host emulator); every PC write drops the kept entries; the hold queues (16 translations, four descriptor groups) were full in 1.6% of the cycles of rate_minimum_frames, which delays reads and loses nothing (runs/emulator-rate.md) |
+| Two exploratory emulator variants, with answers up to 36 µs late, put the message unit into a stall with all 448 pool entries held and no descriptor request open | weakness (seen, not analysed) | not seen with the committed emulator; whether the unit recovers was not traced (runs/emulator-rate.md) |
+| Design review W1: with 2 µs of skew on one port, one QP at minimum frames, 48.5 µs descriptors and 1 µs translations (rate_one_qp_skewed), records come up to 67.45 µs after their frames, against 53.99 µs before the wait lists' drop, so at the default 60 µs wait limit packets would be wait losses | failing test (known misses rates-skewed-behav, rates-skewed-ecp5), high, no fix yet | the case runs at the 70 µs limit for the model's guard bands and requires every record within 65 µs; the drop that mends U1 stays at two groups under this skew and every wake walks about three groups, which keeps the walker busy; proposed: one wait list per QP and port, each walked to its limit (doc/design_review.rst, W1; runs/rates-4.md, runs/msgunit-walk-order.md) |
+| A producer write that posts only msns that have completed sent no descriptor request in one case, while message-unit case host_late fetched such descriptors into the pool | weakness (seen by reading) | the Specification's further rules do not say which is meant (runs/case-tests-2.md) |
 | Later change: 2 MiB pages in the translation cache | not built | planned in runs/ooc-xcache.md; the set word has room for the page-size bit |
 | The USB bridge budget rests on an assumed clock-network insertion, and the RGMII receive budget on the data sheet's figures for GDDRX1_RX.SCLK.Centered | unchecked | nextpnr models the clock network as zero delay and does not time the pads; the data sheet characterizes the interface with LVDS buffers, and the LVCMOS25 difference is taken as the database spread (doc/timing_budget.rst) |
 | placed counts a zero-length packet when its completion record is written | weakness | the count can lag the placement (runs/register-mends.md) |
