@@ -416,7 +416,7 @@ The 32 spare pins outside bank 8 are in banks 6, 3, 0 and 2.
 Full-length runs
 ----------------
 
-``make rates`` runs seven scenarios at line rate in the behavioural and the
+``make rates`` runs nine scenarios at line rate in the behavioural and the
 ECP5 build. Each sends 1,100 µs of back-to-back frames on all four ports from
 senders 100 ppm fast, with the local oscillator 100 ppm slow. Every message is
 one packet in a 4 KiB page of its own. A producer write posts the messages of
@@ -429,8 +429,12 @@ rate_pages_in_step and rate_pages_spread use the same timing. In
 rate_pages_in_step the buffers of QP k start at 0x10000000 + k x 4 MiB and
 each next buffer is two pages on, so the four QPs' pages reach the same
 translation-cache sets together, and in rate_pages_spread the buffers are 2 to
-9 pages apart. rate_one_qp_late has 1,250-cycle delays and a producer write
-2 µs before the first frame of each aligned group of eight messages.
+9 pages apart. rate_one_qp_late and rate_four_qps_late have 1,250-cycle delays
+and a producer write 2 µs before the first frame of each aligned group of
+eight messages, with buffers 2 to 9 pages apart. rate_one_qp_skewed writes
+the producer at the first frame of each group, has delays of 2,425 and 50
+cycles, so that descriptor and translation are on chip 49.9 µs after the
+write, and delays every frame of port 3 by 2 µs.
 
 .. table:: Rate runs
 
@@ -444,6 +448,10 @@ translation-cache sets together, and in rate_pages_spread the buffers are 2 to
    rate_pages_in_step         minimum frames from QPs 3, 32, 61 and 90
    rate_pages_spread          minimum frames from QPs 3, 32, 61 and 90
    rate_one_qp_late           minimum frames from QP 48, 1,000 a port
+   rate_four_qps_late         minimum frames from QPs 3, 32, 61 and 90,
+                              1,000 a port
+   rate_one_qp_skewed         minimum frames from QP 48, 1,000 a port,
+                              port 3 2 µs late
    ========================== =========================================
 
 A run passes when host memory, the completion records and the counters match
@@ -451,8 +459,12 @@ the reference model, no port drops a frame and no packet is a wait loss.
 Completions must also keep pace: at every cycle the records written must cover
 the frames that ended 90 µs earlier (the 85 µs a packet can wait for its
 outcome, plus 5 µs for the record timer and the write queue), and every record
-must be written after the traffic. The
-testbench measures from 100 µs after the first frame (one buffer time at
+must be written after the traffic. rate_one_qp_skewed runs at the 70 µs wait
+limit for the model's guard bands, but its records must come within 65 µs,
+because its descriptors and translations arrive within 50 µs and its packets
+must meet the default wait limit of 60 µs. Every descriptor and translation
+response must come at the core boundary no earlier than its programmed delay
+and at most 2 µs after it. The testbench measures from 100 µs after the first frame (one buffer time at
 minimum frames) to the start of the last. It fails a port whose frames are
 not back to back at the sender's clock, and reports frame and payload rates,
 placed bytes, cells in use, requests and pool entries in flight, request

@@ -51,7 +51,7 @@ Full-size runs are make targets outside CI:
 | `make mutants` | the planted-fault table in tests/mutants.csv |
 | `make coverage` | every top-level case with line coverage, against a 90% floor |
 | `make netlist` | the top-level smoke case on the synthesized netlist |
-| `make rates` | the full-length line-rate runs, each 1,100 µs from +100 ppm senders in both builds, two at a time, with their rate figures and a check that completions keep pace: the seven cases of the Rates document, Full-length runs |
+| `make rates` | the full-length line-rate runs, each 1,100 µs from +100 ppm senders in both builds, two at a time, with their rate figures, a check that completions keep pace and a check of every response time: the nine cases of the Rates document, Full-length runs |
 | `make release` | all of the above from a clean checkout |
 
 ## Status
@@ -149,7 +149,7 @@ this text unless a run record names another.
   0 failed on 48e0e44 (runs/netlist-smoke-5.md), and earlier on 9c80974,
   188268f and 35be077 (runs/netlist-smoke-4.md).
 - The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
-- `.ci/run` with an empty HOME passes in a fresh clone of 0da41cc in 959 s, 28 checks and no known miss (runs/ci-7.md), and earlier in a fresh clone of 2fdc681 in 462 s (runs/ci-6.md); before that, on f81c294 in 519 s:
+- `.ci/run` with an empty HOME passes in a fresh clone of 090e2a2 in 973 s, 28 checks and no known miss (runs/ci-8.md), and earlier in a fresh clone of 0da41cc in 959 s (runs/ci-7.md), and earlier in a fresh clone of 2fdc681 in 462 s (runs/ci-6.md); before that, on f81c294 in 519 s:
   26 checks pass and the I/O budget check fails as a listed known miss, the
   RGMII receive hold margin (runs/ci-5.md).
 - Out of context, every core unit but the message unit meets its target of
@@ -195,9 +195,9 @@ event, the I/O-cell registers and the frame stamp, the image takes 53,204
 LUT4, 4,373 carry and 1,442 distributed-RAM cells and packs into 73,730
 logic cells (88.2%) and 207 block RAMs (runs/ci-5.md). With the message-unit
 and translation-cache mends it packs into 77,629 logic cells (92%) on 0da41cc
-(runs/ci-7.md), and with the 448-entry pool and the host emulator's lead and
-hold into 78,635 (94%) on 9ebc6e9 (runs/rates-4.md). No routing was tried on
-any of them.
+(runs/ci-7.md), and with the 448-entry pool, the host emulator's lead and
+hold and the wait lists' drop into 79,310 (94.8%) on 090e2a2 (runs/ci-8.md).
+No routing was tried on any of them.
 
 Minimum frames at line rate are met in every rate case without skew between
 its ports. With 2 µs of skew on one port and descriptors near 50 µs, records
@@ -216,7 +216,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | Message unit at 34.40 MHz out of context (seed 1) against 66.7, and 20,054 logic cells (534 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs (runs/msgunit-walk-order.md) | missed target | the worst path runs from the replay-queue head through the hazard checks, the twelve-source grant and the block lookup to the pool read enable, 29.29 ns with 23.78 ns of routing; the issue and execute stages each need a second cycle (runs/msgunit-timing.md, runs/msgunit-rate.md); the last RTL commit, one event term fewer, was not timed |
 | Message unit cases pool_reclaim and ecc depend on issue timing | weakness | an injected error can land on a word that is written again before any read, and the idle QP of pool_reclaim fetches its reclaimed descriptors again as soon as room appears; issue one cycle later made both fail (runs/ooc-msgunit.md) |
 | Message unit block lookup compares six group bits | weakness | it relies on every MSN from next to fetch being kept, which bounds a QP's blocks to 58 consecutive groups with the 448-entry pool; an elaboration check holds the pool to that bound, and only simulation checks watch the bound at run time |
-| The whole image takes 53,204 LUT4, 4,373 carry and 1,442 distributed-RAM cells and 207 block RAMs on f6702ae, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 73,730 logic cells of 83,640 (88.2%), into 77,629 (92%) on 0da41cc (runs/ci-7.md), and into 78,635 (94%) on 9ebc6e9 with the larger pool and the emulator's hold (runs/rates-4.md) | missed target | the message unit and tracker banks are over their shares, and the four 256-entry ack queues add about 1,400 cells; each cell of distributed RAM costs about six logic cells (runs/ci-5.md, runs/full-size-4.md) |
+| The whole image takes 53,204 LUT4, 4,373 carry and 1,442 distributed-RAM cells and 207 block RAMs on f6702ae, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 73,730 logic cells of 83,640 (88.2%), into 77,629 (92%) on 0da41cc (runs/ci-7.md), and into 79,310 (94.8%) on 090e2a2 with the larger pool, the emulator's hold and the wait lists' drop (runs/ci-8.md) | missed target | the message unit and tracker banks are over their shares, and the four 256-entry ack queues add about 1,400 cells; each cell of distributed RAM costs about six logic cells (runs/ci-5.md, runs/full-size-4.md) |
 | Full-size place and route: placed, not routed, so no routed Fmax, hold figure or bitstream | missed target, three attempts | at 96% (runs/full-size-2.md), at 88.5% (runs/full-size-3.md) and at 83.7% with the block RAMs fixed (runs/full-size-4.md) router2 reaches its lowest overuse by its fourth to sixth iteration and then rises, and router1 stalls; best figure 36,880 overused wires at router2's sixth iteration (run ab2 on 03b58e5, runs/full-size-4.md); the length-2 wires are three quarters full over the whole device; the heap placer with a lower density, placement without timing and router2's alternative weights did not help; clk_core about 27 MHz after placement; the image of f6702ae is 4.5 points fuller and was not placed |
 | Tracker banks at 3,832 logic cells each against 2,400 LUTs | missed target | SECDED on two memories, the 128-bit stage logic and its first-one search, and queues that carry whole packets (runs/ooc-tracker.md) |
 | Port logic 11,232 logic cells for four ports against 11,200 LUTs before the enable copies and the ack-builder cut; placement and host-write channel 5,401 against 4,000; host emulator 4,908 against 3,000 (3,378 before its lead, hold and kept directory entries) | missed target | recorded in the unit run records (runs/area-core-glue.md, runs/ooc-place.md, runs/ooc-proto.md, runs/emulator-rate.md) |
