@@ -94,9 +94,10 @@ the cases with 5 µs descriptor and 45 µs translation delays.
 | rate_one_qp_late | 25.16 / 25.16 | 25.02 / 25.02 | 9.15 M/s | 7355 passed, 0 failed |
 
 With the committed pool of 384 and no probe, `tests/tb/run_rates.sh behav
-rate_minimum_frames` also passed (10047 passed, 0 failed), with the same
-request-to-response figures and at most 384 of 384 pool entries in use. That
-case is still in the known misses, which this record does not change.
+rate_minimum_frames` and `tests/tb/run_rates.sh ecp5 rate_minimum_frames`
+also passed (10047 passed, 0 failed in each), with the same
+request-to-response figures and at most 384 of 384 pool entries in use. Both
+are still in the known misses, which this record does not change.
 
     probe xlat n=6548: release late mean -1761 max 0 ns; release to issue mean 75 max 1440; issue to response mean 1711 max 2000
     probe backlog max 0 mean -0.81; hold waits xlat 6656 desc 7534; most held xlat 16 desc beats 32; least credit 1
@@ -132,8 +133,9 @@ the last full-size netlist used 207 of the 208.
 
 * The 2 µs bound is not checked by the rate testbench. The figures above are
   read from its request-to-response line.
-* The rate cases were run once each in the behavioural build only, with the
-  pool at 448. The ECP5 build of the rate cases was not run.
+* The rate cases were run once each in the behavioural build, with the pool
+  at 448. Of the ECP5 builds only rate_minimum_frames was run, with the pool
+  at 384.
 * The ordering of requests across a write that lowers a delay below 2 µs was
   not tested. Requests then queued can be released up to the old lead early,
   which the hold covers.
