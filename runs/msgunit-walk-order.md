@@ -83,6 +83,19 @@ unit lines are identical:
     rate: message unit per packet taken: 7.11 issue cycles and 0.31 held, of 8.40 cycles, packet 2.01,
     outcome 1.00, try 1.51, prefetch 1.00, fetch 0.34, request 0.12, fill 1.00, register 0.12, replays 1.01
 
+After the branch was merged with main 2124a24 (head 21eb81b, which lists
+walk_out_of_order among the regression cases), `tests/tb/run.sh behav regress
+-j 2` gave 40 passed, 0 failed, with walk_out_of_order at 148 passed and
+note_head_try at 145 passed. The message-unit suite, `tests/unit/core/run.sh
+all`, the lint and the document build gave the results of the table again. The
+two rate cases on 2124a24 and on 21eb81b give identical tables and these lines:
+
+    rate_one_qp_late:   7.05 issue cycles and 0.28 held, ... replays 1.00
+    rate_pages_in_step: 5.52 issue cycles and 0.15 held, ... replays 0.00
+
+The RTL of the message unit is the same in 940e22f and 21eb81b, so the out of
+context run was not repeated.
+
 rate_one_qp_late was also run with its port skew set to (0, 400, 800, 1200) ns
 and to (0, 1000, 2000, 3000) ns, from a scratch copy of the generator that is
 not committed.
