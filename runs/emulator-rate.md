@@ -131,8 +131,9 @@ the last full-size netlist used 207 of the 208.
 
 ## Not run or not met
 
-* The 2 µs bound is not checked by the rate testbench. The figures above are
-  read from its request-to-response line.
+* The figures above were read from the rate testbench's request-to-response
+  line, on a branch that did not yet have its check of the 2 µs bound. That
+  check passes in every rate case on the merged tree (runs/rates-4.md).
 * The rate cases were run once each in the behavioural build, with the pool
   at 448. Of the ECP5 builds only rate_minimum_frames was run, with the pool
   at 384.
