@@ -118,8 +118,8 @@ this text unless a run record names another.
   comes before it or more than 2 µs after it. The full-size case places
   463.08 MB/s with at most 84 cells in use. The ninth case,
   rate_one_qp_skewed, fails in both builds (design review W1, below).
-- The top-level cases reach 93.3% of the RTL's lines on 7c7f2e8, against a
-  floor of 90% (runs/coverage-4.md).
+- The top-level cases reach 93.5% of the RTL's lines on the RTL of the commit
+  that carries this text, against a floor of 90% (runs/coverage-5.md).
 - The four-state Icarus run of the wired top level (`make four-state`) goes
   through reset, SDRAM initialization and a three-frame traffic case, matches
   the model and shows no unknown control output after reset, in both builds,
