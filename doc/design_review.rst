@@ -500,11 +500,12 @@ faults below.
        about 11% of packets pass the wait limit.
      - high
      - Partly. The drop of row U1 ends a wake walk at its limit plus the
-       drop instead of taking the whole list, but with the skew above the
-       drop stays at two groups and every wake walks about three groups.
-       At a 70 µs wait limit the case places every packet, with records up
-       to 67.45 µs after their frames against 53.99 µs with walks that stop
-       at the limit, so at the default 60 µs limit packets would be lost.
+       drop instead of taking the whole list. With the skew above the drop
+       should stay at two groups, so every wake walks about three groups
+       (an estimate, not traced). At a 70 µs wait limit the case places
+       every packet, with records up to 67.45 µs after their frames against
+       53.99 µs with walks that stop at the limit, so at the default 60 µs
+       limit packets would be lost.
        No further fix yet. Proposed: one wait list per QP and port, each
        walked to its limit.
      - rate case rate_one_qp_skewed, which requires every record within

@@ -259,7 +259,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | Rate runs leave out trace capture and PC reads, keep the 256-entry ack queues (R1), have no set filled with pending ways (R7) and no skew between ports | unchecked | the SDRAM totals lack trace's 64 MB/s; the senders sit at exactly +100 ppm with no drift in these runs; rate_one_qp_late with 1.2 µs and 3 µs of port skew passes from a scratch copy of the generator (runs/msgunit-walk-order.md) |
 | The host emulator starts a request's reads up to 2 µs before its deadline and keeps the last four directory entries read | weakness | a PC write to host memory less than 2 µs before a deadline may or may not be seen by that request (Specification, Host emulator); every PC write drops the kept entries; the hold queues (16 translations, four descriptor groups) were full in 1.6% of the cycles of rate_minimum_frames, which delays reads and loses nothing (runs/emulator-rate.md) |
 | Two exploratory emulator variants, with answers up to 36 µs late, put the message unit into a stall with all 448 pool entries held and no descriptor request open | weakness (seen, not analysed) | not seen with the committed emulator; whether the unit recovers was not traced (runs/emulator-rate.md) |
-| Design review W1: with 2 µs of skew on one port, one QP at minimum frames, 48.5 µs descriptors and 1 µs translations (rate_one_qp_skewed), records come up to 67.45 µs after their frames, against 53.99 µs before the wait lists' drop, so at the default 60 µs wait limit packets would be wait losses | failing test (known misses rates-skewed-behav, rates-skewed-ecp5), high, no fix yet | the case runs at the 70 µs limit for the model's guard bands and requires every record within 65 µs; the drop that mends U1 stays at two groups under this skew and every wake walks about three groups, which keeps the walker busy; proposed: one wait list per QP and port, each walked to its limit (doc/design_review.rst, W1; runs/rates-4.md, runs/msgunit-walk-order.md) |
+| Design review W1: with 2 µs of skew on one port, one QP at minimum frames, 48.5 µs descriptors and 1 µs translations (rate_one_qp_skewed), records come up to 67.45 µs after their frames, against 53.99 µs before the wait lists' drop, so at the default 60 µs wait limit packets would be wait losses | failing test (known misses rates-skewed-behav, rates-skewed-ecp5), high, no fix yet | the case runs at the 70 µs limit for the model's guard bands and requires every record within 65 µs; by estimate (not traced) the drop that mends U1 stays at two groups under this skew and every wake walks about three groups, which keeps the walker busy; proposed: one wait list per QP and port, each walked to its limit (doc/design_review.rst, W1; runs/rates-4.md, runs/msgunit-walk-order.md) |
 | A producer write that posts only msns that have completed sent no descriptor request in one case, while message-unit case host_late fetched such descriptors into the pool | weakness (seen by reading) | the Specification's further rules do not say which is meant (runs/case-tests-2.md) |
 | Later change: 2 MiB pages in the translation cache | not built | planned in runs/ooc-xcache.md; the set word has room for the page-size bit |
 | The USB bridge budget rests on an assumed clock-network insertion, and the RGMII receive budget on the data sheet's figures for GDDRX1_RX.SCLK.Centered | unchecked | nextpnr models the clock network as zero delay and does not time the pads; the data sheet characterizes the interface with LVDS buffers, and the LVCMOS25 difference is taken as the database spread (doc/timing_budget.rst) |

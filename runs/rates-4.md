@@ -46,10 +46,10 @@ between an outcome and its deadline, and it requires every record within 65
 FAIL rate: completions fell behind at 615.482 us, 1800 records against 1801 frames that ended 65 us before; at most 15 behind, at 810.021 us
 ```
 
-Every packet is placed at the 70 µs limit. Under this skew the drop stays at
-two groups, so every wake walks about three groups, one every 1.34 µs, and
-the walker falls behind. At the default 60 µs limit the late packets would be
-wait losses. The check is listed as the known misses rates-skewed-behav and
+Every packet is placed at the 70 µs limit. By estimate, not traced, the drop
+stays at two groups under this skew, so every wake, one every 1.34 µs, walks
+about three groups and the walker falls behind. At the default 60 µs limit
+the late packets would be wait losses. The check is listed as the known misses rates-skewed-behav and
 rates-skewed-ecp5, and the fault stays open (design review W1).
 
 ## Not run
