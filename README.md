@@ -146,7 +146,8 @@ this text unless a run record names another.
   each leaves a register of its source clock in the elaborated RTL, and
   nothing else crosses (runs/crossing-check-1.md).
 - The top-level smoke case passes on the synthesized netlist, 159 passed and
-  0 failed on 48e0e44 (runs/netlist-smoke-5.md), and earlier on 9c80974,
+  0 failed on the RTL of the commit that carries this text
+  (runs/netlist-smoke-6.md), on 48e0e44 (runs/netlist-smoke-5.md), and earlier on 9c80974,
   188268f and 35be077 (runs/netlist-smoke-4.md).
 - The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
 - `.ci/run` with an empty HOME passes in a fresh clone of 090e2a2 in 973 s, 28 checks and no known miss (runs/ci-8.md), and earlier in a fresh clone of 0da41cc in 959 s (runs/ci-7.md), and earlier in a fresh clone of 2fdc681 in 462 s (runs/ci-6.md); before that, on f81c294 in 519 s:
