@@ -15,3 +15,8 @@ TRELLIS_COMB (94.8%) and 207 of 208 DP16KD, against 77,629 on 0da41cc
 
 An earlier fresh-clone run of 310835b on this machine, at the start of the
 work on 090e2a2, also gave 28 passed, 0 failed.
+
+A second fresh-clone run, of 79eccab, which adds documents and run records
+only, also passed with 28 passed, 0 failed, in about 20 minutes. Its
+unit-xcache took 1,139 s of its 1,500 s limit, against 882 s in the first run,
+with no other job on the machine.
