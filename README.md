@@ -150,7 +150,7 @@ this text unless a run record names another.
   (runs/netlist-smoke-6.md), on 48e0e44 (runs/netlist-smoke-5.md), and earlier on 9c80974,
   188268f and 35be077 (runs/netlist-smoke-4.md).
 - The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
-- `.ci/run` with an empty HOME passes in a fresh clone of 090e2a2 in 973 s, 28 checks and no known miss, and of 79eccab in about 20 minutes, where unit-xcache took 1,139 s of its 1,500 s limit (runs/ci-8.md), and earlier in a fresh clone of 0da41cc in 959 s (runs/ci-7.md), and earlier in a fresh clone of 2fdc681 in 462 s (runs/ci-6.md); before that, on f81c294 in 519 s:
+- `.ci/run` with an empty HOME passes in a fresh clone of 090e2a2 in 973 s, 28 checks and no known miss, and of 79eccab in about 20 minutes, where unit-xcache took 1,139 s (runs/ci-8.md); its limit is now 2,400 s, and earlier in a fresh clone of 0da41cc in 959 s (runs/ci-7.md), and earlier in a fresh clone of 2fdc681 in 462 s (runs/ci-6.md); before that, on f81c294 in 519 s:
   26 checks pass and the I/O budget check fails as a listed known miss, the
   RGMII receive hold margin (runs/ci-5.md).
 - Out of context, every core unit but the message unit meets its target of

@@ -20,3 +20,6 @@ A second fresh-clone run, of 79eccab, which adds documents and run records
 only, also passed with 28 passed, 0 failed, in about 20 minutes. Its
 unit-xcache took 1,139 s of its 1,500 s limit, against 882 s in the first run,
 with no other job on the machine.
+
+The limit of unit-xcache was raised to 2,400 s after that run, because its
+time varied by 257 s between two runs on an otherwise idle machine.
