@@ -1099,7 +1099,6 @@ module rrs_host_emu #(
   logic [63:0]            d_beat_head;
   logic [D_HEAD_BITS-1:0] d_head;
   logic [2:0]             d_out_index;
-  logic [7:0]             x_ahead, d_ahead;
 
   always_comb begin
     rd_pop    = 1'b0;
@@ -1190,11 +1189,15 @@ module rrs_host_emu #(
   end
 
   // an answer leaves in the cycle after its deadline, never earlier
-  assign x_ahead = now_us[7:0] - x_hold_head[X_HOLD_BITS-1 -: 8];
-  assign x_due   = !x_ahead[7] && (x_ahead != 0 || now_sub >= x_hold_head[X_HOLD_BITS-9 -: 6]);
-  assign x_out   = x_hold_valid && x_due && (!xrsp_valid || xrsp_ready) && !dropping;
-  assign d_ahead = now_us[7:0] - d_head[D_HEAD_BITS-1 -: 8];
-  assign d_due   = !d_ahead[7] && (d_ahead != 0 || now_sub >= d_head[D_HEAD_BITS-9 -: 6]);
+  function automatic logic stamp_due(input logic [13:0] stamp, input logic [7:0] us, input logic [5:0] sub);
+    logic [7:0] ahead;
+    ahead = us - stamp[13:6];
+    return !ahead[7] && (ahead != 0 || sub >= stamp[5:0]);
+  endfunction
+
+  assign x_due = stamp_due(x_hold_head[X_HOLD_BITS-1 -: 14], now_us[7:0], now_sub);
+  assign x_out = x_hold_valid && x_due && (!xrsp_valid || xrsp_ready) && !dropping;
+  assign d_due = stamp_due(d_head[D_HEAD_BITS-1 -: 14], now_us[7:0], now_sub);
 
   // the header follows the last beat of its group, so every beat is there
   assign drsp_valid = d_go && !dropping;

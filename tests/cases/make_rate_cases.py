@@ -292,9 +292,8 @@ def main():
             shown = shown.relative_to(ROOT)
         records = next(item["value"] for item in scenario["register_reads"]
                        if item["reg"] == "completions")
-        bound = RECORD_BOUND_US.get(name, scenario["config"]["wait_limit_us"] + SWEEP_US + PIPELINE_US
-                                    + RECORD_US)
         config = scenario["config"]
+        bound = RECORD_BOUND_US.get(name, config["wait_limit_us"] + SWEEP_US + PIPELINE_US + RECORD_US)
         assert all(qp["desc_extra"] == 0 and qp["xlat_extra"] == 0 for qp in scenario["qps"])
         answers = (f"+rate_desc_ns={config['desc_delay'] * CORE_NS} "
                    f"+rate_xlat_ns={config['xlat_delay'] * CORE_NS} +rate_answer_ns={ANSWER_NS}")

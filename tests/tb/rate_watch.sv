@@ -153,9 +153,9 @@ module rate_watch #(
   int      desc_delay_ns = -1, xlat_delay_ns = -1, answer_bound_ns = -1;
 
   initial begin
-    if (!$value$plusargs("rate_desc_ns=%d", desc_delay_ns)) desc_delay_ns = -1;
-    if (!$value$plusargs("rate_xlat_ns=%d", xlat_delay_ns)) xlat_delay_ns = -1;
-    if (!$value$plusargs("rate_answer_ns=%d", answer_bound_ns)) answer_bound_ns = -1;
+    void'($value$plusargs("rate_desc_ns=%d", desc_delay_ns));
+    void'($value$plusargs("rate_xlat_ns=%d", xlat_delay_ns));
+    void'($value$plusargs("rate_answer_ns=%d", answer_bound_ns));
   end
 
   always @(posedge clk_core) begin

@@ -91,7 +91,7 @@ if [ "$mode" != quick ]; then
   run trace_ecp5 pass tb_trace ecp5 "$trace" tests/unit/proto/tb_trace.sv
 
   # planted faults, each in a copy that its testbench must reject
-  m=$(plant mutant-early "$emu" "  assign x_due   = !x_ahead[7] && (x_ahead != 0 || now_sub >= x_hold_head[X_HOLD_BITS-9 -: 6]);" "  assign x_due   = 1'b1;")
+  m=$(plant mutant-early "$emu" "  assign x_due = stamp_due(x_hold_head[X_HOLD_BITS-1 -: 14], now_us[7:0], now_sub);" "  assign x_due = 1'b1;")
   run mutant-early fail tb_host_emu behav "$m" tests/unit/proto/tb_host_emu.sv
   m=$(plant mutant-lead "$emu" "    else if (desc_q < 15'(LEAD_US) || xlat_q < 15'(LEAD_US))" "    else if (1'b0)")
   run mutant-lead fail tb_host_emu behav "$m" tests/unit/proto/tb_host_emu.sv
