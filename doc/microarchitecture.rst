@@ -360,45 +360,60 @@ or request tag is free, and goes on when one is freed. A completion frees a
 slot but asks for the walk only while posted msns remain beyond the fetch
 pointer.
 
-A packet whose descriptor is not on chip is parked on the wait list of its QP,
-counted in its message record when the message has a direct slot or a pool
-entry, and without a record otherwise. A list is walked when a descriptor
-arrives for it (a wake), and before the next message of the QP completes while
-packets without a record may belong to it (a floor walk). Wakes and floor
-requests share one queue of QPs that holds each QP at most once, and a floor
-request only marks the next walk of its QP as a floor walk. A floor request is
-therefore taken at once, and the walks run in the order in which their QPs
-entered the queue. Ageing visits the heads of the lists, and a walk also marks
-the packets past their wait limit. Such a packet is discarded as a wait loss.
+A packet whose descriptor is not on chip waits on a list. When its message has
+a pool entry whose descriptor has been requested, it is parked on the list of
+that pool block (56 block lists). Every other such packet is parked on the list
+of its QP, counted in its message record when the message has a direct slot or
+a pool entry, and without a record otherwise. The last beat of a descriptor
+response wakes the list of its block, which is handed back whole, and the list
+of its QP (a wake). A QP list is also walked before the next message of the QP
+completes while packets without a record may belong to it (a floor walk).
+Wakes and floor requests share one queue of lists that holds each list at most
+once, and a floor request only marks the next walk of its QP list as a floor
+walk. A floor request is therefore taken at once, and the walks run in the
+order in which their lists entered the queue. Ageing visits the heads of the
+lists of both kinds, and a walk also marks the packets past their wait limit.
+Such a packet is discarded as a wait loss.
 
-A wake carries the group after the last descriptor of its response, and the
-QP keeps the highest such limit until its walk starts. A floor walk hands back
-every packet. The link word of a parked packet holds the next packet and the
-low seven group bits of its msn, which span the 58 groups that a QP's
-descriptors can cover. The group of a list head is not kept, so a walk always
-hands back its first packet. A wake of the QP being walked raises the limit,
-and the QP goes to the back of the queue when the walk ends. A walk step takes
-two cycles while no event waits, and every fourth turn goes to an age visit.
+At minimum frames almost every waiting packet is on a block list, so a wake
+hands back the packets of one group and passes over none, whatever the skew
+between paths. The QP lists hold the packets of the direct slots and those
+that arrive before their descriptor is requested. A QP waits, for the reclaim
+rule and the block table's owner marks, while its own list or the list of one
+of its blocks holds packets.
 
-Lists keep the order of arrival, which is msn order but for the skew between
-paths. Every QP keeps, in distributed RAM, the highest group parked since its
-list was last empty and a drop of 0 to 7, and no packet on the list lies more
-than drop groups below a packet ahead of it. A packet that parks below the
-highest group raises the drop to at least its distance below that group. A
-packet of a walk that parks again raises the drop to at least its distance
-below the highest packet of the same walk that parked again before it, and to
-at least the distance by which it lies above the first packet put back. A drop
-of 7 stands for seven groups or more.
+A wake carries the group after the last descriptor of its response, and a
+floor request the group after the head's. A QP list keeps the highest such
+limit until its walk starts. A floor walk is a wake walk whose packets may
+take a pool entry for a record, closed by a marker that carries its first
+limit. The packets without a record that it leaves lie at or past that group,
+so the marker sets the QP's floor no higher than the first msn of that group.
+The link word of a parked packet holds the next packet and the low seven group
+bits of its msn, which span the 58 groups that a QP's descriptors can cover.
+The group of a list head is not kept, so a walk always hands back its first
+packet. A wake of the list being walked raises the limit, and the list goes to
+the back of the queue when the walk ends. A walk step takes two cycles while
+no event waits, and every fourth turn goes to an age visit.
 
-A wake walk hands back the packets of groups below the limit and stops at the
-first packet at or past the limit plus the drop, since no packet behind that
-one can lie below the limit. It puts that packet and the rest of the list back
-in one piece. The packets that it passes at or past the limit are linked into
-a chain in their order without a replay, and the chain goes back ahead of the
-rest. A walk of a list in msn order therefore stops at its limit, and 1 µs of
-skew between paths (about six minimum frames of one QP) adds at most one group
-to a walk. A wake walk with a drop of 7 goes through the whole list. A whole
-walk or a floor walk sets the drop to 0 when it takes the list and raises it
+QP lists keep the order of arrival, which is msn order but for the skew
+between paths. Every QP list keeps, in distributed RAM, the highest group
+parked since it was last empty and a drop of 0 to 7, and no packet on the list
+lies more than drop groups below a packet ahead of it. A packet that parks
+below the highest group raises the drop to at least its distance below that
+group. A packet of a walk that parks again raises the drop to at least its
+distance below the highest packet of the same walk that parked again before
+it, and to at least the distance by which it lies above the first packet put
+back. A drop of 7 stands for seven groups or more.
+
+A walk of a QP list hands back the packets of groups below the limit and stops
+at the first packet at or past the limit plus the drop, since no packet behind
+that one can lie below the limit. It puts that packet and the rest of the list
+back in one piece. The packets that it passes at or past the limit are linked
+into a chain in their order without a replay, and the chain goes back ahead of
+the rest. A walk of a list in msn order therefore stops at its limit, and 1 µs
+of skew between paths (about six minimum frames of one QP) adds at most one
+group to a walk. A walk with a drop of 7 goes through the whole list. A whole
+walk or a block walk sets the drop to 0 when it takes the list and raises it
 again from the chain and from the packets that park during the walk.
 
 A packet without a record that ageing or a walk finds past its limit, or that

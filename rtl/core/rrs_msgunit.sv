@@ -133,11 +133,14 @@ module rrs_msgunit
     logic        single;
   } follow_t;
 
-  // what a fill checks of its request
+  // what a fill checks of its request, and the block whose list its last
+  // beat wakes
   typedef struct packed {
     logic [12:0] group;
     logic [7:0]  direct;
     logic        gen;
+    logic        pooled;
+    block_t      block;
   } fill_check_t;
 
   // flags of a qp that only the execute stage reads and writes
@@ -252,7 +255,7 @@ module rrs_msgunit
   logic [31:0]    count_value, fold_value;
   logic [8:0]     enabled_count;
 
-  logic           qp_waiting, qp_orphans;
+  logic           qp_waiting, qp_listed, qp_orphans;
   logic           orphan_pending, park_pending;
 
   logic [9:0]  pool_free_entries;
@@ -557,6 +560,7 @@ module rrs_msgunit
     .pt_rsp_pkt     (pt_rsp_pkt),
     .probe_qp       (x_op.qp),
     .probe_waiting  (qp_waiting),
+    .probe_listed   (qp_listed),
     .probe_orphans  (qp_orphans),
     .change_valid   (change_valid),
     .change_qp      (change_qp),
@@ -1187,7 +1191,8 @@ module rrs_msgunit
       s_valid <= i_issue;
       s_op    <= i_op;
       s_data  <= (i_source == SRC_FILL) ? bt_head.data[52:0] : 53'(reg_wdata);
-      s_req   <= '{group: fill_req.group, direct: fill_req.direct, gen: fill_req.gen};
+      s_req   <= '{group: fill_req.group, direct: fill_req.direct, gen: fill_req.gen,
+                   pooled: (fill_req.kept & ~fill_req.direct) != '0, block: fill_req.block};
       s_excl  <= i_issue && i_excl;
       s_qaddr <= i_qaddr;
       s_daddr <= i_daddr;
@@ -1538,7 +1543,8 @@ module rrs_msgunit
   slot_t       slot_word;
   logic [10:0] received_next, outcomes_next, discarded_next;
   psn_t        pk_first, ls_gap;
-  msn_t        pk_u_old, pk_u_new, sc_following, fl_msn, fl_u;
+  msn_t        pk_u_old, pk_u_new, sc_following, fl_msn, fl_u, fl_bound;
+  logic [6:0]  fl_limit;
   logic        pk_advance, pk_expire, pk_dropped, out_pool, out_live, ls_pending, fe_stopped, fe_waiting;
   logic        fl_ok, rg_we, rg_locked;
   logic [15:0] pk_age, ls_holes;
@@ -1642,8 +1648,9 @@ module rrs_msgunit
 
     orphan_here = qp_orphans || orphan_pending;
     // the floor is dropped when a floor walk is asked for, and every packet
-    // that parks without a record from then on sets it again, so after the
-    // walk it is the lowest msn of those packets. the head waits meanwhile
+    // that parks without a record from then on lowers it again. the walk's
+    // marker then holds it at or below the packets the walk left. the head
+    // waits meanwhile
     floor_block = st.floor_wait || (st.floor_valid && orphan_here && msn_ge(st.next, st.floor));
     // the search for lost messages may pass packets parked without a record
     // as long as none of them can lie at or below the message it looks at,
@@ -1726,6 +1733,8 @@ module rrs_msgunit
     sc_following = '0;
     fl_msn = '0;
     fl_u = '0;
+    fl_bound = '0;
+    fl_limit = '0;
     pk_advance = 1'b0;
     pk_expire = 1'b0;
     pk_dropped = 1'b0;
@@ -1825,9 +1834,14 @@ module rrs_msgunit
           end else if (slot_word.present) begin
             xj_in_valid = 1'b1;
           end else begin
+            // a packet whose descriptor is on its way to a pool entry waits
+            // on the list of that block. an orphan that has just found its
+            // record stays on its qp list, whose orphan count it leaves
             we_valid = 1'b1;
-            we_data.kind    = WE_PARK;
-            we_data.counted = 1'b1;
+            we_data.kind     = WE_PARK;
+            we_data.counted  = 1'b1;
+            we_data.on_block = pool_match && blk.kept[loc_e] && !(x_op.waited && !x_op.counted);
+            we_data.block    = x_bref;
           end
           if (x_op.waited && !x_op.counted) begin
             // an orphan that found its record
@@ -2117,11 +2131,15 @@ module rrs_msgunit
           // head later is tried by the retire before it
           mark_try = fl_msn == st.next;
           // a park still on its way to the lists is woken too, because the
-          // wake queues behind it
-          if ((qp_waiting || park_pending) && x_op.single) begin
-            we_valid = 1'b1;
-            we_data.kind  = WE_WAKE;
-            we_data.group = fl_msn[9:3] + 7'd1;
+          // wake queues behind it. the pool part of the group wakes its
+          // block list whole
+          if (x_op.single) begin
+            we_data.kind     = WE_WAKE;
+            we_data.group    = fl_msn[9:3] + 7'd1;
+            we_data.qp_wake  = qp_listed || park_pending;
+            we_data.on_block = x_req.pooled;
+            we_data.block    = x_req.block;
+            we_valid = we_data.qp_wake || we_data.on_block;
           end
           // a descriptor whose packets may have arrived already gets its
           // prefetch now, so that the translation is not asked for only
@@ -2173,8 +2191,16 @@ module rrs_msgunit
         room_freed           = 1'b1;
       end
 
+      // a floor walk hands back the packets of the groups below its first
+      // limit, which its marker carries, so the packets parked without a
+      // record that it left lie at or past that group. a limit that lies
+      // behind next gives next's own group, which only asks for another walk
       OP_FLOOR: begin
-        st_n.floor_wait = 1'b0;
+        fl_limit = x_op.msn[9:3] - st.next[9:3];
+        fl_bound = fl_limit[6] ? {st.next[15:3], 3'd0} : {st.next[15:3] + 13'(fl_limit), 3'd0};
+        st_n.floor_wait  = 1'b0;
+        st_n.floor_valid = 1'b1;
+        st_n.floor       = (st.floor_valid && !msn_ge(st.floor, fl_bound)) ? st.floor : fl_bound;
         mark_try   = 1'b1;
       end
 
@@ -2343,7 +2369,8 @@ module rrs_msgunit
             st_n.floor_wait  = 1'b1;
             st_n.floor_valid = 1'b0;
             we_valid = 1'b1;
-            we_data.kind = WE_FLOOR;
+            we_data.kind  = WE_FLOOR;
+            we_data.group = st.next[9:3] + 7'd1;
           end
         end else if (ready && holes != 0 && !x_op.has_missing) begin
           if (st.hq_busy) begin
@@ -2384,7 +2411,8 @@ module rrs_msgunit
           st_n.floor_wait  = 1'b1;
           st_n.floor_valid = 1'b0;
           we_valid = 1'b1;
-          we_data.kind = WE_FLOOR;
+          we_data.kind  = WE_FLOOR;
+          we_data.group = st.next[9:3] + 7'd1;
         end
       end
     end
@@ -3112,9 +3140,9 @@ module rrs_msgunit
   logic [QPS-1:0] waiting = '0, orphan_any = '0;
 
   always @(posedge clk)
-    if (wait_lists.flag_we) begin
-      waiting[wait_lists.flag_qp]    <= wait_lists.state_new.waiting;
-      orphan_any[wait_lists.flag_qp] <= wait_lists.state_new.orphans;
+    if (wait_lists.flag_we && !wait_lists.flag_block) begin
+      waiting[wait_lists.flag_list[7:0]]    <= wait_lists.state_new.waiting;
+      orphan_any[wait_lists.flag_list[7:0]] <= wait_lists.state_new.orphans;
     end
   logic [QPS-1:0] hq_busy = '0, scan_busy = '0, floor_wait = '0;
   logic [TAGS-1:0] tag_used = '0;

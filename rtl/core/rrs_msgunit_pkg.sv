@@ -111,7 +111,8 @@ package rrs_msgunit_pkg;
   } op_t;
 
   // wait-list events from the engine. group holds the low group bits of
-  // the packet's msn, and of the group after the fill for a wake
+  // the packet's msn, of the group after the fill for a wake, and of the
+  // group after the head for a floor request
   typedef enum logic [1:0] {
     WE_PARK     = 2'd0,
     WE_WAKE     = 2'd1,
@@ -119,6 +120,8 @@ package rrs_msgunit_pkg;
     WE_FLOOR    = 2'd3
   } wait_event_kind_t;
 
+  // a park goes to the list of its pool block when its descriptor is on its
+  // way there, and a wake names the qp list, the block list or both
   typedef struct packed {
     wait_event_kind_t kind;
     qp_t              qp;
@@ -129,6 +132,9 @@ package rrs_msgunit_pkg;
     logic             orphan_new;
     logic             orphan_done;
     logic             walked;
+    logic             on_block;
+    logic             qp_wake;
+    block_t           block;
   } wait_event_t;
 
   // packets handed back by the wait lists, and the marker that closes a walk

@@ -26,6 +26,7 @@ module rrs_msgunit_wait
 
   input  qp_t              probe_qp,
   output logic             probe_waiting,
+  output logic             probe_listed,
   output logic             probe_orphans,
   output logic             change_valid,
   output qp_t              change_qp,
@@ -40,6 +41,15 @@ module rrs_msgunit_wait
     cell_t      tail;
     cell_t      head;
   } heads_t;
+
+  // the lists of the qps come first, then one list per pool block
+  localparam int LISTS = QPS + BLOCKS;
+
+  typedef logic [8:0] list_t;
+
+  function automatic list_t block_list(input block_t block);
+    return list_t'(QPS) + list_t'(block);
+  endfunction
 
   // a packet's link word names the packet after it and, where it is known,
   // the low group bits of that packet's msn
@@ -76,6 +86,7 @@ module rrs_msgunit_wait
   typedef struct packed {
     logic        marker;
     qp_t         qp;
+    logic [6:0]  group;
     logic [15:0] t0;
     logic        counted;
     logic        expire;
@@ -95,7 +106,8 @@ module rrs_msgunit_wait
     S_SPLICE_READ,
     S_SPLICE,
     S_SPLICE_LINK,
-    S_WALK_END
+    S_WALK_END,
+    S_WAKE_BLOCK
   } state_t;
 
   state_t state;
@@ -141,7 +153,7 @@ module rrs_msgunit_wait
   // memories
 
   logic           heads_we, heads_re;
-  qp_t            heads_waddr, heads_raddr;
+  list_t          heads_waddr, heads_raddr;
   heads_t         heads_wdata, heads_rdata, heads_word;
 
   logic           links_we, links_re;
@@ -152,13 +164,13 @@ module rrs_msgunit_wait
   cell_t          stamps_waddr, stamps_raddr;
   logic [16:0]    stamps_wdata, stamps_rdata;
 
-  rrs_sram_1r1w #(.WIDTH($bits(heads_t)), .DEPTH(QPS)) heads_ram (
+  rrs_sram_1r1w #(.WIDTH($bits(heads_t)), .DEPTH(LISTS)) heads_ram (
     .clk (clk), .we (heads_we), .waddr (heads_waddr), .wdata (heads_wdata),
     .re (heads_re), .raddr (heads_raddr), .rdata (heads_rdata)
   );
 
   // the rows above the cells hold the wake list in the link memory and the
-  // age list in the stamp memory
+  // age list in the stamp memory, one row per list
   localparam logic [9:0] LIST_BASE = 10'(CELLS);
 
   logic           link_port_we, link_port_re, stamp_port_we, stamp_port_re;
@@ -166,19 +178,20 @@ module rrs_msgunit_wait
   logic [17:0]    link_port_wdata;
   logic [16:0]    stamp_port_wdata;
 
-  rrs_sram_1r1w #(.WIDTH(18), .DEPTH(CELLS + QPS)) links_ram (
+  rrs_sram_1r1w #(.WIDTH(18), .DEPTH(CELLS + LISTS)) links_ram (
     .clk (clk), .we (link_port_we), .waddr (link_port_waddr), .wdata (link_port_wdata),
     .re (link_port_re), .raddr (link_port_raddr), .rdata (links_rdata)
   );
 
-  rrs_sram_1r1w #(.WIDTH(17), .DEPTH(CELLS + QPS)) stamps_ram (
+  rrs_sram_1r1w #(.WIDTH(17), .DEPTH(CELLS + LISTS)) stamps_ram (
     .clk (clk), .we (stamp_port_we), .waddr (stamp_port_waddr), .wdata (stamp_port_wdata),
     .re (stamp_port_re), .raddr (stamp_port_raddr), .rdata (stamps_rdata)
   );
 
-  // per-qp flags in distributed ram, read and written at one qp per cycle
-  // by the state machine, plus a copy that the engine reads. sixteen banks
-  // of sixteen words let a reset clear them in sixteen cycles
+  // per-list flags in distributed ram, read and written at one list per
+  // cycle by the state machine, plus copies at the qps that the engine and
+  // the change check read. banks of sixteen words let a reset clear them in
+  // sixteen cycles
   typedef struct packed {
     logic waiting;
     logic orphans;
@@ -199,16 +212,21 @@ module rrs_msgunit_wait
     logic init;
   } list_marks_t;
 
+  localparam int STATE_BANKS = (LISTS + 31) / 32;
+  localparam int MARK_BANKS  = (LISTS + 15) / 16;
+
   logic        clearing;
   logic [3:0]  clear_row;
-  qp_t         flag_qp;
+  list_t       flag_list;
+  qp_t         aux_qp;
   logic        flag_we;
-  list_state_t state_now, state_new, state_probe;
+  list_state_t state_now, state_new, state_probe, state_aux;
   list_marks_t marks_now, marks_new;
-  logic [3:0]  state_banks [8];
+  logic [3:0]  state_banks [STATE_BANKS];
   logic [3:0]  probe_banks [8];
-  logic [3:0]  state_pair, probe_pair, state_write;
-  list_marks_t marks_banks [16];
+  logic [3:0]  aux_banks [8];
+  logic [3:0]  state_pair, probe_pair, aux_pair, state_write;
+  list_marks_t marks_banks [MARK_BANKS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -221,41 +239,46 @@ module rrs_msgunit_wait
     end
   end
 
-  // the two-bit states of qp and qp ^ 16 share a word, so a write keeps
+  // the two-bit states of list and list ^ 16 share a word, so a write keeps
   // the other half as read on the flag port
-  for (genvar b = 0; b < 8; b++) begin : g_states
+  for (genvar b = 0; b < STATE_BANKS; b++) begin : g_states
     logic [3:0] state_words [16];
 
     always_ff @(posedge clk) begin
       if (clearing)
         state_words[clear_row] <= '0;
-      else if (flag_we && flag_qp[7:5] == 3'(b))
-        state_words[flag_qp[3:0]] <= state_write;
+      else if (flag_we && flag_list[8:5] == 4'(b))
+        state_words[flag_list[3:0]] <= state_write;
     end
 
-    assign state_banks[b] = state_words[flag_qp[3:0]];
-    assign probe_banks[b] = state_words[probe_qp[3:0]];
+    assign state_banks[b] = state_words[flag_list[3:0]];
+    if (b < 8) begin : g_qp_reads
+      assign probe_banks[b] = state_words[probe_qp[3:0]];
+      assign aux_banks[b]   = state_words[aux_qp[3:0]];
+    end
   end
 
-  for (genvar b = 0; b < 16; b++) begin : g_flags
+  for (genvar b = 0; b < MARK_BANKS; b++) begin : g_flags
     logic [$bits(list_marks_t)-1:0] marks_words [16];
 
     always_ff @(posedge clk) begin
       if (clearing)
         marks_words[clear_row] <= '0;
-      else if (flag_we && flag_qp[7:4] == 4'(b))
-        marks_words[flag_qp[3:0]] <= marks_new;
+      else if (flag_we && flag_list[8:4] == 5'(b))
+        marks_words[flag_list[3:0]] <= marks_new;
     end
 
-    assign marks_banks[b] = list_marks_t'(marks_words[flag_qp[3:0]]);
+    assign marks_banks[b] = list_marks_t'(marks_words[flag_list[3:0]]);
   end
 
-  assign marks_now     = marks_banks[flag_qp[7:4]];
-  assign state_pair    = state_banks[flag_qp[7:5]];
+  assign marks_now     = marks_banks[flag_list[8:4]];
+  assign state_pair    = state_banks[flag_list[8:5]];
   assign probe_pair    = probe_banks[probe_qp[7:5]];
-  assign state_now     = list_state_t'(flag_qp[4] ? state_pair[3:2] : state_pair[1:0]);
+  assign aux_pair      = aux_banks[aux_qp[7:5]];
+  assign state_now     = list_state_t'(flag_list[4] ? state_pair[3:2] : state_pair[1:0]);
   assign state_probe   = list_state_t'(probe_qp[4] ? probe_pair[3:2] : probe_pair[1:0]);
-  assign state_write   = flag_qp[4] ? {state_new, state_pair[1:0]} : {state_pair[3:2], state_new};
+  assign state_aux     = list_state_t'(aux_qp[4] ? aux_pair[3:2] : aux_pair[1:0]);
+  assign state_write   = flag_list[4] ? {state_new, state_pair[1:0]} : {state_pair[3:2], state_new};
   assign probe_orphans = state_probe.orphans;
 
   // a list word that was never written reads as an empty list. every state
@@ -281,7 +304,8 @@ module rrs_msgunit_wait
   );
 
   // the queue keeps the qp only in the packet fields, where a marker puts
-  // its own. a floor marker never reads the rest of its packet
+  // its own and the first limit of its walk as the group of its msn. a
+  // floor marker never reads the rest of its packet
   typedef struct packed {
     logic        marker;
     pkt_t        pkt;
@@ -332,7 +356,7 @@ module rrs_msgunit_wait
     if (rq_in.marker) begin
       rq_in_valid   = 1'b1;
       rq_in.pkt.qp  = side_head.qp;
-      rq_in.pkt.msn = '0;
+      rq_in.pkt.msn = {6'd0, side_head.group, 3'd0};
       side_pop      = rq_in_ready;
     end else if (pt_rsp_valid) begin
       rq_in_valid   = 1'b1;
@@ -350,23 +374,28 @@ module rrs_msgunit_wait
   // request only marks its walk as a floor walk. the request is therefore
   // taken at once and never holds up the parks of the walk in progress
   logic       wake_push, wake_valid, wake_pop, age_push, age_valid, age_pop;
-  qp_t        wake_head, age_head;
+  list_t      wake_head, age_head;
   logic       wake_refill, age_refill;
-  logic [1:0][7:0] list_write_index, list_read_index, list_read_next;
+  logic [1:0][8:0] list_write_index, list_read_index, list_read_next, list_write_next;
+
+  function automatic logic [8:0] ring_next(input logic [8:0] index);
+    return (index == 9'(LISTS - 1)) ? '0 : index + 9'd1;
+  endfunction
 
   // a pop reads the entry behind the head, which arrives in the next cycle
   // and is then kept. a push into an empty list, or onto a last entry that
   // leaves, goes to the head directly
   for (genvar list = 0; list < 2; list++) begin : g_list
     logic       push, pop, refill, from_ram;
-    qp_t        rdata, held;
+    list_t      rdata, held;
     logic [8:0] count;
 
     assign push   = list == 0 ? wake_push : age_push;
     assign pop    = list == 0 ? wake_pop : age_pop;
-    assign rdata  = list == 0 ? links_rdata[7:0] : stamps_rdata[7:0];
+    assign rdata  = list == 0 ? links_rdata[8:0] : stamps_rdata[8:0];
     assign refill = pop && count > 9'd1;
-    assign list_read_next[list] = list_read_index[list] + 8'd1;
+    assign list_read_next[list]  = ring_next(list_read_index[list]);
+    assign list_write_next[list] = ring_next(list_write_index[list]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -378,12 +407,12 @@ module rrs_msgunit_wait
       end else begin
         count <= count + 9'(push) - 9'(pop);
         if (push)
-          list_write_index[list] <= list_write_index[list] + 8'd1;
+          list_write_index[list] <= list_write_next[list];
         if (pop)
           list_read_index[list] <= list_read_next[list];
         from_ram <= refill;
         if (push && (count == 9'd0 || (count == 9'd1 && pop)))
-          held <= flag_qp;
+          held <= flag_list;
         else if (from_ram)
           held <= rdata;
       end
@@ -403,12 +432,12 @@ module rrs_msgunit_wait
   // the states that use a list never use the packet words of its memory
   assign link_port_we     = links_we || wake_push;
   assign link_port_waddr  = wake_push ? LIST_BASE + 10'(list_write_index[0]) : links_waddr;
-  assign link_port_wdata  = wake_push ? 18'(flag_qp) : links_wdata;
+  assign link_port_wdata  = wake_push ? 18'(flag_list) : links_wdata;
   assign link_port_re     = links_re || wake_refill;
   assign link_port_raddr  = wake_refill ? LIST_BASE + 10'(list_read_next[0]) : links_raddr;
   assign stamp_port_we    = stamps_we || age_push;
   assign stamp_port_waddr = age_push ? LIST_BASE + 10'(list_write_index[1]) : stamps_waddr;
-  assign stamp_port_wdata = age_push ? 17'(flag_qp) : stamps_wdata;
+  assign stamp_port_wdata = age_push ? 17'(flag_list) : stamps_wdata;
   assign stamp_port_re    = stamps_re || age_refill;
   assign stamp_port_raddr = age_refill ? LIST_BASE + 10'(list_read_next[1]) : stamps_raddr;
 
@@ -420,13 +449,14 @@ module rrs_msgunit_wait
 `endif
 
   qp_t        walk_qp;
-  logic       walk_marker;
+  list_t      walk_list;
+  logic       walk_marker, walk_block;
   cell_t      walk_ptr, walk_tail;
-  logic [6:0] walk_group, walk_limit;
+  logic [6:0] walk_group, walk_limit, walk_first_limit;
   logic       walk_known, walk_limited, walk_again, walk_whole;
   drop_t      walk_drop;
   logic [1:0] walk_turn;
-  qp_t        age_qp;
+  list_t      age_list;
   logic [3:0] age_pops;
   heads_t     held;
   link_t      held_next;
@@ -445,7 +475,7 @@ module rrs_msgunit_wait
   // its head is its oldest packet, which is all that ageing looks at. this
   // holds for the qp of the latest walk. an expired packet that parks
   // again goes to the tail, so that ageing moves on past it
-  qp_t        insert_qp;
+  list_t      insert_list;
   logic       insert_on, insert_valid, fresh_valid;
   cell_t      insert_tail, fresh_head;
   logic [6:0] fresh_group;
@@ -478,7 +508,19 @@ module rrs_msgunit_wait
   logic       walking_event, walk_stop, walk_reached, walk_keep;
   logic [6:0] limit_new, walk_end_group;
 
-  assign walking_event  = walk_active && ev_head.qp == walk_qp;
+  // the list that an event names. a wake of both lists takes its qp list
+  // first and its block list in the cycle after
+  list_t ev_list;
+
+  always_comb
+    case (ev_head.kind)
+      WE_PARK: ev_list = ev_head.on_block ? block_list(ev_head.block) : list_t'(ev_head.qp);
+      WE_WAKE: ev_list = (state == S_WAKE_BLOCK || !ev_head.qp_wake) ? block_list(ev_head.block)
+                                                                    : list_t'(ev_head.qp);
+      default: ev_list = list_t'(ev_head.qp);
+    endcase
+
+  assign walking_event  = walk_active && ev_list == walk_list;
   assign walk_end_group = walk_limit + 7'(walk_drop);
   assign walk_reached   = walk_limited && walk_known && group_ge(walk_group, walk_limit);
   assign walk_stop      = walk_limited && !walk_whole && walk_known && group_ge(walk_group, walk_end_group);
@@ -491,9 +533,22 @@ module rrs_msgunit_wait
                 && !(walk_limited && !walk_whole && links_rdata.known
                      && group_ge(links_rdata.group, walk_end_group));
 
-  // the packets of a walk that has not ended still wait, and a fill of
-  // their qp must wake them
-  assign probe_waiting = state_probe.waiting || (walk_active && probe_qp == walk_qp);
+  // a qp waits while its own list or the list of one of its blocks holds
+  // packets, and the packets of a walk that has not ended still wait. a
+  // fill wakes the qp list only while that list is waiting
+  qp_t               block_owner [BLOCKS];
+  logic [BLOCKS-1:0] block_nonempty;
+  logic              probe_blocks;
+
+  always_comb begin
+    probe_blocks = 1'b0;
+    for (int b = 0; b < BLOCKS; b++)
+      if (block_nonempty[b] && block_owner[b] == probe_qp)
+        probe_blocks = 1'b1;
+  end
+
+  assign probe_listed  = state_probe.waiting || (walk_active && !walk_block && probe_qp == walk_qp);
+  assign probe_waiting = state_probe.waiting || (walk_active && probe_qp == walk_qp) || probe_blocks;
 
   function automatic logic [6:0] group_max(input logic [6:0] a, input logic [6:0] b);
     return group_ge(b, a) ? b : a;
@@ -503,13 +558,13 @@ module rrs_msgunit_wait
     limit_new = (marks_now.wake_listed || walking_event) ? group_max(marks_now.limit, ev_head.group)
                                                           : ev_head.group;
 
-  assign park_back  = ev_head.walked && insert_on && ev_head.qp == insert_qp;
+  assign park_back  = ev_head.walked && insert_on && ev_list == insert_list;
   assign park_after = park_back && insert_valid;
 
   // order checks of a park
   drop_t      park_drop, back_drop;
 
-  assign park_fresh = !park_back && !state_now.waiting && !(insert_on && ev_head.qp == insert_qp);
+  assign park_fresh = !park_back && !state_now.waiting && !(insert_on && ev_list == insert_list);
   assign park_drop  = drop_of(marks_now.top, ev_head.group);
   assign back_drop  = drop_max(back_valid ? drop_of(back_top, ev_head.group) : '0,
                                follow_valid ? drop_of(ev_head.group, follow_group) : '0);
@@ -545,15 +600,15 @@ module rrs_msgunit_wait
   logic       age_turn, age_free, walk_step;
 
   always_comb begin
-    flag_qp = ev_head.qp;
+    flag_list = ev_list;
     case (state)
       S_IDLE:
         if (!marker_due && !ev_out_valid)
-          flag_qp = (!walk_active && wake_valid) ? wake_head : age_head;
+          flag_list = (!walk_active && wake_valid) ? wake_head : age_head;
       S_WALK_HEAD, S_SPLICE_READ, S_SPLICE, S_WALK_END:
-        flag_qp = walk_qp;
+        flag_list = walk_list;
       S_AGE_HEAD, S_AGE_ISSUE:
-        flag_qp = age_qp;
+        flag_list = age_list;
       default: ;
     endcase
     idle_free  = state == S_IDLE && !marker_due && !ev_out_valid;
@@ -565,6 +620,33 @@ module rrs_msgunit_wait
     walk_step  = idle_free && walk_active && !age_free;
   end
 
+  // the qp of the list on the flag port, and whether another list of that
+  // qp holds packets, in which case a change of this one leaves the qp
+  // waiting and is not reported
+  logic        flag_block, wake_take, change_hold, others_waiting;
+  block_t      flag_block_index;
+  qp_t         list_qp;
+
+  assign flag_block       = flag_list >= list_t'(QPS);
+  assign flag_block_index = block_t'(flag_list - list_t'(QPS));
+  assign list_qp = !flag_block ? flag_list[7:0] : (state == S_PARK) ? ev_head.qp : block_owner[flag_block_index];
+  assign aux_qp  = list_qp;
+
+  always_comb begin
+    others_waiting = 1'b0;
+    for (int b = 0; b < BLOCKS; b++)
+      if (block_nonempty[b] && block_owner[b] == list_qp && !(flag_block && flag_block_index == block_t'(b)))
+        others_waiting = 1'b1;
+  end
+
+  assign change_hold = others_waiting || (flag_block && state_aux.waiting);
+
+  // a wake or floor request at the head of the event queue, and the block
+  // half of a wake that names both lists
+  assign wake_take = (state == S_IDLE && !marker_due && ev_out_valid
+                      && (ev_head.kind == WE_WAKE || ev_head.kind == WE_FLOOR))
+                  || state == S_WAKE_BLOCK;
+
   always_comb begin
     state_new = state_now;
     marks_new = marks_now;
@@ -573,18 +655,18 @@ module rrs_msgunit_wait
     wake_pop  = 1'b0;
     age_push  = 1'b0;
     age_pop   = 1'b0;
+    if (wake_take) begin
+      flag_we = 1'b1;
+      marks_new.wake_listed = !walking_event;
+      marks_new.limit       = limit_new;
+      if (ev_head.kind == WE_FLOOR)
+        marks_new.floor_pending = 1'b1;
+      wake_push = !marks_now.wake_listed && !walking_event;
+    end
+
     case (state)
       S_IDLE: begin
-        if (!marker_due && ev_out_valid
-            && (ev_head.kind == WE_WAKE || ev_head.kind == WE_FLOOR)) begin
-          flag_we = 1'b1;
-          marks_new.wake_listed = !walking_event;
-          if (ev_head.kind == WE_FLOOR)
-            marks_new.floor_pending = 1'b1;
-          else
-            marks_new.limit = limit_new;
-          wake_push = !marks_now.wake_listed && !walking_event;
-        end else if (walk_start) begin
+        if (walk_start) begin
           flag_we = 1'b1;
           marks_new.floor_pending = 1'b0;
           marks_new.wake_listed   = 1'b0;
@@ -694,8 +776,8 @@ module rrs_msgunit_wait
 
     // every state that reads or writes a list word has its qp on the flag
     // port, and a packet word is named by the walk or by the list head
-    heads_raddr   = flag_qp;
-    heads_waddr   = flag_qp;
+    heads_raddr   = flag_list;
+    heads_waddr   = flag_list;
     links_raddr   = (state == S_AGE_HEAD) ? heads_word.head : walk_ptr;
     links_waddr   = heads_word.tail;
     links_wdata   = '{known: 1'b1, group: ev_head.group, next: ev_head.pkt};
@@ -706,7 +788,8 @@ module rrs_msgunit_wait
     pt_pkt        = '0;
     side_in_valid = 1'b0;
     side_in.marker  = state == S_IDLE;
-    side_in.qp      = (state == S_AGE_ISSUE) ? age_qp : walk_qp;
+    side_in.qp      = walk_qp;
+    side_in.group   = walk_first_limit;
     side_in.t0      = (state == S_AGE_ISSUE) ? held_stamp[15:0] : stamps_rdata[15:0];
     side_in.counted = (state == S_AGE_ISSUE) ? held_stamp[16] : stamps_rdata[16];
     side_in.expire  = (state == S_AGE_ISSUE) || (state == S_WALK_ISSUE && walk_aged);
@@ -731,7 +814,7 @@ module rrs_msgunit_wait
               heads_re    = 1'b1;
             end
             default:
-              ev_pop = 1'b1;
+              ev_pop = !(ev_head.kind == WE_WAKE && ev_head.qp_wake && ev_head.on_block);
           endcase
         end else if (walk_step) begin
           // the chain goes back ahead of the packet where the walk stops
@@ -765,6 +848,10 @@ module rrs_msgunit_wait
           links_waddr = ev_head.pkt;
           links_wdata = '{known: 1'b0, group: '0, next: heads_word.head};
         end
+      end
+
+      S_WAKE_BLOCK: begin
+        ev_pop = 1'b1;
       end
 
       S_RESOLVE: begin
@@ -851,10 +938,12 @@ module rrs_msgunit_wait
     if (!rst_n) begin
       state         <= S_IDLE;
       walk_qp       <= '0;
+      walk_list     <= '0;
+      walk_block    <= 1'b0;
       walk_marker   <= 1'b0;
       walk_ptr      <= '0;
       walk_tail     <= '0;
-      age_qp        <= '0;
+      age_list      <= '0;
       age_pops      <= '0;
       held          <= '0;
       held_next     <= '0;
@@ -862,7 +951,7 @@ module rrs_msgunit_wait
       marker_due    <= 1'b0;
       walk_active   <= 1'b0;
       walk_turn     <= '0;
-      insert_qp     <= '0;
+      insert_list   <= '0;
       insert_on     <= 1'b0;
       insert_valid  <= 1'b0;
       fresh_valid   <= 1'b0;
@@ -873,6 +962,7 @@ module rrs_msgunit_wait
       walk_group    <= '0;
       walk_known    <= 1'b0;
       walk_limit    <= '0;
+      walk_first_limit <= '0;
       walk_limited  <= 1'b0;
       walk_again    <= 1'b0;
       walk_whole    <= 1'b0;
@@ -893,6 +983,9 @@ module rrs_msgunit_wait
       settle_valid  <= 1'b0;
       settle_qp     <= '0;
       parked        <= '0;
+      block_nonempty <= '0;
+      for (int b = 0; b < BLOCKS; b++)
+        block_owner[b] <= '0;
     end else begin
       change_valid <= 1'b0;
       settle_valid <= 1'b0;
@@ -905,6 +998,17 @@ module rrs_msgunit_wait
         settle_qp    <= ev_head.qp;
       end
 
+      if (wake_take && walking_event) begin
+        walk_again <= 1'b1;
+        if (ev_head.kind == WE_WAKE)
+          walk_limit <= group_max(walk_limit, ev_head.group);
+      end
+
+      if (flag_we && flag_block)
+        block_nonempty[flag_block_index] <= state_new.waiting;
+      if (state == S_PARK && flag_block)
+        block_owner[flag_block_index] <= ev_head.qp;
+
       case (state)
         S_IDLE: begin
           if (marker_due) begin
@@ -915,11 +1019,8 @@ module rrs_msgunit_wait
               WE_PARK:     state <= S_PARK;
               WE_RESOLVED: state <= S_RESOLVE;
               default:
-                if (walking_event) begin
-                  walk_again <= 1'b1;
-                  if (ev_head.kind == WE_WAKE)
-                    walk_limit <= group_max(walk_limit, ev_head.group);
-                end
+                if (ev_head.kind == WE_WAKE && ev_head.qp_wake && ev_head.on_block)
+                  state <= S_WAKE_BLOCK;
             endcase
           end else if (walk_step) begin
             walk_turn <= walk_turn + 2'd1;
@@ -933,18 +1034,24 @@ module rrs_msgunit_wait
               state <= S_WALK_READ;
             end
           end else if (walk_start) begin
-            walk_qp       <= flag_qp;
-            walk_marker   <= marks_now.floor_pending;
-            walk_limited  <= !marks_now.floor_pending;
+            // a block list is handed back whole. a floor walk is limited
+            // like a wake, to the group after the head, and closed by its
+            // marker
+            walk_qp       <= list_qp;
+            walk_list     <= flag_list;
+            walk_block    <= flag_block;
+            walk_marker   <= marks_now.floor_pending && !flag_block;
+            walk_limited  <= !flag_block;
             walk_limit    <= marks_now.limit;
-            walk_whole    <= marks_now.drop == DROP_ANY && !marks_now.floor_pending;
+            walk_first_limit <= marks_now.limit;
+            walk_whole    <= marks_now.drop == DROP_ANY && !flag_block;
             walk_drop     <= marks_now.drop;
             walk_again    <= 1'b0;
             state         <= S_WALK_HEAD;
           end else if (age_visit) begin
             walk_turn <= '0;
-            age_qp <= flag_qp;
-            if (flag_qp != age_qp)
+            age_list <= flag_list;
+            if (flag_list != age_list)
               age_pops <= '0;
             state  <= S_AGE_HEAD;
           end
@@ -962,13 +1069,13 @@ module rrs_msgunit_wait
               fresh_head  <= heads_word.head;
               fresh_known <= 1'b0;
             end
-          end else if (insert_on && ev_head.qp == insert_qp && insert_valid && !fresh_valid) begin
+          end else if (insert_on && ev_list == insert_list && insert_valid && !fresh_valid) begin
             fresh_valid <= 1'b1;
             fresh_head  <= ev_head.pkt;
             fresh_known <= 1'b1;
             fresh_group <= ev_head.group;
           end
-          if (!state_now.waiting) begin
+          if (!state_now.waiting && !change_hold) begin
             change_valid   <= 1'b1;
             change_qp      <= ev_head.qp;
             change_waiting <= 1'b1;
@@ -984,12 +1091,12 @@ module rrs_msgunit_wait
             walk_ptr   <= heads_word.head;
             walk_known <= 1'b0;
             walk_tail  <= heads_word.tail;
-            change_valid   <= 1'b1;
+            change_valid   <= !change_hold;
             change_qp      <= walk_qp;
             change_waiting <= 1'b0;
             walk_active    <= 1'b1;
             insert_on      <= 1'b1;
-            insert_qp      <= walk_qp;
+            insert_list    <= walk_list;
             insert_valid   <= 1'b0;
             fresh_valid    <= 1'b0;
             kept_valid     <= 1'b0;
@@ -1053,7 +1160,7 @@ module rrs_msgunit_wait
           end
         end
 
-        S_WALK_END:
+        S_WALK_END, S_WAKE_BLOCK:
           state <= S_IDLE;
 
         S_SPLICE_READ:
@@ -1065,9 +1172,10 @@ module rrs_msgunit_wait
           walk_active  <= 1'b0;
           follow_valid <= 1'b1;
           follow_group <= walk_group;
+          marker_due   <= walk_marker;
           if (!state_now.waiting) begin
             insert_valid   <= 1'b0;
-            change_valid   <= 1'b1;
+            change_valid   <= !change_hold;
             change_qp      <= walk_qp;
             change_waiting <= 1'b1;
           end
@@ -1108,11 +1216,11 @@ module rrs_msgunit_wait
           end else begin
             parked <= parked - 1'b1;
             age_pops   <= age_pops + 4'd1;
-            if (age_qp == insert_qp && held.head == insert_tail)
+            if (age_list == insert_list && held.head == insert_tail)
               insert_valid <= 1'b0;
             if (held.head == held.tail) begin
-              change_valid    <= 1'b1;
-              change_qp       <= age_qp;
+              change_valid    <= !change_hold;
+              change_qp       <= list_qp;
               change_waiting  <= 1'b0;
             end
             state <= S_IDLE;
