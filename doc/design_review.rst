@@ -499,17 +499,15 @@ faults below.
        list of about 365 packets. A walk then takes about 19.5 µs, and
        about 11% of packets pass the wait limit.
      - high
-     - Partly. The drop of row U1 ends a wake walk at its limit plus the
-       drop instead of taking the whole list. With the skew above the drop
-       should stay at two groups, so every wake walks about three groups
-       (an estimate, not traced). At a 70 µs wait limit the case places
-       every packet, with records up to 67.45 µs after their frames against
-       53.99 µs with walks that stop at the limit, so at the default 60 µs
-       limit packets would be lost.
-       No further fix yet. Proposed: one wait list per QP and port, each
-       walked to its limit.
-     - rate case rate_one_qp_skewed, which requires every record within
-       65 µs of its frame and fails (runs/rates-4.md)
+     - A packet whose message has a pool entry with its descriptor
+       requested waits on the list of that pool block, and the last beat of
+       the response hands that list back whole, so a wake passes over no
+       packet of a later group whatever the skew. The QP list keeps the
+       drop for the packets of the direct slots and those that arrive before
+       their descriptor is requested.
+     - rate cases rate_one_qp_skewed and rate_path_skew, which require every
+       packet placed within the default wait limit and every record within
+       65 µs of its frame (runs/rates-5.md)
    * - W2
      - The highest parked group is kept since the list was last empty, and
        a walk takes the whole list, so a packet that parks during a walk is
@@ -541,4 +539,72 @@ faults below.
      - low
      - Both corrected.
      - none, documents only
+
+Review of the block wait lists
+------------------------------
+
+Packets whose descriptor is on its way to a pool entry were moved to one list
+per pool block, and floor walks were limited to the group after the head. A
+reviewer who saw only the requirements and the documents found the faults
+below, each worked by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix adopted
+     - Test or run
+   * - B1
+     - QP 11: msns 5, 9 and 8 park without a record, 6 and 7 are lost. A
+       floor walk with limit group 1 leaves 8 and sets the floor to 8, and
+       the search for lost messages, which passed a message at the floor,
+       declares 6, 7 and 8 lost while the packet of 8 is parked.
+     - high
+     - The floor is the lowest msn that a packet without a record can have.
+       The search declares a message lost only below the floor, a step that
+       passes a whole group checks the last msn of the group, and the
+       declaration of each lost message checks the floor again, because a
+       packet can park without a record between the search and it.
+     - none yet beyond the message-unit suite and the top-level cases, which
+       pass
+   * - B2
+     - The documents said that a packet without a record that a floor walk
+       hands back and that finds no pool entry is discarded as a wait loss
+       at once, about 7 µs after its frame.
+     - medium
+     - None needed as built. Such a packet parks again without a record
+       unless it is past its limit. The microarchitecture now says so.
+     - seen by reading the message unit
+   * - B3
+     - A packet that a walk of its QP list hands back, and whose message now
+       has a requested pool entry, parked on the block list behind younger
+       packets, so ageing, which looks at list heads, discarded it up to
+       about 110 µs after its frame.
+     - medium
+     - Only packets from the lanes and from block lists park on block
+       lists. A packet handed back by its QP list parks there again, ahead
+       of the packets that parked during the walk, and the next response
+       of its block wakes the QP list too.
+     - none yet beyond the message-unit suite
+   * - B4
+     - After a floor walk that leaves packets without a record nothing was
+       said to try the head, so a finished head would wait until the last
+       of them ages out.
+     - medium
+     - None needed as built. The marker that closes a floor walk asks for a
+       try of its QP's head. The microarchitecture now says so.
+     - seen by reading the message unit
+   * - B5
+     - With a producer write in the middle of a group, the group is
+       requested twice and the first response hands back the packets of the
+       second part, which park again. The load of the wait lists against
+       8.40 cycles a packet was derived nowhere.
+     - low
+     - The rates document derives the wait-list work at minimum frames,
+       32.8 of 50 cycles a microsecond and an age round of about 9.3 µs,
+       and gives the cost of a group requested twice.
+     - full-length rate runs (runs/rates-5.md)
 

@@ -360,40 +360,43 @@ or request tag is free, and goes on when one is freed. A completion frees a
 slot but asks for the walk only while posted msns remain beyond the fetch
 pointer.
 
-A packet whose descriptor is not on chip waits on a list. When its message has
-a pool entry whose descriptor has been requested, it is parked on the list of
-that pool block (56 block lists). Every other such packet is parked on the list
-of its QP, counted in its message record when the message has a direct slot or
-a pool entry, and without a record otherwise. The last beat of a descriptor
-response wakes the list of its block, which is handed back whole, and the list
-of its QP (a wake). A QP list is also walked before the next message of the QP
-completes while packets without a record may belong to it (a floor walk).
-Wakes and floor requests share one queue of lists that holds each list at most
-once, and a floor request only marks the next walk of its QP list as a floor
-walk. A floor request is therefore taken at once, and the walks run in the
-order in which their lists entered the queue. Ageing visits the heads of the
-lists of both kinds, and a walk also marks the packets past their wait limit.
-Such a packet is discarded as a wait loss.
+A packet whose descriptor is not on chip waits on a list. A packet from a lane
+or from a block list whose message has a pool entry with its descriptor
+requested is parked on the list of that pool block (56 block lists). Every
+other such packet is parked on the list of its QP, counted in its message
+record when the message has a direct slot or a pool entry, and without a record
+otherwise. A packet that a QP list hands back therefore goes back to its QP
+list, which keeps every list in order of arrival. The last beat of a
+descriptor response wakes the QP list while it holds packets, and then the
+list of its block, which is handed back whole (a wake). A QP list is also
+walked before the next message of the QP completes while packets without a
+record may belong to it (a floor walk). Wakes and floor requests share one
+queue of lists that holds each list at most once, and a floor request only
+marks the next walk of its QP list as a floor walk. A floor request or wake
+for the list being walked puts that list back in the queue when the walk ends.
+A floor request is therefore taken at once, and the walks run in the order in
+which their lists entered the queue.
 
 At minimum frames almost every waiting packet is on a block list, so a wake
-hands back the packets of one group and passes over none, whatever the skew
-between paths. The QP lists hold the packets of the direct slots and those
-that arrive before their descriptor is requested. A QP waits, for the reclaim
-rule and the block table's owner marks, while its own list or the list of one
-of its blocks holds packets.
+hands back the packets of one group whatever the skew between paths. A group
+that is requested twice, because the producer was written in its middle, hands
+back the packets of its second part at its first response, and they park on
+the block list again. The QP lists hold the packets of the direct slots and
+those that arrive before their descriptor is requested. A QP waits, for the
+reclaim rule and the block table's owner marks, while its own list or the list
+of one of its blocks holds packets, or while one of its lists is being walked.
 
 A wake carries the group after the last descriptor of its response, and a
 floor request the group after the head's. A QP list keeps the highest such
-limit until its walk starts. A floor walk is a wake walk whose packets may
-take a pool entry for a record, closed by a marker that carries its first
-limit. The packets without a record that it leaves lie at or past that group,
-so the marker sets the QP's floor no higher than the first msn of that group.
-The link word of a parked packet holds the next packet and the low seven group
-bits of its msn, which span the 58 groups that a QP's descriptors can cover.
-The group of a list head is not kept, so a walk always hands back its first
-packet. A wake of the list being walked raises the limit, and the list goes to
-the back of the queue when the walk ends. A walk step takes two cycles while
-no event waits, and every fourth turn goes to an age visit.
+limit until its walk starts. A floor walk is a wake walk whose packets may take
+a pool entry for a record, closed by a marker that carries its first limit and
+asks for a try of the head. The link word of a parked packet holds the next
+packet and the low seven group bits of its msn, which span the 58 groups that
+a QP's descriptors can cover. A packet without a record more than 64 groups
+ahead compares as below a limit, so it is handed back and parks again. The
+group of a list head is not kept, so a walk always hands back its first
+packet. A wake of the list being walked raises the limit. A walk step takes two
+cycles while no event waits, and every fourth turn goes to an age visit.
 
 QP lists keep the order of arrival, which is msn order but for the skew
 between paths. Every QP list keeps, in distributed RAM, the highest group
@@ -412,37 +415,50 @@ back in one piece. The packets that it passes at or past the limit are linked
 into a chain in their order without a replay, and the chain goes back ahead of
 the rest. A walk of a list in msn order therefore stops at its limit, and 1 µs
 of skew between paths (about six minimum frames of one QP) adds at most one
-group to a walk. A walk with a drop of 7 goes through the whole list. A whole
-walk or a block walk sets the drop to 0 when it takes the list and raises it
-again from the chain and from the packets that park during the walk.
+group to a walk. A walk with a drop of 7 goes through the whole list and sets
+the drop to 0 when it takes the list, and the chain and the packets that park
+during the walk raise it again.
 
-A packet without a record that ageing or a walk finds past its limit, or that
-a floor walk hands back, first takes a pool entry that holds the record alone,
-in the block of its group or in a free block, so that its message counts it as
-received (and discarded). The entry must lie within 456 msns of the QP's next
-message. When no entry can be taken, because no block is free, the msn lies
-456 or more past next, or another block of the QP holds the low group bits of
-its group, the packet writes a note of its QP, msn, first PSN and message
-length into a table of eight and is discarded as a wait loss, so that an
-overload cannot hold its cells for good. A note operation, offered in turn at
-most once every 16 cycles, writes a note into its message's record once the
-message has a direct slot or can take a pool entry. While a note of the head
-is kept the head does not complete, a lost search counts a noted message as
-received, and no noted message is declared lost. A packet that finds every
-note taken parks again. A packet whose free block was taken by the operation just ahead of it
-parks again and is tried at the next visit. A walk puts the packets that park
-again ahead of those that parked while it ran, so each list stays in order of
-arrival and ageing looks only at its head. The exception is a packet that a
-walk hands back from behind a packet of its chain and that parks again because
-its descriptor is still missing (a partly posted group). It goes ahead of the
+Ageing visits the lists that hold packets in turn, a list of either kind at a
+visit, and takes up to eight packets past their limit from its head. A walk
+also marks the packets past their wait limit. Such a packet is discarded as a
+wait loss.
+
+A packet without a record that a floor walk hands back, or that ageing or a
+walk finds past its limit, first takes a pool entry that holds the record
+alone, in the block of its group or in a free block, so that its message
+counts it as received. The entry must lie within 456 msns of the QP's next
+message. A packet that takes one and is within its limit waits on as a counted
+packet, and one past its limit is discarded. When no entry can be taken,
+because no block is free, the msn lies 456 or more past next, or another block
+of the QP holds the low group bits of its group, a packet within its limit
+parks again without a record. A packet past its limit then writes a note of
+its QP, msn, first PSN and message length into a table of eight and is
+discarded as a wait loss, so that an overload cannot hold its cells for good.
+A note operation, offered in turn at most once every 16 cycles, writes a note
+into its message's record once the message has a direct slot or can take a
+pool entry. While a note of the head is kept the head does not complete, a
+lost search counts a noted message as received, and no noted message is
+declared lost. A packet that finds every note taken parks again. A packet
+whose free block was taken by the operation just ahead of it parks again and
+is tried at the next visit. A walk puts the packets that park again ahead of
+those that parked while it ran, so each list stays in order of arrival and
+ageing looks only at its head. The exception is a packet that a walk hands
+back from behind a packet of its chain and that parks again because its
+descriptor is still missing (a partly posted group). It goes ahead of the
 chain, whose older packets are then discarded late by at most the time between
 the two arrivals.
 
-The search for lost messages of a QP with packets parked without a record
-declares a message lost only while the QP's floor lies at or above the next
-message it looks at, since no such packet can then belong to the messages it
-passes. When the last of those packets leaves, the wait lists ask for a try of
-the QP's head, because no base move may follow to ask for it.
+Each QP keeps a floor, the lowest msn that a packet parked without a record
+can have. A packet that parks without a record lowers it to its own msn. A
+floor request clears it, the packets that park without a record during the
+walk set it again, and the marker of the walk lowers it to the first msn of
+the walk's first limit group. The head waits for a floor walk while it lies at
+or above the floor. The search for lost messages declares a message lost only
+while it lies below the floor, and it stops at the first message that does
+not, because a packet without a record may belong to it. When the last packet
+without a record leaves, the wait lists ask for a try of the QP's head,
+because no base move may follow to ask for it.
 
 A base move asks for a try of its QP's head unless the QP is marked quiet. A
 try that finds the head started and short of outcomes marks the QP quiet,

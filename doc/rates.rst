@@ -119,6 +119,31 @@ hold 552 cells before its sweep and 612 with it. The specification's bound of
 Holes do not hold cells. A packet is placed as soon as its descriptor and
 translation are known, whatever the state of its window.
 
+The wait lists keep pace with minimum frames because a wake hands back the
+packets of one pool block and passes over none. Their work at 5.952 M packets/s
+with every packet waiting for its descriptor, one request a group, is given
+below in cycles of the wait engine per microsecond.
+
+.. table:: Wait-list work at minimum frames
+
+   ============================== ============ ================================
+   Work                           Cycles/µs    Derivation
+   ============================== ============ ================================
+   Parks                          11.9         5.952 parks x 2 cycles
+   Hand-backs                     17.9         5.952 x 3 cycles (read, issue,
+                                               and the idle turn between)
+   Wakes                          3.0          0.744 groups x 4 cycles
+   Total                          32.8         of 50
+   Age visits                     up to 17.2   the rest, 4 cycles a visit
+   ============================== ============ ================================
+
+At a 48 µs wait about 36 groups, and so 36 block lists, hold packets, and up to
+four QP lists. With about 4.3 visits a microsecond, every list is visited
+within about 9.3 µs, inside the 10 µs sweep above. A group that is requested
+twice, because a producer write fell in its middle, hands back its second part
+at its first response, and those packets park and are handed back once more
+(about 3.5 more cycles each).
+
 Descriptors and translations in flight
 --------------------------------------
 

@@ -786,6 +786,7 @@ module rrs_msgunit
     cand_op[SRC_REPLAY].expire  = rp_head.expire;
     cand_op[SRC_REPLAY].claim   = rp_head.claim;
     cand_op[SRC_REPLAY].waited  = 1'b1;
+    cand_op[SRC_REPLAY].block_walked = rp_head.block_walked;
     cand_ok[SRC_REPLAY] = rp_valid && xj_ok && fr_ok && we_ok;
     cand_excl[SRC_REPLAY] = rp_head.claim;
 
@@ -1652,11 +1653,11 @@ module rrs_msgunit
     // marker then holds it at or below the packets the walk left. the head
     // waits meanwhile
     floor_block = st.floor_wait || (st.floor_valid && orphan_here && msn_ge(st.next, st.floor));
-    // the search for lost messages may pass packets parked without a record
-    // as long as none of them can lie at or below the message it looks at,
-    // which is the head's successor when it starts
-    floor_clear = st.floor_valid && !st.floor_wait
-               && msn_ge(st.floor, (x_op.kind == OP_SCAN) ? x_op.aux : st.next + 16'd1);
+    // the search for lost messages may pass a message only while it lies
+    // below the floor, the lowest msn that a packet parked without a record
+    // can have. it starts, and declares the head lost, while the head lies
+    // below it
+    floor_clear = st.floor_valid && !st.floor_wait && msn_ge(st.floor, st.next + 16'd1);
 
     // locate the slot of the message this operation names
     loc_msn      = (x_op.kind == OP_SCAN) ? x_op.aux : x_op.msn;
@@ -1835,12 +1836,13 @@ module rrs_msgunit
             xj_in_valid = 1'b1;
           end else begin
             // a packet whose descriptor is on its way to a pool entry waits
-            // on the list of that block. an orphan that has just found its
-            // record stays on its qp list, whose orphan count it leaves
+            // on the list of that block. a packet that a qp list handed back
+            // goes back there, ahead of younger ones, so that each list stays
+            // in order of arrival
             we_valid = 1'b1;
             we_data.kind     = WE_PARK;
             we_data.counted  = 1'b1;
-            we_data.on_block = pool_match && blk.kept[loc_e] && !(x_op.waited && !x_op.counted);
+            we_data.on_block = pool_match && blk.kept[loc_e] && (!x_op.waited || x_op.block_walked);
             we_data.block    = x_bref;
           end
           if (x_op.waited && !x_op.counted) begin
@@ -1945,7 +1947,8 @@ module rrs_msgunit
       end
 
       OP_SCAN: begin
-        if (st.next != x_op.msn || (orphan_here && !floor_clear)) begin
+        sc_following = (in_window || block_exists) ? loc_msn + 16'd1 : ((loc_msn | 16'd7) + 16'd1);
+        if (st.next != x_op.msn) begin
           st_n.scan_busy = 1'b0;
         end else if ((loc_valid && slot_in.started) || note_hit) begin
           scan_first = (loc_valid && slot_in.started) ? slot_in.first : note_first;
@@ -1959,8 +1962,9 @@ module rrs_msgunit
             st_n.scan_busy = 1'b0;
           end
         end else begin
-          sc_following = (in_window || block_exists) ? loc_msn + 16'd1 : ((loc_msn | 16'd7) + 16'd1);
-          if ((sc_following - st.next) > 16'(SCAN_LIMIT)) begin
+          // every message that the step passes must lie below the floor
+          if ((sc_following - st.next) > 16'(SCAN_LIMIT)
+              || (orphan_here && !(st.floor_valid && !st.floor_wait && msn_ge(st.floor, sc_following)))) begin
             st_n.scan_busy = 1'b0;
           end else begin
             fo_in_valid = 1'b1;
@@ -1974,7 +1978,7 @@ module rrs_msgunit
         ls_pending = loc_kept && !(loc_valid && slot_in.present);
         if (note_hit) begin
           st_n.scan_busy = 1'b0;
-        end else if (st.next != x_op.msn || (loc_valid && slot_in.started)) begin
+        end else if (st.next != x_op.msn || (loc_valid && slot_in.started) || (orphan_here && !floor_clear)) begin
           st_n.scan_busy = 1'b0;
           mark_try  = 1'b1;
         end else if (ls_pending || !x_may_cr) begin

@@ -101,6 +101,7 @@ package rrs_msgunit_pkg;
     logic        expire;
     logic        claim;
     logic        waited;
+    logic        block_walked;
     logic        note;
     logic        single;
     logic        has_missing;
@@ -147,6 +148,7 @@ package rrs_msgunit_pkg;
     logic        counted;
     logic        expire;
     logic        claim;
+    logic        block_walked;
   } replay_t;
 
   function automatic logic msn_ge(input msn_t a, input msn_t b);

@@ -91,6 +91,7 @@ module rrs_msgunit_wait
     logic        counted;
     logic        expire;
     logic        claim;
+    logic        block_walked;
   } side_t;
 
   typedef enum logic [3:0] {
@@ -313,6 +314,7 @@ module rrs_msgunit_wait
     logic        counted;
     logic        expire;
     logic        claim;
+    logic        block_walked;
   } queued_t;
 
   logic    rq_in_valid, rq_in_ready;
@@ -341,6 +343,7 @@ module rrs_msgunit_wait
     rp.counted = rq_out.counted;
     rp.expire  = rq_out.expire;
     rp.claim   = rq_out.claim;
+    rp.block_walked = rq_out.block_walked;
   end
 
   // a marker passes once every read before it has been answered
@@ -353,6 +356,7 @@ module rrs_msgunit_wait
     rq_in.counted = side_head.counted;
     rq_in.expire  = side_head.expire;
     rq_in.claim   = side_head.claim;
+    rq_in.block_walked = side_head.block_walked;
     if (rq_in.marker) begin
       rq_in_valid   = 1'b1;
       rq_in.pkt.qp  = side_head.qp;
@@ -794,6 +798,7 @@ module rrs_msgunit_wait
     side_in.counted = (state == S_AGE_ISSUE) ? held_stamp[16] : stamps_rdata[16];
     side_in.expire  = (state == S_AGE_ISSUE) || (state == S_WALK_ISSUE && walk_aged);
     side_in.claim   = side_in.expire || (state == S_WALK_ISSUE && walk_marker);
+    side_in.block_walked = state == S_WALK_ISSUE && walk_block;
 
     case (state)
       S_IDLE: begin
