@@ -481,10 +481,10 @@ module rrs_xcache
     end
   end
 
-  // the sweep takes two of every three slots that jobs and prefetches want,
-  // which keeps a pass of the 256 sets near 400 cycles under full load. A
-  // job or prefetch two cycles behind an op on its set goes first, because
-  // a cycle later its set is closed for four cycles
+  // the sweep has the first claim on every second slot, so a pass of the
+  // 256 sets takes at most 512 cycles and jobs and prefetches keep half the
+  // slots at full load. A job or prefetch two cycles behind an op on its set
+  // goes first, because a cycle later its set is closed for four cycles
   always_comb begin
     logic sweep_ok, job_ok, pf_ok, job_window, pf_window;
     logic take_job, take_pf, take_sweep;
@@ -963,7 +963,7 @@ module rrs_xcache
 
       if (issue.valid && issue.op == OP_SWEEP && !resweep_pop)
         sweep_set <= sweep_set + 1'b1;
-      sweep_turn <= (sweep_turn == 2'd2) ? 2'd0 : sweep_turn + 2'd1;
+      sweep_turn <= (sweep_turn == 2'd1) ? 2'd0 : sweep_turn + 2'd1;
 
       if (c_allocated)
         victim_start <= victim_start + 1'b1;
