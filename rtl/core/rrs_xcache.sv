@@ -377,6 +377,11 @@ module rrs_xcache
   logic [SET_BITS-1:0] busy_set;
   logic [1:0]          busy_way;
   logic [SET_BITS-1:0] sweep_set, sweep_next;
+  logic [9:0]          pass_cycles;
+  logic                sweep_behind;
+
+  // sets done against 256 sets in 400 cycles, 25 / 16 cycles a set
+  assign sweep_behind = 14'(sweep_set) * 14'd25 <= 14'(pass_cycles) * 14'd16;
   logic [1:0]          sweep_turn;
   logic                resweep_valid, resweep_pop, resweep_push;
   logic [SET_BITS-1:0] resweep_set;
@@ -481,10 +486,12 @@ module rrs_xcache
     end
   end
 
-  // the sweep has the first claim on every second slot, so a pass of the
-  // 256 sets takes at most 512 cycles and jobs and prefetches keep half the
-  // slots at full load. A job or prefetch two cycles behind an op on its set
-  // goes first, because a cycle later its set is closed for four cycles
+  // the sweep takes two of every three slots that jobs and prefetches want
+  // while it is behind a pass of the 256 sets in 400 cycles, and only the
+  // slots they leave while it is ahead, so that prefetches are not held up
+  // by a sweep that has time to spare. A job or prefetch two cycles behind
+  // an op on its set goes first, because a cycle later its set is closed for
+  // four cycles
   always_comb begin
     logic sweep_ok, job_ok, pf_ok, job_window, pf_window;
     logic take_job, take_pf, take_sweep;
@@ -524,7 +531,7 @@ module rrs_xcache
       take_job = 1'b1;
     end else if (pf_ok && pf_window) begin
       take_pf = 1'b1;
-    end else if (sweep_turn != 0 && sweep_ok) begin
+    end else if (sweep_turn != 0 && sweep_behind && sweep_ok) begin
       take_sweep = 1'b1;
     end else if (job_ok) begin
       take_job = 1'b1;
@@ -931,6 +938,7 @@ module rrs_xcache
       busy_set     <= '0;
       busy_way     <= '0;
       sweep_set    <= '0;
+      pass_cycles  <= '0;
       sweep_turn   <= '0;
       victim_start <= '0;
       first_page   <= '0;
@@ -963,7 +971,9 @@ module rrs_xcache
 
       if (issue.valid && issue.op == OP_SWEEP && !resweep_pop)
         sweep_set <= sweep_set + 1'b1;
-      sweep_turn <= (sweep_turn == 2'd1) ? 2'd0 : sweep_turn + 2'd1;
+      sweep_turn <= (sweep_turn == 2'd2) ? 2'd0 : sweep_turn + 2'd1;
+      pass_cycles <= (issue.valid && issue.op == OP_SWEEP && !resweep_pop && sweep_set == '1) ? '0
+                   : (pass_cycles == '1) ? pass_cycles : pass_cycles + 1'b1;
 
       if (c_allocated)
         victim_start <= victim_start + 1'b1;
