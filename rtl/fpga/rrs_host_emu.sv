@@ -893,12 +893,12 @@ module rrs_host_emu #(
   // translations keep their release order. A pc write to host memory drops
   // every entry and stops fills until the directory reads issued before it
   // have returned.
-  localparam int DIR_WAYS = 4;
+  localparam int DIR_WAYS = 8;
 
   logic [DIR_WAYS-1:0] dir_valid;
   logic [23:0]         dir_key [DIR_WAYS];
   logic [21:0]         dir_word [DIR_WAYS];
-  logic [1:0]          dir_next;
+  logic [$clog2(DIR_WAYS)-1:0] dir_next;
   logic                dir_hold_fill, dir_pending, dir_hit, dir_known, dir_present;
   logic [23:0]         rq_key, dir_key_head;
   logic [21:0]         dir_hit_word;
