@@ -455,7 +455,7 @@ The host emulator answers two request types from host memory. A descriptor
 request (qp, group) reads the 64 bytes of descriptor group at
 ring_base + group * 64. A translation request (pd, va page) reads the
 directory entry and, unless it is large or not present, the table entry. The
-emulator keeps up to four directory entries that it has read, and a
+emulator keeps up to eight directory entries that it has read, and a
 translation whose entry is kept reads only the table entry.
 
 Each request has a programmable delay, ``desc_delay`` or ``xlat_delay`` (in
