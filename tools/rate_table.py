@@ -3,8 +3,7 @@
 
 Prints the rate figures of full-length runs as one table, a row per log. A log
 without one of the figures, or without its result line, fails, and the figure
-shows as a dash. The testbench's lines on completions that fell behind or
-stopped follow the table.
+shows as a dash. The testbench's failed rate checks follow the table.
 """
 import re
 import sys
@@ -27,6 +26,8 @@ FIGURES = {
            rf"{NUMBER} MB/s of {NUMBER}$",
     "records": rf"^rate: completions: {NUMBER} of {NUMBER} records, at most {NUMBER} us after the end of the "
                rf"frame of the same number \(record {NUMBER}\), at most {NUMBER} records behind, bound {NUMBER} us$",
+    "resume": rf"^rate: completions after the traffic: {NUMBER} of {NUMBER} records by {NUMBER} us after the last "
+              rf"frame ends, the last at {NUMBER} us, limit {NUMBER} us$",
     "result": r"^([0-9]+) passed, ([0-9]+) failed$",
 }
 PORT = rf"^rate: port ([0-3]): {NUMBER} frames in {NUMBER} us, {NUMBER} frames/s, payload {NUMBER} MB/s, " \
@@ -35,6 +36,7 @@ PORT = rf"^rate: port ([0-3]): {NUMBER} frames in {NUMBER} us, {NUMBER} frames/s
 COLUMNS = ("case", "result", "frames/s (4 ports)", "payload MB/s", "per port frames/s", "placed MB/s",
            "records MB/s", "peak cells", "mean cells (halves)", "drain us", "peak requests desc/xlat/emu",
            "peak pool", "desc us mean/max", "xlat us mean/max", "records", "record lag us (bound)", "records behind",
+           "last record after traffic us (limit)",
            "M act/s", "commands %", "data %", "SDRAM MB/s")
 
 
@@ -50,7 +52,7 @@ def read(path):
         match = re.match(PORT, line)
         if match:
             ports[int(match.group(1))] = match.groups()[1:]
-    stalls = [line for line in text if line.startswith(("FAIL rate: completions", "FAIL rate: responses"))]
+    stalls = [line for line in text if line.startswith("FAIL rate:")]
     missing = [key for key in FIGURES if key not in found]
     missing += [f"port {port}" for port in range(4) if port not in ports]
 
@@ -81,6 +83,7 @@ def read(path):
            field("records", lambda f: f"{f[0]} of {f[1]}"),
            field("records", lambda f: f"{f[2]} ({f[5]})"),
            field("records", lambda f: f[4]),
+           field("resume", lambda f: f"{f[3]} ({f[4]})"),
            field("commands", lambda f: f[1]),
            field("use", lambda f: f[0]),
            field("use", lambda f: f[1]),

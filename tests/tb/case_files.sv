@@ -77,6 +77,13 @@ package case_files_pkg;
   int          expected_mdio_register [$];
   logic [15:0] expected_mdio_data [$];
 
+  // qps whose producer the host keeps a number of messages ahead of their records
+  int          follow_qp [$];
+  int          follow_ahead [$];
+  int          follow_count [$];
+  logic [15:0] follow_start [$];
+  logic [31:0] follow_addr [$];
+
   // expectations
   logic [31:0]  cq_base;
   int           cq_log2;
@@ -352,6 +359,8 @@ package case_files_pkg;
         fields = $sscanf(line, "%s %d %h %d %s", keyword, a, b, c, name) - 4;
       else if (keyword == "reg_difference")
         fields = $sscanf(line, "%s %d %h %d %h %h %s", keyword, a, b, c, d, e, name) - 6;
+      else if (keyword == "host_follow")
+        fields = $sscanf(line, "%s %d %d %d %d %h", keyword, a, b, c, d, e) - 5;
       else
         fields = 0;
       if (fields != 1) begin
@@ -382,6 +391,17 @@ package case_files_pkg;
         mdio_preset_phy.push_back(int'(a[4:0]));
         mdio_preset_register.push_back(int'(b[4:0]));
         mdio_preset_value.push_back(c[15:0]);
+      end else if (keyword == "host_follow") begin
+        if (a < 0 || a > 255 || b < 1 || c < 1 || c > 32768) begin
+          $display("extra.txt: bad follow entry: %s", line);
+          $fclose(fd);
+          return 0;
+        end
+        follow_qp.push_back(int'(a));
+        follow_ahead.push_back(int'(b));
+        follow_count.push_back(int'(c));
+        follow_start.push_back(d[15:0]);
+        follow_addr.push_back(e[31:0]);
       end else if (keyword == "mdio_frame") begin
         expected_mdio_op.push_back(int'(a));
         expected_mdio_phy.push_back(int'(b));

@@ -22,6 +22,7 @@ module rate_watch #(
   input logic        xreq_valid,
   input logic        xreq_ready,
   input logic [11:0] xreq_tag,
+  input logic [7:0]  xreq_qp,
   input logic        xrsp_valid,
   input logic        xrsp_ready,
   input logic [11:0] xrsp_tag,
@@ -85,13 +86,28 @@ module rate_watch #(
   realtime behind_worst_at = -1.0;
   int      behind_worst = 0;
 
+  // every record must also be written by +rate_resume_us=N after the traffic
+  realtime resume_bound = -1.0;
+
+  // +rate_back_to_back=0 for a case that leaves frame slots empty
+  bit      back_to_back = 1'b1;
+
   initial begin
     int value;
     if ($value$plusargs("rate_records=%d", value))
       records_expected = value;
     if ($value$plusargs("rate_record_us=%d", value))
       record_bound = value * 1000.0;
+    if ($value$plusargs("rate_resume_us=%d", value))
+      resume_bound = value * 1000.0;
+    if ($value$plusargs("rate_back_to_back=%d", value))
+      back_to_back = value != 0;
   end
+
+  task automatic wait_for_records();
+    while (records_expected >= 0 && records < records_expected && $realtime < traffic_end + resume_bound)
+      #(1000.0);
+  endtask
 
   function automatic void record_written();
     records++;
@@ -152,10 +168,36 @@ module rate_watch #(
   int      descriptor_answers = 0, translation_answers = 0;
   int      desc_delay_ns = -1, xlat_delay_ns = -1, answer_bound_ns = -1;
 
+  // +rate_xlat_extra=QP:NS,QP:NS gives the emulator's extra translation
+  // delays, which the check takes off each wait of their qps
+  realtime translation_extra [256];
+  realtime translation_extra_of [4096];
+  realtime translation_net_min = -1.0, translation_net_max = 0.0;
+  int      extra_answers = 0;
+  bit      extra_bad = 1'b0;
+
   initial begin
+    string text;
     void'($value$plusargs("rate_desc_ns=%d", desc_delay_ns));
     void'($value$plusargs("rate_xlat_ns=%d", xlat_delay_ns));
     void'($value$plusargs("rate_answer_ns=%d", answer_bound_ns));
+    foreach (translation_extra[q])
+      translation_extra[q] = 0.0;
+    if ($value$plusargs("rate_xlat_extra=%s", text)) begin
+      int at, qp, ns;
+      at = 0;
+      while (at < text.len()) begin
+        int stop;
+        stop = at;
+        while (stop < text.len() && text[stop] != ",")
+          stop++;
+        if ($sscanf(text.substr(at, stop - 1), "%d:%d", qp, ns) != 2 || qp < 0 || qp > 255 || ns < 0)
+          extra_bad = 1'b1;
+        else
+          translation_extra[qp] = realtime'(ns);
+        at = stop + 1;
+      end
+    end
   end
 
   always @(posedge clk_core) begin
@@ -172,6 +214,7 @@ module rate_watch #(
       if (xreq_valid && xreq_ready) begin
         translation_sent[xreq_tag] = $realtime;
         translation_seen[xreq_tag] = 1'b1;
+        translation_extra_of[xreq_tag] = translation_extra[xreq_qp];
       end
       if (drsp_valid && drsp_ready && drsp_last && descriptor_seen[drsp_tag]) begin
         realtime waited;
@@ -190,6 +233,11 @@ module rate_watch #(
         translation_answers++;
         if (waited > translation_wait_max) translation_wait_max = waited;
         if (translation_wait_min < 0.0 || waited < translation_wait_min) translation_wait_min = waited;
+        if (translation_extra_of[xrsp_tag] > 0.0)
+          extra_answers++;
+        waited -= translation_extra_of[xrsp_tag];
+        if (waited > translation_net_max) translation_net_max = waited;
+        if (translation_net_min < 0.0 || waited < translation_net_min) translation_net_min = waited;
       end
       if (descriptors_open > descriptors_peak) descriptors_peak = descriptors_open;
       if (translations_open > translations_peak) translations_peak = translations_open;
@@ -312,7 +360,9 @@ module rate_watch #(
       // back to back at the sender's clock, within the 8 ns of one phy cycle
       // at each end of the span
       expected = 1.0 - 16.0 / (port_last[p] - port_first[p]);
-      if (occupancy < expected) begin
+      if (!back_to_back) begin
+        $display("rate: port %0d line occupancy not checked, the case leaves frame slots empty", p);
+      end else if (occupancy < expected) begin
         $display("FAIL rate: port %0d line occupancy %0.4f%%, below %0.4f%%", p, 100.0 * occupancy, 100.0 * expected);
         failures++;
       end else begin
@@ -368,15 +418,18 @@ module rate_watch #(
       $display("rate: request to response: descriptors shortest %0.2f us, translations shortest %0.2f us",
                descriptor_wait_min / 1000.0, translation_wait_min / 1000.0);
       passes++;
-      if (desc_delay_ns < 0 || xlat_delay_ns < 0 || answer_bound_ns < 0) begin
-        $display("FAIL rate: response times not checked, +rate_desc_ns, +rate_xlat_ns and +rate_answer_ns are needed");
+      if (extra_answers != 0)
+        $display("rate: request to response: %0d translations with an extra delay of their qp, and every translation %0.2f to %0.2f us without it",
+                 extra_answers, translation_net_min / 1000.0, translation_net_max / 1000.0);
+      if (desc_delay_ns < 0 || xlat_delay_ns < 0 || answer_bound_ns < 0 || extra_bad) begin
+        $display("FAIL rate: response times not checked, +rate_desc_ns, +rate_xlat_ns and +rate_answer_ns are needed, and +rate_xlat_extra must read QP:NS,QP:NS");
         failures++;
-      end else if (descriptor_wait_min < desc_delay_ns || translation_wait_min < xlat_delay_ns
+      end else if (descriptor_wait_min < desc_delay_ns || translation_net_min < xlat_delay_ns
                    || descriptor_wait_max > desc_delay_ns + answer_bound_ns
-                   || translation_wait_max > xlat_delay_ns + answer_bound_ns) begin
-        $display("FAIL rate: responses outside their programmed delays plus %0.2f us: descriptors %0.2f to %0.2f us for %0.2f, translations %0.2f to %0.2f us for %0.2f",
+                   || translation_net_max > xlat_delay_ns + answer_bound_ns) begin
+        $display("FAIL rate: responses outside their programmed delays plus %0.2f us: descriptors %0.2f to %0.2f us for %0.2f, translations %0.2f to %0.2f us for %0.2f and the extra delay of their qp",
                  answer_bound_ns / 1000.0, descriptor_wait_min / 1000.0, descriptor_wait_max / 1000.0,
-                 desc_delay_ns / 1000.0, translation_wait_min / 1000.0, translation_wait_max / 1000.0,
+                 desc_delay_ns / 1000.0, translation_net_min / 1000.0, translation_net_max / 1000.0,
                  xlat_delay_ns / 1000.0);
         failures++;
       end else begin
@@ -399,17 +452,23 @@ module rate_watch #(
       end else begin
         passes++;
       end
-      if (records < records_expected && $realtime < traffic_end + record_bound) begin
-        $display("FAIL rate: %0d of %0d records by the report, %0.3f us after the last frame and before the record bound of %0.0f us",
-                 records, records_expected, ($realtime - traffic_end) / 1000.0, record_bound / 1000.0);
+      $display("rate: completions after the traffic: %0d of %0d records by %0.3f us after the last frame ends, the last at %0.3f us, limit %0.0f us",
+               records, records_expected, ($realtime - traffic_end) / 1000.0,
+               records == 0 ? 0.0 : (record_last - traffic_end) / 1000.0, resume_bound / 1000.0);
+      if (resume_bound < 0.0) begin
+        $display("FAIL rate: completions after the traffic not checked, +rate_resume_us is needed");
+        failures++;
+      end else if (records < records_expected && $realtime < traffic_end + resume_bound) begin
+        $display("FAIL rate: %0d of %0d records by the report, %0.3f us after the last frame and before the limit of %0.0f us",
+                 records, records_expected, ($realtime - traffic_end) / 1000.0, resume_bound / 1000.0);
         failures++;
       end else if (records < records_expected) begin
         if (records == 0)
           $display("FAIL rate: completions stopped at 0 of %0d records, none written", records_expected);
         else
-          $display("FAIL rate: completions stopped at %0d of %0d records, the last at %0.3f us, %0.3f us after the last frame ends and %0.3f us before this report",
+          $display("FAIL rate: completions stopped at %0d of %0d records, the last at %0.3f us, %0.3f us after the last frame ends, and none came in the %0.0f us allowed after the traffic",
                    records, records_expected, record_last / 1000.0, (record_last - traffic_end) / 1000.0,
-                   ($realtime - record_last) / 1000.0);
+                   resume_bound / 1000.0);
         failures++;
       end else if (records > records_expected) begin
         $display("FAIL rate: %0d records written against %0d messages", records, records_expected);

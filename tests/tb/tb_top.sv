@@ -355,7 +355,7 @@ module tb_top;
     .dreq_valid(dut.dreq_valid), .dreq_ready(dut.dreq_ready), .dreq_tag(dut.dreq_tag),
     .drsp_valid(dut.drsp_valid), .drsp_ready(dut.drsp_ready), .drsp_last(dut.drsp_last),
     .drsp_tag(dut.drsp_tag), .xreq_valid(dut.xreq_valid), .xreq_ready(dut.xreq_ready),
-    .xreq_tag(dut.xreq_tag), .xrsp_valid(dut.xrsp_valid), .xrsp_ready(dut.xrsp_ready),
+    .xreq_tag(dut.xreq_tag), .xreq_qp(dut.xreq_qp), .xrsp_valid(dut.xrsp_valid), .xrsp_ready(dut.xrsp_ready),
     .xrsp_tag(dut.xrsp_tag),
     .issue_valid(dut.core.messages.i_issue), .issue_kind(4'(dut.core.messages.i_op.kind)),
     .issue_replay(dut.core.messages.i_source == 4'd7), .issue_accepted(dut.core.messages.i_source == 4'd9),
@@ -580,11 +580,62 @@ module tb_top;
              action_addr[index], value, reads, ($realtime - start) / 1000.0);
   endtask
 
+  // qps that the host keeps ahead: the producer follows the records seen at
+  // the host-write channel, and the writes go out between the timed actions
+  int follow_done [$];
+  int follow_posted [$];
+  int follow_writes [$];
+
+  function automatic void follow_reset();
+    follow_done = {};
+    follow_posted = {};
+    follow_writes = {};
+    foreach (follow_qp[i]) begin
+      follow_done.push_back(0);
+      follow_posted.push_back(follow_ahead[i] < follow_count[i] ? follow_ahead[i] : follow_count[i]);
+      follow_writes.push_back(0);
+    end
+  endfunction
+
+`ifndef NETLIST
+  always @(posedge dut.clk_core)
+    if (dut.rst_core_n && dut.hw_valid && dut.hw_ready && dut.hw_mask == 16'hFFFF &&
+        {5'd0, dut.hw_addr, 4'd0} >= cq_base && {5'd0, dut.hw_addr, 4'd0} < cq_base + (32'd16 << cq_log2))
+      foreach (follow_qp[i])
+        if (i < follow_done.size() && int'(dut.hw_data[23:16]) == follow_qp[i])
+          follow_done[i] = int'(16'(dut.hw_data[15:0] - follow_start[i])) + 1;
+`endif
+
+  task automatic follow_posts();
+    foreach (follow_qp[i]) begin
+      int want;
+      want = follow_done[i] + follow_ahead[i];
+      if (want > follow_count[i])
+        want = follow_count[i];
+      if (want > follow_posted[i]) begin
+        usb_post(follow_addr[i], 32'(16'(follow_start[i] + 16'(want))));
+        follow_posted[i] = want;
+        follow_writes[i]++;
+      end
+    end
+  endtask
+
+  task automatic host_until(input realtime when);
+    if (follow_qp.size() == 0) begin
+      delay_until(when);
+      return;
+    end
+    while ($realtime < when) begin
+      follow_posts();
+      delay_until($realtime + US < when ? $realtime + US : when);
+    end
+  endtask
+
   task automatic run_actions();
     foreach (action_order[k]) begin
       int i;
       i = action_order[k];
-      delay_until(t0 + action_at[i]);
+      host_until(t0 + action_at[i]);
       case (action_kind[i])
         ACTION_WRITE: usb_post(action_addr[i], action_value[i]);
         ACTION_RESET: begin
@@ -878,6 +929,13 @@ module tb_top;
     check(1'b1, "inputs loaded");
     foreach (mdio_preset_phy[i])
       management.set_register(mdio_preset_phy[i], mdio_preset_register[i], mdio_preset_value[i]);
+    follow_reset();
+`ifdef NETLIST
+    if (follow_qp.size() != 0) begin
+      failed++;
+      finish("a host that follows the records needs the RTL build");
+    end
+`endif
     $display("case %s: %0d frames, %0d actions, %0d blocks, %0d completions, end at %0.0f ns",
              case_dir, frame_port.size(), action_kind.size(), block_addr.size(), cq_total, run_end);
 
@@ -974,7 +1032,7 @@ module tb_top;
     join_none
     traffic = 1'b1;
     run_actions();
-    delay_until(t0 + run_end);
+    host_until(t0 + run_end);
 
     // results
     check(reset_errors == 0, "reset register writes answered done");
@@ -994,6 +1052,13 @@ module tb_top;
       foreach (frame_port[i]) if (frame_port[i] == p) sent++;
       check(frames_sent[p] == sent, $sformatf("port %0d sent its %0d frames by the end", p, sent));
     end
+    foreach (follow_qp[i])
+      $display("figures: qp %0d producer kept %0d ahead of %0d records in %0d writes, %0d of %0d messages posted",
+               follow_qp[i], follow_ahead[i], follow_done[i], follow_writes[i], follow_posted[i], follow_count[i]);
+`ifndef NETLIST
+    if (rates.enabled)
+      rates.wait_for_records();
+`endif
     show_figures();
 `ifndef NETLIST
     if (rates.enabled)
