@@ -17,6 +17,9 @@ EDGE_NS = 2 * US
 PORT_RESET_NS = 1 * US
 CORE_RESET_NS = 10 * US
 ORDER_NS = 8 * US
+FOLLOW_NS = 3 * US
+FOLLOW_GAP_NS = 1 * US
+FOLLOW_ROUNDS = 200
 
 CACHE_SAFE = 64
 CELLS = 576
@@ -52,6 +55,7 @@ class QpConfig:
         self.desc_extra = entry.get("desc_extra", 0)
         self.xlat_extra = entry.get("xlat_extra", 0)
         self.producer = entry.get("producer", 0) % MSN_MOD
+        self.follow = entry.get("follow")
 
 
 class Frame:
@@ -70,7 +74,11 @@ class Scenario:
     def __init__(self, spec):
         config = spec.get("config", {})
         self.hole_timeout = clamp(config.get("hole_timeout_us", 200), 10, 16383) * US
-        self.wait_limit = clamp(config.get("wait_limit_us", 60), 1, 70) * US
+        # a scenario whose answers all come in time, but nearer the register's
+        # limit than the guard band, is predicted at a larger limit
+        self.wait_limit = clamp(config.get("prediction_wait_limit_us", config.get("wait_limit_us", 60)),
+                                1, 70) * US
+        self.pool_reclaim = bool(config.get("pool_reclaim", False))
         self.udp_port = config.get("udp_port", 4800)
         self.cq_base = config.get("cq_base", 0)
         self.cq_log2 = config.get("cq_log2", 8)
@@ -711,6 +719,75 @@ class Model:
                 pa = entry["page"] | (here & (PAGE - 1))
                 arrival.pieces.append((pa, arrival.packet.payload[offset:offset + take]))
 
+    # a host that keeps a qp's producer ahead of its records
+
+    def follow_records(self, receive, late):
+        """Adds the producer writes of the qps with a follow entry.
+
+        Each record of such a qp leads to a write of start_msn + min(count,
+        records + ahead), FOLLOW_NS after the record completes with either
+        scanner timing. The writes and the records depend on each other, so the
+        passes are repeated until the writes no longer change.
+        """
+        sc = self.sc
+        follows = {qp: cfg for qp, cfg in sc.qps.items() if cfg.follow}
+        if not follows:
+            return
+        given = list(sc.writes)
+        flags = list(self.flags)
+        added = []
+        for _ in range(FOLLOW_ROUNDS):
+            for arrival in receive.arrivals:
+                arrival.outcome = arrival.outcome_time = None
+                arrival.pieces = []
+            self.requests = []
+            self.table_reads = set()
+            self.descriptors(receive)
+            self.outcomes(receive)
+            twins = {arrival.frame.number: arrival for arrival in late.arrivals}
+            for arrival in receive.arrivals:
+                twin = twins.get(arrival.frame.number)
+                if twin is not None:
+                    twin.outcome, twin.outcome_time = arrival.outcome, arrival.outcome_time
+            records = self.sequence(receive)
+            late_records = self.sequence(late)
+            self.flags = list(flags)
+            writes = []
+            for epoch in receive.epochs:
+                cfg = follows.get(epoch.qp)
+                if cfg is None:
+                    continue
+                ahead, count = cfg.follow["ahead"], cfg.follow["count"]
+                posted = min(ahead, count)
+                theirs = late_records.get(epoch.key, [])
+                last = None
+                for number, (when, _) in enumerate(records.get(epoch.key, [])):
+                    if number < len(theirs):
+                        when = max(when, theirs[number][0])
+                    want = min(count, number + 1 + ahead)
+                    if want <= posted:
+                        continue
+                    posted = want
+                    value = (epoch.start_msn + want) % MSN_MOD
+                    # the host writes a qp's producer at most once a microsecond
+                    if last is not None and when + FOLLOW_NS < last["time"] + FOLLOW_GAP_NS:
+                        last["value"] = value
+                        continue
+                    last = {"time": max(when + FOLLOW_NS, last["time"] if last else 0), "reg": "producer",
+                            "qp": epoch.qp, "value": value}
+                    writes.append(last)
+            if writes == added:
+                break
+            added = writes
+            sc.writes = sorted(given + added, key=lambda write: write["time"])
+        else:
+            self.flag(f"the producer writes of the following qps do not settle in {FOLLOW_ROUNDS} rounds")
+        for arrival in receive.arrivals:
+            arrival.outcome = arrival.outcome_time = None
+            arrival.pieces = []
+        self.requests = []
+        self.table_reads = set()
+
     # host memory
 
     def place(self, receive):
@@ -886,8 +963,13 @@ class Model:
                 self.flag(f"payload cells may run out at {when} ns ({held} held)")
                 break
 
+        # the pool reclaim rule returns the descriptors of messages that no
+        # packet reaches
+        used = {(arrival.epoch.key, arrival.packet.msn) for arrival in receive.arrivals}
         changes = []
         for (key, msn), (_, _, _, requested) in self.desc.items():
+            if sc.pool_reclaim and (key, msn) not in used:
+                continue
             changes.append((requested, key[0], 1))
             done = completion_times.get((key, msn))
             if done is not None:
@@ -925,6 +1007,7 @@ class Model:
                       if early.verdicts.get(number) != late.verdicts.get(number)]
             self.flag(f"frames {differ[:8]} change verdict with the scanner sweep time")
 
+        self.follow_records(early, late)
         self.descriptors(early)
         self.outcomes(early)
         memory = self.place(early)
