@@ -29,8 +29,10 @@ XLAT_DELAY = 1250
 
 # plusargs of every rate case: senders 100 ppm fast, local oscillator 100 ppm
 # slow, rate figures taken from 100 us after the first frame (one buffer time
-# of minimum frames), and a sample of the occupancies every 50 us
-PLUSARGS = "+sender_ppm=100 +osc_ppm=-100 +rate_settle_us=100 +rate_samples_us=50"
+# of minimum frames), a sample of the occupancies every 50 us, and every record
+# written within 2 ms of the end of the traffic
+PLUSARGS = ("+sender_ppm=100 +osc_ppm=-100 +rate_settle_us=100 +rate_samples_us=50 "
+            "+rate_resume_us=2000")
 
 # A packet has its outcome at most one 10 us sweep and 5 us of pipelines after
 # its wait limit (rates, buffer and waits). Its record then waits for the 1 us
@@ -44,11 +46,15 @@ RECORD_US = 5
 ANSWER_NS = 2000
 CORE_NS = 20
 
-# The skewed case runs at the largest wait limit to keep the model's guard
-# bands, but its descriptors and translations arrive within 50 us, so its
-# packets must be placed within the default wait limit of 60 us and their
-# records written 5 us later
-RECORD_BOUND_US = {"rate_one_qp_skewed": 60 + RECORD_US}
+# A case predicted at a larger wait limit than it programs has every answer
+# within 50 us, so its packets must be placed within the programmed limit and
+# their records written 5 us later. In rate_lost_frame the records of one QP
+# wait for its hole timeout.
+RECORD_BOUND_US = {"rate_lost_frame": 300 + SWEEP_US + PIPELINE_US + RECORD_US}
+
+# cases that leave frame slots empty, whose ports are not checked for frames
+# back to back
+GAPS = {"rate_lost_frame"}
 
 # buffers of the paced cases lie in a 4 MiB region per QP number
 BUFFER_BASE = 0x1000_0000
@@ -171,19 +177,30 @@ def spread(builder, qp, count):
     return pages
 
 
-def group_writes(builder, queue, first, advance):
-    """A producer write for each aligned group of eight msns, advance ns before its first frame."""
+def group_writes(builder, queue, first, advance, lag=0):
+    """A producer write for each aligned group of eight msns, advance ns before its first frame.
+
+    With lag the write comes a random 0 to lag ns after the first frame starts.
+    """
     assert queue.start_msn % 8 == 0
     messages = queue.messages
     for start in range(0, len(messages), 8):
         group = messages[start:start + 8]
-        builder.post(queue, max(1 * US, first[id(group[0])] - advance), upto=group[-1].msn + 1)
+        when = first[id(group[0])] - advance
+        if lag:
+            when += builder.rng.randrange(lag + 1)
+        builder.post(queue, max(1 * US, when), upto=group[-1].msn + 1)
 
 
 def paced(name, qps, frames_a_port, seed, layout, *, desc_delay, xlat_delay, advance,
-          skew=(0, 0, 0, 0)):
-    builder = Builder(seed, hole_timeout_us=200, wait_limit_us=70, desc_delay=desc_delay,
+          skew=(0, 0, 0, 0), lag=0, wait_limit_us=70, prediction_wait_limit_us=None, slow=None,
+          pool_reclaim=False):
+    builder = Builder(seed, hole_timeout_us=200, wait_limit_us=wait_limit_us, desc_delay=desc_delay,
                       xlat_delay=xlat_delay, cq_log2=13)
+    if prediction_wait_limit_us is not None:
+        builder.config["prediction_wait_limit_us"] = prediction_wait_limit_us
+    if pool_reclaim:
+        builder.config["pool_reclaim"] = True
     rng = builder.rng
 
     # one-packet messages of 1 or 2 bytes, each in a page of its own
@@ -200,10 +217,19 @@ def paced(name, qps, frames_a_port, seed, layout, *, desc_delay, xlat_delay, adv
     items = [(queues[number % len(queues)].messages[number // len(queues)], 0)
              for number in range(len(queues) * share)]
     start = 20 * US + len(queues) * US + advance
+    follows = {}
+    if slow is not None:
+        items, follows = slow(builder, items, start)
     first, last = spray(builder, items, start, pace=MIN_PORT_NS // 4, skew=skew)
     for queue in queues:
-        group_writes(builder, queue, first, advance)
-    return every_packet_placed(builder, name, len(items), True, last)
+        group_writes(builder, queue, first, advance, lag)
+    scenario = every_packet_placed(builder, name, len(items), True, last)
+    for entry in scenario["qps"]:
+        if entry["qp"] in follows:
+            entry["follow"] = follows[entry["qp"]]
+            entry["producer"] = (entry["start_msn"] + min(follows[entry["qp"]]["ahead"],
+                                                         follows[entry["qp"]]["count"])) % (1 << 16)
+    return scenario
 
 
 def port_frames(traffic_us, frames):
@@ -257,9 +283,212 @@ def rate_one_qp_skewed(traffic_us, seed=None):
                  "longer, each message in its own page 2 to 9 pages after the last, the producer "
                  "written at the first frame of each group of eight, 48.5 us descriptors and 1 us "
                  "translations, so that every wake walk meets packets out of msn order and its "
-                 "delay shows in the wait",
+                 "delay shows in the wait; the default 60 us wait limit, predicted at 70 us, so "
+                 "that every packet must be placed",
                  (48,), port_frames(traffic_us, 1000), 209 if seed is None else seed,
-                 spread, desc_delay=2425, xlat_delay=50, advance=0, skew=(0, 0, 0, 2 * US))
+                 spread, desc_delay=2425, xlat_delay=50, advance=0, skew=(0, 0, 0, 2 * US),
+                 wait_limit_us=60, prediction_wait_limit_us=70)
+
+
+# The answers of rate_path_skew come up to 44 us after the first packet of a
+# group, too near the default 60 us limit for the model's 20 us guard band. The
+# case keeps that limit and is predicted at 70 us, where every packet is
+# placed, so that any wait loss fails it. rate_producer_after_frame, at up to
+# 37 us, is predicted at its own limit.
+
+@paced_case
+def rate_path_skew(traffic_us, seed=None):
+    return paced("rates, descriptors and translations in flight: minimum frames on four ports from "
+                 "one QP, port 3's path 2 us longer, each message in its own page 2 to 9 pages after "
+                 "the last, the producer written 2 us before the first frame of each group of eight, "
+                 "45 us descriptors and 1 us translations; the default 60 us wait limit, predicted "
+                 "at 70 us, so that every packet must be placed",
+                 (3,), port_frames(traffic_us, 1000), 210 if seed is None else seed,
+                 spread, desc_delay=2250, xlat_delay=50, advance=2 * US, skew=(0, 0, 0, 2 * US),
+                 wait_limit_us=60, prediction_wait_limit_us=70)
+
+
+@paced_case
+def rate_producer_after_frame(traffic_us, seed=None):
+    return paced("rates, descriptors and translations in flight: minimum frames on four ports from "
+                 "one QP, each message in its own page 2 to 9 pages after the last, the producer "
+                 "written 0 to 2 us after the first frame of each group of eight starts, 34 us "
+                 "descriptors and 1 us translations, at the default 60 us wait limit",
+                 (3,), port_frames(traffic_us, 1000), 211 if seed is None else seed,
+                 spread, desc_delay=1700, xlat_delay=50, advance=0, lag=2 * US, wait_limit_us=60)
+
+
+SLOW_QPS = (200, 207, 214, 221)
+SLOW_FROM = 150 * US
+SLOW_EVERY = 30 * US
+
+
+def slow_packets(posted, extra=0, ahead=None):
+    """Four slow QPs beside the paced ones, each with one packet every 30 us from 150 us on.
+
+    Slow QP n sends on port n, in the next slot of that port at or after its
+    time, and the paced frames move back by one slot. Its frames are longer
+    than the paced ones and delay the rest of the port, so its packets are at
+    least 30 us apart. A translation prefetched two packets earlier is then
+    never nearer the wait limit than the delays allow. With ahead the host
+    keeps the QP's producer that many messages ahead of its records, and
+    otherwise posted messages are posted at 1 us.
+    """
+    def insert(builder, items, start):
+        rng = builder.rng
+        pace = MIN_PORT_NS // 4
+        every = 4 * -(-SLOW_EVERY // (4 * pace))
+        stagger = every // len(SLOW_QPS)
+        queues = []
+        slots = {}
+        for number, qp in enumerate(SLOW_QPS):
+            first = -(-(SLOW_FROM - start) // pace) + number * stagger
+            first += (number - first) % 4
+            times = list(range(first, first + every * 1000, every))
+            queues.append((builder.queue(qp, start_psn=rng.randrange(PSN_MOD), ring_log2=6,
+                                         xlat_extra=extra), times))
+        taken = 0
+        candidates = sorted((slot, number) for number, (_, times) in enumerate(queues) for slot in times)
+        for slot, number in candidates:
+            if slot - taken >= len(items):
+                break
+            slots[slot] = number
+            taken += 1
+        follows = {}
+        sent = [0] * len(queues)
+        for number in slots.values():
+            sent[number] += 1
+        for number, (queue, _) in enumerate(queues):
+            total = posted if ahead is None else sent[number]
+            total = max(total, sent[number])
+            for page in spread(builder, queue.qp, total):
+                length = rng.randint(16, 64)
+                queue.message(length, va=page + rng.randrange(0, PAGE - length + 1))
+            if ahead is None:
+                builder.post(queue, 1 * US)
+            else:
+                follows[queue.qp] = {"ahead": ahead, "count": total}
+        out = []
+        busy = iter(items)
+        used = [0] * len(queues)
+        for slot in range(len(items) + len(slots)):
+            if slot in slots:
+                number = slots[slot]
+                out.append((queues[number][0].messages[used[number]], 0))
+                used[number] += 1
+            else:
+                out.append(next(busy))
+        return out, follows
+    return insert
+
+
+@paced_case
+def rate_slow_qps_posted(traffic_us, seed=None):
+    return paced("specification, descriptor fetch and pool: the traffic of rate_four_qps_late beside "
+                 "four QPs that each have 60 one-packet messages of 16 to 64 bytes posted at the "
+                 "start and send one packet every 30 us from 150 us on, so that their unused "
+                 "descriptors hold pool entries that the busy QPs need",
+                 (3, 32, 61, 90), port_frames(traffic_us, 1000), 212 if seed is None else seed,
+                 spread, desc_delay=1250, xlat_delay=1250, advance=2 * US,
+                 slow=slow_packets(60), pool_reclaim=True)
+
+
+SLOW_XLAT_EXTRA = 4250
+
+
+@paced_case
+def rate_slow_translations(traffic_us, seed=None):
+    return paced("host emulator: the traffic of rate_four_qps_late beside four QPs whose "
+                 "translations take 85 us more from the delay table, 110 us in all, each sending "
+                 "one packet of 16 to 64 bytes every 30 us from 150 us on with the producer kept "
+                 "8 ahead of its records, so that each translation, prefetched two packets "
+                 "earlier, comes about 50 us after its packet",
+                 (3, 32, 61, 90), port_frames(traffic_us, 1000), 213 if seed is None else seed,
+                 spread, desc_delay=1250, xlat_delay=1250, advance=2 * US,
+                 slow=slow_packets(0, extra=SLOW_XLAT_EXTRA, ahead=8))
+
+
+LOST_QP, STEADY_QP, IDLE_QP = 10, 11, 12
+LOST_MESSAGE = 40
+
+
+@paced_case
+def rate_lost_frame(traffic_us, seed=None):
+    """One QP loses a frame while the host keeps its producer ahead of the records it has read."""
+    builder = Builder(214 if seed is None else seed, hole_timeout_us=300, wait_limit_us=60,
+                      desc_delay=250, xlat_delay=2000, cq_log2=13)
+    rng = builder.rng
+    slots = 2000 if traffic_us is None else 4 * -(-traffic_us * US // MIN_PORT_NS)
+
+    # A in seven of every eight slots, B in the eighth, which is always on port 3.
+    # A stops where its window of 1,024 PSNs past the lost one ends.
+    lost = builder.queue(LOST_QP, start_psn=rng.randrange(PSN_MOD), ring_log2=11)
+    steady = builder.queue(STEADY_QP, start_psn=rng.randrange(PSN_MOD), ring_log2=8)
+    idle = builder.queue(IDLE_QP, start_psn=rng.randrange(PSN_MOD), ring_log2=5)
+    lost_slots = [slot for slot in range(slots) if slot % 8 != 7]
+    steady_slots = [slot for slot in range(slots) if slot % 8 == 7]
+    for queue, count, lengths in ((lost, min(len(lost_slots), LOST_MESSAGE + 1024), (0, 1, 2)),
+                                  (steady, len(steady_slots), (1, 2)), (idle, 30, (1, 2))):
+        for page in spread(builder, queue.qp, count):
+            length = rng.choice(lengths)
+            queue.message(length, va=page + rng.randrange(0, PAGE - length + 1))
+
+    pace = MIN_PORT_NS // 4
+    start = 20 * US + 3 * US
+    plan = list(zip(lost_slots, lost.messages)) + list(zip(steady_slots, steady.messages))
+    last = start
+    for slot, message in sorted(plan, key=lambda item: item[0]):
+        if message.queue is lost and message.msn == LOST_MESSAGE:
+            continue
+        last = max(last, builder.send(message.frame(0, slot % 4), slot % 4, start + slot * pace))
+    builder.post(idle, 1 * US)
+
+    follows = {LOST_QP: {"ahead": 390, "count": len(lost.messages)},
+               STEADY_QP: {"ahead": 40, "count": len(steady.messages)}}
+    check = last + 80 * US
+    scenario = builder.scenario(check + 40 * US)
+    for entry in scenario["qps"]:
+        if entry["qp"] in follows:
+            entry["follow"] = follows[entry["qp"]]
+            entry["producer"] = min(follows[entry["qp"]]["ahead"], follows[entry["qp"]]["count"])
+    scenario.update({"generator": GENERATOR, "ack_accounting": True,
+                     "checks": "specification, sender rules and descriptor fetch and pool: one QP loses "
+                               "its 41st message and sends 1,024 PSNs past it while the host keeps its "
+                               "producer 390 ahead of its records, beside a QP in every eighth slot "
+                               "with the producer 40 ahead and a QP with 30 messages posted that "
+                               "sends nothing"})
+
+    # the figures that the checks read come from the model
+    result = run(scenario)
+    outcomes = [packet["outcome"] for packet in result.packets]
+    waits = outcomes.count("wait_loss")
+    placed = outcomes.count("placed")
+    steady_outcomes = [packet["outcome"] for packet in result.packets if packet["qp"] == STEADY_QP]
+    assert steady_outcomes == ["placed"] * len(steady.messages)
+    assert waits > 0 and placed + waits == len(outcomes)
+    records = sum(len(items) for items in result.completions.values())
+    timeout = start + lost_slots[LOST_MESSAGE + 1] * pace + 300 * US
+    sent = [0] * 4
+    for frame in scenario["frames"]:
+        sent[frame["port"]] += 1
+    reads = [read(timeout - 20 * US, "next_msn", LOST_MESSAGE, qp=LOST_QP),
+             read(check, "next_msn", len(lost.messages), qp=LOST_QP),
+             read(check, "next_msn", len(steady.messages), qp=STEADY_QP),
+             read(check, "free_cells", CELLS), read(check, "wait_losses", waits),
+             read(check, "placed", placed), read(check, "completions", records),
+             read(check, "length_errors", 0), read(check, "faults", 0)]
+    for port in range(4):
+        reads += [read(check, "rx_packets", sent[port], port=port),
+                  read(check, "drop_fcs", 0, port=port), read(check, "drop_header", 0, port=port),
+                  read(check, "drop_qp_disabled", 0, port=port),
+                  read(check, "drop_no_cell", 0, port=port),
+                  read(check, "drop_overflow", 0, port=port),
+                  read(check, "ack_entries_dropped", 0, port=port)]
+    for bank in range(4):
+        reads += [read(check, "stale", 0, bank=bank), read(check, "out_of_window", 0, bank=bank),
+                  read(check, "duplicate", 0, bank=bank)]
+    scenario["register_reads"] = reads
+    return scenario
 
 
 def main():
@@ -293,10 +522,20 @@ def main():
         records = next(item["value"] for item in scenario["register_reads"]
                        if item["reg"] == "completions")
         config = scenario["config"]
-        bound = RECORD_BOUND_US.get(name, config["wait_limit_us"] + SWEEP_US + PIPELINE_US + RECORD_US)
-        assert all(qp["desc_extra"] == 0 and qp["xlat_extra"] == 0 for qp in scenario["qps"])
+        if "prediction_wait_limit_us" in config:
+            bound = config["wait_limit_us"] + RECORD_US
+        else:
+            bound = config["wait_limit_us"] + SWEEP_US + PIPELINE_US + RECORD_US
+        bound = RECORD_BOUND_US.get(name, bound)
+        assert all(qp["desc_extra"] == 0 for qp in scenario["qps"])
         answers = (f"+rate_desc_ns={config['desc_delay'] * CORE_NS} "
                    f"+rate_xlat_ns={config['xlat_delay'] * CORE_NS} +rate_answer_ns={ANSWER_NS}")
+        extras = ",".join(f"{qp['qp']}:{qp['xlat_extra'] * CORE_NS}" for qp in scenario["qps"]
+                          if qp["xlat_extra"])
+        if extras:
+            answers += f" +rate_xlat_extra={extras}"
+        if name in GAPS:
+            answers += " +rate_back_to_back=0"
         lines.append(f"{name} rates {shown} {PLUSARGS} +rate_records={records} +rate_record_us={bound} "
                      f"{answers}")
         print(f"{name}: {len(scenario['frames'])} frames, {path.stat().st_size} bytes")
