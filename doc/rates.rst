@@ -416,7 +416,7 @@ The 32 spare pins outside bank 8 are in banks 6, 3, 0 and 2.
 Full-length runs
 ----------------
 
-``make rates`` runs nine scenarios at line rate in the behavioural and the
+``make rates`` runs fourteen scenarios at line rate in the behavioural and the
 ECP5 build. Each sends 1,100 µs of back-to-back frames on all four ports from
 senders 100 ppm fast, with the local oscillator 100 ppm slow. Every message is
 one packet in a 4 KiB page of its own. A producer write posts the messages of
@@ -436,6 +436,45 @@ the producer at the first frame of each group, has delays of 2,425 and 50
 cycles, so that descriptor and translation are on chip 49.9 µs after the
 write, and delays every frame of port 3 by 2 µs.
 
+rate_path_skew and rate_producer_after_frame send minimum frames from QP 3
+alone, 1,000 a port, with buffers 2 to 9 pages apart, translations of 50
+cycles and the default wait limit of 60 µs. In rate_path_skew the producer is
+written 2 µs before the first frame of each aligned group of eight, the
+descriptor delay is 2,250 cycles and every frame of port 3 is 2 µs late. In
+rate_producer_after_frame the producer is written a random 0 to 2 µs after
+the first frame of each group starts and the descriptor delay is 1,700
+cycles, so the first packets of a group arrive before their descriptors are
+posted.
+
+rate_slow_qps_posted and rate_slow_translations add four slow QPs (200, 207,
+214 and 221) to the traffic of rate_four_qps_late. Each slow QP sends a
+one-packet message of 16 to 64 bytes, in a page of its own, every 30 µs from
+150 µs on. Slow QP n sends on port n, in a slot taken from the other QPs, whose
+later frames move back by one slot. In rate_slow_qps_posted each slow QP has
+60 messages posted at 1 µs and sends about 19 of them, so its unused
+descriptors hold pool entries that the other QPs need and must give back by
+reclaim. In rate_slow_translations the slow QPs have 85 µs of extra
+translation delay in the emulator's delay table, 110 µs in all, and the host
+keeps each slow producer 8 messages ahead of its records, so that no slow
+descriptor takes a pool entry. A slow page is prefetched when the packet two
+before it is accepted, 60 µs ahead of its own packet, so its translation is
+on chip about 50 µs after the packet.
+
+rate_lost_frame runs three QPs at a hole timeout of 300 µs, the default wait
+limit and delays of 250 and 2,000 cycles, over 2,000 frame slots. QP 10 sends
+one-packet messages of 0 to 2 bytes, each in a page of its own, in seven of
+every eight slots on the four ports in turn, and its 41st message is lost on
+its path. It sends nothing at or past the lost PSN + 1,024 (Specification,
+Sender rules), so it stops after 1,064 messages. QP 11 sends a message of 1 or
+2 bytes in every eighth slot, which is always on port 3. QP 12 has 30 messages
+posted and sends nothing. The host keeps the producer of QP 10 390 messages
+ahead of the records it has read and that of QP 11 40 ahead (Reference model,
+Scenario). QP 10's records stop at the lost message, so its producer stays at
+msn 430, and its 634 later packets become wait losses. After the hole timeout
+its records resume with the lost message (message lost, one hole) and the wait
+losses (status bit 5, discarded 1). Its descriptors then fill 382 pool
+entries, QP 11 32 and QP 12 22, 436 of the 448.
+
 .. table:: Rate runs
 
    ========================== =========================================
@@ -452,23 +491,47 @@ write, and delays every frame of port 3 by 2 µs.
                               1,000 a port
    rate_one_qp_skewed         minimum frames from QP 48, 1,000 a port,
                               port 3 2 µs late
+   rate_path_skew             minimum frames from QP 3, 1,000 a port,
+                              port 3 2 µs late
+   rate_producer_after_frame  minimum frames from QP 3, 1,000 a port
+   rate_slow_qps_posted       rate_four_qps_late and one packet every
+                              30 µs from QPs 200, 207, 214 and 221
+   rate_slow_translations     rate_four_qps_late and one packet every
+                              30 µs from QPs 200, 207, 214 and 221
+   rate_lost_frame            minimum frames from QPs 10 and 11, 2,000
+                              slots, one frame lost
    ========================== =========================================
 
 A run passes when host memory, the completion records and the counters match
-the reference model, no port drops a frame and no packet is a wait loss.
-Completions must also keep pace: at every cycle the records written must cover
-the frames that ended 90 µs earlier (the 85 µs a packet can wait for its
-outcome, plus 5 µs for the record timer and the write queue), and every record
-must be written after the traffic. rate_one_qp_skewed runs at the 70 µs wait
-limit for the model's guard bands, but its records must come within 65 µs,
-because its descriptors and translations arrive within 50 µs and its packets
-must meet the default wait limit of 60 µs. Every descriptor and translation
-response must come at the core boundary no earlier than its programmed delay
-and at most 2 µs after it. The testbench measures from 100 µs after the first frame (one buffer time at
-minimum frames) to the start of the last. It fails a port whose frames are
-not back to back at the sender's clock, and reports frame and payload rates,
-placed bytes, cells in use, requests and pool entries in flight, request
-latencies, and the SDRAM commands and data beats on the pins.
+the reference model, no port drops a frame and no packet is a wait loss
+(in rate_lost_frame, none but the 634 that the model predicts). Completions
+must also keep pace: at every cycle the records written must cover the frames
+that ended 90 µs earlier (the 85 µs a packet can wait for its outcome, plus
+5 µs for the record timer and the write queue), and every record must be
+written within 2 ms of the end of the traffic. A run whose records stop for
+good fails with the count at which they stopped. At the default wait limit
+the bound is 80 µs. In rate_lost_frame it is 320 µs, the hole timeout plus
+the same 20 µs, because QP 10's records wait for the timeout.
+
+The answers of rate_path_skew and rate_one_qp_skewed come up to 44 µs and
+49.5 µs after a packet arrives, nearer the 60 µs limit than the model's 20 µs
+guard band. These cases program the default limit and are predicted at 70 µs
+(Reference model, Scenario), where every packet is placed. A wait loss in the
+RTL then fails the comparison of host memory and records and the read of
+wait_losses, and their records must come within 65 µs, the limit plus 5 µs.
+rate_producer_after_frame answers within 37 µs and is predicted at its own
+limit. rate_slow_qps_posted is predicted with pool reclaim, so the model does
+not count the slow QPs' unused descriptors against the pool.
+
+Every descriptor and translation response must come at the core boundary no
+earlier than its programmed delay, with the extra delay of its QP, and at most
+2 µs after it. The testbench measures from 100 µs after the first frame (one
+buffer time at minimum frames) to the start of the last. It fails a port whose
+frames are not back to back at the sender's clock, and reports frame and
+payload rates, placed bytes, cells in use, requests and pool entries in
+flight, request latencies, and the SDRAM commands and data beats on the pins.
+rate_lost_frame leaves frame slots empty, so its ports are not checked for
+back-to-back frames, and the log says so for each port.
 
 Figures that disagree
 ---------------------

@@ -57,12 +57,13 @@ memory before it loads the scenario's memory list.
    =============== ==============================================================
    config          hole_timeout_us, wait_limit_us, udp_port, cq_base, cq_log2,
                    desc_delay, xlat_delay (core cycles), local_mac, peer_mac
-                   (12 hex digits), local_ip, peer_ip (8 hex digits or dotted)
+                   (12 hex digits), local_ip, peer_ip (8 hex digits or dotted),
+                   prediction_wait_limit_us, pool_reclaim (see below)
    pds             list of {pd, base}: page directory address of each domain used
    qps             list of {qp, start_psn, start_msn, ring_base, ring_log2, pd,
-                   desc_extra, xlat_extra, producer}; each listed QP is enabled at
-                   time 0, and producer (default 0) is the producer register's
-                   value at that time
+                   desc_extra, xlat_extra, producer, follow}; each listed QP is
+                   enabled at time 0, and producer (default 0) is the producer
+                   register's value at that time
    memory          list of {addr, data}: host memory before traffic (descriptor
                    rings, page tables, fill patterns)
    frames          list of {port, time, data, fcs_bad}: data is the frame from the
@@ -96,6 +97,29 @@ of its port, and the frames of one port must not overlap. A missing config key
 takes its default: hole_timeout_us 200, wait_limit_us 60, udp_port 4,800,
 cq_base 0, cq_log2 8, both delays 0. hole_timeout_us is held to 10 to 16,383
 and wait_limit_us to 1 to 70.
+
+Three keys serve scenarios whose outcome is set by a rule of the
+specification rather than by the model's timing.
+
+* prediction_wait_limit_us is the wait limit at which the model decides
+  outcomes, in place of wait_limit_us, which the testbench still programs. It
+  is used where every answer comes in time but nearer the programmed limit
+  than the 20 µs guard band. The scenario then expects every packet placed,
+  and a wait loss in the RTL fails the comparison.
+* pool_reclaim true leaves out of the descriptor capacity check the
+  descriptors of messages that no packet reaches, because the pool reclaim
+  rule returns them to QPs that wait. The model still takes every descriptor
+  on chip at its first fetch, so a scenario with this key must leave each
+  packet whose descriptor can be reclaimed a descriptor and a translation delay
+  before its wait limit.
+* follow {ahead, count} in a QP entry stands for a host that keeps the QP's
+  producer ahead messages beyond the records it has read, up to start_msn +
+  count. The QP's producer must start at start_msn + min(ahead, count). The
+  testbench watches the records at the host-write channel and writes the
+  producer through the bridge, at most once a microsecond. The model makes
+  each write 3 µs after the record completes with the later of its two
+  scanner timings, at most one a microsecond for each QP, and repeats its
+  passes until the writes no longer change.
 
 .. table:: Register writes
 
@@ -282,8 +306,9 @@ The model does not predict ack frames or ack entries dropped at a full queue,
 data errors from SECDED, the no-cell drop, descriptor prefetch capacity or pool
 reclaim, translation cache capacity or bypass, the trace, register reads, or
 the cycle timing of any unit. Scenarios stay inside eight descriptors per QP
-plus the pool, and the guard bands above keep the cache and cell limits from
-changing an outcome.
+plus the pool (with pool_reclaim, counting only the descriptors of messages
+that receive a packet), and the guard bands above keep the cache and cell
+limits from changing an outcome.
 
 The model also ignores the scenario keys below, which only the testbenches read.
 
