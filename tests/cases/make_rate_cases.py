@@ -224,12 +224,17 @@ def paced(name, qps, frames_a_port, seed, layout, *, desc_delay, xlat_delay, adv
     for queue in queues:
         group_writes(builder, queue, first, advance, lag)
     scenario = every_packet_placed(builder, name, len(items), True, last)
+    follow(scenario, follows)
+    return scenario
+
+
+def follow(scenario, follows):
+    """Hands the producers of some QPs to a host that keeps them ahead of the records."""
     for entry in scenario["qps"]:
         if entry["qp"] in follows:
-            entry["follow"] = follows[entry["qp"]]
-            entry["producer"] = (entry["start_msn"] + min(follows[entry["qp"]]["ahead"],
-                                                         follows[entry["qp"]]["count"])) % (1 << 16)
-    return scenario
+            ahead = follows[entry["qp"]]
+            entry["follow"] = ahead
+            entry["producer"] = (entry["start_msn"] + min(ahead["ahead"], ahead["count"])) % (1 << 16)
 
 
 def port_frames(traffic_us, frames):
@@ -359,8 +364,7 @@ def slow_packets(posted, extra=0, ahead=None):
         for number in slots.values():
             sent[number] += 1
         for number, (queue, _) in enumerate(queues):
-            total = posted if ahead is None else sent[number]
-            total = max(total, sent[number])
+            total = max(posted, sent[number])
             for page in spread(builder, queue.qp, total):
                 length = rng.randint(16, 64)
                 queue.message(length, va=page + rng.randrange(0, PAGE - length + 1))
@@ -420,8 +424,9 @@ def rate_lost_frame(traffic_us, seed=None):
     rng = builder.rng
     slots = 2000 if traffic_us is None else 4 * -(-traffic_us * US // MIN_PORT_NS)
 
-    # A in seven of every eight slots, B in the eighth, which is always on port 3.
-    # A stops where its window of 1,024 PSNs past the lost one ends.
+    # the lost QP takes seven of every eight slots and stops where its window
+    # of 1,024 PSNs past the lost one ends, and the steady QP takes the eighth
+    # slot, which is always on port 3
     lost = builder.queue(LOST_QP, start_psn=rng.randrange(PSN_MOD), ring_log2=11)
     steady = builder.queue(STEADY_QP, start_psn=rng.randrange(PSN_MOD), ring_log2=8)
     idle = builder.queue(IDLE_QP, start_psn=rng.randrange(PSN_MOD), ring_log2=5)
@@ -447,10 +452,7 @@ def rate_lost_frame(traffic_us, seed=None):
                STEADY_QP: {"ahead": 40, "count": len(steady.messages)}}
     check = last + 80 * US
     scenario = builder.scenario(check + 40 * US)
-    for entry in scenario["qps"]:
-        if entry["qp"] in follows:
-            entry["follow"] = follows[entry["qp"]]
-            entry["producer"] = min(follows[entry["qp"]]["ahead"], follows[entry["qp"]]["count"])
+    follow(scenario, follows)
     scenario.update({"generator": GENERATOR, "ack_accounting": True,
                      "checks": "specification, sender rules and descriptor fetch and pool: one QP loses "
                                "its 41st message and sends 1,024 PSNs past it while the host keeps its "
