@@ -2,11 +2,10 @@
 
 Five rate cases were added (Rates and budgets, Full-length runs), and
 rate_one_qp_skewed now programs the default 60 µs wait limit and is predicted
-at 70 µs. Each was run once with `tests/tb/run_rates.sh behav CASE`, and
-rate_path_skew and rate_lost_frame also with `tests/tb/run_rates.sh ecp5
-CASE`. The RTL is that of 9a4c6dd, so every case was expected to fail, and
-every case did. The two ECP5 runs give the same figures as the behavioural
-ones.
+at 70 µs. Each of the six was run once in each build with
+`tests/tb/run_rates.sh behav|ecp5 CASE`. The RTL is that of 9a4c6dd, so every
+case was expected to fail, and every case did. Every ECP5 run gives the same
+figures as the behavioural one.
 
 | Case | Result | Placed | Wait losses | Drops no cell / overflow | Out of window | Records | Longest record lag µs (bound) |
 |---|---|---|---|---|---|---|---|
@@ -42,10 +41,23 @@ its delay:
 rate: request to response: 75 translations with an extra delay of their qp, and every translation 25.02 to 25.98 us without it
 ```
 
-A lost packet waits 110 µs for its translation, which suggests that its
-prefetch at the packet two before it was not made. The specification lets a
+A second behavioural run, with a print of every translation request of the
+slow QPs added to a copy of the testbench, showed where the four losses come
+from. Every slow page but four was requested when the packet two before it was
+accepted, about 60 µs ahead. The pages of QP 207 msns 2, 7 and 9 and of QP 221
+msn 14 were requested 2.6 to 3.3 µs after their own packets arrived, so their
+answers came 110 µs later, past the 70 µs limit:
+
+```
+probe: 221.169 us: translation request qp 207 vpn 43c07 tag 31
+probe: 603.767 us: translation request qp 221 vpn 47449 tag 292
+```
+
+At the acceptance of QP 207 msn 0, for example, no request went out, and at
+that of msn 1 only the page of msn 3 was requested. The specification lets a
 prefetch be left out while the subsystem is busy, so this case also fails on
-an RTL that drops a prefetch within that rule. This was not traced.
+an RTL that leaves out a prefetch within that rule. Why these four were left
+out was not traced.
 
 In rate_lost_frame QP 10's next_msn reads 40 at 20 µs before the hole timeout,
 as expected, but the cells run out while its 634 packets without a descriptor
@@ -75,7 +87,5 @@ against the model without those keys (`RRS_MODEL_DIR`).
 
 ## Not run
 
-The ECP5 build of rate_producer_after_frame, rate_slow_qps_posted,
-rate_slow_translations and rate_one_qp_skewed, trace capture, and any other
-seed. The wait losses of rate_slow_translations were not traced to their
-cause.
+Trace capture and any other seed. The cause of the four prefetches left out
+in rate_slow_translations was not traced further than the requests.
