@@ -85,6 +85,10 @@ In its own run both checks pass, with every record written 51.4 µs after the
 last frame ends. The four new tests of the model's scenario keys fail when run
 against the model without those keys (`RRS_MODEL_DIR`).
 
+rate_four_qps_late, run with `tests/tb/run_rates.sh behav rate_four_qps_late`
+on the same tree, still passes with 7355 passed, 0 failed, as in rates-4, and
+its last record is written 48.1 µs after the traffic.
+
 ## Not run
 
 Trace capture and any other seed. The cause of the four prefetches left out
