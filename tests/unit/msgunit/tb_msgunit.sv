@@ -103,6 +103,7 @@ module tb_msgunit;
   int  oc_min     = 20;
   int  oc_max     = 200;
   bit  plant      = 1'b0;
+  bit  hold_beats = 1'b0;
 
   int errors;
   int case_errors;
@@ -248,7 +249,7 @@ module tb_msgunit;
     end
     dreq_ready <= ($urandom_range(99) < dreq_rate);
 
-    if (drsp_valid && !drsp_ready)
+    if (drsp_valid && !drsp_ready && !hold_beats)
       fail("descriptor beat refused");
     if (drsp_valid && !drsp_ready) begin
       // held until taken
@@ -537,6 +538,16 @@ module tb_msgunit;
       end
     end
   end
+
+  // prefetches seen, by qp and page
+  int prefetched [longint];
+
+  always @(posedge clk)
+    if (xpf_valid && xpf_ready) begin
+      longint key;
+      key = (longint'(xpf_qp) << 20) | longint'(xpf_vpn);
+      prefetched[key] = prefetched.exists(key) ? prefetched[key] + 1 : 1;
+    end
 
   // discarded packets
   always @(posedge clk) begin
@@ -1611,6 +1622,162 @@ module tb_msgunit;
     end_case("doorbell_at_frame");
   endtask
 
+  // sixteen qps with their descriptors on chip while the cache takes no
+  // prefetch: first their fills, then a burst of twelve packets each. every
+  // msn from 0 to 13 must still be prefetched once the cache takes them
+  task automatic case_prefetch_burst();
+    int qps [$], missing, sent;
+    start_case("prefetch_burst");
+    for (int i = 0; i < 12; i++)
+      qps.push_back(228 + i);
+    foreach (qps[i]) begin
+      qp_setup(qps[i], 60000 + 100 * i, 0, 5, 7, 100);
+      for (int m = 0; m < 16; m++) begin
+        post(qps[i], m, 32'h2000000 + qps[i] * 32'h40000 + m * 32'h1000, 1024);
+        define_message(qps[i], m, 60000 + 100 * i + m, 64);
+      end
+    end
+
+    // the fills of msns 0 and 1 prefetch, more of them than the queue holds
+    @(negedge clk);
+    xpf_ready = 1'b0;
+    hold_beats = 1'b1;
+    foreach (qps[i])
+      producer(qps[i], 16);
+    wait_us(10);
+    @(negedge clk);
+    xpf_ready = 1'b1;
+    wait_us(10);
+
+    @(negedge clk);
+    xpf_ready = 1'b0;
+    sent = 0;
+    for (int m = 0; m < 12; m++)
+      foreach (qps[i]) begin
+        send(qps[i], m, 0, EXP_PLACED);
+        sent++;
+      end
+    wait_us(10);
+    @(negedge clk);
+    xpf_ready = 1'b1;
+    hold_beats = 1'b0;
+    settle(qps, 40000);
+
+    missing = 0;
+    foreach (qps[i])
+      for (int m = 0; m < 14; m++) begin
+        longint key;
+        key = (longint'(qps[i]) << 20) | longint'((32'h2000000 + qps[i] * 32'h40000 + m * 32'h1000) >> 12);
+        if (!prefetched.exists(key)) begin
+          if (missing < 8)
+            $display("  qp %0d msn %0d not prefetched", qps[i], m);
+          missing++;
+        end
+      end
+    if (missing != 0)
+      fail($sformatf("%0d of %0d prefetches missing after %0d packets", missing, qps.size() * 14, sent));
+    foreach (qps[i])
+      reg_write(qreg(qps[i], 0), 0);
+    end_case("prefetch_burst");
+  endtask
+
+  // pool entries of one qp, counted each cycle while watched. once armed
+  // by a fall below the start, every rise is a pool fetch
+  int watch_qp = -1;
+  int watch_held, watch_start, watch_rises;
+  bit watch_armed;
+
+  always @(posedge clk)
+    if (watch_qp >= 0) begin
+      int held;
+      held = 0;
+      for (int b = 0; b < BLOCKS; b++)
+        if (dut.blocks[b].alloc && dut.blocks[b].owner == qp_t'(watch_qp))
+          held += $countones(dut.blocks[b].kept);
+      if (watch_armed && held > watch_held)
+        watch_rises++;
+      if (held < watch_start)
+        watch_armed = 1'b1;
+      watch_held = held;
+    end
+
+  task automatic case_reclaim_once();
+    int qps [$], rd, losses_before, reclaims_before, count, held_start;
+    start_case("reclaim_once");
+    reg_read(R_WAIT, losses_before);
+
+    // an idle qp takes what the pool has free
+    qp_setup(46, 20000, 0, 9, 8, 200);
+    for (int m = 0; m < 500; m++) begin
+      post(46, m, 32'h6000000 + m * 32'h1000, 4096);
+      define_message(46, m, 20000 + m, 2);
+    end
+    producer(46, 500);
+    wait_us(30);
+    reg_read(R_RECLAIMS, reclaims_before);
+    watch_start = -1;
+    watch_armed = 1'b0;
+    watch_rises = 0;
+    watch_qp = 46;
+    repeat (2) @(posedge clk);
+    held_start = watch_held;
+    watch_start = held_start;
+
+    // a busy qp with 50 us descriptors reclaims it, and the idle qp must not
+    // fetch into the pool again while it has no packet waiting
+    count = 1500;
+    qp_setup(47, 40000, 0, 12, 8, 2500);
+    for (int m = 0; m < count; m++) begin
+      post(47, m, 32'h7000000 + m * 32'h1000, 64);
+      define_message(47, m, 40000 + m, 2);
+    end
+    xj_rate = 100;
+    free_rate = 100;
+    oc_min = 30;
+    oc_max = 120;
+    sent_count = 0;
+    posted_count = 0;
+    fork
+      host_doorbell(47, count, 336);
+    join_none
+    wait_us(1);
+    line_rate_traffic(47, count);
+    qps = '{47};
+    settle(qps, 100000);
+    watch_qp = -1;
+    reg_read(R_RECLAIMS, rd);
+    $display("  idle qp held %0d pool entries, %0d reclaimed, %0d pool fetches after its first reclaim",
+             held_start, rd - reclaims_before, watch_rises);
+    if (!watch_armed)
+      fail("no pool entry of the idle qp reclaimed");
+    if (watch_rises != 0)
+      fail($sformatf("the idle qp fetched into the pool %0d times after it was reclaimed", watch_rises));
+
+    // its packets then wait, and it fetches into the pool again
+    watch_rises = 0;
+    watch_armed = 1'b1;
+    watch_qp = 46;
+    for (int m = 0; m < 500; m++) begin
+      send(46, m, 0, EXP_PLACED);
+      repeat (9) @(posedge clk);
+    end
+    qps = '{46, 47};
+    settle(qps, 100000);
+    watch_qp = -1;
+    if (watch_rises == 0)
+      fail("the reclaimed qp did not fetch into the pool once its packets waited");
+    reg_read(R_WAIT, rd);
+    if (rd != losses_before)
+      fail($sformatf("%0d wait losses", rd - losses_before));
+    foreach (qps[i])
+      reg_write(qreg(qps[i], 0), 0);
+    xj_rate = 80;
+    free_rate = 80;
+    oc_min = 20;
+    oc_max = 200;
+    end_case("reclaim_once");
+  endtask
+
   function automatic int open_of(int qp);
     int count;
     count = 0;
@@ -1691,6 +1858,15 @@ module tb_msgunit;
     skewed_done = 1'b1;
   end
 
+  bit late_go, late_done;
+
+  initial begin
+    wait (late_go);
+    case_prefetch_burst();
+    case_reclaim_once();
+    late_done = 1'b1;
+  end
+
   // +debug lists every operation the unit executes
   bit debug;
   always @(posedge clk)
@@ -1735,6 +1911,8 @@ module tb_msgunit;
     case_line_rate();
     case_reclaim();
     case_doorbell_at_frame();
+    late_go = 1'b1;
+    wait (late_done);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
