@@ -290,7 +290,7 @@ module rrs_msgunit
   logic       victim_found, x_victim;
   logic       s_bread, x_b_ok;
   psn_t       x_b;
-  logic       s_may_cr, x_may_cr, s_may_hq, x_may_hq, s_may_xpf, x_may_xpf, s_may_fo, x_may_fo;
+  logic       s_may_cr, x_may_cr, s_may_hq, x_may_hq, s_may_fo, x_may_fo;
 
   // memories
 
@@ -390,11 +390,12 @@ module rrs_msgunit
   // prefetch requests: qp, msn, and whether msn + 1 follows
   logic       xq_in_valid, xq_in_ready, xq_valid, xq_pop;
   logic [24:0] xq_in, xq_head;
+  logic [3:0] xq_count;
 
   rrs_fifo_sync #(.WIDTH(25), .DEPTH(8)) xpf_request_fifo (
     .clk (clk), .rst_n (rst_n),
     .in_valid (xq_in_valid), .in_ready (xq_in_ready), .in_data (xq_in),
-    .out_valid (xq_valid), .out_ready (xq_pop), .out_data (xq_head), .count ()
+    .out_valid (xq_valid), .out_ready (xq_pop), .out_data (xq_head), .count (xq_count)
   );
 
   logic  pl_in_valid, pl_in_ready, pl_valid, pl_pop;
@@ -567,13 +568,14 @@ module rrs_msgunit
   );
 
   // room for this operation and the two ahead of it
-  logic fo_ok, pl_ok, xj_ok, fr_ok, pf_ok, hq_ok, cr_ok, dq_ok, we_ok;
+  logic fo_ok, pl_ok, xj_ok, fr_ok, pf_ok, xq_ok, hq_ok, cr_ok, dq_ok, we_ok;
 
   assign fo_ok = fo_count <= 4'd5;
   assign pl_ok = pl_count <= 3'd1;
   assign xj_ok = xj_count <= 4'd5;
   assign fr_ok = fr_count <= 4'd5;
   assign pf_ok = pf_count <= 4'd5;
+  assign xq_ok = xq_count <= 4'd5;
   assign hq_ok = (4'(hq_fill) + 4'(hw_count)) <= 4'd1;
   assign cr_ok = cr_fill <= 4'd5;
   assign dq_ok = dq_count <= 3'd1;
@@ -770,7 +772,7 @@ module rrs_msgunit
     cand_op[SRC_FILL].msn  = {fill_req.group, fill_beat};
     cand_op[SRC_FILL].tag  = bt_head.tag;
     cand_op[SRC_FILL].single = (fill_req.kept >> fill_beat) == 8'd1;
-    cand_ok[SRC_FILL] = fill_loaded && bt_valid && fill_req.kept[fill_beat] && we_ok;
+    cand_ok[SRC_FILL] = fill_loaded && bt_valid && fill_req.kept[fill_beat] && we_ok && pf_ok;
 
     // SRC_REPLAY
     cand_op[SRC_REPLAY].kind    = rp_head.marker ? OP_FLOOR : OP_PACKET;
@@ -782,7 +784,7 @@ module rrs_msgunit
     cand_op[SRC_REPLAY].expire  = rp_head.expire;
     cand_op[SRC_REPLAY].claim   = rp_head.claim;
     cand_op[SRC_REPLAY].waited  = 1'b1;
-    cand_ok[SRC_REPLAY] = rp_valid && xj_ok && fr_ok && we_ok;
+    cand_ok[SRC_REPLAY] = rp_valid && xj_ok && fr_ok && we_ok && xq_ok;
     cand_excl[SRC_REPLAY] = rp_head.claim;
 
     // SRC_OUTCOME
@@ -799,7 +801,7 @@ module rrs_msgunit
     cand_op[SRC_ACC].msn  = acc_pkt[acc_pick].msn;
     cand_op[SRC_ACC].pkt.stamp = '0;
     cand_op[SRC_ACC].t0   = acc_t0;
-    cand_ok[SRC_ACC] = acc_any && xj_ok && fr_ok && we_ok;
+    cand_ok[SRC_ACC] = acc_any && xj_ok && fr_ok && we_ok && xq_ok;
 
     // SRC_PRE
     cand_op[SRC_PRE] = pre_op;
@@ -815,7 +817,7 @@ module rrs_msgunit
     cand_op[SRC_PLAN].tag  = pl_head.tag;
     cand_ok[SRC_PLAN] = pl_valid && dq_ok;
 
-    // SRC_XPF
+    // SRC_XPF, whose follow-on request takes the place that its own pop frees
     cand_op[SRC_XPF].kind = OP_XPF;
     cand_op[SRC_XPF].qp     = xq_head[23:16];
     cand_op[SRC_XPF].msn    = xq_head[15:0];
@@ -1179,8 +1181,6 @@ module rrs_msgunit
       x_may_cr  <= 1'b0;
       s_may_hq  <= 1'b0;
       x_may_hq  <= 1'b0;
-      s_may_xpf <= 1'b0;
-      x_may_xpf <= 1'b0;
       s_may_fo  <= 1'b0;
       x_may_fo  <= 1'b0;
     end else begin
@@ -1200,7 +1200,6 @@ module rrs_msgunit
       s_bread <= b_re;
       s_may_cr  <= cr_ok;
       s_may_hq  <= hq_ok;
-      s_may_xpf <= pf_ok;
       s_may_fo  <= fo_ok;
 
       x_valid <= s_valid;
@@ -1222,7 +1221,6 @@ module rrs_msgunit
       x_b     <= b_rdata;
       x_may_cr  <= s_may_cr;
       x_may_hq  <= s_may_hq;
-      x_may_xpf <= s_may_xpf;
       x_may_fo  <= s_may_fo;
     end
   end
@@ -1984,7 +1982,7 @@ module rrs_msgunit
       end
 
       OP_XPF: begin
-        if (loc_valid && slot_in.present && x_may_xpf) begin
+        if (loc_valid && slot_in.present) begin
           pf_in_valid = 1'b1;
         end
         if (x_op.single) begin
@@ -2126,7 +2124,7 @@ module rrs_msgunit
           // a descriptor whose packets may have arrived already gets its
           // prefetch now, so that the translation is not asked for only
           // once the wake walk has handed the packets back
-          if (!msn_ge(fl_msn, fl_u + 16'd2) && x_may_xpf) begin
+          if (!msn_ge(fl_msn, fl_u + 16'd2)) begin
             pf_in_valid = 1'b1;
           end
         end
@@ -2466,11 +2464,6 @@ module rrs_msgunit
       st_n.floor       = st.floor;
       st_n.floor_valid = st.floor_valid;
     end
-
-    // a prefetch request that finds its queue full is dropped, so that
-    // prefetches never hold up packets
-    if (!xq_in_ready)
-      xq_in_valid = 1'b0;
 
     if (!x_valid) begin
       blk_we = 1'b0;
@@ -3168,12 +3161,16 @@ module rrs_msgunit
             && block_tags[b].group[5:0] == blk_n.group[5:0])
           $error("%m: blocks %0d and %0d of qp %0d share the low group bits (groups %0d and %0d)",
                  b, blk_index, blk_n.owner, block_tags[b].group, blk_n.group);
-    if ((fo_in_valid && !fo_in_ready) || (xq_in_valid && !xq_in_ready)
+    if ((fo_in_valid && !fo_in_ready)
         || (pl_in_valid && !pl_in_ready) || (xj_in_valid && !xj_in_ready)
-        || (fr_in_valid && !fr_in_ready) || (pf_in_valid && !pf_in_ready)
+        || (fr_in_valid && !fr_in_ready)
         || (hq_in_valid && !hq_in_ready) || (cr_in_valid && !cr_in_ready)
         || (dq_in_valid && !dq_in_ready) || (we_valid && !we_ready))
       $error("%m: push into a full queue by operation %s", x_op.kind.name());
+    if (xq_in_valid && !xq_in_ready)
+      $error("%m: prefetch request of qp %0d msn %0d lost to a full queue", x_op.qp, xq_in[15:0]);
+    if (pf_in_valid && !pf_in_ready)
+      $error("%m: prefetch of qp %0d vpn 0x%05x lost to a full queue", pf_in.qp, pf_in.vpn);
     if ((hq_valid && hq_ready && !hw_in_ready) || (hq_rsp_valid && !hr_in_ready))
       $error("%m: hole query answer lost");
   end
