@@ -142,6 +142,7 @@ module rrs_msgunit
 
   // flags of a qp that only the execute stage reads and writes
   typedef struct packed {
+    logic        reclaimed;
     logic        enabled;
     logic        gen;
     logic        error;
@@ -1335,6 +1336,7 @@ module rrs_msgunit
   logic     c_write;
   logic     mark_try, mark_fetch, mark_starved, clear_hold, mark_enabled, clear_enabled;
   logic     mark_enable_req, flip_gen, clear_error, victim_taken;
+  logic     mark_reclaimed, clear_reclaimed, pool_barred;
   logic     mark_quiet, clear_quiet;
   logic     room_freed;
   logic     tag_take;
@@ -1589,6 +1591,9 @@ module rrs_msgunit
     flip_gen = 1'b0;
     clear_error = 1'b0;
     victim_taken = 1'b0;
+    mark_reclaimed = 1'b0;
+    clear_reclaimed = 1'b0;
+    pool_barred = 1'b0;
     room_freed = 1'b0;
     tag_take = 1'b0;
 
@@ -1995,7 +2000,11 @@ module rrs_msgunit
         block_exists = x_bhit && blk.alloc && blk.owner == x_op.qp && blk.group == plan_group;
         use_free     = free_found;
         use_victim   = !free_found && fe_waiting && victim_ok;
-        block_room   = block_exists || use_free || use_victim;
+        // a reclaimed qp keeps to its direct slots until one of its packets
+        // parks. a qp that waits already is not held to that, because its
+        // rewind may have come after the park
+        pool_barred  = qf.reclaimed && !fe_waiting;
+        block_room   = !pool_barred && (block_exists || use_free || use_victim);
         fe_stopped = 1'b0;
         fe_posted = posted_mask(st.producer, plan_group, st.log2);
         fe_window = window_mask(plan_group, st.next) & ~(block_exists ? blk.wvalid & ~blk.kept : 8'd0);
@@ -2018,7 +2027,7 @@ module rrs_msgunit
             end else begin
               fe_stopped = 1'b1;
               plan_stop = 4'(e);
-              plan_room_short = 1'b1;
+              plan_room_short = !pool_barred;
             end
           end
         end
@@ -2134,6 +2143,7 @@ module rrs_msgunit
         st_n.fetch = x_op.aux;
         c_write    = 1'b1;
         clear_hold = 1'b1;
+        mark_reclaimed = 1'b1;
         if (x_bhit && blk.alloc && blk.owner == x_op.qp && blk.group == x_op.msn[15:3]) begin
           blk_we = 1'b1;
           blk_n.newest = 1'b1;
@@ -2465,6 +2475,9 @@ module rrs_msgunit
       st_n.floor_valid = st.floor_valid;
     end
 
+    // a park lifts the pool bar of its qp
+    clear_reclaimed = we_valid && we_data.kind == WE_PARK;
+
     if (!x_valid) begin
       blk_we = 1'b0;
       blk_clear_newest = 1'b0;
@@ -2545,6 +2558,10 @@ module rrs_msgunit
       qf_n.enabled = 1'b0;
     if (clear_error)
       qf_n.error = 1'b0;
+    if (mark_reclaimed)
+      qf_n.reclaimed = 1'b1;
+    if (clear_reclaimed || mark_enabled)
+      qf_n.reclaimed = 1'b0;
     if ((q_used && q_double) || (d_used && d_double) || (p_used && p_double))
       qf_n.error = 1'b1;
     if (q_we && !x_qaddr[0])
@@ -2807,7 +2824,7 @@ module rrs_msgunit
   // that a reset clears them a row of every bank per cycle
   logic [3:0] clear_row;
   work_t      work_banks [16];
-  logic [3:0] flag_banks [16];
+  logic [4:0] flag_banks [16];
   logic [3:0] written_banks [8];
   logic [3:0] stage_banks [8];
   logic [3:0] written_pair, stage_pair, written_write;
@@ -2825,7 +2842,7 @@ module rrs_msgunit
 
   for (genvar b = 0; b < 16; b++) begin : g_tables
     logic [$bits(work_t)-1:0] work_words [16];
-    logic [3:0]               flag_words [16];
+    logic [4:0]               flag_words [16];
 
     always_ff @(posedge clk) begin
       if (clearing) begin
@@ -2835,7 +2852,7 @@ module rrs_msgunit
         if (work_we && table_bank == 4'(b))
           work_words[table_row] <= work_new;
         if (x_valid && x_op.qp[7:4] == 4'(b))
-          flag_words[x_op.qp[3:0]] <= qf_n[5:2];
+          flag_words[x_op.qp[3:0]] <= qf_n[6:2];
       end
     end
 
