@@ -360,6 +360,14 @@ or request tag is free, and goes on when one is freed. A completion frees a
 slot but asks for the walk only while posted msns remain beyond the fetch
 pointer.
 
+The rewind of a QP whose pool block was reclaimed sets a reclaim mark among
+the QP's flags that only the execute stage reads and writes. While the mark is
+set and the QP has no packet waiting, its walk takes direct slots only and
+stops at the first msn outside the direct window without marking the QP
+starved, so a freed pool entry does not release it. The next completion asks
+for the walk again as the window moves. The park of any packet of the QP and
+an enable clear the mark.
+
 A packet whose descriptor is not on chip is parked on the wait list of its QP,
 counted in its message record when the message has a direct slot or a pool
 entry, and without a record otherwise. A list is walked when a descriptor
@@ -455,10 +463,14 @@ head, a completion and an enable clear the mark.
 prefetches of the first page of each QP's next two descriptors, and of every
 descriptor below u (one past the highest msn of an accepted packet) when it
 arrives, so that a packet that waited for its descriptor has its translation
-asked for at the fill. A
-prefetch request that finds the unit's eight-entry queue full is dropped, so
-that prefetches never hold up packets, and the packet's own lookup then asks
-for the page. The cache keeps
+asked for at the fill. No prefetch is dropped in the unit. A packet or replay
+operation issues only while the eight-entry prefetch request queue has room
+for it and the two operations ahead of it, and a fill only while the
+eight-entry prefetch queue has that room. A prefetch operation frees its
+request as it issues and needs no room in the request queue for the request
+of msn + 1 that it may leave. While ``xpf_ready`` stays low the unit therefore
+stops taking packets once the request queue is full, and descriptor beats
+once the beat queue behind the held fills is full. The cache keeps
 the last four pages that a prefetch found or allocated, and drops a prefetch of
 one of them in the cycle after it is taken. A page leaves that list when its
 way is evicted or its set is read with a double error.

@@ -258,7 +258,9 @@ of QPs with no packet waiting for a descriptor. Entries are taken from the end
 of a QP's run of fetched descriptors, the most recently fetched first, and the
 fetch pointer of that QP moves back over each one, so those descriptors are
 fetched again later. An idle QP therefore cannot keep the pool from a QP that
-has packets waiting.
+has packets waiting. A QP that has lost entries in this way fetches into its
+eight slots only, and not into the pool, until one of its packets waits for a
+descriptor or the QP is enabled again.
 
 Page table
 ~~~~~~~~~~
@@ -415,9 +417,7 @@ must agree.
 * Translation prefetch covers the first page of the buffers of msns u and
   u + 1, where u is one past the highest msn of an accepted packet of the QP
   (``start_msn`` before the first), and of every msn below u whose descriptor
-  arrives. It is made once the descriptor is on chip. A prefetch may be left
-  out while the subsystem is busy, and the packet's lookup then asks for the
-  translation.
+  arrives. It is made once the descriptor is on chip.
 * Translations are kept per 4 KiB page, also inside a 2 MiB entry. The host
   must not change a page-table entry that is in use before the next core
   reset.
