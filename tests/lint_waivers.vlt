@@ -46,6 +46,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_msgunit.sv" -match "*'rq_fill_r
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_msgunit.sv" -match "*'wake_pending'*"  // the wait lists export this flag and the engine does not read it
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_msgunit.sv" -match "*'we_ready'*"  // push-side ready of a queue whose room is checked from its fill count before the push
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_msgunit.sv" -match "*'xj_in_ready'*"  // push-side ready of a queue whose room is checked from its fill count before the push
+lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_msgunit.sv" -match "*'xq_in_ready'*"  // push-side ready of a queue whose room is checked from its fill count before the push
 
 // rrs_msgunit_wait.sv
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rrs_msgunit_wait.sv" -match "*'d'*"  // only the sign bit of the group difference is read
