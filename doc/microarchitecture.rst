@@ -360,13 +360,15 @@ or request tag is free, and goes on when one is freed. A completion frees a
 slot but asks for the walk only while posted msns remain beyond the fetch
 pointer.
 
-The rewind of a QP whose pool block was reclaimed sets a reclaim mark among
-the QP's flags that only the execute stage reads and writes. While the mark is
-set and the QP has no packet waiting, its walk takes direct slots only and
-stops at the first msn outside the direct window without marking the QP
-starved, so a freed pool entry does not release it. The next completion asks
-for the walk again as the window moves. The park of any packet of the QP and
-an enable clear the mark.
+A walk of a QP with packets waiting that finds no free pool block takes the
+newest idle block of a QP with no packet waiting, and a rewind operation then
+moves that QP's fetch pointer back to the first descriptor of the block. The
+rewind also sets the QP's reclaim mark, one of the flags that only the execute
+stage reads and writes. While the mark is set and the QP has no packet
+waiting, its walk takes direct slots only and stops at the first msn outside
+the direct window without marking the QP starved, so a freed pool entry does
+not restart it. A completion asks for the walk again as the window moves. The
+park of any packet of the QP and an enable clear the mark.
 
 A packet whose descriptor is not on chip is parked on the wait list of its QP,
 counted in its message record when the message has a direct slot or a pool
