@@ -362,7 +362,7 @@ pointer.
 
 A walk of a QP with packets waiting that finds no free pool block takes the
 newest idle block of a QP with no packet waiting, and a rewind operation then
-moves that QP's fetch pointer back to the first descriptor of the block. The
+moves that QP's fetch pointer back to the first descriptor the block kept. The
 rewind also sets the QP's reclaim mark, one of the flags that only the execute
 stage reads and writes. While the mark is set and the QP has no packet
 waiting, its walk takes direct slots only and stops at the first msn outside
