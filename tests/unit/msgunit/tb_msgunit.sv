@@ -1567,8 +1567,8 @@ module tb_msgunit;
   task automatic case_doorbell_at_frame();
     int qps [$], rd, losses_before, count;
     start_case("doorbell_at_frame");
-    // the idle qp of pool_reclaim would fetch its reclaimed descriptors
-    // again each time room appears, so both of its qps are disabled
+    // the idle qp of pool_reclaim still has descriptors posted, so both of
+    // its qps are disabled and fetch nothing more
     reg_write(qreg(12, 0), 0);
     reg_write(qreg(13, 0), 0);
     count = 1200;
