@@ -466,9 +466,9 @@ prefetches of the first page of each QP's next two descriptors, and of every
 descriptor below u (one past the highest msn of an accepted packet) when it
 arrives, so that a packet that waited for its descriptor has its translation
 asked for at the fill. No prefetch is dropped in the unit. A packet or replay
-operation issues only while the eight-entry prefetch request queue has room
-for it and the two operations ahead of it, and a fill only while the
-eight-entry prefetch queue has that room. A prefetch operation frees its
+operation issues only while the 16-entry prefetch request queue has room for
+it and the two operations ahead of it, and a fill only while the 16-entry
+prefetch queue has that room. A prefetch operation frees its
 request as it issues and needs no room in the request queue for the request
 of msn + 1 that it may leave. While ``xpf_ready`` stays low the unit therefore
 stops taking packets once the request queue is full, and descriptor beats

@@ -391,9 +391,9 @@ module rrs_msgunit
   // prefetch requests: qp, msn, and whether msn + 1 follows
   logic       xq_in_valid, xq_in_ready, xq_valid, xq_pop;
   logic [24:0] xq_in, xq_head;
-  logic [3:0] xq_count;
+  logic [4:0] xq_count;
 
-  rrs_fifo_sync #(.WIDTH(25), .DEPTH(8)) xpf_request_fifo (
+  rrs_fifo_sync #(.WIDTH(25), .DEPTH(16)) xpf_request_fifo (
     .clk (clk), .rst_n (rst_n),
     .in_valid (xq_in_valid), .in_ready (xq_in_ready), .in_data (xq_in),
     .out_valid (xq_valid), .out_ready (xq_pop), .out_data (xq_head), .count (xq_count)
@@ -449,11 +449,12 @@ module rrs_msgunit
 
   logic      pf_in_valid, pf_in_ready;
   prefetch_t pf_in, pf_out;
-  logic [3:0] pf_count;
+  logic [4:0] pf_count;
 
   // a descriptor response fills one slot a cycle and each fill may prefetch,
-  // so the queue holds most of a group
-  rrs_fifo_sync #(.WIDTH($bits(prefetch_t)), .DEPTH(8)) prefetch_fifo (
+  // so the queue holds two groups. sixteen words take no more distributed
+  // ram than eight
+  rrs_fifo_sync #(.WIDTH($bits(prefetch_t)), .DEPTH(16)) prefetch_fifo (
     .clk (clk), .rst_n (rst_n),
     .in_valid (pf_in_valid), .in_ready (pf_in_ready), .in_data (pf_in),
     .out_valid (xpf_valid), .out_ready (xpf_ready), .out_data (pf_out), .count (pf_count)
@@ -575,8 +576,8 @@ module rrs_msgunit
   assign pl_ok = pl_count <= 3'd1;
   assign xj_ok = xj_count <= 4'd5;
   assign fr_ok = fr_count <= 4'd5;
-  assign pf_ok = pf_count <= 4'd5;
-  assign xq_ok = xq_count <= 4'd5;
+  assign pf_ok = pf_count <= 5'd13;
+  assign xq_ok = xq_count <= 5'd13;
   assign hq_ok = (4'(hq_fill) + 4'(hw_count)) <= 4'd1;
   assign cr_ok = cr_fill <= 4'd5;
   assign dq_ok = dq_count <= 3'd1;
