@@ -145,6 +145,7 @@ module rrs_msgunit
 
   // flags of a qp that only the execute stage reads and writes
   typedef struct packed {
+    logic        reclaimed;
     logic        enabled;
     logic        gen;
     logic        error;
@@ -293,7 +294,7 @@ module rrs_msgunit
   logic       victim_found, x_victim;
   logic       s_bread, x_b_ok;
   psn_t       x_b;
-  logic       s_may_cr, x_may_cr, s_may_hq, x_may_hq, s_may_xpf, x_may_xpf, s_may_fo, x_may_fo;
+  logic       s_may_cr, x_may_cr, s_may_hq, x_may_hq, s_may_fo, x_may_fo;
 
   // memories
 
@@ -393,11 +394,12 @@ module rrs_msgunit
   // prefetch requests: qp, msn, and whether msn + 1 follows
   logic       xq_in_valid, xq_in_ready, xq_valid, xq_pop;
   logic [24:0] xq_in, xq_head;
+  logic [4:0] xq_count;
 
-  rrs_fifo_sync #(.WIDTH(25), .DEPTH(8)) xpf_request_fifo (
+  rrs_fifo_sync #(.WIDTH(25), .DEPTH(16)) xpf_request_fifo (
     .clk (clk), .rst_n (rst_n),
     .in_valid (xq_in_valid), .in_ready (xq_in_ready), .in_data (xq_in),
-    .out_valid (xq_valid), .out_ready (xq_pop), .out_data (xq_head), .count ()
+    .out_valid (xq_valid), .out_ready (xq_pop), .out_data (xq_head), .count (xq_count)
   );
 
   logic  pl_in_valid, pl_in_ready, pl_valid, pl_pop;
@@ -450,11 +452,12 @@ module rrs_msgunit
 
   logic      pf_in_valid, pf_in_ready;
   prefetch_t pf_in, pf_out;
-  logic [3:0] pf_count;
+  logic [4:0] pf_count;
 
   // a descriptor response fills one slot a cycle and each fill may prefetch,
-  // so the queue holds most of a group
-  rrs_fifo_sync #(.WIDTH($bits(prefetch_t)), .DEPTH(8)) prefetch_fifo (
+  // so the queue holds two groups. sixteen words take no more distributed
+  // ram than eight
+  rrs_fifo_sync #(.WIDTH($bits(prefetch_t)), .DEPTH(16)) prefetch_fifo (
     .clk (clk), .rst_n (rst_n),
     .in_valid (pf_in_valid), .in_ready (pf_in_ready), .in_data (pf_in),
     .out_valid (xpf_valid), .out_ready (xpf_ready), .out_data (pf_out), .count (pf_count)
@@ -571,13 +574,14 @@ module rrs_msgunit
   );
 
   // room for this operation and the two ahead of it
-  logic fo_ok, pl_ok, xj_ok, fr_ok, pf_ok, hq_ok, cr_ok, dq_ok, we_ok;
+  logic fo_ok, pl_ok, xj_ok, fr_ok, pf_ok, xq_ok, hq_ok, cr_ok, dq_ok, we_ok;
 
   assign fo_ok = fo_count <= 4'd5;
   assign pl_ok = pl_count <= 3'd1;
   assign xj_ok = xj_count <= 4'd5;
   assign fr_ok = fr_count <= 4'd5;
-  assign pf_ok = pf_count <= 4'd5;
+  assign pf_ok = pf_count <= 5'd13;
+  assign xq_ok = xq_count <= 5'd13;
   assign hq_ok = (4'(hq_fill) + 4'(hw_count)) <= 4'd1;
   assign cr_ok = cr_fill <= 4'd5;
   assign dq_ok = dq_count <= 3'd1;
@@ -774,7 +778,7 @@ module rrs_msgunit
     cand_op[SRC_FILL].msn  = {fill_req.group, fill_beat};
     cand_op[SRC_FILL].tag  = bt_head.tag;
     cand_op[SRC_FILL].single = (fill_req.kept >> fill_beat) == 8'd1;
-    cand_ok[SRC_FILL] = fill_loaded && bt_valid && fill_req.kept[fill_beat] && we_ok;
+    cand_ok[SRC_FILL] = fill_loaded && bt_valid && fill_req.kept[fill_beat] && we_ok && pf_ok;
 
     // SRC_REPLAY
     cand_op[SRC_REPLAY].kind    = rp_head.marker ? OP_FLOOR : OP_PACKET;
@@ -787,7 +791,7 @@ module rrs_msgunit
     cand_op[SRC_REPLAY].claim   = rp_head.claim;
     cand_op[SRC_REPLAY].waited  = 1'b1;
     cand_op[SRC_REPLAY].block_walked = rp_head.block_walked;
-    cand_ok[SRC_REPLAY] = rp_valid && xj_ok && fr_ok && we_ok;
+    cand_ok[SRC_REPLAY] = rp_valid && xj_ok && fr_ok && we_ok && xq_ok;
     cand_excl[SRC_REPLAY] = rp_head.claim;
 
     // SRC_OUTCOME
@@ -804,7 +808,7 @@ module rrs_msgunit
     cand_op[SRC_ACC].msn  = acc_pkt[acc_pick].msn;
     cand_op[SRC_ACC].pkt.stamp = '0;
     cand_op[SRC_ACC].t0   = acc_t0;
-    cand_ok[SRC_ACC] = acc_any && xj_ok && fr_ok && we_ok;
+    cand_ok[SRC_ACC] = acc_any && xj_ok && fr_ok && we_ok && xq_ok;
 
     // SRC_PRE
     cand_op[SRC_PRE] = pre_op;
@@ -820,7 +824,7 @@ module rrs_msgunit
     cand_op[SRC_PLAN].tag  = pl_head.tag;
     cand_ok[SRC_PLAN] = pl_valid && dq_ok;
 
-    // SRC_XPF
+    // SRC_XPF, whose follow-on request takes the place that its own pop frees
     cand_op[SRC_XPF].kind = OP_XPF;
     cand_op[SRC_XPF].qp     = xq_head[23:16];
     cand_op[SRC_XPF].msn    = xq_head[15:0];
@@ -1184,8 +1188,6 @@ module rrs_msgunit
       x_may_cr  <= 1'b0;
       s_may_hq  <= 1'b0;
       x_may_hq  <= 1'b0;
-      s_may_xpf <= 1'b0;
-      x_may_xpf <= 1'b0;
       s_may_fo  <= 1'b0;
       x_may_fo  <= 1'b0;
     end else begin
@@ -1206,7 +1208,6 @@ module rrs_msgunit
       s_bread <= b_re;
       s_may_cr  <= cr_ok;
       s_may_hq  <= hq_ok;
-      s_may_xpf <= pf_ok;
       s_may_fo  <= fo_ok;
 
       x_valid <= s_valid;
@@ -1228,7 +1229,6 @@ module rrs_msgunit
       x_b     <= b_rdata;
       x_may_cr  <= s_may_cr;
       x_may_hq  <= s_may_hq;
-      x_may_xpf <= s_may_xpf;
       x_may_fo  <= s_may_fo;
     end
   end
@@ -1343,6 +1343,7 @@ module rrs_msgunit
   logic     c_write;
   logic     mark_try, mark_fetch, mark_starved, clear_hold, mark_enabled, clear_enabled;
   logic     mark_enable_req, flip_gen, clear_error, victim_taken;
+  logic     mark_reclaimed, clear_reclaimed, pool_barred;
   logic     mark_quiet, clear_quiet;
   logic     room_freed;
   logic     tag_take;
@@ -1598,6 +1599,9 @@ module rrs_msgunit
     flip_gen = 1'b0;
     clear_error = 1'b0;
     victim_taken = 1'b0;
+    mark_reclaimed = 1'b0;
+    clear_reclaimed = 1'b0;
+    pool_barred = 1'b0;
     room_freed = 1'b0;
     tag_take = 1'b0;
 
@@ -2002,7 +2006,7 @@ module rrs_msgunit
       end
 
       OP_XPF: begin
-        if (loc_valid && slot_in.present && x_may_xpf) begin
+        if (loc_valid && slot_in.present) begin
           pf_in_valid = 1'b1;
         end
         if (x_op.single) begin
@@ -2015,7 +2019,11 @@ module rrs_msgunit
         block_exists = x_bhit && blk.alloc && blk.owner == x_op.qp && blk.group == plan_group;
         use_free     = free_found;
         use_victim   = !free_found && fe_waiting && victim_ok;
-        block_room   = block_exists || use_free || use_victim;
+        // a reclaimed qp keeps to its direct slots until one of its packets
+        // parks. a qp that waits already is not held to that, because its
+        // rewind may have come after the park
+        pool_barred  = qf.reclaimed && !fe_waiting;
+        block_room   = !pool_barred && (block_exists || use_free || use_victim);
         fe_stopped = 1'b0;
         fe_posted = posted_mask(st.producer, plan_group, st.log2);
         fe_window = window_mask(plan_group, st.next) & ~(block_exists ? blk.wvalid & ~blk.kept : 8'd0);
@@ -2038,7 +2046,7 @@ module rrs_msgunit
             end else begin
               fe_stopped = 1'b1;
               plan_stop = 4'(e);
-              plan_room_short = 1'b1;
+              plan_room_short = !pool_barred;
             end
           end
         end
@@ -2148,7 +2156,7 @@ module rrs_msgunit
           // a descriptor whose packets may have arrived already gets its
           // prefetch now, so that the translation is not asked for only
           // once the wake walk has handed the packets back
-          if (!msn_ge(fl_msn, fl_u + 16'd2) && x_may_xpf) begin
+          if (!msn_ge(fl_msn, fl_u + 16'd2)) begin
             pf_in_valid = 1'b1;
           end
         end
@@ -2158,6 +2166,7 @@ module rrs_msgunit
         st_n.fetch = x_op.aux;
         c_write    = 1'b1;
         clear_hold = 1'b1;
+        mark_reclaimed = 1'b1;
         if (x_bhit && blk.alloc && blk.owner == x_op.qp && blk.group == x_op.msn[15:3]) begin
           blk_we = 1'b1;
           blk_n.newest = 1'b1;
@@ -2499,10 +2508,8 @@ module rrs_msgunit
       st_n.floor_valid = st.floor_valid;
     end
 
-    // a prefetch request that finds its queue full is dropped, so that
-    // prefetches never hold up packets
-    if (!xq_in_ready)
-      xq_in_valid = 1'b0;
+    // a park lifts the pool bar of its qp
+    clear_reclaimed = we_valid && we_data.kind == WE_PARK;
 
     if (!x_valid) begin
       blk_we = 1'b0;
@@ -2584,6 +2591,10 @@ module rrs_msgunit
       qf_n.enabled = 1'b0;
     if (clear_error)
       qf_n.error = 1'b0;
+    if (mark_reclaimed)
+      qf_n.reclaimed = 1'b1;
+    if (clear_reclaimed || mark_enabled)
+      qf_n.reclaimed = 1'b0;
     if ((q_used && q_double) || (d_used && d_double) || (p_used && p_double))
       qf_n.error = 1'b1;
     if (q_we && !x_qaddr[0])
@@ -2846,7 +2857,7 @@ module rrs_msgunit
   // that a reset clears them a row of every bank per cycle
   logic [3:0] clear_row;
   work_t      work_banks [16];
-  logic [3:0] flag_banks [16];
+  logic [4:0] flag_banks [16];
   logic [3:0] written_banks [8];
   logic [3:0] stage_banks [8];
   logic [3:0] written_pair, stage_pair, written_write;
@@ -2864,7 +2875,7 @@ module rrs_msgunit
 
   for (genvar b = 0; b < 16; b++) begin : g_tables
     logic [$bits(work_t)-1:0] work_words [16];
-    logic [3:0]               flag_words [16];
+    logic [4:0]               flag_words [16];
 
     always_ff @(posedge clk) begin
       if (clearing) begin
@@ -2874,7 +2885,7 @@ module rrs_msgunit
         if (work_we && table_bank == 4'(b))
           work_words[table_row] <= work_new;
         if (x_valid && x_op.qp[7:4] == 4'(b))
-          flag_words[x_op.qp[3:0]] <= qf_n[5:2];
+          flag_words[x_op.qp[3:0]] <= qf_n[6:2];
       end
     end
 
@@ -3200,12 +3211,16 @@ module rrs_msgunit
             && block_tags[b].group[5:0] == blk_n.group[5:0])
           $error("%m: blocks %0d and %0d of qp %0d share the low group bits (groups %0d and %0d)",
                  b, blk_index, blk_n.owner, block_tags[b].group, blk_n.group);
-    if ((fo_in_valid && !fo_in_ready) || (xq_in_valid && !xq_in_ready)
+    if ((fo_in_valid && !fo_in_ready)
         || (pl_in_valid && !pl_in_ready) || (xj_in_valid && !xj_in_ready)
-        || (fr_in_valid && !fr_in_ready) || (pf_in_valid && !pf_in_ready)
+        || (fr_in_valid && !fr_in_ready)
         || (hq_in_valid && !hq_in_ready) || (cr_in_valid && !cr_in_ready)
         || (dq_in_valid && !dq_in_ready) || (we_valid && !we_ready))
       $error("%m: push into a full queue by operation %s", x_op.kind.name());
+    if (xq_in_valid && !xq_in_ready)
+      $error("%m: prefetch request of qp %0d msn %0d lost to a full queue", x_op.qp, xq_in[15:0]);
+    if (pf_in_valid && !pf_in_ready)
+      $error("%m: prefetch of qp %0d vpn 0x%05x lost to a full queue", pf_in.qp, pf_in.vpn);
     if ((hq_valid && hq_ready && !hw_in_ready) || (hq_rsp_valid && !hr_in_ready))
       $error("%m: hole query answer lost");
   end
