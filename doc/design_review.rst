@@ -457,10 +457,17 @@ the README's known-issues list.
        the next packet is placed or a wait loss, and the reference model
        cannot know it.
      - medium
-     - none yet. Proposed: drop only the prefetches made at a fill for msns
-       below u, and retry a dropped prefetch of u or u + 1.
-     - not yet written: the case above with another QP's fill in the same
-       cycles
+     - Packet and replay operations issue only with room in the prefetch
+       request queue, and prefetch operations only with room in the
+       prefetch queue, so no prefetch of u or u + 1 is dropped. A fill that
+       finds no room marks its QP as owing that prefetch, which a later
+       operation makes. A fill below u leaves the translation to the
+       packet's own lookup, which the specification's rule for waiting
+       packets covers. The translation cache's sweep gives up its slots
+       while it is ahead of its pace, and the emulator keeps eight directory
+       entries.
+     - message-unit case prefetch_burst and rate case
+       rate_slow_translations, both failing before the mend (runs/rates-6.md)
    * - U5
      - The rates document's 368 of 384 pool entries is the mean of the
        four-QP case with late doorbells. With descriptors posted 10 µs ahead

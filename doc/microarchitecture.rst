@@ -496,14 +496,20 @@ head, a completion and an enable clear the mark.
 prefetches of the first page of each QP's next two descriptors, and of every
 descriptor below u (one past the highest msn of an accepted packet) when it
 arrives, so that a packet that waited for its descriptor has its translation
-asked for at the fill. No prefetch is dropped in the unit. A packet or replay
-operation issues only while the 16-entry prefetch request queue has room for
-it and the two operations ahead of it, and a fill only while the 16-entry
-prefetch queue has that room. A prefetch operation frees its
-request as it issues and needs no room in the request queue for the request
-of msn + 1 that it may leave. While ``xpf_ready`` stays low the unit therefore
-stops taking packets once the request queue is full, and descriptor beats
-once the beat queue behind the held fills is full. The cache keeps
+asked for at the fill. No prefetch of u or u + 1 is dropped. A packet or
+replay operation issues only while the 16-entry prefetch request queue has
+room for it and the two operations ahead of it, and a prefetch operation only
+while the 16-entry prefetch queue has that room. A prefetch operation frees
+its request as it issues and needs no room in the request queue for the
+request of msn + 1 that it may leave. A fill never waits for the translation
+cache, because the emulator's answers of both kinds leave through one release
+queue and a held fill could stop the translation answers that would free the
+cache. A fill whose prefetch finds no room marks its QP as owing the prefetch
+of u and u + 1 when its msn is one of them, and an owed-prefetch operation,
+issued below the prefetch operations, later queues a request for the QP's u
+and u + 1 as they then stand. Below u the prefetch is left to the packet's own
+lookup, which follows when its list hands it back. While ``xpf_ready`` stays
+low the unit stops taking packets once the request queue is full. The cache keeps
 the last four pages that a prefetch found or allocated, and drops a prefetch of
 one of them in the cycle after it is taken. A page leaves that list when its
 way is evicted or its set is read with a double error.

@@ -416,8 +416,9 @@ must agree.
   come later, and their number is not fixed, because they can merge or split.
 * Translation prefetch covers the first page of the buffers of msns u and
   u + 1, where u is one past the highest msn of an accepted packet of the QP
-  (``start_msn`` before the first), and of every msn below u whose descriptor
-  arrives. It is made once the descriptor is on chip.
+  (``start_msn`` before the first). It is made once the descriptor is on
+  chip. A packet that waits for its descriptor has the translations of its
+  pages asked for once the descriptor is on chip.
 * Translations are kept per 4 KiB page, also inside a 2 MiB entry. The host
   must not change a page-table entry that is in use before the next core
   reset.
@@ -463,7 +464,10 @@ core cycles) plus the per-QP extra delay from the emulator's delay table,
 which lets a test stage late arrivals for chosen QPs. The response is given
 once the request's own delay has passed, never earlier, whatever the delays
 of other requests, so a late QP holds up no other QP. In the rate cases it
-comes at most 2 µs after the delay. Up to 384 requests are outstanding.
+comes at most 2 µs after the delay and after the responses of its type that
+the core took once that delay had ended, since the response channel carries
+one beat a core cycle (eight for a descriptor group). Up to 384 requests are
+outstanding.
 
 A request is released, and its reads start, at most a lead time before its
 delay ends, and the response is held until the end. The lead is 2 µs, or the

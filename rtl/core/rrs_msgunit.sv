@@ -270,10 +270,10 @@ module rrs_msgunit
   // above the packet streams so that fetching keeps up under load
   typedef enum logic [3:0] {
     SRC_NONE, SRC_REG, SRC_FILL, SRC_HOLE, SRC_FOLLOW, SRC_PLAN, SRC_PRE,
-    SRC_REPLAY, SRC_OUTCOME, SRC_ACC, SRC_XPF, SRC_NOTE
+    SRC_REPLAY, SRC_OUTCOME, SRC_ACC, SRC_XPF, SRC_OWED, SRC_NOTE
   } source_t;
 
-  localparam int SOURCES = 12;
+  localparam int SOURCES = 13;
 
   source_t    i_source;
   logic       i_issue;
@@ -294,7 +294,7 @@ module rrs_msgunit
   logic       victim_found, x_victim;
   logic       s_bread, x_b_ok;
   psn_t       x_b;
-  logic       s_may_cr, x_may_cr, s_may_hq, x_may_hq, s_may_fo, x_may_fo;
+  logic       s_may_cr, x_may_cr, s_may_hq, x_may_hq, s_may_xpf, x_may_xpf, s_may_fo, x_may_fo;
 
   // memories
 
@@ -390,6 +390,15 @@ module rrs_msgunit
     .out_valid (fo_valid), .out_ready (fo_pop), .out_data (fo_head), .count (fo_count)
   );
 
+
+  // qps that owe a prefetch of u and u + 1, and the lowest of them
+  logic [QPS-1:0] xpf_owed;
+  logic           owed_found;
+  qp_t            owed_qp;
+
+  rrs_msgunit_pick #(.N(QPS)) owed_pick (
+    .request (xpf_owed), .start ('0), .found (owed_found), .index (owed_qp)
+  );
 
   // prefetch requests: qp, msn, and whether msn + 1 follows
   logic       xq_in_valid, xq_in_ready, xq_valid, xq_pop;
@@ -778,7 +787,7 @@ module rrs_msgunit
     cand_op[SRC_FILL].msn  = {fill_req.group, fill_beat};
     cand_op[SRC_FILL].tag  = bt_head.tag;
     cand_op[SRC_FILL].single = (fill_req.kept >> fill_beat) == 8'd1;
-    cand_ok[SRC_FILL] = fill_loaded && bt_valid && fill_req.kept[fill_beat] && we_ok && pf_ok;
+    cand_ok[SRC_FILL] = fill_loaded && bt_valid && fill_req.kept[fill_beat] && we_ok;
 
     // SRC_REPLAY
     cand_op[SRC_REPLAY].kind    = rp_head.marker ? OP_FLOOR : OP_PACKET;
@@ -830,6 +839,11 @@ module rrs_msgunit
     cand_op[SRC_XPF].msn    = xq_head[15:0];
     cand_op[SRC_XPF].single = xq_head[24];
     cand_ok[SRC_XPF] = xq_valid && pf_ok;
+
+    // SRC_OWED, a qp whose prefetch of u and u + 1 found no room at a fill
+    cand_op[SRC_OWED].kind = OP_OWED;
+    cand_op[SRC_OWED].qp   = owed_qp;
+    cand_ok[SRC_OWED] = owed_found && xq_ok;
 
     // SRC_NOTE, one try every sixteen cycles at most
     cand_op[SRC_NOTE].kind       = OP_PACKET;
@@ -1188,6 +1202,8 @@ module rrs_msgunit
       x_may_cr  <= 1'b0;
       s_may_hq  <= 1'b0;
       x_may_hq  <= 1'b0;
+      s_may_xpf <= 1'b0;
+      x_may_xpf <= 1'b0;
       s_may_fo  <= 1'b0;
       x_may_fo  <= 1'b0;
     end else begin
@@ -1208,6 +1224,7 @@ module rrs_msgunit
       s_bread <= b_re;
       s_may_cr  <= cr_ok;
       s_may_hq  <= hq_ok;
+      s_may_xpf <= pf_ok;
       s_may_fo  <= fo_ok;
 
       x_valid <= s_valid;
@@ -1229,6 +1246,7 @@ module rrs_msgunit
       x_b     <= b_rdata;
       x_may_cr  <= s_may_cr;
       x_may_hq  <= s_may_hq;
+      x_may_xpf <= s_may_xpf;
       x_may_fo  <= s_may_fo;
     end
   end
@@ -1547,6 +1565,7 @@ module rrs_msgunit
   psn_t        pk_first, ls_gap;
   msn_t        pk_u_old, pk_u_new, sc_following, fl_msn, fl_u, fl_bound;
   logic [6:0]  fl_limit;
+  logic        owe_xpf;
   logic        pk_advance, pk_expire, pk_dropped, out_pool, out_live, ls_pending, fe_stopped, fe_waiting;
   logic        fl_ok, rg_we, rg_locked;
   logic [15:0] pk_age, ls_holes;
@@ -1740,6 +1759,7 @@ module rrs_msgunit
     fl_u = '0;
     fl_bound = '0;
     fl_limit = '0;
+    owe_xpf  = 1'b0;
     pk_advance = 1'b0;
     pk_expire = 1'b0;
     pk_dropped = 1'b0;
@@ -2155,9 +2175,15 @@ module rrs_msgunit
           end
           // a descriptor whose packets may have arrived already gets its
           // prefetch now, so that the translation is not asked for only
-          // once the wake walk has handed the packets back
+          // once the wake walk has handed the packets back. a fill never
+          // waits for the translation cache: without room the prefetch of u
+          // or u + 1 is owed by its qp, and below u the packet's own lookup
+          // asks when its list hands it back
           if (!msn_ge(fl_msn, fl_u + 16'd2)) begin
-            pf_in_valid = 1'b1;
+            if (x_may_xpf)
+              pf_in_valid = 1'b1;
+            else if (msn_ge(fl_msn, fl_u))
+              owe_xpf = 1'b1;
           end
         end
       end
@@ -2208,6 +2234,11 @@ module rrs_msgunit
       // limit, which its marker carries, so the packets parked without a
       // record that it left lie at or past that group. a limit that lies
       // behind next gives next's own group, which only asks for another walk
+      OP_OWED: begin
+        xq_in_valid = 1'b1;
+        xq_in       = {1'b1, x_op.qp, st.next + msn_t'(st.ahead)};
+      end
+
       OP_FLOOR: begin
         fl_limit = x_op.msn[9:3] - st.next[9:3];
         fl_bound = fl_limit[6] ? {st.next[15:3], 3'd0} : {st.next[15:3] + 13'(fl_limit), 3'd0};
@@ -2533,6 +2564,18 @@ module rrs_msgunit
       reg_write_block = 1'b0;
     end
   end
+
+  // an owed prefetch is taken as its operation issues, and a fill that owes
+  // one in the same cycle sets it again
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      xpf_owed <= '0;
+    end else begin
+      if (i_issue && i_source == SRC_OWED)
+        xpf_owed[owed_qp] <= 1'b0;
+      if (x_valid && owe_xpf)
+        xpf_owed[x_op.qp] <= 1'b1;
+    end
 
   // a note keeps the first psn of its message, and its operation carries
   // it as the psn of index 0. a note is cleared by the operation that writes

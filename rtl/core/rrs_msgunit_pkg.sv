@@ -85,7 +85,8 @@ package rrs_msgunit_pkg;
     OP_REG     = 4'd11,
     OP_ENABLE  = 4'd12,
     OP_START   = 4'd13,
-    OP_FLOOR   = 4'd14
+    OP_FLOOR   = 4'd14,
+    OP_OWED    = 4'd15
   } op_kind_t;
 
   // one engine operation, its fields shared between kinds

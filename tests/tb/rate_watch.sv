@@ -149,15 +149,18 @@ module rate_watch #(
 
   // message unit issue cycles by operation kind, and cycles in which an
   // operation waited on a hazard or a full queue with nothing issued
-  localparam string KINDS [15] = '{"none", "packet", "outcome", "try", "scan", "lost", "prefetch",
+  localparam string KINDS [16] = '{"none", "packet", "outcome", "try", "scan", "lost", "prefetch",
                                    "fetch", "request", "fill", "rewind", "register", "enable",
-                                   "start", "floor"};
+                                   "start", "floor", "owed prefetch"};
   longint  issued [16] = '{default: 0};
   longint  replays = 0, accepted = 0, held = 0;
 
   // request to response at the core boundary, by tag. With +rate_desc_ns,
   // +rate_xlat_ns and +rate_answer_ns every response must come no earlier
-  // than its programmed delay and at most rate_answer_ns after it
+  // than its programmed delay and at most rate_answer_ns after it, plus one
+  // response time (8 beats or 1) for each answer of its kind that the core
+  // took after that delay had passed, because the response channel carries
+  // one beat a core cycle
   realtime descriptor_sent [64];
   realtime translation_sent [4096];
   bit      descriptor_seen [64];
@@ -166,6 +169,19 @@ module rate_watch #(
   realtime descriptor_wait_max = 0.0, translation_wait_max = 0.0;
   realtime descriptor_wait_min = -1.0, translation_wait_min = -1.0;
   int      descriptor_answers = 0, translation_answers = 0;
+  localparam int LOG = 512;
+  realtime descriptor_done [LOG], translation_done [LOG];
+  realtime descriptor_late_max = 0.0, translation_late_max = 0.0;
+  real     core_period_ns = 20.0;
+
+  // answers of the log taken at or after a time, newest first
+  function automatic int taken_since(ref realtime done [LOG], input int count, input realtime since);
+    int n;
+    n = 0;
+    while (n < count && n < LOG && done[(count - 1 - n) % LOG] >= since)
+      n++;
+    return n;
+  endfunction
   int      desc_delay_ns = -1, xlat_delay_ns = -1, answer_bound_ns = -1;
 
   // +rate_xlat_extra=QP:NS,QP:NS gives the emulator's extra translation
@@ -220,6 +236,14 @@ module rate_watch #(
         realtime waited;
         waited = $realtime - descriptor_sent[drsp_tag];
         descriptor_seen[drsp_tag] = 1'b0;
+        if (desc_delay_ns >= 0) begin
+          realtime late;
+          late = waited - desc_delay_ns
+               - 8.0 * core_period_ns * taken_since(descriptor_done, descriptor_answers,
+                                                    descriptor_sent[drsp_tag] + desc_delay_ns);
+          if (late > descriptor_late_max) descriptor_late_max = late;
+        end
+        descriptor_done[descriptor_answers % LOG] = $realtime;
         descriptor_wait_sum += waited;
         descriptor_answers++;
         if (waited > descriptor_wait_max) descriptor_wait_max = waited;
@@ -236,6 +260,15 @@ module rate_watch #(
         if (translation_extra_of[xrsp_tag] > 0.0)
           extra_answers++;
         waited -= translation_extra_of[xrsp_tag];
+        if (xlat_delay_ns >= 0) begin
+          realtime late;
+          late = waited - xlat_delay_ns
+               - core_period_ns * taken_since(translation_done, translation_answers - 1,
+                                              translation_sent[xrsp_tag] + translation_extra_of[xrsp_tag]
+                                              + xlat_delay_ns);
+          if (late > translation_late_max) translation_late_max = late;
+        end
+        translation_done[(translation_answers - 1) % LOG] = $realtime;
         if (waited > translation_net_max) translation_net_max = waited;
         if (translation_net_min < 0.0 || waited < translation_net_min) translation_net_min = waited;
       end
@@ -396,7 +429,7 @@ module rate_watch #(
       longint busy;
       busy = 0;
       text = "";
-      for (int k = 1; k < 15; k++) begin
+      for (int k = 1; k < 16; k++) begin
         busy += issued[k];
         if (issued[k] != 0)
           text = {text, $sformatf(", %s %0.2f", KINDS[k], real'(issued[k]) / real'(accepted))};
@@ -424,16 +457,19 @@ module rate_watch #(
       if (desc_delay_ns < 0 || xlat_delay_ns < 0 || answer_bound_ns < 0 || extra_bad) begin
         $display("FAIL rate: response times not checked, +rate_desc_ns, +rate_xlat_ns and +rate_answer_ns are needed, and +rate_xlat_extra must read QP:NS,QP:NS");
         failures++;
-      end else if (descriptor_wait_min < desc_delay_ns || translation_net_min < xlat_delay_ns
-                   || descriptor_wait_max > desc_delay_ns + answer_bound_ns
-                   || translation_net_max > xlat_delay_ns + answer_bound_ns) begin
-        $display("FAIL rate: responses outside their programmed delays plus %0.2f us: descriptors %0.2f to %0.2f us for %0.2f, translations %0.2f to %0.2f us for %0.2f and the extra delay of their qp",
-                 answer_bound_ns / 1000.0, descriptor_wait_min / 1000.0, descriptor_wait_max / 1000.0,
-                 desc_delay_ns / 1000.0, translation_net_min / 1000.0, translation_net_max / 1000.0,
-                 xlat_delay_ns / 1000.0);
-        failures++;
       end else begin
-        passes++;
+        $display("rate: request to response: at most %0.2f us (descriptors) and %0.2f us (translations) after the programmed delay and the answers taken since it",
+                 descriptor_late_max / 1000.0, translation_late_max / 1000.0);
+        if (descriptor_wait_min < desc_delay_ns || translation_net_min < xlat_delay_ns
+            || descriptor_late_max > answer_bound_ns || translation_late_max > answer_bound_ns) begin
+          $display("FAIL rate: responses outside their programmed delays plus %0.2f us and the answers taken since: descriptors %0.2f to %0.2f us for %0.2f, translations %0.2f to %0.2f us for %0.2f and the extra delay of their qp",
+                   answer_bound_ns / 1000.0, descriptor_wait_min / 1000.0, descriptor_wait_max / 1000.0,
+                   desc_delay_ns / 1000.0, translation_net_min / 1000.0, translation_net_max / 1000.0,
+                   xlat_delay_ns / 1000.0);
+          failures++;
+        end else begin
+          passes++;
+        end
       end
     end
 
