@@ -221,12 +221,14 @@ module rrs_msgunit_wait
   list_t       flag_list;
   qp_t         aux_qp;
   logic        flag_we;
-  list_state_t state_now, state_new, state_probe, state_aux;
+  list_state_t state_now, state_new, state_probe;
+  logic        aux_waiting;
   list_marks_t marks_now, marks_new;
   logic [3:0]  state_banks [STATE_BANKS];
   logic [3:0]  probe_banks [8];
-  logic [3:0]  aux_banks [8];
-  logic [3:0]  state_pair, probe_pair, aux_pair, state_write;
+  logic [1:0]  aux_banks [8];
+  logic [3:0]  state_pair, probe_pair, state_write;
+  logic [1:0]  aux_pair;
   list_marks_t marks_banks [MARK_BANKS];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -255,7 +257,7 @@ module rrs_msgunit_wait
     assign state_banks[b] = state_words[flag_list[3:0]];
     if (b < 8) begin : g_qp_reads
       assign probe_banks[b] = state_words[probe_qp[3:0]];
-      assign aux_banks[b]   = state_words[aux_qp[3:0]];
+      assign aux_banks[b]   = {state_words[aux_qp[3:0]][3], state_words[aux_qp[3:0]][1]};
     end
   end
 
@@ -278,7 +280,7 @@ module rrs_msgunit_wait
   assign aux_pair      = aux_banks[aux_qp[7:5]];
   assign state_now     = list_state_t'(flag_list[4] ? state_pair[3:2] : state_pair[1:0]);
   assign state_probe   = list_state_t'(probe_qp[4] ? probe_pair[3:2] : probe_pair[1:0]);
-  assign state_aux     = list_state_t'(aux_qp[4] ? aux_pair[3:2] : aux_pair[1:0]);
+  assign aux_waiting   = aux_qp[4] ? aux_pair[1] : aux_pair[0];
   assign state_write   = flag_list[4] ? {state_new, state_pair[1:0]} : {state_pair[3:2], state_new};
   assign probe_orphans = state_probe.orphans;
 
@@ -643,7 +645,7 @@ module rrs_msgunit_wait
         others_waiting = 1'b1;
   end
 
-  assign change_hold = others_waiting || (flag_block && state_aux.waiting);
+  assign change_hold = others_waiting || (flag_block && aux_waiting);
 
   // a wake or floor request at the head of the event queue, and the block
   // half of a wake that names both lists
