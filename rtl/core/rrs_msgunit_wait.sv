@@ -541,20 +541,35 @@ module rrs_msgunit_wait
 
   // a qp waits while its own list or the list of one of its blocks holds
   // packets, and the packets of a walk that has not ended still wait. a
-  // fill wakes the qp list only while that list is waiting
-  qp_t               block_owner [BLOCKS];
-  logic [BLOCKS-1:0] block_nonempty;
-  logic              probe_blocks;
+  // fill wakes the qp list only while that list is waiting. each qp counts
+  // its block lists that hold packets, in distributed ram with a copy for
+  // the probe, and a block list keeps its qp in the orphan count of its
+  // list word, which a block list has no use for
+  qp_t         list_qp;
+  logic [5:0]  blocks_now, blocks_probe, blocks_new;
+  logic        blocks_we;
+  logic [5:0]  blocks_banks [16];
+  logic [5:0]  blocks_probe_banks [16];
 
-  always_comb begin
-    probe_blocks = 1'b0;
-    for (int b = 0; b < BLOCKS; b++)
-      if (block_nonempty[b] && block_owner[b] == probe_qp)
-        probe_blocks = 1'b1;
+  for (genvar b = 0; b < 16; b++) begin : g_blocks
+    logic [5:0] count_words [16];
+
+    always_ff @(posedge clk) begin
+      if (clearing)
+        count_words[clear_row] <= '0;
+      else if (blocks_we && list_qp[7:4] == 4'(b))
+        count_words[list_qp[3:0]] <= blocks_new;
+    end
+
+    assign blocks_banks[b]       = count_words[list_qp[3:0]];
+    assign blocks_probe_banks[b] = count_words[probe_qp[3:0]];
   end
 
+  assign blocks_now   = blocks_banks[list_qp[7:4]];
+  assign blocks_probe = blocks_probe_banks[probe_qp[7:4]];
+
   assign probe_listed  = state_probe.waiting || (walk_active && !walk_block && probe_qp == walk_qp);
-  assign probe_waiting = state_probe.waiting || (walk_active && probe_qp == walk_qp) || probe_blocks;
+  assign probe_waiting = state_probe.waiting || (walk_active && probe_qp == walk_qp) || blocks_probe != '0;
 
   function automatic logic [6:0] group_max(input logic [6:0] a, input logic [6:0] b);
     return group_ge(b, a) ? b : a;
@@ -628,24 +643,26 @@ module rrs_msgunit_wait
 
   // the qp of the list on the flag port, and whether another list of that
   // qp holds packets, in which case a change of this one leaves the qp
-  // waiting and is not reported
-  logic        flag_block, wake_take, change_hold, others_waiting;
-  block_t      flag_block_index;
-  qp_t         list_qp;
+  // waiting and is not reported. a block list gains packets at a park or a
+  // splice and gives them up when a walk takes it or ageing empties it
+  logic        flag_block, wake_take, change_hold, list_gains, list_empties;
 
-  assign flag_block       = flag_list >= list_t'(QPS);
-  assign flag_block_index = block_t'(flag_list - list_t'(QPS));
-  assign list_qp = !flag_block ? flag_list[7:0] : (state == S_PARK) ? ev_head.qp : block_owner[flag_block_index];
-  assign aux_qp  = list_qp;
+  assign flag_block = flag_list >= list_t'(QPS);
+  always_comb
+    case (state)
+      S_PARK:      list_qp = ev_head.qp;
+      S_AGE_ISSUE: list_qp = flag_block ? held.orphans[7:0] : flag_list[7:0];
+      default:     list_qp = flag_block ? heads_word.orphans[7:0] : flag_list[7:0];
+    endcase
+  assign aux_qp = list_qp;
 
-  always_comb begin
-    others_waiting = 1'b0;
-    for (int b = 0; b < BLOCKS; b++)
-      if (block_nonempty[b] && block_owner[b] == list_qp && !(flag_block && flag_block_index == block_t'(b)))
-        others_waiting = 1'b1;
-  end
-
-  assign change_hold = others_waiting || (flag_block && aux_waiting);
+  assign list_gains   = (state == S_PARK || state == S_SPLICE) && !state_now.waiting;
+  assign list_empties = (state == S_WALK_HEAD && state_now.waiting)
+                     || (state == S_AGE_ISSUE && aged && read_room && pt_req_ready && held.head == held.tail);
+  assign blocks_we    = flag_block && (list_gains || list_empties);
+  assign blocks_new   = list_gains ? blocks_now + 6'd1 : blocks_now - 6'd1;
+  assign change_hold  = flag_block ? (aux_waiting || blocks_now > (list_empties ? 6'd1 : 6'd0))
+                                   : blocks_now != '0;
 
   // a wake or floor request at the head of the event queue, and the block
   // half of a wake that names both lists
@@ -687,7 +704,7 @@ module rrs_msgunit_wait
       S_PARK: begin
         flag_we = 1'b1;
         state_new.waiting = 1'b1;
-        state_new.orphans = orphans_after != 0;
+        state_new.orphans = !flag_block && orphans_after != 0;
         marks_new.init    = 1'b1;
         marks_new.aging   = 1'b1;
         age_push = !marks_now.aging;
@@ -840,7 +857,7 @@ module rrs_msgunit_wait
       S_PARK: begin
         ev_pop      = 1'b1;
         heads_we    = 1'b1;
-        heads_wdata.orphans = orphans_after;
+        heads_wdata.orphans = flag_block ? 10'(ev_head.qp) : orphans_after;
         heads_wdata.tail    = ev_head.pkt;
         heads_wdata.head    = state_now.waiting ? heads_word.head : ev_head.pkt;
         if (state_now.waiting)
@@ -990,16 +1007,13 @@ module rrs_msgunit_wait
       settle_valid  <= 1'b0;
       settle_qp     <= '0;
       parked        <= '0;
-      block_nonempty <= '0;
-      for (int b = 0; b < BLOCKS; b++)
-        block_owner[b] <= '0;
     end else begin
       change_valid <= 1'b0;
       settle_valid <= 1'b0;
 
       // the last orphan of a qp has left, so a head that waited for it can
       // look for lost messages again
-      if ((state == S_PARK && heads_word.orphans != 0 && orphans_after == 0)
+      if ((state == S_PARK && !flag_block && heads_word.orphans != 0 && orphans_after == 0)
           || (state == S_RESOLVE && heads_word.orphans == 10'd1)) begin
         settle_valid <= 1'b1;
         settle_qp    <= ev_head.qp;
@@ -1010,11 +1024,6 @@ module rrs_msgunit_wait
         if (ev_head.kind == WE_WAKE)
           walk_limit <= group_max(walk_limit, ev_head.group);
       end
-
-      if (flag_we && flag_block)
-        block_nonempty[flag_block_index] <= state_new.waiting;
-      if (state == S_PARK && flag_block)
-        block_owner[flag_block_index] <= ev_head.qp;
 
       case (state)
         S_IDLE: begin
@@ -1098,8 +1107,9 @@ module rrs_msgunit_wait
             walk_ptr   <= heads_word.head;
             walk_known <= 1'b0;
             walk_tail  <= heads_word.tail;
+            walk_qp    <= list_qp;
             change_valid   <= !change_hold;
-            change_qp      <= walk_qp;
+            change_qp      <= list_qp;
             change_waiting <= 1'b0;
             walk_active    <= 1'b1;
             insert_on      <= 1'b1;
