@@ -435,10 +435,16 @@ the README's known-issues list.
        and from about 164 µs every cell is held until the timeout, so every
        port drops every frame of every QP for want of a cell.
      - high
-     - none yet. Proposed: a packet that finds no free note is discarded as
-       a wait loss as before, and its message reports it among its holes.
-     - not yet written: one QP at line rate with a frame dropped and a second
-       QP at a low rate, no frame of the second QP dropped
+     - none yet. Reporting such a packet among its message's holes would
+       break the outcome rule for a wait loss, so it was not adopted. The
+       record of every message of the QP's 1,024-PSN window that has a
+       received packet must be kept until the hole times out, up to about
+       1,024 records for one QP of one-packet messages, against the 456
+       that its slots and the pool hold. A compact record of about 70 bits
+       (msn, first PSN, length and count) for the 570 or so that do not fit
+       needs about three 18 Kbit block RAMs, and the device has one spare.
+     - rate case rate_lost_frame, which fails in both builds and is listed
+       as a known miss (runs/rates-6.md)
    * - U3
      - A QP with nothing posted and no free pool block: its message 0
        expires and leaves a note, and once the note is written into the
@@ -467,7 +473,8 @@ the README's known-issues list.
        while it is ahead of its pace, and the emulator keeps eight directory
        entries.
      - message-unit case prefetch_burst and rate case
-       rate_slow_translations, both failing before the mend (runs/rates-6.md)
+       rate_slow_translations, both failing before the mend
+       (runs/prefetch-credits.md, runs/rates-5.md, runs/rates-6.md)
    * - U5
      - The rates document's 368 of 384 pool entries is the mean of the
        four-QP case with late doorbells. With descriptors posted 10 µs ahead
@@ -514,7 +521,7 @@ faults below.
        their descriptor is requested.
      - rate cases rate_one_qp_skewed and rate_path_skew, which require every
        packet placed within the default wait limit and every record within
-       65 µs of its frame (runs/rates-5.md)
+       65 µs of its frame (runs/rates-5.md before the mend, runs/rates-6.md after it)
    * - W2
      - The highest parked group is kept since the list was last empty, and
        a walk takes the whole list, so a packet that parks during a walk is
@@ -613,5 +620,5 @@ below, each worked by hand.
      - The rates document derives the wait-list work at minimum frames,
        32.8 of 50 cycles a microsecond and an age round of about 9.3 µs,
        and gives the cost of a group requested twice.
-     - full-length rate runs (runs/rates-5.md)
+     - full-length rate runs (runs/rates-6.md)
 
