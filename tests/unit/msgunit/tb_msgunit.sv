@@ -1867,6 +1867,174 @@ module tb_msgunit;
     late_done = 1'b1;
   end
 
+  function automatic int open_number(int qp, int msn);
+    foreach (p_open[n])
+      if (p_open[n] && table_of[n].qp == qp_t'(qp) && table_of[n].msn == msn_t'(msn))
+        return n;
+    return -1;
+  endfunction
+
+  // fails if the record of (qp, msn) is written while its packet is parked,
+  // or reports the message lost
+  task automatic watch_record(int qp, int msn);
+    int number;
+    number = open_number(qp, msn);
+    if (number < 0) begin
+      fail($sformatf("qp %0d msn %0d has no open packet to watch", qp, msn));
+      return;
+    end
+    while (p_open[number]) begin
+      @(posedge clk);
+      if (record_cycle.exists(mkey(qp, msn))) begin
+        fail($sformatf("qp %0d msn %0d record written while its packet waits", qp, msn));
+        return;
+      end
+    end
+    repeat (100 * 50) begin
+      if (record_cycle.exists(mkey(qp, msn)))
+        break;
+      @(posedge clk);
+    end
+    foreach (records[qp][i])
+      if (records[qp][i][15:0] == 16'(msn) && records[qp][i][30])
+        fail($sformatf("qp %0d msn %0d reported as message lost: %s", qp, msn, show(records[qp][i])));
+  endtask
+
+  // design review B1. qp 11 starts at msn 65533, so that 5, 9 and 8 park
+  // without a record, 6 and 7 are lost and only 0 to 5 are ever posted.
+  // qps 14 and 15 park a packet without a record between lost messages and
+  // a later message that has one, which a search passing the floor would
+  // declare lost with them
+  task automatic case_parked_at_floor();
+    int qps [$], order [$];
+    start_case("parked_at_floor");
+    qps = '{11, 14, 15};
+    qp_setup(11, 120000, 16'hfffd, 5, 3, 500);
+    for (int k = 0; k < 13; k++) begin
+      post(11, (16'hfffd + k) & 16'hffff, 32'h3a00000 + k * 32'h1000, 4096);
+      define_message(11, (16'hfffd + k) & 16'hffff, 120000 + k, 100);
+    end
+    foreach (qps[i]) begin
+      if (i == 0)
+        continue;
+      qp_setup(qps[i], 140000 + 10000 * (i - 1), 0, 5, 3, 500);
+      for (int m = 0; m < 17; m++) begin
+        post(qps[i], m, 32'h3b00000 + qps[i] * 32'h20000 + m * 32'h1000, 4096);
+        define_message(qps[i], m, 140000 + 10000 * (i - 1) + m, 100);
+      end
+      producer(qps[i], 6);
+    end
+    wait_us(15);
+
+    order = '{16'hfffd, 16'hfffe, 16'hffff, 0, 1, 2, 3, 4, 5, 9, 8};
+    foreach (order[j]) begin
+      send(11, order[j], 0, (order[j] == 8 || order[j] == 9) ? EXP_WAIT : EXP_PLACED);
+      repeat (8) @(posedge clk);
+    end
+    for (int m = 0; m < 6; m++) begin
+      send(14, m, 0, EXP_PLACED);
+      send(15, m, 0, EXP_PLACED);
+    end
+    send(14, 15, 0, EXP_WAIT);
+    send(15, 16, 0, EXP_WAIT);
+    fork
+      watch_record(11, 8);
+    join_none
+
+    wait_us(5);
+    producer(11, 6);
+    wait_us(20);
+    declare_lost(11, 120009, 2);
+
+    wait_us(15);
+    send(14, 14, 0, EXP_WAIT);
+    send(15, 14, 0, EXP_WAIT);
+    fork
+      watch_record(14, 14);
+      watch_record(15, 14);
+    join_none
+
+    // the packets of 15 and 16 are discarded by 72 us, 14 not before 100 us
+    wait_us(36);
+    declare_lost(14, 140006, 8);
+    declare_lost(15, 150006, 8);
+    declare_lost(15, 150015, 1);
+
+    settle(qps, 200000);
+    wait fork;
+    foreach (qps[i])
+      reg_write(qreg(qps[i], 0), 0);
+    end_case("parked_at_floor");
+  endtask
+
+  // design review B3. msn 9 parks without a record, then group 1 is
+  // requested with a 300 us descriptor and msns 8, 10 and 11 park behind it.
+  // the response of group 0 wakes the list and hands msn 9 back, and it must
+  // still be discarded within 12 us of its wait limit
+  task automatic case_handed_back_ahead();
+    int qps [$], number, sent_at, freed_at, free_before, rd;
+    start_case("handed_back_ahead");
+    reg_read(R_POOL_FREE, free_before);
+    qps = '{18};
+    qp_setup(18, 160000, 0, 5, 3, 1000);
+    for (int m = 0; m < 12; m++) begin
+      post(18, m, 32'h3c00000 + m * 32'h1000, 4096);
+      define_message(18, m, 160000 + m, 100);
+    end
+
+    send(18, 9, 0, EXP_WAIT);
+    number = open_number(18, 9);
+    sent_at = cycle;
+
+    wait_us(25);
+    producer(18, 8);
+    wait_us(1);
+    q_delay[18] = 15000;
+    producer(18, 12);
+    wait_us(3);
+    send(18, 8, 0, EXP_WAIT);
+    send(18, 10, 0, EXP_WAIT);
+    send(18, 11, 0, EXP_WAIT);
+
+    wait_us(21);
+    for (int m = 0; m < 8; m++)
+      send(18, m, 0, EXP_PLACED);
+
+    freed_at = -1;
+    while (freed_at < 0 && cycle - sent_at < 150 * 50) begin
+      @(posedge clk);
+      if (number >= 0 && !p_open[number])
+        freed_at = cycle;
+    end
+    if (freed_at < 0)
+      fail("msn 9 still parked 150 us after its frame");
+    else if (freed_at - sent_at > (int'(wait_limit) + 12) * 50)
+      fail($sformatf("msn 9 discarded %0.2f us after its frame, later than the wait limit plus 12 us",
+                     real'(freed_at - sent_at) / 50.0));
+    $display("  msn 9 discarded %0.2f us after its frame", real'(freed_at - sent_at) / 50.0);
+
+    settle(qps, 200000);
+    while (responses.size() > 0)
+      wait_us(10);
+    wait_us(10);
+    check_qp(18);
+    reg_read(R_POOL_FREE, rd);
+    if (rd != free_before)
+      fail($sformatf("%0d pool entries free after the late response, %0d before", rd, free_before));
+    q_delay[18] = 1000;
+    reg_write(qreg(18, 0), 0);
+    end_case("handed_back_ahead");
+  endtask
+
+  bit wait_cases_go, wait_cases_done;
+
+  initial begin
+    wait (wait_cases_go);
+    case_parked_at_floor();
+    case_handed_back_ahead();
+    wait_cases_done = 1'b1;
+  end
+
   // +debug lists every operation the unit executes
   bit debug;
   always @(posedge clk)
@@ -1913,6 +2081,8 @@ module tb_msgunit;
     case_doorbell_at_frame();
     late_go = 1'b1;
     wait (late_done);
+    wait_cases_go = 1'b1;
+    wait (wait_cases_done);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
