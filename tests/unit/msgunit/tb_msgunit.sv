@@ -1967,62 +1967,80 @@ module tb_msgunit;
     end_case("parked_at_floor");
   endtask
 
-  // design review B3. msn 9 parks without a record, then group 1 is
-  // requested with a 300 us descriptor and msns 8, 10 and 11 park behind it.
-  // the response of group 0 wakes the list and hands msn 9 back, and it must
-  // still be discarded within 12 us of its wait limit
+  // design review B3. on qps 18 and 19 msn 9 parks without a record, then
+  // group 1 is requested with a 300 us descriptor and msns 8, 10 and 11 park
+  // after it. the responses of group 0 come back to back, wake both lists
+  // and hand msn 9 back, and it must still be discarded within 12 us of its
+  // wait limit
   task automatic case_handed_back_ahead();
-    int qps [$], number, sent_at, freed_at, free_before, rd;
+    int qps [$], number [2], sent_at [2], freed_at [2], free_before, rd;
     start_case("handed_back_ahead");
     reg_read(R_POOL_FREE, free_before);
-    qps = '{18};
-    qp_setup(18, 160000, 0, 5, 3, 1000);
-    for (int m = 0; m < 12; m++) begin
-      post(18, m, 32'h3c00000 + m * 32'h1000, 4096);
-      define_message(18, m, 160000 + m, 100);
+    qps = '{18, 19};
+    foreach (qps[i]) begin
+      qp_setup(qps[i], 160000 + 1000 * i, 0, 5, 3, 1000);
+      for (int m = 0; m < 12; m++) begin
+        post(qps[i], m, 32'h3c00000 + qps[i] * 32'h20000 + m * 32'h1000, 4096);
+        define_message(qps[i], m, 160000 + 1000 * i + m, 100);
+      end
     end
 
-    send(18, 9, 0, EXP_WAIT);
-    number = open_number(18, 9);
-    sent_at = cycle;
+    foreach (qps[i]) begin
+      send(qps[i], 9, 0, EXP_WAIT);
+      number[i] = open_number(qps[i], 9);
+      sent_at[i] = cycle;
+      freed_at[i] = -1;
+    end
 
     wait_us(25);
-    producer(18, 8);
+    foreach (qps[i])
+      producer(qps[i], 8);
     wait_us(1);
-    q_delay[18] = 15000;
-    producer(18, 12);
+    foreach (qps[i]) begin
+      q_delay[qps[i]] = 15000;
+      producer(qps[i], 12);
+    end
     wait_us(3);
-    send(18, 8, 0, EXP_WAIT);
-    send(18, 10, 0, EXP_WAIT);
-    send(18, 11, 0, EXP_WAIT);
+    foreach (qps[i]) begin
+      send(qps[i], 8, 0, EXP_WAIT);
+      send(qps[i], 10, 0, EXP_WAIT);
+      send(qps[i], 11, 0, EXP_WAIT);
+    end
 
     wait_us(21);
-    for (int m = 0; m < 8; m++)
-      send(18, m, 0, EXP_PLACED);
+    foreach (qps[i])
+      for (int m = 0; m < 8; m++)
+        send(qps[i], m, 0, EXP_PLACED);
 
-    freed_at = -1;
-    while (freed_at < 0 && cycle - sent_at < 150 * 50) begin
+    while ((freed_at[0] < 0 || freed_at[1] < 0) && cycle - sent_at[0] < 150 * 50) begin
       @(posedge clk);
-      if (number >= 0 && !p_open[number])
-        freed_at = cycle;
+      foreach (qps[i])
+        if (freed_at[i] < 0 && number[i] >= 0 && !p_open[number[i]])
+          freed_at[i] = cycle;
     end
-    if (freed_at < 0)
-      fail("msn 9 still parked 150 us after its frame");
-    else if (freed_at - sent_at > (int'(wait_limit) + 12) * 50)
-      fail($sformatf("msn 9 discarded %0.2f us after its frame, later than the wait limit plus 12 us",
-                     real'(freed_at - sent_at) / 50.0));
-    $display("  msn 9 discarded %0.2f us after its frame", real'(freed_at - sent_at) / 50.0);
+    foreach (qps[i]) begin
+      if (freed_at[i] < 0)
+        fail($sformatf("qp %0d msn 9 still parked 150 us after its frame", qps[i]));
+      else if (freed_at[i] - sent_at[i] > (int'(wait_limit) + 12) * 50)
+        fail($sformatf("qp %0d msn 9 discarded %0.2f us after its frame, later than the wait limit plus 12 us",
+                       qps[i], real'(freed_at[i] - sent_at[i]) / 50.0));
+      else
+        $display("  qp %0d msn 9 discarded %0.2f us after its frame", qps[i],
+                 real'(freed_at[i] - sent_at[i]) / 50.0);
+    end
 
     settle(qps, 200000);
     while (responses.size() > 0)
       wait_us(10);
     wait_us(10);
-    check_qp(18);
+    foreach (qps[i]) begin
+      check_qp(qps[i]);
+      q_delay[qps[i]] = 1000;
+      reg_write(qreg(qps[i], 0), 0);
+    end
     reg_read(R_POOL_FREE, rd);
     if (rd != free_before)
-      fail($sformatf("%0d pool entries free after the late response, %0d before", rd, free_before));
-    q_delay[18] = 1000;
-    reg_write(qreg(18, 0), 0);
+      fail($sformatf("%0d pool entries free after the late responses, %0d before", rd, free_before));
     end_case("handed_back_ahead");
   endtask
 
