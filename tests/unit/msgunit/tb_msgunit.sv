@@ -1901,10 +1901,11 @@ module tb_msgunit;
   endtask
 
   // design review B1. qp 11 starts at msn 65533, so that 5, 9 and 8 park
-  // without a record, 6 and 7 are lost and only 0 to 5 are ever posted.
-  // qps 14 and 15 park a packet without a record between lost messages and
-  // a later message that has one, which a search passing the floor would
-  // declare lost with them
+  // without a record, 6 and 7 are lost and only 65533 to 4 are ever posted.
+  // 8 comes 25 us after the others, so that a search that passes it once 5
+  // and 9 are discarded finds it still parked. qps 14 and 15 park a packet
+  // without a record between lost messages and a later message that has a
+  // record, which a search passing the floor would declare lost with them
   task automatic case_parked_at_floor();
     int qps [$], order [$];
     start_case("parked_at_floor");
@@ -1926,9 +1927,9 @@ module tb_msgunit;
     end
     wait_us(15);
 
-    order = '{16'hfffd, 16'hfffe, 16'hffff, 0, 1, 2, 3, 4, 5, 9, 8};
+    order = '{16'hfffd, 16'hfffe, 16'hffff, 0, 1, 2, 3, 4, 5, 9};
     foreach (order[j]) begin
-      send(11, order[j], 0, (order[j] == 8 || order[j] == 9) ? EXP_WAIT : EXP_PLACED);
+      send(11, order[j], 0, (order[j] == 5 || order[j] == 9) ? EXP_WAIT : EXP_PLACED);
       repeat (8) @(posedge clk);
     end
     for (int m = 0; m < 6; m++) begin
@@ -1937,25 +1938,27 @@ module tb_msgunit;
     end
     send(14, 15, 0, EXP_WAIT);
     send(15, 16, 0, EXP_WAIT);
+
+    wait_us(25);
+    send(11, 8, 0, EXP_WAIT);
     fork
       watch_record(11, 8);
     join_none
+    wait_us(3);
+    producer(11, 5);
 
-    wait_us(5);
-    producer(11, 6);
-    wait_us(20);
-    declare_lost(11, 120009, 2);
-
-    wait_us(15);
+    wait_us(12);
     send(14, 14, 0, EXP_WAIT);
     send(15, 14, 0, EXP_WAIT);
     fork
       watch_record(14, 14);
       watch_record(15, 14);
     join_none
+    wait_us(5);
+    declare_lost(11, 120009, 2);
 
     // the packets of 15 and 16 are discarded by 72 us, 14 not before 100 us
-    wait_us(36);
+    wait_us(31);
     declare_lost(14, 140006, 8);
     declare_lost(15, 150006, 8);
     declare_lost(15, 150015, 1);
