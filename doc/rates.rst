@@ -441,7 +441,7 @@ The 32 spare pins outside bank 8 are in banks 6, 3, 0 and 2.
 Full-length runs
 ----------------
 
-``make rates`` runs fourteen scenarios at line rate in the behavioural and the
+``make rates`` runs fifteen scenarios at line rate in the behavioural and the
 ECP5 build. Each sends 1,100 µs of back-to-back frames on all four ports from
 senders 100 ppm fast, with the local oscillator 100 ppm slow. Every message is
 one packet in a 4 KiB page of its own. A producer write posts the messages of
@@ -500,6 +500,24 @@ its records resume with the lost message (message lost, one hole) and the wait
 losses (status bit 5, discarded 1). Its descriptors then fill 382 pool
 entries, QP 11 32 and QP 12 22, 436 of the 448.
 
+rate_unposted_qp checks design review row R10 with the pool full. It sends
+minimum frames from QPs 60 to 63 in turn, with nothing posted on QP 63, delays
+of 250 cycles for descriptors and 2,000 cycles for translations, and the 70 µs
+wait limit. Each of the other three QPs posts 152 messages at the start, which
+requests 19 groups of each at once, and then one group of eight each time the
+model has completed eight more. That keeps 144 descriptors of each QP in the
+pool, 432 of the 448 entries. A posted QP sends a frame every 0.672 µs, so its
+152 descriptors cover 102 µs of its frames, and each is held for the 41 µs
+from its packet to its completion. The descriptors are therefore on chip 51 to
+57 µs before their packets, which is as far ahead as the pool allows. In whole
+blocks the 144 take 19 of the 56 while the QP's head lies inside a group, 57
+for the three QPs, so the fetch of one QP waits for a free block at most
+times, and QP 63 seldom finds one for a record. Every packet of QP 63 must be
+a wait loss with a record of status wait loss and one discarded packet, and
+every other packet must be placed. The generator takes --seed, and the case is
+run on seeds 210 to 213 in the behavioural build and on seed 210 in the ECP5
+build.
+
 .. table:: Rate runs
 
    ========================== =========================================
@@ -525,11 +543,14 @@ entries, QP 11 32 and QP 12 22, 436 of the 448.
                               30 µs from QPs 200, 207, 214 and 221
    rate_lost_frame            minimum frames from QPs 10 and 11, 2,000
                               slots, one frame lost
+   rate_unposted_qp           minimum frames from QPs 60 to 63, nothing
+                              posted on QP 63
    ========================== =========================================
 
 A run passes when host memory, the completion records and the counters match
 the reference model, no port drops a frame and no packet is a wait loss
-(in rate_lost_frame, none but the 634 that the model predicts). Completions
+(in rate_lost_frame, none but the 634 that the model predicts, and in
+rate_unposted_qp none but those of QP 63). Completions
 must also keep pace: at every cycle the records written must cover the frames
 that ended 90 µs earlier (the 85 µs a packet can wait for its outcome, plus
 5 µs for the record timer and the write queue), and every record must be
