@@ -563,7 +563,6 @@ def rate_unposted_qp(traffic_us, seed=None):
             posted = upto
     assert min(leads) >= 20 * US, f"a descriptor is on chip only {min(leads)} ns before its packet"
 
-    per_port = [share] * 4
     check = last + 100 * US
     reads = [read(check, "free_cells", CELLS), read(check, "wait_losses", share),
              read(check, "placed", 3 * share), read(check, "completions", 4 * share),
@@ -571,7 +570,7 @@ def rate_unposted_qp(traffic_us, seed=None):
     reads += [read(check, "next_msn", (queue.start_msn + share) % MSN_MOD, qp=queue.qp)
               for queue in queues]
     for port in range(4):
-        reads += [read(check, "rx_packets", per_port[port], port=port),
+        reads += [read(check, "rx_packets", share, port=port),
                   read(check, "drop_no_cell", 0, port=port),
                   read(check, "drop_overflow", 0, port=port),
                   read(check, "ack_entries_dropped", 0, port=port)]
