@@ -75,7 +75,7 @@ run() {
        >"$dir/build.log" 2>&1; then
     echo "FAIL  $name: verilator build failed, see $dir/build.log"; runs_failed=$((runs_failed + 1)); return
   fi
-  timeout 1800 "$dir/obj/V$top" +verilator+error+limit+1000000 >"$dir/sim.log" 2>&1 || true
+  timeout 1800 "$dir/obj/V$top" +verilator+error+limit+1000000 ${plusargs:-} >"$dir/sim.log" 2>&1 || true
   judge "$name" "$dir/sim.log" "$expect" "${tests[@]}"
 }
 
@@ -112,6 +112,7 @@ planted() {
 }
 
 run xcache-behav tb_xcache_hazards behav pass "${xcache[@]}"
+plusargs=+sweep_ahead run xcache-ahead-behav tb_xcache_hazards behav pass "${xcache[@]}"
 run msgunit-behav tb_msgunit_hazards behav pass "${msgunit[@]}"
 
 if [ "$mode" != quick ]; then

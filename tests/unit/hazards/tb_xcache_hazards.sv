@@ -68,6 +68,17 @@ module tb_xcache_hazards;
 
   rrs_xcache dut (.*);
 
+  // the sweep's pace is held for the whole run, because it decides whether
+  // a job waits for the sweep's turn and so moves every lookup by a cycle.
+  // by default the sweep is behind and takes two of every three slots, and
+  // +sweep_ahead gives it only the slots that jobs and prefetches leave
+  initial begin
+    if ($test$plusargs("sweep_ahead"))
+      force dut.sweep_behind = 1'b0;
+    else
+      force dut.sweep_behind = 1'b1;
+  end
+
   localparam int R_REQUESTS = 'h00, R_BYPASS = 'h04, R_OUTSTANDING = 'h08;
 
   // one protection domain, and a translation that differs for every page
@@ -395,8 +406,8 @@ module tb_xcache_hazards;
     return next_set;
   endfunction
 
-  // a job reads its set only in the sweep's free slot, so every trial starts
-  // in the same phase of the sweep and with the sweep far from its sets
+  // every trial starts in the same phase of the sweep and with the sweep far
+  // from its sets
   task automatic align(int sets [$], output longint anchor);
     longint start;
     start = cycle;
