@@ -444,7 +444,7 @@ the README's known-issues list.
        (msn, first PSN, length and count) for the 570 or so that do not fit
        needs about three 18 Kbit block RAMs, and the device has one spare.
      - rate case rate_lost_frame, which fails in both builds and is listed
-       as a known miss (runs/rates-6.md)
+       as a known miss (runs/rates-6.md, runs/rates-7.md)
    * - U3
      - A QP with nothing posted and no free pool block: its message 0
        expires and leaves a note, and once the note is written into the

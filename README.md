@@ -51,13 +51,13 @@ Full-size runs are make targets outside CI:
 | `make mutants` | the planted-fault table in tests/mutants.csv |
 | `make coverage` | every top-level case with line coverage, against a 90% floor |
 | `make netlist` | the top-level smoke case on the synthesized netlist |
-| `make rates` | the full-length line-rate runs, each 1,100 µs from +100 ppm senders in both builds, two at a time, with their rate figures, a check that completions keep pace and a check of every response time: the nine cases of the Rates document, Full-length runs |
+| `make rates` | the full-length line-rate runs, each 1,100 µs from +100 ppm senders in both builds, two at a time, with their rate figures, a check that completions keep pace and a check of every response time: the fifteen cases of the Rates document, Full-length runs, and rate_unposted_qp on three more seeds |
 | `make release` | all of the above from a clean checkout |
 
 ## Status
 
-Figures below come from the runs named in runs/, on the commit that carries
-this text unless a run record names another.
+Figures below come from the runs named in runs/, each on the commit that it
+names. The RTL of d8a0244 is that of the commit that carries this text.
 
 ### Met
 
@@ -72,14 +72,20 @@ this text unless a run record names another.
   cache's set pipeline runs in eight parts, and it found no fault in the
   design as built.
 - Every unit has a unit testbench that runs in both builds and catches faults
-  planted in copies of its RTL. The message-unit suite runs seeds 1 to 8 in
-  both builds; seeds 1 to 20 in both builds and 21 to 60 in the behavioral
-  build pass on 6b9ae90 (runs/msgunit-floor.md). The core-level testbench drives the four lanes
+  planted in copies of its RTL. The message-unit suite, 26 cases, passes on
+  seeds 1 to 8 in both builds on the RTL of d8a0244 and catches its planted
+  reference error (runs/msgunit-block-lists.md); its cases parked_at_floor and handed_back_ahead fail on
+  planted faults of the lost search and of the hand-back order
+  (runs/wait-list-cases.md). Seeds 1 to 20 in both builds and 21 to 60 in
+  the behavioral build passed on 6b9ae90 (runs/msgunit-floor.md). The core-level testbench drives the four lanes
   from 16 generated scenarios (path skew, duplicates, drops, the lengths of
   review case R2, page crossing, 2 MiB entries, faults, late translations, a
   dead path, a loss burst, the unaligned window, the window edge, header
   errors, minimum and full-size frames at line rate) and matches the
-  reference model in the behavioral and the ECP5 build. A further core-level
+  reference model. `tests/unit/core/run.sh all` runs its 17 cases in the
+  behavioral build and the first two in the ECP5 build and catches a planted
+  expectation error, 20 of 20 on the RTL of d8a0244
+  (runs/msgunit-block-lists.md). A further core-level
   case checks every event of the trace document's table at the core's trace
   port (runs/trace-events.md).
 - The top-level testbench drives the pins of rrs_top (RGMII PHY models with
@@ -89,8 +95,8 @@ this text unless a run record names another.
   register reads and writes. Every case watches the SDRAM pad registers, the
   transmit pins, the USB control pins and the Gray pointers and counts of the
   crossings, which may change only at an edge of their own clock. All 58
-  cases pass in the behavioral and in the ECP5 build on the RTL of the commit
-  that carries this text (runs/top-level-all-4.md), among them
+  cases pass in the behavioral and in the ECP5 build on the RTL of d8a0244
+  (runs/top-level-all-5.md), among them
   minimum_frames_tx with a clk_tx reset in mid-traffic (runs/tx-reset-replay.md)
   and 40 regression cases: the register, counter, message-unit and
   translation-cache rules (runs/regression-cases.md, runs/register-cases.md),
@@ -103,23 +109,32 @@ this text unless a run record names another.
   register at its reset value after power-on, with and without arbitrary SRAM
   contents, and after a core reset (runs/reset-values.md). CI runs the short
   cases in both builds and the regression cases in the behavioral build.
-- `make rates`: 16 of its 18 checks pass, eight cases in both builds, on the
-  RTL of the commit that carries this text (runs/rates-4.md). Minimum frames at line rate (5,952,976
-  frames/s, back to back from +100 ppm senders, every message in its own page)
-  are all placed, with every record written within 57 µs of its frame and at
-  most 326 of 576 cells and 400 of 448 pool entries in use, from four QPs with
-  a producer write at the first message of each 5 µs (rate_minimum_frames) or
-  2 µs before each group of eight (rate_four_qps_late), with descriptors
-  posted ahead (rate_minimum_frames_posted), on one QP (rate_one_qp), with four
-  QPs whose pages reach the same translation-cache sets together
-  (rate_pages_in_step) or spread (rate_pages_spread), and on one QP with late
-  doorbells (rate_one_qp_late). Every descriptor and translation response
-  comes within 0.70 µs after its programmed delay, and each run fails one that
-  comes before it or more than 2 µs after it. The full-size case places
-  463.08 MB/s with at most 84 cells in use. The ninth case,
-  rate_one_qp_skewed, fails in both builds (design review W1, below).
-- The top-level cases reach 93.5% of the RTL's lines on the RTL of the commit
-  that carries this text, against a floor of 90% (runs/coverage-5.md).
+- `make rates`: 31 of its 33 checks pass on the RTL of d8a0244
+  (runs/rates-7.md), fourteen cases in both builds and rate_unposted_qp on
+  three more seeds. Minimum frames at line rate (5,952,976 frames/s, back to
+  back from +100 ppm senders, every message in its own page) are all placed,
+  with every record within 55.10 µs of its frame and at most 313 of 576 cells
+  in use: from four QPs with a producer write at the first message of each
+  5 µs (rate_minimum_frames) or 2 µs before each group of eight
+  (rate_four_qps_late), with descriptors posted ahead
+  (rate_minimum_frames_posted), on one QP (rate_one_qp), with four QPs whose
+  pages reach the same translation-cache sets together (rate_pages_in_step)
+  or spread (rate_pages_spread), on one QP with late doorbells
+  (rate_one_qp_late), with 2 µs of skew on one port at the default 60 µs wait
+  limit (rate_one_qp_skewed, rate_path_skew), with each producer write after
+  the first frame of its group (rate_producer_after_frame), and beside four
+  slow QPs that keep descriptors posted (rate_slow_qps_posted) or whose
+  translations take 110 µs (rate_slow_translations). In rate_unposted_qp
+  (design review R10 with the pool full) every packet of the QP with nothing
+  posted is a wait loss with its record and every other packet is placed,
+  with records within 70.68 µs at the 70 µs limit. Every descriptor and
+  translation response comes within 1.42 µs of its programmed delay and the
+  answers of its kind taken since, and each run fails one that comes before
+  it or more than 2 µs after it. The full-size case places 463.12 MB/s with at
+  most 84 cells in use. rate_lost_frame fails in both builds (design review
+  U2, below).
+- The top-level cases reach 93.6% of the RTL's lines on the RTL of d8a0244,
+  against a floor of 90% (runs/coverage-6.md).
 - The four-state Icarus run of the wired top level (`make four-state`) goes
   through reset, SDRAM initialization and a three-frame traffic case, matches
   the model and shows no unknown control output after reset, in both builds,
@@ -146,7 +161,7 @@ this text unless a run record names another.
   each leaves a register of its source clock in the elaborated RTL, and
   nothing else crosses (runs/crossing-check-1.md).
 - The top-level smoke case passes on the synthesized netlist, 159 passed and
-  0 failed on the RTL of the commit that carries this text
+  0 failed on the RTL of d8a0244 (runs/netlist-smoke-7.md), on 01e0ba3
   (runs/netlist-smoke-6.md), on 48e0e44 (runs/netlist-smoke-5.md), and earlier on 9c80974,
   188268f and 35be077 (runs/netlist-smoke-4.md).
 - The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
@@ -169,7 +184,7 @@ this text unless a run record names another.
 | placement engine / host-write channel | 102.49 / 82.58 MHz | 66.7 | runs/ooc-place.md, runs/trace-events.md |
 | core trace arbiter | 87.90 MHz | 66.7 | runs/trace-events.md |
 | SECDED memory (512 words) | 92.00 MHz | 66.7 | runs/secded.md |
-| message unit | 34.40 MHz (seed 1) | 66.7 (missed) | runs/msgunit-walk-order.md |
+| message unit | 32.99 MHz (seed 1) | 66.7 (missed) | runs/msgunit-block-lists.md |
 | RGMII receive MAC and bridge / transmit path | 176.74 / 180.05 MHz | 166 | runs/ooc-port.md |
 | SDRAM controller | 177.05 MHz | 166 | runs/clktx-timing.md |
 | host emulator (clk_core / clk_tx) | 81.48 / 198.93 MHz | 66.7 / 166 | runs/emulator-rate.md |
@@ -197,16 +212,19 @@ LUT4, 4,373 carry and 1,442 distributed-RAM cells and packs into 73,730
 logic cells (88.2%) and 207 block RAMs (runs/ci-5.md). With the message-unit
 and translation-cache mends it packs into 77,629 logic cells (92%) on 0da41cc
 (runs/ci-7.md), and with the 448-entry pool, the host emulator's lead and
-hold and the wait lists' drop into 79,310 (94.8%) on 090e2a2 (runs/ci-8.md).
-No routing was tried on any of them.
+hold and the wait lists' drop into 79,310 (94.8%) on 090e2a2 (runs/ci-8.md),
+and with the block wait lists and credited prefetches into 82,494 (98.6%) on
+d8a0244 (runs/ci-9.md). No routing was tried on any of them.
 
-Minimum frames at line rate are met in every rate case without skew between
-its ports. With 2 µs of skew on one port and descriptors near 50 µs, records
-come up to 67.45 µs after their frames, which the default wait limit of 60 µs
-does not allow (doc/design_review.rst, W1). The message unit misses its
-timing target by about half. An expired packet that finds no pool entry and no free note still parks
-again with its cells, so a lost frame on a QP at line rate can hold every cell
-until the hole timeout (doc/design_review.rst, U2).
+Minimum frames at line rate are met in every rate case but one, with 2 µs of
+skew on one port, with producer writes after the first frame of a group, and
+beside QPs that keep descriptors posted or translate slowly. The exception is
+rate_lost_frame. An expired packet that finds no pool entry and no free note
+still parks again with its cells, so a lost frame on a QP at line rate holds
+every cell until the hole timeout and frames of other QPs are dropped
+(doc/design_review.rst, U2). Keeping a record for every message of that QP's
+window needs more block RAM than the device has left, and no fix is built.
+The message unit misses its timing target by about half.
 
 ### Known issues
 
@@ -214,10 +232,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 | Item | Kind | Reason or state |
 |---|---|---|
-| Message unit at 34.40 MHz out of context (seed 1) against 66.7, and 20,054 logic cells (534 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs (runs/msgunit-walk-order.md) | missed target | the worst path runs from the replay-queue head through the hazard checks, the twelve-source grant and the block lookup to the pool read enable, 29.29 ns with 23.78 ns of routing; the issue and execute stages each need a second cycle (runs/msgunit-timing.md, runs/msgunit-rate.md); the last RTL commit, one event term fewer, was not timed |
+| Message unit at 32.99 MHz out of context (seed 1) against 66.7, and 23,042 logic cells (651 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs, on d8a0244 (runs/msgunit-block-lists.md) | missed target | the worst path ends at the pool memory's read enable, 30.31 ns with 24.44 ns of routing; earlier the worst path ran from the replay-queue head through the hazard checks, the twelve-source grant and the block lookup to the same enable; the issue and execute stages each need a second cycle (runs/msgunit-timing.md, runs/msgunit-rate.md); the out-of-context check ran past its 7,200 s limit beside other runs, and the figure is from nextpnr's log |
 | Message unit cases pool_reclaim and ecc depend on issue timing | weakness | an injected error can land on a word that is written again before any read, and the idle QP of pool_reclaim fetches its reclaimed descriptors again as soon as room appears; issue one cycle later made both fail (runs/ooc-msgunit.md) |
 | Message unit block lookup compares six group bits | weakness | it relies on every MSN from next to fetch being kept, which bounds a QP's blocks to 58 consecutive groups with the 448-entry pool; an elaboration check holds the pool to that bound, and only simulation checks watch the bound at run time |
-| The whole image takes 53,204 LUT4, 4,373 carry and 1,442 distributed-RAM cells and 207 block RAMs on f6702ae, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 73,730 logic cells of 83,640 (88.2%), into 77,629 (92%) on 0da41cc (runs/ci-7.md), and into 79,310 (94.8%) on 090e2a2 with the larger pool, the emulator's hold and the wait lists' drop (runs/ci-8.md) | missed target | the message unit and tracker banks are over their shares, and the four 256-entry ack queues add about 1,400 cells; each cell of distributed RAM costs about six logic cells (runs/ci-5.md, runs/full-size-4.md) |
+| The whole image takes 53,204 LUT4, 4,373 carry and 1,442 distributed-RAM cells and 207 block RAMs on f6702ae, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 73,730 logic cells of 83,640 (88.2%), into 79,310 (94.8%) on 090e2a2 (runs/ci-8.md), and into 82,494 (98.6%) on d8a0244 with the block wait lists and credited prefetches (runs/ci-9.md) | missed target | the message unit and tracker banks are over their shares, and the four 256-entry ack queues add about 1,400 cells; each cell of distributed RAM costs about six logic cells (runs/ci-5.md, runs/full-size-4.md); with 56 compares of each block list's owner in place of the per-QP count of d8a0244 the image did not fit (83,824 of 83,640 on e3a442c, runs/ci-9.md); 1,146 logic cells and one block RAM are left |
 | Full-size place and route: placed, not routed, so no routed Fmax, hold figure or bitstream | missed target, three attempts | at 96% (runs/full-size-2.md), at 88.5% (runs/full-size-3.md) and at 83.7% with the block RAMs fixed (runs/full-size-4.md) router2 reaches its lowest overuse by its fourth to sixth iteration and then rises, and router1 stalls; best figure 36,880 overused wires at router2's sixth iteration (run ab2 on 03b58e5, runs/full-size-4.md); the length-2 wires are three quarters full over the whole device; the heap placer with a lower density, placement without timing and router2's alternative weights did not help; clk_core about 27 MHz after placement; the image of f6702ae is 4.5 points fuller and was not placed |
 | Tracker banks at 3,832 logic cells each against 2,400 LUTs | missed target | SECDED on two memories, the 128-bit stage logic and its first-one search, and queues that carry whole packets (runs/ooc-tracker.md) |
 | Port logic 11,232 logic cells for four ports against 11,200 LUTs before the enable copies and the ack-builder cut; placement and host-write channel 5,401 against 4,000; host emulator 4,908 against 3,000 (3,378 before its lead, hold and kept directory entries) | missed target | recorded in the unit run records (runs/area-core-glue.md, runs/ooc-place.md, runs/ooc-proto.md, runs/emulator-rate.md) |
@@ -252,15 +270,12 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | After an uncorrectable error in the translation-cache set memory, the packets on its lost ways wait until every older fill has returned, and the set sends a bypass request for every miss until then | weakness (design review X3, worked by hand, not run) | one QP at line rate whose buffers share a page can need about 636 cells against 576, and a QP staged 1 ms late can fill the emulator's 384 requests; naming lost pages by set needs a fourth record EBR, and one is left (runs/xcache-sets.md) |
 | The translation-cache packet-record and link memories have no SECDED | weakness | against the rule that every memory has SECDED; the discard pass after a lost set also stops placement from the cache for 576 cycles |
 | The set-pipeline Murphi model is cut into eight parts and leaves out the node engine's cycles, queue room, the recent-prefetch list, single-bit errors and the clear after reset | unchecked | no single run has all three packets with a late packet, a double error and a slow node engine (runs/murphi-sets.md) |
-| Message-unit design review U2: an expired packet without a pool entry takes one of eight notes, and a packet that finds every note taken parks again with its cells | weakness, high, no fix yet | worked by hand, not run: a lost frame on a QP at line rate leaves up to 632 such packets until the hole timeout, all 576 cells are held from about 164 µs, and every port drops every frame of every QP until the timeout; seen in the unit case unposted_pool_full with sixteen such packets (doc/design_review.rst, U2) |
-| Message-unit design review U4: a dropped prefetch of u or u + 1 makes an outcome that the model cannot predict | weakness, no fix yet | doc/design_review.rst, U4; U3 needs no fix (case note_head_try) and U5 is derived in the rates document |
-| A translation prefetch that finds the message unit's eight-entry prefetch queue full is dropped | weakness | the packet's own lookup then asks for the page, later; the reference model assumes every prefetch, so a case with translations near 50 µs could disagree; a scratch probe of rate_minimum_frames with the emulator before its lead counted 1,913 of 6,518 prefetches made at a fill dropped, and a 32-entry queue in a scratch copy did not help while the emulator answered late (runs/rates-4.md) |
-| The descriptor pool peaks at 400 of its 448 entries in rate_minimum_frames_posted and 384 in three other rate cases | weakness | the rates document derives about 390 for four producer writes that come together; each microsecond that responses come late holds about 6 more entries, and the emulator's answers came within 0.70 µs in every rate case (runs/rates-4.md) |
+| Message-unit design review U2: an expired packet without a pool entry takes one of eight notes, and a packet that finds every note taken parks again with its cells | failing test (known misses rates-lost-frame-behav, rates-lost-frame-ecp5), high, no fix yet | in rate_lost_frame QP 10 loses a frame and sends 1,024 PSNs past it; its later packets hold all 576 cells until the hole timeout, QP 11 loses frames for want of a cell on port 3, and QP 11's last messages never complete; keeping a record for every message of one QP's window needs about 1,024 records against the 456 that its slots and the pool reach, and a compact store for the rest needs block RAMs that the device does not have (doc/design_review.rst, U2; runs/rates-7.md) |
+| The descriptor pool peaks at 400 of its 448 entries in rate_minimum_frames_posted and 384 in two other rate cases, and is full in rate_slow_qps_posted and rate_unposted_qp | weakness | the rates document derives about 390 for four producer writes that come together; each microsecond that responses come late holds about 6 more entries; in the two full cases the slow QPs' or the posted QPs' descriptors fill it, by design of the case, and the reclaim rule and the wait-loss records keep every packet's outcome (runs/rates-7.md) |
 | The rate runs' completion check counts records against frames by number, which holds only for one-packet messages, and counts a record when the host-write channel takes it | weakness | its 90 µs bound is loose against the 46 to 59 µs of the passing runs (runs/rate-tests.md) |
-| Rate runs leave out trace capture and PC reads, keep the 256-entry ack queues (R1), have no set filled with pending ways (R7) and no skew between ports | unchecked | the SDRAM totals lack trace's 64 MB/s; the senders sit at exactly +100 ppm with no drift in these runs; rate_one_qp_late with 1.2 µs and 3 µs of port skew passes from a scratch copy of the generator (runs/msgunit-walk-order.md) |
-| The host emulator starts a request's reads up to 2 µs before its deadline and keeps the last four directory entries read | weakness | a PC write to host memory less than 2 µs before a deadline may or may not be seen by that request (Specification, Host emulator); every PC write drops the kept entries; the hold queues (16 translations, four descriptor groups) were full in 1.6% of the cycles of rate_minimum_frames, which delays reads and loses nothing (runs/emulator-rate.md) |
+| Rate runs leave out trace capture and PC reads, keep the 256-entry ack queues (R1), have no set filled with pending ways (R7), and have skew between ports only as 2 µs on port 3 (rate_one_qp_skewed, rate_path_skew) | unchecked | the SDRAM totals lack trace's 64 MB/s; the senders sit at exactly +100 ppm with no drift in these runs; no run combines skew with producer writes after the first frame |
+| The host emulator starts a request's reads up to 2 µs before its deadline and keeps the last eight directory entries read | weakness | a PC write to host memory less than 2 µs before a deadline may or may not be seen by that request (Specification, Host emulator); every PC write drops the kept entries; the hold queues (16 translations, four descriptor groups) were full in 1.6% of the cycles of rate_minimum_frames, which delays reads and loses nothing (runs/emulator-rate.md) |
 | Two exploratory emulator variants, with answers up to 36 µs late, put the message unit into a stall with all 448 pool entries held and no descriptor request open | weakness (seen, not analysed) | not seen with the committed emulator; whether the unit recovers was not traced (runs/emulator-rate.md) |
-| Design review W1: with 2 µs of skew on one port, one QP at minimum frames, 48.5 µs descriptors and 1 µs translations (rate_one_qp_skewed), records come up to 67.45 µs after their frames, against 53.99 µs before the wait lists' drop, so at the default 60 µs wait limit packets would be wait losses | failing test (known misses rates-skewed-behav, rates-skewed-ecp5), high, no fix yet | the case runs at the 70 µs limit for the model's guard bands and requires every record within 65 µs; by estimate (not traced) the drop that mends U1 stays at two groups under this skew and every wake walks about three groups, which keeps the walker busy; proposed: one wait list per QP and port, each walked to its limit (doc/design_review.rst, W1; runs/rates-4.md, runs/msgunit-walk-order.md) |
 | A producer write that posts only msns that have completed sent no descriptor request in one case, while message-unit case host_late fetched such descriptors into the pool | weakness (seen by reading) | the Specification's further rules do not say which is meant (runs/case-tests-2.md) |
 | Later change: 2 MiB pages in the translation cache | not built | planned in runs/ooc-xcache.md; the set word has room for the page-size bit |
 | The USB bridge budget rests on an assumed clock-network insertion, and the RGMII receive budget on the data sheet's figures for GDDRX1_RX.SCLK.Centered | unchecked | nextpnr models the clock network as zero delay and does not time the pads; the data sheet characterizes the interface with LVDS buffers, and the LVCMOS25 difference is taken as the database spread (doc/timing_budget.rst) |
@@ -274,3 +289,5 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | The wait-list stall of orphan_qps appeared only on some seeds of the testbench's ready patterns | weakness | the message-unit suite runs seeds 1 to 8 in both builds; no directed case fills the event queue behind a floor request (runs/msgunit-floor.md) |
 | A packet's wait start comes from an 8-bit microsecond stamp of its frame's end | weakness (seen by reading) | the start is exact only while the message unit takes the packet within 255 µs of its frame; no case holds a packet that long (runs/r10-frame-stamp.md) |
 | Th and Ta are taken when a tracker bank writes the packet's state, not at the end of its frame | weakness | the lag is the bank's input queue and pipeline, and it was not measured |
+| A packet without a record more than 64 groups ahead of a walk's limit compares as below it | weakness | the link word keeps seven group bits, so such a packet is handed back and parks again, which costs walk steps; no case measures it |
+| A fill of a descriptor below u leaves the translation to the packet's own lookup | weakness | the lookup is made when the packet's wait list hands it back, after the fill; only the prefetches of u and u + 1 are owed when the prefetch queue has no room; the delay was not measured |

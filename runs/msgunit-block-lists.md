@@ -92,3 +92,32 @@ and unit-proto (full) 18 of 18 with eight directory entries. The full
 No run combines skew with producer writes after the first frame. A packet
 without a record more than 64 groups ahead of a limit compares as below it and
 is handed back and parked again, which costs walk steps; no case measures it.
+
+## On d8a0244
+
+d8a0244 replaces the wait lists' 56 compares of each block list's owner with
+a count, per QP, of its block lists that hold packets, kept in distributed
+RAM beside the QP lists' drop. Synthesized alone, the wait engine took 2,683
+LUT4 and 394 flip-flops against 4,019 and 898 with the compares (2,064 and
+368 with one list per QP). A pack of the whole image on e3a442c, with the
+compares, gave 83,824 logic cells of 83,640 and did not fit; its log was not
+kept. The image of d8a0244 fits (runs/ci-9.md).
+
+On the tree of dbc2746, whose RTL is that of d8a0244:
+
+| Run | Result |
+|---|---|
+| `tests/unit/msgunit/run.sh` | 26 passed, 0 failed on seeds 1 to 8 in both builds; planted reference error caught (24 passed, 2 failed) |
+| `tests/unit/core/run.sh all` | 20 passed, 0 failed (17 cases behavioral, 2 ECP5, planted expectation error caught) |
+| `flow/ooc.sh rrs_msgunit build/ooc/msgunit 66.7 ...` (seed 1) | 32.99 MHz routed against 66.7; 23,042 logic cells, 651 distributed-RAM cells, 5,362 flip-flops, 29 EBRs |
+
+    Info: Max frequency for clock 'clk': 32.99 MHz (FAIL at 66.70 MHz)
+    Info: 5.87 ns logic, 24.44 ns routing
+
+Before d8a0244 the same run gave 33.56 MHz and 23,894 logic cells, and with
+one list per QP 34.40 MHz and 20,054 (runs/msgunit-walk-order.md). The
+out-of-context check itself ended at its 7,200 s time-out, because it ran
+beside the rate runs. nextpnr finished later and its log gives the figures
+above. The worst path ends at the read enable of the pool memory, 30.31 ns
+with 24.44 ns of routing. Its start is a flip-flop that yosys named after a
+net of the outcome channel, and the path was not traced further.
