@@ -165,9 +165,11 @@ names. The RTL of d8a0244 is that of the commit that carries this text.
   (runs/netlist-smoke-6.md), on 48e0e44 (runs/netlist-smoke-5.md), and earlier on 9c80974,
   188268f and 35be077 (runs/netlist-smoke-4.md).
 - The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
-- `.ci/run` with an empty HOME passes in a fresh clone of 090e2a2 in 973 s, 28 checks and no known miss, and of 79eccab in about 20 minutes, where unit-xcache took 1,139 s (runs/ci-8.md); its limit is now 2,400 s, and earlier in a fresh clone of 0da41cc in 959 s (runs/ci-7.md), and earlier in a fresh clone of 2fdc681 in 462 s (runs/ci-6.md); before that, on f81c294 in 519 s:
-  26 checks pass and the I/O budget check fails as a listed known miss, the
-  RGMII receive hold margin (runs/ci-5.md).
+- `.ci/run` with an empty HOME passes in a fresh clone of 75fdaa0, 28 checks
+  and no known miss, in 29 minutes; a fresh clone of a51db60 failed two test
+  checks that had fallen behind the rate watch and the translation cache's
+  sweep, mended in 2410612 (runs/ci-9.md). Earlier fresh clones of 090e2a2
+  and 79eccab passed in 973 s and about 20 minutes (runs/ci-8.md).
 - Out of context, every core unit but the message unit meets its target of
   66.7 MHz (a third above clk_core) on seed 1, and the port's rx_clk and
   clk_tx paths meet 166 MHz. The SDRAM controller, host emulator and trace
@@ -290,4 +292,6 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | A packet's wait start comes from an 8-bit microsecond stamp of its frame's end | weakness (seen by reading) | the start is exact only while the message unit takes the packet within 255 µs of its frame; no case holds a packet that long (runs/r10-frame-stamp.md) |
 | Th and Ta are taken when a tracker bank writes the packet's state, not at the end of its frame | weakness | the lag is the bank's input queue and pipeline, and it was not measured |
 | A packet without a record more than 64 groups ahead of a walk's limit compares as below it | weakness | the link word keeps seven group bits, so such a packet is handed back and parks again, which costs walk steps; no case measures it |
+| The translation-cache hazard trials hold the sweep's pace by force | weakness | the lookups must land on calibrated cycles, so each run keeps the sweep behind (or ahead, with +sweep_ahead) throughout; a change of pace inside a trial is not covered, and the planted faults run only with the sweep behind (runs/ci-9.md) |
+| CI takes 29 minutes against the aim of twenty | missed target | unit-xcache took 1,571 s and synth 855 s in the fresh-clone run of 75fdaa0, against 882 s and 480 s on 090e2a2; the growth was not traced (runs/ci-9.md) |
 | A fill of a descriptor below u leaves the translation to the packet's own lookup | weakness | the lookup is made when the packet's wait list hands it back, after the fill; only the prefetches of u and u + 1 are owed when the prefetch queue has no room; the delay was not measured |
