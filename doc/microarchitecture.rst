@@ -442,16 +442,33 @@ message. A packet that takes one and is within its limit waits on as a counted
 packet, and one past its limit is discarded. When no entry can be taken,
 because no block is free, the msn lies 456 or more past next, or another block
 of the QP holds the low group bits of its group, a packet within its limit
-parks again without a record. A packet past its limit then writes a note of
-its QP, msn, first PSN and message length into a table of eight and is
-discarded as a wait loss, so that an overload cannot hold its cells for good.
-A note operation, offered in turn at most once every 16 cycles, writes a note
-into its message's record once the message has a direct slot or can take a
-pool entry. While a note of the head is kept the head does not complete, a
-lost search counts a noted message as received, and no noted message is
-declared lost. A packet that finds every note taken parks again. A packet
-whose free block was taken by the operation just ahead of it parks again and
-is tried at the next visit. A walk puts the packets that park again ahead of
+parks again without a record. A packet past its limit then leaves a note and
+is discarded as a wait loss, so that an overload does not hold its cells.
+
+Notes are kept in the note window, a memory of 1,024 words of 36 bits. One QP
+at a time owns it, the QP of the first note taken while it is free, and gives
+it up when its last note is taken in. The word of msn m is word m mod 1,024,
+so the window holds the msns from the owner's next message up to 1,023 past
+it. A word holds a count of discarded packets (1 to 7), the low 12 bits of the
+message's first PSN and the message length. The first PSN is rebuilt from the
+first PSN of the QP's next message, which lies at most 4,095 below it. A packet
+past its limit therefore takes a note only while no other QP owns the window,
+its msn lies less than 1,024 past next, its message's first PSN less than
+4,096 past that of next, and its message's note counts fewer than seven
+packets. Otherwise it parks again with its cells.
+
+A packet that starts its message's record takes in the message's note, adding
+its count to the received, outcome and discarded counts and setting the wait
+loss, so a started record and a note of one message never meet. A try of the
+head that finds no started record but a note sends a note operation, which
+starts the head's record from the note in its direct slot or pool entry and
+asks for a try. A lost search counts a noted message as received, and no noted
+message is declared lost. An enable of the owner drops its notes, and the
+window is then cleared word by word for 1,024 cycles before it can be owned
+again, as it is after a reset.
+
+A packet whose free block was taken by the operation just ahead of it parks
+again and is tried at the next visit. A walk puts the packets that park again ahead of
 those that parked while it ran, so each list stays in order of arrival and
 ageing looks only at its head. The exception is a packet that a walk hands
 back from behind a packet of its chain and that parks again because its

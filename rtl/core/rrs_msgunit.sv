@@ -270,10 +270,10 @@ module rrs_msgunit
   // above the packet streams so that fetching keeps up under load
   typedef enum logic [3:0] {
     SRC_NONE, SRC_REG, SRC_FILL, SRC_HOLE, SRC_FOLLOW, SRC_PLAN, SRC_PRE,
-    SRC_REPLAY, SRC_OUTCOME, SRC_ACC, SRC_XPF, SRC_OWED, SRC_NOTE
+    SRC_REPLAY, SRC_OUTCOME, SRC_ACC, SRC_XPF, SRC_OWED
   } source_t;
 
-  localparam int SOURCES = 13;
+  localparam int SOURCES = 12;
 
   source_t    i_source;
   logic       i_issue;
@@ -704,34 +704,35 @@ module rrs_msgunit
   endfunction
 
   // an expired packet that finds neither a slot nor a pool entry for its
-  // message leaves a note instead, and the note is written into the
-  // message's record once a slot or entry can be had. while a note is kept
-  // its message cannot complete or be declared lost
-  localparam int NOTES = 8;
-  localparam int NOTE_BITS = $clog2(NOTES);
+  // message leaves a note of its count, first psn and message length in the
+  // note window, and frees its cells. one qp at a time owns the window, which
+  // holds the msns from its next message up to 1,023 past it, one word each.
+  // the first psn is kept as its offset from the first psn of the qp's next
+  // message, which only shrinks while the note waits
+  localparam int NOTE_DEPTH = 1024;
+  localparam int NOTE_BITS  = $clog2(NOTE_DEPTH);
+  localparam int NOTE_SPAN  = 4096;
 
   typedef struct packed {
-    logic        valid;
-    qp_t         qp;
-    msn_t        msn;
-    psn_t        first;
+    logic [2:0]  count;
+    logic [11:0] first;
     logic [20:0] length;
   } note_t;
 
-  note_t                notes [NOTES];
-  logic [NOTE_BITS-1:0] note_at, note_free_index;
-  logic [3:0]           note_wait;
-  logic                 note_free_found, note_write, note_done;
+  logic                 n_re, n_we, h1_n_we, h2_n_we;
+  logic [NOTE_BITS-1:0] n_raddr, n_waddr, i_nkey, s_naddr, h1_n_addr, h2_n_addr;
+  note_t                n_wdata, n_rdata, x_nraw, h1_n_data, h2_n_data, h3_n_data;
+  logic                 x_n_sel1, x_n_sel2, x_n_sel3;
 
-  always_comb begin
-    note_free_found = 1'b0;
-    note_free_index = '0;
-    for (int n = NOTES - 1; n >= 0; n--)
-      if (!notes[n].valid) begin
-        note_free_found = 1'b1;
-        note_free_index = NOTE_BITS'(n);
-      end
-  end
+  rrs_sram_1r1w #(.WIDTH($bits(note_t)), .DEPTH(NOTE_DEPTH)) note_ram (
+    .clk (clk), .we (h1_n_we), .waddr (h1_n_addr), .wdata (h1_n_data),
+    .re (n_re), .raddr (n_raddr), .rdata (n_rdata)
+  );
+
+  logic                 note_owned, note_sweeping, note_write, note_done;
+  qp_t                  note_owner;
+  logic [NOTE_BITS:0]   note_live;
+  logic [NOTE_BITS-1:0] note_sweep_at;
 
   block_t outcome_block;
   mid_t   outcome_offset;
@@ -844,21 +845,6 @@ module rrs_msgunit
     cand_op[SRC_OWED].kind = OP_OWED;
     cand_op[SRC_OWED].qp   = owed_qp;
     cand_ok[SRC_OWED] = owed_found && xq_ok;
-
-    // SRC_NOTE, one try every sixteen cycles at most
-    cand_op[SRC_NOTE].kind       = OP_PACKET;
-    cand_op[SRC_NOTE].qp         = notes[note_at].qp;
-    cand_op[SRC_NOTE].msn        = notes[note_at].msn;
-    cand_op[SRC_NOTE].pkt.qp     = notes[note_at].qp;
-    cand_op[SRC_NOTE].pkt.msn    = notes[note_at].msn;
-    cand_op[SRC_NOTE].pkt.psn    = notes[note_at].first;
-    cand_op[SRC_NOTE].pkt.length = notes[note_at].length;
-    cand_op[SRC_NOTE].expire     = 1'b1;
-    cand_op[SRC_NOTE].claim      = 1'b1;
-    cand_op[SRC_NOTE].note       = 1'b1;
-    cand_op[SRC_NOTE].tag        = tag_t'(note_at);
-    cand_ok[SRC_NOTE]   = notes[note_at].valid && note_wait == '0;
-    cand_excl[SRC_NOTE] = 1'b1;
 
     for (int c = 0; c < SOURCES; c++)
       hazard_free[c] = no_hazard(cand_op[c].qp, cand_excl[c], s_valid, s_op.qp, s_excl,
@@ -1115,6 +1101,41 @@ module rrs_msgunit
                       | (i_pool_mid[8:3] & {6{i_op.kind == OP_OUTCOME}})
                       | (fill_req.block & {6{i_op.kind == OP_FILL}});
   assign p_raddr = {i_pool_block, i_entry};
+
+  // every operation reads the note word of the msn it names. the word
+  // written in this cycle comes from forwarding instead
+  assign i_nkey  = (i_op.kind == OP_SCAN) ? i_op.aux[NOTE_BITS-1:0] : i_op.msn[NOTE_BITS-1:0];
+  assign n_re    = i_issue && !(h1_n_we && h1_n_addr == i_nkey);
+  assign n_raddr = i_nkey;
+
+  always_ff @(posedge clk) begin
+    s_naddr <= i_nkey;
+    x_nraw  <= n_rdata;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      h1_n_we  <= 1'b0;
+      h2_n_we  <= 1'b0;
+      x_n_sel1 <= 1'b0;
+      x_n_sel2 <= 1'b0;
+      x_n_sel3 <= 1'b0;
+    end else begin
+      h1_n_we  <= n_we;
+      h2_n_we  <= h1_n_we;
+      x_n_sel1 <= n_we && n_waddr == s_naddr;
+      x_n_sel2 <= h1_n_we && h1_n_addr == s_naddr;
+      x_n_sel3 <= h2_n_we && h2_n_addr == s_naddr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    h1_n_addr <= n_waddr;
+    h2_n_addr <= h1_n_addr;
+    h1_n_data <= n_wdata;
+    h2_n_data <= h1_n_data;
+    h3_n_data <= h2_n_data;
+  end
 
   // base streams
 
@@ -1499,8 +1520,11 @@ module rrs_msgunit
   logic [2:0]  loc_e;
   logic        in_window, pool_match, pool_ok, block_exists, claim, claim_fresh, claim_shut;
   msn_t        note_key;
-  logic        note_hit;
-  psn_t        note_first, scan_first;
+  logic        note_mine, note_near, note_hit, note_room;
+  note_t       note_in;
+  psn_t        note_first, scan_first, note_offset;
+  logic [11:0] note_ahead;
+  logic [20:0] pk_length;
   loc_t        loc;
   slot_t       slot_in;
   logic        slot_pool, slot_valid, slot_write;
@@ -1559,15 +1583,34 @@ module rrs_msgunit
     return r;
   endfunction
 
+  // a record started by a packet, or by the note of its message
+  function automatic slot_t start_record(input slot_t w, input psn_t first, input logic [20:0] length,
+                                         input logic [10:0] seed, input logic noted);
+    slot_t r;
+    r = w;
+    r.started      = 1'b1;
+    r.first        = first;
+    r.received     = seed;
+    r.outcomes     = seed;
+    r.discarded    = seed;
+    r.fault        = 1'b0;
+    r.data_error   = 1'b0;
+    r.wait_loss    = noted;
+    r.length_error = w.present && (length > w.lencap);
+    r.lencap       = length;
+    r.packets      = packets_of(length);
+    return r;
+  endfunction
+
   // per-operation working values
   slot_t       slot_word;
-  logic [10:0] received_next, outcomes_next, discarded_next;
+  logic [10:0] received_next, outcomes_next, discarded_next, note_seed;
   psn_t        pk_first, ls_gap;
   msn_t        pk_u_old, pk_u_new, sc_following, fl_msn, fl_u, fl_bound;
   logic [6:0]  fl_limit;
   logic        owe_xpf;
   logic        pk_advance, pk_expire, pk_dropped, out_pool, out_live, ls_pending, fe_stopped, fe_waiting;
-  logic        fl_ok, rg_we, rg_locked;
+  logic        fl_ok, fl_done, rg_we, rg_locked;
   logic [15:0] pk_age, ls_holes;
   logic [2:0]  out_entry, fl_entry;
   logic [7:0]  fe_posted, fe_window;
@@ -1706,15 +1749,17 @@ module rrs_msgunit
               || (x_bhit && blk.alloc && blk.owner == x_op.qp && blk.group != loc_msn[15:3])
               || (!x_bhit && !free_found);
 
-    // notes of the message that the operation looks at
-    note_key = (x_op.kind == OP_SCAN) ? x_op.aux : (x_op.kind == OP_OUTCOME) ? st.next : x_op.msn;
-    note_hit = 1'b0;
-    note_first = '0;
-    for (int n = 0; n < NOTES; n++)
-      if (notes[n].valid && notes[n].qp == x_op.qp && notes[n].msn == note_key) begin
-        note_hit   = 1'b1;
-        note_first = notes[n].first;
-      end
+    // the note of the message that the operation names. a message with a
+    // started record has none, so an outcome needs no look
+    note_in    = x_n_sel1 ? h1_n_data : x_n_sel2 ? h2_n_data : x_n_sel3 ? h3_n_data : x_nraw;
+    note_key   = loc_msn;
+    note_mine  = note_owned && note_owner == x_op.qp;
+    note_near  = (note_key - st.next) < 16'(NOTE_DEPTH);
+    note_hit   = note_mine && note_near && note_in.count != '0
+              && (x_op.kind == OP_PACKET || x_op.kind == OP_SCAN || x_op.kind == OP_LOST || x_op.kind == OP_TRY
+                  || x_op.kind == OP_FILL);
+    note_ahead = note_in.first - st.due_psn[11:0];
+    note_first = st.due_psn + psn_t'(note_ahead);
 
     if (pool_ok)
       loc = LOC_POOL;
@@ -1744,9 +1789,11 @@ module rrs_msgunit
     slot_in    = slot_valid ? (slot_pool ? pw : dw) : '0;
     slot_word  = slot_in;
     slot_write = 1'b0;
-    received_next  = sat_inc(slot_in.received);
-    outcomes_next  = sat_inc(slot_in.outcomes);
-    discarded_next = sat_inc(slot_in.discarded);
+    // a record that a packet starts takes in the note of its message
+    note_seed      = (note_hit && !slot_in.started) ? 11'(note_in.count) : 11'd0;
+    received_next  = sat_inc(slot_in.started ? slot_in.received : note_seed);
+    outcomes_next  = sat_inc(slot_in.started ? slot_in.outcomes : note_seed);
+    discarded_next = sat_inc(slot_in.started ? slot_in.discarded : note_seed);
     pk_first = '0;
     ls_gap   = x_op.psn - st.due_psn;
     ls_holes = (x_op.single && !ls_gap[23]) ? sat16(ls_gap) : 16'd0;
@@ -1759,6 +1806,7 @@ module rrs_msgunit
     fl_u = '0;
     fl_bound = '0;
     fl_limit = '0;
+    fl_done  = 1'b0;
     owe_xpf  = 1'b0;
     pk_advance = 1'b0;
     pk_expire = 1'b0;
@@ -1814,46 +1862,40 @@ module rrs_msgunit
     case (x_op.kind)
 
       OP_PACKET: begin
-        pk_first = x_op.pkt.psn - psn_t'(x_op.pkt.index);
+        pk_first  = x_op.pkt.psn - psn_t'(x_op.pkt.index);
+        pk_length = x_op.pkt.length;
         // a replayed packet past its limit is lost even if its descriptor
         // has just arrived
         pk_age    = now_us - x_op.t0;
         pk_expire = x_op.expire || (x_op.waited && pk_age >= {9'd0, wait_limit});
+        note_offset = pk_first - st.due_psn;
+        note_room   = !note_sweeping && (note_mine || !note_owned) && note_near
+                   && note_offset < psn_t'(NOTE_SPAN) && !(note_hit && note_in.count == '1);
         if (!msn_ge(loc_msn, st.next)) begin
           // a message that has completed already cannot take packets
           fr_in_valid = 1'b1;
-          note_done   = x_op.note;
         end else if (loc != LOC_NONE) begin
           if (!slot_word.started) begin
-            slot_word.started      = 1'b1;
-            slot_word.first        = pk_first;
-            slot_word.received     = '0;
-            slot_word.outcomes     = '0;
-            slot_word.discarded    = '0;
-            slot_word.fault        = 1'b0;
-            slot_word.data_error   = 1'b0;
-            slot_word.wait_loss    = 1'b0;
-            slot_word.length_error = slot_word.present && (x_op.pkt.length > slot_word.lencap);
-            slot_word.lencap       = x_op.pkt.length;
-            slot_word.packets      = packets_of(x_op.pkt.length);
+            slot_word = start_record(slot_word, pk_first, pk_length, note_seed, note_hit);
+            note_done = note_hit;
           end
           if (!x_op.counted)
-            slot_word.received = slot_in.started ? received_next : 11'd1;
+            slot_word.received = received_next;
           if (pk_expire) begin
-            slot_word.outcomes  = slot_in.started ? outcomes_next : 11'd1;
-            slot_word.discarded = slot_in.started ? discarded_next : 11'd1;
+            slot_word.outcomes  = outcomes_next;
+            slot_word.discarded = discarded_next;
             slot_word.wait_loss = 1'b1;
             fr_in_valid = 1'b1;
             inc_wait    = 8'd1;
             mark_try = 1'b1;
           end else if (slot_word.present && slot_word.length_error) begin
-            slot_word.outcomes  = slot_in.started ? outcomes_next : 11'd1;
-            slot_word.discarded = slot_in.started ? discarded_next : 11'd1;
+            slot_word.outcomes  = outcomes_next;
+            slot_word.discarded = discarded_next;
             fr_in_valid = 1'b1;
             inc_length  = 8'd1;
             mark_try = 1'b1;
           end else if (slot_word.present && x_op.pkt.length == 21'd0) begin
-            slot_word.outcomes  = slot_in.started ? outcomes_next : 11'd1;
+            slot_word.outcomes  = outcomes_next;
             fr_in_valid = 1'b1;
             mark_try = 1'b1;
           end else if (slot_word.present) begin
@@ -1879,7 +1921,6 @@ module rrs_msgunit
             end
           end
           slot_write = 1'b1;
-          note_done  = x_op.note;
           if (loc == LOC_POOL) begin
             if (!block_exists) begin
               blk_n = '0;
@@ -1898,12 +1939,12 @@ module rrs_msgunit
         end else if (pk_expire && x_op.counted) begin
           // its record is gone, so only the cells are returned
           fr_in_valid = 1'b1;
-        end else if (pk_expire && x_op.claim && claim_shut && (x_op.note || note_free_found)) begin
+        end else if (pk_expire && x_op.claim && claim_shut && note_room) begin
           // an expired packet that can take no pool entry leaves a note and
           // frees its cells, so that an overload cannot hold them for good.
-          // a packet that finds the notes full parks again
+          // a packet that finds the window owned by another qp parks again
           pk_dropped  = 1'b1;
-          note_write  = !x_op.note;
+          note_write  = 1'b1;
           fr_in_valid = 1'b1;
           inc_wait    = 8'd1;
           we_valid    = 1'b1;
@@ -2001,7 +2042,9 @@ module rrs_msgunit
       OP_LOST: begin
         ls_pending = loc_kept && !(loc_valid && slot_in.present);
         if (note_hit) begin
+          // a noted head is never lost. its try takes the note in
           st_n.scan_busy = 1'b0;
+          mark_try = 1'b1;
         end else if (st.next != x_op.msn || (loc_valid && slot_in.started) || (orphan_here && !floor_clear)) begin
           st_n.scan_busy = 1'b0;
           mark_try  = 1'b1;
@@ -2178,8 +2221,11 @@ module rrs_msgunit
           // once the wake walk has handed the packets back. a fill never
           // waits for the translation cache: without room the prefetch of u
           // or u + 1 is owed by its qp, and below u the packet's own lookup
-          // asks when its list hands it back
-          if (!msn_ge(fl_msn, fl_u + 16'd2)) begin
+          // asks when its list hands it back. a message whose every packet
+          // has its outcome, or that has a note, needs none
+          fl_done = note_hit || (slot_in.started && slot_in.received == slot_in.packets
+                                 && slot_in.outcomes == slot_in.received);
+          if (!msn_ge(fl_msn, fl_u + 16'd2) && !fl_done) begin
             if (x_may_xpf)
               pf_in_valid = 1'b1;
             else if (msn_ge(fl_msn, fl_u))
@@ -2384,7 +2430,7 @@ module rrs_msgunit
     // the last outcome of a head with no holes completes it at once, and any
     // other outcome of the head leaves that to a try that follows
     out_done = out_head && a_started && a_figure.passed && a_figure.last_outcome && !a_pending
-            && holes == 0 && !floor_block && x_may_cr && !note_hit;
+            && holes == 0 && !floor_block && x_may_cr;
     if (out_done) begin
       retire = 1'b1;
       st_n.due_psn = end_psn;
@@ -2442,6 +2488,25 @@ module rrs_msgunit
           end
         end else if (x_op.has_missing) begin
           // the answer came back but the head moved on or is not ready
+          mark_try = 1'b1;
+        end
+      end else if (note_hit) begin
+        // the head has a note and no record. the record starts from the
+        // note, and the try that follows completes it
+        slot_word  = start_record(slot_in, note_first, note_in.length, 11'(note_in.count), 1'b1);
+        slot_write = 1'b1;
+        note_done  = 1'b1;
+        if (loc == LOC_POOL) begin
+          blk_we = 1'b1;
+          blk_n.wvalid[loc_e]  = 1'b1;
+          blk_n.started[loc_e] = 1'b1;
+        end else begin
+          st_n.dvalid[loc_e] = 1'b1;
+        end
+        if (x_may_fo && !fo_in_valid) begin
+          fo_in_valid = 1'b1;
+          fo_in.kind  = OP_TRY;
+        end else begin
           mark_try = 1'b1;
         end
       end else begin
@@ -2527,17 +2592,14 @@ module rrs_msgunit
     p_we    = x_valid && x_pacc;
     p_wdata = 128'(pw_n);
 
-    // a note has no cells and is no longer on a list, and its wait loss is
-    // counted already
-    if (x_op.note) begin
-      fr_in_valid   = 1'b0;
-      inc_wait      = '0;
-      inc_orphans   = '0;
-      we_valid      = 1'b0;
-      xq_in_valid   = 1'b0;
-      st_n.floor       = st.floor;
-      st_n.floor_valid = st.floor_valid;
-    end
+    // the note word: a new note or one more packet of it, a note taken in,
+    // or a word of the sweep that empties the window after a reset or an
+    // enable of its owner
+    n_waddr = note_sweeping ? note_sweep_at : loc_msn[NOTE_BITS-1:0];
+    n_wdata = '0;
+    if (note_write)
+      n_wdata = '{count: (note_mine ? note_in.count : 3'd0) + 3'd1, first: pk_first[11:0], length: pk_length};
+    n_we = note_sweeping || (x_valid && (note_write || note_done));
 
     // a park lifts the pool bar of its qp
     clear_reclaimed = we_valid && we_data.kind == WE_PARK;
@@ -2577,32 +2639,32 @@ module rrs_msgunit
         xpf_owed[x_op.qp] <= 1'b1;
     end
 
-  // a note keeps the first psn of its message, and its operation carries
-  // it as the psn of index 0. a note is cleared by the operation that writes
-  // its record or by an enable of its qp, and the notes are offered in turn
+  // the window goes to the qp of its first note and is given up when its
+  // last note is taken in. an enable of the owner drops its notes, and the
+  // sweep then clears every word before the window can be owned again
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int n = 0; n < NOTES; n++)
-        notes[n] <= '0;
-      note_at   <= '0;
-      note_wait <= '0;
-    end else begin
-      for (int n = 0; n < NOTES; n++)
-        if (x_valid && blk_free_qp && notes[n].qp == x_op.qp)
-          notes[n].valid <= 1'b0;
-      if (x_valid && note_done)
-        notes[x_op.tag[NOTE_BITS-1:0]].valid <= 1'b0;
-      if (x_valid && note_write)
-        notes[note_free_index] <= '{valid: 1'b1, qp: x_op.qp, msn: loc_msn, first: pk_first,
-                                    length: x_op.pkt.length};
-      if (i_issue && i_source == SRC_NOTE) begin
-        note_at   <= note_at + 1'b1;
-        note_wait <= 4'd15;
-      end else if (!notes[note_at].valid) begin
-        note_at <= note_at + 1'b1;
-      end else if (note_wait != '0) begin
-        note_wait <= note_wait - 4'd1;
-      end
+      note_owned    <= 1'b0;
+      note_owner    <= '0;
+      note_live     <= '0;
+      note_sweeping <= 1'b1;
+      note_sweep_at <= '0;
+    end else if (note_sweeping) begin
+      note_sweep_at <= note_sweep_at + 1'b1;
+      if (note_sweep_at == '1)
+        note_sweeping <= 1'b0;
+    end else if (x_valid && blk_free_qp && note_mine) begin
+      note_owned    <= 1'b0;
+      note_live     <= '0;
+      note_sweeping <= 1'b1;
+    end else if (x_valid && note_write && !(note_mine && note_in.count != '0)) begin
+      note_owned <= 1'b1;
+      note_owner <= x_op.qp;
+      note_live  <= note_live + 1'b1;
+    end else if (x_valid && note_done) begin
+      note_live <= note_live - 1'b1;
+      if (note_live == (NOTE_BITS+1)'(1))
+        note_owned <= 1'b0;
     end
   end
 
@@ -3266,6 +3328,12 @@ module rrs_msgunit
       $error("%m: prefetch of qp %0d vpn 0x%05x lost to a full queue", pf_in.qp, pf_in.vpn);
     if ((hq_valid && hq_ready && !hw_in_ready) || (hq_rsp_valid && !hr_in_ready))
       $error("%m: hole query answer lost");
+    // a note is taken in by the packet that starts its record, so a started
+    // record and a note of one message never meet
+    if (x_valid && note_hit && loc_valid && slot_in.started)
+      $error("%m: qp %0d msn %0d has a started record and a note", x_op.qp, loc_msn);
+    if (x_valid && note_done && note_live == '0)
+      $error("%m: note taken in from an empty window");
   end
 `endif
 

@@ -103,7 +103,6 @@ package rrs_msgunit_pkg;
     logic        claim;
     logic        waited;
     logic        block_walked;
-    logic        note;
     logic        single;
     logic        has_missing;
     logic        known;
