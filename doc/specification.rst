@@ -431,6 +431,14 @@ must agree.
   message-lost record for a single missing message. The holes and discarded
   fields saturate at 65,535.
 * A descriptor stays on chip from its request until its message completes.
+* A packet past its wait limit is discarded and frees its cells at once when
+  its message has a descriptor slot or pool entry for its record or can take
+  a note. A note keeps the wait losses of one message, up to seven, and the
+  notes belong to one QP at a time. They cover the messages less than 1,024
+  past the QP's next message whose first PSN lies less than 4,096 past that of
+  the next message. Any other packet past its limit waits with its cells until
+  its message can take a record place or a note, and is then discarded. Its
+  outcome and its message's record are the same either way.
 
 Timers and limits
 -----------------

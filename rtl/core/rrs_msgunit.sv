@@ -1503,7 +1503,9 @@ module rrs_msgunit
   loc_t        a_loc;
   logic [2:0]  a_entry;
   slot_t       a_word;
-  figure_t     a_figure, dw_figure, pw_figure;
+  figure_t     a_figure, dw_figure, pw_figure, note_figure;
+  slot_t       note_word;
+  logic        note_head;
   logic        a_pending;
 
   // shared functions
@@ -2388,16 +2390,22 @@ module rrs_msgunit
     a_loc    = a_pool ? LOC_POOL : LOC_DIRECT;
     a_entry  = (x_op.kind == OP_OUTCOME) ? x_op.mid[2:0] : loc_e;
     a_valid  = a_pool ? blk.wvalid[a_entry] : st.dvalid[a_entry];
-    a_word   = a_valid ? (a_pool ? pw : dw) : '0;
-    a_figure = a_pool ? pw_figure : dw_figure;
+    // a head with a note and no started record completes from the note
+    note_word   = start_record(a_valid ? (a_pool ? pw : dw) : '0, note_first, note_in.length,
+                               11'(note_in.count), 1'b1);
+    note_figure = figure_of(1'b1, note_first, note_word.packets, note_word.outcomes, note_word.received,
+                            x_b, x_b_ok);
+    note_head   = x_op.kind == OP_TRY && note_hit && !(a_valid && (a_pool ? pw.started : dw.started));
+    a_word   = note_head ? note_word : a_valid ? (a_pool ? pw : dw) : '0;
+    a_figure = note_head ? note_figure : a_pool ? pw_figure : dw_figure;
     n_pkts   = a_word.packets;
     end_psn  = a_word.first + psn_t'(n_pkts);
     holes    = n_pkts - a_word.received;
     a_pending = (a_loc == LOC_POOL) ? blk.kept[a_entry] && !blk.present[a_entry]
                                     : st.dkept[a_entry] && !(st.dvalid[a_entry] && a_word.present);
     missing = x_op.known ? x_op.psn : a_word.first;
-    a_started = a_valid && a_figure.started;
-    ready = a_started && a_figure.passed && a_figure.balanced && !a_pending && !note_hit;
+    a_started = note_head || (a_valid && a_figure.started);
+    ready = a_started && a_figure.passed && a_figure.balanced && !a_pending;
     status = '0;
     status[CS_HOLES]  = holes != 0;
     status[CS_FAULT]  = (x_op.kind == OP_OUTCOME) ? slot_word.fault : a_word.fault;
@@ -2450,6 +2458,21 @@ module rrs_msgunit
       end
     end
 
+    // the record that a try of a noted head starts is written even when the
+    // head completes at once, because the retire below then frees its slot
+    if (attempt && note_head) begin
+      slot_word  = note_word;
+      slot_write = 1'b1;
+      note_done  = 1'b1;
+      if (a_pool) begin
+        blk_we = 1'b1;
+        blk_n.wvalid[a_entry]  = 1'b1;
+        blk_n.started[a_entry] = 1'b1;
+      end else begin
+        st_n.dvalid[a_entry] = 1'b1;
+      end
+    end
+
     if (attempt) begin
       mark_quiet  = a_started && !a_figure.balanced;
       clear_quiet = !mark_quiet;
@@ -2488,25 +2511,6 @@ module rrs_msgunit
           end
         end else if (x_op.has_missing) begin
           // the answer came back but the head moved on or is not ready
-          mark_try = 1'b1;
-        end
-      end else if (note_hit) begin
-        // the head has a note and no record. the record starts from the
-        // note, and the try that follows completes it
-        slot_word  = start_record(slot_in, note_first, note_in.length, 11'(note_in.count), 1'b1);
-        slot_write = 1'b1;
-        note_done  = 1'b1;
-        if (loc == LOC_POOL) begin
-          blk_we = 1'b1;
-          blk_n.wvalid[loc_e]  = 1'b1;
-          blk_n.started[loc_e] = 1'b1;
-        end else begin
-          st_n.dvalid[loc_e] = 1'b1;
-        end
-        if (x_may_fo && !fo_in_valid) begin
-          fo_in_valid = 1'b1;
-          fo_in.kind  = OP_TRY;
-        end else begin
           mark_try = 1'b1;
         end
       end else begin
