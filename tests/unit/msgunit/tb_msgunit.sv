@@ -453,11 +453,60 @@ module tb_msgunit;
     advance_base(qp);
   endtask
 
+  // wait losses of the qps in age_qps must be freed from their wait limit
+  // to 12 us after it, counted in whole microseconds from the frame stamp
+  bit age_qps [int];
+  int taken_us [int];
+  int age_low, age_high, age_late, age_early;
+
+  always @(posedge clk)
+    for (int b = 0; b < BANKS; b++)
+      if (acc_valid[b] && acc_ready[b])
+        taken_us[int'(acc_pkt[b].pkt)] = int'(now_us);
+
+  task automatic age_clear();
+    age_low = 1 << 30;
+    age_high = -1;
+    age_late = 0;
+    age_early = 0;
+  endtask
+
+  task automatic age_check(int number);
+    pkt_t p;
+    int age;
+    p = table_of[number];
+    age = int'(now_us) - taken_us[number];
+    if (age < age_low) age_low = age;
+    if (age > age_high) age_high = age;
+    if (age > int'(wait_limit) + 12 || age < int'(wait_limit)) begin
+      if (age_late + age_early < 4)
+        $display("  qp %0d msn %0d index %0d freed %0d us after its frame", p.qp, p.msn, p.index, age);
+      if (age < int'(wait_limit))
+        age_early++;
+      else
+        age_late++;
+    end
+  endtask
+
+  task automatic age_report();
+    if (age_high < 0) begin
+      fail("no wait loss of a watched qp freed");
+      return;
+    end
+    $display("  wait losses freed %0d to %0d us after their frames", age_low, age_high);
+    if (age_late != 0)
+      fail($sformatf("%0d wait losses freed later than the wait limit plus 12 us", age_late));
+    if (age_early != 0)
+      fail($sformatf("%0d wait losses freed before the wait limit", age_early));
+  endtask
+
   task automatic close_packet(int number, string how);
     if (!p_open.exists(number) || !p_open[number]) begin
       fail($sformatf("packet %0d %s twice or never sent", number, how));
       return;
     end
+    if (how == "freed" && p_expect[number] == EXP_WAIT && age_qps.exists(int'(table_of[number].qp)))
+      age_check(number);
     p_open[number] = 1'b0;
     open_count--;
     free_numbers.push_back(number);
@@ -2056,6 +2105,495 @@ module tb_msgunit;
     wait_cases_done = 1'b1;
   end
 
+  // cycle of the last write of enable 1 per qp, as the unit samples it
+  int enabled_at [int];
+
+  always @(posedge clk)
+    if (rb_req && rb_we && rb_addr[15:13] == 3'b100 && rb_addr[4:0] == 5'd0 && rb_wdata[0])
+      enabled_at[int'(rb_addr[12:5])] = cycle;
+
+  // note window cases. each one fills the pool from an idle qp, so that an
+  // expired packet outside the direct slots of its qp finds no record
+  // location and must take a note
+
+  task automatic define_run(int qp, int first_msn, int count, int psn, int length, output int after);
+    for (int m = 0; m < count; m++) begin
+      define_message(qp, (first_msn + m) & 16'hffff, psn, length);
+      psn += packets_in(length);
+    end
+    after = psn;
+  endtask
+
+  task automatic fill_pool(int qp, output int free_before);
+    int rd, count, psn;
+    reg_read(R_POOL_FREE, free_before);
+    count = DESC_SLOTS + free_before;
+    qp_setup(qp, 24'h400000 + qp * 4096, 0, 10, 14, 100);
+    for (int m = 0; m < count; m++)
+      post(qp, m, 32'h4000_0000 + qp * 32'h10_0000 + m * 32'h1000, 4096);
+    define_run(qp, 0, count, 24'h400000 + qp * 4096, 64, psn);
+    producer(qp, count);
+    wait_us(20);
+    reg_read(R_POOL_FREE, rd);
+    if (rd != 0)
+      fail($sformatf("%0d pool entries free after qp %0d posted %0d descriptors", rd, qp, count));
+  endtask
+
+  // an enable frees every descriptor of the qp, and start_msn leaves
+  // nothing posted
+  task automatic release_pool(int qp);
+    reg_write(qreg(qp, 0), 0);
+    reg_write(qreg(qp, 2), q_start_msn[qp]);
+    reg_write(qreg(qp, 0), 1);
+    wait_us(2);
+    reg_write(qreg(qp, 0), 0);
+  endtask
+
+  task automatic check_drained(int free_before);
+    int rd;
+    reg_read(R_POOL_FREE, rd);
+    if (rd != free_before)
+      fail($sformatf("%0d pool entries free after the drain, %0d before", rd, free_before));
+    if (dut.parked_now != 0)
+      fail($sformatf("%0d packets parked after the drain", dut.parked_now));
+  endtask
+
+  task automatic qp_forget(int qp);
+    int keys [$];
+    longint psns [$];
+    foreach (m_first[key])
+      if ((key >> 16) == qp)
+        keys.push_back(key);
+    foreach (keys[i]) begin
+      m_known.delete(keys[i]);
+      m_first.delete(keys[i]);
+      m_n.delete(keys[i]);
+      m_length.delete(keys[i]);
+      m_received.delete(keys[i]);
+      m_discarded.delete(keys[i]);
+      m_fault.delete(keys[i]);
+      m_data.delete(keys[i]);
+      m_wait.delete(keys[i]);
+      m_lenerr.delete(keys[i]);
+      m_mid.delete(keys[i]);
+    end
+    foreach (got[key])
+      if ((key >> 24) == longint'(qp))
+        psns.push_back(key);
+    foreach (lost[key])
+      if ((key >> 24) == longint'(qp))
+        psns.push_back(key);
+    foreach (psns[i]) begin
+      got.delete(psns[i]);
+      lost.delete(psns[i]);
+    end
+    records.delete(qp);
+  endtask
+
+  function automatic int open_of_msn(int qp, int msn);
+    int count;
+    count = 0;
+    foreach (p_open[n])
+      if (p_open[n] && table_of[n].qp == qp_t'(qp) && table_of[n].msn == msn_t'(msn))
+        count++;
+    return count;
+  endfunction
+
+  function automatic int records_of(int qp);
+    return records.exists(qp) ? records[qp].size() : 0;
+  endfunction
+
+  task automatic wait_records(int qp, int count, int limit_us);
+    int waited;
+    waited = 0;
+    while (records_of(qp) < count && waited < limit_us) begin
+      wait_us(1);
+      waited++;
+    end
+    if (records_of(qp) < count)
+      fail($sformatf("qp %0d wrote %0d records in %0d us, expected %0d", qp, records_of(qp), limit_us, count));
+  endtask
+
+  // the head of qp 243 waits behind eight messages that the tracker has not
+  // declared lost yet, and an idle qp holds the pool. every one of 640
+  // one-packet messages is then noted when its packet expires, more than
+  // the cells could hold, and each packet must still leave at its limit
+  task automatic case_many_notes();
+    int qps [$], rd, losses_before, free_before, count, psn, peak;
+    bit stuck;
+    start_case("many_notes");
+    count = 640;
+    reg_read(R_WAIT, losses_before);
+    fill_pool(208, free_before);
+    qp_setup(243, 200000, 0, 10, 14, 100);
+    define_run(243, 0, 8 + count, 200000, 64, psn);
+    age_clear();
+    age_qps[243] = 1'b1;
+    wait_us(2);
+
+    // a send that finds no cell within the limit plus the sweep gives up
+    stuck = 1'b0;
+    peak = 0;
+    for (int m = 8; m < 8 + count && !stuck; m++) begin
+      int waited;
+      waited = 0;
+      while (free_numbers.size() == 0 && waited < (int'(wait_limit) + 12) * 50) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (free_numbers.size() == 0) begin
+        fail($sformatf("no cell free for %0d us before msn %0d, %0d packets open", int'(wait_limit) + 12,
+                       m, open_of(243)));
+        stuck = 1'b1;
+      end else begin
+        send(243, m, 0, EXP_WAIT);
+        if (open_of(243) > peak)
+          peak = open_of(243);
+        repeat (10) @(posedge clk);
+      end
+    end
+    wait_us(int'(wait_limit) + 14);
+    $display("  at most %0d of the qp's packets open at once", peak);
+    if (open_of(243) != 0 || dut.parked_now != 0)
+      fail($sformatf("%0d packets open and %0d parked at the wait limit plus 14 us after the last frame",
+                     open_of(243), dut.parked_now));
+    if (records_of(243) != 0)
+      fail($sformatf("%0d records written while the head waits", records_of(243)));
+    reg_read(R_WAIT, rd);
+    if (rd - losses_before != count)
+      fail($sformatf("%0d wait losses counted before the head moves, expected %0d", rd - losses_before, count));
+
+    declare_lost(243, 200000, 8);
+    qps = '{243};
+    settle(qps, 400000);
+    age_report();
+    reg_read(R_WAIT, rd);
+    if (rd - losses_before != count)
+      fail($sformatf("%0d wait losses counted, expected %0d", rd - losses_before, count));
+    release_pool(208);
+    check_drained(free_before);
+    age_qps.delete(243);
+    reg_write(qreg(243, 0), 0);
+    end_case("many_notes");
+  endtask
+
+  // qps 244 and 245 both expire packets without a record location. 244
+  // takes the window first, so the packets of 245 park again with their
+  // cells until the notes of 244 are taken in at its completions
+  task automatic case_window_owned();
+    int qps [$], rd, losses_before, free_before, count, psn, owner_done, last_freed;
+    start_case("window_owned");
+    count = 24;
+    reg_read(R_WAIT, losses_before);
+    fill_pool(209, free_before);
+    qp_setup(244, 210000, 0, 10, 14, 100);
+    qp_setup(245, 220000, 0, 10, 14, 100);
+    define_run(244, 0, 8 + count, 210000, 300, psn);
+    define_run(245, 0, 8 + count, 220000, 300, psn);
+    age_clear();
+    age_qps[244] = 1'b1;
+    wait_us(2);
+
+    // 245 expires 20 us after 244, more than one sweep
+    for (int m = 8; m < 8 + count; m++) begin
+      send(244, m, 0, EXP_WAIT);
+      repeat (10) @(posedge clk);
+    end
+    wait_us(20);
+    for (int m = 8; m < 8 + count; m++) begin
+      send(245, m, 0, EXP_WAIT);
+      repeat (10) @(posedge clk);
+    end
+    wait_us(int'(wait_limit) + 14);
+    if (open_of(244) != 0)
+      fail($sformatf("qp 244 has %0d packets open at the wait limit plus 14 us", open_of(244)));
+    if (open_of(245) != count)
+      fail($sformatf("qp 245 freed %0d packets while qp 244 owned the window", count - open_of(245)));
+    reg_read(R_WAIT, rd);
+    if (rd - losses_before != count)
+      fail($sformatf("%0d wait losses counted while qp 244 owns the window, expected %0d",
+                     rd - losses_before, count));
+    wait_us(20);
+    if (open_of(245) != count)
+      fail($sformatf("qp 245 freed %0d packets while qp 244 owned the window", count - open_of(245)));
+
+    // the head of 244 moves and its last note is taken in with its last record
+    declare_lost(244, 210000, 8);
+    wait_records(244, 8 + count, 200);
+    owner_done = record_cycle.exists(mkey(244, 8 + count - 1)) ? record_cycle[mkey(244, 8 + count - 1)] : cycle;
+    repeat (100 * 50) begin
+      if (open_of(245) == 0)
+        break;
+      @(posedge clk);
+    end
+    last_freed = cycle;
+    if (open_of(245) != 0)
+      fail($sformatf("qp 245 has %0d packets open 100 us after the last record of qp 244", open_of(245)));
+    else if (last_freed - owner_done > 12 * 50)
+      fail($sformatf("the packets of qp 245 left %0.2f us after the last record of qp 244, over 12 us",
+                     real'(last_freed - owner_done) / 50.0));
+    else
+      $display("  qp 245 packets freed by %0.2f us after the last record of qp 244",
+               real'(last_freed - owner_done) / 50.0);
+    if (records_of(245) != 0)
+      fail($sformatf("qp 245 wrote %0d records while its head waits", records_of(245)));
+
+    declare_lost(245, 220000, 8);
+    qps = '{244, 245};
+    settle(qps, 200000);
+    age_report();
+    reg_read(R_WAIT, rd);
+    if (rd - losses_before != 2 * count)
+      fail($sformatf("%0d wait losses counted, expected %0d", rd - losses_before, 2 * count));
+    release_pool(209);
+    check_drained(free_before);
+    age_qps.delete(244);
+    foreach (qps[i])
+      reg_write(qreg(qps[i], 0), 0);
+    end_case("window_owned");
+  endtask
+
+  // msn 8 of qp 246 has ten packets and no record location. seven of them
+  // are noted and freed, the other three park again, and the record counts
+  // all ten as discarded once the head reaches it
+  task automatic case_note_count();
+    int qps [$], rd, losses_before, free_before, psn;
+    start_case("note_count");
+    reg_read(R_WAIT, losses_before);
+    fill_pool(210, free_before);
+    qp_setup(246, 230000, 0, 10, 14, 100);
+    define_run(246, 0, 8, 230000, 100, psn);
+    define_message(246, 8, psn, 10 * 1024 - 100);
+    define_message(246, 9, psn + 10, 3000);
+    wait_us(2);
+    for (int k = 0; k < 10; k++) begin
+      send(246, 8, k, EXP_WAIT);
+      repeat (10) @(posedge clk);
+    end
+    for (int k = 0; k < 3; k++) begin
+      send(246, 9, k, EXP_WAIT);
+      repeat (10) @(posedge clk);
+    end
+    wait_us(int'(wait_limit) + 14);
+    if (open_of_msn(246, 8) != 3 || open_of_msn(246, 9) != 0)
+      fail($sformatf("%0d packets of msn 8 and %0d of msn 9 open past the limit, expected 3 and 0",
+                     open_of_msn(246, 8), open_of_msn(246, 9)));
+    reg_read(R_WAIT, rd);
+    if (rd - losses_before != 10)
+      fail($sformatf("%0d wait losses counted with seven packets of msn 8 noted, expected 10",
+                     rd - losses_before));
+    wait_us(30);
+    if (open_of_msn(246, 8) != 3)
+      fail($sformatf("%0d packets of msn 8 open 30 us later, expected 3", open_of_msn(246, 8)));
+
+    declare_lost(246, 230000, 8);
+    qps = '{246};
+    settle(qps, 100000);
+    reg_read(R_WAIT, rd);
+    if (rd - losses_before != 13)
+      fail($sformatf("%0d wait losses counted, expected 13", rd - losses_before));
+    release_pool(210);
+    check_drained(free_before);
+    reg_write(qreg(246, 0), 0);
+    end_case("note_count");
+  endtask
+
+  // a noted message gets a record location with its descriptor, and its
+  // last packet starts the record and takes the note in. on qp 247 msn 8
+  // enters the direct slots while msn 7 waits on a hole; on qp 248 msn 20
+  // gets a pool entry once the idle qp frees two blocks
+  task automatic case_note_taken_in();
+    int qps [$], rd, losses_before, free_before, psn, hole;
+    start_case("note_taken_in");
+    reg_read(R_WAIT, losses_before);
+    fill_pool(211, free_before);
+
+    qp_setup(247, 240000, 0, 10, 14, 100);
+    define_run(247, 0, 7, 240000, 100, psn);
+    define_message(247, 7, psn, 1500);
+    hole = psn + 1;
+    define_message(247, 8, psn + 2, 2500);
+    for (int m = 0; m < 9; m++)
+      post(247, m, 32'h3000_0000 + m * 32'h1000, 4096);
+    wait_us(2);
+    send(247, 8, 0, EXP_WAIT);
+    send(247, 8, 1, EXP_WAIT);
+    wait_us(int'(wait_limit) + 14);
+    if (open_of(247) != 0)
+      fail($sformatf("%0d packets of qp 247 open at the wait limit plus 14 us", open_of(247)));
+    producer(247, 9);
+    wait_us(5);
+    for (int m = 0; m < 8; m++) begin
+      send(247, m, 0, EXP_PLACED);
+      repeat (10) @(posedge clk);
+    end
+    wait_records(247, 7, 50);
+    wait_us(10);
+    send(247, 8, 2, EXP_PLACED);
+    wait_us(10);
+    if (records_of(247) != 7)
+      fail($sformatf("qp 247 wrote %0d records with msn 7 short of a psn", records_of(247)));
+    declare_lost(247, hole, 1);
+    qps = '{247};
+    settle(qps, 40000);
+
+    qp_setup(248, 250000, 0, 10, 14, 100);
+    define_run(248, 0, 20, 250000, 100, psn);
+    define_message(248, 20, psn, 2500);
+    for (int m = 0; m < 21; m++)
+      post(248, m, 32'h3100_0000 + m * 32'h1000, 4096);
+    wait_us(2);
+    send(248, 20, 0, EXP_WAIT);
+    send(248, 20, 1, EXP_WAIT);
+    wait_us(int'(wait_limit) + 14);
+    if (open_of(248) != 0)
+      fail($sformatf("%0d packets of qp 248 open at the wait limit plus 14 us", open_of(248)));
+    for (int m = 0; m < 24; m++) begin
+      send(211, m, 0, EXP_PLACED);
+      repeat (10) @(posedge clk);
+    end
+    wait_records(211, 24, 50);
+    wait_us(5);
+    reg_read(R_POOL_FREE, rd);
+    if (rd != 16)
+      fail($sformatf("%0d pool entries free after 16 pool messages of the idle qp completed", rd));
+    producer(248, 21);
+    wait_us(10);
+    send(248, 20, 2, EXP_PLACED);
+    wait_us(10);
+    declare_lost(248, 250000, 20);
+    qps = '{211, 247, 248};
+    settle(qps, 40000);
+
+    reg_read(R_WAIT, rd);
+    if (rd - losses_before != 4)
+      fail($sformatf("%0d wait losses counted, expected 4", rd - losses_before));
+    release_pool(211);
+    check_drained(free_before);
+    reg_write(qreg(247, 0), 0);
+    reg_write(qreg(248, 0), 0);
+    end_case("note_taken_in");
+  endtask
+
+  // qp 249 owns the window with twenty notes when it is started afresh.
+  // the expired packets of qp 250 park until the window has been cleared
+  // and then take notes of the same msns, while 249 runs those msns again
+  // with nothing of either qp's notes in its records
+  task automatic case_enable_drops_notes();
+    int qps [$], numbers [$], rd, losses_before, free_before, psn, enable_cycle, first_freed, last_freed;
+    start_case("enable_drops_notes");
+    reg_read(R_WAIT, losses_before);
+    fill_pool(212, free_before);
+    qp_setup(249, 260000, 0, 10, 14, 100);
+    qp_setup(250, 280000, 0, 10, 14, 100);
+    define_run(249, 0, 28, 260000, 100, psn);
+    define_run(250, 0, 28, 280000, 100, psn);
+    age_clear();
+    age_qps[249] = 1'b1;
+    wait_us(2);
+    for (int m = 8; m < 28; m++) begin
+      send(249, m, 0, EXP_WAIT);
+      repeat (10) @(posedge clk);
+    end
+    wait_us(25);
+    for (int m = 8; m < 28; m++) begin
+      send(250, m, 0, EXP_WAIT);
+      numbers.push_back(open_number(250, m));
+      repeat (10) @(posedge clk);
+    end
+    wait_us(int'(wait_limit) + 14);
+    if (open_of(249) != 0)
+      fail($sformatf("qp 249 has %0d packets open at the wait limit plus 14 us", open_of(249)));
+    if (open_of(250) != 20)
+      fail($sformatf("qp 250 freed %0d packets while qp 249 owned the window", 20 - open_of(250)));
+    if (records_of(249) != 0)
+      fail($sformatf("qp 249 wrote %0d records while its head waits", records_of(249)));
+    age_report();
+    age_qps.delete(249);
+
+    // started afresh at the same msns on other psns
+    reg_write(qreg(249, 0), 0);
+    qp_forget(249);
+    qp_setup(249, 270000, 0, 10, 14, 100);
+    enable_cycle = enabled_at[249];
+    define_run(249, 0, 28, 270000, 100, psn);
+    for (int m = 0; m < 28; m++)
+      post(249, m, 32'h3200_0000 + m * 32'h1000, 4096);
+    producer(249, 8);
+    wait_us(5);
+    for (int m = 0; m < 8; m++) begin
+      send(249, m, 0, EXP_PLACED);
+      repeat (10) @(posedge clk);
+    end
+
+    first_freed = -1;
+    repeat (100 * 50) begin
+      int still_open;
+      still_open = 0;
+      foreach (numbers[i])
+        if (p_open[numbers[i]])
+          still_open++;
+      if (still_open < numbers.size() && first_freed < 0)
+        first_freed = cycle;
+      if (still_open == 0)
+        break;
+      @(posedge clk);
+    end
+    last_freed = cycle;
+    if (first_freed < 0 || open_of(250) != 0)
+      fail($sformatf("qp 250 has %0d packets open 100 us after the enable of qp 249", open_of(250)));
+    else begin
+      $display("  qp 250 packets freed %0d to %0d cycles after the enable of qp 249", first_freed - enable_cycle,
+               last_freed - enable_cycle);
+      if (first_freed - enable_cycle < 1024)
+        fail($sformatf("qp 250 took a note %0d cycles after the enable, before the window was cleared",
+                       first_freed - enable_cycle));
+      if (last_freed - enable_cycle > 1024 + 12 * 50)
+        fail("qp 250 packets left more than 12 us after the window was cleared");
+    end
+
+    // msns 8 to 27 of 249 start their records while 250 holds notes of them
+    for (int step = 1; step < 4; step++) begin
+      int last;
+      last = (step == 3) ? 28 : 8 * step + 8;
+      wait_records(249, 8 * step, 50);
+      producer(249, last);
+      wait_us(5);
+      for (int m = 8 * step; m < last; m++) begin
+        send(249, m, 0, EXP_PLACED);
+        repeat (10) @(posedge clk);
+      end
+    end
+    wait_records(249, 28, 50);
+    if (records_of(250) != 0)
+      fail($sformatf("qp 250 wrote %0d records while its head waits", records_of(250)));
+    declare_lost(250, 280000, 8);
+    qps = '{249, 250};
+    settle(qps, 100000);
+    reg_read(R_WAIT, rd);
+    if (rd - losses_before != 40)
+      fail($sformatf("%0d wait losses counted, expected 40", rd - losses_before));
+    release_pool(212);
+    check_drained(free_before);
+    foreach (qps[i])
+      reg_write(qreg(qps[i], 0), 0);
+    end_case("enable_drops_notes");
+  endtask
+
+  // +only=name runs that note case alone after reset
+  string only_case = "";
+  bit note_cases_go, note_cases_done;
+
+  initial begin
+    wait (note_cases_go);
+    if (only_case == "" || only_case == "many_notes") case_many_notes();
+    if (only_case == "" || only_case == "window_owned") case_window_owned();
+    if (only_case == "" || only_case == "note_count") case_note_count();
+    if (only_case == "" || only_case == "note_taken_in") case_note_taken_in();
+    if (only_case == "" || only_case == "enable_drops_notes") case_enable_drops_notes();
+    note_cases_done = 1'b1;
+  end
+
   // +debug lists every operation the unit executes
   bit debug;
   always @(posedge clk)
@@ -2076,6 +2614,18 @@ module tb_msgunit;
     repeat (5) @(posedge clk);
     for (int d = 0; d < 16; d++)
       set_pd(d, (32'h0040000 + d * 32'h4000) & 32'h7ffc000);
+
+    if ($value$plusargs("only=%s", only_case)) begin
+      // the ring that ring_full leaves, so that no record waits for space
+      reg_write(R_CQ_BASE, 32'h0800000);
+      reg_write(R_CQ_LOG2, 20);
+      ring_base_addr = 32'h0800000;
+      ring_log2 = 20;
+      note_cases_go = 1'b1;
+      wait (note_cases_done);
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
 
     case_registers();
     case_ring_full();
@@ -2104,6 +2654,8 @@ module tb_msgunit;
     wait (late_done);
     wait_cases_go = 1'b1;
     wait (wait_cases_done);
+    note_cases_go = 1'b1;
+    wait (note_cases_done);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
