@@ -435,26 +435,28 @@ the README's known-issues list.
        and from about 164 µs every cell is held until the timeout, so every
        port drops every frame of every QP for want of a cell.
      - high
-     - none yet. Reporting such a packet among its message's holes would
-       break the outcome rule for a wait loss, so it was not adopted. The
-       record of every message of the QP's 1,024-PSN window that has a
-       received packet must be kept until the hole times out, up to about
-       1,024 records for one QP of one-packet messages, against the 456
-       that its slots and the pool hold. A compact record of about 70 bits
-       (msn, first PSN, length and count) for the 570 or so that do not fit
-       needs about three 18 Kbit block RAMs, and the device has one spare.
-     - rate case rate_lost_frame, which fails in both builds and is listed
-       as a known miss (runs/rates-6.md, runs/rates-7.md)
+     - Reporting such a packet among its message's holes would break the
+       outcome rule for a wait loss, so it was not adopted. The eight notes
+       give way to a note window of 1,024 words of 36 bits (count, low 12
+       bits of the first PSN, message length), indexed by msn and owned by
+       one QP at a time. It takes two block RAMs, one of them freed by
+       threading the loss-run free list of the hole records through their
+       link memory. A try of a noted head completes it from the note.
+       Packets of a second QP, or past the window's reach, still park with
+       their cells (known issue).
+     - rate case rate_lost_frame, which failed in both builds before the
+       mend (runs/rates-6.md, runs/rates-7.md) and passes after it
+       (runs/rates-8.md)
    * - U3
      - A QP with nothing posted and no free pool block: its message 0
        expires and leaves a note, and once the note is written into the
        record nothing tries the head, so the completion waits for the QP's
        next packet.
      - medium
-     - None needed. The operation that writes a note into its record asks
-       for a try of its QP's head, so the head completes. Message 0 itself
-       always has a direct slot, so the case needs a note of a later
-       message that becomes the head after a hole timeout.
+     - None needed. The retire of the message before the head tries the
+       head, and a try of a noted head completes it from its note. Message 0 itself always has a direct slot, so the
+       case needs a note of a later message that becomes the head after a
+       hole timeout.
      - regression case note_head_try, which passes and fails in a copy
        without that try (runs/case-tests-2.md)
    * - U4
@@ -622,3 +624,71 @@ below, each worked by hand.
        and gives the cost of a group requested twice.
      - full-length rate runs (runs/rates-6.md)
 
+
+Review of the note window
+-------------------------
+
+The eight notes were replaced by a note window of 1,024 words owned by one QP
+at a time, so that an expired packet without a record place frees its cells
+(row U2). A reviewer who saw only the requirements and the documents found
+the faults below, each worked by hand. Rows without a fix are in the
+README's known-issues list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix adopted
+     - Test or run
+   * - N1
+     - Port 3 of four QPs at line rate goes down with descriptors posted
+       ahead. Every QP's base stops for about two hole timeouts, the 480
+       record places run out after about 81 µs, and only the QP that owns
+       the window can note. The other three QPs' expired packets keep their
+       cells, which run out at about 233 µs, and frames of every QP are
+       dropped on the live ports until the second timeout.
+     - high
+     - none. At line rate the messages held behind the holes of several QPs
+       (about 1,470 noted messages in this case) exceed the window, and the
+       device has no block RAM left for a larger one. Reporting such
+       packets among their holes, or freeing a resolved message's
+       descriptor for a compact record, would need a decision on the
+       outcome rule.
+     - none
+   * - N2
+     - rate_lost_frame with QP 10's producer 1,000 ahead: QP 10's reach is
+       the whole pool, the reclaim rule takes QP 11's and QP 12's unused
+       entries, and QP 11's packets become wait losses although QP 11 lost
+       nothing. Expired packets of the owner also took free pool blocks
+       ahead of notes.
+     - high
+     - The owner's expired packets take notes ahead of pool entries. The
+       reclaim of entries by a QP held by a hole is unchanged (known issue).
+     - message-unit suite and rate_lost_frame pass with the change
+       (runs/rates-8.md); no case of the reclaim part
+   * - N3
+     - A message of 15 packets beyond its QP's record reach expires: seven
+       packets take the note and eight park again with their cells at the
+       head of the QP list. Ageing takes only the eight at the head, so the
+       later one-packet messages, which could take notes, are never reached
+       and the cells run out before the hole timeout.
+     - high
+     - none yet. Ageing would have to pass a packet that parks again and
+       look further down the list.
+     - unit case note_count shows the seven-packet limit
+   * - N4
+     - The window's 36-bit words have no check bits, so an upset of a count
+       makes a noted message look absent or counts wrong discards, and
+       nothing reports it.
+     - medium
+     - none. The two block RAMs have no room for check bits.
+     - none
+   * - N5
+     - The README's status and known-issues list and the block-RAM table of
+       the rates document still described eight notes.
+     - low
+     - brought up to date
+     - none

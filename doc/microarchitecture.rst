@@ -451,18 +451,20 @@ it up when its last note is taken in. The word of msn m is word m mod 1,024,
 so the window holds the msns from the owner's next message up to 1,023 past
 it. A word holds a count of discarded packets (1 to 7), the low 12 bits of the
 message's first PSN and the message length. The first PSN is rebuilt from the
-first PSN of the QP's next message, which lies at most 4,095 below it. A packet
-past its limit therefore takes a note only while no other QP owns the window,
-its msn lies less than 1,024 past next, its message's first PSN less than
-4,096 past that of next, and its message's note counts fewer than seven
-packets. Otherwise it parks again with its cells.
+PSN after the QP's last completed message (the state word's due PSN), which
+lies at most 4,095 below it. A packet past its limit therefore takes a note
+only while no other QP owns the window, its msn lies less than 1,024 past
+next, its message's first PSN less than 4,096 past the due PSN, and its
+message's note counts fewer than seven packets. Otherwise it parks again with
+its cells. A packet of the owner takes a note ahead of a pool entry, so that
+a QP held by a hole does not take pool entries that other QPs need.
 
 A packet that starts its message's record takes in the message's note, adding
 its count to the received, outcome and discarded counts and setting the wait
 loss, so a started record and a note of one message never meet. A try of the
-head that finds no started record but a note sends a note operation, which
-starts the head's record from the note in its direct slot or pool entry and
-asks for a try. A lost search counts a noted message as received, and no noted
+head that finds no started record but a note starts the head's record from
+the note in its direct slot or pool entry and completes the head at once when
+it can, so a backlog of noted messages drains at one try each. A lost search counts a noted message as received, and no noted
 message is declared lost. An enable of the owner drops its notes, and the
 window is then cleared word by word for 1,024 cycles before it can be owned
 again, as it is after a reset.

@@ -350,14 +350,16 @@ Block RAM
    Packet table                       8       576 x 137
    Tracker bitmaps                    32      per bank 1,024 x 137 (16 words per QP)
    Tracker state                      16      per bank 64 x 137
-   Message unit                       29      direct slots 2,048 x 137 (16), pool
+   Message unit                       31      direct slots 2,048 x 137 (16), pool
                                               448 x 137 (4), QP state and settings
                                               512 x 137 (4), wait lists (3), base
-                                              copy and scheduler shadow (2)
+                                              copy and scheduler shadow (2), note
+                                              window 1,024 x 36 (2)
    Translation cache                  11      set words 256 x 209 (6), packet
                                               records 576 x 54 (3), two link
                                               memories 1,024 x 16 (2)
-   Hole lists                         4       per-bank lists of lost runs
+   Hole lists                         3       lists of lost runs, with the free runs
+                                              linked through the run links
    Host-write channel                 8       burst entries (4), retires (1), request
                                               log 512 x 67 (2), translation positions
                                               2,048 x 9 (1)
@@ -368,12 +370,12 @@ Block RAM
    Speed bridges                      12      per port: receive 2, transmit 1
    Host emulator                      4       request queues and delay line
    Trace window                       4       512 x 144
-   Total                              207     of 208
+   Total                              208     of 208
    ================================== ======= ========================================
 
 The plan derived 192. The message unit keeps each message record in the slot
 of its descriptor, so its slots take 128-bit words and it also holds QP state
-and wait lists, 29 EBRs against 11. The translation cache keeps its own packet
+and wait lists and the note window, 31 EBRs against 11. The translation cache keeps its own packet
 records and wait links, 11 against 6. The request log that replays descriptor
 and translation requests after a clk_tx reset takes 3. The trace window was
 halved to 512 records to make room, and the message unit's request table moved
@@ -407,7 +409,7 @@ Logic
 
 The device has 83,640 LUTs and 208 EBRs. The 2 MiB-page change may grow the
 translation cache by 420 LUTs, to 4,620. The EBR column is the estimate of the
-requirements. The design as built takes 207, as listed under Block RAM.
+requirements. The design as built takes all 208, as listed under Block RAM.
 
 Pins and banks
 --------------

@@ -432,13 +432,18 @@ must agree.
   fields saturate at 65,535.
 * A descriptor stays on chip from its request until its message completes.
 * A packet past its wait limit is discarded and frees its cells at once when
-  its message has a descriptor slot or pool entry for its record or can take
-  a note. A note keeps the wait losses of one message, up to seven, and the
-  notes belong to one QP at a time. They cover the messages less than 1,024
-  past the QP's next message whose first PSN lies less than 4,096 past that of
-  the next message. Any other packet past its limit waits with its cells until
-  its message can take a record place or a note, and is then discarded. Its
-  outcome and its message's record are the same either way.
+  its message has a record place or the packet can take a note. The record
+  place is the message's descriptor slot, which every message less than eight
+  past next_msn has, or a pool entry. Notes keep the wait losses of messages
+  without a record place, up to seven packets a message. They belong to one
+  QP at a time, from its first note until its last note is taken into a
+  record or the QP is enabled again, and they cover the messages less than
+  1,024 past next_msn whose first PSN lies less than 4,096 past the end of
+  the QP's last completed message. A QP that holds the notes notes its
+  expired packets before it takes pool entries for them. Any other packet
+  past its limit waits with its cells until its message has a record place
+  or the packet can take a note, and is then discarded. Its outcome and its
+  message's record are the same either way.
 
 Timers and limits
 -----------------

@@ -1522,7 +1522,7 @@ module rrs_msgunit
   logic [2:0]  loc_e;
   logic        in_window, pool_match, pool_ok, block_exists, claim, claim_fresh, claim_shut;
   msn_t        note_key;
-  logic        note_mine, note_near, note_hit, note_room;
+  logic        note_mine, note_near, note_hit, note_room, note_first_choice;
   note_t       note_in;
   psn_t        note_first, scan_first, note_offset;
   logic [11:0] note_ahead;
@@ -1734,23 +1734,6 @@ module rrs_msgunit
     block_exists = x_bhit && blk.alloc && blk.owner == x_op.qp && blk.group == loc_msn[15:3];
     pool_match   = block_exists && (blk.kept[loc_e] || blk.wvalid[loc_e]);
 
-    // a packet of a message without a slot that ageing or a walk hands back
-    // expired, or that a floor walk hands back, takes a pool entry for its
-    // record alone, in the block of its group or in a free block. its msn
-    // must lie where the blocks of the qp can lie, so that the low group
-    // bits still name one block
-    claim_fresh = !x_bhit && !blk.alloc;
-    claim = x_op.kind == OP_PACKET && x_op.claim && !x_op.counted && !pool_match && !in_window
-         && (loc_msn - st.next) < 16'(DESC_SLOTS + DESC_POOL) && (block_exists || claim_fresh);
-    pool_ok = pool_match || claim;
-
-    // no entry can be had: the msn lies too far ahead, another block of the
-    // qp holds its low group bits, or no block is free. a lookup that only
-    // lost its free block to the operation ahead tries again instead
-    claim_shut = (loc_msn - st.next) >= 16'(DESC_SLOTS + DESC_POOL)
-              || (x_bhit && blk.alloc && blk.owner == x_op.qp && blk.group != loc_msn[15:3])
-              || (!x_bhit && !free_found);
-
     // the note of the message that the operation names. a message with a
     // started record has none, so an outcome needs no look
     note_in    = x_n_sel1 ? h1_n_data : x_n_sel2 ? h2_n_data : x_n_sel3 ? h3_n_data : x_nraw;
@@ -1762,6 +1745,36 @@ module rrs_msgunit
                   || x_op.kind == OP_FILL);
     note_ahead = note_in.first - st.due_psn[11:0];
     note_first = st.due_psn + psn_t'(note_ahead);
+
+    // a replayed packet past its limit is lost even if its descriptor
+    // has just arrived. one that can take a note of a window that its qp
+    // owns already takes it ahead of a pool entry, which other qps may need
+    pk_first    = x_op.pkt.psn - psn_t'(x_op.pkt.index);
+    pk_length   = x_op.pkt.length;
+    pk_age      = now_us - x_op.t0;
+    pk_expire   = x_op.expire || (x_op.waited && pk_age >= {9'd0, wait_limit});
+    note_offset = pk_first - st.due_psn;
+    note_room   = !note_sweeping && (note_mine || !note_owned) && note_near
+               && note_offset < psn_t'(NOTE_SPAN) && !(note_hit && note_in.count == '1);
+    note_first_choice = pk_expire && note_mine && note_room;
+
+    // a packet of a message without a slot that ageing or a walk hands back
+    // expired, or that a floor walk hands back, takes a pool entry for its
+    // record alone, in the block of its group or in a free block. its msn
+    // must lie where the blocks of the qp can lie, so that the low group
+    // bits still name one block
+    claim_fresh = !x_bhit && !blk.alloc;
+    claim = x_op.kind == OP_PACKET && x_op.claim && !x_op.counted && !pool_match && !in_window
+         && (loc_msn - st.next) < 16'(DESC_SLOTS + DESC_POOL) && (block_exists || claim_fresh)
+         && !note_first_choice;
+    pool_ok = pool_match || claim;
+
+    // no entry can be had: the msn lies too far ahead, another block of the
+    // qp holds its low group bits, or no block is free. a lookup that only
+    // lost its free block to the operation ahead tries again instead
+    claim_shut = (loc_msn - st.next) >= 16'(DESC_SLOTS + DESC_POOL)
+              || (x_bhit && blk.alloc && blk.owner == x_op.qp && blk.group != loc_msn[15:3])
+              || (!x_bhit && !free_found);
 
     if (pool_ok)
       loc = LOC_POOL;
@@ -1796,7 +1809,6 @@ module rrs_msgunit
     received_next  = sat_inc(slot_in.started ? slot_in.received : note_seed);
     outcomes_next  = sat_inc(slot_in.started ? slot_in.outcomes : note_seed);
     discarded_next = sat_inc(slot_in.started ? slot_in.discarded : note_seed);
-    pk_first = '0;
     ls_gap   = x_op.psn - st.due_psn;
     ls_holes = (x_op.single && !ls_gap[23]) ? sat16(ls_gap) : 16'd0;
     pk_u_old = '0;
@@ -1811,7 +1823,6 @@ module rrs_msgunit
     fl_done  = 1'b0;
     owe_xpf  = 1'b0;
     pk_advance = 1'b0;
-    pk_expire = 1'b0;
     pk_dropped = 1'b0;
     note_write = 1'b0;
     note_done  = 1'b0;
@@ -1824,7 +1835,6 @@ module rrs_msgunit
     fl_ok = 1'b0;
     rg_we = 1'b0;
     rg_locked = 1'b0;
-    pk_age = '0;
     out_entry = '0;
     fl_entry = '0;
     fe_posted = '0;
@@ -1864,15 +1874,6 @@ module rrs_msgunit
     case (x_op.kind)
 
       OP_PACKET: begin
-        pk_first  = x_op.pkt.psn - psn_t'(x_op.pkt.index);
-        pk_length = x_op.pkt.length;
-        // a replayed packet past its limit is lost even if its descriptor
-        // has just arrived
-        pk_age    = now_us - x_op.t0;
-        pk_expire = x_op.expire || (x_op.waited && pk_age >= {9'd0, wait_limit});
-        note_offset = pk_first - st.due_psn;
-        note_room   = !note_sweeping && (note_mine || !note_owned) && note_near
-                   && note_offset < psn_t'(NOTE_SPAN) && !(note_hit && note_in.count == '1);
         if (!msn_ge(loc_msn, st.next)) begin
           // a message that has completed already cannot take packets
           fr_in_valid = 1'b1;
@@ -1941,7 +1942,7 @@ module rrs_msgunit
         end else if (pk_expire && x_op.counted) begin
           // its record is gone, so only the cells are returned
           fr_in_valid = 1'b1;
-        end else if (pk_expire && x_op.claim && claim_shut && note_room) begin
+        end else if (pk_expire && x_op.claim && (claim_shut || note_first_choice) && note_room) begin
           // an expired packet that can take no pool entry leaves a note and
           // frees its cells, so that an overload cannot hold them for good.
           // a packet that finds the window owned by another qp parks again
