@@ -594,7 +594,7 @@ figure of the requirements is kept and the difference is shown here.
   (10.8 MB/s). At minimum frames the emulator reads
   5.952 M x (8 + 16) = 142.9 MB/s, and the budget closes only because payload
   falls to 47.6 MB/s.
-* Block RAMs. The requirements estimate 151. The memories as built take 207
+* Block RAMs. The requirements estimate 151. The memories as built take 206
   of the device's 208.
 * Buffer time. The requirements give about 300 µs at full size. The figure is
   576 / 1.808 M = 318.5 µs.

@@ -89,24 +89,12 @@ module rrs_core_holes
     .grant_index (run_pick)
   );
 
-  // free entries: numbered into the pool once after reset, then recycled
+  // free runs form one chain through run_next, linked once after reset
   logic [RUN_BITS:0] init_count;
-  logic              free_push, free_avail, free_pop;
-  run_t              free_in, free_entry;
+  logic              free_avail, free_pop, free_push, free_advance;
+  run_t              free_head, free_tail;
 
   assign init_done = init_count[RUN_BITS];
-
-  rrs_fifo_sync #(.WIDTH(RUN_BITS), .DEPTH(RUNS)) free_entries (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (free_push || !init_done),
-    .in_ready  (),
-    .in_data   (init_done ? free_in : init_count[RUN_BITS-1:0]),
-    .out_valid (free_avail),
-    .out_ready (free_pop),
-    .out_data  (free_entry),
-    .count     ()
-  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -179,23 +167,22 @@ module rrs_core_holes
     list_re    = start_insert || start_clear || start_query;
     list_raddr = start_insert ? run_head[run_pick].qp : start_clear ? clear_qp_held : query_qp_held;
 
-    // the lists start empty; they are cleared while the pool is numbered
+    // the lists start empty; they are cleared while the free chain is linked
     list_we    = !init_done;
     list_waddr = init_done ? op_qp : init_count[$bits(qp_t)-1:0];
     list_wdata = '0;
     data_we    = 1'b0;
-    data_waddr = free_entry;
+    data_waddr = free_head;
     data_wdata = {op_run_first, op_run_count};
     data_re    = 1'b0;
     data_raddr = list_rdata.head;
-    next_we    = 1'b0;
-    next_waddr = list_rdata.tail;
-    next_wdata = free_entry;
+    next_we    = !init_done;
+    next_waddr = init_done ? list_rdata.tail : init_count[RUN_BITS-1:0];
+    next_wdata = init_done ? free_head : init_count[RUN_BITS-1:0] + 1'b1;
     next_re    = 1'b0;
     next_raddr = list_rdata.head;
     free_pop   = 1'b0;
     free_push  = 1'b0;
-    free_in    = cursor;
 
     case (state)
       S_INSERT: begin
@@ -204,16 +191,28 @@ module rrs_core_holes
           free_pop   = 1'b1;
           data_we    = 1'b1;
           next_we    = list_rdata.valid;
+
+          // the successor of the taken run becomes the free head a cycle
+          // later, in the idle cycle that always follows an insert
+          next_re    = 1'b1;
+          next_raddr = free_head;
+
           list_wdata = '{lossy: list_rdata.lossy, valid: 1'b1,
-                         head: list_rdata.valid ? list_rdata.head : free_entry, tail: free_entry};
+                         head: list_rdata.valid ? list_rdata.head : free_head, tail: free_head};
         end else begin
           list_wdata       = list_rdata;
           list_wdata.lossy = 1'b1;
         end
       end
 
+      // both heads link the list behind the free tail, and the walk moves
+      // the tail over the runs it passes. After a query that passes none the
+      // link is never followed.
       S_CLEAR_HEAD: begin
-        next_re = list_rdata.valid;
+        next_re    = list_rdata.valid;
+        next_we    = list_rdata.valid && free_avail;
+        next_waddr = free_tail;
+        next_wdata = list_rdata.head;
         if (!list_rdata.valid)
           list_we = 1'b1;
       end
@@ -226,8 +225,11 @@ module rrs_core_holes
       end
 
       S_QUERY_HEAD: begin
-        data_re = list_rdata.valid;
-        next_re = list_rdata.valid;
+        data_re    = list_rdata.valid;
+        next_re    = list_rdata.valid;
+        next_we    = list_rdata.valid && free_avail;
+        next_waddr = free_tail;
+        next_wdata = list_rdata.head;
       end
 
       S_QUERY_WALK: begin
@@ -311,6 +313,29 @@ module rrs_core_holes
         default:
           state <= S_IDLE;
       endcase
+    end
+  end
+
+  // free chain, empty once its last run is taken
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_head    <= '0;
+      free_tail    <= run_t'(RUNS - 1);
+      free_avail   <= 1'b1;
+      free_advance <= 1'b0;
+    end else begin
+      free_advance <= free_pop;
+      if (free_advance)
+        free_head <= next_rdata;
+      else if ((state == S_CLEAR_HEAD || state == S_QUERY_HEAD) && list_rdata.valid && !free_avail)
+        free_head <= list_rdata.head;
+
+      if (free_push) begin
+        free_tail  <= cursor;
+        free_avail <= 1'b1;
+      end else if (free_pop && free_head == free_tail) begin
+        free_avail <= 1'b0;
+      end
     end
   end
 
