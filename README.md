@@ -57,7 +57,7 @@ Full-size runs are make targets outside CI:
 ## Status
 
 Figures below come from the runs named in runs/, each on the commit that it
-names. The RTL of d8a0244 is that of the commit that carries this text.
+names. The RTL of 153094b is that of the commit that carries this text.
 
 ### Met
 
@@ -72,9 +72,10 @@ names. The RTL of d8a0244 is that of the commit that carries this text.
   cache's set pipeline runs in eight parts, and it found no fault in the
   design as built.
 - Every unit has a unit testbench that runs in both builds and catches faults
-  planted in copies of its RTL. The message-unit suite, 26 cases, passes on
-  seeds 1 to 8 in both builds on the RTL of d8a0244 and catches its planted
-  reference error (runs/msgunit-block-lists.md); its cases parked_at_floor and handed_back_ahead fail on
+  planted in copies of its RTL. The message-unit suite, 31 cases, passes on
+  seeds 1 to 8 in both builds on the message-unit RTL of 153094b and catches
+  its planted reference error (runs/note-window.md); its five note-window
+  cases fail on c1b2299, and its cases parked_at_floor and handed_back_ahead fail on
   planted faults of the lost search and of the hand-back order
   (runs/wait-list-cases.md). Seeds 1 to 20 in both builds and 21 to 60 in
   the behavioral build passed on 6b9ae90 (runs/msgunit-floor.md). The core-level testbench drives the four lanes
@@ -84,8 +85,7 @@ names. The RTL of d8a0244 is that of the commit that carries this text.
   errors, minimum and full-size frames at line rate) and matches the
   reference model. `tests/unit/core/run.sh all` runs its 17 cases in the
   behavioral build and the first two in the ECP5 build and catches a planted
-  expectation error, 20 of 20 on the RTL of d8a0244
-  (runs/msgunit-block-lists.md). A further core-level
+  expectation error, 20 of 20 on 153094b (runs/note-window.md). A further core-level
   case checks every event of the trace document's table at the core's trace
   port (runs/trace-events.md).
 - The top-level testbench drives the pins of rrs_top (RGMII PHY models with
@@ -95,8 +95,8 @@ names. The RTL of d8a0244 is that of the commit that carries this text.
   register reads and writes. Every case watches the SDRAM pad registers, the
   transmit pins, the USB control pins and the Gray pointers and counts of the
   crossings, which may change only at an edge of their own clock. All 58
-  cases pass in the behavioral and in the ECP5 build on the RTL of d8a0244
-  (runs/top-level-all-5.md), among them
+  cases pass in the ECP5 build on 153094b (runs/top-level-all-6.md), and
+  in both builds on the RTL of d8a0244 (runs/top-level-all-5.md), among them
   minimum_frames_tx with a clk_tx reset in mid-traffic (runs/tx-reset-replay.md)
   and 40 regression cases: the register, counter, message-unit and
   translation-cache rules (runs/regression-cases.md, runs/register-cases.md),
@@ -164,7 +164,7 @@ names. The RTL of d8a0244 is that of the commit that carries this text.
   0 failed on the RTL of d8a0244 (runs/netlist-smoke-7.md), on 01e0ba3
   (runs/netlist-smoke-6.md), on 48e0e44 (runs/netlist-smoke-5.md), and earlier on 9c80974,
   188268f and 35be077 (runs/netlist-smoke-4.md).
-- The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
+- The block RAMs fit: 208 of 208 (doc/rates.rst, Block RAM).
 - `.ci/run` with an empty HOME passes in a fresh clone of 75fdaa0, 28 checks
   and no known miss, in 29 minutes; a fresh clone of a51db60 failed two test
   checks that had fallen behind the rate watch and the translation cache's
@@ -216,16 +216,18 @@ and translation-cache mends it packs into 77,629 logic cells (92%) on 0da41cc
 (runs/ci-7.md), and with the 448-entry pool, the host emulator's lead and
 hold and the wait lists' drop into 79,310 (94.8%) on 090e2a2 (runs/ci-8.md),
 and with the block wait lists and credited prefetches into 82,494 (98.6%) on
-d8a0244 (runs/ci-9.md). No routing was tried on any of them.
+d8a0244 (runs/ci-9.md), and with the note window into 82,659 (98.8%) and all
+208 block RAMs on 153094b (runs/note-window.md). No routing was tried on any
+of them.
 
-Minimum frames at line rate are met in every rate case but one, with 2 µs of
-skew on one port, with producer writes after the first frame of a group, and
-beside QPs that keep descriptors posted or translate slowly. The exception is
-rate_lost_frame. An expired packet that finds no pool entry and no free note
-still parks again with its cells, so a lost frame on a QP at line rate holds
-every cell until the hole timeout and frames of other QPs are dropped
-(doc/design_review.rst, U2). Keeping a record for every message of that QP's
-window needs more block RAM than the device has left, and no fix is built.
+Minimum frames at line rate are met in every rate case, with 2 µs of skew on
+one port, with producer writes after the first frame of a group, beside QPs
+that keep descriptors posted or translate slowly, and with a lost frame on a
+QP whose host posts descriptors only as it reads records (rate_lost_frame).
+There the QP's expired packets leave notes and free their cells, and no frame
+of the other QP is dropped. Several QPs that lose frames at line rate at once
+still hold cells, because only one QP at a time can keep notes and the device
+has no block RAM left for more (doc/design_review.rst, N1).
 The message unit misses its timing target by about half.
 
 ### Known issues
@@ -237,7 +239,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | Message unit at 32.99 MHz out of context (seed 1) against 66.7, and 23,042 logic cells (651 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs, on d8a0244 (runs/msgunit-block-lists.md) | missed target | the worst path ends at the pool memory's read enable, 30.31 ns with 24.44 ns of routing; earlier the worst path ran from the replay-queue head through the hazard checks, the twelve-source grant and the block lookup to the same enable; the issue and execute stages each need a second cycle (runs/msgunit-timing.md, runs/msgunit-rate.md); the out-of-context check ran past its 7,200 s limit beside other runs, and the figure is from nextpnr's log |
 | Message unit cases pool_reclaim and ecc depend on issue timing | weakness | an injected error can land on a word that is written again before any read, and the idle QP of pool_reclaim fetches its reclaimed descriptors again as soon as room appears; issue one cycle later made both fail (runs/ooc-msgunit.md) |
 | Message unit block lookup compares six group bits | weakness | it relies on every MSN from next to fetch being kept, which bounds a QP's blocks to 58 consecutive groups with the 448-entry pool; an elaboration check holds the pool to that bound, and only simulation checks watch the bound at run time |
-| The whole image takes 53,204 LUT4, 4,373 carry and 1,442 distributed-RAM cells and 207 block RAMs on f6702ae, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 73,730 logic cells of 83,640 (88.2%), into 79,310 (94.8%) on 090e2a2 (runs/ci-8.md), and into 82,494 (98.6%) on d8a0244 with the block wait lists and credited prefetches (runs/ci-9.md) | missed target | the message unit and tracker banks are over their shares, and the four 256-entry ack queues add about 1,400 cells; each cell of distributed RAM costs about six logic cells (runs/ci-5.md, runs/full-size-4.md); with 56 compares of each block list's owner in place of the per-QP count of d8a0244 the image did not fit (83,824 of 83,640 on e3a442c, runs/ci-9.md); 1,146 logic cells and one block RAM are left |
+| The whole image takes 53,204 LUT4, 4,373 carry and 1,442 distributed-RAM cells and 207 block RAMs on f6702ae, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 73,730 logic cells of 83,640 (88.2%), into 79,310 (94.8%) on 090e2a2 (runs/ci-8.md), and into 82,494 (98.6%) on d8a0244 with the block wait lists and credited prefetches (runs/ci-9.md) | missed target | the message unit and tracker banks are over their shares, and the four 256-entry ack queues add about 1,400 cells; each cell of distributed RAM costs about six logic cells (runs/ci-5.md, runs/full-size-4.md); with 56 compares of each block list's owner in place of the per-QP count of d8a0244 the image did not fit (83,824 of 83,640 on e3a442c, runs/ci-9.md); with the note window it packs into 82,659 (98.8%) and all 208 block RAMs on 153094b, so 981 logic cells and no block RAM are left (runs/note-window.md) |
 | Full-size place and route: placed, not routed, so no routed Fmax, hold figure or bitstream | missed target, three attempts | at 96% (runs/full-size-2.md), at 88.5% (runs/full-size-3.md) and at 83.7% with the block RAMs fixed (runs/full-size-4.md) router2 reaches its lowest overuse by its fourth to sixth iteration and then rises, and router1 stalls; best figure 36,880 overused wires at router2's sixth iteration (run ab2 on 03b58e5, runs/full-size-4.md); the length-2 wires are three quarters full over the whole device; the heap placer with a lower density, placement without timing and router2's alternative weights did not help; clk_core about 27 MHz after placement; the image of f6702ae is 4.5 points fuller and was not placed |
 | Tracker banks at 3,832 logic cells each against 2,400 LUTs | missed target | SECDED on two memories, the 128-bit stage logic and its first-one search, and queues that carry whole packets (runs/ooc-tracker.md) |
 | Port logic 11,232 logic cells for four ports against 11,200 LUTs before the enable copies and the ack-builder cut; placement and host-write channel 5,401 against 4,000; host emulator 4,908 against 3,000 (3,378 before its lead, hold and kept directory entries) | missed target | recorded in the unit run records (runs/area-core-glue.md, runs/ooc-place.md, runs/ooc-proto.md, runs/emulator-rate.md) |
@@ -272,7 +274,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | After an uncorrectable error in the translation-cache set memory, the packets on its lost ways wait until every older fill has returned, and the set sends a bypass request for every miss until then | weakness (design review X3, worked by hand, not run) | one QP at line rate whose buffers share a page can need about 636 cells against 576, and a QP staged 1 ms late can fill the emulator's 384 requests; naming lost pages by set needs a fourth record EBR, and one is left (runs/xcache-sets.md) |
 | The translation-cache packet-record and link memories have no SECDED | weakness | against the rule that every memory has SECDED; the discard pass after a lost set also stops placement from the cache for 576 cycles |
 | The set-pipeline Murphi model is cut into eight parts and leaves out the node engine's cycles, queue room, the recent-prefetch list, single-bit errors and the clear after reset | unchecked | no single run has all three packets with a late packet, a double error and a slow node engine (runs/murphi-sets.md) |
-| Message-unit design review U2: an expired packet without a pool entry takes one of eight notes, and a packet that finds every note taken parks again with its cells | failing test (known misses rates-lost-frame-behav, rates-lost-frame-ecp5), high, no fix yet | in rate_lost_frame QP 10 loses a frame and sends 1,024 PSNs past it; its later packets hold all 576 cells until the hole timeout, QP 11 loses frames for want of a cell on port 3, and QP 11's last messages never complete; keeping a record for every message of one QP's window needs about 1,024 records against the 456 that its slots and the pool reach, and a compact store for the rest needs block RAMs that the device does not have (doc/design_review.rst, U2; runs/rates-7.md) |
+| Several QPs that lose frames at line rate at once (note-window review N1) | weakness, high, no fix | only one QP at a time can hold notes, so the expired packets of the others keep their cells; with port 3 of four line-rate QPs down, worked by hand, the 480 record places run out after about 81 µs and the cells after about 233 µs, and frames of every QP are dropped until the second hole timeout; the messages held behind the holes (about 1,470 in that case) exceed any window that fits the device, whose 208 block RAMs are all in use; reporting such packets among their holes, or a compact record in place of a resolved message's descriptor, would need a decision on the outcome rule (doc/design_review.rst, N1) |
+| A QP held by a hole can take the whole descriptor pool through the reclaim rule (note-window review N2) | weakness, high | worked by hand: rate_lost_frame with QP 10's producer 1,000 ahead takes QP 11's and QP 12's unused entries, and QP 11's packets become wait losses although QP 11 lost nothing; the owner of the note window now notes its expired packets ahead of taking pool entries, but the reclaim rule is unchanged and no case runs it |
+| A message with more than seven expired packets and no record place (note-window review N3) | weakness, high | its eighth and later expired packets park again with their cells at the head of their QP list, where ageing takes them again and looks no further, so the later packets of the QP are not discarded at their limit; worked by hand with a 15-packet message 456 msns past a lost frame; unit case note_count shows the seven-packet limit |
+| The note window has no SECDED (note-window review N4) | weakness | its 36-bit words fill two block RAMs, and an upset of a count makes a noted message look absent or miscounts its discards without a report |
+| No case places a note 1,024 msns or 4,096 PSNs past next, and the window's clearing after a reset is not timed | unchecked | runs/note-window.md |
 | The descriptor pool peaks at 400 of its 448 entries in rate_minimum_frames_posted and 384 in two other rate cases, and is full in rate_slow_qps_posted and rate_unposted_qp | weakness | the rates document derives about 390 for four producer writes that come together; each microsecond that responses come late holds about 6 more entries; in the two full cases the slow QPs' or the posted QPs' descriptors fill it, by design of the case, and the reclaim rule and the wait-loss records keep every packet's outcome (runs/rates-7.md) |
 | The rate runs' completion check counts records against frames by number, which holds only for one-packet messages, and counts a record when the host-write channel takes it | weakness | its 90 µs bound is loose against the 46 to 59 µs of the passing runs (runs/rate-tests.md) |
 | Rate runs leave out trace capture and PC reads, keep the 256-entry ack queues (R1), have no set filled with pending ways (R7), and have skew between ports only as 2 µs on port 3 (rate_one_qp_skewed, rate_path_skew) | unchecked | the SDRAM totals lack trace's 64 MB/s; the senders sit at exactly +100 ppm with no drift in these runs; no run combines skew with producer writes after the first frame |
