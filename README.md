@@ -95,8 +95,8 @@ names. The RTL of 153094b is that of the commit that carries this text.
   register reads and writes. Every case watches the SDRAM pad registers, the
   transmit pins, the USB control pins and the Gray pointers and counts of the
   crossings, which may change only at an edge of their own clock. All 58
-  cases pass in the ECP5 build on 153094b (runs/top-level-all-6.md), and
-  in both builds on the RTL of d8a0244 (runs/top-level-all-5.md), among them
+  cases pass in the behavioral and in the ECP5 build on 153094b
+  (runs/top-level-all-6.md), among them
   minimum_frames_tx with a clk_tx reset in mid-traffic (runs/tx-reset-replay.md)
   and 40 regression cases: the register, counter, message-unit and
   translation-cache rules (runs/regression-cases.md, runs/register-cases.md),
@@ -109,9 +109,8 @@ names. The RTL of 153094b is that of the commit that carries this text.
   register at its reset value after power-on, with and without arbitrary SRAM
   contents, and after a core reset (runs/reset-values.md). CI runs the short
   cases in both builds and the regression cases in the behavioral build.
-- `make rates`: 31 of its 33 checks pass on the RTL of d8a0244
-  (runs/rates-7.md), fourteen cases in both builds and rate_unposted_qp on
-  three more seeds. Minimum frames at line rate (5,952,976 frames/s, back to
+- `make rates`: all 33 checks pass on 153094b (runs/rates-8.md), fifteen
+  cases in both builds and rate_unposted_qp on three more seeds. Minimum frames at line rate (5,952,976 frames/s, back to
   back from +100 ppm senders, every message in its own page) are all placed,
   with every record within 55.10 µs of its frame and at most 313 of 576 cells
   in use: from four QPs with a producer write at the first message of each
@@ -131,8 +130,10 @@ names. The RTL of 153094b is that of the commit that carries this text.
   translation response comes within 1.42 µs of its programmed delay and the
   answers of its kind taken since, and each run fails one that comes before
   it or more than 2 µs after it. The full-size case places 463.12 MB/s with at
-  most 84 cells in use. rate_lost_frame fails in both builds (design review
-  U2, below).
+  most 84 cells in use. In rate_lost_frame one QP loses a frame at line rate
+  while its host posts descriptors only as it reads records; its expired
+  packets leave notes and free their cells, at most 340 of 576 cells are in
+  use and no frame of the other QP is dropped (design review U2).
 - The top-level cases reach 93.6% of the RTL's lines on the RTL of d8a0244,
   against a floor of 90% (runs/coverage-6.md).
 - The four-state Icarus run of the wired top level (`make four-state`) goes
@@ -165,8 +166,9 @@ names. The RTL of 153094b is that of the commit that carries this text.
   (runs/netlist-smoke-6.md), on 48e0e44 (runs/netlist-smoke-5.md), and earlier on 9c80974,
   188268f and 35be077 (runs/netlist-smoke-4.md).
 - The block RAMs fit: 208 of 208 (doc/rates.rst, Block RAM).
-- `.ci/run` with an empty HOME passes in a fresh clone of 75fdaa0, 28 checks
-  and no known miss, in 29 minutes; a fresh clone of a51db60 failed two test
+- `.ci/run` with an empty HOME passes in a fresh clone of 3248e03 (the RTL
+  of 153094b), 28 checks and no known miss, in 30 minutes beside the rate runs
+  (runs/ci-10.md), and in a fresh clone of 75fdaa0 in 29 minutes; a fresh clone of a51db60 failed two test
   checks that had fallen behind the rate watch and the translation cache's
   sweep, mended in 2410612 (runs/ci-9.md). Earlier fresh clones of 090e2a2
   and 79eccab passed in 973 s and about 20 minutes (runs/ci-8.md).
@@ -236,7 +238,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 | Item | Kind | Reason or state |
 |---|---|---|
-| Message unit at 32.99 MHz out of context (seed 1) against 66.7, and 23,042 logic cells (651 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs, on d8a0244 (runs/msgunit-block-lists.md) | missed target | the worst path ends at the pool memory's read enable, 30.31 ns with 24.44 ns of routing; earlier the worst path ran from the replay-queue head through the hazard checks, the twelve-source grant and the block lookup to the same enable; the issue and execute stages each need a second cycle (runs/msgunit-timing.md, runs/msgunit-rate.md); the out-of-context check ran past its 7,200 s limit beside other runs, and the figure is from nextpnr's log |
+| Message unit at 32.99 MHz out of context (seed 1) against 66.7, and 23,042 logic cells (651 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs, on d8a0244 (runs/msgunit-block-lists.md) | missed target | the worst path ends at the pool memory's read enable, 30.31 ns with 24.44 ns of routing; earlier the worst path ran from the replay-queue head through the hazard checks, the twelve-source grant and the block lookup to the same enable; the issue and execute stages each need a second cycle (runs/msgunit-timing.md, runs/msgunit-rate.md); the out-of-context check ran past its 7,200 s limit beside other runs, and the figure is from nextpnr's log; the unit was not timed again after the note window of 153094b |
 | Message unit cases pool_reclaim and ecc depend on issue timing | weakness | an injected error can land on a word that is written again before any read, and the idle QP of pool_reclaim fetches its reclaimed descriptors again as soon as room appears; issue one cycle later made both fail (runs/ooc-msgunit.md) |
 | Message unit block lookup compares six group bits | weakness | it relies on every MSN from next to fetch being kept, which bounds a QP's blocks to 58 consecutive groups with the 448-entry pool; an elaboration check holds the pool to that bound, and only simulation checks watch the bound at run time |
 | The whole image takes 53,204 LUT4, 4,373 carry and 1,442 distributed-RAM cells and 207 block RAMs on f6702ae, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 73,730 logic cells of 83,640 (88.2%), into 79,310 (94.8%) on 090e2a2 (runs/ci-8.md), and into 82,494 (98.6%) on d8a0244 with the block wait lists and credited prefetches (runs/ci-9.md) | missed target | the message unit and tracker banks are over their shares, and the four 256-entry ack queues add about 1,400 cells; each cell of distributed RAM costs about six logic cells (runs/ci-5.md, runs/full-size-4.md); with 56 compares of each block list's owner in place of the per-QP count of d8a0244 the image did not fit (83,824 of 83,640 on e3a442c, runs/ci-9.md); with the note window it packs into 82,659 (98.8%) and all 208 block RAMs on 153094b, so 981 logic cells and no block RAM are left (runs/note-window.md) |
@@ -299,5 +301,5 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | Th and Ta are taken when a tracker bank writes the packet's state, not at the end of its frame | weakness | the lag is the bank's input queue and pipeline, and it was not measured |
 | A packet without a record more than 64 groups ahead of a walk's limit compares as below it | weakness | the link word keeps seven group bits, so such a packet is handed back and parks again, which costs walk steps; no case measures it |
 | The translation-cache hazard trials hold the sweep's pace by force | weakness | the lookups must land on calibrated cycles, so each run keeps the sweep behind (or ahead, with +sweep_ahead) throughout; a change of pace inside a trial is not covered, and the planted faults run only with the sweep behind (runs/ci-9.md) |
-| CI takes 29 minutes against the aim of twenty | missed target | unit-xcache took 1,571 s and synth 855 s in the fresh-clone run of 75fdaa0, against 882 s and 480 s on 090e2a2; the growth was not traced (runs/ci-9.md) |
+| CI takes 29 to 30 minutes against the aim of twenty | missed target | unit-xcache took 1,571 s and synth 855 s in the fresh-clone run of 75fdaa0, against 882 s and 480 s on 090e2a2; the growth was not traced (runs/ci-9.md); 1,587 s and 1,078 s on 3248e03 with the rate runs beside it (runs/ci-10.md) |
 | A fill of a descriptor below u leaves the translation to the packet's own lookup | weakness | the lookup is made when the packet's wait list hands it back, after the fill; only the prefetches of u and u + 1 are owed when the prefetch queue has no room; the delay was not measured |
