@@ -134,13 +134,13 @@ names. The RTL of 153094b is that of the commit that carries this text.
   while its host posts descriptors only as it reads records; its expired
   packets leave notes and free their cells, at most 340 of 576 cells are in
   use and no frame of the other QP is dropped (design review U2).
-- The top-level cases reach 93.6% of the RTL's lines on the RTL of d8a0244,
-  against a floor of 90% (runs/coverage-6.md).
+- The top-level cases reach 93.5% of the RTL's lines on 153094b, against a
+  floor of 90% (runs/coverage-7.md).
 - The four-state Icarus run of the wired top level (`make four-state`) goes
   through reset, SDRAM initialization and a three-frame traffic case, matches
   the model and shows no unknown control output after reset, in both builds,
-  on 3783563, a2b2c1b and 8ac5d7c (runs/four-state-4.md) and on 48e0e44
-  (runs/four-state-5.md).
+  on 3783563, a2b2c1b and 8ac5d7c (runs/four-state-4.md), on 48e0e44
+  (runs/four-state-5.md) and on 153094b (runs/four-state-6.md).
 - Each external interface is built as its timing budget assumes (the RGMII
   receive inputs as the data sheet's GDDRX1_RX.SCLK.Centered interface, with a
   DELAYG in SCLK_CENTERED mode on each, and I/O-cell registers on every USB
