@@ -13,5 +13,4 @@ build, as in runs/four-state-5.md. Both pass:
 
 The behavioral run took 272 s and 51 s, the ECP5 run 467 s and 50 s, beside
 the coverage run. The note window has no reset and is cleared word by word
-after reset. The three frames are all placed, so no note is written, and the
-run shows the window's outputs only after that clearing. The traffic case is still the three frames of one QP.
+after reset. The three frames are placed, so the run writes no note. The traffic case is still the three frames of one QP.
