@@ -97,9 +97,11 @@ every resource fits the device
 | TRELLIS_COMB | 82,494 | 82,644 | 82,659 |
 | TRELLIS_FF | 46,466 | 46,107 | 46,068 |
 
-The hole-list change alone packed into 206 block RAMs and 82,998 logic cells
-on its own branch; the figure of the merged tree is lower, and the difference
-was not traced. `tests/unit/core/run.sh all` on 153094b: 20 passed, 0 failed.
+The hole-list change alone, in the form that was merged, packed into 206
+block RAMs and 82,401 logic cells on its own branch. Logically equivalent
+forms of it packed into 82,615 to 82,998, so whole-image counts move by a few
+hundred cells with the mapping, and the difference from the merged tree was
+not traced. `tests/unit/core/run.sh all` on 153094b: 20 passed, 0 failed.
 
 ## Not run
 
