@@ -1404,6 +1404,13 @@ module rrs_msgunit
   logic        victim_ok;
   block_t      victim_index;
 
+  // blocks of a qp that took a packet or a block in this or the last 8 us
+  // period. a qp held behind a hole waits all the time, so the reclaim
+  // would otherwise take the fetched descriptors of a busy qp in the gaps
+  // between its packets
+  logic [BLOCKS-1:0] block_heard, block_active;
+  logic              heard_phase;
+
   rrs_msgunit_pick #(.N(BLOCKS)) victim_pick (
     .request (victims_s), .start ('0), .found (victim_found), .index (victim_index)
   );
@@ -1436,13 +1443,31 @@ module rrs_msgunit
   always_comb begin
     for (int b = 0; b < BLOCKS; b++) begin
       victims[b]     = block_tags[b].alloc && block_tags[b].newest && !block_tags[b].owner_waiting
-                    && block_tags[b].idle;
+                    && block_tags[b].idle && !block_heard[b] && !block_active[b];
       victims_s[b]   = victims[b] && !owned_by_s[b];
     end
   end
 
   assign s_victim  = victim_index;
   assign victim_ok = x_victim && victims[x_bref] && !(s_valid && s_bhit && s_bref == x_bref);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_heard  <= '0;
+      block_active <= '0;
+      heard_phase  <= 1'b0;
+    end else begin
+      heard_phase <= now_us[3];
+      if (heard_phase != now_us[3]) begin
+        block_active <= block_heard;
+        block_heard  <= '0;
+      end
+      for (int b = 0; b < BLOCKS; b++)
+        if ((x_valid && x_op.kind == OP_PACKET && !x_op.waited && owned_by_x[b])
+            || (blk_we && blk_fresh && blk_index == block_t'(b)))
+          block_heard[b] <= 1'b1;
+    end
+  end
 
   // the owner compare of the lookup travels with the operation. a block
   // that changes hands meanwhile is compared again with its new owner
