@@ -704,35 +704,60 @@ module rrs_msgunit
   endfunction
 
   // an expired packet that finds neither a slot nor a pool entry for its
-  // message leaves a note of its count, first psn and message length in the
-  // note window, and frees its cells. one qp at a time owns the window, which
-  // holds the msns from its next message up to 1,023 past it, one word each.
-  // the first psn is kept as its offset from the first psn of the qp's next
-  // message, which only shrinks while the note waits
-  localparam int NOTE_DEPTH = 1024;
-  localparam int NOTE_BITS  = $clog2(NOTE_DEPTH);
-  localparam int NOTE_SPAN  = 4096;
+  // message leaves a note of its count, first psn and message length in a
+  // note window, and frees its cells. a window belongs to one qp at a time
+  // and holds the msns from its next message up to 1,023 past it, one word
+  // each. the first psn is kept as its offset from the first psn of the
+  // qp's next message, which only shrinks while the note waits
+  localparam int NOTE_DEPTH   = 1024;
+  localparam int NOTE_BITS    = $clog2(NOTE_DEPTH);
+  localparam int NOTE_SPAN    = 4096;
+  localparam int NOTE_WINDOWS = 2;
+  localparam int WIN_BITS     = $clog2(NOTE_WINDOWS);
+
+  typedef logic [WIN_BITS-1:0]           win_t;
+  typedef logic [WIN_BITS+NOTE_BITS-1:0] naddr_t;
 
   typedef struct packed {
-    logic [2:0]  count;
+    logic [10:0] count;
     logic [11:0] first;
     logic [20:0] length;
   } note_t;
 
   logic                 n_re, n_we, h1_n_we, h2_n_we;
-  logic [NOTE_BITS-1:0] n_raddr, n_waddr, i_nkey, s_naddr, h1_n_addr, h2_n_addr;
+  naddr_t               n_raddr, n_waddr, h1_n_addr, h2_n_addr;
+  logic [NOTE_BITS-1:0] i_nkey, s_naddr;
+  win_t                 i_nwin, s_nwin, x_nwin, x_n_win1, x_n_win2, x_n_win3;
   note_t                n_wdata, n_rdata, x_nraw, h1_n_data, h2_n_data, h3_n_data;
   logic                 x_n_sel1, x_n_sel2, x_n_sel3;
 
-  rrs_sram_1r1w #(.WIDTH($bits(note_t)), .DEPTH(NOTE_DEPTH)) note_ram (
+  rrs_sram_1r1w #(.WIDTH($bits(note_t)), .DEPTH(NOTE_WINDOWS * NOTE_DEPTH)) note_ram (
     .clk (clk), .we (h1_n_we), .waddr (h1_n_addr), .wdata (h1_n_data),
     .re (n_re), .raddr (n_raddr), .rdata (n_rdata)
   );
 
-  logic                 note_owned, note_sweeping, note_write, note_done;
-  qp_t                  note_owner;
-  logic [NOTE_BITS:0]   note_live;
-  logic [NOTE_BITS-1:0] note_sweep_at;
+  logic [NOTE_WINDOWS-1:0] note_owned, note_dirty, note_claimable, x_mine;
+  qp_t                     note_owner [NOTE_WINDOWS];
+  logic [NOTE_BITS:0]      note_live [NOTE_WINDOWS];
+  logic                    note_write, note_done, note_sweeping, note_free, sweep_go;
+  win_t                    note_sweep_win, x_win, x_free_win;
+  logic [NOTE_BITS+1:0]    note_sweep_at;
+
+  // a window can be taken once no owner holds it and the sweep has cleared
+  // it. the sweep runs three words past the end, which only clears words 0
+  // to 2 again
+  always_comb
+    for (int w = 0; w < NOTE_WINDOWS; w++)
+      note_claimable[w] = !note_owned[w] && !note_dirty[w];
+
+  function automatic win_t first_window(input logic [NOTE_WINDOWS-1:0] v);
+    win_t r;
+    r = '0;
+    for (int w = NOTE_WINDOWS - 1; w >= 0; w--)
+      if (v[w])
+        r = win_t'(w);
+    return r;
+  endfunction
 
   block_t outcome_block;
   mid_t   outcome_offset;
@@ -1102,15 +1127,30 @@ module rrs_msgunit
                       | (fill_req.block & {6{i_op.kind == OP_FILL}});
   assign p_raddr = {i_pool_block, i_entry};
 
-  // every operation reads the note word of the msn it names. the word
-  // written in this cycle comes from forwarding instead
+  // every operation reads the note word of the msn it names, in the window
+  // of its qp or else in the one that it would take. the word written in
+  // this cycle comes from forwarding instead. a window taken after the read
+  // was empty, so execute then uses only what forwarding brings
+  logic [NOTE_WINDOWS-1:0] i_mine;
+
+  always_comb begin
+    for (int w = 0; w < NOTE_WINDOWS; w++)
+      i_mine[w] = note_owned[w] && note_owner[w] == i_op.qp;
+    i_nwin = first_window(i_mine != '0 ? i_mine : note_claimable);
+  end
+
   assign i_nkey  = (i_op.kind == OP_SCAN) ? i_op.aux[NOTE_BITS-1:0] : i_op.msn[NOTE_BITS-1:0];
-  assign n_re    = i_issue && !(h1_n_we && h1_n_addr == i_nkey);
-  assign n_raddr = i_nkey;
+  assign n_raddr = {i_nwin, i_nkey};
+  assign n_re    = i_issue && !(h1_n_we && h1_n_addr == n_raddr);
 
   always_ff @(posedge clk) begin
     s_naddr <= i_nkey;
+    s_nwin  <= i_nwin;
+    x_nwin  <= s_nwin;
     x_nraw  <= n_rdata;
+    x_n_win1 <= n_waddr[NOTE_BITS +: WIN_BITS];
+    x_n_win2 <= h1_n_addr[NOTE_BITS +: WIN_BITS];
+    x_n_win3 <= h2_n_addr[NOTE_BITS +: WIN_BITS];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1123,9 +1163,9 @@ module rrs_msgunit
     end else begin
       h1_n_we  <= n_we;
       h2_n_we  <= h1_n_we;
-      x_n_sel1 <= n_we && n_waddr == s_naddr;
-      x_n_sel2 <= h1_n_we && h1_n_addr == s_naddr;
-      x_n_sel3 <= h2_n_we && h2_n_addr == s_naddr;
+      x_n_sel1 <= n_we && n_waddr[NOTE_BITS-1:0] == s_naddr;
+      x_n_sel2 <= h1_n_we && h1_n_addr[NOTE_BITS-1:0] == s_naddr;
+      x_n_sel3 <= h2_n_we && h2_n_addr[NOTE_BITS-1:0] == s_naddr;
     end
   end
 
@@ -1761,9 +1801,17 @@ module rrs_msgunit
 
     // the note of the message that the operation names. a message with a
     // started record has none, so an outcome needs no look
-    note_in    = x_n_sel1 ? h1_n_data : x_n_sel2 ? h2_n_data : x_n_sel3 ? h3_n_data : x_nraw;
+    for (int w = 0; w < NOTE_WINDOWS; w++)
+      x_mine[w] = note_owned[w] && note_owner[w] == x_op.qp;
+    note_mine  = x_mine != '0;
+    note_free  = note_claimable != '0;
+    x_free_win = first_window(note_claimable);
+    x_win      = note_mine ? first_window(x_mine) : x_free_win;
+    note_in    = (x_n_sel1 && x_n_win1 == x_win) ? h1_n_data
+               : (x_n_sel2 && x_n_win2 == x_win) ? h2_n_data
+               : (x_n_sel3 && x_n_win3 == x_win) ? h3_n_data
+               : (x_nwin == x_win) ? x_nraw : '0;
     note_key   = loc_msn;
-    note_mine  = note_owned && note_owner == x_op.qp;
     note_near  = (note_key - st.next) < 16'(NOTE_DEPTH);
     note_hit   = note_mine && note_near && note_in.count != '0
               && (x_op.kind == OP_PACKET || x_op.kind == OP_SCAN || x_op.kind == OP_LOST || x_op.kind == OP_TRY
@@ -1779,7 +1827,7 @@ module rrs_msgunit
     pk_age      = now_us - x_op.t0;
     pk_expire   = x_op.expire || (x_op.waited && pk_age >= {9'd0, wait_limit});
     note_offset = pk_first - st.due_psn;
-    note_room   = !note_sweeping && (note_mine || !note_owned) && note_near
+    note_room   = (note_mine || note_free) && note_near
                && note_offset < psn_t'(NOTE_SPAN) && !(note_hit && note_in.count == '1);
     note_first_choice = pk_expire && note_mine && note_room;
 
@@ -2625,11 +2673,12 @@ module rrs_msgunit
     // the note word: a new note or one more packet of it, a note taken in,
     // or a word of the sweep that empties the window after a reset or an
     // enable of its owner
-    n_waddr = note_sweeping ? note_sweep_at : loc_msn[NOTE_BITS-1:0];
-    n_wdata = '0;
-    if (note_write)
-      n_wdata = '{count: (note_mine ? note_in.count : 3'd0) + 3'd1, first: pk_first[11:0], length: pk_length};
-    n_we = note_sweeping || (x_valid && (note_write || note_done));
+    sweep_go = note_sweeping && !(x_valid && (note_write || note_done));
+    n_waddr  = sweep_go ? {note_sweep_win, note_sweep_at[NOTE_BITS-1:0]} : {x_win, loc_msn[NOTE_BITS-1:0]};
+    n_wdata  = '0;
+    if (note_write && !sweep_go)
+      n_wdata = '{count: (note_mine ? note_in.count : 11'd0) + 11'd1, first: pk_first[11:0], length: pk_length};
+    n_we = sweep_go || (x_valid && (note_write || note_done));
 
     // a park lifts the pool bar of its qp
     clear_reclaimed = we_valid && we_data.kind == WE_PARK;
@@ -2669,32 +2718,47 @@ module rrs_msgunit
         xpf_owed[x_op.qp] <= 1'b1;
     end
 
-  // the window goes to the qp of its first note and is given up when its
-  // last note is taken in. an enable of the owner drops its notes, and the
-  // sweep then clears every word before the window can be owned again
+  // a window goes to the qp of a first note while it is free and is given
+  // up when its last note is taken in. an enable of the owner drops its
+  // notes, and the sweep then clears every word before the window can be
+  // owned again. the sweep gives way to the note writes of execute
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      note_owned    <= 1'b0;
-      note_owner    <= '0;
-      note_live     <= '0;
-      note_sweeping <= 1'b1;
-      note_sweep_at <= '0;
-    end else if (note_sweeping) begin
-      note_sweep_at <= note_sweep_at + 1'b1;
-      if (note_sweep_at == '1)
-        note_sweeping <= 1'b0;
-    end else if (x_valid && blk_free_qp && note_mine) begin
-      note_owned    <= 1'b0;
-      note_live     <= '0;
-      note_sweeping <= 1'b1;
-    end else if (x_valid && note_write && !(note_mine && note_in.count != '0)) begin
-      note_owned <= 1'b1;
-      note_owner <= x_op.qp;
-      note_live  <= note_live + 1'b1;
-    end else if (x_valid && note_done) begin
-      note_live <= note_live - 1'b1;
-      if (note_live == (NOTE_BITS+1)'(1))
-        note_owned <= 1'b0;
+      note_owned     <= '0;
+      note_dirty     <= '1;
+      note_sweeping  <= 1'b0;
+      note_sweep_win <= '0;
+      note_sweep_at  <= '0;
+      for (int w = 0; w < NOTE_WINDOWS; w++) begin
+        note_owner[w] <= '0;
+        note_live[w]  <= '0;
+      end
+    end else begin
+      if (!note_sweeping && note_dirty != '0) begin
+        note_sweeping  <= 1'b1;
+        note_sweep_win <= first_window(note_dirty);
+        note_sweep_at  <= '0;
+      end else if (sweep_go) begin
+        note_sweep_at <= note_sweep_at + 1'b1;
+        if (note_sweep_at == (NOTE_BITS+2)'(NOTE_DEPTH + 2)) begin
+          note_sweeping <= 1'b0;
+          note_dirty[note_sweep_win] <= 1'b0;
+        end
+      end
+
+      if (x_valid && blk_free_qp && note_mine) begin
+        note_owned[x_win] <= 1'b0;
+        note_live[x_win]  <= '0;
+        note_dirty[x_win] <= 1'b1;
+      end else if (x_valid && note_write && !(note_mine && note_in.count != '0)) begin
+        note_owned[x_win] <= 1'b1;
+        note_owner[x_win] <= x_op.qp;
+        note_live[x_win]  <= note_live[x_win] + 1'b1;
+      end else if (x_valid && note_done) begin
+        note_live[x_win] <= note_live[x_win] - 1'b1;
+        if (note_live[x_win] == (NOTE_BITS+1)'(1))
+          note_owned[x_win] <= 1'b0;
+      end
     end
   end
 
@@ -3362,7 +3426,7 @@ module rrs_msgunit
     // record and a note of one message never meet
     if (x_valid && note_hit && loc_valid && slot_in.started)
       $error("%m: qp %0d msn %0d has a started record and a note", x_op.qp, loc_msn);
-    if (x_valid && note_done && note_live == '0)
+    if (x_valid && note_done && note_live[x_win] == '0)
       $error("%m: note taken in from an empty window");
   end
 `endif

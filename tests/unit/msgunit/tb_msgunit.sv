@@ -2280,6 +2280,8 @@ module tb_msgunit;
   // qps 244 and 245 both expire packets without a record location. 244
   // takes the window first, so the packets of 245 park again with their
   // cells until the notes of 244 are taken in at its completions
+  // qps 244 and 251 take the two note windows, and qp 245, whose packets
+  // expire 20 us later, waits with its cells until 244 gives its window up
   task automatic case_window_owned();
     int qps [$], rd, losses_before, free_before, count, psn, owner_done, last_freed;
     start_case("window_owned");
@@ -2288,16 +2290,21 @@ module tb_msgunit;
     fill_pool(209, free_before);
     qp_setup(244, 210000, 0, 10, 14, 100);
     qp_setup(245, 220000, 0, 10, 14, 100);
+    qp_setup(251, 290000, 0, 10, 14, 100);
     define_run(244, 0, 8 + count, 210000, 300, psn);
     define_run(245, 0, 8 + count, 220000, 300, psn);
+    define_run(251, 0, 8 + count, 290000, 300, psn);
     age_clear();
     age_qps[244] = 1'b1;
+    age_qps[251] = 1'b1;
     wait_us(2);
 
-    // 245 expires 20 us after 244, more than one sweep
+    // 245 expires 20 us after 244 and 251, more than one sweep
     for (int m = 8; m < 8 + count; m++) begin
       send(244, m, 0, EXP_WAIT);
-      repeat (10) @(posedge clk);
+      repeat (5) @(posedge clk);
+      send(251, m, 0, EXP_WAIT);
+      repeat (5) @(posedge clk);
     end
     wait_us(20);
     for (int m = 8; m < 8 + count; m++) begin
@@ -2305,17 +2312,18 @@ module tb_msgunit;
       repeat (10) @(posedge clk);
     end
     wait_us(int'(wait_limit) + 14);
-    if (open_of(244) != 0)
-      fail($sformatf("qp 244 has %0d packets open at the wait limit plus 14 us", open_of(244)));
+    if (open_of(244) != 0 || open_of(251) != 0)
+      fail($sformatf("qps 244 and 251 have %0d and %0d packets open at the wait limit plus 14 us",
+                     open_of(244), open_of(251)));
     if (open_of(245) != count)
-      fail($sformatf("qp 245 freed %0d packets while qp 244 owned the window", count - open_of(245)));
+      fail($sformatf("qp 245 freed %0d packets while qps 244 and 251 owned the windows", count - open_of(245)));
     reg_read(R_WAIT, rd);
-    if (rd - losses_before != count)
-      fail($sformatf("%0d wait losses counted while qp 244 owns the window, expected %0d",
-                     rd - losses_before, count));
+    if (rd - losses_before != 2 * count)
+      fail($sformatf("%0d wait losses counted while qps 244 and 251 own the windows, expected %0d",
+                     rd - losses_before, 2 * count));
     wait_us(20);
     if (open_of(245) != count)
-      fail($sformatf("qp 245 freed %0d packets while qp 244 owned the window", count - open_of(245)));
+      fail($sformatf("qp 245 freed %0d packets while qps 244 and 251 owned the windows", count - open_of(245)));
 
     // the head of 244 moves and its last note is taken in with its last record
     declare_lost(244, 210000, 8);
@@ -2335,27 +2343,30 @@ module tb_msgunit;
     else
       $display("  qp 245 packets freed by %0.2f us after the last record of qp 244",
                real'(last_freed - owner_done) / 50.0);
-    if (records_of(245) != 0)
-      fail($sformatf("qp 245 wrote %0d records while its head waits", records_of(245)));
+    if (records_of(245) != 0 || records_of(251) != 0)
+      fail($sformatf("qps 245 and 251 wrote %0d and %0d records while their heads wait",
+                     records_of(245), records_of(251)));
 
     declare_lost(245, 220000, 8);
-    qps = '{244, 245};
+    declare_lost(251, 290000, 8);
+    qps = '{244, 245, 251};
     settle(qps, 200000);
     age_report();
     reg_read(R_WAIT, rd);
-    if (rd - losses_before != 2 * count)
-      fail($sformatf("%0d wait losses counted, expected %0d", rd - losses_before, 2 * count));
+    if (rd - losses_before != 3 * count)
+      fail($sformatf("%0d wait losses counted, expected %0d", rd - losses_before, 3 * count));
     release_pool(209);
     check_drained(free_before);
     age_qps.delete(244);
+    age_qps.delete(251);
     foreach (qps[i])
       reg_write(qreg(qps[i], 0), 0);
     end_case("window_owned");
   endtask
 
-  // msn 8 of qp 246 has ten packets and no record location. seven of them
-  // are noted and freed, the other three park again, and the record counts
-  // all ten as discarded once the head reaches it
+  // msn 8 of qp 246 has ten packets and no record location. all ten are
+  // noted and freed at their limit, and the record counts them as discarded
+  // once the head reaches it
   task automatic case_note_count();
     int qps [$], rd, losses_before, free_before, psn;
     start_case("note_count");
@@ -2375,16 +2386,13 @@ module tb_msgunit;
       repeat (10) @(posedge clk);
     end
     wait_us(int'(wait_limit) + 14);
-    if (open_of_msn(246, 8) != 3 || open_of_msn(246, 9) != 0)
-      fail($sformatf("%0d packets of msn 8 and %0d of msn 9 open past the limit, expected 3 and 0",
+    if (open_of_msn(246, 8) != 0 || open_of_msn(246, 9) != 0)
+      fail($sformatf("%0d packets of msn 8 and %0d of msn 9 open past the limit, expected none",
                      open_of_msn(246, 8), open_of_msn(246, 9)));
     reg_read(R_WAIT, rd);
-    if (rd - losses_before != 10)
-      fail($sformatf("%0d wait losses counted with seven packets of msn 8 noted, expected 10",
+    if (rd - losses_before != 13)
+      fail($sformatf("%0d wait losses counted with ten packets of msn 8 noted, expected 13",
                      rd - losses_before));
-    wait_us(30);
-    if (open_of_msn(246, 8) != 3)
-      fail($sformatf("%0d packets of msn 8 open 30 us later, expected 3", open_of_msn(246, 8)));
 
     declare_lost(246, 230000, 8);
     qps = '{246};
@@ -2486,14 +2494,21 @@ module tb_msgunit;
     fill_pool(212, free_before);
     qp_setup(249, 260000, 0, 10, 14, 100);
     qp_setup(250, 280000, 0, 10, 14, 100);
+    qp_setup(252, 300000, 0, 10, 14, 100);
     define_run(249, 0, 28, 260000, 100, psn);
     define_run(250, 0, 28, 280000, 100, psn);
+    define_run(252, 0, 28, 300000, 100, psn);
     age_clear();
     age_qps[249] = 1'b1;
+    age_qps[252] = 1'b1;
     wait_us(2);
+
+    // 249 and 252 take the two windows, so 250 waits for the one of 249
     for (int m = 8; m < 28; m++) begin
       send(249, m, 0, EXP_WAIT);
-      repeat (10) @(posedge clk);
+      repeat (5) @(posedge clk);
+      send(252, m, 0, EXP_WAIT);
+      repeat (5) @(posedge clk);
     end
     wait_us(25);
     for (int m = 8; m < 28; m++) begin
@@ -2502,14 +2517,17 @@ module tb_msgunit;
       repeat (10) @(posedge clk);
     end
     wait_us(int'(wait_limit) + 14);
-    if (open_of(249) != 0)
-      fail($sformatf("qp 249 has %0d packets open at the wait limit plus 14 us", open_of(249)));
+    if (open_of(249) != 0 || open_of(252) != 0)
+      fail($sformatf("qps 249 and 252 have %0d and %0d packets open at the wait limit plus 14 us",
+                     open_of(249), open_of(252)));
     if (open_of(250) != 20)
-      fail($sformatf("qp 250 freed %0d packets while qp 249 owned the window", 20 - open_of(250)));
-    if (records_of(249) != 0)
-      fail($sformatf("qp 249 wrote %0d records while its head waits", records_of(249)));
+      fail($sformatf("qp 250 freed %0d packets while qps 249 and 252 owned the windows", 20 - open_of(250)));
+    if (records_of(249) != 0 || records_of(252) != 0)
+      fail($sformatf("qps 249 and 252 wrote %0d and %0d records while their heads wait",
+                     records_of(249), records_of(252)));
     age_report();
     age_qps.delete(249);
+    age_qps.delete(252);
 
     // started afresh at the same msns on other psns
     reg_write(qreg(249, 0), 0);
@@ -2568,11 +2586,12 @@ module tb_msgunit;
     if (records_of(250) != 0)
       fail($sformatf("qp 250 wrote %0d records while its head waits", records_of(250)));
     declare_lost(250, 280000, 8);
-    qps = '{249, 250};
+    declare_lost(252, 300000, 8);
+    qps = '{249, 250, 252};
     settle(qps, 100000);
     reg_read(R_WAIT, rd);
-    if (rd - losses_before != 40)
-      fail($sformatf("%0d wait losses counted, expected 40", rd - losses_before));
+    if (rd - losses_before != 60)
+      fail($sformatf("%0d wait losses counted, expected 60", rd - losses_before));
     release_pool(212);
     check_drained(free_before);
     foreach (qps[i])
