@@ -194,11 +194,11 @@ is correct, and the reference model either decides the case by keeping events
    Two misses in a full set                   Each sends its own bypass request.
    Wait-limit expiry and the arrival of the   The packet is placed or discarded as a wait
    awaited descriptor or fill                 loss. The order is free.
-   Packets of two QPs past the wait limit     The first to take a note gets the notes for
-   that need notes                            its QP. The other QP's packets wait with
-                                              their cells until the notes are free
-                                              (Specification, Further rules). Which QP
-                                              gets them is free.
+   Packets of three QPs past the wait limit   The first two QPs to take a note get a note
+   that need notes                            window each. The third QP's packets wait with
+                                              their cells until a window is free
+                                              (Specification, Further rules). Which QPs
+                                              get them is free.
    A miss and the read of its set with an     A miss that waits on a pending way of the
    uncorrectable error                        set when the error is read is a wait loss. A
                                               later miss is sent as a bypass request.

@@ -451,19 +451,27 @@ of the QP holds the low group bits of its group, a packet within its limit
 parks again without a record. A packet past its limit then leaves a note and
 is discarded as a wait loss, so that an overload does not hold its cells.
 
-Notes are kept in the note window, a memory of 1,024 words of 36 bits. One QP
-at a time owns it, the QP of the first note taken while it is free, and gives
-it up when its last note is taken in. The word of msn m is word m mod 1,024,
-so the window holds the msns from the owner's next message up to 1,023 past
-it. A word holds a count of discarded packets (1 to 7), the low 12 bits of the
+Notes are kept in two note windows, one memory of 2,048 words of 44 bits.
+Each window belongs to one QP at a time, the QP of the first note taken while
+it is free, and is given up when its last note is taken in. The word of msn m
+in a window is word m mod 1,024, so a window holds the msns from its owner's
+next message up to 1,023 past it. A word holds a count of discarded packets
+(1 to 2,047, while a message has at most 1,024), the low 12 bits of the
 message's first PSN and the message length. The first PSN is rebuilt from the
 PSN after the QP's last completed message (the state word's due PSN), which
 lies at most 4,095 below it. A packet past its limit therefore takes a note
-only while no other QP owns the window, its msn lies less than 1,024 past
-next, its message's first PSN less than 4,096 past the due PSN, and its
-message's note counts fewer than seven packets. Otherwise it parks again with
-its cells. A packet of the owner takes a note ahead of a pool entry, so that
-a QP held by a hole does not take pool entries that other QPs need.
+only while its QP owns a window or one is free, its msn lies less than 1,024
+past next and its message's first PSN less than 4,096 past the due PSN.
+Otherwise it parks again with its cells. A packet of an owner takes a note
+ahead of a pool entry, so that a QP held by a hole does not take pool entries
+that other QPs need.
+
+Every operation reads, at issue, the note word of its msn in the window of
+its QP, or in the window that it would take when its QP owns none. Execute
+uses the read word only if it read the window that it uses, and otherwise
+takes the word as empty, because a window that its QP took in between was
+empty but for the writes that forwarding brings. The three forwarded writes
+carry their window, so only those of the same window are used.
 
 A packet that starts its message's record takes in the message's note, adding
 its count to the received, outcome and discarded counts and setting the wait
@@ -472,8 +480,9 @@ head that finds no started record but a note starts the head's record from
 the note in its direct slot or pool entry and completes the head at once when
 it can, so a backlog of noted messages drains at one try each. A lost search counts a noted message as received, and no noted
 message is declared lost. An enable of the owner drops its notes, and the
-window is then cleared word by word for 1,024 cycles before it can be owned
-again, as it is after a reset.
+window is then cleared word by word before it can be owned again, as both
+are after a reset. The clearing writes one word in every cycle in which
+execute writes no note, so a window takes at least 1,027 cycles.
 
 A packet whose free block was taken by the operation just ahead of it parks
 again and is tried at the next visit. A walk puts the packets that park again ahead of

@@ -439,15 +439,16 @@ must agree.
   its message has a record place or the packet can take a note. The record
   place is the message's descriptor slot, which every message less than eight
   past next_msn has, or a pool entry. Notes keep the wait losses of messages
-  without a record place, up to seven packets a message. They belong to one
-  QP at a time, from its first note until its last note is taken into a
-  record or the QP is enabled again, and they cover the messages less than
-  1,024 past next_msn whose first PSN lies less than 4,096 past the end of
-  the QP's last completed message. A QP that holds the notes notes its
-  expired packets before it takes pool entries for them. Any other packet
-  past its limit waits with its cells until its message has a record place
-  or the packet can take a note, and is then discarded. Its outcome and its
-  message's record are the same either way.
+  without a record place, with every expired packet of a message counted.
+  They are kept in two note windows. A window belongs to one QP at a time,
+  from its first note until its last note is taken into a record or the QP
+  is enabled again, and covers the messages less than 1,024 past next_msn
+  whose first PSN lies less than 4,096 past the end of the QP's last
+  completed message. A QP that holds a window notes its expired packets
+  before it takes pool entries for them. While both windows belong to other
+  QPs, a packet past its limit waits with its cells until its message has a
+  record place or the packet can take a note, and is then discarded. Its
+  outcome and its message's record are the same either way.
 
 Timers and limits
 -----------------
