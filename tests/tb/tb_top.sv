@@ -187,6 +187,24 @@ module tb_top;
         end
     end
 
+`ifndef NETLIST
+    // receive frame buffer, words held at most, and the longest run of
+    // cycles with lane_ready low outside a core reset
+    int buffer_peak = 0;
+    int stall_run = 0, stall_longest = 0;
+
+    always @(posedge dut.clk_core) begin
+      int held;
+      held = int'(dut.g_port[p].bridge_rx.write_pointer - dut.g_port[p].bridge_rx.read_pointer)
+           & ((1 << $bits(dut.g_port[p].bridge_rx.write_pointer)) - 1);
+      if (held > buffer_peak)
+        buffer_peak = held;
+      stall_run = (dut.rst_core_n && !dut.lane_ready[p]) ? stall_run + 1 : 0;
+      if (stall_run > stall_longest)
+        stall_longest = stall_run;
+    end
+`endif
+
     initial begin
       wait (traffic);
       foreach (status_port[i])
@@ -1052,6 +1070,13 @@ module tb_top;
       foreach (frame_port[i]) if (frame_port[i] == p) sent++;
       check(frames_sent[p] == sent, $sformatf("port %0d sent its %0d frames by the end", p, sent));
     end
+`ifndef NETLIST
+    $display("figures: receive frame buffer peak %0d, %0d, %0d and %0d of %0d words", g_port[0].buffer_peak,
+             g_port[1].buffer_peak, g_port[2].buffer_peak, g_port[3].buffer_peak,
+             1 << ($bits(dut.g_port[0].bridge_rx.write_pointer) - 1));
+    $display("figures: lane_ready low for at most %0d, %0d, %0d and %0d cycles", g_port[0].stall_longest,
+             g_port[1].stall_longest, g_port[2].stall_longest, g_port[3].stall_longest);
+`endif
     foreach (follow_qp[i])
       $display("figures: qp %0d producer kept %0d ahead of %0d records in %0d writes, %0d of %0d messages posted",
                follow_qp[i], follow_ahead[i], follow_done[i], follow_writes[i], follow_posted[i], follow_count[i]);
