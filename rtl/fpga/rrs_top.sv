@@ -185,7 +185,7 @@ module rrs_top (
       .frames_gray(port_frames_gray[p])
     );
 
-    rrs_speed_bridge_rx bridge_rx (
+    rrs_speed_bridge_rx #(.DEPTH(512)) bridge_rx (
       .rx_clk(port_rx_clk[p]),
       .rx_rst_n(rst_rx_n[p]),
       .in_valid(mac_valid),

@@ -29,7 +29,7 @@ module ooc_rx_path (
     .out_bytes(word_bytes), .out_bad(word_bad)
   );
 
-  rrs_speed_bridge_rx bridge (
+  rrs_speed_bridge_rx #(.DEPTH(512)) bridge (
     .rx_clk, .rx_rst_n, .in_valid(word_valid), .in_data(word_data), .in_sof(word_sof),
     .in_eof(word_eof), .in_bytes(word_bytes), .in_bad(word_bad),
     .clk, .rst_n, .core_rst_n, .lane_valid, .lane_ready, .lane_data, .lane_sof, .lane_eof,

@@ -148,6 +148,7 @@ faults=(
   "gap-11-bytes|rtl/fpga/rrs_mac_tx.sv|s/step == 4'(GAP - 2)/step == 4'(GAP - 3)/|tb_mac_loop"
   "runt-limit-60|rtl/fpga/rrs_mac_rx.sv|s/MIN_FRAME = 64/MIN_FRAME = 60/|tb_mac_loop"
   "kept-in-core-reset|rtl/fpga/rrs_speed_bridge_rx.sv|s/if (current == KEEP \&\& !core_rst_n)/if (1'b0)/|tb_speed_bridge"
+  "room-for-half-the-buffer|rtl/fpga/rrs_speed_bridge_rx.sv|s/!= pointer_t'(DEPTH);/!= pointer_t'(DEPTH \/ 2);/|tb_speed_bridge"
   "start-gate-removed|rtl/fpga/rrs_speed_bridge_tx.sv|s/(settle == '0 \&\& !tx_busy_seen)/1'b1/|tb_speed_bridge"
   "tx-enable-not-reset|rtl/fpga/rrs_mac_tx.sv|/^      tx_en  *<= 1'b0;$/d|tb_xcheck"
   "frame-count-binary|rtl/fpga/rrs_port_status.sv|s/frames_gray_rx <= (frames + 32'd1) ^ ((frames + 32'd1) >> 1)/frames_gray_rx <= frames + 32'd1/|tb_port_status"

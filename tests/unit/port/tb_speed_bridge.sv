@@ -3,7 +3,8 @@
 module tb_speed_bridge;
 
   logic clk = 1'b0, rx_clk = 1'b0, clk_tx = 1'b0;
-  always #10 clk = ~clk;
+  realtime clk_half = 10ns;
+  always #(clk_half) clk = ~clk;
   always #4.0004 rx_clk = ~rx_clk;
   always #3.9996 clk_tx = ~clk_tx;
 
@@ -26,7 +27,7 @@ module tb_speed_bridge;
   logic [1:0]  lane_bytes;
   logic [31:0] rx_full_drops, rx_reset_drops;
 
-  rrs_speed_bridge_rx bridge_rx (
+  rrs_speed_bridge_rx #(.DEPTH(512)) bridge_rx (
     .rx_clk, .rx_rst_n, .in_valid, .in_data, .in_sof, .in_eof, .in_bytes, .in_bad,
     .clk, .rst_n, .core_rst_n,
     .lane_valid, .lane_ready, .lane_data, .lane_sof, .lane_eof, .lane_bytes, .lane_bad,
@@ -57,6 +58,7 @@ module tb_speed_bridge;
   // source on rx_clk, one word every four cycles like the MAC
   int  rx_queue [$];
   int  rx_cut_at = -1;
+  int  rx_gap = -1;
   bit  rx_busy;
 
   initial begin
@@ -101,7 +103,7 @@ module tb_speed_bridge;
           #1;
         end
         rx_sent.push_back(f);
-        repeat (5 + f.id % 3) @(posedge rx_clk);
+        repeat ((rx_gap >= 0) ? rx_gap : 5 + f.id % 3) @(posedge rx_clk);
         #1;
         rx_busy = 0;
       end
@@ -112,6 +114,18 @@ module tb_speed_bridge;
   int  lane_ready_percent = 100;
   int  lane_word;
   int  lane_id;
+
+  // with lane_worst set, lane_ready follows the longest holds of the port
+  // receive logic: 16 cycles after every end of frame, 7 before payload word
+  // 22 and one before each later word that starts a 16-byte payload word.
+  // A frame whose number is a multiple of hold_every is further held until
+  // the next frame is complete in the buffer and hold_extra cycles more
+  bit  lane_worst;
+  int  hold_left;
+  int  hold_every, hold_extra;
+  bit  hold_for_commit;
+  int  buffer_peak;
+  int  buffer_depth = 1 << ($bits(bridge_rx.write_pointer) - 1);
 
   always @(posedge clk) begin
     if (!core_rst_n)
@@ -146,8 +160,38 @@ module tb_speed_bridge;
       lane_word = lane_eof ? 0 : lane_word + 1;
       if (lane_eof)
         rx_delivered++;
+
+      if (lane_eof) begin
+        hold_left = 16;
+        hold_for_commit = hold_every != 0 && lane_id % hold_every == 0;
+      end else if (lane_word == 22) begin
+        hold_left = 7;
+      end else if (lane_word > 22 && lane_word % 4 == 2) begin
+        hold_left = 1;
+      end
     end
-    lane_ready <= core_rst_n && $urandom_range(99) < lane_ready_percent;
+
+    if (!lane_worst) begin
+      lane_ready <= core_rst_n && $urandom_range(99) < lane_ready_percent;
+    end else if (hold_for_commit) begin
+      lane_ready <= 1'b0;
+      if (bridge_rx.frame_done) begin
+        hold_for_commit = 0;
+        hold_left = hold_extra;
+      end
+    end else begin
+      lane_ready <= core_rst_n && hold_left == 0;
+      if (hold_left > 0)
+        hold_left--;
+    end
+  end
+
+  // words held in the frame buffer, including the frame being written
+  always @(posedge clk) begin
+    automatic int held = int'(bridge_rx.write_pointer - bridge_rx.read_pointer)
+                         & ((1 << $bits(bridge_rx.write_pointer)) - 1);
+    if (held > buffer_peak)
+      buffer_peak = held;
   end
 
   // with the lane always ready, a frame leaves the bridge at one word a
@@ -326,6 +370,10 @@ module tb_speed_bridge;
     // frames of every length through the receive bridge
     for (int i = 1; i <= 380; i += 7)
       rx_queue.push_back(i);
+    wait_idle();
+    if (rx_full_drops != 0 || rx_delivered != rx_sent.size())
+      fail($sformatf("%0d frames sent, %0d delivered, %0d dropped when full", rx_sent.size(), rx_delivered,
+                     rx_full_drops));
     finish_case("receive bridge, frames of 1 to 380 words");
 
     // core reset in mid-frame, many times at varied points
@@ -375,6 +423,63 @@ module tb_speed_bridge;
         fail("frame starting in the first cycle after the core reset was dropped");
       finish_case("receive bridge, frame start in the first cycle after a core reset");
     end
+
+    // line rate against the longest holds of the port logic. The sender is
+    // 100 ppm fast and clk_core 100 ppm slow, shown here as clk_core 200 ppm
+    // slow, and 22 idle rx_clk cycles follow each frame, as after the FCS,
+    // gap and preamble of a 1,518-byte frame
+    delivered_before = rx_delivered;
+    full_before = rx_full_drops;
+    first = rx_sent.size();
+    clk_half = 10.002ns;
+    rx_gap = 22;
+    lane_worst = 1;
+    buffer_peak = 0;
+    for (int i = 0; i < 20; i++)
+      rx_queue.push_back(379);
+    for (int i = 0; i < 8; i++) begin
+      rx_queue.push_back(379);
+      for (int j = 0; j < 20; j++)
+        rx_queue.push_back(15);
+    end
+    for (int i = 0; i < 60; i++)
+      rx_queue.push_back(15 + (i * 97) % 365);
+    wait_idle();
+    if (rx_full_drops != full_before)
+      fail($sformatf("%0d frames dropped for want of room", rx_full_drops - full_before));
+    if (rx_delivered - delivered_before != rx_sent.size() - first)
+      fail($sformatf("%0d frames sent, %0d delivered", rx_sent.size() - first, rx_delivered - delivered_before));
+    if (buffer_peak > 379)
+      fail($sformatf("%0d words held, more than the 379 of one frame of 1,518 bytes", buffer_peak));
+    $display("  longest port holds: %0d frames, at most %0d of %0d words held", rx_sent.size() - first,
+             buffer_peak, buffer_depth);
+    finish_case("receive bridge, line rate with the longest holds of the port logic");
+
+    // the same with every fourth frame held until the next is complete in
+    // the buffer and 200 cycles more
+    delivered_before = rx_delivered;
+    full_before = rx_full_drops;
+    first = rx_sent.size();
+    buffer_peak = 0;
+    hold_every = 4;
+    hold_extra = 200;
+    for (int i = 0; i < 24; i++)
+      rx_queue.push_back(379);
+    wait_idle();
+    if (rx_full_drops != full_before)
+      fail($sformatf("%0d frames dropped for want of room", rx_full_drops - full_before));
+    if (rx_delivered - delivered_before != rx_sent.size() - first)
+      fail($sformatf("%0d frames sent, %0d delivered", rx_sent.size() - first, rx_delivered - delivered_before));
+    if (buffer_peak <= 379)
+      fail($sformatf("the holds left at most %0d words in the buffer", buffer_peak));
+    $display("  held past the next frame: %0d frames, at most %0d of %0d words held", rx_sent.size() - first,
+             buffer_peak, buffer_depth);
+    finish_case("receive bridge, line rate with a lane hold of 200 cycles past a full frame");
+    hold_every = 0;
+    hold_for_commit = 0;
+    lane_worst = 0;
+    rx_gap = -1;
+    clk_half = 10ns;
 
     // the lane stalls long enough that frames do not fit
     delivered_before = rx_delivered;
