@@ -114,9 +114,11 @@ words of the FIFOs are bounded only where its report shows them.
    receive bridge         8 words      the clk_core side takes a word in every cycle
                                        that it is not closing a frame, faster than
                                        the MAC writes one every four rx_clk cycles
-   receive frame buffer   1,024 words  two frames of 1,518 bytes in clk_core, because
-                                       the lane starts a frame only when it is
-                                       complete
+   receive frame buffer   512 words    a frame of 1,518 bytes (379 words) in clk_core,
+                                       because the lane starts a frame only when it
+                                       is complete, and 133 words for a lane that
+                                       the core holds (Rates and budgets, Receive
+                                       frame buffer)
    transmit bridge        8 words      the clk_tx side takes a word every other
                                        cycle, faster than clk_core writes them
    transmit frame buffer  512 words    a 126-byte ack frame is handed to the MAC

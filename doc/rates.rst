@@ -75,6 +75,84 @@ A timestamp must span more than two hole timeouts and two sweeps
 take two timeouts after the last arrival. A 15-bit count (32,768 µs) is 22 µs
 short, so 16 bits is the least that works.
 
+Receive frame buffer
+--------------------
+
+Each receive speed bridge keeps whole frames in a buffer of 512 words of 36
+bits in clk_core, and its lane starts a frame only once the last word is in.
+The MAC passes at most the 1,514 bytes of a 1,518-byte frame before the FCS,
+and cuts a longer frame there and marks it bad, so a frame takes at most 379
+words. Words arrive one every four rx_clk cycles, 0.6251 words per core cycle
+with the sender 100 ppm fast and clk_core 100 ppm slow, and the FCS, gap and
+preamble leave 11.2 core cycles between the last word of one frame and the
+first of the next. The crossing FIFO in front of the buffer is emptied in every
+cycle, and a frame that finds the buffer full is dropped whole and counted in
+drop_overflow.
+
+The lane takes a word in every cycle in which lane_ready is high. The port
+receive logic holds it low for the causes below, given with their longest
+holds when all four lanes are busy.
+
+.. table:: Lane holds at line rate
+
+   ================ ============== ==============================================
+   Cause            Longest hold   Where
+   ================ ============== ==============================================
+   Payload write    1 cycle        before each lane word from word 26 on that
+                                   starts a 16-byte payload word, because the four
+                                   lanes take turns at one RAM write a cycle
+   Cell allocation  7 cycles       before lane word 22, 3 cycles behind the other
+                                   lanes and 4 for the refill of the allocator's
+                                   prefetch buffer
+   End of frame     16 cycles      after the last word, until the cells are
+                                   settled and the last one or two payload words
+                                   are written
+   Commit           no bound in    after the last word, while the lane's previous
+                    the port       packet waits for its tracker bank, or the cells
+                                   of a dropped one for the allocator's return
+                                   queue
+   ================ ============== ==============================================
+
+A lane then takes a frame in at most the time below, which counts a payload
+hold at every fourth word up to the last even where the payload ends sooner.
+
+.. table:: Lane time per frame
+
+   =========== ===== =================== ==================
+   Frame       Words Cycles between ends Longest lane time
+   =========== ===== =================== ==================
+   64 bytes    15    33.59               31
+   1,086 bytes 271   442.31              356
+   1,518 bytes 379   615.08              491
+   =========== ===== =================== ==================
+
+Every frame is taken in less time than it takes to arrive, and inside a frame
+the lane takes words faster than they arrive, so the buffer holds the most just
+as a 1,518-byte frame is complete, 379 words. That leaves 133 words of the 512
+(a buffer of 1,024 words would hold the same 379 and leave 645). With the
+full-size data frames of the rate cases the most is 271 words.
+
+The commit hold has no bound in the port. It begins when the lane's previous
+packet is still waiting at the port, which needs the four places of the bank
+for the lane and the commit register to be full. A bank issues one job every
+four cycles, shares those slots among packets, continuations, loss walks and
+QP starts, and issues nothing while 12 of its events wait for the message unit
+or 2 of its ack entries for the ack builder. The table gives how long a lane
+can be held past the completion of a frame before a later frame is dropped.
+
+.. table:: Lane hold past a complete frame that drops a frame
+
+   =========== ====================== ======================
+   Traffic     512 words              1,024 words
+   =========== ====================== ======================
+   1,518 bytes 224 cycles (4.5 µs)    1,052 cycles (21.0 µs)
+   1,086 bytes 397 cycles (7.9 µs)    1,233 cycles (24.7 µs)
+   64 bytes    1,123 cycles (22.5 µs) 2,268 cycles (45.4 µs)
+   =========== ====================== ======================
+
+At minimum frames a bank that stops taking a lane's packets holds the lane
+only once six of them wait, up to 202 cycles later.
+
 Host-write channel and payload RAM
 ----------------------------------
 
@@ -367,10 +445,10 @@ Block RAM
    Ack queues                         4       per port 256 entries of two 36-bit
                                               words
    Register counters                  1       counters and start values
-   Speed bridges                      12      per port: receive 2, transmit 1
+   Speed bridges                      8       per port: receive 1, transmit 1
    Host emulator                      4       request queues and delay line
    Trace window                       4       512 x 144
-   Total                              208     of 208
+   Total                              204     of 208
    ================================== ======= ========================================
 
 The plan derived 192. The message unit keeps each message record in the slot
@@ -409,7 +487,7 @@ Logic
 
 The device has 83,640 LUTs and 208 EBRs. The 2 MiB-page change may grow the
 translation cache by 420 LUTs, to 4,620. The EBR column is the estimate of the
-requirements. The design as built takes all 208, as listed under Block RAM.
+requirements. The design as built takes 204, as listed under Block RAM.
 
 Pins and banks
 --------------
@@ -594,7 +672,7 @@ figure of the requirements is kept and the difference is shown here.
   (10.8 MB/s). At minimum frames the emulator reads
   5.952 M x (8 + 16) = 142.9 MB/s, and the budget closes only because payload
   falls to 47.6 MB/s.
-* Block RAMs. The requirements estimate 151. The memories as built take 206
+* Block RAMs. The requirements estimate 151. The memories as built take 204
   of the device's 208.
 * Buffer time. The requirements give about 300 µs at full size. The figure is
   576 / 1.808 M = 318.5 µs.
