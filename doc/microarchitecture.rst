@@ -363,12 +363,11 @@ pointer.
 A walk of a QP with packets waiting that finds no free pool block takes the
 newest idle block of a QP with no packet waiting, and a rewind operation then
 moves that QP's fetch pointer back to the first descriptor the block kept.
-Each block has two activity flags. The first is set when the block is taken
-and, for every block of the QP, when a packet of its owner arrives from a
-lane; at every change of bit 3 of the microsecond counter it moves to the
-second and is cleared. A block with either flag set is not taken, so a QP
-whose packets keep arriving keeps its blocks, although a QP held behind a
-hole has packets waiting all the time. The
+Only the block that a QP fetched last can be taken, and only while none of
+its descriptors is on its way. The walk reads the QP's base copy and takes
+no victim while the base has not passed the due PSN and the QP has seen a
+packet of a later message (ahead above 1), because such a QP is held by a
+hole and has packets waiting until the hole times out. The
 rewind also sets the QP's reclaim mark, one of the flags that only the execute
 stage reads and writes. While the mark is set and the QP has no packet
 waiting, its walk takes direct slots only and stops at the first msn outside

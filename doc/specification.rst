@@ -254,15 +254,15 @@ unused while no packet of its message has been received.
 
 When a packet waits for a descriptor that is posted but not on chip and no
 pool entry is free, its QP reclaims pool entries that hold unused descriptors
-of idle QPs. A QP is idle while none of its packets waits for a descriptor
-and none has arrived in the current or the previous period of 8 µs (bit 3 of
-the microsecond counter). Entries are taken from the end of a QP's run of
-fetched descriptors, the most recently fetched first, in groups of eight
-fetched before the previous period, and the fetch pointer of that QP moves
-back over each one, so those descriptors are fetched again later. An idle QP
-therefore cannot keep the pool from a QP that has packets waiting, and a QP
-that keeps receiving keeps the descriptors fetched ahead of its packets, also
-while a QP held behind a hole waits for descriptors all the time. A QP that has lost entries in this way fetches into its
+of QPs with no packet waiting for a descriptor. Entries are taken from the end
+of a QP's run of fetched descriptors, the most recently fetched first, and the
+fetch pointer of that QP moves back over each one, so those descriptors are
+fetched again later. An idle QP therefore cannot keep the pool from a QP that
+has packets waiting. A QP held by a hole reclaims nothing: that is a QP whose
+next message has not received its first PSN (the base has not passed it)
+while a later message has. Its messages keep their entries until the hole
+times out, and its packets that pass their wait limit become wait losses, so
+it cannot take the descriptors of a QP that lost nothing. A QP that has lost entries in this way fetches into its
 eight slots only, and not into the pool, until one of its packets waits for a
 descriptor or the QP is enabled again.
 

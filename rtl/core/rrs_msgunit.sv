@@ -1046,6 +1046,7 @@ module rrs_msgunit
         i_pacc  = cam_hit;
         i_bread = 1'b1;
       end
+      OP_FETCH: i_bread = 1'b1;
       OP_OUTCOME: begin
         i_bread = 1'b1;
         if (i_op.mid < mid_t'(DIRECT)) begin
@@ -1444,13 +1445,6 @@ module rrs_msgunit
   logic        victim_ok;
   block_t      victim_index;
 
-  // blocks of a qp that took a packet or a block in this or the last 8 us
-  // period. a qp held behind a hole waits all the time, so the reclaim
-  // would otherwise take the fetched descriptors of a busy qp in the gaps
-  // between its packets
-  logic [BLOCKS-1:0] block_heard, block_active;
-  logic              heard_phase;
-
   rrs_msgunit_pick #(.N(BLOCKS)) victim_pick (
     .request (victims_s), .start ('0), .found (victim_found), .index (victim_index)
   );
@@ -1483,31 +1477,13 @@ module rrs_msgunit
   always_comb begin
     for (int b = 0; b < BLOCKS; b++) begin
       victims[b]     = block_tags[b].alloc && block_tags[b].newest && !block_tags[b].owner_waiting
-                    && block_tags[b].idle && !block_heard[b] && !block_active[b];
+                    && block_tags[b].idle;
       victims_s[b]   = victims[b] && !owned_by_s[b];
     end
   end
 
   assign s_victim  = victim_index;
   assign victim_ok = x_victim && victims[x_bref] && !(s_valid && s_bhit && s_bref == x_bref);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      block_heard  <= '0;
-      block_active <= '0;
-      heard_phase  <= 1'b0;
-    end else begin
-      heard_phase <= now_us[3];
-      if (heard_phase != now_us[3]) begin
-        block_active <= block_heard;
-        block_heard  <= '0;
-      end
-      for (int b = 0; b < BLOCKS; b++)
-        if ((x_valid && x_op.kind == OP_PACKET && !x_op.waited && owned_by_x[b])
-            || (blk_we && blk_fresh && blk_index == block_t'(b)))
-          block_heard[b] <= 1'b1;
-    end
-  end
 
   // the owner compare of the lookup travels with the operation. a block
   // that changes hands meanwhile is compared again with its new owner
@@ -1676,7 +1652,7 @@ module rrs_msgunit
   msn_t        pk_u_old, pk_u_new, sc_following, fl_msn, fl_u, fl_bound;
   logic [6:0]  fl_limit;
   logic        owe_xpf;
-  logic        pk_advance, pk_expire, pk_dropped, out_pool, out_live, ls_pending, fe_stopped, fe_waiting;
+  logic        pk_advance, pk_expire, pk_dropped, out_pool, out_live, ls_pending, fe_stopped, fe_waiting, fe_held;
   logic        fl_ok, fl_done, rg_we, rg_locked;
   logic [15:0] pk_age, ls_holes;
   logic [2:0]  out_entry, fl_entry;
@@ -1905,6 +1881,7 @@ module rrs_msgunit
     ls_pending = 1'b0;
     fe_stopped = 1'b0;
     fe_waiting = 1'b0;
+    fe_held = 1'b0;
     fl_ok = 1'b0;
     rg_we = 1'b0;
     rg_locked = 1'b0;
@@ -2155,9 +2132,14 @@ module rrs_msgunit
 
       OP_FETCH: begin
         fe_waiting = qp_waiting;
+        // a qp whose next message misses its first psn while later messages
+        // have packets is held by a hole. it reclaims nothing, because its
+        // messages keep every entry until the hole times out and its
+        // expired packets take notes instead
+        fe_held    = x_b_ok && !psn_lt(st.due_psn, x_b) && st.ahead > 12'd1;
         block_exists = x_bhit && blk.alloc && blk.owner == x_op.qp && blk.group == plan_group;
         use_free     = free_found;
-        use_victim   = !free_found && fe_waiting && victim_ok;
+        use_victim   = !free_found && fe_waiting && !fe_held && victim_ok;
         // a reclaimed qp keeps to its direct slots until one of its packets
         // parks. a qp that waits already is not held to that, because its
         // rewind may have come after the park
