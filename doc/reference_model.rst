@@ -64,6 +64,8 @@ memory before it loads the scenario's memory list.
                    desc_extra, xlat_extra, producer, follow}; each listed QP is
                    enabled at time 0, and producer (default 0) is the producer
                    register's value at that time
+   unpredicted_qps list of QPs whose packet outcomes the scenario leaves open
+                   (see below)
    memory          list of {addr, data}: host memory before traffic (descriptor
                    rings, page tables, fill patterns)
    frames          list of {port, time, data, fcs_bad}: data is the frame from the
@@ -98,7 +100,7 @@ takes its default: hole_timeout_us 200, wait_limit_us 60, udp_port 4,800,
 cq_base 0, cq_log2 8, both delays 0. hole_timeout_us is held to 10 to 16,383
 and wait_limit_us to 1 to 70.
 
-Three keys serve scenarios whose outcome is set by a rule of the
+Four keys serve scenarios whose outcome is set by a rule of the
 specification rather than by the model's timing.
 
 * prediction_wait_limit_us is the wait limit at which the model decides
@@ -112,14 +114,28 @@ specification rather than by the model's timing.
   on chip at its first fetch, so a scenario with this key must leave each
   packet whose descriptor can be reclaimed a descriptor and a translation delay
   before its wait limit.
-* follow {ahead, count} in a QP entry stands for a host that keeps the QP's
-  producer ahead messages beyond the records it has read, up to start_msn +
-  count. The QP's producer must start at start_msn + min(ahead, count). The
-  testbench watches the records at the host-write channel and writes the
-  producer through the bridge, at most once a microsecond. The model makes
-  each write 3 µs after the record completes with the later of its two
-  scanner timings, at most one a microsecond for each QP, and repeats its
-  passes until the writes no longer change.
+* follow {ahead, count, every_us} in a QP entry stands for a host that keeps
+  the QP's producer ahead messages beyond the records it has read, up to
+  start_msn + count, and writes it at most once in every_us microseconds
+  (default 1). The QP's producer must start at start_msn + min(ahead, count).
+  The testbench watches the records at the host-write channel and writes the
+  producer through the bridge. The model makes each write 3 µs after the
+  record completes with the later of its two scanner timings. A record that
+  completes less than every_us after the QP's last write joins that write,
+  and the model repeats its passes until the writes no longer change.
+* unpredicted_qps names QPs whose packets may be placed or become wait losses
+  for reasons that the model does not follow, such as descriptors held behind
+  a hole that overrun the pool. Flags about the descriptor or translation
+  timing of their packets, and the pool check while the other QPs fit the
+  pool alone, go to tolerated instead of flags. Every packet of such a QP
+  must still be placed or a wait loss in the model. Host memory then holds, in
+  the ranges listed in either, what each of their packets would place, and the
+  testbench accepts those bytes or the bytes that were there before the run.
+  Their records are checked for one record a message in msn order, each
+  placed in full or a wait loss of a one-packet message, except a message lost
+  on the wire, whose record is compared exactly. placed and wait_losses are
+  compared with the model's counts of the other QPs plus one packet for each
+  such record. Their lengths must stay within one packet.
 
 .. table:: Register writes
 
@@ -174,6 +190,9 @@ is true when flags is empty.
    flags         list of texts, one for each event inside a guard band or
                  outside what the model assumes; empty when the scenario is
                  decided
+   either        list of {addr, length}: bytes that a packet of an
+                 unpredicted QP would place; memory holds them as placed
+   tolerated     list of texts like flags, about unpredicted QPs only
    packets       every accepted packet with its frame number, qp, psn, msn,
                  index, outcome and outcome time
    ============= =============================================================
@@ -307,8 +326,9 @@ data errors from SECDED, the no-cell drop, descriptor prefetch capacity or pool
 reclaim, translation cache capacity or bypass, the trace, register reads, or
 the cycle timing of any unit. Scenarios stay inside eight descriptors per QP
 plus the pool (with pool_reclaim, counting only the descriptors of messages
-that receive a packet), and the guard bands above keep the cache and cell
-limits from changing an outcome.
+that receive a packet, and with unpredicted_qps, counting only the other
+QPs), and the guard bands above keep the cache and cell limits from changing
+an outcome.
 
 The model also ignores the scenario keys below, which only the testbenches read.
 
@@ -319,6 +339,12 @@ The model also ignores the scenario keys below, which only the testbenches read.
    ============== ===============================================================
    generated      the script that wrote the scenario
    led_reads      list of {time, led, value}: the level of an LED pin at a time
+   placed_qps     list of QPs every one of whose records the testbench checks
+                  for status placed in full and no discarded packet, with the
+                  count of records the model predicts
+   final_reads    list of {reg, value} with the instance key as in
+                  register_reads, read at the end of the run once every record
+                  is written (or the rate runs' 2 ms limit has passed)
    ack_accounting true to check, per port at the end of the run, that
                   ack_entries is the sum of ack_entries_merged,
                   ack_entries_dropped and the entries of the ack frames on the

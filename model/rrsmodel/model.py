@@ -18,7 +18,6 @@ PORT_RESET_NS = 1 * US
 CORE_RESET_NS = 10 * US
 ORDER_NS = 8 * US
 FOLLOW_NS = 3 * US
-FOLLOW_GAP_NS = 1 * US
 FOLLOW_ROUNDS = 200
 
 CACHE_SAFE = 64
@@ -79,6 +78,7 @@ class Scenario:
         self.wait_limit = clamp(config.get("prediction_wait_limit_us", config.get("wait_limit_us", 60)),
                                 1, 70) * US
         self.pool_reclaim = bool(config.get("pool_reclaim", False))
+        self.unpredicted = set(spec.get("unpredicted_qps", []))
         self.udp_port = config.get("udp_port", 4800)
         self.cq_base = config.get("cq_base", 0)
         self.cq_log2 = config.get("cq_log2", 8)
@@ -482,13 +482,16 @@ class Model:
     def __init__(self, spec):
         self.sc = Scenario(spec)
         self.flags = []
+        self.tolerated = []
         self.dont_care = []
         self.table_reads = set()
         self.requests = []
 
-    def flag(self, text):
-        if text not in self.flags:
-            self.flags.append(text)
+    def flag(self, text, qp=None):
+        """A text about the outcome of a packet of an unpredicted qp is kept apart."""
+        kept = self.tolerated if qp in self.sc.unpredicted else self.flags
+        if text not in kept:
+            kept.append(text)
 
     # descriptors
 
@@ -623,7 +626,7 @@ class Model:
             on_chip = found[0] if found else None
             if on_chip is not None and abs(on_chip - wait_end) < GUARD_NS:
                 self.flag(f"qp {packet.qp} msn {packet.msn} descriptor on chip at {on_chip} ns, "
-                          f"within 20 us of the wait limit of psn {packet.psn}")
+                          f"within 20 us of the wait limit of psn {packet.psn}", packet.qp)
             if on_chip is None or on_chip > wait_end:
                 arrival.outcome, arrival.outcome_time = WAIT_LOSS, wait_end
                 continue
@@ -635,15 +638,7 @@ class Model:
             if packet.seglen == 0:
                 arrival.outcome, arrival.outcome_time = PLACED, ready
                 continue
-            start = (va + packet.index * 1024) & 0xFFFFFFFF
-            pages = []
-            offset = 0
-            while offset < packet.seglen:
-                here = (start + offset) & 0xFFFFFFFF
-                take = min(packet.seglen - offset, PAGE - (here & (PAGE - 1)))
-                pages.append((here, offset, take))
-                offset += take
-            events.append((ready, 1, next(sequence), "need", (arrival, pages)))
+            events.append((ready, 1, next(sequence), "need", (arrival, segment_pages(va, packet))))
 
         for when, epoch, vpn in self.prefetches(receive):
             events.append((when, 0, next(sequence), "prefetch", (epoch, vpn)))
@@ -702,15 +697,15 @@ class Model:
             if ready is None or ready > wait_end:
                 if ready is not None and ready - wait_end < GUARD_NS:
                     self.flag(f"qp {arrival.packet.qp} psn {arrival.packet.psn} translation ready "
-                              f"at {ready} ns, within 20 us of its wait limit")
+                              f"at {ready} ns, within 20 us of its wait limit", arrival.packet.qp)
                 arrival.outcome, arrival.outcome_time = WAIT_LOSS, wait_end
                 continue
             if wait_end - ready < GUARD_NS:
                 self.flag(f"qp {arrival.packet.qp} psn {arrival.packet.psn} translation ready "
-                          f"at {ready} ns, within 20 us of its wait limit")
+                          f"at {ready} ns, within 20 us of its wait limit", arrival.packet.qp)
             elif wait_end - max(ready, reuse) < GUARD_NS and len(cache) > CACHE_SAFE:
                 self.flag(f"qp {arrival.packet.qp} psn {arrival.packet.psn} would pass its wait "
-                          f"limit if a translation it reuses were evicted")
+                          f"limit if a translation it reuses were evicted", arrival.packet.qp)
             if faulted:
                 arrival.outcome, arrival.outcome_time = FAULT, ready
                 continue
@@ -735,6 +730,7 @@ class Model:
             return
         given = list(sc.writes)
         flags = list(self.flags)
+        tolerated = list(self.tolerated)
         added = []
         for _ in range(FOLLOW_ROUNDS):
             for arrival in receive.arrivals:
@@ -752,12 +748,14 @@ class Model:
             records = self.sequence(receive)
             late_records = self.sequence(late)
             self.flags = list(flags)
+            self.tolerated = list(tolerated)
             writes = []
             for epoch in receive.epochs:
                 cfg = follows.get(epoch.qp)
                 if cfg is None:
                     continue
                 ahead, count = cfg.follow["ahead"], cfg.follow["count"]
+                every = cfg.follow.get("every_us", 1) * US
                 posted = min(ahead, count)
                 theirs = late_records.get(epoch.key, [])
                 last = None
@@ -769,8 +767,8 @@ class Model:
                         continue
                     posted = want
                     value = (epoch.start_msn + want) % MSN_MOD
-                    # the host writes a qp's producer at most once a microsecond
-                    if last is not None and when + FOLLOW_NS < last["time"] + FOLLOW_GAP_NS:
+                    # the host writes a qp's producer at most once in every_us
+                    if last is not None and when + FOLLOW_NS < last["time"] + every:
                         last["value"] = value
                         continue
                     last = {"time": max(when + FOLLOW_NS, last["time"] if last else 0), "reg": "producer",
@@ -947,6 +945,42 @@ class Model:
         if epoch.end is None and when - self.sc.end < GUARD_NS + FLUSH_NS:
             self.flag(f"qp {epoch.qp} msn {msn} completes within 20 us after the end of the run")
 
+    # qps whose outcomes the scenario leaves open
+
+    def open_outcomes(self, receive, memory):
+        """Writes what each packet of an unpredicted qp would place, and returns those ranges.
+
+        Such a packet must end placed or a wait loss, so its bytes hold either
+        the image written here or what was there before the run.
+        """
+        sc = self.sc
+        ranges = []
+        for arrival in receive.arrivals:
+            packet = arrival.packet
+            if packet.qp not in sc.unpredicted or arrival.outcome is None:
+                continue
+            if arrival.outcome not in (PLACED, WAIT_LOSS):
+                self.flag(f"qp {packet.qp} psn {packet.psn} of an unpredicted qp has outcome "
+                          f"{arrival.outcome}")
+                continue
+            pieces = arrival.pieces
+            if arrival.outcome == WAIT_LOSS and packet.seglen:
+                cfg = sc.qps[packet.qp]
+                value = sc.memory.word(cfg.ring_base + (packet.msn % (1 << cfg.ring_log2)) * 8)
+                directory = sc.directory(packet.qp, arrival.time)
+                pieces = []
+                for here, offset, take in segment_pages(value & 0xFFFFFFFF, packet):
+                    page, fault, _ = walk(sc.memory, directory, here & ~(PAGE - 1))
+                    if fault is not None:
+                        self.flag(f"qp {packet.qp} psn {packet.psn} of an unpredicted qp faults")
+                        pieces = []
+                        break
+                    pieces.append((page | (here & (PAGE - 1)), packet.payload[offset:offset + take]))
+            for pa, data in pieces:
+                memory.write(pa, data)
+                ranges.append((pa, len(data), "placed or as before"))
+        return [{"addr": addr, "length": length} for addr, length, _ in merge_ranges(ranges)]
+
     # checks that the scenario stays inside what the model assumes
 
     def capacity(self, receive, completion_times):
@@ -974,13 +1008,20 @@ class Model:
             done = completion_times.get((key, msn))
             if done is not None:
                 changes.append((done, key[0], -1))
+        # the unpredicted qps may overrun the pool, and the others must fit alone
         held = {}
+        overrun = None
         for when, qp, change in sorted(changes):
             held[qp] = held.get(qp, 0) + change
             pool = sum(max(0, count - DESC_SLOTS) for count in held.values())
-            if pool > DESC_POOL:
+            others = sum(max(0, count - DESC_SLOTS) for qp, count in held.items() if qp not in sc.unpredicted)
+            if others > DESC_POOL:
                 self.flag(f"descriptors on chip exceed {DESC_SLOTS} per QP and the pool at {when} ns")
                 break
+            if pool > DESC_POOL and overrun is None:
+                overrun = when
+                self.tolerated.append(f"descriptors of unpredicted qps exceed {DESC_SLOTS} per QP "
+                                      f"and the pool from {when} ns")
 
         changes = []
         for requested, released in self.requests:
@@ -1011,6 +1052,7 @@ class Model:
         self.descriptors(early)
         self.outcomes(early)
         memory = self.place(early)
+        either = self.open_outcomes(early, memory)
         late_by_frame = {arrival.frame.number: arrival for arrival in late.arrivals}
         for arrival in early.arrivals:
             twin = late_by_frame.get(arrival.frame.number)
@@ -1075,7 +1117,7 @@ class Model:
         for addr, length, reason in merge_ranges(self.dont_care):
             dont_care.append({"addr": addr, "length": length, "reason": reason})
         return Result(blocks, self.completions, self.counters, dont_care, list(self.flags),
-                      early.arrivals)
+                      early.arrivals, either, list(self.tolerated))
 
 
 def merge_ranges(ranges):
@@ -1096,13 +1138,29 @@ def record(msn, qp, status, length, first_missing, holes, discarded):
             + min(discarded, 0xFFFF).to_bytes(2, "little") + b"\0")
 
 
+def segment_pages(va, packet):
+    """(virtual address, offset in the segment, length) of each page piece of a packet."""
+    start = (va + packet.index * 1024) & 0xFFFFFFFF
+    pages = []
+    offset = 0
+    while offset < packet.seglen:
+        here = (start + offset) & 0xFFFFFFFF
+        take = min(packet.seglen - offset, PAGE - (here & (PAGE - 1)))
+        pages.append((here, offset, take))
+        offset += take
+    return pages
+
+
 class Result:
-    def __init__(self, memory, completions, counters, dont_care, flags, arrivals):
+    def __init__(self, memory, completions, counters, dont_care, flags, arrivals, either=(),
+                 tolerated=()):
         self.memory = memory
         self.completions = completions
         self.counters = counters
         self.dont_care = dont_care
         self.flags = flags
+        self.either = list(either)
+        self.tolerated = list(tolerated)
         self.packets = [{"frame": arrival.frame.number, "qp": arrival.packet.qp,
                          "psn": arrival.packet.psn, "msn": arrival.packet.msn,
                          "index": arrival.packet.index,
@@ -1133,7 +1191,9 @@ class Result:
                             for qp, records in sorted(self.completions.items())},
             "counters": self.counters,
             "dont_care": self.dont_care,
+            "either": self.either,
             "flags": self.flags,
+            "tolerated": self.tolerated,
             "packets": self.packets,
         }
 
