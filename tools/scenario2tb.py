@@ -127,6 +127,11 @@ DEFAULT_HOLD = 50
 ACK_FRAME_BYTES = 122
 WIRE_OVERHEAD = 8 + 4 + 12
 
+# completion status bits
+PLACED_IN_FULL = 0x01
+WAIT_LOSS = 0x20
+MESSAGE_LOST = 0x40
+
 
 def fail(text):
     sys.exit(f"scenario2tb: {text}")
@@ -212,6 +217,27 @@ class Memory:
             else:
                 out.append([addr, length])
         return out
+
+
+def completion(msn, qp, status, length, discarded):
+    return (msn.to_bytes(2, "little") + bytes([qp, status]) + length.to_bytes(3, "little")
+            + bytes(6) + discarded.to_bytes(2, "little") + b"\0")
+
+
+def open_record(qp, raw):
+    """The two records that a message of an unpredicted qp may end with, placed first.
+
+    A message lost on the wire has the one record that the model gives.
+    """
+    status = raw[3] & 0x7F
+    if status & MESSAGE_LOST:
+        return raw, raw
+    msn = int.from_bytes(raw[0:2], "little")
+    length = int.from_bytes(raw[4:7], "little")
+    if status not in (PLACED_IN_FULL, WAIT_LOSS) or length > 1024 or raw[8:13] != bytes(5):
+        fail(f"qp {qp} msn {msn} is unpredicted, but its record {raw.hex()} is neither placed nor "
+             f"a wait loss of a one-packet message")
+    return completion(msn, qp, PLACED_IN_FULL, length, 0), completion(msn, qp, WAIT_LOSS, length, 1)
 
 
 def port_words(ends):
@@ -514,9 +540,26 @@ def main():
         fail(f"{total} completions overrun the ring of {1 << cq_log2}; the checker needs them all in place")
     expect.append(f"cq {cq_base:x} {cq_log2} {total}")
     expect.append(f"counter {CQ_COUNT:x} {total} cq_count")
+    unpredicted = set(scenario.get("unpredicted_qps", []))
     for qp in sorted(records):
         for raw in records[qp]:
-            expect.append(f"record {qp} {le_hex(raw)}")
+            placed, lost = open_record(qp, raw) if qp in unpredicted else (raw, raw)
+            if placed != lost:
+                expect.append(f"record_either {qp} {le_hex(placed)} {le_hex(lost)}")
+            else:
+                expect.append(f"record {qp} {le_hex(raw)}")
+
+    # placed and wait_losses: the packets of the other qps as predicted, and
+    # one packet for each record of an unpredicted qp
+    if unpredicted:
+        outcomes = [packet["outcome"] for packet in prediction.get("packets", [])
+                    if packet["qp"] not in unpredicted]
+        expect.append(f"open_counts {outcomes.count('placed')} {outcomes.count('wait_loss')}")
+    for qp in scenario.get("placed_qps", []):
+        raws = records.get(qp, [])
+        if qp in unpredicted or any(raw[3] & 0x7F != PLACED_IN_FULL for raw in raws):
+            fail(f"qp {qp} must have every message placed, which the prediction does not give")
+        expect.append(f"placed_qp {qp} {len(raws)}")
 
     cared = []
     ignore = [(item["addr"], item["length"]) for item in prediction["dont_care"]]
@@ -546,8 +589,18 @@ def main():
         chunk[index] ^= 0xFF
         print(f"scenario2tb: expected byte at {addr + index:#x} flipped", file=sys.stderr)
 
+    # bytes that an unpredicted qp places, or leaves as they were
+    either = {byte for item in prediction.get("either", [])
+              for byte in range(item["addr"], item["addr"] + item["length"])}
     for addr, chunk, mask in cared:
-        expect.append(f"block {addr:x} {le_hex(bytes(chunk))} {mask:x}")
+        before = bytearray(chunk)
+        for index in range(BLOCK):
+            if addr + index in either:
+                before[index] = memory.read(addr + index, 1)[0]
+        if before == chunk:
+            expect.append(f"block {addr:x} {le_hex(bytes(chunk))} {mask:x}")
+        else:
+            expect.append(f"block_either {addr:x} {le_hex(bytes(chunk))} {mask:x} {le_hex(bytes(before))}")
 
     counters = prediction["counters"]
     for port, group in enumerate(counters["port"]):
@@ -561,6 +614,10 @@ def main():
         block = BANK_BLOCK + bank * 0x40
         for name, offset in BANK_COUNTERS.items():
             expect.append(f"counter {block + offset:x} {group[name]} bank{bank}_{name}")
+
+    # reads that wait until every record is written
+    for entry in scenario.get("final_reads", []):
+        expect.append(f"counter {register_address(entry):x} {entry['value']} {register_label(entry)}")
 
     # every port that had a packet accepted must have sent an ack frame, unless
     # a clk_tx reset near the packet may have cut it

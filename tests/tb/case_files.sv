@@ -77,12 +77,14 @@ package case_files_pkg;
   int          expected_mdio_register [$];
   logic [15:0] expected_mdio_data [$];
 
-  // qps whose producer the host keeps a number of messages ahead of their records
+  // qps whose producer the host keeps a number of messages ahead of their
+  // records, writing it at most once in follow_every_us
   int          follow_qp [$];
   int          follow_ahead [$];
   int          follow_count [$];
   logic [15:0] follow_start [$];
   logic [31:0] follow_addr [$];
+  int          follow_every_us [$];
 
   // expectations
   logic [31:0]  cq_base;
@@ -93,6 +95,18 @@ package case_files_pkg;
   logic [31:0]  block_addr [$];
   logic [511:0] block_data [$];
   logic [63:0]  block_mask [$];
+
+  // qps whose outcomes are left open: a record is placed in full (record_data)
+  // or a wait loss (record_other), and a block holds its data or what it held
+  // before the run (block_other)
+  bit           record_open [$];
+  logic [127:0] record_other [$];
+  bit           block_open [$];
+  logic [511:0] block_other [$];
+  int           open_placed_base = -1;
+  int           open_wait_base = -1;
+  int           placed_qp [$];
+  int           placed_qp_count [$];
   logic [31:0]  counter_addr [$];
   logic [31:0]  counter_value [$];
   string        counter_name [$];
@@ -273,8 +287,8 @@ package case_files_pkg;
     int fd, fields;
     string line, keyword, name;
     longint a, b, c;
-    logic [511:0] wide;
-    logic [127:0] record;
+    logic [511:0] wide, other_wide;
+    logic [127:0] record, other;
     logic [63:0] mask;
     fd = open_lines(dir, "expect.txt");
     if (fd == 0)
@@ -288,8 +302,14 @@ package case_files_pkg;
         fields = $sscanf(line, "%s %h %d %d", keyword, a, b, cq_total) - 3;
       else if (keyword == "record")
         fields = $sscanf(line, "%s %d %h", keyword, a, record) - 2;
+      else if (keyword == "record_either")
+        fields = $sscanf(line, "%s %d %h %h", keyword, a, record, other) - 3;
       else if (keyword == "block")
         fields = $sscanf(line, "%s %h %h %h", keyword, a, wide, mask) - 3;
+      else if (keyword == "block_either")
+        fields = $sscanf(line, "%s %h %h %h %h", keyword, a, wide, mask, other_wide) - 4;
+      else if (keyword == "open_counts" || keyword == "placed_qp")
+        fields = $sscanf(line, "%s %d %d", keyword, a, b) - 2;
       else if (keyword == "counter")
         fields = $sscanf(line, "%s %h %d %s", keyword, a, b, name) - 3;
       else if (keyword == "acks")
@@ -309,13 +329,23 @@ package case_files_pkg;
       if (keyword == "cq") begin
         cq_base = a[31:0];
         cq_log2 = int'(b);
-      end else if (keyword == "record") begin
+      end else if (keyword == "record" || keyword == "record_either") begin
         record_qp.push_back(int'(a));
         record_data.push_back(record);
-      end else if (keyword == "block") begin
+        record_open.push_back(keyword == "record_either");
+        record_other.push_back(keyword == "record_either" ? other : record);
+      end else if (keyword == "block" || keyword == "block_either") begin
         block_addr.push_back(a[31:0]);
         block_data.push_back(wide);
         block_mask.push_back(mask);
+        block_open.push_back(keyword == "block_either");
+        block_other.push_back(keyword == "block_either" ? other_wide : wide);
+      end else if (keyword == "open_counts") begin
+        open_placed_base = int'(a);
+        open_wait_base = int'(b);
+      end else if (keyword == "placed_qp") begin
+        placed_qp.push_back(int'(a));
+        placed_qp_count.push_back(int'(b));
       end else if (keyword == "counter") begin
         counter_addr.push_back(a[31:0]);
         counter_value.push_back(b[31:0]);
@@ -341,7 +371,7 @@ package case_files_pkg;
   function automatic bit load_extra(input string dir);
     int fd, fields, last;
     string line, keyword, name;
-    longint a, b, c, d, e;
+    longint a, b, c, d, e, f;
     fd = open_lines(dir, "extra.txt");
     if (fd == 0)
       return 0;
@@ -360,7 +390,7 @@ package case_files_pkg;
       else if (keyword == "reg_difference")
         fields = $sscanf(line, "%s %d %h %d %h %h %s", keyword, a, b, c, d, e, name) - 6;
       else if (keyword == "host_follow")
-        fields = $sscanf(line, "%s %d %d %d %d %h", keyword, a, b, c, d, e) - 5;
+        fields = $sscanf(line, "%s %d %d %d %d %h %d", keyword, a, b, c, d, e, f) - 6;
       else
         fields = 0;
       if (fields != 1) begin
@@ -392,7 +422,7 @@ package case_files_pkg;
         mdio_preset_register.push_back(int'(b[4:0]));
         mdio_preset_value.push_back(c[15:0]);
       end else if (keyword == "host_follow") begin
-        if (a < 0 || a > 255 || b < 1 || c < 1 || c > 32768) begin
+        if (a < 0 || a > 255 || b < 1 || c < 1 || c > 32768 || f < 1) begin
           $display("extra.txt: bad follow entry: %s", line);
           $fclose(fd);
           return 0;
@@ -402,6 +432,7 @@ package case_files_pkg;
         follow_count.push_back(int'(c));
         follow_start.push_back(d[15:0]);
         follow_addr.push_back(e[31:0]);
+        follow_every_us.push_back(int'(f));
       end else if (keyword == "mdio_frame") begin
         expected_mdio_op.push_back(int'(a));
         expected_mdio_phy.push_back(int'(b));

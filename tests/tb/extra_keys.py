@@ -105,18 +105,19 @@ def main():
         lines.append(f"reg_difference {time} {address:x} {slot} {low:x} {high:x} {label}")
 
     # a host that keeps the producer of a qp ahead of its records, up to the
-    # qp's last message
+    # qp's last message, and writes it at most once in every_us
     for entry in scenario.get("qps", []):
         follow = entry.get("follow")
         if follow is None:
             continue
         ahead = field(follow, "ahead", 1, 1 << 15)
         count = field(follow, "count", 1, 1 << 15)
+        every = field(follow, "every_us", 1, 1000) if "every_us" in follow else 1
         start = entry.get("start_msn", 0) % (1 << 16)
         if entry.get("producer", 0) % (1 << 16) != (start + min(ahead, count)) % (1 << 16):
             fail(f"qp {entry['qp']} follows its records, so its producer must start at start_msn + {min(ahead, count)}")
         address = registers.register_address({"reg": "producer", "qp": entry["qp"]})
-        lines.append(f"host_follow {entry['qp']} {ahead} {count} {start} {address:x}")
+        lines.append(f"host_follow {entry['qp']} {ahead} {count} {start} {address:x} {every}")
 
     (out / "extra.txt").write_text("".join(line + "\n" for line in lines) or "\n")
     return 0

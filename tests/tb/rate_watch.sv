@@ -12,6 +12,7 @@ module rate_watch #(
   input logic        hw_ready,
   input logic [22:0] hw_addr,
   input logic [15:0] hw_mask,
+  input logic [127:0] hw_data,
   input logic        dreq_valid,
   input logic        dreq_ready,
   input logic [5:0]  dreq_tag,
@@ -78,6 +79,14 @@ module rate_watch #(
   int      frames_due = 0;
   int      records = 0;
   longint  record_bytes = 0;
+
+  // +rate_open_qps=QP,QP leaves the frames and records of qps whose outcomes
+  // are left open out of the pacing, since their records wait on the pool
+  bit      open_qp [256];
+  bit      open_bad = 1'b0;
+  string   open_text = "";
+  int      paced = 0;
+  longint  open_bytes = 0;
   realtime record_last = -1.0;
   realtime record_lag_max = 0.0;
   int      record_lag_number = 0;
@@ -104,22 +113,46 @@ module rate_watch #(
       back_to_back = value != 0;
   end
 
+  initial begin
+    string text;
+    int qp, at;
+    if ($value$plusargs("rate_open_qps=%s", text)) begin
+      open_text = text;
+      at = 0;
+      while (at < text.len()) begin
+        qp = 0;
+        if (!(text[at] inside {["0":"9"]}))
+          open_bad = 1'b1;
+        while (at < text.len() && text[at] inside {["0":"9"]}) begin
+          qp = qp * 10 + (text[at] - "0");
+          at++;
+        end
+        if (qp > 255)
+          open_bad = 1'b1;
+        else
+          open_qp[qp] = 1'b1;
+        if (at < text.len() && text[at] != ",")
+          open_bad = 1'b1;
+        at++;
+      end
+    end
+  end
+
   task automatic wait_for_records();
     while (records_expected >= 0 && records < records_expected && $realtime < traffic_end + resume_bound)
       #(1000.0);
   endtask
 
-  function automatic void record_written();
-    records++;
-    record_last = $realtime;
-    if (records <= frame_end.size() && $realtime - frame_end[records - 1] > record_lag_max) begin
-      record_lag_max = $realtime - frame_end[records - 1];
-      record_lag_number = records;
+  function automatic void record_paced();
+    paced++;
+    if (paced <= frame_end.size() && $realtime - frame_end[paced - 1] > record_lag_max) begin
+      record_lag_max = $realtime - frame_end[paced - 1];
+      record_lag_number = paced;
     end
   endfunction
 
-  function automatic void frame(input int port, input int length, input int payload);
-    if (enabled)
+  function automatic void frame(input int port, input int length, input int payload, input int qp);
+    if (enabled && !open_qp[qp[7:0]])
       frame_end.push_back($realtime + real'(8 + length + 4) * 8.0);
     if (!inside_window())
       return;
@@ -283,20 +316,26 @@ module rate_watch #(
       if (hw_valid && hw_ready && {5'd0, hw_addr, 4'd0} >= ring_base &&
           {5'd0, hw_addr, 4'd0} < ring_base + ring_bytes) begin
         record_bytes += $countones(hw_mask);
-        while (record_bytes >= 16 * longint'(records + 1))
-          record_written();
+        if (hw_mask == 16'hFFFF && open_qp[hw_data[23:16]])
+          open_bytes += 16;
+        while (record_bytes >= 16 * longint'(records + 1)) begin
+          records++;
+          record_last = $realtime;
+        end
+        while (record_bytes - open_bytes >= 16 * longint'(paced + 1))
+          record_paced();
       end
       if (record_bound >= 0.0)
         while (frames_due < frame_end.size() && frame_end[frames_due] + record_bound <= $realtime)
           frames_due++;
-      if (frames_due > records) begin
+      if (frames_due > paced) begin
         if (behind_first < 0.0) begin
           behind_first = $realtime;
-          behind_first_records = records;
+          behind_first_records = paced;
           behind_first_due = frames_due;
         end
-        if (frames_due - records > behind_worst) begin
-          behind_worst = frames_due - records;
+        if (frames_due - paced > behind_worst) begin
+          behind_worst = frames_due - paced;
           behind_worst_at = $realtime;
         end
       end
@@ -473,6 +512,12 @@ module rate_watch #(
       end
     end
 
+    if (open_bad) begin
+      $display("FAIL rate: +rate_open_qps=%s must read QP,QP with every QP from 0 to 255", open_text);
+      failures++;
+    end else if (open_text != "") begin
+      $display("rate: completions of qps %s left out of the pacing, %0d records", open_text, open_bytes / 16);
+    end
     if (records_expected < 0 || record_bound < 0.0) begin
       $display("FAIL rate: completions not checked, +rate_records and +rate_record_us are needed");
       failures++;

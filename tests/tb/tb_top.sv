@@ -182,7 +182,8 @@ module tb_top;
           phy.send(data, frame_bad[i]);
           frames_sent[p]++;
 `ifndef NETLIST
-          rates.frame(p, frame_length[i], payload_length(frame_offset[i], frame_length[i]));
+          rates.frame(p, frame_length[i], payload_length(frame_offset[i], frame_length[i]),
+                      frame_length[i] > 44 ? int'(frame_bytes[frame_offset[i] + 44]) : 0);
 `endif
         end
     end
@@ -352,6 +353,7 @@ module tb_top;
     .clk_core(dut.clk_core), .rst_core_n(dut.rst_core_n), .free_count(10'(dut.core.free_count)),
     .pool_free(dut.core.messages.pool_free_entries),
     .hw_valid(dut.hw_valid), .hw_ready(dut.hw_ready), .hw_addr(dut.hw_addr), .hw_mask(dut.hw_mask),
+    .hw_data(dut.hw_data),
     .dreq_valid(dut.dreq_valid), .dreq_ready(dut.dreq_ready), .dreq_tag(dut.dreq_tag),
     .drsp_valid(dut.drsp_valid), .drsp_ready(dut.drsp_ready), .drsp_last(dut.drsp_last),
     .drsp_tag(dut.drsp_tag), .xreq_valid(dut.xreq_valid), .xreq_ready(dut.xreq_ready),
@@ -585,15 +587,18 @@ module tb_top;
   int follow_done [$];
   int follow_posted [$];
   int follow_writes [$];
+  realtime follow_last [$];
 
   function automatic void follow_reset();
     follow_done = {};
     follow_posted = {};
     follow_writes = {};
+    follow_last = {};
     foreach (follow_qp[i]) begin
       follow_done.push_back(0);
       follow_posted.push_back(follow_ahead[i] < follow_count[i] ? follow_ahead[i] : follow_count[i]);
       follow_writes.push_back(0);
+      follow_last.push_back(-1.0e9);
     end
   endfunction
 
@@ -612,10 +617,11 @@ module tb_top;
       want = follow_done[i] + follow_ahead[i];
       if (want > follow_count[i])
         want = follow_count[i];
-      if (want > follow_posted[i]) begin
+      if (want > follow_posted[i] && $realtime >= follow_last[i] + follow_every_us[i] * US) begin
         usb_post(follow_addr[i], 32'(16'(follow_start[i] + 16'(want))));
         follow_posted[i] = want;
         follow_writes[i]++;
+        follow_last[i] = $realtime;
       end
     end
   endtask
@@ -625,7 +631,8 @@ module tb_top;
       delay_until(when);
       return;
     end
-    while ($realtime < when) begin
+    // a remainder below the 1 ps precision is a zero delay and would never end the loop
+    while (when - $realtime >= 0.001) begin
       follow_posts();
       delay_until($realtime + US < when ? $realtime + US : when);
     end
@@ -671,11 +678,12 @@ module tb_top;
 
   // figures for diagnosis, printed and not compared
   task automatic show_figures();
-    logic [31:0] addr [12] = '{32'h000024, 32'h000900, 32'h000904, 32'h000908, 32'h00090C, 32'h000910,
-                               32'h000914, 32'h000918, 32'h00091C, 32'h000928, 32'h102008, 32'h000030};
-    string name [12] = '{"free_cells", "placed", "length_errors", "faults", "wait_losses", "data_errors",
-                         "completions", "desc_requests", "xlat_requests", "replays", "outstanding",
-                         "cq_waits"};
+    logic [31:0] addr [13] = '{32'h000024, 32'h000900, 32'h000904, 32'h000908, 32'h00090C, 32'h000910,
+                               32'h000914, 32'h000918, 32'h00091C, 32'h000924, 32'h000928, 32'h102008,
+                               32'h000030};
+    string name [13] = '{"free_cells", "placed", "length_errors", "faults", "wait_losses", "data_errors",
+                         "completions", "desc_requests", "xlat_requests", "pool_reclaims", "replays",
+                         "outstanding", "cq_waits"};
     string text;
     logic [31:0] value;
     logic [7:0] status;
@@ -771,11 +779,13 @@ module tb_top;
   endtask
 
   task automatic check_blocks();
-    int first, shown;
+    int first, shown, as_before, open_blocks;
     logic [7:0] bytes [$];
     bit ok;
     shown = 0;
     first = 0;
+    as_before = 0;
+    open_blocks = 0;
     while (first < block_addr.size()) begin
       int last, beats;
       last = first;
@@ -784,17 +794,35 @@ module tb_top;
       beats = 8 * (last - first + 1);
       read_memory(block_addr[first], beats, bytes, ok);
       for (int b = first; b <= last; b++) begin
-        int bad;
+        int bad, other_bad;
         bad = -1;
+        other_bad = -1;
         for (int i = 0; i < 64; i++)
           if (block_mask[b][i] && (!ok || bytes[64 * (b - first) + i] !== block_data[b][8*i +: 8])) begin
             bad = i;
             break;
           end
+        if (block_open[b]) begin
+          open_blocks++;
+          for (int i = 0; i < 64; i++)
+            if (block_mask[b][i] && (!ok || bytes[64 * (b - first) + i] !== block_other[b][8*i +: 8])) begin
+              other_bad = i;
+              break;
+            end
+          if (bad >= 0 && other_bad < 0) begin
+            bad = -1;
+            as_before++;
+          end
+        end
         if (bad >= 0 && shown < 20) begin
           shown++;
-          $display("FAIL host memory %h: %h, expected %h", block_addr[b] + 32'(bad),
-                   ok ? bytes[64 * (b - first) + bad] : 8'hxx, block_data[b][8*bad +: 8]);
+          if (block_open[b])
+            $display("FAIL host memory %h: %h, expected %h as placed, or the block as before the run (%h at byte %0d)",
+                     block_addr[b] + 32'(bad), ok ? bytes[64 * (b - first) + bad] : 8'hxx, block_data[b][8*bad +: 8],
+                     block_other[b][8*other_bad +: 8], other_bad);
+          else
+            $display("FAIL host memory %h: %h, expected %h", block_addr[b] + 32'(bad),
+                     ok ? bytes[64 * (b - first) + bad] : 8'hxx, block_data[b][8*bad +: 8]);
         end
         if (bad >= 0) failed++;
         else passed++;
@@ -802,7 +830,12 @@ module tb_top;
       first = last + 1;
     end
     $display("host memory: %0d blocks compared", block_addr.size());
+    if (open_blocks != 0)
+      $display("figures: %0d blocks of qps left open, %0d of them as before the run", open_blocks, as_before);
   endtask
+
+  int open_placed = 0;
+  int open_lost = 0;
 
   task automatic check_ring();
     int size, extra;
@@ -855,23 +888,73 @@ module tb_top;
 
     foreach (qps[k]) begin
       logic [127:0] expected [$];
+      logic [127:0] other [$];
       logic [127:0] actual [$];
-      int q, mismatch;
+      bit open [$];
+      int q, mismatch, whole, losses;
       q = qps[k];
-      foreach (record_qp[i]) if (record_qp[i] == q) expected.push_back(record_data[i]);
+      foreach (record_qp[i])
+        if (record_qp[i] == q) begin
+          expected.push_back(record_data[i]);
+          other.push_back(record_other[i]);
+          open.push_back(record_open[i]);
+        end
       foreach (ring_qp[i]) if (ring_qp[i] == q) actual.push_back(ring[i]);
       mismatch = -1;
       for (int i = 0; i < expected.size() || i < actual.size(); i++)
-        if (i >= expected.size() || i >= actual.size() || expected[i] != actual[i]) begin
+        if (i >= expected.size() || i >= actual.size() || (expected[i] != actual[i] && other[i] != actual[i])) begin
           mismatch = i;
           break;
         end
-      if (mismatch >= 0)
+      if (mismatch >= 0 && mismatch < open.size() && open[mismatch])
+        $display("FAIL qp %0d completion %0d: %h, expected %h (placed) or %h (wait loss)", q, mismatch,
+                 mismatch < actual.size() ? actual[mismatch] : 128'h0, expected[mismatch], other[mismatch]);
+      else if (mismatch >= 0)
         $display("FAIL qp %0d completion %0d: %h, expected %h", q, mismatch,
                  mismatch < actual.size() ? actual[mismatch] : 128'h0,
                  mismatch < expected.size() ? expected[mismatch] : 128'h0);
       check(mismatch < 0, $sformatf("qp %0d: %0d completions in msn order (%0d in the ring)", q,
                                     expected.size(), actual.size()));
+
+      // records of a qp left open, by the form they took
+      whole = 0;
+      losses = 0;
+      foreach (actual[i]) begin
+        if (actual[i][30:24] == 7'h01) whole++;
+        if (actual[i][29]) losses++;
+        if (i < open.size() && open[i] && actual[i] == expected[i]) open_placed++;
+        if (i < open.size() && open[i] && actual[i] != expected[i] && actual[i] == other[i]) open_lost++;
+      end
+      $display("figures: qp %0d: %0d records, %0d placed in full, %0d with wait losses", q, actual.size(), whole,
+               losses);
+    end
+
+    foreach (placed_qp[k]) begin
+      int records, whole;
+      records = 0;
+      whole = 0;
+      foreach (ring_qp[i])
+        if (ring_qp[i] == placed_qp[k]) begin
+          records++;
+          if (ring[i][30:24] == 7'h01 && ring[i][119:104] == 16'd0)
+            whole++;
+        end
+      check(records == placed_qp_count[k] && whole == placed_qp_count[k],
+            $sformatf("qp %0d: every one of its %0d messages placed in full (%0d records, %0d placed in full)",
+                      placed_qp[k], placed_qp_count[k], records, whole));
+    end
+
+    // one packet for each record of a qp left open, beside the predicted packets of the others
+    if (open_placed_base >= 0) begin
+      logic [31:0] placed, losses;
+      logic [7:0] placed_status, losses_status;
+      reg_read(32'h000900, placed, placed_status);
+      reg_read(32'h00090C, losses, losses_status);
+      check(placed_status == 8'h00 && losses_status == 8'h00 && placed == 32'(open_placed_base + open_placed) &&
+            losses == 32'(open_wait_base + open_lost),
+            $sformatf("placed %0d and wait_losses %0d, expected %0d and %0d: %0d and %0d predicted, %0d records placed and %0d wait losses of the qps left open",
+                      placed, losses, open_placed_base + open_placed, open_wait_base + open_lost, open_placed_base,
+                      open_wait_base, open_placed, open_lost));
     end
   endtask
 
@@ -1053,8 +1136,9 @@ module tb_top;
       check(frames_sent[p] == sent, $sformatf("port %0d sent its %0d frames by the end", p, sent));
     end
     foreach (follow_qp[i])
-      $display("figures: qp %0d producer kept %0d ahead of %0d records in %0d writes, %0d of %0d messages posted",
-               follow_qp[i], follow_ahead[i], follow_done[i], follow_writes[i], follow_posted[i], follow_count[i]);
+      $display("figures: qp %0d producer kept %0d ahead of %0d records in %0d writes at least %0d us apart, %0d of %0d messages posted",
+               follow_qp[i], follow_ahead[i], follow_done[i], follow_writes[i], follow_every_us[i], follow_posted[i],
+               follow_count[i]);
 `ifndef NETLIST
     if (rates.enabled)
       rates.wait_for_records();
