@@ -443,7 +443,7 @@ The 32 spare pins outside bank 8 are in banks 6, 3, 0 and 2.
 Full-length runs
 ----------------
 
-``make rates`` runs fifteen scenarios at line rate in the behavioural and the
+``make rates`` runs seventeen scenarios at line rate in the behavioural and the
 ECP5 build. Each sends 1,100 µs of back-to-back frames on all four ports from
 senders 100 ppm fast, with the local oscillator 100 ppm slow. Every message is
 one packet in a 4 KiB page of its own. A producer write posts the messages of
@@ -502,6 +502,34 @@ its records resume with the lost message (message lost, one hole) and the wait
 losses (status bit 5, discarded 1). Its descriptors then fill 382 pool
 entries, QP 11 32 and QP 12 22, 436 of the 448.
 
+rate_two_lost_frames and rate_held_reclaim keep the timing of rate_lost_frame
+with more held descriptors than the pool can take. Every message is one
+packet of 0 to 2 bytes in a page of its own, every QP has a protection domain
+of its own, and the host writes each producer at most once every 4 µs. The
+rings hold 4,096 descriptors, except that of QP 61, which has 64, 30 of them
+posted, and sends nothing. Every eighth slot carries the next of 250 messages
+of the steady QP, always on port 3. In rate_two_lost_frames QPs 3 and 90 take
+the other seven slots in turn, each loses its 41st message, and the host keeps
+their producers 390 ahead of the records it has read and that of QP 33 40
+ahead. Each of QPs 3 and 90 has 1,064 messages, up to its lost PSN + 1,024,
+but its 875 slots run out first, so it sends messages 0 to 874. In
+rate_held_reclaim QP 3 alone takes the seven slots, loses its 41st message
+and stops after its 1,064th, with its producer 1,000 ahead, and QP 41 sends in
+the eighth slot with its producer 100 ahead.
+
+The model cannot say which packets of the held QPs are placed and which
+become wait losses, because their descriptors exceed the pool (Reference
+model, Scenario). For those QPs the testbench checks one record a message in
+msn order, the lost message's record exactly, every other record placed in
+full or a wait loss of its one packet, every buffer as placed or as before
+the run, and placed and wait_losses against those records. The steady QP, the
+idle QP and every counter that does not depend on the held QPs are compared
+with the model, and completions and every next_msn once all records are
+written. No port may drop a frame (drop_no_cell, drop_overflow and
+ack_entries_dropped), and every message of the steady QP must be placed in
+full. The split between placed packets and wait losses of the held QPs and
+pool_reclaims are not checked.
+
 rate_unposted_qp checks design review row R10 with the pool full. It sends
 minimum frames from QPs 60 to 63 in turn, with nothing posted on QP 63, delays
 of 250 cycles for descriptors and 2,000 cycles for translations, and the 70 µs
@@ -547,19 +575,28 @@ build.
                               slots, one frame lost
    rate_unposted_qp           minimum frames from QPs 60 to 63, nothing
                               posted on QP 63
+   rate_two_lost_frames       minimum frames from QPs 3, 90 and 33,
+                              2,000 slots, a frame of QP 3 and one of
+                              QP 90 lost
+   rate_held_reclaim          minimum frames from QPs 3 and 41, 2,000
+                              slots, one frame lost
    ========================== =========================================
 
 A run passes when host memory, the completion records and the counters match
 the reference model, no port drops a frame and no packet is a wait loss
-(in rate_lost_frame, none but the 634 that the model predicts, and in
-rate_unposted_qp none but those of QP 63). Completions
+(in rate_lost_frame, none but the 634 that the model predicts, in
+rate_unposted_qp none but those of QP 63, and in rate_two_lost_frames and
+rate_held_reclaim none of the steady QP). Completions
 must also keep pace: at every cycle the records written must cover the frames
 that ended 90 µs earlier (the 85 µs a packet can wait for its outcome, plus
 5 µs for the record timer and the write queue), and every record must be
 written within 2 ms of the end of the traffic. A run whose records stop for
 good fails with the count at which they stopped. At the default wait limit
 the bound is 80 µs. In rate_lost_frame it is 320 µs, the hole timeout plus
-the same 20 µs, because QP 10's records wait for the timeout.
+the same 20 µs, because QP 10's records wait for the timeout. In
+rate_two_lost_frames and rate_held_reclaim the frames and records of the held
+QPs are left out of this count, because their records wait on the pool, and
+the bound of the others is 80 µs.
 
 The answers of rate_path_skew and rate_one_qp_skewed come up to 44 µs and
 49.5 µs after a packet arrives, nearer the 60 µs limit than the model's 20 µs
@@ -578,8 +615,9 @@ buffer time at minimum frames) to the start of the last. It fails a port whose
 frames are not back to back at the sender's clock, and reports frame and
 payload rates, placed bytes, cells in use, requests and pool entries in
 flight, request latencies, and the SDRAM commands and data beats on the pins.
-rate_lost_frame leaves frame slots empty, so its ports are not checked for
-back-to-back frames, and the log says so for each port.
+rate_lost_frame, rate_two_lost_frames and rate_held_reclaim leave frame slots
+empty, so their ports are not checked for back-to-back frames, and the log
+says so for each port.
 
 Figures that disagree
 ---------------------

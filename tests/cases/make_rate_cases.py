@@ -54,7 +54,7 @@ RECORD_BOUND_US = {"rate_lost_frame": 300 + SWEEP_US + PIPELINE_US + RECORD_US}
 
 # cases that leave frame slots empty, whose ports are not checked for frames
 # back to back
-GAPS = {"rate_lost_frame"}
+GAPS = {"rate_lost_frame", "rate_two_lost_frames", "rate_held_reclaim"}
 
 # buffers of the paced cases lie in a 4 MiB region per QP number
 BUFFER_BASE = 0x1000_0000
@@ -493,6 +493,128 @@ def rate_lost_frame(traffic_us, seed=None):
     return scenario
 
 
+HELD_RING_LOG2 = 12
+IDLE_POSTED = 30
+FOLLOW_EVERY_US = 4
+
+
+def held_qps(name, seed, traffic_us, held, steady, idle_qp):
+    """QPs that lose a frame each and take seven of every eight slots in turn, beside a steady QP.
+
+    held and steady give (qp, producer lead). Each QP has a protection domain of
+    its own and a host that writes its producer every 4 us. A held QP has
+    1,064 messages, up to its lost PSN + 1,024, and sends them in order while
+    its slots last. The steady QP sends in every eighth slot, always on port 3.
+    """
+    builder = Builder(seed, hole_timeout_us=300, wait_limit_us=60, desc_delay=250, xlat_delay=2000,
+                      cq_log2=13)
+    rng = builder.rng
+    slots = 2000 if traffic_us is None else 4 * -(-traffic_us * US // MIN_PORT_NS)
+    held_slots = [slot for slot in range(slots) if slot % 8 != 7]
+    steady_slots = [slot for slot in range(slots) if slot % 8 == 7]
+
+    # queues, each in its own protection domain
+    plan = [(qp, HELD_RING_LOG2, LOST_MESSAGE + 1024, (0, 1, 2)) for qp, _ in held]
+    plan += [(steady[0], HELD_RING_LOG2, len(steady_slots), (0, 1, 2)), (idle_qp, 6, IDLE_POSTED, (1, 2))]
+    queues = {}
+    for pd, (qp, ring_log2, count, lengths) in enumerate(plan):
+        queue = builder.queue(qp, start_psn=rng.randrange(PSN_MOD), ring_log2=ring_log2, pd=pd)
+        for page in spread(builder, qp, count):
+            length = rng.choice(lengths)
+            queue.message(length, va=page + rng.randrange(0, PAGE - length + 1))
+        queues[qp] = queue
+
+    # the held qps share their slots in turn and leave the lost message's slot idle
+    pace = MIN_PORT_NS // 4
+    start = 20 * US + len(plan) * US
+    sends = []
+    for number, slot in enumerate(held_slots):
+        queue = queues[held[number % len(held)][0]]
+        index = number // len(held)
+        if index < len(queue.messages) and index != LOST_MESSAGE:
+            sends.append((slot, queue.messages[index]))
+    sends += list(zip(steady_slots, queues[steady[0]].messages))
+    last = start
+    for slot, message in sorted(sends, key=lambda item: item[0]):
+        last = max(last, builder.send(message.frame(0, slot % 4), slot % 4, start + slot * pace))
+    builder.post(queues[idle_qp], 1 * US)
+
+    follows = {qp: {"ahead": ahead, "count": len(queues[qp].messages), "every_us": FOLLOW_EVERY_US}
+               for qp, ahead in held + [steady]}
+    check = last + 120 * US
+    scenario = builder.scenario(check + 40 * US)
+    follow(scenario, follows)
+    unpredicted = [qp for qp, _ in held]
+    scenario.update({"generator": GENERATOR, "ack_accounting": True, "checks": name,
+                     "unpredicted_qps": unpredicted, "placed_qps": [steady[0]]})
+
+    # the model decides the steady and the idle qp, and of the held qps only
+    # their lost messages
+    result = run(scenario)
+    steady_outcomes = [packet["outcome"] for packet in result.packets if packet["qp"] == steady[0]]
+    assert steady_outcomes == ["placed"] * len(steady_slots)
+    assert all(packet["outcome"] in ("placed", "wait_loss") for packet in result.packets)
+    records = sum(len(items) for items in result.completions.values())
+    sent = [0] * 4
+    for frame in scenario["frames"]:
+        sent[frame["port"]] += 1
+    reads = []
+    for qp in unpredicted:
+        after = [slot for slot, message in sends if message.queue.qp == qp and message.msn == LOST_MESSAGE + 1]
+        if after:
+            reads.append(read(start + after[0] * pace + 280 * US, "next_msn", LOST_MESSAGE, qp=qp))
+    reads += [read(check, "free_cells", CELLS), read(check, "length_errors", 0), read(check, "faults", 0)]
+    for port in range(4):
+        reads += [read(check, "rx_packets", sent[port], port=port),
+                  read(check, "drop_fcs", 0, port=port), read(check, "drop_header", 0, port=port),
+                  read(check, "drop_qp_disabled", 0, port=port),
+                  read(check, "drop_no_cell", 0, port=port),
+                  read(check, "drop_overflow", 0, port=port),
+                  read(check, "ack_entries_dropped", 0, port=port)]
+    for bank in range(4):
+        reads += [read(check, "stale", 0, bank=bank), read(check, "out_of_window", 0, bank=bank),
+                  read(check, "duplicate", 0, bank=bank)]
+    scenario["register_reads"] = reads
+
+    # the records of the held qps wait on the pool, so these are read once
+    # every record is written
+    scenario["final_reads"] = [{"reg": "completions", "value": records}]
+    scenario["final_reads"] += [{"reg": "next_msn", "qp": qp, "value": len(result.completions[qp]) % MSN_MOD}
+                                for qp in queues]
+    return scenario
+
+
+HELD_CHECKS = ("The model cannot decide which packets of the held QPs are placed, because their "
+               "descriptors overrun the pool, so for them the testbench checks one record a message "
+               "in msn order, the lost message's record exactly, every other record placed in full "
+               "or a wait loss of one packet, each buffer as placed or as before, and placed and "
+               "wait_losses against those records. The idle QP, the steady QP, the port, bank and "
+               "bridge counters and free_cells are compared exactly, and completions and every "
+               "next_msn once all records are written. The split between placed packets and wait "
+               "losses of the held QPs, pool_reclaims and the times of their records, which are "
+               "left out of the pacing check, are not checked.")
+
+
+@paced_case
+def rate_two_lost_frames(traffic_us, seed=None):
+    return held_qps("design review N1; specification, further rules: QPs 3 and 90 lose their 41st "
+                    "message and take seven of every eight slots in turn, the host keeping each "
+                    "producer 390 ahead of its records, beside QP 33 in every eighth slot with its "
+                    "producer 40 ahead and QP 61 with 30 messages posted that sends nothing. No port "
+                    "drops a frame and every message of QP 33 is placed. " + HELD_CHECKS,
+                    215 if seed is None else seed, traffic_us, [(3, 390), (90, 390)], (33, 40), 61)
+
+
+@paced_case
+def rate_held_reclaim(traffic_us, seed=None):
+    return held_qps("design review N2; specification, descriptor fetch and pool: QP 3 loses its 41st "
+                    "message and takes seven of every eight slots, the host keeping its producer 1,000 "
+                    "ahead of its records, beside QP 41 in every eighth slot with its producer 100 "
+                    "ahead and QP 61 with 30 messages posted that sends nothing. Every message of "
+                    "QP 41 is placed. " + HELD_CHECKS,
+                    216 if seed is None else seed, traffic_us, [(3, 1000)], (41, 100), 61)
+
+
 # A posted QP keeps at most its eight slots and a third of the pool in whole
 # groups on chip, so that the model never counts more descriptors than fit
 POSTED_AHEAD = 8 + 144
@@ -612,7 +734,7 @@ def main():
         shown = path.absolute()
         if shown.is_relative_to(ROOT):
             shown = shown.relative_to(ROOT)
-        records = next(item["value"] for item in scenario["register_reads"]
+        records = next(item["value"] for item in scenario["register_reads"] + scenario.get("final_reads", [])
                        if item["reg"] == "completions")
         config = scenario["config"]
         if "prediction_wait_limit_us" in config:
@@ -629,6 +751,8 @@ def main():
             answers += f" +rate_xlat_extra={extras}"
         if name in GAPS:
             answers += " +rate_back_to_back=0"
+        if scenario.get("unpredicted_qps"):
+            answers += " +rate_open_qps=" + ",".join(str(qp) for qp in scenario["unpredicted_qps"])
         lines.append(f"{name} rates {shown} {PLUSARGS} +rate_records={records} +rate_record_us={bound} "
                      f"{answers}")
         print(f"{name}: {len(scenario['frames'])} frames, {path.stat().st_size} bytes")
