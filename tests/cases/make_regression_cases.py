@@ -646,8 +646,9 @@ def full_set_traffic(seed, filler_us):
         if margin < 20 * US:
             raise ValueError(f"{name} by {margin} ns, under 20 us, so the case is undecided")
 
+    # by halfway to the packet the prefetch has sent its request
     check = max(arrival + translation, filler_end + builder.wait_limit) + 20 * US
-    reads = []
+    reads = [{**read(prefetch + 30 * US, "xlat_requests", 5), "at_least": True}]
     for time in (wait_end + 15 * US, check):
         reads += [read(time, "placed", 5), read(time, "wait_losses", 0)]
     reads += [read(check, "completions", 5), read(check, "free_cells", CELLS)]
@@ -667,7 +668,8 @@ def prefetch_full_set():
                        "set are pending, and a request in flight serves every later need of its "
                        "page. The packet comes 60 us after the prefetch and its translation takes "
                        "75 us against a wait limit of 40 us, so it is placed from the prefetch, "
-                       "although the set has a replaceable way again at its own lookup")
+                       "although the set has a replaceable way again at its own lookup. "
+                       "xlat_requests counts the prefetch's request 30 us after it is made")
 
 
 @case
@@ -682,7 +684,8 @@ def prefetch_full_set_pending():
                        "page. The packet comes 60 us after the prefetch and its translation takes "
                        "75 us against a wait limit of 40 us. The four ways are still pending at "
                        "its lookup, so it is placed from the prefetch and not from a bypass "
-                       "request of its own")
+                       "request of its own. xlat_requests counts the prefetch's request 30 us "
+                       "after it is made")
 
 
 
