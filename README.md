@@ -107,8 +107,12 @@ names. The RTL of 153094b is that of the commit that carries this text.
   design-review case R10 at line rate with every wait loss within 82 µs of its
   frame's end (runs/r10-line-rate.md, runs/r10-frame-stamp.md), and every
   register at its reset value after power-on, with and without arbitrary SRAM
-  contents, and after a core reset (runs/reset-values.md). CI runs the short
-  cases in both builds and the regression cases in the behavioral build.
+  contents, and after a core reset (runs/reset-values.md). Two later
+  regression cases, a translation prefetch into a set whose four ways are
+  pending (prefetch_full_set, prefetch_full_set_pending), fail in both builds
+  on 165829b and are listed in the known issues
+  (runs/prefetch-full-set-before.md). CI runs the short cases in both builds
+  and the regression cases in the behavioral build.
 - `make rates`: all 33 checks pass on 153094b (runs/rates-8.md), fifteen
   cases in both builds and rate_unposted_qp on three more seeds. Minimum frames at line rate (5,952,976 frames/s, back to
   back from +100 ppm senders, every message in its own page) are all placed,
@@ -260,6 +264,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | Message unit tables take 16 cycles to clear after reset, the request log 128, the translation-cache set memory 256 and its packet records 576 (so its first placement comes at least 576 cycles after a reset), and the QP start values of the register block 256 | weakness | no operation or request is taken in that time; register requests are held and answered after it, later than the 16 cycles of the register bus |
 | Message unit wait lists wait for ready before raising valid on the packet-table port | weakness | the core's table-port glue holds each request so that ready never depends on valid; case tests/cases/descriptor_in_flight.json |
 | Message unit counts a completion record as written when the host-write channel takes it, not on acknowledgment | weakness | cq_count can run ahead of SDRAM by the records in flight |
+| A translation prefetch that finds no replaceable way in its set is dropped | failing test (known miss tb-regress) | the prefetch of msn u or u + 1 sends no request when the four ways of its set are pending, so a packet whose translation takes longer than the wait limit is a wait loss although its prefetch came in time; regression cases prefetch_full_set and prefetch_full_set_pending fail in both builds on 165829b (runs/prefetch-full-set-before.md) |
 | A packet waiting on a bypass response is not freed at its wait limit | weakness | it holds its cells until the responses of all its pages are in and is then judged, a wait loss if late; the sweep sees only way lists (runs/xcache-mends.md) |
 | The descriptor pool is allocated and reclaimed in groups of eight, so a group with any used entry cannot be reclaimed, and a reclaimed idle QP fetches again as soon as room appears | weakness | second-review case 4 holds in the unit test (640 entries reclaimed, no wait loss) |
 | Ages are checked at wait-list heads only | weakness | a packet queued behind a younger head can exceed the 12 µs bound |
