@@ -72,7 +72,7 @@ REGISTERS = {
     "placement": {"placed": 0x00, "length_errors": 0x04, "faults": 0x08, "wait_losses": 0x0C,
                   "data_errors": 0x10, "completions": 0x14, "desc_requests": 0x18,
                   "xlat_requests": 0x1C, "xlat_bypass": 0x20, "pool_reclaims": 0x24,
-                  "replays": 0x28},
+                  "replays": 0x28, "xlat_pf_dropped": 0x2C},
     "ecc": {"corrected": 0x0, "uncorrectable": 0x4, "inject": 0x8},
     "pd_base": {"pd_base": 0x0},
     "qp": {"enable": 0x00, "start_psn": 0x04, "start_msn": 0x08, "ring_base": 0x0C,

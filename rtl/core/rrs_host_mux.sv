@@ -906,9 +906,12 @@ module rrs_host_mux
   // rows 0 to 1,023, page 0 of a bypass row 1,024 + packet and page 1 row
   // 2,047 - packet. Page 1 of packets 448 to 575 would meet page 0 of
   // packets 0 to 127 there, so it has a table of its own, because the block
-  // ram holds 2,048 positions and the tags number 2,176. The key is the
-  // row with the spill bit above it.
+  // ram holds 2,048 positions and the tags number 2,180. The key is the
+  // row with the spill bit above it. The four prefetch-table tags take the
+  // last rows of the spill table, since their set bits would meet a fill.
   function automatic logic [11:0] position_key(input logic [11:0] tag);
+    if (tag[11:10] == 2'b01)
+      return {1'b1, 11'(tag[1:0])};
     if (!tag[11])
       return {2'b00, tag[9:0]};
     if (!tag[10])
@@ -916,10 +919,14 @@ module rrs_host_mux
     return {tag[9] || &tag[8:6], 1'b1, ~tag[9:0]};
   endfunction
 
+  function automatic logic [7:0] spill_row(input logic [11:0] tag);
+    return tag[11] ? {1'b0, tag[6:0]} : {6'b100000, tag[1:0]};
+  endfunction
+
   logic [11:0] log_key, response_key;
   logic        x_spilled;
   slot_t       x_spill_position;
-  (* ram_style = "distributed" *) slot_t spill_positions [128];
+  (* ram_style = "distributed" *) slot_t spill_positions [132];
 
   assign log_key      = position_key(new_request.tag);
   assign response_key = position_key(xrsp_tag);
@@ -953,12 +960,12 @@ module rrs_host_mux
     if (log_we && !new_request.translation)
       descriptor_positions[new_request.tag[5:0]] <= slot_t'(log_tail);
     if (log_we && new_request.translation && log_key[11])
-      spill_positions[new_request.tag[6:0]] <= slot_t'(log_tail);
+      spill_positions[spill_row(new_request.tag)] <= slot_t'(log_tail);
     if (drsp_done)
       d_position <= descriptor_positions[drsp_tag];
     if (xrsp_done) begin
       x_spilled        <= response_key[11];
-      x_spill_position <= spill_positions[xrsp_tag[6:0]];
+      x_spill_position <= spill_positions[spill_row(xrsp_tag)];
     end
     if (x_found)
       x_position <= x_spilled ? x_spill_position : x_found_position;

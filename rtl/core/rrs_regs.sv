@@ -457,6 +457,7 @@ module rrs_regs
         12'h920: begin forward_unit = UNIT_XC; forward_addr = 16'h0004; end
         12'h924: forward_addr = 16'hA024;
         12'h928: begin forward_unit = UNIT_HM; forward_addr = 16'h0028; end
+        12'h92C: begin forward_unit = UNIT_XC; forward_addr = 16'h000C; end
         12'hAA0: forward_addr = 16'hA02C;
         12'hAA4: forward_addr = 16'hA030;
         12'hAA8: forward_addr = 16'hA034;

@@ -90,7 +90,8 @@ module rrs_xcache
     OP_BYPASS,
     OP_SWEEP,
     OP_UNLINK,
-    OP_ORPHANS
+    OP_ORPHANS,
+    OP_ENTRY
   } op_t;
 
   // what an op needs from its job or prefetch travels with it
@@ -230,6 +231,14 @@ module rrs_xcache
       if (recent_valid[i] && recent_key[i] == {pf_pd, pf_vpn})
         pf_known = 1'b1;
   end
+
+  // prefetch table: a prefetch that finds no replaceable way sends its
+  // request from here, and one packet that misses on its page waits on it
+  // as on a bypass request
+  logic [ENTRIES-1:0] entry_valid, entry_waiting;
+  logic [3:0]         entry_pd     [ENTRIES];
+  logic [19:0]        entry_vpn    [ENTRIES];
+  node_t              entry_waiter [ENTRIES];
 
   function automatic op_job_t job_fields(input job_t j, input logic page);
     return '{pkt: j.pkt, mid: j.mid, len: j.len, offset: j.offset, t0: j.t0,
@@ -522,8 +531,10 @@ module rrs_xcache
       unlink_take = 1'b1;
     end else if (rsp_valid && command_room_reserved && (rsp_tag[XTAG_BITS-1]
                  || (fill_set_free && !(busy && rsp_tag[9:0] == {busy_set, busy_way})))) begin
-      issue = '{valid: 1'b1, op: rsp_tag[XTAG_BITS-1] ? OP_BYPASS : OP_FILL, set: rsp_tag[9:2],
-                tag: rsp_tag, fault: rsp_fault, ppn: rsp_ppn, default: '0};
+      issue = '{valid: 1'b1, op: rsp_tag[XTAG_BITS-1] ? OP_BYPASS : rsp_tag[10] ? OP_ENTRY : OP_FILL,
+                set: rsp_tag[9:2], tag: rsp_tag, fault: rsp_fault, ppn: rsp_ppn,
+                job: '{pd: entry_pd[rsp_tag[1:0]], vpn: entry_vpn[rsp_tag[1:0]], default: '0},
+                default: '0};
       rsp_pop = 1'b1;
     end else if (orphans_due && !orphans_in_flight && command_room_reserved) begin
       issue = '{valid: 1'b1, op: OP_ORPHANS, default: '0};
@@ -599,6 +610,8 @@ module rrs_xcache
   logic            u_expiring;
   logic [1:0]      u_expiring_index;
   logic            u_held;
+  logic            u_entry;
+  logic [1:0]      u_entry_index;
 
   // a set read with a double error counts as empty and is written back so;
   // only the states are masked here, and the write clears the rest. A
@@ -635,6 +648,16 @@ module rrs_xcache
       end
     end
     u_victim <= pick_victim(ways_read, victim_start);
+    // a packet takes the entry of its page only while it has no waiter
+    u_entry       <= 1'b0;
+    u_entry_index <= '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (entry_valid[i] && {entry_pd[i], entry_vpn[i]} == {s3.job.pd, s3.job.vpn}
+          && (s3.op == OP_PREFETCH || !entry_waiting[i])) begin
+        u_entry       <= 1'b1;
+        u_entry_index <= 2'(i);
+      end
+    end
     // the lost pending ways may still have fills in flight under their
     // tags, so the set takes no new way until the epoch's discard is made
     u_held   <= round_open && (round_all || s3.set == round_set);
@@ -662,8 +685,10 @@ module rrs_xcache
   logic [1:0]      c_index;
   way_t            c_way;
 
-  logic ev_request, ev_bypass;
+  logic ev_request, ev_bypass, ev_dropped;
   logic fill_old, orphans_push;
+  logic replaceable, entry_take, entry_filled, c_replaced;
+  logic [1:0] entry_free, entry_index;
 
   always_comb begin
     logic [TAG_BITS-1:0] key;
@@ -673,6 +698,7 @@ module rrs_xcache
     way_list_t           list;
     page_result_t        page0;
     logic                allocate;
+    logic [30:0]         fill_body;
 
     work = sc.job;
     key  = {work.pd, work.vpn[19:8]};
@@ -687,8 +713,16 @@ module rrs_xcache
     base  = ways_in[c_index];
     list  = way_list_t'(base.body);
     c_way = base;
-    allocate = (sc.op == OP_LOOKUP || sc.op == OP_PREFETCH) && !u_hit && u_victim[2]
-            && !u_double && !u_held;
+    replaceable = u_victim[2] && !u_double && !u_held;
+    allocate    = (sc.op == OP_LOOKUP || sc.op == OP_PREFETCH) && !u_hit && !u_entry && replaceable;
+    fill_body   = 31'(result_t'{fault: sc.fault, ppn: sc.ppn});
+
+    entry_free = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--)
+      if (!entry_valid[i])
+        entry_free = 2'(i);
+    entry_take  = sc.op == OP_PREFETCH && !u_hit && !u_entry && !allocate && !(&entry_valid);
+    entry_index = sc.tag[1:0];
 
     c_modify     = 1'b0;
     c_resweep    = 1'b0;
@@ -703,10 +737,14 @@ module rrs_xcache
     xq_push      = 1'b0;
     ev_request   = 1'b0;
     ev_bypass    = 1'b0;
+    ev_dropped   = 1'b0;
+    entry_filled = 1'b0;
     page0        = sc.page ? first_page : c_page;
 
     // a miss sends its request whether or not it gets a way
-    xq_word = {!allocate ? {1'b1, sc.page, work.pkt} : {2'b00, sc.set, c_index}, work.qp, work.dir, work.vpn};
+    xq_word = {entry_take ? {2'b01, sc.set, entry_free}
+               : !allocate ? {1'b1, sc.page, work.pkt} : {2'b00, sc.set, c_index},
+               work.qp, work.dir, work.vpn};
 
     if (allocate) begin
       c_way.tag   = key;
@@ -739,6 +777,8 @@ module rrs_xcache
             c_page.ppn   = base.body[PPN_BITS-1:0];
             c_way.state = WAY_VALID;
             c_modify    = base.state == WAY_UNUSED;
+          end else if (u_entry) begin
+            c_page.kind = PAGE_BYPASS;
           end else begin
             c_page.kind = allocate ? PAGE_WAIT : PAGE_BYPASS;
             c_modify    = allocate;
@@ -775,12 +815,14 @@ module rrs_xcache
           end
         end
 
-        // a prefetch that finds no way is dropped
+        // a prefetch that finds no replaceable way sends its request from a
+        // table entry; one whose page has an entry already needs none
         OP_PREFETCH: begin
           c_modify    = allocate;
           c_allocated = allocate;
-          xq_push     = allocate;
-          ev_request  = allocate;
+          xq_push     = allocate || entry_take;
+          ev_request  = allocate || entry_take;
+          ev_dropped  = !u_hit && !u_entry && !allocate && !entry_take;
         end
 
         // a fill that finds no pending way belongs to a way that was lost
@@ -788,7 +830,7 @@ module rrs_xcache
           fill_old = base.state != WAY_PENDING || base.epoch != epoch;
           if (base.state == WAY_PENDING) begin
             c_way.state = (list.prefetch && list.head == NIL) ? WAY_UNUSED : WAY_VALID;
-            c_way.body  = 31'(result_t'{fault: sc.fault, ppn: sc.ppn});
+            c_way.body  = fill_body;
             c_modify    = 1'b1;
             if (list.head != NIL) begin
               cmd_push        = 1'b1;
@@ -798,6 +840,26 @@ module rrs_xcache
               cmd_word.fault  = sc.fault;
               cmd_word.ppn0   = sc.ppn;
             end
+          end
+        end
+
+        // an entry answer is no fill of a way, so fills_open does not see it
+        OP_ENTRY: begin
+          if (entry_valid[entry_index] && !u_hit && replaceable) begin
+            c_way.tag    = key;
+            c_way.state  = entry_waiting[entry_index] ? WAY_VALID : WAY_UNUSED;
+            c_way.epoch  = epoch;
+            c_way.body   = fill_body;
+            c_modify     = 1'b1;
+            entry_filled = 1'b1;
+          end
+          if (entry_valid[entry_index] && entry_waiting[entry_index]) begin
+            cmd_push        = 1'b1;
+            cmd_word.kind   = CMD_BYPASS;
+            cmd_word.pkt    = entry_waiter[entry_index][9:0];
+            cmd_word.node_a = entry_waiter[entry_index];
+            cmd_word.fault  = sc.fault;
+            cmd_word.ppn0   = sc.ppn;
           end
         end
 
@@ -874,7 +936,37 @@ module rrs_xcache
       endcase
     end
 
-    c_write = c_modify || u_single || u_double;
+    c_write    = c_modify || u_single || u_double;
+    c_replaced = c_allocated || entry_filled;
+  end
+
+  // prefetch table entries
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid   <= '0;
+      entry_waiting <= '0;
+    end else if (sc.valid) begin
+      if (entry_take) begin
+        entry_valid[entry_free]   <= 1'b1;
+        entry_waiting[entry_free] <= 1'b0;
+      end
+      if (sc.op == OP_LOOKUP && !u_hit && u_entry)
+        entry_waiting[u_entry_index] <= 1'b1;
+      if (sc.op == OP_ENTRY) begin
+        entry_valid[entry_index]   <= 1'b0;
+        entry_waiting[entry_index] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sc.valid && entry_take) begin
+      entry_pd[entry_free]  <= sc.job.pd;
+      entry_vpn[entry_free] <= sc.job.vpn;
+    end
+    if (sc.valid && sc.op == OP_LOOKUP && !u_hit && u_entry)
+      entry_waiter[u_entry_index] <= {sc.page, sc.job.pkt};
   end
 
   // recent prefetch pages
@@ -883,7 +975,7 @@ module rrs_xcache
   logic [TAG_BITS+SET_BITS-1:0] evicted_key;
 
   assign recent_add   = sc.valid && sc.op == OP_PREFETCH && (u_hit || c_allocated);
-  assign recent_evict = c_allocated && ways_in[c_index].state == WAY_VALID;
+  assign recent_evict = c_replaced && ways_in[c_index].state == WAY_VALID;
   assign evicted_key  = {ways_in[c_index].tag, sc.set};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -975,7 +1067,7 @@ module rrs_xcache
       pass_cycles <= (issue.valid && issue.op == OP_SWEEP && !resweep_pop && sweep_set == '1) ? '0
                    : (pass_cycles == '1) ? pass_cycles : pass_cycles + 1'b1;
 
-      if (c_allocated)
+      if (c_replaced)
         victim_start <= victim_start + 1'b1;
       if (sc.valid && sc.op == OP_LOOKUP && !sc.last)
         first_page <= c_page;
@@ -1026,17 +1118,24 @@ module rrs_xcache
 
   // register block
 
-  localparam int COUNTERS = 4;
+  localparam int COUNTERS = 5;
 
   localparam int C_REQUESTS      = 0;
   localparam int C_BYPASS        = 1;
   localparam int C_CORRECTED     = 2;
   localparam int C_UNCORRECTABLE = 3;
+  localparam int C_DROPPED       = 4;
 
   // byte offsets: 0x08 reads the requests in flight and 0x48 is the
   // injection command
   function automatic logic [15:0] counter_offset(input int index);
-    return (index >= C_CORRECTED) ? 16'(16'h40 + 4 * (index - C_CORRECTED)) : 16'(4 * index);
+    case (index)
+      C_REQUESTS:  return 16'h00;
+      C_BYPASS:    return 16'h04;
+      C_DROPPED:   return 16'h0C;
+      C_CORRECTED: return 16'h40;
+      default:     return 16'h44;
+    endcase
   endfunction
 
   logic [31:0]         counter [COUNTERS];
@@ -1046,6 +1145,7 @@ module rrs_xcache
   assign counter_event[C_BYPASS]        = ev_bypass;
   assign counter_event[C_CORRECTED]     = sc.valid && u_single;
   assign counter_event[C_UNCORRECTABLE] = sc.valid && u_double;
+  assign counter_event[C_DROPPED]       = ev_dropped;
 
   assign ecc_uncorrectable = counter_event[C_UNCORRECTABLE];
   assign ecc_corrected     = counter_event[C_CORRECTED];

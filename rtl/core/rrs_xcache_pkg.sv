@@ -10,8 +10,10 @@ package rrs_xcache_pkg;
   localparam int STAMP_BITS        = 8;
   localparam int RECORD_STAMP_BITS = 13;
 
-  // request tag: {0, 0, set, way} for a fill, {1, page, packet} for a bypass
+  // request tag: {0, 0, set, way} for a fill, {1, page, packet} for a
+  // bypass, {0, 1, set, entry} for a prefetch held in the prefetch table
   localparam int XTAG_BITS         = 12;
+  localparam int ENTRIES           = 4;
   localparam int RSP_BITS          = XTAG_BITS + 1 + PPN_BITS;
 
   // the link memories are deeper than the packets need, and the rows above

@@ -128,8 +128,8 @@ for mutant in "${mutants[@]}"; do
 done
 
 # request log: each translation tag retires its own entry, and a replay
-# sends every open request once; the mutant puts the page-1 positions of
-# packets 448 to 575 in the block ram rows of other bypasses
+# sends every open request once; the first mutant puts the page-1 positions
+# of packets 448 to 575 in the block ram rows of other bypasses
 log_check() {
   local name=$1 mux=$2 expect=$3 work=$out/$1 result p f
   mkdir -p "$work"
@@ -171,6 +171,17 @@ if cmp -s rtl/core/rrs_host_mux.sv "$copy"; then
   failed=$((failed + 1))
 else
   log_check request-log-mutant "$copy" fail
+fi
+
+# the second mutant keys the prefetch-table tags as fills of their set
+mkdir -p "$out/request-log-entry-mutant"
+copy=$out/request-log-entry-mutant/rrs_host_mux.sv
+sed "s#if (tag\[11:10\] == 2'b01)#if (1'b0)#" rtl/core/rrs_host_mux.sv > "$copy"
+if cmp -s rtl/core/rrs_host_mux.sv "$copy"; then
+  echo "FAIL request-log entry mutant did not apply"
+  failed=$((failed + 1))
+else
+  log_check request-log-entry-mutant "$copy" fail
 fi
 
 echo "$passed passed, $failed failed"

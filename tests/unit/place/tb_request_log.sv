@@ -106,7 +106,8 @@ module tb_request_log;
   endfunction
 
   // every tag that the translation cache can send: fills by set and way,
-  // bypasses by page and packet
+  // bypasses by page and packet, and the four prefetch-table entries, each
+  // with a set of its own, since an entry has one request open at a time
   int all_tags [$];
 
   initial begin
@@ -115,6 +116,8 @@ module tb_request_log;
     for (int page = 0; page < 2; page++)
       for (int p = 0; p < CELLS; p++)
         all_tags.push_back(2048 + page * 1024 + p);
+    for (int entry = 0; entry < 4; entry++)
+      all_tags.push_back(1024 + (17 + 50 * entry) * 4 + entry);
   end
 
   // requests offered, sent and open; a replay may send an open one again

@@ -150,8 +150,20 @@ if [ "$mode" != quick ]; then
   m=$(plant prefetch-known "$top" "if (recent_valid[i] && recent_key[i] == {pf_pd, pf_vpn})" "if (1'b0)")
   run mutant-prefetch-known tb_xcache fail behav "$top" "$m"
   # an evicted page is still taken as known to prefetches
-  m=$(plant prefetch-evicted "$top" "assign recent_evict = c_allocated && ways_in[c_index].state == WAY_VALID;" "assign recent_evict = 1'b0;")
+  m=$(plant prefetch-evicted "$top" "assign recent_evict = c_replaced && ways_in[c_index].state == WAY_VALID;" "assign recent_evict = 1'b0;")
   run mutant-prefetch-evicted tb_xcache fail behav "$top" "$m"
+  # a prefetch into a set with no replaceable way is dropped
+  m=$(plant entry-take "$top" "!allocate && !(&entry_valid);" "!allocate && 1'b0;")
+  run mutant-entry-take tb_xcache fail behav "$top" "$m"
+  # a packet on the page of a table entry sends its own request
+  m=$(plant entry-wait "$top" "end else if (u_entry) begin" "end else if (1'b0) begin")
+  run mutant-entry-wait tb_xcache fail behav "$top" "$m"
+  # the answer of an entry never takes a way
+  m=$(plant entry-fill "$top" "if (entry_valid[entry_index] && !u_hit && replaceable) begin" "if (entry_valid[entry_index] && 1'b0) begin")
+  run mutant-entry-fill tb_xcache fail behav "$top" "$m"
+  # the answer of an entry takes a way that is not replaceable
+  m=$(plant entry-fill-any "$top" "if (entry_valid[entry_index] && !u_hit && replaceable) begin" "if (entry_valid[entry_index] && !u_hit) begin")
+  run mutant-entry-fill-any tb_xcache fail behav "$top" "$m"
   # the decoder corrects on half of the syndrome only
   m=$(plant decoder "$ram" "(parity && low_match[p[LOW-1:0]] && high_match[p[CHECK-1:LOW]])" "(parity && low_match[p[LOW-1:0]])")
   run mutant-decoder tb_xcache_ram fail behav "$ram" "$m"

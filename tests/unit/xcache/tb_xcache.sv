@@ -74,13 +74,14 @@ module tb_xcache;
   rrs_xcache dut (.*);
 
   // register offsets
-  localparam int R_REQUESTS = 'h00, R_BYPASS = 'h04, R_OUTSTANDING = 'h08;
+  localparam int R_REQUESTS = 'h00, R_BYPASS = 'h04, R_OUTSTANDING = 'h08, R_DROPPED = 'h0C;
   localparam int R_CORRECTED = 'h40, R_UNCORRECTABLE = 'h44, R_INJECT = 'h48;
 
   // counts kept by the testbench
   localparam int T_WAY_REQUESTS = 0, T_FAULT_RESPONSES = 1, T_FAULTS = 2, T_WAIT_LOSSES = 3;
-  int tally [4] = '{default: 0};
-  int tally_snap [4];
+  localparam int T_ENTRY_REQUESTS = 4;
+  int tally [5] = '{default: 0};
+  int tally_snap [5];
 
   localparam int OC_FAULT = 2, OC_WAIT_LOSS = 3, EXPECT_PLACED = 0;
 
@@ -186,6 +187,7 @@ module tb_xcache;
   longint    last_due [256];
   longint    request_seq = 0;
   bit        way_busy [1024];
+  bit        entry_busy [4];
   int        requests_by_page [longint];
   int        max_outstanding = 0;
   int        bypass_requests = 0;
@@ -378,6 +380,11 @@ module tb_xcache;
             fail($sformatf("bypass request for packet %0d that is not in flight", xreq_tag[9:0]));
           else
             in_flight[int'(xreq_tag[9:0])].bypassed = 1'b1;
+        end else if (xreq_tag[10]) begin
+          tally[T_ENTRY_REQUESTS]++;
+          if (entry_busy[xreq_tag[1:0]])
+            fail($sformatf("second request for table entry %0d while one is outstanding", xreq_tag[1:0]));
+          entry_busy[xreq_tag[1:0]] = 1'b1;
         end else begin
           tally[T_WAY_REQUESTS]++;
           if (way_busy[xreq_tag[9:0]])
@@ -393,8 +400,10 @@ module tb_xcache;
           fail("response refused");
         if (xrsp_fault)
           tally[T_FAULT_RESPONSES]++;
-        if (!xrsp_tag[11])
+        if (xrsp_tag[11:10] == 2'b00)
           way_busy[xrsp_tag[9:0]] = 1'b0;
+        if (xrsp_tag[11:10] == 2'b01)
+          entry_busy[xrsp_tag[1:0]] = 1'b0;
       end
       xrsp_valid <= 1'b0;
       begin
@@ -509,11 +518,17 @@ module tb_xcache;
     value = rb_rdata;
   endtask
 
-  localparam int SNAP = 4;
+  localparam int SNAP = 5;
   logic [31:0] snap [SNAP];
 
   function automatic int snap_index(int address);
-    return (address >= R_CORRECTED) ? 2 + (address - R_CORRECTED) / 4 : address / 4;
+    case (address)
+      R_REQUESTS:  return 0;
+      R_BYPASS:    return 1;
+      R_CORRECTED: return 2;
+      R_DROPPED:   return 4;
+      default:     return 3;
+    endcase
   endfunction
 
   task automatic snapshot();
@@ -521,6 +536,7 @@ module tb_xcache;
     reg_read(R_BYPASS, snap[1]);
     reg_read(R_CORRECTED, snap[2]);
     reg_read(R_UNCORRECTABLE, snap[3]);
+    reg_read(R_DROPPED, snap[4]);
     tally_snap = tally;
   endtask
 
@@ -695,14 +711,118 @@ module tb_xcache;
     expect_delta(R_BYPASS, 1, "bypass");
     expect_delta(R_REQUESTS, 5, "request");
     snapshot();
-    // a fifth prefetch finds no way and is dropped
+    // a fifth prefetch finds no replaceable way and sends its request from
+    // the prefetch table; its answer finds none either and takes no way
     add_prefetch(24, 5, page_va(120, 45) >> 12);
     drain();
+    run_cycles(100);
+    expect_delta(R_REQUESTS, 1, "request");
+    expect_tally(T_ENTRY_REQUESTS, 1, "table request");
+    snapshot();
     for (int k = 0; k < 4; k++)
       add_job(20 + k, 5, page_va(120, 40 + k, 32), 64);
     drain();
     expect_delta(R_REQUESTS, 0, "request");
     end_test("idle prefetches fill a set");
+  endtask
+
+  // four packets of qp 170 hold the ways of a set pending for 2,500 cycles
+  task automatic pend_set(int set);
+    emu_extra[170] = 2500;
+    for (int k = 0; k < 4; k++) begin
+      map_fresh(21, page_va(set, 10 + k));
+      add_job(170, 21, page_va(set, 10 + k, 0), 64);
+    end
+    wait_accepted();
+    run_cycles(50);
+  endtask
+
+  // the answer comes while the set is still pending, so it takes no way
+  task automatic test_table_pending();
+    int placed_before;
+    begin_test("prefetch into a pending set");
+    pend_set(230);
+    map_fresh(21, page_va(230, 14));
+    snapshot();
+    emu_extra[171] = 600;
+    add_prefetch(171, 21, page_va(230, 14) >> 12);
+    run_cycles(100);
+    expect_delta(R_REQUESTS, 1, "request");
+    expect_tally(T_ENTRY_REQUESTS, 1, "table request");
+    expect_delta(R_DROPPED, 0, "dropped prefetch");
+    placed_before = placed_count;
+    add_job(172, 21, page_va(230, 14, 100), 200);
+    run_cycles(900);
+    if (placed_count - placed_before != 1)
+      fail("the packet on the entry's page was not placed from the entry's answer");
+    expect_delta(R_REQUESTS, 1, "request");
+    expect_delta(R_BYPASS, 0, "bypass");
+    drain();
+    snapshot();
+    add_job(172, 21, page_va(230, 14, 300), 64);
+    drain();
+    expect_delta(R_REQUESTS, 1, "request");
+    emu_extra[170] = 0;
+    emu_extra[171] = 0;
+    end_test("prefetch into a pending set");
+  endtask
+
+  // the set frees before the answer: a packet still waits on the entry, the
+  // answer fills a way for it and another for a page no packet asked for
+  task automatic test_table_freed();
+    begin_test("prefetch into a set that frees");
+    pend_set(231);
+    for (int k = 14; k < 17; k++)
+      map_fresh(21, page_va(231, k));
+    unmap_page(21, page_va(231, 16));
+    snapshot();
+    emu_extra[171] = 3000;
+    for (int k = 14; k < 17; k++)
+      add_prefetch(171, 21, page_va(231, k) >> 12);
+    run_cycles(100);
+    expect_tally(T_ENTRY_REQUESTS, 3, "table request");
+    run_cycles(2600);
+    add_job(172, 21, page_va(231, 14, 8), 100);
+    add_job(172, 21, page_va(231, 16, 8), 100);
+    drain();
+    expect_delta(R_REQUESTS, 3, "request");
+    expect_tally(T_FAULTS, 1, "fault outcome");
+    snapshot();
+    add_job(172, 21, page_va(231, 14, 700), 100);
+    add_job(172, 21, page_va(231, 15, 700), 100);
+    add_job(172, 21, page_va(231, 16, 700), 100);
+    drain();
+    expect_delta(R_REQUESTS, 0, "request");
+    expect_tally(T_FAULTS, 1, "fault outcome");
+    emu_extra[170] = 0;
+    emu_extra[171] = 0;
+    end_test("prefetch into a set that frees");
+  endtask
+
+  // one waiter an entry: a second packet on the page sends its own request;
+  // a fifth prefetch into full sets finds the table full and is dropped
+  task automatic test_table_full();
+    begin_test("full prefetch table");
+    pend_set(232);
+    for (int k = 14; k < 19; k++)
+      map_fresh(21, page_va(232, k));
+    snapshot();
+    emu_extra[171] = 1500;
+    for (int k = 14; k < 19; k++)
+      add_prefetch(171, 21, page_va(232, k) >> 12);
+    // a prefetch of a page that has an entry sends nothing
+    add_prefetch(171, 21, page_va(232, 14) >> 12);
+    run_cycles(100);
+    expect_tally(T_ENTRY_REQUESTS, 4, "table request");
+    expect_delta(R_DROPPED, 1, "dropped prefetch");
+    add_job(172, 21, page_va(232, 15, 0), 64);
+    add_job(172, 21, page_va(232, 15, 64), 64);
+    drain();
+    expect_delta(R_REQUESTS, 5, "request");
+    expect_delta(R_BYPASS, 1, "bypass");
+    emu_extra[170] = 0;
+    emu_extra[171] = 0;
+    end_test("full prefetch table");
   endtask
 
   // three qps whose buffers share a page each, the three pages in one set,
@@ -1333,6 +1453,9 @@ module tb_xcache;
     test_set_conflict();
     test_prefetch_use();
     test_idle_prefetch_set();
+    test_table_pending();
+    test_table_freed();
+    test_table_full();
     test_shared_pages(192);
     test_same_set(64);
     test_pages_in_step(jobs / 4);
