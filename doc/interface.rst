@@ -191,7 +191,15 @@ is correct, and the reference model either decides the case by keeping events
                                               fault.
    A bypass request and a fill for the same   Each response goes to its own target. The
    page                                       bypass response allocates no way.
-   Two misses in a full set                   Each sends its own bypass request.
+   Two misses in a full set                   Each sends its own bypass request, except a
+                                              miss that waits on a prefetch-table entry
+                                              (Specification, Translation cache).
+   The response of a prefetch-table entry     A miss before the response waits on the entry
+   and a miss on its page                     if no packet waits on it yet. A later miss
+                                              hits the way that the response took, or sends
+                                              its own request if it took none.
+   Two prefetches of one page into a full     The first takes an entry and sends the
+   set                                        request. The second sends nothing.
    Wait-limit expiry and the arrival of the   The packet is placed or discarded as a wait
    awaited descriptor or fill                 loss. The order is free.
    Packets of two QPs past the wait limit     The first to take a note gets the notes for

@@ -533,6 +533,22 @@ the last four pages that a prefetch found or allocated, and drops a prefetch of
 one of them in the cycle after it is taken. A page leaves that list when its
 way is evicted or its set is read with a double error.
 
+A prefetch that misses and finds no replaceable way takes a free entry of the
+four-entry prefetch table and sends its request from there. An entry holds
+the protection domain and vpn of its page and at most one waiting packet
+(packet number and page). A prefetch that matches an entry ends there. A
+lookup that misses and matches an entry with no waiter becomes its waiter and
+parks with the page marked as waiting on a bypass, without a request, also
+when its set has a replaceable way, because the entry's request has been out
+since the prefetch and a way taken now would send a later one. A lookup that
+matches an entry with a waiter misses as usual. A prefetch that finds all
+four entries held is dropped and counted.
+
+The table is read in the compare stage and written in the update stage. Every
+operation that changes an entry of a page runs on that page's set, and an
+operation on a set issues at least two cycles behind the last one, so a
+compare always sees the writes of the operations ahead of it.
+
 .. table:: Placement job (rrs_xcache to rrs_place)
 
    ============ ====== ====================================================
@@ -562,16 +578,37 @@ A discarded packet is freed by the unit that discards it. A placed packet is
 freed, and its outcome sent, when the SDRAM side acknowledges its last burst.
 
 The translation cache names each request by its target, so that no tag
-stands for two requests in flight. A fill is tagged with its set and way,
-which stay pending until the fill returns. A bypass request is tagged with
-the packet and the page, and the packet stays parked until the responses of
-all its pages are in. A fill that faults leaves its way valid with the fault
+stands for two requests in flight.
+
+.. table:: Translation request tags
+
+   ============================ ==================================================
+   Tag                          Request
+   ============================ ==================================================
+   {0, 0, set, way}             fill of a way, which stays pending until the
+                                response
+   {1, page, packet}            bypass request of one page of a packet, which
+                                stays parked until the responses of all its pages
+                                are in
+   {0, 1, set, entry}           prefetch held in a prefetch-table entry
+   ============================ ==================================================
+
+The response of an entry is an operation on its set. It sends its waiter a
+bypass response, through the same node-engine command as a bypass, and takes
+a replaceable way unless the page is valid or pending in the set or the set
+has no replaceable way. The way is written valid with a waiter and unused
+without one, holding the result, a fault included. The response then frees
+the entry. It is not a fill of a way, so it is not counted in the fills of an
+error epoch.
+
+A fill that faults leaves its way valid with the fault
 bit set, and a later packet that hits the way faults at once. A packet that
 crosses a page boundary still waits for its other page before its outcome is
 sent, and is a wait loss if that page comes too late.
 
 The cache has a set pipeline and a node engine. The set pipeline takes
-lookups, prefetches, fills, bypass responses and the sweep, which reads every
+lookups, prefetches, fills, bypass responses, prefetch-table responses and
+the sweep, which reads every
 set in turn to find a wait-list head past its wait limit. The node engine
 keeps a record and two wait-list links per packet number, and places, parks,
 walks and discards packets on commands from the set pipeline, in order.
@@ -640,12 +677,12 @@ Descriptor and translation requests also pass through ``rrs_host_mux``, which
 keeps each one in a 512-entry log in issue order until its response is
 complete. A response finds its slot through a position table indexed by tag
 and flips an answer bit of the slot, and answered slots leave the log from the
-oldest end. Descriptor tags index a 64-entry table. The 2,176 translation tags
-share a block RAM of 2,048 positions, with fills in rows 0 to 1,023, page 0 of
+oldest end. Descriptor tags index a 64-entry table. The 2,176 fill and bypass
+tags share a block RAM of 2,048 positions, with fills in rows 0 to 1,023, page 0 of
 a bypass in row 1,024 plus the packet number and page 1 in row 2,047 minus the
 packet number. Page 1 of packets 448 to 575 would meet page 0 of packets 0 to
-127 there, so its positions are kept in a 128-entry table in distributed
-RAM. An open request at the oldest end of a full log is moved to the
+127 there, so its positions are kept in a 132-entry table in distributed
+RAM, whose last four rows hold the prefetch-table tags by entry. An open request at the oldest end of a full log is moved to the
 newest end, and after ``sdram_replay`` the open requests are sent again in log
 order before any new request.
 

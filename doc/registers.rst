@@ -155,6 +155,9 @@ Tracker bank b has its counters at 0x000800 + b x 0x40.
    0x20   xlat_bypass     CNT  0     bypass requests for a full set
    0x24   pool_reclaims   CNT  0     pool entries reclaimed
    0x28   replays         CNT  0     SDRAM-domain replays
+   0x2C   xlat_pf_dropped CNT  0     translation prefetches dropped because
+                                     their set had no replaceable way and the
+                                     prefetch table was full
    ====== =============== ==== ===== ============================================
 
 Each memory protected by SECDED has three registers at 0x000A00 + m x 0x10.

@@ -302,6 +302,19 @@ tagged with the packet. The response goes to that packet alone and takes no
 way, and a second packet missing on the same page sends its own request. A
 packet is therefore never held back by the state of a set.
 
+A prefetch that finds no replaceable way in its set also sends its request at
+once. The request is held in one of four prefetch-table entries, which keeps
+the page until the response comes, and a later prefetch of that page sends
+nothing. The first packet that misses on the page while the entry is held
+waits for that response and sends no request, also when its set has a
+replaceable way by then. Later packets on the page miss as described above.
+The response goes to the waiting packet, and takes a replaceable way of the
+set unless the page is already in the set or no way is replaceable. The way
+counts as used when a packet waited and as filled by prefetch otherwise, and
+a fault is kept in it as for any fill. While all four entries are held, a
+prefetch that finds no replaceable way is dropped and counted in
+``xlat_pf_dropped``.
+
 A translation, a fault included, can be used until the next core reset. The
 host must not change a page-table entry that may have been read since then.
 
@@ -314,7 +327,10 @@ them. A packet that also waits on a bypass request ends when that response
 comes. Until then the set takes no way and its misses are sent as bypass
 requests. If a second set is read with an uncorrectable error in that time,
 no set takes a way until no translation requested for a way is outstanding,
-and the packets of both sets become wait losses then.
+and the packets of both sets become wait losses then. A prefetch-table entry
+and the packet waiting on it are not affected by the error, since the
+response finds them through the entry and not through a way. The response
+takes no way while its set takes none.
 
 Placement
 ~~~~~~~~~

@@ -117,6 +117,7 @@ COUNTERS = (
     + [(name, {"memory": memory}) for memory in range(12) for name in ("corrected", "uncorrectable")]
     + [("drop_core_reset", {"port": port}) for port in range(4)]
     + [("desc_served", {}), ("xlat_served", {}), ("trace_written", {}), ("trace_dropped", {})]
+    + [("xlat_pf_dropped", {})]
 )
 
 
