@@ -737,7 +737,8 @@ module tb_xcache;
     run_cycles(50);
   endtask
 
-  // the answer comes while the set is still pending, so it takes no way
+  // the answer comes while the set is still pending, so it takes no way; a
+  // request of the packet's own would come 1,400 cycles after the answer
   task automatic test_table_pending();
     int placed_before;
     begin_test("prefetch into a pending set");
@@ -745,6 +746,7 @@ module tb_xcache;
     map_fresh(21, page_va(230, 14));
     snapshot();
     emu_extra[171] = 600;
+    emu_extra[172] = 2000;
     add_prefetch(171, 21, page_va(230, 14) >> 12);
     run_cycles(100);
     expect_delta(R_REQUESTS, 1, "request");
@@ -764,6 +766,7 @@ module tb_xcache;
     expect_delta(R_REQUESTS, 1, "request");
     emu_extra[170] = 0;
     emu_extra[171] = 0;
+    emu_extra[172] = 0;
     end_test("prefetch into a pending set");
   endtask
 
