@@ -153,6 +153,12 @@ can be held past the completion of a frame before a later frame is dropped.
 At minimum frames a bank that stops taking a lane's packets holds the lane
 only once six of them wait, up to 202 cycles later.
 
+No full-length run comes near these. In rate_minimum_frames, rate_one_qp,
+whose four lanes all commit to one bank, and rate_lost_frame, whose loss walk
+shares the bank's slots, lane_ready is low for at most 5 cycles at a time and
+a buffer holds at most 15 words. In rate_full_frames it is low for at most
+2 cycles and a buffer holds at most 271 words.
+
 Host-write channel and payload RAM
 ----------------------------------
 
