@@ -657,7 +657,7 @@ README's known-issues list.
        packets among their holes, or freeing a resolved message's
        descriptor for a compact record, would need a decision on the
        outcome rule.
-     - none
+     - rate_two_lost_frames fails (runs/rates-9-before.md)
    * - N2
      - rate_lost_frame with QP 10's producer 1,000 ahead: QP 10's reach is
        the whole pool, the reclaim rule takes QP 11's and QP 12's unused
@@ -668,7 +668,8 @@ README's known-issues list.
      - The owner's expired packets take notes ahead of pool entries. The
        reclaim of entries by a QP held by a hole is unchanged (known issue).
      - message-unit suite and rate_lost_frame pass with the change
-       (runs/rates-8.md); no case of the reclaim part
+       (runs/rates-8.md); rate_held_reclaim, the reclaim part, fails
+       (runs/rates-9-before.md)
    * - N3
      - A message of 15 packets beyond its QP's record reach expires: seven
        packets take the note and eight park again with their cells at the
