@@ -278,8 +278,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | After an uncorrectable error in the translation-cache set memory, the packets on its lost ways wait until every older fill has returned, and the set sends a bypass request for every miss until then | weakness (design review X3, worked by hand, not run) | one QP at line rate whose buffers share a page can need about 636 cells against 576, and a QP staged 1 ms late can fill the emulator's 384 requests; naming lost pages by set needs a fourth record EBR, and one is left (runs/xcache-sets.md) |
 | The translation-cache packet-record and link memories have no SECDED | weakness | against the rule that every memory has SECDED; the discard pass after a lost set also stops placement from the cache for 576 cycles |
 | The set-pipeline Murphi model is cut into eight parts and leaves out the node engine's cycles, queue room, the recent-prefetch list, single-bit errors and the clear after reset | unchecked | no single run has all three packets with a late packet, a double error and a slow node engine (runs/murphi-sets.md) |
-| Several QPs that lose frames at line rate at once (note-window review N1) | weakness, high, no fix (known misses rates-two-lost-behav and rates-two-lost-ecp5) | only one QP at a time can hold notes, so the expired packets of the others keep their cells; with port 3 of four line-rate QPs down, worked by hand, the 480 record places run out after about 81 µs and the cells after about 233 µs, and frames of every QP are dropped until the second hole timeout; the messages held behind the holes (about 1,470 in that case) exceed any window that fits the device, whose 208 block RAMs are all in use; reporting such packets among their holes, or a compact record in place of a resolved message's descriptor, would need a decision on the outcome rule (doc/design_review.rst, N1); rate_two_lost_frames fails on it, with 87 to 94 frames dropped on each port (runs/rates-9-before.md) |
-| A QP held by a hole can take the whole descriptor pool through the reclaim rule (note-window review N2) | weakness, high (known misses rates-held-reclaim-behav and rates-held-reclaim-ecp5) | worked by hand: rate_lost_frame with QP 10's producer 1,000 ahead takes QP 11's and QP 12's unused entries, and QP 11's packets become wait losses although QP 11 lost nothing; the owner of the note window now notes its expired packets ahead of taking pool entries, but the reclaim rule is unchanged; rate_held_reclaim fails on it, with 55 of QP 41's 250 messages wait losses (runs/rates-9-before.md) |
+| Several QPs that lose frames at line rate at once (note-window review N1) | weakness, high, no fix (known misses rates-two-lost-behav and rates-two-lost-ecp5) | only one QP at a time can hold notes, so the expired packets of the others keep their cells; with port 3 of four line-rate QPs down, worked by hand, the 480 record places run out after about 81 µs and the cells after about 233 µs, and frames of every QP are dropped until the second hole timeout; the messages held behind the holes (about 1,470 in that case) exceed any window that fits the device, whose 208 block RAMs are all in use; reporting such packets among their holes, or a compact record in place of a resolved message's descriptor, would need a decision on the outcome rule (doc/design_review.rst, N1); rate_two_lost_frames fails on it, with 76 to 94 frames dropped on each port on two seeds (runs/rates-9-before.md) |
+| A QP held by a hole can take the whole descriptor pool through the reclaim rule (note-window review N2) | weakness, high (known misses rates-held-reclaim-behav and rates-held-reclaim-ecp5) | worked by hand: rate_lost_frame with QP 10's producer 1,000 ahead takes QP 11's and QP 12's unused entries, and QP 11's packets become wait losses although QP 11 lost nothing; the owner of the note window now notes its expired packets ahead of taking pool entries, but the reclaim rule is unchanged; rate_held_reclaim fails on it, with 49 to 55 of QP 41's 250 messages wait losses on two seeds (runs/rates-9-before.md) |
 | A message with more than seven expired packets and no record place (note-window review N3) | weakness, high | its eighth and later expired packets park again with their cells at the head of their QP list, where ageing takes them again and looks no further, so the later packets of the QP are not discarded at their limit; worked by hand with a 15-packet message 456 msns past a lost frame; unit case note_count shows the seven-packet limit |
 | The note window has no SECDED (note-window review N4) | weakness | its 36-bit words fill two block RAMs, and an upset of a count makes a noted message look absent or miscounts its discards without a report |
 | No case places a note 1,024 msns or 4,096 PSNs past next, and the window's clearing after a reset is not timed | unchecked | runs/note-window.md |
