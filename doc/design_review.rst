@@ -651,13 +651,16 @@ README's known-issues list.
        cells, which run out at about 233 µs, and frames of every QP are
        dropped on the live ports until the second timeout.
      - high
-     - none. At line rate the messages held behind the holes of several QPs
-       (about 1,470 noted messages in this case) exceed the window, and the
-       device has no block RAM left for a larger one. Reporting such
-       packets among their holes, or freeing a resolved message's
-       descriptor for a compact record, would need a decision on the
-       outcome rule.
-     - rate_two_lost_frames fails (runs/rates-9-before.md)
+     - in part. Two note windows, each owned by one QP, replace the one,
+       in five block RAMs that the halved receive frame buffers freed, so
+       two QPs that lose frames at once free their cells at their limits.
+       With four QPs down, as in this case, two still keep their cells
+       (row W1). Reporting such packets among their holes, or freeing a
+       resolved message's descriptor for a compact record, would need a
+       decision on the outcome rule.
+     - rate_two_lost_frames fails on 45c3b0d (runs/rates-9-before.md);
+       on the windows no frame is dropped, and three checks still fail
+       (runs/rates-9.md)
    * - N2
      - rate_lost_frame with QP 10's producer 1,000 ahead: QP 10's reach is
        the whole pool, the reclaim rule takes QP 11's and QP 12's unused
@@ -665,11 +668,13 @@ README's known-issues list.
        nothing. Expired packets of the owner also took free pool blocks
        ahead of notes.
      - high
-     - The owner's expired packets take notes ahead of pool entries. The
-       reclaim of entries by a QP held by a hole is unchanged (known issue).
-     - message-unit suite and rate_lost_frame pass with the change
-       (runs/rates-8.md); rate_held_reclaim, the reclaim part, fails
-       (runs/rates-9-before.md)
+     - The owner's expired packets take notes ahead of pool entries, and a
+       QP held by a hole (its base at or below its due PSN while a later
+       message has packets) reclaims nothing.
+     - message-unit suite and rate_lost_frame pass with the first part
+       (runs/rates-8.md); rate_held_reclaim fails on 45c3b0d
+       (runs/rates-9-before.md) and passes with the second
+       (runs/rates-9.md)
    * - N3
      - A message of 15 packets beyond its QP's record reach expires: seven
        packets take the note and eight park again with their cells at the
@@ -677,19 +682,116 @@ README's known-issues list.
        later one-packet messages, which could take notes, are never reached
        and the cells run out before the hole timeout.
      - high
-     - none yet. Ageing would have to pass a packet that parks again and
-       look further down the list.
-     - unit case note_count shows the seven-packet limit
+     - A note counts up to 2,047 packets, and a message has at most 1,024,
+       so every expired packet of a message without a record place takes
+       the note.
+     - unit case note_count: ten expired packets of one message are all
+       noted and freed at their limit; it fails on 45c3b0d
    * - N4
      - The window's 36-bit words have no check bits, so an upset of a count
        makes a noted message look absent or counts wrong discards, and
        nothing reports it.
      - medium
-     - none. The two block RAMs have no room for check bits.
+     - none. The note words are now 44 bits in five block RAMs of 45, and
+       SECDED would take a sixth.
      - none
    * - N5
      - The README's status and known-issues list and the block-RAM table of
        the rates document still described eight notes.
      - low
      - brought up to date
+     - none
+
+
+Review of the note windows, the reclaim rule and the receive frame buffers
+--------------------------------------------------------------------------
+
+Two note windows replaced the one (rows N1 and N3), a note counts every
+expired packet of its message, the reclaim rule was changed (row N2), and the
+receive frame buffers were halved to free the block RAMs that the windows
+take. A reviewer who saw only the requirements and the documents found the
+faults below, each worked by hand. The first form of the reclaim change kept
+the blocks of a QP with a packet in the last 8 to 16 µs. Rows R1 and R2 are
+faults of that form, and the rule was replaced before it was run at full
+length. Rows without a fix are in the README's known-issues list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix adopted
+     - Test or run
+   * - W1
+     - Port 3 of four QPs at line rate goes down, as in row N1. Two QPs own
+       the windows and note their expired packets, and the other two park
+       theirs with their cells, which run out at about 255 µs against
+       233 µs with one window. A dead path opens a hole every fourth PSN,
+       so the windows never change hands, and the drops come back at every
+       timeout period.
+     - high
+     - none. One block RAM is left. Capping the record places of a QP held
+       by a hole, or an outcome rule for unrecorded expired packets, would
+       need a decision.
+     - none; no rate case has more than two QPs losing frames
+   * - W2
+     - The block-RAM figures of the rates and floorplan documents and the
+       README still gave one window of two block RAMs.
+     - medium
+     - brought up to date: the note memory is 2,048 words of 44 bits in five
+       block RAMs, the message unit 34 and the image 207 of 208
+     - none
+   * - W3
+     - The note words still have no check bits, although the 45-bit block
+       RAM width leaves one bit free for parity.
+     - low
+     - none (row N4 stays open)
+     - none
+   * - W4
+     - The documents did not say that a note taken in leaves its word
+       empty, on which a window that changes hands relies.
+     - low
+     - stated in the microarchitecture
+     - unit case window_owned hands a window on
+   * - R1
+     - With activity flags, a QP that posts 512 descriptors and sends one
+       packet every 7 µs keeps all 56 pool blocks, and a QP at line rate
+       with 25 µs descriptors runs on its eight slots.
+     - high
+     - the activity flags were removed; the victim rule is that of row S4
+       again
+     - message-unit case pool_reclaim
+   * - R2
+     - rate_lost_frame with QP 10's producer 1,000 ahead and QP 12 idle for
+       more than 16 µs before a burst: QP 10, held by its hole, takes QP
+       12's blocks, and QP 12's burst becomes wait losses.
+     - high
+     - a QP held by a hole reclaims nothing (its base at or below its due
+       PSN while a later message has packets)
+     - rate_held_reclaim; the burst itself is not run
+   * - R3
+     - A block from the middle of a QP's run, or one whose descriptors are
+       still on their way, could be taken.
+     - low
+     - none needed: only the block that a QP fetched last, with no
+       descriptor on its way, is taken; the microarchitecture now says so
+     - none
+   * - F1
+     - Frames of 89 to 93 bytes before the FCS at line rate on four ports:
+       the lane takes 46 or 47 cycles for a frame that arrives in 45.2 to
+       46.8, so the receive buffer fills by about 0.018 frames per frame and
+       a frame is dropped after about 1,190 frames (1.08 ms) with 512 words,
+       or 2,440 with 1,024.
+     - high
+     - none yet. The lane time must be derived over every frame size and
+       the end-of-frame holds shortened.
+     - none; no case sends frames of these sizes back to back
+   * - F2
+     - A tracker bank that stops taking packets fills a receive buffer in
+       about 20.8 µs of full-size frames, against 37.5 µs with 1,024 words,
+       and no document bounds how long the message unit can refuse events.
+     - medium
+     - none
      - none

@@ -434,11 +434,11 @@ Block RAM
    Packet table                       8       576 x 137
    Tracker bitmaps                    32      per bank 1,024 x 137 (16 words per QP)
    Tracker state                      16      per bank 64 x 137
-   Message unit                       31      direct slots 2,048 x 137 (16), pool
+   Message unit                       34      direct slots 2,048 x 137 (16), pool
                                               448 x 137 (4), QP state and settings
                                               512 x 137 (4), wait lists (3), base
                                               copy and scheduler shadow (2), note
-                                              window 1,024 x 36 (2)
+                                              windows 2,048 x 44 (5)
    Translation cache                  11      set words 256 x 209 (6), packet
                                               records 576 x 54 (3), two link
                                               memories 1,024 x 16 (2)
@@ -454,12 +454,12 @@ Block RAM
    Speed bridges                      8       per port: receive 1, transmit 1
    Host emulator                      4       request queues and delay line
    Trace window                       4       512 x 144
-   Total                              204     of 208
+   Total                              207     of 208
    ================================== ======= ========================================
 
 The plan derived 192. The message unit keeps each message record in the slot
 of its descriptor, so its slots take 128-bit words and it also holds QP state
-and wait lists and the note window, 31 EBRs against 11. The translation cache keeps its own packet
+and wait lists and the note windows, 34 EBRs against 11. The translation cache keeps its own packet
 records and wait links, 11 against 6. The request log that replays descriptor
 and translation requests after a clk_tx reset takes 3. The trace window was
 halved to 512 records to make room, and the message unit's request table moved
@@ -493,7 +493,7 @@ Logic
 
 The device has 83,640 LUTs and 208 EBRs. The 2 MiB-page change may grow the
 translation cache by 420 LUTs, to 4,620. The EBR column is the estimate of the
-requirements. The design as built takes 204, as listed under Block RAM.
+requirements. The design as built takes 207, as listed under Block RAM.
 
 Pins and banks
 --------------
@@ -716,7 +716,7 @@ figure of the requirements is kept and the difference is shown here.
   (10.8 MB/s). At minimum frames the emulator reads
   5.952 M x (8 + 16) = 142.9 MB/s, and the budget closes only because payload
   falls to 47.6 MB/s.
-* Block RAMs. The requirements estimate 151. The memories as built take 204
+* Block RAMs. The requirements estimate 151. The memories as built take 207
   of the device's 208.
 * Buffer time. The requirements give about 300 µs at full size. The figure is
   576 / 1.808 M = 318.5 µs.

@@ -89,11 +89,11 @@ def one_page_messages(queue, count, length):
 
 
 def line_rate(name, qps, length, port_ns, traffic_us, seed, *, desc_delay=DESC_DELAY,
-              xlat_delay=XLAT_DELAY, advance=0):
+              xlat_delay=XLAT_DELAY, advance=0, cq_log2=13):
     if traffic_us is None:
         traffic_us = TRAFFIC_US
     builder = Builder(seed, hole_timeout_us=200, wait_limit_us=70, desc_delay=desc_delay,
-                      xlat_delay=xlat_delay, cq_log2=13)
+                      xlat_delay=xlat_delay, cq_log2=cq_log2)
     rng = builder.rng
 
     # frames for the traffic time on each port, shared out evenly over the qps
@@ -144,6 +144,22 @@ def rate_full_frames(traffic_us):
     return line_rate("rates, packet and cell rates; design review R7: full-size segments on "
                      "four ports from four QPs, each a one-segment message in its own page",
                      (44, 45, 46, 47), SEGMENT, FULL_PORT_NS, traffic_us, 202)
+
+
+# 89 bytes before the FCS is the frame whose copy into cells, with the lane's
+# allocation and end-of-frame holds, comes nearest to its time on the wire.
+# The case runs 2.5 ms, longer than the others, so that a lane that falls
+# behind by a fraction of a frame each time fills its receive buffer
+SHORT_FRAME = 89
+
+
+@case
+def rate_short_frames(traffic_us):
+    return line_rate("rates, packet and cell rates: frames of 89 bytes before the FCS (31-byte "
+                     "segments) on four ports from four QPs, each a one-packet message in its own "
+                     "page, the size at which the lane's holds come nearest to the frame time",
+                     (48, 49, 50, 51), SHORT_FRAME - 58, (8 + SHORT_FRAME + 4 + 12) * 8,
+                     2500 if traffic_us is None else traffic_us, 217, cq_log2=14)
 
 
 @case
