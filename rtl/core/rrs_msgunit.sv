@@ -665,16 +665,21 @@ module rrs_msgunit
 
   // candidate sources
 
-  logic [1:0] acc_last, acc_pick;
-  logic       acc_any;
+  logic [1:0]       acc_last, acc_pick;
+  logic             acc_any;
+  logic [BANKS-1:0] acc_clear, acc_take;
 
+  // banks take turns, and a bank whose packet its qp's operations hold back
+  // is passed over, so that a burst of one qp's work does not stop the
+  // packets of the others
   always_comb begin
+    acc_take = (acc_valid & acc_clear) != '0 ? acc_valid & acc_clear : acc_valid;
     acc_pick = acc_last;
     acc_any  = 1'b0;
     for (int step = 1; step <= BANKS; step++) begin
       logic [1:0] bank;
       bank = acc_last + 2'(step);
-      if (!acc_any && acc_valid[bank]) begin
+      if (!acc_any && acc_take[bank]) begin
         acc_pick = bank;
         acc_any  = 1'b1;
       end
@@ -890,6 +895,12 @@ module rrs_msgunit
   logic [SOURCES-1:0] grant;
   logic [8:0] cand_key [SOURCES];
   logic [8:0] i_key;
+
+  always_comb
+    for (int b = 0; b < BANKS; b++)
+      acc_clear[b] = no_hazard(acc_pkt[b].qp, 1'b0, s_valid, s_op.qp, s_excl, x_valid, x_op.qp, x_excl)
+                  && !(fo_valid && fo_head.kind == OP_START && acc_pkt[b].qp == fo_head.qp)
+                  && !(rp_valid && rp_head.claim && acc_pkt[b].qp == rp_head.qp);
 
   always_comb begin
     follow_waits = cand_ok[SRC_FOLLOW] && cand_excl[SRC_FOLLOW] && !hazard_free[SRC_FOLLOW];
