@@ -919,8 +919,8 @@ module rrs_host_mux
     return {tag[9] || &tag[8:6], 1'b1, ~tag[9:0]};
   endfunction
 
-  function automatic logic [7:0] spill_row(input logic [11:0] tag);
-    return tag[11] ? {1'b0, tag[6:0]} : {6'b100000, tag[1:0]};
+  function automatic logic [7:0] spill_row(input logic bypass, input logic [6:0] low);
+    return bypass ? {1'b0, low} : {6'b100000, low[1:0]};
   endfunction
 
   logic [11:0] log_key, response_key;
@@ -960,12 +960,12 @@ module rrs_host_mux
     if (log_we && !new_request.translation)
       descriptor_positions[new_request.tag[5:0]] <= slot_t'(log_tail);
     if (log_we && new_request.translation && log_key[11])
-      spill_positions[spill_row(new_request.tag)] <= slot_t'(log_tail);
+      spill_positions[spill_row(new_request.tag[11], new_request.tag[6:0])] <= slot_t'(log_tail);
     if (drsp_done)
       d_position <= descriptor_positions[drsp_tag];
     if (xrsp_done) begin
       x_spilled        <= response_key[11];
-      x_spill_position <= spill_positions[spill_row(xrsp_tag)];
+      x_spill_position <= spill_positions[spill_row(xrsp_tag[11], xrsp_tag[6:0])];
     end
     if (x_found)
       x_position <= x_spilled ? x_spill_position : x_found_position;
