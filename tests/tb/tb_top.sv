@@ -671,11 +671,12 @@ module tb_top;
 
   // figures for diagnosis, printed and not compared
   task automatic show_figures();
-    logic [31:0] addr [12] = '{32'h000024, 32'h000900, 32'h000904, 32'h000908, 32'h00090C, 32'h000910,
-                               32'h000914, 32'h000918, 32'h00091C, 32'h000928, 32'h102008, 32'h000030};
-    string name [12] = '{"free_cells", "placed", "length_errors", "faults", "wait_losses", "data_errors",
-                         "completions", "desc_requests", "xlat_requests", "replays", "outstanding",
-                         "cq_waits"};
+    logic [31:0] addr [14] = '{32'h000024, 32'h000900, 32'h000904, 32'h000908, 32'h00090C, 32'h000910,
+                               32'h000914, 32'h000918, 32'h00091C, 32'h000920, 32'h00092C, 32'h000928,
+                               32'h102008, 32'h000030};
+    string name [14] = '{"free_cells", "placed", "length_errors", "faults", "wait_losses", "data_errors",
+                         "completions", "desc_requests", "xlat_requests", "xlat_bypass", "xlat_pf_dropped",
+                         "replays", "outstanding", "cq_waits"};
     string text;
     logic [31:0] value;
     logic [7:0] status;
