@@ -430,6 +430,8 @@ module rrs_core
   qp_t                               xpf_qp;
   logic [26:0]                       xpf_dir;
   logic [19:0]                       xpf_vpn;
+  logic                              pf_lost_valid;
+  qp_t                               pf_lost_qp;
   logic                              mu_oc_valid, mu_oc_ready;
   rrs_msgunit_pkg::mid_t             mu_oc_mid;
   logic [2:0]                        mu_oc_code;
@@ -493,6 +495,8 @@ module rrs_core
     .xpf_qp       (xpf_qp),
     .xpf_dir      (xpf_dir),
     .xpf_vpn      (xpf_vpn),
+    .pf_lost_valid (pf_lost_valid),
+    .pf_lost_qp   (pf_lost_qp),
     .oc_valid     (mu_oc_valid),
     .oc_ready     (mu_oc_ready),
     .oc_mid       (mu_oc_mid),
@@ -625,6 +629,8 @@ module rrs_core
     .rb_err            (xc_rb_err),
     .ecc_uncorrectable (xc_uncorrectable),
     .xreq_prefetch     (xc_xreq_prefetch),
+    .pf_lost_valid     (pf_lost_valid),
+    .pf_lost_qp        (pf_lost_qp),
     .park_valid        (xc_park_valid),
     .park_qp           (xc_park_qp),
     .park_pkt          (xc_park_pkt),

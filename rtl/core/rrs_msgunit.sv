@@ -40,6 +40,8 @@ module rrs_msgunit
   output qp_t               xpf_qp,
   output logic [26:0]       xpf_dir,
   output logic [19:0]       xpf_vpn,
+  input  logic              pf_lost_valid,
+  input  qp_t               pf_lost_qp,
 
   input  logic              oc_valid,
   output logic              oc_ready,
@@ -2632,17 +2634,60 @@ module rrs_msgunit
     end
   end
 
+  // a prefetch that the translation cache could not place is owed by its qp
+  // again from the next microsecond tick, for at most four qps a tick, so a
+  // set that stays full costs each of them one retry a microsecond. A
+  // crowded queue lets its reports out at once, so that it never refuses one
+  localparam int LOST_DEPTH    = 16;
+  localparam int LOST_CROWDED  = 8;
+  localparam int LOST_PER_TICK = 4;
+
+  logic       lost_valid, lost_pop, lost_phase, owed_taken;
+  qp_t        lost_qp;
+  logic [4:0] lost_count, lost_left, lost_due;
+
+  rrs_fifo_sync #(.WIDTH($bits(qp_t)), .DEPTH(LOST_DEPTH)) lost_fifo (
+    .clk (clk), .rst_n (rst_n),
+    .in_valid (pf_lost_valid), .in_ready (), .in_data (pf_lost_qp),
+    .out_valid (lost_valid), .out_ready (lost_pop), .out_data (lost_qp), .count (lost_count)
+  );
+
+  assign owed_taken = i_issue && i_source == SRC_OWED;
+  assign lost_pop   = lost_valid && !owed_taken && (lost_due != 0 || lost_count >= 5'(LOST_CROWDED));
+  assign lost_left  = lost_count - 5'(lost_pop);
+
+  // reports waiting at a tick are due
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      lost_phase <= 1'b0;
+      lost_due   <= '0;
+    end else begin
+      lost_phase <= now_us[0];
+      if (now_us[0] != lost_phase)
+        lost_due <= (lost_left > 5'(LOST_PER_TICK)) ? 5'(LOST_PER_TICK) : lost_left;
+      else if (lost_pop && lost_due != 0)
+        lost_due <= lost_due - 5'd1;
+    end
+
   // an owed prefetch is taken as its operation issues, and a fill that owes
-  // one in the same cycle sets it again
+  // one in the same cycle sets it again. A report takes the port of the
+  // clear in a cycle without one, because a write port of its own would need
+  // a decoder of 256 outputs
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       xpf_owed <= '0;
     end else begin
-      if (i_issue && i_source == SRC_OWED)
-        xpf_owed[owed_qp] <= 1'b0;
+      if (owed_taken || lost_pop)
+        xpf_owed[owed_taken ? owed_qp : lost_qp] <= !owed_taken;
       if (x_valid && owe_xpf)
         xpf_owed[x_op.qp] <= 1'b1;
     end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst_n && pf_lost_valid && lost_count == 5'(LOST_DEPTH))
+      $error("%m: lost prefetch of qp %0d not queued again", pf_lost_qp);
+`endif
 
   // the window goes to the qp of its first note and is given up when its
   // last note is taken in. an enable of the owner drops its notes, and the

@@ -71,6 +71,8 @@ module rrs_xcache
   output logic        ecc_uncorrectable,
 
   output logic        xreq_prefetch,
+  output logic        pf_lost_valid,
+  output logic [7:0]  pf_lost_qp,
   output logic        park_valid,
   output logic [7:0]  park_qp,
   output logic [9:0]  park_pkt,
@@ -775,7 +777,7 @@ module rrs_xcache
           end
         end
 
-        // a prefetch that finds no way is dropped
+        // a prefetch that finds no way is dropped here and reported below
         OP_PREFETCH: begin
           c_modify    = allocate;
           c_allocated = allocate;
@@ -1051,6 +1053,12 @@ module rrs_xcache
   assign ecc_corrected     = counter_event[C_CORRECTED];
 
   assign xq_prefetch = sc.op == OP_PREFETCH;
+
+  // a prefetch that neither hits nor takes a way goes back to its qp, which
+  // owes it again. A set that is full, emptied by a double error or held
+  // for the error pass all count, because each of them can take the page later
+  assign pf_lost_valid = sc.valid && sc.op == OP_PREFETCH && !u_hit && !c_allocated;
+  assign pf_lost_qp    = sc.job.qp;
 
   // packets that wait for a translation, for the trace
   assign park_valid = cmd_push && cmd_word.kind == CMD_PARK;

@@ -54,6 +54,8 @@ module tb_msgunit_hazards;
   qp_t         xpf_qp;
   logic [26:0] xpf_dir;
   logic [19:0] xpf_vpn;
+  logic        pf_lost_valid = 1'b0;
+  qp_t         pf_lost_qp = '0;
   logic        oc_valid = 1'b0, oc_ready;
   mid_t        oc_mid;
   logic [2:0]  oc_code;

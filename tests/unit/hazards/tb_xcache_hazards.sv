@@ -63,6 +63,8 @@ module tb_xcache_hazards;
   logic [31:0] rb_wdata = '0, rb_rdata;
   logic        ecc_uncorrectable;
   logic        xreq_prefetch, park_valid, ecc_corrected;
+  logic        pf_lost_valid;
+  logic [7:0]  pf_lost_qp;
   logic [7:0]  park_qp;
   logic [9:0]  park_pkt;
 

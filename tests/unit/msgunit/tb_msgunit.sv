@@ -54,6 +54,8 @@ module tb_msgunit;
   qp_t         xpf_qp;
   logic [26:0] xpf_dir;
   logic [19:0] xpf_vpn;
+  logic        pf_lost_valid = 1'b0;
+  qp_t         pf_lost_qp = '0;
   logic        oc_valid = 1'b0, oc_ready;
   mid_t        oc_mid;
   logic [2:0]  oc_code;
@@ -1730,6 +1732,153 @@ module tb_msgunit;
     end_case("prefetch_burst");
   endtask
 
+  // the translation cache reporting prefetches lost: every prefetch of
+  // lose_vpn by lose_qp four cycles after it is taken, and whatever a case
+  // adds to the queue
+  int          lose_qp = -1;
+  logic [19:0] lose_vpn;
+  int          report_at [$];
+  qp_t         report_qp [$];
+
+  always @(posedge clk) begin
+    if (xpf_valid && xpf_ready && int'(xpf_qp) == lose_qp && xpf_vpn == lose_vpn) begin
+      report_at.push_back(cycle + 4);
+      report_qp.push_back(xpf_qp);
+    end
+    pf_lost_valid <= 1'b0;
+    if (report_at.size() > 0 && report_at[0] <= cycle) begin
+      void'(report_at.pop_front());
+      pf_lost_valid <= 1'b1;
+      pf_lost_qp    <= report_qp.pop_front();
+    end
+  end
+
+  function automatic int prefetched_of(int qp, logic [31:0] va);
+    longint key;
+    key = (longint'(qp) << 20) | longint'(va >> 12);
+    return prefetched.exists(key) ? prefetched[key] : 0;
+  endfunction
+
+  function automatic logic [31:0] crowd_va(int i);
+    return 32'h5400000 + i * 32'h10000;
+  endfunction
+
+  // qps of the crowd whose msn 0 has been prefetched at least that often
+  function automatic int crowd_again(int crowd [$], int times);
+    int n;
+    n = 0;
+    foreach (crowd[i])
+      if (prefetched_of(crowd[i], crowd_va(i)) >= times)
+        n++;
+    return n;
+  endfunction
+
+  task automatic at_cycle_of_us(int offset);
+    @(posedge clk);
+    while (cycle % 50 != offset)
+      @(posedge clk);
+  endtask
+
+  // a prefetch that the translation cache reports lost is made again for
+  // the qp's u and u + 1 after the next microsecond tick, once a microsecond
+  // while the cache keeps reporting it, and no more once u has passed its
+  // msn. four qps are let out a tick, and twelve reported together are all
+  // made again
+  task automatic case_prefetch_lost();
+    int qps [$], crowd [$], earlier, count, held;
+    logic [31:0] va [4];
+    start_case("prefetch_lost");
+    qp_setup(52, 70000, 0, 5, 3, 100);
+    for (int m = 0; m < 4; m++) begin
+      va[m] = 32'h5000000 + m * 32'h3000;
+      post(52, m, va[m], 1024);
+      define_message(52, m, 70000 + m, 64);
+    end
+    producer(52, 4);
+    wait_us(10);
+    if (prefetched_of(52, va[0]) != 1 || prefetched_of(52, va[1]) != 1 || prefetched_of(52, va[2]) != 0)
+      fail($sformatf("msns 0, 1 and 2 prefetched %0d, %0d and %0d times at their fill, expected 1, 1 and 0",
+                     prefetched_of(52, va[0]), prefetched_of(52, va[1]), prefetched_of(52, va[2])));
+
+    at_cycle_of_us(5);
+    report_at.push_back(cycle);
+    report_qp.push_back(qp_t'(52));
+    at_cycle_of_us(45);
+    if (prefetched_of(52, va[0]) != 1)
+      fail("prefetch made again before the tick that follows the report");
+    wait_us(2);
+    if (prefetched_of(52, va[0]) != 2 || prefetched_of(52, va[1]) != 2)
+      fail($sformatf("msns 0 and 1 prefetched %0d and %0d times after one report, expected 2 and 2",
+                     prefetched_of(52, va[0]), prefetched_of(52, va[1])));
+
+    earlier = prefetched_of(52, va[0]);
+    lose_vpn = 20'(va[0] >> 12);
+    lose_qp  = 52;
+    report_at.push_back(cycle);
+    report_qp.push_back(qp_t'(52));
+    wait_us(20);
+    count = prefetched_of(52, va[0]) - earlier;
+    $display("  msn 0 prefetched %0d times in 20 us while reported lost", count);
+    if (count < 18 || count > 21)
+      fail($sformatf("msn 0 prefetched %0d times in 20 us while reported lost, expected one a microsecond", count));
+
+    send(52, 0, 0, EXP_PLACED);
+    wait_us(5);
+    held = prefetched_of(52, va[0]);
+    wait_us(10);
+    if (prefetched_of(52, va[0]) != held)
+      fail($sformatf("msn 0 prefetched %0d more times after its packet was taken", prefetched_of(52, va[0]) - held));
+    if (prefetched_of(52, va[2]) == 0)
+      fail("msn 2 not prefetched once u moved to 1");
+    lose_qp = -1;
+
+    crowd = '{53, 54, 55, 56, 57, 58, 59, 213, 214, 215, 216, 217};
+    foreach (crowd[i]) begin
+      qps.push_back(crowd[i]);
+      qp_setup(crowd[i], 72000 + 100 * i, 0, 5, 3, 100);
+      for (int m = 0; m < 2; m++) begin
+        post(crowd[i], m, crowd_va(i) + m * 32'h1000, 1024);
+        define_message(crowd[i], m, 72000 + 100 * i + m, 64);
+      end
+      producer(crowd[i], 2);
+    end
+    wait_us(10);
+
+    // six reports in one microsecond: four are made after the next tick
+    // and two after the one after it
+    at_cycle_of_us(10);
+    for (int i = 0; i < 6; i++) begin
+      report_at.push_back(cycle + 2 * i);
+      report_qp.push_back(qp_t'(crowd[i]));
+    end
+    at_cycle_of_us(45);
+    count = crowd_again(crowd, 2);
+    at_cycle_of_us(45);
+    if (count != 0 || crowd_again(crowd, 2) != 4)
+      fail($sformatf("%0d and then %0d of six reported prefetches made again, expected none and then four",
+                     count, crowd_again(crowd, 2)));
+    wait_us(1);
+    if (crowd_again(crowd, 2) != 6)
+      fail($sformatf("%0d of six reported prefetches made again after two ticks", crowd_again(crowd, 2)));
+
+    // twelve reports in twelve cycles crowd the queue, and none is lost
+    foreach (crowd[i]) begin
+      report_at.push_back(cycle + i);
+      report_qp.push_back(qp_t'(crowd[i]));
+    end
+    wait_us(5);
+    foreach (crowd[i])
+      if (prefetched_of(crowd[i], crowd_va(i)) != (i < 6 ? 3 : 2))
+        fail($sformatf("qp %0d msn 0 prefetched %0d times, expected %0d",
+                       crowd[i], prefetched_of(crowd[i], crowd_va(i)), i < 6 ? 3 : 2));
+
+    qps.push_back(52);
+    settle(qps, 20000);
+    foreach (qps[i])
+      reg_write(qreg(qps[i], 0), 0);
+    end_case("prefetch_lost");
+  endtask
+
   // pool entries of one qp, counted each cycle while watched. once armed
   // by a fall below the start, every rise is a pool fetch
   int watch_qp = -1;
@@ -1913,6 +2062,7 @@ module tb_msgunit;
     wait (late_go);
     case_prefetch_burst();
     case_reclaim_once();
+    case_prefetch_lost();
     late_done = 1'b1;
   end
 

@@ -152,6 +152,9 @@ if [ "$mode" != quick ]; then
   # an evicted page is still taken as known to prefetches
   m=$(plant prefetch-evicted "$top" "assign recent_evict = c_allocated && ways_in[c_index].state == WAY_VALID;" "assign recent_evict = 1'b0;")
   run mutant-prefetch-evicted tb_xcache fail behav "$top" "$m"
+  # a prefetch that finds no way is dropped without a report
+  m=$(plant prefetch-lost "$top" "assign pf_lost_valid = sc.valid && sc.op == OP_PREFETCH && !u_hit && !c_allocated;" "assign pf_lost_valid = 1'b0;")
+  run mutant-prefetch-lost tb_xcache fail behav "$top" "$m"
   # the decoder corrects on half of the syndrome only
   m=$(plant decoder "$ram" "(parity && low_match[p[LOW-1:0]] && high_match[p[CHECK-1:LOW]])" "(parity && low_match[p[LOW-1:0]])")
   run mutant-decoder tb_xcache_ram fail behav "$ram" "$m"

@@ -68,6 +68,8 @@ module tb_xcache;
   logic [31:0] rb_wdata = '0, rb_rdata;
   logic        ecc_uncorrectable;
   logic        xreq_prefetch, park_valid, ecc_corrected;
+  logic        pf_lost_valid;
+  logic [7:0]  pf_lost_qp;
   logic [7:0]  park_qp;
   logic [9:0]  park_pkt;
 
@@ -245,6 +247,28 @@ module tb_xcache;
   always @(posedge clk)
     if (dut.issue.valid && dut.issue.op == dut.OP_PREFETCH)
       prefetch_lookups++;
+
+  // prefetches reported lost, by qp. With retry_lost set, a qp
+  // in retry_of asks for its page again a microsecond after each one, as the
+  // message unit does
+  int        lost_total = 0;
+  int        lost_by_qp [int];
+  bit        retry_lost = 1'b0;
+  prefetch_t retry_of [int];
+
+  always @(posedge clk)
+    if (rst_n && pf_lost_valid) begin
+      int q;
+      q = int'(pf_lost_qp);
+      lost_total++;
+      lost_by_qp[q] = lost_by_qp.exists(q) ? lost_by_qp[q] + 1 : 1;
+      if (retry_lost && retry_of.exists(q))
+        add_prefetch(q, retry_of[q].pd, retry_of[q].vpn, cycle + 50);
+    end
+
+  function automatic int lost_of(int qp);
+    return lost_by_qp.exists(qp) ? lost_by_qp[qp] : 0;
+  endfunction
 
   int oc_queue [$];
   int oc_code_queue [$];
@@ -682,6 +706,7 @@ module tb_xcache;
   endtask
 
   task automatic test_idle_prefetch_set();
+    int lost;
     begin_test("idle prefetches fill a set");
     for (int k = 0; k < 5; k++)
       map_fresh(5, page_va(120, 40 + k));
@@ -695,9 +720,13 @@ module tb_xcache;
     expect_delta(R_BYPASS, 1, "bypass");
     expect_delta(R_REQUESTS, 5, "request");
     snapshot();
-    // a fifth prefetch finds no way and is dropped
+    // a fifth prefetch finds no way, sends nothing and is reported
+    lost = lost_total;
     add_prefetch(24, 5, page_va(120, 45) >> 12);
     drain();
+    if (lost_total - lost != 1 || lost_of(24) != 1)
+      fail($sformatf("%0d prefetches reported, %0d of qp 24, expected one of qp 24",
+                     lost_total - lost, lost_of(24)));
     for (int k = 0; k < 4; k++)
       add_job(20 + k, 5, page_va(120, 40 + k, 32), 64);
     drain();
@@ -709,7 +738,9 @@ module tb_xcache;
   // with a job and a prefetch every 8 cycles as at line rate
   task automatic test_shared_pages(int jobs);
     longint start;
+    int lost;
     begin_test("shared pages at line rate");
+    lost = lost_total;
     for (int q = 0; q < 3; q++)
       map_fresh(12, page_va(60, 30 + q));
     run_cycles(10);
@@ -733,6 +764,9 @@ module tb_xcache;
     expect_tally(T_WAY_REQUESTS, 3, "way request");
     if (prefetch_lookups != 3)
       fail($sformatf("%0d prefetches were looked up, expected one a page", prefetch_lookups));
+    // prefetches that hit or are known at intake are not reported
+    if (lost_total != lost)
+      fail($sformatf("%0d prefetches reported, expected none", lost_total - lost));
     end_test("shared pages at line rate");
   endtask
 
@@ -799,6 +833,45 @@ module tb_xcache;
       fail($sformatf("jobs waited %0d cycles, more than 2 a job", stall_cycles));
     emu_delay = 50;
     end_test("pages in step at line rate");
+  endtask
+
+  // a prefetch that meets four pending ways sends nothing and is reported.
+  // Asked for again every microsecond, it takes the first way that a
+  // fill makes replaceable, and the packet on its page then hits
+  task automatic test_prefetch_full_set();
+    logic [19:0] vpn;
+    int lost, asked;
+    begin_test("prefetch into a set of pending ways");
+    for (int k = 0; k < 5; k++)
+      map_fresh(6, page_va(140, 60 + k));
+    vpn = page_va(140, 64) >> 12;
+    asked = requests_by_page.exists(page_key(dir_base(6), vpn)) ? requests_by_page[page_key(dir_base(6), vpn)] : 0;
+    emu_delay = 1000;
+    for (int k = 0; k < 4; k++)
+      add_job(50 + k, 6, page_va(140, 60 + k, 64), 128);
+    wait_accepted();
+    run_cycles(50);
+    lost = lost_of(54);
+    retry_of[54] = '{qp: 54, pd: 6, vpn: vpn, not_before: 0};
+    retry_lost = 1'b1;
+    add_prefetch(54, 6, vpn);
+    drain();
+    retry_lost = 1'b0;
+    emu_delay = 50;
+    $display("stat prefetch into a set of pending ways: reported %0d times", lost_of(54) - lost);
+    if (lost_of(54) - lost < 10)
+      fail($sformatf("prefetch reported %0d times while the ways were pending, expected at least 10",
+                     lost_of(54) - lost));
+    if (requests_by_page[page_key(dir_base(6), vpn)] - asked != 1)
+      fail($sformatf("%0d requests for the prefetched page, expected 1",
+                     requests_by_page[page_key(dir_base(6), vpn)] - asked));
+    expect_tally(T_WAY_REQUESTS, 5, "way request");
+    expect_delta(R_BYPASS, 0, "bypass");
+    snapshot();
+    add_job(54, 6, page_va(140, 64, 256), 64);
+    drain();
+    expect_delta(R_REQUESTS, 0, "request");
+    end_test("prefetch into a set of pending ways");
   endtask
 
   // a page that a prefetch has seen, once evicted, is prefetched again
@@ -1041,6 +1114,7 @@ module tb_xcache;
   // the ways of a set lost to a double error keep their fills in flight, so
   // the set must not hand their tags out again before the fills are back
   task automatic test_error_hold();
+    int lost;
     begin_test("double error with a fill in flight");
     for (int k = 0; k < 5; k++)
       map_fresh(10, page_va(210, 40 + k));
@@ -1048,13 +1122,20 @@ module tb_xcache;
     emu_extra[73] = 1000;
     snapshot();
     reg_write(R_INJECT, 32'h2);
+    lost = lost_of(72);
     add_prefetch(72, 10, page_va(210, 40) >> 12);
     run_cycles(100);
     for (int k = 1; k < 5; k++)
       add_job(73, 10, page_va(210, 40 + k, 0), 64);
+    // a prefetch into the held set takes no way either, and is reported
+    wait_accepted();
+    add_prefetch(74, 10, page_va(210, 44) >> 12);
     drain();
     expect_delta(R_UNCORRECTABLE, 1, "uncorrectable");
     expect_delta(R_BYPASS, 4, "bypass");
+    if (lost_of(72) - lost != 0 || lost_of(74) != 1)
+      fail($sformatf("prefetches reported: %0d of qp 72 and %0d of qp 74, expected none and one",
+                     lost_of(72) - lost, lost_of(74)));
     // the set takes ways again once nothing is outstanding
     snapshot();
     add_job(73, 10, page_va(210, 41, 100), 64);
@@ -1333,6 +1414,7 @@ module tb_xcache;
     test_set_conflict();
     test_prefetch_use();
     test_idle_prefetch_set();
+    test_prefetch_full_set();
     test_shared_pages(192);
     test_same_set(64);
     test_pages_in_step(jobs / 4);
