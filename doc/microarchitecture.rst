@@ -515,10 +515,10 @@ head, a completion and an enable clear the mark.
 prefetches of the first page of each QP's next two descriptors, and of every
 descriptor below u (one past the highest msn of an accepted packet) when it
 arrives, so that a packet that waited for its descriptor has its translation
-asked for at the fill. No prefetch of u or u + 1 is dropped. A packet or
-replay operation issues only while the 16-entry prefetch request queue has
-room for it and the two operations ahead of it, and a prefetch operation only
-while the 16-entry prefetch queue has that room. A prefetch operation frees
+asked for at the fill. A packet or replay operation issues only while the
+16-entry prefetch request queue has room for it and the two operations ahead
+of it, and a prefetch operation only while the 16-entry prefetch queue has
+that room. A prefetch operation frees
 its request as it issues and needs no room in the request queue for the
 request of msn + 1 that it may leave. A fill never waits for the translation
 cache, because the emulator's answers of both kinds leave through one release
@@ -532,6 +532,33 @@ low the unit stops taking packets once the request queue is full. The cache keep
 the last four pages that a prefetch found or allocated, and drops a prefetch of
 one of them in the cycle after it is taken. A page leaves that list when its
 way is evicted or its set is read with a double error.
+
+A prefetch that misses and takes no way, because its set has no replaceable
+way or is emptied or held after a double error, sends no request. The cache
+reports it in its update cycle on ``pf_lost_valid`` with its QP on
+``pf_lost_qp``, and the message unit marks that QP as owing the prefetch, so
+the owed-prefetch operation asks again for u and u + 1 as they then stand. A
+retry that still finds the set full is reported again, and the loop ends when
+the prefetch takes a way or u has passed its msn. A prefetch dropped at
+intake because its page is on the recent list is not reported, since that
+page is on chip or pending.
+
+The reports are paced. Unpaced, a QP whose set stays full goes round the loop
+about every 13 cycles, and each round takes three issue slots of the message
+unit (the owed-prefetch operation and two prefetch operations) and up to two
+slots of the set pipeline. In the set pipeline a prefetch goes below fills,
+unlinks, the error pass and jobs, but ahead of the sweep while the sweep is
+ahead of its pace, so retries push the sweep behind its pace, where it takes
+two of every three slots that jobs and prefetches want. In the
+message unit they take only idle issue slots, but they fill the prefetch
+request queue, which packet and replay operations need room in. The reports
+therefore wait in a 16-entry queue. The entries waiting at a microsecond
+tick, at most four of them, are let out one a cycle after it, so a QP whose
+set stays full is retried once a microsecond and at most four retries start
+in one microsecond. A queue of eight or more entries lets them out without
+waiting for a tick, so that it never refuses a report. A report sets its mark
+through the write port that the owed-prefetch operation uses to clear the
+mark it takes, in a cycle in which that operation does not issue.
 
 .. table:: Placement job (rrs_xcache to rrs_place)
 

@@ -295,7 +295,9 @@ translation request. A later miss to the same page waits on the pending way
 and sends none. Every packet waiting on a way gets the result of its fill.
 Pending ways, and ways filled by prefetch that no packet has used yet, are not
 replaceable. The subsystem prefetches the translation of the first page of the
-next two descriptors of each QP.
+next two descriptors of each QP. A prefetch that finds no way it may take
+sends no request and is made again later, until it takes a way or is no
+longer needed (see Further rules).
 
 A miss that finds no replaceable way in its set sends its request at once,
 tagged with the packet. The response goes to that packet alone and takes no
@@ -419,6 +421,14 @@ must agree.
   (``start_msn`` before the first). It is made once the descriptor is on
   chip. A packet that waits for its descriptor has the translations of its
   pages asked for once the descriptor is on chip.
+* A prefetch that finds no replaceable way in its set, or a set that is
+  being emptied or held after an uncorrectable error, takes no way and sends
+  no request. Its QP prefetches u and u + 1 again, as they then stand, after
+  the next microsecond tick, and every microsecond after that while the
+  prefetch still finds no way and u has not passed its msn. At most four
+  QPs are retried at one tick, and the others wait for later ticks while
+  fewer than eight are waiting. A packet that arrives before its prefetch
+  has taken a way sends its own request.
 * Translations are kept per 4 KiB page, also inside a 2 MiB entry. The host
   must not change a page-table entry that is in use before the next core
   reset.
