@@ -515,10 +515,10 @@ head, a completion and an enable clear the mark.
 prefetches of the first page of each QP's next two descriptors, and of every
 descriptor below u (one past the highest msn of an accepted packet) when it
 arrives, so that a packet that waited for its descriptor has its translation
-asked for at the fill. No prefetch of u or u + 1 is dropped. A packet or
-replay operation issues only while the 16-entry prefetch request queue has
-room for it and the two operations ahead of it, and a prefetch operation only
-while the 16-entry prefetch queue has that room. A prefetch operation frees
+asked for at the fill. A packet or replay operation issues only while the
+16-entry prefetch request queue has room for it and the two operations ahead
+of it, and a prefetch operation only while the 16-entry prefetch queue has
+that room. A prefetch operation frees
 its request as it issues and needs no room in the request queue for the
 request of msn + 1 that it may leave. A fill never waits for the translation
 cache, because the emulator's answers of both kinds leave through one release
@@ -541,13 +541,40 @@ lookup that misses and matches an entry with no waiter becomes its waiter and
 parks with the page marked as waiting on a bypass, without a request, also
 when its set has a replaceable way, because the entry's request has been out
 since the prefetch and a way taken now would send a later one. A lookup that
-matches an entry with a waiter misses as usual. A prefetch that finds all
-four entries held is dropped and counted.
+matches an entry with a waiter misses as usual.
 
 The table is read in the compare stage and written in the update stage. Every
 operation that changes an entry of a page runs on that page's set, and an
 operation on a set issues at least two cycles behind the last one, so a
 compare always sees the writes of the operations ahead of it.
+
+A prefetch that misses while its set has no replaceable way (a set emptied or
+held after a double error included) and all four table entries are held
+sends no request. The cache reports it in its update
+cycle on ``pf_lost_valid`` with its QP on ``pf_lost_qp``, and the message
+unit marks that QP as owing the prefetch, so the owed-prefetch operation asks
+again for u and u + 1 as they then stand. A retry that still finds the set
+and the table full is reported again, and the loop ends when the prefetch
+takes a way or an entry or u has passed its msn. A prefetch dropped at intake
+because its page is on the recent list is not reported, since that page is on
+chip or pending, and neither is a prefetch whose page holds an entry.
+
+The reports are paced. Unpaced, a QP whose set and the table stay full goes
+round the loop about every 13 cycles, and each round takes three issue slots of the message
+unit (the owed-prefetch operation and two prefetch operations) and up to two
+slots of the set pipeline. In the set pipeline a prefetch goes below fills,
+unlinks, the error pass and jobs, but ahead of the sweep while the sweep is
+ahead of its pace, so retries push the sweep behind its pace, where it takes
+two of every three slots that jobs and prefetches want. In the
+message unit they take only idle issue slots, but they fill the prefetch
+request queue, which packet and replay operations need room in. The reports
+therefore wait in a 16-entry queue. The entries waiting at a microsecond
+tick, at most four of them, are let out one a cycle after it, so a QP whose
+set stays full is retried once a microsecond and at most four retries start
+in one microsecond. A queue of eight or more entries lets them out without
+waiting for a tick, so that it never refuses a report. A report sets its mark
+through the write port that the owed-prefetch operation uses to clear the
+mark it takes, in a cycle in which that operation does not issue.
 
 .. table:: Placement job (rrs_xcache to rrs_place)
 

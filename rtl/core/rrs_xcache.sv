@@ -71,6 +71,8 @@ module rrs_xcache
   output logic        ecc_uncorrectable,
 
   output logic        xreq_prefetch,
+  output logic        pf_lost_valid,
+  output logic [7:0]  pf_lost_qp,
   output logic        park_valid,
   output logic [7:0]  park_qp,
   output logic [9:0]  park_pkt,
@@ -685,7 +687,7 @@ module rrs_xcache
   logic [1:0]      c_index;
   way_t            c_way;
 
-  logic ev_request, ev_bypass, ev_dropped;
+  logic ev_request, ev_bypass;
   logic fill_old, orphans_push;
   logic replaceable, entry_take, entry_filled, c_replaced;
   logic [1:0] entry_free, entry_index;
@@ -737,7 +739,6 @@ module rrs_xcache
     xq_push      = 1'b0;
     ev_request   = 1'b0;
     ev_bypass    = 1'b0;
-    ev_dropped   = 1'b0;
     entry_filled = 1'b0;
     page0        = sc.page ? first_page : c_page;
 
@@ -816,13 +817,13 @@ module rrs_xcache
         end
 
         // a prefetch that finds no replaceable way sends its request from a
-        // table entry; one whose page has an entry already needs none
+        // table entry; one whose page has an entry already needs none, and
+        // one that finds the table full is reported below
         OP_PREFETCH: begin
           c_modify    = allocate;
           c_allocated = allocate;
           xq_push     = allocate || entry_take;
           ev_request  = allocate || entry_take;
-          ev_dropped  = !u_hit && !u_entry && !allocate && !entry_take;
         end
 
         // a fill that finds no pending way belongs to a way that was lost
@@ -1118,24 +1119,17 @@ module rrs_xcache
 
   // register block
 
-  localparam int COUNTERS = 5;
+  localparam int COUNTERS = 4;
 
   localparam int C_REQUESTS      = 0;
   localparam int C_BYPASS        = 1;
   localparam int C_CORRECTED     = 2;
   localparam int C_UNCORRECTABLE = 3;
-  localparam int C_DROPPED       = 4;
 
   // byte offsets: 0x08 reads the requests in flight and 0x48 is the
   // injection command
   function automatic logic [15:0] counter_offset(input int index);
-    case (index)
-      C_REQUESTS:  return 16'h00;
-      C_BYPASS:    return 16'h04;
-      C_DROPPED:   return 16'h0C;
-      C_CORRECTED: return 16'h40;
-      default:     return 16'h44;
-    endcase
+    return (index >= C_CORRECTED) ? 16'(16'h40 + 4 * (index - C_CORRECTED)) : 16'(4 * index);
   endfunction
 
   logic [31:0]         counter [COUNTERS];
@@ -1145,12 +1139,17 @@ module rrs_xcache
   assign counter_event[C_BYPASS]        = ev_bypass;
   assign counter_event[C_CORRECTED]     = sc.valid && u_single;
   assign counter_event[C_UNCORRECTABLE] = sc.valid && u_double;
-  assign counter_event[C_DROPPED]       = ev_dropped;
 
   assign ecc_uncorrectable = counter_event[C_UNCORRECTABLE];
   assign ecc_corrected     = counter_event[C_CORRECTED];
 
   assign xq_prefetch = sc.op == OP_PREFETCH;
+
+  // a prefetch that neither hits, takes a way or an entry, nor finds its page
+  // in the table goes back to its qp, which owes it again
+  assign pf_lost_valid = sc.valid && sc.op == OP_PREFETCH && !u_hit && !u_entry && !c_allocated
+                      && !entry_take;
+  assign pf_lost_qp    = sc.job.qp;
 
   // packets that wait for a translation, for the trace
   assign park_valid = cmd_push && cmd_word.kind == CMD_PARK;
