@@ -316,8 +316,9 @@ The response goes to the waiting packet, and takes a replaceable way of the
 set unless the page is already in the set or no way is replaceable. The way
 counts as used when a packet waited and as filled by prefetch otherwise, and
 a fault is kept in it as for any fill. While all four entries are held, a
-prefetch that finds no replaceable way is dropped and counted in
-``xlat_pf_dropped``.
+prefetch that finds no replaceable way sends no request and is made again
+later, until it takes a way or an entry or is no longer needed (see Further
+rules).
 
 A translation, a fault included, can be used until the next core reset. The
 host must not change a page-table entry that may have been read since then.
@@ -439,6 +440,15 @@ must agree.
   (``start_msn`` before the first). It is made once the descriptor is on
   chip. A packet that waits for its descriptor has the translations of its
   pages asked for once the descriptor is on chip.
+* A prefetch that finds no replaceable way in its set (a set that is being
+  emptied or held after an uncorrectable error included) while all four
+  prefetch-table entries are held sends no request. Its QP prefetches u and
+  u + 1 again, as they then stand, after the next microsecond tick, and
+  every microsecond after that while the prefetch still finds neither a way
+  nor an entry and u has not passed its msn. At most four QPs are retried at
+  one tick, and the others wait for later ticks while fewer than eight are
+  waiting. A packet that arrives before its prefetch has taken a way or an
+  entry sends its own request.
 * Translations are kept per 4 KiB page, also inside a 2 MiB entry. The host
   must not change a page-table entry that is in use before the next core
   reset.

@@ -152,7 +152,7 @@ if [ "$mode" != quick ]; then
   # an evicted page is still taken as known to prefetches
   m=$(plant prefetch-evicted "$top" "assign recent_evict = c_replaced && ways_in[c_index].state == WAY_VALID;" "assign recent_evict = 1'b0;")
   run mutant-prefetch-evicted tb_xcache fail behav "$top" "$m"
-  # a prefetch into a set with no replaceable way is dropped
+  # a prefetch into a set with no replaceable way takes no table entry
   m=$(plant entry-take "$top" "!allocate && !(&entry_valid);" "!allocate && 1'b0;")
   run mutant-entry-take tb_xcache fail behav "$top" "$m"
   # a packet on the page of a table entry sends its own request
@@ -164,6 +164,9 @@ if [ "$mode" != quick ]; then
   # the answer of an entry takes a way that is not replaceable
   m=$(plant entry-fill-any "$top" "if (entry_valid[entry_index] && !u_hit && replaceable) begin" "if (entry_valid[entry_index] && !u_hit) begin")
   run mutant-entry-fill-any tb_xcache fail behav "$top" "$m"
+  # a prefetch that takes neither a way nor an entry is dropped without a report
+  m=$(plant prefetch-lost "$top" "assign pf_lost_valid = sc.valid &&" "assign pf_lost_valid = 1'b0 &&")
+  run mutant-prefetch-lost tb_xcache fail behav "$top" "$m"
   # the decoder corrects on half of the syndrome only
   m=$(plant decoder "$ram" "(parity && low_match[p[LOW-1:0]] && high_match[p[CHECK-1:LOW]])" "(parity && low_match[p[LOW-1:0]])")
   run mutant-decoder tb_xcache_ram fail behav "$ram" "$m"
