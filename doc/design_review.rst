@@ -784,10 +784,12 @@ length. Rows without a fix are in the README's known-issues list.
        46.8, so the receive buffer fills by about 0.018 frames per frame and
        a frame is dropped after about 1,190 frames (1.08 ms) with 512 words,
        or 2,440 with 1,024.
-     - high
-     - none yet. The lane time must be derived over every frame size and
-       the end-of-frame holds shortened.
-     - none; no case sends frames of these sizes back to back
+     - high as reported
+     - none needed: the holds do not add up as in the case. In
+       rate_short_frames, 89-byte frames back to back on four ports for
+       2.5 ms, a receive frame buffer holds at most 23 words and lane_ready
+       is low for at most 2 cycles at a time
+     - rate_short_frames (runs/rates-9.md)
    * - F2
      - A tracker bank that stops taking packets fills a receive buffer in
        about 20.8 µs of full-size frames, against 37.5 µs with 1,024 words,

@@ -348,6 +348,15 @@ first missing PSN is read from the tracker bitmap by a hole query
 ``hq_rsp_valid``, ``hq_rsp_psn``, ``hq_rsp_known`` in), issued only for a
 message with holes.
 
+The unit issues one operation a cycle from a fixed order of sources, with the
+register bus, descriptor fills, hole answers, follow-on operations and the
+scheduler above the packet streams. The four banks' acc streams take turns.
+A bank whose head packet belongs to a QP with an exclusive operation in the
+pipeline is passed over while another bank has a packet that can go, so a
+burst of one QP's work, such as the completions that follow its hole timeout,
+does not hold the packets of the other QPs. Packets of one bank keep their
+order.
+
 A packet whose descriptor is on chip and whose message length fits its
 capacity goes on as a translation job. A zero-length packet has its outcome at
 once. A packet of a message with a length error is discarded at once.

@@ -622,6 +622,16 @@ def rate_two_lost_frames(traffic_us, seed=None):
 
 
 @paced_case
+def rate_two_lost_same_bank(traffic_us, seed=None):
+    return held_qps("rate_two_lost_frames with the steady QP in the tracker bank of a QP that lost "
+                    "a frame: QPs 3 and 90 lose their 41st message beside QP 35 (bank 3, as QP 3), "
+                    "so that the completions and expired packets of QP 3 after its hole timeout "
+                    "meet QP 35's packets in one bank queue. No port drops a frame and every "
+                    "message of QP 35 is placed. " + HELD_CHECKS,
+                    218 if seed is None else seed, traffic_us, [(3, 390), (90, 390)], (35, 40), 61)
+
+
+@paced_case
 def rate_held_reclaim(traffic_us, seed=None):
     return held_qps("design review N2; specification, descriptor fetch and pool: QP 3 loses its 41st "
                     "message and takes seven of every eight slots, the host keeping its producer 1,000 "
