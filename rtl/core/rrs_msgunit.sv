@@ -669,10 +669,7 @@ module rrs_msgunit
 
   logic [1:0]       acc_last, acc_pick;
   logic             acc_any;
-  logic [BANKS-1:0] acc_clear, acc_take, head_of_issue, head_of_yield;
-  logic             yield_on;
-  qp_t              yield_qp;
-  logic             i_excl;
+  logic [BANKS-1:0] acc_clear, acc_take;
 
   // banks take turns, and a bank whose packet its qp's operations hold back
   // is passed over, so that a burst of one qp's work does not stop the
@@ -815,8 +812,6 @@ module rrs_msgunit
     cand_ok[SRC_FOLLOW] = fo_valid && fo_ok && (fo_head.kind != OP_LOST || cr_ok)
                         && (fo_head.kind != OP_TRY || we_ok);
     cand_excl[SRC_FOLLOW] = (fo_head.kind == OP_START);
-    if (yield_on && cand_excl[SRC_FOLLOW] && fo_head.qp == yield_qp)
-      cand_ok[SRC_FOLLOW] = 1'b0;
 
     // SRC_FILL
     cand_op[SRC_FILL].kind = OP_FILL;
@@ -840,8 +835,6 @@ module rrs_msgunit
     cand_op[SRC_REPLAY].block_walked = rp_head.block_walked;
     cand_ok[SRC_REPLAY] = rp_valid && xj_ok && fr_ok && we_ok && xq_ok;
     cand_excl[SRC_REPLAY] = rp_head.claim;
-    if (yield_on && cand_excl[SRC_REPLAY] && rp_head.qp == yield_qp)
-      cand_ok[SRC_REPLAY] = 1'b0;
 
     // SRC_OUTCOME
     cand_op[SRC_OUTCOME].kind = OP_OUTCOME;
@@ -907,30 +900,9 @@ module rrs_msgunit
 
   always_comb
     for (int b = 0; b < BANKS; b++)
-      acc_clear[b] = no_hazard(acc_pkt[b].qp, 1'b0, s_valid, s_op.qp, s_excl, x_valid, x_op.qp, x_excl);
-
-  // an exclusive operation that issues while a lane packet of its qp waits
-  // at the head of a bank makes the next exclusive operation of that qp
-  // wait until the packet has gone, so that a run of one qp's exclusive
-  // operations cannot hold its bank, and the other qps of the bank, for good
-
-  always_comb
-    for (int b = 0; b < BANKS; b++) begin
-      head_of_issue[b] = acc_valid[b] && acc_pkt[b].qp == i_op.qp;
-      head_of_yield[b] = acc_valid[b] && acc_pkt[b].qp == yield_qp;
-    end
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      yield_on <= 1'b0;
-      yield_qp <= '0;
-    end else if (i_issue && i_excl && head_of_issue != '0) begin
-      yield_on <= 1'b1;
-      yield_qp <= i_op.qp;
-    end else if (yield_on && (head_of_yield == '0
-                              || (i_issue && i_source == SRC_ACC && acc_pkt[acc_pick].qp == yield_qp))) begin
-      yield_on <= 1'b0;
-    end
+      acc_clear[b] = no_hazard(acc_pkt[b].qp, 1'b0, s_valid, s_op.qp, s_excl, x_valid, x_op.qp, x_excl)
+                  && !(fo_valid && fo_head.kind == OP_START && acc_pkt[b].qp == fo_head.qp)
+                  && !(rp_valid && rp_head.claim && acc_pkt[b].qp == rp_head.qp);
 
   always_comb begin
     follow_waits = cand_ok[SRC_FOLLOW] && cand_excl[SRC_FOLLOW] && !hazard_free[SRC_FOLLOW];
@@ -963,6 +935,7 @@ module rrs_msgunit
   assign i_issue = grant != '0;
 
   // the operation and its lookup key are or-ed from the granted source
+  logic i_excl;
 
   always_comb begin
     i_op   = '0;
