@@ -57,7 +57,9 @@ Full-size runs are make targets outside CI:
 ## Status
 
 Figures below come from the runs named in runs/, each on the commit that it
-names. The RTL of 153094b is that of the commit that carries this text.
+names. The RTL of the commit that carries this text is that of 94646e8, which
+adds the reported translation prefetches and the translation cache's prefetch
+table to 153094b (runs/prefetch-lost.md, runs/prefetch-table.md).
 
 ### Met
 
@@ -70,7 +72,7 @@ names. The RTL of 153094b is that of the commit that carries this text.
   (runs/murphi-transport.md, runs/murphi-pipeline.md, runs/murphi-sets.md),
   and each of eleven planted faults is found. The model of the translation
   cache's set pipeline runs in eight parts, and it found no fault in the
-  design as built.
+  design as built on 2331efc. It does not model the prefetch table.
 - Every unit has a unit testbench that runs in both builds and catches faults
   planted in copies of its RTL. The message-unit suite, 31 cases, passes on
   seeds 1 to 8 in both builds on the message-unit RTL of 153094b and catches
@@ -109,10 +111,12 @@ names. The RTL of 153094b is that of the commit that carries this text.
   register at its reset value after power-on, with and without arbitrary SRAM
   contents, and after a core reset (runs/reset-values.md). Two later
   regression cases, a translation prefetch into a set whose four ways are
-  pending (prefetch_full_set, prefetch_full_set_pending), fail in both builds
-  on 165829b and are listed in the known issues
-  (runs/prefetch-full-set-before.md). CI runs the short cases in both builds
-  and the regression cases in the behavioral build.
+  pending (prefetch_full_set, prefetch_full_set_pending), failed in both
+  builds on 165829b (runs/prefetch-full-set-before.md) and pass in both
+  builds with the prefetch table on 94646e8, where the regression selection
+  passes 42 of 42 in the behavioral build (runs/prefetch-table.md). CI runs
+  the short cases in both builds and the regression cases in the behavioral
+  build.
 - `make rates`: all 33 checks pass on 153094b (runs/rates-8.md), fifteen
   cases in both builds and rate_unposted_qp on three more seeds. Minimum frames at line rate (5,952,976 frames/s, back to
   back from +100 ppm senders, every message in its own page) are all placed,
@@ -223,8 +227,9 @@ and translation-cache mends it packs into 77,629 logic cells (92%) on 0da41cc
 hold and the wait lists' drop into 79,310 (94.8%) on 090e2a2 (runs/ci-8.md),
 and with the block wait lists and credited prefetches into 82,494 (98.6%) on
 d8a0244 (runs/ci-9.md), and with the note window into 82,659 (98.8%) and all
-208 block RAMs on 153094b (runs/note-window.md). No routing was tried on any
-of them.
+208 block RAMs on 153094b (runs/note-window.md), and with the reported
+prefetches and the translation cache's prefetch table into 83,368 (99.7%) on
+94646e8 (runs/prefetch-table.md). No routing was tried on any of them.
 
 Minimum frames at line rate are met in every rate case, with 2 µs of skew on
 one port, with producer writes after the first frame of a group, beside QPs
@@ -245,7 +250,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | Message unit at 32.99 MHz out of context (seed 1) against 66.7, and 23,042 logic cells (651 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs, on d8a0244 (runs/msgunit-block-lists.md) | missed target | the worst path ends at the pool memory's read enable, 30.31 ns with 24.44 ns of routing; earlier the worst path ran from the replay-queue head through the hazard checks, the twelve-source grant and the block lookup to the same enable; the issue and execute stages each need a second cycle (runs/msgunit-timing.md, runs/msgunit-rate.md); the out-of-context check ran past its 7,200 s limit beside other runs, and the figure is from nextpnr's log; the unit was not timed again after the note window of 153094b |
 | Message unit cases pool_reclaim and ecc depend on issue timing | weakness | an injected error can land on a word that is written again before any read, and the idle QP of pool_reclaim fetches its reclaimed descriptors again as soon as room appears; issue one cycle later made both fail (runs/ooc-msgunit.md) |
 | Message unit block lookup compares six group bits | weakness | it relies on every MSN from next to fetch being kept, which bounds a QP's blocks to 58 consecutive groups with the 448-entry pool; an elaboration check holds the pool to that bound, and only simulation checks watch the bound at run time |
-| The whole image takes 53,204 LUT4, 4,373 carry and 1,442 distributed-RAM cells and 207 block RAMs on f6702ae, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 73,730 logic cells of 83,640 (88.2%), into 79,310 (94.8%) on 090e2a2 (runs/ci-8.md), and into 82,494 (98.6%) on d8a0244 with the block wait lists and credited prefetches (runs/ci-9.md) | missed target | the message unit and tracker banks are over their shares, and the four 256-entry ack queues add about 1,400 cells; each cell of distributed RAM costs about six logic cells (runs/ci-5.md, runs/full-size-4.md); with 56 compares of each block list's owner in place of the per-QP count of d8a0244 the image did not fit (83,824 of 83,640 on e3a442c, runs/ci-9.md); with the note window it packs into 82,659 (98.8%) and all 208 block RAMs on 153094b, so 981 logic cells and no block RAM are left (runs/note-window.md) |
+| The whole image takes 53,204 LUT4, 4,373 carry and 1,442 distributed-RAM cells and 207 block RAMs on f6702ae, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 73,730 logic cells of 83,640 (88.2%), into 79,310 (94.8%) on 090e2a2 (runs/ci-8.md), and into 82,494 (98.6%) on d8a0244 with the block wait lists and credited prefetches (runs/ci-9.md) | missed target | the message unit and tracker banks are over their shares, and the four 256-entry ack queues add about 1,400 cells; each cell of distributed RAM costs about six logic cells (runs/ci-5.md, runs/full-size-4.md); with 56 compares of each block list's owner in place of the per-QP count of d8a0244 the image did not fit (83,824 of 83,640 on e3a442c, runs/ci-9.md); with the note window it packs into 82,659 (98.8%) and all 208 block RAMs on 153094b (runs/note-window.md), and with the reported prefetches and the translation cache's prefetch table into 83,368 (99.7%) on 94646e8, so 272 logic cells and no block RAM are left (runs/prefetch-table.md) |
 | Full-size place and route: placed, not routed, so no routed Fmax, hold figure or bitstream | missed target, three attempts | at 96% (runs/full-size-2.md), at 88.5% (runs/full-size-3.md) and at 83.7% with the block RAMs fixed (runs/full-size-4.md) router2 reaches its lowest overuse by its fourth to sixth iteration and then rises, and router1 stalls; best figure 36,880 overused wires at router2's sixth iteration (run ab2 on 03b58e5, runs/full-size-4.md); the length-2 wires are three quarters full over the whole device; the heap placer with a lower density, placement without timing and router2's alternative weights did not help; clk_core about 27 MHz after placement; the image of f6702ae is 4.5 points fuller and was not placed |
 | Tracker banks at 3,832 logic cells each against 2,400 LUTs | missed target | SECDED on two memories, the 128-bit stage logic and its first-one search, and queues that carry whole packets (runs/ooc-tracker.md) |
 | Port logic 11,232 logic cells for four ports against 11,200 LUTs before the enable copies and the ack-builder cut; placement and host-write channel 5,401 against 4,000; host emulator 4,908 against 3,000 (3,378 before its lead, hold and kept directory entries) | missed target | recorded in the unit run records (runs/area-core-glue.md, runs/ooc-place.md, runs/ooc-proto.md, runs/emulator-rate.md) |
@@ -264,7 +269,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | Message unit tables take 16 cycles to clear after reset, the request log 128, the translation-cache set memory 256 and its packet records 576 (so its first placement comes at least 576 cycles after a reset), and the QP start values of the register block 256 | weakness | no operation or request is taken in that time; register requests are held and answered after it, later than the 16 cycles of the register bus |
 | Message unit wait lists wait for ready before raising valid on the packet-table port | weakness | the core's table-port glue holds each request so that ready never depends on valid; case tests/cases/descriptor_in_flight.json |
 | Message unit counts a completion record as written when the host-write channel takes it, not on acknowledgment | weakness | cq_count can run ahead of SDRAM by the records in flight |
-| A translation prefetch that finds no replaceable way in its set is dropped | failing test (known miss tb-regress) | the prefetch of msn u or u + 1 sends no request when the four ways of its set are pending, so a packet whose translation takes longer than the wait limit is a wait loss although its prefetch came in time; regression cases prefetch_full_set and prefetch_full_set_pending fail in both builds on 165829b (runs/prefetch-full-set-before.md) |
+| A translation prefetch that finds no replaceable way while all four prefetch-table entries are held is made again only once a microsecond | weakness | a packet of its page that comes before the prefetch takes a way or an entry sends its own request, and with a translation slower than its wait limit it can be a wait loss where the reference model places it; no top-level case fills the table (runs/prefetch-table.md) |
+| A prefetch-table entry serves one packet | weakness | a second packet that misses on the entry's page sends its own request, so with a translation slower than the wait limit it can be a wait loss where the reference model serves it from the prefetch (runs/prefetch-table.md) |
 | A packet waiting on a bypass response is not freed at its wait limit | weakness | it holds its cells until the responses of all its pages are in and is then judged, a wait loss if late; the sweep sees only way lists (runs/xcache-mends.md) |
 | The descriptor pool is allocated and reclaimed in groups of eight, so a group with any used entry cannot be reclaimed, and a reclaimed idle QP fetches again as soon as room appears | weakness | second-review case 4 holds in the unit test (640 entries reclaimed, no wait loss) |
 | Ages are checked at wait-list heads only | weakness | a packet queued behind a younger head can exceed the 12 µs bound |
