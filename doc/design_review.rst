@@ -797,3 +797,78 @@ length. Rows without a fix are in the README's known-issues list.
      - medium
      - none
      - none
+
+
+Review of the prefetch table and the lane turns
+-----------------------------------------------
+
+A translation prefetch that finds no replaceable way now takes an entry of a
+four-entry prefetch table and sends its request at once, a prefetch that
+finds the table full is reported and made again by its QP, and the message
+unit passes over a bank whose head packet its own QP holds back. A reviewer
+who saw only the requirements and the documents found the faults below, each
+worked by hand. Rows without a fix are in the README's known-issues list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix adopted
+     - Test or run
+   * - P1
+     - 24 idle QPs whose first two buffers fall in two sets: four QPs'
+       unused prefetches fill the sets, two QPs take the four table
+       entries, and the other 36 prefetches are reported. With eight or
+       more reports waiting they are released one a cycle, so the retries
+       cycle unpaced for about 225 µs, hold the prefetch port and keep the
+       sweep behind its pace, past the 12 µs bound.
+     - medium
+     - none. One pending bit per QP, released four a microsecond by a
+       pointer, would bound the rate without refusing a report.
+     - none
+   * - P2
+     - A packet that waits on a table entry is on no wait list, so the sweep
+       does not reach it. With an 80 µs translation and a 60 µs limit it is
+       discarded when the answer comes, about 19 µs past the 12 µs bound.
+     - medium
+     - none; it is the rule of a bypass packet, which the known issues
+       list
+     - none
+   * - P3
+     - The documents leave out the table's request tag in the xreq_tag row,
+       the pf_lost signals, whether table requests count in xlat_bypass,
+       whether a page that took an entry joins the recent list, and they
+       misstate which packets' rows the table's spill rows meet.
+     - low
+     - the xreq_tag row gives the table's tag; the rest is open
+     - none
+   * - P4
+     - The reference model serves every later need of a page from the
+       request in flight, but a second packet on an entry's page sends its
+       own request. A two-packet message in one page, prefetched 60 µs early
+       into a full set with 110 µs translations and a 70 µs limit, is placed
+       by the model and is a wait loss in the RTL for its second packet.
+       Interface has no row for prefetches that meet on the last entry.
+     - low
+     - none
+     - none
+   * - L1
+     - A QP in the tracker bank of a QP held by a hole waits behind that
+       QP's packets while its run of note-taking replays after the hole
+       timeout holds them back, worked by hand with the steady QP of
+       rate_two_lost_frames moved into the bank of QP 3.
+     - high as reported
+     - none. An alternation of such replays with the lane packets of their
+       QP was tried and made QP 35 lose four messages in that case. Without
+       it every message of QP 35 is placed there.
+     - rate_two_lost_same_bank (runs/rates-9.md)
+   * - L2
+     - The documents do not define an exclusive operation, the depth of
+       the pipeline that the turn rule looks at, or what a bank does when a
+       base or drop event is at its head.
+     - low
+     - none
+     - none

@@ -140,7 +140,9 @@ the whole frame can be sent without a gap.
    xreq_tag          out  12     returned with the response; set and way in
                                  bits 9:0 for a fill, or bit 11 set, the page
                                  in bit 10 and the packet number in bits 9:0
-                                 for a bypass request
+                                 for a bypass request, or bit 10 set, the set
+                                 in bits 9:2 and the entry in bits 1:0 for a
+                                 request of the prefetch table
    xreq_qp           out  8      selects the emulator's per-QP delay
    xreq_dir          out  27     page directory address of the QP's domain
    xreq_vpn          out  20     va[31:12]
@@ -483,7 +485,8 @@ carry their window, so only those of the same window are used.
 
 A packet that starts its message's record takes in the message's note, adding
 its count to the received, outcome and discarded counts and setting the wait
-loss, so a started record and a note of one message never meet. A try of the
+loss, so a started record and a note of one message never meet. A note taken
+in leaves its word empty, which a window that changes hands relies on. A try of the
 head that finds no started record but a note starts the head's record from
 the note in its direct slot or pool entry and completes the head at once when
 it can, so a backlog of noted messages drains at one try each. A lost search counts a noted message as received, and no noted
