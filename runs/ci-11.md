@@ -33,5 +33,5 @@ was tried.
 
 An earlier run of the checks on e250a8f, started by hand with
 `python3 tools/run_checks.py ci` and not through `make ci`, failed lint on
-two unused tag bits in the request log (mended in f441881's parents) and
+two unused tag bits in the request log, mended before f441881, and
 model-check, which needs the PYTHONPATH that `make ci` sets.
