@@ -527,7 +527,7 @@ The 32 spare pins outside bank 8 are in banks 6, 3, 0 and 2.
 Full-length runs
 ----------------
 
-``make rates`` runs seventeen scenarios at line rate in the behavioural and the
+``make rates`` runs nineteen scenarios at line rate in the behavioural and the
 ECP5 build. Each sends 1,100 µs of back-to-back frames on all four ports from
 senders 100 ppm fast, with the local oscillator 100 ppm slow. Every message is
 one packet in a 4 KiB page of its own. A producer write posts the messages of
@@ -599,7 +599,16 @@ ahead. Each of QPs 3 and 90 has 1,064 messages, up to its lost PSN + 1,024,
 but its 875 slots run out first, so it sends messages 0 to 874. In
 rate_held_reclaim QP 3 alone takes the seven slots, loses its 41st message
 and stops after its 1,064th, with its producer 1,000 ahead, and QP 41 sends in
-the eighth slot with its producer 100 ahead.
+the eighth slot with its producer 100 ahead. rate_two_lost_same_bank is
+rate_two_lost_frames with the steady QP moved to QP 35, in the tracker bank
+of QP 3.
+
+rate_short_frames sends frames of 89 bytes before the FCS (31-byte segments)
+back to back on four ports for 2.5 ms, from QPs 48 to 51 with the timing of
+rate_minimum_frames and a completion ring of 16,384 records. 89 bytes is the
+size at which the lane's allocation and end-of-frame holds come nearest to
+the frame time, and the run is long enough for a lane that falls behind by a
+fiftieth of a frame at each frame to fill its receive frame buffer.
 
 The model cannot say which packets of the held QPs are placed and which
 become wait losses, because their descriptors exceed the pool (Reference
@@ -662,15 +671,20 @@ build.
    rate_two_lost_frames       minimum frames from QPs 3, 90 and 33,
                               2,000 slots, a frame of QP 3 and one of
                               QP 90 lost
+   rate_two_lost_same_bank    minimum frames from QPs 3, 90 and 35,
+                              2,000 slots, a frame of QP 3 and one of
+                              QP 90 lost
    rate_held_reclaim          minimum frames from QPs 3 and 41, 2,000
                               slots, one frame lost
+   rate_short_frames          89-byte frames from QPs 48 to 51, 2.5 ms
    ========================== =========================================
 
 A run passes when host memory, the completion records and the counters match
 the reference model, no port drops a frame and no packet is a wait loss
 (in rate_lost_frame, none but the 634 that the model predicts, in
-rate_unposted_qp none but those of QP 63, and in rate_two_lost_frames and
-rate_held_reclaim none of the steady QP). Completions
+rate_unposted_qp none but those of QP 63, and in rate_two_lost_frames,
+rate_two_lost_same_bank and rate_held_reclaim none of the steady QP).
+Completions
 must also keep pace: at every cycle the records written must cover the frames
 that ended 90 µs earlier (the 85 µs a packet can wait for its outcome, plus
 5 µs for the record timer and the write queue), and every record must be
@@ -678,8 +692,8 @@ written within 2 ms of the end of the traffic. A run whose records stop for
 good fails with the count at which they stopped. At the default wait limit
 the bound is 80 µs. In rate_lost_frame it is 320 µs, the hole timeout plus
 the same 20 µs, because QP 10's records wait for the timeout. In
-rate_two_lost_frames and rate_held_reclaim the frames and records of the held
-QPs are left out of this count, because their records wait on the pool, and
+rate_two_lost_frames, rate_two_lost_same_bank and rate_held_reclaim the
+frames and records of the held QPs are left out of this count, because their records wait on the pool, and
 the bound of the others is 80 µs.
 
 The answers of rate_path_skew and rate_one_qp_skewed come up to 44 µs and
@@ -699,8 +713,8 @@ buffer time at minimum frames) to the start of the last. It fails a port whose
 frames are not back to back at the sender's clock, and reports frame and
 payload rates, placed bytes, cells in use, requests and pool entries in
 flight, request latencies, and the SDRAM commands and data beats on the pins.
-rate_lost_frame, rate_two_lost_frames and rate_held_reclaim leave frame slots
-empty, so their ports are not checked for back-to-back frames, and the log
+rate_lost_frame, rate_two_lost_frames, rate_two_lost_same_bank and
+rate_held_reclaim leave frame slots empty, so their ports are not checked for back-to-back frames, and the log
 says so for each port.
 
 Figures that disagree

@@ -51,15 +51,18 @@ Full-size runs are make targets outside CI:
 | `make mutants` | the planted-fault table in tests/mutants.csv |
 | `make coverage` | every top-level case with line coverage, against a 90% floor |
 | `make netlist` | the top-level smoke case on the synthesized netlist |
-| `make rates` | the full-length line-rate runs, each 1,100 µs from +100 ppm senders in both builds, two at a time, with their rate figures, a check that completions keep pace and a check of every response time: the seventeen cases of the Rates document, Full-length runs, and rate_unposted_qp on three more seeds |
+| `make rates` | the full-length line-rate runs, each 1,100 µs or more from +100 ppm senders in both builds, two at a time, with their rate figures, a check that completions keep pace and a check of every response time: the nineteen cases of the Rates document, Full-length runs, and rate_unposted_qp on three more seeds |
 | `make release` | all of the above from a clean checkout |
 
 ## Status
 
 Figures below come from the runs named in runs/, each on the commit that it
-names. The RTL of the commit that carries this text is that of 94646e8, which
-adds the reported translation prefetches and the translation cache's prefetch
-table to 153094b (runs/prefetch-lost.md, runs/prefetch-table.md).
+names. The RTL of the commit that carries this text is that of f441881. It
+adds to 153094b two note windows with a count for every expired packet, a
+reclaim rule that a QP held by a hole cannot use, lane turns in the message
+unit, receive frame buffers of half the size, the translation cache's
+prefetch table and the reported prefetches (runs/two-note-windows.md,
+runs/receive-frame-buffer.md, runs/prefetch-table.md, runs/prefetch-lost.md).
 
 ### Met
 
@@ -74,10 +77,12 @@ table to 153094b (runs/prefetch-lost.md, runs/prefetch-table.md).
   cache's set pipeline runs in eight parts, and it found no fault in the
   design as built on 2331efc. It does not model the prefetch table.
 - Every unit has a unit testbench that runs in both builds and catches faults
-  planted in copies of its RTL. The message-unit suite, 31 cases, passes on
-  seeds 1 to 8 in both builds on the message-unit RTL of 153094b and catches
-  its planted reference error (runs/note-window.md); its five note-window
-  cases fail on c1b2299, and its cases parked_at_floor and handed_back_ahead fail on
+  planted in copies of its RTL. The message-unit suite, 32 cases, passes on
+  seeds 1 to 8 in both builds on the RTL of f441881 and catches its planted
+  reference error (runs/two-note-windows.md, and in the fresh-clone CI run
+  of runs/ci-11.md); its note cases window_owned, note_count and
+  enable_drops_notes, revised for two windows, fail on 45c3b0d, and its five
+  note-window cases fail on c1b2299, and its cases parked_at_floor and handed_back_ahead fail on
   planted faults of the lost search and of the hand-back order
   (runs/wait-list-cases.md). Seeds 1 to 20 in both builds and 21 to 60 in
   the behavioral build passed on 6b9ae90 (runs/msgunit-floor.md). The core-level testbench drives the four lanes
@@ -96,9 +101,9 @@ table to 153094b (runs/prefetch-lost.md, runs/prefetch-table.md).
   completion ring back and compares them with the model, and makes timed
   register reads and writes. Every case watches the SDRAM pad registers, the
   transmit pins, the USB control pins and the Gray pointers and counts of the
-  crossings, which may change only at an edge of their own clock. All 58
-  cases pass in the behavioral and in the ECP5 build on 153094b
-  (runs/top-level-all-6.md), among them
+  crossings, which may change only at an edge of their own clock. All
+  60 cases pass in the behavioral and in the ECP5 build on f441881
+  (runs/top-level-all-7.md), among them
   minimum_frames_tx with a clk_tx reset in mid-traffic (runs/tx-reset-replay.md)
   and 40 regression cases: the register, counter, message-unit and
   translation-cache rules (runs/regression-cases.md, runs/register-cases.md),
@@ -113,14 +118,21 @@ table to 153094b (runs/prefetch-lost.md, runs/prefetch-table.md).
   regression cases, a translation prefetch into a set whose four ways are
   pending (prefetch_full_set, prefetch_full_set_pending), failed in both
   builds on 165829b (runs/prefetch-full-set-before.md) and pass in both
-  builds with the prefetch table on 94646e8, where the regression selection
-  passes 42 of 42 in the behavioral build (runs/prefetch-table.md). CI runs
-  the short cases in both builds and the regression cases in the behavioral
-  build.
-- `make rates`: all 33 checks pass on 153094b (runs/rates-8.md), fifteen
-  cases in both builds and rate_unposted_qp on three more seeds.
-  rate_two_lost_frames and rate_held_reclaim, added since, fail on 45c3b0d
-  and are known misses (design review N1 and N2, runs/rates-9-before.md). Minimum frames at line rate (5,952,976 frames/s, back to
+  builds with the prefetch table (runs/prefetch-table.md). CI runs the short
+  cases in both builds and the regression cases in the behavioral build.
+- `make rates`: 37 of 41 checks pass on f441881, and the other four are
+  rate_two_lost_frames and rate_two_lost_same_bank in both builds, known
+  misses (runs/rates-9.md). The checks are nineteen cases in both builds and
+  rate_unposted_qp on three more seeds. rate_two_lost_frames
+  and rate_held_reclaim, written for design review N1 and N2, failed on
+  45c3b0d (runs/rates-9-before.md). rate_held_reclaim now passes, and in
+  rate_two_lost_frames and rate_two_lost_same_bank no frame is dropped and
+  every message of the QP that lost nothing is placed, but they remain known
+  misses on the late discards after the hole timeouts (known issues).
+  rate_short_frames sends 89-byte frames for 2.5 ms, the size that design
+  review F1 worked by hand as overrunning the receive frame buffers, and
+  passes with at most 23 of 512 words held. Minimum frames at line rate
+  (5,952,976 frames/s, back to
   back from +100 ppm senders, every message in its own page) are all placed,
   with every record within 55.10 µs of its frame and at most 313 of 576 cells
   in use: from four QPs with a producer write at the first message of each
@@ -144,13 +156,15 @@ table to 153094b (runs/prefetch-lost.md, runs/prefetch-table.md).
   while its host posts descriptors only as it reads records; its expired
   packets leave notes and free their cells, at most 340 of 576 cells are in
   use and no frame of the other QP is dropped (design review U2).
-- The top-level cases reach 93.5% of the RTL's lines on 153094b, against a
-  floor of 90% (runs/coverage-7.md).
+- The top-level cases reach 93.7% of the RTL's lines on f441881, against a
+  floor of 90% (runs/coverage-8.md), and reached 93.5% on 153094b
+  (runs/coverage-7.md).
 - The four-state Icarus run of the wired top level (`make four-state`) goes
   through reset, SDRAM initialization and a three-frame traffic case, matches
   the model and shows no unknown control output after reset, in both builds,
   on 3783563, a2b2c1b and 8ac5d7c (runs/four-state-4.md), on 48e0e44
-  (runs/four-state-5.md) and on 153094b (runs/four-state-6.md).
+  (runs/four-state-5.md), on 153094b (runs/four-state-6.md) and on f441881
+  (runs/four-state-7.md).
 - Each external interface is built as its timing budget assumes (the RGMII
   receive inputs as the data sheet's GDDRX1_RX.SCLK.Centered interface, with a
   DELAYG in SCLK_CENTERED mode on each, and I/O-cell registers on every USB
@@ -175,9 +189,10 @@ table to 153094b (runs/prefetch-lost.md, runs/prefetch-table.md).
   0 failed on the RTL of d8a0244 (runs/netlist-smoke-7.md), on 01e0ba3
   (runs/netlist-smoke-6.md), on 48e0e44 (runs/netlist-smoke-5.md), and earlier on 9c80974,
   188268f and 35be077 (runs/netlist-smoke-4.md).
-- The block RAMs fit: 208 of 208 (doc/rates.rst, Block RAM).
-- `.ci/run` with an empty HOME passes in a fresh clone of 3248e03 (the RTL
-  of 153094b), 28 checks and no known miss, in 30 minutes beside the rate runs
+- The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
+- `.ci/run` with an empty HOME passes in a fresh clone of f441881, 28 checks and no known miss, in 28 minutes beside the rate and top-level runs
+  (runs/ci-11.md), and in a fresh clone of 3248e03 (the RTL of 153094b), 28
+  checks and no known miss, in 30 minutes beside the rate runs
   (runs/ci-10.md), and in a fresh clone of 75fdaa0 in 29 minutes; a fresh clone of a51db60 failed two test
   checks that had fallen behind the rate watch and the translation cache's
   sweep, mended in 2410612 (runs/ci-9.md). Earlier fresh clones of 090e2a2
@@ -229,18 +244,20 @@ and translation-cache mends it packs into 77,629 logic cells (92%) on 0da41cc
 hold and the wait lists' drop into 79,310 (94.8%) on 090e2a2 (runs/ci-8.md),
 and with the block wait lists and credited prefetches into 82,494 (98.6%) on
 d8a0244 (runs/ci-9.md), and with the note window into 82,659 (98.8%) and all
-208 block RAMs on 153094b (runs/note-window.md), and with the reported
-prefetches and the translation cache's prefetch table into 83,368 (99.7%) on
-94646e8 (runs/prefetch-table.md). No routing was tried on any of them.
+208 block RAMs on 153094b (runs/note-window.md), and with the note windows,
+the prefetch table and the halved receive frame buffers into 83,517 (99.85%)
+and 207 block RAMs on f441881 (runs/ci-11.md). No routing was tried on any
+of them.
 
 Minimum frames at line rate are met in every rate case, with 2 µs of skew on
 one port, with producer writes after the first frame of a group, beside QPs
 that keep descriptors posted or translate slowly, and with a lost frame on a
 QP whose host posts descriptors only as it reads records (rate_lost_frame).
 There the QP's expired packets leave notes and free their cells, and no frame
-of the other QP is dropped. Several QPs that lose frames at line rate at once
-still hold cells, because only one QP at a time can keep notes and the device
-has no block RAM left for more (doc/design_review.rst, N1).
+of the other QP is dropped. Two QPs that lose frames at once each keep notes
+in a window of their own, and no frame is dropped (rate_two_lost_frames). A
+third QP that loses frames at the same time still holds cells until a window
+is free, and the device has one block RAM left (doc/design_review.rst, W1).
 The message unit misses its timing target by about half.
 
 ### Known issues
@@ -249,10 +266,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 | Item | Kind | Reason or state |
 |---|---|---|
-| Message unit at 32.99 MHz out of context (seed 1) against 66.7, and 23,042 logic cells (651 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs, on d8a0244 (runs/msgunit-block-lists.md) | missed target | the worst path ends at the pool memory's read enable, 30.31 ns with 24.44 ns of routing; earlier the worst path ran from the replay-queue head through the hazard checks, the twelve-source grant and the block lookup to the same enable; the issue and execute stages each need a second cycle (runs/msgunit-timing.md, runs/msgunit-rate.md); the out-of-context check ran past its 7,200 s limit beside other runs, and the figure is from nextpnr's log; the unit was not timed again after the note window of 153094b |
+| Message unit at 32.99 MHz out of context (seed 1) against 66.7, and 23,042 logic cells (651 distributed-RAM cells, 29 EBRs) against 5,000 LUTs and 8 EBRs, on d8a0244 (runs/msgunit-block-lists.md) | missed target | the worst path ends at the pool memory's read enable, 30.31 ns with 24.44 ns of routing; earlier the worst path ran from the replay-queue head through the hazard checks, the twelve-source grant and the block lookup to the same enable; the issue and execute stages each need a second cycle (runs/msgunit-timing.md, runs/msgunit-rate.md); the out-of-context check ran past its 7,200 s limit beside other runs, and the figure is from nextpnr's log; the unit was not timed again after the note window of 153094b, nor after the note windows, lane turns and reclaim rule of f441881 |
 | Message unit cases pool_reclaim and ecc depend on issue timing | weakness | an injected error can land on a word that is written again before any read, and the idle QP of pool_reclaim fetches its reclaimed descriptors again as soon as room appears; issue one cycle later made both fail (runs/ooc-msgunit.md) |
 | Message unit block lookup compares six group bits | weakness | it relies on every MSN from next to fetch being kept, which bounds a QP's blocks to 58 consecutive groups with the 448-entry pool; an elaboration check holds the pool to that bound, and only simulation checks watch the bound at run time |
-| The whole image takes 53,204 LUT4, 4,373 carry and 1,442 distributed-RAM cells and 207 block RAMs on f6702ae, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 73,730 logic cells of 83,640 (88.2%), into 79,310 (94.8%) on 090e2a2 (runs/ci-8.md), and into 82,494 (98.6%) on d8a0244 with the block wait lists and credited prefetches (runs/ci-9.md) | missed target | the message unit and tracker banks are over their shares, and the four 256-entry ack queues add about 1,400 cells; each cell of distributed RAM costs about six logic cells (runs/ci-5.md, runs/full-size-4.md); with 56 compares of each block list's owner in place of the per-QP count of d8a0244 the image did not fit (83,824 of 83,640 on e3a442c, runs/ci-9.md); with the note window it packs into 82,659 (98.8%) and all 208 block RAMs on 153094b (runs/note-window.md), and with the reported prefetches and the translation cache's prefetch table into 83,368 (99.7%) on 94646e8, so 272 logic cells and no block RAM are left (runs/prefetch-table.md) |
+| The whole image takes 53,204 LUT4, 4,373 carry and 1,442 distributed-RAM cells and 207 block RAMs on f6702ae, against the estimates of 47,600 LUTs and 151 RAMs; it packs into 73,730 logic cells of 83,640 (88.2%), into 79,310 (94.8%) on 090e2a2 (runs/ci-8.md), and into 82,494 (98.6%) on d8a0244 with the block wait lists and credited prefetches (runs/ci-9.md) | missed target | the message unit and tracker banks are over their shares, and the four 256-entry ack queues add about 1,400 cells; each cell of distributed RAM costs about six logic cells (runs/ci-5.md, runs/full-size-4.md); with 56 compares of each block list's owner in place of the per-QP count of d8a0244 the image did not fit (83,824 of 83,640 on e3a442c, runs/ci-9.md); with the note window it packs into 82,659 (98.8%) and all 208 block RAMs on 153094b (runs/note-window.md), and with the two note windows, the prefetch table and the reported prefetches into 83,517 (99.85%) and 207 block RAMs on f441881, so 123 logic cells and one block RAM are left (runs/ci-11.md) |
 | Full-size place and route: placed, not routed, so no routed Fmax, hold figure or bitstream | missed target, three attempts | at 96% (runs/full-size-2.md), at 88.5% (runs/full-size-3.md) and at 83.7% with the block RAMs fixed (runs/full-size-4.md) router2 reaches its lowest overuse by its fourth to sixth iteration and then rises, and router1 stalls; best figure 36,880 overused wires at router2's sixth iteration (run ab2 on 03b58e5, runs/full-size-4.md); the length-2 wires are three quarters full over the whole device; the heap placer with a lower density, placement without timing and router2's alternative weights did not help; clk_core about 27 MHz after placement; the image of f6702ae is 4.5 points fuller and was not placed |
 | Tracker banks at 3,832 logic cells each against 2,400 LUTs | missed target | SECDED on two memories, the 128-bit stage logic and its first-one search, and queues that carry whole packets (runs/ooc-tracker.md) |
 | Port logic 11,232 logic cells for four ports against 11,200 LUTs before the enable copies and the ack-builder cut; placement and host-write channel 5,401 against 4,000; host emulator 4,908 against 3,000 (3,378 before its lead, hold and kept directory entries) | missed target | recorded in the unit run records (runs/area-core-glue.md, runs/ooc-place.md, runs/ooc-proto.md, runs/emulator-rate.md) |
@@ -273,7 +290,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | Message unit counts a completion record as written when the host-write channel takes it, not on acknowledgment | weakness | cq_count can run ahead of SDRAM by the records in flight |
 | A translation prefetch that finds no replaceable way while all four prefetch-table entries are held is made again only once a microsecond | weakness | a packet of its page that comes before the prefetch takes a way or an entry sends its own request, and with a translation slower than its wait limit it can be a wait loss where the reference model places it; no top-level case fills the table (runs/prefetch-table.md) |
 | A prefetch-table entry serves one packet | weakness | a second packet that misses on the entry's page sends its own request, so with a translation slower than the wait limit it can be a wait loss where the reference model serves it from the prefetch (runs/prefetch-table.md) |
-| A packet waiting on a bypass response is not freed at its wait limit | weakness | it holds its cells until the responses of all its pages are in and is then judged, a wait loss if late; the sweep sees only way lists (runs/xcache-mends.md) |
+| Reported prefetches are released at once while eight or more wait (design review P1) | weakness (worked by hand, not run) | with many QPs whose prefetches meet full sets and a full table the retries cycle unpaced, hold the prefetch port and keep the translation-cache sweep behind its pace; one pending bit per QP released four a microsecond would bound them |
+| A receive frame buffer of 512 words rides out a stall of the lane's commit of 4.5 µs under 1,518-byte frames, against 21 µs with 1,024 (design review F2) | weakness | no document bounds how long the message unit can refuse tracker events; the bridge testbench shows the tolerance (runs/receive-frame-buffer.md) |
+| A packet waiting on a bypass response is not freed at its wait limit | weakness | it holds its cells until the responses of all its pages are in and is then judged, a wait loss if late; the sweep sees only way lists (runs/xcache-mends.md); a packet that waits on a prefetch-table entry is held the same way (design review P2) |
 | The descriptor pool is allocated and reclaimed in groups of eight, so a group with any used entry cannot be reclaimed, and a reclaimed idle QP fetches again as soon as room appears | weakness | second-review case 4 holds in the unit test (640 entries reclaimed, no wait loss) |
 | Ages are checked at wait-list heads only | weakness | a packet queued behind a younger head can exceed the 12 µs bound |
 | A fragmented hole on a dead path walks one run per bank turn, about 30 µs for 256 runs | weakness | other QPs' walks wait behind it, beyond the 12 µs bound |
@@ -289,10 +308,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | After an uncorrectable error in the translation-cache set memory, the packets on its lost ways wait until every older fill has returned, and the set sends a bypass request for every miss until then | weakness (design review X3, worked by hand, not run) | one QP at line rate whose buffers share a page can need about 636 cells against 576, and a QP staged 1 ms late can fill the emulator's 384 requests; naming lost pages by set needs a fourth record EBR, and one is left (runs/xcache-sets.md) |
 | The translation-cache packet-record and link memories have no SECDED | weakness | against the rule that every memory has SECDED; the discard pass after a lost set also stops placement from the cache for 576 cycles |
 | The set-pipeline Murphi model is cut into eight parts and leaves out the node engine's cycles, queue room, the recent-prefetch list, single-bit errors and the clear after reset | unchecked | no single run has all three packets with a late packet, a double error and a slow node engine (runs/murphi-sets.md) |
-| Several QPs that lose frames at line rate at once (note-window review N1) | weakness, high, no fix (known misses rates-two-lost-behav and rates-two-lost-ecp5) | only one QP at a time can hold notes, so the expired packets of the others keep their cells; with port 3 of four line-rate QPs down, worked by hand, the 480 record places run out after about 81 µs and the cells after about 233 µs, and frames of every QP are dropped until the second hole timeout; the messages held behind the holes (about 1,470 in that case) exceed any window that fits the device, whose 208 block RAMs are all in use; reporting such packets among their holes, or a compact record in place of a resolved message's descriptor, would need a decision on the outcome rule (doc/design_review.rst, N1); rate_two_lost_frames fails on it, with 76 to 94 frames dropped on each port on two seeds (runs/rates-9-before.md) |
-| A QP held by a hole can take the whole descriptor pool through the reclaim rule (note-window review N2) | weakness, high (known misses rates-held-reclaim-behav and rates-held-reclaim-ecp5) | worked by hand: rate_lost_frame with QP 10's producer 1,000 ahead takes QP 11's and QP 12's unused entries, and QP 11's packets become wait losses although QP 11 lost nothing; the owner of the note window now notes its expired packets ahead of taking pool entries, but the reclaim rule is unchanged; rate_held_reclaim fails on it, with 49 to 55 of QP 41's 250 messages wait losses on two seeds (runs/rates-9-before.md) |
-| A message with more than seven expired packets and no record place (note-window review N3) | weakness, high | its eighth and later expired packets park again with their cells at the head of their QP list, where ageing takes them again and looks no further, so the later packets of the QP are not discarded at their limit; worked by hand with a 15-packet message 456 msns past a lost frame; unit case note_count shows the seven-packet limit |
-| The note window has no SECDED (note-window review N4) | weakness | its 36-bit words fill two block RAMs, and an upset of a count makes a noted message look absent or miscounts its discards without a report |
+| Three or more QPs that lose frames at line rate at once (design review N1 and W1) | weakness, high | two note windows let two such QPs free their expired packets' cells at their limits; a third QP's expired packets wait with their cells until a window is free, and worked by hand with port 3 of four line-rate QPs down the cells run out at about 255 µs and frames of every QP are dropped until the second hole timeout; one block RAM is left, and capping the record places of a QP held by a hole or an outcome rule for unrecorded expired packets would need a decision (doc/design_review.rst, W1); no case has three QPs losing frames |
+| After the hole timeouts of QPs that lost frames, their expired packets are discarded up to about 36 µs after their limit (known misses rates-two-lost-behav, rates-two-lost-ecp5, rates-same-bank-behav and rates-same-bank-ecp5) | failing test | the replays that discard them wait behind the burst of completions that follows the timeouts, so in rate_two_lost_frames 145 cells are still held 120 µs after the last frame and all are free 145 µs after it; no frame is dropped and every message of the QP that lost nothing is placed; in rate_two_lost_same_bank translation answers also come up to 4.08 µs after their delay against 2 µs (runs/rates-9.md) |
+| A QP in the tracker bank of a QP held by a hole can wait behind that QP's note-taking replays after the timeout (design review L1) | weakness (worked by hand, not seen) | the lane turns pass over a bank whose head packet its QP holds back, but the packets behind it in the same bank wait; in rate_two_lost_same_bank every message of the steady QP in that bank is placed; an alternation of the replays with the lane packets was tried and lost four messages there (runs/two-note-windows.md) |
+| The note windows have no SECDED (note-window review N4) | weakness | their 44-bit words fill five block RAMs of 45 bits, SECDED would take a sixth, and an upset of a count makes a noted message look absent or miscounts its discards without a report |
 | No case places a note 1,024 msns or 4,096 PSNs past next, and the window's clearing after a reset is not timed | unchecked | runs/note-window.md |
 | The descriptor pool peaks at 400 of its 448 entries in rate_minimum_frames_posted and 384 in two other rate cases, and is full in rate_slow_qps_posted and rate_unposted_qp | weakness | the rates document derives about 390 for four producer writes that come together; each microsecond that responses come late holds about 6 more entries; in the two full cases the slow QPs' or the posted QPs' descriptors fill it, by design of the case, and the reclaim rule and the wait-loss records keep every packet's outcome (runs/rates-7.md) |
 | The rate runs' completion check counts records against frames by number, which holds only for one-packet messages, and counts a record when the host-write channel takes it | weakness | its 90 µs bound is loose against the 46 to 59 µs of the passing runs (runs/rate-tests.md) |
@@ -314,5 +333,5 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | Th and Ta are taken when a tracker bank writes the packet's state, not at the end of its frame | weakness | the lag is the bank's input queue and pipeline, and it was not measured |
 | A packet without a record more than 64 groups ahead of a walk's limit compares as below it | weakness | the link word keeps seven group bits, so such a packet is handed back and parks again, which costs walk steps; no case measures it |
 | The translation-cache hazard trials hold the sweep's pace by force | weakness | the lookups must land on calibrated cycles, so each run keeps the sweep behind (or ahead, with +sweep_ahead) throughout; a change of pace inside a trial is not covered, and the planted faults run only with the sweep behind (runs/ci-9.md) |
-| CI takes 29 to 30 minutes against the aim of twenty | missed target | unit-xcache took 1,571 s and synth 855 s in the fresh-clone run of 75fdaa0, against 882 s and 480 s on 090e2a2; the growth was not traced (runs/ci-9.md); 1,587 s and 1,078 s on 3248e03 with the rate runs beside it (runs/ci-10.md) |
+| CI takes 29 to 30 minutes against the aim of twenty | missed target | unit-xcache took 1,571 s and synth 855 s in the fresh-clone run of 75fdaa0, against 882 s and 480 s on 090e2a2; the growth was not traced (runs/ci-9.md); 1,587 s and 1,078 s on 3248e03 with the rate runs beside it (runs/ci-10.md); 1,589 s and 812 s in the fresh-clone run of f441881, 1,692 s in all (runs/ci-11.md) |
 | A fill of a descriptor below u leaves the translation to the packet's own lookup | weakness | the lookup is made when the packet's wait list hands it back, after the fill; only the prefetches of u and u + 1 are owed when the prefetch queue has no room; the delay was not measured |
