@@ -190,7 +190,8 @@ runs/receive-frame-buffer.md, runs/prefetch-table.md, runs/prefetch-lost.md).
   (runs/netlist-smoke-6.md), on 48e0e44 (runs/netlist-smoke-5.md), and earlier on 9c80974,
   188268f and 35be077 (runs/netlist-smoke-4.md).
 - The block RAMs fit: 207 of 208 (doc/rates.rst, Block RAM).
-- `.ci/run` with an empty HOME passes in a fresh clone of f441881, 28 checks and no known miss, in 28 minutes beside the rate and top-level runs
+- `.ci/run` with an empty HOME passes in a fresh clone of f441881, 28 checks
+  and no known miss, in 28 minutes beside the rate and top-level runs
   (runs/ci-11.md), and in a fresh clone of 3248e03 (the RTL of 153094b), 28
   checks and no known miss, in 30 minutes beside the rate runs
   (runs/ci-10.md), and in a fresh clone of 75fdaa0 in 29 minutes; a fresh clone of a51db60 failed two test
