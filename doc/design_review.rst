@@ -853,7 +853,8 @@ worked by hand. Rows without a fix are in the README's known-issues list.
        by the model and is a wait loss in the RTL for its second packet.
        Interface has no row for prefetches that meet on the last entry.
      - low
-     - none
+     - the reference model's list of what it does not model names the
+       second packet, and Interface has the row
      - none
    * - L1
      - A QP in the tracker bank of a QP held by a hole waits behind that
@@ -870,5 +871,5 @@ worked by hand. Rows without a fix are in the README's known-issues list.
        the pipeline that the turn rule looks at, or what a bank does when a
        base or drop event is at its head.
      - low
-     - none
+     - stated in the microarchitecture
      - none

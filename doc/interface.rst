@@ -197,7 +197,12 @@ is correct, and the reference model either decides the case by keeping events
    The response of a prefetch-table entry     A miss before the response waits on the entry
    and a miss on its page                     if no packet waits on it yet. A later miss
                                               hits the way that the response took, or sends
-                                              its own request if it took none.
+                                              its own request if it took none. A response
+                                              that took no way because the page was in the
+                                              set already leaves a later miss to that way.
+   Prefetches of two pages into full sets     The first to reach the set pipeline takes the
+   when one table entry is free               entry. The other is reported and made again
+                                              later. Which one takes it is free.
    Two prefetches of one page into a full     The first takes an entry and sends the
    set                                        request. The second sends nothing.
    Wait-limit expiry and the arrival of the   The packet is placed or discarded as a wait

@@ -350,14 +350,21 @@ first missing PSN is read from the tracker bitmap by a hole query
 ``hq_rsp_valid``, ``hq_rsp_psn``, ``hq_rsp_known`` in), issued only for a
 message with holes.
 
-The unit issues one operation a cycle from a fixed order of sources, with the
-register bus, descriptor fills, hole answers, follow-on operations and the
-scheduler above the packet streams. The four banks' acc streams take turns.
-A bank whose head packet belongs to a QP with an exclusive operation in the
-pipeline is passed over while another bank has a packet that can go, so a
-burst of one QP's work, such as the completions that follow its hole timeout,
-does not hold the packets of the other QPs. Packets of one bank keep their
-order.
+The unit issues one operation a cycle from a fixed order of sources: the
+register bus, descriptor fills, hole answers, follow-on operations,
+descriptor requests, the scheduler, wait-list replays, outcomes, the packet
+streams, prefetch requests and owed prefetches. An exclusive operation (an
+enable's start, and a replayed packet that may claim a pool entry) issues
+only while no operation of its QP is in the two stages after issue, and no
+other operation of its QP issues while it is there. While one waits for its
+QP, the QP's other operations wait too, but for fills and register
+accesses. The four banks' acc streams
+take turns. A bank whose head packet belongs to a QP with an exclusive
+operation in those two stages is passed over while another bank has a packet
+that can go, so a burst of one QP's work, such as the note-taking replays
+that follow its hole timeout, does not hold the packets of other banks. The
+bank queue carries base and drop events too, and an event at its head goes
+by the rules of its own stream. Packets of one bank keep their order.
 
 A packet whose descriptor is on chip and whose message length fits its
 capacity goes on as a translation job. A zero-length packet has its outcome at

@@ -328,7 +328,11 @@ the cycle timing of any unit. Scenarios stay inside eight descriptors per QP
 plus the pool (with pool_reclaim, counting only the descriptors of messages
 that receive a packet, and with unpredicted_qps, counting only the other
 QPs), and the guard bands above keep the cache and cell limits from changing
-an outcome.
+an outcome. The model serves every need of a page from a request in flight,
+while a prefetch-table entry of the translation cache serves one packet: a
+second packet that misses on the page of an entry sends its own request, so a
+scenario in which two packets of one page meet a full set within the
+translation time is outside what the model decides.
 
 The model also ignores the scenario keys below, which only the testbenches read.
 
