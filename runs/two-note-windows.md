@@ -58,6 +58,23 @@ both builds, and the planted reference error caught, on 74d81f8 (whose RTL
 is that of f441881). The revised cases window_owned, note_count and
 enable_drops_notes fail on 45c3b0d (3, 2 and 2 errors on seed 1).
 
+A trace of the wait lists on 7c588b0 (a simulation-only count, not
+committed) over the 140 µs after the hole timeouts of rate_two_lost_frames
+found ageing held back in 60% of the cycles in which a list was due for it,
+by the turn rule: with no walk running, ageing waits while a wake is queued,
+and the wake's walk waits for the replays to drain. Letting ageing take that
+turn (one line, on branch age, not merged) stopped the records for good:
+
+| Run | Result with the change |
+|---|---|
+| rate_two_lost_frames, behavioural | records stop at 1,792 of 2,000 |
+| rate_two_lost_same_bank, behavioural | records stop at 1,558 of 2,000 |
+| rate_lost_frame, behavioural | records stop at 1,194 of 1,314 |
+| message-unit suite | 9 passed, 7 failed on seed 1, among them orphan_qps and no_descriptors |
+
+The late discards therefore stay a known issue; why the changed turn stops
+the records was not traced.
+
 Not run on this RTL: the message unit out of context, place and route, the
 netlist smoke case, the four-state run and line coverage. No case has three
 QPs losing frames at once (design review W1) or places a note 1,024 msns or
