@@ -471,9 +471,11 @@ must agree.
   is enabled again, and covers the messages less than 1,024 past next_msn
   whose first PSN lies less than 4,096 past the end of the QP's last
   completed message. A QP that holds a window notes its expired packets
-  before it takes pool entries for them. While both windows belong to other
-  QPs, a packet past its limit waits with its cells until its message has a
-  record place or the packet can take a note, and is then discarded. Its
+  before it takes pool entries for them. While neither window is its QP's or
+  free (a window is cleared for at least 1,027 cycles after a reset or an
+  enable of its owner before it is free), a packet past its limit waits with
+  its cells until its message has a record place or the packet can take a
+  note, and is then discarded. Its
   outcome and its message's record are the same either way.
 
 Timers and limits
