@@ -35,3 +35,8 @@ An earlier run of the checks on e250a8f, started by hand with
 `python3 tools/run_checks.py ci` and not through `make ci`, failed lint on
 two unused tag bits in the request log, mended before f441881, and
 model-check, which needs the PYTHONPATH that `make ci` sets.
+
+`.ci/run` ran again in a fresh clone of 97f26d9, whose RTL is that of
+f441881 and whose later commits change only documents, run records and the
+known-miss list, with nothing else running: 28 passed, 0 failed, no known
+miss, in 1,605 s, of which unit-xcache took 1,509.3 s.
