@@ -360,8 +360,8 @@ other operation of its QP issues while it is there. While one waits for its
 QP, the QP's other operations wait too, but for fills and register
 accesses. The four banks' acc streams
 take turns. A bank whose head packet belongs to a QP with an exclusive
-operation in those two stages is passed over while another bank has a packet
-that can go, so a burst of one QP's work, such as the note-taking replays
+operation in those two stages, or at the head of the follow-on or replay
+queue, is passed over while another bank has a packet that can go, so a burst of one QP's work, such as the note-taking replays
 that follow its hole timeout, does not hold the packets of other banks. The
 bank queue carries base and drop events too, and an event at its head goes
 by the rules of its own stream. Packets of one bank keep their order.

@@ -898,6 +898,10 @@ module rrs_msgunit
   logic [8:0] cand_key [SOURCES];
   logic [8:0] i_key;
 
+  // an exclusive operation waiting at the head of the follow-on or replay
+  // queue holds its qp's packets too. follow_waits and replay_waits say so
+  // exactly, but they read the candidate arrays, which also carry the
+  // packet that this picks, so the compare is made from the queue heads
   always_comb
     for (int b = 0; b < BANKS; b++)
       acc_clear[b] = no_hazard(acc_pkt[b].qp, 1'b0, s_valid, s_op.qp, s_excl, x_valid, x_op.qp, x_excl)
